@@ -1,0 +1,451 @@
+.. ============================================================================
+.. interface.rst  Ports, words, registers and their timing
+.. ============================================================================
+
+=========================================
+Cursa-EVB interface
+=========================================
+
+1 Ports
+=======
+
+The block ``cursa_evb`` has the ports below. Every input is sampled, and every
+output driven, at the rising edge of the clock named. Widths are in bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 120.24 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Configuration clock, 60.12 MHz, rising edges on every second ``clk`` edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in the test modes: reset synchronizers bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable, also enables every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - ``clk``, ``axi_clk``
+     - Scan chains 0 to 5 on ``clk``, 6 and 7 on ``axi_clk``
+   * - ``ch_data``
+     - in
+     - 800
+     - ``clk``
+     - Hit of channel ``c`` in bits ``25c+24 .. 25c``
+   * - ``ch_valid``, ``ch_ready``
+     - in, out
+     - 32, 32
+     - ``clk``
+     - Handshake of each channel
+   * - ``fc_trigger``
+     - in
+     - 1
+     - ``clk``
+     - Trigger, one pulse a trigger
+   * - ``fc_bcr``
+     - in
+     - 1
+     - ``clk``
+     - Bunch counter reset
+   * - ``fc_ecr``
+     - in
+     - 1
+     - ``clk``
+     - Event counter reset
+   * - ``ro_data``
+     - out
+     - 32
+     - ``clk``
+     - Readout word
+   * - ``ro_valid``, ``ro_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - Readout handshake
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite write channels: ``awaddr[7:0]``, ``awvalid``, ``awready``,
+       ``wdata[31:0]``, ``wstrb[3:0]``, ``wvalid``, ``wready``,
+       ``bresp[1:0]``, ``bvalid``, ``bready``
+   * - ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite read channels: ``araddr[7:0]``, ``arvalid``, ``arready``,
+       ``rdata[31:0]``, ``rresp[1:0]``, ``rvalid``, ``rready``
+
+A transfer on a valid/ready pair takes place at a rising edge at which both
+are 1. ``ch_ready``, ``ro_valid``, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` never depend combinationally on an input.
+
+2 Hit input
+===========
+
+A hit has the fields below, in ``ch_data`` of its channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 24:13
+     - Coarse time, BX, ``0`` to ``L - 1``
+   * - 12:8
+     - Fine time
+   * - 7:0
+     - Width
+
+A channel's hits arrive in time order: coarse and fine time never decrease
+along a channel, except across the orbit wrap. A hit is accepted at the edge of
+its transfer. The block accepts a hit whenever ``ch_ready`` is 1, even when
+the channel's buffer is full; such a hit is dropped and counted. ``ch_ready``
+is 0 only while the channel's two-entry input buffer is full or the core is in
+reset, and it rises in the cycle after an entry frees. A channel sustains one
+hit every four cycles when all four channels of its group are loaded, and one
+a cycle when it is alone (the arbiter serves one channel of a group a cycle).
+
+A hit is considered for a window if it is accepted before the BX count
+reaches ``end + latency + 1``, where ``end`` is the window's last crossing and
+``latency`` the programmed hit latency. A hit accepted later may be missed.
+
+3 Fast commands and the BX count
+================================
+
+Let ``fc_bcr`` be sampled 1 at edge ``k``. The crossing numbered ``n``
+comprises the edges ``k + 3n``, ``k + 3n + 1`` and ``k + 3n + 2``, and its
+BX count is ``n mod L``. A trigger sampled at an edge of crossing ``n`` has
+trigger time ``T = n mod L``. ``fc_bcr`` and ``fc_trigger`` at one edge give
+the trigger time 0.
+
+Every edge at which ``fc_trigger`` is 1 is one trigger. The fast-command
+decoder sends at most one trigger a crossing.
+
+Each trigger takes the event number of the event counter and advances it, lost
+triggers included, modulo 4096. ``fc_ecr`` sampled at edge ``k`` sets the
+number of the next trigger, one sampled at the same edge included, to 0.
+
+The aligned bit is cleared by the core reset and set by the first ``fc_bcr``
+after it. A trigger sampled while it is clear gives an event with a header, no
+hits and a trailer with the unaligned flag, and every hit held in the buffers
+is discarded. A hit accepted while the bit is clear is never matched.
+
+Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
+end of the reset.
+
+4 Windows and events
+====================
+
+A trigger at time ``T`` opens the window that starts at
+``S = (T - offset) mod L`` and covers the ``width`` crossings
+``S, S + 1 .. S + width - 1`` modulo ``L``. A hit with coarse time ``t`` is in
+the window when ``(t - S) mod L < width``.
+
+Every trigger that is not lost gives one event, in trigger order: a header,
+every accepted hit of the window in time order, and a trailer. Hits with equal
+coarse and fine time come in channel order, lower channel first. A hit in the
+windows of several triggers is in each of their events. The words are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - 31:30
+     - 29 .. 0
+   * - Header
+     - ``10``
+     - ``[29:18]`` event number, ``[17:6]`` trigger time ``T``, ``[5:0]`` zero
+   * - Hit
+     - ``01``
+     - ``[29:25]`` channel, ``[24:13]`` coarse, ``[12:8]`` fine, ``[7:0]`` width
+   * - Trailer
+     - ``11``
+     - ``[29:24]`` flags, ``[23:12]`` hit count, ``[11:0]`` event number
+
+The trailer flags are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 24
+     - overflow
+     - A hit of some channel with coarse time in the window's crossings may
+       have been dropped at a full buffer
+   * - 25
+     - ecc
+     - A stored word with an uncorrectable error was discarded while this
+       window was read; it may have been one of its hits
+   * - 26
+     - lost
+     - One or more triggers were lost since the previous event's trigger
+   * - 27
+     - unaligned
+     - The trigger came while the aligned bit was clear
+   * - 28
+     - incomplete
+     - The trigger came within ``offset + latency`` crossings after a
+       configuration load that raised the offset
+   * - 29
+     - reserved
+     - Never
+
+A trigger is lost when 16 triggers already wait for dispatch. It is counted,
+its event number is used up, and the next event that is not lost carries the
+lost flag.
+
+The window is complete once the BX count has reached ``S + width - 1 +
+latency + 2``. The first hit word of a trigger that finds no earlier event
+pending and a complete window is written into the readout FIFO within 13
+cycles of the edge that samples ``fc_trigger``. The FIFO presents a word on
+``ro_data`` exactly four cycles after the cycle in which it was written when
+it holds no earlier word and ``ro_ready`` is 1, so at the port the first hit
+word is presented at most 17 cycles after that edge.
+
+Within an event the block writes one hit word a cycle, for any spread of the
+hits over the channels, as long as the readout FIFO has room. Between two
+events a group rewinds its channels to the second window's start, which costs
+at most 10 cycles from the last hit word of one event to the first hit word of
+the next when the windows overlap.
+
+5 Readout stream
+================
+
+``ro_data`` and ``ro_valid`` come from flip-flops. Once ``ro_valid`` is 1 the
+word holds until it is taken. With ``ro_ready`` held at 1 the stream carries
+one word a cycle. ``ro_ready`` with the FIFO empty does nothing. ``ro_valid``
+is 0 while the core is in reset and in the cycle in which the reset ends. The
+readout FIFO holds 512 words, and a full FIFO stalls the event builder, whose
+channel buffers then fill and drop hits.
+
+6 Registers
+===========
+
+The registers are 32 bits wide at byte addresses aligned to four. An address
+with bits 1:0 not zero, or one not listed, answers ``SLVERR`` (``bresp`` or
+``rresp`` ``10``), writes nothing and reads zero. Byte strobes apply to every
+writable register. Fields not listed read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0xCE5B0001
+     - Block identifier and revision
+   * - 0x04
+     - ``WINDOW_OFFSET``
+     - RW
+     - 9:0
+     - 40
+     - Window offset, BX
+   * - 0x08
+     - ``WINDOW_WIDTH``
+     - RW
+     - 7:0
+     - 8
+     - Window width, BX
+   * - 0x0C
+     - ``HIT_LATENCY``
+     - RW
+     - 7:0
+     - 16
+     - Hit latency, BX
+   * - 0x10
+     - ``ORBIT_LENGTH``
+     - RW
+     - 11:0
+     - 3564
+     - Orbit length ``L``, BX
+   * - 0x14
+     - ``STATUS``
+     - RO
+     - 0, 1, 8:4
+     -
+     - Bit 0 aligned, bit 1 configuration copy equal to the registers, bits
+       8:4 triggers waiting (0 to 16)
+   * - 0x18
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0
+     -
+     - Writing 1 clears every counter
+   * - 0x1C
+     - ``ECC_INJECT``
+     - RW
+     - 0, 1, 6:4
+     - 0
+     - Bit 0 arm, bit 1 double, bits 6:4 group. Bit 0 reads 1 until the
+       corrupted word has been written, then 0
+   * - 0x20
+     - ``UPSET_INJECT``
+     - WO
+     - 0
+     -
+     - Writing 1 inverts bit 0 of one copy of the BX counter for one cycle
+   * - 0x40
+     - ``TRIGGER_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Triggers sampled, lost ones included
+   * - 0x44
+     - ``TRIGGER_LOST_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Triggers lost at a full queue
+   * - 0x48
+     - ``HIT_DROP_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Hits dropped at a full channel buffer
+   * - 0x4C
+     - ``ECC_SINGLE_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Stored words read with one bit corrected
+   * - 0x50
+     - ``ECC_DOUBLE_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Stored words read with an uncorrectable error
+   * - 0x54
+     - ``UPSET_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Cycles in which some voter saw its copies disagree
+   * - 0x58
+     - ``EVENT_COUNT``
+     - RO
+     - 15:0
+     - 0
+     - Trailers written
+
+Counters saturate at 0xFFFF. They belong to the core domain: a core reset
+clears them and an AXI reset does not. The configuration registers belong to
+the AXI domain: an AXI reset returns them to their reset values and a core
+reset does not.
+
+The valid ranges are ``1 <= L <= 4095`` and ``offset + width + latency + 8 <
+L/2``. Other settings are not supported.
+
+7 Configuration copy
+====================
+
+The core works with its own copy of offset, width, latency and orbit length.
+The copy follows the registers in every cycle in which no trigger waits or is
+in flight and the AXI domain is out of reset. A configuration written while
+triggers are pending therefore applies from the first trigger sampled after
+they have all been written out, and a trigger sampled within 8 cycles after
+the write's response may use either value. A load that raises the offset
+flags the triggers of the next ``offset + latency`` crossings incomplete.
+``STATUS`` bit 1 shows whether the copy equals the registers.
+
+8 Requests that meet
+====================
+
+The outcome of requests that meet on one address or resource is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two channels of a group with hits in the same cycle
+     - Both are accepted into their input buffers. The arbiter writes them in
+       round-robin order; their order in the SRAM does not show at the ports.
+   * - A hit to a full channel buffer
+     - Accepted, dropped, counted in ``HIT_DROP_COUNT``; every event whose
+       window overlaps the group's dropped times is flagged overflow.
+   * - ``fc_trigger`` with ``fc_bcr`` at one edge
+     - The trigger has time 0 of the new orbit.
+   * - ``fc_trigger`` with ``fc_ecr`` at one edge
+     - The trigger has event number 0.
+   * - A trigger while 16 wait
+     - Lost and counted; its event number is used; the next event is flagged
+       lost.
+   * - AXI write and read of one register at one edge
+     - The read returns the value before the write.
+   * - AXI write address and write data in different cycles
+     - The write takes place once both have been taken; order is free.
+   * - A configuration write while triggers are pending
+     - Applies after they are written out (section 7).
+   * - A counter read in the cycle it counts
+     - The read returns the count before that cycle's increment, which shows
+       in the next read.
+   * - ``ECC_INJECT`` written while hits are being written
+     - The corruption goes to the first word of the group written at least
+       four core cycles after the write's response; earlier words are intact.
+   * - ``ro_ready`` with the FIFO empty
+     - No transfer; ``ro_valid`` stays 0.
+   * - The first cycle after the core reset ends
+     - Fast commands are sampled from edge ``r + 1`` (section 9), and
+       ``ch_ready`` is 1 after that edge, so a hit can be taken at edge
+       ``r + 2``.
+   * - The first cycle after the AXI reset ends
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1 after
+       ``axi_clk`` edge ``r + 1``, and a request is taken at the next edge.
+
+9 Resets
+========
+
+``rst_n`` and ``axi_rst_n`` act at once when asserted and are released through
+two-stage synchronizers. A domain's reset ends at edge ``r``, the second
+rising edge of its clock after the reset input rises, and its flip-flops first
+load at edge ``r + 1``. No port takes a transfer while the logic behind it is
+in reset: ``ch_ready``, ``ro_valid`` and the AXI ready outputs are 0, and fast
+commands are ignored. In test mode the synchronizers are bypassed.
+
+A core reset alone empties the channel buffers, the input buffers, the
+trigger queue, every window and event in flight and the readout FIFO, clears
+the BX count, the event number, the aligned bit and the counters, and keeps
+the configuration registers. The core's copy is loaded again from the
+registers once the reset ends.
+
+An AXI reset alone returns the configuration registers to their reset values
+and ends any AXI transfer without a response. The core runs on with its copy
+and loads the reset values when it is next idle after the AXI reset ends.

@@ -1,0 +1,319 @@
+.. ============================================================================
+.. specification.rst  Cursa-EVB block specification
+.. ============================================================================
+
+========================================
+Cursa-EVB specification
+========================================
+
+1 Design
+========
+
+Cursa-EVB is the trigger-matching event builder of a 32-channel drift-tube TDC
+readout ASIC in IHP SG13G2. Hits enter from the channel array on the north
+edge, are coded with SEC-DED and stored in eight channel-buffer SRAMs, four
+channels to a memory. Triggers from the fast-command decoder open time
+windows. Eight matcher groups and a 32-way merge tree pass each window's hits
+earliest first to the packer, which frames them into events in a ninth SRAM,
+the readout FIFO. The chip's serializer in the south-west notch of the outline
+drains that FIFO over a 32-bit valid/ready stream at one word per four cycles.
+Configuration and status are reached over AXI4-Lite from the slow-control
+block on the east.
+
+The block is implemented flat as one level, ``cursa_evb``. The narrow
+revision, ``cursa_evb_narrow``, is an ECO of the same netlist in an outline
+that gives up the east 4% of the width.
+
+The ports, word formats, registers and the outcome of every request that can
+meet another are given in the interface description. The units, their ports
+and the cycle rules that join them are given in the unit design. This
+document states the architecture, the clocking, the floorplan and the budgets
+that those two documents follow.
+
+2 Function
+==========
+
+2.1 Hit path
+------------
+
+Each channel port has a two-entry skid buffer. For each group of four channels
+a round-robin write arbiter takes one hit a cycle, adds the aligned bit, codes
+the 26 bits into 32 with an extended Hamming code and writes them into the
+channel's 128-entry circular buffer, a quarter of the group's two-port
+512x32 SRAM (port A writes, port B reads). A buffer holds 127 hits. It is full
+when its write pointer would reach the oldest entry that the matcher still
+needs, the lowest of its read pointer and its marks. A hit that arrives at a
+full buffer is accepted, dropped and counted, and the group records the
+earliest and latest coarse time that it has dropped.
+
+2.2 Trigger and window
+----------------------
+
+The BX counter advances every third core cycle and wraps at the programmed
+orbit length (3564 by default). ``fc_bcr`` clears it and restarts the
+divide-by-three phase. A trigger takes the BX count as its time ``T`` and
+opens the window that starts at ``T - offset`` and spans ``width`` crossings,
+all modulo the orbit length, so that a borrow adds the orbit length back. The
+trigger queue holds 16 triggers; a seventeenth is lost, counted and flagged.
+Triggers are at least one crossing apart, so window starts never decrease
+while the configuration is unchanged.
+
+A triplicated aligned bit is cleared by the core reset and set by the first
+``fc_bcr``. While it is clear the groups discard every head and every trigger
+gives an empty event flagged unaligned. This keeps a core reset alone from
+matching hits against a BX count that has restarted while the TDC's own
+counters ran on.
+
+The core uses its own copy of offset, width, hit latency and orbit length. It
+follows the AXI registers only while no trigger is queued or in flight and the
+AXI domain is out of reset, so a window start never moves backwards under a
+configuration change and an AXI reset never reaches a window mid-cycle. A
+trigger within the new offset plus hit latency after a load that raised the
+offset is flagged incomplete, because hits older than the previous idle
+threshold may already have been discarded.
+
+2.3 Matcher and marks
+---------------------
+
+Each channel keeps a read pointer, a prefetch queue of four decoded words and
+``OPEN_WINDOWS`` marks. Every word carries its window flags, computed as it
+leaves the decoder and again when a window is dispatched, so the select reads
+flags only. While the current window is read, the first time a channel's head
+reaches a later window's start its pointer is saved as that window's mark.
+The last mark slot holds the mark for the earliest start that any window not
+yet tracked can have, the last tracked start plus one crossing; a new window
+that takes over a slot starts from that mark, a safe lower bound. When a
+window is closed each channel rewinds to the next window's mark, or stays
+where it is if it has not yet reached that start. Heads older than the current
+start are discarded one a cycle in each group.
+
+While no window is tracked the last slot follows the read pointer, and the
+groups discard heads older than the idle threshold, the earliest start that a
+trigger sampled now could open. The threshold travels through the same
+dispatch and broadcast registers as the windows, so a discard never overtakes
+a trigger already in the pipeline.
+
+Each group opens and closes windows on its own and marks the end of each
+window with an end marker in its output stream, so no signal reloads 32
+pointers across the die in one cycle. The group's earliest-of-four select, pop
+and next-address update take one cycle, and four prefetched words cover the
+four-cycle loop from a pop to the next selectable word.
+
+2.4 Merge tree and packer
+-------------------------
+
+The merge tree follows the floorplan. Level one is each group's select. Two
+region nodes merge groups 0 to 2 in the north band and groups 3 to 5 in
+channel BC, and the root beside the packer merges the two regions and groups 6
+and 7. Each node has an elastic buffer on each input, advances when each input
+holds a hit or an end marker, and sends the earliest hit, ties going to the
+lower channel. Credits travel back registered, so no stall passes
+combinationally up the tree. Within an event one hit a cycle is sustained for
+any spread of the hits over the channels while the FIFO has room.
+
+The packer writes headers and trailers in window order from a queue of
+``OPEN_WINDOWS`` headers, and writes a header only after the previous event's
+trailer. Between events each group rewinds and refills four channels through
+one read port, which costs at most 10 cycles.
+
+2.5 Fault tolerance
+-------------------
+
+Counters and state machines are triplicated with majority voting, and every
+copy reloads from the vote in each cycle, so a single upset is repaired at the
+next edge. Every voter reports a disagreement, which the upset counter counts.
+Stored hits are SEC-DED coded: a single error is corrected and counted, a
+double error drops the word, is counted and flags the event being read. This
+follows the practice of the FE-I4 end-of-chain logic, in which all counters
+are triplicated and all data is Hamming coded ("A new generation pixel chip:
+FEI4", sections "Complex global digital operations" and "About fault
+tolerance").
+
+3 Clocks, resets and modes
+==========================
+
+The clocks are listed below. Both come from the chip's clock multiplier and
+are related in phase, ``axi_clk`` rising on every second edge of ``clk``. The
+block takes the divided clock itself at its boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.3167 ns (120.24 MHz)
+     - Everything but the AXI4-Lite slave and its registers
+   * - ``axi_clk``
+     - 16.6334 ns (60.12 MHz)
+     - AXI4-Lite slave and configuration registers
+
+Paths between the two clocks are timed as synchronous, single-cycle at
+8.3167 ns, so the configuration, counters and requests cross without
+synchronizers. The two clock trees are balanced against each other.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+asserted asynchronously and released through a two-stage synchronizer. What a
+reset of one domain alone does is given in the interface description, section
+9.
+
+The modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - Functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - Both 50 ns (20 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - Functional periods
+
+In test mode the reset synchronizers are bypassed and every clock gate is
+enabled by ``scan_en``. Eight scan chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``, six on ``clk`` and two on ``axi_clk``, none mixing the two.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper.
+
+4 Memories
+==========
+
+All nine SRAMs are ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 by 219.77 um
+each. Their signal pins lie on one long edge in Metal2, and they block Metal1
+to Metal4. The datasheet figures that shape the design are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow 1.08 V 125 C
+     - Fast 1.32 V -55 C
+   * - Clock to read data
+     - 6.56 to 6.72 ns
+     - 2.39 to 2.44 ns
+   * - Hold on data and address inputs
+     - up to 1.03 ns
+     - up to 0.40 ns
+   * - Setup on enables and address
+     - up to 0.85 ns
+     - up to 0.45 ns
+
+At 8.3167 ns with 0.25 ns of uncertainty and a 5% derate, a read leaves about
+0.9 ns. Read data is therefore captured in a flip-flop at the macro's pins
+with no logic before it, and the SRAM clock pins are planned to arrive about
+0.5 ns before the mean register clock, which also eases the input hold.
+
+5 Floorplan
+===========
+
+The outline is an L whose bounding box is about 1.6 times as wide as tall,
+with a notch in the south-west corner for the serializer. The SRAMs stand in
+three columns and three rows with their pins facing the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Column 1
+     - Column 2
+     - Column 3
+   * - A
+     - MX, pins north
+     - Group 0
+     - Group 1
+     - Group 2
+   * - B
+     - R0, pins south
+     - Group 3
+     - Group 4
+     - Group 5
+   * - C
+     - R0, pins south
+     - Readout FIFO
+     - Group 6
+     - Group 7
+
+The north band above row A holds every channel input and write arbiter and the
+whole of groups 0 to 2 with their region node. Channel BC between rows B and C
+holds groups 3 to 5 and their region node. The south band holds groups 6 and
+7, the trigger unit, the root node and the packer. The strip between the
+readout FIFO and the notch holds the FIFO control and the stream registers,
+and the east strip beyond column 3 holds the slow control. Rows A and B stand
+back to back 20 um apart. Cells are kept out of the two column gaps, which
+carry the write streams and the group outputs across the SRAM rows.
+
+Pins are placed by edge: channel ports on the north edge in channel order
+from the west, fast commands on the south edge east of the notch, the readout
+stream on the notch edges near the inner corner, AXI4-Lite on the east edge,
+and clock, reset and test on the west edge. North and south pins stay west of
+86.4% of the base width, the eastern tenth of the narrow outline, so that they
+keep their coordinates in the narrow revision.
+
+Signals route on Metal1 to Metal5. The power grid has standard-cell rails on
+Metal1, horizontal straps on Metal5 that also cross the SRAMs' Metal4 supply
+pins, and vertical straps on TopMetal1, which carries the block's supply pins.
+TopMetal2 belongs to the chip.
+
+6 Budgets
+=========
+
+The port budgets are given below, counted from the mean clock arrival at the
+registers at the slow corner (1.08 V, 125 C). Every port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+   * - Channels (``ch_``)
+     - ``clk``
+     - 3.3 ns
+   * - Fast commands (``fc_``)
+     - ``clk``
+     - 4.2 ns
+   * - Readout stream (``ro_``)
+     - ``clk``
+     - 3.7 ns
+   * - AXI4-Lite (``s_axi_``)
+     - ``axi_clk``
+     - 7.5 ns
+
+Timing is met at the slow corner with 0.25 ns of setup and 0.05 ns of hold
+uncertainty, a 5% derate, propagated clocks and scan flip-flops in place, and
+hold at the fast corner too. Static IR drop is at most 3% of the supply on
+each rail, shared between this block and the chip's grid above it.
+
+7 Verification
+==============
+
+A reference model of the whole block, written from the interface description,
+predicts every event from the hits, triggers and configuration. The
+self-checking testbench drives the ports, compares every readout word with the
+model and prints three figures:
+
+- ``readout_words_per_kcycle``: words taken per 1000 cycles while the
+  serializer takes one word in every four-cycle slot, over a whole number of
+  slots (at least 250);
+- ``merge_hits_per_kcycle``: hit words per 1000 cycles over the spans of
+  events, from each event's first hit word to its last, while the FIFO has
+  room (at least 1000);
+- ``first_hit_cycles``: the worst latency from the edge that samples
+  ``fc_trigger`` to the write of the first hit word into the readout FIFO, for
+  triggers that find no earlier event pending and a complete window (at most
+  13).
+
+The matcher's mark and rewind rules are checked in two Murphi models before
+their RTL, one of the protocol and one of a group's pipeline cycle by cycle.

@@ -1,0 +1,518 @@
+.. ============================================================================
+.. units.rst  Unit interfaces and pipeline of the event builder
+.. ============================================================================
+
+=======================================
+Cursa-EVB unit design
+=======================================
+
+This document fixes the units of ``cursa_evb``, their ports and the cycle
+behaviour that joins them. The behaviour seen at the block's ports is given in
+the specification and in the interface description. Where a rule below and the
+specification disagree, the specification wins and this document is corrected.
+
+1 Hierarchy
+===========
+
+The units, their modules and instance names are listed below. Every module
+sits in ``rtl/`` in a file of its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Count
+     - Function
+   * - ``u_core_reset``, ``u_axi_reset``
+     - ``cursa_reset_sync``
+     - 2
+     - Asynchronous assertion, two-stage release, bypass in test mode
+   * - ``u_group_0`` .. ``u_group_7``
+     - ``cursa_group``
+     - 8
+     - Four channels: inputs, write arbiter, channel buffer, matcher
+   * - ``u_group_G.u_input_C``
+     - ``cursa_channel_input``
+     - 32
+     - Two-entry skid buffer at the channel port
+   * - ``u_group_G.u_write``
+     - ``cursa_write_arbiter``
+     - 8
+     - Round-robin, write pointers, full test, drops, encoder, injection
+   * - ``u_group_G.u_buffer``
+     - ``cursa_sram_2p``
+     - 8
+     - Wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (instance ``u_sram``)
+   * - ``u_group_G.u_matcher``
+     - ``cursa_matcher_group``
+     - 8
+     - Read pointers, marks, prefetch, window tests, earliest-of-four select
+   * - ``u_trigger``
+     - ``cursa_trigger_unit``
+     - 1
+     - BX and event counters, queue, window dispatch, configuration copy
+   * - ``u_window_bus_0``, ``u_window_bus_1``
+     - ``cursa_pipe``
+     - 2
+     - Broadcast register stages of the window bus
+   * - ``u_region_0``, ``u_region_1``, ``u_root``
+     - ``cursa_merge_node``
+     - 3
+     - Registered earliest-first merge with elastic input buffers
+   * - ``u_region_link``
+     - ``cursa_merge_link``
+     - 1
+     - Wire stage from the north band to the south band
+   * - ``u_packer``
+     - ``cursa_packer``
+     - 1
+     - Header queue, header, hits and trailer into the readout FIFO
+   * - ``u_readout_fifo``
+     - ``cursa_readout_fifo``
+     - 1
+     - Readout FIFO on the ninth SRAM (``u_buffer.u_sram``), stream output
+   * - ``u_counters``
+     - ``cursa_status_counters``
+     - 1
+     - Triplicated saturating status counters, core domain
+   * - ``u_slow_control``
+     - ``cursa_slow_control``
+     - 1
+     - AXI4-Lite slave and registers, ``axi_clk`` domain
+
+Shared building blocks are ``cursa_tmr_reg`` (triplicated register with
+voter), ``cursa_clock_gate`` (wrapper of ``sg13g2_slgcp_1``),
+``cursa_secded_encode`` and ``cursa_secded_decode``, ``cursa_sync``
+(two-stage synchronizer) and ``cursa_pipe`` (register stages).
+
+2 Conventions
+=============
+
+Every flip-flop of the core is reset asynchronously by ``core_rst_n``, the
+output of ``u_core_reset``. Every flip-flop of the AXI domain is reset by
+``axi_rst_sync_n`` from ``u_axi_reset``. Flip-flops without a reset cost a tie
+cell each, so every register has one, SRAM data aside.
+
+A counter or a state machine is a ``cursa_tmr_reg``. Its three copies load
+``en ? d : vote`` on every edge, so a single upset is repaired in one cycle.
+``upset`` is 1 in a cycle in which the copies disagree. ``inject`` inverts bit
+0 of copy 0 for one cycle and exists for the upset test of the slow control.
+The three copies carry ``(* keep *)`` and must survive synthesis as three
+flip-flops a bit.
+
+A valid/credit link moves one word in a cycle in which ``valid`` is 1. The
+sender starts with as many credits as the receiver has buffer entries and
+spends one a word. The receiver returns one credit, registered, for each
+entry it frees. No ready signal travels back combinationally.
+
+Times are in bunch crossings (BX) modulo the orbit length ``L``. For two times
+``a`` and ``b``, ``dist(a, b) = (a - b) mod L``. Time ``a`` has reached ``b``
+when ``dist(a, b) < L/2`` (``L/2`` is ``L >> 1``), and lies before ``b``
+otherwise.
+
+3 Word formats inside the core
+==============================
+
+Hit as stored (26 bits, before coding):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 25
+     - ``aligned``: the aligned bit was set when the hit was written
+   * - 24:13
+     - coarse time (BX)
+   * - 12:8
+     - fine time
+   * - 7:0
+     - width
+
+The stored word is this hit coded by ``cursa_secded_encode`` into 32 bits: an
+extended Hamming (32,26) code, data bits in the non-power-of-two positions 3,
+5, 6, 7, 9 .. 31 of a 31-bit Hamming word (position 1 is bit 0), check bits at
+positions 1, 2, 4, 8 and 16, and the overall parity of all 31 in bit 31.
+``cursa_secded_decode`` returns the corrected data, ``single`` (one bit
+corrected, check bits included) and ``double`` (two bits in error, data not
+usable).
+
+Merge word (45 bits), the payload of every link from a group to the packer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 44
+     - ``end``: end marker of the current window
+   * - 43:42
+     - flags of an end marker: bit 43 ECC, bit 42 overflow (0 in hits)
+   * - 41:30
+     - ``offset``: ``dist(coarse, window start)``, 0 in end markers
+   * - 29:25
+     - channel number 0 to 31
+   * - 24:0
+     - hit: coarse, fine, width as in the port word
+
+The merge key is bits 41:25, that is offset, fine time and channel, compared
+as one unsigned number. Two hits never have equal keys, because the channel
+is part of it, so the lower channel wins a tie in time.
+
+4 Window bus
+============
+
+The trigger unit drives the window bus every cycle. It passes through
+``u_window_bus_0`` and ``u_window_bus_1`` (one register stage each, cycles 3
+and 4 of the first-hit budget) and reaches every group in cycle 5 of a
+trigger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``win_valid``
+     - 1
+     - A window is dispatched; it takes the next slot in dispatch order
+   * - ``win_start``
+     - 12
+     - Window start, BX
+   * - ``win_width``
+     - 8
+     - Window width, BX (0 gives an empty window)
+   * - ``win_complete``
+     - OPEN_WINDOWS
+     - Per slot: no further hit for that slot's window can arrive
+   * - ``idle_threshold``
+     - 12
+     - Earliest start that a trigger sampled now could open
+   * - ``orbit``
+     - 12
+     - Orbit length ``L`` of the core's configuration copy
+
+Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
+current window is the slot after the last one it closed. Since the
+configuration copy is only loaded while no window is in flight, ``orbit`` is
+constant while any group tracks a window.
+
+The trigger unit sets ``win_complete[s]`` once the BX count has reached
+``start + width - 1 + latency + 2`` and holds it until the slot is dispatched
+again. The two crossings beyond the plan's figure cover the write path from
+the channel port to the write pointer that the matcher sees, which takes at
+most nine cycles (skid buffer, four-way arbitration, encode, two row-crossing
+stages, SRAM write).
+
+5 Units
+=======
+
+5.1 Channel input
+-----------------
+
+``cursa_channel_input`` registers one channel port: a two-entry skid buffer
+whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
+while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
+``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
+``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``.
+
+5.2 Write arbiter
+-----------------
+
+Ports of ``cursa_write_arbiter``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``hit_valid``, ``hit_data``, ``hit_pop``
+     - in, in, out
+     - 4, 4x25, 4
+     - From the four channel inputs of the group
+   * - ``aligned``
+     - in
+     - 1
+     - Aligned bit of the trigger unit
+   * - ``oldest``
+     - in
+     - 4x7
+     - Oldest entry each channel still needs, from the matcher (may lag)
+   * - ``inject_arm``, ``inject_double``
+     - in
+     - 1, 1
+     - One-cycle request: corrupt the next written word (one or two bits)
+   * - ``write_en``, ``write_addr``, ``write_data``
+     - out
+     - 1, 9, 32
+     - SRAM port A; the address is ``{channel[1:0], pointer[6:0]}``
+   * - ``write_pointer``
+     - out
+     - 4x7
+     - Per channel, the entry after the last one written to the SRAM
+   * - ``drop_valid``, ``drop_time``
+     - out
+     - 1, 12
+     - A hit was dropped at a full buffer, with its coarse time
+   * - ``inject_done``
+     - out
+     - 1
+     - The corrupted word has been written
+   * - ``upset``
+     - out
+     - 1
+     - OR of the voters inside
+
+It serves one channel a cycle, round-robin from the channel after the one last
+served. A channel is full when its write pointer plus one equals ``oldest``
+(127 usable entries). A hit for a full channel is popped and dropped; others
+are encoded and written. ``write_pointer`` moves only once the SRAM write has
+been clocked, so the matcher never reads an entry before it is written. A
+stale ``oldest`` only makes the full test earlier, never later. Injection
+inverts bit 0 of the code word, or bits 0 and 1 for a double error, in the
+first word written after the request. Write pointers are ``cursa_tmr_reg``.
+
+The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
+for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
+SRAM pins.
+
+5.3 Channel buffer
+------------------
+
+``cursa_sram_2p`` wraps the SRAM. Port A writes (``a_write``, ``a_addr``,
+``a_data``). Port B reads: ``b_read`` and ``b_addr`` presented in cycle
+``r`` give ``b_q`` in cycle ``r + 2``, from a flip-flop at the macro's pins
+with no logic before it. The byte-mask inputs are tied to ones, the BIST
+inputs to zero, ``A_DLY`` and ``B_DLY`` to one.
+
+5.4 Matcher group
+-----------------
+
+Ports of ``cursa_matcher_group``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - window bus
+     - in
+     - see section 4
+     - After the two broadcast stages
+   * - ``aligned``
+     - in
+     - 1
+     - While 0, every head is discarded
+   * - ``write_pointer``
+     - in
+     - 4x7
+     - From the write arbiter (may lag)
+   * - ``oldest``
+     - out
+     - 4x7
+     - Oldest entry each channel still needs
+   * - ``drop_valid``, ``drop_time``
+     - in
+     - 1, 12
+     - Dropped hits of the group (may lag by at most three cycles)
+   * - ``read_en``, ``read_addr``, ``read_data``
+     - out, out, in
+     - 1, 9, 32
+     - SRAM port B through ``cursa_sram_2p``
+   * - ``out_valid``, ``out_word``, ``out_credit``
+     - out, out, in
+     - 1, 45, 1
+     - Link to the region node or root
+   * - ``ecc_single``, ``ecc_double``
+     - out
+     - 1, 1
+     - One-cycle pulses per decoded word with that outcome
+   * - ``upset``
+     - out
+     - 1
+     - OR of the voters inside
+
+State of each channel ``c`` (four per group):
+
+- read pointer ``rp`` (``cursa_tmr_reg``): address of the head, the oldest word
+  not yet popped or discarded;
+- prefetch queue of four decoded words, with reads in flight counted in, each
+  word holding its hit and its flags against every tracked window;
+- one mark for each pending window and one future mark: a pointer and a set
+  bit each.
+
+A group tracks up to ``OPEN_WINDOWS`` windows: the current one and up to
+``OPEN_WINDOWS - 1`` pending ones, in dispatch order. A channel has
+``OPEN_WINDOWS`` mark slots: one for each pending window and the last, the
+future mark. The future mark belongs to time ``last tracked start + 1``, the
+earliest start that any window not yet tracked can have.
+
+Per word and window ``w`` (start ``S``, width ``W``) the flags are:
+``before`` (the time lies before ``S``), ``inside`` (``dist(t, S) < W``) and
+``after`` (reached ``S`` and not inside). For the future mark only ``reached``
+is kept. Flags are computed when a word leaves the decoder and again, for the
+words already held, in the cycle after a window arrives on the bus. The
+select reads flags only.
+
+Rules, applied every cycle:
+
+1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
+   ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
+   reported a double error, or when it lies before the current start (before
+   ``idle_threshold`` while no window is tracked). At most one head a group
+   is discarded in a cycle. A double error discarded while a window is
+   current sets that window's ECC flag.
+2. **Ready.** A channel is ready when its head is present and not to be
+   discarded, or when it is empty (``rp`` equals the lagged write pointer)
+   and the current window is complete. A channel is done when its head is
+   ``after`` the current window, or when it is empty and the window complete.
+3. **Select.** When every channel is ready and a credit is free, the group
+   sends the ``inside`` head with the smallest key and pops it, or, if every
+   channel is done, sends the end marker with the window's flags. Select, pop
+   and the next-address update take one cycle.
+4. **Marks.** In every cycle in which a head is present, each pending window
+   whose mark is clear and whose start the head has reached takes ``rp`` as
+   its mark, and the future mark does the same for its own time. Marks are
+   set in window order, so the set marks form a prefix.
+5. **New window.** A window arriving on the bus becomes current if the group
+   tracks none, and pending otherwise. A new pending window takes its mark
+   from the future mark (value and set bit), a safe lower bound, and the
+   future mark's time moves to the new start plus one.
+6. **Close.** After the end marker is sent, each channel rewinds: ``rp``
+   takes the next window's mark if that mark is set, and otherwise stays.
+   The marks move down one slot, the prefetch queue is emptied, reads in
+   flight are ignored on return, and the next window becomes current. Then
+   heads older than the new start are discarded by rule 1.
+7. **Idle.** While no window is tracked, the future mark follows ``rp`` and
+   its set bit is clear, so it never pins the buffer.
+8. **Oldest.** ``oldest`` is the first set mark of the pending windows, else
+   the future mark if it is set and no window is pending, else ``rp``,
+   whichever of these and ``rp`` lies furthest behind the write pointer.
+9. **Fetch.** One read a cycle on port B, to a channel whose prefetch queue
+   and reads in flight hold fewer than four words and which has unread
+   entries, round-robin. A pop in cycle ``p`` updates ``rp`` at the end of
+   ``p``; the read is presented in ``p+1``, captured at the macro pins at the
+   end of ``p+2``, decoded in ``p+3``, and the word can be selected in
+   ``p+4``. Four prefetched words keep one channel popping every cycle.
+10. **Overflow.** The group keeps the earliest and latest coarse time it has
+    dropped. An end marker has its overflow flag set when the window overlaps
+    that range. The range is cleared once the current start, or the idle
+    threshold, has passed its latest time.
+
+The cost of a close, from the cycle the end marker is sent to the first select
+of the next window, is at most ``REWIND_CYCLES = 10`` cycles; the
+specification states this bound.
+
+5.5 Merge tree
+--------------
+
+``cursa_merge_node`` has ``INPUTS`` links in (3 or 4), each into an elastic
+buffer of ``DEPTH`` entries (credits returned, registered), and one registered
+link out. It advances when every input buffer holds a word and an output
+credit is free: it sends the hit with the smallest key and pops it, or, when
+every input holds an end marker, pops all of them and sends one end marker
+whose flags are the OR of theirs. ``u_region_0`` merges groups 0 to 2,
+``u_region_1`` groups 3 to 5, and ``u_root`` merges the two regions and groups
+6 and 7. ``cursa_merge_link`` is one register stage on a link, with the
+credit return registered too; the root's buffer on that input is one entry
+deeper.
+
+5.6 Packer
+----------
+
+``cursa_packer`` takes header requests from the trigger unit into a queue of
+``OPEN_WINDOWS`` entries (event number, trigger BX, flags lost, unaligned,
+incomplete, and ``no_window`` for an event without a window). It writes the
+header, then, unless ``no_window`` is set, each hit from the root until the
+root's end marker, then the trailer, whose flags are the header entry's and
+the end marker's. A header is written only after the previous trailer. At the
+trailer it pulses ``retire`` to the trigger unit. It writes the readout FIFO
+on a valid/credit link and holds the root with credits. The hit counter is a
+``cursa_tmr_reg``.
+
+5.7 Readout FIFO
+----------------
+
+``cursa_readout_fifo`` writes port A of its SRAM from the packer and reads
+port B into a capture flip-flop at the macro pins and an output stage that
+drives ``ro_data`` and ``ro_valid`` from flip-flops. A word written in cycle
+``w`` is presented on ``ro_data`` from cycle ``w + 4`` when the FIFO holds no
+earlier word and ``ro_ready`` is 1. With ``ro_ready`` held at 1 the stream
+moves one word a cycle. The pointers are ``cursa_tmr_reg``. It returns one
+credit to the packer for each word read out of the SRAM. ``ro_valid`` is 0
+while ``core_rst_n`` is asserted.
+
+5.8 Trigger unit
+----------------
+
+``cursa_trigger_unit`` registers ``fc_trigger``, ``fc_bcr`` and ``fc_ecr`` at
+the pins (cycle 0; inputs are ignored in reset). In cycle 1 it stamps a
+trigger with the BX count and the event number, computes the window start and
+puts it in the 16-entry queue or, with the queue empty, bypasses it. In cycle
+2 the dispatch register sends the header request to the packer and, for an
+aligned event, the window onto the bus. A window is dispatched only while
+fewer than ``OPEN_WINDOWS`` events are in flight (dispatched, trailer not yet
+written). The BX counter, its divide-by-three phase, the event counter, the
+aligned bit, the queue pointers and the in-flight count are
+``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
+follows the AXI registers in every cycle in which the queue is empty, nothing
+is in flight or being stamped, and the AXI domain is out of reset (seen
+through a ``cursa_sync``). When a load raises the offset, a countdown of new
+offset plus latency crossings starts, and triggers stamped while it runs are
+flagged incomplete.
+
+5.9 Status counters and slow control
+------------------------------------
+
+``cursa_status_counters`` holds the 16-bit saturating counters of the
+register map as ``cursa_tmr_reg``, counts the pulses of the units (several
+in one cycle add up), and clears on ``core_rst_n`` or a clear request.
+
+``cursa_slow_control`` is the AXI4-Lite slave on ``axi_clk`` with the
+configuration and injection registers. It reads counters and status straight
+from core flip-flops, because the two clocks are synchronous and every path
+between them is timed single-cycle. Requests to the core (counter clear, ECC
+injection, upset injection) are toggles that the core turns into one-cycle
+pulses. The configuration registers sit behind a ``cursa_clock_gate`` enabled
+by a register write.
+
+6 First-hit pipeline
+====================
+
+The cycles of a trigger that finds no earlier event pending and a complete
+window are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ``fc_trigger`` in the pin flip-flop
+   * - 1
+     - BX stamp, window start, queue bypass
+   * - 2
+     - Dispatch register, header request to the packer
+   * - 3, 4
+     - Window bus stages
+   * - 5
+     - Window test of every held word in the group
+   * - 6
+     - Group select into the region node's buffer
+   * - 7
+     - Region node
+   * - 8
+     - Link stage from the north band
+   * - 9
+     - Root node
+   * - 10
+     - Packer word register
+   * - 11
+     - Readout FIFO port A write
+   * - 15
+     - Word presented on ``ro_data``
