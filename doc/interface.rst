@@ -246,7 +246,7 @@ the next when the windows overlap.
 word holds until it is taken. With ``ro_ready`` held at 1 the stream carries
 one word a cycle. ``ro_ready`` with the FIFO empty does nothing. ``ro_valid``
 is 0 while the core is in reset and in the cycle in which the reset ends. The
-readout FIFO holds 512 words, and a full FIFO stalls the event builder, whose
+readout FIFO holds 515 words, and a full FIFO stalls the event builder, whose
 channel buffers then fill and drop hits.
 
 6 Registers

@@ -156,9 +156,10 @@ Merge word (45 bits), the payload of every link from a group to the packer:
    * - 24:0
      - hit: coarse, fine, width as in the port word
 
-The merge key is bits 41:25, that is offset, fine time and channel, compared
-as one unsigned number. Two hits never have equal keys, because the channel
-is part of it, so the lower channel wins a tie in time.
+The merge key is the offset (bits 41:30), the fine time (bits 12:8) and the
+channel (bits 29:25), in that order, compared as one 22-bit unsigned number.
+An end marker sorts after every hit. Two hits never have equal keys, because
+the channel is part of the key, so the lower channel wins a tie in time.
 
 4 Window bus
 ============
@@ -418,9 +419,13 @@ credit is free: it sends the hit with the smallest key and pops it, or, when
 every input holds an end marker, pops all of them and sends one end marker
 whose flags are the OR of theirs. ``u_region_0`` merges groups 0 to 2,
 ``u_region_1`` groups 3 to 5, and ``u_root`` merges the two regions and groups
-6 and 7. ``cursa_merge_link`` is one register stage on a link, with the
-credit return registered too; the root's buffer on that input is one entry
-deeper.
+6 and 7. ``cursa_merge_link`` is one register stage on a link, with the credit return
+registered too. Every buffer passes its input straight through when empty, so
+a node takes one cycle from its input link to its output register. A sender
+starts with at most as many credits as its receiver's buffer has entries.
+Every group starts with 3 (region buffers hold 3, root buffers 4), each region
+with 4, and the root with 2, the depth of the packer's input buffer. These are
+the least depths that leave no bubble in a measured stream of one hit a cycle.
 
 5.6 Packer
 ----------
@@ -439,13 +444,17 @@ on a valid/credit link and holds the root with credits. The hit counter is a
 ----------------
 
 ``cursa_readout_fifo`` writes port A of its SRAM from the packer and reads
-port B into a capture flip-flop at the macro pins and an output stage that
-drives ``ro_data`` and ``ro_valid`` from flip-flops. A word written in cycle
-``w`` is presented on ``ro_data`` from cycle ``w + 4`` when the FIFO holds no
-earlier word and ``ro_ready`` is 1. With ``ro_ready`` held at 1 the stream
-moves one word a cycle. The pointers are ``cursa_tmr_reg``. It returns one
-credit to the packer for each word read out of the SRAM. ``ro_valid`` is 0
-while ``core_rst_n`` is asserted.
+port B into a capture flip-flop at the macro pins and a four-entry output
+stage that drives ``ro_data`` and ``ro_valid`` from flip-flops. A word written
+in cycle ``w`` is presented on ``ro_data`` from cycle ``w + 4`` when the FIFO
+holds no earlier word and ``ro_ready`` is 1. With ``ro_ready`` held at 1 the
+stream moves one word a cycle, which is why ``ro_ready`` reaches the output
+stage's load select through logic (3.2 ns of slack against its 3.7 ns
+budget before wires). The SRAM holds 511 words, because 9-bit pointers cannot
+tell 512 from empty, and the FIFO 515 with its output stage. The packer starts
+with 511 credits and gets one back for each word read out of the SRAM. The
+pointers are ``cursa_tmr_reg``. ``ro_valid`` is 0 while ``core_rst_n`` is
+asserted.
 
 5.8 Trigger unit
 ----------------

@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk  ORFS settings of cursa_evb by flow stage
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = cursa_evb
+export DESIGN_NICKNAME = cursa_evb
+export PLATFORM        = ihp-sg13g2
+
+# RTL_FILES comes from the file list of design.json (flow.mk reads it)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/cursa_evb.sdc
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8316.7
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+include $(FLOW_SCRIPTS)/outline.mk
+
+OUTLINE = $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT)
+export DIE_AREA  = $(shell $(FLOW_SCRIPTS)/l_polygon.sh $(OUTLINE) 0)
+export CORE_AREA = $(shell $(FLOW_SCRIPTS)/l_polygon.sh $(OUTLINE) $(OUTLINE_CORE_MARGIN))
+
+export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export REMOVE_ABC_BUFFERS  = 1
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pin_place.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY = 0.60
+
+# Scan flip-flops are not yet stitched during global placement, and timing
+# driven placement then sizes against open scan inputs.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Chains 0 to 5 on clk and 6 and 7 on axi_clk, stitched by placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS           = clk 6 axi_clk 2
+export SCAN_NO_END           = *_reset.* *_sync.*
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+# The Liberty fanout limit of 8 binds the tree too
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.03
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,67 @@
+# ============================================================================
+# flow.mk  Implementation targets from RTL to placed database
+# ============================================================================
+
+# Work area, thread count and the database that later steps read
+FLOW_WORK    ?= build/cursa_evb
+FLOW_CORES   ?= 6
+FLOW_RESULTS  = $(FLOW_WORK)/results
+PLACED_ODB   ?= $(FLOW_RESULTS)/3_place.odb
+
+include flow/outline.mk
+
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# ORFS folders flattened, so that results/3_place.odb sits in the work area
+FLOW_ROOT = $(abspath $(FLOW_WORK))
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(FLOW_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
+         RESULTS_DIR=$(FLOW_ROOT)/results LOG_DIR=$(FLOW_ROOT)/logs \
+         REPORTS_DIR=$(FLOW_ROOT)/reports OBJECTS_DIR=$(FLOW_ROOT)/objects
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# Each ORFS stage writes its own database under $(FLOW_RESULTS), and make
+# restarts from the first one whose inputs changed.
+.PHONY: synth floorplan place flow-check flow-clean
+
+synth:
+	$(ORFS) synth
+
+# Floorplan, scan flip-flops, SRAMs and keep-outs, power grid
+floorplan:
+	$(ORFS) floorplan
+
+# Pins, global placement, chains, repair, legal placement, then the checks
+place:
+	$(ORFS) place
+	$(flow_checks)
+
+# ============================================================================
+# Checks on the placed database
+# ============================================================================
+
+# Fails on an unconstrained endpoint or a constraint that matches nothing in
+# any mode, an illegal macro or cell placement, or an unconnected supply pin.
+FLOW_MODES = flow func shift capture
+
+define flow_checks
+@for mode in $(FLOW_MODES); do \
+  SIGNOFF_MODE=$$mode PLACED_ODB=$(PLACED_ODB) \
+  SDC_FILE=constraints/cursa_evb.sdc \
+  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \
+    -log $(FLOW_WORK)/check_$$mode.log flow/check_placed.tcl >/dev/null \
+  || { grep -h 'FAIL\|Error' $(FLOW_WORK)/check_$$mode.log | head -20; exit 1; }; \
+  tail -1 $(FLOW_WORK)/check_$$mode.log; \
+done
+endef
+
+flow-check:
+	$(flow_checks)
+
+flow-clean:
+	$(ORFS) clean_all

@@ -1,0 +1,20 @@
+# ============================================================================
+# outline.mk  Outline size of the base revision
+# ============================================================================
+
+# Bounding box and south-west notch in um; the floorplan follows from these
+export OUTLINE_WIDTH  ?= 2480
+export OUTLINE_HEIGHT ?= 1550
+export NOTCH_WIDTH    ?= 600
+export NOTCH_HEIGHT   ?= 200
+
+# 10.08 um is on both the 0.48 um site pitch and the 0.42 um track pitch
+export OUTLINE_CORE_MARGIN = 10.08
+
+# SRAM halos in um: the pin edge holds the capture registers and pin escape
+export MACRO_HALO_PIN  = 10
+export MACRO_HALO_SIDE = 5
+
+# Standard-cell area over the placeable L, in percent
+export UTILIZATION_MIN = 45
+export UTILIZATION_MAX = 55
