@@ -21,18 +21,43 @@
     "rtl/cursa_core_requests.sv",
     "rtl/cursa_status_counters.sv",
     "rtl/cursa_slow_control.sv",
+    "rtl/cursa_elastic_buffer.sv",
+    "rtl/cursa_matcher_channel.sv",
+    "rtl/cursa_trigger_queue.sv",
+    "rtl/cursa_window_test.sv",
     "rtl/cursa_evb.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.3167, "target_ns": 8.3167},
-    {"port": "axi_clk", "period_ns": 16.6334, "target_ns": 16.6334}
+    {
+      "port": "clk",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 16.6334,
+      "target_ns": 16.6334
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cursa_evb_tb",
-    "files": ["tb/cursa_evb_model.sv", "tb/cursa_evb_tb.sv"],
+    "files": [
+      "tb/cursa_evb_model.sv",
+      "tb/cursa_evb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -53,9 +78,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/cursa_evb_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cursa_evb.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cursa_evb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -145,7 +145,8 @@ Let ``fc_bcr`` be sampled 1 at edge ``k``. The crossing numbered ``n``
 comprises the edges ``k + 3n``, ``k + 3n + 1`` and ``k + 3n + 2``, and its
 BX count is ``n mod L``. A trigger sampled at an edge of crossing ``n`` has
 trigger time ``T = n mod L``. ``fc_bcr`` and ``fc_trigger`` at one edge give
-the trigger time 0.
+the trigger time 0, and the trigger counts as aligned even if it is the first
+``fc_bcr`` after a core reset.
 
 Every edge at which ``fc_trigger`` is 1 is one trigger. The fast-command
 decoder sends at most one trigger a crossing.
@@ -221,12 +222,13 @@ The trailer flags are:
      - reserved
      - Never
 
-A trigger is lost when 16 triggers already wait for dispatch. It is counted,
+A trigger is lost when 16 triggers wait for dispatch in the cycle after it
+is sampled, even if the oldest of them is dispatched in that cycle. It is counted,
 its event number is used up, and the next event that is not lost carries the
 lost flag.
 
 The window is complete once the BX count has reached ``S + width - 1 +
-latency + 2``. The first hit word of a trigger that finds no earlier event
+latency + 4``. The first hit word of a trigger that finds no earlier event
 pending and a complete window is written into the readout FIFO within 13
 cycles of the edge that samples ``fc_trigger``. The FIFO presents a word on
 ``ro_data`` exactly four cycles after the cycle in which it was written when
@@ -371,7 +373,12 @@ the AXI domain: an AXI reset returns them to their reset values and a core
 reset does not.
 
 The valid ranges are ``1 <= L <= 4095`` and ``offset + width + latency + 8 <
-L/2``. Other settings are not supported.
+L/2``. A trigger must also be dispatched within ``L/2 - (offset + width +
+latency + 2)`` crossings of its time, or its window is taken as past; with a
+readout stalled for long and a short orbit this bound is reached first. Other
+settings are not supported.
+
+A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
 7 Configuration copy
 ====================
@@ -448,4 +455,7 @@ registers once the reset ends.
 
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
-and loads the reset values when it is next idle after the AXI reset ends.
+while triggers are pending, and loads the reset values once it is idle: at
+once if it is idle when the AXI reset is asserted, else when it next becomes
+idle after the AXI reset ends. Requests to the core in flight at an AXI reset
+are dropped, and none is made by the reset itself.

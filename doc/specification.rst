@@ -89,7 +89,8 @@ start are discarded one a cycle in each group.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a
-trigger sampled now could open. The threshold travels through the same
+window not yet dispatched can have: the start of the oldest queued trigger,
+or, with the queue empty, the start that a trigger sampled now would open. The threshold travels through the same
 dispatch and broadcast registers as the windows, so a discard never overtakes
 a trigger already in the pipeline.
 

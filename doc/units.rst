@@ -189,7 +189,7 @@ trigger.
      - Per slot: no further hit for that slot's window can arrive
    * - ``idle_threshold``
      - 12
-     - Earliest start that a trigger sampled now could open
+     - Earliest start that any window not yet dispatched can have
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
@@ -199,12 +199,19 @@ current window is the slot after the last one it closed. Since the
 configuration copy is only loaded while no window is in flight, ``orbit`` is
 constant while any group tracks a window.
 
+The idle threshold is ``(BX - offset) mod L`` while no aligned trigger waits
+in the queue, and the start of the oldest waiting aligned trigger otherwise.
+A group that has closed every window it tracks therefore never discards a hit
+that a queued trigger still needs, even with ``OPEN_WINDOWS`` events in
+flight.
+
 The trigger unit sets ``win_complete[s]`` once the BX count has reached
-``start + width - 1 + latency + 2`` and holds it until the slot is dispatched
-again. The two crossings beyond the plan's figure cover the write path from
+``start + width - 1 + latency + 4`` and holds it until the slot is dispatched
+again. The four crossings beyond the plan's figure cover the write path from
 the channel port to the write pointer that the matcher sees, which takes at
-most nine cycles (skid buffer, four-way arbitration, encode, two row-crossing
-stages, SRAM write).
+most twelve cycles with a hit already waiting in the skid buffer and all four
+channels of the group loaded (skid buffer, four-way arbitration, encode, two
+row-crossing stages, SRAM write, the matcher's pointer register).
 
 5 Units
 =======

@@ -1,0 +1,63 @@
+// ============================================================================
+// cursa_channel_input.sv Channel port skid buffer
+// ============================================================================
+
+module cursa_channel_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [24:0] ch_data,
+  input  logic        ch_valid,
+  output logic        ch_ready,
+  output logic        hit_valid,
+  output logic [24:0] hit_data,
+  input  logic        hit_pop
+);
+
+  logic [1:0][24:0] entry;
+  logic [1:0]       occupied;
+  logic [1:0]       occupied_next;
+  logic             write_slot;
+  logic             read_slot;
+  logic             take;
+
+  // Each entry loads straight from the pin, so the port sees no logic but the
+  // entry's own load enable
+  assign take = ch_valid & ch_ready;
+
+  always_comb begin
+    occupied_next = occupied;
+    if (hit_pop) begin
+      occupied_next[read_slot] = 1'b0;
+    end
+    if (take) begin
+      occupied_next[write_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied   <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      ch_ready   <= 1'b0;
+    end else begin
+      occupied   <= occupied_next;
+      write_slot <= write_slot ^ take;
+      read_slot  <= read_slot ^ hit_pop;
+      ch_ready   <= ~&occupied_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else if (take) begin
+      entry[write_slot] <= ch_data;
+    end
+  end
+
+  // Oldest entry to the arbiter
+  assign hit_valid = |occupied;
+  assign hit_data  = entry[read_slot];
+
+endmodule

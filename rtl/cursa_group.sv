@@ -1,0 +1,216 @@
+// ============================================================================
+// cursa_group.sv       Four channels with buffer and matcher
+// ============================================================================
+
+module cursa_group #(
+  parameter int OPEN_WINDOWS = 4,
+  parameter int GROUP        = 0,
+  parameter int WRITE_STAGES = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [3:0][24:0]        ch_data,
+  input  logic [3:0]              ch_valid,
+  output logic [3:0]              ch_ready,
+  input  logic                    win_valid,
+  input  logic [11:0]             win_start,
+  input  logic [7:0]              win_width,
+  input  logic [OPEN_WINDOWS-1:0] win_complete,
+  input  logic [11:0]             idle_threshold,
+  input  logic [11:0]             orbit,
+  input  logic                    aligned,
+  input  logic                    inject_arm,
+  input  logic                    inject_double,
+  output logic                    inject_done,
+  output logic                    out_valid,
+  output logic [44:0]             out_word,
+  input  logic                    out_credit,
+  output logic                    drop_pulse,
+  output logic                    ecc_single,
+  output logic                    ecc_double,
+  output logic                    upset
+);
+
+  logic [3:0]        hit_valid;
+  logic [3:0][24:0]  hit_data;
+  logic [3:0]        hit_pop;
+
+  // ==========================================================================
+  // Channel inputs
+  // ==========================================================================
+
+  cursa_channel_input u_input_0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ch_data   (ch_data[0]),
+    .ch_valid  (ch_valid[0]),
+    .ch_ready  (ch_ready[0]),
+    .hit_valid (hit_valid[0]),
+    .hit_data  (hit_data[0]),
+    .hit_pop   (hit_pop[0])
+  );
+
+  cursa_channel_input u_input_1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ch_data   (ch_data[1]),
+    .ch_valid  (ch_valid[1]),
+    .ch_ready  (ch_ready[1]),
+    .hit_valid (hit_valid[1]),
+    .hit_data  (hit_data[1]),
+    .hit_pop   (hit_pop[1])
+  );
+
+  cursa_channel_input u_input_2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ch_data   (ch_data[2]),
+    .ch_valid  (ch_valid[2]),
+    .ch_ready  (ch_ready[2]),
+    .hit_valid (hit_valid[2]),
+    .hit_data  (hit_data[2]),
+    .hit_pop   (hit_pop[2])
+  );
+
+  cursa_channel_input u_input_3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .ch_data   (ch_data[3]),
+    .ch_valid  (ch_valid[3]),
+    .ch_ready  (ch_ready[3]),
+    .hit_valid (hit_valid[3]),
+    .hit_data  (hit_data[3]),
+    .hit_pop   (hit_pop[3])
+  );
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  logic            write_en;
+  logic [8:0]      write_addr;
+  logic [31:0]     write_data;
+  logic [3:0][6:0] write_pointer;
+  logic [3:0][6:0] oldest;
+  logic [3:0][6:0] oldest_lagged;
+  logic            drop_valid;
+  logic [11:0]     drop_time;
+  logic            write_upset;
+
+  cursa_write_arbiter #(
+    .WRITE_STAGES (WRITE_STAGES)
+  ) u_write (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hit_valid     (hit_valid),
+    .hit_data      (hit_data),
+    .hit_pop       (hit_pop),
+    .aligned       (aligned),
+    .oldest        (oldest_lagged),
+    .inject_arm    (inject_arm),
+    .inject_double (inject_double),
+    .write_en      (write_en),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .write_pointer (write_pointer),
+    .drop_valid    (drop_valid),
+    .drop_time     (drop_time),
+    .inject_done   (inject_done),
+    .upset         (write_upset)
+  );
+
+  // ==========================================================================
+  // Channel buffer
+  // ==========================================================================
+
+  logic        read_en;
+  logic [8:0]  read_addr;
+  logic [31:0] read_data;
+
+  cursa_sram_2p u_buffer (
+    .clk     (clk),
+    .a_write (write_en),
+    .a_addr  (write_addr),
+    .a_data  (write_data),
+    .b_read  (read_en),
+    .b_addr  (read_addr),
+    .b_q     (read_data)
+  );
+
+  // ==========================================================================
+  // Row crossings between write side and matcher
+  // ==========================================================================
+
+  // The write pointers count writes at the SRAM pins, so they reach the matcher
+  // without a stage. Oldest crosses the rows to the write side and drops cross
+  // back, each through as many stages as the write stream. A stale oldest only
+  // makes a channel full earlier.
+  logic            drop_valid_lagged;
+  logic [11:0]     drop_time_lagged;
+
+  cursa_pipe #(
+    .WIDTH  (28),
+    .STAGES (WRITE_STAGES)
+  ) u_oldest_stages (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (oldest),
+    .q     (oldest_lagged)
+  );
+
+  cursa_pipe #(
+    .WIDTH  (13),
+    .STAGES (WRITE_STAGES)
+  ) u_drop_stages (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({drop_valid, drop_time}),
+    .q     ({drop_valid_lagged, drop_time_lagged})
+  );
+
+  assign drop_pulse = drop_valid_lagged;
+
+  // ==========================================================================
+  // Matcher
+  // ==========================================================================
+
+  logic match_upset;
+
+  cursa_matcher_group #(
+    .OPEN_WINDOWS (OPEN_WINDOWS),
+    .GROUP        (GROUP)
+  ) u_matcher (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .win_valid      (win_valid),
+    .win_start      (win_start),
+    .win_width      (win_width),
+    .win_complete   (win_complete),
+    .idle_threshold (idle_threshold),
+    .orbit          (orbit),
+    .aligned        (aligned),
+    .write_pointer  (write_pointer),
+    .oldest         (oldest),
+    .drop_valid     (drop_valid_lagged),
+    .drop_time      (drop_time_lagged),
+    .read_en        (read_en),
+    .read_addr      (read_addr),
+    .read_data      (read_data),
+    .out_valid      (out_valid),
+    .out_word       (out_word),
+    .out_credit     (out_credit),
+    .ecc_single     (ecc_single),
+    .ecc_double     (ecc_double),
+    .upset          (match_upset)
+  );
+
+  // Registered, because the upset counter is far away
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upset <= 1'b0;
+    end else begin
+      upset <= write_upset | match_upset;
+    end
+  end
+
+endmodule

@@ -1,0 +1,360 @@
+// ============================================================================
+// cursa_matcher_channel.sv Prefetch queue, read pointer and marks
+// ============================================================================
+
+module cursa_matcher_channel #(
+  parameter int OPEN_WINDOWS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [6:0]              write_pointer,
+  input  logic [6:0]              write_pointer_next,
+  input  logic [1:0]              in_flight,
+  input  logic [OPEN_WINDOWS-1:0] active,
+  input  logic                    close,
+  input  logic [OPEN_WINDOWS-1:1] arrive_pending,
+  input  logic                    idle_next,
+  input  logic                    test_arrive,
+  input  logic                    test_idle,
+  input  logic [11:0]             test_start,
+  input  logic [7:0]              test_width,
+  input  logic [12:0]             width_less_orbit,
+  input  logic [11:0]             half_orbit,
+  input  logic [12:0]             half_less_orbit,
+  input  logic                    push,
+  input  logic [24:0]             push_hit,
+  input  logic                    push_bad,
+  input  logic                    push_double,
+  input  logic                    push_early,
+  input  logic                    push_in_window,
+  input  logic                    push_wrapped,
+  input  logic [OPEN_WINDOWS-1:1] push_reached,
+  input  logic                    push_reached_next,
+  input  logic                    push_stale,
+  input  logic                    pop,
+  output logic                    head_present,
+  output logic                    head_stale,
+  output logic [24:0]             head_hit,
+  output logic                    head_bad,
+  output logic                    head_double,
+  output logic                    head_early,
+  output logic                    head_in_window,
+  output logic                    head_wrapped,
+  output logic                    head_below_threshold,
+  output logic                    empty,
+  output logic [2:0]              slots,
+  output logic [6:0]              fetch_pointer,
+  output logic                    unread,
+  output logic [6:0]              rewind_pointer,
+  output logic                    rewind_unread,
+  output logic [6:0]              held_pointer,
+  output logic [6:0]              held_mark,
+  output logic                    held_mark_set,
+  output logic                    upset
+);
+
+  localparam int DEPTH = 4;
+
+  // A word and its flags against the current window (early, in_window,
+  // wrapped), each pending window (reached) and the future time
+  // (reached_next). A stale word still lacks its current-window flags.
+  typedef struct packed {
+    logic [24:0]             hit;
+    logic                    bad;
+    logic                    double_error;
+    logic                    early;
+    logic                    in_window;
+    logic                    wrapped;
+    logic [OPEN_WINDOWS-1:1] reached;
+    logic                    reached_next;
+    logic                    stale;
+  } entry_t;
+
+  entry_t [DEPTH-1:0] entry;
+  entry_t [DEPTH-1:0] entry_next;
+  entry_t [DEPTH-1:0] updated;
+  entry_t             pushed;
+
+  logic [2:0] count;
+  logic [2:0] count_next;
+  logic [6:0] read_pointer;
+  logic [6:0] read_pointer_next;
+  logic       usable;
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+
+  assign head_present   = count != 3'd0;
+  assign head_stale     = entry[0].stale;
+  assign head_hit       = entry[0].hit;
+  assign head_bad       = entry[0].bad;
+  assign head_double    = entry[0].double_error;
+  assign head_early     = entry[0].early;
+  assign head_in_window = entry[0].in_window;
+  assign head_wrapped   = entry[0].wrapped;
+  assign usable         = head_present && !entry[0].stale;
+
+  // ==========================================================================
+  // Window test
+  // ==========================================================================
+
+  // Idle, and in the cycle a window arrives at an idle group, the tester
+  // looks at the head. Otherwise it repairs the first stale word, one a
+  // cycle, which keeps ahead of the pops.
+  logic       stale_found;
+  logic [1:0] stale_index;
+  logic [1:0] test_index;
+  logic       test_write;
+  logic       test_in_window;
+  logic       test_reached;
+  logic       test_reached_next;
+  logic       test_wrapped;
+
+  // Free entries keep their stale bit clear
+  always_comb begin
+    stale_found = 1'b0;
+    stale_index = 2'd0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (entry[i].stale) begin
+        stale_found = 1'b1;
+        stale_index = 2'(i);
+      end
+    end
+  end
+
+  assign test_index = (test_arrive || test_idle) ? 2'd0 : stale_index;
+  assign test_write = test_arrive ? head_present : (active[0] && stale_found);
+
+  cursa_window_test u_test (
+    .hit_time         (entry[test_index].hit[24:13]),
+    .start            (test_start),
+    .width            (test_width),
+    .width_less_orbit (width_less_orbit),
+    .half_orbit       (half_orbit),
+    .half_less_orbit  (half_less_orbit),
+    .in_window        (test_in_window),
+    .reached          (test_reached),
+    .reached_next     (test_reached_next),
+    .wrapped          (test_wrapped)
+  );
+
+  assign head_below_threshold = !test_reached;
+
+  // ==========================================================================
+  // Queue
+  // ==========================================================================
+
+  // A window arriving as pending takes, for each held word, the flag of the
+  // future time it replaces. That flag over-states reached, so a mark it
+  // sets is early, never late. A repaired word has not reached any pending
+  // start if it has not reached the current start plus one.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      updated[i] = entry[i];
+      for (int p = 1; p < OPEN_WINDOWS; p++) begin
+        if (arrive_pending[p]) begin
+          updated[i].reached[p] = entry[i].reached_next;
+        end
+      end
+      if (test_write && (test_index == 2'(i))) begin
+        updated[i].early        = !test_reached;
+        updated[i].in_window    = test_in_window;
+        updated[i].wrapped      = test_wrapped;
+        updated[i].reached      = updated[i].reached & {(OPEN_WINDOWS - 1){test_reached_next}};
+        updated[i].reached_next = test_reached_next;
+        updated[i].stale        = 1'b0;
+      end
+    end
+  end
+
+  assign pushed.hit          = push_hit;
+  assign pushed.bad          = push_bad;
+  assign pushed.double_error = push_double;
+  assign pushed.early        = push_early;
+  assign pushed.in_window    = push_in_window;
+  assign pushed.wrapped      = push_wrapped;
+  assign pushed.reached      = push_reached;
+  assign pushed.reached_next = push_reached_next;
+  assign pushed.stale        = push_stale;
+
+  // Shift on a pop, new word behind the last one held
+  logic [2:0] write_index;
+
+  assign write_index = count - {2'd0, pop};
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      entry_next[i] = pop ? updated[i+1] : updated[i];
+    end
+    entry_next[DEPTH-1] = updated[DEPTH-1];
+    if (pop) begin
+      entry_next[DEPTH-1].stale = 1'b0;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (write_index == 3'(i))) begin
+        entry_next[i] = pushed;
+      end else if (close) begin
+        entry_next[i].stale = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else begin
+      entry <= entry_next;
+    end
+  end
+
+  assign count_next = close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
+
+  // ==========================================================================
+  // Read pointer
+  // ==========================================================================
+
+  logic [OPEN_WINDOWS-1:1][6:0] mark;
+  logic [OPEN_WINDOWS-1:1]      mark_set;
+  logic [6:0]                   future_mark;
+  logic                         future_set;
+
+  // Closing the last tracked window rewinds to the future mark, because a
+  // trigger not yet dispatched may start where that mark was taken
+  assign rewind_pointer = active[1] ? (mark_set[1] ? mark[1] : read_pointer)
+                                    : (future_set ? future_mark : read_pointer);
+
+  always_comb begin
+    read_pointer_next = read_pointer;
+    if (close) begin
+      read_pointer_next = rewind_pointer;
+    end else if (pop) begin
+      read_pointer_next = read_pointer + 7'd1;
+    end
+  end
+
+  cursa_tmr_reg #(
+    .WIDTH (10)
+  ) u_state (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      ({count_next, read_pointer_next}),
+    .inject (1'b0),
+    .q      ({count, read_pointer}),
+    .upset  (upset)
+  );
+
+  // ==========================================================================
+  // Marks
+  // ==========================================================================
+
+  logic [OPEN_WINDOWS-1:1][6:0] mark_taken;
+  logic [OPEN_WINDOWS-1:1]      set_taken;
+  logic [6:0]                   future_taken;
+  logic                         future_set_taken;
+  logic [OPEN_WINDOWS-1:1][6:0] mark_next;
+  logic [OPEN_WINDOWS-1:1]      mark_set_next;
+  logic [6:0]                   future_mark_next;
+  logic                         future_set_next;
+
+  // A mark is taken when the head first reaches its start. Times never
+  // decrease along a channel, so a head short of the start proves that no
+  // entry before it reaches it either: the mark is then cleared, and taken
+  // again exactly. This undoes the slack of a mark copied from the future
+  // mark. A bad head may take a mark but never clears one.
+  logic clear_allowed;
+
+  assign clear_allowed = usable && !entry[0].bad;
+
+  always_comb begin
+    mark_taken = mark;
+    set_taken  = mark_set;
+    for (int p = 1; p < OPEN_WINDOWS; p++) begin
+      if (active[p] && usable && entry[0].reached[p] && !mark_set[p]) begin
+        mark_taken[p] = read_pointer;
+        set_taken[p]  = 1'b1;
+      end else if (active[p] && clear_allowed && !entry[0].reached[p]) begin
+        set_taken[p] = 1'b0;
+      end
+    end
+    future_taken     = future_mark;
+    future_set_taken = future_set;
+    if (active[0] && usable && entry[0].reached_next && !future_set) begin
+      future_taken     = read_pointer;
+      future_set_taken = 1'b1;
+    end else if (active[0] && clear_allowed && !entry[0].reached_next) begin
+      future_set_taken = 1'b0;
+    end
+
+    // Close moves the marks down a slot
+    mark_next     = mark_taken;
+    mark_set_next = set_taken;
+    if (close) begin
+      for (int p = 1; p < OPEN_WINDOWS - 1; p++) begin
+        mark_next[p]     = mark_taken[p+1];
+        mark_set_next[p] = set_taken[p+1];
+      end
+      mark_set_next[OPEN_WINDOWS-1] = 1'b0;
+    end
+
+    // New pending window copies the future mark
+    for (int p = 1; p < OPEN_WINDOWS; p++) begin
+      if (arrive_pending[p]) begin
+        mark_next[p]     = future_taken;
+        mark_set_next[p] = future_set_taken;
+      end
+    end
+
+    // Idle, the future mark follows the read pointer
+    if (idle_next) begin
+      future_mark_next = read_pointer_next;
+      future_set_next  = 1'b0;
+    end else begin
+      future_mark_next = future_taken;
+      future_set_next  = future_set_taken;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark        <= '0;
+      mark_set    <= '0;
+      future_mark <= 7'd0;
+      future_set  <= 1'b0;
+    end else begin
+      mark        <= mark_next;
+      mark_set    <= mark_set_next;
+      future_mark <= future_mark_next;
+      future_set  <= future_set_next;
+    end
+  end
+
+  // ==========================================================================
+  // Entries still needed: from the first set mark or the read pointer
+  // ==========================================================================
+
+  assign held_pointer  = read_pointer;
+  assign held_mark     = active[1] ? mark[1] : future_mark;
+  assign held_mark_set = active[1] ? mark_set[1] : future_set;
+
+  // ==========================================================================
+  // Fetch state
+  // ==========================================================================
+
+  assign slots         = count + {1'b0, in_flight};
+  assign fetch_pointer = read_pointer + {4'd0, slots};
+  assign unread        = fetch_pointer != write_pointer;
+  assign rewind_unread = rewind_pointer != write_pointer;
+
+  // Empty: the read pointer has reached the write pointer. Registered from
+  // the next values, which keeps the compare out of the select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= read_pointer_next == write_pointer_next;
+    end
+  end
+
+endmodule

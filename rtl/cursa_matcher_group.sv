@@ -1,0 +1,787 @@
+// ============================================================================
+// cursa_matcher_group.sv Read side of one four-channel group
+// ============================================================================
+
+module cursa_matcher_group #(
+  parameter int OPEN_WINDOWS = 4,
+  parameter int GROUP        = 0,
+  parameter int CREDITS      = 3
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    win_valid,
+  input  logic [11:0]             win_start,
+  input  logic [7:0]              win_width,
+  input  logic [OPEN_WINDOWS-1:0] win_complete,
+  input  logic [11:0]             idle_threshold,
+  input  logic [11:0]             orbit,
+  input  logic                    aligned,
+  input  logic [3:0][6:0]         write_pointer,
+  output logic [3:0][6:0]         oldest,
+  input  logic                    drop_valid,
+  input  logic [11:0]             drop_time,
+  output logic                    read_en,
+  output logic [8:0]              read_addr,
+  input  logic [31:0]             read_data,
+  output logic                    out_valid,
+  output logic [44:0]             out_word,
+  input  logic                    out_credit,
+  output logic                    ecc_single,
+  output logic                    ecc_double,
+  output logic                    upset
+);
+
+  localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+  localparam int STATE_BITS  = 2 * OPEN_WINDOWS + CREDIT_BITS + 4;
+
+  // Nothing tracked, slot 0 current, every credit, fetch turn 0, sweep 0
+  localparam logic [STATE_BITS-1:0] STATE_RESET =
+    {{OPEN_WINDOWS{1'b0}}, {{(OPEN_WINDOWS - 1){1'b0}}, 1'b1}, CREDIT_BITS'(CREDITS), 4'd0};
+
+  localparam logic [2:0] GROUP_NUMBER = 3'(GROUP);
+
+  // ==========================================================================
+  // Time arithmetic
+  // ==========================================================================
+
+  // a has reached b: (a - b) mod L below L/2
+  function automatic logic has_reached(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] half,
+    input logic [12:0] half_less
+  );
+    logic [12:0] difference;
+    logic        result;
+    difference = {1'b0, a} - {1'b0, b};
+    if (difference[12]) begin
+      result = $signed(difference) < $signed(half_less);
+    end else begin
+      result = difference[11:0] < half;
+    end
+    return result;
+  endfunction
+
+  // x in [start, stop) modulo L, stop already reduced
+  function automatic logic in_span(
+    input logic [11:0] x,
+    input logic [11:0] start,
+    input logic [11:0] stop,
+    input logic        stop_wrap
+  );
+    logic below_start;
+    logic below_stop;
+    below_start = x < start;
+    below_stop  = x < stop;
+    return stop_wrap ? (!below_start || below_stop) : (!below_start && below_stop);
+  endfunction
+
+  // First request at or after the turn, one-hot
+  function automatic logic [3:0] round_robin(
+    input logic [3:0] request,
+    input logic [1:0] turn
+  );
+    logic [3:0] grant;
+    logic [1:0] channel;
+    grant = 4'd0;
+    for (int k = 3; k >= 0; k--) begin
+      channel = turn + 2'(k);
+      if (request[channel]) begin
+        grant = 4'd1 << channel;
+      end
+    end
+    return grant;
+  endfunction
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // The write side sits far away. A lagging write pointer only makes a
+  // channel empty later, and a lagging drop is covered by completion.
+  logic            aligned_q;
+  logic [3:0][6:0] write_pointer_q;
+  logic            drop_valid_q;
+  logic [11:0]     drop_time_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_q       <= 1'b0;
+      write_pointer_q <= '0;
+      drop_valid_q    <= 1'b0;
+      drop_time_q     <= 12'd0;
+    end else begin
+      aligned_q       <= aligned;
+      write_pointer_q <= write_pointer;
+      drop_valid_q    <= drop_valid;
+      drop_time_q     <= drop_time;
+    end
+  end
+
+  // ==========================================================================
+  // Group state
+  // ==========================================================================
+
+  // Tracked windows as a thermometer (position p is tracked when active[p]
+  // is set) and the current slot one-hot, so that neither needs decoding
+  logic [OPEN_WINDOWS-1:0] active;
+  logic [OPEN_WINDOWS-1:0] active_next;
+  logic [OPEN_WINDOWS-1:0] slot;
+  logic [OPEN_WINDOWS-1:0] slot_next;
+  logic [CREDIT_BITS-1:0]  credits;
+  logic [CREDIT_BITS-1:0]  credits_next;
+  logic [1:0]              turn;
+  logic [1:0]              turn_next;
+  logic [1:0]              sweep;
+  logic                    state_upset;
+  logic                    tracking;
+  logic                    close;
+  logic                    send;
+
+  cursa_tmr_reg #(
+    .WIDTH       (STATE_BITS),
+    .RESET_VALUE (STATE_RESET)
+  ) u_state (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      ({active_next, slot_next, credits_next, turn_next, sweep + 2'd1}),
+    .inject (1'b0),
+    .q      ({active, slot, credits, turn, sweep}),
+    .upset  (state_upset)
+  );
+
+  assign tracking = active[0];
+
+  // Position a window arriving now takes, after a close in the same cycle
+  logic [OPEN_WINDOWS-1:0] free_first;
+  logic [OPEN_WINDOWS-1:0] tracked_last;
+  logic [OPEN_WINDOWS-1:0] arrive_at;
+
+  for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_position
+    if (p == 0) begin : g_first
+      assign free_first[p] = !active[0];
+    end else begin : g_later
+      assign free_first[p] = active[p-1] && !active[p];
+    end
+    if (p == OPEN_WINDOWS - 1) begin : g_top
+      assign tracked_last[p] = active[p];
+    end else begin : g_lower
+      assign tracked_last[p] = active[p] && !active[p+1];
+    end
+  end
+
+  assign arrive_at = win_valid ? (close ? tracked_last : free_first) : '0;
+
+  always_comb begin
+    active_next = active;
+    if (close && !win_valid) begin
+      active_next = active >> 1;
+    end else if (win_valid && !close) begin
+      active_next = {active[OPEN_WINDOWS-2:0], 1'b1};
+    end
+  end
+
+  assign slot_next    = close ? {slot[OPEN_WINDOWS-2:0], slot[OPEN_WINDOWS-1]} : slot;
+  assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(out_credit);
+
+  logic [OPEN_WINDOWS-1:1] arrive_pending;
+  logic                    becoming_current;
+  logic                    idle_next;
+
+  assign arrive_pending   = arrive_at[OPEN_WINDOWS-1:1];
+  assign becoming_current = arrive_at[0];
+  assign idle_next        = (active_next == '0);
+
+  // ==========================================================================
+  // Window store
+  // ==========================================================================
+
+  // Each window keeps its start, its end and the time half an orbit after
+  // its start, both reduced modulo L with a bit for the wrap
+  logic [11:0] half_orbit;
+  logic [12:0] end_sum;
+  logic [11:0] end_excess;
+  logic [12:0] half_sum;
+  logic [11:0] half_excess;
+  logic [11:0] arrive_end;
+  logic        arrive_end_wrap;
+  logic [11:0] arrive_half;
+  logic        arrive_half_wrap;
+
+  assign half_orbit       = {1'b0, orbit[11:1]};
+  assign end_sum          = {1'b0, win_start} + {5'd0, win_width};
+  assign end_excess       = end_sum[11:0] - orbit;
+  assign arrive_end_wrap  = end_sum >= {1'b0, orbit};
+  assign arrive_end       = arrive_end_wrap ? end_excess : end_sum[11:0];
+  assign half_sum         = {1'b0, win_start} + {1'b0, half_orbit};
+  assign half_excess      = half_sum[11:0] - orbit;
+  assign arrive_half_wrap = half_sum >= {1'b0, orbit};
+  assign arrive_half      = arrive_half_wrap ? half_excess : half_sum[11:0];
+
+  logic [OPEN_WINDOWS-1:0][11:0] window_start;
+  logic [OPEN_WINDOWS-1:0][11:0] window_end;
+  logic [OPEN_WINDOWS-1:0][11:0] window_half;
+  logic [OPEN_WINDOWS-1:0]       window_end_wrap;
+  logic [OPEN_WINDOWS-1:0]       window_half_wrap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_start     <= '0;
+      window_end       <= '0;
+      window_half      <= '0;
+      window_end_wrap  <= '0;
+      window_half_wrap <= '0;
+    end else begin
+      for (int p = 0; p < OPEN_WINDOWS; p++) begin
+        if (arrive_at[p]) begin
+          window_start[p]     <= win_start;
+          window_end[p]       <= arrive_end;
+          window_half[p]      <= arrive_half;
+          window_end_wrap[p]  <= arrive_end_wrap;
+          window_half_wrap[p] <= arrive_half_wrap;
+        end else if (close && (p < OPEN_WINDOWS - 1)) begin
+          window_start[p]     <= window_start[p+1];
+          window_end[p]       <= window_end[p+1];
+          window_half[p]      <= window_half[p+1];
+          window_end_wrap[p]  <= window_end_wrap[p+1];
+          window_half_wrap[p] <= window_half_wrap[p+1];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Channel testers
+  // ==========================================================================
+
+  // The bounds of the window that arrived at an idle group stay for the
+  // repair of stale words. While idle the start register holds the idle
+  // threshold of the cycle before, which is never later than the current one.
+  logic        test_arrive;
+  logic        test_idle;
+  logic [11:0] test_start;
+  logic [7:0]  test_width;
+  logic [11:0] test_start_q;
+  logic [7:0]  test_width_q;
+  logic [12:0] width_less_orbit;
+  logic [12:0] half_less_orbit;
+
+  assign test_arrive      = win_valid && !tracking;
+  assign test_idle        = !win_valid && !tracking;
+  assign test_start       = test_arrive ? win_start : test_start_q;
+  assign test_width       = test_arrive ? win_width : test_width_q;
+  assign width_less_orbit = {5'd0, test_width} - {1'b0, orbit};
+  assign half_less_orbit  = {1'b0, half_orbit} - {1'b0, orbit};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_start_q <= 12'd0;
+      test_width_q <= 8'd0;
+    end else begin
+      if (idle_next) begin
+        test_start_q <= idle_threshold;
+      end else if (becoming_current) begin
+        test_start_q <= win_start;
+      end
+      if (becoming_current) begin
+        test_width_q <= win_width;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reads and decode
+  // ==========================================================================
+
+  logic       tag_b_valid;
+  logic [1:0] tag_b_channel;
+  logic       tag_c_valid;
+  logic [1:0] tag_c_channel;
+  logic       push_any;
+
+  // A read presented in cycle r is decoded in r + 2. Reads in flight at a
+  // close belong to the old pointers and are dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_b_valid   <= 1'b0;
+      tag_b_channel <= 2'd0;
+      tag_c_valid   <= 1'b0;
+      tag_c_channel <= 2'd0;
+    end else begin
+      tag_b_valid   <= read_en && !close;
+      tag_b_channel <= read_addr[8:7];
+      tag_c_valid   <= tag_b_valid && !close;
+      tag_c_channel <= tag_b_channel;
+    end
+  end
+
+  assign push_any = tag_c_valid && !close;
+
+  logic [25:0] decoded;
+  logic        decode_single;
+  logic        decode_double;
+  logic [11:0] decoded_time;
+
+  cursa_secded_decode u_decode (
+    .code   (read_data),
+    .data   (decoded),
+    .single (decode_single),
+    .double (decode_double)
+  );
+
+  assign decoded_time = decoded[24:13];
+
+  // Flags against the tracked windows
+  logic [OPEN_WINDOWS-1:0] below_start;
+  logic [OPEN_WINDOWS-1:0] below_half;
+  logic [OPEN_WINDOWS-1:0] decoded_reached;
+  logic                    below_end;
+  logic                    decoded_in_window;
+  logic [11:0]             last_start;
+  logic                    last_reached;
+  logic                    decoded_reached_next;
+
+  for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_decoded
+    assign below_start[p]     = decoded_time < window_start[p];
+    assign below_half[p]      = decoded_time < window_half[p];
+    assign decoded_reached[p] = window_half_wrap[p] ? (!below_start[p] || below_half[p])
+                                                    : (!below_start[p] && below_half[p]);
+  end
+
+  assign below_end         = decoded_time < window_end[0];
+  assign decoded_in_window = window_end_wrap[0] ? (!below_start[0] || below_end)
+                                                : (!below_start[0] && below_end);
+
+  // Future time: the last tracked start plus one
+  always_comb begin
+    last_start   = window_start[0];
+    last_reached = decoded_reached[0];
+    for (int p = 1; p < OPEN_WINDOWS; p++) begin
+      if (tracked_last[p]) begin
+        last_start   = window_start[p];
+        last_reached = decoded_reached[p];
+      end
+    end
+  end
+
+  assign decoded_reached_next = last_reached && (decoded_time != last_start);
+
+  // Words decoded while idle are stale. They, and words whose time is lost
+  // to a double error, over-state every reached flag, so that every later
+  // window marks them and reads them again.
+  logic                    push_stale;
+  logic                    push_bad;
+  logic                    push_unknown;
+  logic                    push_reached_next;
+  logic [OPEN_WINDOWS-1:1] push_reached;
+
+  assign push_stale        = !tracking;
+  assign push_bad          = !decoded[25] || decode_double;
+  assign push_unknown      = push_stale || decode_double;
+  assign push_reached_next = push_unknown || decoded_reached_next;
+
+  for (genvar p = 1; p < OPEN_WINDOWS; p++) begin : g_push
+    assign push_reached[p] = arrive_pending[p] ? push_reached_next
+                                               : (push_unknown || decoded_reached[p]);
+  end
+
+  // ==========================================================================
+  // Channels
+  // ==========================================================================
+
+  logic [3:0]        present;
+  logic [3:0]        stale;
+  logic [3:0][24:0]  hit;
+  logic [3:0]        bad;
+  logic [3:0]        double_error;
+  logic [3:0]        early;
+  logic [3:0]        in_window;
+  logic [3:0]        wrapped;
+  logic [3:0]        below_threshold;
+  logic [3:0]        empty;
+  logic [3:0][2:0]   slots;
+  logic [3:0][6:0]   fetch_pointer;
+  logic [3:0]        unread;
+  logic [3:0][6:0]   rewind_pointer;
+  logic [3:0]        rewind_unread;
+  logic [3:0][6:0]   held_pointer;
+  logic [3:0][6:0]   held_mark;
+  logic [3:0]        held_mark_set;
+  logic [3:0]        channel_upset;
+  logic [3:0][1:0]   in_flight;
+  logic [3:0]        pop;
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    assign in_flight[c] = 2'(read_en && (read_addr[8:7] == 2'(c)))
+                        + 2'(tag_b_valid && (tag_b_channel == 2'(c)))
+                        + 2'(tag_c_valid && (tag_c_channel == 2'(c)));
+
+    cursa_matcher_channel #(
+      .OPEN_WINDOWS (OPEN_WINDOWS)
+    ) u_channel (
+      .clk                  (clk),
+      .rst_n                (rst_n),
+      .write_pointer        (write_pointer_q[c]),
+      .write_pointer_next   (write_pointer[c]),
+      .in_flight            (in_flight[c]),
+      .active               (active),
+      .close                (close),
+      .arrive_pending       (arrive_pending),
+      .idle_next            (idle_next),
+      .test_arrive          (test_arrive),
+      .test_idle            (test_idle),
+      .test_start           (test_start),
+      .test_width           (test_width),
+      .width_less_orbit     (width_less_orbit),
+      .half_orbit           (half_orbit),
+      .half_less_orbit      (half_less_orbit),
+      .push                 (push_any && (tag_c_channel == 2'(c))),
+      .push_hit             (decoded[24:0]),
+      .push_bad             (push_bad),
+      .push_double          (decode_double),
+      .push_early           (!decoded_reached[0]),
+      .push_in_window       (decoded_in_window),
+      .push_wrapped         (below_start[0]),
+      .push_reached         (push_reached),
+      .push_reached_next    (push_reached_next),
+      .push_stale           (push_stale),
+      .pop                  (pop[c]),
+      .head_present         (present[c]),
+      .head_stale           (stale[c]),
+      .head_hit             (hit[c]),
+      .head_bad             (bad[c]),
+      .head_double          (double_error[c]),
+      .head_early           (early[c]),
+      .head_in_window       (in_window[c]),
+      .head_wrapped         (wrapped[c]),
+      .head_below_threshold (below_threshold[c]),
+      .empty                (empty[c]),
+      .slots                (slots[c]),
+      .fetch_pointer        (fetch_pointer[c]),
+      .unread               (unread[c]),
+      .rewind_pointer       (rewind_pointer[c]),
+      .rewind_unread        (rewind_unread[c]),
+      .held_pointer         (held_pointer[c]),
+      .held_mark            (held_mark[c]),
+      .held_mark_set        (held_mark_set[c]),
+      .upset                (channel_upset[c])
+    );
+  end
+
+  // ==========================================================================
+  // Oldest entry still needed
+  // ==========================================================================
+
+  // One channel a cycle: the mark or the read pointer, whichever lies
+  // further behind the write pointer. The value never moves back, so a copy
+  // up to four cycles old only makes the channel full earlier.
+  logic [6:0] sweep_pointer;
+  logic [6:0] sweep_mark;
+  logic       sweep_mark_set;
+  logic [6:0] sweep_write;
+
+  assign sweep_pointer  = held_pointer[sweep];
+  assign sweep_mark     = held_mark[sweep];
+  assign sweep_mark_set = held_mark_set[sweep];
+  assign sweep_write    = write_pointer_q[sweep];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest <= '0;
+    end else if (sweep_mark_set && ((sweep_write - sweep_mark) > (sweep_write - sweep_pointer))) begin
+      oldest[sweep] <= sweep_mark;
+    end else begin
+      oldest[sweep] <= sweep_pointer;
+    end
+  end
+
+  // ==========================================================================
+  // Discard and select
+  // ==========================================================================
+
+  logic             complete_now;
+  logic [3:0]       discard_wanted;
+  logic [3:0]       discard;
+  logic [3:0]       keep;
+  logic [3:0]       drained;
+  logic [3:0]       ready;
+  logic [3:0]       done;
+  logic [3:0]       candidate;
+  logic [3:0][17:0] key;
+  logic [3:0]       winner;
+  logic             credit_ok;
+  logic             send_hit;
+
+  assign complete_now = (win_complete & slot) != '0;
+
+  // Once the window is complete, no hit still to come belongs to it. A
+  // channel seen empty then stays drained for this window, so a later hit
+  // on its way through the read pipeline holds nothing up.
+  logic [3:0] drained_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained_held <= 4'd0;
+    end else if (close || !tracking) begin
+      drained_held <= 4'd0;
+    end else begin
+      drained_held <= drained;
+    end
+  end
+
+  // The select runs only while a window is tracked, so keep ignores the
+  // idle test of the head
+  for (genvar c = 0; c < 4; c++) begin : g_ready
+    assign discard_wanted[c] = present[c]
+                             && (!aligned_q || bad[c]
+                                 || (tracking ? (!stale[c] && early[c])
+                                              : (!win_valid && below_threshold[c])));
+    assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
+    assign drained[c]   = (empty[c] && complete_now) || drained_held[c];
+    assign ready[c]     = keep[c] || drained[c];
+    assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
+    assign candidate[c] = keep[c] && in_window[c];
+    assign key[c]       = {wrapped[c], hit[c][24:8]};
+  end
+
+  // One discard a group and cycle, lowest channel first
+  assign discard = discard_wanted & ~(discard_wanted << 1) & ~(discard_wanted << 2)
+                 & ~(discard_wanted << 3);
+
+  // Smallest key, the lower channel on a tie
+  always_comb begin
+    winner = candidate;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        if (candidate[a] && candidate[b]) begin
+          if (key[a] <= key[b]) begin
+            winner[b] = 1'b0;
+          end else begin
+            winner[a] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A credit returned in this cycle is spent at once
+  assign credit_ok = (credits != '0) || out_credit;
+  assign send      = tracking && credit_ok && (&ready);
+  assign close     = send && (&done);
+  assign send_hit  = send && !(&done);
+  assign pop       = ({4{send_hit}} & winner) | discard;
+
+  // ==========================================================================
+  // Fetch
+  // ==========================================================================
+
+  // The channel popped in this cycle gets the read, so that four prefetched
+  // words carry a burst at one pop a cycle. Otherwise the read goes round
+  // robin to a channel with fewer than four words held or in flight. In the
+  // close cycle the read starts on the rewound pointers.
+  logic [3:0] eligible;
+  logic [3:0] refill;
+  logic [3:0] normal_select;
+  logic [3:0] rewind_select;
+  logic [6:0] normal_address;
+  logic [6:0] rewind_address;
+  logic [6:0] refill_address;
+  logic [1:0] normal_channel;
+  logic [1:0] rewind_channel;
+  logic [1:0] refill_channel;
+  logic       fetch_valid;
+  logic [1:0] fetch_channel;
+  logic [6:0] fetch_address;
+
+  for (genvar c = 0; c < 4; c++) begin : g_eligible
+    assign eligible[c] = unread[c] && !slots[c][2];
+    assign refill[c]   = pop[c] && unread[c];
+  end
+
+  // Choices from registers first, then pop and close pick among them
+  assign normal_select = round_robin(eligible, turn);
+  assign rewind_select = round_robin(rewind_unread, turn);
+
+  always_comb begin
+    normal_address = 7'd0;
+    rewind_address = 7'd0;
+    refill_address = 7'd0;
+    normal_channel = 2'd0;
+    rewind_channel = 2'd0;
+    refill_channel = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      normal_address = normal_address | ({7{normal_select[c]}} & fetch_pointer[c]);
+      rewind_address = rewind_address | ({7{rewind_select[c]}} & rewind_pointer[c]);
+      refill_address = refill_address | ({7{refill[c]}} & fetch_pointer[c]);
+      normal_channel = normal_channel | ({2{normal_select[c]}} & 2'(c));
+      rewind_channel = rewind_channel | ({2{rewind_select[c]}} & 2'(c));
+      refill_channel = refill_channel | ({2{refill[c]}} & 2'(c));
+    end
+  end
+
+  always_comb begin
+    if (close) begin
+      fetch_valid   = rewind_unread != 4'd0;
+      fetch_channel = rewind_channel;
+      fetch_address = rewind_address;
+    end else if (refill != 4'd0) begin
+      fetch_valid   = 1'b1;
+      fetch_channel = refill_channel;
+      fetch_address = refill_address;
+    end else begin
+      fetch_valid   = eligible != 4'd0;
+      fetch_channel = normal_channel;
+      fetch_address = normal_address;
+    end
+  end
+
+  assign turn_next = fetch_valid ? fetch_channel + 2'd1 : turn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_en   <= 1'b0;
+      read_addr <= 9'd0;
+    end else begin
+      read_en <= fetch_valid;
+      if (fetch_valid) begin
+        read_addr <= {fetch_channel, fetch_address};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Window flags
+  // ==========================================================================
+
+  // ECC: a word with a double error discarded while the window is current
+  logic ecc_flag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_flag <= 1'b0;
+    end else if (close) begin
+      ecc_flag <= 1'b0;
+    end else if (tracking && ((discard & double_error) != 4'd0)) begin
+      ecc_flag <= 1'b1;
+    end
+  end
+
+  // Overflow: earliest and latest dropped time, cleared once the current
+  // start, or the idle threshold, has passed the latest. The earliest is
+  // raised to that reference when it lies before it, since every window
+  // still to come starts there or later: the range then spans no more
+  // than the lag of the windows behind the drops.
+  logic        range_valid;
+  logic [11:0] range_low;
+  logic [11:0] range_high;
+  logic [11:0] range_reference;
+  logic [11:0] range_floor;
+  logic        range_passed;
+  logic        range_fresh;
+  logic        drop_above;
+  logic        drop_below;
+
+  assign range_reference = tracking ? window_start[0] : test_start_q;
+  assign range_passed    = range_valid
+                         && has_reached(range_reference, range_high, half_orbit, half_less_orbit)
+                         && (range_reference != range_high);
+  assign range_floor     = has_reached(range_low, range_reference, half_orbit, half_less_orbit)
+                         ? range_low : range_reference;
+  assign range_fresh     = drop_valid_q && (!range_valid || range_passed);
+  assign drop_above      = has_reached(drop_time_q, range_high, half_orbit, half_less_orbit);
+  assign drop_below      = !has_reached(drop_time_q, range_low, half_orbit, half_less_orbit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_valid <= 1'b0;
+      range_low   <= 12'd0;
+      range_high  <= 12'd0;
+    end else begin
+      range_valid <= (range_valid && !range_passed) || drop_valid_q;
+      if (range_fresh) begin
+        range_low  <= drop_time_q;
+        range_high <= drop_time_q;
+      end else if (drop_valid_q && drop_above) begin
+        range_low  <= range_floor;
+        range_high <= drop_time_q;
+      end else if (drop_valid_q && drop_below) begin
+        range_low  <= drop_time_q;
+      end else begin
+        range_low  <= range_floor;
+      end
+    end
+  end
+
+  // The current window overlaps the range, or the drop not yet in it. The
+  // raised lower bound lies at or after the start, so the range overlaps
+  // exactly when that bound lies inside the window.
+  logic window_filled;
+  logic overflow;
+
+  assign window_filled = window_end_wrap[0] || (window_end[0] != window_start[0]);
+  assign overflow      = window_filled
+                       && ((range_valid && !range_passed
+                            && in_span(range_floor, window_start[0], window_end[0],
+                                       window_end_wrap[0]))
+                           || (drop_valid_q && in_span(drop_time_q, window_start[0],
+                                                       window_end[0], window_end_wrap[0])));
+
+  // ==========================================================================
+  // Merge word
+  // ==========================================================================
+
+  // Offset from the current start, low byte: offsets of hits in the window
+  // stay below 256
+  logic [24:0] winner_hit;
+  logic        winner_wrapped;
+  logic [1:0]  winner_channel;
+  logic [7:0]  winner_offset;
+  logic [44:0] hit_word;
+  logic [44:0] end_word;
+
+  always_comb begin
+    winner_hit     = 25'd0;
+    winner_wrapped = 1'b0;
+    winner_channel = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      winner_hit     = winner_hit | ({25{winner[c]}} & hit[c]);
+      winner_wrapped = winner_wrapped | (winner[c] & wrapped[c]);
+      winner_channel = winner_channel | ({2{winner[c]}} & 2'(c));
+    end
+  end
+
+  assign winner_offset = winner_hit[20:13] - window_start[0][7:0]
+                       + (winner_wrapped ? orbit[7:0] : 8'd0);
+  assign hit_word      = {3'b000, 4'd0, winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
+  assign end_word = {1'b1, ecc_flag, overflow, 42'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_word  <= 45'd0;
+    end else begin
+      out_valid <= send;
+      if (send) begin
+        out_word <= close ? end_word : hit_word;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status pulses
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_single <= 1'b0;
+      ecc_double <= 1'b0;
+      upset      <= 1'b0;
+    end else begin
+      ecc_single <= push_any && decode_single;
+      ecc_double <= push_any && decode_double;
+      upset      <= state_upset || (channel_upset != 4'd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+// ============================================================================
+// cursa_merge_node.sv  Registered earliest-first merge node
+// ============================================================================
+
+module cursa_merge_node #(
+  parameter int INPUTS  = 3,
+  parameter int DEPTH   = 3,
+  parameter int CREDITS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [INPUTS-1:0]       in_valid,
+  input  logic [INPUTS-1:0][44:0] in_word,
+  output logic [INPUTS-1:0]       in_credit,
+  output logic                    out_valid,
+  output logic [44:0]             out_word,
+  input  logic                    out_credit,
+  output logic                    upset
+);
+
+  logic [INPUTS-1:0]       head_valid;
+  logic [INPUTS-1:0][44:0] head_word;
+  logic [INPUTS-1:0][22:0] key;
+  logic [INPUTS-1:0]       winner;
+  logic [INPUTS-1:0]       pop;
+  logic [INPUTS-1:0]       buffer_upset;
+  logic                    every_end;
+  logic [1:0]              end_flags;
+  logic                    advance;
+  logic [44:0]             selected;
+
+  // ==========================================================================
+  // Input buffers
+  // ==========================================================================
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_input
+    cursa_elastic_buffer #(
+      .WIDTH (45),
+      .DEPTH (DEPTH)
+    ) u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .in_valid   (in_valid[i]),
+      .in_word    (in_word[i]),
+      .pop        (pop[i]),
+      .head_valid (head_valid[i]),
+      .head_word  (head_word[i]),
+      .upset      (buffer_upset[i])
+    );
+
+    // Offset, fine time and channel. End markers sort after every hit.
+    assign key[i] = {head_word[i][44], head_word[i][41:30], head_word[i][12:8], head_word[i][29:25]};
+  end
+
+  // ==========================================================================
+  // Earliest head
+  // ==========================================================================
+
+  // One comparator a pair. Keys of hits are unique, and equal keys of end
+  // markers go to the lower input.
+  always_comb begin
+    winner = '1;
+    for (int a = 0; a < INPUTS; a++) begin
+      for (int b = a + 1; b < INPUTS; b++) begin
+        if (key[a] <= key[b]) begin
+          winner[b] = 1'b0;
+        end else begin
+          winner[a] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    every_end = 1'b1;
+    end_flags = 2'b00;
+    for (int i = 0; i < INPUTS; i++) begin
+      every_end = every_end & head_word[i][44];
+      end_flags = end_flags | head_word[i][43:42];
+    end
+  end
+
+  // ==========================================================================
+  // Advance and pop
+  // ==========================================================================
+
+  logic [CREDITS-1:0] credits;
+  logic [CREDITS-1:0] credits_next;
+  logic               credit_upset;
+
+  // CREDITS is the receiver's buffer depth. A credit returned in this cycle
+  // is spent at once, which saves an entry in the receiver.
+  assign advance = (&head_valid) & (credits[0] | out_credit);
+
+  always_comb begin
+    pop = '0;
+    if (advance) begin
+      pop = every_end ? '1 : winner;
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      selected = selected | ({45{winner[i]}} & head_word[i]);
+    end
+    if (every_end) begin
+      selected = {1'b1, end_flags, 42'd0};
+    end
+  end
+
+  // Output credits, thermometer coded
+  always_comb begin
+    credits_next = credits;
+    if (advance & ~out_credit) begin
+      credits_next = credits >> 1;
+    end else if (out_credit & ~advance) begin
+      credits_next = (credits << 1) | CREDITS'(1);
+    end
+  end
+
+  cursa_tmr_reg #(
+    .WIDTH       (CREDITS),
+    .RESET_VALUE ({CREDITS{1'b1}})
+  ) u_credits (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (credits_next),
+    .inject (1'b0),
+    .q      (credits),
+    .upset  (credit_upset)
+  );
+
+  // ==========================================================================
+  // Output and credit return
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      in_credit <= '0;
+      upset     <= 1'b0;
+    end else begin
+      out_valid <= advance;
+      in_credit <= pop;
+      upset     <= credit_upset | (|buffer_upset);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_word <= '0;
+    end else if (advance) begin
+      out_word <= selected;
+    end
+  end
+
+endmodule

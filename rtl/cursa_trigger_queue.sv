@@ -1,0 +1,82 @@
+// ============================================================================
+// cursa_trigger_queue.sv  Sixteen-entry trigger queue with triplicated pointers
+// ============================================================================
+
+module cursa_trigger_queue #(
+  parameter int WIDTH    = 27,
+  parameter int FLAG_BIT = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             tail_flag,
+  output logic [4:0]       count,
+  output logic             empty,
+  output logic             full,
+  output logic             upset
+);
+
+  logic [15:0][WIDTH-1:0] entry;
+  logic [3:0]             read_pointer;
+  logic [3:0]             write_pointer;
+  logic [3:0]             last_written;
+  logic [2:0]             upsets;
+
+  // ==========================================================================
+  // Pointers and count
+  // ==========================================================================
+
+  cursa_tmr_reg #(.WIDTH(4)) u_read_pointer (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (pop),
+    .d      (read_pointer + 4'd1),
+    .inject (1'b0),
+    .q      (read_pointer),
+    .upset  (upsets[0])
+  );
+
+  cursa_tmr_reg #(.WIDTH(4)) u_write_pointer (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (push),
+    .d      (write_pointer + 4'd1),
+    .inject (1'b0),
+    .q      (write_pointer),
+    .upset  (upsets[1])
+  );
+
+  cursa_tmr_reg #(.WIDTH(5)) u_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (push ^ pop),
+    .d      (push ? count + 5'd1 : count - 5'd1),
+    .inject (1'b0),
+    .q      (count),
+    .upset  (upsets[2])
+  );
+
+  assign empty = (count == 5'd0);
+  assign full  = count[4];
+  assign upset = |upsets;
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else if (push) begin
+      entry[write_pointer] <= push_data;
+    end
+  end
+
+  assign last_written = write_pointer - 4'd1;
+  assign head         = entry[read_pointer];
+  assign tail_flag    = entry[last_written][FLAG_BIT];
+
+endmodule

@@ -1,0 +1,454 @@
+// ============================================================================
+// cursa_trigger_unit.sv BX count, trigger queue and window dispatch
+// ============================================================================
+
+module cursa_trigger_unit #(
+  parameter int OPEN_WINDOWS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    fc_trigger,
+  input  logic                    fc_bcr,
+  input  logic                    fc_ecr,
+  input  logic [9:0]              cfg_offset,
+  input  logic [7:0]              cfg_width,
+  input  logic [7:0]              cfg_latency,
+  input  logic [11:0]             cfg_orbit,
+  input  logic                    axi_active,
+  input  logic                    upset_inject,
+  output logic                    win_valid,
+  output logic [11:0]             win_start,
+  output logic [7:0]              win_width,
+  output logic [OPEN_WINDOWS-1:0] win_complete,
+  output logic [11:0]             idle_threshold,
+  output logic [11:0]             orbit,
+  output logic                    aligned,
+  output logic                    header_valid,
+  output logic [11:0]             header_event,
+  output logic [11:0]             header_time,
+  output logic [2:0]              header_flags,
+  output logic                    header_no_window,
+  input  logic                    retire,
+  output logic [4:0]              queue_count,
+  output logic                    config_current,
+  output logic                    trigger_pulse,
+  output logic                    lost_pulse,
+  output logic                    upset
+);
+
+  localparam int SLOT_BITS   = (OPEN_WINDOWS > 2) ? $clog2(OPEN_WINDOWS) : 1;
+  localparam int FLIGHT_BITS = $clog2(OPEN_WINDOWS + 1);
+
+  // Queue entry: {incomplete, unaligned, lost, start, event, time}
+  localparam int ENTRY_BITS    = 39;
+  localparam int UNALIGNED_BIT = 37;
+
+  // ==========================================================================
+  // Modulo arithmetic on BX times
+  // ==========================================================================
+
+  function automatic logic [11:0] window_start(
+    input logic [11:0] time_bx,
+    input logic [9:0]  offset_bx,
+    input logic [11:0] length
+  );
+    logic [12:0] difference;
+    difference = {1'b0, time_bx} - {3'b000, offset_bx};
+    if (difference[12]) begin
+      return difference[11:0] + length;
+    end
+    return difference[11:0];
+  endfunction
+
+  function automatic logic [11:0] complete_point(
+    input logic [11:0] start_bx,
+    input logic [7:0]  width_bx,
+    input logic [7:0]  latency_bx,
+    input logic [11:0] length
+  );
+    logic [12:0] sum;
+    sum = {1'b0, start_bx} + {5'd0, width_bx} + {5'd0, latency_bx} + 13'd3;
+    if (sum >= {1'b0, length}) begin
+      return 12'(sum - {1'b0, length});
+    end
+    return sum[11:0];
+  endfunction
+
+  // Time a has reached time b when (a - b) mod L is below L/2
+  function automatic logic reached(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] length
+  );
+    logic [12:0] difference;
+    logic [11:0] half;
+    half       = length >> 1;
+    difference = {1'b0, a} - {1'b0, b};
+    if (difference[12]) begin
+      return (difference[11:0] + length) < half;
+    end
+    return difference[11:0] < half;
+  endfunction
+
+  // ==========================================================================
+  // Pin registers
+  // ==========================================================================
+
+  logic trigger_pin;
+  logic bcr_pin;
+  logic ecr_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_pin <= 1'b0;
+      bcr_pin     <= 1'b0;
+      ecr_pin     <= 1'b0;
+    end else begin
+      trigger_pin <= fc_trigger;
+      bcr_pin     <= fc_bcr;
+      ecr_pin     <= fc_ecr;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration copy
+  // ==========================================================================
+
+  logic [9:0]  offset;
+  logic [7:0]  latency;
+  logic        axi_resetting;
+  logic        config_idle;
+  logic        config_load;
+  logic        offset_raised;
+  logic        queue_empty;
+  logic        stamp_valid;
+  logic [FLIGHT_BITS-1:0] flight;
+
+  // The AXI reset is synchronized active high, so that after a core reset
+  // alone the copy reloads from the registers at the first edge
+  cursa_sync #(.WIDTH(1)) u_axi_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (!axi_active),
+    .q     (axi_resetting)
+  );
+
+  assign config_idle   = queue_empty && (flight == '0) && !trigger_pin && !stamp_valid;
+  assign config_load   = config_idle && !axi_resetting;
+  assign offset_raised = config_load && (cfg_offset > offset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset    <= 10'd40;
+      win_width <= 8'd8;
+      latency   <= 8'd16;
+      orbit     <= 12'd3564;
+    end else if (config_load) begin
+      offset    <= cfg_offset;
+      win_width <= cfg_width;
+      latency   <= cfg_latency;
+      orbit     <= cfg_orbit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_current <= 1'b0;
+    end else begin
+      config_current <= (cfg_offset == offset) && (cfg_width == win_width)
+                        && (cfg_latency == latency) && (cfg_orbit == orbit);
+    end
+  end
+
+  // ==========================================================================
+  // BX counter, event counter, aligned bit
+  // ==========================================================================
+
+  logic [11:0] bx;
+  logic [11:0] bx_next;
+  logic [11:0] bx_now;
+  logic [12:0] bx_plus_one;
+  logic [1:0]  phase;
+  logic [1:0]  phase_next;
+  logic        crossing_end;
+  logic [11:0] event_number;
+  logic [11:0] event_now;
+  logic [10:0] countdown;
+  logic [10:0] countdown_next;
+  logic [7:0]  upsets;
+
+  // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
+  assign bx_now       = bcr_pin ? 12'd0 : bx;
+  assign crossing_end = phase[1];
+  assign bx_plus_one  = {1'b0, bx} + 13'd1;
+
+  always_comb begin
+    bx_next    = bx;
+    phase_next = phase + 2'd1;
+    if (bcr_pin) begin
+      bx_next    = 12'd0;
+      phase_next = 2'd1;
+    end else if (crossing_end) begin
+      phase_next = 2'd0;
+      if (bx_plus_one >= {1'b0, orbit}) begin
+        bx_next = 12'd0;
+      end else begin
+        bx_next = bx_plus_one[11:0];
+      end
+    end
+  end
+
+  cursa_tmr_reg #(.WIDTH(12)) u_bx (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (bx_next),
+    .inject (upset_inject),
+    .q      (bx),
+    .upset  (upsets[0])
+  );
+
+  cursa_tmr_reg #(.WIDTH(2)) u_phase (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (phase_next),
+    .inject (1'b0),
+    .q      (phase),
+    .upset  (upsets[1])
+  );
+
+  assign event_now = ecr_pin ? 12'd0 : event_number;
+
+  cursa_tmr_reg #(.WIDTH(12)) u_event (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (trigger_pin || ecr_pin),
+    .d      (trigger_pin ? event_now + 12'd1 : 12'd0),
+    .inject (1'b0),
+    .q      (event_number),
+    .upset  (upsets[2])
+  );
+
+  cursa_tmr_reg #(.WIDTH(1)) u_aligned (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (bcr_pin),
+    .d      (1'b1),
+    .inject (1'b0),
+    .q      (aligned),
+    .upset  (upsets[3])
+  );
+
+  // Incomplete countdown, in crossings, after a load that raised the offset
+  always_comb begin
+    countdown_next = countdown;
+    if (offset_raised) begin
+      countdown_next = {1'b0, cfg_offset} + {3'b000, cfg_latency};
+    end else if (crossing_end && (countdown != 11'd0)) begin
+      countdown_next = countdown - 11'd1;
+    end
+  end
+
+  cursa_tmr_reg #(.WIDTH(11)) u_countdown (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (countdown_next),
+    .inject (1'b0),
+    .q      (countdown),
+    .upset  (upsets[4])
+  );
+
+  // ==========================================================================
+  // Stamp stage
+  // ==========================================================================
+
+  // Time and start load every cycle: the start doubles as the idle threshold
+  logic [11:0] stamp_time;
+  logic [11:0] stamp_start;
+  logic [11:0] stamp_event;
+  logic        stamp_unaligned;
+  logic        stamp_incomplete;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_valid      <= 1'b0;
+      stamp_time       <= 12'd0;
+      stamp_start      <= 12'd0;
+      stamp_event      <= 12'd0;
+      stamp_unaligned  <= 1'b0;
+      stamp_incomplete <= 1'b0;
+    end else begin
+      stamp_valid      <= trigger_pin;
+      stamp_time       <= bx_now;
+      stamp_start      <= window_start(bx_now, offset, orbit);
+      stamp_event      <= event_now;
+      stamp_unaligned  <= !(aligned || bcr_pin);
+      stamp_incomplete <= (countdown != 11'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Queue and bypass
+  // ==========================================================================
+
+  logic                  lost_pending;
+  logic                  lost;
+  logic                  dispatch;
+  logic                  bypass;
+  logic                  push;
+  logic                  pop;
+  logic                  queue_full;
+  logic                  tail_unaligned;
+  logic [ENTRY_BITS-1:0] stamp_entry;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] candidate;
+  logic                  candidate_unaligned;
+  logic [11:0]           threshold_next;
+
+  assign lost     = stamp_valid && queue_full;
+  assign dispatch = (stamp_valid || !queue_empty) && (flight < FLIGHT_BITS'(OPEN_WINDOWS));
+  assign bypass   = stamp_valid && queue_empty && dispatch;
+  assign push     = stamp_valid && !queue_full && !bypass;
+  assign pop      = !queue_empty && dispatch;
+
+  assign stamp_entry = {stamp_incomplete, stamp_unaligned, lost_pending, stamp_start, stamp_event, stamp_time};
+
+  cursa_trigger_queue #(
+    .WIDTH    (ENTRY_BITS),
+    .FLAG_BIT (UNALIGNED_BIT)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (push),
+    .push_data (stamp_entry),
+    .pop       (pop),
+    .head      (head),
+    .tail_flag (tail_unaligned),
+    .count     (queue_count),
+    .empty     (queue_empty),
+    .full      (queue_full),
+    .upset     (upsets[5])
+  );
+
+  assign candidate           = queue_empty ? stamp_entry : head;
+  assign candidate_unaligned = candidate[UNALIGNED_BIT];
+
+  // The first aligned trigger that waits holds the threshold at or before
+  // its start, so that no idle group discards its hits
+  always_comb begin
+    threshold_next = stamp_start;
+    if (!queue_empty && !head[UNALIGNED_BIT]) begin
+      threshold_next = head[35:24];
+    end else if (!queue_empty && !tail_unaligned) begin
+      threshold_next = idle_threshold;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_pending <= 1'b0;
+      lost_pulse   <= 1'b0;
+    end else begin
+      lost_pulse <= lost;
+      if (lost) begin
+        lost_pending <= 1'b1;
+      end else if (stamp_valid) begin
+        lost_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign trigger_pulse = trigger_pin;
+
+  // ==========================================================================
+  // Dispatch register
+  // ==========================================================================
+
+  logic [SLOT_BITS-1:0] slot;
+  logic [SLOT_BITS-1:0] slot_next;
+  logic [SLOT_BITS-1:0] win_slot;
+  logic                 window_dispatch;
+
+  assign window_dispatch = dispatch && !candidate_unaligned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_valid     <= 1'b0;
+      header_event     <= 12'd0;
+      header_time      <= 12'd0;
+      header_flags     <= 3'd0;
+      header_no_window <= 1'b0;
+      win_valid        <= 1'b0;
+      win_start        <= 12'd0;
+      win_slot         <= '0;
+      idle_threshold   <= 12'd0;
+    end else begin
+      header_valid     <= dispatch;
+      header_event     <= candidate[23:12];
+      header_time      <= candidate[11:0];
+      header_flags     <= candidate[38:36];
+      header_no_window <= candidate_unaligned;
+      win_valid        <= window_dispatch;
+      win_start        <= candidate[35:24];
+      win_slot         <= slot;
+      idle_threshold   <= threshold_next;
+    end
+  end
+
+  // Events in flight, from dispatch to the trailer's retire
+  cursa_tmr_reg #(.WIDTH(FLIGHT_BITS)) u_flight (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (dispatch ^ retire),
+    .d      (dispatch ? flight + FLIGHT_BITS'(1) : flight - FLIGHT_BITS'(1)),
+    .inject (1'b0),
+    .q      (flight),
+    .upset  (upsets[6])
+  );
+
+  assign slot_next = (slot == SLOT_BITS'(OPEN_WINDOWS - 1)) ? '0 : slot + SLOT_BITS'(1);
+
+  cursa_tmr_reg #(.WIDTH(SLOT_BITS)) u_slot (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (window_dispatch),
+    .d      (slot_next),
+    .inject (1'b0),
+    .q      (slot),
+    .upset  (upsets[7])
+  );
+
+  // ==========================================================================
+  // Window completion per slot
+  // ==========================================================================
+
+  // The completion point loads in the cycle after dispatch, from the
+  // dispatch register, so the bit is held clear for both cycles
+  logic [OPEN_WINDOWS-1:0][11:0] complete_at;
+  logic [11:0]                   complete_at_next;
+
+  assign complete_at_next = complete_point(win_start, win_width, latency, orbit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_at  <= '0;
+      win_complete <= '0;
+    end else begin
+      for (int s = 0; s < OPEN_WINDOWS; s++) begin
+        if (window_dispatch && (slot == SLOT_BITS'(s))) begin
+          win_complete[s] <= 1'b0;
+        end else if (win_valid && (win_slot == SLOT_BITS'(s))) begin
+          win_complete[s] <= 1'b0;
+          complete_at[s]  <= complete_at_next;
+        end else if (reached(bx, complete_at[s], orbit)) begin
+          win_complete[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign upset = |upsets;
+
+endmodule

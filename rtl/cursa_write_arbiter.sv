@@ -1,0 +1,212 @@
+// ============================================================================
+// cursa_write_arbiter.sv Group write arbiter and pointers
+// ============================================================================
+
+module cursa_write_arbiter #(
+  parameter int WRITE_STAGES = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic [3:0]      hit_valid,
+  input  logic [3:0][24:0] hit_data,
+  output logic [3:0]      hit_pop,
+  input  logic            aligned,
+  input  logic [3:0][6:0] oldest,
+  input  logic            inject_arm,
+  input  logic            inject_double,
+  output logic            write_en,
+  output logic [8:0]      write_addr,
+  output logic [31:0]     write_data,
+  output logic [3:0][6:0] write_pointer,
+  output logic            drop_valid,
+  output logic [11:0]     drop_time,
+  output logic            inject_done,
+  output logic            upset
+);
+
+  // ==========================================================================
+  // Arbitration
+  // ==========================================================================
+
+  logic [1:0]      last;
+  logic [3:0]      rotated;
+  logic [1:0]      offset;
+  logic [1:0]      pick;
+  logic            request;
+  logic [3:0][6:0] allocate;
+  logic [3:0]      full;
+  logic            pick_full;
+  logic [24:0]     pick_data;
+
+  // Round-robin from the channel after the one last served
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rotated[i] = hit_valid[2'(last + 2'(i) + 2'd1)];
+    end
+    offset = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (rotated[i]) begin
+        offset = 2'(i);
+      end
+    end
+  end
+
+  assign request = |hit_valid;
+  assign pick    = last + offset + 2'd1;
+
+  // Full at 127 entries. A lagging oldest only stops writes earlier.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      full[c] = (allocate[c] + 7'd1) == oldest[c];
+    end
+  end
+
+  assign pick_full = full[pick];
+  assign pick_data = hit_data[pick];
+
+  always_comb begin
+    hit_pop = 4'b0000;
+    hit_pop[pick] = request;
+  end
+
+  // Not triplicated, because an upset only changes the order of service
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= 2'd3;
+    end else if (request) begin
+      last <= pick;
+    end
+  end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  logic [3:0]      allocate_upset;
+  logic [3:0]      commit_upset;
+  logic [3:0]      commit;
+  logic            stream_write;
+  logic [8:0]      stream_addr;
+  logic [31:0]     stream_code;
+  logic            stream_injected;
+
+  // Allocation at the pop, commit once the SRAM write is clocked
+  for (genvar c = 0; c < 4; c++) begin : g_pointer
+    cursa_tmr_reg #(
+      .WIDTH (7)
+    ) u_allocate (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (hit_pop[c] & ~full[c]),
+      .d      (allocate[c] + 7'd1),
+      .inject (1'b0),
+      .q      (allocate[c]),
+      .upset  (allocate_upset[c])
+    );
+
+    assign commit[c] = stream_write & (stream_addr[8:7] == 2'(c));
+
+    cursa_tmr_reg #(
+      .WIDTH (7)
+    ) u_commit (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (commit[c]),
+      .d      (write_pointer[c] + 7'd1),
+      .inject (1'b0),
+      .q      (write_pointer[c]),
+      .upset  (commit_upset[c])
+    );
+  end
+
+  // ==========================================================================
+  // Encode stage
+  // ==========================================================================
+
+  logic        encode_write;
+  logic        encode_drop;
+  logic [8:0]  encode_addr;
+  logic        encode_aligned;
+  logic [24:0] encode_hit;
+  logic [31:0] code;
+  logic        armed;
+  logic        armed_double;
+  logic        corrupt;
+  logic        inject_upset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      encode_write   <= 1'b0;
+      encode_drop    <= 1'b0;
+      encode_addr    <= 9'd0;
+      encode_aligned <= 1'b0;
+      encode_hit     <= 25'd0;
+    end else begin
+      encode_write   <= request & ~pick_full;
+      encode_drop    <= request & pick_full;
+      encode_addr    <= {pick, allocate[pick]};
+      encode_aligned <= aligned;
+      encode_hit     <= pick_data;
+    end
+  end
+
+  // The dropped hit's coarse time comes from the same register
+  assign drop_valid = encode_drop;
+  assign drop_time  = encode_hit[24:13];
+
+  cursa_secded_encode u_encode (
+    .data ({encode_aligned, encode_hit}),
+    .code (code)
+  );
+
+  // Injection request, held until the next word is encoded
+  cursa_tmr_reg #(
+    .WIDTH (2)
+  ) u_inject (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (inject_arm | corrupt),
+    .d      ({inject_arm, inject_double}),
+    .inject (1'b0),
+    .q      ({armed, armed_double}),
+    .upset  (inject_upset)
+  );
+
+  assign corrupt = armed & encode_write;
+
+  // ==========================================================================
+  // Write stages to the SRAM pins
+  // ==========================================================================
+
+  logic [42:0] stream_in;
+  logic [42:0] stream_out;
+
+  assign stream_in = {encode_write, encode_addr, code ^ {30'd0, corrupt & armed_double, corrupt}, corrupt};
+
+  cursa_pipe #(
+    .WIDTH  (43),
+    .STAGES (WRITE_STAGES)
+  ) u_stages (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (stream_in),
+    .q     (stream_out)
+  );
+
+  assign {stream_write, stream_addr, stream_code, stream_injected} = stream_out;
+
+  assign write_en   = stream_write;
+  assign write_addr = stream_addr;
+  assign write_data = stream_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= stream_injected;
+    end
+  end
+
+  assign upset = |allocate_upset | |commit_upset | inject_upset;
+
+endmodule

@@ -1,0 +1,1281 @@
+// ============================================================================
+// cursa_evb_model.sv   Reference model and scoreboard of the event builder
+// ============================================================================
+
+package cursa_evb_model_pkg;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct {
+    int offset;
+    int width;
+    int latency;
+    int orbit;
+  } config_t;
+
+  // A register change reaches the core's copy between low and high when idle
+  typedef struct {
+    longint  low;
+    longint  high;
+    config_t value;
+  } config_change_t;
+
+  // Crossing numbering from one fc_bcr, or from the end of a core reset
+  typedef struct {
+    longint cycle;
+    longint first;
+    int     orbit;
+    bit     loose;
+  } segment_t;
+
+  typedef struct {
+    int     channel;
+    longint stamp;
+    int     coarse;
+    int     fine;
+    int     width;
+    longint accept_edge;
+    longint accept_crossing;
+    int     epoch;
+    bit     matchable;
+    bit     loose;
+    bit     dropped;
+    bit     maybe_dropped;
+    bit     ecc_lost;
+    bit     seen_missing;
+    int     serial;
+  } hit_t;
+
+  // Offset raise: the load lies between low and high, and its countdown
+  // runs for span crossings
+  typedef struct {
+    longint low;
+    longint high;
+    int     span;
+    int     span_low;
+    int     old_offset;
+    bit     unknown;
+    int     epoch;
+  } raise_t;
+
+  typedef struct {
+    longint  cycle;
+    longint  crossing;
+    int      bx;
+    int      number;
+    int      epoch;
+    bit      aligned;
+    bit      lost;
+    bit      matched;
+    config_t cfg;
+    int      incomplete;
+    longint  incomplete_cut;
+    bit      lost_flag;
+    longint  header_edge;
+    longint  first_hit_edge;
+    longint  last_hit_edge;
+    longint  trailer_edge;
+    int      hits;
+    int      late;
+    logic [5:0] flags;
+  } trigger_t;
+
+  typedef struct {
+    logic [31:0] word;
+    int          hit;
+    bit          drop_optional;
+    bit          late_optional;
+    bit          incomplete_optional;
+    bit          loose_optional;
+  } expected_t;
+
+  typedef struct {
+    logic [31:0] word;
+    longint      cycle;
+    longint      index;
+  } observed_t;
+
+  localparam int OFFSET_RESET  = 40;
+  localparam int WIDTH_RESET   = 8;
+  localparam int LATENCY_RESET = 16;
+  localparam int ORBIT_RESET   = 3564;
+  localparam int CAPACITY      = 127;
+  localparam int QUEUE_DEPTH   = 16;
+  localparam int FIFO_LATENCY  = 4;
+  localparam int FIRST_HIT_IDLE = 30;
+
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_OFFSET       = 8'h04;
+  localparam logic [7:0] ADDR_WIDTH        = 8'h08;
+  localparam logic [7:0] ADDR_LATENCY      = 8'h0C;
+  localparam logic [7:0] ADDR_ORBIT        = 8'h10;
+  localparam logic [7:0] ADDR_STATUS       = 8'h14;
+  localparam logic [7:0] ADDR_CLEAR        = 8'h18;
+  localparam logic [7:0] ADDR_ECC_INJECT   = 8'h1C;
+  localparam logic [7:0] ADDR_UPSET_INJECT = 8'h20;
+  localparam logic [7:0] ADDR_TRIGGERS     = 8'h40;
+  localparam logic [7:0] ADDR_LOST         = 8'h44;
+  localparam logic [7:0] ADDR_DROPS        = 8'h48;
+  localparam logic [7:0] ADDR_ECC_SINGLE   = 8'h4C;
+  localparam logic [7:0] ADDR_ECC_DOUBLE   = 8'h50;
+  localparam logic [7:0] ADDR_UPSETS       = 8'h54;
+  localparam logic [7:0] ADDR_EVENTS       = 8'h58;
+
+  localparam logic [31:0] ID_VALUE = 32'hCE5B_0001;
+
+  function automatic bit same_config(config_t a, config_t b);
+    return a.offset == b.offset && a.width == b.width && a.latency == b.latency && a.orbit == b.orbit;
+  endfunction
+
+  function automatic string config_text(config_t c);
+    return $sformatf("offset %0d width %0d latency %0d orbit %0d", c.offset, c.width, c.latency, c.orbit);
+  endfunction
+
+  function automatic longint floor_div3(longint value);
+    if (value >= 0)
+      return value / 3;
+    return -((2 - value) / 3);
+  endfunction
+
+  function automatic int modulo(longint value, int base);
+    longint result;
+    result = value % base;
+    if (result < 0)
+      result += base;
+    return int'(result);
+  endfunction
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class cursa_evb_model;
+
+    // Configuration registers and the history of their changes
+    config_t          regs;
+    logic [31:0]      ecc_inject;
+    config_change_t   changes[$];
+    config_t          initial_regs;
+
+    // Core domain
+    bit               in_reset;
+    int               epoch;
+    longint           epoch_edge;
+    config_t          epoch_regs;
+    bit               aligned;
+    longint           aligned_edge;
+    segment_t         segments[$];
+    int               event_number;
+    raise_t           raises[$];
+
+    // Stimulus seen at the ports
+    trigger_t         triggers[$];
+    int               pending[$];
+    hit_t             hits[$];
+    int               by_time[longint][$];
+    int               drop_channel;
+    int               drop_keep;
+    int               drop_seen;
+    int               ecc_double_channel;
+    bit               drops_uncertain;
+    longint           channel_times[32][$];
+    longint           maybe_low[8];
+    longint           maybe_high[8];
+    longint           known_low[8];
+    longint           known_high[8];
+    int               maybe_drops;
+    int               offset_ceiling;
+
+    // Readout stream
+    longint           word_count;
+    longint           word_edges[$];
+    int               stall_sum[$];
+    bit               activity[$];
+    longint           edge_now;
+    int               current;
+    observed_t        event_words[$];
+    longint           last_word_edge;
+
+    // Counters since the last clear
+    int               count_triggers;
+    int               count_lost;
+    int               count_events;
+    int               drops_min;
+    int               drops_max;
+    int               ecc_single_min;
+    int               ecc_single_max;
+    int               ecc_double_min;
+    int               ecc_double_max;
+    int               count_upsets;
+    int               overflow_events;
+    int               lost_flags_seen;
+    int               ecc_flags_seen;
+    int               incomplete_flags_seen;
+    int               unaligned_events;
+
+    // Figures
+    bit               measure_merge;
+    longint           merge_hits;
+    longint           merge_cycles;
+    int               first_hit_worst;
+    int               first_hit_count;
+    bit               check_rewind;
+    int               rewind_worst;
+    int               rewind_count;
+    int               late_hits;
+    int               hit_serial;
+    bit               failed;
+    bit               verbose;
+
+    function new();
+      regs = '{offset: OFFSET_RESET, width: WIDTH_RESET, latency: LATENCY_RESET, orbit: ORBIT_RESET};
+      initial_regs = regs;
+      epoch_regs = regs;
+      ecc_inject = 0;
+      in_reset = 1;
+      epoch = 0;
+      epoch_edge = 0;
+      aligned = 0;
+      aligned_edge = -100;
+      event_number = 0;
+      drop_channel = -1;
+      drop_keep = 0;
+      drop_seen = 0;
+      ecc_double_channel = -1;
+      drops_uncertain = 0;
+      maybe_drops = 0;
+      edge_now = 0;
+      offset_ceiling = OFFSET_RESET;
+      for (int g = 0; g < 8; g++) begin
+        maybe_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
+        maybe_high[g] = 0;
+        known_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
+        known_high[g] = 0;
+      end
+      word_count = 0;
+      current = -1;
+      last_word_edge = -100;
+      measure_merge = 0;
+      merge_hits = 0;
+      merge_cycles = 0;
+      first_hit_worst = -1;
+      first_hit_count = 0;
+      check_rewind = 1;
+      rewind_worst = -1;
+      rewind_count = 0;
+      late_hits = 0;
+      hit_serial = 0;
+      failed = 0;
+      verbose = 0;
+      clear_counters();
+      overflow_events = 0;
+      lost_flags_seen = 0;
+      ecc_flags_seen = 0;
+      incomplete_flags_seen = 0;
+      unaligned_events = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Failure report
+    // ------------------------------------------------------------------------
+
+    function void fail(string text);
+      if (!failed)
+        $display("BENCH FAIL %s", text);
+      failed = 1;
+      $finish;
+    endfunction
+
+    function void fail_word(longint index, logic [31:0] expected, logic [31:0] actual, string text);
+      fail($sformatf("word %0d expected %08h actual %08h (%s)", index, expected, actual, text));
+    endfunction
+
+    function void clear_counters();
+      count_triggers = 0;
+      count_lost = 0;
+      count_events = 0;
+      drops_min = 0;
+      drops_max = 0;
+      ecc_single_min = 0;
+      ecc_single_max = 0;
+      ecc_double_min = 0;
+      ecc_double_max = 0;
+      count_upsets = 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Crossings and BX numbers
+    // ------------------------------------------------------------------------
+
+    function longint crossing_of(longint cycle);
+      for (int i = segments.size() - 1; i >= 0; i--)
+        if (segments[i].cycle <= cycle)
+          return segments[i].first + floor_div3(cycle - segments[i].cycle);
+      return floor_div3(cycle) + 64'd1000000;
+    endfunction
+
+    function int phase_of(longint cycle);
+      for (int i = segments.size() - 1; i >= 0; i--)
+        if (segments[i].cycle <= cycle)
+          return modulo(cycle - segments[i].cycle, 3);
+      return modulo(cycle, 3);
+    endfunction
+
+    function int bx_of(longint crossing);
+      for (int i = segments.size() - 1; i >= 0; i--)
+        if (segments[i].first <= crossing)
+          return modulo(crossing - segments[i].first, segments[i].orbit);
+      return 0;
+    endfunction
+
+    function longint edge_of(longint crossing, int phase);
+      for (int i = segments.size() - 1; i >= 0; i--)
+        if (segments[i].first <= crossing)
+          return segments[i].cycle + 3 * (crossing - segments[i].first) + phase;
+      return 3 * crossing + phase;
+    endfunction
+
+    function void new_segment(longint cycle, int orbit, bit loose);
+      segment_t segment;
+      segment.cycle = cycle;
+      segment.first = crossing_of(cycle) + 8192;
+      segment.orbit = orbit;
+      segment.loose = loose;
+      segments.push_back(segment);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Registers
+    // ------------------------------------------------------------------------
+
+    // A write that leaves the values as they were changes nothing
+    function void push_change(longint low, longint high);
+      config_change_t change;
+      if (same_config(regs, changes.size() > 0 ? changes[changes.size() - 1].value : initial_regs))
+        return;
+      change.low = low;
+      change.high = high;
+      change.value = regs;
+      changes.push_back(change);
+    endfunction
+
+    // Returns the expected bresp
+    function logic [1:0] reg_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                                   longint low, longint response);
+      logic [31:0] old;
+      logic [31:0] merged;
+      logic [31:0] mask;
+      int          field;
+      mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+      case (address)
+        ADDR_OFFSET:   old = regs.offset;
+        ADDR_WIDTH:    old = regs.width;
+        ADDR_LATENCY:  old = regs.latency;
+        ADDR_ORBIT:    old = regs.orbit;
+        ADDR_ECC_INJECT: old = ecc_inject;
+        default:       old = 0;
+      endcase
+      merged = (old & ~mask) | (data & mask);
+      case (address)
+        ADDR_OFFSET: begin
+          regs.offset = merged[9:0];
+          if (regs.offset > offset_ceiling)
+            offset_ceiling = regs.offset;
+          push_change(low, response + 9);
+        end
+        ADDR_WIDTH: begin
+          regs.width = merged[7:0];
+          push_change(low, response + 9);
+        end
+        ADDR_LATENCY: begin
+          regs.latency = merged[7:0];
+          push_change(low, response + 9);
+        end
+        ADDR_ORBIT: begin
+          regs.orbit = merged[11:0];
+          push_change(low, response + 9);
+        end
+        ADDR_ECC_INJECT:
+          ecc_inject = merged & 32'h73;
+        ADDR_CLEAR:
+          if (strobe[0] && data[0])
+            clear_counters();
+        ADDR_UPSET_INJECT:
+          if (strobe[0] && data[0])
+            count_upsets++;
+        ADDR_ID, ADDR_STATUS, ADDR_TRIGGERS, ADDR_LOST, ADDR_DROPS, ADDR_ECC_SINGLE,
+        ADDR_ECC_DOUBLE, ADDR_UPSETS, ADDR_EVENTS:
+          fail($sformatf("bench writes read-only register %02h", address));
+        default:
+          return 2'b10;
+      endcase
+      return 2'b00;
+    endfunction
+
+    // Expected read of a register whose value the model holds exactly;
+    // returns 0 for registers that need their own check
+    function bit reg_read(logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+      response = 2'b00;
+      data = 0;
+      case (address)
+        ADDR_ID:         data = ID_VALUE;
+        ADDR_OFFSET:     data = regs.offset;
+        ADDR_WIDTH:      data = regs.width;
+        ADDR_LATENCY:    data = regs.latency;
+        ADDR_ORBIT:      data = regs.orbit;
+        ADDR_STATUS, ADDR_ECC_INJECT, ADDR_TRIGGERS, ADDR_LOST, ADDR_DROPS, ADDR_ECC_SINGLE,
+        ADDR_ECC_DOUBLE, ADDR_UPSETS, ADDR_EVENTS:
+          return 0;
+        ADDR_CLEAR, ADDR_UPSET_INJECT:
+          fail($sformatf("bench reads write-only register %02h", address));
+        default:
+          response = 2'b10;
+      endcase
+      return 1;
+    endfunction
+
+    function void counter_range(logic [7:0] address, output int low, output int high);
+      case (address)
+        ADDR_TRIGGERS: begin low = count_triggers; high = count_triggers; end
+        ADDR_LOST:     begin low = count_lost; high = count_lost; end
+        ADDR_DROPS:    begin low = drops_min; high = drops_max; end
+        ADDR_ECC_SINGLE: begin low = ecc_single_min; high = ecc_single_max; end
+        ADDR_ECC_DOUBLE: begin low = ecc_double_min; high = ecc_double_max; end
+        ADDR_UPSETS:   begin low = count_upsets; high = count_upsets; end
+        ADDR_EVENTS:   begin low = count_events; high = count_events; end
+        default:       begin low = 0; high = 0; end
+      endcase
+      if (low > 16'hFFFF)
+        low = 16'hFFFF;
+      if (high > 16'hFFFF)
+        high = 16'hFFFF;
+    endfunction
+
+    // The register values that the copy may hold at an edge when idle
+    function void regs_at(longint cycle, ref config_t values[$]);
+      config_t sure;
+      values.delete();
+      sure = initial_regs;
+      foreach (changes[i])
+        if (changes[i].high < cycle)
+          sure = changes[i].value;
+      values.push_back(sure);
+      foreach (changes[i])
+        if (changes[i].low <= cycle && cycle <= changes[i].high)
+          values.push_back(changes[i].value);
+    endfunction
+
+    function bit regs_settled(longint cycle);
+      foreach (changes[i])
+        if (changes[i].low <= cycle && cycle <= changes[i].high)
+          return 0;
+      return 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+
+    function void core_reset_assert(longint cycle);
+      in_reset = 1;
+      epoch++;
+      pending.delete();
+      current = -1;
+      event_words.delete();
+      aligned = 0;
+      for (int c = 0; c < 32; c++)
+        channel_times[c].delete();
+      for (int g = 0; g < 8; g++) begin
+        maybe_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
+        maybe_high[g] = 0;
+        known_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
+        known_high[g] = 0;
+      end
+    endfunction
+
+    // The reset ends at edge r and the core first loads at edge r + 1
+    function void core_reset_release(longint r);
+      config_t values[$];
+      raise_t  raise;
+      in_reset = 0;
+      epoch_edge = r + 1;
+      regs_at(r + 1, values);
+      epoch_regs = values[values.size() - 1];
+      event_number = 0;
+      aligned = 0;
+      clear_counters();
+      new_segment(r + 1, epoch_regs.orbit, 1);
+      raise.low = r;
+      raise.high = r + 12;
+      raise.span = epoch_regs.offset + epoch_regs.latency;
+      raise.span_low = raise.span;
+      raise.old_offset = 0;
+      raise.unknown = 1;
+      raise.epoch = epoch;
+      raises.push_back(raise);
+    endfunction
+
+    function void axi_reset_assert(longint cycle);
+      regs = initial_regs;
+      ecc_inject = 0;
+    endfunction
+
+    function void axi_reset_release(longint assert_edge, longint r);
+      regs = initial_regs;
+      push_change(assert_edge, r + 14);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Inputs sampled at an edge
+    // ------------------------------------------------------------------------
+
+    function void tick(longint cycle, bit ro_ready);
+      int previous;
+      edge_now = cycle;
+      previous = stall_sum.size() > 0 ? stall_sum[stall_sum.size() - 1] : 0;
+      while (stall_sum.size() < cycle) begin
+        stall_sum.push_back(previous);
+        activity.push_back(0);
+      end
+      stall_sum.push_back(previous + (ro_ready ? 0 : 1));
+      activity.push_back(!ro_ready);
+    endfunction
+
+    function void fast_command(longint cycle, bit bcr, bit ecr, bit trigger);
+      trigger_t t;
+      if (in_reset || cycle < epoch_edge)
+        return;
+      if (bcr) begin
+        segment_t segment;
+        segment = segments[segments.size() - 1];
+        if (!regs_settled(cycle))
+          fail($sformatf("bench sends fc_bcr at cycle %0d during a configuration change", cycle));
+        if (!aligned) begin
+          aligned = 1;
+          aligned_edge = cycle;
+          new_segment(cycle, regs.orbit, 0);
+        end
+        else if (segment.orbit != regs.orbit || modulo(cycle - segment.cycle, 3) != 0 ||
+                 modulo(floor_div3(cycle - segment.cycle), segment.orbit) != 0)
+          new_segment(cycle, regs.orbit, 0);
+      end
+      if (ecr)
+        event_number = 0;
+      if (trigger) begin
+        if (bcr && aligned_edge == cycle)
+          fail($sformatf("bench sends the aligning fc_bcr with a trigger at cycle %0d", cycle));
+        t.cycle = cycle;
+        t.crossing = crossing_of(cycle);
+        t.bx = bx_of(t.crossing);
+        t.number = event_number;
+        t.epoch = epoch;
+        t.aligned = aligned;
+        t.lost = 0;
+        t.matched = 0;
+        t.incomplete = 0;
+        t.incomplete_cut = -64'sd1000000000;
+        t.lost_flag = 0;
+        t.header_edge = -1;
+        t.first_hit_edge = -1;
+        t.last_hit_edge = -1;
+        t.trailer_edge = -1;
+        t.hits = 0;
+        t.late = 0;
+        t.flags = 0;
+        t.cfg = regs;
+        event_number = (event_number + 1) % 4096;
+        count_triggers++;
+        pending.push_back(triggers.size());
+        triggers.push_back(t);
+      end
+    endfunction
+
+    // Known drops: of the hits accepted on channel from now, keep the first
+    // ones and drop the rest until stopped
+    function void expect_drops(int channel, int keep);
+      drop_channel = channel;
+      drop_keep = keep;
+      drop_seen = 0;
+    endfunction
+
+    function void stop_drops();
+      drop_channel = -1;
+    endfunction
+
+    // The next hit accepted on channel is stored with an uncorrectable error
+    function void expect_ecc_double(int channel);
+      ecc_double_channel = channel;
+    endfunction
+
+    // Upper bound of the hits that channel may still hold: every hit from
+    // the earliest window start not yet read out, or from the idle threshold
+    function int retained(int channel);
+      longint bound;
+      int     lo;
+      int     hi;
+      bound = crossing_of(edge_now) - offset_ceiling;
+      if (current >= 0 && triggers[current].crossing - offset_ceiling < bound)
+        bound = triggers[current].crossing - offset_ceiling;
+      if (pending.size() > 0 && triggers[pending[0]].crossing - offset_ceiling < bound)
+        bound = triggers[pending[0]].crossing - offset_ceiling;
+      bound -= 4;
+      lo = 0;
+      hi = channel_times[channel].size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (channel_times[channel][mid] < bound)
+          lo = mid + 1;
+        else
+          hi = mid;
+      end
+      return channel_times[channel].size() - lo;
+    endfunction
+
+    function void hit_accepted(longint cycle, int channel, logic [24:0] data, longint time_value);
+      hit_t h;
+      if (in_reset || cycle < epoch_edge + 1)
+        fail($sformatf("channel %0d transfer at cycle %0d while the core is in reset", channel, cycle));
+      h.channel = channel;
+      h.stamp = time_value;
+      h.coarse = data[24:13];
+      h.fine = data[12:8];
+      h.width = data[7:0];
+      h.accept_edge = cycle;
+      h.accept_crossing = crossing_of(cycle);
+      h.epoch = epoch;
+      h.matchable = aligned && cycle > aligned_edge + 1;
+      h.loose = aligned && cycle <= aligned_edge + 1;
+      h.dropped = 0;
+      h.maybe_dropped = 0;
+      h.ecc_lost = 0;
+      h.seen_missing = 0;
+      h.serial = hit_serial++;
+      if (h.matchable && h.coarse != bx_of(time_value))
+        fail($sformatf("bench hit on channel %0d has coarse %0d for BX %0d", channel, h.coarse, bx_of(time_value)));
+      if (channel == drop_channel) begin
+        drop_seen++;
+        if (drop_seen > drop_keep) begin
+          h.dropped = 1;
+          drops_min++;
+          drops_max++;
+          if (h.stamp < known_low[channel / 4])
+            known_low[channel / 4] = h.stamp;
+          if (h.stamp > known_high[channel / 4])
+            known_high[channel / 4] = h.stamp;
+        end
+      end
+      else if (drops_uncertain || retained(channel) >= CAPACITY - 12) begin
+        h.maybe_dropped = 1;
+        maybe_drops++;
+        drops_max++;
+        if (h.stamp < maybe_low[channel / 4])
+          maybe_low[channel / 4] = h.stamp;
+        if (h.stamp > maybe_high[channel / 4])
+          maybe_high[channel / 4] = h.stamp;
+      end
+      if (channel == ecc_double_channel) begin
+        h.ecc_lost = 1;
+        ecc_double_channel = -1;
+      end
+      channel_times[channel].push_back(h.stamp);
+      by_time[h.stamp].push_back(hits.size());
+      hits.push_back(h);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration of a trigger
+    // ------------------------------------------------------------------------
+
+    function int words_between(longint low, longint high);
+      int first;
+      int last;
+      int lo;
+      int hi;
+      lo = 0;
+      hi = word_edges.size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (word_edges[mid] <= low)
+          lo = mid + 1;
+        else
+          hi = mid;
+      end
+      first = lo;
+      lo = 0;
+      hi = word_edges.size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (word_edges[mid] < high)
+          lo = mid + 1;
+        else
+          hi = mid;
+      end
+      last = lo;
+      return last > first ? last - first : 0;
+    endfunction
+
+    function int stalls_between(longint low, longint high);
+      if (low < 0)
+        low = 0;
+      if (high >= stall_sum.size())
+        high = stall_sum.size() - 1;
+      if (high <= low)
+        return 0;
+      return stall_sum[high] - stall_sum[low];
+    endfunction
+
+    // First edge of the unbroken run of transfers and stalls that ends at an edge
+    function longint run_start(longint cycle);
+      longint x;
+      x = cycle;
+      while (x > 0 && x - 1 < activity.size() && activity[x - 1])
+        x--;
+      return x;
+    endfunction
+
+    // The trailer of trigger i, seen at its edge, cannot have been written
+    // by edge x
+    function bit surely_unwritten(int i, longint x);
+      longint seen;
+      seen = triggers[i].trailer_edge;
+      if (seen <= x)
+        return 0;
+      return seen - x > 8 + words_between(x, seen) + 2 * stalls_between(x, seen);
+    endfunction
+
+    function bit surely_written(int i, longint x);
+      return triggers[i].trailer_edge < x - 2;
+    endfunction
+
+    function int previous_trigger(int j);
+      for (int i = j - 1; i >= 0; i--) begin
+        if (triggers[i].epoch != triggers[j].epoch)
+          return -1;
+        if (!triggers[i].lost)
+          return i;
+      end
+      return -1;
+    endfunction
+
+    function void resolve(int j);
+      config_t  values[$];
+      config_t  previous_cfg;
+      int       previous;
+      longint   s;
+      bit       chained;
+      bit       required;
+      bit       allowed;
+      s = triggers[j].cycle;
+      previous = previous_trigger(j);
+      chained = 0;
+      if (previous >= 0 && surely_unwritten(previous, s)) begin
+        triggers[j].cfg = triggers[previous].cfg;
+        chained = 1;
+      end
+      else begin
+        regs_at(s, values);
+        if (previous >= 0 && !surely_written(previous, s))
+          values.push_back(triggers[previous].cfg);
+        foreach (values[k])
+          if (!same_config(values[k], values[0]))
+            fail($sformatf("bench leaves the configuration of the trigger at cycle %0d open: %s or %s",
+                           s, config_text(values[0]), config_text(values[k])));
+        triggers[j].cfg = values[0];
+      end
+
+      // A new offset raise since the previous trigger
+      previous_cfg = previous >= 0 ? triggers[previous].cfg : epoch_regs;
+      if (!chained && triggers[j].cfg.offset > previous_cfg.offset) begin
+        raise_t raise;
+        longint change_low;
+        longint change_high;
+        int     earlier;
+        int     change_span;
+        change_low = epoch_edge;
+        change_high = epoch_edge;
+        change_span = triggers[j].cfg.offset + triggers[j].cfg.latency;
+        foreach (changes[k]) begin
+          if (changes[k].low > s)
+            break;
+          earlier = k == 0 ? initial_regs.offset : changes[k - 1].value.offset;
+          if (changes[k].value.offset == triggers[j].cfg.offset && earlier != triggers[j].cfg.offset) begin
+            change_low = changes[k].low;
+            change_high = changes[k].high;
+            change_span = changes[k].value.offset + changes[k].value.latency;
+          end
+        end
+        raise.low = change_low;
+        raise.high = change_high;
+        if (previous < 0) begin
+          if (raise.low < epoch_edge)
+            raise.low = epoch_edge;
+        end
+        else if (!surely_written(previous, change_low)) begin
+          // The load waited until the previous event was written out
+          longint written;
+          written = run_start(triggers[previous].trailer_edge) - 6;
+          if (raise.low < written)
+            raise.low = written;
+          if (raise.high < triggers[previous].trailer_edge)
+            raise.high = triggers[previous].trailer_edge;
+        end
+        if (raise.high > s)
+          raise.high = s;
+        if (raise.low > raise.high)
+          raise.low = raise.high;
+        // The countdown takes the latency loaded with the offset, which a
+        // later write may have changed before the load
+        raise.span = triggers[j].cfg.offset + triggers[j].cfg.latency;
+        raise.span_low = change_span;
+        if (raise.span_low > raise.span) begin
+          raise.span_low = raise.span;
+          raise.span = change_span;
+        end
+        raise.old_offset = previous_cfg.offset;
+        raise.unknown = 0;
+        raise.epoch = triggers[j].epoch;
+        raises.push_back(raise);
+      end
+
+      // Incomplete flag from the raises of this epoch
+      required = 0;
+      allowed = 0;
+      foreach (raises[k]) begin
+        longint limit;
+        if (raises[k].epoch != triggers[j].epoch || s < raises[k].low)
+          continue;
+        limit = 3 * longint'(raises[k].span);
+        if (s - raises[k].high <= limit + 6) begin
+          longint cut;
+          allowed = 1;
+          if (!raises[k].unknown && s - raises[k].low < 3 * longint'(raises[k].span_low) - 6)
+            required = 1;
+          if (raises[k].unknown)
+            cut = crossing_of(raises[k].high) + 2 + triggers[j].cfg.offset;
+          else
+            cut = crossing_of(raises[k].high) - raises[k].old_offset + 2;
+          if (cut > triggers[j].incomplete_cut)
+            triggers[j].incomplete_cut = cut;
+        end
+      end
+      triggers[j].incomplete = required ? 1 : (allowed ? 2 : 0);
+      if (verbose) begin
+        $display("trigger %0d at edge %0d: %s, %s, incomplete %0d", triggers[j].number, s,
+                 config_text(triggers[j].cfg), chained ? "chained" : "idle", triggers[j].incomplete);
+        foreach (raises[k])
+          if (raises[k].epoch == triggers[j].epoch)
+            $display("  raise from edge %0d to %0d over %0d to %0d crossings", raises[k].low, raises[k].high,
+                     raises[k].span_low, raises[k].span);
+      end
+      foreach (segments[k])
+        if (segments[k].cycle <= s && (k == segments.size() - 1 || segments[k + 1].cycle > s) &&
+            !segments[k].loose && segments[k].orbit != triggers[j].cfg.orbit)
+          fail($sformatf("bench triggers at cycle %0d with orbit %0d earlier fc_bcr restarts the orbit",
+                         s, triggers[j].cfg.orbit));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Expected event
+    // ------------------------------------------------------------------------
+
+    function logic [31:0] header_word(int j);
+      return {2'b10, triggers[j].number[11:0], triggers[j].bx[11:0], 6'b0};
+    endfunction
+
+    function logic [31:0] hit_word(int i);
+      return {2'b01, hits[i].channel[4:0], hits[i].coarse[11:0], hits[i].fine[4:0], hits[i].width[7:0]};
+    endfunction
+
+    function bit hit_before(int a, int b);
+      if (hits[a].stamp != hits[b].stamp)
+        return hits[a].stamp < hits[b].stamp;
+      if (hits[a].fine != hits[b].fine)
+        return hits[a].fine < hits[b].fine;
+      if (hits[a].channel != hits[b].channel)
+        return hits[a].channel < hits[b].channel;
+      return hits[a].serial < hits[b].serial;
+    endfunction
+
+    function void expected_hits(int j, ref expected_t list[$], output bit overflow_required,
+                                output bit overflow_allowed, output bit ecc_required);
+      trigger_t t;
+      longint   start;
+      longint   finish;
+      t = triggers[j];
+      list.delete();
+      overflow_required = 0;
+      overflow_allowed = 0;
+      ecc_required = 0;
+      if (!t.aligned)
+        return;
+      start = t.crossing - t.cfg.offset;
+      finish = start + t.cfg.width - 1;
+      for (longint x = start; x <= finish; x++) begin
+        if (!by_time.exists(x))
+          continue;
+        foreach (by_time[x][k]) begin
+          int        i;
+          expected_t entry;
+          int        position;
+          i = by_time[x][k];
+          if (hits[i].epoch != t.epoch || !(hits[i].matchable || hits[i].loose))
+            continue;
+          if (hits[i].accept_edge > t.trailer_edge && t.trailer_edge >= 0)
+            continue;
+          if (hits[i].dropped) begin
+            overflow_required = 1;
+            continue;
+          end
+          if (hits[i].ecc_lost) begin
+            ecc_required = 1;
+            continue;
+          end
+          entry.word = hit_word(i);
+          entry.hit = i;
+          entry.drop_optional = hits[i].maybe_dropped;
+          entry.late_optional = hits[i].accept_crossing >= finish + t.cfg.latency + 1;
+          entry.incomplete_optional = t.incomplete != 0 && hits[i].stamp < t.incomplete_cut;
+          entry.loose_optional = hits[i].loose;
+          position = list.size();
+          while (position > 0 && hit_before(i, list[position - 1].hit))
+            position--;
+          list.insert(position, entry);
+        end
+      end
+
+      // Drops of a group whose stamp range overlaps the window
+      for (int g = 0; g < 8; g++) begin
+        if (known_high[g] >= known_low[g] && known_low[g] <= finish && known_high[g] >= start)
+          overflow_allowed = 1;
+        if (maybe_high[g] >= maybe_low[g] && maybe_low[g] <= finish && maybe_high[g] >= start)
+          overflow_allowed = 1;
+      end
+      if (overflow_required)
+        overflow_allowed = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Readout stream
+    // ------------------------------------------------------------------------
+
+    function bit possibly_lost(int k);
+      int waiting;
+      waiting = 0;
+      for (int i = k - 1; i >= 0; i--) begin
+        if (triggers[i].epoch != triggers[k].epoch)
+          break;
+        if (triggers[i].lost)
+          continue;
+        if (triggers[i].header_edge < 0 || triggers[i].header_edge >= triggers[k].cycle - 2)
+          waiting++;
+        else
+          break;
+      end
+      return waiting >= QUEUE_DEPTH;
+    endfunction
+
+    function void word(longint cycle, logic [31:0] data);
+      observed_t observed;
+      observed.word = data;
+      observed.cycle = cycle;
+      observed.index = word_count;
+      word_count++;
+      word_edges.push_back(cycle);
+      if (cycle < activity.size())
+        activity[cycle] = 1;
+      if (current < 0)
+        header(observed);
+      else if (data[31:30] == 2'b01)
+        event_words.push_back(observed);
+      else
+        finish_event(observed);
+      last_word_edge = cycle;
+    endfunction
+
+    function void header(observed_t observed);
+      int     found;
+      int     j;
+      logic [31:0] expected;
+      if (pending.size() == 0)
+        fail_word(observed.index, 32'h0, observed.word, "no event is due");
+      expected = header_word(pending[0]);
+      found = -1;
+      for (int p = 0; p < pending.size(); p++) begin
+        logic [31:0] candidate;
+        j = pending[p];
+        candidate = header_word(j);
+        if (observed.word == candidate || (!triggers[j].aligned && loose_header(j, observed.word))) begin
+          found = p;
+          break;
+        end
+        if (!possibly_lost(j))
+          break;
+        triggers[j].lost = 1;
+      end
+      if (found < 0) begin
+        foreach (pending[p])
+          triggers[pending[p]].lost = 0;
+        fail_word(observed.index, expected, observed.word, "header");
+      end
+      for (int p = 0; p < found; p++) begin
+        count_lost++;
+        triggers[pending[0]].lost = 1;
+        pending.pop_front();
+      end
+      j = pending.pop_front();
+      current = j;
+      triggers[j].matched = 1;
+      triggers[j].header_edge = observed.cycle;
+      triggers[j].lost_flag = 0;
+      for (int i = j - 1; i >= 0 && triggers[i].epoch == triggers[j].epoch; i--) begin
+        if (!triggers[i].lost)
+          break;
+        triggers[j].lost_flag = 1;
+      end
+      event_words.delete();
+      event_words.push_back(observed);
+    endfunction
+
+    // Before alignment the BX count runs from the end of the reset, so its
+    // phase is known to one crossing
+    function bit loose_header(int j, logic [31:0] data);
+      int orbit;
+      orbit = triggers[j].cfg.orbit > 0 ? triggers[j].cfg.orbit : ORBIT_RESET;
+      if (data[31:30] != 2'b10 || data[29:18] != triggers[j].number[11:0] || data[5:0] != 0)
+        return 0;
+      for (int d = -1; d <= 1; d++)
+        if (data[17:6] == modulo(triggers[j].bx + d, orbit))
+          return 1;
+      return 0;
+    endfunction
+
+    function void finish_event(observed_t closing);
+      int          j;
+      expected_t   list[$];
+      bit          overflow_required;
+      bit          overflow_allowed;
+      bit          ecc_required;
+      int          p;
+      int          missing_drops;
+      int          missing_incomplete;
+      int          hit_total;
+      logic [5:0]  flags;
+      logic [31:0] expected_trailer;
+      j = current;
+      triggers[j].trailer_edge = closing.cycle;
+      resolve(j);
+      expected_hits(j, list, overflow_required, overflow_allowed, ecc_required);
+
+      // Hits in order, optional ones may be missing
+      p = 0;
+      missing_drops = 0;
+      missing_incomplete = 0;
+      hit_total = event_words.size() - 1;
+      for (int w = 1; w < event_words.size(); w++) begin
+        logic [31:0] actual;
+        actual = event_words[w].word;
+        while (p < list.size() && list[p].word != actual && is_optional(list[p])) begin
+          note_missing(list[p], missing_drops, missing_incomplete);
+          p++;
+        end
+        if (p < list.size() && list[p].word == actual)
+          p++;
+        else
+          fail_word(event_words[w].index, p < list.size() ? list[p].word : trailer_guess(j, hit_total, closing.word),
+                    actual, $sformatf("hit of event %0d", triggers[j].number));
+      end
+      if (closing.word[31:30] != 2'b11)
+        fail_word(closing.index, p < list.size() ? list[p].word : trailer_guess(j, hit_total, closing.word),
+                  closing.word, $sformatf("trailer of event %0d expected", triggers[j].number));
+      while (p < list.size()) begin
+        if (!is_optional(list[p]))
+          fail_word(closing.index, list[p].word, closing.word,
+                    $sformatf("hit missing from event %0d", triggers[j].number));
+        note_missing(list[p], missing_drops, missing_incomplete);
+        p++;
+      end
+
+      // Trailer flags and count
+      flags = closing.word[29:24];
+      expected_trailer = trailer_guess(j, hit_total, closing.word);
+      if (closing.word[23:12] != hit_total[11:0] || closing.word[11:0] != triggers[j].number[11:0])
+        fail_word(closing.index, expected_trailer, closing.word, "trailer count or event number");
+      if (flags[5])
+        fail_word(closing.index, expected_trailer, closing.word, "reserved flag");
+      if (flags[3] != !triggers[j].aligned)
+        fail_word(closing.index, expected_trailer, closing.word, "unaligned flag");
+      if (flags[2] != triggers[j].lost_flag)
+        fail_word(closing.index, expected_trailer, closing.word, "lost flag");
+      if (flags[1] != ecc_required)
+        fail_word(closing.index, expected_trailer, closing.word, "ecc flag");
+      if ((overflow_required || missing_drops > 0) && !flags[0])
+        fail_word(closing.index, expected_trailer, closing.word, "overflow flag missing");
+      if (flags[0] && !overflow_allowed)
+        fail_word(closing.index, expected_trailer, closing.word, "overflow flag without drops");
+      if (triggers[j].incomplete == 1 && !flags[4])
+        fail_word(closing.index, expected_trailer, closing.word, "incomplete flag missing");
+      if (triggers[j].incomplete == 0 && flags[4])
+        fail_word(closing.index, expected_trailer, closing.word, "incomplete flag unexpected");
+      if (missing_incomplete > 0 && !flags[4])
+        fail_word(closing.index, expected_trailer, closing.word, "hits missing without the incomplete flag");
+
+      overflow_events += flags[0];
+      ecc_flags_seen += flags[1];
+      lost_flags_seen += flags[2];
+      unaligned_events += flags[3];
+      incomplete_flags_seen += flags[4];
+      count_events++;
+      triggers[j].hits = hit_total;
+      triggers[j].flags = flags;
+      if (hit_total > 0) begin
+        triggers[j].first_hit_edge = event_words[1].cycle;
+        triggers[j].last_hit_edge = event_words[hit_total].cycle;
+      end
+      foreach (list[k])
+        if (list[k].late_optional) begin
+          late_hits++;
+          triggers[j].late++;
+        end
+      figures(j);
+      current = -1;
+      event_words.delete();
+    endfunction
+
+    function bit is_optional(expected_t entry);
+      return entry.drop_optional || entry.late_optional || entry.incomplete_optional || entry.loose_optional;
+    endfunction
+
+    function void note_missing(expected_t entry, inout int drops, inout int incomplete);
+      if (entry.late_optional || entry.loose_optional)
+        return;
+      if (entry.incomplete_optional && !entry.drop_optional) begin
+        incomplete++;
+        return;
+      end
+      if (entry.drop_optional && !entry.incomplete_optional) begin
+        drops++;
+        if (!hits[entry.hit].seen_missing)
+          drops_min++;
+        hits[entry.hit].seen_missing = 1;
+      end
+    endfunction
+
+    function logic [31:0] trailer_guess(int j, int count, logic [31:0] actual);
+      logic [5:0] flags;
+      flags = actual[29:24];
+      flags[5] = 0;
+      flags[3] = !triggers[j].aligned;
+      flags[2] = triggers[j].lost_flag;
+      if (triggers[j].incomplete != 2)
+        flags[4] = triggers[j].incomplete[0];
+      return {2'b11, flags, count[11:0], triggers[j].number[11:0]};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Figures
+    // ------------------------------------------------------------------------
+
+    function void figures(int j);
+      trigger_t t;
+      int       previous;
+      longint   complete;
+      t = triggers[j];
+      previous = previous_trigger(j);
+      if (t.hits == 0 || !t.aligned || t.late > 0)
+        return;
+
+      // First hit of a trigger that finds nothing pending and its window
+      // complete; the previous event must have ended some time before, so
+      // that heads kept for it have been discarded
+      complete = t.crossing - t.cfg.offset + t.cfg.width - 1 + t.cfg.latency + 4;
+      if ((previous < 0 || triggers[previous].trailer_edge <= t.cycle - FIRST_HIT_IDLE) && t.crossing >= complete &&
+          stalls_between(t.cycle - 1, t.first_hit_edge) == 0) begin
+        int cycles;
+        cycles = int'(t.first_hit_edge - 1 - t.cycle - FIFO_LATENCY);
+        first_hit_count++;
+        if (verbose)
+          $display("first hit of event %0d: %0d cycles, trigger at edge %0d phase %0d, previous trailer at edge %0d",
+                   t.number, cycles, t.cycle, phase_of(t.cycle), previous >= 0 ? triggers[previous].trailer_edge : -1);
+        if (cycles > first_hit_worst)
+          first_hit_worst = cycles;
+        if (cycles > 13)
+          fail($sformatf("first hit of event %0d (word %0d, %08h, taken at edge %0d) written %0d cycles after its trigger at edge %0d, the specification's limit is 13",
+                         t.number, event_words[1].index, event_words[1].word, t.first_hit_edge, cycles, t.cycle));
+      end
+
+      // One hit word a cycle within an event whose hits are all stored, with
+      // the stream held ready long enough for the FIFO to stream
+      if (stalls_between(t.header_edge - 12, t.last_hit_edge) == 0 && !t.flags[1] && !t.flags[0] &&
+          crossing_of(t.first_hit_edge - 24) >= complete)
+        for (int w = 2; w <= t.hits; w++)
+          if (event_words[w].cycle != event_words[w - 1].cycle + 1)
+            fail($sformatf("hit word %0d (%08h) of event %0d taken at edge %0d, %0d cycles after the previous hit word, expected one hit word a cycle (trigger at edge %0d)",
+                           event_words[w].index, event_words[w].word, t.number, event_words[w].cycle,
+                           event_words[w].cycle - event_words[w - 1].cycle, t.cycle));
+
+      // Merge rate over events that start with the FIFO empty
+      if (measure_merge && stalls_between(t.header_edge - 1, t.trailer_edge) == 0 &&
+          (previous < 0 || triggers[previous].trailer_edge < t.header_edge - 1)) begin
+        merge_hits += t.hits;
+        merge_cycles += t.last_hit_edge - t.first_hit_edge + 1;
+      end
+
+      // Rewind between overlapping events
+      if (check_rewind && previous >= 0 && triggers[previous].hits > 0) begin
+        trigger_t a;
+        longint   a_finish;
+        a = triggers[previous];
+        a_finish = a.crossing - a.cfg.offset + a.cfg.width - 1;
+        if (t.crossing - t.cfg.offset <= a_finish && t.cycle < a.last_hit_edge - 20 &&
+            crossing_of(a.last_hit_edge - 24) >= complete &&
+            stalls_between(a.last_hit_edge - 1, t.first_hit_edge) == 0) begin
+          int gap;
+          gap = int'(t.first_hit_edge - a.last_hit_edge);
+          rewind_count++;
+          if (gap > rewind_worst)
+            rewind_worst = gap;
+          if (gap > 10)
+            fail($sformatf("rewind of %0d cycles from the last hit of event %0d (edge %0d) to the first hit of event %0d (word %0d, edge %0d), the specification's limit is 10",
+                           gap, a.number, a.last_hit_edge, t.number, event_words[1].index, t.first_hit_edge));
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // End of a run
+    // ------------------------------------------------------------------------
+
+    function bit only_lost_due();
+      if (current >= 0)
+        return 0;
+      foreach (pending[p])
+        if (!possibly_lost(pending[p]))
+          return 0;
+      return 1;
+    endfunction
+
+    function int events_due();
+      return pending.size() + (current >= 0 ? 1 : 0);
+    endfunction
+
+    function void finish_run();
+      if (current >= 0)
+        fail($sformatf("event %0d ends without its trailer", triggers[current].number));
+      foreach (pending[p]) begin
+        if (!possibly_lost(pending[p]))
+          fail($sformatf("no event for the trigger at cycle %0d (event number %0d)",
+                         triggers[pending[p]].cycle, triggers[pending[p]].number));
+        triggers[pending[p]].lost = 1;
+        count_lost++;
+      end
+      pending.delete();
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1661 @@
+// ============================================================================
+// cursa_evb_tb.sv      Self-checking top-level testbench of the event builder
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cursa_evb_tb;
+
+  import cursa_evb_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // axi_clk toggles at every rising edge of clk, so it rises on every second
+  // one; cycle counts the rising edges of clk and is stepped before them
+  real    period_ns;
+  logic   clk;
+  logic   axi_clk;
+  longint cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.3167;
+    clk = 0;
+    axi_clk = 0;
+    cycle = 0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      axi_clk = ~axi_clk;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n;
+  logic         axi_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic [799:0] ch_data;
+  logic [31:0]  ch_valid;
+  logic [31:0]  ch_ready;
+  logic         fc_trigger;
+  logic         fc_bcr;
+  logic         fc_ecr;
+  logic [31:0]  ro_data;
+  logic         ro_valid;
+  logic         ro_ready;
+  logic [7:0]   s_axi_awaddr;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [7:0]   s_axi_araddr;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+
+  cursa_evb dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ch_data       (ch_data),
+    .ch_valid      (ch_valid),
+    .ch_ready      (ch_ready),
+    .fc_trigger    (fc_trigger),
+    .fc_bcr        (fc_bcr),
+    .fc_ecr        (fc_ecr),
+    .ro_data       (ro_data),
+    .ro_valid      (ro_valid),
+    .ro_ready      (ro_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    longint stamp;
+    int     fine;
+    int     width;
+    longint present;
+  } stimulus_t;
+
+  cursa_evb_model  model;
+  string           test_name;
+  longint unsigned random_state;
+  longint          cycle_limit;
+  longint          trace_from;
+  longint          trace_to;
+
+  // Channel stimulus
+  stimulus_t       channel_queue[32][$];
+  longint          channel_stamp[32];
+  longint          last_stamp[32];
+  int              last_fine[32];
+  longint          last_present[32];
+  bit              withdraw;
+  longint          last_accept[32];
+  longint          accept_count[32];
+  longint          accept_first[32];
+  longint          accept_last[32];
+
+  // Fast commands by edge, and crossings that already hold a trigger
+  bit              trigger_at[longint];
+  bit              bcr_at[longint];
+  bit              ecr_at[longint];
+  bit              trigger_crossing[longint];
+  longint          last_scheduled;
+
+  // Readout stream
+  int              ro_mode;
+  int              ro_percent;
+  bit              previous_valid;
+  bit              previous_ready;
+  logic [31:0]     previous_data;
+  longint          measure_from;
+  longint          measure_until;
+  longint          measured_words;
+
+  // Windows in which the reset checks apply
+  longint          core_quiet_from;
+  longint          core_quiet_until;
+  longint          core_ready_cycle;
+  longint          axi_quiet_from;
+  longint          axi_quiet_until;
+  longint          axi_ready_cycle;
+
+  localparam int RO_ALWAYS  = 0;
+  localparam int RO_SLOTS   = 1;
+  localparam int RO_RANDOM  = 2;
+  localparam int RO_HOLD    = 3;
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return limit == 0 ? 0 : int'(random_state % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(high - low + 1));
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // The model has seen every edge before the current one
+  function automatic longint now_crossing();
+    return model.crossing_of(cycle - 1);
+  endfunction
+
+  task automatic wait_crossing(longint crossing);
+    wait_until(model.edge_of(crossing, 0) + 1);
+  endtask
+
+  function automatic int last_trigger();
+    return model.triggers.size() - 1;
+  endfunction
+
+  task automatic wait_event(int index);
+    while (model.triggers[index].trailer_edge < 0 && !model.triggers[index].lost)
+      @(posedge clk);
+  endtask
+
+  // Triggers lost at the end of a burst leave no event to wait for
+  task automatic wait_idle();
+    while (model.events_due() > 0 && !(model.only_lost_due() && cycle - model.last_word_edge > 600))
+      @(posedge clk);
+    wait_cycles(16);
+  endtask
+
+  // ==========================================================================
+  // Stimulus scheduling
+  // ==========================================================================
+
+  // A hit is presented in its own crossing at the earliest, after delay more
+  // cycles, and never ahead of the channel's previous hit
+  function automatic void add_hit(int channel, longint stamp, int fine, int width, int delay = 0);
+    stimulus_t hit;
+    if (stamp < last_stamp[channel] || (stamp == last_stamp[channel] && fine < last_fine[channel]))
+      fail($sformatf("bench hits out of order on channel %0d at crossing %0d", channel, stamp));
+    hit.stamp = stamp;
+    hit.fine = fine;
+    hit.width = width;
+    hit.present = model.edge_of(stamp, random_range(0, 2)) + delay;
+    if (hit.present < last_present[channel])
+      hit.present = last_present[channel];
+    if (hit.present < cycle + 2)
+      hit.present = cycle + 2;
+    last_stamp[channel] = stamp;
+    last_fine[channel] = fine;
+    last_present[channel] = hit.present;
+    channel_queue[channel].push_back(hit);
+  endfunction
+
+  // Random hits in one crossing on the channels of mask, in fine-time order
+  function automatic void add_crossing_hits(longint stamp, int count, logic [31:0] mask, int delay = 0);
+    int channels[$];
+    int fines[$];
+    int choices[$];
+    for (int c = 0; c < 32; c++)
+      if (mask[c])
+        choices.push_back(c);
+    if (choices.size() == 0)
+      return;
+    for (int i = 0; i < count; i++) begin
+      int channel;
+      int fine;
+      int position;
+      channel = choices[random_below(choices.size())];
+      fine = random_range(0, 31);
+      if (stamp == last_stamp[channel] && fine < last_fine[channel])
+        fine = last_fine[channel];
+      position = fines.size();
+      while (position > 0 && fines[position - 1] > fine)
+        position--;
+      fines.insert(position, fine);
+      channels.insert(position, channel);
+    end
+    foreach (fines[i])
+      add_hit(channels[i], stamp, fines[i], random_range(1, 255), delay);
+  endfunction
+
+  function automatic void add_trigger(longint crossing, int phase);
+    longint at;
+    at = model.edge_of(crossing, phase);
+    if (at < cycle + 2)
+      fail($sformatf("bench schedules a trigger for edge %0d at edge %0d", at, cycle));
+    if (trigger_crossing.exists(crossing))
+      fail($sformatf("bench schedules two triggers in crossing %0d", crossing));
+    trigger_crossing[crossing] = 1;
+    trigger_at[at] = 1;
+    if (at > last_scheduled)
+      last_scheduled = at;
+  endfunction
+
+  function automatic void add_bcr(longint at);
+    bcr_at[at] = 1;
+    if (at > last_scheduled)
+      last_scheduled = at;
+  endfunction
+
+  function automatic void add_ecr(longint at);
+    ecr_at[at] = 1;
+    if (at > last_scheduled)
+      last_scheduled = at;
+  endfunction
+
+  // fc_bcr a few edges ahead; returns the first crossing of the new orbit
+  task automatic align(output longint first);
+    longint at;
+    at = cycle + 4;
+    add_bcr(at);
+    wait_until(at + 1);
+    first = model.crossing_of(at);
+  endtask
+
+  function automatic void clear_stimulus();
+    for (int c = 0; c < 32; c++) begin
+      channel_queue[c].delete();
+      last_stamp[c] = -64'sd1000000000;
+      last_fine[c] = 0;
+      last_present[c] = 0;
+    end
+    trigger_at.delete();
+    bcr_at.delete();
+    ecr_at.delete();
+    withdraw = 1;
+  endfunction
+
+  function automatic bit stimulus_done();
+    for (int c = 0; c < 32; c++)
+      if (channel_queue[c].size() > 0 || ch_valid[c])
+        return 0;
+    return cycle > last_scheduled;
+  endfunction
+
+  function automatic void reset_accept_counts();
+    for (int c = 0; c < 32; c++) begin
+      accept_count[c] = 0;
+      accept_first[c] = -1;
+      accept_last[c] = -1;
+    end
+  endfunction
+
+  function automatic bit ready_for(longint at);
+    case (ro_mode)
+      RO_ALWAYS: return 1;
+      RO_SLOTS:  return at % 4 == 0;
+      RO_RANDOM: return random_below(100) < ro_percent;
+      default:   return 0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Monitor and drivers
+  // ==========================================================================
+
+  // Outputs are sampled as they were before the edge, and every input is
+  // driven with a nonblocking assignment for the next edge
+  always @(posedge clk) begin : monitor
+    bit accepted[32];
+    if (model != null) begin
+      model.tick(cycle, ro_ready);
+      if (fc_bcr || fc_ecr || fc_trigger)
+        model.fast_command(cycle, fc_bcr, fc_ecr, fc_trigger);
+      for (int c = 0; c < 32; c++) begin
+        accepted[c] = ch_valid[c] && ch_ready[c];
+        if (accepted[c]) begin
+          model.hit_accepted(cycle, c, ch_data[25 * c +: 25], channel_stamp[c]);
+          last_accept[c] = cycle;
+          accept_count[c]++;
+          if (accept_first[c] < 0)
+            accept_first[c] = cycle;
+          accept_last[c] = cycle;
+        end
+      end
+      if (ro_valid && ro_ready) begin
+        model.word(cycle, ro_data);
+        if (cycle >= measure_from && cycle < measure_until)
+          measured_words++;
+      end
+      if (cycle >= trace_from && cycle <= trace_to)
+        $display("edge %0d: rst_n %b axi_rst_n %b ch_valid %08h ch_ready %08h fc %b%b%b ro %b%b %08h aw %b%b w %b%b b %b ar %b%b r %b",
+                 cycle, rst_n, axi_rst_n, ch_valid, ch_ready, fc_trigger, fc_bcr, fc_ecr, ro_valid, ro_ready, ro_data,
+                 s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_arvalid, s_axi_arready,
+                 s_axi_rvalid);
+      port_checks();
+      if (cycle > cycle_limit)
+        fail($sformatf("watchdog at edge %0d with %0d events due", cycle, model.events_due()));
+    end
+
+    fc_trigger <= trigger_at.exists(cycle + 1);
+    fc_bcr <= bcr_at.exists(cycle + 1);
+    fc_ecr <= ecr_at.exists(cycle + 1);
+    for (int c = 0; c < 32; c++) begin
+      if (withdraw) begin
+        ch_valid[c] <= 0;
+      end
+      else if (accepted[c] || !ch_valid[c]) begin
+        if (channel_queue[c].size() > 0 && channel_queue[c][0].present <= cycle + 1) begin
+          stimulus_t hit;
+          logic [11:0] coarse;
+          hit = channel_queue[c].pop_front();
+          coarse = 12'(model.bx_of(hit.stamp));
+          ch_data[25 * c +: 25] <= {coarse, hit.fine[4:0], hit.width[7:0]};
+          channel_stamp[c] = hit.stamp;
+          ch_valid[c] <= 1;
+        end
+        else begin
+          ch_valid[c] <= 0;
+        end
+      end
+    end
+    withdraw = 0;
+    previous_valid = ro_valid;
+    previous_ready = ro_ready;
+    previous_data = ro_data;
+    ro_ready <= ready_for(cycle + 1);
+  end
+
+  function automatic void port_checks();
+    bit core_quiet;
+    core_quiet = cycle >= core_quiet_from && cycle <= core_quiet_until;
+
+    // Core reset: no transfer until the edge after the reset ends
+    if (core_quiet && (ch_ready != 0 || ro_valid))
+      fail($sformatf("ch_ready %08h or ro_valid %0b at edge %0d while the core is in reset", ch_ready, ro_valid, cycle));
+    if (cycle == core_ready_cycle && ch_ready != 32'hFFFF_FFFF)
+      fail($sformatf("ch_ready %08h at edge %0d, the second edge after the core reset ends", ch_ready, cycle));
+
+    // A presented readout word holds until taken
+    if (!core_quiet && previous_valid && !previous_ready && rst_n && (!ro_valid || ro_data != previous_data))
+      fail($sformatf("readout word %08h withdrawn at edge %0d before it was taken", previous_data, cycle));
+
+    // ch_ready falls only while the two-entry input buffer is full
+    if (!core_quiet && cycle > core_ready_cycle)
+      for (int c = 0; c < 32; c++)
+        if (!ch_ready[c] && cycle - last_accept[c] > 8)
+          fail($sformatf("ch_ready[%0d] low at edge %0d, %0d edges after its last transfer", c, cycle, cycle - last_accept[c]));
+
+    // AXI reset: no ready and no response
+    if (axi_clk && cycle >= axi_quiet_from && cycle <= axi_quiet_until &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("AXI port active at edge %0d while the AXI domain is in reset", cycle));
+    if (axi_clk && cycle == axi_ready_cycle && !(s_axi_awready && s_axi_wready && s_axi_arready))
+      fail($sformatf("AXI ready outputs %0b%0b%0b at edge %0d, the second AXI edge after the reset ends",
+                     s_axi_awready, s_axi_wready, s_axi_arready, cycle));
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  // The master drives at the falling edge of clk and samples at the rising
+  // edge of axi_clk, where every output still holds its value from before
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int address_delay, input int data_delay, output logic [1:0] response,
+                           output longint taken, output longint answered, output bit aborted);
+    int count;
+    bit address_done;
+    bit data_done;
+    count = 0;
+    address_done = 0;
+    data_done = 0;
+    aborted = 0;
+    taken = 0;
+    answered = 0;
+    response = 2'bxx;
+    forever begin
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 0;
+      if (data_done)
+        s_axi_wvalid = 0;
+      if (!address_done && count == address_delay) begin
+        s_axi_awaddr = address;
+        s_axi_awvalid = 1;
+      end
+      if (!data_done && count == data_delay) begin
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+        s_axi_wvalid = 1;
+      end
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        aborted = 1;
+        return;
+      end
+      if (s_axi_bvalid) begin
+        if (!(address_done && data_done))
+          fail($sformatf("bvalid at edge %0d before the write to %02h was taken", cycle, address));
+        response = s_axi_bresp;
+        answered = cycle;
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1;
+        taken = cycle > taken ? cycle : taken;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_done = 1;
+        taken = cycle > taken ? cycle : taken;
+      end
+      count++;
+      if (count > 200)
+        fail($sformatf("write to %02h not answered", address));
+    end
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output longint taken, output bit aborted);
+    bit address_done;
+    int count;
+    address_done = 0;
+    aborted = 0;
+    taken = 0;
+    count = 0;
+    data = 0;
+    response = 2'bxx;
+    forever begin
+      @(negedge clk);
+      s_axi_araddr = address;
+      s_axi_arvalid = !address_done;
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        aborted = 1;
+        return;
+      end
+      if (s_axi_rvalid) begin
+        if (!address_done)
+          fail($sformatf("rvalid at edge %0d before the read of %02h was taken", cycle, address));
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        return;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        address_done = 1;
+        taken = cycle;
+      end
+      count++;
+      if (count > 200)
+        fail($sformatf("read of %02h not answered", address));
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                int address_delay = 0, int data_delay = 0);
+    logic [1:0] response;
+    logic [1:0] expected;
+    longint     taken;
+    longint     answered;
+    bit         aborted;
+    axi_write(address, data, strobe, address_delay, data_delay, response, taken, answered, aborted);
+    if (aborted)
+      fail($sformatf("write to %02h aborted", address));
+    expected = model.reg_write(address, data, strobe, taken, answered);
+    if (response !== expected)
+      fail($sformatf("write to %02h answered %02b, expected %02b", address, response, expected));
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    logic [31:0] expected;
+    logic [1:0]  response;
+    logic [1:0]  expected_response;
+    longint      taken;
+    bit          aborted;
+    axi_read(address, data, response, taken, aborted);
+    if (aborted)
+      fail($sformatf("read of %02h aborted", address));
+    if (model.reg_read(address, expected, expected_response)) begin
+      if (response !== expected_response || data !== expected)
+        fail($sformatf("read of %02h gave %08h %02b, expected %08h %02b", address, data, response,
+                       expected, expected_response));
+    end
+    else if (response !== 2'b00)
+      fail($sformatf("read of %02h answered %02b", address, response));
+  endtask
+
+  task automatic check_register(logic [7:0] address);
+    logic [31:0] data;
+    read_register(address, data);
+  endtask
+
+  task automatic dump_registers();
+    logic [7:0] addresses[15];
+    addresses = '{ADDR_ID, ADDR_OFFSET, ADDR_WIDTH, ADDR_LATENCY, ADDR_ORBIT, ADDR_STATUS, ADDR_ECC_INJECT,
+                  ADDR_TRIGGERS, ADDR_LOST, ADDR_DROPS, ADDR_ECC_SINGLE, ADDR_ECC_DOUBLE, ADDR_UPSETS, ADDR_EVENTS, 8'h30};
+    foreach (addresses[i]) begin
+      logic [31:0] data;
+      logic [1:0]  response;
+      longint      taken;
+      bit          aborted;
+      axi_read(addresses[i], data, response, taken, aborted);
+      $display("register %02h reads %08h response %02b at edge %0d", addresses[i], data, response, taken);
+    end
+  endtask
+
+  task automatic check_configuration();
+    check_register(ADDR_ID);
+    check_register(ADDR_OFFSET);
+    check_register(ADDR_WIDTH);
+    check_register(ADDR_LATENCY);
+    check_register(ADDR_ORBIT);
+  endtask
+
+  task automatic write_configuration(int offset, int width, int latency);
+    write_register(ADDR_OFFSET, offset);
+    write_register(ADDR_WIDTH, width);
+    write_register(ADDR_LATENCY, latency);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(ADDR_STATUS, status);
+    if (status[31:9] != 0 || status[3:2] != 0 || status[8:4] > 16)
+      fail($sformatf("STATUS reads %08h", status));
+  endtask
+
+  // Counter against the model, read with nothing in flight
+  task automatic check_counter(logic [7:0] address, string name);
+    logic [31:0] data;
+    int          low;
+    int          high;
+    read_register(address, data);
+    model.counter_range(address, low, high);
+    if (data[31:16] != 0 || data < low || data > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, data, low, high));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] status;
+    check_counter(ADDR_TRIGGERS, "TRIGGER_COUNT");
+    check_counter(ADDR_LOST, "TRIGGER_LOST_COUNT");
+    check_counter(ADDR_DROPS, "HIT_DROP_COUNT");
+    check_counter(ADDR_ECC_SINGLE, "ECC_SINGLE_COUNT");
+    check_counter(ADDR_ECC_DOUBLE, "ECC_DOUBLE_COUNT");
+    check_counter(ADDR_UPSETS, "UPSET_COUNT");
+    check_counter(ADDR_EVENTS, "EVENT_COUNT");
+    read_status(status);
+    if (status[0] != model.aligned || !status[1] || status[8:4] != 0)
+      fail($sformatf("STATUS reads %08h with nothing in flight, aligned %0b", status, model.aligned));
+  endtask
+
+  // Register traffic beside the event stream: reads checked for what can be
+  // known while counters move, writes of the values already held
+  task automatic axi_activity(longint finish_edge);
+    logic [7:0] readable[12];
+    readable = '{ADDR_ID, ADDR_OFFSET, ADDR_WIDTH, ADDR_LATENCY, ADDR_ORBIT, ADDR_STATUS, ADDR_TRIGGERS,
+                 ADDR_LOST, ADDR_DROPS, ADDR_ECC_SINGLE, ADDR_UPSETS, ADDR_EVENTS};
+    while (cycle < finish_edge) begin
+      logic [7:0]  address;
+      logic [31:0] data;
+      int          triggers_before;
+      int          events_before;
+      wait_cycles(random_range(10, 60));
+      case (random_below(4))
+        0: write_register(ADDR_OFFSET, model.regs.offset);
+        1: write_register(ADDR_WIDTH, model.regs.width);
+        default: begin
+          address = readable[random_below(12)];
+          triggers_before = model.count_triggers;
+          events_before = model.count_events;
+          read_register(address, data);
+          if (address == ADDR_TRIGGERS && (data > model.count_triggers || data + 2 < triggers_before))
+            fail($sformatf("TRIGGER_COUNT reads %0d between %0d and %0d triggers", data, triggers_before, model.count_triggers));
+          if (address == ADDR_EVENTS && (data < events_before || data > model.count_triggers))
+            fail($sformatf("EVENT_COUNT reads %0d after %0d events were read out", data, events_before));
+          if (address == ADDR_UPSETS && data != model.count_upsets)
+            fail($sformatf("UPSET_COUNT reads %0d", data));
+          if (address == ADDR_STATUS && data[0] != model.aligned)
+            fail($sformatf("STATUS reads %08h, aligned %0b", data, model.aligned));
+        end
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Resets are asserted and released at the falling edge of clk; a reset
+  // released after edge x ends at edge x + 2
+  task automatic core_reset(int length);
+    longint r;
+    @(negedge clk);
+    rst_n = 0;
+    model.core_reset_assert(cycle + 1);
+    clear_stimulus();
+    core_quiet_from = cycle + 1;
+    core_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n = 1;
+    r = cycle + 2;
+    core_quiet_until = r + 1;
+    core_ready_cycle = r + 2;
+    model.core_reset_release(r);
+  endtask
+
+  // Returns the core edge of AXI edge r, at which the reset ends
+  task automatic axi_reset(int length, output longint r);
+    longint assert_edge;
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 0;
+    assert_edge = cycle;
+    model.axi_reset_assert(cycle);
+    axi_quiet_from = cycle + 1;
+    axi_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    repeat (length) @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1;
+    r = cycle + 4;
+    axi_quiet_until = r + 2;
+    axi_ready_cycle = r + 4;
+    model.axi_reset_release(assert_edge, r);
+  endtask
+
+  // Both resets fall 1 ns after time 0, before the first clock edge, so
+  // that their assertion is an event
+  task automatic power_up();
+    longint r;
+    rst_n = 1;
+    axi_rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    ch_data = 0;
+    ch_valid = 0;
+    fc_trigger = 0;
+    fc_bcr = 0;
+    fc_ecr = 0;
+    ro_ready = 0;
+    s_axi_awaddr = 0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    s_axi_araddr = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 1;
+    core_quiet_from = 1;
+    core_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    core_ready_cycle = -1;
+    axi_quiet_from = 1;
+    axi_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    axi_ready_cycle = -1;
+    #1;
+    rst_n = 0;
+    axi_rst_n = 0;
+    wait_cycles(5);
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1;
+    r = cycle + 4;
+    axi_quiet_until = r + 2;
+    axi_ready_cycle = r + 4;
+    wait_cycles(2);
+    @(negedge clk);
+    rst_n = 1;
+    r = cycle + 2;
+    core_quiet_until = r + 1;
+    core_ready_cycle = r + 2;
+    model.core_reset_release(r);
+    wait_until(r + 8);
+  endtask
+
+  // ==========================================================================
+  // End of a run
+  // ==========================================================================
+
+  // Waits for the last event, or for quiet when the last triggers were lost
+  task automatic finish_test();
+    while (!stimulus_done())
+      @(posedge clk);
+    ro_mode = RO_ALWAYS;
+    while (!(model.events_due() == 0 && cycle - model.last_word_edge > 200) &&
+           !(model.only_lost_due() && cycle - model.last_word_edge > 600) && cycle - model.last_word_edge <= 1500)
+      @(posedge clk);
+    wait_cycles(20);
+    model.finish_run();
+    check_counters();
+    $display("events %0d, lost triggers %0d, words %0d, hits %0d, late hits %0d, overflow %0d, ecc %0d, lost %0d, unaligned %0d, incomplete %0d",
+             model.count_events, model.count_lost, model.word_count, model.hits.size(), model.late_hits,
+             model.overflow_events, model.ecc_flags_seen, model.lost_flags_seen, model.unaligned_events,
+             model.incomplete_flags_seen);
+    if (model.rewind_count > 0)
+      $display("rewind between overlapping events: worst %0d cycles over %0d pairs", model.rewind_worst, model.rewind_count);
+    if (model.first_hit_count > 0)
+      $display("first hit: worst %0d cycles over %0d triggers", model.first_hit_worst, model.first_hit_count);
+    if (model.failed)
+      $finish;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void print_figures(bit readout);
+    if (readout) begin
+      real words;
+      words = 1000.0 * measured_words / (measure_until - measure_from);
+      $display("FIGURE readout_words_per_kcycle %0.1f", words);
+    end
+    if (model.merge_cycles > 0)
+      $display("FIGURE merge_hits_per_kcycle %0.1f", 1000.0 * model.merge_hits / model.merge_cycles);
+    if (model.first_hit_count > 0)
+      $display("FIGURE first_hit_cycles %0d", model.first_hit_worst);
+  endfunction
+
+  // ==========================================================================
+  // Traffic patterns
+  // ==========================================================================
+
+  function automatic logic [31:0] channel_bit(int channel);
+    return 32'h1 << channel;
+  endfunction
+
+  // One hit every few crossings on the channels of mask
+  function automatic void add_noise(longint from, longint to, logic [31:0] mask, int every);
+    for (longint x = from; x <= to; x++)
+      if (random_below(every) == 0)
+        add_crossing_hits(x, 1, mask);
+  endfunction
+
+  // Hits of one crossing of a window, by kind of event
+  function automatic void add_window_hits(int kind, int k, int position, longint x);
+    int lone;
+    int group;
+    lone = (k * 7 + 3) % 32;
+    group = k % 8;
+    case (kind)
+      0: add_crossing_hits(x, 3, channel_bit(lone));
+      1: begin
+        if (position == 0) begin
+          add_hit(5, x, 7, 10);
+          add_hit(6, x, 7, 11);
+          add_hit(20, x, 7, 12);
+          add_hit(31, x, 7, 13);
+        end
+        else begin
+          add_crossing_hits(x, 4, 32'hFFFF_FFFF);
+        end
+      end
+      2: begin
+        add_crossing_hits(x, 2, channel_bit(lone));
+        add_crossing_hits(x, 2, ~channel_bit(lone));
+      end
+      3: if (position == k % 8)
+        add_crossing_hits(x, 1 + k % 3, 32'hFFFF_FFFF);
+      4: begin
+        add_crossing_hits(x, 2, channel_bit(4 * group));
+        add_crossing_hits(x, 1, channel_bit(4 * group + 1));
+      end
+      default: add_crossing_hits(x, 5, 32'hFFFF_FFFF);
+    endcase
+  endfunction
+
+  // Events every spacing crossings, windows from start, with light noise
+  // between them; the trigger of each window comes when it is complete
+  function automatic void add_event_series(longint start, int count, int spacing);
+    int offset;
+    int width;
+    offset = model.regs.offset;
+    width = model.regs.width;
+    for (int k = 0; k < count; k++)
+      add_trigger(start + spacing * k + offset, (k + k / 6) % 3);
+    for (longint x = start - 6; x < start + spacing * count; x++) begin
+      longint k;
+      longint position;
+      k = x >= start ? (x - start) / spacing : -1;
+      position = x >= start ? (x - start) % spacing : -1;
+      if (k >= 0 && position < width)
+        add_window_hits(int'(k % 6), int'(k), int'(position), x);
+      else if (random_below(3) == 0)
+        add_crossing_hits(x, 1, 32'hFFFF_FFFF);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Sustained load: readout rate at one word a slot, then merge rate and
+  // first-hit latency with the stream free
+  task automatic test_workload();
+    longint first;
+    longint start;
+    longint finish;
+    cycle_limit = 60000;
+    align(first);
+    ro_mode = RO_SLOTS;
+
+    // Four large events build a backlog, then an event of nine words every
+    // ten crossings keeps the FIFO from running empty
+    for (longint x = first + 8; x <= first + 43; x++)
+      add_crossing_hits(x, x >= first + 10 && x <= first + 41 ? 3 : 1, 32'hFFFF_FFFF);
+    for (int k = 0; k < 4; k++)
+      add_trigger(first + 50 + 8 * k, k % 3);
+    for (longint x = first + 44; x < first + 1560; x++) begin
+      longint k;
+      longint position;
+      k = (x - first - 44) / 10;
+      position = (x - first - 44) % 10;
+      if (position < 8) begin
+        if (position != k % 8)
+          add_crossing_hits(x, 1, 32'hFFFF_FFFF);
+        if (k % 16 == 5)
+          add_crossing_hits(x, 2, channel_bit(int'(k % 32)));
+      end
+      else begin
+        add_crossing_hits(x, 1, 32'hFFFF_FFFF);
+      end
+    end
+    for (int k = 0; first + 84 + 10 * k <= first + 1600; k++)
+      add_trigger(first + 84 + 10 * k, k % 3);
+
+    measure_from = model.edge_of(first + 300, 0);
+    while (measure_from % 4 != 0)
+      measure_from++;
+    measure_until = measure_from + 4 * 945;
+    fork
+      axi_activity(model.edge_of(first + 1560, 0));
+      wait_until(measure_until);
+    join
+    if (measured_words != 945)
+      $display("readout: %0d words in 945 slots", measured_words);
+
+    // Phase two
+    wait_crossing(first + 1605);
+    ro_mode = RO_ALWAYS;
+    wait_idle();
+    model.measure_merge = 1;
+    start = now_crossing() + 6;
+    add_event_series(start, 36, 30);
+    finish = start + 36 * 30 + 60;
+    axi_activity(model.edge_of(finish, 0));
+    wait_crossing(finish);
+    print_figures(1);
+  endtask
+
+  // Merge rate with bursts on one channel and hits over all channels, and
+  // first-hit latency at every phase of the crossing
+  task automatic test_merge();
+    longint first;
+    longint x;
+    longint span;
+    cycle_limit = 40000;
+    align(first);
+    model.measure_merge = 1;
+    add_event_series(first + 10, 30, 26);
+    wait_crossing(first + 10 + 30 * 26 + 40);
+
+    // A lone channel sustains one hit a cycle
+    wait_idle();
+    reset_accept_counts();
+    x = now_crossing() + 4;
+    for (int i = 0; i < 24; i++)
+      add_hit(18, x + i / 3, 10 * (i % 3), i, model.edge_of(x + 7, 0) - model.edge_of(x + i / 3, 2));
+    add_trigger(x + 40, 1);
+    wait_crossing(x + 45);
+    span = accept_last[18] - accept_first[18] + 1;
+    if (accept_count[18] != 24 || span != 24)
+      fail($sformatf("channel 18 alone took %0d hits over %0d edges, expected 24 over 24", accept_count[18], span));
+    print_figures(0);
+  endtask
+
+  // Small orbit: windows that borrow across the wrap, fc_bcr with a trigger
+  task automatic test_orbit();
+    longint first;
+    int     plan[28][3];
+    cycle_limit = 30000;
+    write_register(ADDR_ORBIT, 200);
+    wait_cycles(24);
+    align(first);
+    add_bcr(model.edge_of(first + 200, 0));
+    add_bcr(model.edge_of(first + 400, 0));
+    add_bcr(model.edge_of(first + 800, 0));
+    add_bcr(model.edge_of(first + 1000, 0));
+    plan = '{'{0, 5, 1}, '{0, 45, 0}, '{0, 60, 2}, '{0, 120, 1}, '{0, 190, 0}, '{0, 199, 2},
+             '{1, 0, 0}, '{1, 3, 1}, '{1, 20, 2}, '{1, 39, 0}, '{1, 41, 1}, '{1, 100, 2}, '{1, 198, 0},
+             '{2, 0, 1}, '{2, 1, 2}, '{2, 35, 0}, '{2, 150, 1},
+             '{3, 0, 2}, '{3, 2, 0}, '{3, 30, 1}, '{3, 199, 1},
+             '{4, 0, 0}, '{4, 1, 1}, '{4, 38, 2}, '{4, 120, 0},
+             '{5, 10, 0}, '{5, 39, 1}, '{5, 100, 2}};
+    foreach (plan[i])
+      add_trigger(first + 200 * plan[i][0] + plan[i][1], plan[i][2]);
+    for (longint x = first + 1; x < first + 1200; x++) begin
+      int bx;
+      bx = int'((x - first) % 200);
+      if (bx >= 180 || bx < 20)
+        add_crossing_hits(x, 3, 32'hFFFF_FFFF);
+      else if (random_below(2) == 0)
+        add_crossing_hits(x, 1, 32'hFFFF_FFFF);
+    end
+    wait_crossing(first + 1210);
+  endtask
+
+  // Triggers that find the matcher idle, hits at the window start and one
+  // crossing count_before it, at every phase of the crossing
+  task automatic test_idle_edge();
+    longint first;
+    longint x;
+    int     offsets[3];
+    cycle_limit = 40000;
+    align(first);
+    offsets = '{40, 25, 3};
+    x = first + 4;
+    foreach (offsets[o]) begin
+      if (offsets[o] != model.regs.offset) begin
+        wait_idle();
+        write_register(ADDR_OFFSET, offsets[o]);
+        wait_cycles(30);
+        x = now_crossing() + 4;
+      end
+      for (int phase = 0; phase < 3; phase++)
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+          longint t;
+          longint s;
+          longint e;
+          t = x + offsets[o] + 4;
+          s = t - offsets[o];
+          e = s + model.regs.width - 1;
+          add_hit(0, s - 1, 31, 1);
+          add_hit(26, s - 1, 3, 2);
+          add_hit(0, s, 0, 3);
+          add_hit(4, s, 0, 4);
+          add_hit(13, s, 5, 5);
+          add_hit(21, s, 0, 6);
+          add_hit(17, s + 3, 9, 7);
+          add_hit(30, e, 31, 8);
+          add_hit(30, e + 1, 0, 9);
+          add_trigger(t, phase);
+          x = t + 40;
+        end
+      wait_crossing(x);
+    end
+  endtask
+
+  // Configuration copy: raise and lower with triggers pending, incomplete
+  // flag, strobes, decoding and one-edge access
+  task automatic test_config();
+    longint      first;
+    longint      a;
+    longint      c;
+    longint      e;
+    longint      x;
+    int          index;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  response;
+    longint      write_taken;
+    longint      write_answered;
+    longint      read_taken;
+    bit          aborted;
+    cycle_limit = 40000;
+    write_configuration(4, 30, 40);
+    wait_cycles(30);
+    read_status(status);
+    if (!status[1])
+      fail($sformatf("STATUS reads %08h with the copy loaded while idle", status));
+    align(first);
+
+    // Address decoding
+    check_register(8'h02);
+    check_register(8'h30);
+    check_register(8'h5C);
+    check_register(8'hFC);
+    write_register(8'h24, 32'h0000_0055);
+    write_register(8'h06, 32'h0000_0055);
+    check_configuration();
+
+    // Byte strobes, unlisted bits, address and data apart
+    write_register(ADDR_LATENCY, 32'h0000_2900, 4'b0010);
+    check_register(ADDR_LATENCY);
+    write_register(ADDR_LATENCY, 32'h0000_0029, 4'b0001);
+    check_register(ADDR_LATENCY);
+    write_register(ADDR_ORBIT, 32'h0000_0B00, 4'b0010);
+    check_register(ADDR_ORBIT);
+    write_register(ADDR_ORBIT, 32'h0000_0D00, 4'b0010);
+    check_register(ADDR_ORBIT);
+    write_register(ADDR_OFFSET, 32'hFFFF_F004);
+    check_register(ADDR_OFFSET);
+    write_register(ADDR_WIDTH, 32'h0000_001E, 4'b0001, 3, 0);
+    write_register(ADDR_WIDTH, 32'h0000_001E, 4'b1111, 0, 3);
+    check_register(ADDR_WIDTH);
+
+    // Write and read of one register at one edge return the old value
+    @(posedge axi_clk);
+    fork
+      axi_write(ADDR_LATENCY, 32'd40, 4'hF, 0, 0, response, write_taken, write_answered, aborted);
+      axi_read(ADDR_LATENCY, data, response, read_taken, aborted);
+    join
+    if (write_taken != read_taken || data != 41)
+      fail($sformatf("LATENCY read at edge %0d with a write at edge %0d gave %0d, expected 41 at one edge",
+                     read_taken, write_taken, data));
+    void'(model.reg_write(ADDR_LATENCY, 32'd40, 4'hF, write_taken, write_answered));
+    check_register(ADDR_LATENCY);
+    wait_cycles(40);
+
+    // Hits on six channels through the rest of the test
+    a = now_crossing() + 20;
+    for (x = a - 10; x < a + 500; x++)
+      add_crossing_hits(x, 1, 32'h0802_4242);
+
+    // Raise while a trigger is pending: the second trigger keeps the old copy
+    add_trigger(a, 0);
+    wait_crossing(a + 5);
+    write_register(ADDR_OFFSET, 20);
+    read_status(status);
+    if (status[1])
+      fail($sformatf("STATUS reads %08h while a pending trigger holds the old copy", status));
+    add_trigger(now_crossing() + 3, 1);
+    wait_cycles(12);
+    index = last_trigger();
+    wait_event(index);
+    wait_cycles(12);
+
+    // Loaded: flagged incomplete, and not any more after offset + latency
+    c = now_crossing() + 2;
+    add_trigger(c, 2);
+    add_trigger(c + 90, 0);
+    wait_crossing(c + 91);
+    index = last_trigger();
+    wait_event(index);
+    wait_cycles(12);
+
+    // Lower while a trigger is pending
+    e = now_crossing() + 2;
+    add_trigger(e, 1);
+    wait_crossing(e + 5);
+    write_register(ADDR_OFFSET, 4);
+    add_trigger(now_crossing() + 3, 2);
+    wait_cycles(12);
+    index = last_trigger();
+    wait_event(index);
+    wait_cycles(12);
+    add_trigger(now_crossing() + 2, 0);
+    add_trigger(now_crossing() + 40, 1);
+    wait_cycles(150);
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic test_reset_axi();
+    longint      first;
+    longint      r;
+    longint      taken;
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic [1:0]  write_response;
+    longint      write_taken;
+    longint      write_answered;
+    bit          read_aborted;
+    bit          write_aborted;
+    bit          aborted;
+    longint      h;
+    cycle_limit = 40000;
+    write_configuration(4, 30, 40);
+    wait_cycles(30);
+    align(first);
+    add_noise(first + 5, first + 620, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 16; k++)
+      add_trigger(first + 30 + 20 * k, k % 3);
+    wait_crossing(first + 170);
+
+    // A read and a write in flight when the reset comes get no response
+    @(posedge axi_clk);
+    fork
+      axi_read(ADDR_STATUS, data, response, taken, read_aborted);
+      axi_write(ADDR_WIDTH, 32'd77, 4'hF, 0, 0, write_response, write_taken, write_answered, write_aborted);
+      axi_reset(5, r);
+    join
+    if (!read_aborted || !write_aborted)
+      fail("an AXI transfer in flight at the AXI reset was answered");
+
+    // A read presented in the first cycle after the reset ends
+    wait_until(r);
+    axi_read(ADDR_OFFSET, data, response, taken, aborted);
+    if (taken != r + 4 || data != OFFSET_RESET || response != 2'b00)
+      fail($sformatf("read after the AXI reset taken at edge %0d with %0d, expected edge %0d with %0d",
+                     taken, data, r + 4, OFFSET_RESET));
+    check_configuration();
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 0)
+      fail($sformatf("ECC_INJECT reads %08h after the AXI reset", data));
+
+    // Once idle the core loads the reset values: a raise from 4 to 40
+    wait_crossing(first + 340);
+    wait_idle();
+    h = now_crossing() + 2;
+    add_trigger(h, 1);
+    add_trigger(h + 80, 2);
+    wait_crossing(h + 90);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    longint      first;
+    longint      second;
+    longint      r;
+    logic [31:0] status;
+    stimulus_t   hit;
+    cycle_limit = 40000;
+    write_configuration(30, 6, 12);
+    wait_cycles(30);
+    align(first);
+    add_noise(first + 5, first + 400, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 40; k++)
+      add_trigger(first + 40 + 8 * k, k % 3);
+    wait_crossing(first + 200);
+    while (model.current < 0)
+      @(posedge clk);
+
+    // Reset in the middle of an event
+    core_reset(6);
+    r = cycle + 2;
+    reset_accept_counts();
+
+    // A trigger and a hit in the first cycle after the reset ends
+    trigger_at[r + 1] = 1;
+    hit.stamp = model.crossing_of(r + 1);
+    hit.fine = 3;
+    hit.width = 33;
+    hit.present = r + 1;
+    channel_queue[5].push_back(hit);
+    last_present[5] = r + 1;
+    for (int k = 1; k <= 3; k++)
+      trigger_at[r + 1 + 14 * k] = 1;
+    for (int c = 1; c <= 4; c++)
+      for (int i = 0; i < 4; i++) begin
+        hit.stamp = model.crossing_of(r + 5 + 12 * i + c);
+        hit.present = r + 5 + 12 * i + c;
+        channel_queue[c].push_back(hit);
+      end
+    last_scheduled = r + 60;
+    wait_until(r + 4);
+    if (accept_first[5] != r + 2)
+      fail($sformatf("hit presented after the core reset taken at edge %0d, expected %0d", accept_first[5], r + 2));
+    wait_until(r + 70);
+    read_status(status);
+    if (status[0])
+      fail($sformatf("STATUS reads %08h count_before fc_bcr after the core reset", status));
+    check_configuration();
+
+    // Aligned again
+    wait_until(r + 100);
+    align(second);
+    read_status(status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %08h after fc_bcr", status));
+    add_noise(second + 5, second + 300, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 25; k++)
+      add_trigger(second + 40 + 10 * k, k % 3);
+    wait_crossing(second + 300);
+  endtask
+
+  // A channel buffer filled past its 127 hits, then a long gap without
+  // triggers and many hits on one channel
+  task automatic test_overflow();
+    longint first;
+    longint t0;
+    longint x;
+    cycle_limit = 40000;
+    write_configuration(100, 10, 16);
+    wait_cycles(30);
+    align(first);
+    t0 = first + 20;
+
+    // 140 hits on channel 9, alone in its group, one a cycle
+    model.expect_drops(9, CAPACITY);
+    for (int i = 0; i < 140; i++)
+      add_hit(9, t0 + i / 3, 10 * (i % 3), 50);
+    add_noise(t0, t0 + 230, channel_bit(20) | channel_bit(3) | channel_bit(28), 2);
+    wait_crossing(t0 + 52);
+    model.stop_drops();
+
+    // Windows clear of the dropped hits, covering them, and long after
+    add_trigger(t0 + 100, 0);
+    add_trigger(t0 + 120, 1);
+    add_trigger(t0 + 135, 2);
+    add_trigger(t0 + 140, 0);
+    add_trigger(t0 + 200, 1);
+
+    // Gap without triggers: 230 hits on channel 3, then a trigger
+    x = t0 + 240;
+    for (longint y = x; y < x + 690; y += 3)
+      add_hit(3, y, 5, 60);
+    add_noise(x, x + 700, channel_bit(12) | channel_bit(25), 4);
+    add_trigger(x + 780, 2);
+    wait_crossing(x + 790);
+  endtask
+
+  // Overlapping windows with one group lagging, and triggers in consecutive
+  // crossings
+  task automatic test_overlap();
+    longint first;
+    longint b;
+    cycle_limit = 40000;
+    write_configuration(40, 12, 16);
+    wait_cycles(30);
+    align(first);
+
+    // Windows at b, b + 3 and b + 4, channel 0 lagging
+    b = first + 10;
+    for (longint x = b; x <= b + 16; x++) begin
+      add_crossing_hits(x, 3, channel_bit(0));
+      if ((x - b) % 2 == 0)
+        add_crossing_hits(x, 1, channel_bit(10) | channel_bit(21) | channel_bit(29));
+      if (x == b + 3 || x == b + 4)
+        add_crossing_hits(x, 1, channel_bit(12) | channel_bit(25));
+    end
+    add_trigger(b + 40, 0);
+    add_trigger(b + 43, 1);
+    add_trigger(b + 44, 2);
+
+    // Five windows one crossing apart
+    b = first + 110;
+    for (longint x = b; x <= b + 16; x++) begin
+      add_crossing_hits(x, 2, ~channel_bit(7));
+      if (x >= b + 1 && x <= b + 4)
+        add_hit(7, x, 0, 1);
+    end
+    for (int k = 0; k < 5; k++)
+      add_trigger(b + 40 + k, k % 3);
+
+    // Channel 20 lagging under three windows
+    b = first + 210;
+    for (longint x = b; x <= b + 18; x++) begin
+      add_crossing_hits(x, 3, channel_bit(20));
+      add_crossing_hits(x, 1, ~(32'hF << 20));
+    end
+    add_trigger(b + 40, 1);
+    add_trigger(b + 41, 2);
+    add_trigger(b + 45, 0);
+
+    // Six windows one crossing apart with few hits
+    b = first + 310;
+    add_noise(b, b + 18, 32'hFFFF_FFFF, 3);
+    for (int k = 0; k < 6; k++)
+      add_trigger(b + 40 + k, (k + 1) % 3);
+
+    // Windows six crossings apart, channel 31 lagging
+    b = first + 410;
+    for (longint x = b; x <= b + 26; x++) begin
+      add_crossing_hits(x, 2, channel_bit(31));
+      add_crossing_hits(x, 1, ~channel_bit(31));
+    end
+    add_trigger(b + 40, 2);
+    add_trigger(b + 46, 0);
+    add_trigger(b + 52, 1);
+    wait_crossing(first + 480);
+  endtask
+
+  // Error injection, lost triggers, empty windows, counter reads
+  task automatic test_errors();
+    longint      first;
+    longint      x;
+    longint      t;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0]  response;
+    longint      taken;
+    bit          aborted;
+    int          index;
+    logic [31:0] noise;
+    cycle_limit = 60000;
+    noise = ~(32'hF << 12) & ~(32'hF << 20);
+    align(first);
+
+    // Single error on group 3: the hit arrives intact
+    add_noise(first + 2, first + 60, noise, 2);
+    wait_cycles(10);
+    write_register(ADDR_ECC_INJECT, 32'h31);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h31)
+      fail($sformatf("ECC_INJECT reads %08h while armed", data));
+    wait_cycles(8);
+    x = now_crossing() + 2;
+    add_hit(13, x, 12, 99);
+    add_hit(14, x + 2, 1, 98);
+    add_trigger(x + 40, 0);
+    wait_crossing(x + 4);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h30)
+      fail($sformatf("ECC_INJECT reads %08h after the corrupted word was written", data));
+    model.ecc_single_min += 1;
+    model.ecc_single_max += 4;
+
+    // Voter disagreement, twice
+    write_register(ADDR_UPSET_INJECT, 1);
+    wait_cycles(20);
+    write_register(ADDR_UPSET_INJECT, 1);
+    wait_crossing(x + 50);
+    wait_idle();
+
+    // Double error on group 5 while its window is open
+    write_configuration(4, 8, 30);
+    wait_cycles(30);
+    write_register(ADDR_ECC_INJECT, 32'h53);
+    wait_cycles(8);
+    t = now_crossing() + 3;
+    add_trigger(t, 1);
+    add_hit(12, t - 2, 3, 11);
+    model.expect_ecc_double(21);
+    add_hit(21, t + 1, 4, 77, 3);
+    add_hit(15, t + 2, 6, 12);
+    wait_crossing(t + 6);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h52)
+      fail($sformatf("ECC_INJECT reads %08h after the corrupted word was written", data));
+    model.ecc_double_min += 1;
+    model.ecc_double_max += 3;
+    wait_idle();
+
+    // 24 triggers in consecutive crossings against a queue of 16
+    write_configuration(4, 4, 100);
+    wait_cycles(30);
+    t = now_crossing() + 3;
+    add_noise(t - 2, t + 120, noise, 2);
+    for (int k = 0; k < 24; k++)
+      add_trigger(t + k, k % 3);
+    wait_crossing(t + 27);
+    read_status(status);
+    if (status[8:4] != 16)
+      fail($sformatf("STATUS reads %08h with the trigger queue full", status));
+    wait_crossing(t + 122);
+    wait_idle();
+    t = now_crossing() + 3;
+    add_trigger(t, 2);
+    wait_crossing(t + 1);
+    index = last_trigger();
+    wait_event(index);
+    if (model.count_lost == 0 || !model.triggers[index].lost_flag)
+      fail("24 triggers in consecutive crossings lost none");
+
+    // Empty windows: width 0, then windows without hits
+    write_configuration(40, 0, 16);
+    wait_cycles(30);
+    t = now_crossing() + 75;
+    add_noise(t - 50, t + 20, noise, 1);
+    add_trigger(t, 0);
+    add_trigger(t + 5, 1);
+    wait_crossing(t + 25);
+    wait_idle();
+    write_register(ADDR_WIDTH, 8);
+    wait_cycles(30);
+    t = now_crossing() + 70;
+    add_noise(now_crossing() + 2, t - 55, noise, 1);
+    add_noise(t - 20, t + 10, noise, 1);
+    add_trigger(t, 2);
+    add_trigger(t + 3, 0);
+    wait_crossing(t + 12);
+    wait_idle();
+
+    // TRIGGER_COUNT read at edges around a trigger
+    for (int d = -3; d <= 3; d++) begin
+      longint h;
+      int     count_before;
+      @(posedge axi_clk);
+      h = cycle + 8;
+      trigger_at[h + d] = 1;
+      if (h + d > last_scheduled)
+        last_scheduled = h + d;
+      count_before = model.count_triggers;
+      wait_until(h - 2);
+      axi_read(ADDR_TRIGGERS, data, response, taken, aborted);
+      if (taken != h)
+        fail($sformatf("TRIGGER_COUNT read taken at edge %0d, expected %0d", taken, h));
+      if (data != count_before && data != count_before + 1)
+        fail($sformatf("TRIGGER_COUNT reads %0d with a trigger at edge %0d, expected %0d or %0d", data, h + d, count_before, count_before + 1));
+      wait_cycles(12);
+      check_counter(ADDR_TRIGGERS, "TRIGGER_COUNT");
+      wait_cycles(60);
+    end
+    wait_idle();
+
+    // Counter clear
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+    t = now_crossing() + 50;
+    add_noise(now_crossing() + 2, t, noise, 2);
+    add_trigger(t, 1);
+    wait_crossing(t + 2);
+  endtask
+
+  // Stream held until the FIFO fills and the channels drop, then drained
+  task automatic test_backpressure();
+    longint first;
+    longint t;
+    cycle_limit = 40000;
+    align(first);
+    ro_mode = RO_HOLD;
+
+    // Channels 7 and 22 fill their buffers before the trigger queue is full
+    for (longint x = first + 5; x <= first + 600; x++) begin
+      add_crossing_hits(x, 3, channel_bit(7));
+      add_crossing_hits(x, 2, channel_bit(22));
+      add_crossing_hits(x, 1 + int'(x % 2), ~(channel_bit(7) | channel_bit(22)));
+    end
+    for (int k = 0; k < 70; k++)
+      add_trigger(first + 50 + 8 * k, k % 3);
+    wait_crossing(first + 605);
+    ro_mode = RO_ALWAYS;
+    wait_idle();
+
+    // ro_ready with the FIFO empty
+    ro_mode = RO_RANDOM;
+    ro_percent = 50;
+    wait_cycles(300);
+    ro_mode = RO_ALWAYS;
+
+    // Normal events again
+    t = now_crossing() + 10;
+    add_noise(t, t + 120, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 6; k++)
+      add_trigger(t + 50 + 12 * k, k % 3);
+    wait_crossing(t + 125);
+    wait_idle();
+    if (model.overflow_events == 0 || model.count_lost == 0 || model.drops_min == 0)
+      fail($sformatf("held stream gave %0d overflow flags, %0d lost triggers and %0d hits seen dropped",
+                     model.overflow_events, model.count_lost, model.drops_min));
+  endtask
+
+  // Random configuration, traffic, triggers and stream
+  task automatic test_random();
+    longint first;
+    longint x;
+    longint finish;
+    int     offset;
+    int     width;
+    int     latency;
+    int     orbit;
+    int     burst_channel;
+    int     burst_left;
+    cycle_limit = 60000;
+    offset = random_range(0, 150);
+    width = random_below(8) == 0 ? 0 : random_range(1, 30);
+    latency = random_range(1, 50);
+    orbit = random_below(2) == 0 ? ORBIT_RESET : random_range(2 * (offset + width + latency + 9) + 2, 4095);
+    $display("random configuration: offset %0d width %0d latency %0d orbit %0d", offset, width, latency, orbit);
+    write_configuration(offset, width, latency);
+    write_register(ADDR_ORBIT, orbit);
+    wait_cycles(30);
+    align(first);
+
+    finish = first + 1800;
+    burst_channel = 0;
+    burst_left = 0;
+    for (x = first + 2; x < finish; x++) begin
+      if (burst_left == 0 && random_below(40) == 0) begin
+        burst_channel = random_below(32);
+        burst_left = random_range(4, 12);
+      end
+      if (burst_left > 0) begin
+        add_crossing_hits(x, random_range(1, 3), channel_bit(burst_channel), random_range(0, 6));
+        burst_left--;
+      end
+      add_crossing_hits(x, random_below(4), ~channel_bit(burst_channel), random_range(0, 6));
+    end
+    x = first + offset + 2;
+    while (x < finish) begin
+      int choice;
+      add_trigger(x, random_below(3));
+      choice = random_below(100);
+      if (choice < 15)
+        x += 1;
+      else if (choice < 50)
+        x += random_range(2, 10);
+      else
+        x += random_range(10, 60);
+    end
+    for (int k = 1; k < 6; k++) begin
+      longint at;
+      at = model.edge_of(first + 300 * k + random_below(200), random_below(3));
+      if (!trigger_at.exists(at))
+        add_ecr(at);
+    end
+    for (longint k = 1; first + k * orbit < finish; k++)
+      if (random_below(2) == 0)
+        add_bcr(model.edge_of(first + k * orbit, 0));
+
+    // Stream: free, random or held, in turns
+    fork
+      while (cycle < model.edge_of(finish, 0)) begin
+        int choice;
+        choice = random_below(10);
+        if (choice < 4) begin
+          ro_mode = RO_ALWAYS;
+          wait_cycles(random_range(200, 600));
+        end
+        else if (choice < 8) begin
+          ro_mode = RO_RANDOM;
+          ro_percent = random_range(30, 90);
+          wait_cycles(random_range(200, 600));
+        end
+        else begin
+          ro_mode = RO_HOLD;
+          wait_cycles(random_range(100, 400));
+        end
+      end
+      begin
+        wait_crossing(first + 600);
+        write_register(ADDR_UPSET_INJECT, 1);
+        axi_activity(model.edge_of(finish, 0));
+      end
+    join
+    ro_mode = RO_ALWAYS;
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    cycle_limit = 200000;
+    if (!$value$plusargs("trace_from=%d", trace_from))
+      trace_from = -1;
+    if (!$value$plusargs("trace_to=%d", trace_to))
+      trace_to = -1;
+    ro_mode = RO_ALWAYS;
+    ro_percent = 100;
+    withdraw = 0;
+    last_scheduled = 0;
+    measure_from = 0;
+    measure_until = 0;
+    measured_words = 0;
+    previous_valid = 0;
+    previous_ready = 0;
+    previous_data = 0;
+    for (int c = 0; c < 32; c++) begin
+      channel_stamp[c] = 0;
+      last_accept[c] = 0;
+    end
+    clear_stimulus();
+    withdraw = 0;
+    reset_accept_counts();
+    power_up();
+    if ($test$plusargs("dump_registers"))
+      dump_registers();
+    case (test_name)
+      "workload":     test_workload();
+      "merge":        test_merge();
+      "orbit":        test_orbit();
+      "idle_edge":    test_idle_edge();
+      "config":       test_config();
+      "reset_axi":    test_reset_axi();
+      "reset_core":   test_reset_core();
+      "overflow":     test_overflow();
+      "overlap":      test_overlap();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
