@@ -38,7 +38,7 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # ============================================================================
 
 export SYNTH_HDL_FRONTEND     = slang
-export ABC_AREA               = 1
+export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8316.7
 
 # ============================================================================

@@ -29,16 +29,32 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 # restarts from the first one whose inputs changed.
 .PHONY: synth floorplan place flow-check flow-clean
 
+STAMP = flow/stamp.sh
+SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/cursa_evb.sdc flow/config.mk
+FLOORPLAN_INPUTS = $(FLOW_WORK)/stamps/synth.sha flow/outline.mk flow/outline.tcl \
+                   flow/l_polygon.sh flow/tracks.tcl flow/scan.tcl flow/macro_place.tcl \
+                   flow/pdn.tcl flow/pin_place.tcl
+PLACE_INPUTS     = $(FLOW_WORK)/stamps/floorplan.sha flow/scan_stitch.tcl \
+                   flow/place_finish.tcl flow/fastroute.tcl
+SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
+OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
+
 synth:
+	STAMP_VARS="$(SYNTH_VARS)" $(STAMP) check $(FLOW_WORK) synth 1 $(SYNTH_INPUTS)
 	$(ORFS) synth
+	$(STAMP) write $(FLOW_WORK) synth
 
 # Floorplan, scan flip-flops, SRAMs and keep-outs, power grid
-floorplan:
+floorplan: synth
+	STAMP_VARS="$(OUTLINE_VARS)" $(STAMP) check $(FLOW_WORK) floorplan 2 $(FLOORPLAN_INPUTS)
 	$(ORFS) floorplan
+	$(STAMP) write $(FLOW_WORK) floorplan
 
 # Pins, global placement, chains, repair, legal placement, then the checks
-place:
+place: floorplan
+	STAMP_VARS="$(OUTLINE_VARS)" $(STAMP) check $(FLOW_WORK) place 3 $(PLACE_INPUTS)
 	$(ORFS) place
+	$(STAMP) write $(FLOW_WORK) place
 	$(flow_checks)
 
 # ============================================================================

@@ -1,5 +1,5 @@
 // ============================================================================
-// cursa_elastic_buffer.sv Bypassing shift-register buffer of a credit link
+// cursa_elastic_buffer.sv Bypassing ring buffer of a credit link
 // ============================================================================
 
 module cursa_elastic_buffer #(
@@ -16,21 +16,24 @@ module cursa_elastic_buffer #(
   output logic             upset
 );
 
-  logic [DEPTH-1:0]            filled;
-  logic [DEPTH-1:0]            filled_next;
-  logic [DEPTH:0]              filled_above;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0][WIDTH-1:0] entry_next;
-  logic [DEPTH:0][WIDTH-1:0]   entry_above;
-  logic                        grow;
-  logic                        shrink;
+  localparam int RING  = DEPTH - 1;
+  localparam int INDEX = (RING > 1) ? $clog2(RING) : 1;
 
-  // Head, taken straight from the link while the buffer is empty
-  assign head_valid = filled[0] | in_valid;
-  assign head_word  = filled[0] ? entry[0] : in_word;
+  // ==========================================================================
+  // Occupancy and ring pointers
+  // ==========================================================================
 
-  // Occupancy as a thermometer code. A pop from an empty buffer takes the
-  // incoming word, so it changes nothing.
+  // filled[0] is the head register, filled[k] the k-th word of the ring
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] filled_next;
+  logic [INDEX-1:0] read_index;
+  logic [INDEX-1:0] write_index;
+  logic             ring_push;
+  logic             grow;
+  logic             shrink;
+  logic [2:0]       upsets;
+
+  // A pop from an empty buffer takes the incoming word, so it changes nothing
   assign grow   = in_valid & ~pop;
   assign shrink = pop & ~in_valid;
 
@@ -43,6 +46,10 @@ module cursa_elastic_buffer #(
     end
   end
 
+  // The ring feeds the head register on a pop and takes every word that
+  // finds the head register occupied
+  assign ring_push = in_valid & filled[0] & (~pop | filled[1]);
+
   cursa_tmr_reg #(
     .WIDTH (DEPTH)
   ) u_filled (
@@ -52,29 +59,83 @@ module cursa_elastic_buffer #(
     .d      (filled_next),
     .inject (1'b0),
     .q      (filled),
-    .upset  (upset)
+    .upset  (upsets[0])
   );
 
-  // Entries shift towards the head on a pop. The incoming word lands in the
-  // first free entry, and free entries may load it without harm.
-  assign filled_above = {1'b0, filled};
-  assign entry_above  = {in_word, entry};
+  if (RING > 1) begin : g_index
+    logic ring_pop;
+
+    assign ring_pop = pop & filled[1];
+
+    cursa_tmr_reg #(
+      .WIDTH (INDEX)
+    ) u_read_index (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (ring_pop),
+      .d      ((read_index == INDEX'(RING - 1)) ? INDEX'(0) : read_index + INDEX'(1)),
+      .inject (1'b0),
+      .q      (read_index),
+      .upset  (upsets[1])
+    );
+
+    cursa_tmr_reg #(
+      .WIDTH (INDEX)
+    ) u_write_index (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (ring_push),
+      .d      ((write_index == INDEX'(RING - 1)) ? INDEX'(0) : write_index + INDEX'(1)),
+      .inject (1'b0),
+      .q      (write_index),
+      .upset  (upsets[2])
+    );
+  end else begin : g_single
+    assign read_index  = '0;
+    assign write_index = '0;
+    assign upsets[2:1] = 2'b00;
+  end
+
+  assign upset = |upsets;
+
+  // ==========================================================================
+  // Head register and ring
+  // ==========================================================================
+
+  logic [WIDTH-1:0]           head;
+  logic [RING-1:0][WIDTH-1:0] ring;
+
+  // Head, taken straight from the link while the buffer is empty
+  assign head_valid = filled[0] | in_valid;
+  assign head_word  = filled[0] ? head : in_word;
+
+  // The head register holds, takes the ring's oldest word or takes the link.
+  // An empty head register may load the link's word without harm.
+  logic [WIDTH-1:0] head_next;
 
   always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (pop) begin
-        entry_next[k] = filled_above[k+1] ? entry_above[k+1] : in_word;
-      end else begin
-        entry_next[k] = filled[k] ? entry[k] : in_word;
-      end
+    if (filled[0] & ~pop) begin
+      head_next = head;
+    end else if (filled[1]) begin
+      head_next = ring[read_index];
+    end else begin
+      head_next = in_word;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
+      head <= '0;
     end else begin
-      entry <= entry_next;
+      head <= head_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring <= '0;
+    end else if (ring_push) begin
+      ring[write_index] <= in_word;
     end
   end
 

@@ -188,6 +188,7 @@ module cursa_evb #(
   ) u_trigger (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .fc_trigger       (fc_trigger),
     .fc_bcr           (fc_bcr),
     .fc_ecr           (fc_ecr),

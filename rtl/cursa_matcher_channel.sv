@@ -32,6 +32,7 @@ module cursa_matcher_channel #(
   input  logic                    push_reached_next,
   input  logic                    push_stale,
   input  logic                    pop,
+  input  logic                    head_threshold,
   output logic                    head_present,
   output logic                    head_stale,
   output logic [24:0]             head_hit,
@@ -264,8 +265,14 @@ module cursa_matcher_channel #(
   // again exactly. This undoes the slack of a mark copied from the future
   // mark. A bad head may take a mark but never clears one.
   logic clear_allowed;
+  logic future_reached;
 
   assign clear_allowed = usable && !entry[0].bad;
+
+  // The future time is the later of the last tracked start plus one and the
+  // idle threshold, which moves up while the windows are read. Following it
+  // keeps the future mark close to the start of the next window.
+  assign future_reached = entry[0].reached_next && head_threshold;
 
   always_comb begin
     mark_taken = mark;
@@ -280,10 +287,10 @@ module cursa_matcher_channel #(
     end
     future_taken     = future_mark;
     future_set_taken = future_set;
-    if (active[0] && usable && entry[0].reached_next && !future_set) begin
+    if (active[0] && usable && future_reached && !future_set) begin
       future_taken     = read_pointer;
       future_set_taken = 1'b1;
-    end else if (active[0] && clear_allowed && !entry[0].reached_next) begin
+    end else if (active[0] && clear_allowed && !future_reached) begin
       future_set_taken = 1'b0;
     end
 

@@ -411,8 +411,12 @@ module cursa_matcher_group #(
   logic [3:0]        channel_upset;
   logic [3:0][1:0]   in_flight;
   logic [3:0]        pop;
+  logic [3:0]        head_threshold;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
+    assign head_threshold[c] = bad[c]
+                             || has_reached(hit[c][24:13], idle_threshold, half_orbit, half_less_orbit);
+
     assign in_flight[c] = 2'(read_en && (read_addr[8:7] == 2'(c)))
                         + 2'(tag_b_valid && (tag_b_channel == 2'(c)))
                         + 2'(tag_c_valid && (tag_c_channel == 2'(c)));
@@ -447,6 +451,7 @@ module cursa_matcher_group #(
       .push_reached_next    (push_reached_next),
       .push_stale           (push_stale),
       .pop                  (pop[c]),
+      .head_threshold       (head_threshold[c]),
       .head_present         (present[c]),
       .head_stale           (stale[c]),
       .head_hit             (hit[c]),
@@ -515,10 +520,30 @@ module cursa_matcher_group #(
 
   assign complete_now = (win_complete & slot) != '0;
 
-  // Once the window is complete, no hit still to come belongs to it. A
-  // channel seen empty then stays drained for this window, so a later hit
-  // on its way through the read pipeline holds nothing up.
-  logic [3:0] drained_held;
+  // Once the window is complete, no entry written later belongs to it. The
+  // write pointers of the first cycle that sees it complete, the arrival
+  // cycle included, are kept as a fence, so that a hit written later, or
+  // still on its way through the read pipeline, holds nothing up. A channel
+  // seen at its fence stays drained for the window.
+  logic [3:0]      drained_held;
+  logic [3:0][6:0] fence;
+  logic            fence_valid;
+  logic            fence_take;
+  logic [3:0]      at_fence;
+
+  assign fence_take = complete_now && (tracking || win_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fence_valid <= 1'b0;
+      fence       <= '0;
+    end else begin
+      fence_valid <= !close && (fence_valid || fence_take);
+      if (!fence_valid) begin
+        fence <= write_pointer_q;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -538,7 +563,8 @@ module cursa_matcher_group #(
                                  || (tracking ? (!stale[c] && early[c])
                                               : (!win_valid && below_threshold[c])));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
-    assign drained[c]   = (empty[c] && complete_now) || drained_held[c];
+    assign at_fence[c]  = fence_valid ? (held_pointer[c] == fence[c]) : empty[c];
+    assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
     assign candidate[c] = keep[c] && in_window[c];

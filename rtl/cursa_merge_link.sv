@@ -23,10 +23,11 @@ module cursa_merge_link (
     end
   end
 
+  // The receiver reads the word only with out_valid, so it needs no enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_word <= '0;
-    end else if (in_valid) begin
+    end else begin
       out_word <= in_word;
     end
   end

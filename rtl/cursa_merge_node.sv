@@ -18,38 +18,44 @@ module cursa_merge_node #(
   output logic                    upset
 );
 
+  // Buffered words drop what a merge word always holds at zero: offset bits
+  // 11:8 (offsets in a window stay below 256) and the end marker's empty
+  // fields. The end flags ride in hit bits 1:0.
   logic [INPUTS-1:0]       head_valid;
-  logic [INPUTS-1:0][44:0] head_word;
-  logic [INPUTS-1:0][22:0] key;
+  logic [INPUTS-1:0][38:0] packed_word;
+  logic [INPUTS-1:0][38:0] head_word;
+  logic [INPUTS-1:0][18:0] key;
   logic [INPUTS-1:0]       winner;
   logic [INPUTS-1:0]       pop;
   logic [INPUTS-1:0]       buffer_upset;
   logic                    every_end;
   logic [1:0]              end_flags;
   logic                    advance;
-  logic [44:0]             selected;
+  logic [38:0]             selected;
 
   // ==========================================================================
   // Input buffers
   // ==========================================================================
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
+    assign packed_word[i] = {in_word[i][44], in_word[i][37:2], in_word[i][44] ? in_word[i][43:42] : in_word[i][1:0]};
+
     cursa_elastic_buffer #(
-      .WIDTH (45),
+      .WIDTH (39),
       .DEPTH (DEPTH)
     ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
       .in_valid   (in_valid[i]),
-      .in_word    (in_word[i]),
+      .in_word    (packed_word[i]),
       .pop        (pop[i]),
       .head_valid (head_valid[i]),
       .head_word  (head_word[i]),
       .upset      (buffer_upset[i])
     );
 
-    // Offset, fine time and channel. End markers sort after every hit.
-    assign key[i] = {head_word[i][44], head_word[i][41:30], head_word[i][12:8], head_word[i][29:25]};
+    // End, offset, fine time and channel. End markers sort after every hit.
+    assign key[i] = {head_word[i][38:30], head_word[i][12:8], head_word[i][29:25]};
   end
 
   // ==========================================================================
@@ -75,8 +81,8 @@ module cursa_merge_node #(
     every_end = 1'b1;
     end_flags = 2'b00;
     for (int i = 0; i < INPUTS; i++) begin
-      every_end = every_end & head_word[i][44];
-      end_flags = end_flags | head_word[i][43:42];
+      every_end = every_end & head_word[i][38];
+      end_flags = end_flags | head_word[i][1:0];
     end
   end
 
@@ -102,10 +108,10 @@ module cursa_merge_node #(
   always_comb begin
     selected = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      selected = selected | ({45{winner[i]}} & head_word[i]);
+      selected = selected | ({39{winner[i]}} & head_word[i]);
     end
     if (every_end) begin
-      selected = {1'b1, end_flags, 42'd0};
+      selected = {1'b1, 36'd0, end_flags};
     end
   end
 
@@ -148,12 +154,19 @@ module cursa_merge_node #(
     end
   end
 
+  // The word register loads in every cycle, because a receiver reads it only
+  // with out_valid
+  logic [38:0] out_packed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_word <= '0;
-    end else if (advance) begin
-      out_word <= selected;
+      out_packed <= '0;
+    end else begin
+      out_packed <= selected;
     end
   end
+
+  assign out_word = {out_packed[38], out_packed[38] ? out_packed[1:0] : 2'b00, 4'd0, out_packed[37:2],
+                     out_packed[38] ? 2'b00 : out_packed[1:0]};
 
 endmodule

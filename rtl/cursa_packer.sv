@@ -60,20 +60,21 @@ module cursa_packer #(
   // Words from the root
   // ==========================================================================
 
-  // The offset has served the merge and is not kept
+  // The offset has served the merge and is not kept. An end marker's flags
+  // ride in hit bits 1:0, which it leaves at zero.
   logic        hit_ready;
-  logic [32:0] hit_head;
+  logic [30:0] hit_head;
   logic        hit_pop;
   logic        hit_upset;
 
   cursa_elastic_buffer #(
-    .WIDTH (33),
+    .WIDTH (31),
     .DEPTH (INPUT_DEPTH)
   ) u_hits (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
-    .in_word    ({in_word[44:42], in_word[29:0]}),
+    .in_word    ({in_word[44], in_word[29:2], in_word[44] ? in_word[43:42] : in_word[1:0]}),
     .pop        (hit_pop),
     .head_valid (hit_ready),
     .head_word  (hit_head),
@@ -103,11 +104,11 @@ module cursa_packer #(
 
   // A window's words end with the root's end marker. An event without a
   // window has none, so its trailer follows the header.
-  assign end_seen  = hit_ready & hit_head[32];
-  assign end_flags = head_no_window ? 2'b00 : hit_head[31:30];
+  assign end_seen  = hit_ready & hit_head[30];
+  assign end_flags = head_no_window ? 2'b00 : hit_head[1:0];
 
   assign write_header  = ~body & header_ready & fifo_free;
-  assign write_hit     = body & ~head_no_window & hit_ready & ~hit_head[32] & fifo_free;
+  assign write_hit     = body & ~head_no_window & hit_ready & ~hit_head[30] & fifo_free;
   assign write_trailer = body & (head_no_window | end_seen) & fifo_free;
   assign write         = write_header | write_hit | write_trailer;
 
@@ -178,10 +179,11 @@ module cursa_packer #(
     end
   end
 
+  // The FIFO takes the word only with fifo_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_data <= '0;
-    end else if (write) begin
+    end else begin
       fifo_data <= word;
     end
   end

@@ -8,6 +8,7 @@ module cursa_trigger_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -67,12 +68,27 @@ module cursa_trigger_queue #(
   // Storage
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry <= '0;
-    end else if (push) begin
-      entry[write_pointer] <= push_data;
+  // One clock gate an entry replaces a load multiplexer on every bit
+  for (genvar k = 0; k < 16; k++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    cursa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && (write_pointer == 4'(k))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= push_data;
+      end
     end
+
+    assign entry[k] = word;
   end
 
   assign last_written = write_pointer - 4'd1;

@@ -7,6 +7,7 @@ module cursa_trigger_unit #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    fc_trigger,
   input  logic                    fc_bcr,
   input  logic                    fc_ecr,
@@ -58,20 +59,6 @@ module cursa_trigger_unit #(
       return difference[11:0] + length;
     end
     return difference[11:0];
-  endfunction
-
-  function automatic logic [11:0] complete_point(
-    input logic [11:0] start_bx,
-    input logic [7:0]  width_bx,
-    input logic [7:0]  latency_bx,
-    input logic [11:0] length
-  );
-    logic [12:0] sum;
-    sum = {1'b0, start_bx} + {5'd0, width_bx} + {5'd0, latency_bx} + 13'd3;
-    if (sum >= {1'b0, length}) begin
-      return 12'(sum - {1'b0, length});
-    end
-    return sum[11:0];
   endfunction
 
   // Time a has reached time b when (a - b) mod L is below L/2
@@ -321,6 +308,7 @@ module cursa_trigger_unit #(
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (push),
     .push_data (stamp_entry),
     .pop       (pop),
@@ -368,7 +356,6 @@ module cursa_trigger_unit #(
 
   logic [SLOT_BITS-1:0] slot;
   logic [SLOT_BITS-1:0] slot_next;
-  logic [SLOT_BITS-1:0] win_slot;
   logic                 window_dispatch;
 
   assign window_dispatch = dispatch && !candidate_unaligned;
@@ -382,7 +369,6 @@ module cursa_trigger_unit #(
       header_no_window <= 1'b0;
       win_valid        <= 1'b0;
       win_start        <= 12'd0;
-      win_slot         <= '0;
       idle_threshold   <= 12'd0;
     end else begin
       header_valid     <= dispatch;
@@ -392,7 +378,6 @@ module cursa_trigger_unit #(
       header_no_window <= candidate_unaligned;
       win_valid        <= window_dispatch;
       win_start        <= candidate[35:24];
-      win_slot         <= slot;
       idle_threshold   <= threshold_next;
     end
   end
@@ -424,12 +409,34 @@ module cursa_trigger_unit #(
   // Window completion per slot
   // ==========================================================================
 
-  // The completion point loads in the cycle after dispatch, from the
-  // dispatch register, so the bit is held clear for both cycles
+  // A window that is complete at dispatch leaves with its bit set. The test
+  // at dispatch, dist(bx, start) >= width + latency + 3, equals the reached
+  // test of the completion point for every supported setting. The span is
+  // registered, which is safe because no trigger is stamped in the cycle
+  // after a configuration load.
   logic [OPEN_WINDOWS-1:0][11:0] complete_at;
   logic [11:0]                   complete_at_next;
+  logic [9:0]                    complete_span;
+  logic [11:0]                   candidate_start;
+  logic [12:0]                   complete_sum;
+  logic [12:0]                   bx_unwrapped;
+  logic                          complete_now;
 
-  assign complete_at_next = complete_point(win_start, win_width, latency, orbit);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_span <= 10'd27;
+    end else begin
+      complete_span <= {2'b00, win_width} + {2'b00, latency} + 10'd3;
+    end
+  end
+
+  assign candidate_start  = candidate[35:24];
+  assign complete_sum     = {1'b0, candidate_start} + {3'b000, complete_span};
+  assign bx_unwrapped     = {1'b0, bx} + {1'b0, orbit};
+  assign complete_now     = (bx >= candidate_start) ? ({1'b0, bx} >= complete_sum)
+                                                    : (bx_unwrapped >= complete_sum);
+  assign complete_at_next = (complete_sum >= {1'b0, orbit}) ? 12'(complete_sum - {1'b0, orbit})
+                                                            : complete_sum[11:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -438,9 +445,7 @@ module cursa_trigger_unit #(
     end else begin
       for (int s = 0; s < OPEN_WINDOWS; s++) begin
         if (window_dispatch && (slot == SLOT_BITS'(s))) begin
-          win_complete[s] <= 1'b0;
-        end else if (win_valid && (win_slot == SLOT_BITS'(s))) begin
-          win_complete[s] <= 1'b0;
+          win_complete[s] <= complete_now;
           complete_at[s]  <= complete_at_next;
         end else if (reached(bx, complete_at[s], orbit)) begin
           win_complete[s] <= 1'b1;

@@ -28,15 +28,20 @@ module cursa_write_arbiter #(
   // Arbitration
   // ==========================================================================
 
-  logic [1:0]      last;
-  logic [3:0]      rotated;
-  logic [1:0]      offset;
-  logic [1:0]      pick;
-  logic            request;
-  logic [3:0][6:0] allocate;
-  logic [3:0]      full;
-  logic            pick_full;
-  logic [24:0]     pick_data;
+  localparam int FLIGHT_BITS = $clog2(WRITE_STAGES + 2);
+
+  logic [1:0]                  last;
+  logic [3:0]                  rotated;
+  logic [1:0]                  offset;
+  logic [1:0]                  pick;
+  logic                        request;
+  logic [3:0][6:0]             room;
+  logic [3:0][FLIGHT_BITS-1:0] in_flight;
+  logic [3:0]                  full;
+  logic                        pick_full;
+  logic [24:0]                 pick_data;
+  logic [WRITE_STAGES:0]       stage_write;
+  logic [WRITE_STAGES:0][1:0]  stage_channel;
 
   // Round-robin from the channel after the one last served
   always_comb begin
@@ -54,10 +59,12 @@ module cursa_write_arbiter #(
   assign request = |hit_valid;
   assign pick    = last + offset + 2'd1;
 
-  // Full at 127 entries. A lagging oldest only stops writes earlier.
+  // Full at 127 entries, when the words in flight fill the room left behind
+  // the write pointer. A lagging oldest only stops writes earlier.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      full[c] = (allocate[c] + 7'd1) == oldest[c];
+      room[c] = oldest[c] + ~write_pointer[c];
+      full[c] = room[c] == 7'(in_flight[c]);
     end
   end
 
@@ -82,28 +89,29 @@ module cursa_write_arbiter #(
   // Pointers
   // ==========================================================================
 
-  logic [3:0]      allocate_upset;
-  logic [3:0]      commit_upset;
-  logic [3:0]      commit;
-  logic            stream_write;
-  logic [8:0]      stream_addr;
-  logic [31:0]     stream_code;
-  logic            stream_injected;
+  logic [3:0]                  commit_upset;
+  logic [3:0]                  commit;
+  logic                        stream_write;
+  logic [8:0]                  stream_addr;
+  logic [31:0]                 stream_code;
+  logic                        stream_injected;
+  logic [6:0]                  allocate;
 
-  // Allocation at the pop, commit once the SRAM write is clocked
+  // Only the write pointers are kept. A channel's next free entry is its
+  // write pointer plus its words still between the encoder and the SRAM.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      in_flight[c] = '0;
+      for (int s = 0; s <= WRITE_STAGES; s++) begin
+        in_flight[c] = in_flight[c] + FLIGHT_BITS'(stage_write[s] && (stage_channel[s] == 2'(c)));
+      end
+    end
+  end
+
+  assign allocate = write_pointer[pick] + 7'(in_flight[pick]);
+
+  // Commit once the SRAM write is clocked
   for (genvar c = 0; c < 4; c++) begin : g_pointer
-    cursa_tmr_reg #(
-      .WIDTH (7)
-    ) u_allocate (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .en     (hit_pop[c] & ~full[c]),
-      .d      (allocate[c] + 7'd1),
-      .inject (1'b0),
-      .q      (allocate[c]),
-      .upset  (allocate_upset[c])
-    );
-
     assign commit[c] = stream_write & (stream_addr[8:7] == 2'(c));
 
     cursa_tmr_reg #(
@@ -144,9 +152,25 @@ module cursa_write_arbiter #(
     end else begin
       encode_write   <= request & ~pick_full;
       encode_drop    <= request & pick_full;
-      encode_addr    <= {pick, allocate[pick]};
+      encode_addr    <= {pick, allocate};
       encode_aligned <= aligned;
       encode_hit     <= pick_data;
+    end
+  end
+
+  // Write and channel of every stage up to the SRAM pins
+  assign stage_write[0]   = encode_write;
+  assign stage_channel[0] = encode_addr[8:7];
+
+  for (genvar s = 1; s <= WRITE_STAGES; s++) begin : g_stage_tag
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_write[s]   <= 1'b0;
+        stage_channel[s] <= 2'd0;
+      end else begin
+        stage_write[s]   <= stage_write[s-1];
+        stage_channel[s] <= stage_channel[s-1];
+      end
     end
   end
 
@@ -207,6 +231,6 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign upset = |allocate_upset | |commit_upset | inject_upset;
+  assign upset = |commit_upset | inject_upset;
 
 endmodule
