@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cursa_evb #(
-  parameter int OPEN_WINDOWS = 4
+  parameter int OPEN_WINDOWS = 2
 ) (
   input  logic         clk,
   input  logic         axi_clk,

@@ -412,10 +412,21 @@ module cursa_matcher_group #(
   logic [3:0][1:0]   in_flight;
   logic [3:0]        pop;
   logic [3:0]        head_threshold;
+  logic [11:0]       threshold_q;
+
+  // The threshold of the cycle before bounds every window still to arrive,
+  // the one arriving in this cycle included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_q <= 12'd0;
+    end else begin
+      threshold_q <= idle_threshold;
+    end
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     assign head_threshold[c] = bad[c]
-                             || has_reached(hit[c][24:13], idle_threshold, half_orbit, half_less_orbit);
+                             || has_reached(hit[c][24:13], threshold_q, half_orbit, half_less_orbit);
 
     assign in_flight[c] = 2'(read_en && (read_addr[8:7] == 2'(c)))
                         + 2'(tag_b_valid && (tag_b_channel == 2'(c)))
