@@ -52,10 +52,10 @@ sits in ``rtl/`` in a file of its own name.
      - ``cursa_trigger_unit``
      - 1
      - BX and event counters, queue, window dispatch, configuration copy
-   * - ``u_window_bus_0``, ``u_window_bus_1``
+   * - ``u_window_bus``, ``u_group_G.u_window_stage``
      - ``cursa_pipe``
-     - 2
-     - Broadcast register stages of the window bus
+     - 1 + 8
+     - Broadcast register stages of the window bus, the second in each group
    * - ``u_region_0``, ``u_region_1``, ``u_root``
      - ``cursa_merge_node``
      - 3
@@ -165,9 +165,10 @@ the channel is part of the key, so the lower channel wins a tie in time.
 ============
 
 The trigger unit drives the window bus every cycle. It passes through
-``u_window_bus_0`` and ``u_window_bus_1`` (one register stage each, cycles 3
-and 4 of the first-hit budget) and reaches every group in cycle 5 of a
-trigger.
+``u_window_bus`` beside the trigger unit and then ``u_window_stage`` inside
+each group (one register stage each, cycles 3 and 4 of the first-hit budget),
+so no register drives the whole die, and reaches every group's matcher in
+cycle 5 of a trigger.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,10 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pin_place.tcl
 
 export PLACE_DENSITY = 0.60
 
+# The stock metric reports time every path of a far-missed design twice per
+# stage; the project's own timing summary stands in for them.
+export SKIP_REPORT_METRICS = 1
+
 # Scan flip-flops are not yet stitched during global placement, and timing
 # driven placement then sizes against open scan inputs.
 export GPL_TIMING_DRIVEN      = 0

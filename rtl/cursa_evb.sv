@@ -225,7 +225,6 @@ module cursa_evb #(
   localparam int BUS_WIDTH = 46 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
-  logic [BUS_WIDTH-1:0]    bus_middle;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
   logic                    group_win_valid;
@@ -235,26 +234,17 @@ module cursa_evb #(
   logic [11:0]             group_idle_threshold;
   logic [11:0]             group_orbit;
 
-  // The aligned bit travels with the windows
+  // The aligned bit travels with the windows. The second bus stage sits in
+  // each group, so that no register drives the whole die.
   assign bus_source = {aligned, win_valid, win_start, win_width, win_complete, idle_threshold, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
     .STAGES (1)
-  ) u_window_bus_0 (
+  ) u_window_bus (
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     (bus_source),
-    .q     (bus_middle)
-  );
-
-  cursa_pipe #(
-    .WIDTH  (BUS_WIDTH),
-    .STAGES (1)
-  ) u_window_bus_1 (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (bus_middle),
     .q     (bus_group)
   );
 

@@ -36,6 +36,31 @@ module cursa_group #(
   logic [3:0]        hit_pop;
 
   // ==========================================================================
+  // Window bus stage
+  // ==========================================================================
+
+  localparam int BUS_WIDTH = 46 + OPEN_WINDOWS;
+
+  logic                    bus_aligned;
+  logic                    bus_win_valid;
+  logic [11:0]             bus_win_start;
+  logic [7:0]              bus_win_width;
+  logic [OPEN_WINDOWS-1:0] bus_win_complete;
+  logic [11:0]             bus_idle_threshold;
+  logic [11:0]             bus_orbit;
+
+  cursa_pipe #(
+    .WIDTH  (BUS_WIDTH),
+    .STAGES (1)
+  ) u_window_stage (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({aligned, win_valid, win_start, win_width, win_complete, idle_threshold, orbit}),
+    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_width, bus_win_complete,
+             bus_idle_threshold, bus_orbit})
+  );
+
+  // ==========================================================================
   // Channel inputs
   // ==========================================================================
 
@@ -105,7 +130,7 @@ module cursa_group #(
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
     .hit_pop       (hit_pop),
-    .aligned       (aligned),
+    .aligned       (bus_aligned),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
@@ -182,13 +207,13 @@ module cursa_group #(
   ) u_matcher (
     .clk            (clk),
     .rst_n          (rst_n),
-    .win_valid      (win_valid),
-    .win_start      (win_start),
-    .win_width      (win_width),
-    .win_complete   (win_complete),
-    .idle_threshold (idle_threshold),
-    .orbit          (orbit),
-    .aligned        (aligned),
+    .win_valid      (bus_win_valid),
+    .win_start      (bus_win_start),
+    .win_width      (bus_win_width),
+    .win_complete   (bus_win_complete),
+    .idle_threshold (bus_idle_threshold),
+    .orbit          (bus_orbit),
+    .aligned        (bus_aligned),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),

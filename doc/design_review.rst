@@ -1,0 +1,193 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan, their fixes and tests
+.. ============================================================================
+
+=========================================
+Cursa-EVB design review
+=========================================
+
+1 Review table
+==============
+
+The table below lists every fault found in the plan by review or by the
+models of the mark and rewind rules, with its failing case, its severity, the
+fix now in the specification or the reason for none, and the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - BX arithmetic modulo 4096 fails at every ``fc_bcr``. With an orbit
+       of 3564, offset 100 and a trigger at BX 30, the window starts at 4026
+       while its hits carry 3494 to 3513, so they are discarded and the event
+       is empty without a flag.
+     - serious
+     - The BX counter wraps at a programmable orbit length, 3564 by default,
+       and every BX sum and difference is taken modulo it.
+     - ``test=orbit``
+   * - DR-2
+     - The idle discard passes a trigger that is still in the pipeline. A
+       trigger stamped at BX 1000 with offset 40 reaches the groups in cycle
+       5; a crossing in cycles 2 to 4 moves the idle threshold to 961 and
+       the hits at 960 are discarded without a flag.
+     - serious
+     - The idle threshold travels with the windows through the dispatch and
+       broadcast registers (see also DR-15).
+     - ``test=idle_edge``; Murphi pipeline model (``model/group_pipeline.m``)
+   * - DR-3
+     - A configuration change or an AXI reset alone while triggers are
+       pending. A raised offset moves window starts backwards past hits
+       already released, and an asynchronous AXI reset can be seen by the
+       core as a mix of old and default bits.
+     - serious
+     - The core works with its own copy of offset, width, latency and orbit,
+       loaded only while no trigger is queued or in flight and the AXI domain
+       is out of reset. Triggers within the new offset plus latency after a
+       raise are flagged incomplete. The AXI registers reset from the
+       synchronized reset.
+     - ``test=config``; ``test=reset_axi``
+   * - DR-4
+     - A core reset alone loses BX alignment until the next ``fc_bcr``.
+       After a reset at crossing 1500 the BX counter restarts at 0 while the
+       TDC's counters run on, so events are empty and buffers fill and drop.
+     - serious
+     - A triplicated aligned bit is cleared by the core reset and set by
+       ``fc_bcr``, which also restarts the divide-by-three phase. While it is
+       clear, heads are discarded and triggers give empty events flagged
+       unaligned.
+     - ``test=reset_core``
+   * - DR-5
+     - The overflow flag goes to the wrong event. A hit at 1005 dropped while
+       the event at 960 to 969 is being packed flags that event, while the
+       event at 1005 to 1014, which lacks the hit, stays clean.
+     - serious
+     - Each group keeps the earliest and latest coarse time it has dropped,
+       and every event whose window overlaps that range is flagged.
+     - ``test=overflow``
+   * - DR-6
+     - A new last-slot mark is taken after the head has passed its start.
+       With windows at 100, 103 and 104 and channel 0 already at 112 when the
+       window at 104 takes the slot, its mark is 112 and the hits at 104.5
+       and 106 are lost.
+     - serious
+     - A new window's mark starts from the mark of the slot it replaces, a
+       safe lower bound.
+     - Murphi protocol model (``model/mark_protocol.m``) and Murphi pipeline
+       model, case ``mark_from_pointer``; ``test=overlap``
+   * - DR-7
+     - The last-slot mark pins the buffer while no trigger is pending. With
+       one trigger and then 2 ms without, a channel with 100 kHz of noise
+       fills after 127 hits and drops the next trigger's hits.
+     - serious
+     - While no window is tracked, the last slot follows the read pointer
+       and holds nothing.
+     - ``test=overflow``
+   * - DR-8
+     - The second header overtakes the first event's hits. Triggers at BX 200
+       and 201 put both headers into the FIFO before the first event's hits.
+     - serious
+     - The packer writes headers and trailers in window order from a queue
+       of ``OPEN_WINDOWS`` headers, a header only after the previous trailer.
+     - ``test=overlap``; Murphi protocol model
+   * - DR-9
+     - One channel pops only every second cycle, because the window test is
+       registered in the cycle before the select and three prefetched words
+       cover three pops in four cycles.
+     - serious
+     - Each prefetched word carries its window flags, computed at decode and
+       when a window arrives, and four words are prefetched.
+     - ``test=merge`` (burst on a single channel); ``test=workload``
+   * - DR-10
+     - North and south pins can fall in the narrow outline's eastern tenth.
+       Channels 30 and 31 land between 2,073.6 and 2,160 um, where they
+       cannot stay when the east strip is removed.
+     - serious
+     - North and south pins stay west of 86.4% of the base width.
+     - floorplan check (``scripts/floorplan_check.py``) on both outlines
+   * - DR-11
+     - Each change of window costs about six idle cycles (four rewound heads
+       refilled through one read port), so one hit a cycle for any spread of
+       hits does not hold across events.
+     - serious
+     - One hit a cycle holds within an event. The rewind cost is bounded at
+       10 cycles in the specification and measured.
+     - ``test=overlap`` (rewind cost against the specification's bound)
+   * - DR-12
+     - The cells as placed exceed 32,000 once 2,304 SRAM tie-offs, reset ties
+       and about 1,600 clock buffers are added, and the first cut counted
+       keep-outs as placeable area.
+     - moderate
+     - The planned size counts logic cells, buffers and ties aside. Ties and
+       the clock tree are reported beside it, and the outline is sized on
+       placeable area.
+     - trial synthesis cell count (runs/)
+   * - DR-13
+     - Utilization had two values: 69% as macros and cells over the bounding
+       box, 49% as cells over free area. The narrow revision lands near 53 to
+       54%, not 55%.
+     - moderate
+     - Utilization is cells over placeable area, measured by the project's
+       script. The narrow figure is recorded as about 54%.
+     - floorplan check (``scripts/floorplan_check.py``) on both outlines
+   * - DR-14
+     - The last tracked window closes without a rewind. A trigger at crossing
+       ``n`` with width 2 and offset 1 opens ``[n-1, n]``, its hit at ``n``
+       is read and the window closes; the read pointer stays past the hit,
+       and the trigger at ``n+1``, whose window ``[n, n+1]`` owns it, misses
+       it. With the default offset 40 and width 8, any two triggers less than
+       eight crossings apart lose the overlap once the first event is done
+       before the second window arrives.
+     - serious
+     - At the close of the last tracked window the read pointer takes the
+       future mark if it is set.
+     - Murphi protocol model, case ``last_close_stays``; ``test=overlap``
+   * - DR-15
+     - The idle threshold passes a trigger not yet dispatched. A trigger
+       queued while ``OPEN_WINDOWS`` events are in flight waits while an idle
+       group discards its hits against BX less offset. A trigger stamped in
+       the last cycle of a crossing is dispatched in the next with a threshold
+       one crossing past its start, and an idle group discards a hit at the
+       start in the cycle the window arrives.
+     - serious
+     - The threshold never exceeds the start of a trigger in the stamp
+       stage, the dispatch register or the queue.
+     - Murphi protocol model and Murphi pipeline model, cases
+       ``threshold_from_count``; ``test=idle_edge`` (every BX phase, and with
+       ``OPEN_WINDOWS`` events in flight)
+   * - DR-16
+     - A mark copied from the future mark never tightens. Under a stream of
+       triggers that keeps a group busy, every new window copies the same
+       old future mark, every close rewinds to it and rediscards from there,
+       and the entry it points at pins the buffer until it fills and drops.
+     - serious
+     - A set mark at the read pointer moves with it while the head has not
+       reached the mark's time.
+     - Murphi protocol model, case ``stale_mark``; ``test=overlap`` (long
+       run of closely spaced triggers, no overflow flag and the rewind cost
+       within the bound)
+   * - DR-17
+     - The low end of the dropped range ages past half an orbit while drops
+       go on, after which a new drop compares as earlier and replaces it, and
+       events between the two lose their overflow flag.
+     - serious
+     - The low end is raised to the current start, or to the idle threshold
+       while idle, once that has passed it.
+     - Murphi protocol model, case ``drop_low_unclamped``; ``test=overflow``
+       (drops lasting more than half an orbit)
+   * - DR-18
+     - A window held longer than half an orbit less offset, width and
+       latency (about 44 us of ``ro_ready`` held low with the default orbit)
+       breaks the modulo comparisons: new hits compare as before the current
+       start and are discarded, older ones as after it, without a flag.
+     - serious
+     - None yet. The specification must bound a readout stall or close every
+       window that reaches that age with a flag. The models assume it away.
+     - ``test=backpressure`` (``ro_ready`` low for more than half an orbit
+       with triggers pending)
