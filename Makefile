@@ -7,22 +7,24 @@ DESIGN       := cursa_evb
 BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
-.PHONY: all test check-function check-early check-floorplan model signoff clean
+.PHONY: all test check-function check-early check-floorplan check-floorplan-bad clean
 
 all: place
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Flow and models
-# ----------------------------------------------------------------------------
+# ============================================================================
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
-# ----------------------------------------------------------------------------
+# ============================================================================
 # Checks run on every landing
-# ----------------------------------------------------------------------------
+# ============================================================================
 
-test: check-function check-early check-floorplan
+# Sign-off's function checks, the flow through placement with its own checks,
+# sign-off's early checks on the placed database, and the floorplan rules
+test: check-function check-early check-floorplan check-floorplan-bad
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
@@ -32,6 +34,11 @@ check-early: place
 
 check-floorplan: place
 	python3 scripts/floorplan_check.py --odb $(PLACED_ODB)
+
+# The floorplan check must fail on the settings kept as a bad input
+check-floorplan-bad: place
+	! python3 scripts/floorplan_check.py --odb $(PLACED_ODB) \
+	    --settings flow/outline.mk flow/config.mk tests/cases/floorplan/wrong_settings.mk
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

@@ -83,25 +83,38 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
+# Port budgets of the specification at speed. While the chains shift, the
+# tester drives and strobes every port at 20% of the 50 ns period.
+set channel_delay 3.3
+set command_delay 4.2
+set stream_delay  3.7
+set axi_delay     7.5
+if {$mode eq "shift"} {
+  set channel_delay [expr {0.2 * $clk_period}]
+  set command_delay [expr {0.2 * $clk_period}]
+  set stream_delay  [expr {0.2 * $clk_period}]
+  set axi_delay     [expr {0.2 * $axi_clk_period}]
+}
+
 # Channels
 set channel_inputs  [get_ports {ch_data[*] ch_valid[*]}]
 set channel_outputs [get_ports {ch_ready[*]}]
-set_input_delay  {*}$clk_outside -max 3.3 $channel_inputs
+set_input_delay  {*}$clk_outside -max $channel_delay $channel_inputs
 set_input_delay  {*}$clk_outside -min 0.0 $channel_inputs
-set_output_delay {*}$clk_outside -max 3.3 $channel_outputs
+set_output_delay {*}$clk_outside -max $channel_delay $channel_outputs
 set_output_delay {*}$clk_outside -min 0.0 $channel_outputs
 
 # Fast commands
 set command_inputs [get_ports {fc_trigger fc_bcr fc_ecr}]
-set_input_delay {*}$clk_outside -max 4.2 $command_inputs
+set_input_delay {*}$clk_outside -max $command_delay $command_inputs
 set_input_delay {*}$clk_outside -min 0.0 $command_inputs
 
 # Readout stream
 set stream_inputs  [get_ports ro_ready]
 set stream_outputs [get_ports {ro_data[*] ro_valid}]
-set_input_delay  {*}$clk_outside -max 3.7 $stream_inputs
+set_input_delay  {*}$clk_outside -max $stream_delay $stream_inputs
 set_input_delay  {*}$clk_outside -min 0.0 $stream_inputs
-set_output_delay {*}$clk_outside -max 3.7 $stream_outputs
+set_output_delay {*}$clk_outside -max $stream_delay $stream_outputs
 set_output_delay {*}$clk_outside -min 0.0 $stream_outputs
 
 # ============================================================================
@@ -113,9 +126,9 @@ set axi_inputs  [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_w
                             s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                             s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay  {*}$axi_outside -max 7.5 $axi_inputs
+set_input_delay  {*}$axi_outside -max $axi_delay $axi_inputs
 set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
-set_output_delay {*}$axi_outside -max 7.5 $axi_outputs
+set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # ============================================================================

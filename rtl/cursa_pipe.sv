@@ -17,6 +17,9 @@ module cursa_pipe #(
   end else begin : g_stages
     logic [STAGES-1:0][WIDTH-1:0] stage;
 
+    // Copies of one stage in several places load the same value, so keep
+    // stops synthesis from merging them into one register for the whole die
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stage <= '0;

@@ -1,0 +1,66 @@
+.. ============================================================================
+.. README.rst  Table of flow runs of cursa_evb
+.. ============================================================================
+
+========================================
+Cursa-EVB runs
+========================================
+
+Every run that decided something is listed below, newest last. Timing is at
+the slow corner (1.08 V, 125 C) with 0.25 ns setup uncertainty and a 5%
+derate; placed figures use placement parasitics and ideal clocks. Cell area
+counts standard cells only, fill, taps and SRAMs aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synth-ow4-area
+     - 5691fb9
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.73
+     - trial_synthesis.rst
+   * - synth-ow4-speed
+     - 5691fb9
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.79
+     - trial_synthesis.rst
+   * - synth-ow2-area
+     - 5691fb9
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.48
+     - trial_synthesis.rst
+   * - place1
+     - 0f4b77d
+     - detailed placement
+     - -25.55
+     - -152,986
+     - not run
+     - 22% of tiles (placer estimate)
+     - not run
+     - 
+     - placement_trial.rst

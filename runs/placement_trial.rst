@@ -1,0 +1,73 @@
+.. ============================================================================
+.. placement_trial.rst  First placements of the whole block
+.. ============================================================================
+
+==========================================
+Placement trials
+==========================================
+
+1 Run place1
+============
+
+The first placement of the whole RTL (``OPEN_WINDOWS`` 4, commit 0f4b77d)
+used an outline of 3040 by 1900 um with the 600 by 200 um notch, scan
+flip-flops and chains in place, and went through global placement, repair of
+slew and fanout, and detailed placement. It reached 53.7% utilization of the
+placeable L (2.12 mm2 of cells over 3.95 mm2) with 121,133 standard cells.
+Timing after repair, placement parasitics, ideal clocks::
+
+   tns max -152985.89
+   wns max -25.55
+
+The endpoints group as follows (worst slack per group of registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst slack (ns)
+   * - Matcher channel queue entries and heads (``u_channel.entry``)
+     - 345
+     - -25.55
+   * - Matcher group state, read address
+     - 12
+     - -24.07
+   * - Slow-control scan enables (``SCE``), flow mode only
+     - 40
+     - -1.50
+   * - Recovery at the reset pins of the groups
+     - about 300
+     - -1.15
+
+The worst path started at the shared second window-bus register and fanned
+out to every window tester on the die through chains of ``sg13g2_buf_1``
+(eight levels, about 1 ns each) before 20 levels of logic in a matcher
+channel::
+
+   u_window_bus_1.q[5]$_DFF_PN0_/CLK
+   ... fanout15790 .. fanout15787 (4 buffers)  4.02
+   ... fanout15665 .. fanout15662 (4 buffers)  9.44
+   ...
+   u_group_7.u_matcher.g_channel[3].u_channel.entry[41]/D  33.26
+
+From the matcher's own registers alone, the worst path was still 18.3 ns: 25
+logic levels from the group state through the select, pop and queue update,
+with 14 fanout buffers between them.
+
+2 Fixes
+=======
+
+- The second bus stage is now inside each group (commit of this record), so
+  the bus register next to the trigger unit drives eight loads and each group
+  drives only its own testers.
+- The matcher's select, pop and queue update are the remaining cause. They
+  need fewer levels between the channel state and the queue entries: flags
+  of the next head computed a cycle ahead, the group state's decisions
+  registered, and the queue entries loaded from registered selects. This is
+  the open item of the placed timing.
+- Reset recovery at -1.15 ns is measured before the clock tree and before
+  timing repair, with the reset net buffered by ``sg13g2_buf_1`` chains.
+- The scan-enable paths exist only in the flow's own mode, in which the scan
+  enable is left free for hold repair of the shift paths; sign-off holds it
+  constant in every mode.
