@@ -32,7 +32,8 @@ module cursa_matcher_channel #(
   input  logic                    push_reached_next,
   input  logic                    push_stale,
   input  logic                    pop,
-  input  logic                    head_threshold,
+  input  logic                    repairing,
+  output logic                    repair,
   output logic                    head_present,
   output logic                    head_stale,
   output logic [24:0]             head_hit,
@@ -51,6 +52,7 @@ module cursa_matcher_channel #(
   output logic [6:0]              held_pointer,
   output logic [6:0]              held_mark,
   output logic                    held_mark_set,
+  output logic                    safe,
   output logic                    upset
 );
 
@@ -141,6 +143,7 @@ module cursa_matcher_channel #(
   );
 
   assign head_below_threshold = !test_reached;
+  assign repair               = stale_found;
 
   // ==========================================================================
   // Queue
@@ -271,7 +274,13 @@ module cursa_matcher_channel #(
 
   // The future time is the later of the last tracked start plus one and the
   // idle threshold, which moves up while the windows are read. Following it
-  // keeps the future mark close to the start of the next window.
+  // keeps the future mark close to the start of the next window. The tester
+  // compares the head with the threshold while no word of the group waits
+  // for repair. Otherwise the head counts as past it, which can only take
+  // the mark early.
+  logic head_threshold;
+
+  assign head_threshold = entry[0].bad || repairing || test_reached;
   assign future_reached = entry[0].reached_next && head_threshold;
 
   always_comb begin
@@ -353,6 +362,19 @@ module cursa_matcher_channel #(
   assign fetch_pointer = read_pointer + {4'd0, slots};
   assign unread        = fetch_pointer != write_pointer;
   assign rewind_unread = rewind_pointer != write_pointer;
+
+  // Safe: the channel can pop every cycle until it is done, because its
+  // queue is full or holds a word after the window. Reads in flight of a
+  // full queue are the latest ones, so they arrive before the words ahead
+  // of them are spent.
+  logic [DEPTH-1:0] beyond;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_beyond
+    assign beyond[i] = (count > 3'(i)) && !entry[i].stale && !entry[i].bad
+                     && !entry[i].early && !entry[i].in_window;
+  end
+
+  assign safe = (slots[2] && head_present) || (beyond != '0);
 
   // Empty: the read pointer has reached the write pointer. Registered from
   // the next values, which keeps the compare out of the select.

@@ -32,11 +32,17 @@ module cursa_matcher_group #(
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
-  localparam int STATE_BITS  = 2 * OPEN_WINDOWS + CREDIT_BITS + 4;
+  localparam int STATE_BITS  = 2 * OPEN_WINDOWS + CREDIT_BITS + 8;
 
-  // Nothing tracked, slot 0 current, every credit, fetch turn 0, sweep 0
+  // Nothing tracked, slot 0 current, every credit, fetch turn 0, sweep 0,
+  // no hold
   localparam logic [STATE_BITS-1:0] STATE_RESET =
-    {{OPEN_WINDOWS{1'b0}}, {{(OPEN_WINDOWS - 1){1'b0}}, 1'b1}, CREDIT_BITS'(CREDITS), 4'd0};
+    {{OPEN_WINDOWS{1'b0}}, {{(OPEN_WINDOWS - 1){1'b0}}, 1'b1}, CREDIT_BITS'(CREDITS), 8'd0};
+
+  // Last count of the hold on a window's first select. Counted from the
+  // cycle after the close, it keeps the rewind within the specification's
+  // 10 cycles.
+  localparam logic [2:0] HOLD_LAST = 3'd7;
 
   localparam logic [2:0] GROUP_NUMBER = 3'(GROUP);
 
@@ -133,6 +139,10 @@ module cursa_matcher_group #(
   logic [1:0]              turn;
   logic [1:0]              turn_next;
   logic [1:0]              sweep;
+  logic                    holding;
+  logic                    holding_next;
+  logic [2:0]              hold_count;
+  logic [2:0]              hold_count_next;
   logic                    state_upset;
   logic                    tracking;
   logic                    close;
@@ -145,9 +155,9 @@ module cursa_matcher_group #(
     .clk    (clk),
     .rst_n  (rst_n),
     .en     (1'b1),
-    .d      ({active_next, slot_next, credits_next, turn_next, sweep + 2'd1}),
+    .d      ({active_next, slot_next, credits_next, turn_next, sweep + 2'd1, holding_next, hold_count_next}),
     .inject (1'b0),
-    .q      ({active, slot, credits, turn, sweep}),
+    .q      ({active, slot, credits, turn, sweep, holding, hold_count}),
     .upset  (state_upset)
   );
 
@@ -260,6 +270,7 @@ module cursa_matcher_group #(
   // threshold of the cycle before, which is never later than the current one.
   logic        test_arrive;
   logic        test_idle;
+  logic        repairing;
   logic [11:0] test_start;
   logic [7:0]  test_width;
   logic [11:0] test_start_q;
@@ -267,9 +278,21 @@ module cursa_matcher_group #(
   logic [12:0] width_less_orbit;
   logic [12:0] half_less_orbit;
 
+  logic [11:0] threshold_q;
+
+  // The threshold of the cycle before bounds every window still to arrive,
+  // the one arriving in this cycle included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_q <= 12'd0;
+    end else begin
+      threshold_q <= idle_threshold;
+    end
+  end
+
   assign test_arrive      = win_valid && !tracking;
   assign test_idle        = !win_valid && !tracking;
-  assign test_start       = test_arrive ? win_start : test_start_q;
+  assign test_start       = test_arrive ? win_start : (repairing || !tracking) ? test_start_q : threshold_q;
   assign test_width       = test_arrive ? win_width : test_width_q;
   assign width_less_orbit = {5'd0, test_width} - {1'b0, orbit};
   assign half_less_orbit  = {1'b0, half_orbit} - {1'b0, orbit};
@@ -409,28 +432,30 @@ module cursa_matcher_group #(
   logic [3:0][6:0]   held_mark;
   logic [3:0]        held_mark_set;
   logic [3:0]        channel_upset;
+  logic [3:0]        safe;
+  logic [3:0]        in_time;
   logic [3:0][1:0]   in_flight;
   logic [3:0]        pop;
-  logic [3:0]        head_threshold;
-  logic [11:0]       threshold_q;
+  logic [3:0]        repair;
 
-  // The threshold of the cycle before bounds every window still to arrive,
-  // the one arriving in this cycle included
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold_q <= 12'd0;
-    end else begin
-      threshold_q <= idle_threshold;
-    end
-  end
+  assign repairing = repair != 4'd0;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
-    assign head_threshold[c] = bad[c]
-                             || has_reached(hit[c][24:13], threshold_q, half_orbit, half_less_orbit);
+    logic read_a;
+    logic read_b;
+    logic read_c;
 
-    assign in_flight[c] = 2'(read_en && (read_addr[8:7] == 2'(c)))
-                        + 2'(tag_b_valid && (tag_b_channel == 2'(c)))
-                        + 2'(tag_c_valid && (tag_c_channel == 2'(c)));
+    assign read_a       = read_en && (read_addr[8:7] == 2'(c));
+    assign read_b       = tag_b_valid && (tag_b_channel == 2'(c));
+    assign read_c       = tag_c_valid && (tag_c_channel == 2'(c));
+    assign in_flight[c] = 2'(read_a) + 2'(read_b) + 2'(read_c);
+
+    // A word in flight is selectable one, two or three cycles on (stages c,
+    // b and a), no later than one pop a cycle over the words ahead of it
+    // would need it
+    assign in_time[c] = (!read_c || (slots[c] > 3'(in_flight[c])))
+                      && (!read_b || (slots[c] >= (3'd3 + 3'(read_a))))
+                      && (!read_a || slots[c][2]);
 
     cursa_matcher_channel #(
       .OPEN_WINDOWS (OPEN_WINDOWS)
@@ -462,7 +487,8 @@ module cursa_matcher_group #(
       .push_reached_next    (push_reached_next),
       .push_stale           (push_stale),
       .pop                  (pop[c]),
-      .head_threshold       (head_threshold[c]),
+      .repairing            (repairing),
+      .repair               (repair[c]),
       .head_present         (present[c]),
       .head_stale           (stale[c]),
       .head_hit             (hit[c]),
@@ -481,6 +507,7 @@ module cursa_matcher_group #(
       .held_pointer         (held_pointer[c]),
       .held_mark            (held_mark[c]),
       .held_mark_set        (held_mark_set[c]),
+      .safe                 (safe[c]),
       .upset                (channel_upset[c])
     );
   end
@@ -527,6 +554,7 @@ module cursa_matcher_group #(
   logic [3:0][17:0] key;
   logic [3:0]       winner;
   logic             credit_ok;
+  logic             start_ok;
   logic             send_hit;
 
   assign complete_now = (win_complete & slot) != '0;
@@ -541,6 +569,7 @@ module cursa_matcher_group #(
   logic            fence_valid;
   logic            fence_take;
   logic [3:0]      at_fence;
+  logic [3:0]      fetched;
 
   assign fence_take = complete_now && (tracking || win_valid);
 
@@ -576,6 +605,7 @@ module cursa_matcher_group #(
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign at_fence[c]  = fence_valid ? (held_pointer[c] == fence[c]) : empty[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
+    assign fetched[c]   = (!unread[c] || (fence_valid && (fetch_pointer[c] == fence[c]))) && in_time[c];
     assign ready[c]     = keep[c] || drained[c];
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
     assign candidate[c] = keep[c] && in_window[c];
@@ -604,20 +634,41 @@ module cursa_matcher_group #(
 
   // A credit returned in this cycle is spent at once
   assign credit_ok = (credits != '0) || out_credit;
-  assign send      = tracking && credit_ok && (&ready);
+  assign start_ok  = !holding || (&(safe | drained | fetched)) || (hold_count == HOLD_LAST);
+  assign send      = tracking && credit_ok && (&ready) && start_ok;
   assign close     = send && (&done);
   assign send_hit  = send && !(&done);
   assign pop       = ({4{send_hit}} & winner) | discard;
+
+  // A window's first select waits until every channel can keep up one pop
+  // a cycle, because one read a cycle cannot refill a channel that bursts
+  // from a short queue. A window arriving at an idle group usually finds
+  // every queue full and waits not at all.
+  always_comb begin
+    holding_next    = holding;
+    hold_count_next = hold_count;
+    if (close || test_arrive) begin
+      holding_next    = 1'b1;
+      hold_count_next = 3'd0;
+    end else if (send) begin
+      holding_next = 1'b0;
+    end else if (holding && (hold_count != HOLD_LAST)) begin
+      hold_count_next = hold_count + 3'd1;
+    end
+  end
 
   // ==========================================================================
   // Fetch
   // ==========================================================================
 
   // The channel popped in this cycle gets the read, so that four prefetched
-  // words carry a burst at one pop a cycle. Otherwise the read goes round
+  // words carry a burst at one pop a cycle. A discard in the cycle of a
+  // select, at a drained channel, waits for the round robin, which keeps
+  // the refill one-hot. Otherwise the read goes round
   // robin to a channel with fewer than four words held or in flight. In the
   // close cycle the read starts on the rewound pointers.
   logic [3:0] eligible;
+  logic [3:0] eligible_unsafe;
   logic [3:0] refill;
   logic [3:0] normal_select;
   logic [3:0] rewind_select;
@@ -633,11 +684,12 @@ module cursa_matcher_group #(
 
   for (genvar c = 0; c < 4; c++) begin : g_eligible
     assign eligible[c] = unread[c] && !slots[c][2];
-    assign refill[c]   = pop[c] && unread[c];
+    assign refill[c]   = (send_hit ? winner[c] : discard[c]) && unread[c];
   end
 
   // Choices from registers first, then pop and close pick among them
-  assign normal_select = round_robin(eligible, turn);
+  assign eligible_unsafe = eligible & ~safe;
+  assign normal_select   = round_robin((eligible_unsafe != 4'd0) ? eligible_unsafe : eligible, turn);
   assign rewind_select = round_robin(rewind_unread, turn);
 
   always_comb begin
