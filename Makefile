@@ -22,12 +22,12 @@ include model/model.mk
 # Checks run on every landing
 # ============================================================================
 
-# Sign-off's function checks, the flow through placement with its own checks,
+# Sign-off's function checks with mutants, the flow through placement with its own checks,
 # sign-off's early checks on the placed database, and the floorplan rules
 test: check-function check-early check-floorplan check-floorplan-bad
 
 check-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 check-early: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early

@@ -116,9 +116,14 @@ covers it.
        refilled through one read port), so one hit a cycle for any spread of
        hits does not hold across events.
      - serious
-     - One hit a cycle holds within an event. The rewind cost is bounded at
-       10 cycles in the specification and measured.
-     - ``test=overlap`` (rewind cost against the specification's bound)
+     - One hit a cycle holds within an event, except for up to 2 idle cycles
+       at the start of an event that follows a rewind (a cycle model's bound,
+       not a proof). The first select of a window waits until the channels
+       can keep popping, for at most eight cycles, so the rewind cost stays
+       within the specification's 10 cycles.
+     - ``test=overlap`` (rewind cost against the specification's bound;
+       worst 9 cycles); every run checks one hit word a cycle within each
+       event
    * - DR-12
      - The cells as placed exceed 32,000 once 2,304 SRAM tie-offs, reset ties
        and about 1,600 clock buffers are added, and the first cut counted
@@ -159,8 +164,9 @@ covers it.
      - The threshold never exceeds the start of a trigger in the stamp
        stage, the dispatch register or the queue.
      - Murphi protocol model and Murphi pipeline model, cases
-       ``threshold_from_count``; ``test=idle_edge`` (every BX phase, and with
-       ``OPEN_WINDOWS`` events in flight)
+       ``threshold_from_count``; ``test=idle_edge`` at every BX phase. The
+       case with ``OPEN_WINDOWS`` events in flight and a trigger queued is in
+       the models only.
    * - DR-16
      - A mark copied from the future mark never tightens. Under a stream of
        triggers that keeps a group busy, every new window copies the same
@@ -169,9 +175,9 @@ covers it.
      - serious
      - A set mark at the read pointer moves with it while the head has not
        reached the mark's time.
-     - Murphi protocol model, case ``stale_mark``; ``test=overlap`` (long
-       run of closely spaced triggers, no overflow flag and the rewind cost
-       within the bound)
+     - Murphi protocol model, case ``stale_mark``. ``test=overlap`` has runs
+       of five and six triggers one crossing apart with the rewind cost
+       checked, but no long run; a bench case for it is still to be written.
    * - DR-17
      - The low end of the dropped range ages past half an orbit while drops
        go on, after which a new drop compares as earlier and replaces it, and
@@ -179,15 +185,18 @@ covers it.
      - serious
      - The low end is raised to the current start, or to the idle threshold
        while idle, once that has passed it.
-     - Murphi protocol model, case ``drop_low_unclamped``; ``test=overflow``
-       (drops lasting more than half an orbit)
+     - Murphi protocol model, case ``drop_low_unclamped``. ``test=overflow``
+       drops for about 50 crossings only; a bench case with drops over half an
+       orbit is still to be written.
    * - DR-18
      - A window held longer than half an orbit less offset, width and
        latency (about 44 us of ``ro_ready`` held low with the default orbit)
        breaks the modulo comparisons: new hits compare as before the current
        start and are discarded, older ones as after it, without a flag.
      - serious
-     - None yet. The specification must bound a readout stall or close every
-       window that reaches that age with a flag. The models assume it away.
-     - ``test=backpressure`` (``ro_ready`` low for more than half an orbit
-       with triggers pending)
+     - The interface description (section 6) bounds it: a trigger must be
+       dispatched within ``L/2 - (offset + width + latency + 2)`` crossings
+       of its time, and beyond that the outcome is not specified. No logic
+       closes such windows with a flag.
+     - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
+       within the bound, and the models assume the bound.

@@ -110,12 +110,16 @@ and 7. Each node has an elastic buffer on each input, advances when each input
 holds a hit or an end marker, and sends the earliest hit, ties going to the
 lower channel. Credits travel back registered, so no stall passes
 combinationally up the tree. Within an event one hit a cycle is sustained for
-any spread of the hits over the channels while the FIFO has room.
+any spread of the hits over the channels while the FIFO has room, except for
+up to 2 idle cycles at the start of an event that follows a rewind (the
+interface description, section 4).
 
 The packer writes headers and trailers in window order from a queue of
 ``OPEN_WINDOWS`` headers, and writes a header only after the previous event's
 trailer. Between events each group rewinds and refills four channels through
-one read port, which costs at most 10 cycles.
+one read port, which costs at most 10 cycles. The first select of a window
+waits until every channel holds enough words to keep popping, for at most
+eight cycles, which is what keeps one hit a cycle within an event.
 
 2.5 Fault tolerance
 -------------------

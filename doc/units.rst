@@ -364,58 +364,85 @@ earliest start that any window not yet tracked can have.
 Per word and window ``w`` (start ``S``, width ``W``) the flags are:
 ``before`` (the time lies before ``S``), ``inside`` (``dist(t, S) < W``) and
 ``after`` (reached ``S`` and not inside). For the future mark only ``reached``
-is kept. Flags are computed when a word leaves the decoder and again, for the
-words already held, in the cycle after a window arrives on the bus. The
-select reads flags only.
+is kept. Flags are computed when a word leaves the decoder. When a window
+arrives at an idle group, the four heads are tested in the arrival cycle and
+each channel's tester then repairs its other held words one a cycle; a word
+still waiting for repair is not used. The select reads flags only. Words with
+a double error, and words decoded while no window is tracked, carry
+``reached`` for every window, which can only take a mark early.
 
 Rules, applied every cycle:
 
 1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
    ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
    reported a double error, or when it lies before the current start (before
-   ``idle_threshold`` while no window is tracked). At most one head a group
-   is discarded in a cycle. A double error discarded while a window is
+   the previous cycle's ``idle_threshold`` while no window is tracked). At
+   most one head a group is discarded in a cycle, and a cycle with a head to
+   discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
 2. **Ready.** A channel is ready when its head is present and not to be
-   discarded, or when it is empty (``rp`` equals the lagged write pointer)
-   and the current window is complete. A channel is done when its head is
-   ``after`` the current window, or when it is empty and the window complete.
+   discarded, or when it is drained. In the first cycle in which the group
+   sees its current window complete, it keeps each channel's write pointer
+   as a fence; a channel is drained once ``rp`` reaches its fence, and stays
+   drained for that window. A channel is done when its head is ``after`` the
+   current window, or when it is drained.
 3. **Select.** When every channel is ready and a credit is free, the group
    sends the ``inside`` head with the smallest key and pops it, or, if every
    channel is done, sends the end marker with the window's flags. Select, pop
-   and the next-address update take one cycle.
+   and the next-address update take one cycle. The first select of a window,
+   after a close or on arrival at an idle group, waits until every channel is
+   safe: four words held or in flight with the head present, a word after the
+   window held, every entry up to the write pointer or fence read, or
+   drained. The wait ends at the eighth cycle whatever the channels hold.
 4. **Marks.** In every cycle in which a head is present, each pending window
    whose mark is clear and whose start the head has reached takes ``rp`` as
-   its mark, and the future mark does the same for its own time. Marks are
-   set in window order, so the set marks form a prefix.
+   its mark, and the future mark does the same for its own time. A set mark
+   is cleared when a usable head has not reached its time, and is taken again
+   exactly. Marks are set in window order, so the set marks form a prefix.
 5. **New window.** A window arriving on the bus becomes current if the group
    tracks none, and pending otherwise. A new pending window takes its mark
-   from the future mark (value and set bit), a safe lower bound, and the
-   future mark's time moves to the new start plus one.
+   from the future mark as rule 4 leaves it in the same cycle, a safe lower
+   bound. The future mark's time is the later of the last tracked start plus
+   one and the previous cycle's idle threshold.
 6. **Close.** After the end marker is sent, each channel rewinds: ``rp``
    takes the next window's mark if that mark is set, and otherwise stays.
-   The marks move down one slot, the prefetch queue is emptied, reads in
-   flight are ignored on return, and the next window becomes current. Then
-   heads older than the new start are discarded by rule 1.
+   When the last tracked window closes, ``rp`` takes the future mark if it is
+   set, because a trigger still in the queue may start there. The marks move
+   down one slot, the prefetch queue is emptied, reads in flight are ignored
+   on return, and the next window becomes current. Heads older than the new
+   start are then discarded by rule 1. A window arriving in the cycle of a
+   close is taken after the close.
 7. **Idle.** While no window is tracked, the future mark follows ``rp`` and
-   its set bit is clear, so it never pins the buffer.
+   the idle threshold, so it never pins the buffer.
 8. **Oldest.** ``oldest`` is the first set mark of the pending windows, else
    the future mark if it is set and no window is pending, else ``rp``,
-   whichever of these and ``rp`` lies furthest behind the write pointer.
-9. **Fetch.** One read a cycle on port B, to a channel whose prefetch queue
-   and reads in flight hold fewer than four words and which has unread
-   entries, round-robin. A pop in cycle ``p`` updates ``rp`` at the end of
-   ``p``; the read is presented in ``p+1``, captured at the macro pins at the
-   end of ``p+2``, decoded in ``p+3``, and the word can be selected in
-   ``p+4``. Four prefetched words keep one channel popping every cycle.
+   whichever of these and ``rp`` lies furthest behind the write pointer. It
+   is computed for one channel a cycle and registered, so it may be four
+   cycles old, which only makes the buffer full earlier.
+9. **Fetch.** One read a cycle on port B. The channel popped in a cycle gets
+   that cycle's read; in the close cycle the read starts on the rewound
+   pointers; otherwise reads go round robin, first to channels that are not
+   yet safe (rule 3), then to the rest, each to a channel whose prefetch
+   queue and reads in flight hold fewer than four words and which has unread
+   entries. A pop in cycle ``p`` updates ``rp`` at the end of ``p``; the read
+   is presented in ``p+1``, captured at the macro pins at the end of ``p+2``,
+   decoded in ``p+3``, and the word can be selected in ``p+4``. Four
+   prefetched words keep one channel popping every cycle.
 10. **Overflow.** The group keeps the earliest and latest coarse time it has
-    dropped. An end marker has its overflow flag set when the window overlaps
-    that range. The range is cleared once the current start, or the idle
-    threshold, has passed its latest time.
+    dropped. While a window is current, the earliest is raised to the
+    current start once the start has passed it (to the idle threshold while
+    no window is tracked), so the range never spans half an orbit. An end
+    marker has its overflow flag set when the window overlaps that range.
+11. **Inputs.** ``write_pointer``, ``drop_valid``, ``drop_time`` and
+    ``aligned`` are registered at the matcher's input.
 
 The cost of a close, from the cycle the end marker is sent to the first select
-of the next window, is at most ``REWIND_CYCLES = 10`` cycles; the
-specification states this bound.
+of the next window, is at most eight cycles (rule 3), so the interval at the
+readout FIFO from the last hit word of one event to the first hit word of the
+next, with the trailer and the header between them, is at most 10 cycles. The
+rules above are those of the two Murphi models (the model description,
+section 5), which also bound every time the matcher holds to less than half an
+orbit.
 
 5.5 Merge tree
 --------------

@@ -5,6 +5,7 @@
 module cursa_channel_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
@@ -20,8 +21,6 @@ module cursa_channel_input (
   logic             read_slot;
   logic             take;
 
-  // Each entry loads straight from the pin, so the port sees no logic but the
-  // entry's own load enable
   assign take = ch_valid & ch_ready;
 
   always_comb begin
@@ -48,11 +47,38 @@ module cursa_channel_input (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Entries on gated clocks, so that each loads straight from the pin with
+  // no multiplexer. The gates also open in reset, so that a simulation that
+  // starts with the reset already low still applies it.
+  logic [1:0] entry_clk;
+
+  cursa_clock_gate u_gate_0 (
+    .clk     (clk),
+    .enable  ((take & ~write_slot) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (entry_clk[0])
+  );
+
+  cursa_clock_gate u_gate_1 (
+    .clk     (clk),
+    .enable  ((take & write_slot) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (entry_clk[1])
+  );
+
+  always_ff @(posedge entry_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
-    end else if (take) begin
-      entry[write_slot] <= ch_data;
+      entry[0] <= '0;
+    end else begin
+      entry[0] <= ch_data;
+    end
+  end
+
+  always_ff @(posedge entry_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      entry[1] <= '0;
+    end else begin
+      entry[1] <= ch_data;
     end
   end
 

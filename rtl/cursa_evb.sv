@@ -270,6 +270,7 @@ module cursa_evb #(
   ) u_group_0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[99:0]),
     .ch_valid       (ch_valid[3:0]),
     .ch_ready       (ch_ready[3:0]),
@@ -299,6 +300,7 @@ module cursa_evb #(
   ) u_group_1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[199:100]),
     .ch_valid       (ch_valid[7:4]),
     .ch_ready       (ch_ready[7:4]),
@@ -328,6 +330,7 @@ module cursa_evb #(
   ) u_group_2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[299:200]),
     .ch_valid       (ch_valid[11:8]),
     .ch_ready       (ch_ready[11:8]),
@@ -357,6 +360,7 @@ module cursa_evb #(
   ) u_group_3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[399:300]),
     .ch_valid       (ch_valid[15:12]),
     .ch_ready       (ch_ready[15:12]),
@@ -386,6 +390,7 @@ module cursa_evb #(
   ) u_group_4 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[499:400]),
     .ch_valid       (ch_valid[19:16]),
     .ch_ready       (ch_ready[19:16]),
@@ -415,6 +420,7 @@ module cursa_evb #(
   ) u_group_5 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[599:500]),
     .ch_valid       (ch_valid[23:20]),
     .ch_ready       (ch_ready[23:20]),
@@ -444,6 +450,7 @@ module cursa_evb #(
   ) u_group_6 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[699:600]),
     .ch_valid       (ch_valid[27:24]),
     .ch_ready       (ch_ready[27:24]),
@@ -473,6 +480,7 @@ module cursa_evb #(
   ) u_group_7 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ch_data        (ch_data[799:700]),
     .ch_valid       (ch_valid[31:28]),
     .ch_ready       (ch_ready[31:28]),

@@ -9,6 +9,7 @@ module cursa_group #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [3:0][24:0]        ch_data,
   input  logic [3:0]              ch_valid,
   output logic [3:0]              ch_ready,
@@ -67,6 +68,7 @@ module cursa_group #(
   cursa_channel_input u_input_0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .ch_data   (ch_data[0]),
     .ch_valid  (ch_valid[0]),
     .ch_ready  (ch_ready[0]),
@@ -78,6 +80,7 @@ module cursa_group #(
   cursa_channel_input u_input_1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .ch_data   (ch_data[1]),
     .ch_valid  (ch_valid[1]),
     .ch_ready  (ch_ready[1]),
@@ -89,6 +92,7 @@ module cursa_group #(
   cursa_channel_input u_input_2 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .ch_data   (ch_data[2]),
     .ch_valid  (ch_valid[2]),
     .ch_ready  (ch_ready[2]),
@@ -100,6 +104,7 @@ module cursa_group #(
   cursa_channel_input u_input_3 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .ch_data   (ch_data[3]),
     .ch_valid  (ch_valid[3]),
     .ch_ready  (ch_ready[3]),
