@@ -64,3 +64,33 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 
      - placement_trial.rst
+   * - synth-ow2-speed
+     - 05e2197
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1.62
+     - trial_synthesis.rst
+   * - place2
+     - 1fe955a
+     - detailed placement
+     - -28.03
+     - -159,296
+     - not run
+     - not measured
+     - not run
+     - 1.98
+     - placement_trial.rst
+   * - place3
+     - 05e2197
+     - detailed placement
+     - -14.42
+     - -74,102
+     - not run
+     - not measured
+     - not run
+     - 2.00
+     - placement_trial.rst

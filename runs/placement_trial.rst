@@ -71,3 +71,43 @@ with 14 fanout buffers between them.
 - The scan-enable paths exist only in the flow's own mode, in which the scan
   enable is left free for hold repair of the shift paths; sign-off holds it
   constant in every mode.
+
+3 Runs place2 and place3
+========================
+
+Run place2 (``OPEN_WINDOWS`` 2, per-group bus stage, commit 1fe955a) placed
+at 50.0% utilization and read ``wns max -28.03``: the start point was
+``u_group_7.u_window_stage``, driving the matcher of group 4. Synthesis had
+merged the eight per-group bus stages into one register, because they load
+the same value. ``cursa_pipe`` now keeps its registers.
+
+Run place3 (commit 05e2197, with the channel-input clock gates) placed 113,882
+cells at 50.6% of the placeable L::
+
+   tns max -74101.95
+   wns max -14.42
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path
+     - Slack (ns)
+   * - ``u_group_4.u_matcher.u_state`` to ``u_channel.entry[131]``
+     - -14.42
+   * - ``scan_en`` to ``u_slow_control`` scan enables, flow mode only
+     - -2.71
+   * - ``u_core_reset.stage_2`` to a matcher entry's reset pin (recovery)
+     - -1.63
+
+The layout picture (``runs/placed.png``, cells coloured by unit) shows the
+channel inputs in channel order along the north edge, groups 0 and 1 and the
+region node in the north band, group 3, region 1 and the root in channel BC,
+groups 6 and 7 below row C, and the packer and readout FIFO control by the
+notch. The 805 um east strip of the grown outline holds group 2's and group
+5's read side, the trigger unit and the slow control, away from their SRAMs'
+pins. The next floorplan fixes are to share the width between the column
+gaps and the east strip, and to guide each group's logic to the band at its
+SRAM's pins.
+
+Not run on these databases: clock tree, routing, hold repair and every
+layout check after placement.

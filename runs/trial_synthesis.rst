@@ -18,7 +18,9 @@ netlist as::
 1 Results
 =========
 
-The three trial syntheses are compared below.
+The trial syntheses are compared below. The last row is the RTL of commit
+05e2197, after the area reductions of section 3 and with the window-bus stage
+and the channel-input clock gates of the placement trials.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +49,12 @@ The three trial syntheses are compared below.
      - 101,080
      - 15,231
      - 1.48
+   * - synth-ow2-speed
+     - 2
+     - speed (``ABC_AREA = 0``)
+     - 94,681
+     - 16,316
+     - 1.62
 
 2 Diagnosis
 ===========
@@ -78,3 +86,9 @@ The flow uses ABC's speed script (``ABC_AREA = 0``).
 
 The units are reduced in area without change at the ports: elastic buffers,
 trigger queue and write pointers, and the matchers' testers and queues.
+
+With these, the flow's synthesis holds 94,681 logic cells, under the sign-off
+bar of 96,000 but three times the plan's 32,000, so the size check passes and
+the plan's estimate stays unmet. The specification's ``cells`` limit of
+64,000 is itself twice the requirements' figure and is listed as such in
+``signoff/pending``.

@@ -9,11 +9,49 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Placed layout](runs/placed.png)
+![Placed layout, cells coloured by unit](runs/placed.png)
 
 ## Targets and results
 
-STATUS_TABLE
+The design is **not signed off**. The table gives each target of the
+specification against its measured figure, the run and commit that made it,
+and whether it is met. Placed figures use placement parasitics and ideal
+clocks; nothing has been routed yet.
+
+| Target | Specification | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Core clock | 8.3167 ns (120.24 MHz), slow corner | placed WNS -14.42 ns, TNS -74,102 ns | place3, 05e2197 | open: matcher select, pop and queue update paths |
+| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place3, 05e2197 | open with the core clock |
+| Uncertainty, derate | 0.25 ns setup, 0.05 ns hold, 5% | in the SDC; sign-off early check passes | early, 05e2197 | met in constraints |
+| Port delays | ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; early check passes | early, 05e2197 | met in constraints |
+| Hold at fast and slow corners | no violation | not measured (no clock tree yet) | | open |
+| Utilization | 50% at RTL freeze | 50.6% of the placeable L | place3, 05e2197 | met (RTL not frozen) |
+| Outline | L about 1.6 times as wide as tall | 3040 by 1900 um, notch 600 by 200 um | place3 | met |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, place3 | met |
+| Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place3 | met |
+| Static IR drop | 3% per rail | not run | | open |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 94,681 logic cells after synthesis | place3, 05e2197 | under the bar, three times the plan |
+| Readout rate | at least 250 words per kcycle | 250 | bench, 05e2197 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 05e2197 | met |
+| First-hit latency | at most 13 cycles | 11 | bench, 05e2197 | met |
+| Testbench | every run passes | 12 of 12 | bench, 05e2197 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 70% of 30, 65% of 20 | mutants, 6b0b862 | open: survivors listed in `signoff/pending` |
+| Coverage, gate-level simulation, equivalence, crossings, DRC, LVS | pass | not run | | open |
+
+Closed: the specification and interface description, the review table, the
+two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
+the self-checking testbench with its reference model, the constraints of the
+three modes, the flow through detailed placement on the L outline, and the CI
+checks. Open: timing of the matcher groups after placement (their select,
+pop and queue update take about 25 logic levels), the clock trees, routing,
+the layout checks and everything after them, and the surviving mutants listed
+in `signoff/pending`.
+
+Known weaknesses: after a rewind a group may leave up to 2 idle cycles within
+an event (found by a cycle model of the read port, not by the bench); a
+readout stall longer than about half an orbit is outside the specification;
+the wide east strip of the grown outline draws the logic of groups 2, 5 and 7
+and the trigger unit away from their SRAMs (runs/placement_trial.rst).
 
 ## Using the repository
 
