@@ -77,26 +77,40 @@ module cursa_matcher_channel #(
   entry_t [DEPTH-1:0] entry_next;
   entry_t [DEPTH-1:0] updated;
   entry_t             pushed;
+  entry_t             head;
 
-  logic [2:0] count;
-  logic [2:0] count_next;
-  logic [6:0] read_pointer;
-  logic [6:0] read_pointer_next;
-  logic       usable;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [1:0]       head_index;
+  logic [1:0]       write_slot;
+  logic [DEPTH-1:0] held;
+  logic [6:0]       read_pointer;
+  logic [6:0]       read_pointer_next;
+  logic             usable;
 
   // ==========================================================================
   // Head
   // ==========================================================================
 
+  // The entries form a ring from the head index, so a pop moves only the
+  // index and no entry loads through a select-driven shift
+  assign head           = entry[head_index];
   assign head_present   = count != 3'd0;
-  assign head_stale     = entry[0].stale;
-  assign head_hit       = entry[0].hit;
-  assign head_bad       = entry[0].bad;
-  assign head_double    = entry[0].double_error;
-  assign head_early     = entry[0].early;
-  assign head_in_window = entry[0].in_window;
-  assign head_wrapped   = entry[0].wrapped;
-  assign usable         = head_present && !entry[0].stale;
+  assign head_stale     = head.stale;
+  assign head_hit       = head.hit;
+  assign head_bad       = head.bad;
+  assign head_double    = head.double_error;
+  assign head_early     = head.early;
+  assign head_in_window = head.in_window;
+  assign head_wrapped   = head.wrapped;
+  assign usable         = head_present && !head.stale;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_held
+    logic [1:0] position;
+
+    assign position = 2'(i) - head_index;
+    assign held[i]  = count > {1'b0, position};
+  end
 
   // ==========================================================================
   // Window test
@@ -114,23 +128,37 @@ module cursa_matcher_channel #(
   logic       test_reached_next;
   logic       test_wrapped;
 
-  // Free entries keep their stale bit clear
+  // First stale word, counted from the head, else the head itself. Free
+  // entries keep their stale bit clear, so the group sees a repair from the
+  // stale bits alone.
   always_comb begin
     stale_found = 1'b0;
-    stale_index = 2'd0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (entry[i].stale) begin
-        stale_found = 1'b1;
-        stale_index = 2'(i);
+    stale_index = head_index;
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_found = stale_found | entry[i].stale;
+    end
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (entry[head_index + 2'(k)].stale) begin
+        stale_index = head_index + 2'(k);
       end
     end
   end
 
-  assign test_index = (test_arrive || test_idle) ? 2'd0 : stale_index;
-  assign test_write = test_arrive ? head_present : (active[0] && stale_found);
+  // Idle, once the head is known to lie below the threshold the tester
+  // moves on to the word behind it, so a discard every cycle needs no test
+  // in the cycle of the pop
+  logic [1:0]  behind_index;
+  logic [11:0] test_time;
+
+  assign behind_index = head_index + 2'd1;
+  assign test_index   = test_arrive ? head_index
+                      : test_idle ? (head_below_threshold ? behind_index : head_index)
+                      : stale_index;
+  assign test_time    = entry[test_index].hit[24:13];
+  assign test_write   = test_arrive ? head_present : (active[0] && stale_found);
 
   cursa_window_test u_test (
-    .hit_time         (entry[test_index].hit[24:13]),
+    .hit_time         (test_time),
     .start            (test_start),
     .width            (test_width),
     .width_less_orbit (width_less_orbit),
@@ -142,7 +170,29 @@ module cursa_matcher_channel #(
     .wrapped          (test_wrapped)
   );
 
-  assign head_below_threshold = !test_reached;
+  // Idle, a head found below the threshold is discarded a cycle later,
+  // which keeps the window test out of the pop. The threshold only moves
+  // up, so the head stays below it until popped.
+  logic below_next;
+
+  always_comb begin
+    if (!test_idle) begin
+      below_next = 1'b0;
+    end else if (pop) begin
+      below_next = head_below_threshold && held[behind_index] && !test_reached;
+    end else begin
+      below_next = head_below_threshold || (head_present && !test_reached);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_below_threshold <= 1'b0;
+    end else begin
+      head_below_threshold <= below_next;
+    end
+  end
+
   assign repair               = stale_found;
 
   // ==========================================================================
@@ -182,24 +232,19 @@ module cursa_matcher_channel #(
   assign pushed.reached_next = push_reached_next;
   assign pushed.stale        = push_stale;
 
-  // Shift on a pop, new word behind the last one held
-  logic [2:0] write_index;
-
-  assign write_index = count - {2'd0, pop};
+  // New word behind the last one held. Entries outside the ring keep
+  // whatever they hold.
+  assign write_slot = head_index + count[1:0];
 
   always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      entry_next[i] = pop ? updated[i+1] : updated[i];
-    end
-    entry_next[DEPTH-1] = updated[DEPTH-1];
-    if (pop) begin
-      entry_next[DEPTH-1].stale = 1'b0;
-    end
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (write_index == 3'(i))) begin
+      if (push && (write_slot == 2'(i))) begin
         entry_next[i] = pushed;
-      end else if (close) begin
-        entry_next[i].stale = 1'b0;
+      end else begin
+        entry_next[i] = updated[i];
+        if (close || (pop && (head_index == 2'(i)))) begin
+          entry_next[i].stale = 1'b0;
+        end
       end
     end
   end
@@ -238,14 +283,14 @@ module cursa_matcher_channel #(
   end
 
   cursa_tmr_reg #(
-    .WIDTH (10)
+    .WIDTH (12)
   ) u_state (
     .clk    (clk),
     .rst_n  (rst_n),
     .en     (1'b1),
-    .d      ({count_next, read_pointer_next}),
+    .d      ({count_next, head_index + 2'(pop), read_pointer_next}),
     .inject (1'b0),
-    .q      ({count, read_pointer}),
+    .q      ({count, head_index, read_pointer}),
     .upset  (upset)
   );
 
@@ -270,7 +315,7 @@ module cursa_matcher_channel #(
   logic clear_allowed;
   logic future_reached;
 
-  assign clear_allowed = usable && !entry[0].bad;
+  assign clear_allowed = usable && !head.bad;
 
   // The future time is the later of the last tracked start plus one and the
   // idle threshold, which moves up while the windows are read. Following it
@@ -280,17 +325,17 @@ module cursa_matcher_channel #(
   // the mark early.
   logic head_threshold;
 
-  assign head_threshold = entry[0].bad || repairing || test_reached;
-  assign future_reached = entry[0].reached_next && head_threshold;
+  assign head_threshold = head.bad || repairing || test_reached;
+  assign future_reached = head.reached_next && head_threshold;
 
   always_comb begin
     mark_taken = mark;
     set_taken  = mark_set;
     for (int p = 1; p < OPEN_WINDOWS; p++) begin
-      if (active[p] && usable && entry[0].reached[p] && !mark_set[p]) begin
+      if (active[p] && usable && head.reached[p] && !mark_set[p]) begin
         mark_taken[p] = read_pointer;
         set_taken[p]  = 1'b1;
-      end else if (active[p] && clear_allowed && !entry[0].reached[p]) begin
+      end else if (active[p] && clear_allowed && !head.reached[p]) begin
         set_taken[p] = 1'b0;
       end
     end
@@ -370,7 +415,7 @@ module cursa_matcher_channel #(
   logic [DEPTH-1:0] beyond;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_beyond
-    assign beyond[i] = (count > 3'(i)) && !entry[i].stale && !entry[i].bad
+    assign beyond[i] = held[i] && !entry[i].stale && !entry[i].bad
                      && !entry[i].early && !entry[i].in_window;
   end
 

@@ -104,23 +104,61 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // The write side sits far away. A lagging write pointer only makes a
-  // channel empty later, and a lagging drop is covered by completion.
+  // channel empty later, and a lagging drop is covered by completion. Reads
+  // follow the pointer one cycle old. The fence and the empty flag use the
+  // pointer two cycles old, which is as old against the registered window
+  // bus as the one-cycle copy was against the bus itself.
   logic            aligned_q;
   logic [3:0][6:0] write_pointer_q;
+  logic [3:0][6:0] write_pointer_qq;
   logic            drop_valid_q;
   logic [11:0]     drop_time_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned_q       <= 1'b0;
-      write_pointer_q <= '0;
-      drop_valid_q    <= 1'b0;
-      drop_time_q     <= 12'd0;
+      aligned_q        <= 1'b0;
+      write_pointer_q  <= '0;
+      write_pointer_qq <= '0;
+      drop_valid_q     <= 1'b0;
+      drop_time_q      <= 12'd0;
     end else begin
-      aligned_q       <= aligned;
-      write_pointer_q <= write_pointer;
-      drop_valid_q    <= drop_valid;
-      drop_time_q     <= drop_time;
+      aligned_q        <= aligned;
+      write_pointer_q  <= write_pointer;
+      write_pointer_qq <= write_pointer_q;
+      drop_valid_q     <= drop_valid;
+      drop_time_q      <= drop_time;
+    end
+  end
+
+  // ==========================================================================
+  // Window bus register
+  // ==========================================================================
+
+  // The window bus and the idle threshold take one more stage here, so the
+  // group's decisions start from registers. Both move together, which keeps
+  // the threshold of the cycle before a bound on every window still to come.
+  logic                    bus_valid;
+  logic [11:0]             bus_start;
+  logic [7:0]              bus_width;
+  logic [OPEN_WINDOWS-1:0] bus_complete;
+  logic [11:0]             bus_threshold;
+  logic [11:0]             half_orbit;
+
+  assign half_orbit = {1'b0, orbit[11:1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid     <= 1'b0;
+      bus_start     <= 12'd0;
+      bus_width     <= 8'd0;
+      bus_complete  <= '0;
+      bus_threshold <= 12'd0;
+    end else begin
+      bus_valid     <= win_valid;
+      bus_start     <= win_start;
+      bus_width     <= win_width;
+      bus_complete  <= win_complete;
+      bus_threshold <= idle_threshold;
     end
   end
 
@@ -181,13 +219,13 @@ module cursa_matcher_group #(
     end
   end
 
-  assign arrive_at = win_valid ? (close ? tracked_last : free_first) : '0;
+  assign arrive_at = bus_valid ? (close ? tracked_last : free_first) : '0;
 
   always_comb begin
     active_next = active;
-    if (close && !win_valid) begin
+    if (close && !bus_valid) begin
       active_next = active >> 1;
-    end else if (win_valid && !close) begin
+    end else if (bus_valid && !close) begin
       active_next = {active[OPEN_WINDOWS-2:0], 1'b1};
     end
   end
@@ -209,7 +247,6 @@ module cursa_matcher_group #(
 
   // Each window keeps its start, its end and the time half an orbit after
   // its start, both reduced modulo L with a bit for the wrap
-  logic [11:0] half_orbit;
   logic [12:0] end_sum;
   logic [11:0] end_excess;
   logic [12:0] half_sum;
@@ -219,12 +256,11 @@ module cursa_matcher_group #(
   logic [11:0] arrive_half;
   logic        arrive_half_wrap;
 
-  assign half_orbit       = {1'b0, orbit[11:1]};
-  assign end_sum          = {1'b0, win_start} + {5'd0, win_width};
+  assign end_sum          = {1'b0, bus_start} + {5'd0, bus_width};
   assign end_excess       = end_sum[11:0] - orbit;
   assign arrive_end_wrap  = end_sum >= {1'b0, orbit};
   assign arrive_end       = arrive_end_wrap ? end_excess : end_sum[11:0];
-  assign half_sum         = {1'b0, win_start} + {1'b0, half_orbit};
+  assign half_sum         = {1'b0, bus_start} + {1'b0, half_orbit};
   assign half_excess      = half_sum[11:0] - orbit;
   assign arrive_half_wrap = half_sum >= {1'b0, orbit};
   assign arrive_half      = arrive_half_wrap ? half_excess : half_sum[11:0];
@@ -245,7 +281,7 @@ module cursa_matcher_group #(
     end else begin
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
         if (arrive_at[p]) begin
-          window_start[p]     <= win_start;
+          window_start[p]     <= bus_start;
           window_end[p]       <= arrive_end;
           window_half[p]      <= arrive_half;
           window_end_wrap[p]  <= arrive_end_wrap;
@@ -286,14 +322,14 @@ module cursa_matcher_group #(
     if (!rst_n) begin
       threshold_q <= 12'd0;
     end else begin
-      threshold_q <= idle_threshold;
+      threshold_q <= bus_threshold;
     end
   end
 
-  assign test_arrive      = win_valid && !tracking;
-  assign test_idle        = !win_valid && !tracking;
-  assign test_start       = test_arrive ? win_start : (repairing || !tracking) ? test_start_q : threshold_q;
-  assign test_width       = test_arrive ? win_width : test_width_q;
+  assign test_arrive      = bus_valid && !tracking;
+  assign test_idle        = !bus_valid && !tracking;
+  assign test_start       = test_arrive ? bus_start : (repairing || !tracking) ? test_start_q : threshold_q;
+  assign test_width       = test_arrive ? bus_width : test_width_q;
   assign width_less_orbit = {5'd0, test_width} - {1'b0, orbit};
   assign half_less_orbit  = {1'b0, half_orbit} - {1'b0, orbit};
 
@@ -302,13 +338,16 @@ module cursa_matcher_group #(
       test_start_q <= 12'd0;
       test_width_q <= 8'd0;
     end else begin
+      // Idle, the start register takes the threshold straight from the
+      // input. A window still in the bus register stops the idle discard in
+      // its arrival cycle, so the threshold of the cycle before is enough.
       if (idle_next) begin
         test_start_q <= idle_threshold;
       end else if (becoming_current) begin
-        test_start_q <= win_start;
+        test_start_q <= bus_start;
       end
       if (becoming_current) begin
-        test_width_q <= win_width;
+        test_width_q <= bus_width;
       end
     end
   end
@@ -463,7 +502,7 @@ module cursa_matcher_group #(
       .clk                  (clk),
       .rst_n                (rst_n),
       .write_pointer        (write_pointer_q[c]),
-      .write_pointer_next   (write_pointer[c]),
+      .write_pointer_next   (write_pointer_q[c]),
       .in_flight            (in_flight[c]),
       .active               (active),
       .close                (close),
@@ -527,7 +566,7 @@ module cursa_matcher_group #(
   assign sweep_pointer  = held_pointer[sweep];
   assign sweep_mark     = held_mark[sweep];
   assign sweep_mark_set = held_mark_set[sweep];
-  assign sweep_write    = write_pointer_q[sweep];
+  assign sweep_write    = write_pointer_qq[sweep];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -557,7 +596,7 @@ module cursa_matcher_group #(
   logic             start_ok;
   logic             send_hit;
 
-  assign complete_now = (win_complete & slot) != '0;
+  assign complete_now = (bus_complete & slot) != '0;
 
   // Once the window is complete, no entry written later belongs to it. The
   // write pointers of the first cycle that sees it complete, the arrival
@@ -571,7 +610,7 @@ module cursa_matcher_group #(
   logic [3:0]      at_fence;
   logic [3:0]      fetched;
 
-  assign fence_take = complete_now && (tracking || win_valid);
+  assign fence_take = complete_now && (tracking || bus_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,7 +619,7 @@ module cursa_matcher_group #(
     end else begin
       fence_valid <= !close && (fence_valid || fence_take);
       if (!fence_valid) begin
-        fence <= write_pointer_q;
+        fence <= write_pointer_qq;
       end
     end
   end
@@ -601,7 +640,7 @@ module cursa_matcher_group #(
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
                                  || (tracking ? (!stale[c] && early[c])
-                                              : (!win_valid && below_threshold[c])));
+                                              : (!bus_valid && below_threshold[c])));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign at_fence[c]  = fence_valid ? (held_pointer[c] == fence[c]) : empty[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
@@ -771,7 +810,7 @@ module cursa_matcher_group #(
   logic        drop_above;
   logic        drop_below;
 
-  assign range_reference = tracking ? window_start[0] : test_start_q;
+  assign range_reference = tracking ? window_start[0] : threshold_q;
   assign range_passed    = range_valid
                          && has_reached(range_reference, range_high, half_orbit, half_less_orbit)
                          && (range_reference != range_high);
