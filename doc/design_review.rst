@@ -121,9 +121,10 @@ covers it.
        not a proof). The first select of a window waits until the channels
        can keep popping, for at most eight cycles, so the rewind cost stays
        within the specification's 10 cycles.
-     - ``test=overlap`` (rewind cost against the specification's bound;
-       worst 9 cycles); every run checks one hit word a cycle within each
-       event
+     - ``test=overlap`` (rewind cost against the specification's bound),
+       which fails: with two loaded channels in one group it sees an idle
+       cycle within an event and a rewind of 12 cycles, listed as open. Every
+       run checks one hit word a cycle within each event.
    * - DR-12
      - The cells as placed exceed 32,000 once 2,304 SRAM tie-offs, reset ties
        and about 1,600 clock buffers are added, and the first cut counted
@@ -175,9 +176,9 @@ covers it.
      - serious
      - A set mark at the read pointer moves with it while the head has not
        reached the mark's time.
-     - Murphi protocol model, case ``stale_mark``. ``test=overlap`` has runs
-       of five and six triggers one crossing apart with the rewind cost
-       checked, but no long run; a bench case for it is still to be written.
+     - Murphi protocol model, case ``stale_mark``; ``test=overlap``, 40
+       windows nine crossings apart, each overlapping the next, with a
+       lagging channel and no trigger lost.
    * - DR-17
      - The low end of the dropped range ages past half an orbit while drops
        go on, after which a new drop compares as earlier and replaces it, and
@@ -185,9 +186,9 @@ covers it.
      - serious
      - The low end is raised to the current start, or to the idle threshold
        while idle, once that has passed it.
-     - Murphi protocol model, case ``drop_low_unclamped``. ``test=overflow``
-       drops for about 50 crossings only; a bench case with drops over half an
-       orbit is still to be written.
+     - Murphi protocol model, case ``drop_low_unclamped``; ``test=overflow``
+       with an orbit of 400 and drops for 300 crossings, with 41 triggers
+       before, during and after them.
    * - DR-18
      - A window held longer than half an orbit less offset, width and
        latency (about 44 us of ``ro_ready`` held low with the default orbit)

@@ -351,7 +351,9 @@ State of each channel ``c`` (four per group):
 - read pointer ``rp`` (``cursa_tmr_reg``): address of the head, the oldest word
   not yet popped or discarded;
 - prefetch queue of four decoded words, with reads in flight counted in, each
-  word holding its hit and its flags against every tracked window;
+  word holding its hit and its flags against every tracked window. The queue
+  is a ring: a pop moves a head index, kept with ``rp`` and the count in one
+  ``cursa_tmr_reg``, and a new word is written at the head plus the count;
 - one mark for each pending window and one future mark: a pointer and a set
   bit each.
 
@@ -375,15 +377,17 @@ Rules, applied every cycle:
 
 1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
    ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
-   reported a double error, or when it lies before the current start (before
-   the previous cycle's ``idle_threshold`` while no window is tracked). At
+   reported a double error, or when it lies before the current start. While
+   no window is tracked, a head found before the idle threshold is discarded
+   in the cycle after it was tested, and the tester moves to the word behind
+   it. At
    most one head a group is discarded in a cycle, and a cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
 2. **Ready.** A channel is ready when its head is present and not to be
    discarded, or when it is drained. In the first cycle in which the group
-   sees its current window complete, it keeps each channel's write pointer
-   as a fence; a channel is drained once ``rp`` reaches its fence, and stays
+   sees its current window complete, it keeps each channel's write pointer,
+   two cycles old, as a fence; a channel is drained once ``rp`` reaches its fence, and stays
    drained for that window. A channel is done when its head is ``after`` the
    current window, or when it is drained.
 3. **Select.** When every channel is ready and a credit is free, the group
@@ -403,7 +407,7 @@ Rules, applied every cycle:
    tracks none, and pending otherwise. A new pending window takes its mark
    from the future mark as rule 4 leaves it in the same cycle, a safe lower
    bound. The future mark's time is the later of the last tracked start plus
-   one and the previous cycle's idle threshold.
+   one and the idle threshold as it stood two cycles before.
 6. **Close.** After the end marker is sent, each channel rewinds: ``rp``
    takes the next window's mark if that mark is set, and otherwise stays.
    When the last tracked window closes, ``rp`` takes the future mark if it is
@@ -433,8 +437,12 @@ Rules, applied every cycle:
     current start once the start has passed it (to the idle threshold while
     no window is tracked), so the range never spans half an orbit. An end
     marker has its overflow flag set when the window overlaps that range.
-11. **Inputs.** ``write_pointer``, ``drop_valid``, ``drop_time`` and
-    ``aligned`` are registered at the matcher's input.
+11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
+    registered at the matcher's input, and so is the window bus (valid,
+    start, width, complete and the idle threshold), which adds one cycle to
+    the first-hit pipeline. ``write_pointer`` is registered twice: reads use
+    the first stage, and the fence, the empty test and ``oldest`` the
+    second.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most eight cycles (rule 3), so the interval at the
@@ -543,20 +551,26 @@ window are given below.
    * - 2
      - Dispatch register, header request to the packer
    * - 3, 4
-     - Window bus stages
+     - Window bus stages, the second in the group
    * - 5
-     - Window test of every held word in the group
+     - Matcher input register
    * - 6
-     - Group select into the region node's buffer
+     - Window test of every held word in the group
    * - 7
-     - Region node
+     - Group select into the region node's buffer
    * - 8
-     - Link stage from the north band
+     - Region node
    * - 9
-     - Root node
+     - Link stage from the north band
    * - 10
-     - Packer word register
+     - Root node
    * - 11
+     - Packer word register
+   * - 12
      - Readout FIFO port A write
-   * - 15
+   * - 16
      - Word presented on ``ro_data``
+
+This leaves one cycle of the specification's 13 for a head that must be
+discarded or a read in flight when the window arrives. The testbench's worst
+case is 13 cycles, at the limit.

@@ -94,3 +94,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.00
      - placement_trial.rst
+   * - place4
+     - cb6e928
+     - detailed placement
+     - -10.73
+     - -51,729
+     - not run
+     - not measured
+     - not run
+     - 2.03
+     - placement_trial.rst

@@ -109,5 +109,40 @@ pins. The next floorplan fixes are to share the width between the column
 gaps and the east strip, and to guide each group's logic to the band at its
 SRAM's pins.
 
+4 Run place4
+============
+
+Run place4 (commit cb6e928) has the matcher's queue as a ring with a head
+index, the idle discard registered, and the window bus and write pointer
+registered at the matcher's input. It placed 110,787 cells at 51.3% of the
+placeable L, from 92,233 logic cells::
+
+   tns max -51729.34
+   wns max -10.73
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - place3
+     - -14.42
+     - -74,102
+     - group state through select and pop into a queue entry
+   * - place4
+     - -10.73
+     - -51,729
+     - group state (tracked window) through the shared tester into a mark
+
+The select, pop and queue update are no longer the worst paths. What remains
+is the tracked-window state and the tester's mode in the tester's data path,
+the head index through the stale search into the future mark, and the read
+data through decode and flags into the entries. The fixes that follow are to
+register the tester's mode and keep per-channel copies of the tracked flag, a
+head-versus-threshold check of its own for the future mark, and a register
+between decode and flags.
+
 Not run on these databases: clock tree, routing, hold repair and every
 layout check after placement.

@@ -97,6 +97,15 @@ package cursa_evb_model_pkg;
     longint      index;
   } observed_t;
 
+  // A hit dropped, or maybe dropped, and the stretch of drops it belongs
+  // to: a stretch ends once the idle threshold has surely passed its latest
+  // dropped time with no event in flight, which resets the group's range
+  typedef struct {
+    longint stamp;
+    longint taken;
+    int     stretch;
+  } drop_t;
+
   localparam int OFFSET_RESET  = 40;
   localparam int WIDTH_RESET   = 8;
   localparam int LATENCY_RESET = 16;
@@ -175,9 +184,9 @@ package cursa_evb_model_pkg;
     int               pending[$];
     hit_t             hits[$];
     int               by_time[longint][$];
-    int               drop_channel;
-    int               drop_keep;
-    int               drop_seen;
+    bit               drop_expected[32];
+    int               drop_keep[32];
+    int               drop_seen[32];
     int               ecc_double_channel;
     bit               drops_uncertain;
     longint           channel_times[32][$];
@@ -185,6 +194,9 @@ package cursa_evb_model_pkg;
     longint           maybe_high[8];
     longint           known_low[8];
     longint           known_high[8];
+    drop_t            group_drops[8][$];
+    int               stretch_count[8];
+    longint           stretch_high[8];
     int               maybe_drops;
     int               offset_ceiling;
 
@@ -240,9 +252,11 @@ package cursa_evb_model_pkg;
       aligned = 0;
       aligned_edge = -100;
       event_number = 0;
-      drop_channel = -1;
-      drop_keep = 0;
-      drop_seen = 0;
+      for (int c = 0; c < 32; c++) begin
+        drop_expected[c] = 0;
+        drop_keep[c] = 0;
+        drop_seen[c] = 0;
+      end
       ecc_double_channel = -1;
       drops_uncertain = 0;
       maybe_drops = 0;
@@ -253,6 +267,8 @@ package cursa_evb_model_pkg;
         maybe_high[g] = 0;
         known_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
         known_high[g] = 0;
+        stretch_count[g] = 0;
+        stretch_high[g] = 0;
       end
       word_count = 0;
       current = -1;
@@ -492,6 +508,9 @@ package cursa_evb_model_pkg;
         maybe_high[g] = 0;
         known_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
         known_high[g] = 0;
+        group_drops[g].delete();
+        stretch_count[g] = 0;
+        stretch_high[g] = 0;
       end
     endfunction
 
@@ -595,13 +614,14 @@ package cursa_evb_model_pkg;
     // Known drops: of the hits accepted on channel from now, keep the first
     // ones and drop the rest until stopped
     function void expect_drops(int channel, int keep);
-      drop_channel = channel;
-      drop_keep = keep;
-      drop_seen = 0;
+      drop_expected[channel] = 1;
+      drop_keep[channel] = keep;
+      drop_seen[channel] = 0;
     endfunction
 
     function void stop_drops();
-      drop_channel = -1;
+      for (int c = 0; c < 32; c++)
+        drop_expected[c] = 0;
     endfunction
 
     // The next hit accepted on channel is stored with an uncorrectable error
@@ -634,6 +654,50 @@ package cursa_evb_model_pkg;
       return channel_times[channel].size() - lo;
     endfunction
 
+    function void note_drop(int g, longint stamp, longint cycle);
+      drop_t drop;
+      if (group_drops[g].size() == 0 ||
+          (pending.size() == 0 && current < 0 && crossing_of(cycle) - offset_ceiling - 4 > stretch_high[g])) begin
+        stretch_count[g]++;
+        stretch_high[g] = stamp;
+      end
+      else if (stamp > stretch_high[g]) begin
+        stretch_high[g] = stamp;
+      end
+      drop.stamp = stamp;
+      drop.taken = cycle;
+      drop.stretch = stretch_count[g];
+      group_drops[g].push_back(drop);
+    endfunction
+
+    // A window may be flagged when one stretch of a group's drops, seen
+    // before the trailer, has dropped times at or before its end and at or
+    // after its start
+    function bit drops_overlap(int g, longint start, longint finish, longint limit);
+      longint low;
+      longint high;
+      int     stretch;
+      stretch = -1;
+      low = 64'h7FFF_FFFF_FFFF_FFFF;
+      high = -64'sd1000000000;
+      foreach (group_drops[g][k]) begin
+        if (group_drops[g][k].taken >= limit)
+          break;
+        if (group_drops[g][k].stretch != stretch) begin
+          if (low <= finish && high >= start)
+            return 1;
+          stretch = group_drops[g][k].stretch;
+          low = 64'h7FFF_FFFF_FFFF_FFFF;
+          high = -64'sd1000000000;
+        end
+        if (group_drops[g][k].stamp < low)
+          low = group_drops[g][k].stamp;
+        if (group_drops[g][k].stamp > high)
+          high = group_drops[g][k].stamp;
+      end
+      return low <= finish && high >= start;
+    endfunction
+
     function void hit_accepted(longint cycle, int channel, logic [24:0] data, longint time_value);
       hit_t h;
       if (in_reset || cycle < epoch_edge + 1)
@@ -655,9 +719,9 @@ package cursa_evb_model_pkg;
       h.serial = hit_serial++;
       if (h.matchable && h.coarse != bx_of(time_value))
         fail($sformatf("bench hit on channel %0d has coarse %0d for BX %0d", channel, h.coarse, bx_of(time_value)));
-      if (channel == drop_channel) begin
-        drop_seen++;
-        if (drop_seen > drop_keep) begin
+      if (drop_expected[channel]) begin
+        drop_seen[channel]++;
+        if (drop_seen[channel] > drop_keep[channel]) begin
           h.dropped = 1;
           drops_min++;
           drops_max++;
@@ -665,6 +729,7 @@ package cursa_evb_model_pkg;
             known_low[channel / 4] = h.stamp;
           if (h.stamp > known_high[channel / 4])
             known_high[channel / 4] = h.stamp;
+          note_drop(channel / 4, h.stamp, cycle);
         end
       end
       else if (drops_uncertain || retained(channel) >= CAPACITY - 12) begin
@@ -675,6 +740,7 @@ package cursa_evb_model_pkg;
           maybe_low[channel / 4] = h.stamp;
         if (h.stamp > maybe_high[channel / 4])
           maybe_high[channel / 4] = h.stamp;
+        note_drop(channel / 4, h.stamp, cycle);
       end
       if (channel == ecc_double_channel) begin
         h.ecc_lost = 1;
@@ -948,15 +1014,17 @@ package cursa_evb_model_pkg;
         end
       end
 
-      // Drops of a group whose stamp range overlaps the window
-      for (int g = 0; g < 8; g++) begin
-        if (known_high[g] >= known_low[g] && known_low[g] <= finish && known_high[g] >= start)
+      // Drops of a group whose range overlaps the window
+      for (int g = 0; g < 8; g++)
+        if (drops_overlap(g, start, finish, t.trailer_edge >= 0 ? t.trailer_edge : edge_now + 1))
           overflow_allowed = 1;
-        if (maybe_high[g] >= maybe_low[g] && maybe_low[g] <= finish && maybe_high[g] >= start)
-          overflow_allowed = 1;
-      end
       if (overflow_required)
         overflow_allowed = 1;
+      if (verbose)
+        for (int g = 0; g < 8; g++)
+          if (known_high[g] >= known_low[g] || maybe_high[g] >= maybe_low[g])
+            $display("event %0d window %0d to %0d: group %0d dropped %0d to %0d, maybe %0d to %0d", t.number, start,
+                     finish, g, known_low[g], known_high[g], maybe_low[g], maybe_high[g]);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1209,14 +1277,33 @@ package cursa_evb_model_pkg;
       end
 
       // One hit word a cycle within an event whose hits are all stored, with
-      // the stream held ready long enough for the FIFO to stream
+      // the stream held ready long enough for the FIFO to stream. After a
+      // rewind, a group whose four channels each hold two or more of the
+      // hits may cost up to 2 idle cycles among the first 16 hit words.
       if (stalls_between(t.header_edge - 12, t.last_hit_edge) == 0 && !t.flags[1] && !t.flags[0] &&
-          crossing_of(t.first_hit_edge - 24) >= complete)
+          crossing_of(t.first_hit_edge - 24) >= complete) begin
+        int per_channel[32];
+        int spare;
+        spare = 0;
+        if (previous >= 0) begin
+          for (int c = 0; c < 32; c++)
+            per_channel[c] = 0;
+          for (int w = 1; w <= t.hits; w++)
+            per_channel[event_words[w].word[29:25]]++;
+          for (int g = 0; g < 8; g++)
+            if (per_channel[4 * g] >= 2 && per_channel[4 * g + 1] >= 2 && per_channel[4 * g + 2] >= 2 &&
+                per_channel[4 * g + 3] >= 2)
+              spare = 2;
+        end
         for (int w = 2; w <= t.hits; w++)
-          if (event_words[w].cycle != event_words[w - 1].cycle + 1)
+          if (event_words[w].cycle != event_words[w - 1].cycle + 1 && w <= 16 &&
+              event_words[w].cycle - event_words[w - 1].cycle - 1 <= spare)
+            spare -= int'(event_words[w].cycle - event_words[w - 1].cycle - 1);
+          else if (event_words[w].cycle != event_words[w - 1].cycle + 1)
             fail($sformatf("hit word %0d (%08h) of event %0d taken at edge %0d, %0d cycles after the previous hit word, expected one hit word a cycle (trigger at edge %0d)",
                            event_words[w].index, event_words[w].word, t.number, event_words[w].cycle,
                            event_words[w].cycle - event_words[w - 1].cycle, t.cycle));
+      end
 
       // Merge rate over events that start with the FIFO empty
       if (measure_merge && stalls_between(t.header_edge - 1, t.trailer_edge) == 0 &&

@@ -123,9 +123,11 @@ module cursa_evb_tb;
   cursa_evb_model  model;
   string           test_name;
   longint unsigned random_state;
+  longint unsigned idle_state;
   longint          cycle_limit;
   longint          trace_from;
   longint          trace_to;
+  bit              heavy_overlap;
 
   // Channel stimulus
   stimulus_t       channel_queue[32][$];
@@ -138,6 +140,9 @@ module cursa_evb_tb;
   longint          accept_count[32];
   longint          accept_first[32];
   longint          accept_last[32];
+  longint          accept_edges[32][$];
+  longint          load_from;
+  int              load_base;
 
   // Fast commands by edge, and crossings that already hold a trigger
   bit              trigger_at[longint];
@@ -186,6 +191,15 @@ module cursa_evb_tb;
 
   function automatic int random_range(int low, int high);
     return low + int'(random_below(high - low + 1));
+  endfunction
+
+  // ch_data carries junk while ch_valid is 0, from a generator of its own so
+  // that the stimulus stays the same
+  function automatic logic [24:0] idle_data();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 7;
+    idle_state ^= idle_state << 17;
+    return idle_state[40:16];
   endfunction
 
   task automatic wait_cycles(int count);
@@ -366,6 +380,11 @@ module cursa_evb_tb;
           if (accept_first[c] < 0)
             accept_first[c] = cycle;
           accept_last[c] = cycle;
+          accept_edges[c].push_back(cycle);
+        end
+        else if (load_base >= 0 && c >= load_base && c < load_base + 4 && cycle >= load_from + 16 &&
+                 cycle < load_from + 176 && (!ch_valid[c] || ch_ready[c])) begin
+          fail($sformatf("channel %0d not loaded, or ready without a transfer, at edge %0d", c, cycle));
         end
       end
       if (ro_valid && ro_ready) begin
@@ -389,6 +408,7 @@ module cursa_evb_tb;
     for (int c = 0; c < 32; c++) begin
       if (withdraw) begin
         ch_valid[c] <= 0;
+        ch_data[25 * c +: 25] <= idle_data();
       end
       else if (accepted[c] || !ch_valid[c]) begin
         if (channel_queue[c].size() > 0 && channel_queue[c][0].present <= cycle + 1) begin
@@ -402,6 +422,7 @@ module cursa_evb_tb;
         end
         else begin
           ch_valid[c] <= 0;
+          ch_data[25 * c +: 25] <= idle_data();
         end
       end
     end
@@ -957,7 +978,58 @@ module cursa_evb_tb;
     span = accept_last[18] - accept_first[18] + 1;
     if (accept_count[18] != 24 || span != 24)
       fail($sformatf("channel 18 alone took %0d hits over %0d edges, expected 24 over 24", accept_count[18], span));
+
+    // Four loaded channels of a group share its write port in turn
+    for (int g = 0; g < 8; g++) begin
+      wait_idle();
+      check_fair_share(4 * g);
+    end
+
+    // First hit of a trigger that finds nothing pending, with one channel
+    // dense in hits right up to its window start
+    wait_idle();
+    wait_cycles(60);
+    x = now_crossing() + 4;
+    for (longint y = x; y < x + 24; y++)
+      add_crossing_hits(y, 3, channel_bit(9));
+    add_trigger(x + 60, 0);
+    wait_crossing(x + 70);
+    wait_idle();
     print_figures(0);
+  endtask
+
+  // Each channel of a loaded group takes exactly one hit in every four
+  // consecutive edges, so ch_ready is 1 at one edge in four
+  task automatic check_fair_share(int base);
+    longint x;
+    longint from;
+    longint to;
+    for (int c = base; c < base + 4; c++)
+      accept_edges[c].delete();
+    x = now_crossing() + 4;
+    for (int c = base; c < base + 4; c++)
+      for (int i = 0; i < 64; i++)
+        add_hit(c, x + i / 2, 16 * (i % 2) + (3 * c + i) % 16, i + c);
+    add_trigger(x + 45, 1);
+    load_from = model.edge_of(x + 2, 0);
+    load_base = base;
+    wait_crossing(x + 100);
+    from = load_from + 16;
+    to = from + 160;
+    for (int c = base; c < base + 4; c++) begin
+      int count;
+      if (accept_edges[c].size() != 64)
+        fail($sformatf("channel %0d took %0d of 64 hits while its group was loaded", c, accept_edges[c].size()));
+      for (longint e = from; e < to; e++) begin
+        count = 0;
+        foreach (accept_edges[c][k])
+          if (accept_edges[c][k] >= e && accept_edges[c][k] < e + 4)
+            count++;
+        if (count != 1)
+          fail($sformatf("channel %0d took %0d hits in the four edges from %0d with its group loaded", c, count, e));
+      end
+    end
+    load_base = -1;
   endtask
 
   // Small orbit: windows that borrow across the wrap, fc_bcr with a trigger
@@ -1192,6 +1264,7 @@ module cursa_evb_tb;
   task automatic test_reset_core();
     longint      first;
     longint      second;
+    longint      x;
     longint      r;
     logic [31:0] status;
     stimulus_t   hit;
@@ -1247,6 +1320,25 @@ module cursa_evb_tb;
     for (int k = 0; k < 25; k++)
       add_trigger(second + 40 + 10 * k, k % 3);
     wait_crossing(second + 300);
+
+    // Reset again while a large event streams through the merge tree
+    wait_idle();
+    x = now_crossing() + 4;
+    for (longint y = x; y < x + 8; y++)
+      add_crossing_hits(y, 12, 32'hFFFF_FFFF);
+    add_trigger(x + 40, 0);
+    wait_crossing(x + 40);
+    while (model.current < 0)
+      @(posedge clk);
+    wait_cycles(6);
+    core_reset(4);
+    r = cycle + 2;
+    wait_until(r + 20);
+    align(second);
+    add_noise(second + 5, second + 150, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 10; k++)
+      add_trigger(second + 40 + 10 * k, k % 3);
+    wait_crossing(second + 150);
   endtask
 
   // A channel buffer filled past its 127 hits, then a long gap without
@@ -1255,6 +1347,7 @@ module cursa_evb_tb;
     longint first;
     longint t0;
     longint x;
+    logic [31:0] fill_mask;
     cycle_limit = 40000;
     write_configuration(100, 10, 16);
     wait_cycles(30);
@@ -1283,6 +1376,75 @@ module cursa_evb_tb;
     add_noise(x, x + 700, channel_bit(12) | channel_bit(25), 4);
     add_trigger(x + 780, 2);
     wait_crossing(x + 790);
+    wait_idle();
+    check_drops_exact();
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+
+    // Every group drops in turn, 16 crossings apart, its first dropped
+    // crossing d at a BX that is a multiple of 8; windows end just before
+    // each group's fill, end at its first dropped crossing and start after
+    // its dropped times.
+    write_register(ADDR_WIDTH, 4);
+    wait_cycles(30);
+    x = now_crossing() + 10;
+    while (model.bx_of(x + 42) % 8 != 0)
+      x++;
+    fill_mask = 0;
+    for (int g = 0; g < 8; g++) begin
+      int     c;
+      longint d;
+      c = 4 * g + g % 4;
+      fill_mask |= channel_bit(c);
+      model.expect_drops(c, CAPACITY);
+      for (longint z = x + 16 * g; z < x + 16 * g + 47; z++)
+        for (int i = 0; i < 3; i++)
+          add_hit(c, z, 10 * i, 50 + g);
+      d = x + 16 * g + 42;
+      add_trigger(d + 57, g % 3);
+      add_trigger(d + 97, (g + 1) % 3);
+      add_trigger(d + 106, (g + 2) % 3);
+    end
+    add_noise(x, x + 170, ~fill_mask, 4);
+    wait_crossing(x + 16 * 7 + 50);
+    model.stop_drops();
+    wait_crossing(x + 16 * 7 + 42 + 110);
+    wait_idle();
+    check_drops_exact();
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+
+    // Drops on two channels for longer than half an orbit, which raises the
+    // low end of the dropped range, with windows before, among and after
+    // the dropped times
+    write_register(ADDR_ORBIT, 400);
+    wait_cycles(30);
+    align(x);
+    x += 10;
+    for (longint y = x; y < x + 300; y++) begin
+      add_hit(13, y, 5, 70);
+      add_hit(13, y, 20, 71);
+      if (y >= x + 40) begin
+        add_hit(26, y, 2, 72);
+        add_hit(26, y, 30, 73);
+      end
+    end
+    add_noise(x, x + 340, ~(channel_bit(13) | channel_bit(26)), 4);
+    for (int k = 0; k < 41; k++)
+      add_trigger(x + 80 + 9 * k, k % 3);
+    add_trigger(x + 442, 1);
+    add_trigger(x + 457, 2);
+    wait_crossing(x + 460);
+    wait_idle();
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+  endtask
+
+  // Drops that the bench caused on purpose: HIT_DROP_COUNT exact
+  task automatic check_drops_exact();
+    if (model.drops_min != model.drops_max)
+      fail($sformatf("bench leaves the drop count open: %0d to %0d", model.drops_min, model.drops_max));
+    check_counter(ADDR_DROPS, "HIT_DROP_COUNT");
   endtask
 
   // Overlapping windows with one group lagging, and triggers in consecutive
@@ -1344,6 +1506,46 @@ module cursa_evb_tb;
     add_trigger(b + 46, 0);
     add_trigger(b + 52, 1);
     wait_crossing(first + 480);
+
+    // Forty windows nine crossings apart that each overlap the next by
+    // three, tracked for 45 crossings after their trigger, so that every
+    // group stays busy throughout. The lagging channel 22 takes a hit every
+    // second crossing and would fill if a mark stopped following it. A
+    // second channel, another for each window and outside group 5, has hits
+    // at the next start, at the end and one crossing after. With
+    // +heavy_overlap the lagging channel takes a hit every crossing and the
+    // second channel may share its group.
+    wait_idle();
+    write_configuration(30, 12, 60);
+    wait_cycles(30);
+    b = now_crossing() + 4;
+    for (longint x = b; x < b + 10 + 9 * 40 + 4; x++)
+      if (heavy_overlap || x % 2 == 0)
+        add_hit(22, x, int'(x % 32), 22);
+    for (int k = 0; k < 40; k++) begin
+      longint s;
+      int     c;
+      s = b + 10 + 9 * k;
+      c = (7 * k + 3) % 32;
+      if (c / 4 == 5 && !heavy_overlap)
+        c = (c + 8) % 32;
+      if (c == 22)
+        c = 23;
+      for (longint x = s + (heavy_overlap ? 5 : 8); x <= s + 12; x++) begin
+        if (x == s + 9)
+          add_hit(c, x, 0, 100 + k);
+        if (heavy_overlap || x != s + 10)
+          add_hit(c, x, 12, 101 + k);
+        if (x == s + 11)
+          add_hit(c, x, 31, 102 + k);
+        if (x == s + 12)
+          add_hit(c, x, 31, 103 + k);
+      end
+      add_trigger(s + 30, k % 3);
+    end
+    wait_crossing(b + 10 + 9 * 40 + 80);
+    if (model.count_lost != 0)
+      fail($sformatf("%0d triggers lost in the run of overlapping windows", model.count_lost));
   endtask
 
   // Error injection, lost triggers, empty windows, counter reads
@@ -1469,9 +1671,27 @@ module cursa_evb_tb;
     end
     wait_idle();
 
-    // Counter clear
+    // Counter clear, repeated: each clear zeroes every counter, and a write
+    // without bit 0 or its byte strobe clears nothing
     write_register(ADDR_CLEAR, 1);
     check_counters();
+    for (int k = 0; k < 3; k++) begin
+      t = now_crossing() + 50;
+      add_noise(now_crossing() + 2, t, noise, 2);
+      add_trigger(t, k);
+      add_trigger(t + 1, k);
+      wait_crossing(t + 2);
+      wait_idle();
+      write_register(ADDR_UPSET_INJECT, 1);
+      wait_cycles(20);
+      write_register(ADDR_CLEAR, 32'hFFFF_FFFE);
+      write_register(ADDR_CLEAR, 1, 4'b1110);
+      check_counters();
+      if (model.count_triggers == 0 || model.count_events == 0 || model.count_upsets == 0)
+        fail("counters to clear are zero");
+      write_register(ADDR_CLEAR, 1);
+      check_counters();
+    end
     t = now_crossing() + 50;
     add_noise(now_crossing() + 2, t, noise, 2);
     add_trigger(t, 1);
@@ -1615,14 +1835,19 @@ module cursa_evb_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    idle_state = 64'hD1B5_4A32_D192_ED03 ^ longint'(seed);
     cycle_limit = 200000;
     if (!$value$plusargs("trace_from=%d", trace_from))
       trace_from = -1;
+    // The overlap run always carries the heavier load on the lagging
+    // channels, which is the one that showed the rewind and idle-cycle misses
+    heavy_overlap = 1;
     if (!$value$plusargs("trace_to=%d", trace_to))
       trace_to = -1;
     ro_mode = RO_ALWAYS;
     ro_percent = 100;
     withdraw = 0;
+    load_base = -1;
     last_scheduled = 0;
     measure_from = 0;
     measure_until = 0;

@@ -20,38 +20,41 @@ clocks; nothing has been routed yet.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock | 8.3167 ns (120.24 MHz), slow corner | placed WNS -14.42 ns, TNS -74,102 ns | place3, 05e2197 | open: matcher select, pop and queue update paths |
-| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place3, 05e2197 | open with the core clock |
-| Uncertainty, derate | 0.25 ns setup, 0.05 ns hold, 5% | in the SDC; sign-off early check passes | early, 05e2197 | met in constraints |
-| Port delays | ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; early check passes | early, 05e2197 | met in constraints |
+| Core clock | 8.3167 ns (120.24 MHz), slow corner | placed WNS -10.73 ns, TNS -51,729 ns | place4, cb6e928 | open: matcher paths from the group state into marks and queue entries |
+| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place4, cb6e928 | open with the core clock |
+| Uncertainty, derate | 0.25 ns setup, 0.05 ns hold, 5% | in the SDC; sign-off early check passes | early, cb6e928 | met in constraints |
+| Port delays | ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; early check passes | early, cb6e928 | met in constraints |
 | Hold at fast and slow corners | no violation | not measured (no clock tree yet) | | open |
-| Utilization | 50% at RTL freeze | 50.6% of the placeable L | place3, 05e2197 | met (RTL not frozen) |
-| Outline | L about 1.6 times as wide as tall | 3040 by 1900 um, notch 600 by 200 um | place3 | met |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, place3 | met |
-| Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place3 | met |
+| Utilization | 50% at RTL freeze | 51.3% of the placeable L | place4, cb6e928 | met (RTL not frozen) |
+| Outline | L about 1.6 times as wide as tall | 3040 by 1900 um, notch 600 by 200 um | place4 | met |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, place4 | met |
+| Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place4 | met |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 94,681 logic cells after synthesis | place3, 05e2197 | under the bar, three times the plan |
-| Readout rate | at least 250 words per kcycle | 250 | bench, 05e2197 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 05e2197 | met |
-| First-hit latency | at most 13 cycles | 11 | bench, 05e2197 | met |
-| Testbench | every run passes | 12 of 12 | bench, 05e2197 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 70% of 30, 65% of 20 | mutants, 6b0b862 | open: survivors listed in `signoff/pending` |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 92,233 logic cells after synthesis | place4, cb6e928 | under the bar, three times the plan |
+| Readout rate | at least 250 words per kcycle | 250 | bench, final commit | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, final commit | met |
+| First-hit latency | at most 13 cycles | 13 in ten passing runs; 26 with one channel dense in hits up to the window start | bench, final commit | open |
+| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, final commit | open |
+| Mutants | 85% of 30, 70% of 20 in control | 70% of 30, 65% of 20 at 6b0b862; not judged now, since two runs fail | mutants | open |
 | Coverage, gate-level simulation, equivalence, crossings, DRC, LVS | pass | not run | | open |
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
 the self-checking testbench with its reference model, the constraints of the
 three modes, the flow through detailed placement on the L outline, and the CI
-checks. Open: timing of the matcher groups after placement (their select,
-pop and queue update take about 25 logic levels), the clock trees, routing,
-the layout checks and everything after them, and the surviving mutants listed
-in `signoff/pending`.
+checks. Open: timing of the matcher groups after placement; two bench runs
+that fail on the RTL and stand in `signoff/pending` with their figures (a
+first hit of 26 cycles when one channel is dense in hits up to the window
+start, because the idle discard of one head a cycle a group falls behind; an
+idle cycle within an event and a rewind of 12 cycles under two loaded
+channels of one group); the mutant check, which needs every run passing; the
+clock trees, routing, the layout checks and everything after them.
 
 Known weaknesses: after a rewind a group may leave up to 2 idle cycles within
 an event (found by a cycle model of the read port, not by the bench); a
 readout stall longer than about half an orbit is outside the specification;
 the wide east strip of the grown outline draws the logic of groups 2, 5 and 7
-and the trigger unit away from their SRAMs (runs/placement_trial.rst).
+and the trigger unit away from their SRAMs (the run record "Placement trials", section 3).
 
 ## Using the repository
 
