@@ -31,10 +31,10 @@ clocks; nothing has been routed yet.
 | Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place4 | met |
 | Static IR drop | 3% per rail | not run | | open |
 | Size | about 32,000 cells; sign-off bar 96,000 logic cells | 92,233 logic cells after synthesis | place4, cb6e928 | under the bar, three times the plan |
-| Readout rate | at least 250 words per kcycle | 250 | bench, final commit | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, final commit | met |
-| First-hit latency | at most 13 cycles | 13 in ten passing runs; 26 with one channel dense in hits up to the window start | bench, final commit | open |
-| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, final commit | open |
+| Readout rate | at least 250 words per kcycle | 250 | bench, 66a8919 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 66a8919 | met |
+| First-hit latency | at most 13 cycles | 13 in ten passing runs; 26 with one channel dense in hits up to the window start | bench, 66a8919 | open |
+| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, 66a8919 | open |
 | Mutants | 85% of 30, 70% of 20 in control | 70% of 30, 65% of 20 at 6b0b862; not judged now, since two runs fail | mutants | open |
 | Coverage, gate-level simulation, equivalence, crossings, DRC, LVS | pass | not run | | open |
 
