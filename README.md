@@ -30,7 +30,7 @@ clocks; nothing has been routed yet.
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, place4 | met |
 | Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place4 | met |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 92,233 logic cells after synthesis | place4, cb6e928 | under the bar, three times the plan |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 92,233 logic cells in the synthesis report, counted as the size check counts | place4, cb6e928 | under the bar, three times the plan; the specification's limit of 64,000 planned cells is twice the requirements' figure (listed in `signoff/pending`) |
 | Readout rate | at least 250 words per kcycle | 250 | bench, 66a8919 | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | bench, 66a8919 | met |
 | First-hit latency | at most 13 cycles | 13 in ten passing runs; 26 with one channel dense in hits up to the window start | bench, 66a8919 | open |
@@ -51,7 +51,7 @@ channels of one group); the mutant check, which needs every run passing; the
 clock trees, routing, the layout checks and everything after them.
 
 Known weaknesses: after a rewind a group may leave up to 2 idle cycles within
-an event (found by a cycle model of the read port, not by the bench); a
+an event (found by a cycle model of the read port; the overlap run sees one); a
 readout stall longer than about half an orbit is outside the specification;
 the wide east strip of the grown outline draws the logic of groups 2, 5 and 7
 and the trigger unit away from their SRAMs (the run record "Placement trials", section 3).
