@@ -104,3 +104,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.03
      - placement_trial.rst
+   * - place4-area
+     - 10cfc1c
+     - detailed placement
+     - -14.07
+     - -58,988
+     - not run
+     - not measured
+     - not run
+     - 1.99
+     - placement_trial.rst

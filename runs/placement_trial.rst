@@ -146,3 +146,36 @@ between decode and flags.
 
 Not run on these databases: clock tree, routing, hold repair and every
 layout check after placement.
+
+5 Run place4-area
+=================
+
+Run place4-area repeats place4 (commit 10cfc1c, with the same RTL as
+cb6e928) with ABC's area script (``ABC_AREA = 1``), whose mapping step is
+delay-driven, to see whether the mapping alone moves the matcher's paths. It
+placed at 50.3% of the placeable L and came out worse::
+
+   tns max -58987.89
+   wns max -14.07
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ABC script
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - place4
+     - speed (``ABC_AREA = 0``)
+     - -10.73
+     - -51,729
+     - group state through the shared tester into a mark
+   * - place4-area
+     - area (``ABC_AREA = 1``)
+     - -14.07
+     - -58,988
+     - channel state through the window store's arrival into ``window_end``
+
+The flow keeps the speed script. The worst paths are the matcher's own
+logic depth under either script, so the fix stays in the RTL.
