@@ -79,10 +79,43 @@ revisions. East pins keep their order and heights.
 6 Power
 =======
 
-The block's supplies ``VDD`` and ``VSS`` are pins on vertical TopMetal1 straps,
-4.0 um wide at a 75.6 um pitch. Signals use Metal1 to Metal5, and TopMetal2
-is left to the chip. The chip's grid is expected to run horizontal TopMetal2
-straps across the block and to drop vias onto every TopMetal1 strap they
-cross. The block's IR analysis feeds the grid at those crossings, taking a
-TopMetal2 pitch of 150 um, and the specification's 3% drop per rail is shared
-between the block and the chip's grid above it.
+The block's supplies ``VDD`` and ``VSS`` are pins on vertical TopMetal1
+straps, 4.0 um wide at a 75.6 um pitch for each net. Signals use Metal1 to
+Metal5, and TopMetal2 is left to the chip. The chip's grid is expected to run
+horizontal TopMetal2 straps across the block and to drop vias onto every
+TopMetal1 strap of the same net that they cross.
+
+The block's static IR analysis feeds its grid only at those crossings. It
+assumes the chip's TopMetal2 straps below, with the y coordinates of the
+block's bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer and direction
+     - Pitch
+     - First strap at y
+     - Feed points in the block
+   * - ``VDD``
+     - TopMetal2, horizontal
+     - 151.2 um
+     - 75.6 um
+     - 476
+   * - ``VSS``
+     - TopMetal2, horizontal
+     - 151.2 um
+     - 151.2 um
+     - 477
+
+The pitch is twice the block's TopMetal1 pitch and 40 standard-cell rows. It
+is meant as the coarsest pitch that the chip's grid will use, because feed
+points added by a finer grid can only lower the drop inside the block. The
+offset matters little: along a TopMetal1 strap, 151.2 um between feed points
+adds well under a millivolt, and the drop is set by the Metal1 rails and the
+via stacks below them.
+
+The specification's 3% static drop per rail is shared between the block and
+the chip's grid above it, since the two drops add. Sign-off measures the
+block's own drop from the crossing points, and the chip's grid may drop only
+the rest of the 3% from its supply pads to those points.
