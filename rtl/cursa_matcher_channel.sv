@@ -10,17 +10,24 @@ module cursa_matcher_channel #(
   input  logic [6:0]              write_pointer,
   input  logic [6:0]              write_pointer_next,
   input  logic [1:0]              in_flight,
-  input  logic [OPEN_WINDOWS-1:0] active,
+  input  logic [OPEN_WINDOWS-1:0] active_next,
+  input  logic                    win_valid,
   input  logic                    close,
   input  logic [OPEN_WINDOWS-1:1] arrive_pending,
   input  logic                    idle_next,
-  input  logic                    test_arrive,
-  input  logic                    test_idle,
-  input  logic [11:0]             test_start,
-  input  logic [7:0]              test_width,
-  input  logic [12:0]             width_less_orbit,
-  input  logic [11:0]             half_orbit,
-  input  logic [12:0]             half_less_orbit,
+  input  logic [11:0]             arrive_start,
+  input  logic [11:0]             arrive_end,
+  input  logic                    arrive_end_wrap,
+  input  logic [11:0]             arrive_half,
+  input  logic                    arrive_half_wrap,
+  input  logic [11:0]             current_start,
+  input  logic [11:0]             current_end,
+  input  logic                    current_end_wrap,
+  input  logic [11:0]             current_half,
+  input  logic                    current_half_wrap,
+  input  logic [11:0]             threshold,
+  input  logic [11:0]             threshold_half,
+  input  logic                    threshold_half_wrap,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
@@ -31,9 +38,8 @@ module cursa_matcher_channel #(
   input  logic [OPEN_WINDOWS-1:1] push_reached,
   input  logic                    push_reached_next,
   input  logic                    push_stale,
+  input  logic                    push_below,
   input  logic                    pop,
-  input  logic                    repairing,
-  output logic                    repair,
   output logic                    head_present,
   output logic                    head_stale,
   output logic [24:0]             head_hit,
@@ -42,8 +48,10 @@ module cursa_matcher_channel #(
   output logic                    head_early,
   output logic                    head_in_window,
   output logic                    head_wrapped,
-  output logic                    head_below_threshold,
-  output logic                    empty,
+  output logic                    head_below,
+  input  logic [6:0]              fence_next,
+  input  logic                    fence_valid_next,
+  output logic                    at_fence,
   output logic [2:0]              slots,
   output logic [6:0]              fetch_pointer,
   output logic                    unread,
@@ -53,14 +61,17 @@ module cursa_matcher_channel #(
   output logic [6:0]              held_mark,
   output logic                    held_mark_set,
   output logic                    safe,
+  output logic                    head_after,
+  output logic [2:0]              held_count,
   output logic                    upset
 );
 
   localparam int DEPTH = 4;
 
   // A word and its flags against the current window (early, in_window,
-  // wrapped), each pending window (reached) and the future time
-  // (reached_next). A stale word still lacks its current-window flags.
+  // wrapped), each pending window (reached), the future time (reached_next)
+  // and the idle threshold when it was read (below). A stale word still
+  // lacks its current-window flags.
   typedef struct packed {
     logic [24:0]             hit;
     logic                    bad;
@@ -70,6 +81,7 @@ module cursa_matcher_channel #(
     logic                    wrapped;
     logic [OPEN_WINDOWS-1:1] reached;
     logic                    reached_next;
+    logic                    below;
     logic                    stale;
   } entry_t;
 
@@ -82,20 +94,103 @@ module cursa_matcher_channel #(
   logic [2:0]       count;
   logic [2:0]       count_next;
   logic [1:0]       head_index;
-  logic [1:0]       write_slot;
+  logic [1:0]       head_index_next;
+  logic [1:0]       behind_index;
   logic [DEPTH-1:0] held;
   logic [6:0]       read_pointer;
   logic [6:0]       read_pointer_next;
   logic             usable;
 
   // ==========================================================================
+  // Own copies of the group state
+  // ==========================================================================
+
+  // Each tester takes its mode from registers of its own, loaded from the
+  // group's next state, so no group-wide decision reaches it in the cycle
+  // it is used. A single upset in a copy lasts one cycle.
+  logic [OPEN_WINDOWS-1:0] active;
+  logic                    test_arrive;
+  logic                    test_idle;
+  logic                    bound_arrive;
+  logic                    bound_threshold;
+  logic                    stop_arrive;
+
+  // Separate copies select the tester's bounds, so each drives few loads
+  cursa_pipe #(
+    .WIDTH  (OPEN_WINDOWS + 3),
+    .STAGES (1)
+  ) u_mode (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({active_next, {3{win_valid && !active_next[0]}}}),
+    .q     ({active, test_arrive, bound_arrive, stop_arrive})
+  );
+
+  assign test_idle = !active[0] && !test_arrive;
+
+  // ==========================================================================
   // Head
   // ==========================================================================
 
+  // Copies of the head index and the count, loaded with the same next
+  // values as the voted state in every cycle, drive the word selects, so
+  // the voter and its fanout stay out of the data paths. An upset in a copy
+  // lasts one cycle.
+  logic [3:0] head_select;
+  logic [3:0] head_select_next;
+  logic [3:0] write_select;
+  logic [3:0] write_select_next;
+  logic [2:0] count_copy;
+  logic [1:0] head_copy;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      head_select_next[i]  = head_index_next == 2'(i);
+      write_select_next[i] = (head_index_next + count_next[1:0]) == 2'(i);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_select  <= 4'b0001;
+      write_select <= 4'b0001;
+      count_copy   <= 3'd0;
+      head_copy    <= 2'd0;
+    end else begin
+      head_select  <= head_select_next;
+      write_select <= write_select_next;
+      count_copy   <= count_next;
+      head_copy    <= head_index_next;
+    end
+  end
+
   // The entries form a ring from the head index, so a pop moves only the
   // index and no entry loads through a select-driven shift
-  assign head           = entry[head_index];
-  assign head_present   = count != 3'd0;
+  // Two more copies of the head select drive the flag and the hit halves
+  // of the head, so each copy drives few loads
+  logic [3:0] flag_select;
+  logic [3:0] hit_select;
+
+  cursa_pipe #(
+    .WIDTH  (8),
+    .STAGES (1)
+  ) u_select (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({head_select_next, head_select_next}),
+    .q     ({flag_select, hit_select})
+  );
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head.hit = head.hit | ({25{hit_select[i]}} & entry[i].hit);
+      head[$bits(entry_t)-26:0] = head[$bits(entry_t)-26:0]
+                                | ({($bits(entry_t) - 25){flag_select[i]}} & entry[i][$bits(entry_t)-26:0]);
+    end
+  end
+
+  assign head_present   = count_copy != 3'd0;
   assign head_stale     = head.stale;
   assign head_hit       = head.hit;
   assign head_bad       = head.bad;
@@ -104,12 +199,13 @@ module cursa_matcher_channel #(
   assign head_in_window = head.in_window;
   assign head_wrapped   = head.wrapped;
   assign usable         = head_present && !head.stale;
+  assign behind_index   = head_index + 2'd1;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_held
     logic [1:0] position;
 
-    assign position = 2'(i) - head_index;
-    assign held[i]  = count > {1'b0, position};
+    assign position = 2'(i) - head_copy;
+    assign held[i]  = count_copy > {1'b0, position};
   end
 
   // ==========================================================================
@@ -118,10 +214,14 @@ module cursa_matcher_channel #(
 
   // Idle, and in the cycle a window arrives at an idle group, the tester
   // looks at the head. Otherwise it repairs the first stale word, one a
-  // cycle, which keeps ahead of the pops.
+  // cycle, which keeps ahead of the pops, and with nothing to repair it
+  // compares the head with the idle threshold.
   logic       stale_found;
+  logic       threshold_mode;
   logic [1:0] stale_index;
-  logic [1:0] test_index;
+  logic [3:0] stale_select;
+  logic [3:0] behind_select;
+  logic [3:0] test_select;
   logic       test_write;
   logic       test_in_window;
   logic       test_reached;
@@ -132,68 +232,98 @@ module cursa_matcher_channel #(
   // entries keep their stale bit clear, so the group sees a repair from the
   // stale bits alone.
   always_comb begin
-    stale_found = 1'b0;
-    stale_index = head_index;
-    for (int i = 0; i < DEPTH; i++) begin
-      stale_found = stale_found | entry[i].stale;
-    end
+    stale_index = head_copy;
     for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (entry[head_index + 2'(k)].stale) begin
-        stale_index = head_index + 2'(k);
+      if (entry[head_copy + 2'(k)].stale) begin
+        stale_index = head_copy + 2'(k);
       end
     end
   end
 
-  // Idle, once the head is known to lie below the threshold the tester
-  // moves on to the word behind it, so a discard every cycle needs no test
-  // in the cycle of the pop
-  logic [1:0]  behind_index;
+  // Idle, a head that is known to lie below the threshold is discarded, and
+  // the tester moves on to the word behind it, so a discard every cycle
+  // needs no test in the cycle of the pop
+  logic        below_known;
+  logic        discard_idle;
   logic [11:0] test_time;
 
-  assign behind_index = head_index + 2'd1;
-  assign test_index   = test_arrive ? head_index
-                      : test_idle ? (head_below_threshold ? behind_index : head_index)
-                      : stale_index;
-  assign test_time    = entry[test_index].hit[24:13];
-  assign test_write   = test_arrive ? head_present : (active[0] && stale_found);
+  assign discard_idle = head_present && (below_known || head.below);
+  assign behind_select = {head_select[2:0], head_select[3]};
+  assign test_select   = test_arrive ? head_select
+                       : test_idle ? (discard_idle ? behind_select : head_select)
+                       : stale_select;
+
+  always_comb begin
+    test_time = 12'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_select[i] = stale_index == 2'(i);
+      test_time       = test_time | ({12{test_select[i]}} & entry[i].hit[24:13]);
+    end
+  end
+
+  assign test_write = test_arrive ? head_present : (active[0] && stale_found);
+
+  // Bounds: the arriving window, the threshold, or the current window
+  logic [11:0] channel_start;
+  logic [11:0] channel_end;
+  logic        channel_end_wrap;
+  logic [11:0] channel_half;
+  logic        channel_half_wrap;
+
+  always_comb begin
+    if (bound_arrive) begin
+      channel_start     = arrive_start;
+      channel_half      = arrive_half;
+      channel_half_wrap = arrive_half_wrap;
+    end else if (bound_threshold) begin
+      channel_start     = threshold;
+      channel_half      = threshold_half;
+      channel_half_wrap = threshold_half_wrap;
+    end else begin
+      channel_start     = current_start;
+      channel_half      = current_half;
+      channel_half_wrap = current_half_wrap;
+    end
+    channel_end      = stop_arrive ? arrive_end : current_end;
+    channel_end_wrap = stop_arrive ? arrive_end_wrap : current_end_wrap;
+  end
 
   cursa_window_test u_test (
     .hit_time         (test_time),
-    .start            (test_start),
-    .width            (test_width),
-    .width_less_orbit (width_less_orbit),
-    .half_orbit       (half_orbit),
-    .half_less_orbit  (half_less_orbit),
+    .start            (channel_start),
+    .stop             (channel_end),
+    .stop_wrap        (channel_end_wrap),
+    .half             (channel_half),
+    .half_wrap        (channel_half_wrap),
     .in_window        (test_in_window),
     .reached          (test_reached),
     .reached_next     (test_reached_next),
     .wrapped          (test_wrapped)
   );
 
-  // Idle, a head found below the threshold is discarded a cycle later,
-  // which keeps the window test out of the pop. The threshold only moves
-  // up, so the head stays below it until popped.
+  // The threshold only moves up, so a head found below it stays below until
+  // popped
   logic below_next;
 
   always_comb begin
     if (!test_idle) begin
       below_next = 1'b0;
     end else if (pop) begin
-      below_next = head_below_threshold && held[behind_index] && !test_reached;
+      below_next = discard_idle && ((held & behind_select) != 4'd0) && !test_reached;
     end else begin
-      below_next = head_below_threshold || (head_present && !test_reached);
+      below_next = below_known || (head_present && !test_reached);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_below_threshold <= 1'b0;
+      below_known <= 1'b0;
     end else begin
-      head_below_threshold <= below_next;
+      below_known <= below_next;
     end
   end
 
-  assign repair               = stale_found;
+  assign head_below = discard_idle;
 
   // ==========================================================================
   // Queue
@@ -211,7 +341,7 @@ module cursa_matcher_channel #(
           updated[i].reached[p] = entry[i].reached_next;
         end
       end
-      if (test_write && (test_index == 2'(i))) begin
+      if (test_write && test_select[i]) begin
         updated[i].early        = !test_reached;
         updated[i].in_window    = test_in_window;
         updated[i].wrapped      = test_wrapped;
@@ -230,21 +360,24 @@ module cursa_matcher_channel #(
   assign pushed.wrapped      = push_wrapped;
   assign pushed.reached      = push_reached;
   assign pushed.reached_next = push_reached_next;
+  assign pushed.below        = push_below;
   assign pushed.stale        = push_stale;
 
   // New word behind the last one held. Entries outside the ring keep
-  // whatever they hold.
-  assign write_slot = head_index + count[1:0];
+  // whatever they hold, and a close clears every stale bit.
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && (write_slot == 2'(i))) begin
+      if (push && write_select[i]) begin
         entry_next[i] = pushed;
       end else begin
         entry_next[i] = updated[i];
-        if (close || (pop && (head_index == 2'(i)))) begin
+        if (pop && head_select[i]) begin
           entry_next[i].stale = 1'b0;
         end
+      end
+      if (close) begin
+        entry_next[i].stale = 1'b0;
       end
     end
   end
@@ -257,7 +390,37 @@ module cursa_matcher_channel #(
     end
   end
 
-  assign count_next = close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
+  // Registered from the next entries: some word waits for repair, and
+  // otherwise, or while idle, the tester compares with the threshold
+  logic stale_found_next;
+
+  always_comb begin
+    stale_found_next = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_found_next = stale_found_next | entry_next[i].stale;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_found <= 1'b0;
+    end else begin
+      stale_found <= stale_found_next;
+    end
+  end
+
+  cursa_pipe #(
+    .WIDTH  (2),
+    .STAGES (1)
+  ) u_threshold_mode (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({2{!(active_next[0] && stale_found_next)}}),
+    .q     ({threshold_mode, bound_threshold})
+  );
+
+  assign count_next      = close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
+  assign head_index_next = pop ? behind_index : head_index;
 
   // ==========================================================================
   // Read pointer
@@ -288,7 +451,7 @@ module cursa_matcher_channel #(
     .clk    (clk),
     .rst_n  (rst_n),
     .en     (1'b1),
-    .d      ({count_next, head_index + 2'(pop), read_pointer_next}),
+    .d      ({count_next, head_index_next, read_pointer_next}),
     .inject (1'b0),
     .q      ({count, head_index, read_pointer}),
     .upset  (upset)
@@ -319,13 +482,25 @@ module cursa_matcher_channel #(
 
   // The future time is the later of the last tracked start plus one and the
   // idle threshold, which moves up while the windows are read. Following it
-  // keeps the future mark close to the start of the next window. The tester
-  // compares the head with the threshold while no word of the group waits
-  // for repair. Otherwise the head counts as past it, which can only take
-  // the mark early.
+  // keeps the future mark close to the start of the next window. The
+  // tester's result on the head is kept for as long as the head stays. A
+  // head that has just moved counts as past the threshold, which can only
+  // take the mark early, and so does a threshold one cycle old.
+  logic threshold_held;
+  logic threshold_known;
   logic head_threshold;
 
-  assign head_threshold = head.bad || repairing || test_reached;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_held  <= 1'b0;
+      threshold_known <= 1'b0;
+    end else begin
+      threshold_held  <= test_reached;
+      threshold_known <= active[0] && threshold_mode && head_present && !pop && !close;
+    end
+  end
+
+  assign head_threshold = head.bad || !threshold_known || threshold_held;
   assign future_reached = head.reached_next && head_threshold;
 
   always_comb begin
@@ -403,7 +578,8 @@ module cursa_matcher_channel #(
   // Fetch state
   // ==========================================================================
 
-  assign slots         = count + {1'b0, in_flight};
+  assign slots         = count_copy + {1'b0, in_flight};
+  assign held_count    = count_copy;
   assign fetch_pointer = read_pointer + {4'd0, slots};
   assign unread        = fetch_pointer != write_pointer;
   assign rewind_unread = rewind_pointer != write_pointer;
@@ -421,13 +597,24 @@ module cursa_matcher_channel #(
 
   assign safe = (slots[2] && head_present) || (beyond != '0);
 
-  // Empty: the read pointer has reached the write pointer. Registered from
-  // the next values, which keeps the compare out of the select.
+  // A head found after the window in the arrival test, for the group's
+  // registered start condition
+  assign head_after = test_arrive && head_present && test_reached && !test_in_window;
+
+  // At the fence, or empty before the fence is kept: the read pointer has
+  // reached it. Registered from the next values, which keeps the compare
+  // out of the select.
+  logic at_write;
+  logic at_fence_next;
+
+  assign at_write      = read_pointer_next == write_pointer_next;
+  assign at_fence_next = fence_valid_next ? (read_pointer_next == fence_next) : at_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      empty <= 1'b1;
+      at_fence <= 1'b1;
     end else begin
-      empty <= read_pointer_next == write_pointer_next;
+      at_fence <= at_fence_next;
     end
   end
 

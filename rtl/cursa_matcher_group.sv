@@ -68,6 +68,29 @@ module cursa_matcher_group #(
     return result;
   endfunction
 
+  // a below b, unsigned, as a balanced tree of (below, equal) pairs, so the
+  // depth grows with the log of the width instead of a ripple through it
+  function automatic logic less_than(
+    input logic [17:0] a,
+    input logic [17:0] b
+  );
+    logic [31:0] below;
+    logic [31:0] equal;
+    below = '0;
+    equal = '1;
+    for (int position = 0; position < 18; position++) begin
+      below[position] = !a[position] && b[position];
+      equal[position] = a[position] == b[position];
+    end
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int node = 0; node + span < 32; node = node + 2 * span) begin
+        below[node] = below[node+span] || (equal[node+span] && below[node]);
+        equal[node] = equal[node+span] && equal[node];
+      end
+    end
+    return below[0];
+  endfunction
+
   // x in [start, stop) modulo L, stop already reduced
   function automatic logic in_span(
     input logic [11:0] x,
@@ -137,28 +160,66 @@ module cursa_matcher_group #(
   // The window bus and the idle threshold take one more stage here, so the
   // group's decisions start from registers. Both move together, which keeps
   // the threshold of the cycle before a bound on every window still to come.
-  logic                    bus_valid;
-  logic [11:0]             bus_start;
-  logic [7:0]              bus_width;
-  logic [OPEN_WINDOWS-1:0] bus_complete;
-  logic [11:0]             bus_threshold;
-  logic [11:0]             half_orbit;
+  // The end of a window and the times half an orbit after its start and
+  // after the threshold are reduced modulo L on the way in, each with a bit
+  // for the wrap.
+  logic [11:0] half_orbit;
 
   assign half_orbit = {1'b0, orbit[11:1]};
 
+  // a + b modulo L, with the wrap in the top bit
+  function automatic logic [12:0] reduced_sum(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] length
+  );
+    logic [12:0] sum;
+    logic [11:0] excess;
+    logic        wrap;
+    sum    = {1'b0, a} + {1'b0, b};
+    excess = sum[11:0] - length;
+    wrap   = sum >= {1'b0, length};
+    return {wrap, wrap ? excess : sum[11:0]};
+  endfunction
+
+  logic [12:0]             win_end;
+  logic [12:0]             win_half;
+  logic [12:0]             idle_half;
+  logic                    bus_valid;
+  logic [11:0]             bus_start;
+  logic [11:0]             bus_end;
+  logic                    bus_end_wrap;
+  logic [11:0]             bus_half;
+  logic                    bus_half_wrap;
+  logic [OPEN_WINDOWS-1:0] bus_complete;
+  logic [11:0]             bus_threshold;
+  logic [12:0]             bus_threshold_half;
+
+  assign win_end   = reduced_sum(win_start, {4'd0, win_width}, orbit);
+  assign win_half  = reduced_sum(win_start, half_orbit, orbit);
+  assign idle_half = reduced_sum(idle_threshold, half_orbit, orbit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid     <= 1'b0;
-      bus_start     <= 12'd0;
-      bus_width     <= 8'd0;
-      bus_complete  <= '0;
-      bus_threshold <= 12'd0;
+      bus_valid          <= 1'b0;
+      bus_start          <= 12'd0;
+      bus_end            <= 12'd0;
+      bus_end_wrap       <= 1'b0;
+      bus_half           <= 12'd0;
+      bus_half_wrap      <= 1'b0;
+      bus_complete       <= '0;
+      bus_threshold      <= 12'd0;
+      bus_threshold_half <= 13'd0;
     end else begin
-      bus_valid     <= win_valid;
-      bus_start     <= win_start;
-      bus_width     <= win_width;
-      bus_complete  <= win_complete;
-      bus_threshold <= idle_threshold;
+      bus_valid          <= win_valid;
+      bus_start          <= win_start;
+      bus_end            <= win_end[11:0];
+      bus_end_wrap       <= win_end[12];
+      bus_half           <= win_half[11:0];
+      bus_half_wrap      <= win_half[12];
+      bus_complete       <= win_complete;
+      bus_threshold      <= idle_threshold;
+      bus_threshold_half <= idle_half;
     end
   end
 
@@ -234,11 +295,9 @@ module cursa_matcher_group #(
   assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(out_credit);
 
   logic [OPEN_WINDOWS-1:1] arrive_pending;
-  logic                    becoming_current;
   logic                    idle_next;
 
   assign arrive_pending   = arrive_at[OPEN_WINDOWS-1:1];
-  assign becoming_current = arrive_at[0];
   assign idle_next        = (active_next == '0);
 
   // ==========================================================================
@@ -247,24 +306,6 @@ module cursa_matcher_group #(
 
   // Each window keeps its start, its end and the time half an orbit after
   // its start, both reduced modulo L with a bit for the wrap
-  logic [12:0] end_sum;
-  logic [11:0] end_excess;
-  logic [12:0] half_sum;
-  logic [11:0] half_excess;
-  logic [11:0] arrive_end;
-  logic        arrive_end_wrap;
-  logic [11:0] arrive_half;
-  logic        arrive_half_wrap;
-
-  assign end_sum          = {1'b0, bus_start} + {5'd0, bus_width};
-  assign end_excess       = end_sum[11:0] - orbit;
-  assign arrive_end_wrap  = end_sum >= {1'b0, orbit};
-  assign arrive_end       = arrive_end_wrap ? end_excess : end_sum[11:0];
-  assign half_sum         = {1'b0, bus_start} + {1'b0, half_orbit};
-  assign half_excess      = half_sum[11:0] - orbit;
-  assign arrive_half_wrap = half_sum >= {1'b0, orbit};
-  assign arrive_half      = arrive_half_wrap ? half_excess : half_sum[11:0];
-
   logic [OPEN_WINDOWS-1:0][11:0] window_start;
   logic [OPEN_WINDOWS-1:0][11:0] window_end;
   logic [OPEN_WINDOWS-1:0][11:0] window_half;
@@ -282,10 +323,10 @@ module cursa_matcher_group #(
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
         if (arrive_at[p]) begin
           window_start[p]     <= bus_start;
-          window_end[p]       <= arrive_end;
-          window_half[p]      <= arrive_half;
-          window_end_wrap[p]  <= arrive_end_wrap;
-          window_half_wrap[p] <= arrive_half_wrap;
+          window_end[p]       <= bus_end;
+          window_half[p]      <= bus_half;
+          window_end_wrap[p]  <= bus_end_wrap;
+          window_half_wrap[p] <= bus_half_wrap;
         end else if (close && (p < OPEN_WINDOWS - 1)) begin
           window_start[p]     <= window_start[p+1];
           window_end[p]       <= window_end[p+1];
@@ -301,54 +342,25 @@ module cursa_matcher_group #(
   // Channel testers
   // ==========================================================================
 
-  // The bounds of the window that arrived at an idle group stay for the
-  // repair of stale words. While idle the start register holds the idle
-  // threshold of the cycle before, which is never later than the current one.
-  logic        test_arrive;
-  logic        test_idle;
-  logic        repairing;
-  logic [11:0] test_start;
-  logic [7:0]  test_width;
-  logic [11:0] test_start_q;
-  logic [7:0]  test_width_q;
-  logic [12:0] width_less_orbit;
+  // Each tester takes its bounds from registers: the bus register for a
+  // window arriving at an idle group, the current window for the repair of
+  // stale words, and the idle threshold of the cycle before otherwise
   logic [12:0] half_less_orbit;
-
   logic [11:0] threshold_q;
-
-  // The threshold of the cycle before bounds every window still to arrive,
-  // the one arriving in this cycle included
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      threshold_q <= 12'd0;
-    end else begin
-      threshold_q <= bus_threshold;
-    end
-  end
-
-  assign test_arrive      = bus_valid && !tracking;
-  assign test_idle        = !bus_valid && !tracking;
-  assign test_start       = test_arrive ? bus_start : (repairing || !tracking) ? test_start_q : threshold_q;
-  assign test_width       = test_arrive ? bus_width : test_width_q;
-  assign width_less_orbit = {5'd0, test_width} - {1'b0, orbit};
-  assign half_less_orbit  = {1'b0, half_orbit} - {1'b0, orbit};
+  logic [11:0] threshold_half;
+  logic        threshold_half_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      test_start_q <= 12'd0;
-      test_width_q <= 8'd0;
+      half_less_orbit     <= 13'd0;
+      threshold_q         <= 12'd0;
+      threshold_half      <= 12'd0;
+      threshold_half_wrap <= 1'b0;
     end else begin
-      // Idle, the start register takes the threshold straight from the
-      // input. A window still in the bus register stops the idle discard in
-      // its arrival cycle, so the threshold of the cycle before is enough.
-      if (idle_next) begin
-        test_start_q <= idle_threshold;
-      end else if (becoming_current) begin
-        test_start_q <= bus_start;
-      end
-      if (becoming_current) begin
-        test_width_q <= bus_width;
-      end
+      half_less_orbit     <= {1'b0, half_orbit} - {1'b0, orbit};
+      threshold_q         <= bus_threshold;
+      threshold_half      <= bus_threshold_half[11:0];
+      threshold_half_wrap <= bus_threshold_half[12];
     end
   end
 
@@ -356,11 +368,10 @@ module cursa_matcher_group #(
   // Reads and decode
   // ==========================================================================
 
-  logic       tag_b_valid;
-  logic [1:0] tag_b_channel;
-  logic       tag_c_valid;
-  logic [1:0] tag_c_channel;
-  logic       push_any;
+  logic        tag_b_valid;
+  logic [1:0]  tag_b_channel;
+  logic        tag_c_valid;
+  logic [1:0]  tag_c_channel;
 
   // A read presented in cycle r is decoded in r + 2. Reads in flight at a
   // close belong to the old pointers and are dropped.
@@ -378,8 +389,7 @@ module cursa_matcher_group #(
     end
   end
 
-  assign push_any = tag_c_valid && !close;
-
+  logic        push_any;
   logic [25:0] decoded;
   logic        decode_single;
   logic        decode_double;
@@ -392,28 +402,57 @@ module cursa_matcher_group #(
     .double (decode_double)
   );
 
-  assign decoded_time = decoded[24:13];
+  // The flags come from the time bits as read, so the correction stays out
+  // of their path. A corrected word is pushed stale and repaired by the
+  // tester, because its time may be one of the corrected bits.
+  logic [11:0] raw_time;
+  logic        code_error;
+
+  always_comb begin
+    int index;
+    index = 0;
+    raw_time = '0;
+    for (int position = 1; position < 32; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        if ((index >= 13) && (index <= 24)) begin
+          raw_time[index-13] = read_data[position-1];
+        end
+        index = index + 1;
+      end
+    end
+  end
+
+  assign push_any     = tag_c_valid;
+  assign decoded_time = raw_time;
+  assign code_error   = decode_single || decode_double;
 
   // Flags against the tracked windows
   logic [OPEN_WINDOWS-1:0] below_start;
   logic [OPEN_WINDOWS-1:0] below_half;
   logic [OPEN_WINDOWS-1:0] decoded_reached;
   logic                    below_end;
+  logic                    decoded_valid;
   logic                    decoded_in_window;
   logic [11:0]             last_start;
   logic                    last_reached;
   logic                    decoded_reached_next;
 
   for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_decoded
-    assign below_start[p]     = decoded_time < window_start[p];
-    assign below_half[p]      = decoded_time < window_half[p];
-    assign decoded_reached[p] = window_half_wrap[p] ? (!below_start[p] || below_half[p])
-                                                    : (!below_start[p] && below_half[p]);
+    assign below_start[p]     = less_than(18'(decoded_time), 18'(window_start[p]));
+    assign below_half[p]      = less_than(18'(decoded_time), 18'(window_half[p]));
+    assign decoded_reached[p] = decoded_valid
+                              && (window_half_wrap[p] ? (!below_start[p] || below_half[p])
+                                                      : (!below_start[p] && below_half[p]));
   end
 
-  assign below_end         = decoded_time < window_end[0];
-  assign decoded_in_window = window_end_wrap[0] ? (!below_start[0] || below_end)
-                                                : (!below_start[0] && below_end);
+  // A time of L or more, left from an earlier orbit length, lies before
+  // every window and below the threshold
+  assign decoded_valid = less_than(18'(decoded_time), 18'(orbit));
+  assign below_end     = less_than(18'(decoded_time), 18'(window_end[0]));
+
+  assign decoded_in_window = decoded_valid
+                           && (window_end_wrap[0] ? (!below_start[0] || below_end)
+                                                  : (!below_start[0] && below_end));
 
   // Future time: the last tracked start plus one
   always_comb begin
@@ -433,13 +472,24 @@ module cursa_matcher_group #(
   // to a double error, over-state every reached flag, so that every later
   // window marks them and reads them again.
   logic                    push_stale;
+  logic                    push_below;
+  logic                    below_threshold;
+  logic                    below_threshold_half;
+
+  assign below_threshold      = less_than(18'(decoded_time), 18'(threshold_q));
+  assign below_threshold_half = less_than(18'(decoded_time), 18'(threshold_half));
+
   logic                    push_bad;
   logic                    push_unknown;
   logic                    push_reached_next;
   logic [OPEN_WINDOWS-1:1] push_reached;
 
-  assign push_stale        = !tracking;
-  assign push_bad          = !decoded[25] || decode_double;
+  assign push_stale        = !tracking || decode_single;
+  assign push_below        = !code_error
+                           && !(decoded_valid
+                                && (threshold_half_wrap ? (!below_threshold || below_threshold_half)
+                                                        : (!below_threshold && below_threshold_half)));
+  assign push_bad          = !decoded[25] || decode_double || (!decoded_valid && !code_error);
   assign push_unknown      = push_stale || decode_double;
   assign push_reached_next = push_unknown || decoded_reached_next;
 
@@ -460,8 +510,7 @@ module cursa_matcher_group #(
   logic [3:0]        early;
   logic [3:0]        in_window;
   logic [3:0]        wrapped;
-  logic [3:0]        below_threshold;
-  logic [3:0]        empty;
+  logic [3:0]        below;
   logic [3:0][2:0]   slots;
   logic [3:0][6:0]   fetch_pointer;
   logic [3:0]        unread;
@@ -472,12 +521,17 @@ module cursa_matcher_group #(
   logic [3:0]        held_mark_set;
   logic [3:0]        channel_upset;
   logic [3:0]        safe;
+  logic [3:0][6:0]   fence;
+  logic [3:0][6:0]   fence_next;
+  logic              fence_valid;
+  logic              fence_valid_next;
+  logic [3:0]        at_fence;
+  logic [3:0]        head_after;
+  logic [3:0][2:0]   held_count;
+  logic [3:0]        discard;
   logic [3:0]        in_time;
   logic [3:0][1:0]   in_flight;
   logic [3:0]        pop;
-  logic [3:0]        repair;
-
-  assign repairing = repair != 4'd0;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic read_a;
@@ -489,12 +543,12 @@ module cursa_matcher_group #(
     assign read_c       = tag_c_valid && (tag_c_channel == 2'(c));
     assign in_flight[c] = 2'(read_a) + 2'(read_b) + 2'(read_c);
 
-    // A word in flight is selectable one, two or three cycles on (stages c,
-    // b and a), no later than one pop a cycle over the words ahead of it
-    // would need it
-    assign in_time[c] = (!read_c || (slots[c] > 3'(in_flight[c])))
-                      && (!read_b || (slots[c] >= (3'd3 + 3'(read_a))))
-                      && (!read_a || slots[c][2]);
+    // In the next cycle, without a new read, every word then in flight is
+    // selectable no later than one pop a cycle over the words ahead of it
+    // would need it (stages b and a move to c and b, a discard leaves one
+    // word less)
+    assign in_time[c] = (!read_b || ((held_count[c] - 3'(discard[c]) + 3'(read_c)) >= 3'd1))
+                      && (!read_a || ((held_count[c] - 3'(discard[c]) + 3'(read_c) + 3'(read_b)) >= 3'd2));
 
     cursa_matcher_channel #(
       .OPEN_WINDOWS (OPEN_WINDOWS)
@@ -504,17 +558,24 @@ module cursa_matcher_group #(
       .write_pointer        (write_pointer_q[c]),
       .write_pointer_next   (write_pointer_q[c]),
       .in_flight            (in_flight[c]),
-      .active               (active),
+      .active_next          (active_next),
+      .win_valid            (win_valid),
       .close                (close),
       .arrive_pending       (arrive_pending),
       .idle_next            (idle_next),
-      .test_arrive          (test_arrive),
-      .test_idle            (test_idle),
-      .test_start           (test_start),
-      .test_width           (test_width),
-      .width_less_orbit     (width_less_orbit),
-      .half_orbit           (half_orbit),
-      .half_less_orbit      (half_less_orbit),
+      .arrive_start         (bus_start),
+      .arrive_end           (bus_end),
+      .arrive_end_wrap      (bus_end_wrap),
+      .arrive_half          (bus_half),
+      .arrive_half_wrap     (bus_half_wrap),
+      .current_start        (window_start[0]),
+      .current_end          (window_end[0]),
+      .current_end_wrap     (window_end_wrap[0]),
+      .current_half         (window_half[0]),
+      .current_half_wrap    (window_half_wrap[0]),
+      .threshold            (threshold_q),
+      .threshold_half       (threshold_half),
+      .threshold_half_wrap  (threshold_half_wrap),
       .push                 (push_any && (tag_c_channel == 2'(c))),
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
@@ -525,9 +586,8 @@ module cursa_matcher_group #(
       .push_reached         (push_reached),
       .push_reached_next    (push_reached_next),
       .push_stale           (push_stale),
+      .push_below           (push_below),
       .pop                  (pop[c]),
-      .repairing            (repairing),
-      .repair               (repair[c]),
       .head_present         (present[c]),
       .head_stale           (stale[c]),
       .head_hit             (hit[c]),
@@ -536,8 +596,10 @@ module cursa_matcher_group #(
       .head_early           (early[c]),
       .head_in_window       (in_window[c]),
       .head_wrapped         (wrapped[c]),
-      .head_below_threshold (below_threshold[c]),
-      .empty                (empty[c]),
+      .head_below           (below[c]),
+      .fence_next           (fence_next[c]),
+      .fence_valid_next     (fence_valid_next),
+      .at_fence             (at_fence[c]),
       .slots                (slots[c]),
       .fetch_pointer        (fetch_pointer[c]),
       .unread               (unread[c]),
@@ -547,6 +609,8 @@ module cursa_matcher_group #(
       .held_mark            (held_mark[c]),
       .held_mark_set        (held_mark_set[c]),
       .safe                 (safe[c]),
+      .head_after           (head_after[c]),
+      .held_count           (held_count[c]),
       .upset                (channel_upset[c])
     );
   end
@@ -584,7 +648,6 @@ module cursa_matcher_group #(
 
   logic             complete_now;
   logic [3:0]       discard_wanted;
-  logic [3:0]       discard;
   logic [3:0]       keep;
   logic [3:0]       drained;
   logic [3:0]       ready;
@@ -594,6 +657,13 @@ module cursa_matcher_group #(
   logic [3:0]       winner;
   logic             credit_ok;
   logic             start_ok;
+  logic             send_tracking;
+  logic [3:0]       refill;
+  logic             credit_held;
+  logic             start_free;
+  logic             fetch_valid;
+  logic [1:0]       fetch_channel;
+  logic             prepared;
   logic             send_hit;
 
   assign complete_now = (bus_complete & slot) != '0;
@@ -604,23 +674,20 @@ module cursa_matcher_group #(
   // still on its way through the read pipeline, holds nothing up. A channel
   // seen at its fence stays drained for the window.
   logic [3:0]      drained_held;
-  logic [3:0][6:0] fence;
-  logic            fence_valid;
   logic            fence_take;
-  logic [3:0]      at_fence;
   logic [3:0]      fetched;
 
-  assign fence_take = complete_now && (tracking || bus_valid);
+  assign fence_take       = complete_now && (tracking || bus_valid);
+  assign fence_valid_next = !close && (fence_valid || fence_take);
+  assign fence_next       = fence_valid ? fence : write_pointer_qq;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fence_valid <= 1'b0;
       fence       <= '0;
     end else begin
-      fence_valid <= !close && (fence_valid || fence_take);
-      if (!fence_valid) begin
-        fence <= write_pointer_qq;
-      end
+      fence_valid <= fence_valid_next;
+      fence       <= fence_next;
     end
   end
 
@@ -639,29 +706,44 @@ module cursa_matcher_group #(
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracking ? (!stale[c] && early[c])
-                                              : (!bus_valid && below_threshold[c])));
+                                 || (tracking ? (stale[c] ? below[c] : early[c])
+                                              : (!bus_valid && below[c])));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
-    assign at_fence[c]  = fence_valid ? (held_pointer[c] == fence[c]) : empty[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
-    assign fetched[c]   = (!unread[c] || (fence_valid && (fetch_pointer[c] == fence[c]))) && in_time[c];
+    assign fetched[c]   = (!unread[c] || (fence_valid && (fetch_pointer[c] == fence[c]))) && in_time[c]
+                        && !(fetch_valid && (fetch_channel == 2'(c)));
     assign ready[c]     = keep[c] || drained[c];
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
     assign candidate[c] = keep[c] && in_window[c];
     assign key[c]       = {wrapped[c], hit[c][24:8]};
   end
 
-  // One discard a group and cycle, lowest channel first
-  assign discard = discard_wanted & ~(discard_wanted << 1) & ~(discard_wanted << 2)
-                 & ~(discard_wanted << 3);
+  // Every channel discards its own head. The lowest one takes the refill.
+  logic [3:0] discard_first;
+
+  assign discard       = discard_wanted;
+  assign discard_first = discard_wanted & ~(discard_wanted << 1) & ~(discard_wanted << 2)
+                       & ~(discard_wanted << 3);
 
   // Smallest key, the lower channel on a tie
+  logic [3:0][3:0] key_less;
+
+  for (genvar a = 0; a < 4; a++) begin : g_key
+    for (genvar b = 0; b < 4; b++) begin : g_against
+      if (b > a) begin : g_pair
+        assign key_less[a][b] = less_than(18'(key[b]), 18'(key[a]));
+      end else begin : g_none
+        assign key_less[a][b] = 1'b0;
+      end
+    end
+  end
+
   always_comb begin
     winner = candidate;
     for (int a = 0; a < 4; a++) begin
       for (int b = a + 1; b < 4; b++) begin
         if (candidate[a] && candidate[b]) begin
-          if (key[a] <= key[b]) begin
+          if (!key_less[a][b]) begin
             winner[b] = 1'b0;
           end else begin
             winner[a] = 1'b0;
@@ -672,12 +754,46 @@ module cursa_matcher_group #(
   end
 
   // A credit returned in this cycle is spent at once
-  assign credit_ok = (credits != '0) || out_credit;
-  assign start_ok  = !holding || (&(safe | drained | fetched)) || (hold_count == HOLD_LAST);
-  assign send      = tracking && credit_ok && (&ready) && start_ok;
+  assign credit_ok = credit_held || out_credit;
+  assign start_ok  = start_free || prepared;
+  assign send      = send_tracking && credit_ok && (&ready) && start_ok;
   assign close     = send && (&done);
   assign send_hit  = send && !(&done);
   assign pop       = ({4{send_hit}} & winner) | discard;
+
+  // Every channel ready for a burst in the next cycle, registered. A
+  // channel that discards or takes a read in this cycle is counted as not
+  // ready, which can only make the wait longer, unless it discards with
+  // its refill and another word held.
+  logic [3:0] deep;
+
+  for (genvar c = 0; c < 4; c++) begin : g_deep
+    assign deep[c] = held_count[c] >= 3'd2;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepared <= 1'b0;
+    end else begin
+      prepared <= !close && (&(((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
+                               | drained | fetched));
+    end
+  end
+
+  // Copies of the voted state for the select, loaded with the same next
+  // values, keep the voters out of the select path. An upset in a copy
+  // lasts one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_tracking <= 1'b0;
+      credit_held   <= 1'b1;
+      start_free    <= 1'b1;
+    end else begin
+      send_tracking <= active_next[0];
+      credit_held   <= credits_next != '0;
+      start_free    <= !holding_next || (hold_count_next == HOLD_LAST);
+    end
+  end
 
   // A window's first select waits until every channel can keep up one pop
   // a cycle, because one read a cycle cannot refill a channel that bursts
@@ -686,7 +802,7 @@ module cursa_matcher_group #(
   always_comb begin
     holding_next    = holding;
     hold_count_next = hold_count;
-    if (close || test_arrive) begin
+    if (close || (bus_valid && !tracking)) begin
       holding_next    = 1'b1;
       hold_count_next = 3'd0;
     end else if (send) begin
@@ -708,7 +824,6 @@ module cursa_matcher_group #(
   // close cycle the read starts on the rewound pointers.
   logic [3:0] eligible;
   logic [3:0] eligible_unsafe;
-  logic [3:0] refill;
   logic [3:0] normal_select;
   logic [3:0] rewind_select;
   logic [6:0] normal_address;
@@ -717,13 +832,11 @@ module cursa_matcher_group #(
   logic [1:0] normal_channel;
   logic [1:0] rewind_channel;
   logic [1:0] refill_channel;
-  logic       fetch_valid;
-  logic [1:0] fetch_channel;
   logic [6:0] fetch_address;
 
   for (genvar c = 0; c < 4; c++) begin : g_eligible
     assign eligible[c] = unread[c] && !slots[c][2];
-    assign refill[c]   = (send_hit ? winner[c] : discard[c]) && unread[c];
+    assign refill[c]   = (send_hit ? winner[c] : discard_first[c]) && unread[c];
   end
 
   // Choices from registers first, then pop and close pick among them
@@ -865,8 +978,7 @@ module cursa_matcher_group #(
   logic        winner_wrapped;
   logic [1:0]  winner_channel;
   logic [7:0]  winner_offset;
-  logic [44:0] hit_word;
-  logic [44:0] end_word;
+  logic [37:0] hit_payload;
 
   always_comb begin
     winner_hit     = 25'd0;
@@ -881,20 +993,32 @@ module cursa_matcher_group #(
 
   assign winner_offset = winner_hit[20:13] - window_start[0][7:0]
                        + (winner_wrapped ? orbit[7:0] : 8'd0);
-  assign hit_word      = {3'b000, 4'd0, winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
-  assign end_word = {1'b1, ecc_flag, overflow, 42'd0};
+  assign hit_payload = {winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
+
+  // The end bit and the flags are registered beside the hit, and the word
+  // is formed after the registers, so the close selects nothing on the way
+  // in. An end marker shows no hit fields.
+  logic [37:0] out_payload;
+  logic        out_end;
+  logic [1:0]  out_flags;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_word  <= 45'd0;
+      out_valid   <= 1'b0;
+      out_payload <= 38'd0;
+      out_end     <= 1'b0;
+      out_flags   <= 2'd0;
     end else begin
       out_valid <= send;
       if (send) begin
-        out_word <= close ? end_word : hit_word;
+        out_payload <= hit_payload;
+        out_end     <= close;
+        out_flags   <= {ecc_flag, overflow};
       end
     end
   end
+
+  assign out_word = {out_end, {2{out_end}} & out_flags, 4'd0, {38{!out_end}} & out_payload};
 
   // ==========================================================================
   // Status pulses
@@ -906,8 +1030,8 @@ module cursa_matcher_group #(
       ecc_double <= 1'b0;
       upset      <= 1'b0;
     end else begin
-      ecc_single <= push_any && decode_single;
-      ecc_double <= push_any && decode_double;
+      ecc_single <= push_any && !close && decode_single;
+      ecc_double <= push_any && !close && decode_double;
       upset      <= state_upset || (channel_upset != 4'd0);
     end
   end
