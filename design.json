@@ -23,6 +23,7 @@
     "rtl/cursa_slow_control.sv",
     "rtl/cursa_elastic_buffer.sv",
     "rtl/cursa_matcher_channel.sv",
+    "rtl/cursa_matcher_decision.sv",
     "rtl/cursa_trigger_queue.sv",
     "rtl/cursa_window_test.sv",
     "rtl/cursa_evb.sv"

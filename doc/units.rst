@@ -48,6 +48,11 @@ sits in ``rtl/`` in a file of its own name.
      - ``cursa_matcher_group``
      - 8
      - Read pointers, marks, prefetch, window tests, earliest-of-four select
+   * - ``u_group_G.u_matcher.u_decide``, ``u_decide_store``, and
+       ``u_decide_queue``, ``u_decide_pointer`` in each channel
+     - ``cursa_matcher_decision``
+     - 8 x 10
+     - Copies of the group's send and close, one for each set of loads
    * - ``u_trigger``
      - ``cursa_trigger_unit``
      - 1
@@ -104,7 +109,8 @@ flip-flops a bit.
 A valid/credit link moves one word in a cycle in which ``valid`` is 1. The
 sender starts with as many credits as the receiver has buffer entries and
 spends one a word. The receiver returns one credit, registered, for each
-entry it frees. No ready signal travels back combinationally.
+entry it frees. No ready signal travels back combinationally. The word is
+defined only in a cycle in which ``valid`` is 1, and may change in others.
 
 Times are in bunch crossings (BX) modulo the orbit length ``L``. For two times
 ``a`` and ``b``, ``dist(a, b) = (a - b) mod L``. Time ``a`` has reached ``b``
@@ -366,10 +372,20 @@ earliest start that any window not yet tracked can have.
 Per word and window ``w`` (start ``S``, width ``W``) the flags are:
 ``before`` (the time lies before ``S``), ``inside`` (``dist(t, S) < W``) and
 ``after`` (reached ``S`` and not inside). For the future mark only ``reached``
-is kept. Flags are computed when a word leaves the decoder. When a window
+is kept. Flags are computed when a word leaves the decoder, from the time bits
+as read, so that the correction stays out of the flag path. A word that the
+decoder corrects is pushed stale and repaired by the tester, and a word whose
+time is ``L`` or more is bad. Each word also carries a below-threshold flag,
+set when it is read while no window is tracked, so that the idle discard needs
+no test. The window store keeps each window's end and the time half an orbit
+after its start, both reduced modulo ``L`` when the window arrives, and the
+tester compares with three comparators side by side. When a window
 arrives at an idle group, the four heads are tested in the arrival cycle and
 each channel's tester then repairs its other held words one a cycle; a word
-still waiting for repair is not used. The select reads flags only. Words with
+still waiting for repair is not used. The tester's mode (arrival, idle,
+repair) and bounds come from registers of its own channel, loaded from the
+group's next state. With nothing to repair it compares the head with the idle
+threshold of the cycle before. The select reads flags only. Words with
 a double error, and words decoded while no window is tracked, carry
 ``reached`` for every window, which can only take a mark early.
 
@@ -378,10 +394,10 @@ Rules, applied every cycle:
 1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
    ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
    reported a double error, or when it lies before the current start. While
-   no window is tracked, a head found before the idle threshold is discarded
-   in the cycle after it was tested, and the tester moves to the word behind
-   it. At
-   most one head a group is discarded in a cycle, and a cycle with a head to
+   no window is tracked, a head whose below-threshold flag is set is
+   discarded, and so is a stale head that was below the threshold when read
+   while a window is tracked. Every channel may discard its head in the same
+   cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
 2. **Ready.** A channel is ready when its head is present and not to be
@@ -398,11 +414,23 @@ Rules, applied every cycle:
    safe: four words held or in flight with the head present, a word after the
    window held, every entry up to the write pointer or fence read, or
    drained. The wait ends at the eighth cycle whatever the channels hold.
+   The start condition is evaluated a cycle ahead and registered. The send
+   and close are computed in ten copies of ``cursa_matcher_decision`` from
+   the same registered terms: two in the group, for its state and fetch and
+   for the window store and output, and two in each channel, for its queue
+   and for its pointers and marks. Each copy keeps its own registered start
+   and credit terms, loaded from the voted state's next value, so an upset of
+   a copy lasts one cycle (it can make one channel pop or close on its own,
+   which can corrupt that channel's part of up to two events until the next
+   close).
 4. **Marks.** In every cycle in which a head is present, each pending window
    whose mark is clear and whose start the head has reached takes ``rp`` as
    its mark, and the future mark does the same for its own time. A set mark
    is cleared when a usable head has not reached its time, and is taken again
    exactly. Marks are set in window order, so the set marks form a prefix.
+   The future mark uses the registered result of the tester's head-versus-
+   threshold compare; a head that has just moved counts as past the
+   threshold, which can only take the mark early.
 5. **New window.** A window arriving on the bus becomes current if the group
    tracks none, and pending otherwise. A new pending window takes its mark
    from the future mark as rule 4 leaves it in the same cycle, a safe lower
@@ -440,7 +468,9 @@ Rules, applied every cycle:
 11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
     registered at the matcher's input, and so is the window bus (valid,
     start, width, complete and the idle threshold), which adds one cycle to
-    the first-hit pipeline. ``write_pointer`` is registered twice: reads use
+    the first-hit pipeline. A copy of ``orbit`` one cycle old serves the
+    decode's time test, the offset and the overflow range; the window bus's
+    reduction uses the port value. ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
 

@@ -10,11 +10,19 @@ module cursa_matcher_channel #(
   input  logic [6:0]              write_pointer,
   input  logic [6:0]              write_pointer_next,
   input  logic [1:0]              in_flight,
-  input  logic [OPEN_WINDOWS-1:0] active_next,
+  input  logic [OPEN_WINDOWS-1:0] group_active,
+  input  logic [OPEN_WINDOWS-1:1] arrive_last,
+  input  logic [OPEN_WINDOWS-1:1] arrive_free,
+  input  logic                    bus_valid,
   input  logic                    win_valid,
-  input  logic                    close,
-  input  logic [OPEN_WINDOWS-1:1] arrive_pending,
-  input  logic                    idle_next,
+  input  logic                    start_next,
+  input  logic                    prepared,
+  input  logic                    credit_next,
+  input  logic                    out_credit,
+  input  logic                    ready_all,
+  input  logic                    done_all,
+  input  logic                    winner,
+  input  logic                    discard,
   input  logic [11:0]             arrive_start,
   input  logic [11:0]             arrive_end,
   input  logic                    arrive_end_wrap,
@@ -39,7 +47,6 @@ module cursa_matcher_channel #(
   input  logic                    push_reached_next,
   input  logic                    push_stale,
   input  logic                    push_below,
-  input  logic                    pop,
   output logic                    head_present,
   output logic                    head_stale,
   output logic [24:0]             head_hit,
@@ -50,7 +57,7 @@ module cursa_matcher_channel #(
   output logic                    head_wrapped,
   output logic                    head_below,
   input  logic [6:0]              fence_next,
-  input  logic                    fence_valid_next,
+  input  logic                    fence_hold,
   output logic                    at_fence,
   output logic [2:0]              slots,
   output logic [6:0]              fetch_pointer,
@@ -102,6 +109,75 @@ module cursa_matcher_channel #(
   logic             usable;
 
   // ==========================================================================
+  // Own copies of the group decision
+  // ==========================================================================
+
+  // The queue and the pointers each decide the pop and the close from a
+  // copy of their own, so each copy drives few loads. A window arriving
+  // with a close takes the position that the close frees.
+  logic                    queue_close;
+  logic                    queue_send_hit;
+  logic                    pointer_close;
+  logic                    pointer_send_hit;
+  logic                    pop;
+  logic                    pointer_pop;
+  logic [OPEN_WINDOWS-1:1] arrive_pending;
+  logic [OPEN_WINDOWS-1:1] pointer_arrive;
+  logic [OPEN_WINDOWS-1:0] active_next;
+  logic [OPEN_WINDOWS-1:0] pointer_active_next;
+  logic                    idle_next;
+
+  cursa_matcher_decision u_decide_queue (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_next     (start_next),
+    .prepared       (prepared),
+    .credit_next    (credit_next),
+    .out_credit     (out_credit),
+    .ready_all      (ready_all),
+    .done_all       (done_all),
+    .close          (queue_close),
+    .send_hit       (queue_send_hit)
+  );
+
+  cursa_matcher_decision u_decide_pointer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_next     (start_next),
+    .prepared       (prepared),
+    .credit_next    (credit_next),
+    .out_credit     (out_credit),
+    .ready_all      (ready_all),
+    .done_all       (done_all),
+    .close          (pointer_close),
+    .send_hit       (pointer_send_hit)
+  );
+
+  // Tracked windows after this cycle
+  function automatic logic [OPEN_WINDOWS-1:0] next_active(
+    input logic [OPEN_WINDOWS-1:0] now,
+    input logic                    closing,
+    input logic                    arriving
+  );
+    logic [OPEN_WINDOWS-1:0] result;
+    result = now;
+    if (closing && !arriving) begin
+      result = now >> 1;
+    end else if (arriving && !closing) begin
+      result = {now[OPEN_WINDOWS-2:0], 1'b1};
+    end
+    return result;
+  endfunction
+
+  assign pop                 = (queue_send_hit && winner) || discard;
+  assign pointer_pop         = (pointer_send_hit && winner) || discard;
+  assign arrive_pending      = bus_valid ? (queue_close ? arrive_last : arrive_free) : '0;
+  assign pointer_arrive      = bus_valid ? (pointer_close ? arrive_last : arrive_free) : '0;
+  assign active_next         = next_active(group_active, queue_close, bus_valid);
+  assign pointer_active_next = next_active(group_active, pointer_close, bus_valid);
+  assign idle_next           = pointer_active_next == '0;
+
+  // ==========================================================================
   // Own copies of the group state
   // ==========================================================================
 
@@ -142,13 +218,29 @@ module cursa_matcher_channel #(
   logic [3:0] write_select_next;
   logic [2:0] count_copy;
   logic [1:0] head_copy;
+  logic       present_copy;
+  logic       present_next;
+
+  // A head is present in the next cycle, from the voted count with the pop
+  // and the close applied last
+  assign present_next = !queue_close && (pop ? (push ? (count != 3'd0) : (count >= 3'd2))
+                                             : (push || (count != 3'd0)));
+
+  // Both choices of the write select are decoded from the voted state, and
+  // the push and the close pick among them last. A pop moves the head but
+  // not the write position.
+  logic [3:0] write_stay;
+  logic [3:0] write_step;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      head_select_next[i]  = head_index_next == 2'(i);
-      write_select_next[i] = (head_index_next + count_next[1:0]) == 2'(i);
+      head_select_next[i] = head_index_next == 2'(i);
+      write_stay[i]       = (head_index + count[1:0]) == 2'(i);
+      write_step[i]       = (head_index + count[1:0] + 2'd1) == 2'(i);
     end
   end
+
+  assign write_select_next = queue_close ? head_select_next : (push ? write_step : write_stay);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,41 +248,45 @@ module cursa_matcher_channel #(
       write_select <= 4'b0001;
       count_copy   <= 3'd0;
       head_copy    <= 2'd0;
+      present_copy <= 1'b0;
     end else begin
       head_select  <= head_select_next;
       write_select <= write_select_next;
       count_copy   <= count_next;
       head_copy    <= head_index_next;
+      present_copy <= present_next;
     end
   end
 
   // The entries form a ring from the head index, so a pop moves only the
-  // index and no entry loads through a select-driven shift
-  // Two more copies of the head select drive the flag and the hit halves
-  // of the head, so each copy drives few loads
+  // index and no entry loads through a select-driven shift. Three more
+  // copies of the head select drive the flags, the coarse time and the
+  // rest of the hit, so each copy drives few loads.
   logic [3:0] flag_select;
+  logic [3:0] time_select;
   logic [3:0] hit_select;
 
   cursa_pipe #(
-    .WIDTH  (8),
+    .WIDTH  (12),
     .STAGES (1)
   ) u_select (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({head_select_next, head_select_next}),
-    .q     ({flag_select, hit_select})
+    .d     ({3{head_select_next}}),
+    .q     ({flag_select, time_select, hit_select})
   );
 
   always_comb begin
     head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head.hit = head.hit | ({25{hit_select[i]}} & entry[i].hit);
+      head.hit[24:13] = head.hit[24:13] | ({12{time_select[i]}} & entry[i].hit[24:13]);
+      head.hit[12:0]  = head.hit[12:0] | ({13{hit_select[i]}} & entry[i].hit[12:0]);
       head[$bits(entry_t)-26:0] = head[$bits(entry_t)-26:0]
                                 | ({($bits(entry_t) - 25){flag_select[i]}} & entry[i][$bits(entry_t)-26:0]);
     end
   end
 
-  assign head_present   = count_copy != 3'd0;
+  assign head_present   = present_copy;
   assign head_stale     = head.stale;
   assign head_hit       = head.hit;
   assign head_bad       = head.bad;
@@ -253,13 +349,24 @@ module cursa_matcher_channel #(
                        : test_idle ? (discard_idle ? behind_select : head_select)
                        : stale_select;
 
+  // The head's time comes from the head register's own select, so the
+  // arrival test does not wait for the idle discard
+  logic [3:0]  other_select;
+  logic [11:0] other_time;
+  logic        use_head;
+
+  assign other_select = test_idle ? behind_select : stale_select;
+  assign use_head     = test_arrive || (test_idle && !discard_idle);
+
   always_comb begin
-    test_time = 12'd0;
+    other_time = 12'd0;
     for (int i = 0; i < DEPTH; i++) begin
       stale_select[i] = stale_index == 2'(i);
-      test_time       = test_time | ({12{test_select[i]}} & entry[i].hit[24:13]);
+      other_time      = other_time | ({12{other_select[i]}} & entry[i].hit[24:13]);
     end
   end
+
+  assign test_time = use_head ? head.hit[24:13] : other_time;
 
   assign test_write = test_arrive ? head_present : (active[0] && stale_found);
 
@@ -376,7 +483,7 @@ module cursa_matcher_channel #(
           entry_next[i].stale = 1'b0;
         end
       end
-      if (close) begin
+      if (queue_close) begin
         entry_next[i].stale = 1'b0;
       end
     end
@@ -419,7 +526,7 @@ module cursa_matcher_channel #(
     .q     ({threshold_mode, bound_threshold})
   );
 
-  assign count_next      = close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
+  assign count_next      = queue_close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
   assign head_index_next = pop ? behind_index : head_index;
 
   // ==========================================================================
@@ -438,9 +545,9 @@ module cursa_matcher_channel #(
 
   always_comb begin
     read_pointer_next = read_pointer;
-    if (close) begin
+    if (pointer_close) begin
       read_pointer_next = rewind_pointer;
-    end else if (pop) begin
+    end else if (pointer_pop) begin
       read_pointer_next = read_pointer + 7'd1;
     end
   end
@@ -496,7 +603,7 @@ module cursa_matcher_channel #(
       threshold_known <= 1'b0;
     end else begin
       threshold_held  <= test_reached;
-      threshold_known <= active[0] && threshold_mode && head_present && !pop && !close;
+      threshold_known <= active[0] && threshold_mode && head_present && !pop && !queue_close;
     end
   end
 
@@ -526,7 +633,7 @@ module cursa_matcher_channel #(
     // Close moves the marks down a slot
     mark_next     = mark_taken;
     mark_set_next = set_taken;
-    if (close) begin
+    if (pointer_close) begin
       for (int p = 1; p < OPEN_WINDOWS - 1; p++) begin
         mark_next[p]     = mark_taken[p+1];
         mark_set_next[p] = set_taken[p+1];
@@ -536,7 +643,7 @@ module cursa_matcher_channel #(
 
     // New pending window copies the future mark
     for (int p = 1; p < OPEN_WINDOWS; p++) begin
-      if (arrive_pending[p]) begin
+      if (pointer_arrive[p]) begin
         mark_next[p]     = future_taken;
         mark_set_next[p] = future_set_taken;
       end
@@ -608,7 +715,7 @@ module cursa_matcher_channel #(
   logic at_fence_next;
 
   assign at_write      = read_pointer_next == write_pointer_next;
-  assign at_fence_next = fence_valid_next ? (read_pointer_next == fence_next) : at_write;
+  assign at_fence_next = (!pointer_close && fence_hold) ? (read_pointer_next == fence_next) : at_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

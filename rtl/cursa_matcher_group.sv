@@ -246,6 +246,12 @@ module cursa_matcher_group #(
   logic                    tracking;
   logic                    close;
   logic                    send;
+  logic                    send_hit;
+  logic                    ready_all;
+  logic                    done_all;
+  logic                    start_next;
+  logic                    prepared;
+  logic                    credit_next;
 
   cursa_tmr_reg #(
     .WIDTH       (STATE_BITS),
@@ -265,7 +271,6 @@ module cursa_matcher_group #(
   // Position a window arriving now takes, after a close in the same cycle
   logic [OPEN_WINDOWS-1:0] free_first;
   logic [OPEN_WINDOWS-1:0] tracked_last;
-  logic [OPEN_WINDOWS-1:0] arrive_at;
 
   for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_position
     if (p == 0) begin : g_first
@@ -280,8 +285,6 @@ module cursa_matcher_group #(
     end
   end
 
-  assign arrive_at = bus_valid ? (close ? tracked_last : free_first) : '0;
-
   always_comb begin
     active_next = active;
     if (close && !bus_valid) begin
@@ -295,10 +298,32 @@ module cursa_matcher_group #(
   assign credits_next = credits - CREDIT_BITS'(send) + CREDIT_BITS'(out_credit);
 
   logic [OPEN_WINDOWS-1:1] arrive_pending;
-  logic                    idle_next;
 
-  assign arrive_pending   = arrive_at[OPEN_WINDOWS-1:1];
-  assign idle_next        = (active_next == '0);
+  assign arrive_pending = bus_valid ? (close ? tracked_last[OPEN_WINDOWS-1:1] : free_first[OPEN_WINDOWS-1:1])
+                                  : '0;
+
+  // The window store and the output register take a copy of the decision
+  // of their own
+  logic                    store_close;
+  logic                    store_send_hit;
+  logic                    store_send;
+  logic [OPEN_WINDOWS-1:0] store_arrive;
+
+  cursa_matcher_decision u_decide_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_next     (start_next),
+    .prepared       (prepared),
+    .credit_next    (credit_next),
+    .out_credit     (out_credit),
+    .ready_all      (ready_all),
+    .done_all       (done_all),
+    .close          (store_close),
+    .send_hit       (store_send_hit)
+  );
+
+  assign store_send   = store_close || store_send_hit;
+  assign store_arrive = bus_valid ? (store_close ? tracked_last : free_first) : '0;
 
   // ==========================================================================
   // Window store
@@ -321,13 +346,13 @@ module cursa_matcher_group #(
       window_half_wrap <= '0;
     end else begin
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
-        if (arrive_at[p]) begin
+        if (store_arrive[p]) begin
           window_start[p]     <= bus_start;
           window_end[p]       <= bus_end;
           window_half[p]      <= bus_half;
           window_end_wrap[p]  <= bus_end_wrap;
           window_half_wrap[p] <= bus_half_wrap;
-        end else if (close && (p < OPEN_WINDOWS - 1)) begin
+        end else if (store_close && (p < OPEN_WINDOWS - 1)) begin
           window_start[p]     <= window_start[p+1];
           window_end[p]       <= window_end[p+1];
           window_half[p]      <= window_half[p+1];
@@ -346,18 +371,26 @@ module cursa_matcher_group #(
   // window arriving at an idle group, the current window for the repair of
   // stale words, and the idle threshold of the cycle before otherwise
   logic [12:0] half_less_orbit;
+  logic [11:0] orbit_q;
+  logic [11:0] half_orbit_q;
   logic [11:0] threshold_q;
   logic [11:0] threshold_half;
   logic        threshold_half_wrap;
 
+  // The orbit length moves only while no window is tracked, so the decode
+  // and the overflow range use a copy one cycle old
+  assign half_orbit_q = {1'b0, orbit_q[11:1]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_less_orbit     <= 13'd0;
+      orbit_q             <= 12'd0;
       threshold_q         <= 12'd0;
       threshold_half      <= 12'd0;
       threshold_half_wrap <= 1'b0;
     end else begin
       half_less_orbit     <= {1'b0, half_orbit} - {1'b0, orbit};
+      orbit_q             <= orbit;
       threshold_q         <= bus_threshold;
       threshold_half      <= bus_threshold_half[11:0];
       threshold_half_wrap <= bus_threshold_half[12];
@@ -447,7 +480,7 @@ module cursa_matcher_group #(
 
   // A time of L or more, left from an earlier orbit length, lies before
   // every window and below the threshold
-  assign decoded_valid = less_than(18'(decoded_time), 18'(orbit));
+  assign decoded_valid = less_than(18'(decoded_time), 18'(orbit_q));
   assign below_end     = less_than(18'(decoded_time), 18'(window_end[0]));
 
   assign decoded_in_window = decoded_valid
@@ -525,13 +558,14 @@ module cursa_matcher_group #(
   logic [3:0][6:0]   fence_next;
   logic              fence_valid;
   logic              fence_valid_next;
+  logic              fence_hold;
   logic [3:0]        at_fence;
   logic [3:0]        head_after;
   logic [3:0][2:0]   held_count;
   logic [3:0]        discard;
+  logic [3:0]        winner;
   logic [3:0]        in_time;
   logic [3:0][1:0]   in_flight;
-  logic [3:0]        pop;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic read_a;
@@ -546,9 +580,16 @@ module cursa_matcher_group #(
     // In the next cycle, without a new read, every word then in flight is
     // selectable no later than one pop a cycle over the words ahead of it
     // would need it (stages b and a move to c and b, a discard leaves one
-    // word less)
-    assign in_time[c] = (!read_b || ((held_count[c] - 3'(discard[c]) + 3'(read_c)) >= 3'd1))
-                      && (!read_a || ((held_count[c] - 3'(discard[c]) + 3'(read_c) + 3'(read_b)) >= 3'd2));
+    // word less). Both cases are formed from registers, and the discard
+    // picks one.
+    logic in_time_keep;
+    logic in_time_drop;
+
+    assign in_time_keep = (!read_b || ((held_count[c] + 3'(read_c)) >= 3'd1))
+                        && (!read_a || ((held_count[c] + 3'(read_c) + 3'(read_b)) >= 3'd2));
+    assign in_time_drop = (!read_b || ((held_count[c] + 3'(read_c)) >= 3'd2))
+                        && (!read_a || ((held_count[c] + 3'(read_c) + 3'(read_b)) >= 3'd3));
+    assign in_time[c]   = discard[c] ? in_time_drop : in_time_keep;
 
     cursa_matcher_channel #(
       .OPEN_WINDOWS (OPEN_WINDOWS)
@@ -558,11 +599,19 @@ module cursa_matcher_group #(
       .write_pointer        (write_pointer_q[c]),
       .write_pointer_next   (write_pointer_q[c]),
       .in_flight            (in_flight[c]),
-      .active_next          (active_next),
+      .group_active         (active),
+      .arrive_last          (tracked_last[OPEN_WINDOWS-1:1]),
+      .arrive_free          (free_first[OPEN_WINDOWS-1:1]),
+      .bus_valid            (bus_valid),
       .win_valid            (win_valid),
-      .close                (close),
-      .arrive_pending       (arrive_pending),
-      .idle_next            (idle_next),
+      .start_next           (start_next),
+      .prepared             (prepared),
+      .credit_next          (credit_next),
+      .out_credit           (out_credit),
+      .ready_all            (ready_all),
+      .done_all             (done_all),
+      .winner               (winner[c]),
+      .discard              (discard[c]),
       .arrive_start         (bus_start),
       .arrive_end           (bus_end),
       .arrive_end_wrap      (bus_end_wrap),
@@ -587,7 +636,6 @@ module cursa_matcher_group #(
       .push_reached_next    (push_reached_next),
       .push_stale           (push_stale),
       .push_below           (push_below),
-      .pop                  (pop[c]),
       .head_present         (present[c]),
       .head_stale           (stale[c]),
       .head_hit             (hit[c]),
@@ -598,7 +646,7 @@ module cursa_matcher_group #(
       .head_wrapped         (wrapped[c]),
       .head_below           (below[c]),
       .fence_next           (fence_next[c]),
-      .fence_valid_next     (fence_valid_next),
+      .fence_hold           (fence_hold),
       .at_fence             (at_fence[c]),
       .slots                (slots[c]),
       .fetch_pointer        (fetch_pointer[c]),
@@ -654,17 +702,12 @@ module cursa_matcher_group #(
   logic [3:0]       done;
   logic [3:0]       candidate;
   logic [3:0][17:0] key;
-  logic [3:0]       winner;
-  logic             credit_ok;
-  logic             start_ok;
-  logic             send_tracking;
   logic [3:0]       refill;
-  logic             credit_held;
-  logic             start_free;
   logic             fetch_valid;
   logic [1:0]       fetch_channel;
-  logic             prepared;
-  logic             send_hit;
+  logic [3:0]       prepared_next;
+  logic [3:0]       prepared_channel;
+  logic             prepared_allowed;
 
   assign complete_now = (bus_complete & slot) != '0;
 
@@ -678,7 +721,8 @@ module cursa_matcher_group #(
   logic [3:0]      fetched;
 
   assign fence_take       = complete_now && (tracking || bus_valid);
-  assign fence_valid_next = !close && (fence_valid || fence_take);
+  assign fence_hold       = fence_valid || fence_take;
+  assign fence_valid_next = !close && fence_hold;
   assign fence_next       = fence_valid ? fence : write_pointer_qq;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -710,8 +754,6 @@ module cursa_matcher_group #(
                                               : (!bus_valid && below[c])));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
-    assign fetched[c]   = (!unread[c] || (fence_valid && (fetch_pointer[c] == fence[c]))) && in_time[c]
-                        && !(fetch_valid && (fetch_channel == 2'(c)));
     assign ready[c]     = keep[c] || drained[c];
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
     assign candidate[c] = keep[c] && in_window[c];
@@ -753,13 +795,26 @@ module cursa_matcher_group #(
     end
   end
 
-  // A credit returned in this cycle is spent at once
-  assign credit_ok = credit_held || out_credit;
-  assign start_ok  = start_free || prepared;
-  assign send      = send_tracking && credit_ok && (&ready) && start_ok;
-  assign close     = send && (&done);
-  assign send_hit  = send && !(&done);
-  assign pop       = ({4{send_hit}} & winner) | discard;
+  assign ready_all = &ready;
+  assign done_all  = &done;
+
+  // Each channel and the window store decide the send and the close in
+  // copies of their own, so that no net drives every entry, mark and
+  // pointer of the group. This copy runs the group state and the fetch.
+  cursa_matcher_decision u_decide (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start_next     (start_next),
+    .prepared       (prepared),
+    .credit_next    (credit_next),
+    .out_credit     (out_credit),
+    .ready_all      (ready_all),
+    .done_all       (done_all),
+    .close          (close),
+    .send_hit       (send_hit)
+  );
+
+  assign send = close || send_hit;
 
   // Every channel ready for a burst in the next cycle, registered. A
   // channel that discards or takes a read in this cycle is counted as not
@@ -771,29 +826,47 @@ module cursa_matcher_group #(
     assign deep[c] = held_count[c] >= 3'd2;
   end
 
+  assign prepared_next = ((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
+                       | drained | fetched;
+
+  // Each channel's term is registered on its own, and the terms meet after
+  // the registers, where they are early
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepared <= 1'b0;
+      prepared_channel <= 4'd0;
+      prepared_allowed <= 1'b0;
     end else begin
-      prepared <= !close && (&(((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
-                               | drained | fetched));
+      prepared_channel <= prepared_next;
+      prepared_allowed <= !close && (tracking || bus_valid);
     end
   end
 
-  // Copies of the voted state for the select, loaded with the same next
-  // values, keep the voters out of the select path. An upset in a copy
-  // lasts one cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      send_tracking <= 1'b0;
-      credit_held   <= 1'b1;
-      start_free    <= 1'b1;
-    end else begin
-      send_tracking <= active_next[0];
-      credit_held   <= credits_next != '0;
-      start_free    <= !holding_next || (hold_count_next == HOLD_LAST);
+  assign prepared = prepared_allowed && (&prepared_channel);
+
+  // The terms of the next cycle's send, as the voted state's next values
+  // give them, so the voters stay out of the select path. An upset in a
+  // decision copy lasts one cycle. A credit returned in a cycle is spent
+  // at once. The start term is formed for a cycle with and without a send,
+  // and the send picks one at the end: a close starts a hold, a hit ends
+  // it, and a cycle without a send leaves the hold to its count.
+  logic       quiet_holding;
+  logic [2:0] quiet_count;
+  logic       start_quiet;
+
+  always_comb begin
+    quiet_holding = holding;
+    quiet_count   = hold_count;
+    if (bus_valid && !tracking) begin
+      quiet_holding = 1'b1;
+      quiet_count   = 3'd0;
+    end else if (holding && (hold_count != HOLD_LAST)) begin
+      quiet_count = hold_count + 3'd1;
     end
   end
+
+  assign start_quiet    = (tracking || bus_valid) && (!quiet_holding || (quiet_count == HOLD_LAST));
+  assign start_next     = !close && (send_hit ? tracking : start_quiet);
+  assign credit_next    = credits_next != '0;
 
   // A window's first select waits until every channel can keep up one pop
   // a cycle, because one read a cycle cannot refill a channel that bursts
@@ -843,6 +916,20 @@ module cursa_matcher_group #(
   assign eligible_unsafe = eligible & ~safe;
   assign normal_select   = round_robin((eligible_unsafe != 4'd0) ? eligible_unsafe : eligible, turn);
   assign rewind_select = round_robin(rewind_unread, turn);
+
+  // A window's first select waits only in cycles without a send, so the
+  // read of such a cycle is the one that keeps a channel from counting as
+  // fetched, and the winner stays out of the wait
+  logic [3:0] quiet_refill;
+  logic [3:0] quiet_read;
+
+  assign quiet_refill = discard_first & unread;
+  assign quiet_read   = (quiet_refill != 4'd0) ? quiet_refill : normal_select;
+
+  for (genvar c = 0; c < 4; c++) begin : g_fetched
+    assign fetched[c] = (!unread[c] || (fence_valid && (fetch_pointer[c] == fence[c]))) && in_time[c]
+                      && !quiet_read[c];
+  end
 
   always_comb begin
     normal_address = 7'd0;
@@ -925,13 +1012,13 @@ module cursa_matcher_group #(
 
   assign range_reference = tracking ? window_start[0] : threshold_q;
   assign range_passed    = range_valid
-                         && has_reached(range_reference, range_high, half_orbit, half_less_orbit)
+                         && has_reached(range_reference, range_high, half_orbit_q, half_less_orbit)
                          && (range_reference != range_high);
-  assign range_floor     = has_reached(range_low, range_reference, half_orbit, half_less_orbit)
+  assign range_floor     = has_reached(range_low, range_reference, half_orbit_q, half_less_orbit)
                          ? range_low : range_reference;
   assign range_fresh     = drop_valid_q && (!range_valid || range_passed);
-  assign drop_above      = has_reached(drop_time_q, range_high, half_orbit, half_less_orbit);
-  assign drop_below      = !has_reached(drop_time_q, range_low, half_orbit, half_less_orbit);
+  assign drop_above      = has_reached(drop_time_q, range_high, half_orbit_q, half_less_orbit);
+  assign drop_below      = !has_reached(drop_time_q, range_low, half_orbit_q, half_less_orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -973,31 +1060,41 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // Offset from the current start, low byte: offsets of hits in the window
-  // stay below 256
-  logic [24:0] winner_hit;
-  logic        winner_wrapped;
-  logic [1:0]  winner_channel;
-  logic [7:0]  winner_offset;
-  logic [37:0] hit_payload;
+  // stay below 256. Every head's offset is formed beside the select, so
+  // the winner only picks one.
+  logic [7:0]      offset_base;
+  logic [7:0]      offset_base_wrap;
+  logic [3:0][7:0] offset;
+  logic [24:0]     winner_hit;
+  logic [1:0]      winner_channel;
+  logic [7:0]      winner_offset;
+  logic [37:0]     hit_payload;
+
+  assign offset_base      = 8'd0 - window_start[0][7:0];
+  assign offset_base_wrap = orbit_q[7:0] - window_start[0][7:0];
+
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    assign offset[c] = hit[c][20:13] + (wrapped[c] ? offset_base_wrap : offset_base);
+  end
 
   always_comb begin
     winner_hit     = 25'd0;
-    winner_wrapped = 1'b0;
+    winner_offset  = 8'd0;
     winner_channel = 2'd0;
     for (int c = 0; c < 4; c++) begin
       winner_hit     = winner_hit | ({25{winner[c]}} & hit[c]);
-      winner_wrapped = winner_wrapped | (winner[c] & wrapped[c]);
+      winner_offset  = winner_offset | ({8{winner[c]}} & offset[c]);
       winner_channel = winner_channel | ({2{winner[c]}} & 2'(c));
     end
   end
 
-  assign winner_offset = winner_hit[20:13] - window_start[0][7:0]
-                       + (winner_wrapped ? orbit[7:0] : 8'd0);
   assign hit_payload = {winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
 
   // The end bit and the flags are registered beside the hit, and the word
   // is formed after the registers, so the close selects nothing on the way
-  // in. An end marker shows no hit fields.
+  // in. An end marker shows no hit fields. The word loads in every cycle,
+  // which keeps the send out of the hit register. The link reads it only
+  // with out_valid.
   logic [37:0] out_payload;
   logic        out_end;
   logic [1:0]  out_flags;
@@ -1009,12 +1106,10 @@ module cursa_matcher_group #(
       out_end     <= 1'b0;
       out_flags   <= 2'd0;
     end else begin
-      out_valid <= send;
-      if (send) begin
-        out_payload <= hit_payload;
-        out_end     <= close;
-        out_flags   <= {ecc_flag, overflow};
-      end
+      out_valid   <= store_send;
+      out_payload <= hit_payload;
+      out_end     <= store_close;
+      out_flags   <= {ecc_flag, overflow};
     end
   end
 
