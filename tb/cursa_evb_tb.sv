@@ -260,6 +260,21 @@ module cursa_evb_tb;
     channel_queue[channel].push_back(hit);
   endfunction
 
+  // A hit presented at exactly edge at, in the crossing of that edge
+  function automatic void add_hit_at(int channel, longint at, int fine, int width);
+    stimulus_t hit;
+    hit.stamp = model.crossing_of(at);
+    hit.fine = fine;
+    hit.width = width;
+    hit.present = at;
+    if (at < cycle + 2 || at < last_present[channel] || hit.stamp < last_stamp[channel])
+      fail($sformatf("bench schedules a hit on channel %0d for edge %0d at edge %0d", channel, at, cycle));
+    last_stamp[channel] = hit.stamp;
+    last_fine[channel] = fine;
+    last_present[channel] = at;
+    channel_queue[channel].push_back(hit);
+  endfunction
+
   // Random hits in one crossing on the channels of mask, in fine-time order
   function automatic void add_crossing_hits(longint stamp, int count, logic [31:0] mask, int delay = 0);
     int channels[$];
@@ -693,8 +708,9 @@ module cursa_evb_tb;
   // ==========================================================================
 
   // Resets are asserted and released at the falling edge of clk; a reset
-  // released after edge x ends at edge x + 2
-  task automatic core_reset(int length);
+  // released after edge x ends at edge x + 2, or at edge x in test mode,
+  // where the synchronizer is bypassed
+  task automatic core_reset(int length, bit bypass = 0);
     longint r;
     @(negedge clk);
     rst_n = 0;
@@ -705,14 +721,31 @@ module cursa_evb_tb;
     wait_cycles(length);
     @(negedge clk);
     rst_n = 1;
-    r = cycle + 2;
+    r = bypass ? cycle : cycle + 2;
+    core_quiet_until = r + 1;
+    core_ready_cycle = r + 2;
+    model.core_reset_release(r);
+  endtask
+
+  // A core reset pulse between two edges, in test mode, where nothing
+  // delays its release: the core loads at the next edge
+  task automatic core_reset_pulse();
+    longint r;
+    @(negedge clk);
+    rst_n = 0;
+    model.core_reset_assert(cycle + 1);
+    clear_stimulus();
+    core_quiet_from = cycle + 1;
+    #(period_ns / 8.0);
+    rst_n = 1;
+    r = cycle;
     core_quiet_until = r + 1;
     core_ready_cycle = r + 2;
     model.core_reset_release(r);
   endtask
 
   // Returns the core edge of AXI edge r, at which the reset ends
-  task automatic axi_reset(int length, output longint r);
+  task automatic axi_reset(int length, output longint r, input bit bypass = 0);
     longint assert_edge;
     @(posedge axi_clk);
     @(negedge clk);
@@ -727,7 +760,7 @@ module cursa_evb_tb;
     repeat (length) @(posedge axi_clk);
     @(negedge clk);
     axi_rst_n = 1;
-    r = cycle + 4;
+    r = bypass ? cycle : cycle + 4;
     axi_quiet_until = r + 2;
     axi_ready_cycle = r + 4;
     model.axi_reset_release(assert_edge, r);
@@ -1102,6 +1135,50 @@ module cursa_evb_tb;
         end
       wait_crossing(x);
     end
+    overlap_every_channel();
+    late_before_start();
+  endtask
+
+  // While a long window is read, one channel of each group takes a late
+  // hit older than the window's start, written after the window was
+  // complete: its discard must not hold up the window
+  task automatic late_before_start();
+    longint s;
+    wait_idle();
+    s = now_crossing() + 20;
+    for (longint x = s; x < s + 12; x++)
+      add_crossing_hits(x, 16, 32'h7777_7777);
+    for (int g = 0; g < 8; g++)
+      add_hit(4 * g + 3, s - 5, g, 200 + g, int'(model.edge_of(s + 44, g % 3) - model.edge_of(s - 5, 0)));
+    add_trigger(s + 40, 1);
+    wait_crossing(s + 60);
+  endtask
+
+  // Three windows four crossings apart with hits of every channel in each
+  // overlap, and in each group one channel, in turn, dense between the
+  // first two starts: every channel takes its marks, and the rewind skips
+  // the dense hits
+  task automatic overlap_every_channel();
+    longint s;
+    wait_idle();
+    write_configuration(40, 12, 16);
+    wait_cycles(30);
+    for (int k = 0; k < 4; k++) begin
+      wait_idle();
+      s = now_crossing() + 4;
+      for (int c = 0; c < 32; c++) begin
+        add_hit(c, s, c, 1 + c);
+        if (c % 4 == k)
+          for (int i = 0; i < 24; i++)
+            add_hit(c, s + 1 + i / 8, 4 * (i % 8), 40 + i);
+        for (int j = 0; j < 4; j++)
+          add_hit(c, s + 5 + 4 * j, (c + 7 * j) % 32, 64 + 4 * c + j);
+      end
+      add_trigger(s + 40, k % 3);
+      add_trigger(s + 44, (k + 1) % 3);
+      add_trigger(s + 48, (k + 2) % 3);
+      wait_crossing(s + 50);
+    end
   endtask
 
   // Configuration copy: raise and lower with triggers pending, incomplete
@@ -1258,6 +1335,27 @@ module cursa_evb_tb;
     add_trigger(h, 1);
     add_trigger(h + 80, 2);
     wait_crossing(h + 90);
+
+    // Reset in test mode, where the tester drives it directly: the ready
+    // outputs rise after the first AXI edge that follows the release
+    wait_crossing(first + 625);
+    wait_idle();
+    write_register(ADDR_WIDTH, 12);
+    wait_cycles(30);
+    @(negedge clk);
+    test_mode = 1;
+    axi_reset(3, r, 1);
+    axi_read(ADDR_WIDTH, data, response, taken, aborted);
+    if (taken != r + 4 || data != WIDTH_RESET || response != 2'b00)
+      fail($sformatf("read after the AXI reset in test mode taken at edge %0d with %0d, expected edge %0d with %0d",
+                     taken, data, r + 4, WIDTH_RESET));
+    @(negedge clk);
+    test_mode = 0;
+    wait_cycles(40);
+    h = now_crossing() + 2;
+    add_noise(h, h + 50, 32'hFFFF_FFFF, 1);
+    add_trigger(h + 48, 0);
+    wait_crossing(h + 55);
   endtask
 
   // Core reset alone in mid-traffic
@@ -1326,8 +1424,8 @@ module cursa_evb_tb;
     x = now_crossing() + 4;
     for (longint y = x; y < x + 8; y++)
       add_crossing_hits(y, 12, 32'hFFFF_FFFF);
-    add_trigger(x + 40, 0);
-    wait_crossing(x + 40);
+    add_trigger(x + model.regs.offset + 2, 0);
+    wait_crossing(x + model.regs.offset + 2);
     while (model.current < 0)
       @(posedge clk);
     wait_cycles(6);
@@ -1339,6 +1437,70 @@ module cursa_evb_tb;
     for (int k = 0; k < 10; k++)
       add_trigger(second + 40 + 10 * k, k % 3);
     wait_crossing(second + 150);
+
+    // Reset in test mode, where the tester drives it directly: ch_ready
+    // rises after the first edge that follows the release
+    wait_idle();
+    @(negedge clk);
+    test_mode = 1;
+    core_reset(5, 1);
+    r = cycle;
+    wait_until(r + 3);
+    @(negedge clk);
+    test_mode = 0;
+
+    // Unaligned triggers one a crossing with the stream free, so that the
+    // event numbers of the events below pass 511
+    x = now_crossing() + 3;
+    for (int k = 0; k < 250; k++)
+      add_trigger(x + k, k % 3);
+    wait_crossing(x + 252);
+    wait_idle();
+
+    // Unaligned triggers fill the readout FIFO while the stream is held,
+    // and aligned ones queue behind them, so the idle threshold must wait
+    // for the aligned windows
+    ro_mode = RO_HOLD;
+    x = now_crossing() + 3;
+    add_noise(x, x + 265, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 270; k++)
+      add_trigger(x + k, k % 3);
+    wait_crossing(x + 270);
+    align(second);
+    add_noise(second + 2, second + 70, 32'hFFFF_FFFF, 1);
+    for (int k = 0; k < 4; k++)
+      add_trigger(second + 36 + k, k % 3);
+    wait_crossing(second + 70);
+    read_status(status);
+    if (status[8:4] == 0)
+      fail($sformatf("STATUS reads %08h with aligned triggers queued behind unaligned ones", status));
+    ro_mode = RO_ALWAYS;
+
+    // Reset pulses shorter than a cycle in test mode, while a large event
+    // streams through the merge tree: every register returns to its reset
+    // value at once, and the next event comes out clean
+    for (int k = 0; k < 3; k++) begin
+      wait_idle();
+      x = now_crossing() + 4;
+      for (longint y = x; y < x + 8; y++)
+        add_crossing_hits(y, 12, 32'hFFFF_FFFF);
+      add_trigger(x + model.regs.offset + 2, k);
+      wait_crossing(x + model.regs.offset + 2);
+      while (model.current < 0)
+        @(posedge clk);
+      wait_cycles(5 + 7 * k);
+      @(negedge clk);
+      test_mode = 1;
+      core_reset_pulse();
+      wait_cycles(3);
+      @(negedge clk);
+      test_mode = 0;
+      wait_cycles(20);
+      align(second);
+      add_noise(second + 2, second + 60, 32'hFFFF_FFFF, 1);
+      add_trigger(second + 45, (k + 1) % 3);
+      wait_crossing(second + 60);
+    end
   endtask
 
   // A channel buffer filled past its 127 hits, then a long gap without
@@ -1413,6 +1575,44 @@ module cursa_evb_tb;
     check_drops_exact();
     write_register(ADDR_CLEAR, 1);
     check_counters();
+
+    // In every group two channels fill, one hit a crossing each, and the
+    // last hit of the second, taken after that of the first, is earlier and
+    // lowers the group's dropped range: the window on it alone is flagged
+    write_register(ADDR_OFFSET, 200);
+    wait_cycles(30);
+    x = now_crossing() + 20;
+    fill_mask = 0;
+    for (int g = 0; g < 8; g++) begin
+      int     a;
+      int     b;
+      longint y;
+      a = 4 * g + g % 4;
+      b = 4 * g + (g + 1) % 4;
+      y = x + 150 * g;
+      fill_mask |= channel_bit(a) | channel_bit(b);
+      model.expect_drops(a, CAPACITY);
+      model.expect_drops(b, CAPACITY);
+      for (int i = 0; i < CAPACITY; i++) begin
+        add_hit(a, y + i, 7, 80 + g);
+        add_hit(b, y + i, 9, 90 + g);
+      end
+      add_hit(a, y + 140, 3, 100 + g);
+      add_hit(b, y + 135, 3, 110 + g, int'(model.edge_of(y + 145, 0) - model.edge_of(y + 135, 0)));
+      add_trigger(y + 333, g % 3);
+      add_trigger(y + 338, (g + 1) % 3);
+      add_trigger(y + 343, (g + 2) % 3);
+    end
+    add_noise(x, x + 1400, ~fill_mask, 4);
+    wait_crossing(x + 1200);
+    model.stop_drops();
+    wait_crossing(x + 1050 + 345);
+    wait_idle();
+    check_drops_exact();
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+    write_register(ADDR_OFFSET, 100);
+    wait_cycles(30);
 
     // Drops on two channels for longer than half an orbit, which raises the
     // low end of the dropped range, with windows before, among and after
@@ -1564,13 +1764,18 @@ module cursa_evb_tb;
     noise = ~(32'hF << 12) & ~(32'hF << 20);
     align(first);
 
-    // Single error on group 3: the hit arrives intact
+    // Single error on group 3: the hit arrives intact, and a write while
+    // armed changes nothing
     add_noise(first + 2, first + 60, noise, 2);
     wait_cycles(10);
     write_register(ADDR_ECC_INJECT, 32'h31);
     read_register(ADDR_ECC_INJECT, data);
     if (data != 32'h31)
       fail($sformatf("ECC_INJECT reads %08h while armed", data));
+    write_register(ADDR_ECC_INJECT, 32'h53);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h31)
+      fail($sformatf("ECC_INJECT reads %08h after a write while armed", data));
     wait_cycles(8);
     x = now_crossing() + 2;
     add_hit(13, x, 12, 99);
@@ -1696,6 +1901,36 @@ module cursa_evb_tb;
     add_noise(now_crossing() + 2, t, noise, 2);
     add_trigger(t, 1);
     wait_crossing(t + 2);
+    wait_idle();
+
+    // A single error in each group in turn: the hit arrives intact
+    for (int g = 0; g < 8; g++) begin
+      write_register(ADDR_ECC_INJECT, {25'd0, 3'(g), 4'h1});
+      wait_cycles(8);
+      x = now_crossing() + 2;
+      add_hit(4 * g + (g + 1) % 4, x, 2 * g, 120 + g);
+      add_trigger(x + 40, g % 3);
+      wait_crossing(x + 42);
+      read_register(ADDR_ECC_INJECT, data);
+      if (data != {25'd0, 3'(g), 4'h0})
+        fail($sformatf("ECC_INJECT reads %08h after the corrupted word of group %0d was written", data, g));
+      model.ecc_single_min += 1;
+      model.ecc_single_max += 4;
+      wait_idle();
+    end
+
+    // Group and double bit written without the arm bit corrupt nothing
+    write_register(ADDR_ECC_INJECT, 32'h52);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h52)
+      fail($sformatf("ECC_INJECT reads %08h after a write of 00000052", data));
+    x = now_crossing() + 2;
+    add_hit(21, x, 8, 97);
+    add_hit(22, x + 1, 9, 96);
+    add_hit(13, x + 1, 10, 95);
+    add_trigger(x + 40, 2);
+    wait_crossing(x + 44);
+    wait_idle();
   endtask
 
   // Stream held until the FIFO fills and the channels drop, then drained
@@ -1734,6 +1969,101 @@ module cursa_evb_tb;
     if (model.overflow_events == 0 || model.count_lost == 0 || model.drops_min == 0)
       fail($sformatf("held stream gave %0d overflow flags, %0d lost triggers and %0d hits seen dropped",
                      model.overflow_events, model.count_lost, model.drops_min));
+
+    // The write port of each group serves its channels in turn from the
+    // one after the channel served last, however long it stood idle
+    for (int g = 0; g < 8; g++)
+      for (int gap = 0; gap < 4; gap++)
+        check_rotation(4 * g, gap);
+
+    // Long holds with every channel loaded saturate HIT_DROP_COUNT
+    saturate_drops();
+  endtask
+
+  // The stream is held on a large event until the FIFO is full, and then
+  // every channel takes a hit every four cycles, later than the held
+  // window. None of these hits can leave its buffer while held, so all but
+  // 127 of each channel are dropped. Each hold ends, and its event is read
+  // out, well within half an orbit of the window's start.
+  task automatic saturate_drops();
+    longint      first;
+    longint      s;
+    longint      e;
+    longint      bound;
+    logic [31:0] data;
+    wait_idle();
+    write_configuration(10, 30, 30);
+    write_register(ADDR_ORBIT, 4095);
+    wait_cycles(30);
+    align(first);
+    bound = 0;
+    for (int k = 0; k < 3; k++) begin
+      // The idle discard empties a full group in 508 cycles
+      wait_idle();
+      wait_cycles(600);
+      ro_mode = RO_HOLD;
+      s = now_crossing() + 4;
+      for (int c = 0; c < 32; c++)
+        for (int i = 0; i < 30; i++)
+          add_hit(c, s + i, c, i + 1);
+      add_trigger(s + 10, k);
+      wait_crossing(s + 250);
+      reset_accept_counts();
+      e = cycle + 4;
+      for (int i = 0; i < 900; i++)
+        for (int c = 0; c < 32; c++)
+          add_hit_at(c, e + 4 * i + c % 4, 0, 200);
+      wait_until(e + 4 * 900 + 8);
+      for (int c = 0; c < 32; c++)
+        if (accept_count[c] > CAPACITY)
+          bound += accept_count[c] - CAPACITY;
+      ro_mode = RO_ALWAYS;
+    end
+    wait_idle();
+    wait_cycles(600);
+    if (bound < 16'hFFFF)
+      fail($sformatf("bench leaves HIT_DROP_COUNT short of saturation, at least %0d drops", bound));
+    read_register(ADDR_DROPS, data);
+    if (data != 32'h0000_FFFF)
+      fail($sformatf("HIT_DROP_COUNT reads %08h after at least %0d drops", data, bound));
+    write_register(ADDR_CLEAR, 1);
+    check_counters();
+  endtask
+
+  // One hit on channel base + 1, then after gap more idle cycles bursts on
+  // channels base and base + 2 from one edge: base + 2 comes next in turn,
+  // so it is served first and never falls behind channel base
+  task automatic check_rotation(int base, int gap);
+    longint e;
+    longint b;
+    int     ahead;
+    int     behind;
+    for (int c = base; c < base + 4; c++)
+      accept_edges[c].delete();
+    e = cycle + 4;
+    b = e + 8 + gap;
+    add_hit_at(base + 1, e, 0, 1);
+    for (int i = 0; i < 8; i++) begin
+      add_hit_at(base, b + i, i, 2);
+      add_hit_at(base + 2, b + i, i, 3);
+    end
+    wait_until(b + 40);
+    if (accept_edges[base + 1].size() != 1 || accept_edges[base].size() != 8 || accept_edges[base + 2].size() != 8)
+      fail($sformatf("channels %0d to %0d took %0d, %0d and %0d hits of 1, 8 and 8", base, base + 2,
+                     accept_edges[base + 1].size(), accept_edges[base].size(), accept_edges[base + 2].size()));
+    for (longint x = b; x < b + 40; x++) begin
+      ahead = 0;
+      behind = 0;
+      foreach (accept_edges[base + 2][k])
+        if (accept_edges[base + 2][k] <= x)
+          ahead++;
+      foreach (accept_edges[base][k])
+        if (accept_edges[base][k] <= x)
+          behind++;
+      if (ahead < behind)
+        fail($sformatf("channel %0d took %0d hits by edge %0d and channel %0d %0d, after %0d idle cycles from channel %0d",
+                       base, behind, x, base + 2, ahead, gap, base + 1));
+    end
   endtask
 
   // Random configuration, traffic, triggers and stream
