@@ -7,7 +7,7 @@ DESIGN       := cursa_evb
 BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
-.PHONY: all test check-function check-early check-floorplan check-floorplan-bad clean
+.PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns clean
 
 all: place
 
@@ -24,10 +24,10 @@ include model/model.mk
 
 # Sign-off's function checks with mutants, the flow through placement with its own checks,
 # sign-off's early checks on the placed database, and the floorplan rules
-test: check-function check-early check-floorplan check-floorplan-bad
+test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns
 
 check-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 check-early: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
@@ -39,6 +39,25 @@ check-floorplan: place
 check-floorplan-bad: place
 	! python3 scripts/floorplan_check.py --odb $(PLACED_ODB) \
 	    --settings flow/outline.mk flow/config.mk tests/cases/floorplan/wrong_settings.mk
+
+# Pins by edge and track, on the placed database and on a copy with four
+# pins misplaced, which must fail
+CHECKS = $(BUILD)/checks
+
+check-pins: place
+	@mkdir -p $(CHECKS)
+	python3 scripts/pin_report.py --odb $(PLACED_ODB) --table $(CHECKS)/pins.tsv
+	GOOD_ODB=$(PLACED_ODB) BAD_ODB=$(CHECKS)/misplaced_pins.odb \
+	  openroad -no_init -no_splash -exit tests/cases/pin_report/misplaced_pins.tcl > $(CHECKS)/misplaced_pins.log
+	! python3 scripts/pin_report.py --odb $(CHECKS)/misplaced_pins.odb --table $(CHECKS)/misplaced_pins.tsv
+
+# No control output unknown after reset, on the synthesized netlist and on a
+# copy whose AXI domain is never reset, which must fail
+check-unknowns: synth
+	@mkdir -p $(CHECKS)
+	python3 scripts/xcheck_sim.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --work $(CHECKS)/xcheck
+	sed -f tests/cases/xcheck_sim/axi_reset_lost.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS)/axi_reset_lost.v
+	! python3 scripts/xcheck_sim.py --netlist $(CHECKS)/axi_reset_lost.v --work $(CHECKS)/xcheck_bad
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

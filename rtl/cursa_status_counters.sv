@@ -39,15 +39,20 @@ module cursa_status_counters (
   // An AXI-domain upset lasts a whole axi_clk cycle, so only its rising
   // edge is counted
   logic             upset_axi_seen;
+  logic             upset_seen;
   logic [6:0][3:0]  step;
   logic [6:0][15:0] count;
   logic [6:0]       upsets;
 
+  // Upset flags come from every unit of the die, so their OR is registered
+  // here and counted a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upset_axi_seen <= 1'b0;
+      upset_seen     <= 1'b0;
     end else begin
       upset_axi_seen <= upset_axi;
+      upset_seen     <= upset_core || (|upsets);
     end
   end
 
@@ -57,7 +62,7 @@ module cursa_status_counters (
   assign step[3] = ones(ecc_single);
   assign step[4] = ones(ecc_double);
   // The counters' own voters count with the rest of the core
-  assign step[5] = {3'd0, upset_core || (|upsets)} + {3'd0, upset_axi && !upset_axi_seen};
+  assign step[5] = {3'd0, upset_seen} + {3'd0, upset_axi && !upset_axi_seen};
   assign step[6] = {3'd0, event_pulse};
 
   // ==========================================================================

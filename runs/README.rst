@@ -114,3 +114,43 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 1.99
      - placement_trial.rst
+   * - place5
+     - 61d70f6
+     - detailed placement
+     - -11.25
+     - -17,831
+     - not run
+     - not measured
+     - not run
+     - 2.12
+     - placement_trial.rst
+   * - place6
+     - 39340a8
+     - detailed placement
+     - -6.75
+     - -24,953
+     - not run
+     - not measured
+     - not run
+     - 2.17
+     - placement_trial.rst
+   * - place6-td
+     - 39340a8
+     - detailed placement, timing-driven
+     - -1.54 (func -0.67)
+     - -2,880 (func -43)
+     - not run
+     - not measured
+     - not run
+     - 2.20
+     - placement_trial.rst
+   * - cts6
+     - 39340a8
+     - clock tree and repair
+     - -1.58
+     - -5,722
+     - 0.049 slow, 0.031 fast
+     - not measured
+     - not run
+     - not measured
+     - placement_trial.rst

@@ -179,3 +179,125 @@ placed at 50.3% of the placeable L and came out worse::
 
 The flow keeps the speed script. The worst paths are the matcher's own
 logic depth under either script, so the fix stays in the RTL.
+
+6 Runs place5 and place6
+========================
+
+The matcher was reworked in two steps, each measured on the whole block
+(speed script, ``PLACE_DENSITY`` 0.60, 6 threads, placement parasitics, ideal
+clocks).
+
+Run place5 (commit 61d70f6) has the tester's mode and bounds registered in
+each channel, the window's end and half-orbit time reduced when the window
+arrives, the correction out of the flag path and a below-threshold flag on
+every word for the idle discard. Its total slack fell to a third, but the
+worst path grew: about 11 of its 19 ns are ``sg13g2_buf_1`` fanout trees on
+the group's send and close, which then drove every entry, mark and pointer of
+four channels.
+
+Run place6 (commit 39340a8) has the send and close computed in ten kept
+copies, one for each set of loads, and the remaining wide fanouts cut by
+registered copies::
+
+   tns max -24952.68
+   wns max -6.75
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - WNS (ns)
+     - TNS (ns)
+     - Logic cells
+     - Utilization
+     - Worst path
+   * - place4
+     - cb6e928
+     - -10.73
+     - -51,729
+     - 92,233
+     - 51.3%
+     - group state through the shared tester into a mark
+   * - place5
+     - 61d70f6
+     - -11.25
+     - -17,831
+     - 99,604
+     - not measured
+     - channel state through send and close fanout trees into an entry
+   * - place6
+     - 39340a8
+     - -6.75
+     - -24,953
+     - 102,286
+     - 55.0%
+     - a channel's registered select through the fence test into ``at_fence``
+
+The worst path of place6 has 20 cells, of which six take 0.9 to 2.1 ns each:
+small gates (``nor3_1``, ``nand4_1``) driving long wires inside one channel,
+which timing repair and timing-driven placement address. The logic cell count
+now exceeds the size check's bar of 96,000 and stands in ``signoff/pending``.
+Recovery at the reset pins reads -2.33 ns and the flow-mode scan enable
+-2.82 ns, both before the clock tree and its repair.
+
+7 Runs place6-td and cts6
+=========================
+
+Two runs start from the netlist of place6 (commit 39340a8).
+
+Run place6-td repeats the placement with timing-driven global placement
+(``GPL_TIMING_DRIVEN = 1``), which weights the nets of failing paths and
+keeps the resizer's changes of its timing iterations. The flow mode, in which
+the scan enable is free, and the functional mode give::
+
+   flow:  tns max -2880.28   wns max -1.54
+   func:  tns max   -42.71   wns max -0.67
+
+In the flow mode the worst paths start at ``scan_en``. In the functional mode
+171 endpoints fail, all of them the upset counter of the status counters: the
+OR of the upset flags of every unit on the die ran through the counter's
+increment in the same cycle. The OR is now registered at the counters and
+counted a cycle later. Recovery at the reset pins passes with 2.34 ns to
+spare. Utilization rose to 55.6% of the placeable L, above the floorplan's
+band of 45 to 55%, so the outline grows from 3040 to 3140 um in width (run
+place7).
+
+Run cts6 takes place6's placement (not timing-driven) through the clock trees
+and a setup repair of 3000 moves over every failing endpoint (27 minutes),
+then hold repair::
+
+   tree slow: setup WNS -6.570 TNS -30964.2, hold WNS -1.279 TNS -98.441 ns
+   cts slow:  setup WNS -1.583 TNS  -5722.2, hold WNS  0.049 TNS  0.000 ns
+   cts fast:  setup WNS  2.407 TNS      0.0, hold WNS  0.031 TNS  0.000 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Mode
+     - WNS (ns)
+     - TNS (ns)
+   * - place6
+     - detailed placement
+     - flow
+     - -6.75
+     - -24,953
+   * - place6-td
+     - detailed placement
+     - flow
+     - -1.54
+     - -2,880
+   * - place6-td
+     - detailed placement
+     - func
+     - -0.67
+     - -43
+   * - cts6
+     - clock tree and repair
+     - flow
+     - -1.58
+     - -5,722
+
+Not run on these databases: routing and every layout check after it.
