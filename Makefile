@@ -17,6 +17,7 @@ all: place
 
 include flow/flow.mk
 include model/model.mk
+include flow/signoff.mk
 
 # ============================================================================
 # Checks run on every landing

@@ -53,6 +53,8 @@ export CORE_AREA = $(shell $(FLOW_SCRIPTS)/l_polygon.sh $(OUTLINE) $(OUTLINE_COR
 
 export MAKE_TRACKS         = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
 export REMOVE_ABC_BUFFERS  = 1
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
@@ -69,9 +71,10 @@ export PLACE_DENSITY = 0.60
 # stage; the project's own timing summary stands in for them.
 export SKIP_REPORT_METRICS = 1
 
-# Scan flip-flops are not yet stitched during global placement, and timing
-# driven placement then sizes against open scan inputs.
-export GPL_TIMING_DRIVEN      = 0
+# Timing-driven placement took the placed slack of the matcher from -6.75 to
+# -1.54 ns (flow mode, run place6-td). The scan inputs are still open during
+# global placement, which only leaves the shift paths out of its weights.
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Chains 0 to 5 on clk and 6 and 7 on axi_clk, stitched by placement
@@ -82,13 +85,54 @@ export SCAN_NO_END           = *_reset.* *_sync.*
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
 # ============================================================================
-# Clock tree, routing and finishing
+# Clock tree
 # ============================================================================
 
+# The flow's own copy of the constraints, read again once the tree is built
+export FLOW_SDC_FILE = $(SDC_FILE)
+
 # The Liberty fanout limit of 8 binds the tree too
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.03
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SRAM clock pins arrive this much (ns, slow corner) ahead of the mean
+# register clock, for the read data path and the SRAM input hold. The
+# specification, section 4, derives it.
+export SRAM_CLOCK_ADVANCE = 0.8
+
+# The earlier of the two trees is delayed at its root by a chain of this
+# buffer until the mean register arrivals agree within half a stage.
+export CLOCK_BALANCE_CELL = sg13g2_buf_8
+
+# Timing repair after the tree. The setup pass is bounded at 3000 moves over
+# every failing endpoint, which took 27 minutes on the netlist of run cts6;
+# set CTS_SETUP_REPAIR_ARGS empty for an unbounded repair. Hold repair is
+# never bounded.
+export HOLD_SLACK_MARGIN     = 0.03
+export CTS_SETUP_REPAIR_ARGS = -max_iterations 3000 -repair_tns 100
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Repair at global route is a full setup repair, which would not end on this
+# netlist, so it is left out until the netlist meets setup.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_global_report.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair with sg13g2_antennanp, at global and at detailed route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Filler only, because decap cells can break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Implementation targets from RTL to placed database
+# flow.mk  Implementation targets from RTL to GDS
 # ============================================================================
 
 # Work area, thread count and the database that later steps read
@@ -27,19 +27,46 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 # Each ORFS stage writes its own database under $(FLOW_RESULTS), and make
 # restarts from the first one whose inputs changed.
-.PHONY: synth floorplan place flow-check flow-clean
+.PHONY: synth floorplan place cts route finish flow-check flow-clean
 
 STAMP = flow/stamp.sh
-SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/cursa_evb.sdc flow/config.mk
+
+# config.mk is hashed by stage, split at its clock tree, routing and
+# finishing titles, so that a setting restarts only its own stage and those
+# after it.
+CONFIG_FRONT  = $(FLOW_WORK)/stamps/config_front.mk
+CONFIG_CTS    = $(FLOW_WORK)/stamps/config_cts.mk
+CONFIG_ROUTE  = $(FLOW_WORK)/stamps/config_route.mk
+CONFIG_FINISH = $(FLOW_WORK)/stamps/config_finish.mk
+
+define split_config
+@mkdir -p $(FLOW_WORK)/stamps
+@for title in 'Clock tree' 'Routing' 'Finishing'; do \
+  grep -qx "# $$title" flow/config.mk || { echo "flow.mk: no section '$$title' in flow/config.mk"; exit 1; }; \
+done
+@sed '/^# Clock tree$$/,$$d' flow/config.mk > $(CONFIG_FRONT)
+@sed -n '/^# Clock tree$$/,/^# Routing$$/p' flow/config.mk > $(CONFIG_CTS)
+@sed -n '/^# Routing$$/,/^# Finishing$$/p' flow/config.mk > $(CONFIG_ROUTE)
+@sed -n '/^# Finishing$$/,$$p' flow/config.mk > $(CONFIG_FINISH)
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/cursa_evb.sdc $(CONFIG_FRONT)
 FLOORPLAN_INPUTS = $(FLOW_WORK)/stamps/synth.sha flow/outline.mk flow/outline.tcl \
                    flow/l_polygon.sh flow/tracks.tcl flow/scan.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/pin_place.tcl
 PLACE_INPUTS     = $(FLOW_WORK)/stamps/floorplan.sha flow/scan_stitch.tcl \
                    flow/place_finish.tcl flow/fastroute.tcl
+CTS_INPUTS       = $(FLOW_WORK)/stamps/place.sha $(CONFIG_CTS) flow/cts_prepare.tcl \
+                   flow/cts_finish.tcl flow/route_report.tcl
+ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global.tcl \
+                   flow/route_global_report.tcl flow/route_report.tcl
+FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
+                   flow/route_report.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
 OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
 
 synth:
+	$(split_config)
 	STAMP_VARS="$(SYNTH_VARS)" $(STAMP) check $(FLOW_WORK) synth 1 $(SYNTH_INPUTS)
 	$(ORFS) synth
 	$(STAMP) write $(FLOW_WORK) synth
@@ -56,6 +83,27 @@ place: floorplan
 	$(ORFS) place
 	$(STAMP) write $(FLOW_WORK) place
 	$(flow_checks)
+
+# Clock trees, SRAM clock taps and timing repair
+cts: place
+	$(split_config)
+	$(STAMP) check $(FLOW_WORK) cts 4 $(CTS_INPUTS)
+	$(ORFS) cts
+	$(STAMP) write $(FLOW_WORK) cts
+
+# Global route, antenna repair, detailed route and filler
+route: cts
+	$(split_config)
+	$(STAMP) check $(FLOW_WORK) route 5 $(ROUTE_INPUTS)
+	$(ORFS) route
+	$(STAMP) write $(FLOW_WORK) route
+
+# Extraction, final database and report, GDS
+finish: route
+	$(split_config)
+	$(STAMP) check $(FLOW_WORK) finish 6 $(FINISH_INPUTS)
+	$(ORFS) finish
+	$(STAMP) write $(FLOW_WORK) finish
 
 # ============================================================================
 # Checks on the placed database

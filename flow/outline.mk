@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Bounding box and south-west notch in um; the floorplan follows from these
-export OUTLINE_WIDTH  ?= 3040
+export OUTLINE_WIDTH  ?= 3140
 export OUTLINE_HEIGHT ?= 1900
 export NOTCH_WIDTH    ?= 600
 export NOTCH_HEIGHT   ?= 200

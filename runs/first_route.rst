@@ -1,5 +1,5 @@
 .. ============================================================================
-.. first_route.rst  First clock tree, route and GDS of the whole block
+.. first_route.rst  First clock trees and route of the whole block
 .. ============================================================================
 
 ==========================================
@@ -8,8 +8,8 @@ First route of the whole block
 
 Run route1 took the placed database of run place4 (RTL of commit cb6e928,
 110,787 cells) through the clock trees, timing repair, global route, antenna
-repair, detailed route, filler and GDS. The placed work area was copied, and
-the content stamps kept synthesis, floorplan and placement::
+repair and detailed route. The placed work area was copied, and the content
+stamps kept synthesis, floorplan and placement::
 
    stamp.sh: synth inputs unchanged, results kept
    stamp.sh: floorplan inputs unchanged, results kept
@@ -207,14 +207,39 @@ route parasitics, and setup is 2.6 ns worse than after the tree.
 5 Detailed route and finishing
 ==============================
 
-DETAILED_ROUTE_RESULTS
+Detailed routing ended with no violations after 1 h 23 min of routing,
+behind 13 minutes of pin access, at a peak of 6.4 GB::
+
+   [INFO DRT-0199]   Number of violations = 36345.    (0th iteration)
+   [INFO DRT-0199]   Number of violations = 8333.     (1st)
+   [INFO DRT-0199]   Number of violations = 7177.     (2nd)
+   [INFO DRT-0199]   Number of violations = 150.      (3rd)
+   [INFO DRT-0199]   Number of violations = 6.        (4th)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 7557391 um.
+   Total number of vias = 922506.
+
+The wire lies on Metal2 (1.70 m), Metal3 (2.75 m), Metal4 (1.31 m) and Metal5
+(1.80 m). The antenna check after detailed routing found 24 violations on
+nets that the router had laid differently from the global route, and the
+repair added 33 diodes and routed again::
+
+   [INFO GRT-0012] Found 24 antenna violations.
+   [INFO GRT-0015] Inserted 33 diodes.
+
+Each such round repeats the router's pin access and its first passes. The
+rounds after detailed routing, the filler, the extraction and final report,
+and the GDS had not ended when this record was written, so the final DRC and
+antenna counts, the extracted timing and the layout picture of the routed
+design are not in it.
 
 6 Results
 =========
 
 The figures at each stage are given below (setup at the slow corner, hold at
-both; placement parasitics after the tree, global route parasitics after
-global route, extracted parasitics at the end).
+both; placement parasitics up to the tree, global route parasitics after
+global route). The slack of the routed design was not extracted.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +294,16 @@ global route, extracted parasitics at the end).
      - 0
      - 
      - 0
-DRT_ROWS
+   * - Detailed route
+     - 1 h 36 min
+     - 6.4 GB
+     - 33 diodes
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 24, repaired
 
 The 4,937 clock cells are 3,820 ``sg13g2_buf_16`` of the trees, 1,095 dummy
 loads that the tree builder adds to balance its clusters, the 13 balance
@@ -277,8 +311,7 @@ buffers of ``axi_clk`` and the 9 SRAM clock buffers. Setup at the fast corner
 was 2.332 ns after the tree and 1.543 ns at global route. At global route the
 two trees' means differ by -0.122 ns (slow) and -0.021 ns (fast), and the
 SRAM clock pins lead the mean register clock by 0.36 to 0.95 ns at the slow
-corner, since the taps were chosen on placement parasitics and some hang on
-wires several hundred micrometres long.
+corner, since the taps were chosen on placement parasitics.
 
 7 Notes for the next run
 ========================
@@ -286,8 +319,8 @@ wires several hundred micrometres long.
 The RTL of the matcher changed in the working tree while this run was under
 way. A stage started with ``make -o place`` skips the content stamps, and
 ORFS then goes by the files' dates and began synthesis again in the route
-work area. It was stopped before anything but the canonical RTLIL was
-written. The route and finishing stages were then run as ORFS step targets
+work area. It was stopped after it had rewritten the canonical RTLIL and two
+synthesis logs, and the netlist and every database were left as they were. The route and finishing stages were then run as ORFS step targets
 (``do-route``, ``do-finish``, ``do-gds``) on the databases of this run, each
 behind the same stamp check that ``make route`` and ``make finish`` do.
 
