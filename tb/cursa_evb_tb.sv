@@ -1094,6 +1094,38 @@ module cursa_evb_tb;
         add_crossing_hits(x, 1, 32'hFFFF_FFFF);
     end
     wait_crossing(first + 1210);
+    tie_sweep();
+  endtask
+
+  // Pairs of hits at one coarse time in every group, for every ordered pair
+  // of its channels, whose fine times first differ in each bit in turn, with
+  // the later channel holding the earlier hit. Eight windows cover them.
+  task automatic tie_sweep();
+    longint x;
+    longint y;
+    wait_idle();
+    x = now_crossing() + 4;
+    y = x;
+    for (int position = 0; position < 5; position++)
+      for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+          if (a != b) begin
+            for (int g = 0; g < 8; g++) begin
+              int upper;
+              int early;
+              int late;
+              upper = random_below(1 << (4 - position)) << (position + 1);
+              early = upper | random_below(1 << position);
+              late = upper | (1 << position) | random_below(1 << position);
+              add_hit(4 * g + a, y, late, random_range(1, 255));
+              add_hit(4 * g + b, y, early, random_range(1, 255));
+            end
+            y++;
+          end
+    for (int k = 0; k < 8; k++)
+      add_trigger(x + model.regs.offset + 8 * k, k % 3);
+    wait_crossing(x + model.regs.offset + 80);
+    wait_idle();
   endtask
 
   // Triggers that find the matcher idle, hits at the window start and one
@@ -1478,17 +1510,19 @@ module cursa_evb_tb;
 
     // Reset pulses shorter than a cycle in test mode, while a large event
     // streams through the merge tree: every register returns to its reset
-    // value at once, and the next event comes out clean
-    for (int k = 0; k < 3; k++) begin
+    // value at once, and the next event comes out clean. The last three
+    // events come from groups 0 to 2 alone, so that the link from their
+    // region node carries a word in every cycle of the stream.
+    for (int k = 0; k < 6; k++) begin
       wait_idle();
       x = now_crossing() + 4;
       for (longint y = x; y < x + 8; y++)
-        add_crossing_hits(y, 12, 32'hFFFF_FFFF);
-      add_trigger(x + model.regs.offset + 2, k);
+        add_crossing_hits(y, 12, k < 3 ? 32'hFFFF_FFFF : 32'h0000_0FFF);
+      add_trigger(x + model.regs.offset + 2, k % 3);
       wait_crossing(x + model.regs.offset + 2);
       while (model.current < 0)
         @(posedge clk);
-      wait_cycles(5 + 7 * k);
+      wait_cycles(k < 3 ? 5 + 7 * k : 3 * k);
       @(negedge clk);
       test_mode = 1;
       core_reset_pulse();
@@ -2067,7 +2101,21 @@ module cursa_evb_tb;
   endtask
 
   // Random configuration, traffic, triggers and stream
-  task automatic test_random();
+  task automatic test_random(int seed);
+    cycle_limit = 120000;
+    random_round();
+
+    // A second round from a seed of its own, after a core reset that
+    // empties the buffers, because the new orbit would place the hits
+    // still held from the first round in its future
+    wait_idle();
+    core_reset(6);
+    wait_cycles(8);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed + 16) * 64'h0000_0100_0000_01B3);
+    random_round();
+  endtask
+
+  task automatic random_round();
     longint first;
     longint x;
     longint finish;
@@ -2077,7 +2125,6 @@ module cursa_evb_tb;
     int     orbit;
     int     burst_channel;
     int     burst_left;
-    cycle_limit = 60000;
     offset = random_range(0, 150);
     width = random_below(8) == 0 ? 0 : random_range(1, 30);
     latency = random_range(1, 50);
@@ -2207,7 +2254,7 @@ module cursa_evb_tb;
       "overlap":      test_overlap();
       "errors":       test_errors();
       "backpressure": test_backpressure();
-      "random":       test_random();
+      "random":       test_random(seed);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
