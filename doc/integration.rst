@@ -59,7 +59,7 @@ The pins lie on the edges below. Coordinates are those of the bounding box.
      - ``ch_data``, ``ch_valid``, ``ch_ready``, channel 0 westmost, each
        channel's 25 data bits then valid and ready
      - Metal2, the widest multiple of the 0.48 um track pitch that fits
-       (2.88 um in the 3040 um outline), west of 86.4% of the width
+       (2.88 um in the 3140 um outline), west of 86.4% of the width
    * - South, east of the notch
      - ``fc_trigger``, ``fc_bcr``, ``fc_ecr``
      - 4.8 um apart, west of 86.4% of the width

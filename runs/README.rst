@@ -154,3 +154,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - not measured
      - placement_trial.rst
+   * - route1
+     - cb6e928 netlist
+     - detailed route (log; stopped in the antenna reroute before the database was written)
+     - -7.80 at global route
+     - -34,564
+     - -0.459 at global route
+     - 0
+     - 0 router violations
+     - not measured
+     - first_route.rst

@@ -229,10 +229,15 @@ repair added 33 diodes and routed again::
    [INFO GRT-0015] Inserted 33 diodes.
 
 Each such round repeats the router's pin access and its first passes. The
-rounds after detailed routing, the filler, the extraction and final report,
-and the GDS had not ended when this record was written, so the final DRC and
-antenna counts, the extracted timing and the layout picture of the routed
-design are not in it.
+run was stopped in the pin access of that second routing, 40 minutes in,
+before the stage wrote its database: the routed result with no violations
+exists only in the log, and ``5_2_route.odb``, the filler, the extraction,
+the final report and the GDS were not made. The final DRC and antenna counts,
+the extracted timing and the layout picture of the routed design are
+therefore not in this record. The ORFS route stage writes nothing between
+the first detailed route and the end of the antenna rounds; the next run
+should save the database after the first detailed route, so that an
+interrupted antenna round does not cost the 1 h 36 min of routing.
 
 6 Results
 =========

@@ -252,6 +252,9 @@ VDD = [
   ["TopMetal1",  3015.18,    75.6], ["TopMetal1",  3015.18,   226.8], ["TopMetal1",  3015.18,   378.0], ["TopMetal1",  3015.18,   529.2],
   ["TopMetal1",  3015.18,   680.4], ["TopMetal1",  3015.18,   831.6], ["TopMetal1",  3015.18,   982.8], ["TopMetal1",  3015.18,  1134.0],
   ["TopMetal1",  3015.18,  1285.2], ["TopMetal1",  3015.18,  1436.4], ["TopMetal1",  3015.18,  1587.6], ["TopMetal1",  3015.18,  1738.8],
+  ["TopMetal1",  3090.78,    75.6], ["TopMetal1",  3090.78,   226.8], ["TopMetal1",  3090.78,   378.0], ["TopMetal1",  3090.78,   529.2],
+  ["TopMetal1",  3090.78,   680.4], ["TopMetal1",  3090.78,   831.6], ["TopMetal1",  3090.78,   982.8], ["TopMetal1",  3090.78,  1134.0],
+  ["TopMetal1",  3090.78,  1285.2], ["TopMetal1",  3090.78,  1436.4], ["TopMetal1",  3090.78,  1587.6], ["TopMetal1",  3090.78,  1738.8],
 ]
 VSS = [
   ["TopMetal1",    12.86,   302.4], ["TopMetal1",    12.86,   453.6], ["TopMetal1",    12.86,   907.2], ["TopMetal1",    12.86,  1058.4],
@@ -373,5 +376,11 @@ VSS = [
   ["TopMetal1",  2901.78,  1814.4], ["TopMetal1",  2977.38,   151.2], ["TopMetal1",  2977.38,   302.4], ["TopMetal1",  2977.38,   453.6],
   ["TopMetal1",  2977.38,   604.8], ["TopMetal1",  2977.38,   756.0], ["TopMetal1",  2977.38,   907.2], ["TopMetal1",  2977.38,  1058.4],
   ["TopMetal1",  2977.38,  1209.6], ["TopMetal1",  2977.38,  1360.8], ["TopMetal1",  2977.38,  1512.0], ["TopMetal1",  2977.38,  1663.2],
-  ["TopMetal1",  2977.38,  1814.4],
+  ["TopMetal1",  2977.38,  1814.4], ["TopMetal1",  3052.98,   151.2], ["TopMetal1",  3052.98,   302.4], ["TopMetal1",  3052.98,   453.6],
+  ["TopMetal1",  3052.98,   604.8], ["TopMetal1",  3052.98,   756.0], ["TopMetal1",  3052.98,   907.2], ["TopMetal1",  3052.98,  1058.4],
+  ["TopMetal1",  3052.98,  1209.6], ["TopMetal1",  3052.98,  1360.8], ["TopMetal1",  3052.98,  1512.0], ["TopMetal1",  3052.98,  1663.2],
+  ["TopMetal1",  3052.98,  1814.4], ["TopMetal1",  3128.58,   151.2], ["TopMetal1",  3128.58,   302.4], ["TopMetal1",  3128.58,   453.6],
+  ["TopMetal1",  3128.58,   604.8], ["TopMetal1",  3128.58,   756.0], ["TopMetal1",  3128.58,   907.2], ["TopMetal1",  3128.58,  1058.4],
+  ["TopMetal1",  3128.58,  1209.6], ["TopMetal1",  3128.58,  1360.8], ["TopMetal1",  3128.58,  1512.0], ["TopMetal1",  3128.58,  1663.2],
+  ["TopMetal1",  3128.58,  1814.4],
 ]

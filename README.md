@@ -16,45 +16,62 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 The design is **not signed off**. The table gives each target of the
 specification against its measured figure, the run and commit that made it,
 and whether it is met. Placed figures use placement parasitics and ideal
-clocks; nothing has been routed yet.
+clocks at the slow corner. The routed run (route1) carries the netlist of an
+earlier commit, from before the matcher's timing rework.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock | 8.3167 ns (120.24 MHz), slow corner | placed WNS -10.73 ns, TNS -51,729 ns | place4, cb6e928 | open: matcher paths from the group state into marks and queue entries |
-| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place4, cb6e928 | open with the core clock |
-| Uncertainty, derate | 0.25 ns setup, 0.05 ns hold, 5% | in the SDC; sign-off early check passes | early, cb6e928 | met in constraints |
-| Port delays | ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; early check passes | early, cb6e928 | met in constraints |
-| Hold at fast and slow corners | no violation | not measured (no clock tree yet) | | open |
-| Utilization | 50% at RTL freeze | 51.3% of the placeable L | place4, cb6e928 | met (RTL not frozen) |
-| Outline | L about 1.6 times as wide as tall | 3040 by 1900 um, notch 600 by 200 um | place4 | met |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, place4 | met |
-| Routing layers, grid | Metal1 to Metal5; grid on Metal5 and TopMetal1 | Metal5 top, supply pins on TopMetal1 | floorplan check, place4 | met |
+| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS -1.12 ns, TNS -4.6 ns (39 endpoints; one path at -1.12, the rest -0.41 or better); flow mode, with the scan enable free, -1.73 ns | place7, 2970929 | open: the matcher's overflow test into the end marker's flag, fence tests and read addresses |
+| Core clock, after the tree | as above | flow mode WNS -1.58 ns, TNS -5,722 ns after a repair of 3000 moves (placement not timing-driven) | cts6, 39340a8 | open |
+| Core clock, routed | as above | WNS -7.80 ns at global route, repair after the tree bounded | route1, cb6e928 netlist | open; not rerun on the reworked matcher |
+| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place7 | open with the core clock |
+| Uncertainty, derate, port delays | 0.25 / 0.05 ns, 5%; ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; sign-off early check passes | early, cb6e928 | met in constraints |
+| Hold at fast and slow corners | no violation | +0.049 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts6, route1 | open |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means -0.041 ns slow, +0.048 ns fast; SRAM pins 0.75 to 0.85 ns early; 0.85 ns spread inside clk | route1 (clock tree) | open: skew inside clk |
+| Utilization | 50% at RTL freeze | 53.0% of the placeable L | place7, 2970929 | within the 45 to 55% band; RTL not frozen |
+| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place7 | met (ratio 1.65) |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place7 | met |
+| Routing | no overflow, no DRC | overflow 0; detailed route ended with 0 violations; 24 antennas after it, repaired, and the second routing was stopped before the stage wrote its database | route1 | open: no routed database or GDS exists |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 92,233 logic cells in the synthesis report, counted as the size check counts | place4, cb6e928 | under the bar, three times the plan; the specification's limit of 64,000 planned cells is twice the requirements' figure (listed in `signoff/pending`) |
-| Readout rate | at least 250 words per kcycle | 250 | bench, 66a8919 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 66a8919 | met |
-| First-hit latency | at most 13 cycles | 13 in ten passing runs; 26 with one channel dense in hits up to the window start | bench, 66a8919 | open |
-| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, 66a8919 | open |
-| Mutants | 85% of 30, 70% of 20 in control | 70% of 30, 65% of 20 at 6b0b862; not judged now, since two runs fail | mutants | open |
-| Coverage, gate-level simulation, equivalence, crossings, DRC, LVS | pass | not run | | open |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 102,286 logic cells, counted as the size check counts | size, 39340a8 | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, ad2c83a | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, ad2c83a | met |
+| First-hit latency | at most 13 cycles | 13 in ten passing runs; 17 with one channel writing a hit every cycle up to the window start | bench, ad2c83a | open |
+| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, ad2c83a | open |
+| Coverage | 90% of lines and branches | 1024 of 1024 lines, 405 of 405 branches over the ten passing runs | coverage, bbf3bc8 | not judged while two runs fail |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 17 of 20 over the ten passing runs | mutants, bbf3bc8 | open |
+| Sign-off on the placed views | pass | size fails; crossings, structure, macros, grid, placement, equiv and rtl pass | placed views of cb6e928 | open |
+| Scan shift, unknown outputs, pins, clock trees | own scripts pass | pass on the placed and clock-tree databases; each fails on its bad input | placed and tree views of cb6e928 | open on the final database |
+| Gate-level simulation, layout checks, DRC, LVS, power | pass | not run | | open |
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
 the self-checking testbench with its reference model, the constraints of the
-three modes, the flow through detailed placement on the L outline, and the CI
-checks. Open: timing of the matcher groups after placement; two bench runs
-that fail on the RTL and stand in `signoff/pending` with their figures (a
-first hit of 26 cycles when one channel is dense in hits up to the window
-start, because the idle discard of one head a cycle a group falls behind; an
-idle cycle within an event and a rewind of 12 cycles under two loaded
-channels of one group); the mutant check, which needs every run passing; the
-clock trees, routing, the layout checks and everything after them.
+three modes, the flow from RTL to GDS with its own hooks (clock trees with
+early SRAM clocks and balanced trees, repair, global and detailed routing,
+antenna repair, filler), the sign-off configuration for the full run, the
+project's own scripts, and the CI checks.
+
+Open: timing of the matcher (one path of the overflow test at -1.12 ns placed,
+the rest within -0.41 ns); the logic cell count above the size bar after the
+matcher's timing rework; two bench runs that fail on the RTL and stand in
+`signoff/pending` with their figures (a first hit of 17 cycles when one
+channel writes a hit every cycle up to the window start, because one read a
+cycle a group only keeps pace with that channel; an idle cycle within an
+event and a rewind of 12 cycles under two loaded channels of one group);
+coverage and mutants, which need every run passing; the routed and final
+views of the reworked netlist and every check on them.
 
 Known weaknesses: after a rewind a group may leave up to 2 idle cycles within
-an event (found by a cycle model of the read port; the overlap run sees one); a
-readout stall longer than about half an orbit is outside the specification;
-the wide east strip of the grown outline draws the logic of groups 2, 5 and 7
-and the trigger unit away from their SRAMs (the run record "Placement trials", section 3).
+an event (found by a cycle model of the read port; the overlap run sees one).
+Three bench variants, kept outside the committed runs, fail on the RTL: an
+idle cycle within an event with consecutive-crossing triggers and sparse hits
+on three channels; a first hit of 14 cycles with two dense in-window channels
+in one group; and hits written after a window's fence taken into that event
+out of time order. A readout stall longer than about half an orbit is outside
+the specification. The clk tree spreads 0.85 ns, because the tree builder
+routes branches across the SRAM rows. An upset of one channel's copy of the
+send and close can corrupt that channel's part of up to two events.
 
 ## Using the repository
 
@@ -62,27 +79,36 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs `signoff run signoff/cursa_evb.toml --only lock,design,bench`, takes
-the design through synthesis, floorplan, power grid, pin placement and global
-placement with the flow's own checks, runs `signoff run --early` on the placed
-database, and holds the placed design to the floorplan rules with
-`scripts/floorplan_check.py`.
+It runs `signoff run signoff/cursa_evb.toml --only
+lock,design,bench,coverage,mutants`, takes the design through synthesis,
+floorplan, power grid, pin placement and placement with the flow's own checks,
+runs `signoff run --early` on the placed database, and runs the project's
+floorplan check, pin report and unknown-output simulation, each on the real
+views and on a bad input that must fail.
 
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis into `build/cursa_evb/results/1_2_yosys.v` |
 | `make floorplan` | L outline, scan flip-flops, SRAMs, keep-outs, power grid and pins |
-| `make place` | Global placement, scan chains, repair and legal placement, then the flow checks |
+| `make place` | Timing-driven placement, scan chains, repair and legal placement, then the flow checks |
+| `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
+| `make route` | Global route with antenna repair, detailed route |
+| `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
+| `make signoff` | `make finish`, the whole `signoff run`, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
-redone only when the content of its inputs changes (`flow/stamp.sh`).
+redone only when the content of its inputs changes (`flow/stamp.sh`). A run
+of `make signoff` has not yet been made from a clean checkout; the stages
+took 10 minutes (synthesis), 2 (floorplan), 25 (placement), 12 to 40 (clock
+tree and repair), 20 (global route) and 96 (detailed route) in runs place7,
+cts6 and route1.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
-KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs
-Debian's `rumur`.
+Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
+`make model` needs Debian's `rumur`.
 
 ## Documents
 
