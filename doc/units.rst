@@ -379,12 +379,17 @@ time is ``L`` or more is bad. Each word also carries a below-threshold flag,
 set when it is read while no window is tracked, so that the idle discard needs
 no test. The window store keeps each window's end and the time half an orbit
 after its start, both reduced modulo ``L`` when the window arrives, and the
-tester compares with three comparators side by side. When a window
+tester compares with three comparators side by side. A window that will reach
+an idle group is written into the current slot one cycle before it arrives,
+from the window bus ahead of the input register, so the arrival test and the
+repair both use the current slot's bounds. When a window
 arrives at an idle group, the four heads are tested in the arrival cycle and
 each channel's tester then repairs its other held words one a cycle; a word
 still waiting for repair is not used. The tester's mode (arrival, idle,
-repair) and bounds come from registers of its own channel, loaded from the
-group's next state. With nothing to repair it compares the head with the idle
+repair) and its choice between the current window's bounds and the idle
+threshold come from registers of its own channel, loaded from the group's
+next state. Each channel's discard uses the channel's own copy of the
+tracked flag. With nothing to repair it compares the head with the idle
 threshold of the cycle before. The select reads flags only. Words with
 a double error, and words decoded while no window is tracked, carry
 ``reached`` for every window, which can only take a mark early.
@@ -463,14 +468,17 @@ Rules, applied every cycle:
 10. **Overflow.** The group keeps the earliest and latest coarse time it has
     dropped. While a window is current, the earliest is raised to the
     current start once the start has passed it (to the idle threshold while
-    no window is tracked), so the range never spans half an orbit. An end
+    no window is tracked), so the range never spans half an orbit. Each bound
+    also keeps its time plus half an orbit, reduced modulo ``L``, so that the
+    reach tests are plain compares. An end
     marker has its overflow flag set when the window overlaps that range.
 11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
     registered at the matcher's input, and so is the window bus (valid,
     start, width, complete and the idle threshold), which adds one cycle to
     the first-hit pipeline. A copy of ``orbit`` one cycle old serves the
-    decode's time test, the offset and the overflow range; the window bus's
-    reduction uses the port value. ``write_pointer`` is registered twice: reads use
+    decode's time test, the offset and the reduction of the idle threshold,
+    made after the input register; the reductions of the window bus and of
+    the drop time use the port value. ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
 

@@ -84,6 +84,9 @@ export SCAN_NO_END           = *_reset.* *_sync.*
 
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
+# Moves of the functional setup repair after detailed placement
+export PLACE_SETUP_REPAIR_ITERATIONS = 500
+
 # ============================================================================
 # Clock tree
 # ============================================================================

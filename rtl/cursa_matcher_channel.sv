@@ -23,11 +23,6 @@ module cursa_matcher_channel #(
   input  logic                    done_all,
   input  logic                    winner,
   input  logic                    discard,
-  input  logic [11:0]             arrive_start,
-  input  logic [11:0]             arrive_end,
-  input  logic                    arrive_end_wrap,
-  input  logic [11:0]             arrive_half,
-  input  logic                    arrive_half_wrap,
   input  logic [11:0]             current_start,
   input  logic [11:0]             current_end,
   input  logic                    current_end_wrap,
@@ -70,6 +65,7 @@ module cursa_matcher_channel #(
   output logic                    safe,
   output logic                    head_after,
   output logic [2:0]              held_count,
+  output logic                    tracked,
   output logic                    upset
 );
 
@@ -185,24 +181,25 @@ module cursa_matcher_channel #(
   // group's next state, so no group-wide decision reaches it in the cycle
   // it is used. A single upset in a copy lasts one cycle.
   logic [OPEN_WINDOWS-1:0] active;
+  logic                    arrive_next;
   logic                    test_arrive;
   logic                    test_idle;
-  logic                    bound_arrive;
   logic                    bound_threshold;
-  logic                    stop_arrive;
 
-  // Separate copies select the tester's bounds, so each drives few loads
+  assign arrive_next = win_valid && !active_next[0];
+
   cursa_pipe #(
-    .WIDTH  (OPEN_WINDOWS + 3),
+    .WIDTH  (OPEN_WINDOWS + 1),
     .STAGES (1)
   ) u_mode (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({active_next, {3{win_valid && !active_next[0]}}}),
-    .q     ({active, test_arrive, bound_arrive, stop_arrive})
+    .d     ({active_next, arrive_next}),
+    .q     ({active, test_arrive})
   );
 
   assign test_idle = !active[0] && !test_arrive;
+  assign tracked   = active[0];
 
   // ==========================================================================
   // Head
@@ -314,7 +311,6 @@ module cursa_matcher_channel #(
   // compares the head with the idle threshold.
   logic       stale_found;
   logic       threshold_mode;
-  logic [1:0] stale_index;
   logic [3:0] stale_select;
   logic [3:0] behind_select;
   logic [3:0] test_select;
@@ -323,18 +319,6 @@ module cursa_matcher_channel #(
   logic       test_reached;
   logic       test_reached_next;
   logic       test_wrapped;
-
-  // First stale word, counted from the head, else the head itself. Free
-  // entries keep their stale bit clear, so the group sees a repair from the
-  // stale bits alone.
-  always_comb begin
-    stale_index = head_copy;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (entry[head_copy + 2'(k)].stale) begin
-        stale_index = head_copy + 2'(k);
-      end
-    end
-  end
 
   // Idle, a head that is known to lie below the threshold is discarded, and
   // the tester moves on to the word behind it, so a discard every cycle
@@ -345,9 +329,7 @@ module cursa_matcher_channel #(
 
   assign discard_idle = head_present && (below_known || head.below);
   assign behind_select = {head_select[2:0], head_select[3]};
-  assign test_select   = test_arrive ? head_select
-                       : test_idle ? (discard_idle ? behind_select : head_select)
-                       : stale_select;
+  assign test_select   = test_arrive ? head_select : stale_select;
 
   // The head's time comes from the head register's own select, so the
   // arrival test does not wait for the idle discard
@@ -361,8 +343,7 @@ module cursa_matcher_channel #(
   always_comb begin
     other_time = 12'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      stale_select[i] = stale_index == 2'(i);
-      other_time      = other_time | ({12{other_select[i]}} & entry[i].hit[24:13]);
+      other_time = other_time | ({12{other_select[i]}} & entry[i].hit[24:13]);
     end
   end
 
@@ -370,36 +351,21 @@ module cursa_matcher_channel #(
 
   assign test_write = test_arrive ? head_present : (active[0] && stale_found);
 
-  // Bounds: the arriving window, the threshold, or the current window
+  // Bounds: the threshold or the current window. A window arriving at an
+  // idle group is already in the current slot.
   logic [11:0] channel_start;
-  logic [11:0] channel_end;
-  logic        channel_end_wrap;
   logic [11:0] channel_half;
   logic        channel_half_wrap;
 
-  always_comb begin
-    if (bound_arrive) begin
-      channel_start     = arrive_start;
-      channel_half      = arrive_half;
-      channel_half_wrap = arrive_half_wrap;
-    end else if (bound_threshold) begin
-      channel_start     = threshold;
-      channel_half      = threshold_half;
-      channel_half_wrap = threshold_half_wrap;
-    end else begin
-      channel_start     = current_start;
-      channel_half      = current_half;
-      channel_half_wrap = current_half_wrap;
-    end
-    channel_end      = stop_arrive ? arrive_end : current_end;
-    channel_end_wrap = stop_arrive ? arrive_end_wrap : current_end_wrap;
-  end
+  assign channel_start     = bound_threshold ? threshold : current_start;
+  assign channel_half      = bound_threshold ? threshold_half : current_half;
+  assign channel_half_wrap = bound_threshold ? threshold_half_wrap : current_half_wrap;
 
   cursa_window_test u_test (
     .hit_time         (test_time),
     .start            (channel_start),
-    .stop             (channel_end),
-    .stop_wrap        (channel_end_wrap),
+    .stop             (current_end),
+    .stop_wrap        (current_end_wrap),
     .half             (channel_half),
     .half_wrap        (channel_half_wrap),
     .in_window        (test_in_window),
@@ -516,13 +482,64 @@ module cursa_matcher_channel #(
     end
   end
 
+  logic threshold_next;
+
+  assign threshold_next = !(active_next[0] && stale_found_next);
+
+  // First stale word counted from the head, else the head itself, kept in a
+  // register so that the search stays out of the tester's path. Free
+  // entries keep their stale bit clear, so the group sees a repair from the
+  // stale bits alone. The choices with and without a pop are formed first,
+  // and the pop and the close pick one last.
+  function automatic logic [4:0] first_stale(
+    input logic [3:0] stale_bits,
+    input logic [1:0] from
+  );
+    logic [4:0] result;
+    result = 5'd0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (stale_bits[from + 2'(k)]) begin
+        result = {1'b1, 4'd1 << (from + 2'(k))};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [3:0] stale_stay;
+  logic [3:0] stale_step;
+  logic [4:0] stale_first_stay;
+  logic [4:0] stale_first_step;
+  logic [4:0] stale_first;
+  logic [3:0] stale_select_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      stale_stay[i] = (push && write_select[i]) ? pushed.stale : updated[i].stale;
+      stale_step[i] = (push && write_select[i]) ? pushed.stale
+                    : (updated[i].stale && !head_select[i]);
+    end
+  end
+
+  assign stale_first_stay  = first_stale(stale_stay, head_copy);
+  assign stale_first_step  = first_stale(stale_step, head_copy + 2'd1);
+  assign stale_first       = queue_close ? 5'd0 : (pop ? stale_first_step : stale_first_stay);
+  assign stale_select_next = stale_first[4] ? stale_first[3:0] : head_select_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_select <= 4'b0001;
+    end else begin
+      stale_select <= stale_select_next;
+    end
+  end
+
   cursa_pipe #(
     .WIDTH  (2),
     .STAGES (1)
   ) u_threshold_mode (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({2{!(active_next[0] && stale_found_next)}}),
+    .d     ({threshold_next, threshold_next && !arrive_next}),
     .q     ({threshold_mode, bound_threshold})
   );
 
@@ -711,11 +728,11 @@ module cursa_matcher_channel #(
   // At the fence, or empty before the fence is kept: the read pointer has
   // reached it. Registered from the next values, which keeps the compare
   // out of the select.
-  logic at_write;
-  logic at_fence_next;
+  logic       at_fence_next;
+  logic [6:0] fence_target;
 
-  assign at_write      = read_pointer_next == write_pointer_next;
-  assign at_fence_next = (!pointer_close && fence_hold) ? (read_pointer_next == fence_next) : at_write;
+  assign fence_target  = (!pointer_close && fence_hold) ? fence_next : write_pointer_next;
+  assign at_fence_next = read_pointer_next == fence_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -50,24 +50,6 @@ module cursa_matcher_group #(
   // Time arithmetic
   // ==========================================================================
 
-  // a has reached b: (a - b) mod L below L/2
-  function automatic logic has_reached(
-    input logic [11:0] a,
-    input logic [11:0] b,
-    input logic [11:0] half,
-    input logic [12:0] half_less
-  );
-    logic [12:0] difference;
-    logic        result;
-    difference = {1'b0, a} - {1'b0, b};
-    if (difference[12]) begin
-      result = $signed(difference) < $signed(half_less);
-    end else begin
-      result = difference[11:0] < half;
-    end
-    return result;
-  endfunction
-
   // a below b, unsigned, as a balanced tree of (below, equal) pairs, so the
   // depth grows with the log of the width instead of a ripple through it
   function automatic logic less_than(
@@ -89,6 +71,20 @@ module cursa_matcher_group #(
       end
     end
     return below[0];
+  endfunction
+
+  // a has reached b, with b plus half an orbit reduced modulo L and its wrap
+  // bit on top: a lies in [b, b + L/2) modulo L
+  function automatic logic has_reached(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [12:0] b_half
+  );
+    logic below_b;
+    logic below_half;
+    below_b    = less_than(18'(a), 18'(b));
+    below_half = less_than(18'(a), 18'(b_half[11:0]));
+    return b_half[12] ? (!below_b || below_half) : (!below_b && below_half);
   endfunction
 
   // x in [start, stop) modulo L, stop already reduced
@@ -174,17 +170,16 @@ module cursa_matcher_group #(
     input logic [11:0] length
   );
     logic [12:0] sum;
-    logic [11:0] excess;
+    logic [12:0] excess;
     logic        wrap;
     sum    = {1'b0, a} + {1'b0, b};
-    excess = sum[11:0] - length;
-    wrap   = sum >= {1'b0, length};
-    return {wrap, wrap ? excess : sum[11:0]};
+    excess = sum - {1'b0, length};
+    wrap   = !excess[12];
+    return {wrap, wrap ? excess[11:0] : sum[11:0]};
   endfunction
 
   logic [12:0]             win_end;
   logic [12:0]             win_half;
-  logic [12:0]             idle_half;
   logic                    bus_valid;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
@@ -193,11 +188,9 @@ module cursa_matcher_group #(
   logic                    bus_half_wrap;
   logic [OPEN_WINDOWS-1:0] bus_complete;
   logic [11:0]             bus_threshold;
-  logic [12:0]             bus_threshold_half;
 
   assign win_end   = reduced_sum(win_start, {4'd0, win_width}, orbit);
   assign win_half  = reduced_sum(win_start, half_orbit, orbit);
-  assign idle_half = reduced_sum(idle_threshold, half_orbit, orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +202,6 @@ module cursa_matcher_group #(
       bus_half_wrap      <= 1'b0;
       bus_complete       <= '0;
       bus_threshold      <= 12'd0;
-      bus_threshold_half <= 13'd0;
     end else begin
       bus_valid          <= win_valid;
       bus_start          <= win_start;
@@ -219,7 +211,6 @@ module cursa_matcher_group #(
       bus_half_wrap      <= win_half[12];
       bus_complete       <= win_complete;
       bus_threshold      <= idle_threshold;
-      bus_threshold_half <= idle_half;
     end
   end
 
@@ -322,15 +313,22 @@ module cursa_matcher_group #(
     .send_hit       (store_send_hit)
   );
 
-  assign store_send   = store_close || store_send_hit;
-  assign store_arrive = bus_valid ? (store_close ? tracked_last : free_first) : '0;
+  logic store_idle_next;
+  logic store_early;
+
+  assign store_send      = store_close || store_send_hit;
+  assign store_arrive    = bus_valid ? (store_close ? tracked_last : free_first) : '0;
+  assign store_idle_next = bus_valid ? 1'b0 : (store_close ? !active[1] : !active[0]);
+  assign store_early     = win_valid && store_idle_next;
 
   // ==========================================================================
   // Window store
   // ==========================================================================
 
   // Each window keeps its start, its end and the time half an orbit after
-  // its start, both reduced modulo L with a bit for the wrap
+  // its start, both reduced modulo L with a bit for the wrap. A window that
+  // reaches an idle group is written into the current slot from the bus a
+  // cycle early, so the arrival test reads the current slot like a repair.
   logic [OPEN_WINDOWS-1:0][11:0] window_start;
   logic [OPEN_WINDOWS-1:0][11:0] window_end;
   logic [OPEN_WINDOWS-1:0][11:0] window_half;
@@ -345,6 +343,13 @@ module cursa_matcher_group #(
       window_end_wrap  <= '0;
       window_half_wrap <= '0;
     end else begin
+      if (store_early) begin
+        window_start[0]     <= win_start;
+        window_end[0]       <= win_end[11:0];
+        window_half[0]      <= win_half[11:0];
+        window_end_wrap[0]  <= win_end[12];
+        window_half_wrap[0] <= win_half[12];
+      end
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
         if (store_arrive[p]) begin
           window_start[p]     <= bus_start;
@@ -352,7 +357,7 @@ module cursa_matcher_group #(
           window_half[p]      <= bus_half;
           window_end_wrap[p]  <= bus_end_wrap;
           window_half_wrap[p] <= bus_half_wrap;
-        end else if (store_close && (p < OPEN_WINDOWS - 1)) begin
+        end else if (store_close && (p < OPEN_WINDOWS - 1) && !(store_early && (p == 0))) begin
           window_start[p]     <= window_start[p+1];
           window_end[p]       <= window_end[p+1];
           window_half[p]      <= window_half[p+1];
@@ -367,10 +372,9 @@ module cursa_matcher_group #(
   // Channel testers
   // ==========================================================================
 
-  // Each tester takes its bounds from registers: the bus register for a
-  // window arriving at an idle group, the current window for the repair of
-  // stale words, and the idle threshold of the cycle before otherwise
-  logic [12:0] half_less_orbit;
+  // Each tester takes its bounds from registers: the current window for the
+  // arrival test and the repair of stale words, and the idle threshold of
+  // the cycle before otherwise
   logic [11:0] orbit_q;
   logic [11:0] half_orbit_q;
   logic [11:0] threshold_q;
@@ -378,22 +382,24 @@ module cursa_matcher_group #(
   logic        threshold_half_wrap;
 
   // The orbit length moves only while no window is tracked, so the decode
-  // and the overflow range use a copy one cycle old
-  assign half_orbit_q = {1'b0, orbit_q[11:1]};
+  // and the offset use a copy one cycle old. That copy is as old as the bus
+  // register, so the threshold's half orbit is reduced with it.
+  logic [12:0] threshold_half_next;
+
+  assign half_orbit_q        = {1'b0, orbit_q[11:1]};
+  assign threshold_half_next = reduced_sum(bus_threshold, half_orbit_q, orbit_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_less_orbit     <= 13'd0;
       orbit_q             <= 12'd0;
       threshold_q         <= 12'd0;
       threshold_half      <= 12'd0;
       threshold_half_wrap <= 1'b0;
     end else begin
-      half_less_orbit     <= {1'b0, half_orbit} - {1'b0, orbit};
       orbit_q             <= orbit;
       threshold_q         <= bus_threshold;
-      threshold_half      <= bus_threshold_half[11:0];
-      threshold_half_wrap <= bus_threshold_half[12];
+      threshold_half      <= threshold_half_next[11:0];
+      threshold_half_wrap <= threshold_half_next[12];
     end
   end
 
@@ -562,6 +568,7 @@ module cursa_matcher_group #(
   logic [3:0]        at_fence;
   logic [3:0]        head_after;
   logic [3:0][2:0]   held_count;
+  logic [3:0]        tracked;
   logic [3:0]        discard;
   logic [3:0]        winner;
   logic [3:0]        in_time;
@@ -612,11 +619,6 @@ module cursa_matcher_group #(
       .done_all             (done_all),
       .winner               (winner[c]),
       .discard              (discard[c]),
-      .arrive_start         (bus_start),
-      .arrive_end           (bus_end),
-      .arrive_end_wrap      (bus_end_wrap),
-      .arrive_half          (bus_half),
-      .arrive_half_wrap     (bus_half_wrap),
       .current_start        (window_start[0]),
       .current_end          (window_end[0]),
       .current_end_wrap     (window_end_wrap[0]),
@@ -659,6 +661,7 @@ module cursa_matcher_group #(
       .safe                 (safe[c]),
       .head_after           (head_after[c]),
       .held_count           (held_count[c]),
+      .tracked              (tracked[c]),
       .upset                (channel_upset[c])
     );
   end
@@ -746,11 +749,12 @@ module cursa_matcher_group #(
   end
 
   // The select runs only while a window is tracked, so keep ignores the
-  // idle test of the head
+  // idle test of the head. Each discard takes the tracked flag from its own
+  // channel's copy, which keeps the voter's fanout out of the fetch.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracking ? (stale[c] ? below[c] : early[c])
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c])
                                               : (!bus_valid && below[c])));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
@@ -999,59 +1003,103 @@ module cursa_matcher_group #(
   // start, or the idle threshold, has passed the latest. The earliest is
   // raised to that reference when it lies before it, since every window
   // still to come starts there or later: the range then spans no more
-  // than the lag of the windows behind the drops.
+  // than the lag of the windows behind the drops. Each bound keeps the time
+  // half an orbit after it, reduced modulo L, so that the reach tests need
+  // no subtraction.
   logic        range_valid;
   logic [11:0] range_low;
   logic [11:0] range_high;
+  logic [12:0] range_low_half;
+  logic [12:0] range_high_half;
   logic [11:0] range_reference;
+  logic [12:0] range_reference_half;
   logic [11:0] range_floor;
+  logic [12:0] range_floor_half;
+  logic        range_low_reached;
+  logic [12:0] drop_half_q;
   logic        range_passed;
   logic        range_fresh;
   logic        drop_above;
   logic        drop_below;
 
-  assign range_reference = tracking ? window_start[0] : threshold_q;
-  assign range_passed    = range_valid
-                         && has_reached(range_reference, range_high, half_orbit_q, half_less_orbit)
-                         && (range_reference != range_high);
-  assign range_floor     = has_reached(range_low, range_reference, half_orbit_q, half_less_orbit)
-                         ? range_low : range_reference;
-  assign range_fresh     = drop_valid_q && (!range_valid || range_passed);
-  assign drop_above      = has_reached(drop_time_q, range_high, half_orbit_q, half_less_orbit);
-  assign drop_below      = !has_reached(drop_time_q, range_low, half_orbit_q, half_less_orbit);
+  // The reference takes the tracked flag from a copy of its own
+  logic range_tracking;
+
+  cursa_pipe #(
+    .WIDTH  (1),
+    .STAGES (1)
+  ) u_range_mode (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (active_next[0]),
+    .q     (range_tracking)
+  );
+
+  // Drop time plus half an orbit, reduced with the orbit it came with
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_half_q <= 13'd0;
+    end else begin
+      drop_half_q <= reduced_sum(drop_time, half_orbit, orbit);
+    end
+  end
+
+  assign range_reference      = range_tracking ? window_start[0] : threshold_q;
+  assign range_reference_half = range_tracking ? {window_half_wrap[0], window_half[0]}
+                                               : {threshold_half_wrap, threshold_half};
+  assign range_passed         = range_valid
+                              && has_reached(range_reference, range_high, range_high_half)
+                              && (range_reference != range_high);
+  assign range_low_reached    = has_reached(range_low, range_reference, range_reference_half);
+  assign range_floor          = range_low_reached ? range_low : range_reference;
+  assign range_floor_half     = range_low_reached ? range_low_half : range_reference_half;
+  assign range_fresh          = drop_valid_q && (!range_valid || range_passed);
+  assign drop_above           = has_reached(drop_time_q, range_high, range_high_half);
+  assign drop_below           = !has_reached(drop_time_q, range_low, range_low_half);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_valid <= 1'b0;
-      range_low   <= 12'd0;
-      range_high  <= 12'd0;
+      range_valid     <= 1'b0;
+      range_low       <= 12'd0;
+      range_high      <= 12'd0;
+      range_low_half  <= 13'd0;
+      range_high_half <= 13'd0;
     end else begin
       range_valid <= (range_valid && !range_passed) || drop_valid_q;
       if (range_fresh) begin
-        range_low  <= drop_time_q;
-        range_high <= drop_time_q;
+        range_low       <= drop_time_q;
+        range_high      <= drop_time_q;
+        range_low_half  <= drop_half_q;
+        range_high_half <= drop_half_q;
       end else if (drop_valid_q && drop_above) begin
-        range_low  <= range_floor;
-        range_high <= drop_time_q;
+        range_low       <= range_floor;
+        range_high      <= drop_time_q;
+        range_low_half  <= range_floor_half;
+        range_high_half <= drop_half_q;
       end else if (drop_valid_q && drop_below) begin
-        range_low  <= drop_time_q;
+        range_low       <= drop_time_q;
+        range_low_half  <= drop_half_q;
       end else begin
-        range_low  <= range_floor;
+        range_low       <= range_floor;
+        range_low_half  <= range_floor_half;
       end
     end
   end
 
   // The current window overlaps the range, or the drop not yet in it. The
   // raised lower bound lies at or after the start, so the range overlaps
-  // exactly when that bound lies inside the window.
+  // exactly when that bound lies inside the window. A bound raised to the
+  // start lies inside any filled window. The flag is read only at a close,
+  // while the start is the reference.
   logic window_filled;
   logic overflow;
 
   assign window_filled = window_end_wrap[0] || (window_end[0] != window_start[0]);
   assign overflow      = window_filled
                        && ((range_valid && !range_passed
-                            && in_span(range_floor, window_start[0], window_end[0],
-                                       window_end_wrap[0]))
+                            && (!range_low_reached
+                                || in_span(range_low, window_start[0], window_end[0],
+                                           window_end_wrap[0])))
                            || (drop_valid_q && in_span(drop_time_q, window_start[0],
                                                        window_end[0], window_end_wrap[0])));
 
@@ -1060,33 +1108,30 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // Offset from the current start, low byte: offsets of hits in the window
-  // stay below 256. Every head's offset is formed beside the select, so
-  // the winner only picks one.
-  logic [7:0]      offset_base;
-  logic [7:0]      offset_base_wrap;
-  logic [3:0][7:0] offset;
-  logic [24:0]     winner_hit;
-  logic [1:0]      winner_channel;
-  logic [7:0]      winner_offset;
-  logic [37:0]     hit_payload;
+  // stay below 256
+  logic [7:0]  offset_base;
+  logic [7:0]  offset_base_wrap;
+  logic [24:0] winner_hit;
+  logic        winner_wrapped;
+  logic [1:0]  winner_channel;
+  logic [7:0]  winner_offset;
+  logic [37:0] hit_payload;
 
   assign offset_base      = 8'd0 - window_start[0][7:0];
   assign offset_base_wrap = orbit_q[7:0] - window_start[0][7:0];
 
-  for (genvar c = 0; c < 4; c++) begin : g_offset
-    assign offset[c] = hit[c][20:13] + (wrapped[c] ? offset_base_wrap : offset_base);
-  end
-
   always_comb begin
     winner_hit     = 25'd0;
-    winner_offset  = 8'd0;
+    winner_wrapped = 1'b0;
     winner_channel = 2'd0;
     for (int c = 0; c < 4; c++) begin
       winner_hit     = winner_hit | ({25{winner[c]}} & hit[c]);
-      winner_offset  = winner_offset | ({8{winner[c]}} & offset[c]);
+      winner_wrapped = winner_wrapped | (winner[c] && wrapped[c]);
       winner_channel = winner_channel | ({2{winner[c]}} & 2'(c));
     end
   end
+
+  assign winner_offset = winner_hit[20:13] + (winner_wrapped ? offset_base_wrap : offset_base);
 
   assign hit_payload = {winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
 

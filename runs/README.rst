@@ -164,3 +164,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations
      - not measured
      - first_route.rst
+   * - cts7
+     - 2970929
+     - clock tree and repair
+     - -0.488
+     - -6.1
+     - 0.059 slow, 0.031 fast
+     - not measured
+     - not run
+     - not measured
+     - placement_trial.rst
+   * - place9
+     - this record's commit
+     - detailed placement, timing-driven, setup repair
+     - func 0.00 (worst +0.10); capture -1.71; flow -1.71
+     - func 0.00; capture -7.6; flow -2,357
+     - not run
+     - not measured
+     - not run
+     - 2.16
+     - placement_trial.rst

@@ -301,3 +301,86 @@ then hold repair::
      - -5,722
 
 Not run on these databases: routing and every layout check after it.
+
+8 Run place7 and the repair at placement
+========================================
+
+Run place7 (commit 2970929) has the registered upset count, timing-driven
+placement and the outline widened to 3140 um. It placed at 53.0% of the
+placeable L (2,193,234 um2 of cells over 4,140,777 um2)::
+
+   flow:  tns max -4485.84   wns max -1.73
+   func:  tns max    -4.61   wns max -1.12
+
+In the functional mode 39 endpoints fail. One path, from the group state
+through the overflow test into the end marker's flag (``out_flags[0]`` of
+group 6), reads -1.12 ns; the others are the fence tests, read addresses and
+the group state, all at -0.41 ns or better.
+
+A setup repair of the functional paths on place7's database (scan enable held
+at 0, 500 moves at most, then legal placement) ended at::
+
+   [INFO RSZ-0040] Inserted 49 buffers.
+   [INFO RSZ-0051] Resized 48 instances: 48 up, 0 up match, 0 down, 0 VT
+   wns max -0.43
+   tns max -0.69
+
+The flow now runs that repair after detailed placement (``place_finish.tcl``,
+``PLACE_SETUP_REPAIR_ITERATIONS``), with a margin of 0.1 ns.
+
+Run cts7 takes place7's database (commit 2970929, without the repair at
+placement) through the flow's clock-tree stage: the trees, the early SRAM
+clocks, the balance of the two trees, a setup repair of at most 3000 moves
+and hold repair, in the flow mode with the scan enable free::
+
+   tree slow: setup WNS -2.045 TNS -8013.3, hold WNS -0.864 TNS -132.741 ns
+   tree slow: clk mean 3.449 (3.201 to 4.055, 18501 registers), axi_clk mean 3.443 (3.238 to 4.155, 114 registers), skew between means 0.006 ns
+   tree slow: SRAM clock pins lead the mean register clock by 0.697 to 0.804 ns, mean 0.752, 18 pins
+   cts slow: setup WNS -0.488 TNS -6.1, hold WNS 0.059 TNS 0.000 ns
+   cts fast: setup WNS 2.597 TNS 0.0, hold WNS 0.031 TNS 0.000 ns
+
+Setup after the tree is 0.49 ns short, hold is met at both corners, and the
+two trees' mean arrivals agree within 6 ps. Routing was not run on it.
+
+9 Run place9
+============
+
+Run place9 has the matcher with its cells cut (the overflow range with each
+bound's half-orbit time stored, one offset adder after the winner's select, a
+window arriving at an idle group written into the current slot a cycle early,
+the first-stale search registered) and the functional setup repair after
+detailed placement. Its netlist has 99,014 logic cells against 102,286
+before. It placed at 52.3% of the placeable L (2,164,833 um2), and the repair
+found 85 failing endpoints and left none::
+
+   [INFO RSZ-0094] Found 85 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 23 buffers.
+   [INFO RSZ-0051] Resized 26 instances: 26 up, 0 up match, 0 down, 0 VT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - func
+     - 0.00 (worst +0.10)
+     - 0.00
+     - none failing
+   * - capture
+     - -1.71
+     - -7.62
+     - ``axi_rst_n``, timed as data in capture, into the core's ECC
+       injection arm (7 endpoints)
+   * - flow (scan enable free)
+     - -1.71
+     - -2,357
+     - ``scan_en`` into the scan enables, a path that sign-off holds
+       constant in every mode
+
+The functional mode meets setup after placement. The capture-mode misses
+come from the AXI reset port, which test mode routes past the synchronizer to
+the core side of the AXI requests; the flow mode does not time them, so no
+repair reached them. Clock tree, routing and every check after them were not
+run on this netlist.

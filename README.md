@@ -22,12 +22,12 @@ earlier commit, from before the matcher's timing rework.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS -1.12 ns, TNS -4.6 ns (39 endpoints; one path at -1.12, the rest -0.41 or better); flow mode, with the scan enable free, -1.73 ns | place7, 2970929 | open: the matcher's overflow test into the end marker's flag, fence tests and read addresses |
-| Core clock, after the tree | as above | flow mode WNS -1.58 ns, TNS -5,722 ns after a repair of 3000 moves (placement not timing-driven) | cts6, 39340a8 | open |
+| Core clock, after the tree | as above | flow mode WNS -0.488 ns, TNS -6.1 ns after a repair of 3000 moves; fast corner +2.597 ns | cts7, 2970929 | open |
 | Core clock, routed | as above | WNS -7.80 ns at global route, repair after the tree bounded | route1, cb6e928 netlist | open; not rerun on the reworked matcher |
 | AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place7 | open with the core clock |
 | Uncertainty, derate, port delays | 0.25 / 0.05 ns, 5%; ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; sign-off early check passes | early, cb6e928 | met in constraints |
-| Hold at fast and slow corners | no violation | +0.049 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts6, route1 | open |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means -0.041 ns slow, +0.048 ns fast; SRAM pins 0.75 to 0.85 ns early; 0.85 ns spread inside clk | route1 (clock tree) | open: skew inside clk |
+| Hold at fast and slow corners | no violation | +0.059 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts7, route1 | open until routed |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means 0.006 ns slow; SRAM pins 0.70 to 0.80 ns early; clk registers spread from 3.20 to 4.06 ns | cts7, 2970929 | open: spread inside clk |
 | Utilization | 50% at RTL freeze | 53.0% of the placeable L | place7, 2970929 | within the 45 to 55% band; RTL not frozen |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place7 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place7 | met |
