@@ -175,7 +175,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not measured
      - placement_trial.rst
    * - place9
-     - this record's commit
+     - 99d28c3
      - detailed placement, timing-driven, setup repair
      - func 0.00 (worst +0.10); capture -1.71; flow -1.71
      - func 0.00; capture -7.6; flow -2,357

@@ -21,25 +21,25 @@ earlier commit, from before the matcher's timing rework.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS -1.12 ns, TNS -4.6 ns (39 endpoints; one path at -1.12, the rest -0.41 or better); flow mode, with the scan enable free, -1.73 ns | place7, 2970929 | open: the matcher's overflow test into the end marker's flag, fence tests and read addresses |
+| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS 0.00 ns, TNS 0.00 (worst path +0.10 ns) after the flow's setup repair at placement; capture -1.71 ns on 7 paths from `axi_rst_n`; flow mode, with the scan enable free, -1.71 ns | place9, 99d28c3 | met in func; open in capture |
 | Core clock, after the tree | as above | flow mode WNS -0.488 ns, TNS -6.1 ns after a repair of 3000 moves; fast corner +2.597 ns | cts7, 2970929 | open |
 | Core clock, routed | as above | WNS -7.80 ns at global route, repair after the tree bounded | route1, cb6e928 netlist | open; not rerun on the reworked matcher |
 | AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place7 | open with the core clock |
 | Uncertainty, derate, port delays | 0.25 / 0.05 ns, 5%; ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; sign-off early check passes | early, cb6e928 | met in constraints |
 | Hold at fast and slow corners | no violation | +0.059 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts7, route1 | open until routed |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means 0.006 ns slow; SRAM pins 0.70 to 0.80 ns early; clk registers spread from 3.20 to 4.06 ns | cts7, 2970929 | open: spread inside clk |
-| Utilization | 50% at RTL freeze | 53.0% of the placeable L | place7, 2970929 | within the 45 to 55% band; RTL not frozen |
-| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place7 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place7 | met |
+| Utilization | 50% at RTL freeze | 52.3% of the placeable L | place9, 99d28c3 | within the 45 to 55% band; RTL not frozen |
+| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place9 | met (ratio 1.65) |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place9 | met |
 | Routing | no overflow, no DRC | overflow 0; detailed route ended with 0 violations; 24 antennas after it, repaired, and the second routing was stopped before the stage wrote its database | route1 | open: no routed database or GDS exists |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 102,286 logic cells, counted as the size check counts | size, 39340a8 | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, ad2c83a | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, ad2c83a | met |
-| First-hit latency | at most 13 cycles | 13 in ten passing runs; 17 with one channel writing a hit every cycle up to the window start | bench, ad2c83a | open |
-| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, ad2c83a | open |
-| Coverage | 90% of lines and branches | 1024 of 1024 lines, 405 of 405 branches over the ten passing runs | coverage, bbf3bc8 | not judged while two runs fail |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 17 of 20 over the ten passing runs | mutants, bbf3bc8 | open |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 99,014 logic cells, counted as the size check counts | size, 99d28c3 | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, 99d28c3 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 99d28c3 | met |
+| First-hit latency | at most 13 cycles | 13 in ten passing runs; 17 with one channel writing a hit every cycle up to the window start | bench, 99d28c3 | open |
+| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, 99d28c3 | open |
+| Coverage | 90% of lines and branches | 1041 of 1041 lines, 424 of 424 branches over the ten passing runs | coverage, 99d28c3 | not judged while two runs fail |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 over the ten passing runs | mutants, 99d28c3 | not judged while two runs fail |
 | Sign-off on the placed views | pass | size fails; crossings, structure, macros, grid, placement, equiv and rtl pass | placed views of cb6e928 | open |
 | Scan shift, unknown outputs, pins, clock trees | own scripts pass | pass on the placed and clock-tree databases; each fails on its bad input | placed and tree views of cb6e928 | open on the final database |
 | Gate-level simulation, layout checks, DRC, LVS, power | pass | not run | | open |
@@ -52,17 +52,19 @@ early SRAM clocks and balanced trees, repair, global and detailed routing,
 antenna repair, filler), the sign-off configuration for the full run, the
 project's own scripts, and the CI checks.
 
-Open: timing of the matcher (one path of the overflow test at -1.12 ns placed,
-the rest within -0.41 ns); the logic cell count above the size bar after the
-matcher's timing rework; two bench runs that fail on the RTL and stand in
-`signoff/pending` with their figures (a first hit of 17 cycles when one
-channel writes a hit every cycle up to the window start, because one read a
-cycle a group only keeps pace with that channel; an idle cycle within an
-event and a rewind of 12 cycles under two loaded channels of one group);
-coverage and mutants, which need every run passing; the routed and final
-views of the reworked netlist and every check on them.
+Open: the capture-mode paths from `axi_rst_n` into the core's ECC injection
+arm (-1.71 ns placed); the routed and final views of the current netlist and
+every check on them (the one routed run, route1, carried an older netlist and
+was stopped before its routed database was written); the logic cell count,
+3,014 above the size bar after the matcher's timing rework; two bench runs
+that fail on the RTL and stand in `signoff/pending` with their figures (a
+first hit of 17 cycles when one channel writes a hit every cycle up to the
+window start, because one read a cycle a group only keeps pace with that
+channel; an idle cycle within an event and a rewind of 12 cycles under two
+loaded channels of one group); coverage and mutants, which need every run
+passing.
 
-Known weaknesses: after a rewind a group may leave up to 2 idle cycles within
+Known weaknesses: random bench seeds 2 to 40 fail in 15 of 39 cases with the matcher of commit 7ca4537, each on a timing rule (first hit 14 to 16 cycles, rewind 12 to 16 cycles, an idle cycle within an event) and none on a word. After a rewind a group may leave up to 2 idle cycles within
 an event (found by a cycle model of the read port; the overlap run sees one).
 Three bench variants, kept outside the committed runs, fail on the RTL: an
 idle cycle within an event with consecutive-crossing triggers and sparse hits
