@@ -127,9 +127,15 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_global_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Antenna repair with sg13g2_antennanp, at global and at detailed route
+# Antenna repair with sg13g2_antennanp at global route. After the first
+# detailed route the hook writes 5_2_route_first.odb and then runs at most
+# ROUTE_ANTENNA_ROUNDS rounds of repair and detailed route (each about 20
+# minutes at this size), in place of the stock loop, which writes nothing
+# until it ends.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_detail_finish.tcl
+export ROUTE_ANTENNA_ROUNDS         = 3
 
 # ============================================================================
 # Finishing

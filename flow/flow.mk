@@ -59,7 +59,8 @@ PLACE_INPUTS     = $(FLOW_WORK)/stamps/floorplan.sha flow/scan_stitch.tcl \
 CTS_INPUTS       = $(FLOW_WORK)/stamps/place.sha $(CONFIG_CTS) flow/cts_prepare.tcl \
                    flow/cts_finish.tcl flow/route_report.tcl
 ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global.tcl \
-                   flow/route_global_report.tcl flow/route_report.tcl
+                   flow/route_global_report.tcl flow/route_report.tcl \
+                   flow/route_detail_finish.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
