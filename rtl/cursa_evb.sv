@@ -47,19 +47,22 @@ module cursa_evb #(
 
   logic core_rst_n;
   logic axi_rst_sync_n;
+  logic axi_active;
 
   cursa_reset_sync u_core_reset (
     .clk       (clk),
     .arst_n    (rst_n),
     .test_mode (test_mode),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .synced_n  ()
   );
 
   cursa_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .arst_n    (axi_rst_n),
     .test_mode (test_mode),
-    .rst_n     (axi_rst_sync_n)
+    .rst_n     (axi_rst_sync_n),
+    .synced_n  (axi_active)
   );
 
   // The flow stitches the scan chains
@@ -149,7 +152,7 @@ module cursa_evb #(
   cursa_core_requests u_requests (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .axi_active      (axi_rst_sync_n),
+    .axi_active      (axi_active),
     .clear_toggle    (clear_toggle),
     .ecc_toggle      (ecc_toggle),
     .ecc_double      (ecc_double_request),
@@ -196,7 +199,7 @@ module cursa_evb #(
     .cfg_width        (cfg_width),
     .cfg_latency      (cfg_latency),
     .cfg_orbit        (cfg_orbit),
-    .axi_active       (axi_rst_sync_n),
+    .axi_active       (axi_active),
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
     .win_start        (win_start),

@@ -6,7 +6,8 @@ module cursa_reset_sync (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic synced_n
 );
 
   logic stage_1;
@@ -25,5 +26,10 @@ module cursa_reset_sync (
 
   // The tester drives the reset directly in test mode
   assign rst_n = test_mode ? arst_n : stage_2;
+
+  // The synchronized level without the bypass, for logic that reads the
+  // reset as data: in capture it then comes from a scan flop, not from the
+  // reset port through the reset tree
+  assign synced_n = stage_2;
 
 endmodule
