@@ -145,3 +145,7 @@ export ROUTE_ANTENNA_ROUNDS         = 3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl
+
+# ECO stage (make eco) on the filled database: hold repair, a bounded setup
+# repair, hold again, then incremental routing of the nets at changed cells
+export ECO_SETUP_ITERATIONS = 1000

@@ -27,7 +27,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 # Each ORFS stage writes its own database under $(FLOW_RESULTS), and make
 # restarts from the first one whose inputs changed.
-.PHONY: synth floorplan place cts route finish flow-check flow-clean
+.PHONY: synth floorplan place cts route finish eco flow-check flow-clean
 
 STAMP = flow/stamp.sh
 
@@ -63,6 +63,8 @@ ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global
                    flow/route_detail_finish.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl
+ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl \
+                   flow/route_global.tcl flow/route_report.tcl flow/finish_report.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
 OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
 
@@ -105,6 +107,30 @@ finish: route
 	$(STAMP) check $(FLOW_WORK) finish 6 $(FINISH_INPUTS)
 	$(ORFS) finish
 	$(STAMP) write $(FLOW_WORK) finish
+
+# Timing repair on the filled database, incremental routing, fill, then the
+# final report and GDS again, in a work area of its own
+ECO_WORK = $(FLOW_WORK)/eco
+ECO_ROOT = $(abspath $(ECO_WORK))
+ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             WORK_HOME=$(ECO_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
+             RESULTS_DIR=$(ECO_ROOT)/results LOG_DIR=$(ECO_ROOT)/logs \
+             REPORTS_DIR=$(ECO_ROOT)/reports OBJECTS_DIR=$(ECO_ROOT)/objects
+
+eco: finish
+	$(split_config)
+	$(STAMP) check $(FLOW_WORK) eco 7 $(ECO_INPUTS)
+	if [ -f $(FLOW_WORK)/stamps/eco.sha ] && [ -f $(ECO_WORK)/results/6_final.gds ]; then \
+	  echo "eco: results kept"; \
+	else \
+	  rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)/results $(ECO_WORK)/logs && \
+	  cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_WORK)/results/5_3_eco_source.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/results/ && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds; \
+	fi
+	test -f $(ECO_WORK)/results/6_final.gds
+	$(STAMP) write $(FLOW_WORK) eco
 
 # ============================================================================
 # Checks on the placed database

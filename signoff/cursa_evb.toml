@@ -13,16 +13,18 @@ related_clocks = [["clk", "axi_clk"]]
 # Flow outputs
 # ============================================================================
 
-# make signoff builds into build/cursa_evb; -D results=... and -D final=...
-# point the same checks at another work area or stage
+# make signoff builds into build/cursa_evb, and the layout after the ECO stage
+# into its eco folder; -D results=..., -D layout=... and -D final=... point
+# the same checks at another work area or stage
 [vars]
 results = "build/cursa_evb/results"
+layout  = "build/cursa_evb/eco/results"
 final   = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/$final.odb"
-gds   = "$results/$final.gds"
+odb   = "$layout/$final.odb"
+gds   = "$layout/$final.gds"
 
 # ============================================================================
 # Modes

@@ -1,0 +1,118 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed, filled database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_report.tcl]
+load_design 5_3_eco_source.odb 5_route.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Parasitics of the routed layout
+# ============================================================================
+
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+extract_routed eco_before
+stage_report eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+source [file join [file dirname [info script]] route_global.tcl]
+
+# Placement and master of every instance before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Each pass is closed by an incremental global route, so that the next pass
+# finds routes for the nets that this one made. Buffer removal, cloning and
+# pin swaps change nets without moving an instance, so they are left out and
+# every change shows at an instance.
+proc repair_pass {command args} {
+  global_route -start_incremental
+  $command {*}$args -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
+
+# The route stage skips its repair, so slew and load misses on long routed
+# nets are mended first
+repair_pass repair_design
+repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
+repair_pass repair_timing -setup -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+  {*}$timing_args
+repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
+check_placement -verbose
+
+# ============================================================================
+# Reroute the nets at changed instances
+# ============================================================================
+
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 310 "eco: $changed instances new, moved or resized, [dict size $touched] nets rerouted"
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+# Antenna rounds as at the route stage
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  incr rounds
+}
+
+# ============================================================================
+# Fill and figures
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_routed eco_after
+stage_report eco_after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
