@@ -154,11 +154,11 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // The window bus and the idle threshold take one more stage here, so the
-  // group's decisions start from registers. Both move together, which keeps
-  // the threshold of the cycle before a bound on every window still to come.
-  // The end of a window and the times half an orbit after its start and
-  // after the threshold are reduced modulo L on the way in, each with a bit
-  // for the wrap.
+  // group's decisions start from registers. Both move together, so the
+  // threshold is never later than the start of a window that arrives in the
+  // same cycle or after it. The end of a window and the times half an orbit
+  // after its start and after the threshold are reduced modulo L on the way
+  // in, each with a bit for the wrap.
   logic [11:0] half_orbit;
 
   assign half_orbit = {1'b0, orbit[11:1]};
@@ -187,7 +187,6 @@ module cursa_matcher_group #(
   logic [11:0]             bus_half;
   logic                    bus_half_wrap;
   logic [OPEN_WINDOWS-1:0] bus_complete;
-  logic [11:0]             bus_threshold;
 
   assign win_end   = reduced_sum(win_start, {4'd0, win_width}, orbit);
   assign win_half  = reduced_sum(win_start, half_orbit, orbit);
@@ -201,7 +200,6 @@ module cursa_matcher_group #(
       bus_half           <= 12'd0;
       bus_half_wrap      <= 1'b0;
       bus_complete       <= '0;
-      bus_threshold      <= 12'd0;
     end else begin
       bus_valid          <= win_valid;
       bus_start          <= win_start;
@@ -210,7 +208,6 @@ module cursa_matcher_group #(
       bus_half           <= win_half[11:0];
       bus_half_wrap      <= win_half[12];
       bus_complete       <= win_complete;
-      bus_threshold      <= idle_threshold;
     end
   end
 
@@ -373,21 +370,20 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // Each tester takes its bounds from registers: the current window for the
-  // arrival test and the repair of stale words, and the idle threshold of
-  // the cycle before otherwise
+  // arrival test and the repair of stale words, and the idle threshold
+  // otherwise. The threshold is registered beside the window bus, so it is
+  // as fresh as a window arriving in the same cycle.
   logic [11:0] orbit_q;
-  logic [11:0] half_orbit_q;
   logic [11:0] threshold_q;
   logic [11:0] threshold_half;
   logic        threshold_half_wrap;
 
   // The orbit length moves only while no window is tracked, so the decode
-  // and the offset use a copy one cycle old. That copy is as old as the bus
-  // register, so the threshold's half orbit is reduced with it.
+  // and the offset use a copy one cycle old. The threshold's half orbit is
+  // reduced on the way in, with the orbit that came with it.
   logic [12:0] threshold_half_next;
 
-  assign half_orbit_q        = {1'b0, orbit_q[11:1]};
-  assign threshold_half_next = reduced_sum(bus_threshold, half_orbit_q, orbit_q);
+  assign threshold_half_next = reduced_sum(idle_threshold, half_orbit, orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,7 +393,7 @@ module cursa_matcher_group #(
       threshold_half_wrap <= 1'b0;
     end else begin
       orbit_q             <= orbit;
-      threshold_q         <= bus_threshold;
+      threshold_q         <= idle_threshold;
       threshold_half      <= threshold_half_next[11:0];
       threshold_half_wrap <= threshold_half_next[12];
     end
@@ -750,12 +746,13 @@ module cursa_matcher_group #(
 
   // The select runs only while a window is tracked, so keep ignores the
   // idle test of the head. Each discard takes the tracked flag from its own
-  // channel's copy, which keeps the voter's fanout out of the fetch.
+  // channel's copy, which keeps the voter's fanout out of the fetch. The
+  // idle discard also runs in the cycle in which a window reaches an idle
+  // group, because the threshold that comes with it is the window's start.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracked[c] ? (stale[c] ? below[c] : early[c])
-                                              : (!bus_valid && below[c])));
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : below[c]));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
@@ -823,11 +820,11 @@ module cursa_matcher_group #(
   // Every channel ready for a burst in the next cycle, registered. A
   // channel that discards or takes a read in this cycle is counted as not
   // ready, which can only make the wait longer, unless it discards with
-  // its refill and another word held.
+  // its refill and another word held or decoded in the same cycle.
   logic [3:0] deep;
 
   for (genvar c = 0; c < 4; c++) begin : g_deep
-    assign deep[c] = held_count[c] >= 3'd2;
+    assign deep[c] = (held_count[c] + 3'(push_any && (tag_c_channel == 2'(c)))) >= 3'd2;
   end
 
   assign prepared_next = ((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
