@@ -162,8 +162,9 @@ covers it.
        one crossing past its start, and an idle group discards a hit at the
        start in the cycle the window arrives.
      - serious
-     - The threshold never exceeds the start of a trigger in the stamp
-       stage, the dispatch register or the queue.
+     - The threshold never exceeds the start of a trigger in the dispatch
+       register or the queue, and a trigger is stamped on its way into
+       either.
      - Murphi protocol model and Murphi pipeline model, cases
        ``threshold_from_count``; ``test=idle_edge`` at every BX phase. The
        case with ``OPEN_WINDOWS`` events in flight and a trigger queued is in

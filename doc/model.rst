@@ -44,8 +44,8 @@ The runs of ``make model`` are listed below (15-core machine, two threads).
      - Pipeline, safety and stuck states
      - 2 channels, ``OPEN_WINDOWS`` 2, 4-entry buffers, 2 hits stored, four
        prefetched words, orbit 24, offset 1, width 2, latency 0
-     - 3,173,212
-     - 72 s
+     - 3,049,116
+     - 57 s
 
 Every time is held relative to the BX count, which is then always zero, and
 every crossing subtracts one from each stored time modulo the orbit. The
@@ -120,8 +120,8 @@ state holds every register of the path that the rules read or write.
    * - Register
      - Content
    * - Trigger path
-     - Stamp (cycle 1), dispatch register (cycle 2), window bus stages 0 and
-       1; each holds valid, start, slot and the idle threshold
+     - Dispatch register (cycle 1), window bus stages 0 and 1; each holds
+       valid, start, slot and the idle threshold
    * - Channel
      - Entries, read pointer, write pointer, words held in the prefetch
        queue, mark slots (pending marks and the future mark)
@@ -185,9 +185,10 @@ yet state or states otherwise.
    set. A trigger that comes after the close can start at the future mark's
    time.
 3. The idle threshold never exceeds the start of any trigger not yet in a
-   group: one in the stamp stage, in the dispatch register or in the queue.
-   The dispatch register therefore loads the threshold as the start of the
-   trigger that it takes from the stamp stage, when there is one.
+   group: one in the dispatch register, on the window bus or in the queue.
+   A trigger is stamped on its way into the dispatch register, which loads
+   the threshold as that trigger's start, and the group reads the threshold
+   only from the bus word that reaches it.
 4. A window that arrives on the bus in the cycle of a close is taken after the
    close, into slot ``(current + tracked) mod OPEN_WINDOWS`` counted after
    the close.
@@ -264,10 +265,11 @@ listed below.
        window copies the clear value from the start of the cycle.
      - hit released that a later trigger can own
      - ``test=overlap``
-   * - ``pipeline_threshold_from_count`` (threshold from the count)
-     - A trigger stamped in the last cycle of a crossing is dispatched in the
-       next, whose threshold is one crossing later than its start; the idle
-       group discards a hit at the start in the cycle the window arrives.
+   * - ``pipeline_threshold_from_count`` (threshold ahead of the bus)
+     - The group takes the threshold from the dispatch register instead of
+       the bus word that reaches it. A trigger dispatched in the last cycle
+       of a crossing is still on the bus when the next crossing's threshold
+       reaches the idle group, which discards a hit at its start.
      - hit released that a later trigger can own
      - ``test=idle_edge``
    * - ``drain_end_never_taken`` (packer never takes an end marker)

@@ -121,6 +121,18 @@ one read port, which costs at most 10 cycles. The first select of a window
 waits until every channel holds enough words to keep popping, for at most
 eight cycles, which is what keeps one hit a cycle within an event.
 
+A trigger that finds no earlier event pending and a complete window has its
+first hit word at the readout FIFO's write port 10 cycles after the edge that
+samples ``fc_trigger``. The trigger is stamped on its way into the dispatch
+register (cycle 1), crosses the two window bus stages, reaches the matcher's
+input register in cycle 4 and is selected in cycle 5, and the word then
+passes the group's output register, the region node, the link stage, the
+root and the packer's word register. Heads older than the start that are
+still held when the window arrives are discarded one a cycle from the
+arrival cycle on and delay the select. A channel that has written a hit in
+every cycle up to the start leaves four of them, and its first hit takes 13
+cycles. The stages are tabled in the unit design, section 6.
+
 2.5 Fault tolerance
 -------------------
 

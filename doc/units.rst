@@ -172,9 +172,9 @@ the channel is part of the key, so the lower channel wins a tie in time.
 
 The trigger unit drives the window bus every cycle. It passes through
 ``u_window_bus`` beside the trigger unit and then ``u_window_stage`` inside
-each group (one register stage each, cycles 3 and 4 of the first-hit budget),
+each group (one register stage each, cycles 2 and 3 of the first-hit budget),
 so no register drives the whole die, and reaches every group's matcher in
-cycle 5 of a trigger.
+cycle 4 of a trigger.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,9 @@ repair) and its choice between the current window's bounds and the idle
 threshold come from registers of its own channel, loaded from the group's
 next state. Each channel's discard uses the channel's own copy of the
 tracked flag. With nothing to repair it compares the head with the idle
-threshold of the cycle before. The select reads flags only. Words with
+threshold, which is registered beside the window bus at the matcher's input
+and so belongs to the same cycle as a window arriving there. The select reads
+flags only. Words with
 a double error, and words decoded while no window is tracked, carry
 ``reached`` for every window, which can only take a mark early.
 
@@ -401,7 +403,9 @@ Rules, applied every cycle:
    reported a double error, or when it lies before the current start. While
    no window is tracked, a head whose below-threshold flag is set is
    discarded, and so is a stale head that was below the threshold when read
-   while a window is tracked. Every channel may discard its head in the same
+   while a window is tracked. The idle discard goes on in the cycle in which
+   a window reaches an idle group, because the threshold of that cycle is the
+   window's own start. Every channel may discard its head in the same
    cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
@@ -440,7 +444,7 @@ Rules, applied every cycle:
    tracks none, and pending otherwise. A new pending window takes its mark
    from the future mark as rule 4 leaves it in the same cycle, a safe lower
    bound. The future mark's time is the later of the last tracked start plus
-   one and the idle threshold as it stood two cycles before.
+   one and the idle threshold as it stood one cycle before.
 6. **Close.** After the end marker is sent, each channel rewinds: ``rp``
    takes the next window's mark if that mark is set, and otherwise stays.
    When the last tracked window closes, ``rp`` takes the future mark if it is
@@ -476,9 +480,9 @@ Rules, applied every cycle:
     registered at the matcher's input, and so is the window bus (valid,
     start, width, complete and the idle threshold), which adds one cycle to
     the first-hit pipeline. A copy of ``orbit`` one cycle old serves the
-    decode's time test, the offset and the reduction of the idle threshold,
-    made after the input register; the reductions of the window bus and of
-    the drop time use the port value. ``write_pointer`` is registered twice: reads use
+    decode's time test and the offset; the reductions of the window bus, of
+    the idle threshold and of the drop time use the port value.
+    ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
 
@@ -541,17 +545,17 @@ asserted.
 ----------------
 
 ``cursa_trigger_unit`` registers ``fc_trigger``, ``fc_bcr`` and ``fc_ecr`` at
-the pins (cycle 0; inputs are ignored in reset). In cycle 1 it stamps a
-trigger with the BX count and the event number, computes the window start and
-puts it in the 16-entry queue or, with the queue empty, bypasses it. In cycle
-2 the dispatch register sends the header request to the packer and, for an
-aligned event, the window onto the bus. A window is dispatched only while
+the pins (cycle 0; inputs are ignored in reset). In cycle 0 it also stamps the
+trigger with the BX count and the event number and computes the window start,
+on the way into the 16-entry queue or, with the queue empty, straight into the
+dispatch register. In cycle 1 the dispatch register sends the header request
+to the packer and, for an aligned event, the window onto the bus. A window is dispatched only while
 fewer than ``OPEN_WINDOWS`` events are in flight (dispatched, trailer not yet
 written). The BX counter, its divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
-is in flight or being stamped, and the AXI domain is out of reset (seen
+is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
 through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
@@ -575,40 +579,63 @@ by a register write.
 ====================
 
 The cycles of a trigger that finds no earlier event pending and a complete
-window are given below.
+window are given below, counted from the edge that samples ``fc_trigger``,
+each stage in the cycle in which its register holds the trigger or the word.
+The testbench's figure is the cycle in which the packer presents the word at
+the readout FIFO's port A. The dense column is a channel that has written a
+hit in every cycle up to the window start, with the trigger sampled in the
+first cycle of its crossing.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
-     - Stage
-   * - 0
-     - ``fc_trigger`` in the pin flip-flop
-   * - 1
-     - BX stamp, window start, queue bypass
-   * - 2
-     - Dispatch register, header request to the packer
-   * - 3, 4
-     - Window bus stages, the second in the group
-   * - 5
-     - Matcher input register
-   * - 6
-     - Window test of every held word in the group
-   * - 7
-     - Group select into the region node's buffer
-   * - 8
-     - Region node
-   * - 9
-     - Link stage from the north band
-   * - 10
-     - Root node
-   * - 11
-     - Packer word register
-   * - 12
-     - Readout FIFO port A write
-   * - 16
-     - Word presented on ``ro_data``
+   * - Stage
+     - Normal
+     - Dense channel
+   * - ``fc_trigger`` in the pin flip-flop, BX stamp, window start, queue
+       bypass
+     - 0
+     - 0
+   * - Dispatch register, header request to the packer
+     - 1
+     - 1
+   * - Window bus stages, the second in the group
+     - 2, 3
+     - 2, 3
+   * - Matcher input register, arrival test of every head
+     - 4
+     - 4
+   * - Discard of the heads older than the start, one a cycle
+     -
+     - 4 to 7
+   * - Group select
+     - 5
+     - 8
+   * - Group output register into the region node's buffer
+     - 6
+     - 9
+   * - Region node
+     - 7
+     - 10
+   * - Link stage from the north band
+     - 8
+     - 11
+   * - Root node
+     - 9
+     - 12
+   * - Packer word register, readout FIFO port A write
+     - 10
+     - 13
+   * - Word presented on ``ro_data``
+     - 14
+     - 17
 
-This leaves one cycle of the specification's 13 for a head that must be
-discarded or a read in flight when the window arrives. The testbench's worst
-case is 13 cycles, at the limit.
+In the dense case the group reads one word a cycle for the channel and
+discards each word as it arrives, so the discard keeps pace with the channel
+but never gains on it. When the window arrives, the head is the last word of
+the crossing two before the start, and the three words of the crossing just
+before the start follow it; these cannot go earlier, because a trigger one
+cycle earlier would have owned them. The four are discarded in cycles 4 to 7,
+and the first word at the start, read with the refill of the first discard,
+is selected in cycle 8. That case meets the specification's 13 cycles with
+no cycle to spare.

@@ -91,8 +91,7 @@ var
   phase        : phase_t;
   triggered    : boolean;
 
-  -- trigger unit: stamp, dispatch register, two bus stages
-  stamp        : window_word_t;
+  -- trigger unit: dispatch register, two bus stages
   dispatch     : window_word_t;
   bus          : array [0..1] of window_word_t;
   in_flight    : tracked_t;
@@ -277,9 +276,6 @@ begin
   else
     result := (ORBIT - OFFSET) % ORBIT;
   end;
-  if stamp.valid then
-    result := stamp.start;
-  end;
   if dispatch.valid then
     result := dispatch.start;
   end;
@@ -329,7 +325,6 @@ startstate "reset"
 begin
   phase := 0;
   triggered := false;
-  clear_word(stamp);
   clear_word(dispatch);
   dispatch.threshold := (ORBIT - OFFSET) % ORBIT;
   for b : 0..1 do
@@ -428,9 +423,6 @@ begin
   end;
   if !isundefined(future_time) then
     future_time := older(future_time);
-  end;
-  if stamp.valid then
-    stamp.start := older(stamp.start);
   end;
   if dispatch.valid then
     dispatch.start := older(dispatch.start);
@@ -691,49 +683,40 @@ ruleset hit : source_t; hit_age : 0..LATENCY; trigger : boolean do
     end;
 
     -- ------------------------------------------------------------------
-    -- Trigger path: stamp, dispatch register, bus stages
+    -- Trigger path: dispatch register, bus stages. A trigger is stamped
+    -- on its way into the dispatch register, so the threshold that the
+    -- register takes with it is its own start.
     -- ------------------------------------------------------------------
     bus[1] := bus[0];
     bus[0] := dispatch;
-    dispatch.valid := stamp.valid;
-    if stamp.valid then
-      dispatch.start := stamp.start;
-      dispatch.slot := stamp.slot;
-    else
-      undefine dispatch.start;
-      undefine dispatch.slot;
-    end;
-    -- The threshold never exceeds the start of a trigger behind it
-    if stamp.valid then
-      dispatch.threshold := stamp.start;
-    else
-      dispatch.threshold := (ORBIT - OFFSET) % ORBIT;
-    end;
+    dispatch.threshold := (ORBIT - OFFSET) % ORBIT;
     if trigger then
       s := next_slot;
-      stamp.valid := true;
-      stamp.start := (ORBIT - OFFSET) % ORBIT;
-      stamp.slot := s;
+      dispatch.valid := true;
+      dispatch.start := (ORBIT - OFFSET) % ORBIT;
+      dispatch.slot := s;
       next_slot := (next_slot + 1) % OPEN_WINDOWS;
       in_flight := in_flight + 1;
       triggered := true;
 
       assert !live[s] "slot of a new trigger still in use";
       live[s] := true;
-      ghost[s].start := stamp.start;
+      ghost[s].start := dispatch.start;
       for c : channel_t do
         ghost[s].expect[c] := 0;
         ghost[s].got[c] := 0;
         rp := oldest(c);
         while rp != channel[c].write_pointer do
-          if inside(channel[c].entry[rp], stamp.start) then
+          if inside(channel[c].entry[rp], dispatch.start) then
             ghost[s].expect[c] := ghost[s].expect[c] + 1;
           end;
           rp := (rp + 1) % DEPTH;
         end;
       end;
     else
-      clear_word(stamp);
+      dispatch.valid := false;
+      undefine dispatch.start;
+      undefine dispatch.slot;
     end;
 
     -- ------------------------------------------------------------------

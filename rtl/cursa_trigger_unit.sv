@@ -61,22 +61,6 @@ module cursa_trigger_unit #(
     return difference[11:0];
   endfunction
 
-  // Time a has reached time b when (a - b) mod L is below L/2
-  function automatic logic reached(
-    input logic [11:0] a,
-    input logic [11:0] b,
-    input logic [11:0] length
-  );
-    logic [12:0] difference;
-    logic [11:0] half;
-    half       = length >> 1;
-    difference = {1'b0, a} - {1'b0, b};
-    if (difference[12]) begin
-      return (difference[11:0] + length) < half;
-    end
-    return difference[11:0] < half;
-  endfunction
-
   // ==========================================================================
   // Pin registers
   // ==========================================================================
@@ -120,7 +104,7 @@ module cursa_trigger_unit #(
     .q     (axi_resetting)
   );
 
-  assign config_idle   = queue_empty && (flight == '0) && !trigger_pin && !stamp_valid;
+  assign config_idle   = queue_empty && (flight == '0) && !trigger_pin;
   assign config_load   = config_idle && !axi_resetting;
   assign offset_raised = config_load && (cfg_offset > offset);
 
@@ -248,33 +232,24 @@ module cursa_trigger_unit #(
   );
 
   // ==========================================================================
-  // Stamp stage
+  // Stamp
   // ==========================================================================
 
-  // Time and start load every cycle: the start doubles as the idle threshold
+  // A trigger is stamped in the cycle in which it leaves the pin register,
+  // and goes straight into the queue or the dispatch register. The start is
+  // formed in every cycle, because it doubles as the idle threshold.
   logic [11:0] stamp_time;
   logic [11:0] stamp_start;
   logic [11:0] stamp_event;
   logic        stamp_unaligned;
   logic        stamp_incomplete;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stamp_valid      <= 1'b0;
-      stamp_time       <= 12'd0;
-      stamp_start      <= 12'd0;
-      stamp_event      <= 12'd0;
-      stamp_unaligned  <= 1'b0;
-      stamp_incomplete <= 1'b0;
-    end else begin
-      stamp_valid      <= trigger_pin;
-      stamp_time       <= bx_now;
-      stamp_start      <= window_start(bx_now, offset, orbit);
-      stamp_event      <= event_now;
-      stamp_unaligned  <= !(aligned || bcr_pin);
-      stamp_incomplete <= (countdown != 11'd0);
-    end
-  end
+  assign stamp_valid      = trigger_pin;
+  assign stamp_time       = bx_now;
+  assign stamp_start      = window_start(bx_now, offset, orbit);
+  assign stamp_event      = event_now;
+  assign stamp_unaligned  = !(aligned || bcr_pin);
+  assign stamp_incomplete = countdown != 11'd0;
 
   // ==========================================================================
   // Queue and bypass
@@ -411,43 +386,73 @@ module cursa_trigger_unit #(
 
   // A window that is complete at dispatch leaves with its bit set. The test
   // at dispatch, dist(bx, start) >= width + latency + 3, equals the reached
-  // test of the completion point for every supported setting. The span is
-  // registered, which is safe because no trigger is stamped in the cycle
-  // after a configuration load.
-  logic [OPEN_WINDOWS-1:0][11:0] complete_at;
-  logic [11:0]                   complete_at_next;
+  // test of the completion point for every supported setting. A trigger
+  // dispatched straight from the pin lies exactly the offset behind its own
+  // BX count, which differs from bx in the cycle of fc_bcr, so its test
+  // compares the offset with the span. Each slot keeps its window's start,
+  // and is complete once dist(bx, start) - span lies in [0, L/2). The span
+  // is registered from the values that the copy takes, because a trigger
+  // may be stamped in the cycle after a load.
+  logic [OPEN_WINDOWS-1:0][11:0] slot_start;
   logic [9:0]                    complete_span;
+  logic [9:0]                    offset_next;
+  logic [7:0]                    width_next;
+  logic [7:0]                    latency_next;
+  logic                          offset_covers;
   logic [11:0]                   candidate_start;
+  logic [11:0]                   head_start;
   logic [12:0]                   complete_sum;
   logic [12:0]                   bx_unwrapped;
   logic                          complete_now;
 
+  assign offset_next  = config_load ? cfg_offset : offset;
+  assign width_next   = config_load ? cfg_width : win_width;
+  assign latency_next = config_load ? cfg_latency : latency;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete_span <= 10'd27;
+      offset_covers <= 1'b1;
     end else begin
-      complete_span <= {2'b00, win_width} + {2'b00, latency} + 10'd3;
+      complete_span <= {2'b00, width_next} + {2'b00, latency_next} + 10'd3;
+      offset_covers <= offset_next >= {2'b00, width_next} + {2'b00, latency_next} + 10'd3;
     end
   end
 
-  assign candidate_start  = candidate[35:24];
-  assign complete_sum     = {1'b0, candidate_start} + {3'b000, complete_span};
-  assign bx_unwrapped     = {1'b0, bx} + {1'b0, orbit};
-  assign complete_now     = (bx >= candidate_start) ? ({1'b0, bx} >= complete_sum)
-                                                    : (bx_unwrapped >= complete_sum);
-  assign complete_at_next = (complete_sum >= {1'b0, orbit}) ? 12'(complete_sum - {1'b0, orbit})
-                                                            : complete_sum[11:0];
+  // The queued test reads the queue head, not the candidate, so that the
+  // stamp's start stays out of its path
+  assign candidate_start = candidate[35:24];
+  assign head_start      = head[35:24];
+  assign complete_sum    = {1'b0, head_start} + {3'b000, complete_span};
+  assign bx_unwrapped    = {1'b0, bx} + {1'b0, orbit};
+  assign complete_now    = queue_empty ? offset_covers
+                         : (bx >= head_start) ? ({1'b0, bx} >= complete_sum)
+                                              : (bx_unwrapped >= complete_sum);
+
+  // Time since each slot's start, less the span
+  logic [OPEN_WINDOWS-1:0][12:0] slot_late;
+
+  always_comb begin
+    for (int s = 0; s < OPEN_WINDOWS; s++) begin
+      logic [12:0] since;
+      since = {1'b0, bx} - {1'b0, slot_start[s]};
+      if (since[12]) begin
+        since = since + {1'b0, orbit};
+      end
+      slot_late[s] = since - {3'b000, complete_span};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      complete_at  <= '0;
+      slot_start   <= '0;
       win_complete <= '0;
     end else begin
       for (int s = 0; s < OPEN_WINDOWS; s++) begin
         if (window_dispatch && (slot == SLOT_BITS'(s))) begin
           win_complete[s] <= complete_now;
-          complete_at[s]  <= complete_at_next;
-        end else if (reached(bx, complete_at[s], orbit)) begin
+          slot_start[s]   <= candidate_start;
+        end else if (!slot_late[s][12] && (slot_late[s][11:0] < {1'b0, orbit[11:1]})) begin
           win_complete[s] <= 1'b1;
         end
       end
