@@ -392,9 +392,8 @@ next state. Each channel's discard uses the channel's own copy of the
 tracked flag. With nothing to repair it compares the head with the idle
 threshold, which is registered beside the window bus at the matcher's input
 and so belongs to the same cycle as a window arriving there. The select reads
-flags only. Words with
-a double error, and words decoded while no window is tracked, carry
-``reached`` for every window, which can only take a mark early.
+flags only. Words with a double error, and words decoded while no window is
+tracked, carry ``reached`` for every window, which can only take a mark early.
 
 Rules, applied every cycle:
 
@@ -549,9 +548,9 @@ the pins (cycle 0; inputs are ignored in reset). In cycle 0 it also stamps the
 trigger with the BX count and the event number and computes the window start,
 on the way into the 16-entry queue or, with the queue empty, straight into the
 dispatch register. In cycle 1 the dispatch register sends the header request
-to the packer and, for an aligned event, the window onto the bus. A window is dispatched only while
-fewer than ``OPEN_WINDOWS`` events are in flight (dispatched, trailer not yet
-written). The BX counter, its divide-by-three phase, the event counter, the
+to the packer and, for an aligned event, the window onto the bus. A window is
+dispatched only while fewer than ``OPEN_WINDOWS`` events are in flight
+(dispatched, trailer not yet written). The BX counter, its divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing

@@ -33,13 +33,13 @@ earlier commit, from before the matcher's timing rework.
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place9 | met |
 | Routing | no overflow, no DRC | overflow 0; detailed route ended with 0 violations; 24 antennas after it, repaired, and the second routing was stopped before the stage wrote its database | route1 | open: no routed database or GDS exists |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 99,014 logic cells, counted as the size check counts | size, 99d28c3 | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, 99d28c3 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, 99d28c3 | met |
-| First-hit latency | at most 13 cycles | 13 in ten passing runs; 17 with one channel writing a hit every cycle up to the window start | bench, 99d28c3 | open |
-| Testbench | every run passes | 10 of 12; merge and overlap fail | bench, 99d28c3 | open |
-| Coverage | 90% of lines and branches | 1041 of 1041 lines, 424 of 424 branches over the ten passing runs | coverage, 99d28c3 | not judged while two runs fail |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 over the ten passing runs | mutants, 99d28c3 | not judged while two runs fail |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 99,219 logic cells, counted as the size check counts | size, a42f57e | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, a42f57e | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, a42f57e | met |
+| First-hit latency | at most 13 cycles | 10 without older heads to discard; 13 with one channel writing a hit every cycle up to the window start (merge run); at most 13 over random seeds 1 to 40 | bench, a42f57e | met, the merge run at the limit |
+| Testbench | every run passes | 11 of 12; overlap fails | bench, a42f57e | open |
+| Coverage | 90% of lines and branches | 1041 of 1041 lines, 424 of 424 branches over ten runs | coverage, 99d28c3 | not judged while a run fails |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 over ten runs | mutants, 99d28c3 | not judged while a run fails |
 | Sign-off on the placed views | pass | size fails; crossings, structure, macros, grid, placement, equiv and rtl pass | placed views of cb6e928 | open |
 | Scan shift, unknown outputs, pins, clock trees | own scripts pass | pass on the placed and clock-tree databases; each fails on its bad input | placed and tree views of cb6e928 | open on the final database |
 | Gate-level simulation, layout checks, DRC, LVS, power | pass | not run | | open |
@@ -56,15 +56,12 @@ Open: the capture-mode paths from `axi_rst_n` into the core's ECC injection
 arm (-1.71 ns placed); the routed and final views of the current netlist and
 every check on them (the one routed run, route1, carried an older netlist and
 was stopped before its routed database was written); the logic cell count,
-3,014 above the size bar after the matcher's timing rework; two bench runs
-that fail on the RTL and stand in `signoff/pending` with their figures (a
-first hit of 17 cycles when one channel writes a hit every cycle up to the
-window start, because one read a cycle a group only keeps pace with that
-channel; an idle cycle within an event and a rewind of 12 cycles under two
-loaded channels of one group); coverage and mutants, which need every run
-passing.
+3,219 above the size bar after the matcher's timing rework; a bench run that
+fails on the RTL and stands in `signoff/pending` with its figures (an idle
+cycle within an event and a rewind of 12 cycles under two loaded channels of
+one group); coverage and mutants, which need every run passing.
 
-Known weaknesses: random bench seeds 2 to 40 fail in 15 of 39 cases with the matcher of commit 7ca4537, each on a timing rule (first hit 14 to 16 cycles, rewind 12 to 16 cycles, an idle cycle within an event) and none on a word. After a rewind a group may leave up to 2 idle cycles within
+Known weaknesses: random bench seeds 2 to 40 fail in 20 of 39 cases at commit a42f57e, each on a timing rule (an idle cycle within an event, a rewind of 11 to 16 cycles) and none on a word or a first hit. After a rewind a group may leave up to 2 idle cycles within
 an event (found by a cycle model of the read port; the overlap run sees one).
 Three bench variants, kept outside the committed runs, fail on the RTL: an
 idle cycle within an event with consecutive-crossing triggers and sparse hits
