@@ -372,7 +372,12 @@ earliest start that any window not yet tracked can have.
 Per word and window ``w`` (start ``S``, width ``W``) the flags are:
 ``before`` (the time lies before ``S``), ``inside`` (``dist(t, S) < W``) and
 ``after`` (reached ``S`` and not inside). For the future mark only ``reached``
-is kept. Flags are computed when a word leaves the decoder, from the time bits
+is kept, and the decoder sets it only for a time that has also reached the
+idle threshold, because no window still to arrive starts before it. A window
+that arrives as pending takes this flag for the words already held, so a held
+word that lay before the threshold at its decode takes no mark of the new
+window by rule 4. Flags are computed when a word leaves the decoder, from the
+time bits
 as read, so that the correction stays out of the flag path. A word that the
 decoder corrects is pushed stale and repaired by the tester, and a word whose
 time is ``L`` or more is bad. Each word also carries a below-threshold flag,
