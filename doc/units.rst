@@ -372,17 +372,15 @@ earliest start that any window not yet tracked can have.
 Per word and window ``w`` (start ``S``, width ``W``) the flags are:
 ``before`` (the time lies before ``S``), ``inside`` (``dist(t, S) < W``) and
 ``after`` (reached ``S`` and not inside). For the future mark only ``reached``
-is kept, and the decoder sets it only for a time that has also reached the
-idle threshold, because no window still to arrive starts before it. A window
-that arrives as pending takes this flag for the words already held, so a held
-word that lay before the threshold at its decode takes no mark of the new
-window by rule 4. Flags are computed when a word leaves the decoder, from the
-time bits
+is kept. Flags are computed when a word leaves the decoder, from the time bits
 as read, so that the correction stays out of the flag path. A word that the
 decoder corrects is pushed stale and repaired by the tester, and a word whose
 time is ``L`` or more is bad. Each word also carries a below-threshold flag,
-set when it is read while no window is tracked, so that the idle discard needs
-no test. The window store keeps each window's end and the time half an orbit
+set when it lies before the idle threshold as it is read, so that the idle
+discard needs no test. A window that arrives as pending takes the future flag
+of each held word as its ``reached``, cleared where the below-threshold flag is
+set, because no window still to arrive starts before that threshold. The
+window store keeps each window's end and the time half an orbit
 after its start, both reduced modulo ``L`` when the window arrives, and the
 tester compares with three comparators side by side. A window that will reach
 an idle group is written into the current slot one cycle before it arrives,

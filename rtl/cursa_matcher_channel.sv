@@ -404,14 +404,16 @@ module cursa_matcher_channel #(
 
   // A window arriving as pending takes, for each held word, the flag of the
   // future time it replaces. That flag over-states reached, so a mark it
-  // sets is early, never late. A repaired word has not reached any pending
-  // start if it has not reached the current start plus one.
+  // sets is early, never late. A word that was below the idle threshold
+  // when read lies before the new start too, because no window still to
+  // arrive starts before that threshold. A repaired word has not reached
+  // any pending start if it has not reached the current start plus one.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       updated[i] = entry[i];
       for (int p = 1; p < OPEN_WINDOWS; p++) begin
         if (arrive_pending[p]) begin
-          updated[i].reached[p] = entry[i].reached_next;
+          updated[i].reached[p] = entry[i].reached_next && !entry[i].below;
         end
       end
       if (test_write && test_select[i]) begin

@@ -523,21 +523,14 @@ module cursa_matcher_group #(
   logic                    push_reached_next;
   logic [OPEN_WINDOWS-1:1] push_reached;
 
-  // The future flag also asks for the idle threshold, since no window still
-  // to arrive starts before it. A window that arrives as pending takes this
-  // flag for the words already held, which then take its mark early only
-  // when they lie between the threshold and its start.
-  logic                    decoded_threshold;
-
-  assign decoded_threshold = decoded_valid
-                           && (threshold_half_wrap ? (!below_threshold || below_threshold_half)
-                                                   : (!below_threshold && below_threshold_half));
-
   assign push_stale        = !tracking || decode_single;
-  assign push_below        = !code_error && !decoded_threshold;
+  assign push_below        = !code_error
+                           && !(decoded_valid
+                                && (threshold_half_wrap ? (!below_threshold || below_threshold_half)
+                                                        : (!below_threshold && below_threshold_half)));
   assign push_bad          = !decoded[25] || decode_double || (!decoded_valid && !code_error);
   assign push_unknown      = push_stale || decode_double;
-  assign push_reached_next = push_unknown || (decoded_reached_next && decoded_threshold);
+  assign push_reached_next = push_unknown || decoded_reached_next;
 
   for (genvar p = 1; p < OPEN_WINDOWS; p++) begin : g_push
     assign push_reached[p] = arrive_pending[p] ? push_reached_next
