@@ -188,9 +188,13 @@ cycle 5 of a trigger.
    * - ``win_start``
      - 12
      - Window start, BX
-   * - ``win_width``
-     - 8
-     - Window width, BX (0 gives an empty window)
+   * - ``win_end``
+     - 13
+     - Window end, start plus width modulo ``L``, with the wrap in bit 12
+       (equal to the start for an empty window of width 0)
+   * - ``win_half``
+     - 13
+     - Window start plus ``L/2`` modulo ``L``, with the wrap in bit 12
    * - ``win_complete``
      - OPEN_WINDOWS
      - Per slot: no further hit for that slot's window can arrive
@@ -200,6 +204,10 @@ cycle 5 of a trigger.
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
+
+The trigger unit reduces the end and the half-orbit time once for every
+group, at its dispatch register. The wrap bit is set when the sum reached
+``L`` and was reduced.
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -378,8 +386,8 @@ decoder corrects is pushed stale and repaired by the tester, and a word whose
 time is ``L`` or more is bad. Each word also carries a below-threshold flag,
 set when it is read while no window is tracked, so that the idle discard needs
 no test. The window store keeps each window's end and the time half an orbit
-after its start, both reduced modulo ``L`` when the window arrives, and the
-tester compares with three comparators side by side. A window that will reach
+after its start, both as the window bus brings them, and the tester compares
+with three comparators side by side. A window that will reach
 an idle group is written into the current slot one cycle before it arrives,
 from the window bus ahead of the input register, so the arrival test and the
 repair both use the current slot's bounds. When a window
@@ -474,11 +482,11 @@ Rules, applied every cycle:
     marker has its overflow flag set when the window overlaps that range.
 11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
     registered at the matcher's input, and so is the window bus (valid,
-    start, width, complete and the idle threshold), which adds one cycle to
-    the first-hit pipeline. A copy of ``orbit`` one cycle old serves the
-    decode's time test, the offset and the reduction of the idle threshold,
-    made after the input register; the reductions of the window bus and of
-    the drop time use the port value. ``write_pointer`` is registered twice: reads use
+    start, end, half-orbit time, complete and the idle threshold), which
+    adds one cycle to the first-hit pipeline. A copy of ``orbit`` one cycle
+    old serves the decode's time test, the offset and the reduction of the
+    idle threshold, made after the input register; the reduction of the
+    drop time uses the port value. ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
 
@@ -545,7 +553,8 @@ the pins (cycle 0; inputs are ignored in reset). In cycle 1 it stamps a
 trigger with the BX count and the event number, computes the window start and
 puts it in the 16-entry queue or, with the queue empty, bypasses it. In cycle
 2 the dispatch register sends the header request to the packer and, for an
-aligned event, the window onto the bus. A window is dispatched only while
+aligned event, the window onto the bus with its end and half-orbit time
+reduced modulo ``L``. A window is dispatched only while
 fewer than ``OPEN_WINDOWS`` events are in flight (dispatched, trailer not yet
 written). The BX counter, its divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are

@@ -172,7 +172,8 @@ module cursa_evb #(
 
   logic                    win_valid;
   logic [11:0]             win_start;
-  logic [7:0]              win_width;
+  logic [12:0]             win_end;
+  logic [12:0]             win_half;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
   logic [11:0]             orbit;
@@ -203,7 +204,8 @@ module cursa_evb #(
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
     .win_start        (win_start),
-    .win_width        (win_width),
+    .win_end          (win_end),
+    .win_half         (win_half),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
     .orbit            (orbit),
@@ -225,21 +227,23 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 46 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 64 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
-  logic [7:0]              group_win_width;
+  logic [12:0]             group_win_end;
+  logic [12:0]             group_win_half;
   logic [OPEN_WINDOWS-1:0] group_win_complete;
   logic [11:0]             group_idle_threshold;
   logic [11:0]             group_orbit;
 
   // The aligned bit travels with the windows. The second bus stage sits in
   // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_valid, win_start, win_width, win_complete, idle_threshold, orbit};
+  assign bus_source = {aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
+                       orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -251,8 +255,8 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_valid, group_win_start, group_win_width, group_win_complete,
-          group_idle_threshold, group_orbit} = bus_group;
+  assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_half,
+          group_win_complete, group_idle_threshold, group_orbit} = bus_group;
 
   // ==========================================================================
   // Groups
@@ -279,7 +283,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[3:0]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -309,7 +314,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[7:4]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -339,7 +345,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[11:8]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -369,7 +376,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[15:12]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -399,7 +407,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[19:16]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -429,7 +438,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[23:20]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -459,7 +469,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[27:24]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),
@@ -489,7 +500,8 @@ module cursa_evb #(
     .ch_ready       (ch_ready[31:28]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .orbit          (group_orbit),

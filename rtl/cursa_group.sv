@@ -15,7 +15,8 @@ module cursa_group #(
   output logic [3:0]              ch_ready,
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
-  input  logic [7:0]              win_width,
+  input  logic [12:0]             win_end,
+  input  logic [12:0]             win_half,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
   input  logic [11:0]             orbit,
@@ -40,12 +41,13 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 46 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 64 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
-  logic [7:0]              bus_win_width;
+  logic [12:0]             bus_win_end;
+  logic [12:0]             bus_win_half;
   logic [OPEN_WINDOWS-1:0] bus_win_complete;
   logic [11:0]             bus_idle_threshold;
   logic [11:0]             bus_orbit;
@@ -56,8 +58,8 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_valid, win_start, win_width, win_complete, idle_threshold, orbit}),
-    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_width, bus_win_complete,
+    .d     ({aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold, orbit}),
+    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_end, bus_win_half, bus_win_complete,
              bus_idle_threshold, bus_orbit})
   );
 
@@ -214,7 +216,8 @@ module cursa_group #(
     .rst_n          (rst_n),
     .win_valid      (bus_win_valid),
     .win_start      (bus_win_start),
-    .win_width      (bus_win_width),
+    .win_end        (bus_win_end),
+    .win_half       (bus_win_half),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
     .orbit          (bus_orbit),

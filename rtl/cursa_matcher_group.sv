@@ -11,7 +11,8 @@ module cursa_matcher_group #(
   input  logic                    rst_n,
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
-  input  logic [7:0]              win_width,
+  input  logic [12:0]             win_end,
+  input  logic [12:0]             win_half,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
   input  logic [11:0]             orbit,
@@ -156,9 +157,8 @@ module cursa_matcher_group #(
   // The window bus and the idle threshold take one more stage here, so the
   // group's decisions start from registers. Both move together, which keeps
   // the threshold of the cycle before a bound on every window still to come.
-  // The end of a window and the times half an orbit after its start and
-  // after the threshold are reduced modulo L on the way in, each with a bit
-  // for the wrap.
+  // The window's end and half-orbit time come reduced from the trigger
+  // unit. The time half an orbit after the threshold is reduced here.
   logic [11:0] half_orbit;
 
   assign half_orbit = {1'b0, orbit[11:1]};
@@ -178,8 +178,6 @@ module cursa_matcher_group #(
     return {wrap, wrap ? excess[11:0] : sum[11:0]};
   endfunction
 
-  logic [12:0]             win_end;
-  logic [12:0]             win_half;
   logic                    bus_valid;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
@@ -188,9 +186,6 @@ module cursa_matcher_group #(
   logic                    bus_half_wrap;
   logic [OPEN_WINDOWS-1:0] bus_complete;
   logic [11:0]             bus_threshold;
-
-  assign win_end   = reduced_sum(win_start, {4'd0, win_width}, orbit);
-  assign win_half  = reduced_sum(win_start, half_orbit, orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

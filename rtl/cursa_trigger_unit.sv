@@ -19,7 +19,8 @@ module cursa_trigger_unit #(
   input  logic                    upset_inject,
   output logic                    win_valid,
   output logic [11:0]             win_start,
-  output logic [7:0]              win_width,
+  output logic [12:0]             win_end,
+  output logic [12:0]             win_half,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
   output logic [11:0]             orbit,
@@ -77,6 +78,21 @@ module cursa_trigger_unit #(
     return difference[11:0] < half;
   endfunction
 
+  // a + b modulo L, with the wrap in the top bit
+  function automatic logic [12:0] reduced_sum(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] length
+  );
+    logic [12:0] sum;
+    logic [12:0] excess;
+    logic        wrap;
+    sum    = {1'b0, a} + {1'b0, b};
+    excess = sum - {1'b0, length};
+    wrap   = !excess[12];
+    return {wrap, wrap ? excess[11:0] : sum[11:0]};
+  endfunction
+
   // ==========================================================================
   // Pin registers
   // ==========================================================================
@@ -102,6 +118,7 @@ module cursa_trigger_unit #(
   // ==========================================================================
 
   logic [9:0]  offset;
+  logic [7:0]  width;
   logic [7:0]  latency;
   logic        axi_resetting;
   logic        config_idle;
@@ -127,12 +144,12 @@ module cursa_trigger_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset    <= 10'd40;
-      win_width <= 8'd8;
+      width     <= 8'd8;
       latency   <= 8'd16;
       orbit     <= 12'd3564;
     end else if (config_load) begin
       offset    <= cfg_offset;
-      win_width <= cfg_width;
+      width     <= cfg_width;
       latency   <= cfg_latency;
       orbit     <= cfg_orbit;
     end
@@ -142,7 +159,7 @@ module cursa_trigger_unit #(
     if (!rst_n) begin
       config_current <= 1'b0;
     end else begin
-      config_current <= (cfg_offset == offset) && (cfg_width == win_width)
+      config_current <= (cfg_offset == offset) && (cfg_width == width)
                         && (cfg_latency == latency) && (cfg_orbit == orbit);
     end
   end
@@ -360,6 +377,14 @@ module cursa_trigger_unit #(
 
   assign window_dispatch = dispatch && !candidate_unaligned;
 
+  // The end and the time half an orbit after the start are reduced here
+  // once, for every group
+  logic [12:0] candidate_end;
+  logic [12:0] candidate_half;
+
+  assign candidate_end  = reduced_sum(candidate[35:24], {4'd0, width}, orbit);
+  assign candidate_half = reduced_sum(candidate[35:24], {1'b0, orbit[11:1]}, orbit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid     <= 1'b0;
@@ -369,6 +394,8 @@ module cursa_trigger_unit #(
       header_no_window <= 1'b0;
       win_valid        <= 1'b0;
       win_start        <= 12'd0;
+      win_end          <= 13'd0;
+      win_half         <= 13'd0;
       idle_threshold   <= 12'd0;
     end else begin
       header_valid     <= dispatch;
@@ -378,6 +405,8 @@ module cursa_trigger_unit #(
       header_no_window <= candidate_unaligned;
       win_valid        <= window_dispatch;
       win_start        <= candidate[35:24];
+      win_end          <= candidate_end;
+      win_half         <= candidate_half;
       idle_threshold   <= threshold_next;
     end
   end
@@ -426,7 +455,7 @@ module cursa_trigger_unit #(
     if (!rst_n) begin
       complete_span <= 10'd27;
     end else begin
-      complete_span <= {2'b00, win_width} + {2'b00, latency} + 10'd3;
+      complete_span <= {2'b00, width} + {2'b00, latency} + 10'd3;
     end
   end
 
