@@ -201,13 +201,19 @@ cycle 5 of a trigger.
    * - ``idle_threshold``
      - 12
      - Earliest start that any window not yet dispatched can have
+   * - ``idle_half``
+     - 13
+     - Idle threshold plus ``L/2`` modulo ``L``, with the wrap in bit 12, one
+       cycle behind ``idle_threshold``
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
 
-The trigger unit reduces the end and the half-orbit time once for every
-group, at its dispatch register. The wrap bit is set when the sum reached
-``L`` and was reduced.
+The trigger unit reduces the end and the half-orbit times once for every
+group, the window's at its dispatch register and the threshold's in a
+register after it. The wrap bit is set when the sum reached ``L`` and was
+reduced. The group takes ``idle_half`` without its input register, so that
+it stays as old as the threshold it belongs to.
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -484,9 +490,8 @@ Rules, applied every cycle:
     registered at the matcher's input, and so is the window bus (valid,
     start, end, half-orbit time, complete and the idle threshold), which
     adds one cycle to the first-hit pipeline. A copy of ``orbit`` one cycle
-    old serves the decode's time test, the offset and the reduction of the
-    idle threshold, made after the input register; the reduction of the
-    drop time uses the port value. ``write_pointer`` is registered twice: reads use
+    old serves the decode's time test and the offset, and the reduction of
+    the drop time uses the port value. ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
 

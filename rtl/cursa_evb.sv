@@ -176,6 +176,7 @@ module cursa_evb #(
   logic [12:0]             win_half;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
+  logic [12:0]             idle_half;
   logic [11:0]             orbit;
   logic                    header_valid;
   logic [11:0]             header_event;
@@ -208,6 +209,7 @@ module cursa_evb #(
     .win_half         (win_half),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
+    .idle_half        (idle_half),
     .orbit            (orbit),
     .aligned          (aligned),
     .header_valid     (header_valid),
@@ -227,7 +229,7 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 64 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
@@ -238,12 +240,13 @@ module cursa_evb #(
   logic [12:0]             group_win_half;
   logic [OPEN_WINDOWS-1:0] group_win_complete;
   logic [11:0]             group_idle_threshold;
+  logic [12:0]             group_idle_half;
   logic [11:0]             group_orbit;
 
   // The aligned bit travels with the windows. The second bus stage sits in
   // each group, so that no register drives the whole die.
   assign bus_source = {aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
-                       orbit};
+                       idle_half, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -256,7 +259,7 @@ module cursa_evb #(
   );
 
   assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_half,
-          group_win_complete, group_idle_threshold, group_orbit} = bus_group;
+          group_win_complete, group_idle_threshold, group_idle_half, group_orbit} = bus_group;
 
   // ==========================================================================
   // Groups
@@ -287,6 +290,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[0]),
@@ -318,6 +322,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[1]),
@@ -349,6 +354,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[2]),
@@ -380,6 +386,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[3]),
@@ -411,6 +418,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[4]),
@@ -442,6 +450,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[5]),
@@ -473,6 +482,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[6]),
@@ -504,6 +514,7 @@ module cursa_evb #(
     .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[7]),

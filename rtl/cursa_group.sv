@@ -19,6 +19,7 @@ module cursa_group #(
   input  logic [12:0]             win_half,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
+  input  logic [12:0]             idle_half,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic                    inject_arm,
@@ -41,7 +42,7 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 64 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_win_valid;
@@ -50,6 +51,7 @@ module cursa_group #(
   logic [12:0]             bus_win_half;
   logic [OPEN_WINDOWS-1:0] bus_win_complete;
   logic [11:0]             bus_idle_threshold;
+  logic [12:0]             bus_idle_half;
   logic [11:0]             bus_orbit;
 
   cursa_pipe #(
@@ -58,9 +60,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold, orbit}),
+    .d     ({aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
+             idle_half, orbit}),
     .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_end, bus_win_half, bus_win_complete,
-             bus_idle_threshold, bus_orbit})
+             bus_idle_threshold, bus_idle_half, bus_orbit})
   );
 
   // ==========================================================================
@@ -220,6 +223,7 @@ module cursa_group #(
     .win_half       (bus_win_half),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
+    .idle_half      (bus_idle_half),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
     .write_pointer  (write_pointer),

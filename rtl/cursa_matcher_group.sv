@@ -15,6 +15,7 @@ module cursa_matcher_group #(
   input  logic [12:0]             win_half,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
+  input  logic [12:0]             idle_half,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic [3:0][6:0]         write_pointer,
@@ -157,8 +158,8 @@ module cursa_matcher_group #(
   // The window bus and the idle threshold take one more stage here, so the
   // group's decisions start from registers. Both move together, which keeps
   // the threshold of the cycle before a bound on every window still to come.
-  // The window's end and half-orbit time come reduced from the trigger
-  // unit. The time half an orbit after the threshold is reduced here.
+  // The window's end and the half-orbit times of the window and of the
+  // threshold come reduced from the trigger unit.
   logic [11:0] half_orbit;
 
   assign half_orbit = {1'b0, orbit[11:1]};
@@ -371,19 +372,13 @@ module cursa_matcher_group #(
   // arrival test and the repair of stale words, and the idle threshold of
   // the cycle before otherwise
   logic [11:0] orbit_q;
-  logic [11:0] half_orbit_q;
   logic [11:0] threshold_q;
   logic [11:0] threshold_half;
   logic        threshold_half_wrap;
 
   // The orbit length moves only while no window is tracked, so the decode
-  // and the offset use a copy one cycle old. That copy is as old as the bus
-  // register, so the threshold's half orbit is reduced with it.
-  logic [12:0] threshold_half_next;
-
-  assign half_orbit_q        = {1'b0, orbit_q[11:1]};
-  assign threshold_half_next = reduced_sum(bus_threshold, half_orbit_q, orbit_q);
-
+  // and the offset use a copy one cycle old. The threshold's half-orbit time
+  // arrives a cycle behind the threshold and skips the bus register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       orbit_q             <= 12'd0;
@@ -393,8 +388,8 @@ module cursa_matcher_group #(
     end else begin
       orbit_q             <= orbit;
       threshold_q         <= bus_threshold;
-      threshold_half      <= threshold_half_next[11:0];
-      threshold_half_wrap <= threshold_half_next[12];
+      threshold_half      <= idle_half[11:0];
+      threshold_half_wrap <= idle_half[12];
     end
   end
 

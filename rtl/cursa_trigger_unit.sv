@@ -23,6 +23,7 @@ module cursa_trigger_unit #(
   output logic [12:0]             win_half,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
+  output logic [12:0]             idle_half,
   output logic [11:0]             orbit,
   output logic                    aligned,
   output logic                    header_valid,
@@ -366,6 +367,16 @@ module cursa_trigger_unit #(
   end
 
   assign trigger_pulse = trigger_pin;
+
+  // Threshold plus half an orbit, a cycle behind the threshold, because the
+  // groups take the threshold through one more register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_half <= 13'd0;
+    end else begin
+      idle_half <= reduced_sum(idle_threshold, {1'b0, orbit[11:1]}, orbit);
+    end
+  end
 
   // ==========================================================================
   // Dispatch register
