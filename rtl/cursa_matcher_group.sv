@@ -1006,6 +1006,9 @@ module cursa_matcher_group #(
   logic [11:0] range_floor;
   logic [12:0] range_floor_half;
   logic        range_low_reached;
+  logic        range_low_before;
+  logic        range_low_before_half;
+  logic        range_low_before_end;
   logic [12:0] drop_half_q;
   logic        range_passed;
   logic        range_fresh;
@@ -1037,10 +1040,17 @@ module cursa_matcher_group #(
   assign range_reference      = range_tracking ? window_start[0] : threshold_q;
   assign range_reference_half = range_tracking ? {window_half_wrap[0], window_half[0]}
                                                : {threshold_half_wrap, threshold_half};
+  // The lower bound's compare with the start serves the reach test and the
+  // overlap test at a close
+  assign range_low_before      = less_than(18'(range_low), 18'(range_reference));
+  assign range_low_before_half = less_than(18'(range_low), 18'(range_reference_half[11:0]));
+  assign range_low_before_end  = less_than(18'(range_low), 18'(window_end[0]));
+
   assign range_passed         = range_valid
                               && has_reached(range_reference, range_high, range_high_half)
                               && (range_reference != range_high);
-  assign range_low_reached    = has_reached(range_low, range_reference, range_reference_half);
+  assign range_low_reached    = range_reference_half[12] ? (!range_low_before || range_low_before_half)
+                                                       : (!range_low_before && range_low_before_half);
   assign range_floor          = range_low_reached ? range_low : range_reference;
   assign range_floor_half     = range_low_reached ? range_low_half : range_reference_half;
   assign range_fresh          = drop_valid_q && (!range_valid || range_passed);
@@ -1082,14 +1092,14 @@ module cursa_matcher_group #(
   // start lies inside any filled window. The flag is read only at a close,
   // while the start is the reference.
   logic window_filled;
+  logic low_inside;
   logic overflow;
 
   assign window_filled = window_end_wrap[0] || (window_end[0] != window_start[0]);
+  assign low_inside    = window_end_wrap[0] ? (!range_low_before || range_low_before_end)
+                                            : (!range_low_before && range_low_before_end);
   assign overflow      = window_filled
-                       && ((range_valid && !range_passed
-                            && (!range_low_reached
-                                || in_span(range_low, window_start[0], window_end[0],
-                                           window_end_wrap[0])))
+                       && ((range_valid && !range_passed && (!range_low_reached || low_inside))
                            || (drop_valid_q && in_span(drop_time_q, window_start[0],
                                                        window_end[0], window_end_wrap[0])));
 
