@@ -35,9 +35,8 @@ module cursa_write_arbiter #(
   logic [1:0]                  offset;
   logic [1:0]                  pick;
   logic                        request;
-  logic [3:0][6:0]             room;
+  logic [3:0][6:0]             limit;
   logic [3:0][FLIGHT_BITS-1:0] in_flight;
-  logic [3:0]                  full;
   logic                        pick_full;
   logic [24:0]                 pick_data;
   logic [WRITE_STAGES:0]       stage_write;
@@ -59,16 +58,14 @@ module cursa_write_arbiter #(
   assign request = |hit_valid;
   assign pick    = last + offset + 2'd1;
 
-  // Full at 127 entries, when the words in flight fill the room left behind
-  // the write pointer. A lagging oldest only stops writes earlier.
+  // Full at 127 entries, when the entry to be allocated is the one before
+  // the oldest still needed. A lagging oldest only stops writes earlier.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      room[c] = oldest[c] + ~write_pointer[c];
-      full[c] = room[c] == 7'(in_flight[c]);
+      limit[c] = oldest[c] - 7'd1;
     end
   end
 
-  assign pick_full = full[pick];
   assign pick_data = hit_data[pick];
 
   always_comb begin
@@ -108,7 +105,8 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign allocate = write_pointer[pick] + 7'(in_flight[pick]);
+  assign allocate  = write_pointer[pick] + 7'(in_flight[pick]);
+  assign pick_full = allocate == limit[pick];
 
   // Commit once the SRAM write is clocked
   for (genvar c = 0; c < 4; c++) begin : g_pointer
