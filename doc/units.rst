@@ -365,6 +365,10 @@ Ports of ``cursa_matcher_group``:
      - out
      - 1
      - OR of the voters inside
+   * - ``scan_en``
+     - in
+     - 1
+     - Opens the clock gates of the prefetch queues
 
 State of each channel ``c`` (four per group):
 
@@ -373,7 +377,9 @@ State of each channel ``c`` (four per group):
 - prefetch queue of four decoded words, with reads in flight counted in, each
   word holding its hit and its flags against every tracked window. The queue
   is a ring: a pop moves a head index, kept with ``rp`` and the count in one
-  ``cursa_tmr_reg``, and a new word is written at the head plus the count;
+  ``cursa_tmr_reg``, and a new word is written at the head plus the count.
+  The hit of each word is held on a clock gate of its own, opened by a push
+  to that word, and its flags on the core clock;
 - one mark for each pending window and one future mark: a pointer and a set
   bit each.
 

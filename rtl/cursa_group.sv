@@ -217,6 +217,7 @@ module cursa_group #(
   ) u_matcher (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .win_valid      (bus_win_valid),
     .win_start      (bus_win_start),
     .win_end        (bus_win_end),

@@ -7,6 +7,7 @@ module cursa_matcher_channel #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [6:0]              write_pointer,
   input  logic [6:0]              write_pointer_next,
   input  logic [1:0]              in_flight,
@@ -455,12 +456,42 @@ module cursa_matcher_channel #(
     end
   end
 
+  localparam int FLAG_BITS = $bits(entry_t) - 25;
+
+  logic [DEPTH-1:0][FLAG_BITS-1:0] entry_flags;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
+      entry_flags <= '0;
     end else begin
-      entry <= entry_next;
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_flags[i] <= entry_next[i][FLAG_BITS-1:0];
+      end
     end
+  end
+
+  // A hit loads only on a push, so one clock gate an entry replaces a load
+  // multiplexer on every bit of it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [24:0] word;
+
+    cursa_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_select[i]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= push_hit;
+      end
+    end
+
+    assign entry[i] = {word, entry_flags[i]};
   end
 
   // Registered from the next entries: some word waits for repair, and

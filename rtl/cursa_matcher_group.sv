@@ -9,6 +9,7 @@ module cursa_matcher_group #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
   input  logic [12:0]             win_end,
@@ -593,6 +594,7 @@ module cursa_matcher_group #(
     ) u_channel (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .scan_en              (scan_en),
       .write_pointer        (write_pointer_q[c]),
       .write_pointer_next   (write_pointer_q[c]),
       .in_flight            (in_flight[c]),
