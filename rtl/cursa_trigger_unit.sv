@@ -94,6 +94,19 @@ module cursa_trigger_unit #(
     return {wrap, wrap ? excess[11:0] : sum[11:0]};
   endfunction
 
+  // The same with b - L given apart, so that both sums run side by side
+  function automatic logic [12:0] reduced_sum_split(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [12:0] b_excess
+  );
+    logic [12:0] sum;
+    logic [12:0] excess;
+    sum    = {1'b0, a} + {1'b0, b};
+    excess = {1'b0, a} + b_excess;
+    return excess[12] ? {1'b0, sum[11:0]} : {1'b1, excess[11:0]};
+  endfunction
+
   // ==========================================================================
   // Pin registers
   // ==========================================================================
@@ -389,12 +402,25 @@ module cursa_trigger_unit #(
   assign window_dispatch = dispatch && !candidate_unaligned;
 
   // The end and the time half an orbit after the start are reduced here
-  // once, for every group
+  // once, for every group. The width and half orbit less L are registered
+  // like the completion span, so the dispatch path holds one adder.
+  logic [12:0] width_excess;
+  logic [12:0] half_excess;
   logic [12:0] candidate_end;
   logic [12:0] candidate_half;
 
-  assign candidate_end  = reduced_sum(candidate[35:24], {4'd0, width}, orbit);
-  assign candidate_half = reduced_sum(candidate[35:24], {1'b0, orbit[11:1]}, orbit);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_excess <= 13'd8 - 13'd3564;
+      half_excess  <= 13'd1782 - 13'd3564;
+    end else begin
+      width_excess <= {5'd0, width} - {1'b0, orbit};
+      half_excess  <= {2'd0, orbit[11:1]} - {1'b0, orbit};
+    end
+  end
+
+  assign candidate_end  = reduced_sum_split(candidate[35:24], {4'd0, width}, width_excess);
+  assign candidate_half = reduced_sum_split(candidate[35:24], {1'b0, orbit[11:1]}, half_excess);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
