@@ -188,18 +188,32 @@ cycle 4 of a trigger.
    * - ``win_start``
      - 12
      - Window start, BX
-   * - ``win_width``
-     - 8
-     - Window width, BX (0 gives an empty window)
+   * - ``win_end``
+     - 13
+     - Window end, start plus width modulo ``L``, with the wrap in bit 12
+       (equal to the start for an empty window of width 0)
+   * - ``win_half``
+     - 13
+     - Window start plus ``L/2`` modulo ``L``, with the wrap in bit 12
    * - ``win_complete``
      - OPEN_WINDOWS
      - Per slot: no further hit for that slot's window can arrive
    * - ``idle_threshold``
      - 12
      - Earliest start that any window not yet dispatched can have
+   * - ``idle_half``
+     - 13
+     - Idle threshold plus ``L/2`` modulo ``L``, with the wrap in bit 12, one
+       cycle behind ``idle_threshold``
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
+
+The trigger unit reduces the end and the half-orbit times once for every
+group, the window's at its dispatch register and the threshold's in a
+register after it. The wrap bit is set when the sum reached ``L`` and was
+reduced. The group takes ``idle_half`` without its input register, so that
+it stays as old as the threshold it belongs to.
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -351,6 +365,10 @@ Ports of ``cursa_matcher_group``:
      - out
      - 1
      - OR of the voters inside
+   * - ``scan_en``
+     - in
+     - 1
+     - Opens the clock gates of the prefetch queues
 
 State of each channel ``c`` (four per group):
 
@@ -359,7 +377,9 @@ State of each channel ``c`` (four per group):
 - prefetch queue of four decoded words, with reads in flight counted in, each
   word holding its hit and its flags against every tracked window. The queue
   is a ring: a pop moves a head index, kept with ``rp`` and the count in one
-  ``cursa_tmr_reg``, and a new word is written at the head plus the count;
+  ``cursa_tmr_reg``, and a new word is written at the head plus the count.
+  The hit of each word is held on a clock gate of its own, opened by a push
+  to that word, and its flags on the core clock;
 - one mark for each pending window and one future mark: a pointer and a set
   bit each.
 
@@ -380,9 +400,9 @@ set when it lies before the idle threshold as it is read, so that the idle
 discard needs no test. A window that arrives as pending takes the future flag
 of each held word as its ``reached``, cleared where the below-threshold flag is
 set, because no window still to arrive starts before that threshold. The
-window store keeps each window's end and the time half an orbit
-after its start, both reduced modulo ``L`` when the window arrives, and the
-tester compares with three comparators side by side. A window that will reach
+window store keeps each window's end and the time half an orbit after its
+start, both as the window bus brings them, and the tester compares with three
+comparators side by side. A window that will reach
 an idle group is written into the current slot one cycle before it arrives,
 from the window bus ahead of the input register, so the arrival test and the
 repair both use the current slot's bounds. When a window
@@ -480,10 +500,10 @@ Rules, applied every cycle:
     marker has its overflow flag set when the window overlaps that range.
 11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
     registered at the matcher's input, and so is the window bus (valid,
-    start, width, complete and the idle threshold), which adds one cycle to
-    the first-hit pipeline. A copy of ``orbit`` one cycle old serves the
-    decode's time test and the offset; the reductions of the window bus, of
-    the idle threshold and of the drop time use the port value.
+    start, end, half-orbit time, complete, the idle threshold and its
+    half-orbit time), which adds one cycle to the first-hit pipeline. A copy
+    of ``orbit`` one cycle old serves the decode's time test and the offset,
+    and the reduction of the drop time uses the port value.
     ``write_pointer`` is registered twice: reads use
     the first stage, and the fence, the empty test and ``oldest`` the
     second.
@@ -551,9 +571,12 @@ the pins (cycle 0; inputs are ignored in reset). In cycle 0 it also stamps the
 trigger with the BX count and the event number and computes the window start,
 on the way into the 16-entry queue or, with the queue empty, straight into the
 dispatch register. In cycle 1 the dispatch register sends the header request
-to the packer and, for an aligned event, the window onto the bus. A window is
-dispatched only while fewer than ``OPEN_WINDOWS`` events are in flight
-(dispatched, trailer not yet written). The BX counter, its divide-by-three phase, the event counter, the
+to the packer and, for an aligned event, the window onto the bus. The window's
+end and the half-orbit times of its start and of the idle threshold are
+reduced modulo ``L`` behind the dispatch register, once for every group. A
+window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
+flight (dispatched, trailer not yet written). The BX counter, its
+divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing

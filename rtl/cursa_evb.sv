@@ -172,9 +172,11 @@ module cursa_evb #(
 
   logic                    win_valid;
   logic [11:0]             win_start;
-  logic [7:0]              win_width;
+  logic [12:0]             win_end;
+  logic [12:0]             win_half;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
+  logic [12:0]             idle_half;
   logic [11:0]             orbit;
   logic                    header_valid;
   logic [11:0]             header_event;
@@ -203,9 +205,11 @@ module cursa_evb #(
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
     .win_start        (win_start),
-    .win_width        (win_width),
+    .win_end          (win_end),
+    .win_half         (win_half),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
+    .idle_half        (idle_half),
     .orbit            (orbit),
     .aligned          (aligned),
     .header_valid     (header_valid),
@@ -225,21 +229,24 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 46 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
-  logic [7:0]              group_win_width;
+  logic [12:0]             group_win_end;
+  logic [12:0]             group_win_half;
   logic [OPEN_WINDOWS-1:0] group_win_complete;
   logic [11:0]             group_idle_threshold;
+  logic [12:0]             group_idle_half;
   logic [11:0]             group_orbit;
 
   // The aligned bit travels with the windows. The second bus stage sits in
   // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_valid, win_start, win_width, win_complete, idle_threshold, orbit};
+  assign bus_source = {aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
+                       idle_half, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -251,8 +258,8 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_valid, group_win_start, group_win_width, group_win_complete,
-          group_idle_threshold, group_orbit} = bus_group;
+  assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_half,
+          group_win_complete, group_idle_threshold, group_idle_half, group_orbit} = bus_group;
 
   // ==========================================================================
   // Groups
@@ -279,9 +286,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[3:0]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[0]),
@@ -309,9 +318,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[7:4]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[1]),
@@ -339,9 +350,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[11:8]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[2]),
@@ -369,9 +382,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[15:12]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[3]),
@@ -399,9 +414,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[19:16]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[4]),
@@ -429,9 +446,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[23:20]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[5]),
@@ -459,9 +478,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[27:24]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[6]),
@@ -489,9 +510,11 @@ module cursa_evb #(
     .ch_ready       (ch_ready[31:28]),
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
-    .win_width      (group_win_width),
+    .win_end        (group_win_end),
+    .win_half       (group_win_half),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
+    .idle_half      (group_idle_half),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[7]),

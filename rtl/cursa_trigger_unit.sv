@@ -19,9 +19,11 @@ module cursa_trigger_unit #(
   input  logic                    upset_inject,
   output logic                    win_valid,
   output logic [11:0]             win_start,
-  output logic [7:0]              win_width,
+  output logic [12:0]             win_end,
+  output logic [12:0]             win_half,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
+  output logic [12:0]             idle_half,
   output logic [11:0]             orbit,
   output logic                    aligned,
   output logic                    header_valid,
@@ -61,6 +63,21 @@ module cursa_trigger_unit #(
     return difference[11:0];
   endfunction
 
+  // a + b modulo L, with the wrap in the top bit
+  function automatic logic [12:0] reduced_sum(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] length
+  );
+    logic [12:0] sum;
+    logic [12:0] excess;
+    logic        wrap;
+    sum    = {1'b0, a} + {1'b0, b};
+    excess = sum - {1'b0, length};
+    wrap   = !excess[12];
+    return {wrap, wrap ? excess[11:0] : sum[11:0]};
+  endfunction
+
   // ==========================================================================
   // Pin registers
   // ==========================================================================
@@ -86,6 +103,7 @@ module cursa_trigger_unit #(
   // ==========================================================================
 
   logic [9:0]  offset;
+  logic [7:0]  width;
   logic [7:0]  latency;
   logic        axi_resetting;
   logic        config_idle;
@@ -111,12 +129,12 @@ module cursa_trigger_unit #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset    <= 10'd40;
-      win_width <= 8'd8;
+      width     <= 8'd8;
       latency   <= 8'd16;
       orbit     <= 12'd3564;
     end else if (config_load) begin
       offset    <= cfg_offset;
-      win_width <= cfg_width;
+      width     <= cfg_width;
       latency   <= cfg_latency;
       orbit     <= cfg_orbit;
     end
@@ -126,7 +144,7 @@ module cursa_trigger_unit #(
     if (!rst_n) begin
       config_current <= 1'b0;
     end else begin
-      config_current <= (cfg_offset == offset) && (cfg_width == win_width)
+      config_current <= (cfg_offset == offset) && (cfg_width == width)
                         && (cfg_latency == latency) && (cfg_orbit == orbit);
     end
   end
@@ -335,6 +353,13 @@ module cursa_trigger_unit #(
 
   assign window_dispatch = dispatch && !candidate_unaligned;
 
+  // The end and the times half an orbit after the start and after the
+  // threshold are reduced here once, for every group, behind the dispatch
+  // register and ahead of the window bus register
+  assign win_end   = reduced_sum(win_start, {4'd0, width}, orbit);
+  assign win_half  = reduced_sum(win_start, {1'b0, orbit[11:1]}, orbit);
+  assign idle_half = reduced_sum(idle_threshold, {1'b0, orbit[11:1]}, orbit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid     <= 1'b0;
@@ -406,7 +431,7 @@ module cursa_trigger_unit #(
   logic                          complete_now;
 
   assign offset_next  = config_load ? cfg_offset : offset;
-  assign width_next   = config_load ? cfg_width : win_width;
+  assign width_next   = config_load ? cfg_width : width;
   assign latency_next = config_load ? cfg_latency : latency;
 
   always_ff @(posedge clk or negedge rst_n) begin
