@@ -184,3 +184,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.16
      - placement_trial.rst
+   * - place10
+     - d4d05f1
+     - detailed placement, timing-driven, setup repair
+     - func +0.07; capture +0.07; flow not run
+     - func 0.00; capture 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.10
+     - placement_trial.rst
+   * - place11
+     - 6ab8e92
+     - detailed placement, timing-driven, setup repair
+     - func +0.12; capture +0.12; flow not run
+     - func 0.00; capture 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.09
+     - placement_trial.rst

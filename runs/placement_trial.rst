@@ -384,3 +384,99 @@ come from the AXI reset port, which test mode routes past the synchronizer to
 the core side of the AXI requests; the flow mode does not time them, so no
 repair reached them. Clock tree, routing and every check after them were not
 run on this netlist.
+
+10 Run place10
+==============
+
+Run place10 has the netlist of commit d4d05f1. The window end and the
+half-orbit times of the window and of the idle threshold come reduced from
+the trigger unit on the window bus, the overflow test at a close shares the
+lower bound's compare with the reach test, the write arbiter tests only the
+picked channel for a full buffer, and the hit fields of the matcher's
+prefetch words load on clock gates. The size check counts 89,257 logic
+cells, against 98,761 for commit f2de5b6 synthesized the same way. The
+design placed at 50.6% of the placeable L (2,097,120 um2), and the repair
+found 96 failing endpoints and left none::
+
+   [INFO RSZ-0094] Found 96 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 13 buffers.
+   [INFO RSZ-0051] Resized 15 instances: 15 up, 0 up match, 0 down, 0 VT
+
+The figures after the repair are given below (placement parasitics, ideal
+clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - func
+     - +0.07
+     - 0.00
+     - group 2 state of the matcher
+   * - capture
+     - +0.07
+     - 0.00
+     - as in func
+
+Before the repair the worst path was -0.50 ns, at a channel's fence flag.
+The trigger unit's new dispatch registers ``win_half`` and ``win_end`` sat
+at -0.03 and +0.02 ns, beside +0.10 ns for the completion span from the same
+queue head, because each reduction added and then subtracted the orbit
+length in series. Commit 6ab8e92 registers the width and half orbit less the
+orbit length apart, so that both sums run side by side. The flow mode, clock
+tree, routing and every check after them were not run on this netlist.
+
+11 Run place11
+==============
+
+Run place11 has the netlist of commit 6ab8e92, which differs from place10
+only in the trigger unit's dispatch sums. The size check counts 88,665 logic
+cells. It placed at 50.6% of the placeable L (2,093,584 um2), and the repair
+found 170 failing endpoints and left none::
+
+   [INFO RSZ-0094] Found 170 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 9 buffers.
+   [INFO RSZ-0051] Resized 15 instances: 15 up, 0 up match, 0 down, 0 VT
+
+The worst slack of the endpoints that the size cuts touched is given below,
+before and after the repair, in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Before repair (ns)
+     - After repair (ns)
+   * - Whole design
+     - -0.82 (a matcher's prepared term)
+     - +0.12
+   * - Trigger unit ``win_end``, ``win_half``
+     - +0.14, +0.02
+     - +0.50, +0.38
+   * - Trigger unit ``idle_half``
+     - +1.22
+     - +1.31
+   * - Trigger unit completion span (unchanged)
+     - -0.10
+     - +0.25
+   * - Write arbiter ``encode_write``
+     - +0.29
+     - +0.24
+   * - Prefetch clock gate enables
+     - +2.91
+     - +2.94
+   * - Prefetch hit fields
+     - +0.92
+     - +1.05
+   * - Overflow flags and range
+     - +0.29
+     - +0.27
+
+The capture mode gives +0.12 ns and no failing endpoint after the repair.
+The matcher paths that fail before the repair are the same kinds as in
+place9 and place10 (prepared terms, queue flags, fence flags), and their
+worst figure moves between runs with the placement. The flow mode, clock
+tree, routing and every check after them were not run on this netlist.

@@ -21,19 +21,19 @@ earlier commit, from before the matcher's timing rework.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS 0.00 ns, TNS 0.00 (worst path +0.10 ns) after the flow's setup repair at placement; capture -1.71 ns on 7 paths from `axi_rst_n`; flow mode, with the scan enable free, -1.71 ns | place9, 99d28c3 | met in func; open in capture |
+| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS +0.12 ns, TNS 0.00 after the flow's setup repair at placement; capture +0.12 ns; flow mode not measured | place11, 6ab8e92 | met in func and capture |
 | Core clock, after the tree | as above | flow mode WNS -0.488 ns, TNS -6.1 ns after a repair of 3000 moves; fast corner +2.597 ns | cts7, 2970929 | open |
 | Core clock, routed | as above | WNS -7.80 ns at global route, repair after the tree bounded | route1, cb6e928 netlist | open; not rerun on the reworked matcher |
 | AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place7 | open with the core clock |
 | Uncertainty, derate, port delays | 0.25 / 0.05 ns, 5%; ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; sign-off early check passes | early, cb6e928 | met in constraints |
 | Hold at fast and slow corners | no violation | +0.059 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts7, route1 | open until routed |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means 0.006 ns slow; SRAM pins 0.70 to 0.80 ns early; clk registers spread from 3.20 to 4.06 ns | cts7, 2970929 | open: spread inside clk |
-| Utilization | 50% at RTL freeze | 52.3% of the placeable L | place9, 99d28c3 | within the 45 to 55% band; RTL not frozen |
+| Utilization | 50% at RTL freeze | 50.6% of the placeable L | place11, 6ab8e92 | within the 45 to 55% band; RTL not frozen |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place9 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place9 | met |
 | Routing | no overflow, no DRC | overflow 0; detailed route ended with 0 violations; 24 antennas after it, repaired, and the second routing was stopped before the stage wrote its database | route1 | open: no routed database or GDS exists |
 | Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 99,014 logic cells, counted as the size check counts | size, 99d28c3 | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,665 logic cells, counted as the size check counts | size, 6ab8e92 | met; the specification's 64,000 planned cells is twice the requirements' figure |
 | Readout rate | at least 250 words per kcycle | 250 | bench, 99d28c3 | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | bench, 99d28c3 | met |
 | First-hit latency | at most 13 cycles | 13 in ten passing runs; 17 with one channel writing a hit every cycle up to the window start | bench, 99d28c3 | open |
@@ -52,11 +52,12 @@ early SRAM clocks and balanced trees, repair, global and detailed routing,
 antenna repair, filler), the sign-off configuration for the full run, the
 project's own scripts, and the CI checks.
 
-Open: the capture-mode paths from `axi_rst_n` into the core's ECC injection
-arm (-1.71 ns placed); the routed and final views of the current netlist and
+Open: the sign-off check of the netlist against the RTL, which fails since the
+matcher's timing rework (at commit f2de5b6, 11 of 106 outputs and 7,784 of
+18,647 registers not proved or differing, with the one-hot selects of the
+prefetch queue among the first); the routed and final views of the current netlist and
 every check on them (the one routed run, route1, carried an older netlist and
-was stopped before its routed database was written); the logic cell count,
-3,014 above the size bar after the matcher's timing rework; two bench runs
+was stopped before its routed database was written); two bench runs
 that fail on the RTL and stand in `signoff/pending` with their figures (a
 first hit of 17 cycles when one channel writes a hit every cycle up to the
 window start, because one read a cycle a group only keeps pace with that
