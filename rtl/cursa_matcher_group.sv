@@ -9,11 +9,14 @@ module cursa_matcher_group #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
-  input  logic [7:0]              win_width,
+  input  logic [12:0]             win_end,
+  input  logic [12:0]             win_half,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
+  input  logic [12:0]             idle_half,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic [3:0][6:0]         write_pointer,
@@ -154,11 +157,10 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // The window bus and the idle threshold take one more stage here, so the
-  // group's decisions start from registers. Both move together, which keeps
-  // the threshold of the cycle before a bound on every window still to come.
-  // The end of a window and the times half an orbit after its start and
-  // after the threshold are reduced modulo L on the way in, each with a bit
-  // for the wrap.
+  // group's decisions start from registers. Both move together, so the
+  // threshold is never later than the start of a window that arrives in the
+  // same cycle or after it. The window's end and the half-orbit times of the
+  // window and of the threshold come reduced from the trigger unit.
   logic [11:0] half_orbit;
 
   assign half_orbit = {1'b0, orbit[11:1]};
@@ -178,8 +180,6 @@ module cursa_matcher_group #(
     return {wrap, wrap ? excess[11:0] : sum[11:0]};
   endfunction
 
-  logic [12:0]             win_end;
-  logic [12:0]             win_half;
   logic                    bus_valid;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
@@ -187,10 +187,6 @@ module cursa_matcher_group #(
   logic [11:0]             bus_half;
   logic                    bus_half_wrap;
   logic [OPEN_WINDOWS-1:0] bus_complete;
-  logic [11:0]             bus_threshold;
-
-  assign win_end   = reduced_sum(win_start, {4'd0, win_width}, orbit);
-  assign win_half  = reduced_sum(win_start, half_orbit, orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,7 +197,6 @@ module cursa_matcher_group #(
       bus_half           <= 12'd0;
       bus_half_wrap      <= 1'b0;
       bus_complete       <= '0;
-      bus_threshold      <= 12'd0;
     end else begin
       bus_valid          <= win_valid;
       bus_start          <= win_start;
@@ -210,7 +205,6 @@ module cursa_matcher_group #(
       bus_half           <= win_half[11:0];
       bus_half_wrap      <= win_half[12];
       bus_complete       <= win_complete;
-      bus_threshold      <= idle_threshold;
     end
   end
 
@@ -373,22 +367,17 @@ module cursa_matcher_group #(
   // ==========================================================================
 
   // Each tester takes its bounds from registers: the current window for the
-  // arrival test and the repair of stale words, and the idle threshold of
-  // the cycle before otherwise
+  // arrival test and the repair of stale words, and the idle threshold
+  // otherwise. The threshold is registered beside the window bus, so it is
+  // as fresh as a window arriving in the same cycle.
   logic [11:0] orbit_q;
-  logic [11:0] half_orbit_q;
   logic [11:0] threshold_q;
   logic [11:0] threshold_half;
   logic        threshold_half_wrap;
 
   // The orbit length moves only while no window is tracked, so the decode
-  // and the offset use a copy one cycle old. That copy is as old as the bus
-  // register, so the threshold's half orbit is reduced with it.
-  logic [12:0] threshold_half_next;
-
-  assign half_orbit_q        = {1'b0, orbit_q[11:1]};
-  assign threshold_half_next = reduced_sum(bus_threshold, half_orbit_q, orbit_q);
-
+  // and the offset use a copy one cycle old. The threshold's half-orbit time
+  // comes reduced with the threshold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       orbit_q             <= 12'd0;
@@ -397,9 +386,9 @@ module cursa_matcher_group #(
       threshold_half_wrap <= 1'b0;
     end else begin
       orbit_q             <= orbit;
-      threshold_q         <= bus_threshold;
-      threshold_half      <= threshold_half_next[11:0];
-      threshold_half_wrap <= threshold_half_next[12];
+      threshold_q         <= idle_threshold;
+      threshold_half      <= idle_half[11:0];
+      threshold_half_wrap <= idle_half[12];
     end
   end
 
@@ -603,6 +592,7 @@ module cursa_matcher_group #(
     ) u_channel (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .scan_en              (scan_en),
       .write_pointer        (write_pointer_q[c]),
       .write_pointer_next   (write_pointer_q[c]),
       .in_flight            (in_flight[c]),
@@ -750,12 +740,13 @@ module cursa_matcher_group #(
 
   // The select runs only while a window is tracked, so keep ignores the
   // idle test of the head. Each discard takes the tracked flag from its own
-  // channel's copy, which keeps the voter's fanout out of the fetch.
+  // channel's copy, which keeps the voter's fanout out of the fetch. The
+  // idle discard also runs in the cycle in which a window reaches an idle
+  // group, because the threshold that comes with it is the window's start.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracked[c] ? (stale[c] ? below[c] : early[c])
-                                              : (!bus_valid && below[c])));
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : below[c]));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
@@ -823,11 +814,11 @@ module cursa_matcher_group #(
   // Every channel ready for a burst in the next cycle, registered. A
   // channel that discards or takes a read in this cycle is counted as not
   // ready, which can only make the wait longer, unless it discards with
-  // its refill and another word held.
+  // its refill and another word held or decoded in the same cycle.
   logic [3:0] deep;
 
   for (genvar c = 0; c < 4; c++) begin : g_deep
-    assign deep[c] = held_count[c] >= 3'd2;
+    assign deep[c] = (held_count[c] + 3'(push_any && (tag_c_channel == 2'(c)))) >= 3'd2;
   end
 
   assign prepared_next = ((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
@@ -1016,6 +1007,9 @@ module cursa_matcher_group #(
   logic [11:0] range_floor;
   logic [12:0] range_floor_half;
   logic        range_low_reached;
+  logic        range_low_before;
+  logic        range_low_before_half;
+  logic        range_low_before_end;
   logic [12:0] drop_half_q;
   logic        range_passed;
   logic        range_fresh;
@@ -1047,10 +1041,17 @@ module cursa_matcher_group #(
   assign range_reference      = range_tracking ? window_start[0] : threshold_q;
   assign range_reference_half = range_tracking ? {window_half_wrap[0], window_half[0]}
                                                : {threshold_half_wrap, threshold_half};
+  // The lower bound's compare with the start serves the reach test and the
+  // overlap test at a close
+  assign range_low_before      = less_than(18'(range_low), 18'(range_reference));
+  assign range_low_before_half = less_than(18'(range_low), 18'(range_reference_half[11:0]));
+  assign range_low_before_end  = less_than(18'(range_low), 18'(window_end[0]));
+
   assign range_passed         = range_valid
                               && has_reached(range_reference, range_high, range_high_half)
                               && (range_reference != range_high);
-  assign range_low_reached    = has_reached(range_low, range_reference, range_reference_half);
+  assign range_low_reached    = range_reference_half[12] ? (!range_low_before || range_low_before_half)
+                                                       : (!range_low_before && range_low_before_half);
   assign range_floor          = range_low_reached ? range_low : range_reference;
   assign range_floor_half     = range_low_reached ? range_low_half : range_reference_half;
   assign range_fresh          = drop_valid_q && (!range_valid || range_passed);
@@ -1092,14 +1093,14 @@ module cursa_matcher_group #(
   // start lies inside any filled window. The flag is read only at a close,
   // while the start is the reference.
   logic window_filled;
+  logic low_inside;
   logic overflow;
 
   assign window_filled = window_end_wrap[0] || (window_end[0] != window_start[0]);
+  assign low_inside    = window_end_wrap[0] ? (!range_low_before || range_low_before_end)
+                                            : (!range_low_before && range_low_before_end);
   assign overflow      = window_filled
-                       && ((range_valid && !range_passed
-                            && (!range_low_reached
-                                || in_span(range_low, window_start[0], window_end[0],
-                                           window_end_wrap[0])))
+                       && ((range_valid && !range_passed && (!range_low_reached || low_inside))
                            || (drop_valid_q && in_span(drop_time_q, window_start[0],
                                                        window_end[0], window_end_wrap[0])));
 
