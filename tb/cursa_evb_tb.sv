@@ -1027,6 +1027,21 @@ module cursa_evb_tb;
       add_crossing_hits(y, 3, channel_bit(9));
     add_trigger(x + 60, 0);
     wait_crossing(x + 70);
+
+    // The same with the dense channel ending just before the start, and the
+    // first hit on another channel of its group
+    for (int phase = 0; phase < 3; phase++) begin
+      longint from;
+      wait_idle();
+      wait_cycles(60);
+      x = now_crossing() + 4;
+      from = model.edge_of(x, 0);
+      for (longint e = from; e < model.edge_of(x + 20, 0); e++)
+        add_hit_at(2, e, 10 * int'((e - from) % 3), int'(e % 200));
+      add_hit(1 + 2 * (phase % 2), x + 20, phase, 90 + phase);
+      add_trigger(x + 60, phase);
+      wait_crossing(x + 70);
+    end
     wait_idle();
     print_figures(0);
   endtask
@@ -1169,6 +1184,44 @@ module cursa_evb_tb;
     end
     overlap_every_channel();
     late_before_start();
+    threshold_behind();
+  endtask
+
+  // A window read behind a large event, so that the idle threshold has
+  // passed its hits by then, and a trigger just after it: the hits of the
+  // earlier window must not be read again, which would delay the first hit
+  task automatic threshold_behind();
+    longint s;
+    longint a;
+    int     index;
+    wait_idle();
+    write_configuration(80, 50, 16);
+    wait_cycles(30);
+    s = now_crossing() + 100;
+
+    // Large event on groups 1 to 7
+    for (longint x = s; x < s + 50; x++)
+      add_crossing_hits(x, 8, 32'hFFFF_FFF0);
+    add_trigger(s + 80, 0);
+
+    // Next window on channels 1 and 3, which take turns
+    a = s + 50;
+    for (longint x = a; x < a + 50; x++) begin
+      add_hit(1, x, 0, 1);
+      add_hit(3, x, 8, 3);
+      add_hit(1, x, 16, 5);
+    end
+    add_hit(3, a + 49, 24, 7);
+    add_trigger(a + 80, 1);
+
+    // Later hits on a channel of another region
+    for (longint x = a + 50; x < a + 330; x++)
+      add_hit(21, x, 4, 21);
+    wait_crossing(a + 82);
+    index = last_trigger();
+    wait_event(index);
+    add_trigger(now_crossing() + 12, 0);
+    wait_crossing(a + 340);
   endtask
 
   // While a long window is read, one channel of each group takes a late
@@ -1314,6 +1367,23 @@ module cursa_evb_tb;
     add_trigger(now_crossing() + 2, 0);
     add_trigger(now_crossing() + 40, 1);
     wait_cycles(150);
+
+    // Window of 200 crossings, hits to beyond its end
+    wait_crossing(a + 500);
+    wait_idle();
+    write_register(ADDR_WIDTH, 200);
+    wait_cycles(30);
+    read_status(status);
+    if (!status[1])
+      fail($sformatf("STATUS reads %08h with a width of 200 loaded while idle", status));
+    x = now_crossing() + 4;
+    for (longint y = x; y < x + 240; y++)
+      add_crossing_hits(y, 1, 32'h0802_4242);
+    add_trigger(x + 10, 2);
+    wait_crossing(x + 12);
+    index = last_trigger();
+    wait_event(index);
+    wait_cycles(12);
   endtask
 
   // AXI reset alone in mid-traffic
