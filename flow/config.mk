@@ -144,6 +144,7 @@ export ROUTE_ANTENNA_ROUNDS         = 3
 # Filler only, because decap cells can break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl
 
 # ECO stage (make eco) on the filled database: hold repair, a bounded setup

@@ -62,9 +62,10 @@ ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global
                    flow/route_global_report.tcl flow/route_report.tcl \
                    flow/route_detail_finish.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
-                   flow/route_report.tcl
+                   flow/route_report.tcl flow/final_prepare.tcl
 ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl \
-                   flow/route_global.tcl flow/route_report.tcl flow/finish_report.tcl
+                   flow/route_global.tcl flow/route_report.tcl flow/finish_report.tcl \
+                   flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
 OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
 
