@@ -87,19 +87,13 @@ dict for {name net} $touched {
   }
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # Antenna rounds as at the route stage
 set rounds 0
 while {[check_antennas] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   incr rounds
 }
 

@@ -15,62 +15,68 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
 The design is **not signed off**. The table gives each target of the
 specification against its measured figure, the run and commit that made it,
-and whether it is met. Placed figures use placement parasitics and ideal
-clocks at the slow corner. The routed run (route1) carries the netlist of an
-earlier commit, from before the matcher's timing rework.
+and whether it is met. The RTL is frozen at the commit tagged `rtl-freeze`
+(section below). The one routed layout, run full1, carries the netlist of
+commit f2de5b6, from before the last RTL changes; the frozen RTL has been
+placed (place12) but not routed. Timing is at the slow corner with the 5%
+derate and 0.25 ns setup uncertainty.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz), slow corner | func WNS 0.00 ns, TNS 0.00 (worst path +0.10 ns) after the flow's setup repair at placement; capture -1.71 ns on 7 paths from `axi_rst_n`; flow mode, with the scan enable free, -1.71 ns | place9, 99d28c3 | met in func; open in capture |
-| Core clock, after the tree | as above | flow mode WNS -0.488 ns, TNS -6.1 ns after a repair of 3000 moves; fast corner +2.597 ns | cts7, 2970929 | open |
-| Core clock, routed | as above | WNS -7.80 ns at global route, repair after the tree bounded | route1, cb6e928 netlist | open; not rerun on the reworked matcher |
-| AXI4-Lite clock | 16.6334 ns | within the core clock's paths | place7 | open with the core clock |
-| Uncertainty, derate, port delays | 0.25 / 0.05 ns, 5%; ch 3.3, fc 4.2, ro 3.7, AXI 7.5 ns | in the SDC from the mean clock arrival; sign-off early check passes | early, cb6e928 | met in constraints |
-| Hold at fast and slow corners | no violation | +0.059 ns slow, +0.031 ns fast after the tree; -0.46 ns at global route in route1, where repair was off | cts7, route1 | open until routed |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | skew between the trees' means 0.006 ns slow; SRAM pins 0.70 to 0.80 ns early; clk registers spread from 3.20 to 4.06 ns | cts7, 2970929 | open: spread inside clk |
-| Utilization | 50% at RTL freeze | 52.3% of the placeable L | place9, 99d28c3 | within the 45 to 55% band; RTL not frozen |
-| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place9 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place9 | met |
-| Routing | no overflow, no DRC | overflow 0; detailed route ended with 0 violations; 24 antennas after it, repaired, and the second routing was stopped before the stage wrote its database | route1 | open: no routed database or GDS exists |
-| Static IR drop | 3% per rail | not run | | open |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 99,219 logic cells, counted as the size check counts | size, a42f57e | open (`signoff/pending`); the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, a42f57e | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | bench, a42f57e | met |
-| First-hit latency | at most 13 cycles | 10 without older heads to discard; 13 with one channel writing a hit every cycle up to the window start (merge run); at most 13 over random seeds 1 to 40 | bench, a42f57e | met, the merge run at the limit |
-| Testbench | every run passes | 11 of 12; overlap fails | bench, a42f57e | open |
-| Coverage | 90% of lines and branches | 1041 of 1041 lines, 424 of 424 branches over ten runs | coverage, 99d28c3 | not judged while a run fails |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 over ten runs | mutants, 99d28c3 | not judged while a run fails |
-| Sign-off on the placed views | pass | size fails; crossings, structure, macros, grid, placement, equiv and rtl pass | placed views of cb6e928 | open |
-| Scan shift, unknown outputs, pins, clock trees | own scripts pass | pass on the placed and clock-tree databases; each fails on its bad input | placed and tree views of cb6e928 | open on the final database |
-| Gate-level simulation, layout checks, DRC, LVS, power | pass | not run | | open |
+| Core clock, placed | 8.3167 ns (120.24 MHz) | func +0.07 ns, capture +0.07 ns, TNS 0, after the placement repair (placement parasitics, ideal clocks); flow mode with the scan enable free -1.27 ns, on shift paths only | place12, 3d780fd (frozen RTL) | met at placement |
+| Core clock, after the tree | as above | WNS -0.106 ns, TNS -0.4 ns after the tree and repair | full1, f2de5b6 | open |
+| Core clock, routed | as above | WNS -1.955 ns, TNS -80.7 ns (extracted), on one group's window-end sum, whose routed net breaks the slew limit | full1, f2de5b6 | open; that sum is gone from the frozen RTL |
+| Hold at fast and slow corners | no violation | -0.071 ns slow, -0.009 ns fast (extracted) | full1, f2de5b6 | open |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | `clk` mean 0.248 ns after `axi_clk` once extracted (15 ps apart on the tree step's estimate); SRAM pins 0.64 to 0.75 ns ahead of the mean register clock; `clk` registers spread 2.77 to 3.28 ns | full1, f2de5b6 | open: balance after extraction |
+| Routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; antenna nets 9 after the first detailed route, 0 after two rounds | full1, f2de5b6 | met in the router |
+| ECO stage | last misses mended on the routed database | FULL1_ECO_STATUS | full1 | FULL1_ECO_OPEN |
+| Sign-off, whole run | SIGNOFF PASS | FULL1_SIGNOFF_SUMMARY | full1, f2de5b6 | open |
+| Utilization | 50% at RTL freeze | 50.1% of the placeable L (cell area 2,075,924 of 4,140,777 um2) | place12, 3d780fd | met |
+| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place12 | met |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,758 logic cells, counted as the size check counts | size, 3d780fd | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, e23b21b | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | bench, e23b21b | met |
+| First-hit latency | at most 13 cycles | 10 without older heads to discard; 13 with one channel writing a hit every cycle up to the window start (merge run) | bench, e23b21b | met, the merge run at the limit |
+| Testbench | every run passes | 12 of 12 (16 of 16 items) | bench, e23b21b | met |
+| Coverage | 90% of lines and branches | 1046 of 1046 lines, 435 of 435 branches | coverage, e23b21b | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | mutants, e23b21b | met |
+| Static IR drop, power | 3% per rail | FULL1_IR | full1 | FULL1_IR_STATUS |
+| Scan shift, unknown outputs, pins, clock trees, utilization | own scripts pass | FULL1_OWN | full1 | FULL1_OWN_STATUS |
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
-the self-checking testbench with its reference model, the constraints of the
-three modes, the flow from RTL to GDS with its own hooks (clock trees with
-early SRAM clocks and balanced trees, repair, global and detailed routing,
-antenna repair, filler), the sign-off configuration for the full run, the
-project's own scripts, and the CI checks.
+frozen; the self-checking testbench with its reference model, every run
+passing, with coverage and mutants over their bars; the constraints of the
+three modes; the flow from RTL to GDS with its own hooks and an ECO stage;
+the sign-off configuration for the full run; the project's own scripts; and
+the CI checks.
 
-Open: the capture-mode paths from `axi_rst_n` into the core's ECC injection
-arm (-1.71 ns placed); the routed and final views of the current netlist and
-every check on them (the one routed run, route1, carried an older netlist and
-was stopped before its routed database was written); the logic cell count,
-3,219 above the size bar after the matcher's timing rework; a bench run that
-fails on the RTL and stands in `signoff/pending` with its figures (an idle
-cycle within an event and a rewind of 12 cycles under two loaded channels of
-one group); coverage and mutants, which need every run passing.
+Open: FULL1_OPEN_LIST
 
-Known weaknesses: random bench seeds 2 to 40 fail in 20 of 39 cases at commit a42f57e, each on a timing rule (an idle cycle within an event, a rewind of 11 to 16 cycles) and none on a word or a first hit. After a rewind a group may leave up to 2 idle cycles within
-an event (found by a cycle model of the read port; the overlap run sees one).
-Three bench variants, kept outside the committed runs, fail on the RTL: an
-idle cycle within an event with consecutive-crossing triggers and sparse hits
-on three channels; a first hit of 14 cycles with two dense in-window channels
-in one group; and hits written after a window's fence taken into that event
-out of time order. A readout stall longer than about half an orbit is outside
-the specification. The clk tree spreads 0.85 ns, because the tree builder
-routes branches across the SRAM rows. An upset of one channel's copy of the
-send and close can corrupt that channel's part of up to two events.
+Known weaknesses: the first-hit latency has no margin, since a group reads one
+word a cycle and a channel with more than three words older than the window
+start still queued when the window arrives goes over 13 cycles. Random bench
+seeds 2 to 40 fail in 20 of 39 cases on the frozen RTL, all on timing rules
+(16 with an idle cycle within an event, 4 with a rewind of 11 to 16 cycles)
+and none on a data word or a first hit. The rewind misses come from marks copied from a future mark that stays behind
+the rising threshold. Three bench variants,
+kept outside the committed runs, failed on an earlier RTL: an idle cycle
+within an event with consecutive-crossing triggers and sparse hits on three
+channels, a first hit of 14 cycles with two dense in-window channels in one
+group, and hits written after a window's fence taken into that event out of
+time order. Mutant 24 (the AXI synchronizer's output never reset) and mutant
+26 (a bad head allowed to clear a mark) change no output that the
+specification constrains. A readout stall longer than about half an orbit is
+outside the specification. An upset of one channel's copy of the send and
+close can corrupt that channel's part of up to two events.
+
+### RTL freeze
+
+The RTL is frozen at the commit tagged `rtl-freeze`. A later RTL change needs
+a reason from a report, a review finding or a failing test. The last changes
+before the freeze, each with its reason, are listed in
+`runs/full_pass.rst`, section 5.
 
 ## Using the repository
 
