@@ -204,3 +204,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.09
      - placement_trial.rst
+   * - place12
+     - 3d780fd (frozen RTL)
+     - detailed placement, timing-driven, setup repair
+     - func +0.07; capture +0.07; flow -1.27 (shift paths)
+     - func 0.00; capture 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.08
+     - full_pass.rst
+   * - full1
+     - f2de5b6
+     - GDS (filled, extracted)
+     - -1.955 (extracted)
+     - -80.7
+     - -0.071 slow, -0.009 fast
+     - 0
+     - 0 router violations, 0 antenna nets; sign-off in full_pass.rst
+     - 2.40
+     - full_pass.rst

@@ -13,12 +13,12 @@ related_clocks = [["clk", "axi_clk"]]
 # Flow outputs
 # ============================================================================
 
-# make signoff builds into build/cursa_evb, and the layout after the ECO stage
-# into its eco folder; -D results=..., -D layout=... and -D final=... point
-# the same checks at another work area or stage
+# make signoff builds into build/cursa_evb; -D results=..., -D layout=... and
+# -D final=... point the same checks at another work area or stage, such as
+# the ECO stage's build/cursa_evb/eco/results
 [vars]
 results = "build/cursa_evb/results"
-layout  = "build/cursa_evb/eco/results"
+layout  = "build/cursa_evb/results"
 final   = "6_final"
 
 [files]

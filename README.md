@@ -9,7 +9,7 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Placed layout, cells coloured by unit](runs/placed.png)
+![Routed layout of run full1, cells coloured by unit](runs/routed.png)
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ derate and 0.25 ns setup uncertainty.
 | Hold at fast and slow corners | no violation | -0.071 ns slow, -0.009 ns fast (extracted) | full1, f2de5b6 | open |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | `clk` mean 0.248 ns after `axi_clk` once extracted (15 ps apart on the tree step's estimate); SRAM pins 0.64 to 0.75 ns ahead of the mean register clock; `clk` registers spread 2.77 to 3.28 ns | full1, f2de5b6 | open: balance after extraction |
 | Routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; antenna nets 9 after the first detailed route, 0 after two rounds | full1, f2de5b6 | met in the router |
-| ECO stage | last misses mended on the routed database | FULL1_ECO_STATUS | full1 | FULL1_ECO_OPEN |
-| Sign-off, whole run | SIGNOFF PASS | FULL1_SIGNOFF_SUMMARY | full1, f2de5b6 | open |
+| ECO stage | last misses mended on the routed database | repair passes ran (262 instances changed); the detailed route stopped without a message after 59 DRT-1010 errors on non-orthogonal wires | full1, f2de5b6 | open |
+| Sign-off, whole run | SIGNOFF PASS | not signed off. Pass: design, structure, equiv, crossings, grid, placement, macros, antenna, routing, corners, parasitics, power, ir, lvs, sdc, constrained, exceptions. Fail: slack (setup -2.58 ns at maximum RC, hold -0.057 ns, capture removal -0.020 ns), electrical (104 slew and 101 load misses), clocks (clock slew 254 ps on 4 pins), rtl (netlist against RTL), gatesim (the RTL's two bench misses of that commit, on both netlists). Open on that commit's RTL: size, bench, coverage, mutants, all met by the frozen RTL. DRC_RESULT | full1, f2de5b6 | open (`signoff/pending`) |
 | Utilization | 50% at RTL freeze | 50.1% of the placeable L (cell area 2,075,924 of 4,140,777 um2) | place12, 3d780fd | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place12 | met |
@@ -41,8 +41,8 @@ derate and 0.25 ns setup uncertainty.
 | Testbench | every run passes | 12 of 12 (16 of 16 items) | bench, e23b21b | met |
 | Coverage | 90% of lines and branches | 1046 of 1046 lines, 435 of 435 branches | coverage, e23b21b | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | mutants, e23b21b | met |
-| Static IR drop, power | 3% per rail | FULL1_IR | full1 | FULL1_IR_STATUS |
-| Scan shift, unknown outputs, pins, clock trees, utilization | own scripts pass | FULL1_OWN | full1 | FULL1_OWN_STATUS |
+| Static IR drop | 3% per rail | 1.20% VDD, 1.30% VSS in the flow's final report (fed over all top straps); sign-off's figure in `runs/full_pass.rst` | full1, f2de5b6 | see sign-off |
+| Own scripts on the final views | pass | scan shift through all 8 chains, unknown outputs after reset and the pin report pass; the clock report fails on the skew between the trees (0.259 ns against 0.166); the floorplan check fails on utilization, 57.9% with the tree and repair cells against its placement band of 45 to 55% | full1, f2de5b6 | open |
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
@@ -52,7 +52,15 @@ three modes; the flow from RTL to GDS with its own hooks and an ECO stage;
 the sign-off configuration for the full run; the project's own scripts; and
 the CI checks.
 
-Open: FULL1_OPEN_LIST
+Open: the routed layout of the frozen netlist, and every layout check on it;
+on run full1, setup (-2.58 ns), hold (-0.057 ns) and capture removal
+(-0.020 ns), slew and load misses on routed nets, the clock slew of four
+register clock pins, and the skew of 0.25 ns between the two trees that
+extraction showed; the ECO stage's detailed route, which stopped; the
+netlist-against-RTL check, which finds differences in the matcher's one-hot
+select registers while gate-level simulation agrees with the RTL; and a
+record of the sign-off figures (`runs/signoff.csv`). Each stands in
+`signoff/pending` or in `runs/full_pass.rst`.
 
 Known weaknesses: the first-hit latency has no margin, since a group reads one
 word a cycle and a channel with more than three words older than the window
@@ -99,16 +107,19 @@ views and on a bad input that must fail.
 | `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
 | `make route` | Global route with antenna repair, detailed route |
 | `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
+| `make eco` | Timing repair on the filled database, incremental routing, fill, final report and GDS in `build/cursa_evb/eco/`, judged with `-D layout=build/cursa_evb/eco/results` (its detailed route stopped in run full1) |
 | `make signoff` | `make finish`, the whole `signoff run`, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
-redone only when the content of its inputs changes (`flow/stamp.sh`). A run
-of `make signoff` has not yet been made from a clean checkout; the stages
-took 10 minutes (synthesis), 2 (floorplan), 25 (placement), 12 to 40 (clock
-tree and repair), 20 (global route) and 96 (detailed route) in runs place7,
-cts6 and route1.
+redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
+`make signoff` has not yet run end to end. Its parts took, in run full1 at 8
+threads from an empty work area: synthesis 8.5 minutes, floorplan and
+placement 26 (and 10 for the flow checks), clock trees about 13, global route
+17, detailed route with two antenna rounds 125, fill, final report and GDS 15,
+and the whole `signoff run` SIGNOFF_WALL; the ECO stage stopped in its detailed
+route.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
