@@ -178,9 +178,18 @@ misses. The verdict of each check is given below with the tool's own lines.
      - fail
      - 11 of 106 outputs and 7,933 of 18,640 registers' next states differ
        from the RTL as read, first at the matcher's one-hot select registers;
-       gate-level simulation agrees with the RTL on every run, so the cause
-       is open
-DRC_ROWS
+       384 registers of the netlist have no partner in the RTL (such as
+       ``head_select[0]``, ``mark_set``, ``stale_select[0]``), so synthesis
+       recoded or merged them, likely by its state-machine recoding;
+       gate-level simulation agrees with the RTL on every run
+   * - drc
+     - not judged
+     - the kit's deck was still running on the 179 MB GDS, 70 minutes after it
+       started, when this record was written
+   * - record, faults, goals, levels
+     - not reached
+     - printed only once the run ends; ``runs/signoff.csv`` does not exist
+       yet
 
 Some of the tool's lines::
 
@@ -196,6 +205,9 @@ Some of the tool's lines::
            fail outputs: 11 of 106 outputs differ from the RTL: s_axi_bvalid, s_axi_rvalid, s_axi_rdata[16], s_axi_rdata[17], s_axi_rdata[19] and 6 more
    PASS  lvs          10 of 10 items passed, 3034 s
    PASS  ir           2 of 2 items passed, 3740 s
+
+Every check but drc had reported 72 minutes (4361 s) after the run
+started.
 
 Sign-off's setup figure (-2.58 ns) is worse than the flow's extraction
 (-1.955 ns) because sign-off times the slow corner at maximum RC, 1.12 times

@@ -30,7 +30,7 @@ derate and 0.25 ns setup uncertainty.
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | `clk` mean 0.248 ns after `axi_clk` once extracted (15 ps apart on the tree step's estimate); SRAM pins 0.64 to 0.75 ns ahead of the mean register clock; `clk` registers spread 2.77 to 3.28 ns | full1, f2de5b6 | open: balance after extraction |
 | Routing | no overflow, no DRC | global route overflow 0; detailed route 0 violations; antenna nets 9 after the first detailed route, 0 after two rounds | full1, f2de5b6 | met in the router |
 | ECO stage | last misses mended on the routed database | repair passes ran (262 instances changed); the detailed route stopped without a message after 59 DRT-1010 errors on non-orthogonal wires | full1, f2de5b6 | open |
-| Sign-off, whole run | SIGNOFF PASS | not signed off. Pass: design, structure, equiv, crossings, grid, placement, macros, antenna, routing, corners, parasitics, power, ir, lvs, sdc, constrained, exceptions. Fail: slack (setup -2.58 ns at maximum RC, hold -0.057 ns, capture removal -0.020 ns), electrical (104 slew and 101 load misses), clocks (clock slew 254 ps on 4 pins), rtl (netlist against RTL), gatesim (the RTL's two bench misses of that commit, on both netlists). Open on that commit's RTL: size, bench, coverage, mutants, all met by the frozen RTL. DRC_RESULT | full1, f2de5b6 | open (`signoff/pending`) |
+| Sign-off, whole run | SIGNOFF PASS | not signed off. Pass: design, structure, equiv, crossings, grid, placement, macros, antenna, routing, corners, parasitics, power, ir, lvs, sdc, constrained, exceptions. Fail: slack (setup -2.58 ns at maximum RC, hold -0.057 ns, capture removal -0.020 ns), electrical (104 slew and 101 load misses), clocks (clock slew 254 ps on 4 pins), rtl (netlist against RTL), gatesim (the RTL's two bench misses of that commit, on both netlists). Open on that commit's RTL: size, bench, coverage, mutants, all met by the frozen RTL. DRC was still running 70 minutes into its deck when this table was written, so it is not judged. | full1, f2de5b6 | open (`signoff/pending`) |
 | Utilization | 50% at RTL freeze | 50.1% of the placeable L (cell area 2,075,924 of 4,140,777 um2) | place12, 3d780fd | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, place12 | met |
@@ -118,7 +118,7 @@ redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
 threads from an empty work area: synthesis 8.5 minutes, floorplan and
 placement 26 (and 10 for the flow checks), clock trees about 13, global route
 17, detailed route with two antenna rounds 125, fill, final report and GDS 15,
-and the whole `signoff run` SIGNOFF_WALL; the ECO stage stopped in its detailed
+and the whole `signoff run` 73 minutes for every check but DRC, whose deck ran for more than 70 minutes; the ECO stage stopped in its detailed
 route.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
