@@ -33,6 +33,15 @@ create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The two clock pins may differ by up to 0.10 ns at the boundary, either way
+# (integration notes, section 2), and nothing inside the block sees it, so
+# the paths between the clocks carry it on top of the uncertainty.
+set port_skew 0.10
+foreach {from to} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {0.25 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold  [expr {0.05 + $port_skew}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

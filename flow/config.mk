@@ -107,8 +107,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_ADVANCE = 0.8
 
 # The earlier of the two trees is delayed at its root by a chain of this
-# buffer until the mean register arrivals agree within half a stage.
-export CLOCK_BALANCE_CELL = sg13g2_buf_8
+# buffer until the mean register arrivals agree within half a stage, clk
+# leading axi_clk by CLOCK_BALANCE_OFFSET (ns, slow corner) on the placement
+# estimate. Extraction moved clk 0.248 ns later than axi_clk in run full1.
+export CLOCK_BALANCE_CELL   = sg13g2_buf_8
+export CLOCK_BALANCE_OFFSET = 0.20
+
+# A clock net with registers among its loads that lie further than this
+# (um, Manhattan) from its driver gets one more buffer at their centre
+export CLOCK_NET_REACH = 400
 
 # Timing repair after the tree. The setup pass is bounded at 3000 moves over
 # every failing endpoint, which took 27 minutes on the netlist of run cts6;
@@ -121,11 +128,14 @@ export CTS_SETUP_REPAIR_ARGS = -max_iterations 3000 -repair_tns 100
 # Routing
 # ============================================================================
 
-# Repair at global route is a full setup repair, which would not end on this
-# netlist, so it is left out until the netlist meets setup.
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/route_global.tcl
-export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_global_report.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route mends slew and load on the routed estimates (run
+# full1 skipped it and signed off 104 slew and 101 load misses) and then
+# takes at most ROUTE_SETUP_REPAIR_ITERATIONS setup moves, a bound that
+# flow/route_global.tcl adds to the stock repair.
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_global_report.tcl
+export SKIP_INCREMENTAL_REPAIR       = 0
+export ROUTE_SETUP_REPAIR_ITERATIONS = 2000
 
 # Antenna repair with sg13g2_antennanp at global route. After the first
 # detailed route the hook writes 5_2_route_first.odb and then runs at most

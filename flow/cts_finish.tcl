@@ -40,6 +40,72 @@ proc output_iterm {inst} {
 }
 
 # ============================================================================
+# Long clock nets
+# ============================================================================
+
+# A tree buffer that legalization moved away from its loads drives them over
+# a long wire. In run full1 clkbuf_9_150_0_clk_regs sat 500 um from its five
+# loads, which saw 254 ps of clock slew at the typical corner. Every clock
+# net with a register or gate among its loads that reaches further than
+# CLOCK_NET_REACH from its driver gets a buffer of the driver's cell at the
+# centre of its loads, ahead of the balance. Trunk nets between tree buffers
+# are left to the tree builder.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set reach [expr {$::env(CLOCK_NET_REACH) * $dbu}]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+      if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+        incr sinks
+      }
+    }
+  }
+  if {$driver eq "NULL" || $sinks == 0} {
+    continue
+  }
+  lassign [center $driver] driver_x driver_y
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [center $load] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$far > $reach} {
+    set location [list [expr {$sum_x / [llength $loads] / double($dbu)}] \
+                       [expr {$sum_y / [llength $loads] / double($dbu)}]]
+    lappend long_nets [list [$net getName] [[$driver getMaster] getName] $location [expr {$far / double($dbu)}]]
+  }
+}
+
+set index 0
+foreach long_net $long_nets {
+  lassign $long_net name cell location far
+  utl::info FLW 215 "clock net $name reaches [format %.0f $far] um, buffered at $location"
+  insert_buffer -net $name -buffer_cell $cell -location $location \
+    -buffer_name clock_reach_$index -net_name clock_reach_$index
+  incr index
+}
+utl::info FLW 216 "$index clock nets over [expr {$::env(CLOCK_NET_REACH)}] um buffered"
+estimate_parasitics -placement
+
+# ============================================================================
 # Balance between clk and axi_clk
 # ============================================================================
 
@@ -48,15 +114,22 @@ proc output_iterm {inst} {
 # at the slow corner agree within half a buffer. The delay per buffer grows
 # along the chain, so it is measured again each round, each round closes
 # four fifths of the gap, and an overshoot takes the newest buffer out.
+#
+# The target leaves the clk tree CLOCK_BALANCE_OFFSET ahead of the axi_clk
+# tree on placement estimates, because extraction moved the clk tree's mean
+# arrival 0.248 ns later than the axi_clk tree's (run full1).
+set offset [expr {$::env(CLOCK_BALANCE_OFFSET) * 1e-9}]
 set means [slow_means]
-set gap [expr {[dict get $means clk] - [dict get $means axi_clk]}]
+set gap [expr {[dict get $means clk] - [dict get $means axi_clk] + $offset}]
 if {$gap > 0} {
   lassign {axi_clk clk} early late
+  set sign 1
 } else {
   lassign {clk axi_clk} early late
+  set sign -1
   set gap [expr {-$gap}]
 }
-utl::info FLW 210 "tree of $early leads $late by [in_ns $gap] ns before balancing"
+utl::info FLW 210 "tree of $early leads $late by [in_ns $gap] ns against the target before balancing"
 
 set root_load [lindex [[[$block findBTerm $early] getNet] getITerms] 0]
 lassign [[$root_load getInst] getLocation] root_x root_y
@@ -107,7 +180,7 @@ while {$gap > ($stage_delay > 0.0 ? $stage_delay / 2 : 0.025e-9) ||
   }
   estimate_parasitics -placement
   set means [slow_means]
-  set gap [expr {[dict get $means $late] - [dict get $means $early]}]
+  set gap [expr {$sign * ([dict get $means clk] - [dict get $means axi_clk] + $offset)}]
   set stage_delay [expr {abs($previous - $gap) / $step}]
   incr rounds
   if {$stage_delay <= 0.0 || $rounds > 12} {
@@ -115,7 +188,7 @@ while {$gap > ($stage_delay > 0.0 ? $stage_delay / 2 : 0.025e-9) ||
   }
 }
 utl::info FLW 212 "$chain $::env(CLOCK_BALANCE_CELL) ahead of $early, [in_ns $stage_delay] ns each,\
-  gap now [in_ns $gap] ns"
+  [in_ns $gap] ns from the target"
 
 # ============================================================================
 # SRAM clock taps

@@ -30,27 +30,53 @@ stage_report eco_before
 remove_fillers
 source [file join [file dirname [info script]] route_global.tcl]
 
-# Placement and master of every instance before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Placement and master of every instance
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
 }
+
+proc unchanged {states inst} {
+  set name [$inst getName]
+  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  return [expr {[dict exists $states $name] && [dict get $states $name] eq $state}]
+}
+
+set before [instance_states]
 
 # Each pass is closed by an incremental global route, so that the next pass
 # finds routes for the nets that this one made. Buffer removal, cloning and
 # pin swaps change nets without moving an instance, so they are left out and
 # every change shows at an instance.
+#
+# Instances that a pass left alone are locked while the new and resized ones
+# are legalized. In run full1 the legalizer moved their neighbours too, whose
+# clock and signal wires then ended off their pins, and the detailed route
+# stopped after 59 DRT-1010 errors on non-orthogonal wires.
 proc repair_pass {command args} {
+  set states [instance_states]
   global_route -start_incremental
   $command {*}$args -verbose
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $states $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
 set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
 
-# The route stage skips its repair, so slew and load misses on long routed
-# nets are mended first
+# Slew and load misses on long routed nets are mended first
 repair_pass repair_design
 repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
 repair_pass repair_timing -setup -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
@@ -65,15 +91,13 @@ check_placement -verbose
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
-  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+  if {[unchanged $before $inst]} {
     continue
   }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }

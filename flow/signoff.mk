@@ -4,7 +4,7 @@
 
 SIGNOFF_DIR   = build/signoff
 CHECKS_DIR    = build/signoff-checks
-FINAL_ODB     = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB     = $(ECO_WORK)/results/6_final.odb
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 STEP_VERDICTS = $(CHECKS_DIR)/steps.txt
 
@@ -21,9 +21,9 @@ signoff:
 	@rm -rf $(CHECKS_DIR)
 	@mkdir -p $(CHECKS_DIR)
 
-	$(call signoff_step,flow to GDS,$(MAKE) finish)
+	$(call signoff_step,flow to GDS and ECO,$(MAKE) eco)
 
-	$(call signoff_step,signoff,signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(FLOW_RESULTS) \
+	$(call signoff_step,signoff,signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
 	  -j $(FLOW_CORES) --out $(SIGNOFF_DIR))
 
 	$(call signoff_step,floorplan and utilization,python3 scripts/floorplan_check.py --odb $(FINAL_ODB))
