@@ -21,8 +21,11 @@ netlist apart from repair buffering and sizing, and its own set of views.
 source with their rising edges aligned, ``axi_clk`` rising on every second edge
 of ``clk``. Paths between the two are timed single-cycle at 8.3167 ns inside
 the block, so the skew between the two clock pins at the block's boundary
-adds directly to those paths. The chip's trees should reach both pins with
-the same insertion delay.
+adds directly to those paths. The chip's trees must reach both pins with the
+same insertion delay, within 0.10 ns either way at every corner. The block's
+constraints add those 0.10 ns to the setup and hold uncertainty of every path
+between the two clocks (0.35 ns setup, 0.15 ns hold), so a larger skew at the
+pins can break hold on the status and configuration paths at any frequency.
 
 3 Resets and test
 =================
