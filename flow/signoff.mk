@@ -26,7 +26,7 @@ signoff:
 	$(call signoff_step,signoff,signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
 	  -j $(FLOW_CORES) --out $(SIGNOFF_DIR))
 
-	$(call signoff_step,floorplan and utilization,python3 scripts/floorplan_check.py --odb $(FINAL_ODB))
+	$(call signoff_step,floorplan and utilization,python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --stage final)
 
 	$(call signoff_step,pins,python3 scripts/pin_report.py --odb $(FINAL_ODB) --table $(CHECKS_DIR)/pins.tsv)
 

@@ -188,7 +188,7 @@ def l_core_parts(facts, settings):
 # Checks
 # ============================================================================
 
-def check(facts, settings, routing):
+def check(facts, settings, routing, stage="placed"):
     rows = []
 
     def row(name, measured, target, passed):
@@ -216,7 +216,9 @@ def check(facts, settings, routing):
     placeable = core_area - sum(union_area(keepouts, part) for part in parts)
     cell_area = sum(inst["area"] for inst in cells)
     utilization = 100.0 * cell_area / placeable
-    low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
+    suffix = "_FINAL" if stage == "final" else ""
+    low = float(settings[f"UTILIZATION{suffix}_MIN"])
+    high = float(settings[f"UTILIZATION{suffix}_MAX"])
     row("standard cells", len(cells), "", True)
     row("cell area um2", f"{cell_area:.0f}", "", True)
     row("placeable area um2", f"{placeable:.0f}", "", True)
@@ -347,6 +349,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", nargs="+", default=["flow/outline.mk", "flow/config.mk"])
     parser.add_argument("--limits", default="signoff/cursa_evb.limits.toml")
+    parser.add_argument("--stage", choices=["placed", "final"], default="placed",
+                        help="utilization band of the placed or the final database")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -369,7 +373,7 @@ def main():
         with open(facts_path) as stream:
             facts = json.load(stream)
 
-    rows = check(facts, read_settings(args.settings), read_routing_targets(args.limits))
+    rows = check(facts, read_settings(args.settings), read_routing_targets(args.limits), args.stage)
     widths = [max(len(r[i]) for r in rows + [("Item", "Measured", "Target", "")]) for i in range(3)]
     print(f"{'Item':<{widths[0]}}  {'Measured':>{widths[1]}}  {'Target':<{widths[2]}}  Result")
     for name, measured, target, verdict in rows:
