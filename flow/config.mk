@@ -113,8 +113,8 @@ export SRAM_CLOCK_ADVANCE = 0.8
 export CLOCK_BALANCE_CELL   = sg13g2_buf_8
 export CLOCK_BALANCE_OFFSET = 0.20
 
-# A clock net with registers among its loads that lie further than this
-# (um, Manhattan) from its driver gets one more buffer at their centre
+# Registers further than this (um, Manhattan) from the driver of their clock
+# net get a buffer of their own at their centre
 export CLOCK_NET_REACH = 400
 
 # Timing repair after the tree. The setup pass is bounded at 3000 moves over
@@ -153,6 +153,12 @@ export ROUTE_ANTENNA_ROUNDS         = 3
 
 # Filler only, because decap cells can break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Standard-cell area over the placeable L in the final database, in percent.
+# Clock trees, hold buffers, repair and antenna diodes added 7.8 points to
+# the placed figure in run full1.
+export UTILIZATION_FINAL_MIN = 45
+export UTILIZATION_FINAL_MAX = 65
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl

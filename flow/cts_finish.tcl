@@ -40,69 +40,70 @@ proc output_iterm {inst} {
 }
 
 # ============================================================================
-# Long clock nets
+# Far clock sinks
 # ============================================================================
 
-# A tree buffer that legalization moved away from its loads drives them over
-# a long wire. In run full1 clkbuf_9_150_0_clk_regs sat 500 um from its five
-# loads, which saw 254 ps of clock slew at the typical corner. Every clock
-# net with a register or gate among its loads that reaches further than
-# CLOCK_NET_REACH from its driver gets a buffer of the driver's cell at the
-# centre of its loads, ahead of the balance. Trunk nets between tree buffers
-# are left to the tree builder.
+# A tree net can reach registers far from its driver. In run full1
+# clkbuf_9_150_0_clk_regs drove four leaf buffers and one register 500 um
+# away, which saw 254 ps of clock slew at the typical corner. The registers,
+# gates and macros of a clock net that lie further than CLOCK_NET_REACH from
+# its driver are moved onto a buffer of the driver's cell at their centre.
+# Tree buffers among the loads stay where they are, so the trunk keeps its
+# balance (buffering whole trunk nets spread the clk arrivals from 0.84 to
+# 1.85 ns in a trial).
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set reach [expr {$::env(CLOCK_NET_REACH) * $dbu}]
-set long_nets {}
+set far_sinks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set driver NULL
-  set loads {}
-  set sinks 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       set driver [$iterm getInst]
-    } else {
-      lappend loads [$iterm getInst]
-      if {![string match clkbuf_* [[$iterm getInst] getName]]} {
-        incr sinks
-      }
     }
   }
-  if {$driver eq "NULL" || $sinks == 0} {
+  if {$driver eq "NULL"} {
     continue
   }
   lassign [center $driver] driver_x driver_y
-  set far 0
+  set pins {}
   set sum_x 0
   set sum_y 0
-  foreach load $loads {
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT" || [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+      continue
+    }
     lassign [center $load] x y
-    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-    incr sum_x $x
-    incr sum_y $y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend pins [$load getName]/[[$iterm getMTerm] getName]
+      incr sum_x $x
+      incr sum_y $y
+    }
   }
-  if {$far > $reach} {
-    set location [list [expr {$sum_x / [llength $loads] / double($dbu)}] \
-                       [expr {$sum_y / [llength $loads] / double($dbu)}]]
-    lappend long_nets [list [$net getName] [[$driver getMaster] getName] $location [expr {$far / double($dbu)}]]
+  if {[llength $pins] > 0} {
+    set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] \
+                       [expr {$sum_y / [llength $pins] / double($dbu)}]]
+    lappend far_sinks [list [$net getName] [[$driver getMaster] getName] $location $pins]
   }
 }
 
 set index 0
-foreach long_net $long_nets {
-  lassign $long_net name cell location far
-  utl::info FLW 215 "clock net $name reaches [format %.0f $far] um, buffered at $location"
-  insert_buffer -net $name -buffer_cell $cell -location $location \
+foreach far $far_sinks {
+  lassign $far name cell location pins
+  utl::info FLW 215 "clock net $name: [llength $pins] sinks over $::env(CLOCK_NET_REACH) um away, buffered at $location"
+  set load_pins [lmap pin $pins {sta::find_pin $pin}]
+  insert_buffer -load_pins $load_pins -buffer_cell $cell -location $location \
     -buffer_name clock_reach_$index -net_name clock_reach_$index
   incr index
 }
-utl::info FLW 216 "$index clock nets over [expr {$::env(CLOCK_NET_REACH)}] um buffered"
+utl::info FLW 216 "$index clock nets with far sinks buffered"
 estimate_parasitics -placement
 
 # ============================================================================

@@ -15,10 +15,6 @@ export OUTLINE_CORE_MARGIN = 10.08
 export MACRO_HALO_PIN  = 10
 export MACRO_HALO_SIDE = 5
 
-# Standard-cell area over the placeable L, in percent, once placed and in
-# the final database. Clock trees, hold buffers, repair and antenna diodes
-# added 7.8 points from placement to the final database in run full1.
-export UTILIZATION_MIN       = 45
-export UTILIZATION_MAX       = 55
-export UTILIZATION_FINAL_MIN = 45
-export UTILIZATION_FINAL_MAX = 65
+# Standard-cell area over the placeable L, in percent
+export UTILIZATION_MIN = 45
+export UTILIZATION_MAX = 55
