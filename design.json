@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge",
+      "+test=merge,first_hit_discard",
       "+test=orbit",
       "+test=idle_edge",
       "+test=config",

@@ -2270,6 +2270,67 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Directed cases of the plan's second review
+  // ==========================================================================
+
+  // Empty buffers, the given window and the default orbit, aligned. A run
+  // may chain a case after another test, whose held hits would otherwise
+  // meet the new orbit.
+  task automatic fresh_start(int offset, int width, int latency, output longint first);
+    if (cycle > 100) begin
+      wait_idle();
+      core_reset(6);
+      wait_cycles(8);
+    end
+    write_configuration(offset, width, latency);
+    write_register(ADDR_ORBIT, ORBIT_RESET);
+    wait_cycles(30);
+    align(first);
+  endtask
+
+  // First hit with an expired head on every channel of a group when the
+  // window arrives, and one channel holding a hit at the window start. The
+  // trigger comes in each phase of its crossing, the first being the case
+  // in which the idle threshold reaches the start together with the window.
+  task automatic test_first_hit_discard();
+    longint first;
+    longint t;
+    int     plan[6][3];
+    int     index;
+    int     cycles;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    // Group, trigger phase and channel holding the hit at the start
+    plan = '{'{0, 0, 0}, '{0, 1, 0}, '{0, 2, 0}, '{0, 0, 3}, '{7, 0, 1}, '{3, 0, 2}};
+    foreach (plan[i]) begin
+      int base;
+      base = 4 * plan[i][0];
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 4;
+      for (int c = 0; c < 4; c++)
+        add_hit(base + c, t, 4 + 8 * c, 10 + c);
+      add_hit(base + plan[i][2], t + 1, 2, 20 + i);
+      add_trigger(t + 1 + model.regs.offset, plan[i][1]);
+      wait_crossing(t + 3 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      if (model.triggers[index].hits != 1)
+        fail($sformatf("event %0d has %0d hits, expected the one at its window start", model.triggers[index].number,
+                       model.triggers[index].hits));
+      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+      $display("first hit with four expired heads in group %0d, trigger in phase %0d: %0d cycles", plan[i][0],
+               plan[i][1], cycles);
+      if (cycles > 13)
+        fail($sformatf("first hit of event %0d written %0d cycles after its trigger, the limit is 13",
+                       model.triggers[index].number, cycles));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -2312,22 +2373,39 @@ module cursa_evb_tb;
     power_up();
     if ($test$plusargs("dump_registers"))
       dump_registers();
-    case (test_name)
-      "workload":     test_workload();
-      "merge":        test_merge();
-      "orbit":        test_orbit();
-      "idle_edge":    test_idle_edge();
-      "config":       test_config();
-      "reset_axi":    test_reset_axi();
-      "reset_core":   test_reset_core();
-      "overflow":     test_overflow();
-      "overlap":      test_overlap();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "random":       test_random(seed);
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests separated by commas run one after the other
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(part, seed);
+          part = "";
+        end
+        else begin
+          part = {part, string'(test_name[i])};
+        end
+    end
     finish_test();
   end
+
+  task automatic run_test(string name, int seed);
+    case (name)
+      "workload":          test_workload();
+      "merge":             test_merge();
+      "orbit":             test_orbit();
+      "idle_edge":         test_idle_edge();
+      "config":            test_config();
+      "reset_axi":         test_reset_axi();
+      "reset_core":        test_reset_core();
+      "overflow":          test_overflow();
+      "overlap":           test_overlap();
+      "errors":            test_errors();
+      "backpressure":      test_backpressure();
+      "random":            test_random(seed);
+      "first_hit_discard": test_first_hit_discard();
+      default:             fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
 endmodule
