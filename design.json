@@ -72,7 +72,7 @@
       "+test=reset_core",
       "+test=overflow",
       "+test=overlap",
-      "+test=errors",
+      "+test=errors,ecc_double_head",
       "+test=backpressure",
       "+test=random +seed=1"
     ]

@@ -1171,6 +1171,7 @@ package cursa_evb_model_pkg;
       // Trailer flags and count
       flags = closing.word[29:24];
       expected_trailer = trailer_guess(j, hit_total, closing.word);
+      expected_trailer[25] = ecc_required;
       if (closing.word[23:12] != hit_total[11:0] || closing.word[11:0] != triggers[j].number[11:0])
         fail_word(closing.index, expected_trailer, closing.word, "trailer count or event number");
       if (flags[5])

@@ -2330,6 +2330,67 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // A double error on one word of a channel with a hit in every crossing.
+  // ECC_INJECT corrupts two check bits, so the time as read is the time
+  // written. Every other hit of the channel must reach its events, the
+  // window that covers the bad word must carry the ECC flag, and
+  // ECC_DOUBLE_COUNT must count it.
+  task automatic test_ecc_double_head();
+    longint      first;
+    longint      t;
+    logic [31:0] data;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    // Bad word read and dropped while no window is tracked, its window and
+    // two more after it
+    wait_cycles(30);
+    write_register(ADDR_ECC_INJECT, 32'h23);
+    wait_cycles(8);
+    t = now_crossing() + 4;
+    model.expect_ecc_double(9);
+    add_hit(9, t, 5, 77);
+    for (int i = 1; i <= 26; i++)
+      add_hit(9, t + i, 5, 100 + i);
+    add_trigger(t - 3 + model.regs.offset, 0);
+    add_trigger(t + 8 + model.regs.offset, 1);
+    add_trigger(t + 18 + model.regs.offset, 2);
+    wait_crossing(t + 6);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h22)
+      fail($sformatf("ECC_INJECT reads %08h after the corrupted word was written", data));
+    model.ecc_double_min += 1;
+    model.ecc_double_max += 3;
+    wait_crossing(t + 20 + model.regs.offset);
+    wait_idle();
+
+    // Bad word in the last crossing of the second of two overlapping
+    // windows, read after the rewind, with a third window behind it. The
+    // hits before it are written first, and it comes late in its crossing.
+    t = now_crossing() + 4;
+    for (int i = 0; i < 12; i++)
+      add_hit(9, t + i, 7, 130 + i);
+    wait_crossing(t + 14);
+    write_register(ADDR_ECC_INJECT, 32'h23);
+    wait_cycles(8);
+    model.expect_ecc_double(9);
+    add_hit(9, t + 12, 7, 142);
+    for (int i = 13; i <= 21; i++)
+      add_hit(9, t + i, 7, 130 + i);
+    add_trigger(t + model.regs.offset, 0);
+    add_trigger(t + 5 + model.regs.offset, 1);
+    add_trigger(t + 13 + model.regs.offset, 2);
+    wait_crossing(t + 20);
+    read_register(ADDR_ECC_INJECT, data);
+    if (data != 32'h22)
+      fail($sformatf("ECC_INJECT reads %08h after the corrupted word was written", data));
+    model.ecc_double_min += 1;
+    model.ecc_double_max += 3;
+    wait_crossing(t + 15 + model.regs.offset);
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2404,6 +2465,7 @@ module cursa_evb_tb;
       "backpressure":      test_backpressure();
       "random":            test_random(seed);
       "first_hit_discard": test_first_hit_discard();
+      "ecc_double_head":   test_ecc_double_head();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
