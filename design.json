@@ -71,7 +71,7 @@
       "+test=reset_axi",
       "+test=reset_core",
       "+test=overflow",
-      "+test=overlap",
+      "+test=overlap,rewind_refill",
       "+test=errors,ecc_double_head",
       "+test=backpressure",
       "+test=random +seed=1"

@@ -2391,6 +2391,73 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Two windows four crossings apart. The first has 48 hits on the other
+  // groups before the second starts and ends with eight hits on one
+  // channel, which are all of the second window's hits. The group closes
+  // the first window on them, rewinds and must stream them again at one a
+  // cycle. The other channels of the group hold nothing, or hits before and
+  // after the windows, which the group must also read after the rewind.
+  task automatic test_rewind_refill();
+    longint first;
+    longint s;
+    int     plan[6][3];
+    int     index;
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 12, 16, first);
+    ro_mode = RO_ALWAYS;
+
+    // Group, channel of the eight hits, other channels loaded
+    plan = '{'{0, 3, 0}, '{0, 3, 1}, '{0, 0, 1}, '{0, 1, 1}, '{7, 3, 1}, '{4, 2, 1}};
+    foreach (plan[i]) begin
+      int     base;
+      int     target;
+      longint gap;
+      longint span;
+      int     idle;
+      trigger_t a;
+      trigger_t b;
+      base = 4 * plan[i][0];
+      target = base + plan[i][1];
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 4; x++)
+        add_crossing_hits(x, 12, ~(32'hF << base));
+      if (plan[i][2])
+        for (int c = base; c < base + 4; c++)
+          if (c != target)
+            add_hit(c, s + 1, c, 60 + c);
+      for (int k = 0; k < 8; k++)
+        add_hit(target, s + 4 + k, 4 * k, 50 + k);
+      if (plan[i][2])
+        for (int c = base; c < base + 4; c++)
+          if (c != target) begin
+            add_hit(c, s + 17, c, 70 + c);
+            add_hit(c, s + 18, c, 80 + c);
+          end
+      add_trigger(s + 40, 0);
+      add_trigger(s + 44, 1);
+      wait_crossing(s + 46);
+      index = last_trigger();
+      wait_event(index);
+      a = model.triggers[index - 1];
+      b = model.triggers[index];
+      if (b.hits != 8)
+        fail($sformatf("event %0d has %0d hits, expected 8", b.number, b.hits));
+      span = b.last_hit_edge - b.first_hit_edge + 1;
+      idle = int'(span) - b.hits;
+      gap = b.first_hit_edge - a.last_hit_edge;
+      $display("eight hits on channel %0d after a rewind: %0d idle cycles within the event, %0d cycles from the last hit of the previous event",
+               target, idle, gap);
+      if (idle > 0)
+        fail($sformatf("event %0d: %0d hits over %0d cycles after a rewind, expected one a cycle", b.number, b.hits, span));
+      if (gap > 10)
+        fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 10", b.number,
+                       gap, a.number));
+    end
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2466,6 +2533,7 @@ module cursa_evb_tb;
       "random":            test_random(seed);
       "first_hit_discard": test_first_hit_discard();
       "ecc_double_head":   test_ecc_double_head();
+      "rewind_refill":     test_rewind_refill();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
