@@ -7,7 +7,8 @@ DESIGN       := cursa_evb
 BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
-.PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns clean
+.PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
+        check-merge-upset clean
 
 all: place
 
@@ -25,7 +26,7 @@ include flow/signoff.mk
 
 # Sign-off's function checks with mutants, the flow through placement with its own checks,
 # sign-off's early checks on the placed database, and the floorplan rules
-test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns
+test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-merge-upset
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -59,6 +60,21 @@ check-unknowns: synth
 	python3 scripts/xcheck_sim.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --work $(CHECKS)/xcheck
 	sed -f tests/cases/xcheck_sim/axi_reset_lost.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS)/axi_reset_lost.v
 	! python3 scripts/xcheck_sim.py --netlist $(CHECKS)/axi_reset_lost.v --work $(CHECKS)/xcheck_bad
+
+# Root merge node with one upset of an end marker that waits through a
+# stall, and without it as a control: the events must stay aligned and the
+# upset must be reported
+MERGE_UPSET = $(BUILD)/merge_upset
+
+check-merge-upset:
+	@mkdir -p $(MERGE_UPSET)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -y rtl +libext+.sv \
+	  --Mdir $(MERGE_UPSET)/obj --top-module cursa_merge_upset_tb -o merge_upset_tb \
+	  tb/cursa_merge_upset_tb.sv > $(MERGE_UPSET)/build.log 2>&1
+	$(MERGE_UPSET)/obj/merge_upset_tb +no_upset > $(MERGE_UPSET)/control.log 2>&1
+	grep -q '^MERGE UPSET PASS' $(MERGE_UPSET)/control.log || { cat $(MERGE_UPSET)/control.log; exit 1; }
+	$(MERGE_UPSET)/obj/merge_upset_tb > $(MERGE_UPSET)/upset.log 2>&1
+	grep -q '^MERGE UPSET PASS' $(MERGE_UPSET)/upset.log || { cat $(MERGE_UPSET)/upset.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)
