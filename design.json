@@ -64,15 +64,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge",
+      "+test=merge,first_hit_discard",
       "+test=orbit",
       "+test=idle_edge",
       "+test=config",
       "+test=reset_axi",
       "+test=reset_core",
       "+test=overflow",
-      "+test=overlap",
-      "+test=errors",
+      "+test=overlap,rewind_refill",
+      "+test=errors,ecc_double_head",
       "+test=backpressure",
       "+test=random +seed=1"
     ]
