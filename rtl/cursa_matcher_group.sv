@@ -35,17 +35,17 @@ module cursa_matcher_group #(
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
-  localparam int STATE_BITS  = 2 * OPEN_WINDOWS + CREDIT_BITS + 8;
+  localparam int STATE_BITS  = 2 * OPEN_WINDOWS + CREDIT_BITS + 10;
 
   // Nothing tracked, slot 0 current, every credit, fetch turn 0, sweep 0,
   // no hold
   localparam logic [STATE_BITS-1:0] STATE_RESET =
-    {{OPEN_WINDOWS{1'b0}}, {{(OPEN_WINDOWS - 1){1'b0}}, 1'b1}, CREDIT_BITS'(CREDITS), 8'd0};
+    {{OPEN_WINDOWS{1'b0}}, {{(OPEN_WINDOWS - 1){1'b0}}, 1'b1}, CREDIT_BITS'(CREDITS), 10'd0};
 
-  // Last count of the hold on a window's first select. Counted from the
-  // cycle after the close, it keeps the rewind within the specification's
-  // 10 cycles.
-  localparam logic [2:0] HOLD_LAST = 3'd7;
+  // Last count of the hold on a window's first select, counted from the
+  // cycle after the close. Sixteen reads fill four empty queues, and the
+  // last of them counts from the cycle after it is issued.
+  localparam logic [4:0] HOLD_LAST = 5'd16;
 
   localparam logic [2:0] GROUP_NUMBER = 3'(GROUP);
 
@@ -225,8 +225,8 @@ module cursa_matcher_group #(
   logic [1:0]              sweep;
   logic                    holding;
   logic                    holding_next;
-  logic [2:0]              hold_count;
-  logic [2:0]              hold_count_next;
+  logic [4:0]              hold_count;
+  logic [4:0]              hold_count_next;
   logic                    state_upset;
   logic                    tracking;
   logic                    close;
@@ -845,7 +845,7 @@ module cursa_matcher_group #(
   // and the send picks one at the end: a close starts a hold, a hit ends
   // it, and a cycle without a send leaves the hold to its count.
   logic       quiet_holding;
-  logic [2:0] quiet_count;
+  logic [4:0] quiet_count;
   logic       start_quiet;
 
   always_comb begin
@@ -853,9 +853,9 @@ module cursa_matcher_group #(
     quiet_count   = hold_count;
     if (bus_valid && !tracking) begin
       quiet_holding = 1'b1;
-      quiet_count   = 3'd0;
+      quiet_count   = 5'd0;
     end else if (holding && (hold_count != HOLD_LAST)) begin
-      quiet_count = hold_count + 3'd1;
+      quiet_count = hold_count + 5'd1;
     end
   end
 
@@ -872,11 +872,11 @@ module cursa_matcher_group #(
     hold_count_next = hold_count;
     if (close || (bus_valid && !tracking)) begin
       holding_next    = 1'b1;
-      hold_count_next = 3'd0;
+      hold_count_next = 5'd0;
     end else if (send) begin
       holding_next = 1'b0;
     end else if (holding && (hold_count != HOLD_LAST)) begin
-      hold_count_next = hold_count + 3'd1;
+      hold_count_next = hold_count + 5'd1;
     end
   end
 
