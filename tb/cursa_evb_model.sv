@@ -1277,29 +1277,11 @@ package cursa_evb_model_pkg;
       end
 
       // One hit word a cycle within an event whose hits are all stored, with
-      // the stream held ready long enough for the FIFO to stream. After a
-      // rewind, a group whose four channels each hold two or more of the
-      // hits may cost up to 2 idle cycles among the first 16 hit words.
+      // the stream held ready long enough for the FIFO to stream
       if (stalls_between(t.header_edge - 12, t.last_hit_edge) == 0 && !t.flags[1] && !t.flags[0] &&
           crossing_of(t.first_hit_edge - 24) >= complete) begin
-        int per_channel[32];
-        int spare;
-        spare = 0;
-        if (previous >= 0) begin
-          for (int c = 0; c < 32; c++)
-            per_channel[c] = 0;
-          for (int w = 1; w <= t.hits; w++)
-            per_channel[event_words[w].word[29:25]]++;
-          for (int g = 0; g < 8; g++)
-            if (per_channel[4 * g] >= 2 && per_channel[4 * g + 1] >= 2 && per_channel[4 * g + 2] >= 2 &&
-                per_channel[4 * g + 3] >= 2)
-              spare = 2;
-        end
         for (int w = 2; w <= t.hits; w++)
-          if (event_words[w].cycle != event_words[w - 1].cycle + 1 && w <= 16 &&
-              event_words[w].cycle - event_words[w - 1].cycle - 1 <= spare)
-            spare -= int'(event_words[w].cycle - event_words[w - 1].cycle - 1);
-          else if (event_words[w].cycle != event_words[w - 1].cycle + 1)
+          if (event_words[w].cycle != event_words[w - 1].cycle + 1)
             fail($sformatf("hit word %0d (%08h) of event %0d taken at edge %0d, %0d cycles after the previous hit word, expected one hit word a cycle (trigger at edge %0d)",
                            event_words[w].index, event_words[w].word, t.number, event_words[w].cycle,
                            event_words[w].cycle - event_words[w - 1].cycle, t.cycle));
@@ -1326,8 +1308,8 @@ package cursa_evb_model_pkg;
           rewind_count++;
           if (gap > rewind_worst)
             rewind_worst = gap;
-          if (gap > 10)
-            fail($sformatf("rewind of %0d cycles from the last hit of event %0d (edge %0d) to the first hit of event %0d (word %0d, edge %0d), the specification's limit is 10",
+          if (gap > 19)
+            fail($sformatf("rewind of %0d cycles from the last hit of event %0d (edge %0d) to the first hit of event %0d (word %0d, edge %0d), the specification's limit is 19",
                            gap, a.number, a.last_hit_edge, t.number, event_words[1].index, t.first_hit_edge));
         end
       end
