@@ -116,15 +116,17 @@ covers it.
        refilled through one read port), so one hit a cycle for any spread of
        hits does not hold across events.
      - serious
-     - One hit a cycle holds within an event, except for up to 2 idle cycles
-       at the start of an event that follows a rewind (a cycle model's bound,
-       not a proof). The first select of a window waits until the channels
-       can keep popping, for at most eight cycles, so the rewind cost stays
-       within the specification's 10 cycles.
-     - ``test=overlap`` (rewind cost against the specification's bound),
-       which fails: with two loaded channels in one group it sees an idle
-       cycle within an event and a rewind of 12 cycles, listed as open. Every
-       run checks one hit word a cycle within each event.
+     - One hit a cycle holds within an event. The first select of a window
+       waits until every channel can keep popping: four words held or in
+       flight, a word after the window, or nothing left to read. A limit of
+       eight cycles on that wait left idle cycles when the group needed more
+       than about seven reads, for example after a rewind with eight hits of
+       the next window on one channel and the other three channels still to
+       be read. The wait now runs to 17 cycles, which covers 16 reads, and
+       the rewind cost is stated as at most 19 cycles.
+     - ``test=overlap`` (rewind cost against the specification's bound);
+       every run checks one hit word a cycle within each event, with no
+       idle cycle allowed.
    * - DR-12
      - The cells as placed exceed 32,000 once 2,304 SRAM tie-offs, reset ties
        and about 1,600 clock buffers are added, and the first cut counted
@@ -202,3 +204,18 @@ covers it.
        closes such windows with a flag.
      - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
        within the bound, and the models assume the bound.
+   * - DR-19
+     - Expired heads delay a first hit beyond 13 cycles. As the plan was
+       written, a group discards one head a cycle, so four channels each
+       holding a hit one crossing before the start of a window that reaches
+       an idle group would select four cycles late. The channels of a group
+       already discard side by side, and that case gives 11 cycles. With
+       three in-window hits behind each of those four heads, however, every
+       channel needs one refill through the single read port before the
+       first select may go, and the first hit takes 15 cycles.
+     - serious
+     - Open. Meeting both the 13 cycles and one hit a cycle in that case
+       needs a fifth prefetch entry per channel or a second read a cycle,
+       and neither is in the design.
+     - A bench case kept outside the committed runs (first hit 15 cycles on
+       the RTL of the review-match branch).

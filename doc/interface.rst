@@ -236,14 +236,10 @@ it holds no earlier word and ``ro_ready`` is 1, so at the port the first hit
 word is presented at most 17 cycles after that edge.
 
 Within an event the block writes one hit word a cycle, for any spread of the
-hits over the channels, as long as the readout FIFO has room, with one
-exception: in the first cycles of an event that follows a rewind, a group
-whose four channels each hold several in-window hits may leave up to 2 idle
-cycles. This bound comes from a cycle model of a group's read port and select
-over 20,000 random spreads, not from a proof. Between two
-events a group rewinds its channels to the second window's start, which costs
-at most 10 cycles from the last hit word of one event to the first hit word of
-the next when the windows overlap.
+hits over the channels, as long as the readout FIFO has room. Between two
+events a group rewinds its channels to the second window's start and refills
+them, which costs at most 19 cycles from the last hit word of one event to the
+first hit word of the next when the windows overlap.
 
 5 Readout stream
 ================

@@ -84,8 +84,9 @@ The last mark slot holds the mark for the earliest start that any window not
 yet tracked can have, the last tracked start plus one crossing; a new window
 that takes over a slot starts from that mark, a safe lower bound. When a
 window is closed each channel rewinds to the next window's mark, or stays
-where it is if it has not yet reached that start. Heads older than the current
-start are discarded one a cycle in each group.
+where it is if it has not yet reached that start. Each channel discards its
+heads older than the current start one a cycle, and the four channels of a
+group discard side by side.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a
@@ -110,16 +111,15 @@ and 7. Each node has an elastic buffer on each input, advances when each input
 holds a hit or an end marker, and sends the earliest hit, ties going to the
 lower channel. Credits travel back registered, so no stall passes
 combinationally up the tree. Within an event one hit a cycle is sustained for
-any spread of the hits over the channels while the FIFO has room, except for
-up to 2 idle cycles at the start of an event that follows a rewind (the
-interface description, section 4).
+any spread of the hits over the channels while the FIFO has room.
 
 The packer writes headers and trailers in window order from a queue of
 ``OPEN_WINDOWS`` headers, and writes a header only after the previous event's
 trailer. Between events each group rewinds and refills four channels through
-one read port, which costs at most 10 cycles. The first select of a window
-waits until every channel holds enough words to keep popping, for at most
-eight cycles, which is what keeps one hit a cycle within an event.
+one read port, which costs at most 19 cycles. The first select of a window
+waits until every channel holds enough words to keep popping, which is what
+keeps one hit a cycle within an event. Four empty queues take 16 reads, so
+the wait lasts at most 17 cycles.
 
 A trigger that finds no earlier event pending and a complete window has its
 first hit word at the readout FIFO's write port 10 cycles after the edge that

@@ -444,7 +444,10 @@ Rules, applied every cycle:
    after a close or on arrival at an idle group, waits until every channel is
    safe: four words held or in flight with the head present, a word after the
    window held, every entry up to the write pointer or fence read, or
-   drained. The wait ends at the eighth cycle whatever the channels hold.
+   drained. Each channel needs at most four reads, so after a close every
+   channel is safe by the seventeenth cycle unless heads older than the start
+   are discarded during the wait, and the wait ends there whatever the
+   channels hold.
    The start condition is evaluated a cycle ahead and registered. The send
    and close are computed in ten copies of ``cursa_matcher_decision`` from
    the same registered terms: two in the group, for its state and fetch and
@@ -509,9 +512,9 @@ Rules, applied every cycle:
     second.
 
 The cost of a close, from the cycle the end marker is sent to the first select
-of the next window, is at most eight cycles (rule 3), so the interval at the
+of the next window, is at most 17 cycles (rule 3), so the interval at the
 readout FIFO from the last hit word of one event to the first hit word of the
-next, with the trailer and the header between them, is at most 10 cycles. The
+next, with the trailer and the header between them, is at most 19 cycles. The
 rules above are those of the two Murphi models (the model description,
 section 5), which also bound every time the matcher holds to less than half an
 orbit.
