@@ -4,7 +4,8 @@
 
 module cursa_elastic_buffer #(
   parameter int WIDTH = 45,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter int VOTED = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,6 +19,7 @@ module cursa_elastic_buffer #(
 
   localparam int RING  = DEPTH - 1;
   localparam int INDEX = (RING > 1) ? $clog2(RING) : 1;
+  localparam int PLAIN = WIDTH - VOTED;
 
   // ==========================================================================
   // Occupancy and ring pointers
@@ -96,14 +98,17 @@ module cursa_elastic_buffer #(
     assign upsets[2:1] = 2'b00;
   end
 
-  assign upset = |upsets;
-
   // ==========================================================================
   // Head register and ring
   // ==========================================================================
 
   logic [WIDTH-1:0]           head;
+  logic [WIDTH-1:0]           head_next;
   logic [RING-1:0][WIDTH-1:0] ring;
+  logic [PLAIN-1:0]           head_plain;
+  logic [RING-1:0][PLAIN-1:0] ring_plain;
+  logic                       hold;
+  logic                       voted_upset;
 
   // Head, taken straight from the link while the buffer is empty
   assign head_valid = filled[0] | in_valid;
@@ -111,10 +116,10 @@ module cursa_elastic_buffer #(
 
   // The head register holds, takes the ring's oldest word or takes the link.
   // An empty head register may load the link's word without harm.
-  logic [WIDTH-1:0] head_next;
+  assign hold = filled[0] & ~pop;
 
   always_comb begin
-    if (filled[0] & ~pop) begin
+    if (hold) begin
       head_next = head;
     end else if (filled[1]) begin
       head_next = ring[read_index];
@@ -125,18 +130,68 @@ module cursa_elastic_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      head_plain <= '0;
     end else begin
-      head <= head_next;
+      head_plain <= head_next[PLAIN-1:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring <= '0;
+      ring_plain <= '0;
     end else if (ring_push) begin
-      ring[write_index] <= in_word;
+      ring_plain[write_index] <= in_word[PLAIN-1:0];
     end
   end
+
+  // Voted top bits
+  if (VOTED > 0) begin : g_voted
+    logic [VOTED-1:0]           head_vote;
+    logic [RING-1:0][VOTED-1:0] ring_vote;
+    logic [RING:0]              entry_upset;
+
+    // A waiting word's copies reload from their vote in every cycle, so an
+    // upset is repaired however long the word waits
+    cursa_tmr_reg #(
+      .WIDTH (VOTED)
+    ) u_head (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (~hold),
+      .d      (head_next[WIDTH-1:PLAIN]),
+      .inject (1'b0),
+      .q      (head_vote),
+      .upset  (entry_upset[0])
+    );
+
+    for (genvar k = 0; k < RING; k++) begin : g_ring
+      cursa_tmr_reg #(
+        .WIDTH (VOTED)
+      ) u_ring (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .en     (ring_push & (write_index == INDEX'(k))),
+        .d      (in_word[WIDTH-1:PLAIN]),
+        .inject (1'b0),
+        .q      (ring_vote[k]),
+        .upset  (entry_upset[k+1])
+      );
+    end
+
+    always_comb begin
+      head = {head_vote, head_plain};
+      for (int k = 0; k < RING; k++) begin
+        ring[k] = {ring_vote[k], ring_plain[k]};
+      end
+    end
+
+    assign voted_upset = |entry_upset;
+  end else begin : g_plain
+    assign head        = head_plain;
+    assign ring        = ring_plain;
+    assign voted_upset = 1'b0;
+  end
+
+  assign upset = (|upsets) | voted_upset;
 
 endmodule

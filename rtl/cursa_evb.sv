@@ -547,6 +547,7 @@ module cursa_evb #(
   logic        root_credit;
   logic        region_0_upset;
   logic        region_1_upset;
+  logic        link_upset;
   logic        root_upset;
 
   // Groups 0 to 2, north band
@@ -591,7 +592,8 @@ module cursa_evb #(
     .in_credit  (region_0_credit),
     .out_valid  (link_valid),
     .out_word   (link_word),
-    .out_credit (link_credit)
+    .out_credit (link_credit),
+    .upset      (link_upset)
   );
 
   cursa_merge_node #(
@@ -658,8 +660,8 @@ module cursa_evb #(
 
   logic upset_core;
 
-  assign upset_core = |group_upset | trigger_upset | region_0_upset | region_1_upset | root_upset | packer_upset |
-                      fifo_upset;
+  assign upset_core = |group_upset | trigger_upset | region_0_upset | region_1_upset | link_upset | root_upset |
+                      packer_upset | fifo_upset;
 
   cursa_status_counters u_counters (
     .clk              (clk),

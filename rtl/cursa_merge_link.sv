@@ -10,26 +10,44 @@ module cursa_merge_link (
   output logic        in_credit,
   output logic        out_valid,
   output logic [44:0] out_word,
-  input  logic        out_credit
+  input  logic        out_credit,
+  output logic        upset
 );
+
+  // Valid, end bit and credit, voted like the node's own
+  logic        stage_end;
+  logic [43:0] stage_word;
+  logic        stage_upset;
+
+  cursa_tmr_reg #(
+    .WIDTH (3)
+  ) u_control (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      ({in_valid, in_word[44], out_credit}),
+    .inject (1'b0),
+    .q      ({out_valid, stage_end, in_credit}),
+    .upset  (stage_upset)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      in_credit <= 1'b0;
+      upset <= 1'b0;
     end else begin
-      out_valid <= in_valid;
-      in_credit <= out_credit;
+      upset <= stage_upset;
     end
   end
 
   // The receiver reads the word only with out_valid, so it needs no enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_word <= '0;
+      stage_word <= '0;
     end else begin
-      out_word <= in_word;
+      stage_word <= in_word[43:0];
     end
   end
+
+  assign out_word = {stage_end, stage_word};
 
 endmodule

@@ -40,9 +40,11 @@ module cursa_merge_node #(
   for (genvar i = 0; i < INPUTS; i++) begin : g_input
     assign packed_word[i] = {in_word[i][44], in_word[i][37:2], in_word[i][44] ? in_word[i][43:42] : in_word[i][1:0]};
 
+    // The end bit alone keeps the inputs on the same window, so it is voted
     cursa_elastic_buffer #(
       .WIDTH (39),
-      .DEPTH (DEPTH)
+      .DEPTH (DEPTH),
+      .VOTED (1)
     ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -142,31 +144,55 @@ module cursa_merge_node #(
   // Output and credit return
   // ==========================================================================
 
+  // A lost or added valid, end bit or credit would shift an input by one
+  // window until reset, so these three registers are voted
+  logic        out_end;
+  logic [1:0]  link_upset;
+  logic [37:0] out_packed;
+
+  cursa_tmr_reg #(
+    .WIDTH (2)
+  ) u_out_control (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      ({advance, selected[38]}),
+    .inject (1'b0),
+    .q      ({out_valid, out_end}),
+    .upset  (link_upset[0])
+  );
+
+  cursa_tmr_reg #(
+    .WIDTH (INPUTS)
+  ) u_in_credit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (pop),
+    .inject (1'b0),
+    .q      (in_credit),
+    .upset  (link_upset[1])
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      in_credit <= '0;
-      upset     <= 1'b0;
+      upset <= 1'b0;
     end else begin
-      out_valid <= advance;
-      in_credit <= pop;
-      upset     <= credit_upset | (|buffer_upset);
+      upset <= credit_upset | (|buffer_upset) | (|link_upset);
     end
   end
 
   // The word register loads in every cycle, because a receiver reads it only
   // with out_valid
-  logic [38:0] out_packed;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_packed <= '0;
     end else begin
-      out_packed <= selected;
+      out_packed <= selected[37:0];
     end
   end
 
-  assign out_word = {out_packed[38], out_packed[38] ? out_packed[1:0] : 2'b00, 4'd0, out_packed[37:2],
-                     out_packed[38] ? 2'b00 : out_packed[1:0]};
+  assign out_word = {out_end, out_end ? out_packed[1:0] : 2'b00, 4'd0, out_packed[37:2],
+                     out_end ? 2'b00 : out_packed[1:0]};
 
 endmodule

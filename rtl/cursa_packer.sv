@@ -40,9 +40,12 @@ module cursa_packer #(
   logic [2:0]  head_flags;
   logic        head_no_window;
 
+  // no_window decides whether the event takes an end marker from the root,
+  // so it is voted
   cursa_elastic_buffer #(
     .WIDTH (28),
-    .DEPTH (OPEN_WINDOWS)
+    .DEPTH (OPEN_WINDOWS),
+    .VOTED (1)
   ) u_headers (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -69,7 +72,8 @@ module cursa_packer #(
 
   cursa_elastic_buffer #(
     .WIDTH (31),
-    .DEPTH (INPUT_DEPTH)
+    .DEPTH (INPUT_DEPTH),
+    .VOTED (1)
   ) u_hits (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -165,17 +169,28 @@ module cursa_packer #(
   // Outputs
   // ==========================================================================
 
+  // A lost or added credit or retire outlasts the event, so both are voted
+  logic return_upset;
+
+  cursa_tmr_reg #(
+    .WIDTH (2)
+  ) u_returns (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      ({hit_pop, write_trailer}),
+    .inject (1'b0),
+    .q      ({in_credit, retire}),
+    .upset  (return_upset)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_write <= 1'b0;
-      retire     <= 1'b0;
-      in_credit  <= 1'b0;
       upset      <= 1'b0;
     end else begin
       fifo_write <= write;
-      retire     <= write_trailer;
-      in_credit  <= hit_pop;
-      upset      <= header_upset | hit_upset | body_upset | count_upset | credit_upset;
+      upset      <= header_upset | hit_upset | body_upset | count_upset | credit_upset | return_upset;
     end
   end
 
