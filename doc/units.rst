@@ -89,7 +89,8 @@ sits in ``rtl/`` in a file of its own name.
 Shared building blocks are ``cursa_tmr_reg`` (triplicated register with
 voter), ``cursa_clock_gate`` (wrapper of ``sg13g2_slgcp_1``),
 ``cursa_secded_encode`` and ``cursa_secded_decode``, ``cursa_sync``
-(two-stage synchronizer) and ``cursa_pipe`` (register stages).
+(two-stage synchronizer), ``cursa_pipe`` (register stages) and
+``cursa_elastic_buffer`` (bypassing ring buffer of a credit link).
 
 2 Conventions
 =============
@@ -534,6 +535,17 @@ Every group starts with 3 (region buffers hold 3, root buffers 4), each region
 with 4, and the root with 2, the depth of the packer's input buffer. These are
 the least depths that leave no bubble in a measured stream of one hit a cycle.
 
+The end bit is the only field that keeps the inputs of a node on the same
+window, so each input buffer holds it in a ``cursa_tmr_reg`` per entry
+(``VOTED`` = 1, the number of top bits so held) and reads the vote. An entry
+that waits reloads its copies from the vote in every cycle, so an upset is
+repaired while the readout is stalled. The node's ``out_valid``, output end
+bit and ``in_credit`` registers, and the three of ``cursa_merge_link``, are
+``cursa_tmr_reg`` as well. Disagreements of any of them reach the node's
+registered ``upset``, and the link has an ``upset`` output of its own. The
+other 38 bits of a buffered word and of the output word are single
+flip-flops.
+
 5.6 Packer
 ----------
 
@@ -545,7 +557,10 @@ root's end marker, then the trailer, whose flags are the header entry's and
 the end marker's. A header is written only after the previous trailer. At the
 trailer it pulses ``retire`` to the trigger unit. It writes the readout FIFO
 on a valid/credit link and holds the root with credits. The hit counter is a
-``cursa_tmr_reg``.
+``cursa_tmr_reg``. The header queue holds ``no_window`` and the hit buffer
+the end bit in ``cursa_tmr_reg`` copies, and ``in_credit`` and ``retire``
+are ``cursa_tmr_reg``, because each of them decides which event the next
+words belong to.
 
 5.7 Readout FIFO
 ----------------
