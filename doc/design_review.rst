@@ -202,3 +202,27 @@ covers it.
        closes such windows with a flag.
      - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
        within the bound, and the models assume the bound.
+   * - DR-19
+     - One upset in the end bit of a merge word that waits in an elastic
+       buffer misaligns a group until reset. With the readout stalled and
+       group 6's marker for event 20 held in the root's input buffer, the
+       flipped bit makes the marker a hit with the lowest key. The root sends
+       it, takes group 6's hits of event 21 into event 20 and closes event 20
+       with group 6's marker for event 21, and every later event holds group
+       6's hits of the following trigger. No upset is counted. A hit turned
+       into a marker shifts the group the other way. Markers carry no window
+       number, so the root never waits for ever. A lost or added valid or
+       credit on a merge link has the same outcome.
+     - serious
+     - The end bit of every elastic buffer entry in the merge tree and the
+       packer, the valid, end bit and credit return of every node output and
+       link stage, each queued header's ``no_window`` and the packer's
+       ``retire`` are held in three voted copies. Waiting entries reload
+       their copies from the vote in every cycle, and disagreements are
+       counted (the specification, section 2.5). Still open under the same
+       rule: the group's output register (valid and end bit), the window
+       valid in the window bus stages and the trigger unit's header request.
+     - No directed test in the repository yet. A scratch simulation of the
+       root showed the shift on the frozen RTL and none with the fix. Every
+       bench run checks ``UPSET_COUNT`` against the model, so no added voter
+       reports without an upset.
