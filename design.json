@@ -71,8 +71,8 @@
       "+test=reset_axi",
       "+test=reset_core",
       "+test=overflow",
-      "+test=overlap",
-      "+test=errors",
+      "+test=overlap,rewind_refill",
+      "+test=errors,ecc_double_head",
       "+test=backpressure",
       "+test=random +seed=1"
     ]
