@@ -5,9 +5,9 @@
 `timescale 1ns/1ps
 
 // Bit that the upset inverts: the end marker bit of input 2's head entry.
-// A design that keeps that bit in several copies names one copy here.
+// The buffer keeps that bit in three voted copies, and the upset hits one.
 `ifndef UPSET_BIT
-`define UPSET_BIT dut.g_input[2].u_buffer.head[38]
+`define UPSET_BIT dut.g_input[2].u_buffer.g_voted.u_head.copy_0[0]
 `endif
 
 module cursa_merge_upset_tb;
