@@ -222,7 +222,7 @@ covers it.
        counted (the specification, section 2.5). Still open under the same
        rule: the group's output register (valid and end bit), the window
        valid in the window bus stages and the trigger unit's header request.
-     - No directed test in the repository yet. A scratch simulation of the
-       root showed the shift on the frozen RTL and none with the fix. Every
-       bench run checks ``UPSET_COUNT`` against the model, so no added voter
-       reports without an upset.
+     - ``make check-merge-upset`` (``tb/cursa_merge_upset_tb.sv``): the root
+       with input 2's waiting marker upset during a stall, and a control run.
+       Every bench run checks ``UPSET_COUNT`` against the model, so no added
+       voter reports without an upset.
