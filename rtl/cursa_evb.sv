@@ -173,10 +173,10 @@ module cursa_evb #(
   logic                    win_valid;
   logic [11:0]             win_start;
   logic [12:0]             win_end;
-  logic [12:0]             win_half;
+  logic [11:0]             win_floor;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
-  logic [12:0]             idle_half;
+  logic [11:0]             idle_floor;
   logic [11:0]             orbit;
   logic                    header_valid;
   logic [11:0]             header_event;
@@ -206,10 +206,10 @@ module cursa_evb #(
     .win_valid        (win_valid),
     .win_start        (win_start),
     .win_end          (win_end),
-    .win_half         (win_half),
+    .win_floor        (win_floor),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
-    .idle_half        (idle_half),
+    .idle_floor       (idle_floor),
     .orbit            (orbit),
     .aligned          (aligned),
     .header_valid     (header_valid),
@@ -229,7 +229,7 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
@@ -237,16 +237,16 @@ module cursa_evb #(
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
   logic [12:0]             group_win_end;
-  logic [12:0]             group_win_half;
+  logic [11:0]             group_win_floor;
   logic [OPEN_WINDOWS-1:0] group_win_complete;
   logic [11:0]             group_idle_threshold;
-  logic [12:0]             group_idle_half;
+  logic [11:0]             group_idle_floor;
   logic [11:0]             group_orbit;
 
   // The aligned bit travels with the windows. The second bus stage sits in
   // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
-                       idle_half, orbit};
+  assign bus_source = {aligned, win_valid, win_start, win_end, win_floor, win_complete, idle_threshold,
+                       idle_floor, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -258,8 +258,8 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_half,
-          group_win_complete, group_idle_threshold, group_idle_half, group_orbit} = bus_group;
+  assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_floor,
+          group_win_complete, group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // ==========================================================================
   // Groups
@@ -287,10 +287,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[0]),
@@ -319,10 +319,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[1]),
@@ -351,10 +351,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[2]),
@@ -383,10 +383,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[3]),
@@ -415,10 +415,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[4]),
@@ -447,10 +447,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[5]),
@@ -479,10 +479,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[6]),
@@ -511,10 +511,10 @@ module cursa_evb #(
     .win_valid      (group_win_valid),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
-    .win_half       (group_win_half),
+    .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
-    .idle_half      (group_idle_half),
+    .idle_floor     (group_idle_floor),
     .orbit          (group_orbit),
     .aligned        (group_aligned),
     .inject_arm     (inject_arm[7]),

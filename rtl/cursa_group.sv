@@ -16,10 +16,10 @@ module cursa_group #(
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
   input  logic [12:0]             win_end,
-  input  logic [12:0]             win_half,
+  input  logic [11:0]             win_floor,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
-  input  logic [12:0]             idle_half,
+  input  logic [11:0]             idle_floor,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic                    inject_arm,
@@ -42,16 +42,16 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
   logic [12:0]             bus_win_end;
-  logic [12:0]             bus_win_half;
+  logic [11:0]             bus_win_floor;
   logic [OPEN_WINDOWS-1:0] bus_win_complete;
   logic [11:0]             bus_idle_threshold;
-  logic [12:0]             bus_idle_half;
+  logic [11:0]             bus_idle_floor;
   logic [11:0]             bus_orbit;
 
   cursa_pipe #(
@@ -60,10 +60,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_valid, win_start, win_end, win_half, win_complete, idle_threshold,
-             idle_half, orbit}),
-    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_end, bus_win_half, bus_win_complete,
-             bus_idle_threshold, bus_idle_half, bus_orbit})
+    .d     ({aligned, win_valid, win_start, win_end, win_floor, win_complete, idle_threshold,
+             idle_floor, orbit}),
+    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
+             bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // ==========================================================================
@@ -221,10 +221,10 @@ module cursa_group #(
     .win_valid      (bus_win_valid),
     .win_start      (bus_win_start),
     .win_end        (bus_win_end),
-    .win_half       (bus_win_half),
+    .win_floor      (bus_win_floor),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
-    .idle_half      (bus_idle_half),
+    .idle_floor     (bus_idle_floor),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
     .write_pointer  (write_pointer),

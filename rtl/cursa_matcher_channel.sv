@@ -27,11 +27,10 @@ module cursa_matcher_channel #(
   input  logic [11:0]             current_start,
   input  logic [11:0]             current_end,
   input  logic                    current_end_wrap,
-  input  logic [11:0]             current_half,
-  input  logic                    current_half_wrap,
+  input  logic [11:0]             floor,
+  input  logic                    current_wrap,
   input  logic [11:0]             threshold,
-  input  logic [11:0]             threshold_half,
-  input  logic                    threshold_half_wrap,
+  input  logic                    threshold_wrap,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
@@ -355,20 +354,18 @@ module cursa_matcher_channel #(
   // Bounds: the threshold or the current window. A window arriving at an
   // idle group is already in the current slot.
   logic [11:0] channel_start;
-  logic [11:0] channel_half;
-  logic        channel_half_wrap;
+  logic        channel_wrap;
 
   assign channel_start     = bound_threshold ? threshold : current_start;
-  assign channel_half      = bound_threshold ? threshold_half : current_half;
-  assign channel_half_wrap = bound_threshold ? threshold_half_wrap : current_half_wrap;
+  assign channel_wrap      = bound_threshold ? threshold_wrap : current_wrap;
 
   cursa_window_test u_test (
     .hit_time         (test_time),
     .start            (channel_start),
     .stop             (current_end),
     .stop_wrap        (current_end_wrap),
-    .half             (channel_half),
-    .half_wrap        (channel_half_wrap),
+    .floor            (floor),
+    .floor_wrap       (channel_wrap),
     .in_window        (test_in_window),
     .reached          (test_reached),
     .reached_next     (test_reached_next),

@@ -13,10 +13,10 @@ module cursa_matcher_group #(
   input  logic                    win_valid,
   input  logic [11:0]             win_start,
   input  logic [12:0]             win_end,
-  input  logic [12:0]             win_half,
+  input  logic [11:0]             win_floor,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
-  input  logic [12:0]             idle_half,
+  input  logic [11:0]             idle_floor,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic [3:0][6:0]         write_pointer,
@@ -76,18 +76,20 @@ module cursa_matcher_group #(
     return below[0];
   endfunction
 
-  // a has reached b, with b plus half an orbit reduced modulo L and its wrap
-  // bit on top: a lies in [b, b + L/2) modulo L
+  // a has reached b: a lies in [b, floor) modulo L, an interval that runs
+  // past the end of the orbit unless b lies below the floor
   function automatic logic has_reached(
     input logic [11:0] a,
     input logic [11:0] b,
-    input logic [12:0] b_half
+    input logic [11:0] floor
   );
     logic below_b;
-    logic below_half;
-    below_b    = less_than(18'(a), 18'(b));
-    below_half = less_than(18'(a), 18'(b_half[11:0]));
-    return b_half[12] ? (!below_b || below_half) : (!below_b && below_half);
+    logic below_floor;
+    logic b_wrap;
+    below_b     = less_than(18'(a), 18'(b));
+    below_floor = less_than(18'(a), 18'(floor));
+    b_wrap      = !less_than(18'(b), 18'(floor));
+    return b_wrap ? (!below_b || below_floor) : (!below_b && below_floor);
   endfunction
 
   // x in [start, stop) modulo L, stop already reduced
@@ -159,33 +161,13 @@ module cursa_matcher_group #(
   // The window bus and the idle threshold take one more stage here, so the
   // group's decisions start from registers. Both move together, so the
   // threshold is never later than the start of a window that arrives in the
-  // same cycle or after it. The window's end and the half-orbit times of the
-  // window and of the threshold come reduced from the trigger unit.
-  logic [11:0] half_orbit;
-
-  assign half_orbit = {1'b0, orbit[11:1]};
-
-  // a + b modulo L, with the wrap in the top bit
-  function automatic logic [12:0] reduced_sum(
-    input logic [11:0] a,
-    input logic [11:0] b,
-    input logic [11:0] length
-  );
-    logic [12:0] sum;
-    logic [12:0] excess;
-    logic        wrap;
-    sum    = {1'b0, a} + {1'b0, b};
-    excess = sum - {1'b0, length};
-    wrap   = !excess[12];
-    return {wrap, wrap ? excess[11:0] : sum[11:0]};
-  endfunction
-
+  // same cycle or after it. The window's end and the floors of the window
+  // and of the threshold come reduced from the trigger unit.
   logic                    bus_valid;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
   logic                    bus_end_wrap;
-  logic [11:0]             bus_half;
-  logic                    bus_half_wrap;
+  logic [11:0]             bus_floor;
   logic [OPEN_WINDOWS-1:0] bus_complete;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,16 +176,14 @@ module cursa_matcher_group #(
       bus_start          <= 12'd0;
       bus_end            <= 12'd0;
       bus_end_wrap       <= 1'b0;
-      bus_half           <= 12'd0;
-      bus_half_wrap      <= 1'b0;
+      bus_floor          <= 12'd0;
       bus_complete       <= '0;
     end else begin
       bus_valid          <= win_valid;
       bus_start          <= win_start;
       bus_end            <= win_end[11:0];
       bus_end_wrap       <= win_end[12];
-      bus_half           <= win_half[11:0];
-      bus_half_wrap      <= win_half[12];
+      bus_floor          <= win_floor;
       bus_complete       <= win_complete;
     end
   end
@@ -319,44 +299,39 @@ module cursa_matcher_group #(
   // Window store
   // ==========================================================================
 
-  // Each window keeps its start, its end and the time half an orbit after
-  // its start, both reduced modulo L with a bit for the wrap. A window that
-  // reaches an idle group is written into the current slot from the bus a
-  // cycle early, so the arrival test reads the current slot like a repair.
+  // Each window keeps its start, its floor and its end, the end reduced
+  // modulo L with a bit for the wrap. A window that reaches an idle group is
+  // written into the current slot from the bus a cycle early, so the
+  // arrival test reads the current slot like a repair.
   logic [OPEN_WINDOWS-1:0][11:0] window_start;
   logic [OPEN_WINDOWS-1:0][11:0] window_end;
-  logic [OPEN_WINDOWS-1:0][11:0] window_half;
+  logic [OPEN_WINDOWS-1:0][11:0] window_floor;
   logic [OPEN_WINDOWS-1:0]       window_end_wrap;
-  logic [OPEN_WINDOWS-1:0]       window_half_wrap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_start     <= '0;
-      window_end       <= '0;
-      window_half      <= '0;
-      window_end_wrap  <= '0;
-      window_half_wrap <= '0;
+      window_start    <= '0;
+      window_end      <= '0;
+      window_floor    <= '0;
+      window_end_wrap <= '0;
     end else begin
       if (store_early) begin
-        window_start[0]     <= win_start;
-        window_end[0]       <= win_end[11:0];
-        window_half[0]      <= win_half[11:0];
-        window_end_wrap[0]  <= win_end[12];
-        window_half_wrap[0] <= win_half[12];
+        window_start[0]    <= win_start;
+        window_end[0]      <= win_end[11:0];
+        window_floor[0]    <= win_floor;
+        window_end_wrap[0] <= win_end[12];
       end
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
         if (store_arrive[p]) begin
-          window_start[p]     <= bus_start;
-          window_end[p]       <= bus_end;
-          window_half[p]      <= bus_half;
-          window_end_wrap[p]  <= bus_end_wrap;
-          window_half_wrap[p] <= bus_half_wrap;
+          window_start[p]    <= bus_start;
+          window_end[p]      <= bus_end;
+          window_floor[p]    <= bus_floor;
+          window_end_wrap[p] <= bus_end_wrap;
         end else if (store_close && (p < OPEN_WINDOWS - 1) && !(store_early && (p == 0))) begin
-          window_start[p]     <= window_start[p+1];
-          window_end[p]       <= window_end[p+1];
-          window_half[p]      <= window_half[p+1];
-          window_end_wrap[p]  <= window_end_wrap[p+1];
-          window_half_wrap[p] <= window_half_wrap[p+1];
+          window_start[p]    <= window_start[p+1];
+          window_end[p]      <= window_end[p+1];
+          window_floor[p]    <= window_floor[p+1];
+          window_end_wrap[p] <= window_end_wrap[p+1];
         end
       end
     end
@@ -372,25 +347,39 @@ module cursa_matcher_group #(
   // as fresh as a window arriving in the same cycle.
   logic [11:0] orbit_q;
   logic [11:0] threshold_q;
-  logic [11:0] threshold_half;
-  logic        threshold_half_wrap;
+  logic [11:0] threshold_floor;
 
   // The orbit length moves only while no window is tracked, so the decode
-  // and the offset use a copy one cycle old. The threshold's half-orbit time
-  // comes reduced with the threshold.
+  // and the offset use a copy one cycle old. The threshold's floor comes
+  // reduced with the threshold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      orbit_q             <= 12'd0;
-      threshold_q         <= 12'd0;
-      threshold_half      <= 12'd0;
-      threshold_half_wrap <= 1'b0;
+      orbit_q         <= 12'd0;
+      threshold_q     <= 12'd0;
+      threshold_floor <= 12'd0;
     end else begin
-      orbit_q             <= orbit;
-      threshold_q         <= idle_threshold;
-      threshold_half      <= idle_half[11:0];
-      threshold_half_wrap <= idle_half[12];
+      orbit_q         <= orbit;
+      threshold_q     <= idle_threshold;
+      threshold_floor <= idle_floor;
     end
   end
+
+  // Every time the group holds or compares lies in the orbit that begins at
+  // the floor, so a compare of two times is exact as their distances from
+  // the floor. A time has reached a bound when it lies in [bound, floor)
+  // modulo L, which wraps past the end of the orbit unless the bound lies
+  // below the floor numerically. The floor is the floor of the window last
+  // closed, and, while no window is tracked and no channel holds a word
+  // below the threshold, the floor of the threshold.
+  logic [11:0]             floor;
+  logic [OPEN_WINDOWS-1:0] window_wrap;
+  logic                    threshold_wrap;
+
+  for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_wrap
+    assign window_wrap[p] = !less_than(18'(window_start[p]), 18'(floor));
+  end
+
+  assign threshold_wrap = !less_than(18'(threshold_q), 18'(floor));
 
   // ==========================================================================
   // Reads and decode
@@ -456,7 +445,7 @@ module cursa_matcher_group #(
 
   // Flags against the tracked windows
   logic [OPEN_WINDOWS-1:0] below_start;
-  logic [OPEN_WINDOWS-1:0] below_half;
+  logic                    below_floor;
   logic [OPEN_WINDOWS-1:0] decoded_reached;
   logic                    below_end;
   logic                    decoded_valid;
@@ -467,11 +456,12 @@ module cursa_matcher_group #(
 
   for (genvar p = 0; p < OPEN_WINDOWS; p++) begin : g_decoded
     assign below_start[p]     = less_than(18'(decoded_time), 18'(window_start[p]));
-    assign below_half[p]      = less_than(18'(decoded_time), 18'(window_half[p]));
     assign decoded_reached[p] = decoded_valid
-                              && (window_half_wrap[p] ? (!below_start[p] || below_half[p])
-                                                      : (!below_start[p] && below_half[p]));
+                              && (window_wrap[p] ? (!below_start[p] || below_floor)
+                                                 : (!below_start[p] && below_floor));
   end
+
+  assign below_floor = less_than(18'(decoded_time), 18'(floor));
 
   // A time of L or more, left from an earlier orbit length, lies before
   // every window and below the threshold
@@ -502,10 +492,8 @@ module cursa_matcher_group #(
   logic                    push_stale;
   logic                    push_below;
   logic                    below_threshold;
-  logic                    below_threshold_half;
 
-  assign below_threshold      = less_than(18'(decoded_time), 18'(threshold_q));
-  assign below_threshold_half = less_than(18'(decoded_time), 18'(threshold_half));
+  assign below_threshold = less_than(18'(decoded_time), 18'(threshold_q));
 
   logic                    push_bad;
   logic                    push_unknown;
@@ -515,8 +503,8 @@ module cursa_matcher_group #(
   assign push_stale        = !tracking || decode_single;
   assign push_below        = !code_error
                            && !(decoded_valid
-                                && (threshold_half_wrap ? (!below_threshold || below_threshold_half)
-                                                        : (!below_threshold && below_threshold_half)));
+                                && (threshold_wrap ? (!below_threshold || below_floor)
+                                                   : (!below_threshold && below_floor)));
   assign push_bad          = !decoded[25] || decode_double || (!decoded_valid && !code_error);
   assign push_unknown      = push_stale || decode_double;
   assign push_reached_next = push_unknown || decoded_reached_next;
@@ -612,11 +600,10 @@ module cursa_matcher_group #(
       .current_start        (window_start[0]),
       .current_end          (window_end[0]),
       .current_end_wrap     (window_end_wrap[0]),
-      .current_half         (window_half[0]),
-      .current_half_wrap    (window_half_wrap[0]),
+      .floor                (floor),
+      .current_wrap         (window_wrap[0]),
       .threshold            (threshold_q),
-      .threshold_half       (threshold_half),
-      .threshold_half_wrap  (threshold_half_wrap),
+      .threshold_wrap       (threshold_wrap),
       .push                 (push_any && (tag_c_channel == 2'(c))),
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
@@ -753,6 +740,29 @@ module cursa_matcher_group #(
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
     assign candidate[c] = keep[c] && in_window[c];
     assign key[c]       = {wrapped[c], hit[c][24:8]};
+  end
+
+  // The floor moves up to the threshold's floor only while no window is
+  // tracked and every channel's head has reached the threshold or the
+  // channel holds nothing, because a word below it would then read as an
+  // orbit later
+  logic [3:0]  clean;
+  logic        floor_load;
+  logic [11:0] floor_next;
+
+  for (genvar c = 0; c < 4; c++) begin : g_clean
+    assign clean[c] = (present[c] && !discard_wanted[c]) || ((slots[c] == 3'd0) && !unread[c]);
+  end
+
+  assign floor_load = close || (!tracking && !bus_valid && (clean == 4'hF));
+  assign floor_next = close ? window_floor[0] : threshold_floor;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor <= 12'd0;
+    end else if (floor_load) begin
+      floor <= floor_next;
+    end
   end
 
   // Every channel discards its own head. The lowest one takes the refill.
@@ -994,23 +1004,17 @@ module cursa_matcher_group #(
   // start, or the idle threshold, has passed the latest. The earliest is
   // raised to that reference when it lies before it, since every window
   // still to come starts there or later: the range then spans no more
-  // than the lag of the windows behind the drops. Each bound keeps the time
-  // half an orbit after it, reduced modulo L, so that the reach tests need
-  // no subtraction.
+  // than the lag of the windows behind the drops.
   logic        range_valid;
   logic [11:0] range_low;
   logic [11:0] range_high;
-  logic [12:0] range_low_half;
-  logic [12:0] range_high_half;
   logic [11:0] range_reference;
-  logic [12:0] range_reference_half;
-  logic [11:0] range_floor;
-  logic [12:0] range_floor_half;
+  logic        range_reference_wrap;
+  logic [11:0] range_low_next;
   logic        range_low_reached;
   logic        range_low_before;
-  logic        range_low_before_half;
+  logic        range_low_below_floor;
   logic        range_low_before_end;
-  logic [12:0] drop_half_q;
   logic        range_passed;
   logic        range_fresh;
   logic        drop_above;
@@ -1029,60 +1033,42 @@ module cursa_matcher_group #(
     .q     (range_tracking)
   );
 
-  // Drop time plus half an orbit, reduced with the orbit it came with
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_half_q <= 13'd0;
-    end else begin
-      drop_half_q <= reduced_sum(drop_time, half_orbit, orbit);
-    end
-  end
-
   assign range_reference      = range_tracking ? window_start[0] : threshold_q;
-  assign range_reference_half = range_tracking ? {window_half_wrap[0], window_half[0]}
-                                               : {threshold_half_wrap, threshold_half};
+  assign range_reference_wrap = range_tracking ? window_wrap[0] : threshold_wrap;
+
   // The lower bound's compare with the start serves the reach test and the
   // overlap test at a close
   assign range_low_before      = less_than(18'(range_low), 18'(range_reference));
-  assign range_low_before_half = less_than(18'(range_low), 18'(range_reference_half[11:0]));
+  assign range_low_below_floor = less_than(18'(range_low), 18'(floor));
   assign range_low_before_end  = less_than(18'(range_low), 18'(window_end[0]));
 
-  assign range_passed         = range_valid
-                              && has_reached(range_reference, range_high, range_high_half)
-                              && (range_reference != range_high);
-  assign range_low_reached    = range_reference_half[12] ? (!range_low_before || range_low_before_half)
-                                                       : (!range_low_before && range_low_before_half);
-  assign range_floor          = range_low_reached ? range_low : range_reference;
-  assign range_floor_half     = range_low_reached ? range_low_half : range_reference_half;
-  assign range_fresh          = drop_valid_q && (!range_valid || range_passed);
-  assign drop_above           = has_reached(drop_time_q, range_high, range_high_half);
-  assign drop_below           = !has_reached(drop_time_q, range_low, range_low_half);
+  assign range_passed      = range_valid
+                           && has_reached(range_reference, range_high, floor)
+                           && (range_reference != range_high);
+  assign range_low_reached = range_reference_wrap ? (!range_low_before || range_low_below_floor)
+                                                  : (!range_low_before && range_low_below_floor);
+  assign range_low_next    = range_low_reached ? range_low : range_reference;
+  assign range_fresh       = drop_valid_q && (!range_valid || range_passed);
+  assign drop_above        = has_reached(drop_time_q, range_high, floor);
+  assign drop_below        = !has_reached(drop_time_q, range_low, floor);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_valid     <= 1'b0;
-      range_low       <= 12'd0;
-      range_high      <= 12'd0;
-      range_low_half  <= 13'd0;
-      range_high_half <= 13'd0;
+      range_valid <= 1'b0;
+      range_low   <= 12'd0;
+      range_high  <= 12'd0;
     end else begin
       range_valid <= (range_valid && !range_passed) || drop_valid_q;
       if (range_fresh) begin
-        range_low       <= drop_time_q;
-        range_high      <= drop_time_q;
-        range_low_half  <= drop_half_q;
-        range_high_half <= drop_half_q;
+        range_low  <= drop_time_q;
+        range_high <= drop_time_q;
       end else if (drop_valid_q && drop_above) begin
-        range_low       <= range_floor;
-        range_high      <= drop_time_q;
-        range_low_half  <= range_floor_half;
-        range_high_half <= drop_half_q;
+        range_low  <= range_low_next;
+        range_high <= drop_time_q;
       end else if (drop_valid_q && drop_below) begin
-        range_low       <= drop_time_q;
-        range_low_half  <= drop_half_q;
+        range_low  <= drop_time_q;
       end else begin
-        range_low       <= range_floor;
-        range_low_half  <= range_floor_half;
+        range_low  <= range_low_next;
       end
     end
   end

@@ -20,10 +20,10 @@ module cursa_trigger_unit #(
   output logic                    win_valid,
   output logic [11:0]             win_start,
   output logic [12:0]             win_end,
-  output logic [12:0]             win_half,
+  output logic [11:0]             win_floor,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
-  output logic [12:0]             idle_half,
+  output logic [11:0]             idle_floor,
   output logic [11:0]             orbit,
   output logic                    aligned,
   output logic                    header_valid,
@@ -57,6 +57,20 @@ module cursa_trigger_unit #(
   );
     logic [12:0] difference;
     difference = {1'b0, time_bx} - {3'b000, offset_bx};
+    if (difference[12]) begin
+      return difference[11:0] + length;
+    end
+    return difference[11:0];
+  endfunction
+
+  // a - b modulo L, for b below L
+  function automatic logic [11:0] reduced_difference(
+    input logic [11:0] a,
+    input logic [11:0] b,
+    input logic [11:0] length
+  );
+    logic [12:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
     if (difference[12]) begin
       return difference[11:0] + length;
     end
@@ -353,12 +367,17 @@ module cursa_trigger_unit #(
 
   assign window_dispatch = dispatch && !candidate_unaligned;
 
-  // The end and the times half an orbit after the start and after the
-  // threshold are reduced here once, for every group, behind the dispatch
-  // register and ahead of the window bus register
-  assign win_end   = reduced_sum(win_start, {4'd0, width}, orbit);
-  assign win_half  = reduced_sum(win_start, {1'b0, orbit[11:1]}, orbit);
-  assign idle_half = reduced_sum(idle_threshold, {1'b0, orbit[11:1]}, orbit);
+  // The end and the floors of the start and of the threshold are reduced
+  // here once, for every group, behind the dispatch register and ahead of
+  // the window bus register. A floor lies width plus latency plus 8
+  // crossings before its time, which covers every hit still to be accepted
+  // for a window that starts at that time.
+  logic [11:0] floor_margin;
+
+  assign floor_margin = {4'd0, width} + {4'd0, latency} + 12'd8;
+  assign win_end      = reduced_sum(win_start, {4'd0, width}, orbit);
+  assign win_floor    = reduced_difference(win_start, floor_margin, orbit);
+  assign idle_floor   = reduced_difference(idle_threshold, floor_margin, orbit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

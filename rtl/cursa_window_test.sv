@@ -7,8 +7,8 @@ module cursa_window_test (
   input  logic [11:0] start,
   input  logic [11:0] stop,
   input  logic        stop_wrap,
-  input  logic [11:0] half,
-  input  logic        half_wrap,
+  input  logic [11:0] floor,
+  input  logic        floor_wrap,
   output logic        in_window,
   output logic        reached,
   output logic        reached_next,
@@ -38,20 +38,21 @@ module cursa_window_test (
     return below[0];
   endfunction
 
-  // The window is [start, stop) and the reach [start, half), both modulo L,
-  // with the wrap bits set where the bound lies past the end of the orbit.
-  // Three compares run side by side, so no subtraction is in the path.
+  // The window is [start, stop) and the reach [start, floor), both modulo
+  // L, with the wrap bits set where the interval runs past the end of the
+  // orbit. Three compares run side by side, so no subtraction is in the
+  // path.
   logic below_start;
   logic below_stop;
-  logic below_half;
+  logic below_floor;
 
   assign below_start = less_than(18'(hit_time), 18'(start));
   assign below_stop  = less_than(18'(hit_time), 18'(stop));
-  assign below_half  = less_than(18'(hit_time), 18'(half));
+  assign below_floor = less_than(18'(hit_time), 18'(floor));
   assign wrapped     = below_start;
 
   assign in_window = stop_wrap ? (!below_start || below_stop) : (!below_start && below_stop);
-  assign reached   = half_wrap ? (!below_start || below_half) : (!below_start && below_half);
+  assign reached   = floor_wrap ? (!below_start || below_floor) : (!below_start && below_floor);
 
   // Reached start + 1
   assign reached_next = reached && (hit_time != start);
