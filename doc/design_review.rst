@@ -196,9 +196,31 @@ covers it.
        breaks the modulo comparisons: new hits compare as before the current
        start and are discarded, older ones as after it, without a flag.
      - serious
-     - The interface description (section 6) bounds it: a trigger must be
-       dispatched within ``L/2 - (offset + width + latency + 2)`` crossings
-       of its time, and beyond that the outcome is not specified. No logic
-       closes such windows with a flag.
+     - The interface description (section 6) bounds it. Since DR-19 the
+       groups compare times from a floor, and the bound is ``L - (width +
+       latency + 8)`` crossings after the start of the window before the one
+       held (3532 with the defaults); beyond it the outcome is not
+       specified. No logic closes such windows with a flag.
      - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
-       within the bound, and the models assume the bound.
+       within the bound, and the models assume half an orbit.
+   * - DR-19
+     - A readout backlog holds a window for longer than half an orbit while
+       later hits arrive. Sixteen triggers in consecutive crossings share 128
+       hits, so the sixteenth event (start ``S``) waits behind 1950 words,
+       about 1900 crossings at one word in four cycles. A hit at ``S + 1852``
+       for a trigger 1850 crossings later compares as lying before the
+       current start and is discarded, and it clears the mark of window 16,
+       so event 16 comes out empty with no flag. Rewound heads at ``S + 5``
+       would also compare as later than the start ``S + 1850`` of the
+       seventeenth window and end its channels early.
+     - serious
+     - Each group compares times as their distances from a floor that lies
+       at or before every time it holds: the start of the window it closed
+       last less ``width + latency + 8``, or the idle threshold less the
+       same while it tracks no window and holds no word below the threshold.
+       Compares are exact up to one orbit after the floor, which covers the
+       case. The stored word has no spare bit for an orbit count, and the
+       floor needs none.
+     - Directed bench run of the case; kept outside the committed runs
+       until it lands. On the frozen RTL event 16 ends with trailer
+       ``c000000f`` (no hit, no flag) in place of 128 hits.

@@ -58,6 +58,16 @@ trigger queue holds 16 triggers; a seventeenth is lost, counted and flagged.
 Triggers are at least one crossing apart, so window starts never decrease
 while the configuration is unchanged.
 
+A window can be read long after its start while the readout FIFO drains a
+backlog. Sixteen triggers in consecutive crossings that share 128 hits give
+events of 130 words, and the sixteenth waits behind 1950 words, about 1900
+crossings at one word per four cycles. Hits of a later trigger arrive
+meanwhile, so the times that a group holds at once can span more than half an
+orbit, and a plain modulo difference would order them wrongly. The groups
+therefore compare times from a floor (section 2.3), which keeps every compare
+exact for almost a whole orbit. The bound that this sets on a backlog is given
+in the interface description, section 6.
+
 A triplicated aligned bit is cleared by the core reset and set by the first
 ``fc_bcr``. While it is clear the groups discard every head and every trigger
 gives an empty event flagged unaligned. This keeps a core reset alone from
@@ -86,6 +96,16 @@ that takes over a slot starts from that mark, a safe lower bound. When a
 window is closed each channel rewinds to the next window's mark, or stays
 where it is if it has not yet reached that start. Heads older than the current
 start are discarded one a cycle in each group.
+
+Each group compares times as their distances from a floor of its own, which
+lies at or before every time the group holds or tests. The floor of a time
+lies ``width + latency + 8`` crossings before it, which leaves room for hits
+accepted late and for the write path. When a group closes a window it takes
+that window's floor. While it tracks no window, it takes the floor of the idle
+threshold whenever no channel holds a word below the threshold. Two times are
+then ordered exactly while both lie less than one orbit after the floor. A
+hit accepted very late can lie below the floor, so the interface description,
+section 6, bounds the lateness of hits as well as the backlog.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a

@@ -113,9 +113,11 @@ entry it frees. No ready signal travels back combinationally. The word is
 defined only in a cycle in which ``valid`` is 1, and may change in others.
 
 Times are in bunch crossings (BX) modulo the orbit length ``L``. For two times
-``a`` and ``b``, ``dist(a, b) = (a - b) mod L``. Time ``a`` has reached ``b``
-when ``dist(a, b) < L/2`` (``L/2`` is ``L >> 1``), and lies before ``b``
-otherwise.
+``a`` and ``b``, ``dist(a, b) = (a - b) mod L``. Each matcher group compares
+its times against a floor ``F`` of its own, which lies at or before every
+time the group holds or tests (section 5.4): time ``a`` has reached ``b``
+when ``dist(a, F) >= dist(b, F)``, and lies before ``b`` otherwise. The
+compare is exact while both times lie less than one orbit after ``F``.
 
 3 Word formats inside the core
 ==============================
@@ -192,28 +194,27 @@ cycle 4 of a trigger.
      - 13
      - Window end, start plus width modulo ``L``, with the wrap in bit 12
        (equal to the start for an empty window of width 0)
-   * - ``win_half``
-     - 13
-     - Window start plus ``L/2`` modulo ``L``, with the wrap in bit 12
+   * - ``win_floor``
+     - 12
+     - Window floor, start less ``width + latency + 8`` modulo ``L``
    * - ``win_complete``
      - OPEN_WINDOWS
      - Per slot: no further hit for that slot's window can arrive
    * - ``idle_threshold``
      - 12
      - Earliest start that any window not yet dispatched can have
-   * - ``idle_half``
-     - 13
-     - Idle threshold plus ``L/2`` modulo ``L``, with the wrap in bit 12, one
-       cycle behind ``idle_threshold``
+   * - ``idle_floor``
+     - 12
+     - Idle threshold less ``width + latency + 8`` modulo ``L``
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
 
-The trigger unit reduces the end and the half-orbit times once for every
-group, the window's at its dispatch register and the threshold's in a
-register after it. The wrap bit is set when the sum reached ``L`` and was
-reduced. The group takes ``idle_half`` without its input register, so that
-it stays as old as the threshold it belongs to.
+The trigger unit reduces the end and the two floors once for every group,
+behind its dispatch register, so each travels with the time it belongs to.
+The wrap bit of the end is set when the sum reached ``L`` and was reduced.
+A floor lies ``width + latency + 8`` crossings before its time to leave room
+for hits accepted late and for the write path (section 5.4, rule 12).
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -400,9 +401,9 @@ set when it lies before the idle threshold as it is read, so that the idle
 discard needs no test. A window that arrives as pending takes the future flag
 of each held word as its ``reached``, cleared where the below-threshold flag is
 set, because no window still to arrive starts before that threshold. The
-window store keeps each window's end and the time half an orbit after its
-start, both as the window bus brings them, and the tester compares with three
-comparators side by side. A window that will reach
+window store keeps each window's end and floor as the window bus brings
+them, and the tester compares the time with the start, the end and the
+group's floor with three comparators side by side. A window that will reach
 an idle group is written into the current slot one cycle before it arrives,
 from the window bus ahead of the input register, so the arrival test and the
 repair both use the current slot's bounds. When a window
@@ -494,27 +495,39 @@ Rules, applied every cycle:
 10. **Overflow.** The group keeps the earliest and latest coarse time it has
     dropped. While a window is current, the earliest is raised to the
     current start once the start has passed it (to the idle threshold while
-    no window is tracked), so the range never spans half an orbit. Each bound
-    also keeps its time plus half an orbit, reduced modulo ``L``, so that the
-    reach tests are plain compares. An end
-    marker has its overflow flag set when the window overlaps that range.
+    no window is tracked), so the range never reaches below the floor. An
+    end marker has its overflow flag set when the window overlaps that
+    range.
 11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
     registered at the matcher's input, and so is the window bus (valid,
-    start, end, half-orbit time, complete, the idle threshold and its
-    half-orbit time), which adds one cycle to the first-hit pipeline. A copy
-    of ``orbit`` one cycle old serves the decode's time test and the offset,
-    and the reduction of the drop time uses the port value.
-    ``write_pointer`` is registered twice: reads use
-    the first stage, and the fence, the empty test and ``oldest`` the
-    second.
+    start, end, floor, complete, the idle threshold and its floor), which
+    adds one cycle to the first-hit pipeline. A copy of ``orbit`` one cycle
+    old serves the decode's time test and the offset. ``write_pointer`` is
+    registered twice: reads use the first stage, and the fence, the empty
+    test and ``oldest`` the second.
+12. **Floor.** Every compare of two times is made as their distances from
+    the group's floor ``F`` (section 2). At a close, ``F`` takes the floor of
+    the window that closes. While no window is tracked and no window
+    arrives, ``F`` takes the floor of the idle threshold in every cycle in
+    which each channel either holds a head that is not to be discarded or
+    holds nothing at all, nothing in flight and no unread entry. Every word
+    that a channel can still read then lies at or after ``F``: at a close
+    because each channel was done with the window or had passed its fence,
+    and when idle because no word below the threshold is left. A word
+    written later lies at or after ``F`` if its hit was accepted within
+    ``offset + width + latency`` crossings of its coarse time. Every time
+    the group compares is then exact while the BX count is less than one
+    orbit after ``F``, that is while each group closes every window less
+    than ``L - (width + latency + 8)`` crossings after the start of the
+    window before it.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most eight cycles (rule 3), so the interval at the
 readout FIFO from the last hit word of one event to the first hit word of the
 next, with the trailer and the header between them, is at most 10 cycles. The
-rules above are those of the two Murphi models (the model description,
-section 5), which also bound every time the matcher holds to less than half an
-orbit.
+rules above, the floor of rule 12 aside, are those of the two Murphi models
+(the model description, section 5), which bound every time the matcher holds
+to less than half an orbit and so leave the floor out.
 
 5.5 Merge tree
 --------------
@@ -572,8 +585,8 @@ trigger with the BX count and the event number and computes the window start,
 on the way into the 16-entry queue or, with the queue empty, straight into the
 dispatch register. In cycle 1 the dispatch register sends the header request
 to the packer and, for an aligned event, the window onto the bus. The window's
-end and the half-orbit times of its start and of the idle threshold are
-reduced modulo ``L`` behind the dispatch register, once for every group. A
+end and the floors of its start and of the idle threshold are reduced modulo
+``L`` behind the dispatch register, once for every group. A
 window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
 flight (dispatched, trailer not yet written). The BX counter, its
 divide-by-three phase, the event counter, the
