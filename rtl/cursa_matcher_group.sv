@@ -369,8 +369,8 @@ module cursa_matcher_group #(
   // the floor. A time has reached a bound when it lies in [bound, floor)
   // modulo L, which wraps past the end of the orbit unless the bound lies
   // below the floor numerically. The floor is the floor of the window last
-  // closed, and, while no window is tracked and no channel holds a word
-  // below the threshold, the floor of the threshold.
+  // closed, or of the current window or the idle threshold once no channel
+  // holds a word below that start or threshold.
   logic [11:0]             floor;
   logic [OPEN_WINDOWS-1:0] window_wrap;
   logic                    threshold_wrap;
@@ -742,20 +742,22 @@ module cursa_matcher_group #(
     assign key[c]       = {wrapped[c], hit[c][24:8]};
   end
 
-  // The floor moves up to the threshold's floor only while no window is
-  // tracked and every channel's head has reached the threshold or the
-  // channel holds nothing, because a word below it would then read as an
-  // orbit later
+  // The floor moves up to the current window's floor, or while idle to the
+  // threshold's, only once every channel's head has reached that start or
+  // threshold or the channel holds nothing, because a word below it would
+  // then read as an orbit later. Until then the floor of the window last
+  // closed stays in force.
   logic [3:0]  clean;
   logic        floor_load;
   logic [11:0] floor_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_clean
-    assign clean[c] = (present[c] && !discard_wanted[c]) || ((slots[c] == 3'd0) && !unread[c]);
+    assign clean[c] = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
+                    || ((slots[c] == 3'd0) && !unread[c]);
   end
 
-  assign floor_load = close || (!tracking && !bus_valid && (clean == 4'hF));
-  assign floor_next = close ? window_floor[0] : threshold_floor;
+  assign floor_load = close || (!bus_valid && (clean == 4'hF));
+  assign floor_next = tracking ? window_floor[0] : threshold_floor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
