@@ -197,10 +197,10 @@ covers it.
        start and are discarded, older ones as after it, without a flag.
      - serious
      - The interface description (section 6) bounds it. Since DR-19 the
-       groups compare times from a floor, and the bound is ``L - (width +
-       latency + 8)`` crossings after the start of the window before the one
-       held (3532 with the defaults); beyond it the outcome is not
-       specified. No logic closes such windows with a flag.
+       groups compare times from a floor, and a hit or trigger is matched
+       exactly up to ``L - (width + latency + 8)`` crossings after the start
+       of the oldest window still held (3532 with the defaults); beyond it
+       the outcome is not specified. No logic drops such hits with a flag.
      - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
        within the bound, and the models assume half an orbit.
    * - DR-19
@@ -216,11 +216,11 @@ covers it.
      - serious
      - Each group compares times as their distances from a floor that lies
        at or before every time it holds: the start of the window it closed
-       last less ``width + latency + 8``, or the idle threshold less the
-       same while it tracks no window and holds no word below the threshold.
-       Compares are exact up to one orbit after the floor, which covers the
-       case. The stored word has no spare bit for an orbit count, and the
-       floor needs none.
+       last less ``width + latency + 8``, and the same for the current window
+       or the idle threshold once no channel holds a word below it. Compares
+       are exact up to one orbit after the floor, which covers the case. The
+       stored word has no spare bit for an orbit count, and the floor needs
+       none. Hits too new for the floor are not yet dropped with a flag.
      - Directed bench run of the case; kept outside the committed runs
        until it lands. On the frozen RTL event 16 ends with trailer
        ``c000000f`` (no hit, no flag) in place of 128 hits.

@@ -378,18 +378,22 @@ reset does not.
 
 The valid ranges are ``1 <= L <= 4095`` and ``offset + width + latency + 8 <
 L/2``. A trigger must also be dispatched within ``L/2 - (offset + width +
-latency + 2)`` crossings of its time, or its window is taken as past. Each
-event's trailer must be written less than ``L - (width + latency + 8)``
-crossings after the start of the window of the event before it (3532
-crossings with the default settings), or hits of that event or of later ones
-may be missing without a flag. Sixteen triggers in consecutive crossings
-with 130-word events, read at one word in four cycles, stay well within it
-(the last trailer comes about 1900 crossings after the first start); a
-stream held off for long, or a full queue of much larger events, can exceed
-it. A hit accepted more than ``offset + width + latency`` crossings after its
-coarse time may be missed, and the hits that its channel delivers after it
-may then be missing from their events without a flag. Other settings and
-inputs are not supported.
+latency + 2)`` crossings of its time, or its window is taken as past.
+
+Hits are matched exactly while no hit is accepted and no trigger sampled
+``L - (width + latency + 8)`` crossings or more (3532 with the default
+settings) after the start of the window of an event whose trailer is not yet
+written, nor after the start of the window of the event written last until
+every group has discarded the hits that lie before the next window. A hit or
+trigger beyond that bound may lose hits from that event and from others
+without a flag. Sixteen triggers in consecutive crossings with 130-word
+events, read at one word in four cycles, stay well within it (the last
+trailer comes about 1900 crossings after the first start); a stream held off
+for long, or a full queue of much larger events, can exceed it. A hit
+accepted more than ``offset + width + latency`` crossings after its coarse
+time may be missed, and the hits that its channel delivers after it may then
+be missing from their events without a flag. Other settings and inputs are
+not supported.
 
 A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 

@@ -101,9 +101,10 @@ Each group compares times as their distances from a floor of its own, which
 lies at or before every time the group holds or tests. The floor of a time
 lies ``width + latency + 8`` crossings before it, which leaves room for hits
 accepted late and for the write path. When a group closes a window it takes
-that window's floor. While it tracks no window, it takes the floor of the idle
-threshold whenever no channel holds a word below the threshold. Two times are
-then ordered exactly while both lie less than one orbit after the floor. A
+that window's floor. Once no channel holds a word below the current start,
+or, while the group tracks no window, below the idle threshold, it takes the
+floor of that start or threshold. Two times are then ordered exactly while
+both lie less than one orbit after the floor. A
 hit accepted very late can lie below the floor, so the interface description,
 section 6, bounds the lateness of hits as well as the backlog.
 

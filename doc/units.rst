@@ -507,19 +507,19 @@ Rules, applied every cycle:
     test and ``oldest`` the second.
 12. **Floor.** Every compare of two times is made as their distances from
     the group's floor ``F`` (section 2). At a close, ``F`` takes the floor of
-    the window that closes. While no window is tracked and no window
-    arrives, ``F`` takes the floor of the idle threshold in every cycle in
-    which each channel either holds a head that is not to be discarded or
-    holds nothing at all, nothing in flight and no unread entry. Every word
-    that a channel can still read then lies at or after ``F``: at a close
-    because each channel was done with the window or had passed its fence,
-    and when idle because no word below the threshold is left. A word
+    the window that closes. In a cycle without a window arriving in which
+    each channel either holds a head that is not to be discarded (and, with
+    a window tracked, not stale) or holds nothing at all, nothing in flight
+    and no unread entry, ``F`` takes the floor of the current window, or of
+    the idle threshold while no window is tracked. Every word that a channel
+    can still read then lies at or after ``F``: at a close because each
+    channel was done with the window or had passed its fence, and otherwise
+    because every head has reached the start or the threshold. A word
     written later lies at or after ``F`` if its hit was accepted within
-    ``offset + width + latency`` crossings of its coarse time. Every time
-    the group compares is then exact while the BX count is less than one
-    orbit after ``F``, that is while each group closes every window less
-    than ``L - (width + latency + 8)`` crossings after the start of the
-    window before it.
+    ``offset + width + latency`` crossings of its coarse time. The compares
+    are exact while every time lies less than one orbit after ``F``; the
+    interface description, section 6, gives the resulting bound at the
+    ports.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most eight cycles (rule 3), so the interval at the

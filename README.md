@@ -75,9 +75,10 @@ channels, a first hit of 14 cycles with two dense in-window channels in one
 group, and hits written after a window's fence taken into that event out of
 time order. Mutant 24 (the AXI synchronizer's output never reset) and mutant
 26 (a bad head allowed to clear a mark) change no output that the
-specification constrains. A readout backlog that keeps an event open for
-`L - (width + latency + 8)` crossings or more after the start of the window
-before it is outside the specification. An upset of one channel's copy of the send and
+specification constrains. A hit or trigger that comes
+`L - (width + latency + 8)` crossings or more after the start of a window
+still held, which a long readout backlog can cause, is outside the
+specification. An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events.
 
 ### RTL freeze
