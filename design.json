@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge",
+      "+test=merge,first_hit_discard",
       "+test=orbit",
       "+test=idle_edge",
       "+test=config",
@@ -72,7 +72,7 @@
       "+test=reset_core",
       "+test=overflow",
       "+test=overlap",
-      "+test=errors",
+      "+test=errors,ecc_double_head",
       "+test=backpressure",
       "+test=random +seed=1"
     ]
