@@ -104,9 +104,9 @@ accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
 or, while the group tracks no window, below the idle threshold, it takes the
 floor of that start or threshold. Two times are then ordered exactly while
-both lie less than one orbit after the floor. A
-hit accepted very late can lie below the floor, so the interface description,
-section 6, bounds the lateness of hits as well as the backlog.
+both lie less than one orbit after the floor. A hit accepted very late can lie
+below the floor, so the interface description, section 6, bounds the lateness
+of hits as well as the backlog.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a
