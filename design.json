@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=merge,first_hit_discard",
-      "+test=orbit",
+      "+test=orbit,orbit_backlog",
       "+test=idle_edge",
       "+test=config",
       "+test=reset_axi",

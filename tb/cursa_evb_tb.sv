@@ -2458,6 +2458,50 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Readout backlog of more than half an orbit. Sixteen triggers in
+  // consecutive crossings share 120 hits in five crossings, so each event
+  // has 122 words, and the serializer takes one word in four cycles. The
+  // seventeenth trigger comes 1850 crossings after the sixteenth, while the
+  // sixteenth event still waits for the stream, and its window has a hit on
+  // every channel. The sixteenth trigger is dispatched about 1580 crossings
+  // after its time, within the bound of the interface description (section
+  // 6), so the case lies inside the supported settings.
+  task automatic test_orbit_backlog();
+    longint first;
+    longint s;
+    longint late;
+    int     index;
+    int     count;
+    cycle_limit = cycle + 40000;
+    fresh_start(OFFSET_RESET, 20, LATENCY_RESET, first);
+    ro_mode = RO_SLOTS;
+    s = now_crossing() + 4;
+
+    // Four hits on channels 0 to 23 and three on 24 to 31 in the crossings
+    // that every window of the burst covers
+    for (int c = 0; c < 32; c++)
+      for (int i = 0; i < (c < 24 ? 4 : 3); i++)
+        add_hit(c, s + 15 + i, (c + 5 * i) % 32, 1 + c + 32 * i);
+    for (int k = 0; k < 16; k++)
+      add_trigger(s + model.regs.offset + k, k % 3);
+
+    // Seventeenth window
+    late = s + 15 + 1850;
+    for (int c = 0; c < 32; c++)
+      add_hit(c, late + 2 + c % 16, c, 200 + c);
+    add_trigger(late + model.regs.offset, 0);
+    wait_crossing(late + model.regs.offset + 2);
+    index = last_trigger();
+    wait_event(index);
+    count = model.triggers[index].hits;
+    $display("event %0d after a backlog of %0d crossings: %0d of 32 hits, flags %06b", model.triggers[index].number,
+             1850, count, model.triggers[index].flags);
+    if (count != 32)
+      fail($sformatf("event %0d has %0d of its 32 hits", model.triggers[index].number, count));
+    ro_mode = RO_ALWAYS;
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2534,6 +2578,7 @@ module cursa_evb_tb;
       "first_hit_discard": test_first_hit_discard();
       "ecc_double_head":   test_ecc_double_head();
       "rewind_refill":     test_rewind_refill();
+      "orbit_backlog":     test_orbit_backlog();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
