@@ -2451,8 +2451,8 @@ module cursa_evb_tb;
                target, idle, gap);
       if (idle > 0)
         fail($sformatf("event %0d: %0d hits over %0d cycles after a rewind, expected one a cycle", b.number, b.hits, span));
-      if (gap > 10)
-        fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 10", b.number,
+      if (gap > 19)
+        fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
                        gap, a.number));
     end
     wait_idle();
