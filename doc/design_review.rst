@@ -262,6 +262,20 @@ covers it.
        are exact up to one orbit after the floor, which covers the case. The
        stored word has no spare bit for an orbit count, and the floor needs
        none. Hits too new for the floor are not yet dropped with a flag.
-     - Directed bench run of the case; kept outside the committed runs
-       until it lands. On the frozen RTL event 16 ends with trailer
-       ``c000000f`` (no hit, no flag) in place of 128 hits.
+     - ``test=orbit,orbit_backlog``: sixteen triggers in consecutive
+       crossings sharing 120 hits, and a seventeenth 1850 crossings later
+       with one hit a channel. On the frozen RTL the seventeenth event has
+       none of its 32 hits and no flag (trailer ``c0000010``).
+   * - DR-23
+     - The skew between the ``clk`` and ``axi_clk`` pins is not budgeted.
+       ``axi_clk`` comes from a divider outside the block. Delivered 0.40 ns
+       after ``clk``, it lets a status bit launched by ``clk`` reach an AXI
+       register 0.10 ns before its own edge, while sign-off, which sees only
+       the trees inside the block, reports +0.25 ns of hold slack. An early
+       ``axi_clk`` breaks the configuration paths into the core the same way.
+     - serious
+     - The integration notes (section 2) allow at most 0.10 ns between the
+       two pins, either way, and the constraints add it to the setup and hold
+       uncertainty of every path between the clocks (0.35 ns and 0.15 ns).
+     - Sign-off slack in every mode with ``constraints/cursa_evb.sdc`` (run
+       full2 for the flow's figures).
