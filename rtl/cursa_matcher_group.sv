@@ -989,15 +989,40 @@ module cursa_matcher_group #(
   // Window flags
   // ==========================================================================
 
-  // ECC: a word with a double error discarded while the window is current
+  // ECC: a word with a double error discarded while the window is current.
+  // A discard while no window is tracked is held for the next window that
+  // reaches the group, since the word's time cannot tell which window lost
+  // it.
   logic ecc_flag;
+  logic ecc_drop;
+  logic ecc_open;
+  logic ecc_pending;
+  logic ecc_pending_next;
+  logic pending_upset;
+
+  assign ecc_drop         = (discard & double_error) != 4'd0;
+  assign ecc_open         = bus_valid && !tracking;
+  assign ecc_pending_next = !ecc_open && (ecc_pending || (!tracking && ecc_drop));
+
+  cursa_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ecc_pending (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (ecc_pending_next),
+    .inject (1'b0),
+    .q      (ecc_pending),
+    .upset  (pending_upset)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_flag <= 1'b0;
     end else if (close) begin
       ecc_flag <= 1'b0;
-    end else if (tracking && ((discard & double_error) != 4'd0)) begin
+    end else if ((tracking && ecc_drop) || (ecc_open && (ecc_pending || ecc_drop))) begin
       ecc_flag <= 1'b1;
     end
   end
@@ -1161,7 +1186,7 @@ module cursa_matcher_group #(
     end else begin
       ecc_single <= push_any && !close && decode_single;
       ecc_double <= push_any && !close && decode_double;
-      upset      <= state_upset || (channel_upset != 4'd0);
+      upset      <= state_upset || pending_upset || (channel_upset != 4'd0);
     end
   end
 
