@@ -188,6 +188,7 @@ package cursa_evb_model_pkg;
     int               drop_keep[32];
     int               drop_seen[32];
     int               ecc_double_channel;
+    int               ecc_next_trigger[$];
     bit               drops_uncertain;
     longint           channel_times[32][$];
     longint           maybe_low[8];
@@ -745,6 +746,7 @@ package cursa_evb_model_pkg;
       if (channel == ecc_double_channel) begin
         h.ecc_lost = 1;
         ecc_double_channel = -1;
+        ecc_next_trigger.push_back(triggers.size());
       end
       channel_times[channel].push_back(h.stamp);
       by_time[h.stamp].push_back(hits.size());
@@ -1128,6 +1130,7 @@ package cursa_evb_model_pkg;
       bit          overflow_required;
       bit          overflow_allowed;
       bit          ecc_required;
+      bit          ecc_allowed;
       int          p;
       int          missing_drops;
       int          missing_incomplete;
@@ -1138,6 +1141,19 @@ package cursa_evb_model_pkg;
       triggers[j].trailer_edge = closing.cycle;
       resolve(j);
       expected_hits(j, list, overflow_required, overflow_allowed, ecc_required);
+
+      // A double-error word read while its group tracks no window flags the
+      // group's next window, the first one dispatched after the word was
+      // written
+      ecc_allowed = 0;
+      foreach (ecc_next_trigger[k]) begin
+        int first;
+        first = ecc_next_trigger[k];
+        while (first < j && triggers[first].lost)
+          first++;
+        if (first == j)
+          ecc_allowed = 1;
+      end
 
       // Hits in order, optional ones may be missing
       p = 0;
@@ -1180,7 +1196,7 @@ package cursa_evb_model_pkg;
         fail_word(closing.index, expected_trailer, closing.word, "unaligned flag");
       if (flags[2] != triggers[j].lost_flag)
         fail_word(closing.index, expected_trailer, closing.word, "lost flag");
-      if (flags[1] != ecc_required)
+      if (flags[1] ? !(ecc_required || ecc_allowed) : ecc_required)
         fail_word(closing.index, expected_trailer, closing.word, "ecc flag");
       if ((overflow_required || missing_drops > 0) && !flags[0])
         fail_word(closing.index, expected_trailer, closing.word, "overflow flag missing");
