@@ -265,3 +265,14 @@ covers it.
      - Directed bench run of the case; kept outside the committed runs
        until it lands. On the frozen RTL event 16 ends with trailer
        ``c000000f`` (no hit, no flag) in place of 128 hits.
+   * - DR-22
+     - A double-error word dropped while the group tracks no window costs
+       its hit without a flag. The word is read while the group is idle and
+       dropped at once, but the ECC flag was set only while a window is
+       read, so the later window that covers its time ends without it.
+     - serious
+     - A drop while the group tracks no window sets a pending bit, held in
+       three voted copies, that the group's next window takes into its ECC
+       flag (the specification, section 2.5).
+     - ``test=errors,ecc_double_head``. On the frozen RTL word 201 is the
+       trailer ``c0004000`` in place of ``c2004000``.

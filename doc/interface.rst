@@ -206,8 +206,8 @@ The trailer flags are:
        have been dropped at a full buffer
    * - 25
      - ecc
-     - A stored word with an uncorrectable error was discarded while this
-       window was read; it may have been one of its hits
+     - A stored word with an uncorrectable error was dropped, as stated
+       below the table
    * - 26
      - lost
      - One or more triggers were lost since the previous event's trigger
@@ -221,6 +221,14 @@ The trailer flags are:
    * - 29
      - reserved
      - Never
+
+A stored word read with an uncorrectable error is dropped as it leaves the
+decoder, before its time is used, and counted in ``ECC_DOUBLE_COUNT``. It
+sets the ECC flag of the windows being read at that moment, or, when its
+group tracks no window, of the group's next window. Because the word's time
+cannot be trusted, a flagged event may or may not have lost a hit, and an
+event that lost one is always flagged. A word can be read again after a
+rewind, and each read is counted and flags in the same way.
 
 A trigger is lost when 16 triggers wait for dispatch in the cycle after it
 is sampled, even if the oldest of them is dispatched in that cycle. It is counted,

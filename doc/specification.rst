@@ -160,9 +160,12 @@ cycles. The stages are tabled in the unit design, section 6.
 Counters and state machines are triplicated with majority voting, and every
 copy reloads from the vote in each cycle, so a single upset is repaired at the
 next edge. Every voter reports a disagreement, which the upset counter counts.
-Stored hits are SEC-DED coded: a single error is corrected and counted, a
-double error drops the word, is counted and flags the event being read. This
-follows the practice of the FE-I4 end-of-chain logic, in which all counters
+Stored hits are SEC-DED coded, and a single error is corrected and counted.
+A word with a double error is dropped as it leaves the decoder, before its
+time is used, and counted. It flags the windows being read at that moment,
+or, when its group tracks no window, the group's next window. Because the
+word's time cannot be trusted, a flagged event may or may not have lost a
+hit, and an event that lost one is always flagged. This follows the practice of the FE-I4 end-of-chain logic, in which all counters
 are triplicated and all data is Hamming coded ("A new generation pixel chip:
 FEI4", sections "Complex global digital operations" and "About fault
 tolerance").
