@@ -189,6 +189,7 @@ package cursa_evb_model_pkg;
     int               drop_seen[32];
     int               ecc_double_channel;
     int               ecc_next_trigger[$];
+    longint           ecc_stamp[$];
     bit               drops_uncertain;
     longint           channel_times[32][$];
     longint           maybe_low[8];
@@ -747,6 +748,7 @@ package cursa_evb_model_pkg;
         h.ecc_lost = 1;
         ecc_double_channel = -1;
         ecc_next_trigger.push_back(triggers.size());
+        ecc_stamp.push_back(h.stamp);
       end
       channel_times[channel].push_back(h.stamp);
       by_time[h.stamp].push_back(hits.size());
@@ -1153,6 +1155,15 @@ package cursa_evb_model_pkg;
           first++;
         if (first == j)
           ecc_allowed = 1;
+      end
+      for (int k = j - 1; k >= 0 && triggers[k].epoch == triggers[j].epoch; k--) begin
+        if (triggers[k].lost)
+          continue;
+        foreach (ecc_stamp[e])
+          if (ecc_stamp[e] >= triggers[k].crossing - triggers[k].cfg.offset &&
+              ecc_stamp[e] < triggers[k].crossing - triggers[k].cfg.offset + triggers[k].cfg.width)
+            ecc_allowed = 1;
+        break;
       end
 
       // Hits in order, optional ones may be missing
