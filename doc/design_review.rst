@@ -266,6 +266,17 @@ covers it.
        crossings sharing 120 hits, and a seventeenth 1850 crossings later
        with one hit a channel. On the frozen RTL the seventeenth event has
        none of its 32 hits and no flag (trailer ``c0000010``).
+   * - DR-22
+     - A double-error word dropped while the group tracks no window costs
+       its hit without a flag. The word is read while the group is idle and
+       dropped at once, but the ECC flag was set only while a window is
+       read, so the later window that covers its time ends without it.
+     - serious
+     - A drop while the group tracks no window sets a pending bit, held in
+       three voted copies, that the group's next window takes into its ECC
+       flag (the specification, section 2.5).
+     - ``test=errors,ecc_double_head``. On the frozen RTL word 201 is the
+       trailer ``c0004000`` in place of ``c2004000``.
    * - DR-23
      - The skew between the ``clk`` and ``axi_clk`` pins is not budgeted.
        ``axi_clk`` comes from a divider outside the block. Delivered 0.40 ns
