@@ -72,7 +72,7 @@
       "+test=reset_core",
       "+test=overflow",
       "+test=overlap,rewind_refill",
-      "+test=errors,ecc_double_head",
+      "+test=errors,ecc_double_head,ecc_single_group",
       "+test=backpressure",
       "+test=random +seed=1"
     ]

@@ -2458,6 +2458,44 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // A single error on each group in turn, with ECC_SINGLE_COUNT read
+  // before and after. The count of the whole run allows up to four reads of
+  // every corrupted word, so it can hide a group that counts none.
+  task automatic test_ecc_single_group();
+    longint      first;
+    longint      x;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int g = 0; g < 8; g++) begin
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_SINGLE, count_before);
+      write_register(ADDR_ECC_INJECT, {25'd0, 3'(g), 4'h1});
+      wait_cycles(8);
+      x = now_crossing() + 2;
+      add_hit(4 * g + (3 - g % 4), x, 3 * g, 140 + g);
+      add_trigger(x + model.regs.offset, g % 3);
+      wait_crossing(x + model.regs.offset + 2);
+      read_register(ADDR_ECC_INJECT, data);
+      if (data != {25'd0, 3'(g), 4'h0})
+        fail($sformatf("ECC_INJECT reads %08h after the corrupted word of group %0d was written", data, g));
+      model.ecc_single_min += 1;
+      model.ecc_single_max += 4;
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_SINGLE, count_after);
+      if (count_after < count_before + 1 || count_after > count_before + 4)
+        fail($sformatf("ECC_SINGLE_COUNT went from %0d to %0d over a single error on group %0d, expected 1 to 4 more",
+                       count_before, count_after, g));
+    end
+    wait_idle();
+  endtask
+
   // Readout backlog of more than half an orbit. Sixteen triggers in
   // consecutive crossings share 120 hits in five crossings, so each event
   // has 122 words, and the serializer takes one word in four cycles. The
@@ -2579,6 +2617,7 @@ module cursa_evb_tb;
       "ecc_double_head":   test_ecc_double_head();
       "rewind_refill":     test_rewind_refill();
       "orbit_backlog":     test_orbit_backlog();
+      "ecc_single_group":  test_ecc_single_group();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
