@@ -2496,6 +2496,70 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Refill order after a rewind. Three channels of a group hold hits in the
+  // second of two overlapping windows and the first channel holds words after
+  // both, so it is safe once its first word is read. Reads go to the channels
+  // that are not yet safe first, so twelve more words behind that first one
+  // must not delay the first hit of the second event. Each case runs with one
+  // word and with thirteen on the first channel, and the gaps must match.
+  task automatic test_refill_order();
+    longint first;
+    longint s;
+    int     plan[5][2];
+    int     index;
+    longint gap[2];
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 12, 16, first);
+    ro_mode = RO_ALWAYS;
+
+    // Group, hits per loaded channel
+    plan = '{'{5, 4}, '{5, 8}, '{0, 6}, '{2, 8}, '{7, 3}};
+    foreach (plan[i]) begin
+      int base;
+      base = 4 * plan[i][0];
+      for (int loaded = 0; loaded < 2; loaded++) begin
+        longint   span;
+        int       idle;
+        trigger_t a;
+        trigger_t b;
+        wait_idle();
+        wait_cycles(30);
+        s = now_crossing() + 4;
+        for (longint x = s; x < s + 4; x++)
+          add_crossing_hits(x, 12, ~(32'hF << base));
+        for (int c = 1; c < 4; c++)
+          for (int k = 0; k < plan[i][1]; k++)
+            add_hit(base + c, s + 4 + k, 4 * k + c, 20 * c + k);
+        for (int k = 0; k < (loaded ? 13 : 1); k++)
+          add_hit(base, s + 17 + k / 4, k, 90 + k);
+        add_trigger(s + 40, 0);
+        add_trigger(s + 44, 1);
+        wait_crossing(s + 46);
+        index = last_trigger();
+        wait_event(index);
+        a = model.triggers[index - 1];
+        b = model.triggers[index];
+        if (b.hits != 3 * plan[i][1])
+          fail($sformatf("event %0d has %0d hits, expected %0d", b.number, b.hits, 3 * plan[i][1]));
+        span = b.last_hit_edge - b.first_hit_edge + 1;
+        idle = int'(span) - b.hits;
+        gap[loaded] = b.first_hit_edge - a.last_hit_edge;
+        $display("refill order in group %0d, %0d words after the windows on channel %0d: %0d idle cycles within the event, %0d cycles from the last hit of the previous event",
+                 plan[i][0], loaded ? 13 : 1, base, idle, gap[loaded]);
+        if (idle > 0)
+          fail($sformatf("event %0d: %0d hits over %0d cycles after a rewind, expected one a cycle", b.number, b.hits,
+                         span));
+        if (gap[loaded] > 19)
+          fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
+                         gap[loaded], a.number));
+      end
+      if (gap[1] != gap[0])
+        fail($sformatf("group %0d: first hit after a rewind %0d cycles after the previous event with words queued behind a safe channel, %0d without",
+                       plan[i][0], gap[1], gap[0]));
+    end
+    wait_idle();
+  endtask
+
   // Readout backlog of more than half an orbit. Sixteen triggers in
   // consecutive crossings share 120 hits in five crossings, so each event
   // has 122 words, and the serializer takes one word in four cycles. The
@@ -2618,6 +2682,7 @@ module cursa_evb_tb;
       "rewind_refill":     test_rewind_refill();
       "orbit_backlog":     test_orbit_backlog();
       "ecc_single_group":  test_ecc_single_group();
+      "refill_order":      test_refill_order();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
