@@ -2458,6 +2458,108 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // A single error on each group in turn, with ECC_SINGLE_COUNT read
+  // before and after. The count of the whole run allows up to four reads of
+  // every corrupted word, so it can hide a group that counts none.
+  task automatic test_ecc_single_group();
+    longint      first;
+    longint      x;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] data;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int g = 0; g < 8; g++) begin
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_SINGLE, count_before);
+      write_register(ADDR_ECC_INJECT, {25'd0, 3'(g), 4'h1});
+      wait_cycles(8);
+      x = now_crossing() + 2;
+      add_hit(4 * g + (3 - g % 4), x, 3 * g, 140 + g);
+      add_trigger(x + model.regs.offset, g % 3);
+      wait_crossing(x + model.regs.offset + 2);
+      read_register(ADDR_ECC_INJECT, data);
+      if (data != {25'd0, 3'(g), 4'h0})
+        fail($sformatf("ECC_INJECT reads %08h after the corrupted word of group %0d was written", data, g));
+      model.ecc_single_min += 1;
+      model.ecc_single_max += 4;
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_SINGLE, count_after);
+      if (count_after < count_before + 1 || count_after > count_before + 4)
+        fail($sformatf("ECC_SINGLE_COUNT went from %0d to %0d over a single error on group %0d, expected 1 to 4 more",
+                       count_before, count_after, g));
+    end
+    wait_idle();
+  endtask
+
+  // Refill order after a rewind. Three channels of a group hold hits in the
+  // second of two overlapping windows and the first channel holds words after
+  // both, so it is safe once its first word is read. Reads go to the channels
+  // that are not yet safe first, so twelve more words behind that first one
+  // must not delay the first hit of the second event. Each case runs with one
+  // word and with thirteen on the first channel, and the gaps must match.
+  task automatic test_refill_order();
+    longint first;
+    longint s;
+    int     plan[5][2];
+    int     index;
+    longint gap[2];
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 12, 16, first);
+    ro_mode = RO_ALWAYS;
+
+    // Group, hits per loaded channel
+    plan = '{'{5, 4}, '{5, 8}, '{0, 6}, '{2, 8}, '{7, 3}};
+    foreach (plan[i]) begin
+      int base;
+      base = 4 * plan[i][0];
+      for (int loaded = 0; loaded < 2; loaded++) begin
+        longint   span;
+        int       idle;
+        trigger_t a;
+        trigger_t b;
+        wait_idle();
+        wait_cycles(30);
+        s = now_crossing() + 4;
+        for (longint x = s; x < s + 4; x++)
+          add_crossing_hits(x, 12, ~(32'hF << base));
+        for (int c = 1; c < 4; c++)
+          for (int k = 0; k < plan[i][1]; k++)
+            add_hit(base + c, s + 4 + k, 4 * k + c, 20 * c + k);
+        for (int k = 0; k < (loaded ? 13 : 1); k++)
+          add_hit(base, s + 17 + k / 4, k, 90 + k);
+        add_trigger(s + 40, 0);
+        add_trigger(s + 44, 1);
+        wait_crossing(s + 46);
+        index = last_trigger();
+        wait_event(index);
+        a = model.triggers[index - 1];
+        b = model.triggers[index];
+        if (b.hits != 3 * plan[i][1])
+          fail($sformatf("event %0d has %0d hits, expected %0d", b.number, b.hits, 3 * plan[i][1]));
+        span = b.last_hit_edge - b.first_hit_edge + 1;
+        idle = int'(span) - b.hits;
+        gap[loaded] = b.first_hit_edge - a.last_hit_edge;
+        $display("refill order in group %0d, %0d words after the windows on channel %0d: %0d idle cycles within the event, %0d cycles from the last hit of the previous event",
+                 plan[i][0], loaded ? 13 : 1, base, idle, gap[loaded]);
+        if (idle > 0)
+          fail($sformatf("event %0d: %0d hits over %0d cycles after a rewind, expected one a cycle", b.number, b.hits,
+                         span));
+        if (gap[loaded] > 19)
+          fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
+                         gap[loaded], a.number));
+      end
+      if (gap[1] != gap[0])
+        fail($sformatf("group %0d: first hit after a rewind %0d cycles after the previous event with words queued behind a safe channel, %0d without",
+                       plan[i][0], gap[1], gap[0]));
+    end
+    wait_idle();
+  endtask
+
   // Readout backlog of more than half an orbit. Sixteen triggers in
   // consecutive crossings share 120 hits in five crossings, so each event
   // has 122 words, and the serializer takes one word in four cycles. The
@@ -2579,6 +2681,8 @@ module cursa_evb_tb;
       "ecc_double_head":   test_ecc_double_head();
       "rewind_refill":     test_rewind_refill();
       "orbit_backlog":     test_orbit_backlog();
+      "ecc_single_group":  test_ecc_single_group();
+      "refill_order":      test_refill_order();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
