@@ -224,3 +224,43 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations, 0 antenna nets; sign-off in full_pass.rst
      - 2.40
      - full_pass.rst
+   * - full2-try1
+     - 9ab9519 (frozen RTL)
+     - clock tree (stopped in its repair)
+     - -1.565 after the tree
+     - -1,731.6
+     - -1.499 slow, -1.057 fast
+     - not reached
+     - not reached
+     - not measured
+     - full2.rst
+   * - full2
+     - 786c9e1 (frozen RTL)
+     - first detailed route, antenna rounds
+     - -0.384 (extracted)
+     - -29.8
+     - -0.092 slow, -0.072 fast
+     - 0
+     - 0 router violations; 18 antenna nets, 2 after one round
+     - not measured
+     - full2.rst
+   * - eco-trial
+     - 786c9e1 (frozen RTL)
+     - ECO repair on the first detailed route
+     - +0.001 (estimate before its reroute)
+     - 0.0 (end-point TNS)
+     - repaired, 47 buffers
+     - not measured
+     - not reached at the time of writing
+     - not measured
+     - full2.rst
+   * - place-review
+     - 7b0ec89
+     - detailed placement, timing-driven, setup repair (CI run)
+     - flow +0.102
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.06
+     - none, the CI run's placement log

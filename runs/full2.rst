@@ -1,0 +1,154 @@
+.. ============================================================================
+.. full2.rst  Frozen netlist through the flow with the full1 fixes
+.. ============================================================================
+
+==========================================
+Run full2: frozen netlist to GDS
+==========================================
+
+Run full2 took the frozen RTL (commit 9c02dd7, tag ``rtl-freeze``, before the
+review fixes of section 4) from an empty work area through ``make signoff``
+at 8 threads, in a checkout of its own at commit 9ab9519 and, from the clock
+tree on, at commit 786c9e1. Those commits carry the flow fixes that run full1
+called for (``runs/full_pass.rst``, section 6): the skew between the clock
+pins on the paths between the clocks, repair at global route with a bound on
+its setup moves, a target for the tree balance that allows for the 0.248 ns
+that extraction moved the ``clk`` tree in full1, a buffer for clock sinks far
+from their driver, and an ECO stage that legalizes only the cells it changed.
+
+1 Clock tree trials
+===================
+
+The first attempt (commit 9ab9519) buffered every clock net that reached
+further than 400 um from its driver and had a register among its loads. That
+caught 40 nets, trunk nets among them, and spread the ``clk`` register
+arrivals far more than the tree builder had::
+
+   [INFO FLW-0216] 40 clock nets over 400 um buffered
+   [INFO FLW-0302] tree slow: setup WNS -1.565 TNS -1731.6, hold WNS -1.499 TNS -573.039 ns
+   [INFO FLW-0303] tree slow: clk mean 3.943 (3.576 to 5.424, 18862 registers), ...
+
+The run was stopped in its timing repair. Commit 786c9e1 moves only the far
+registers, gates and macros of a net onto a buffer of their own and leaves the
+tree buffers among the loads where they are. The net that gave full1 its
+clock slew miss, ``clknet_9_150_0_clk_regs`` (one register 980 um from its
+driver on the tree step's database), is among the nets so treated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree step
+     - Nets buffered
+     - ``clk`` arrivals, slow (ns)
+     - Hold WNS after the tree, slow (ns)
+   * - full1 (no sink buffering)
+     - 0
+     - 3.217 to 4.056, mean 3.449
+     - -0.411
+   * - full2, first attempt (whole nets)
+     - 40
+     - 3.576 to 5.424, mean 3.943
+     - -1.499
+   * - full2 (far sinks only)
+     - 17
+     - 3.423 to 4.274, mean 3.749
+     - -0.494
+
+2 Stages
+========
+
+The stage times and figures are listed below. Timing is at the slow corner
+with the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on the paths
+between the clocks. The tree and global-route figures use the flow's
+estimates; the routed figure uses an extraction of the first detailed route's
+database (``5_2_route_first.odb``) with the flow's RCX rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Other
+   * - Synthesis
+     - 7.6 min
+     -
+     -
+     - 88,758 logic cells (size check)
+   * - Floorplan and placement
+     - 24 min, and 12 for the flow checks
+     - +0.059 after the placement repair
+     -
+     - flow checks pass in all four modes
+   * - Clock trees and repair
+     - 19 min
+     - -0.268 / -3.1
+     - +0.031 / +0.028
+     - 2,129 hold and 5,731 clock cells
+   * - Global route and its repair
+     - 39 min
+     - -0.072 / -0.4
+     - +0.026 / +0.006
+     - overflow 0; 17 buffers for 3 load misses; 0 antenna nets after 296 diodes
+   * - First detailed route
+     - about 70 min, with four other jobs on the machine
+     - -0.384 / -29.8 (extracted)
+     - -0.092 / -0.072 (extracted)
+     - 0 router violations; 18 antenna nets
+
+The repair at global route, new in this run, took setup from -0.341 to
+-0.041 ns on its own estimate in 1,503 moves and mended the hold that the
+scan paths showed there. Extraction moved the ``clk`` tree 0.358 ns later
+than the ``axi_clk`` tree against the global-route estimate, so the target of
+0.20 ns left the trees 0.049 ns apart once routed, against 0.248 ns in full1::
+
+   [INFO FLW-0303] grt slow: clk mean 3.701 (3.172 to 4.196, 18862 registers), axi_clk mean 4.010 (...), skew between means -0.309 ns
+   [INFO FLW-0303] drt slow: clk mean 3.320 (2.834 to 3.806, 18862 registers), axi_clk mean 3.271 (...), skew between means 0.049 ns
+
+The worst routed setup paths end at clock-gate enables in group 4's matcher
+and at the root's output register, 0.38 ns short::
+
+   u_group_4.u_matcher.g_channel[2].u_channel.g_entry[2].u_gate.u_gate/SCE (sg13g2_slgcp_1)   10.40   10.78   -0.38 (VIOLATED)
+   u_root.out_packed[19]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)   10.90   11.29   -0.38 (VIOLATED)
+
+3 ECO stage
+===========
+
+The ECO script now locks every instance that a repair pass left alone while
+the new and resized ones are legalized, and reroutes the clock nets of
+changed instances as well as their signal nets. A trial on the first detailed
+route's database (4 threads, beside the run) repaired hold with 47 buffers
+and setup to +0.001 ns with 15 resized cells, and changed 109 instances::
+
+   [INFO FLW-0310] eco: 109 instances new, moved or resized, 221 nets rerouted
+
+Its detailed route read the database without the DRT-1010 errors that
+stopped full1's ECO stage. Its detailed route had not ended when this
+record was written, so neither its routed figures nor a sign-off of its
+layout exist yet.
+
+4 What did not run
+==================
+
+``make signoff`` was still in the route stage's second antenna round when the
+session's work was landed, so its fill, final report, GDS, ECO stage, the
+whole ``signoff run`` and the project's scripts on the final views did not
+run, and its wall time is not recorded. ``signoff/pending`` therefore still
+carries full1's sign-off figures. The DRC deck, the clock report and the
+floorplan check at the final stage are still to be run on this layout.
+
+The netlist-against-RTL check (``rtl``) was run on this run's synthesized
+netlist with ``-D final=1_synth`` and fails as on full1's (8,128 of 18,779
+registers' next states differ, 398 netlist registers without a partner, the
+first being the matcher's selects that reset to 1 and are held inverted by
+synthesis). Gate-level simulation of the same netlist passes every bench run
+(gatesim, 24 of 24 items).
+
+5 Next run
+==========
+
+The RTL of the review fixes (commit 7b0ec89 and later) has replaced the
+frozen RTL, so the next full run takes that netlist through the same flow.
+The ECO stage is to finish on the routed database, and ``make signoff`` is to
+run to its end for a wall time and a ``--record`` of the sign-off figures.
