@@ -219,7 +219,7 @@ covers it.
        needs a fifth prefetch entry per channel or a second read a cycle,
        and neither is in the design.
      - A bench case kept outside the committed runs (first hit 15 cycles on
-       the RTL of commit 7b0ec89); random seed 3 of ``test=random`` gives 14.
+       the RTL of commit d8e8f01); random seed 3 of ``test=random`` gives 14 on commit 7b0ec89.
    * - DR-20
      - One upset in the end bit of a merge word that waits in an elastic
        buffer misaligns a group until reset. With the readout stalled and
