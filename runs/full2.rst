@@ -123,10 +123,21 @@ and setup to +0.001 ns with 15 resized cells, and changed 109 instances::
 
    [INFO FLW-0310] eco: 109 instances new, moved or resized, 221 nets rerouted
 
-Its detailed route read the database without the DRT-1010 errors that
-stopped full1's ECO stage. Its detailed route had not ended when this
-record was written, so neither its routed figures nor a sign-off of its
-layout exist yet.
+Locking did not cure the DRT-1010 errors that stopped full1's ECO stage. The
+detailed route again reported 63 of them while reading the database, on 61
+nets that the ECO had not touched. Nearly all are the tie cells' nets to SRAM
+mask and BIST pins, with two port nets (``ro_data[22]``, ``scan_out[2]``),
+whose wiring from the first detailed route reads back with a short diagonal
+segment at the SRAM's pin row::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2130.72, 1301.505) end=(2132.16, 1312.5), layer Metal2 on net net502
+   net502: u_group_2.u_buffer.u_sram B_BIST_BM[26]; u_group_2.u_buffer.u_sram_503 L_LO (sg13g2_tielo)
+
+The same coordinates appear in full1's log, so the cause lies in how the
+router writes those connections, not in the ECO's moves. The next step is to
+destroy those nets' wires too before the ECO's detailed route, as is done for
+the nets at changed cells. The trial's detailed route was still in its pin
+access when this record was written.
 
 4 What did not run
 ==================
