@@ -31,7 +31,7 @@ the paths between the two clocks.
 | Hold at fast and slow corners | no violation | after global route +0.026 ns slow, +0.006 ns fast; routed -0.092 ns slow, -0.072 ns fast (extracted); the ECO trial repaired it with 47 buffers | full2 | open, ECO stage to finish |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | `clk` mean 0.226 ns ahead of `axi_clk` on the tree step's estimate (target 0.20, for the shift that extraction showed in full1); routed and extracted the `clk` tree is 0.049 ns after `axi_clk` (0.022 ns at the fast corner), against 0.248 ns in full1; SRAM pins 0.47 to 0.85 ns ahead of the mean register clock; 17 far clock sinks moved onto buffers of their own | full2 | balanced within the clock report's 0.166 ns once routed; the clock report itself not yet run on full2's final views |
 | Routing | no overflow, no DRC | global route overflow 0, 0 antenna nets after 296 diodes; detailed route 0 violations, 18 antenna nets after it, 2 after the first antenna round | full2 | met in the router; DRC deck not run on full2 |
-| ECO stage | last misses mended on the routed database | the ECO script now locks the unchanged cells while it legalizes; its trial on full2's first detailed route changed 109 instances and read the database without the DRT-1010 errors of full1; its detailed route had not ended when this table was written | full2 | open |
+| ECO stage | last misses mended on the routed database | the ECO script now locks the unchanged cells while it legalizes; its trial on full2's first detailed route changed 109 instances, and its detailed route again met 63 DRT-1010 errors on untouched SRAM tie nets and two port nets (runs/full2.rst, section 3) and had not ended when this table was written | full2 | open |
 | Sign-off, whole run | SIGNOFF PASS | not signed off. The last whole run is full1's (commit f2de5b6 netlist): pass design, structure, equiv, crossings, grid, placement, macros, antenna, routing, corners, parasitics, power, ir, lvs, sdc, constrained, exceptions; fail slack, electrical, clocks, rtl, gatesim; DRC not judged. Run full2's `make signoff` did not reach its `signoff run` in this session. | full1, f2de5b6 | open (`signoff/pending`) |
 | Netlist against RTL (rtl) | pass | fails on the synthesized netlist of the frozen RTL as on full1's: 8,128 of 18,779 registers' next states differ, with the selects that reset to 1 held inverted by synthesis and merged output registers unpartnered; gatesim passes on that netlist (24 of 24 items) | full2 synthesis, 9c02dd7 RTL | open (`signoff/pending`) |
 | Utilization | 50% at RTL freeze | 50.1% of the placeable L (cell area 2,075,924 of 4,140,777 um2); reviewed RTL 49.7% (cell area 2,058,203 um2) | place12, 3d780fd; CI placement, 7b0ec89 | met |
