@@ -104,6 +104,38 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 310 "eco: $changed instances new, moved or resized, [dict size $touched] nets rerouted"
 
+# Wires that end on a pin with an extension point (macro and port pins) are
+# routed again too. Read back from the database, the detailed router turns
+# some of them into a diagonal segment and stops (DRT-1010): in run full2's
+# trial, 66 nets on SRAM pins and ports that the repair had not touched,
+# every one of them among the nets with such a point.
+proc has_extension_point {wire decoder} {
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+}
+
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [has_extension_point $wire $decoder]} {
+    dict set touched [$net getName] $net
+    incr extended
+  }
+}
+utl::info FLW 311 "eco: $extended more nets with an extension point rerouted"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -113,9 +145,9 @@ dict for {name net} $touched {
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# Antenna rounds as at the route stage
+# Antenna rounds, which the route stage leaves to this stage
 set rounds 0
-while {[check_antennas] && $rounds < $::env(ROUTE_ANTENNA_ROUNDS)} {
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   incr rounds
