@@ -138,17 +138,18 @@ export SKIP_INCREMENTAL_REPAIR       = 0
 export ROUTE_SETUP_REPAIR_ITERATIONS = 2000
 
 # Antenna repair with sg13g2_antennanp at global route. After the first
-# detailed route the hook writes 5_2_route_first.odb and then runs at most
-# ROUTE_ANTENNA_ROUNDS rounds of repair and detailed route, in place of the
-# stock loop, which writes nothing until it ends. Each round took 32 minutes
-# in run full2 (pin access and a whole first pass again), and the ECO stage
-# routes again and repairs antennas after it in any case (ECO_ANTENNA_ROUNDS),
-# so the route stage runs none: run full2's first route left 18 nets over
-# the antenna rule, its three rounds left 1.
+# detailed route the hook writes 5_2_route_first.odb, extracts, repairs
+# timing on the extracted parasitics (at most ECO_SETUP_ITERATIONS setup
+# moves), routes the changes in the same session, and then runs at most
+# ECO_ANTENNA_ROUNDS rounds of antenna repair and detailed route, in place of
+# the stock loop, which writes nothing until it ends. Each round took 32
+# minutes in run full2; its first route left 18 nets over the antenna rule,
+# and three rounds left 1.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_detail_finish.tcl
-export ROUTE_ANTENNA_ROUNDS         = 0
+export ECO_SETUP_ITERATIONS         = 1000
+export ECO_ANTENNA_ROUNDS           = 3
 
 # ============================================================================
 # Finishing
@@ -166,9 +167,5 @@ export UTILIZATION_FINAL_MAX = 65
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl
 
-# ECO stage (make eco) on the filled database: hold repair, a bounded setup
-# repair, hold again, then incremental routing of the nets at changed cells
-export ECO_SETUP_ITERATIONS = 1000
-
-# Rounds of antenna repair and detailed route after the ECO's own route
-export ECO_ANTENNA_ROUNDS = 3
+# ECO stage (make eco): extraction and report of the routed, filled
+# database in a work area of its own, then the final report and GDS there

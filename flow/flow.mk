@@ -60,11 +60,11 @@ CTS_INPUTS       = $(FLOW_WORK)/stamps/place.sha $(CONFIG_CTS) flow/cts_prepare.
                    flow/cts_finish.tcl flow/route_report.tcl
 ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global.tcl \
                    flow/route_global_report.tcl flow/route_report.tcl \
-                   flow/route_detail_finish.tcl
+                   flow/route_detail_finish.tcl flow/eco_repair.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl flow/final_prepare.tcl
 ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl \
-                   flow/route_global.tcl flow/route_report.tcl flow/finish_report.tcl \
+                   flow/eco_repair.tcl flow/route_report.tcl flow/finish_report.tcl \
                    flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
 OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
@@ -109,8 +109,9 @@ finish: route
 	$(ORFS) finish
 	$(STAMP) write $(FLOW_WORK) finish
 
-# Timing repair on the filled database, incremental routing, fill, then the
-# final report and GDS again, in a work area of its own
+# Extracted timing of the routed, filled database, then the final report and
+# GDS again, in a work area of its own. Timing repair on extracted parasitics
+# runs in the route stage's own session (flow/route_detail_finish.tcl).
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ROOT = $(abspath $(ECO_WORK))
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -1,0 +1,79 @@
+# ============================================================================
+# eco_repair.tcl  Timing repair on extracted parasitics of a routed database
+# ============================================================================
+
+# Sourced by route_detail_finish.tcl, in the session that made the first
+# detailed route, and by eco.tcl. Procedures only.
+
+# Parasitics of the routed layout, one extraction for every corner
+proc extract_routed {name} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# Placement and master of every instance
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $states
+}
+
+proc unchanged {states inst} {
+  set name [$inst getName]
+  set state [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  return [expr {[dict exists $states $name] && [dict get $states $name] eq $state}]
+}
+
+# Each pass is closed by an incremental global route, so that the next pass
+# finds routes for the nets that this one made. Buffer removal, cloning and
+# pin swaps change nets without moving an instance, so they are left out and
+# every change shows at an instance.
+#
+# Instances that a pass left alone are locked while the new and resized ones
+# are legalized. In run full1 the legalizer moved their neighbours too, whose
+# clock and signal wires then ended off their pins.
+proc repair_pass {command args} {
+  set states [instance_states]
+  global_route -start_incremental
+  $command {*}$args -verbose
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $states $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# Slew and load first, then hold, a bounded setup pass, and hold again.
+# Returns the number of instances that are new, moved or resized.
+proc eco_repair {} {
+  set before [instance_states]
+  set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
+  repair_pass repair_design
+  repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
+  repair_pass repair_timing -setup -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+    {*}$timing_args
+  repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
+  check_placement -verbose
+
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![unchanged $before $inst]} {
+      incr changed
+    }
+  }
+  return $changed
+}
