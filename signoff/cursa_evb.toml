@@ -84,6 +84,20 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops, chains and scan port buffers are added by the flow after synthesis"
 
+# Each matcher channel's one-hot selects reset to 0001. The kit has no
+# flip-flop with a set only, so synthesis holds bit 0 as its complement in a
+# reset flip-flop ($_DFF_PN1_) while bits 1 to 3 keep their polarity. The rtl
+# check paired no register of these vectors by proof: on the synthesized
+# netlist of commit f0105e8 it reported 7,799 of 18,717 registers' next
+# states as different, starting at these selects, and with them listed here
+# the same netlist passed, with 71 of 62,246 compare points resting on the
+# random cycles. gatesim runs every bench run on the netlists as well.
+[[retimed]]
+registers = ["u_group_*.u_matcher.g_channel*.u_channel.head_select",
+             "u_group_*.u_matcher.g_channel*.u_channel.stale_select",
+             "u_group_*.u_matcher.g_channel*.u_channel.write_select"]
+reason = "synthesis holds bit 0 of each one-hot select, which resets to 1, as its complement in a reset flip-flop while bits 1 to 3 keep their polarity, so no register of these vectors finds a partner by proof and what they feed rests on the random cycles"
+
 # ============================================================================
 # Structure
 # ============================================================================
