@@ -254,6 +254,26 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not reached at the time of writing
      - not measured
      - full2.rst
+   * - eco-trial2
+     - 7556fbe (frozen RTL)
+     - ECO repair on full2's filled database, 4,064 extension-point nets rerouted
+     - 0.000 (estimate before its reroute)
+     - 0.0 (end-point TNS)
+     - repaired, 45 buffers
+     - not measured
+     - 1,045,234 after the first pass; stopped
+     - not measured
+     - full2.rst
+   * - readback-a, readback-b
+     - 7556fbe (frozen RTL)
+     - one detailed-route pass on full2's filled database read back, no change
+     - 
+     - 
+     - 
+     - 
+     - 904 after the first pass, no DRT-1010
+     - 
+     - full2.rst
    * - place-review
      - 7b0ec89
      - detailed placement, timing-driven, setup repair (CI run)

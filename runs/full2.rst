@@ -142,10 +142,11 @@ access when this record was written.
 4 What did not run
 ==================
 
-``make signoff`` was still in the route stage's second antenna round when the
-session's work was landed, so its fill, final report, GDS, ECO stage, the
-whole ``signoff run`` and the project's scripts on the final views did not
-run, and its wall time is not recorded. ``signoff/pending`` therefore still
+``make signoff`` had ended the route stage (its three antenna rounds took 96
+minutes and left 1 antenna net) and was writing the finish stage's final
+report when the session's work was landed, so the finish stage's GDS, the ECO
+stage, the whole ``signoff run`` and the project's scripts on the final views
+did not run, and its wall time is not recorded. ``signoff/pending`` therefore still
 carries full1's sign-off figures. The DRC deck, the clock report and the
 floorplan check at the final stage are still to be run on this layout.
 
@@ -163,3 +164,49 @@ The RTL of the review fixes (commit 7b0ec89 and later) has replaced the
 frozen RTL, so the next full run takes that netlist through the same flow.
 The ECO stage is to finish on the routed database, and ``make signoff`` is to
 run to its end for a wall time and a ``--record`` of the sign-off figures.
+
+6 ECO trials on the finished database
+=====================================
+
+The finish stage had written ``6_1_fill.odb`` and ``6_final.odb`` before it
+was stopped. The ECO trials went on from there, each in a work area of its
+own, while run full3 took the reviewed RTL through the flow.
+
+Trial 2 (commit 7556fbe's ECO script, 6 threads) took ``6_1_fill.odb`` as the
+ECO stage does. Its repair mended what extraction showed, on its own
+estimate::
+
+   [INFO FLW-0302] eco_before slow: setup WNS -0.378 TNS -32.6, hold WNS -0.092 TNS -0.195 ns
+   [INFO RSZ-0038] Inserted 53 buffers in 44 nets.            (4 slew, 31 fanout, 10 load misses)
+   [INFO RSZ-0032] Inserted 45 hold buffers.
+   [INFO RSZ-0051] Resized 14 instances: 14 up, 0 up match, 0 down, 0 VT   (setup to 0.000)
+   [INFO FLW-0310] eco: 114 instances new, moved or resized, 230 nets rerouted
+   [INFO FLW-0311] eco: 4064 more nets with an extension point rerouted
+
+Every one of the 66 nets that had stopped the first trial with DRT-1010 has a
+wire with an extension point (``POINT_EXT`` in the wire's encoding), so the
+script destroyed the wires of all 4,064 such nets as well: the port nets and
+the nets on SRAM pins. The detailed route then met no DRT-1010, but after
+14 minutes of pin access its first pass ended with over a million
+violations, and the trial was stopped::
+
+   [INFO DRT-0199]   Number of violations = 1045234.
+   Short                0      1  40496      3 377761      3  75694      1 116723
+   Min Area             0      0 297907      0  58367      0  20774      0    468
+
+Two tests then read the same ``6_1_fill.odb`` back, removed the filler and
+ran one pass of detailed route with no change, the second with an empty
+incremental global route before it (4 threads each). Both found 904
+violations (688 Metal1 spacing, 211 Metal2, 5 Metal3) and no DRT-1010, after
+21 minutes of pin access and an 18-minute pass. So the stored database
+after the route stage's antenna rounds reads back, and the million
+violations came from the 4,064 destroyed nets. Whether the first trial's
+DRT-1010 errors came from its source (the first detailed route, which had
+not been through a round) or from its changes was not separated.
+
+From commit 069ceb2 on, timing repair on extracted parasitics runs in the
+route stage's own session, right after the first detailed route, with the
+same passes and the unchanged cells locked, and the router goes on from the
+routes that it holds, as it did in this run's antenna rounds (660 violations
+in the first pass of a round, all mended). The ECO stage only extracts,
+reports and writes the final views. Run full3 is the first to use it.
