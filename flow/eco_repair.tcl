@@ -57,10 +57,8 @@ proc repair_pass {command args} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-# Slew and load first, then hold, a bounded setup pass, and hold again.
-# Returns the number of instances that are new, moved or resized.
+# Slew and load first, then hold, a bounded setup pass, and hold again
 proc eco_repair {} {
-  set before [instance_states]
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
   repair_pass repair_design
   repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
@@ -68,12 +66,32 @@ proc eco_repair {} {
     {*}$timing_args
   repair_pass repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$timing_args
   check_placement -verbose
+}
 
+# Destroys the wires of every signal and clock net at an instance that is
+# new, moved or resized since states were taken, so that the detailed route
+# routes them again. Returns the number of such instances.
+proc destroy_changed_wires {states} {
+  set touched [dict create]
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![unchanged $before $inst]} {
-      incr changed
+    if {[unchanged $states $inst]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
     }
   }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 310 "repair: $changed instances new, moved or resized, [dict size $touched] nets to route again"
   return $changed
 }

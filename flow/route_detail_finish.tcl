@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
-# Timing repair on extracted parasitics, in this session. A detailed route
+# Timing repair on extracted parasitics, in this session, with the wires of
+# the nets at changed instances destroyed before the detailed route. A detailed route
 # that started from a stored first route met wires that it could not read
 # (DRT-1010, non-orthogonal wires on SRAM tie nets and two ports, in run
 # full1's ECO stage and in a trial on run full2's first route); rerouting
@@ -25,9 +26,14 @@ set_propagated_clock [all_clocks]
 extract_routed route_first
 stage_report route_first
 
-set changed [eco_repair]
-utl::info FLW 320 "route: $changed instances new, moved or resized by timing repair"
-if {$changed > 0} {
+# Antenna diodes for the first route's misses and the timing repair are
+# routed by one detailed route; the antenna rounds follow if any miss is left
+set before [instance_states]
+if {[check_antennas]} {
+  repair_antennas
+}
+eco_repair
+if {[destroy_changed_wires $before] > 0} {
   detailed_route {*}$::all_args
 }
 
@@ -37,7 +43,7 @@ while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
   detailed_route {*}$::all_args
   incr rounds
 }
-puts "route_detail_finish: $rounds antenna round(s) after timing repair"
+puts "route_detail_finish: $rounds antenna round(s) after the repair's detailed route"
 
 extract_routed route_repaired
 stage_report route_repaired
