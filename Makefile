@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset clean
+        check-merge-upset miss-first-hit-refill clean
 
 all: place
 
@@ -75,6 +75,30 @@ check-merge-upset:
 	grep -q '^MERGE UPSET PASS' $(MERGE_UPSET)/control.log || { cat $(MERGE_UPSET)/control.log; exit 1; }
 	$(MERGE_UPSET)/obj/merge_upset_tb > $(MERGE_UPSET)/upset.log 2>&1
 	grep -q '^MERGE UPSET PASS' $(MERGE_UPSET)/upset.log || { cat $(MERGE_UPSET)/upset.log; exit 1; }
+
+# Listed misses of the first-hit limit (design review DR-19): expired heads
+# with in-window hits behind them on every channel of a group (15 cycles
+# against 13 with four hits behind each head), and random seed 3 (14 cycles).
+# They fail on the design as it stands, so they are not part of make test.
+MISS_DIR = $(BUILD)/miss
+KIT_REF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+miss-first-hit-refill:
+	@mkdir -p $(MISS_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -y rtl +libext+.sv \
+	  --Mdir $(MISS_DIR)/obj --top-module cursa_evb_tb -o evb_tb \
+	  -DFUNCTIONAL --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+	  > $(MISS_DIR)/build.log 2>&1
+	$(MISS_DIR)/obj/evb_tb +test=first_hit_refill +period_ns=8.3167 > $(MISS_DIR)/first_hit_refill.log 2>&1 || true
+	$(MISS_DIR)/obj/evb_tb +test=random +seed=3 +period_ns=8.3167 > $(MISS_DIR)/random_seed3.log 2>&1 || true
+	grep -h 'first hit\|BENCH' $(MISS_DIR)/first_hit_refill.log $(MISS_DIR)/random_seed3.log
+	for run in first_hit_refill random_seed3; do \
+	  grep -q '^BENCH PASS' $(MISS_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(MISS_DIR)/$$run.log || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

@@ -2330,6 +2330,55 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // First hit when every channel of a group holds an expired head with
+  // in-window hits behind it as the window arrives (design review DR-19),
+  // with 3 to 6 such hits a channel, one a crossing. With more words behind
+  // the head than the prefetch queue holds, each channel needs a refill read
+  // before the first select: on commit b1c8ad0, 3 hits gave 11 cycles and 4
+  // gave 15, where the reference model stops the run. Run by make
+  // miss-first-hit-refill and kept out of the sign-off runs, as the case is
+  // a listed miss.
+  task automatic test_first_hit_refill();
+    longint first;
+    longint t;
+    int     index;
+    int     cycles;
+    int     worst;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    worst = 0;
+    for (int behind = 3; behind <= 6; behind++)
+      for (int group = 0; group < 8; group += 5) begin
+        int base;
+        base = 4 * group;
+        wait_idle();
+        wait_cycles(60);
+        t = now_crossing() + 4;
+        for (int c = 0; c < 4; c++) begin
+          add_hit(base + c, t, 4 + 8 * c, 10 + c);
+          for (int k = 1; k <= behind; k++)
+            add_hit(base + c, t + k, 2 + c, 20 + k);
+        end
+        add_trigger(t + 1 + model.regs.offset, 0);
+        wait_crossing(t + behind + 2 + model.regs.offset);
+        index = last_trigger();
+        wait_event(index);
+        if (model.triggers[index].hits != 4 * behind)
+          fail($sformatf("event %0d has %0d hits, expected the %0d in its window", model.triggers[index].number,
+                         model.triggers[index].hits, 4 * behind));
+        cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+        $display("first hit with an expired head before %0d in-window hits on every channel of group %0d: %0d cycles",
+                 behind, group, cycles);
+        if (cycles > worst)
+          worst = cycles;
+      end
+    if (worst > 13)
+      fail($sformatf("first hit written up to %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
   // A double error on one word of a channel with a hit in every crossing.
   // ECC_INJECT corrupts two check bits, so the time as read is the time
   // written. Every other hit of the channel must reach its events, the
@@ -2683,6 +2732,7 @@ module cursa_evb_tb;
       "orbit_backlog":     test_orbit_backlog();
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
+      "first_hit_refill":  test_first_hit_refill();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
