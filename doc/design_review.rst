@@ -218,8 +218,10 @@ covers it.
      - Open. Meeting both the 13 cycles and one hit a cycle in that case
        needs a fifth prefetch entry per channel or a second read a cycle,
        and neither is in the design.
-     - A bench case kept outside the committed runs (first hit 15 cycles on
-       the RTL of commit d8e8f01); random seed 3 of ``test=random`` gives 14 on commit 7b0ec89.
+     - ``make miss-first-hit-refill``, a listed miss outside CI: its
+       ``test=first_hit_refill`` gives 11 cycles with three in-window hits
+       behind each head and 15 with four, and ``test=random +seed=3`` gives
+       14 (RTL of commit f0105e8, unchanged since 7b0ec89).
    * - DR-20
      - One upset in the end bit of a merge word that waits in an elastic
        buffer misaligns a group until reset. With the readout stalled and
