@@ -5,15 +5,30 @@
 # Sourced by route_detail_finish.tcl, in the session that made the first
 # detailed route, and by eco.tcl. Procedures only.
 
-# Parasitics of the routed layout, one extraction for every corner
+# Parasitics of the routed layout. The sign-off times the slow corner with
+# maximum RC and the fast corner with minimum RC, each about 11% from the
+# nominal extraction, so the nominal extraction is scaled for each corner.
+# On run full2's filled database the nominal extraction read setup at
+# -0.378 ns where the sign-off read -0.883 ns; so scaled it reads -0.859 ns
+# (TNS -281.5 ns against -294.2), hold -0.091 ns slow and -0.055 ns fast
+# (sign-off -0.101 and -0.064).
+set ::rc_scale_slow 1.11
+set ::rc_scale_fast 0.89
+
 proc extract_routed {name} {
   if {![info exists ::extraction_corner]} {
     define_process_corner -ext_model_index 0 X
     set ::extraction_corner X
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set high $::rc_scale_slow
+  set low  [expr {$::rc_scale_fast / $high}]
+  adjust_rc -res_factor $high -cc_factor $high -gndc_factor $high
+  write_spef $::env(RESULTS_DIR)/${name}_slow.spef
+  adjust_rc -res_factor $low -cc_factor $low -gndc_factor $low
+  write_spef $::env(RESULTS_DIR)/${name}_fast.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
 }
 
 # Placement and master of every instance
