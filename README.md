@@ -114,11 +114,12 @@ views and on a bad input that must fail, and the merge tree's upset test
 | `make floorplan` | L outline, scan flip-flops, SRAMs, keep-outs, power grid and pins |
 | `make place` | Timing-driven placement, scan chains, repair and legal placement, then the flow checks |
 | `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
-| `make route` | Global route with antenna repair, detailed route |
+| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, extraction scaled to the sign-off's RC corners, antenna diodes and timing repair with the unchanged cells locked, a detailed route of the changed nets, and antenna rounds if a miss is left |
 | `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
-| `make eco` | Timing repair on the filled database with the unchanged cells locked, incremental routing, fill, final report and GDS in `build/cursa_evb/eco/` |
+| `make eco` | Extraction and report of the filled database, final report and GDS in `build/cursa_evb/eco/` (it changes nothing: the repair is in the route stage) |
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
+| `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
