@@ -151,6 +151,11 @@ export POST_DETAIL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_detail_finish.tcl
 export ECO_SETUP_ITERATIONS         = 1000
 export ECO_ANTENNA_ROUNDS           = 3
 
+# The stock detailed-route step unsets HOLD_SLACK_MARGIN (not one of its
+# variables), which stopped run full3's repair there, so the repair takes
+# its hold margin under a name of its own
+export ECO_HOLD_MARGIN              = $(HOLD_SLACK_MARGIN)
+
 # ============================================================================
 # Finishing
 # ============================================================================
