@@ -210,3 +210,45 @@ same passes and the unchanged cells locked, and the router goes on from the
 routes that it holds, as it did in this run's antenna rounds (660 violations
 in the first pass of a round, all mended). The ECO stage only extracts,
 reports and writes the final views. Run full3 is the first to use it.
+
+7 Sign-off of the finished database
+===================================
+
+``signoff run --only layout,decks,timing`` judged the finish stage's
+``6_final.odb`` and a GDS streamed from it (``make do-gds`` in the run's work
+area), with the configuration of commit b1c8ad0, 6 cores. This layout had no
+repair after its detailed route. The run was stopped after 100 minutes, with
+``exceptions``, ``routing`` and ``drc`` still running, to free the cores for
+run full3, so it wrote no ``report.json``. The tool's lines::
+
+   PASS  placement    3 of 3 items passed, 157 s
+   PASS  antenna      1 of 1 items passed, 272 s
+   PASS  grid         7 of 7 items passed, 716 s
+   PASS  power        4 of 4 items passed, 1106 s
+   PASS  parasitics   3 of 3 items passed, 1971 s
+   OPEN  electrical   16 of 28 items passed, 1972 s
+         fail slew/func/slow_1p08V_125C: 24 pins over; worst _195810_/A0 2.955 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 32 pins over; worst u_window_bus.q[30]$_DFF_PN0_/Q 783.4 fF (at most 600)
+   OPEN  slack        44 of 57 items passed, 1988 s
+         fail setup/func/slow_1p08V_125C: -0.88282 ns (at least 0), u_group_6.u_matcher.out_payload[12]$_DFF_PN0_/Q
+              to u_root.out_packed[19]$_DFF_PN0_/D; 983 of 38646 endpoints miss, by 294.2 ns in all
+         fail hold/func/slow_1p08V_125C: -0.10125 ns (at least 0), ... to ...g_entry[1].word[3]$_DFF_PN0_/SCD; 4 of 38644 endpoints miss
+         fail hold/func/fast_1p32V_m40C: -0.063665 ns (at least 0), u_group_1.u_write.encode_addr[3]$_DFF_PN0_/Q
+              to u_group_1.u_buffer.u_sram/A_ADDR[3]; 22 of 38644 endpoints miss
+         fail removal/capture/fast_1p32V_m40C: -0.023369 ns (at least 0), rst_n to u_core_reset.synced_n$_DFF_PN0_/RESET_B
+   PASS  corners      15 of 15 items passed, 1988 s
+   PASS  macros       7 of 7 items passed, 2254 s
+   PASS  lvs          10 of 10 items passed, 2614 s
+   PASS  ir           2 of 2 items passed, 4214 s
+   PASS  constrained  26 of 26 items passed, 5990 s
+   FAIL  clocks       24 of 25 items passed, 5990 s
+         fail pending/*: nothing fails under the pending row cursa_evb:clocks: remove the row
+   PASS  sdc          30 of 30 items passed, 5991 s
+
+The clock slew miss of run full1 is gone: every clock item passed, and only
+the stale pending row failed. Setup at sign-off (-0.883 ns) was far below
+the flow's nominal extraction of the same database (-0.378 ns). The
+sign-off's slow corner takes maximum RC and its fast corner minimum RC; the
+flow's extraction scaled the same way (R and C 1.11 at slow, 0.89 at fast,
+commit 0939915) read -0.859 ns, TNS -281.5 ns, and hold -0.091 ns slow and
+-0.055 ns fast on this database, within 0.03 ns of the sign-off.
