@@ -5,15 +5,15 @@
 # Sourced by route_detail_finish.tcl, in the session that made the first
 # detailed route, and by eco.tcl. Procedures only.
 
-# Parasitics of the routed layout. The sign-off times the slow corner with
-# maximum RC and the fast corner with minimum RC, each about 11% from the
-# nominal extraction, so the nominal extraction is scaled for each corner.
-# On run full2's filled database the nominal extraction read setup at
-# -0.378 ns where the sign-off read -0.883 ns; so scaled it reads -0.859 ns
-# (TNS -281.5 ns against -294.2), hold -0.091 ns slow and -0.055 ns fast
-# (sign-off -0.101 and -0.064).
-set ::rc_scale_slow 1.11
-set ::rc_scale_fast 0.89
+# Parasitics of the routed layout. The kit's extraction rules are nominal
+# only, and the sign-off times the slow corner with their capacitance times
+# 1.12 and the fast corner with it times 0.88, so the flow scales its
+# extraction the same way for each corner. On run full2's filled database
+# the nominal extraction read setup at -0.378 ns; so scaled it reads
+# -0.883 ns (TNS -298.9 ns), hold -0.101 ns slow and -0.063 ns fast, where
+# the sign-off read -0.883 ns (TNS -294.2 ns), -0.101 ns and -0.064 ns.
+set ::cap_scale_slow 1.12
+set ::cap_scale_fast 0.88
 
 proc extract_routed {name} {
   if {![info exists ::extraction_corner]} {
@@ -21,11 +21,11 @@ proc extract_routed {name} {
     set ::extraction_corner X
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set high $::rc_scale_slow
-  set low  [expr {$::rc_scale_fast / $high}]
-  adjust_rc -res_factor $high -cc_factor $high -gndc_factor $high
+  set high $::cap_scale_slow
+  set low  [expr {$::cap_scale_fast / $high}]
+  adjust_rc -res_factor 1.0 -cc_factor $high -gndc_factor $high
   write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-  adjust_rc -res_factor $low -cc_factor $low -gndc_factor $low
+  adjust_rc -res_factor 1.0 -cc_factor $low -gndc_factor $low
   write_spef $::env(RESULTS_DIR)/${name}_fast.spef
   read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
