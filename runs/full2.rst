@@ -247,8 +247,10 @@ run full3, so it wrote no ``report.json``. The tool's lines::
 
 The clock slew miss of run full1 is gone: every clock item passed, and only
 the stale pending row failed. Setup at sign-off (-0.883 ns) was far below
-the flow's nominal extraction of the same database (-0.378 ns). The
-sign-off's slow corner takes maximum RC and its fast corner minimum RC; the
-flow's extraction scaled the same way (R and C 1.11 at slow, 0.89 at fast,
-commit 0939915) read -0.859 ns, TNS -281.5 ns, and hold -0.091 ns slow and
--0.055 ns fast on this database, within 0.03 ns of the sign-off.
+the flow's nominal extraction of the same database (-0.378 ns). The kit's
+extraction rules are nominal only, and the sign-off takes their capacitance
+times 1.12 at the slow corner and 0.88 at the fast one. The flow's
+extraction scaled the same way (commit 6db2ac2) read -0.883 ns, TNS
+-298.9 ns, and hold -0.101 ns slow and -0.063 ns fast on this database. A
+first trial that scaled resistance as well, by 1.11 and 0.89 (commit
+0939915), read -0.859 ns.
