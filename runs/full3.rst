@@ -7,19 +7,29 @@ Run full3: reviewed RTL to GDS
 ==========================================
 
 Run full3 took the RTL of the review fixes (commit f0105e8, the same RTL as
-7b0ec89) from an empty work area through ``make signoff`` at 8 threads
+7b0ec89) from an empty work area as ``make signoff`` at 8 threads
 (``FLOW_CORES=8``), in a checkout of its own, started at 00:23. The checkout
 was moved to later commits while the run went on, each before the stage that
 reads what it changed: 7556fbe before global route (antenna rounds out of the
 route stage), and 069ceb2, 13800d5 and 0939915 before the end of the first
-detailed route (timing repair in the route stage's session on extracted
+detailed route (timing repair in the route stage's own session on extracted
 parasitics scaled to the sign-off's corners, antenna diodes routed with it,
-and an ECO stage that only extracts and reports); b1c8ad0 and 3afe4ff before
-the ``signoff run`` (the rtl check's listed select registers, and a bench
-test that the sign-off runs do not call). The stages before global route
-read none of the files that those commits changed. Other jobs shared the
-machine's 15 cores for most of the run (ECO trials, read-back tests, a
-sign-off of run full2's layout and a CI run).
+and an ECO stage that only extracts and reports). The stages before global
+route read none of the files that those commits changed. Other jobs shared
+the machine's 15 cores for most of the run (ECO trials, read-back tests, a
+sign-off of run full2's layout and two CI runs).
+
+The repair after the first detailed route stopped at once: the stock
+detailed-route step unsets ``HOLD_SLACK_MARGIN``, which it does not count as
+one of its variables, and the repair read it (commit eebd5d1 gives the repair
+a variable of its own). ``make signoff`` therefore failed after 3 hours 23
+minutes, at 03:46, with the first detailed route written
+(``5_2_route_first.odb``, 0 violations). The layout was then finished by
+hand from that database, with no repair after the route: filler, the final
+report and the GDS (``make do-5_3_fillcell do-5_route do-5_route.sdc
+do-finish do-gds`` in the run's work area, 12 minutes), and the whole
+``signoff run`` on it (``-j 10 --record``, commit a266f37's configuration).
+So run full3 gives no wall time for ``make signoff``.
 
 1 Stages
 ========
@@ -54,3 +64,64 @@ The global route's figures, from the stage report::
    [INFO FLW-0304] grt slow: SRAM clock pins lead the mean register clock by 0.654 to 0.881 ns, mean 0.771, 18 pins
    Metal2          375007        211850           56.49%             0 /  0 /  0
    Metal3          699194        383626           54.87%             0 /  0 /  0
+
+2 First detailed route
+======================
+
+Pin access, 7 passes and the guide-tile passes ended with 0 violations after
+about 85 minutes at 8 threads (started at 02:19). Its extraction scaled to
+the sign-off's corners, from the repair trial of section 4::
+
+   [INFO FLW-0302] route_first slow: setup WNS -1.576 TNS -119.6, hold WNS -0.051 TNS -0.051 ns
+   [INFO FLW-0302] route_first fast: setup WNS 3.006 TNS 0.0, hold WNS -0.071 TNS -0.124 ns
+   [INFO FLW-0303] route_first slow: clk mean 3.374 (2.889 to 3.805, 18789 registers), axi_clk mean 3.356 (3.308 to 3.546, 114 registers), skew between means 0.018 ns
+   [INFO ANT-0002] Found 14 net violations.
+
+The finish stage's own report (nominal extraction) read setup -0.826 ns,
+TNS -23.9 ns, and hold -0.049 ns slow and -0.098 ns fast.
+
+3 Sign-off of the finished layout
+=================================
+
+Filled in from the tool's lines as the run ended; see section 6 for the
+checks that had not ended at the time of writing.
+
+4 Repair trial on the first route
+=================================
+
+The route stage's repair, as commit eebd5d1 has it, ran in a session of its
+own on a copy of ``5_2_route_first.odb`` (4 threads, beside the sign-off).
+Its repair reached -0.050 ns on the scaled extraction, with 3 endpoints
+left::
+
+   [INFO RSZ-0038] Inserted 56 buffers in 120 nets.          (40 slew, 24 fanout, 64 load misses)
+   [INFO RSZ-0051] Resized 106 instances: 106 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0033] No hold violations found.                 (88 hold buffers before)
+   [INFO FLW-0310] repair: 282 instances new, moved or resized, 662 nets to route again
+
+Its detailed route, which read the first route back from the file, stopped
+on 66 DRT-1010 errors in the first tenth of its first pass, on tie nets to
+SRAM pins and on port nets (``s_axi_arready``, ``s_axi_awready``,
+``s_axi_rdata[29]``, ``scan_out[0]``, ``ro_data[7]``) as in run full2's
+first trial::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3139.2, 918.12) end=(3139.68, 918.54), layer Metal3 on net s_axi_arready
+
+A first route read back from its file thus cannot take a detailed route
+here, while run full2's database after its in-session antenna rounds could
+(``runs/full2.rst``, section 6). The repair in the route stage's own
+session, where the router goes on from the routes it holds, has not yet
+run.
+
+5 Own scripts on the final views
+================================
+
+On ``6_final.odb`` of this run, with the sign-off's parasitics for the
+clock report::
+
+   floorplan_check: PASS      (utilization 56.3%, cell area 2,331,303 of 4,140,777 um2, band 45 to 65)
+   pin_report: PASS
+   scan_shift_sim: PASS       (8 chains: 6 of 3,131 or 3,132 flip-flops on clk, 2 of 57 on axi_clk)
+   xcheck_sim: PASS           (synthesized netlist)
+   clock_report: PASS         (trees 0.019 ns apart slow, 0.008 fast; SRAM clock pins 0.70 to 0.93 ns early)
