@@ -110,7 +110,14 @@ first trial::
 
 A first route read back from its file thus cannot take a detailed route
 here, while run full2's database after its in-session antenna rounds could
-(``runs/full2.rst``, section 6). The repair in the route stage's own
+(``runs/full2.rst``, section 6). Each of the 66 nets has a wire segment that
+ends on a pin with an extension point and meets a perpendicular segment of
+the same layer at its other end, the router reading the two as one diagonal
+(``s_axi_arready``: a 0.48 um stub to the port and a 0.42 um jog on
+Metal3). That shape is on 2,599 nets of the first route, nearly every SRAM
+tie net among them, and the error stopped the route in its first tenth, so
+the 66 are those that it reached. Rerouting all such nets is what gave run
+full2's trial over a million violations. The repair in the route stage's own
 session, where the router goes on from the routes it holds, has not yet
 run.
 
@@ -122,6 +129,6 @@ clock report::
 
    floorplan_check: PASS      (utilization 56.3%, cell area 2,331,303 of 4,140,777 um2, band 45 to 65)
    pin_report: PASS
-   scan_shift_sim: PASS       (8 chains: 6 of 3,131 or 3,132 flip-flops on clk, 2 of 57 on axi_clk)
+   scan_shift_sim: PASS       (chains 0 to 5 of 3,131 or 3,132 flip-flops, chains 6 and 7 of 57; 0 wrong, 0 unknown)
    xcheck_sim: PASS           (synthesized netlist)
    clock_report: PASS         (trees 0.019 ns apart slow, 0.008 fast; SRAM clock pins 0.70 to 0.93 ns early)
