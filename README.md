@@ -15,37 +15,37 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
 The design is **not signed off**. The table gives each target of the
 specification against its measured figure, the run and commit that made it,
-and whether it is met. Two RTL states appear in it. The frozen RTL (tag
-`rtl-freeze`, commit 9c02dd7) went through the flow to its first detailed route and antenna rounds in run
-full2. The RTL of the review fixes (commit 7b0ec89, section "RTL after the
-freeze") has been simulated, synthesized and placed, not routed. Timing is at
-the slow corner with the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on
-the paths between the two clocks.
+and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7) went
+to a finished layout in run full2. The RTL of the review fixes (commit
+7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
+it") went to a routed, streamed layout in run full3, whose repair after the
+detailed route did not run (`runs/full3.rst`), and through the whole
+`signoff run`. Timing is at the slow corner with the 5% derate, 0.25 ns setup
+uncertainty and 0.35 ns on the paths between the two clocks; sign-off figures
+use its own extraction (capacitance times 1.12 at the slow corner, 0.88 at
+the fast one).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz) | frozen RTL: func +0.07 ns, capture +0.07 ns, TNS 0 (placement parasitics, ideal clocks); reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks | place12, 3d780fd; CI placement, 7b0ec89 | met on the frozen RTL; met at placement on the reviewed RTL |
-| Core clock, after the tree | as above | WNS -0.268 ns, TNS -3.1 ns after the tree and its repair (estimated parasitics) | full2, 9c02dd7 RTL | open |
-| Core clock, global route | as above | WNS -0.072 ns, TNS -0.4 ns after the repair at global route (2,000 setup moves at most) | full2 | nearly met |
-| Core clock, routed | as above | WNS -0.384 ns, TNS -29.8 ns (extracted, first detailed route), at clock-gate enables in group 4 and the root's output register. The ECO trial on that database reached +0.001 ns on its estimate with 15 resized cells before its own detailed route | full2 | open, ECO stage to finish |
-| Hold at fast and slow corners | no violation | after global route +0.026 ns slow, +0.006 ns fast; routed -0.092 ns slow, -0.072 ns fast (extracted); the ECO trial repaired it with 47 buffers | full2 | open, ECO stage to finish |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | `clk` mean 0.226 ns ahead of `axi_clk` on the tree step's estimate (target 0.20, for the shift that extraction showed in full1); routed and extracted the `clk` tree is 0.049 ns after `axi_clk` (0.022 ns at the fast corner), against 0.248 ns in full1; SRAM pins 0.47 to 0.85 ns ahead of the mean register clock; 17 far clock sinks moved onto buffers of their own | full2 | balanced within the clock report's 0.166 ns once routed; the clock report itself not yet run on full2's final views |
-| Routing | no overflow, no DRC | global route overflow 0, 0 antenna nets after 296 diodes; detailed route 0 violations, 18 antenna nets after it, 2 after the first antenna round | full2 | met in the router; DRC deck not run on full2 |
-| ECO stage | last misses mended on the routed database | the ECO script now locks the unchanged cells while it legalizes; its trial on full2's first detailed route changed 109 instances, and its detailed route again met 63 DRT-1010 errors on untouched SRAM tie nets and two port nets (runs/full2.rst, section 3) and had not ended when this table was written | full2 | open |
-| Sign-off, whole run | SIGNOFF PASS | not signed off. The last whole run is full1's (commit f2de5b6 netlist): pass design, structure, equiv, crossings, grid, placement, macros, antenna, routing, corners, parasitics, power, ir, lvs, sdc, constrained, exceptions; fail slack, electrical, clocks, rtl, gatesim; DRC not judged. Run full2's `make signoff` did not reach its `signoff run` in this session. | full1, f2de5b6 | open (`signoff/pending`) |
-| Netlist against RTL (rtl) | pass | fails on the synthesized netlist of the frozen RTL as on full1's: 8,128 of 18,779 registers' next states differ, with the selects that reset to 1 held inverted by synthesis and merged output registers unpartnered; gatesim passes on that netlist (24 of 24 items) | full2 synthesis, 9c02dd7 RTL | open (`signoff/pending`) |
-| Utilization | 50% at RTL freeze | 50.1% of the placeable L (cell area 2,075,924 of 4,140,777 um2); reviewed RTL 49.7% (cell area 2,058,203 um2) | place12, 3d780fd; CI placement, 7b0ec89 | met |
+| Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
+| Core clock, after the tree and at global route | as above | full3: -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics | full3, f0105e8 RTL | nearly met |
+| Core clock, routed | as above | full3, first detailed route with no repair after it: sign-off setup -1.665 ns, 440 endpoints, TNS -129.2 ns (worst: group 4 channel 3, `head_present` to `mark_set`); the flow's extraction scaled to the sign-off's corners read -1.576 ns on the same database. A repair of that database in a session of its own reached -0.050 ns on that extraction (106 resized cells, 88 hold and 56 slew and load buffers), but its detailed route then stopped on 66 DRT-1010 errors | full3 | open: the repair in the route stage's own session is still to run |
+| Hold at all corners | no violation | full3 sign-off: -0.046 ns slow (1 endpoint, SRAM data input), -0.028 ns typical (3), -0.098 ns fast (40, matcher entry to output payload) | full3 | open, same cause |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full3 final, extracted: `clk` and `axi_clk` register means 0.001 ns apart (slow) and 0.006 ns (fast); SRAM clock pins 0.69 to 0.93 ns ahead of the mean register clock (slow) | full3 | see the sign-off row for the clocks check |
+| Routing | no overflow, no DRC | full3: global route overflow 0 (Metal2 56%, Metal3 55%), 358 diodes; first detailed route 0 violations; 14 nets over the antenna rule, as no antenna round ran | full3 | antenna open |
+| Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full3" below | full3 | open (`signoff/pending`) |
+| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); 71 of 62,246 compare points rest on random cycles. Without that entry 7,799 registers differed | so-rtl3, b1c8ad0 | met on the synthesized netlist; final netlist in the sign-off row |
+| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.3% (cell area 2,331,303 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full3 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept | floorplan check, pin report, CI placement, 7b0ec89 | met |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,758 logic cells (frozen RTL); 88,005 logic cells (reviewed RTL) | size, 3d780fd; size, 7b0ec89 | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, 7b0ec89 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, 7b0ec89 | met |
-| First-hit latency | at most 13 cycles | 10 to 11 without older heads; 13 with one channel writing a hit every cycle up to the start (merge run); 14 in random seed 3 and 15 in a case kept outside the runs (DR-19) | bench, 7b0ec89 | met in the committed runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items), the review cases chained onto them; random seeds 2 to 40: 38 of 39 pass, seed 3 misses the first-hit limit by one cycle | bench, 7b0ec89 | met; DR-19 open |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report passes on full3's final database | pin report, full3 | met |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3 | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, full3 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full3 | met |
+| First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full3; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
+| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full3 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | mutants, 47200b6 | met; survivors 8 and 27 (floor margin, dropped range against the floor) and the older 23 and 26 have no test that sees them |
-| Static IR drop | 3% per rail | 1.20% VDD, 1.30% VSS in full1's final report (fed over all top straps); sign-off's figure in `runs/full_pass.rst` | full1, f2de5b6 | see sign-off |
-| Own scripts on the final views | pass | on full1's final views: scan shift through all 8 chains, unknown outputs after reset and the pin report pass; the clock report failed on the skew between the trees (0.259 ns against 0.166), which full2 brings to 0.049 ns once routed; the floorplan check now holds the final database to its own band of 45 to 65% (full1 57.9%) | full1, f2de5b6; full2 | open until run on full2's final views |
+| Own scripts on the final views | pass | on full3's final database: floorplan check at the final stage (56.3%) and pin report pass; scan shift, unknown outputs after reset and the clock report in `runs/full3.rst` | full3 | see `runs/full3.rst` |
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
@@ -54,12 +54,15 @@ coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; and the CI checks.
 
-Open: a whole `make signoff` to the end (run full2 did not reach its
-`signoff run` in this session, so its wall time is not yet recorded); routed
-setup (-0.384 ns) and hold (-0.092 ns) of the frozen netlist, which the ECO
-stage is to mend; the netlist-against-RTL check; the routed layout of the
-reviewed RTL; review case DR-19; and a record of the sign-off figures
-(`runs/signoff.csv`). Each stands in `signoff/pending` or in `runs/`.
+Open: a whole `make signoff` to the end, with its wall time (run full3's
+stopped after 3 hours 23 minutes, at the repair after its first detailed
+route); that repair itself, which must run in the route stage's own session
+(a first route read back from its file stops the router with DRT-1010, and
+rerouting every net of the misread shape gave a million violations in run
+full2's trial); routed setup (-1.665 ns at sign-off) and hold (-0.098 ns) of
+run full3, which that repair is to mend; the slew and load misses; the
+antenna misses that the route stage's rounds are to mend; review case DR-19.
+Each stands in `signoff/pending` or in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
@@ -124,14 +127,13 @@ views and on a bad input that must fail, and the merge tree's upset test
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
 redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
-`make signoff` has not yet run end to end. Run full2, started as `make
-signoff` at 8 threads from an empty work area, took 7.6 minutes for
-synthesis, 24 for floorplan and placement and 12 for the flow checks, 19 for
-the clock trees, 39 for global route with its repair and about 70 for the
-first detailed route (with other jobs on the machine); its antenna rounds,
-finish, ECO stage and `signoff run` did not end within the session. Run full1
-gave 15 minutes for fill, final report and GDS, and 73 minutes for the whole
-`signoff run` but DRC, whose deck ran for more than 70 minutes.
+`make signoff` has not yet run end to end. Run full3, started as `make
+signoff` at 8 threads from an empty work area with other jobs on the
+machine, took 7.2 minutes for synthesis, 22.5 for floorplan and placement
+and about 10 for the flow checks, 17.1 for the clock trees, 48.7 for global
+route with its repair and about 85 for the first detailed route; it stopped
+there (`runs/full3.rst`). Its layout was finished by hand in 12 minutes, and
+its whole `signoff run` at 10 cores is timed in `runs/full3.rst`.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
