@@ -83,8 +83,42 @@ TNS -23.9 ns, and hold -0.049 ns slow and -0.098 ns fast.
 3 Sign-off of the finished layout
 =================================
 
-Filled in from the tool's lines as the run ended; see section 6 for the
-checks that had not ended at the time of writing.
+``signoff run signoff/cursa_evb.toml -D results=build/cursa_evb/results
+-D layout=build/cursa_evb/results -j 10 --record``, started at 04:03. The
+tool's lines, without the pending-row notes::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 100 s
+   PASS  structure    7 of 7 items passed, 117 s
+   PASS  bench        16 of 16 items passed, 168 s
+   FAIL  antenna      0 of 1 items passed, 325 s
+         fail nets: 14 nets break an antenna rule: net41279 on Metal4 at place41288/A (ratio 416.82, at most 200.00), ...
+   PASS  equiv        6 of 6 items passed, 434 s
+   PASS  coverage     3 of 3 items passed, 460 s
+   PASS  crossings    6 of 6 items passed, 611 s
+   PASS  placement    3 of 3 items passed, 759 s
+   PASS  grid         7 of 7 items passed, 911 s
+   PASS  gatesim      24 of 24 items passed, 1039 s
+   PASS  macros       7 of 7 items passed, 1138 s
+   PASS  parasitics   3 of 3 items passed, 1519 s
+   OPEN  electrical   10 of 28 items passed, 1530 s
+         fail slew/func/slow_1p08V_125C: 98 pins over; worst _272739_/B1 3.714 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 82 pins over; worst u_window_bus.q[62]$_DFF_PN0_/Q 806.1 fF (at most 600)
+   PASS  corners      15 of 15 items passed, 1553 s
+   PASS  power        4 of 4 items passed, 1553 s
+   OPEN  slack        46 of 57 items passed, 1554 s
+         fail setup/func/slow_1p08V_125C: -1.6648 ns (at least 0), u_group_4.u_matcher.g_channel[3].u_channel.head_present$_DFF_PN0_/Q
+              to u_group_4.u_matcher.g_channel[3].u_channel.mark_set$_DFFE_PN0P_/D; 440 of 38500 endpoints miss, by 129.2 ns in all
+         fail hold/func/slow_1p08V_125C: -0.045991 ns, u_group_6.u_write.u_stages.q[7]$_DFF_PN0_/Q to u_group_6.u_buffer.u_sram/A_DIN[6]; 1 endpoint
+         fail hold/func/fast_1p32V_m40C: -0.097613 ns, ...g_entry[1].word[1]$_DFF_PN0_/Q to u_group_0.u_matcher.out_payload[1]$_DFF_PN0_/D; 40 endpoints
+   PASS  mutants      2 of 2 items passed, 1795 s
+
+The worst setup path is one of the slew misses: the flip-flop ``head_present``
+drives 408 fF (2.08 ns), a ``buf_1`` on the path drives 319 fF and a
+``nand2_1`` 384 fF (3.68 ns), routed loads that the repair at global route
+did not see. The repair after the detailed route exists for these; its trial
+(section 4) found 40 slew, 24 fanout and 64 load misses on the same database.
+
 
 4 Repair trial on the first route
 =================================
