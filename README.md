@@ -9,7 +9,7 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Routed layout of run full2 (frozen netlist, first detailed route), cells coloured by unit](runs/routed.png)
+![Finished layout of run full3 (reviewed RTL, first detailed route and filler), cells coloured by unit, filler grey](runs/routed.png)
 
 ## Targets and results
 
