@@ -254,6 +254,16 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not reached at the time of writing
      - not measured
      - full2.rst
+   * - place-review
+     - 7b0ec89
+     - detailed placement, timing-driven, setup repair (CI run)
+     - flow +0.102
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.06
+     - none, the CI run's placement log
    * - eco-trial2
      - 7556fbe (frozen RTL)
      - ECO repair on full2's filled database, 4,064 extension-point nets rerouted
@@ -274,13 +284,33 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 904 after the first pass, no DRT-1010
      - 
      - full2.rst
-   * - place-review
-     - 7b0ec89
-     - detailed placement, timing-driven, setup repair (CI run)
-     - flow +0.102
-     - flow 0.00 end-point
-     - not run
-     - not measured
-     - not run
-     - 2.06
-     - none, the CI run's placement log
+   * - so-full2
+     - a266f37 configuration (frozen RTL)
+     - sign-off of full2's finished database, layout, decks and timing (stopped before routing and DRC ended)
+     - -0.883 (sign-off)
+     - -294.2
+     - -0.101 slow, -0.064 fast
+     - 
+     - not reached
+     - 
+     - full2.rst
+   * - full3
+     - f0105e8 RTL; flow of 0939915
+     - first detailed route, then finished by hand; whole sign-off
+     - -1.665 (sign-off)
+     - -129.2
+     - -0.046 slow, -0.098 fast
+     - 0
+     - 0 router violations; 14 antenna nets
+     - 2.33
+     - full3.rst
+   * - full3-repair
+     - eebd5d1
+     - repair of full3's first route in a session of its own
+     - -0.050 (flow extraction scaled to the sign-off's corners)
+     - 
+     - repaired, 88 buffers
+     - 
+     - 66 DRT-1010, stopped
+     - 
+     - full3.rst
