@@ -113,6 +113,15 @@ tool's lines, without the pending-row notes::
          fail hold/func/fast_1p32V_m40C: -0.097613 ns, ...g_entry[1].word[1]$_DFF_PN0_/Q to u_group_0.u_matcher.out_payload[1]$_DFF_PN0_/D; 40 endpoints
    PASS  mutants      2 of 2 items passed, 1795 s
 
+The kernel's out-of-memory killer stopped the run at 04:43 (its Python
+process held 13 GB, beside a repair trial, a CI run and the DRC decks of the
+stopped sign-off of run full2, whose processes had gone on). DRC, LVS, rtl,
+ir, routing and the timing audits (clocks, sdc, constrained, exceptions) had
+not ended, so the run wrote no ``report.json`` and no record
+(``runs/signoff.csv``). A second run at 6 cores took rtl, lvs, clocks, sdc,
+constrained and exceptions (section 6); DRC, ir and routing were not run
+again in this session.
+
 The worst setup path is one of the slew misses: the flip-flop ``head_present``
 drives 408 fF (2.08 ns), a ``buf_1`` on the path drives 319 fF and a
 ``nand2_1`` 384 fF (3.68 ns), routed loads that the repair at global route
@@ -151,9 +160,17 @@ the same layer at its other end, the router reading the two as one diagonal
 Metal3). That shape is on 2,599 nets of the first route, nearly every SRAM
 tie net among them, and the error stopped the route in its first tenth, so
 the 66 are those that it reached. Rerouting all such nets is what gave run
-full2's trial over a million violations. The repair in the route stage's own
-session, where the router goes on from the routes it holds, has not yet
-run.
+full2's trial over a million violations.
+
+A second trial (3 threads) ran the same repair and destroyed, besides the
+wires of the changed nets, those of the 2,349 nets that had that shape after
+the repair. Its detailed route stopped the same way, on 55 nets in the
+first fifth of its first pass, SRAM tie nets and ``ro_data[14]`` among them,
+some of whose wires it had destroyed and was routing afresh. So the error
+comes from the router's incremental mode at those off-grid SRAM and port pin
+accesses, not only from wires stored by an earlier session. The antenna
+rounds of run full2, which ran in the session of the first route, met none.
+The repair in the route stage's own session has not yet run.
 
 5 Own scripts on the final views
 ================================
@@ -166,3 +183,11 @@ clock report::
    scan_shift_sim: PASS       (chains 0 to 5 of 3,131 or 3,132 flip-flops, chains 6 and 7 of 57; 0 wrong, 0 unknown)
    xcheck_sim: PASS           (synthesized netlist)
    clock_report: PASS         (trees 0.019 ns apart slow, 0.008 fast; SRAM clock pins 0.70 to 0.93 ns early)
+
+6 Second sign-off run
+=====================
+
+``signoff run ... -j 6 --only rtl,lvs,clocks,sdc,constrained,exceptions
+--out build/signoff-rest``, started at 05:08:
+
+SIGNOFF_REST_LINES

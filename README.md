@@ -47,6 +47,20 @@ the fast one).
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | mutants, 47200b6 | met; survivors 8 and 27 (floor margin, dropped range against the floor) and the older 23 and 26 have no test that sees them |
 | Own scripts on the final views | pass | on full3's final database: floorplan check at the final stage (56.3%) and pin report pass; scan shift, unknown outputs after reset and the clock report in `runs/full3.rst` | full3 | see `runs/full3.rst` |
 
+### Sign-off of run full3
+
+`signoff run` on run full3's finished layout (first detailed route and
+filler, no repair after the route), at 10 cores, started at 04:03
+(`runs/full3.rst`, section 3):
+
+- Pass: design, size, structure, bench (16 of 16 items), equiv, coverage,
+  crossings, placement, grid, gatesim (24 of 24 items, synthesized and final
+  netlists), macros, parasitics, corners, power, mutants.
+- Open, on `signoff/pending`: slack (setup -1.665 ns, 440 endpoints; hold
+  -0.046 ns slow, -0.098 ns fast), electrical (98 slew and 82 load misses at
+  the slow corner), antenna (14 nets).
+- Not ended when this was written: SIGNOFF_REST.
+
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
 the self-checking testbench with its reference model, every run passing, with
