@@ -314,3 +314,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 66 DRT-1010, stopped
      - 
      - full3.rst
+   * - full3-repair2
+     - eebd5d1
+     - as full3-repair, with the 2,349 nets of the misread shape rerouted too
+     - 
+     - 
+     - 
+     - 
+     - 55 DRT-1010, stopped
+     - 
+     - full3.rst
