@@ -144,10 +144,10 @@ access when this record was written.
 
 ``make signoff`` had ended the route stage (its three antenna rounds took 96
 minutes and left 1 antenna net) and was writing the finish stage's final
-report when the session's work was landed, so the finish stage's GDS, the ECO
+report when the run was stopped, so the finish stage's GDS, the ECO
 stage, the whole ``signoff run`` and the project's scripts on the final views
-did not run, and its wall time is not recorded. ``signoff/pending`` therefore still
-carries full1's sign-off figures. The DRC deck, the clock report and the
+did not run, and its wall time is not recorded. ``signoff/pending`` then still
+carried full1's sign-off figures. The DRC deck, the clock report and the
 floorplan check at the final stage are still to be run on this layout.
 
 The netlist-against-RTL check (``rtl``) was run on this run's synthesized

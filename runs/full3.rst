@@ -120,7 +120,7 @@ ir, routing and the timing audits (clocks, sdc, constrained, exceptions) had
 not ended, so the run wrote no ``report.json`` and no record
 (``runs/signoff.csv``). A second run at 6 cores took rtl, lvs, clocks, sdc,
 constrained and exceptions (section 6); DRC, ir and routing were not run
-again in this session.
+again.
 
 The worst setup path is one of the slew misses: the flip-flop ``head_present``
 drives 408 fF (2.08 ns), a ``buf_1`` on the path drives 319 fF and a

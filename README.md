@@ -19,8 +19,9 @@ and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7) went
 to a finished layout in run full2. The RTL of the review fixes (commit
 7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
 it") went to a routed, streamed layout in run full3, whose repair after the
-detailed route did not run (`runs/full3.rst`), and through the whole
-`signoff run`. Timing is at the slow corner with the 5% derate, 0.25 ns setup
+detailed route did not run (`runs/full3.rst`), and through most of the
+sign-off (DRC, ir and routing were not judged, see "Sign-off of run full3").
+Timing is at the slow corner with the 5% derate, 0.25 ns setup
 uncertainty and 0.35 ns on the paths between the two clocks; sign-off figures
 use its own extraction (capacitance times 1.12 at the slow corner, 0.88 at
 the fast one).
@@ -31,10 +32,10 @@ the fast one).
 | Core clock, after the tree and at global route | as above | full3: -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics | full3, f0105e8 RTL | nearly met |
 | Core clock, routed | as above | full3, first detailed route with no repair after it: sign-off setup -1.665 ns, 440 endpoints, TNS -129.2 ns (worst: group 4 channel 3, `head_present` to `mark_set`); the flow's extraction scaled to the sign-off's corners read -1.576 ns on the same database. A repair of that database in a session of its own reached -0.050 ns on that extraction (106 resized cells, 88 hold and 56 slew and load buffers), but its detailed route then stopped on 66 DRT-1010 errors | full3 | open: the repair in the route stage's own session is still to run |
 | Hold at all corners | no violation | full3 sign-off: -0.046 ns slow (1 endpoint, SRAM data input), -0.028 ns typical (3), -0.098 ns fast (40, matcher entry to output payload) | full3 | open, same cause |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full3 final, extracted: `clk` and `axi_clk` register means 0.001 ns apart (slow) and 0.006 ns (fast); SRAM clock pins 0.69 to 0.93 ns ahead of the mean register clock (slow) | full3 | see the sign-off row for the clocks check |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full3 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.019 ns apart (slow) and 0.008 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow) | full3 | met in the clock report; sign-off's clocks check in "Sign-off of run full3" |
 | Routing | no overflow, no DRC | full3: global route overflow 0 (Metal2 56%, Metal3 55%), 358 diodes; first detailed route 0 violations; 14 nets over the antenna rule, as no antenna round ran | full3 | antenna open |
 | Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full3" below | full3 | open (`signoff/pending`) |
-| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); 71 of 62,246 compare points rest on random cycles. Without that entry 7,799 registers differed | so-rtl3, b1c8ad0 | met on the synthesized netlist; final netlist in the sign-off row |
+| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); 71 of 62,246 compare points rest on random cycles. Without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full3 | met: passes on full3's final netlist too (63 of 62,246 points on random cycles) |
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.3% (cell area 2,331,303 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full3 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report passes on full3's final database | pin report, full3 | met |
@@ -45,13 +46,16 @@ the fast one).
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full3 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | mutants, 47200b6 | met; survivors 8 and 27 (floor margin, dropped range against the floor) and the older 23 and 26 have no test that sees them |
-| Own scripts on the final views | pass | on full3's final database: floorplan check at the final stage (56.3%) and pin report pass; scan shift, unknown outputs after reset and the clock report in `runs/full3.rst` | full3 | see `runs/full3.rst` |
+| Own scripts on the final views | pass | on full3's final database: floorplan check at the final stage (56.3%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.019 ns apart at slow, 0.008 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full3 | met |
 
 ### Sign-off of run full3
 
-`signoff run` on run full3's finished layout (first detailed route and
-filler, no repair after the route), at 10 cores, started at 04:03
-(`runs/full3.rst`, section 3):
+`signoff run --record` on run full3's finished layout (first detailed route
+and filler, no repair after the route), at 10 cores, started at 04:03. The
+kernel's out-of-memory killer stopped it at 04:43, with other jobs on the
+machine, so it wrote no `report.json` and no `runs/signoff.csv`
+(`runs/full3.rst`, section 3). Its lines up to then, and those of a second
+run that took rtl, lvs and the timing audits:
 
 - Pass: design, size, structure, bench (16 of 16 items), equiv, coverage,
   crossings, placement, grid, gatesim (24 of 24 items, synthesized and final
@@ -68,15 +72,17 @@ coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; and the CI checks.
 
-Open: a whole `make signoff` to the end, with its wall time (run full3's
-stopped after 3 hours 23 minutes, at the repair after its first detailed
-route); that repair itself, which must run in the route stage's own session
-(a first route read back from its file stops the router with DRT-1010, and
-rerouting every net of the misread shape gave a million violations in run
-full2's trial); routed setup (-1.665 ns at sign-off) and hold (-0.098 ns) of
-run full3, which that repair is to mend; the slew and load misses; the
-antenna misses that the route stage's rounds are to mend; review case DR-19.
-Each stands in `signoff/pending` or in `runs/`.
+Open: a whole `make signoff` to the end, with its wall time and a record of
+the sign-off figures (`runs/signoff.csv`); run full3's stopped after 3 hours
+23 minutes, at the repair after its first detailed route. That repair must
+run in the route stage's own session: a detailed route started in a session
+of its own on a routed database stops with DRT-1010 at off-grid SRAM and port
+pin accesses, even with those nets' wires destroyed first (two trials on
+full3's first route). Run full3's routed setup (-1.665 ns at sign-off), hold
+(-0.098 ns), slew and load misses, which that repair is to mend; its antenna
+misses, which the rounds after the repair are to mend; DRC, ir and routing
+on a current layout; review case DR-19. Each stands in `signoff/pending` or
+in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
