@@ -190,4 +190,11 @@ clock report::
 ``signoff run ... -j 6 --only rtl,lvs,clocks,sdc,constrained,exceptions
 --out build/signoff-rest``, started at 05:08:
 
-SIGNOFF_REST_LINES
+- rtl: PASS, 7 of 7 items, on the final netlist (63 of 62,246 compare
+  points decided on random cycles).
+- lvs: PASS, 10 of 10 items.
+- clocks, sdc, constrained, exceptions: no verdict. The capture-mode audit
+  at the slow corner was still running when the machine was shut down, and
+  its work area went with the machine, so none of these four items has a
+  result on run full3. Run full2's finished database passed clocks, sdc and
+  constrained (``full2.rst``, section 7).

@@ -63,7 +63,15 @@ run that took rtl, lvs and the timing audits:
 - Open, on `signoff/pending`: slack (setup -1.665 ns, 440 endpoints; hold
   -0.046 ns slow, -0.098 ns fast), electrical (98 slew and 82 load misses at
   the slow corner), antenna (14 nets).
-- Not ended when this was written: SIGNOFF_REST.
+- Second run (`--only rtl,lvs,clocks,sdc,constrained,exceptions`, 6 cores,
+  from 05:08): pass rtl (7 of 7 items, on the final netlist) and lvs (10 of
+  10 items). Its clocks, sdc, constrained and exceptions items had not
+  ended (the capture-mode audit at the slow corner was running) when the
+  machine was shut down, so they give no verdict on run full3.
+- Not judged on run full3: drc, ir, routing (stopped with the first run and
+  not run again). Run full2's finished database passed lvs, ir, clocks, sdc
+  and constrained (`runs/full2.rst`, section 7); no whole DRC deck has ended
+  on a current layout yet.
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
