@@ -10,6 +10,8 @@ STEP_VERDICTS = $(CHECKS_DIR)/steps.txt
 
 .PHONY: signoff
 
+# The sign-off writes its figures to runs/signoff.csv (--record), which the
+# record check of later runs compares against; commit it after a full run.
 # Each step runs whatever came before, and its verdict is kept, so that one
 # failure hides none of the others; the target fails at the end.
 define signoff_step
@@ -24,7 +26,7 @@ signoff:
 	$(call signoff_step,flow to GDS and ECO,$(MAKE) eco)
 
 	$(call signoff_step,signoff,signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
-	  -j $(FLOW_CORES) --out $(SIGNOFF_DIR))
+	  -j $(FLOW_CORES) --record --out $(SIGNOFF_DIR))
 
 	$(call signoff_step,floorplan and utilization,python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --stage final)
 
