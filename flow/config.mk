@@ -132,6 +132,13 @@ export CTS_SETUP_REPAIR_ARGS = -max_iterations 3000 -repair_tns 100
 # full1 skipped it and signed off 104 slew and 101 load misses) and then
 # takes at most ROUTE_SETUP_REPAIR_ITERATIONS setup moves, a bound that
 # flow/route_global.tcl adds to the stock repair.
+# Layer resistance and capacitance of the estimates: the platform's, with
+# the global route's layer capacitances fitted to the routed extraction
+# (flow/layer_rc.tcl gives the fit). Stages before global route read only
+# its set_wire_rc values, which are the platform's, so the file is an input
+# of the route stage alone.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_SCRIPTS)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/route_global_report.tcl
 export SKIP_INCREMENTAL_REPAIR       = 0

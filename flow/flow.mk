@@ -60,7 +60,7 @@ CTS_INPUTS       = $(FLOW_WORK)/stamps/place.sha $(CONFIG_CTS) flow/cts_prepare.
                    flow/cts_finish.tcl flow/route_report.tcl
 ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global.tcl \
                    flow/route_global_report.tcl flow/route_report.tcl \
-                   flow/route_detail_finish.tcl flow/eco_repair.tcl
+                   flow/route_detail_finish.tcl flow/eco_repair.tcl flow/layer_rc.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl flow/final_prepare.tcl
 ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl \
