@@ -1,104 +1,94 @@
 #!/usr/bin/env python3
 # ============================================================================
-# layer_cap_fit.py  Capacitance per routing layer, fitted to an extraction
+# layer_cap_fit.py  Layer capacitances of the global-route estimate, fitted
+#                   to the routed extraction
 # ============================================================================
-"""Fit one capacitance per unit length for each routing layer to the wire
-capacitance that an extraction gives each net.
+"""Fit one capacitance per unit length for each routing layer, so that the
+global route's estimate of each net's wire capacitance matches what the
+extraction of the routed layout gives it.
 
-Inputs: a DEF of a routed database (write_def) and the output of
-flow/net_caps.tcl in its spef mode on the same database. Each net's routed
-length on Metal2 to Metal5 is summed from the DEF's ROUTED and NEW segments
-(vias and RECT patches left out), and the least-squares fit of
+Inputs, all from flow/net_caps.tcl on the same netlist:
+  --routed   the spef mode, on the routed database with the extraction's SPEF
+  --unit     LAYER=FILE for Metal2 to Metal5: the grt mode on the global-route
+             database with flow/layer_rc_unit.tcl as LAYER_PARASITICS_FILE and
+             NET_CAPS_UNIT_LAYER=LAYER, so that each net's wire capacitance in
+             fF is its global-route length on that layer in um
 
-    C_wire(net) = sum over layers of c_layer * length_layer(net)
-
-gives c_layer in fF/um. The fit fails on a net of the capacitance file that
-the DEF lacks, on a DEF without routed segments, or on a fit whose
-coefficient of determination is under --min-r2.
-
-    python3 scripts/layer_cap_fit.py --def route.def --caps route_caps.txt
+The least-squares fit of C_routed(net) = sum of c_layer * length_layer(net)
+gives c_layer in fF/um. The script prints it, and the ratio of routed to
+estimated capacitance by size of net with the fitted and with --stock
+values. It fails on a line it cannot parse, on a net that one input has and
+another lacks, on a layer with no length, or on a coefficient of
+determination under --min-r2.
 """
 import argparse
-import re
 import sys
 
 import numpy as np
 
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-UNITS = re.compile(r"^UNITS DISTANCE MICRONS (\d+)")
+BINS = [(0, 5), (5, 20), (20, 50), (50, 100), (100, 200), (200, float("inf"))]
 
 
-def lengths(path):
-    """Routed length (um) by layer for each net of a DEF"""
-    result = {}
-    scale = None
-    net = None
-    in_nets = False
+def read_caps(path):
+    """Wire capacitance in fF of each net of a net_caps.tcl output"""
+    caps = {}
     with open(path) as handle:
         for line in handle:
-            text = line.strip()
-            found = UNITS.match(text)
-            if found:
-                scale = float(found.group(1))
-            if text.startswith("NETS "):
-                in_nets = True
-                continue
-            if text.startswith("END NETS"):
-                break
-            if not in_nets:
-                continue
-            if text.startswith("- "):
-                net = text.split()[1].replace("\\", "")
-                result[net] = [0.0] * len(LAYERS)
-            segment = re.search(r"(?:ROUTED|NEW)\s+(Metal\d)\s+(.*)", text)
-            if not segment or net is None or "RECT" in segment.group(2):
-                continue
-            points = POINT.findall(segment.group(2))
-            if len(points) != 2 or segment.group(1) not in LAYERS:
-                continue
-            (x0, y0), (x1, y1) = points
-            x1 = x0 if x1 == "*" else x1
-            y1 = y0 if y1 == "*" else y1
-            result[net][LAYERS.index(segment.group(1))] += (
-                abs(int(x1) - int(x0)) + abs(int(y1) - int(y0)))
-    if scale is None:
-        sys.exit("layer_cap_fit: FAIL, no UNITS DISTANCE line in the DEF")
-    for net in result:
-        result[net] = [value / scale for value in result[net]]
-    return result
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"layer_cap_fit: FAIL, unparsed line in {path}: {line.rstrip()}")
+            caps[fields[0]] = float(fields[1]) * 1e15
+    if not caps:
+        sys.exit(f"layer_cap_fit: FAIL, no net in {path}")
+    return caps
+
+
+def ratios(routed, estimated):
+    """Routed over estimated capacitance by size of net (routed fF)"""
+    text = []
+    for low, high in BINS:
+        chosen = (routed >= low) & (routed < high)
+        text.append(f"{routed[chosen].sum() / estimated[chosen].sum():.2f}"
+                    if chosen.any() else "-")
+    return " ".join(text) + f", all {routed.sum() / estimated.sum():.3f}"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--caps", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--unit", action="append", required=True, metavar="LAYER=FILE")
+    parser.add_argument("--stock", default="0.169121,0.182832,0.166454,0.0857431",
+                        help="the platform's Metal2 to Metal5 values, fF/um")
     parser.add_argument("--min-r2", type=float, default=0.9)
     args = parser.parse_args()
 
-    routed = lengths(args.def_file)
-    caps = {}
-    with open(args.caps) as handle:
-        for line in handle:
-            fields = line.split()
-            if len(fields) != 3:
-                sys.exit(f"layer_cap_fit: FAIL, unparsed line: {line.rstrip()}")
-            caps[fields[0].replace("\\", "")] = float(fields[1]) * 1e15
-    missing = [net for net in caps if net not in routed]
-    if missing:
-        sys.exit(f"layer_cap_fit: FAIL, {len(missing)} nets not in the DEF, first {missing[0]}")
-    names = sorted(caps)
-    matrix = np.array([routed[net] for net in names])
-    if not matrix.any():
-        sys.exit("layer_cap_fit: FAIL, the DEF has no routed segments")
-    target = np.array([caps[net] for net in names])
+    routed = read_caps(args.routed)
+    units = dict(item.split("=", 1) for item in args.unit)
+    if sorted(units) != sorted(LAYERS):
+        sys.exit(f"layer_cap_fit: FAIL, --unit must name {', '.join(LAYERS)}")
+    lengths = {layer: read_caps(units[layer]) for layer in LAYERS}
+    names = sorted(routed)
+    for layer in LAYERS:
+        if set(lengths[layer]) != set(names):
+            sys.exit(f"layer_cap_fit: FAIL, the nets of {units[layer]} differ from those of {args.routed}")
+    matrix = np.array([[lengths[layer][net] for layer in LAYERS] for net in names])
+    target = np.array([routed[net] for net in names])
+    totals = matrix.sum(axis=0)
+    if (totals <= 0).any():
+        sys.exit("layer_cap_fit: FAIL, a layer has no global-route length")
     coef, *_ = np.linalg.lstsq(matrix, target, rcond=None)
     fitted = matrix @ coef
     r2 = 1 - ((target - fitted) ** 2).sum() / ((target - target.mean()) ** 2).sum()
-    total = matrix.sum(axis=0)
+    stock = np.array([float(value) for value in args.stock.split(",")])
+
     print(f"layer_cap_fit: {len(names)} nets, coefficient of determination {r2:.4f}")
-    for layer, value, length in zip(LAYERS, coef, total):
-        print(f"  {layer}: {value:.4f} fF/um over {length:,.0f} um")
+    for layer, value, length, old in zip(LAYERS, coef, totals, stock):
+        print(f"  {layer}: {value:.4f} fF/um (platform {old:.4f}) over {length:,.0f} um of global route")
+    print("routed over estimated, nets of routed " +
+          " ".join(f"{low}-{high}" for low, high in BINS[:-1]) + f" {BINS[-1][0]}+ fF:")
+    print(f"  platform values: {ratios(target, matrix @ stock)}")
+    print(f"  fitted values:   {ratios(target, fitted)}")
     if r2 < args.min_r2:
         sys.exit(f"layer_cap_fit: FAIL, coefficient of determination {r2:.4f} under {args.min_r2}")
     print("layer_cap_fit: PASS")
