@@ -8,8 +8,9 @@
 #   NET_CAPS_SPEF  the SPEF, for the spef mode
 #   NET_CAPS_OUT   output: one line a net, name, wire and pin capacitance (F)
 # For the grt mode with one layer's unit capacitance, pass
-# LAYER_PARASITICS_FILE=flow/layer_rc_unit.tcl and NET_CAPS_UNIT_LAYER on the
-# make command line (config.mk sets the first). scripts/layer_cap_fit.py fits
+# LAYER_PARASITICS_FILE=flow/layer_rc_unit.tcl on the make command line
+# (config.mk sets it, so the environment cannot) and NET_CAPS_UNIT_LAYER in
+# the environment. scripts/layer_cap_fit.py fits
 # the layer capacitances of flow/layer_rc.tcl from these outputs.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(NET_CAPS_ODB) $::env(NET_CAPS_SDC)
