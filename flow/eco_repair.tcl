@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl  Extraction and timing repair of a routed database
+# eco_repair.tcl  Timing repair on extracted parasitics of a routed database
 # ============================================================================
 
 # Sourced by route_detail_finish.tcl, in the session that made the first

@@ -1,6 +1,6 @@
 # ============================================================================
 # route_detail_finish.tcl  Database after the first detailed route, timing
-# repair on the global route's estimate, then bounded antenna rounds
+# repair on extracted parasitics, then bounded antenna rounds
 # ============================================================================
 
 # The stock route step writes nothing between its first detailed route and the
@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
-# Timing repair, in this session, with the wires of
+# Timing repair on extracted parasitics, in this session, with the wires of
 # the nets at changed instances destroyed before the detailed route. A detailed route
 # that started from a stored first route met wires that it could not read
 # (DRT-1010, non-orthogonal wires on SRAM tie nets and two ports, in run
@@ -25,18 +25,6 @@ source [file join [file dirname [info script]] eco_repair.tcl]
 set_propagated_clock [all_clocks]
 extract_routed route_first
 stage_report route_first
-
-# The repair works on the global route's estimate (flow/layer_rc.tcl), not
-# on the extraction just read, whose view of the nets that the repair makes
-# was far lighter than their routes. In run full4, repairing on the
-# extraction, it reached
-# -0.072 ns in its own view, but its 153 new nets came out with 12.6 pF
-# routed, up to 787 fF on one net (load limit 600 fF), and setup read
-# -1.460 ns, TNS -1183.6 ns, after their detailed route, against -1.665 and
-# -129.3 ns before the repair (runs/full4.rst, section 4). The estimate
-# treats old and new nets alike; the fitted layer values put those 153 nets
-# at 8.9 pF.
-estimate_parasitics -global_routing
 
 # Antenna diodes for the first route's misses and the timing repair are
 # routed by one detailed route; the antenna rounds follow if any miss is left
