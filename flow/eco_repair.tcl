@@ -12,6 +12,15 @@
 # the nominal extraction read setup at -0.378 ns; so scaled it reads
 # -0.883 ns (TNS -298.9 ns), hold -0.101 ns slow and -0.063 ns fast, where
 # the sign-off read -0.883 ns (TNS -294.2 ns), -0.101 ns and -0.064 ns.
+#
+# adjust_rc takes a factor against the extraction, not against the values
+# as they stand, and a new extraction does not clear the last factor: run
+# full4's route stage, with the factors chained (1.12, then 0.88/1.12), wrote
+# its fast corner at 0.786 times the extraction, and its second extraction
+# in the same session at 1.4255 times (1.12/0.786), so that its report after
+# the repair read setup -1.460 ns, TNS -1183.6 ns, where a session of its own
+# read -0.446 ns, TNS -3.1 ns (runs/full4.rst, section 4). The factors are
+# therefore given absolute, and set back to 1 after each extraction.
 set ::cap_scale_slow 1.12
 set ::cap_scale_fast 0.88
 
@@ -21,12 +30,11 @@ proc extract_routed {name} {
     set ::extraction_corner X
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set high $::cap_scale_slow
-  set low  [expr {$::cap_scale_fast / $high}]
-  adjust_rc -res_factor 1.0 -cc_factor $high -gndc_factor $high
-  write_spef $::env(RESULTS_DIR)/${name}_slow.spef
-  adjust_rc -res_factor 1.0 -cc_factor $low -gndc_factor $low
-  write_spef $::env(RESULTS_DIR)/${name}_fast.spef
+  foreach {corner factor} [list slow $::cap_scale_slow fast $::cap_scale_fast] {
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(RESULTS_DIR)/${name}_${corner}.spef
+  }
+  adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
   read_spef -corner slow $::env(RESULTS_DIR)/${name}_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/${name}_fast.spef
 }
