@@ -17,9 +17,13 @@ source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 load_design 5_3_eco_source.odb 5_route.sdc
 
+# The database goes on before the extraction, which drops the wires'
+# patches (metal added for minimum area): run full4 wrote it after, and
+# sign-off's routing check found 19,357 shapes under the minimum area
+# (runs/full4.rst, section 3).
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 set_propagated_clock [all_clocks]
 extract_routed eco_before
 stage_report eco_before
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

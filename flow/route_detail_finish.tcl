@@ -33,9 +33,15 @@ if {[check_antennas]} {
   repair_antennas
 }
 eco_repair
-if {[destroy_changed_wires $before] > 0} {
-  detailed_route {*}$::all_args
-}
+destroy_changed_wires $before
+
+# extract_parasitics drops the wires' patches (the router's metal added for
+# minimum area), so the detailed route runs even when the repair changed
+# nothing: its pass over the whole layout puts them back. Run full4's
+# stage extracted once more after its last detailed route, and sign-off's
+# routing check then found 15,718 Metal2, 2,592 Metal3 and 1,047 Metal4
+# shapes under the minimum area (runs/full4.rst, section 3).
+detailed_route {*}$::all_args
 
 set rounds 0
 while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
@@ -45,5 +51,5 @@ while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
 }
 puts "route_detail_finish: $rounds antenna round(s) after the repair's detailed route"
 
-extract_routed route_repaired
-stage_report route_repaired
+# No extraction after the last detailed route, which would drop the patches
+# again: the ECO stage extracts and reports in a session of its own.
