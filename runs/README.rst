@@ -324,3 +324,43 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 55 DRT-1010, stopped
      - 
      - full3.rst
+   * - full4
+     - cf05284 (f0105e8 RTL)
+     - make signoff from an empty work area; repair after the first detailed route in the route stage's session, two antenna rounds
+     - -0.446 (sign-off)
+     - -3.05
+     - met at every corner
+     - 0
+     - 0 router violations; 0 antenna nets; 19,357 minimum-area and 22 spacing misses in the sign-off's routing check
+     - 2.33
+     - full4.rst
+   * - grt-fit-routed
+     - d8b652e
+     - global route from full4's tree, layer capacitances fitted to routed lengths
+     - -1.758 at the start of its setup repair, 2,927 endpoints; stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - full4.rst
+   * - grt-fit
+     - fcf23a2
+     - global route from full4's tree, layer capacitances fitted to global-route lengths
+     - -0.180 (estimate)
+     - -0.8
+     - +0.050 slow, -0.008 fast
+     - 0
+     - not routed
+     - 
+     - full4.rst
+   * - repair-est
+     - 468c66e
+     - route stage's repair on full4's first route, on the fitted estimate, in a session of its own
+     - 0.000 (estimate)
+     - 0.0
+     - repaired, 59 buffers
+     - 
+     - not routed
+     - 
+     - full4.rst

@@ -9,7 +9,7 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Finished layout of run full3 (reviewed RTL, first detailed route and filler), cells coloured by unit, filler grey](runs/routed.png)
+![Finished layout of run full4 (reviewed RTL, repair after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
 
 ## Targets and results
 
@@ -18,60 +18,61 @@ specification against its measured figure, the run and commit that made it,
 and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7) went
 to a finished layout in run full2. The RTL of the review fixes (commit
 7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
-it") went to a routed, streamed layout in run full3, whose repair after the
-detailed route did not run (`runs/full3.rst`), and through most of the
-sign-off (DRC, ir and routing were not judged, see "Sign-off of run full3").
-Timing is at the slow corner with the 5% derate, 0.25 ns setup
-uncertainty and 0.35 ns on the paths between the two clocks; sign-off figures
-use its own extraction (capacitance times 1.12 at the slow corner, 0.88 at
-the fast one).
+it") went through `make signoff` from an empty work area in run full4
+(commit cf05284, `runs/full4.rst`), with timing repair after the first
+detailed route in the route stage's own session, and through the sign-off
+as far as "Sign-off of run full4" states. Timing is at the slow corner with
+the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on the paths between
+the two clocks; sign-off figures use its own extraction (capacitance times
+1.12 at the slow corner, 0.88 at the fast one).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
-| Core clock, after the tree and at global route | as above | full3: -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics | full3, f0105e8 RTL | nearly met |
-| Core clock, routed | as above | full3, first detailed route with no repair after it: sign-off setup -1.665 ns, 440 endpoints, TNS -129.2 ns (worst: group 4 channel 3, `head_present` to `mark_set`); the flow's extraction scaled to the sign-off's corners read -1.576 ns on the same database. A repair of that database in a session of its own reached -0.050 ns on that extraction (106 resized cells, 88 hold and 56 slew and load buffers), but its detailed route then stopped on 66 DRT-1010 errors | full3 | open: the repair in the route stage's own session is still to run |
-| Hold at all corners | no violation | full3 sign-off: -0.046 ns slow (1 endpoint, SRAM data input), -0.028 ns typical (3), -0.098 ns fast (40, matcher entry to output payload) | full3 | open, same cause |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full3 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.019 ns apart (slow) and 0.008 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow) | full3 | met in the clock report; sign-off's clocks check in "Sign-off of run full3" |
-| Routing | no overflow, no DRC | full3: global route overflow 0 (Metal2 56%, Metal3 55%), 358 diodes; first detailed route 0 violations; 14 nets over the antenna rule, as no antenna round ran | full3 | antenna open |
-| Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full3" below | full3 | open (`signoff/pending`) |
-| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); 71 of 62,246 compare points rest on random cycles. Without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full3 | met: passes on full3's final netlist too (63 of 62,246 points on random cycles) |
-| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.3% (cell area 2,331,303 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full3 | met |
+| Core clock, after the tree and at global route | as above | full4 (and full3, the same): -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics; with the layer capacitances fitted to the routed extraction (commit fcf23a2), the global route reads -0.180 ns (TNS -0.8) after a repair that now sees the long nets' loads | full4, cf05284; grt-fit, fcf23a2 | nearly met |
+| Core clock, routed | as above | full4 sign-off: setup -0.446 ns, 22 endpoints, TNS -3.05 ns, after the route stage's repair (first route: -1.665 ns, 440 endpoints); the worst path runs through a `buf_1` that the repair added (243 fF routed, 1.07 ns) | full4, cf05284 | open: the repair's view of the nets it makes fell short of their routes (`runs/full4.rst`, section 3) |
+| Hold at all corners | no violation | full4 sign-off: met at the slow, typical and fast corners in every mode | full4 | met |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full4 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.020 ns apart (slow) and 0.009 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow) | full4 | met in the clock report; the sign-off's clocks check in "Sign-off of run full4" |
+| Routing | no overflow, no DRC | full4: global route overflow 0, 358 diodes; first detailed route 0 violations; the route stage's repair rerouted 687 nets (0 violations) and two antenna rounds (64 diodes) left no net over the rule, which the sign-off's antenna check confirms; the sign-off's routing check found 19,357 shapes under the minimum area, whose patches the flow's extractions dropped, and 22 Metal2 spacing misses | full4 | open: routing (fixed in the flow by 3e20a2c, not yet rerun); met: overflow, antenna |
+| Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full4" below | full4 | open (`signoff/pending`) |
+| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full3; full4 | met: passes on full4's final netlist (7 of 7 items, 63 of 62,246 compare points on random cycles) |
+| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,334,202 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full4 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report passes on full3's final database | pin report, full3 | met |
 | Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3 | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, full3 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full3 | met |
+| Readout rate | at least 250 words per kcycle | 250 | bench, full4 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full4 | met |
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full3; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full3 | met |
+| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full4 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | mutants, 47200b6 | met; survivors 8 and 27 (floor margin, dropped range against the floor) and the older 23 and 26 have no test that sees them |
-| Own scripts on the final views | pass | on full3's final database: floorplan check at the final stage (56.3%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.019 ns apart at slow, 0.008 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full3 | met |
+| Own scripts on the final views | pass | on full4's final database: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.020 ns apart at slow, 0.009 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full4 | met |
 
-### Sign-off of run full3
+### Sign-off of run full4
 
-`signoff run --record` on run full3's finished layout (first detailed route
-and filler, no repair after the route), at 10 cores, started at 04:03. The
-kernel's out-of-memory killer stopped it at 04:43, with other jobs on the
-machine, so it wrote no `report.json` and no `runs/signoff.csv`
-(`runs/full3.rst`, section 3). Its lines up to then, and those of a second
-run that took rtl, lvs and the timing audits:
+`make signoff FLOW_CORES=8` from an empty work area at commit cf05284,
+started at 06:05:19, reached the ECO stage's GDS at 09:36:06 (3 hours 31
+minutes) and then ran the whole `signoff run` at 8 cores (`runs/full4.rst`,
+sections 1 to 3). Its lines:
 
 - Pass: design, size, structure, bench (16 of 16 items), equiv, coverage,
-  crossings, placement, grid, gatesim (24 of 24 items, synthesized and final
-  netlists), macros, parasitics, corners, power, mutants.
-- Open, on `signoff/pending`: slack (setup -1.665 ns, 440 endpoints; hold
-  -0.046 ns slow, -0.098 ns fast), electrical (98 slew and 82 load misses at
-  the slow corner), antenna (14 nets).
-- Second run (`--only rtl,lvs,clocks,sdc,constrained,exceptions`, 6 cores,
-  from 05:08): pass rtl (7 of 7 items, on the final netlist) and lvs (10 of
-  10 items). Its clocks, sdc, constrained and exceptions items had not
-  ended (the capture-mode audit at the slow corner was running) when the
-  machine was shut down, so they give no verdict on run full3.
-- Not judged on run full3: drc, ir, routing (stopped with the first run and
-  not run again). Run full2's finished database passed lvs, ir, clocks, sdc
-  and constrained (`runs/full2.rst`, section 7); no whole DRC deck has ended
-  on a current layout yet.
+  placement, grid, gatesim (24 of 24 items), macros, crossings, lvs (10 of
+  10), rtl (7 of 7, on the final netlist), parasitics, corners, power,
+  mutants.
+- Antenna: no net over the rule; the check failed only on the pending row
+  that this run made stale, since removed.
+- Open, on `signoff/pending`: slack (setup -0.446 ns in func and capture at
+  the slow corner, 22 endpoints, TNS -3.05 ns; hold met everywhere) and
+  electrical (82 slew and 61 load misses at the slow corner, worst 637 fF
+  on a `buf_1` that the route stage's repair added).
+- Fail: routing (15,718 Metal2, 2,592 Metal3 and 1,047 Metal4 shapes under
+  the minimum area, and 22 Metal2 spacing misses). The flow extracted after
+  the last detailed route and before writing the ECO stage's database, and
+  the extraction drops the router's minimum-area patches; commit 3e20a2c
+  orders both the other way, for the next run.
+- Pass also: ir (2 of 2 items).
+- Not ended when this was written: clocks, sdc, constrained, exceptions
+  (timing audits) and drc; the project-level items come at the end.
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
@@ -80,17 +81,22 @@ coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; and the CI checks.
 
-Open: a whole `make signoff` to the end, with its wall time and a record of
-the sign-off figures (`runs/signoff.csv`); run full3's stopped after 3 hours
-23 minutes, at the repair after its first detailed route. That repair must
-run in the route stage's own session: a detailed route started in a session
-of its own on a routed database stops with DRT-1010 at off-grid SRAM and port
-pin accesses, even with those nets' wires destroyed first (two trials on
-full3's first route). Run full3's routed setup (-1.665 ns at sign-off), hold
-(-0.098 ns), slew and load misses, which that repair is to mend; its antenna
-misses, which the rounds after the repair are to mend; DRC, ir and routing
-on a current layout; review case DR-19. Each stands in `signoff/pending` or
-in `runs/`.
+Open: setup at the slow corner (-0.446 ns, 22 endpoints) and the slew and
+load misses of run full4, most on buffers that the route stage's repair
+added: the repair works on the extraction of the first detailed route, and
+its view of the nets that it makes fell far short of their routes. A trial
+of the same repair on the global route's estimate, with layer capacitances
+fitted to the extraction, saw those loads (108 buffers where the run added
+57) but was not routed, since a detailed route started from a stored route
+stops with DRT-1010 (`runs/full3.rst`, section 4). The fitted layer values
+(commit fcf23a2) and the corrected extraction factors (commit 74fc933) are
+in the flow for the next run and have not yet gone through a detailed
+route. Also open: the wall time of a whole `make signoff` (run full4's sign-off
+had not ended when this was written, so `make signoff` has no end-to-end
+figure yet) and `runs/signoff.csv`, which `make signoff` now writes
+(`--record`, commit 57d937a) but which no whole run has written yet; review
+case DR-19. Each stands in
+`signoff/pending` or in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
