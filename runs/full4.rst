@@ -197,9 +197,11 @@ wire capacitance, read from the SPEF files with ``flow/net_caps.tcl``
 values as they stand, and keeps the last factor across a new extraction.
 The procedure of commit 6db2ac2 gave 1.12 and then 0.88/1.12, so its first
 fast corner stood at 0.786 of the extraction, and its second extraction at
-1.12/0.786 = 1.4255 at the slow corner. All figures of this flow's fast
-corner since 6db2ac2 (runs full3 and full4) are at 0.786; the slow corner's
-first extraction of each session is right. Commit 74fc933 gives the factors
+1.12/0.786 = 1.4255 at the slow corner. The flow's fast-corner figures
+from that procedure (the check on run full2's database in commit 6db2ac2,
+the repair trials on run full3's first route, and run full4's route and ECO
+stages) are thus at 0.786; the first slow extraction of each session is
+right. Commit 74fc933 gives the factors
 absolute and sets them back to 1 after each call. ``flow/extract_check.tcl``
 extracts twice in one session and fails unless the totals agree and fast
 over slow is 0.7857. On this run's first route (4 threads)::

@@ -82,8 +82,8 @@ flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; and the CI checks.
 
 Open: setup at the slow corner (-0.446 ns, 22 endpoints) and the slew and
-load misses of run full4, most on buffers that the route stage's repair
-added: the repair works on the extraction of the first detailed route, and
+load misses of run full4, the worst of them on buffers that the route
+stage's repair added: the repair works on the extraction of the first detailed route, and
 its view of the nets that it makes fell far short of their routes. A trial
 of the same repair on the global route's estimate, with layer capacitances
 fitted to the extraction, saw those loads (108 buffers where the run added
@@ -95,8 +95,7 @@ route. Also open: the wall time of a whole `make signoff` (run full4's sign-off
 had not ended when this was written, so `make signoff` has no end-to-end
 figure yet) and `runs/signoff.csv`, which `make signoff` now writes
 (`--record`, commit 57d937a) but which no whole run has written yet; review
-case DR-19. Each stands in
-`signoff/pending` or in `runs/`.
+case DR-19. Each stands in `signoff/pending` or in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
