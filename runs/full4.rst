@@ -145,10 +145,15 @@ out::
            fail rules/Min_Area/Metal4: 1047 in .../signoff/routing/violations.txt: _000443_ at 1836.000 142.800 um, _000486_ at 335.040 667.380 um, _000720_ at 119.520 635.880 um and 1044 more
            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
    PASS  ir           2 of 2 items passed, 3550 s
+   PASS  exceptions   3 of 3 items passed, 3846 s
+   PASS  constrained  26 of 26 items passed, 3847 s
+   PASS  clocks       24 of 24 items passed, 3847 s
+   PASS  sdc          30 of 30 items passed, 3849 s
 
-At 10:45, when this record was written, the timing audits (clocks, sdc,
-constrained, exceptions) and the DRC decks had not ended; the project-level
-items (levels, goals, faults, record) come at the end of the run.
+At 10:55, when this record was written, the DRC decks had not ended (three
+of the kit's extra rule decks were running, two of them for 65 minutes);
+the project-level items (levels, goals, faults, record) come at the end of
+the run. With no ``runs/signoff.csv`` yet, the record item cannot pass.
 
 The routing check's minimum-area misses come from the flow, not the router:
 the route stage extracted once more after its last detailed route (its

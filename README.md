@@ -32,7 +32,7 @@ the two clocks; sign-off figures use its own extraction (capacitance times
 | Core clock, after the tree and at global route | as above | full4 (and full3, the same): -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics; with the layer capacitances fitted to the routed extraction (commit fcf23a2), the global route reads -0.180 ns (TNS -0.8) after a repair that now sees the long nets' loads | full4, cf05284; grt-fit, fcf23a2 | nearly met |
 | Core clock, routed | as above | full4 sign-off: setup -0.446 ns, 22 endpoints, TNS -3.05 ns, after the route stage's repair (first route: -1.665 ns, 440 endpoints); the worst path runs through a `buf_1` that the repair added (243 fF routed, 1.07 ns) | full4, cf05284 | open: the repair's view of the nets it makes fell short of their routes (`runs/full4.rst`, section 3) |
 | Hold at all corners | no violation | full4 sign-off: met at the slow, typical and fast corners in every mode | full4 | met |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full4 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.020 ns apart (slow) and 0.009 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow) | full4 | met in the clock report; the sign-off's clocks check in "Sign-off of run full4" |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full4 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.020 ns apart (slow) and 0.009 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full4 | met |
 | Routing | no overflow, no DRC | full4: global route overflow 0, 358 diodes; first detailed route 0 violations; the route stage's repair rerouted 687 nets (0 violations) and two antenna rounds (64 diodes) left no net over the rule, which the sign-off's antenna check confirms; the sign-off's routing check found 19,357 shapes under the minimum area, whose patches the flow's extractions dropped, and 22 Metal2 spacing misses | full4 | open: routing (fixed in the flow by 3e20a2c, not yet rerun); met: overflow, antenna |
 | Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full4" below | full4 | open (`signoff/pending`) |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full3; full4 | met: passes on full4's final netlist (7 of 7 items, 63 of 62,246 compare points on random cycles) |
@@ -70,9 +70,11 @@ sections 1 to 3). Its lines:
   the last detailed route and before writing the ECO stage's database, and
   the extraction drops the router's minimum-area patches; commit 3e20a2c
   orders both the other way, for the next run.
-- Pass also: ir (2 of 2 items).
-- Not ended when this was written: clocks, sdc, constrained, exceptions
-  (timing audits) and drc; the project-level items come at the end.
+- Pass also: ir (2 of 2 items), exceptions (3 of 3), constrained (26 of
+  26), clocks (24 of 24) and sdc (30 of 30) in every mode and corner.
+- Not ended when this was written: drc (the kit's extra rule decks had run
+  for 65 minutes); the project-level items come at the end, and the record
+  item has no `runs/signoff.csv` to compare against yet.
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
