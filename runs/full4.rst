@@ -150,8 +150,9 @@ out::
    PASS  clocks       24 of 24 items passed, 3847 s
    PASS  sdc          30 of 30 items passed, 3849 s
 
-At 10:55, when this record was written, the DRC decks had not ended (three
-of the kit's extra rule decks were running, two of them for 65 minutes);
+At 11:34, when this record was written, the DRC had not ended: two of the
+kit's extra rule decks had run for 103 minutes on one core each, and the
+run was stopped with the session;
 the project-level items (levels, goals, faults, record) come at the end of
 the run. With no ``runs/signoff.csv`` yet, the record item cannot pass.
 

@@ -72,9 +72,12 @@ sections 1 to 3). Its lines:
   orders both the other way, for the next run.
 - Pass also: ir (2 of 2 items), exceptions (3 of 3), constrained (26 of
   26), clocks (24 of 24) and sdc (30 of 30) in every mode and corner.
-- Not ended when this was written: drc (the kit's extra rule decks had run
-  for 65 minutes); the project-level items come at the end, and the record
-  item has no `runs/signoff.csv` to compare against yet.
+- Not ended: drc. Two of the kit's extra rule decks had run for 103
+  minutes when the run was stopped with the session at 11:34, so drc, the
+  project-level items and the end of `make signoff` (its own scripts and
+  its verdict) give no result on run full4; the record item has no
+  `runs/signoff.csv` to compare against yet. The own scripts ran on their
+  own on the same views and pass (table above).
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
