@@ -152,7 +152,7 @@ out::
 
 At 11:34, when this record was written, the DRC had not ended: two of the
 kit's extra rule decks had run for 103 minutes on one core each, and the
-run was stopped with the session;
+run was then stopped;
 the project-level items (levels, goals, faults, record) come at the end of
 the run. With no ``runs/signoff.csv`` yet, the record item cannot pass.
 

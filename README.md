@@ -73,7 +73,7 @@ sections 1 to 3). Its lines:
 - Pass also: ir (2 of 2 items), exceptions (3 of 3), constrained (26 of
   26), clocks (24 of 24) and sdc (30 of 30) in every mode and corner.
 - Not ended: drc. Two of the kit's extra rule decks had run for 103
-  minutes when the run was stopped with the session at 11:34, so drc, the
+  minutes when the run was stopped at 11:34, so drc, the
   project-level items and the end of `make signoff` (its own scripts and
   its verdict) give no result on run full4; the record item has no
   `runs/signoff.csv` to compare against yet. The own scripts ran on their
