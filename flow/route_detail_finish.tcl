@@ -22,7 +22,21 @@ source [file join [file dirname [info script]] eco_repair.tcl]
 # million violations in the first pass. Here the router goes on from the
 # routes that it holds, as the antenna rounds of run full2 did (660
 # violations in their first pass, all mended).
+#
+# The resizer estimates each net that the repair makes or changes from its
+# global route, with the layer capacitances fitted to the extraction
+# (flow/layer_rc.tcl); the extraction read in afterwards stands for every
+# other net. With no source of estimates in this session, the resizer fell
+# back on wire load models (EST-0027) and saw the nets that it made at
+# their pin loads only: run full4's repair inserted 57 buffers in 126 nets,
+# and its buffers drove up to 637 fF routed against the 300 fF limit. On
+# run full4's first route, the order below keeps the extraction of the
+# existing nets unchanged, and its repair_design inserted 125 buffers in
+# 125 nets and saw the first 31 new nets at 17 to 265 fF of wire, 0.90 to
+# 1.21 times a fresh estimate of the whole layout (runs/full4.rst,
+# section 8).
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 extract_routed route_first
 stage_report route_first
 

@@ -334,3 +334,34 @@ long nets run mostly on Metal5. The script fails on a capacitance file
 whose nets differ from the others' (seen with a file of 50 nets) and on an
 unparsed line. ``flow/layer_rc.tcl`` holds the fitted values for the route
 stage from commit fcf23a2; run full4 ran with the platform's.
+
+8 Parasitics of the route stage's repair
+========================================
+
+In the route stage's session, the resizer had no source of estimates: its
+log shows ``[WARNING EST-0027] no estimated parasitics. Using wire load
+models.`` before each repair pass, so every net that the repair made was
+timed at its pin loads only, while the extraction stood for the rest. Its
+repair_design inserted 57 buffers in 126 nets, and the worst loads of
+section 3 sit on such buffers.
+
+A trial on this run's ``5_2_route_first.odb`` (4 threads, through the
+flow's ``run`` target) ran ``estimate_parasitics -global_routing`` with
+the fitted layer values of section 7, then the extraction and its SPEF
+read-in as the stage runs them, then one repair pass:
+
+* six probe nets read the same wire capacitance after the SPEF read-in as
+  the extraction gave them (for example 29.2, 22.0 and 12.0 fF, where the
+  estimate alone gave 26.9, 19.7 and 14.4 fF), and setup read -1.665 ns
+  again at the slow corner, as with the extraction alone; so the SPEF
+  read-in replaces the estimate of every net that it holds;
+* no EST-0027 warning; repair_design found 40 slew, 24 fanout and 66 load
+  misses and inserted 125 buffers in 125 nets;
+* the first 31 of the nets that it made read 17.1 to 265.4 fF of wire in
+  its view, 0.90 to 1.21 times what a fresh estimate of the whole layout
+  gave them afterwards.
+
+The route stage now runs ``estimate_parasitics -global_routing`` before
+its extraction (``flow/route_detail_finish.tcl``), so that each net that the
+repair makes or changes is estimated from its incremental global route and
+every other net keeps its extraction.
