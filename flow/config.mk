@@ -163,6 +163,15 @@ export ECO_ANTENNA_ROUNDS           = 3
 # its hold margin under a name of its own
 export ECO_HOLD_MARGIN              = $(HOLD_SLACK_MARGIN)
 
+# The nets that the repair makes are timed on their global route, which
+# read 0.90 to 1.21 times a fresh estimate on run full4's first route, so
+# the repair keeps these margins on slew, load and setup. The repair of run
+# full4's first route ended at 0.000 ns in its own view (runs/full4.rst,
+# section 8).
+export ECO_SLEW_MARGIN              = 10
+export ECO_CAP_MARGIN               = 10
+export ECO_SETUP_MARGIN             = 0.05
+
 # ============================================================================
 # Finishing
 # ============================================================================

@@ -83,9 +83,10 @@ proc repair_pass {command args} {
 # Slew and load first, then hold, a bounded setup pass, and hold again
 proc eco_repair {} {
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
-  repair_pass repair_design
+  repair_pass repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_pass repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$timing_args
-  repair_pass repair_timing -setup -setup_margin 0 -max_iterations $::env(ECO_SETUP_ITERATIONS) \
+  repair_pass repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -max_iterations $::env(ECO_SETUP_ITERATIONS) \
     {*}$timing_args
   repair_pass repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$timing_args
   check_placement -verbose
