@@ -72,6 +72,18 @@ output_pct = [0.0, 20.0]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # ============================================================================
+# Rule decks
+# ============================================================================
+
+# The kit's extra rules run flat on one thread each. On run full4's GDS the
+# n-well and latch-up decks had not ended after 103 minutes, which puts a
+# full sign-off past its time budget, and a release of over 10,000 cells
+# leaves them out as well. They run on their own with --only drc and this
+# key removed (runs/full4.rst, section 3).
+[decks]
+extra_rules = false
+
+# ============================================================================
 # Scan
 # ============================================================================
 
