@@ -1850,6 +1850,7 @@ module cursa_evb_tb;
     wait_crossing(b + 10 + 9 * 40 + 80);
     if (model.count_lost != 0)
       fail($sformatf("%0d triggers lost in the run of overlapping windows", model.count_lost));
+    overlap_start();
   endtask
 
   // Error injection, lost triggers, empty windows, counter reads
@@ -2653,6 +2654,47 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Two windows three crossings apart, the second tracked while the first
+  // is read. In each group one channel, in turn, takes four hits in every
+  // crossing from the first start to two crossings past the second start,
+  // and every other channel one hit at the first start. The hits in the
+  // crossing of the second start wait in the prefetch queue while the other
+  // groups are merged, and the second window must still take its mark at the
+  // first of them, since their time equals its start.
+  task automatic overlap_start();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 12, 16, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int k = 0; k < 4; k++) begin
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+      for (int c = 0; c < 32; c++) begin
+        if (c % 4 == k) begin
+          for (longint x = s; x <= s + 5; x++)
+            for (int i = 0; i < 4; i++)
+              add_hit(c, x, 8 * i + c / 4, 40 + 4 * int'(x - s) + i);
+        end
+        else begin
+          add_hit(c, s, c, 1 + c);
+        end
+      end
+      add_trigger(s + 40, k % 3);
+      add_trigger(s + 43, (k + 1) % 3);
+      wait_crossing(s + 45);
+      index = last_trigger();
+      wait_event(index);
+      if (model.triggers[index].hits != 96)
+        fail($sformatf("event %0d has %0d hits, expected the 96 from its start on", model.triggers[index].number,
+                       model.triggers[index].hits));
+    end
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2730,6 +2772,7 @@ module cursa_evb_tb;
       "ecc_double_head":   test_ecc_double_head();
       "rewind_refill":     test_rewind_refill();
       "orbit_backlog":     test_orbit_backlog();
+      "overlap_start":     overlap_start();
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
       "first_hit_refill":  test_first_hit_refill();
