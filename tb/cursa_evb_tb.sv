@@ -2652,6 +2652,7 @@ module cursa_evb_tb;
       fail($sformatf("event %0d has %0d of its 32 hits", model.triggers[index].number, count));
     ro_mode = RO_ALWAYS;
     wait_idle();
+    orbit_bound();
   endtask
 
   // Two windows three crossings apart, the second tracked while the first
@@ -2691,6 +2692,70 @@ module cursa_evb_tb;
       if (model.triggers[index].hits != 96)
         fail($sformatf("event %0d has %0d hits, expected the 96 from its start on", model.triggers[index].number,
                        model.triggers[index].hits));
+    end
+    wait_idle();
+  endtask
+
+  // Hits close to the bound of the interface description, section 6, on a
+  // short orbit, for each group in turn. Window S is merged late and long,
+  // and the group holds its last hits, so it stays on S with the floor of S
+  // in force. Channel 1 of the group fills its buffer after S and drops two
+  // hits 54 crossings after S, and channel 2 takes a hit 54 and 55
+  // crossings after S. Both lie within L - (width + latency + 8) = 56
+  // crossings of S, so the hits must reach the next window and only that
+  // window may carry the overflow flag. The floor of S lies at BX 3 and the
+  // late times at BX 1 and 2, in the floor's own block of four crossings.
+  task automatic orbit_bound();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    if (cycle > 100) begin
+      wait_idle();
+      core_reset(6);
+      wait_cycles(8);
+    end
+    write_configuration(1, 4, 40);
+    write_register(ADDR_ORBIT, 108);
+    wait_cycles(30);
+    align(first);
+    ro_mode = RO_ALWAYS;
+
+    for (int g = 0; g < 8; g++) begin
+      int base;
+      base = 4 * g;
+      wait_idle();
+      s = now_crossing() + 10;
+      while (model.bx_of(s) != 55)
+        s++;
+
+      // Window S at BX 55, its last hits on channel 3 of the group
+      for (longint x = s; x <= s + 2; x++)
+        add_crossing_hits(x, 20, ~(32'hF << base));
+      for (int i = 0; i < 6; i++)
+        add_hit(base + 3, s + 2, 24 + i, 30 + i);
+      for (int i = 0; i < 12; i++)
+        add_hit(base + 3, s + 3, 2 * i, 40 + i);
+      add_trigger(s + 1, g % 3);
+
+      // Channel 1 keeps 127 hits and drops the two at S + 54
+      model.expect_drops(base + 1, CAPACITY);
+      for (int i = 0; i < CAPACITY; i++)
+        add_hit(base + 1, s + 8 + i / 3, 10 * (i % 3), 60 + i % 100);
+      add_hit(base + 1, s + 54, 5, 200);
+      add_hit(base + 1, s + 54, 15, 201);
+      add_hit(base + 2, s + 54, 7, 202);
+      add_hit(base + 2, s + 55, 3, 203);
+      add_trigger(s + 53, (g + 1) % 3);
+      wait_crossing(s + 57);
+      model.stop_drops();
+      index = last_trigger();
+      wait_event(index);
+      if (model.triggers[index].hits != 2 || !model.triggers[index].flags[0])
+        fail($sformatf("event %0d has %0d hits and flags %06b, expected the 2 hits of channel %0d and the overflow flag",
+                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags,
+                       base + 2));
+      wait_crossing(s + 120);
     end
     wait_idle();
   endtask
@@ -2772,6 +2837,7 @@ module cursa_evb_tb;
       "ecc_double_head":   test_ecc_double_head();
       "rewind_refill":     test_rewind_refill();
       "orbit_backlog":     test_orbit_backlog();
+      "orbit_bound":       orbit_bound();
       "overlap_start":     overlap_start();
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
