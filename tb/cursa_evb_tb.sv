@@ -1384,6 +1384,56 @@ module cursa_evb_tb;
     index = last_trigger();
     wait_event(index);
     wait_cycles(12);
+    orbit_change();
+  endtask
+
+  // Orbit length lowered from 300 to 250 with hits held, then fc_bcr. Every
+  // channel holds a hit at BX 221 and behind it three hits at BX 250 to 252
+  // of the old orbit, written after the load. Those three lie outside the
+  // new orbit, so they belong to no window, not even one that wraps past
+  // the end of the orbit. The trigger comes at BX 12 in the first cycle of
+  // its crossing, so the idle threshold passes BX 221 together with the
+  // arrival of the window that starts at 222, and the later hits are still
+  // queued behind the first one when the window is tested.
+  task automatic orbit_change();
+    longint first;
+    longint second;
+    longint at;
+    int     index;
+    cycle_limit = cycle + 30000;
+    wait_idle();
+    core_reset(6);
+    wait_cycles(8);
+    write_configuration(40, 40, 16);
+    write_register(ADDR_ORBIT, 300);
+    wait_cycles(30);
+    align(first);
+    ro_mode = RO_ALWAYS;
+
+    // Held hits of the old orbit
+    for (int c = 0; c < 32; c++) begin
+      add_hit(c, first + 221, c, 10 + c);
+      for (int i = 0; i < 3; i++)
+        add_hit(c, first + 250 + i, c, 20 + i);
+    end
+    wait_crossing(first + 238);
+    write_register(ADDR_ORBIT, 250);
+
+    // New orbit, with hits of its own in the wrapped window
+    at = model.edge_of(first + 257, 0);
+    add_bcr(at);
+    wait_until(at + 1);
+    second = model.crossing_of(at);
+    add_hit(9, second + 3, 4, 90);
+    add_hit(20, second + 8, 6, 91);
+    add_trigger(second + 12, 0);
+    wait_crossing(second + 14);
+    index = last_trigger();
+    wait_event(index);
+    if (model.triggers[index].hits != 2)
+      fail($sformatf("event %0d after the orbit change has %0d hits, expected 2", model.triggers[index].number,
+                     model.triggers[index].hits));
+    wait_idle();
   endtask
 
   // AXI reset alone in mid-traffic
@@ -2839,6 +2889,7 @@ module cursa_evb_tb;
       "orbit_backlog":     test_orbit_backlog();
       "orbit_bound":       orbit_bound();
       "overlap_start":     overlap_start();
+      "orbit_change":      orbit_change();
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
       "first_hit_refill":  test_first_hit_refill();
