@@ -1185,6 +1185,30 @@ module cursa_evb_tb;
     overlap_every_channel();
     late_before_start();
     threshold_behind();
+    narrow_windows();
+  endtask
+
+  // Windows of two crossings with a hit latency of one, so that the floor
+  // lies only 11 crossings before the start, for a start at every BX
+  // modulo 16. Every group has a hit in both crossings of each window.
+  task automatic narrow_windows();
+    longint s;
+    wait_idle();
+    write_configuration(40, 2, 1);
+    wait_cycles(30);
+    s = now_crossing() + 4;
+    for (int k = 0; k < 16; k++) begin
+      while (model.bx_of(s) % 16 != k)
+        s++;
+      for (int g = 0; g < 8; g++) begin
+        add_hit(4 * g + k % 4, s, 2 * g + 1, 100 + k);
+        add_hit(4 * g + (k + 1) % 4, s + 1, 2 * g, 120 + k);
+      end
+      add_trigger(s + 40, k % 3);
+      s += 6;
+    end
+    wait_crossing(s + 45);
+    wait_idle();
   endtask
 
   // A window read behind a large event, so that the idle threshold has
