@@ -23,6 +23,13 @@ source [file join [file dirname [info script]] eco_repair.tcl]
 # routes that it holds, as the antenna rounds of run full2 did (660
 # violations in their first pass, all mended).
 #
+# Antenna diodes for the first route's misses and the timing repair are
+# routed by one detailed route; the antenna rounds follow if any miss is left
+set before [instance_states]
+if {[check_antennas]} {
+  repair_antennas
+}
+
 # The resizer estimates each net that the repair makes or changes from its
 # global route, with the layer capacitances fitted to the extraction
 # (flow/layer_rc.tcl); the extraction read in afterwards stands for every
@@ -35,17 +42,15 @@ source [file join [file dirname [info script]] eco_repair.tcl]
 # 125 nets and saw the first 31 new nets at 17 to 265 fF of wire, 0.90 to
 # 1.21 times a fresh estimate of the whole layout (runs/full4.rst,
 # section 8).
+#
+# The diodes go in first: with the estimate and the extraction in place,
+# the first repair pass after repair_antennas stopped on EST-0104
+# (inconsistent parasitics state) in run full5, and in this order a trial on
+# that run's first route passed (runs/full5.rst, section 2).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 extract_routed route_first
 stage_report route_first
-
-# Antenna diodes for the first route's misses and the timing repair are
-# routed by one detailed route; the antenna rounds follow if any miss is left
-set before [instance_states]
-if {[check_antennas]} {
-  repair_antennas
-}
 eco_repair
 destroy_changed_wires $before
 
@@ -57,6 +62,9 @@ destroy_changed_wires $before
 # shapes under the minimum area (runs/full4.rst, section 3).
 detailed_route {*}$::all_args
 
+# The antenna rounds run on the placement estimate, the order that the
+# same trial passed, since nothing in this session is timed after the repair
+estimate_parasitics -placement
 set rounds 0
 while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
   repair_antennas
