@@ -45,7 +45,7 @@ the two clocks; sign-off figures use its own extraction (capacitance times
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full3; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full4 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 in control | mutants, 47200b6 | met; survivors 8 and 27 (floor margin, dropped range against the floor) and the older 23 and 26 have no test that sees them |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22) | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
 | Own scripts on the final views | pass | on full4's final database: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.020 ns apart at slow, 0.009 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full4 | met |
 
 ### Sign-off of run full4
@@ -107,11 +107,16 @@ expired head with in-window hits behind it on every channel needs a refill
 read for each channel before its first select, and takes 15 cycles (DR-19);
 random seed 3 takes 14. Hits too new for a group's floor are not dropped with
 a flag, and a hit that arrives more than offset, width and latency after its
-time can fall below the floor (interface description, section 6). Mutants 23
-(the AXI synchronizer's output never reset), 26 (a bad head allowed to clear a
-mark), 8 (the floor two crossings lower) and 27 (the dropped range's low end
-compared the wrong way against the floor) change no output that the bench
-checks. The group's output register, the window valid on the window bus and
+time can fall below the floor (interface description, section 6). Mutant 23
+leaves the output of the trigger unit's AXI-active synchronizer without a
+reset. Its first stage still resets, so the output clears at the first clock
+edge of any reset that spans an edge, and a reset shorter than a cycle in
+test mode only delays by one edge a copy of registers that still hold their
+defaults; no bench run sees it, and the mutants check's proof gave no verdict on
+it. Control mutant 103 lets a channel take a mark at a stale or empty head;
+such a mark would lie at or before the true one and change only how many
+words are read again after a rewind, which is not proven and which no bench
+run sees. The group's output register, the window valid on the window bus and
 the trigger unit's header request are still single flip-flops that keep the
 groups on one event (DR-20). An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events.
