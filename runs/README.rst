@@ -364,3 +364,43 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not routed
      - 
      - full4.rst
+   * - hyb2
+     - 08a45b7, trial script
+     - route stage's repair on full4's first route, nets that it makes timed on their global route, in a session of its own
+     - 0.000 (own view)
+     - 0.0
+     - +0.064 slow, +0.030 fast, 88 buffers
+     - 
+     - not routed
+     - 
+     - full4.rst
+   * - full5-route1
+     - eb9b0e2
+     - route stage of full5; first detailed route, then stopped on EST-0104 at the repair after the antenna diodes
+     - -0.408 (flow extraction, first route)
+     - -9.1
+     - +0.032 slow, -0.055 fast
+     - 0
+     - 0 router violations
+     - 
+     - full5.rst
+   * - ant-a, ant-b
+     - eb9b0e2, trial script
+     - orders of antenna diodes, estimate and extraction on full5's first route
+     - 
+     - 
+     - 
+     - 
+     - no error in either order
+     - 
+     - full5.rst
+   * - full5
+     - 08a45b7 to 6e83599 (f0105e8 RTL)
+     - make signoff from an empty work area, route stage restarted at 6e83599; fitted layer values, repair with the nets it makes on their global route, three antenna rounds
+     - -0.124 (sign-off)
+     - -0.293
+     - met at every corner
+     - 0
+     - 0 router violations; 0 antenna nets; routing check and the kit's main rules pass; extra rule decks not run
+     - 2.33
+     - full5.rst

@@ -361,6 +361,14 @@ read-in as the stage runs them, then one repair pass:
   its view, 0.90 to 1.21 times what a fresh estimate of the whole layout
   gave them afterwards.
 
+A second trial (hyb2) ran the stage's whole repair in this order on the
+same database. It inserted 125 buffers for slew, fanout and load, 88 hold
+buffers, then 28 buffers and 62 resized cells for setup, and ended with
+setup 0.000 ns and hold +0.064 ns slow and +0.030 ns fast in its own view,
+with 327 instances changed and 700 nets to route again. Its view still held
+5 slew misses on SRAM inputs (worst 0.66 ns against 0.5952 ns) and 5 load
+misses of at most 10 fF. It was not routed.
+
 The route stage now runs ``estimate_parasitics -global_routing`` before
 its extraction (``flow/route_detail_finish.tcl``), so that each net that the
 repair makes or changes is estimated from its incremental global route and

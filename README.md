@@ -9,7 +9,7 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Finished layout of run full4 (reviewed RTL, repair after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
+![Finished layout of run full5 (reviewed RTL, repair after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
 
 ## Targets and results
 
@@ -18,10 +18,10 @@ specification against its measured figure, the run and commit that made it,
 and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7) went
 to a finished layout in run full2. The RTL of the review fixes (commit
 7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
-it") went through `make signoff` from an empty work area in run full4
-(commit cf05284, `runs/full4.rst`), with timing repair after the first
-detailed route in the route stage's own session, and through the sign-off
-as far as "Sign-off of run full4" states. Timing is at the slow corner with
+it") went through `make signoff` from an empty work area in run full5
+(commits 08a45b7 to 6e83599, `runs/full5.rst`), with timing repair after the
+first detailed route in the route stage's own session, and through the whole
+sign-off (section "Sign-off of run full5"). Timing is at the slow corner with
 the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on the paths between
 the two clocks; sign-off figures use its own extraction (capacitance times
 1.12 at the slow corner, 0.88 at the fast one).
@@ -29,55 +29,58 @@ the two clocks; sign-off figures use its own extraction (capacitance times
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
-| Core clock, after the tree and at global route | as above | full4 (and full3, the same): -0.131 ns (TNS -1.4) after the tree's repair, -0.163 ns (TNS -1.6) after the repair at global route, both on estimated parasitics; with the layer capacitances fitted to the routed extraction (commit fcf23a2), the global route reads -0.180 ns (TNS -0.8) after a repair that now sees the long nets' loads | full4, cf05284; grt-fit, fcf23a2 | nearly met |
-| Core clock, routed | as above | full4 sign-off: setup -0.446 ns, 22 endpoints, TNS -3.05 ns, after the route stage's repair (first route: -1.665 ns, 440 endpoints); the worst path runs through a `buf_1` that the repair added (243 fF routed, 1.07 ns) | full4, cf05284 | open: the repair's view of the nets it makes fell short of their routes (`runs/full4.rst`, section 3) |
-| Hold at all corners | no violation | full4 sign-off: met at the slow, typical and fast corners in every mode | full4 | met |
+| Core clock, after the tree and at global route | as above | full5: -0.131 ns (TNS -1.4) after the tree's repair (as in full3 and full4), -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction, where full4's read -1.665 ns | full5 | nearly met |
+| Core clock, routed | as above | full5 sign-off: setup -0.124 ns in func and capture, 7 endpoints, TNS -0.293 ns, after the route stage's repair (+0.053 ns in its own view); the worst path runs through a `buf_1` that the repair added (152 fF routed, 0.76 ns); full4 read -0.446 ns | full5 | open (`runs/full5.rst`, section 3) |
+| Hold at all corners | no violation | full5 sign-off: met at the slow, typical and fast corners in every mode | full5 | met |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | full4 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.020 ns apart (slow) and 0.009 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full4 | met |
-| Routing | no overflow, no DRC | full4: global route overflow 0, 358 diodes; first detailed route 0 violations; the route stage's repair rerouted 687 nets (0 violations) and two antenna rounds (64 diodes) left no net over the rule, which the sign-off's antenna check confirms; the sign-off's routing check found 19,357 shapes under the minimum area, whose patches the flow's extractions dropped, and 22 Metal2 spacing misses | full4 | open: routing (fixed in the flow by 3e20a2c, not yet rerun); met: overflow, antenna |
-| Sign-off, whole run | SIGNOFF PASS | see "Sign-off of run full4" below | full4 | open (`signoff/pending`) |
-| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full3; full4 | met: passes on full4's final netlist (7 of 7 items, 63 of 62,246 compare points on random cycles) |
-| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,334,202 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full4 | met |
+| Routing | no overflow, no DRC | full5: global route overflow 0, 324 diodes; first detailed route 0 violations; the route stage's repair rerouted 562 nets (0 violations) and three antenna rounds (69, 3 and 1 diodes) left no net over the rule; sign-off: antenna, routing (its items) and drc (the kit's main rules) pass; the kit's extra rule decks were left out (`runs/full5.rst`, section 5) | full5 | met, except the extra rule decks, which have no result |
+| Sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run, only because the routing row of `signoff/pending` had nothing left under it; with that row removed, the same lines give OPEN on slack and electrical (section "Sign-off of run full5") | full5 | open (`signoff/pending`) |
+| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full5 | met: passes on full5's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
+| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,334,737 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full5 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report passes on full3's final database | pin report, full3 | met |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full5's final database | pin report, full5 | met |
 | Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3 | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, full4 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full4 | met |
+| Readout rate | at least 250 words per kcycle | 250 | bench, full5 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full5 | met |
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full3; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full4 | met |
+| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full5 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22) | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full5 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
 | Own scripts on the final views | pass | on full4's final database: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.020 ns apart at slow, 0.009 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full4 | met |
 
-### Sign-off of run full4
+### Sign-off of run full5
 
-`make signoff FLOW_CORES=8` from an empty work area at commit cf05284,
-started at 06:05:19, reached the ECO stage's GDS at 09:36:06 (3 hours 31
-minutes) and then ran the whole `signoff run` at 8 cores (`runs/full4.rst`,
-sections 1 to 3). Its lines:
+`make signoff FLOW_CORES=8` started from an empty work area at 12:13 at
+commit 08a45b7. The checkout moved to eb9b0e2 before the route stage and to
+6e83599 after the route stage stopped on EST-0104, and the stage ran again
+from the run's own global route (`runs/full5.rst`, section 2). The run
+reached the ECO stage's GDS at 16:35 and then ran the whole `signoff run`
+at 8 cores, with the kit's extra rule decks left out (`decks.extra_rules =
+false`, with the reason in `signoff/cursa_evb.toml`). Its lines:
 
-- Pass: design, size, structure, bench (16 of 16 items), equiv, coverage,
-  placement, grid, gatesim (24 of 24 items), macros, crossings, lvs (10 of
-  10), rtl (7 of 7, on the final netlist), parasitics, corners, power,
-  mutants.
-- Antenna: no net over the rule; the check failed only on the pending row
-  that this run made stale, since removed.
-- Open, on `signoff/pending`: slack (setup -0.446 ns in func and capture at
-  the slow corner, 22 endpoints, TNS -3.05 ns; hold met everywhere) and
-  electrical (82 slew and 61 load misses at the slow corner, worst 637 fF
-  on a `buf_1` that the route stage's repair added).
-- Fail: routing (15,718 Metal2, 2,592 Metal3 and 1,047 Metal4 shapes under
-  the minimum area, and 22 Metal2 spacing misses). The flow extracted after
-  the last detailed route and before writing the ECO stage's database, and
-  the extraction drops the router's minimum-area patches; commit 3e20a2c
-  orders both the other way, for the next run.
-- Pass also: ir (2 of 2 items), exceptions (3 of 3), constrained (26 of
-  26), clocks (24 of 24) and sdc (30 of 30) in every mode and corner.
-- Not ended: drc. Two of the kit's extra rule decks had run for 103
-  minutes when the run was stopped at 11:34, so drc, the
-  project-level items and the end of `make signoff` (its own scripts and
-  its verdict) give no result on run full4; the record item has no
-  `runs/signoff.csv` to compare against yet. The own scripts ran on their
-  own on the same views and pass (table above).
+- Pass: design, size, structure, bench (16 of 16 items), equiv, crossings,
+  antenna, placement, coverage, gatesim (24 of 24), grid, power,
+  parasitics, corners, macros, lvs (10 of 10), drc (3 of 3, the kit's main
+  rules), mutants and rtl (7 of 7, on the final netlist).
+- Open, on `signoff/pending`: slack (setup -0.124 ns in func and capture at
+  the slow corner, 7 endpoints, TNS -0.293 ns; hold met everywhere) and
+  electrical (SRAM pins only: 2 slew misses on data inputs at the slow
+  corner, 5 load misses on data outputs at the slow corner and 3 at
+  typical).
+- Routing: every item of the check passes; it failed only on the
+  `signoff/pending` row of run full4's minimum-area misses, which had
+  nothing left under it and is now removed.
+- Pass also: ir (2 of 2), exceptions (3 of 3), clocks (24 of 24),
+  constrained (26 of 26) and sdc (30 of 30) in every mode and corner, and
+  goals (3 of 3).
+- N/A: lock (the work area had no lock to compare), record (its 16 figures
+  went to `runs/signoff.csv`, the first whole run to write it), levels,
+  faults, frozen and rebuilt.
+- Verdict as run: `SIGNOFF FAIL cursa_evb (not signed off): 25 passed;
+  failed: routing; open: slack, electrical`.
+
+The sign-off took 61 minutes (16:36 to 17:38), and the project's own
+scripts followed (table above).
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
@@ -86,21 +89,16 @@ coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; and the CI checks.
 
-Open: setup at the slow corner (-0.446 ns, 22 endpoints) and the slew and
-load misses of run full4, the worst of them on buffers that the route
-stage's repair added: the repair works on the extraction of the first detailed route, and
-its view of the nets that it makes fell far short of their routes. A trial
-of the same repair on the global route's estimate, with layer capacitances
-fitted to the extraction, saw those loads (108 buffers where the run added
-57) but was not routed, since a detailed route started from a stored route
-stops with DRT-1010 (`runs/full3.rst`, section 4). The fitted layer values
-(commit fcf23a2) and the corrected extraction factors (commit 74fc933) are
-in the flow for the next run and have not yet gone through a detailed
-route. Also open: the wall time of a whole `make signoff` (run full4's sign-off
-had not ended when this was written, so `make signoff` has no end-to-end
-figure yet) and `runs/signoff.csv`, which `make signoff` now writes
-(`--record`, commit 57d937a) but which no whole run has written yet; review
-case DR-19. Each stands in `signoff/pending` or in `runs/`.
+Open: setup at the slow corner (-0.124 ns, 7 endpoints) and the SRAM pins'
+slew and load misses of run full5. The route stage's repair times the nets
+that it makes on their global route, with the fitted layer values, and
+ended at +0.053 ns in its own view; the worst routed path runs through a
+`buf_1` that it added, whose net routed to 152 fF. A last repair on the
+routed database needs a detailed route from a stored route, which stops on
+DRT-1010 (`runs/full3.rst`, section 4). The kit's extra rule decks have no
+result on run full5, and only part of one on run full4 (`runs/full5.rst`,
+section 5). Review case DR-19 is open. Each stands in `signoff/pending` or
+in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
@@ -160,7 +158,7 @@ views and on a bad input that must fail, and the merge tree's upset test
 | `make floorplan` | L outline, scan flip-flops, SRAMs, keep-outs, power grid and pins |
 | `make place` | Timing-driven placement, scan chains, repair and legal placement, then the flow checks |
 | `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
-| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, extraction scaled to the sign-off's RC corners, antenna diodes and timing repair with the unchanged cells locked, a detailed route of the changed nets, and antenna rounds if a miss is left |
+| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, antenna diodes, extraction scaled to the sign-off's RC corners and timing repair with the unchanged cells locked (the nets that the repair makes timed on their global route), a detailed route of the changed nets, and antenna rounds if a miss is left |
 | `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
 | `make eco` | Extraction and report of the filled database, final report and GDS in `build/cursa_evb/eco/` (it changes nothing: the repair is in the route stage) |
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
