@@ -235,4 +235,15 @@ outputs over 64 fF at slow (worst 76.9 fF) and three at typical.
 ``make signoff`` ran the project's own scripts after the sign-off, on the
 ECO stage's ``6_final.odb``::
 
-OWN_FILL
+   floorplan_check: PASS      (utilization 56.4%, cell area 2,334,737 of 4,140,777 um2, band 45 to 65)
+   pin_report: PASS
+   clock_report: PASS         (trees 0.052 ns apart slow, 0.036 fast, bound 0.166; SRAM clock pins 0.637 to 0.940 ns early at slow)
+   scan_shift_sim: PASS       (chains 0 to 5 of 3,131 or 3,132 flip-flops, chains 6 and 7 of 57; 0 wrong, 0 unknown)
+   xcheck_sim: PASS           (synthesized netlist)
+
+``make signoff`` then failed on the sign-off's verdict alone. The second
+``make signoff`` command, which kept every stage up to the global route,
+ran from 14:08 to 17:48 (3 hours 40 minutes); from the run's start at
+12:13 to its end took 5 hours 35 minutes, with the stopped route stage and
+its first sign-off attempt in it. So no ``make signoff`` has yet run from
+an empty work area to its end in one command.

@@ -32,7 +32,7 @@ the two clocks; sign-off figures use its own extraction (capacitance times
 | Core clock, after the tree and at global route | as above | full5: -0.131 ns (TNS -1.4) after the tree's repair (as in full3 and full4), -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction, where full4's read -1.665 ns | full5 | nearly met |
 | Core clock, routed | as above | full5 sign-off: setup -0.124 ns in func and capture, 7 endpoints, TNS -0.293 ns, after the route stage's repair (+0.053 ns in its own view); the worst path runs through a `buf_1` that the repair added (152 fF routed, 0.76 ns); full4 read -0.446 ns | full5 | open (`runs/full5.rst`, section 3) |
 | Hold at all corners | no violation | full5 sign-off: met at the slow, typical and fast corners in every mode | full5 | met |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full4 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.020 ns apart (slow) and 0.009 ns (fast); SRAM clock pins 0.70 to 0.93 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full4 | met |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full5 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.052 ns apart (slow) and 0.036 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full5 | met |
 | Routing | no overflow, no DRC | full5: global route overflow 0, 324 diodes; first detailed route 0 violations; the route stage's repair rerouted 562 nets (0 violations) and three antenna rounds (69, 3 and 1 diodes) left no net over the rule; sign-off: antenna, routing (its items) and drc (the kit's main rules) pass; the kit's extra rule decks were left out (`runs/full5.rst`, section 5) | full5 | met, except the extra rule decks, which have no result |
 | Sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run, only because the routing row of `signoff/pending` had nothing left under it; with that row removed, the same lines give OPEN on slack and electrical (section "Sign-off of run full5") | full5 | open (`signoff/pending`) |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full5 | met: passes on full5's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
@@ -46,7 +46,7 @@ the two clocks; sign-off figures use its own extraction (capacitance times
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full5 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full5 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
-| Own scripts on the final views | pass | on full4's final database: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.020 ns apart at slow, 0.009 ns at fast; SRAM clock pins 0.70 to 0.93 ns early) all pass | full4 | met |
+| Own scripts on the final views | pass | on full5's final database, run by `make signoff`: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.052 ns apart at slow, 0.036 ns at fast; SRAM clock pins 0.64 to 0.94 ns early) all pass | full5 | met |
 
 ### Sign-off of run full5
 
@@ -80,7 +80,9 @@ false`, with the reason in `signoff/cursa_evb.toml`). Its lines:
   failed: routing; open: slack, electrical`.
 
 The sign-off took 61 minutes (16:36 to 17:38), and the project's own
-scripts followed (table above).
+scripts followed and passed (table above). The second `make signoff`
+command ran from 14:08 to 17:48; the whole run, with its stopped route
+stage, took 5 hours 35 minutes.
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
