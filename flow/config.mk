@@ -172,6 +172,19 @@ export ECO_SLEW_MARGIN              = 10
 export ECO_CAP_MARGIN               = 10
 export ECO_SETUP_MARGIN             = 0.05
 
+# Rounds of extraction, repair and detailed route in the route stage's
+# session; each round after the first times the nets that the one before
+# made on their own extraction (flow/route_detail_finish.tcl)
+export ECO_REPAIR_ROUNDS            = 2
+
+# SRAM pin limits as sign-off holds them: the max_transition of the SRAM's
+# Liberty on its inputs (ns) and the range of its output tables (pF).
+# repair_design leaves a macro's pins alone, so the repair buffers pins over
+# these, less the margins above, with this cell (flow/eco_repair.tcl)
+export SRAM_PIN_MAX_SLEW            = 0.5952
+export SRAM_PIN_MAX_CAP             = 0.064
+export ECO_MACRO_PIN_BUFFER         = sg13g2_buf_4
+
 # ============================================================================
 # Finishing
 # ============================================================================

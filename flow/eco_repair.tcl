@@ -80,9 +80,81 @@ proc repair_pass {command args} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-# Slew and load first, then hold, a bounded setup pass, and hold again
+# SRAM pins over their limits, less the repair's margins, each get a
+# buffer outside the halo on the pin edge: an output pin a buffer that
+# drives its whole net, an input pin a buffer that drives that pin alone.
+# repair_design leaves nets at a macro's pins as they are: in run full5 it
+# found 72 load misses on the extraction and mended none of the SRAM output
+# pins, which sign-off then read at up to 76.9 fF against 64 fF, and two
+# SRAM inputs at 0.606 ns against 0.595 ns (runs/full5.rst, section 3).
+# The limits are the SRAM's own as sign-off holds them: its Liberty's
+# max_transition on inputs and the range of its output tables.
+# insert_buffer with no names stopped on a segmentation fault in
+# makeNewInstName, so each buffer and net is named here
+proc macro_pin_buffer_names {} {
+  set block [ord::get_db_block]
+  while {[$block findInst sram_pin_buffer_$::macro_pin_index] ne "NULL"
+         || [$block findNet sram_pin_net_$::macro_pin_index] ne "NULL"} {
+    incr ::macro_pin_index
+  }
+  return [list -buffer_name sram_pin_buffer_$::macro_pin_index -net_name sram_pin_net_$::macro_pin_index]
+}
+set ::macro_pin_index 0
+
+proc repair_macro_pins {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO_PIN) * $dbu)}]
+  set scene [sta::find_scene slow]
+  set cap_limit [expr {$::env(SRAM_PIN_MAX_CAP) * 1e-12 * (1 - $::env(ECO_CAP_MARGIN) / 100.0)}]
+  set slew_limit [expr {$::env(SRAM_PIN_MAX_SLEW) * 1e-9 * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set sta_net [get_nets -of_objects $pin]
+      lassign [$iterm getAvgXY] ok x y
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + $halo + $dbu}]
+      } else {
+        set y [expr {[$box yMin] - $halo - 5 * $dbu}]
+      }
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      if {[$iterm isOutputSignal]} {
+        set cap [$sta_net capacitance $scene max]
+        if {$cap > $cap_limit} {
+          utl::info FLW 320 "[get_full_name $pin]: [format %.1f [expr {$cap * 1e15}]] fF, buffered at $location"
+          insert_buffer -net $sta_net -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
+            {*}[macro_pin_buffer_names]
+          incr count
+        }
+      } elseif {[$iterm isInputSignal]} {
+        # get_property gives the slew in the user's unit, ns
+        set slew [expr {[get_property $pin slew_max] * 1e-9}]
+        if {$slew > $slew_limit} {
+          utl::info FLW 321 "[get_full_name $pin]: slew [format %.3f [expr {$slew * 1e9}]] ns, buffered at $location"
+          insert_buffer -load_pins $pin -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
+            {*}[macro_pin_buffer_names]
+          incr count
+        }
+      }
+    }
+  }
+  utl::info FLW 322 "repair_macro_pins: $count SRAM pins buffered"
+}
+
+# SRAM pins, slew and load, then hold, a bounded setup pass, and hold again
 proc eco_repair {} {
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
+  repair_pass repair_macro_pins
   repair_pass repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_pass repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$timing_args
   repair_pass repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \

@@ -62,6 +62,26 @@ destroy_changed_wires $before
 # shapes under the minimum area (runs/full4.rst, section 3).
 detailed_route {*}$::all_args
 
+# Later rounds repeat the extraction and the repair on the routed result of
+# the round before, so that the nets that a round made are timed on their
+# own extraction. In run full5 the one round read +0.053 ns in its own view,
+# and the ECO stage's extraction -0.124 ns: its worst path ran through a
+# buf_1 of the repair that drove 152 fF routed (runs/full5.rst, section 3).
+# A round that stops on an error leaves the routed result of the round
+# before; the detailed route then routes whatever it changed.
+for {set round 2} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  set before [instance_states]
+  estimate_parasitics -global_routing
+  extract_routed route_repair[expr {$round - 1}]
+  stage_report route_repair[expr {$round - 1}]
+  if {[catch {eco_repair} message]} {
+    utl::warn FLW 312 "repair round $round stopped: $message"
+    catch {global_route -end_incremental}
+  }
+  destroy_changed_wires $before
+  detailed_route {*}$::all_args
+}
+
 # The antenna rounds run on the placement estimate, the order that the
 # same trial passed, since nothing in this session is timed after the repair
 estimate_parasitics -placement
