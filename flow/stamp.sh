@@ -41,6 +41,11 @@ if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   if [ "$prefix" = 1 ] && [ -d "$work/objects" ]; then
     find "$work/objects" -type f -exec touch {} +
   fi
+  # The flow derives clock_period.txt from the SDC by date, and a new date
+  # on the SDC alone made it synthesise again with the results kept
+  if [ "$prefix" = 1 ] && [ -f "$work/results/clock_period.txt" ]; then
+    touch "$work/results/clock_period.txt"
+  fi
   find "$work/results" "$work/logs" "$work/reports" -maxdepth 1 -name "${prefix}_*" \
     -exec touch {} + 2>/dev/null || true
   echo "stamp.sh: $stage inputs unchanged, results kept"
