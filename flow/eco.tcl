@@ -1,29 +1,59 @@
 # ============================================================================
-# eco.tcl  Extracted timing of the routed, filled database, in a work area of
-# its own
+# eco.tcl  Timing and electrical repair of the routed, filled database on its
+# own extraction, in a work area of its own
 # ============================================================================
 
-# Timing repair on extracted parasitics runs in the route stage's session
-# (route_detail_finish.tcl). A detailed route started from a stored first
-# route, as this stage did before, stopped on DRT-1010 errors (non-orthogonal
-# wires on SRAM tie nets and two ports) in run full1 and in a trial on run
-# full2; rerouting every net that ends on a pin with an extension point gave
-# over a million violations in the first pass. This stage therefore changes
-# nothing: it extracts, reports, and passes the database on to the final
-# report and GDS.
+# The route stage repairs in the session of its first detailed route
+# (route_detail_finish.tcl). This stage repairs what is left on the finished
+# database: a detailed route started from a stored route stopped on
+# DRT-1010 (non-orthogonal wires at SRAM and port pin accesses) in runs
+# full1 to full3, but on run full5's finished database, whose nets the route
+# stage's own rounds had routed again, a trial of this order buffered 19
+# SRAM pins, routed them with no DRT-1010 and ended with 0 violations in 26
+# minutes at 3 threads (runs/full6.rst, section 3).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_report.tcl]
+source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 load_design 5_3_eco_source.odb 5_route.sdc
 
-# The database goes on before the extraction, which drops the wires'
-# patches (metal added for minimum area): run full4 wrote it after, and
-# sign-off's routing check found 19,357 shapes under the minimum area
-# (runs/full4.rst, section 3).
+set_propagated_clock [all_clocks]
+remove_fillers
+
+# Nets that the repair makes are timed on their global route, every other
+# net on the extraction, as in the route stage
+set before [instance_states]
+estimate_parasitics -global_routing
+extract_routed eco_before
+stage_report eco_before
+eco_repair
+destroy_changed_wires $before
+
+# The detailed route runs even when the repair changed nothing, since the
+# extraction dropped the wires' patches (metal added for minimum area)
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+estimate_parasitics -placement
+set rounds 0
+while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+utl::info FLW 330 "eco: $rounds antenna round(s) after the repair's detailed route"
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# The database goes on before the extraction below, which drops the wires'
+# patches: run full4 wrote it after, and sign-off's routing check found
+# 19,357 shapes under the minimum area (runs/full4.rst, section 3).
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-set_propagated_clock [all_clocks]
-extract_routed eco_before
-stage_report eco_before
+extract_routed eco_after
+stage_report eco_after
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end

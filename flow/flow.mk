@@ -109,9 +109,11 @@ finish: route
 	$(ORFS) finish
 	$(STAMP) write $(FLOW_WORK) finish
 
-# Extracted timing of the routed, filled database, then the final report and
-# GDS again, in a work area of its own. Timing repair on extracted parasitics
-# runs in the route stage's own session (flow/route_detail_finish.tcl).
+# Timing and electrical repair of the routed, filled database on its own
+# extraction, detailed route of the changes, filler, then the final report
+# and GDS again, in a work area of its own (flow/eco.tcl). The route stage
+# repairs first, in the session of its first detailed route
+# (flow/route_detail_finish.tcl).
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ROOT = $(abspath $(ECO_WORK))
 ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
