@@ -13,10 +13,10 @@
 # minutes at 3 threads (runs/full6.rst, section 3).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_eco_source.odb 5_route.sdc
 source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
-load_design 5_3_eco_source.odb 5_route.sdc
 
 set_propagated_clock [all_clocks]
 remove_fillers
