@@ -22,8 +22,14 @@ set_propagated_clock [all_clocks]
 remove_fillers
 
 # Nets that the repair makes are timed on their global route, every other
-# net on the extraction, as in the route stage
+# net on the extraction, as in the route stage. With the global-route
+# estimate in place, each inserted buffer is legalized at once, and a trial
+# on run full5's finished database stopped there with SIGFPE in
+# dpl::Opendp::pointOffMacro, the detailed placer having no grid yet in this
+# session; a detailed placement of the legal layout first builds it. Any
+# cell that it moves is routed again with the repair's changes.
 set before [instance_states]
+detailed_placement
 estimate_parasitics -global_routing
 extract_routed eco_before
 stage_report eco_before
