@@ -3,14 +3,15 @@
 # own extraction, in a work area of its own
 # ============================================================================
 
-# The route stage repairs in the session of its first detailed route
+# The route stage repairs first, in the session of its first detailed route
 # (route_detail_finish.tcl). This stage repairs what is left on the finished
-# database: a detailed route started from a stored route stopped on
-# DRT-1010 (non-orthogonal wires at SRAM and port pin accesses) in runs
-# full1 to full3, but on run full5's finished database, whose nets the route
-# stage's own rounds had routed again, a trial of this order buffered 19
-# SRAM pins, routed them with no DRT-1010 and ended with 0 violations in 26
-# minutes at 3 threads (runs/full6.rst, section 3).
+# database, on the extraction that flow/eco_extract.tcl wrote in a session of
+# its own. A detailed route in the session of an extraction stopped on
+# DRT-1010 (non-orthogonal wires at SRAM and port pin accesses) in runs full1
+# to full3 and in run full6's trial of this stage; a trial that read a SPEF
+# instead, on run full5's finished database, buffered 19 SRAM pins, routed
+# them with no DRT-1010 and ended with 0 violations in 26 minutes at 3
+# threads (runs/full6.rst, section 3).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_eco_source.odb 5_route.sdc
@@ -31,13 +32,11 @@ remove_fillers
 set before [instance_states]
 detailed_placement
 estimate_parasitics -global_routing
-extract_routed eco_before
-stage_report eco_before
+read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 eco_repair
 destroy_changed_wires $before
 
-# The detailed route runs even when the repair changed nothing, since the
-# extraction dropped the wires' patches (metal added for minimum area)
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
                   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args

@@ -63,7 +63,7 @@ ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global
                    flow/route_detail_finish.tcl flow/eco_repair.tcl flow/layer_rc.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl flow/final_prepare.tcl
-ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl \
+ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl flow/eco_extract.tcl \
                    flow/eco_repair.tcl flow/route_report.tcl flow/finish_report.tcl \
                    flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
@@ -130,6 +130,7 @@ eco: finish
 	  rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK)/results $(ECO_WORK)/logs && \
 	  cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_WORK)/results/5_3_eco_source.odb && \
 	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_WORK)/results/ && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract && \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds; \
 	fi
