@@ -20,7 +20,39 @@ source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
 set_propagated_clock [all_clocks]
-remove_fillers
+estimate_parasitics -global_routing
+read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
+
+# The repair runs only where the extraction shows a miss: setup or hold at
+# either corner, or a slew or load over its limit. Fanout is left out,
+# since the timer counts antenna diodes as loads and sign-off does not. On
+# run full6's finished database, which read +0.007 ns on this extraction,
+# the repair's margin passes buffered 15 nets for 9 fanout and 6 load
+# misses, and the routed result read -0.221 ns (runs/full6.rst, section 3).
+set misses {}
+foreach corner [sta::get_scenes] {
+  set scene [sta::find_scene $corner]
+  foreach {kind min_max} {setup max hold min} {
+    set slack [sta::worst_slack_scene $scene $min_max]
+    if {$slack < 0} {
+      lappend misses "$kind $corner [in_ns $slack] ns"
+    }
+  }
+}
+foreach {kind count} [list slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count]] {
+  if {$count > 0} {
+    lappend misses "$count $kind misses"
+  }
+}
+
+if {[llength $misses] == 0} {
+  utl::info FLW 331 "eco: no miss on the extraction, the database goes on unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  return
+}
+utl::info FLW 332 "eco: repair for [join $misses {, }]"
 
 # Nets that the repair makes are timed on their global route, every other
 # net on the extraction, as in the route stage. With the global-route
@@ -29,11 +61,9 @@ remove_fillers
 # dpl::Opendp::pointOffMacro, the detailed placer having no grid yet in this
 # session; a detailed placement of the legal layout first builds it. Any
 # cell that it moves is routed again with the repair's changes.
+remove_fillers
 set before [instance_states]
 detailed_placement
-estimate_parasitics -global_routing
-read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 eco_repair
 destroy_changed_wires $before
 
