@@ -24,6 +24,49 @@ estimate_parasitics -global_routing
 read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 
+# The repair, its detailed route, antenna rounds and filler, then the
+# database and its extraction
+proc eco_round {} {
+  # Nets that the repair makes are timed on their global route, every other
+  # net on the extraction, as in the route stage. With the global-route
+  # estimate in place, each inserted buffer is legalized at once, and a trial
+  # on run full5's finished database stopped there with SIGFPE in
+  # dpl::Opendp::pointOffMacro, the detailed placer having no grid yet in this
+  # session; a detailed placement of the legal layout first builds it. Any
+  # cell that it moves is routed again with the repair's changes.
+  remove_fillers
+  set before [instance_states]
+  detailed_placement
+  eco_repair
+  destroy_changed_wires $before
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+
+  estimate_parasitics -placement
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  utl::info FLW 330 "eco: $rounds antenna round(s) after the repair's detailed route"
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+
+  # The database goes on before the extraction below, which drops the wires'
+  # patches: run full4 wrote it after, and sign-off's routing check found
+  # 19,357 shapes under the minimum area (runs/full4.rst, section 3).
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  extract_routed eco_after
+  stage_report eco_after
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+}
+
 # The repair runs only where the extraction shows a miss: setup or hold at
 # either corner, or a slew or load over its limit. Fanout is left out,
 # since the timer counts antenna diodes as loads and sign-off does not. On
@@ -46,49 +89,14 @@ foreach {kind count} [list slew [sta::max_slew_violation_count] load [sta::max_c
   }
 }
 
+# A top-level return stops the run target's session with an error, so the
+# stage branches here
 if {[llength $misses] == 0} {
   utl::info FLW 331 "eco: no miss on the extraction, the database goes on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+} else {
+  utl::info FLW 332 "eco: repair for [join $misses {, }]"
+  eco_round
 }
-utl::info FLW 332 "eco: repair for [join $misses {, }]"
 
-# Nets that the repair makes are timed on their global route, every other
-# net on the extraction, as in the route stage. With the global-route
-# estimate in place, each inserted buffer is legalized at once, and a trial
-# on run full5's finished database stopped there with SIGFPE in
-# dpl::Opendp::pointOffMacro, the detailed placer having no grid yet in this
-# session; a detailed placement of the legal layout first builds it. Any
-# cell that it moves is routed again with the repair's changes.
-remove_fillers
-set before [instance_states]
-detailed_placement
-eco_repair
-destroy_changed_wires $before
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-                  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-estimate_parasitics -placement
-set rounds 0
-while { [check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-utl::info FLW 330 "eco: $rounds antenna round(s) after the repair's detailed route"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# The database goes on before the extraction below, which drops the wires'
-# patches: run full4 wrote it after, and sign-off's routing check found
-# 19,357 shapes under the minimum area (runs/full4.rst, section 3).
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-extract_routed eco_after
-stage_report eco_after
-report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
