@@ -24,20 +24,83 @@ estimate_parasitics -global_routing
 read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 
+# Loads and slews within this fraction of their limit, in percent, count as
+# misses here, since sign-off's extraction reads a little above the flow's:
+# on run full6 one NOR2 output read 300.2 fF at sign-off against 300, and
+# under 300 on this stage's extraction.
+set ::eco_final_margin 2
+
+proc worst_slack_all {min_max} {
+  set worst 1.0
+  foreach corner [sta::get_scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max])}]
+  }
+  return $worst
+}
+
+# A buffer at the driver of each net whose load is within the margin of its
+# driver's limit, found by the timer's own check against a design limit
+# lowered by the margin (the tighter of the two limits holds). repair_design
+# is not used here: it takes the fanout limit from Liberty's
+# default_max_fanout, counts antenna diodes as loads, and on run full6's
+# finished database it buffered 9 nets that had more than 8 loads only with
+# their diodes, after which setup read -0.216 ns on the estimate (trial
+# eco6t, runs/full6.rst, section 3).
+proc repair_loads {args} {
+  set scene [sta::find_scene slow]
+  # The cells' Liberty limit is 0.3 pF (default_max_capacitance, and
+  # max_capacitance on the small drivers); buffers and SRAM pins have their own
+  set limit [expr {0.3 * (1 - $::eco_final_margin / 100.0)}]
+  set_max_capacitance $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set report [sta::redirect_string_end]
+  set_max_capacitance 1000 [current_design]
+  set count 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 335 "repair_loads: no instance pin named $name, left as it is"
+      continue
+    }
+    if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins $name]
+    lassign [[$iterm getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set sta_net [get_nets -of_objects $pin]
+    utl::info FLW 333 "$name: [format %.1f [expr {[$sta_net capacitance $scene max] * 1e15}]] fF, buffered at $location"
+    insert_buffer -net $sta_net -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
+      {*}[macro_pin_buffer_names]
+    incr count
+  }
+  utl::info FLW 334 "repair_loads: $count nets buffered"
+}
+
 # The repair, its detailed route, antenna rounds and filler, then the
-# database and its extraction
+# database and its extraction. Only the loads within the margin above are
+# buffered, and setup or hold repair runs only where they miss: on run
+# full6's finished database, which met both, the route stage's full repair
+# with its 10% and 0.05 ns margins read -0.221 ns once routed
+# (runs/full6.rst, section 3).
 proc eco_round {} {
-  # Nets that the repair makes are timed on their global route, every other
-  # net on the extraction, as in the route stage. With the global-route
-  # estimate in place, each inserted buffer is legalized at once, and a trial
-  # on run full5's finished database stopped there with SIGFPE in
-  # dpl::Opendp::pointOffMacro, the detailed placer having no grid yet in this
-  # session; a detailed placement of the legal layout first builds it. Any
-  # cell that it moves is routed again with the repair's changes.
   remove_fillers
   set before [instance_states]
   detailed_placement
-  eco_repair
+  repair_pass repair_loads
+  set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
+  if {[worst_slack_all max] < 0} {
+    repair_pass repair_timing -setup -setup_margin 0 \
+      -max_iterations $::env(ECO_SETUP_ITERATIONS) {*}$timing_args
+  }
+  if {[worst_slack_all min] < 0} {
+    repair_pass repair_timing -hold -hold_margin 0 {*}$timing_args
+  }
   destroy_changed_wires $before
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
@@ -64,15 +127,13 @@ proc eco_round {} {
 
   extract_routed eco_after
   stage_report eco_after
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+  report_check_types -max_slew -max_capacitance -violators -format end
 }
 
 # The repair runs only where the extraction shows a miss: setup or hold at
-# either corner, or a slew or load over its limit. Fanout is left out,
-# since the timer counts antenna diodes as loads and sign-off does not. On
-# run full6's finished database, which read +0.007 ns on this extraction,
-# the repair's margin passes buffered 15 nets for 9 fanout and 6 load
-# misses, and the routed result read -0.221 ns (runs/full6.rst, section 3).
+# either corner, or a slew or load within the margin above of its limit.
+# Fanout is left out, since the timer counts antenna diodes as loads and
+# sign-off does not.
 set misses {}
 foreach corner [sta::get_scenes] {
   set scene [sta::find_scene $corner]
@@ -83,9 +144,10 @@ foreach corner [sta::get_scenes] {
     }
   }
 }
-foreach {kind count} [list slew [sta::max_slew_violation_count] load [sta::max_capacitance_violation_count]] {
-  if {$count > 0} {
-    lappend misses "$count $kind misses"
+# The worst slack over the limit, as a fraction of the limit
+foreach {kind ratio} [list slew [sta::max_slew_check_slack_limit] load [sta::max_capacitance_check_slack_limit]] {
+  if {$ratio < $::eco_final_margin / 100.0} {
+    lappend misses "$kind within [format %.1f [expr {$ratio * 100}]]% of its limit"
   }
 }
 
@@ -99,4 +161,3 @@ if {[llength $misses] == 0} {
   utl::info FLW 332 "eco: repair for [join $misses {, }]"
   eco_round
 }
-
