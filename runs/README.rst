@@ -404,3 +404,53 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; 0 antenna nets; routing check and the kit's main rules pass; extra rule decks not run
      - 2.33
      - full5.rst
+   * - ecot, est
+     - eed2a30, trial scripts
+     - on full5's finished database: SRAM pin buffers routed from the stored route with sign-off's SPEF read in; the global-route estimate in a fresh session
+     - -0.124 (extraction, before)
+     - 
+     - 
+     - 
+     - 0 router violations, no DRT-1010
+     - 
+     - full6.rst
+   * - eco5
+     - 07d9d9e to a195934
+     - the ECO stage on full5's finished database: SIGFPE in the detailed placer; DRT-1010 with the extraction in the repair's session; with the extraction in a session of its own, repaired and routed
+     - -0.019 (flow extraction, after)
+     - -0.0
+     - +0.045 slow, +0.030 fast
+     - 
+     - 0 router violations
+     - 
+     - full6.rst
+   * - full6-eco1
+     - a195934
+     - full6's ECO stage before 13004bf: repair on a database with no miss
+     - -0.221 (flow extraction, after; +0.007 before)
+     - -1.6
+     - +0.048 slow
+     - 
+     - 0 router violations
+     - 
+     - full6.rst
+   * - drc5
+     - 6e83599 configuration, extra decks on
+     - signoff run --only drc with every extra rule deck, on full5's final GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in every deck, main and extra (236 minutes)
+     - 
+     - full6.rst
+   * - full6
+     - eed2a30 to bd30103 (f0105e8 RTL)
+     - make signoff from full5's global route; two repair rounds in the route stage, SRAM pin buffers, two antenna rounds; ECO stage found no miss
+     - +0.0066 (sign-off)
+     - 0.0
+     - +0.0133 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; routing and the kit's main rules pass; one load 0.2 fF over its limit (electrical)
+     - 2.34
+     - full6.rst

@@ -9,98 +9,103 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Finished layout of run full5 (reviewed RTL, repair after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
+![Finished layout of run full6 (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-specification against its measured figure, the run and commit that made it,
-and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7) went
-to a finished layout in run full2. The RTL of the review fixes (commit
-7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
-it") went through `make signoff` from an empty work area in run full5
-(commits 08a45b7 to 6e83599, `runs/full5.rst`), with timing repair after the
-first detailed route in the route stage's own session, and through the whole
-sign-off (section "Sign-off of run full5"). Timing is at the slow corner with
-the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on the paths between
-the two clocks; sign-off figures use its own extraction (capacitance times
-1.12 at the slow corner, 0.88 at the fast one).
+The design is **not signed off**: the whole sign-off of run full6 passes
+every check but one load, 0.2 fF over its limit. The table gives each target
+of the specification against its measured figure, the run and commit that
+made it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit
+9c02dd7) went to a finished layout in run full2. The RTL of the review fixes
+(commit 7b0ec89, unchanged up to f0105e8; section "RTL freeze and the
+changes after it") went through `make signoff` in run full5 (commits 08a45b7
+to 6e83599, `runs/full5.rst`) and, from run full5's global route, in run
+full6 (commits eed2a30 to bd30103, `runs/full6.rst`), with two rounds of
+extraction, repair and detailed route in the route stage's own session, and
+through the whole sign-off (section "Sign-off of run full6"). Timing is at
+the slow corner with the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on
+the paths between the two clocks; sign-off figures use its own extraction
+(capacitance times 1.12 at the slow corner, 0.88 at the fast one).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
-| Core clock, after the tree and at global route | as above | full5: -0.131 ns (TNS -1.4) after the tree's repair (as in full3 and full4), -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction, where full4's read -1.665 ns | full5 | nearly met |
-| Core clock, routed | as above | full5 sign-off: setup -0.124 ns in func and capture, 7 endpoints, TNS -0.293 ns, after the route stage's repair (+0.053 ns in its own view); the worst path runs through a `buf_1` that the repair added (152 fF routed, 0.76 ns); full4 read -0.446 ns | full5 | open (`runs/full5.rst`, section 3) |
-| Hold at all corners | no violation | full5 sign-off: met at the slow, typical and fast corners in every mode | full5 | met |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full5 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.052 ns apart (slow) and 0.036 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full5 | met |
-| Routing | no overflow, no DRC | full5: global route overflow 0, 324 diodes; first detailed route 0 violations; the route stage's repair rerouted 562 nets (0 violations) and three antenna rounds (69, 3 and 1 diodes) left no net over the rule; sign-off: antenna, routing (its items) and drc (the kit's main rules) pass; the kit's extra rule decks were left out (`runs/full5.rst`, section 5) | full5 | met, except the extra rule decks, which have no result |
-| Sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run, only because the routing row of `signoff/pending` had nothing left under it; with that row removed, the same lines give OPEN on slack and electrical (section "Sign-off of run full5") | full5 | open (`signoff/pending`) |
-| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full5 | met: passes on full5's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
-| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,334,737 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full5 | met |
+| Core clock, after the tree and at global route | as above | full5 (whose global route run full6 kept): -0.131 ns (TNS -1.4) after the tree's repair, -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction | full5, full6 | nearly met |
+| Core clock, routed | as above | full6 sign-off: setup +0.0066 ns in every mode and corner (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full6 | met |
+| Hold at all corners | no violation | full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full6 | met |
+| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full6 | open (`signoff/pending`) |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full6 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full6 | met |
+| Routing | no overflow, no DRC | full6: global route overflow 0 (full5's); every detailed route 0 violations; two antenna rounds (64 and 2 diodes) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 3 of 3) pass; `signoff run --only drc` with every extra deck gives 0 markers on run full5's GDS (236 minutes; `runs/full6.rst`, section 5); the extra decks have not run on full6's GDS | full6; full5's GDS | met on full5's GDS; full6: main rules only |
+| Sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run: 27 passed, failed electrical (the one load above), whose row was not in `signoff/pending` during the run; with the row, the same lines give OPEN (section "Sign-off of run full6") | full6 | open (`signoff/pending`) |
+| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
+| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full5's final database | pin report, full5 | met |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3 | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
-| Readout rate | at least 250 words per kcycle | 250 | bench, full5 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full5 | met |
-| First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full3; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full5 | met |
-| Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full5 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
-| Own scripts on the final views | pass | on full5's final database, run by `make signoff`: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report (trees 0.052 ns apart at slow, 0.036 ns at fast; SRAM clock pins 0.64 to 0.94 ns early) all pass | full5 | met |
+| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full6's final database | pin report, full6 | met |
+| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3; the full6 sign-off passes size | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
+| Readout rate | at least 250 words per kcycle | 250 | bench, full6 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full6 | met |
+| First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
+| Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
+| Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
+| Own scripts on the final views | pass | on full6's final database, run by `make signoff`: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full6 | met |
 
-### Sign-off of run full5
+### Sign-off of run full6
 
-`make signoff FLOW_CORES=8` started from an empty work area at 12:13 at
-commit 08a45b7. The checkout moved to eb9b0e2 before the route stage and to
-6e83599 after the route stage stopped on EST-0104, and the stage ran again
-from the run's own global route (`runs/full5.rst`, section 2). The run
-reached the ECO stage's GDS at 16:35 and then ran the whole `signoff run`
-at 8 cores, with the kit's extra rule decks left out (`decks.extra_rules =
-false`, with the reason in `signoff/cursa_evb.toml`). Its lines:
+Run full6 is `make signoff FLOW_CORES=8` in a work area that held run
+full5's stages up to its global route, with the route stamp written by hand
+for commit eed2a30, which changed only route stage inputs. The route stage
+ran from its detailed route: a first repair round on the extraction of the
+first route (33 SRAM pins buffered, 89 buffers for slew and load, 88 hold
+buffers, a bounded setup pass), a second round on the extraction of that
+result (-0.048 ns before it; 2 SRAM pins and 15 instances changed), each
+routed with 0 violations, and two antenna rounds. The ECO stage was
+rewritten during the run (section 3 of `runs/full6.rst`): it now extracts
+in a session of its own, since a detailed route in the session of an
+extraction meets DRT-1010, and repairs only where that extraction shows a
+miss. Its first version repaired a database that met timing and left it at
+-0.221 ns; the command was stopped and run again at 8fa70ce and bd30103,
+keeping every stage up to the finish, and at bd30103 the ECO stage found no
+miss and passed the database on. The whole `signoff run` at 8 cores then
+took 43 minutes (22:13 to 22:56), and the project's own scripts followed.
+Its lines:
 
-- Pass: design, size, structure, bench (16 of 16 items), equiv, crossings,
-  antenna, placement, coverage, gatesim (24 of 24), grid, power,
-  parasitics, corners, macros, lvs (10 of 10), drc (3 of 3, the kit's main
-  rules), mutants and rtl (7 of 7, on the final netlist).
-- Open, on `signoff/pending`: slack (setup -0.124 ns in func and capture at
-  the slow corner, 7 endpoints, TNS -0.293 ns; hold met everywhere) and
-  electrical (SRAM pins only: 2 slew misses on data inputs at the slow
-  corner, 5 load misses on data outputs at the slow corner and 3 at
-  typical).
-- Routing: every item of the check passes; it failed only on the
-  `signoff/pending` row of run full4's minimum-area misses, which had
-  nothing left under it and is now removed.
-- Pass also: ir (2 of 2), exceptions (3 of 3), clocks (24 of 24),
-  constrained (26 of 26) and sdc (30 of 30) in every mode and corner, and
-  goals (3 of 3).
-- N/A: lock (the work area had no lock to compare), record (its 16 figures
-  went to `runs/signoff.csv`, the first whole run to write it), levels,
-  faults, frozen and rebuilt.
-- Verdict as run: `SIGNOFF FAIL cursa_evb (not signed off): 25 passed;
-  failed: routing; open: slack, electrical`.
+- Pass: design, size, structure, bench (16 of 16), placement, antenna,
+  equiv, coverage, crossings, gatesim (24 of 24), parasitics, corners,
+  slack (57 of 57: setup +0.0066 ns, hold +0.0133 ns), grid, power,
+  macros, lvs (10 of 10), drc (3 of 3, the kit's main rules), mutants, rtl
+  (7 of 7), exceptions, constrained, clocks, sdc, ir, routing (6 of 6) and
+  goals.
+- Fail: electrical, 25 of 28 items: `_260094_/Y` at 300.2 fF against 300
+  fF at the slow corner in func, shift and capture; the sign-off notes that
+  antenna diodes count as capacitance.
+- N/A: rebuilt, lock (the work area had no lock to compare), frozen,
+  levels, faults, record (16 figures written to `runs/signoff.csv`).
+- Verdict as run: `SIGNOFF FAIL cursa_evb (not signed off): 27 passed;
+  failed: electrical`. The electrical row had been taken out of
+  `signoff/pending` before the run, which was expected to pass it; it is
+  back with the figure, and with it the same lines give OPEN.
 
-The sign-off took 61 minutes (16:36 to 17:38), and the project's own
-scripts followed and passed (table above). The second `make signoff`
-command ran from 14:08 to 17:48; the whole run, with its stopped route
-stage, took 5 hours 35 minutes.
+The last command ran from 21:50 to 22:57; from its start at 18:39 the run
+took 4 hours 18 minutes, with the two stopped ECO stages in it, and began
+from run full5's global route. So no `make signoff` has yet run from an
+empty work area to its end in one command.
 
 Closed: the specification and interface description, the review table, the
 two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
 the self-checking testbench with its reference model, every run passing, with
 coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
-project's own scripts; and the CI checks.
+project's own scripts; the CI checks; and setup and hold at sign-off.
 
-Open: setup at the slow corner (-0.124 ns, 7 endpoints) and the SRAM pins'
-slew and load misses of run full5. The route stage's repair times the nets
-that it makes on their global route, with the fitted layer values, and
-ended at +0.053 ns in its own view; the worst routed path runs through a
-`buf_1` that it added, whose net routed to 152 fF. A last repair on the
-routed database needs a detailed route from a stored route, which stops on
-DRT-1010 (`runs/full3.rst`, section 4). The kit's extra rule decks have no
-result on run full5, and only part of one on run full4 (`runs/full5.rst`,
-section 5). Review case DR-19 is open. Each stands in `signoff/pending` or
-in `runs/`.
+Open: one load 0.2 fF over its limit in run full6 (`signoff/pending`). The
+ECO stage's miss test of bd30103 counted no load miss, although a session
+with the same parasitics reads the net at 300.2 fF; the stage now keeps a 2%
+margin on loads and slews and buffers the driver of each load within it
+(trial eco6t, `runs/full6.rst`, section 3). The kit's extra rule decks
+pass on run full5's GDS and have not run on full6's. Review case
+DR-19 is open. Each stands in `signoff/pending` or in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
@@ -160,9 +165,9 @@ views and on a bad input that must fail, and the merge tree's upset test
 | `make floorplan` | L outline, scan flip-flops, SRAMs, keep-outs, power grid and pins |
 | `make place` | Timing-driven placement, scan chains, repair and legal placement, then the flow checks |
 | `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
-| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, antenna diodes, extraction scaled to the sign-off's RC corners and timing repair with the unchanged cells locked (the nets that the repair makes timed on their global route), a detailed route of the changed nets, and antenna rounds if a miss is left |
+| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, antenna diodes and two rounds of extraction (scaled to the sign-off's RC corners), repair (buffers at SRAM pins over their limits, slew and load, hold, bounded setup, hold; the nets that a round makes timed on their global route, the unchanged cells locked) and a detailed route of the changes, then antenna rounds if a miss is left |
 | `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
-| `make eco` | Extraction and report of the filled database, final report and GDS in `build/cursa_evb/eco/` (it changes nothing: the repair is in the route stage) |
+| `make eco` | In `build/cursa_evb/eco/`: extraction of the filled database in a session of its own, then, only if it shows a setup, hold, slew or load miss, the route stage's repair on that extraction with a detailed route of the changes, antenna rounds and filler; then the final report and GDS |
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
