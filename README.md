@@ -167,7 +167,7 @@ views and on a bad input that must fail, and the merge tree's upset test
 | `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
 | `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, antenna diodes and two rounds of extraction (scaled to the sign-off's RC corners), repair (buffers at SRAM pins over their limits, slew and load, hold, bounded setup, hold; the nets that a round makes timed on their global route, the unchanged cells locked) and a detailed route of the changes, then antenna rounds if a miss is left |
 | `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
-| `make eco` | In `build/cursa_evb/eco/`: extraction of the filled database in a session of its own, then, only if it shows a setup, hold, slew or load miss, the route stage's repair on that extraction with a detailed route of the changes, antenna rounds and filler; then the final report and GDS |
+| `make eco` | In `build/cursa_evb/eco/`: extraction of the filled database in a session of its own; then, only if it shows a setup or hold miss, or a slew or load within 2% of its limit, a buffer at the driver of each such load, setup and hold repair where they miss, a detailed route of the changes from the stored route, antenna rounds and filler; then the final report and GDS |
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
