@@ -454,3 +454,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; 0 antenna nets; routing and the kit's main rules pass; one load 0.2 fF over its limit (electrical)
      - 2.34
      - full6.rst
+   * - eco6t
+     - 476f9d0 on full6's finished database
+     - the ECO stage buffered the one load over its limit; whole sign-off and own scripts by hand with make signoff's commands
+     - +0.0060 (sign-off)
+     - 0.0
+     - +0.0140 (sign-off)
+     - 0
+     - 0 router violations; SIGNOFF PASS
+     - 2.34
+     - full6.rst

@@ -297,3 +297,32 @@ So every rule deck of the kit, main and extra, gives 0 markers on run
 full5's final GDS, in 236 minutes. Run full6's GDS differs from it in the
 repair's buffers, diodes and their routes; the extra decks have not run on
 it.
+
+6 Sign-off of trial eco6t
+=========================
+
+Trial eco6t ran the ECO stage of 476f9d0 (``flow/eco.tcl``, with
+``flow/config.mk``, through the flow's ``run`` target at 5 threads, then
+``do-6_final.sdc do-6_report do-gds``) on run full6's finished database,
+with the SPEF that run full6's own ECO extraction (``flow/eco_extract.tcl``
+of bd30103, unchanged in 476f9d0) had written. It buffered ``_260094_/Y``
+(section 3), routed the two nets from the stored route (942 violations
+after the first pass, 0 after the fifth), and one antenna round inserted 2
+diodes (0 violations after it). Its own extraction after the stage::
+
+   [INFO FLW-0302] eco_after slow: setup WNS 0.006 TNS 0.0, hold WNS 0.049 TNS 0.000 ns
+   [INFO FLW-0302] eco_after fast: setup WNS 2.960 TNS 0.0, hold WNS 0.030 TNS 0.000 ns
+
+The whole ``signoff run`` then ran on its layout, from a checkout of
+476f9d0, with the command of ``make signoff`` (``-D layout`` at the trial's
+results, 13 cores, ``--record``), from 23:29 to 00:12 (43 minutes)::
+
+   SIGNOFF PASS cursa_evb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.0060 ns and hold +0.0140 ns (record: 0.005972 and 0.013973). The
+project's own scripts followed on the trial's final database, with the
+commands of ``make signoff``: the floorplan check (56.4%), the pin report
+and the clock report passed; the scan shift simulation and the
+unknown-output simulation were still running when this record was
+committed, so they have no result on this layout. ``runs/signoff.csv``
+holds this run's record.

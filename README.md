@@ -13,8 +13,14 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
 ## Targets and results
 
-The design is **not signed off**: the whole sign-off of run full6 passes
-every check but one load, 0.2 fF over its limit. The table gives each target
+The design passes the whole sign-off (**SIGNOFF PASS**) on the layout of
+trial eco6t: run full6's finished database with the ECO stage of commit
+476f9d0, which buffered the one load that run full6's sign-off read 0.2 fF
+over its limit. The ECO stage ran through the flow's `run` target with the
+settings of `make eco`, and the sign-off and the project's own scripts with
+the commands of `make signoff`, by hand; `make signoff` itself has not run
+that ECO stage, and has not yet run from an empty work area to its end in
+one command (section "Sign-off of run full6"). The table gives each target
 of the specification against its measured figure, the run and commit that
 made it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit
 9c02dd7) went to a finished layout in run full2. The RTL of the review fixes
@@ -22,22 +28,22 @@ made it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit
 changes after it") went through `make signoff` in run full5 (commits 08a45b7
 to 6e83599, `runs/full5.rst`) and, from run full5's global route, in run
 full6 (commits eed2a30 to bd30103, `runs/full6.rst`), with two rounds of
-extraction, repair and detailed route in the route stage's own session, and
-through the whole sign-off (section "Sign-off of run full6"). Timing is at
-the slow corner with the 5% derate, 0.25 ns setup uncertainty and 0.35 ns on
-the paths between the two clocks; sign-off figures use its own extraction
-(capacitance times 1.12 at the slow corner, 0.88 at the fast one).
+extraction, repair and detailed route in the route stage's own session.
+Timing is at the slow corner with the 5% derate, 0.25 ns setup uncertainty
+and 0.35 ns on the paths between the two clocks; sign-off figures use its
+own extraction (capacitance times 1.12 at the slow corner, 0.88 at the fast
+one).
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
 | Core clock, after the tree and at global route | as above | full5 (whose global route run full6 kept): -0.131 ns (TNS -1.4) after the tree's repair, -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction | full5, full6 | nearly met |
-| Core clock, routed | as above | full6 sign-off: setup +0.0066 ns in every mode and corner (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full6 | met |
-| Hold at all corners | no violation | full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full6 | met |
-| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full6 | open (`signoff/pending`) |
+| Core clock, routed | as above | eco6t sign-off: setup +0.0060 ns in every mode and corner; full6 sign-off: +0.0066 ns (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full6, eco6t | met |
+| Hold at all corners | no violation | eco6t sign-off: +0.0140 ns; full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full6 | met |
+| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | eco6t sign-off: passes; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full6, eco6t | met |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | full6 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full6 | met |
 | Routing | no overflow, no DRC | full6: global route overflow 0 (full5's); every detailed route 0 violations; two antenna rounds (64 and 2 diodes) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 3 of 3) pass; `signoff run --only drc` with every extra deck gives 0 markers on run full5's GDS (236 minutes; `runs/full6.rst`, section 5); the extra decks have not run on full6's GDS | full6; full5's GDS | met on full5's GDS; full6: main rules only |
-| Sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL as run: 27 passed, failed electrical (the one load above), whose row was not in `signoff/pending` during the run; with the row, the same lines give OPEN (section "Sign-off of run full6") | full6 | open (`signoff/pending`) |
+| Sign-off, whole run | SIGNOFF PASS | eco6t: SIGNOFF PASS (section "Sign-off of run full6"); full6 as run: SIGNOFF FAIL on the one load, every other check passing | eco6t (476f9d0 on full6's database); full6 | met on eco6t's layout; `make signoff` has not run that ECO stage |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
@@ -99,13 +105,21 @@ coverage and mutants over their bars; the constraints of the three modes; the
 flow from RTL to GDS with its own hooks; the sign-off configuration; the
 project's own scripts; the CI checks; and setup and hold at sign-off.
 
-Open: one load 0.2 fF over its limit in run full6 (`signoff/pending`). The
-ECO stage's miss test of bd30103 counted no load miss, although a session
-with the same parasitics reads the net at 300.2 fF; the stage now keeps a 2%
-margin on loads and slews and buffers the driver of each load within it
-(trial eco6t, `runs/full6.rst`, section 3). The kit's extra rule decks
-pass on run full5's GDS and have not run on full6's. Review case
-DR-19 is open. Each stands in `signoff/pending` or in `runs/`.
+Trial eco6t: the ECO stage of 476f9d0 on run full6's finished database, with
+the SPEF of full6's own ECO extraction, buffered `_260094_/Y` (300.2 fF) and
+routed it from the stored route with one antenna round (2 diodes); the whole
+`signoff run` on its layout at 13 cores (23:29 to 00:12, 43
+minutes) gave `SIGNOFF PASS`, with setup +0.0060 ns and hold +0.0140 ns. Of the
+project's own scripts on its final database, the floorplan check, the pin
+report and the clock report passed; the scan shift simulation and the
+unknown-output simulation were still running when this was committed
+(`runs/full6.rst`, section 6).
+
+Open: `make signoff` has not run the ECO stage of 476f9d0 (its result stands
+on the trial's hand-run commands), nor any run from an empty work area to
+its end in one command. The kit's extra rule decks pass on run full5's GDS
+and have not run on full6's or eco6t's. Review case DR-19 is open. Each
+stands in `runs/`.
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
