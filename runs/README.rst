@@ -464,3 +464,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; SIGNOFF PASS
      - 2.34
      - full6.rst
+   * - probe7
+     - eco6t's final database (476f9d0)
+     - the ECO stage's candidate loads resolved through the timer on the sign-off's slow SPEF
+     - 
+     - 
+     - 
+     - 
+     - 28 names missed by the stage's lookup at most 73.6% of their limit; largest of 205 candidates 87.7%
+     - 
+     - full6.rst

@@ -322,7 +322,31 @@ results, 13 cores, ``--record``), from 23:29 to 00:12 (43 minutes)::
 Setup +0.0060 ns and hold +0.0140 ns (record: 0.005972 and 0.013973). The
 project's own scripts followed on the trial's final database, with the
 commands of ``make signoff``: the floorplan check (56.4%), the pin report
-and the clock report passed; the scan shift simulation and the
-unknown-output simulation were still running when this record was
-committed, so they have no result on this layout. ``runs/signoff.csv``
-holds this run's record.
+and the clock report passed. The scan shift simulation and the
+unknown-output simulation, stopped with the session at first, ran again on
+the same views from 00:50 to 00:57 the next day, with the same commands from
+the 476f9d0 checkout, and both passed::
+
+   Chain Clock edges    Flip-flops  Latency  Compared  Wrong  Unknown  Result
+   0     rising               3131     3131       257      0        0  pass
+   ...
+   6     rising                 57       57      3331      0        0  pass
+   7     rising                 57       57      3331      0        0  pass
+   scan_shift_sim: PASS
+   readout words taken: 17
+   xcheck_sim: PASS
+
+``runs/signoff.csv`` holds this run's record.
+
+Probe of the ECO stage's name lookup (probe7): the stage warned with
+FLW-0335 that it found no instance pin for 28 flip-flop outputs of the
+window bus, whose names hold brackets (``u_window_bus.q[47]$_DFF_PN0_/Q``).
+A script in a session of its own read the trial's final database and the
+sign-off's slow SPEF, took the same candidate list (design limit 0.294 pF)
+and resolved each pin through the timer (``sta::sta_to_db_pin``): all 28
+resolve, all are ``sg13g2_sdfrbpq_2``, and the largest load among them is
+441.5 fF against that cell's limit of 600 fF (73.6%), so none lay within
+the 2% margin and the failed lookup buffered nothing that it should have.
+The largest ratio among all 205 candidate pins is 87.7%
+(``place38772/X``, ``sg13g2_buf_2``). The lookup itself is unchanged in
+the ECO stage and stays open.

@@ -55,7 +55,7 @@ one).
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
-| Own scripts on the final views | pass | on full6's final database, run by `make signoff`: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full6 | met |
+| Own scripts on the final views | pass | on full6's final database, run by `make signoff`, and on eco6t's, with its commands: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full6; eco6t | met |
 
 ### Sign-off of run full6
 
@@ -111,9 +111,9 @@ routed it from the stored route with one antenna round (2 diodes); the whole
 `signoff run` on its layout at 13 cores (23:29 to 00:12, 43
 minutes) gave `SIGNOFF PASS`, with setup +0.0060 ns and hold +0.0140 ns. Of the
 project's own scripts on its final database, the floorplan check, the pin
-report and the clock report passed; the scan shift simulation and the
-unknown-output simulation were still running when this was committed
-(`runs/full6.rst`, section 6).
+report, the clock report, the scan shift simulation (8 chains, 0 wrong,
+0 unknown) and the unknown-output simulation passed (`runs/full6.rst`,
+section 6).
 
 Open: `make signoff` has not run the ECO stage of 476f9d0 (its result stands
 on the trial's hand-run commands), nor any run from an empty work area to
@@ -138,7 +138,13 @@ words are read again after a rewind, which is not proven and which no bench
 run sees. The group's output register, the window valid on the window bus and
 the trigger unit's header request are still single flip-flops that keep the
 groups on one event (DR-20). An upset of one channel's copy of the send and
-close can corrupt that channel's part of up to two events.
+close can corrupt that channel's part of up to two events. The ECO stage
+looks up each candidate load's driver by its name in the database, which
+misses names that hold brackets: on eco6t's layout it left 28 window-bus
+flip-flop outputs with warning FLW-0335; resolved through the timer they
+reach at most 73.6% of their cell's limit, so none needed a buffer (probe7,
+`runs/full6.rst`, section 6), but a design where such a load lies within the
+margin would keep it.
 
 ### RTL freeze and the changes after it
 
