@@ -474,3 +474,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 28 names missed by the stage's lookup at most 73.6% of their limit; largest of 205 candidates 87.7%
      - 
      - full6.rst
+   * - full7
+     - e46ca33 (f0105e8 RTL)
+     - make signoff FLOW_CORES=8 from an empty work area, in one command (4 h 1 min); ECO stage buffered the one load within its margin
+     - +0.0060 (sign-off)
+     - 0.0
+     - +0.0140 (sign-off)
+     - 0
+     - 0 router violations; 0 antenna nets; SIGNOFF PASS (28 passed); own scripts pass
+     - 2.34
+     - full7.rst

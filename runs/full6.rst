@@ -339,8 +339,9 @@ the 476f9d0 checkout, and both passed::
 ``runs/signoff.csv`` holds this run's record.
 
 Probe of the ECO stage's name lookup (probe7): the stage warned with
-FLW-0335 that it found no instance pin for 28 flip-flop outputs of the
-window bus, whose names hold brackets (``u_window_bus.q[47]$_DFF_PN0_/Q``).
+FLW-0335 that it found no instance pin for 28 flip-flop outputs whose
+names hold brackets: 26 of the window bus (``u_window_bus.q[47]$_DFF_PN0_/Q``)
+and 2 of group write stages (``u_group_5.u_write.encode_hit[2]$_DFF_PN0_/Q``).
 A script in a session of its own read the trial's final database and the
 sign-off's slow SPEF, took the same candidate list (design limit 0.294 pF)
 and resolved each pin through the timer (``sta::sta_to_db_pin``): all 28

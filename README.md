@@ -9,26 +9,23 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Finished layout of run full6 (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, filler), cells coloured by unit, filler grey](runs/routed.png)
+![Finished layout of run full7, built by make signoff from an empty work area (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, the ECO stage's one buffer, filler), cells coloured by unit, filler grey](runs/routed.png)
 
 ## Targets and results
 
-The design passes the whole sign-off (**SIGNOFF PASS**) on the layout of
-trial eco6t: run full6's finished database with the ECO stage of commit
-476f9d0, which buffered the one load that run full6's sign-off read 0.2 fF
-over its limit. The ECO stage ran through the flow's `run` target with the
-settings of `make eco`, and the sign-off and the project's own scripts with
-the commands of `make signoff`, by hand; `make signoff` itself has not run
-that ECO stage, and has not yet run from an empty work area to its end in
-one command (section "Sign-off of run full6"). The table gives each target
-of the specification against its measured figure, the run and commit that
-made it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit
-9c02dd7) went to a finished layout in run full2. The RTL of the review fixes
-(commit 7b0ec89, unchanged up to f0105e8; section "RTL freeze and the
-changes after it") went through `make signoff` in run full5 (commits 08a45b7
-to 6e83599, `runs/full5.rst`) and, from run full5's global route, in run
-full6 (commits eed2a30 to bd30103, `runs/full6.rst`), with two rounds of
-extraction, repair and detailed route in the route stage's own session.
+The design passes the whole sign-off (**SIGNOFF PASS**), and `make signoff`
+builds that result from committed files in one command: run full7 ran
+`make signoff FLOW_CORES=8` in a fresh clone of commit e46ca33 with an empty
+work area, from RTL to GDS, the ECO stage, the whole `signoff run` and the
+project's own scripts, and ended with every step passing in 4 hours 1 minute
+(14,462 s; `runs/full7.rst`). Its layout is the same as that of trial eco6t
+(run full6's finished database with the ECO stage of 476f9d0), which had
+passed the sign-off by hand the day before. The table gives each target of
+the specification against its measured figure, the run and commit that made
+it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7)
+went to a finished layout in run full2. The RTL of the review fixes (commit
+7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
+it") is the RTL of runs full5, full6 and full7.
 Timing is at the slow corner with the 5% derate, 0.25 ns setup uncertainty
 and 0.35 ns on the paths between the two clocks; sign-off figures use its
 own extraction (capacitance times 1.12 at the slow corner, 0.88 at the fast
@@ -38,12 +35,12 @@ one).
 |---|---|---|---|---|
 | Core clock, placed | 8.3167 ns (120.24 MHz) | reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | CI placement, 7b0ec89; place12, 3d780fd | met |
 | Core clock, after the tree and at global route | as above | full5 (whose global route run full6 kept): -0.131 ns (TNS -1.4) after the tree's repair, -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction | full5, full6 | nearly met |
-| Core clock, routed | as above | eco6t sign-off: setup +0.0060 ns in every mode and corner; full6 sign-off: +0.0066 ns (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full6, eco6t | met |
-| Hold at all corners | no violation | eco6t sign-off: +0.0140 ns; full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full6 | met |
-| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | eco6t sign-off: passes; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full6, eco6t | met |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full6 final, with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full6 | met |
+| Core clock, routed | as above | full7 (and eco6t) sign-off: setup +0.0060 ns, worst of every mode and corner; full6 sign-off: +0.0066 ns (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full7, e46ca33; full6; eco6t | met |
+| Hold at all corners | no violation | full7 (and eco6t) sign-off: +0.0140 ns (removal at `rst_n`'s synchronizer, capture, fast; register to register +0.0296 ns); full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full7, e46ca33; full6 | met |
+| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full7 (and eco6t) sign-off: passes (28 of 28 items), after the ECO stage buffered the one load within its 2% margin; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full7, e46ca33; full6 | met |
+| Clock trees | fanout 8, SRAM clocks early, trees balanced | full7 final (the same figures as full6), with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full7, e46ca33; full6 | met |
 | Routing | no overflow, no DRC | full6: global route overflow 0 (full5's); every detailed route 0 violations; two antenna rounds (64 and 2 diodes) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 3 of 3) pass; `signoff run --only drc` with every extra deck gives 0 markers on run full5's GDS (236 minutes; `runs/full6.rst`, section 5); the extra decks have not run on full6's GDS | full6; full5's GDS | met on full5's GDS; full6: main rules only |
-| Sign-off, whole run | SIGNOFF PASS | eco6t: SIGNOFF PASS (section "Sign-off of run full6"); full6 as run: SIGNOFF FAIL on the one load, every other check passing | eco6t (476f9d0 on full6's database); full6 | met on eco6t's layout; `make signoff` has not run that ECO stage |
+| Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, section "Sign-off of run full7"); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
@@ -55,9 +52,46 @@ one).
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
-| Own scripts on the final views | pass | on full6's final database, run by `make signoff`, and on eco6t's, with its commands: floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full6; eco6t | met |
+| Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
 
-### Sign-off of run full6
+### Sign-off of run full7
+
+Run full7 is `make signoff FLOW_CORES=8` in a fresh clone of commit
+e46ca33 with `build` linked to an empty folder: one command from 00:50:38 to
+04:51:40 (4 hours 1 minute), exit status 0. Stage times: synthesis 4.5
+minutes, floorplan and placement 10, the flow checks about 5, clock trees
+7.5, global route with its repair 16, the route stage 87 (first detailed
+route 29, then antenna rounds and two rounds of extraction, repair and
+detailed route 58), filler, report and GDS 8, the ECO stage 40 (it buffered
+`_260094_/Y`, 300.2 fF against 300, and routed it with 0 violations), the
+whole `signoff run` at 8 cores 53, and the project's own scripts 9. Each
+database up to placement, and the route stage's, has the SHA-1 of runs
+full5 and full6, and the final DEF and netlist are those of trial eco6t
+(`runs/full7.rst`, section 2). Its lines:
+
+- `SIGNOFF PASS cursa_evb: 28 passed; not applicable: lock, frozen,
+  rebuilt, levels, faults, record`; setup +0.0060 ns, hold +0.0140 ns;
+  the record it wrote is the committed `runs/signoff.csv`.
+- Own scripts: floorplan check (56.4%), pin report, clock report (trees
+  0.049 ns apart; SRAM clock pins 0.64 to 0.94 ns early), scan shift
+  through 8 chains (0 wrong, 0 unknown) and unknown outputs after reset:
+  all pass.
+
+Closed: the specification and interface description, the review table, the
+two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
+the self-checking testbench with its reference model, every run passing, with
+coverage and mutants over their bars; the constraints of the three modes; the
+flow from RTL to GDS with its own hooks; the sign-off configuration; the
+project's own scripts; the CI checks; the whole sign-off, by `make signoff`
+from an empty work area (run full7).
+
+Open: review case DR-19 (first hit in 15 cycles in one case; `make
+miss-first-hit-refill`), the ECO stage's lookup of names with brackets
+(section "Known weaknesses"), and the specification's limit on cells, which
+`signoff/pending` lists because its 64,000 is twice the requirements'
+32,000.
+
+### Sign-off of run full6 and trial eco6t
 
 Run full6 is `make signoff FLOW_CORES=8` in a work area that held run
 full5's stages up to its global route, with the route stamp written by hand
@@ -95,15 +129,8 @@ Its lines:
 
 The last command ran from 21:50 to 22:57; from its start at 18:39 the run
 took 4 hours 18 minutes, with the two stopped ECO stages in it, and began
-from run full5's global route. So no `make signoff` has yet run from an
-empty work area to its end in one command.
-
-Closed: the specification and interface description, the review table, the
-two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
-the self-checking testbench with its reference model, every run passing, with
-coverage and mutants over their bars; the constraints of the three modes; the
-flow from RTL to GDS with its own hooks; the sign-off configuration; the
-project's own scripts; the CI checks; and setup and hold at sign-off.
+from run full5's global route, so it was not a run from an empty work
+area in one command; run full7 is.
 
 Trial eco6t: the ECO stage of 476f9d0 on run full6's finished database, with
 the SPEF of full6's own ECO extraction, buffered `_260094_/Y` (300.2 fF) and
@@ -115,11 +142,7 @@ report, the clock report, the scan shift simulation (8 chains, 0 wrong,
 0 unknown) and the unknown-output simulation passed (`runs/full6.rst`,
 section 6).
 
-Open: `make signoff` has not run the ECO stage of 476f9d0 (its result stands
-on the trial's hand-run commands), nor any run from an empty work area to
-its end in one command. The kit's extra rule decks pass on run full5's GDS
-and have not run on full6's or eco6t's. Review case DR-19 is open. Each
-stands in `runs/`.
+### Known weaknesses
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
@@ -140,8 +163,8 @@ the trigger unit's header request are still single flip-flops that keep the
 groups on one event (DR-20). An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events. The ECO stage
 looks up each candidate load's driver by its name in the database, which
-misses names that hold brackets: on eco6t's layout it left 28 window-bus
-flip-flop outputs with warning FLW-0335; resolved through the timer they
+misses names that hold brackets: on eco6t's layout it left 28 flip-flop
+outputs (26 of the window bus) with warning FLW-0335; resolved through the timer they
 reach at most 73.6% of their cell's limit, so none needed a buffer (probe7,
 `runs/full6.rst`, section 6), but a design where such a load lies within the
 margin would keep it.
@@ -195,13 +218,11 @@ views and on a bad input that must fail, and the merge tree's upset test
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
 redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
-`make signoff` has not yet run end to end. Run full3, started as `make
-signoff` at 8 threads from an empty work area with other jobs on the
-machine, took 7.2 minutes for synthesis, 22.5 for floorplan and placement
-and about 10 for the flow checks, 17.1 for the clock trees, 48.7 for global
-route with its repair and about 85 for the first detailed route; it stopped
-there (`runs/full3.rst`). Its layout was finished by hand in 12 minutes, and
-its whole `signoff run` at 10 cores is timed in `runs/full3.rst`.
+`make signoff FLOW_CORES=8` from an empty work area took 4 hours 1 minute
+in run full7 (section "Sign-off of run full7"), with the machine's other
+cores busy; the route stage is 87 minutes of it and the whole `signoff run`
+53. A work area that keeps its stages reruns only those whose inputs
+changed.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
