@@ -484,3 +484,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; 0 antenna nets; SIGNOFF PASS (28 passed); own scripts pass
      - 2.34
      - full7.rst
+   * - drc6
+     - e46ca33 configuration, extra decks on
+     - signoff run --only drc with every extra rule deck, on eco6t's final GDS (full7's but for record dates)
+     - 
+     - 
+     - 
+     - 
+     - 0 markers in every deck, main and extra, 862 rules (243 minutes)
+     - 
+     - full7.rst

@@ -226,4 +226,19 @@ reset, 17 readout words taken) all passed.
 5 Extra rule decks on the final GDS
 ===================================
 
-See drc6 in ``runs/README.rst``.
+The sign-off of section 3 ran the kit's main rules (590 KLayout rules, 0
+markers); ``signoff/cursa_evb.toml`` leaves the extra decks out
+(``[decks]``, with its reason). Run drc6 ran them on trial eco6t's GDS,
+which section 2 shows to be this run's GDS but for record dates:
+``signoff run signoff/cursa_evb.toml --only drc -D layout=<eco6t's results>
+-j 4`` from a clone of e46ca33 whose configuration had the ``[decks]`` key
+removed, from 00:50:51 to 04:53:40 (14,564 s), beside run full7::
+
+   PASS  drc          3 of 3 items passed, 14564 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck | pass | ran 862 KLayout rules
+
+Each of its nine marker databases (main front and back end, wells, and the
+six extra decks) holds 0 items. Density was not checked by the command, and
+the SRAMs are checked as black boxes.

@@ -39,7 +39,7 @@ one).
 | Hold at all corners | no violation | full7 (and eco6t) sign-off: +0.0140 ns (removal at `rst_n`'s synchronizer, capture, fast; register to register +0.0296 ns); full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full7, e46ca33; full6 | met |
 | Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full7 (and eco6t) sign-off: passes (28 of 28 items), after the ECO stage buffered the one load within its 2% margin; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full7, e46ca33; full6 | met |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | full7 final (the same figures as full6), with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full7, e46ca33; full6 | met |
-| Routing | no overflow, no DRC | full6: global route overflow 0 (full5's); every detailed route 0 violations; two antenna rounds (64 and 2 diodes) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 3 of 3) pass; `signoff run --only drc` with every extra deck gives 0 markers on run full5's GDS (236 minutes; `runs/full6.rst`, section 5); the extra decks have not run on full6's GDS | full6; full5's GDS | met on full5's GDS; full6: main rules only |
+| Routing | no overflow, no DRC | full7: global route overflow 0; every detailed route 0 violations; antenna rounds (32, 64 and 2 diodes in the route stage, 2 in the ECO stage) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 590, 3 of 3) pass; `signoff run --only drc` with every extra deck (862 rules) gives 0 markers on the same GDS (drc6, on eco6t's GDS, which differs from full7's only in record dates; 243 minutes; `runs/full7.rst`, section 5); density was not checked by the command | full7, e46ca33; drc6 | met |
 | Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, section "Sign-off of run full7"); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
