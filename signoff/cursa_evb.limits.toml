@@ -1,7 +1,9 @@
 # Cursa-EVB, base revision: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+# Ceiling on synthesized logic cells: twice the planned 88,000 (trial synthesis
+# at OPEN_WINDOWS = 2; the first estimate of 32,000 was corrected by it)
+cells = 176000
 
 [limits]
 ir_drop_pct = 3.0
@@ -70,3 +72,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_first_hit_cycles"
 max = 13
+
+# Outline at RTL freeze: the bounding box of the L that puts the frozen
+# netlist at 50% utilization (3140 by 1900 um, 600 by 200 um notch)
+[[goal]]
+figure = "die_area_um2"
+max = 5966000

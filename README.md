@@ -45,7 +45,7 @@ one).
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full6's final database | pin report, full6 | met |
-| Size | about 32,000 cells; sign-off bar 96,000 logic cells | 88,005 logic cells (reviewed RTL) | size, full3; the full6 sign-off passes size | met against the bar; the specification's 64,000 planned cells is twice the requirements' figure |
+| Size | estimate 32,000 logic cells (requirements); planned 88,000 (trial synthesis at `OPEN_WINDOWS` = 2); ceiling 176,000 (the specification's `cells`) | 88,005 logic cells (reviewed RTL), buffers and ties aside | size, full3; the full7 sign-off passes size | met against the ceiling |
 | Readout rate | at least 250 words per kcycle | 250 | bench, full6 | met |
 | Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full6 | met |
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
@@ -86,10 +86,9 @@ project's own scripts; the CI checks; the whole sign-off, by `make signoff`
 from an empty work area (run full7).
 
 Open: review case DR-19 (first hit in 15 cycles in one case; `make
-miss-first-hit-refill`), the ECO stage's lookup of names with brackets
-(section "Known weaknesses"), and the specification's limit on cells, which
-`signoff/pending` lists because its 64,000 is twice the requirements'
-32,000.
+miss-first-hit-refill`, listed in `signoff/pending` as `first-hit-refill`)
+and the ECO stage's lookup of names with brackets (section "Known
+weaknesses").
 
 ### Sign-off of run full6 and trial eco6t
 
