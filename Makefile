@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset miss-first-hit-refill clean
+        check-merge-upset check-upset miss-first-hit-refill clean
 
 all: place
 
@@ -76,29 +76,59 @@ check-merge-upset:
 	$(MERGE_UPSET)/obj/merge_upset_tb > $(MERGE_UPSET)/upset.log 2>&1
 	grep -q '^MERGE UPSET PASS' $(MERGE_UPSET)/upset.log || { cat $(MERGE_UPSET)/upset.log; exit 1; }
 
+# The bench as the sign-off builds it, with the kit's cell and SRAM models.
+# Its C++ is compiled without optimization, which cuts the build from about
+# eight minutes to one and leaves each run at a few seconds.
+KIT_REF       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_SOURCES = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+VERILATE_BENCH = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -y rtl +libext+.sv \
+                 --top-module cursa_evb_tb -o evb_tb -DFUNCTIONAL --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD \
+                 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+
 # Listed misses of the first-hit limit (design review DR-19): expired heads
 # with in-window hits behind them on every channel of a group (15 cycles
 # against 13 with four hits behind each head), and random seed 3 (14 cycles).
 # They fail on the design as it stands, so they are not part of make test.
 MISS_DIR = $(BUILD)/miss
-KIT_REF  = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 miss-first-hit-refill:
 	@mkdir -p $(MISS_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -y rtl +libext+.sv \
-	  --Mdir $(MISS_DIR)/obj --top-module cursa_evb_tb -o evb_tb \
-	  -DFUNCTIONAL --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD \
-	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(shell python3 -c "import json; d=json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
-	  > $(MISS_DIR)/build.log 2>&1
+	$(VERILATE_BENCH) --Mdir $(MISS_DIR)/obj $(BENCH_SOURCES) > $(MISS_DIR)/build.log 2>&1
 	$(MISS_DIR)/obj/evb_tb +test=first_hit_refill +period_ns=8.3167 > $(MISS_DIR)/first_hit_refill.log 2>&1 || true
 	$(MISS_DIR)/obj/evb_tb +test=random +seed=3 +period_ns=8.3167 > $(MISS_DIR)/random_seed3.log 2>&1 || true
 	grep -h 'first hit\|BENCH' $(MISS_DIR)/first_hit_refill.log $(MISS_DIR)/random_seed3.log
 	for run in first_hit_refill random_seed3; do \
 	  grep -q '^BENCH PASS' $(MISS_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(MISS_DIR)/$$run.log || exit 1; \
 	done
+
+# One upset of each bit that keeps the groups and the packer on one event
+# (design review DR-20), in the whole block against the reference model,
+# and a control run without it. Every run must pass with the bits voted.
+# UPSET_TARGETS=tests/cases/upset/single_flops.svh names the flip-flops of
+# an RTL that holds each bit once, where every upset run must fail.
+UPSET         = $(BUILD)/upset
+UPSET_TARGETS = tests/cases/upset/voted_copies.svh
+UPSET_RUNS    = group_valid_set group_valid_clear group_end_set group_end_clear \
+                window_source_set window_source_clear window_bus_set window_bus_clear \
+                window_stage_set window_stage_clear header_set header_clear header_no_window_set
+
+check-upset:
+	@mkdir -p $(UPSET)
+	$(VERILATE_BENCH) --Mdir $(UPSET)/obj $(BENCH_SOURCES) $(UPSET_TARGETS) tb/cursa_evb_upset.sv \
+	  > $(UPSET)/build.log 2>&1 || { tail -20 $(UPSET)/build.log; exit 1; }
+	failed=0; \
+	for run in none $(UPSET_RUNS); do \
+	  $(UPSET)/obj/evb_tb +test=upset +upset=$$run +period_ns=8.3167 > $(UPSET)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(UPSET)/$$run.log && ! grep -q 'BENCH FAIL' $(UPSET)/$$run.log; then \
+	    echo "upset $$run: pass"; \
+	  else \
+	    echo "upset $$run: FAIL"; grep -h '^upset \|BENCH FAIL' $(UPSET)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

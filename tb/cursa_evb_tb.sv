@@ -129,6 +129,13 @@ module cursa_evb_tb;
   longint          trace_to;
   bit              heavy_overlap;
 
+  // Upset runs: a module that make check-upset binds into this bench
+  // inverts one flip-flop once armed, then sets upset_done. The upset is
+  // armed in a readout stall (1) and then with every event written out (2).
+  string           upset_name;
+  int              upset_armed;
+  bit              upset_done;
+
   // Channel stimulus
   stimulus_t       channel_queue[32][$];
   longint          channel_stamp[32];
@@ -2729,6 +2736,76 @@ module cursa_evb_tb;
     orbit_bound();
   endtask
 
+  // One upset of a bit that keeps the groups and the packer on the same
+  // event (+upset=NAME; +upset=none is the control). Sixteen triggers in
+  // consecutive crossings share 120 hits, so the readout FIFO fills while
+  // the stream is held and the merge tree, the groups and the trigger queue
+  // wait. The upset is armed in that stall and lands at the first cycle in
+  // which its bit holds the value that it inverts. A bit that is 1 only
+  // while a word, window or header passes is inverted after the stream is
+  // released, and an added window while no window is tracked, because the
+  // groups ignore a window that finds every slot taken. Six events follow,
+  // and UPSET_COUNT must count the upset once.
+  task automatic test_upset();
+    longint      first;
+    longint      s;
+    longint      limit;
+    logic [31:0] data;
+    cycle_limit = cycle + 40000;
+    if (!$value$plusargs("upset=%s", upset_name))
+      fail("the upset test needs +upset=NAME or +upset=none");
+    fresh_start(OFFSET_RESET, 20, LATENCY_RESET, first);
+    ro_mode = RO_HOLD;
+    s = now_crossing() + 4;
+
+    // Burst of 16 events of 122 words
+    for (int c = 0; c < 32; c++)
+      for (int i = 0; i < (c < 24 ? 4 : 3); i++)
+        add_hit(c, s + 15 + i, (c + 5 * i) % 32, 1 + c + 32 * i);
+    for (int k = 0; k < 16; k++)
+      add_trigger(s + model.regs.offset + k, k % 3);
+
+    // Upset in the stall, or once the stream is released
+    wait_crossing(s + model.regs.offset + 15 + 300);
+    if (upset_name != "none")
+      upset_armed = 1;
+    limit = cycle + 300;
+    while (upset_armed > 0 && !upset_done && cycle < limit)
+      @(posedge clk);
+    wait_cycles(60);
+    ro_mode = RO_ALWAYS;
+    limit = cycle + 4000;
+    while (upset_armed > 0 && !upset_done && cycle < limit)
+      @(posedge clk);
+    wait_idle();
+
+    // Or with every event written out
+    if (upset_armed > 0 && !upset_done) begin
+      upset_armed = 2;
+      limit = cycle + 100;
+      while (!upset_done && cycle < limit)
+        @(posedge clk);
+      if (!upset_done)
+        fail($sformatf("upset %s found no cycle to land in", upset_name));
+    end
+    if (upset_done)
+      model.count_upsets++;
+
+    // Events after it, overlapping, with hits on every channel
+    s = now_crossing() + 4;
+    for (int k = 0; k < 6; k++) begin
+      for (int c = 0; c < 32; c++)
+        add_hit(c, s + 12 * k + c % 8, (3 * c + k) % 32, 100 + c + k);
+      add_trigger(s + 12 * k + model.regs.offset, k % 3);
+    end
+    wait_crossing(s + 72 + model.regs.offset);
+    wait_idle();
+    read_register(ADDR_UPSETS, data);
+    $display("UPSET_COUNT reads %0d, expected %0d", data, model.count_upsets);
+    if (data != model.count_upsets)
+      fail($sformatf("UPSET_COUNT reads %0d, expected %0d", data, model.count_upsets));
+  endtask
+
   // Two windows three crossings apart, the second tracked while the first
   // is read. In each group one channel, in turn, takes four hits in every
   // crossing from the first start to two crossings past the second start,
@@ -2860,6 +2937,8 @@ module cursa_evb_tb;
     ro_percent = 100;
     withdraw = 0;
     load_base = -1;
+    upset_armed = 0;
+    upset_done = 0;
     last_scheduled = 0;
     measure_from = 0;
     measure_until = 0;
@@ -2917,6 +2996,7 @@ module cursa_evb_tb;
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
       "first_hit_refill":  test_first_hit_refill();
+      "upset":             test_upset();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
