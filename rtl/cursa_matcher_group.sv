@@ -1156,23 +1156,52 @@ module cursa_matcher_group #(
   // with out_valid.
   logic [37:0] out_payload;
   logic        out_end;
+  logic        out_blank;
   logic [1:0]  out_flags;
+  logic [1:0]  output_upset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid   <= 1'b0;
       out_payload <= 38'd0;
-      out_end     <= 1'b0;
+      out_blank   <= 1'b0;
       out_flags   <= 2'd0;
     end else begin
-      out_valid   <= store_send;
       out_payload <= hit_payload;
-      out_end     <= store_close;
+      out_blank   <= store_close;
       out_flags   <= {ecc_flag, overflow};
     end
   end
 
-  assign out_word = {out_end, {2{out_end}} & out_flags, 4'd0, {38{!out_end}} & out_payload};
+  // A lost or added valid or end bit would shift the group by one window
+  // until reset, so both are voted
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_out_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (store_send),
+    .inject (1'b0),
+    .q      (out_valid),
+    .upset  (output_upset[0])
+  );
+
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_out_end (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (store_close),
+    .inject (1'b0),
+    .q      (out_end),
+    .upset  (output_upset[1])
+  );
+
+  // The fields are blanked by a plain copy of the end bit, which keeps the
+  // voter off the payload's path to the merge node. An upset of it spoils
+  // that one word's fields.
+  assign out_word = {out_end, {2{out_blank}} & out_flags, 4'd0, {38{!out_blank}} & out_payload};
 
   // ==========================================================================
   // Status pulses
@@ -1186,7 +1215,7 @@ module cursa_matcher_group #(
     end else begin
       ecc_single <= push_any && !close && decode_single;
       ecc_double <= push_any && !close && decode_double;
-      upset      <= state_upset || pending_upset || (channel_upset != 4'd0);
+      upset      <= state_upset || pending_upset || (channel_upset != 4'd0) || (output_upset != 2'd0);
     end
   end
 
