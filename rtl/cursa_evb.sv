@@ -229,7 +229,7 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
@@ -242,11 +242,13 @@ module cursa_evb #(
   logic [11:0]             group_idle_threshold;
   logic [11:0]             group_idle_floor;
   logic [11:0]             group_orbit;
+  logic                    window_bus_vote;
+  logic                    window_bus_upset;
 
   // The aligned bit travels with the windows. The second bus stage sits in
   // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_valid, win_start, win_end, win_floor, win_complete, idle_threshold,
-                       idle_floor, orbit};
+  assign bus_source = {aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
+                       orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -258,8 +260,31 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_valid, group_win_start, group_win_end, group_win_floor,
-          group_win_complete, group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
+  assign {group_aligned, group_win_start, group_win_end, group_win_floor, group_win_complete,
+          group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
+
+  // A lost or added window valid shifts the groups against the packer, so
+  // it is voted in every bus stage
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_window_bus_valid (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .en     (1'b1),
+    .d      (win_valid),
+    .inject (1'b0),
+    .q      (group_win_valid),
+    .upset  (window_bus_vote)
+  );
+
+  // Registered, because the upset counter is far away
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_bus_upset <= 1'b0;
+    end else begin
+      window_bus_upset <= window_bus_vote;
+    end
+  end
 
   // ==========================================================================
   // Groups
@@ -660,8 +685,8 @@ module cursa_evb #(
 
   logic upset_core;
 
-  assign upset_core = |group_upset | trigger_upset | region_0_upset | region_1_upset | link_upset | root_upset |
-                      packer_upset | fifo_upset;
+  assign upset_core = |group_upset | trigger_upset | window_bus_upset | region_0_upset | region_1_upset |
+                      link_upset | root_upset | packer_upset | fifo_upset;
 
   cursa_status_counters u_counters (
     .clk              (clk),

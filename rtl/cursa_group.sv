@@ -42,7 +42,7 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_win_valid;
@@ -53,6 +53,7 @@ module cursa_group #(
   logic [11:0]             bus_idle_threshold;
   logic [11:0]             bus_idle_floor;
   logic [11:0]             bus_orbit;
+  logic                    window_upset;
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -60,10 +61,22 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_valid, win_start, win_end, win_floor, win_complete, idle_threshold,
-             idle_floor, orbit}),
-    .q     ({bus_aligned, bus_win_valid, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
-             bus_idle_threshold, bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
+    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
+             bus_idle_floor, bus_orbit})
+  );
+
+  // The window valid keeps the group on the packer's event, so it is voted
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_window_stage_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (win_valid),
+    .inject (1'b0),
+    .q      (bus_win_valid),
+    .upset  (window_upset)
   );
 
   // ==========================================================================
@@ -247,7 +260,7 @@ module cursa_group #(
     if (!rst_n) begin
       upset <= 1'b0;
     end else begin
-      upset <= write_upset | match_upset;
+      upset <= write_upset | match_upset | window_upset;
     end
   end
 
