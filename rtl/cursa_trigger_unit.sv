@@ -178,7 +178,7 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic [7:0]  upsets;
+  logic [10:0] upsets;
 
   // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
   assign bx_now       = bcr_pin ? 12'd0 : bx;
@@ -381,25 +381,52 @@ module cursa_trigger_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_valid     <= 1'b0;
       header_event     <= 12'd0;
       header_time      <= 12'd0;
       header_flags     <= 3'd0;
-      header_no_window <= 1'b0;
-      win_valid        <= 1'b0;
       win_start        <= 12'd0;
       idle_threshold   <= 12'd0;
     end else begin
-      header_valid     <= dispatch;
       header_event     <= candidate[23:12];
       header_time      <= candidate[11:0];
       header_flags     <= candidate[38:36];
-      header_no_window <= candidate_unaligned;
-      win_valid        <= window_dispatch;
       win_start        <= candidate[35:24];
       idle_threshold   <= threshold_next;
     end
   end
+
+  // A lost or added header or window, or a header that wrongly waits for an
+  // end marker or skips it, shifts the packer against the groups until
+  // reset, so these three bits are voted
+  cursa_tmr_reg #(.WIDTH(1)) u_header_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (dispatch),
+    .inject (1'b0),
+    .q      (header_valid),
+    .upset  (upsets[8])
+  );
+
+  cursa_tmr_reg #(.WIDTH(1)) u_header_no_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (candidate_unaligned),
+    .inject (1'b0),
+    .q      (header_no_window),
+    .upset  (upsets[9])
+  );
+
+  cursa_tmr_reg #(.WIDTH(1)) u_window_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (window_dispatch),
+    .inject (1'b0),
+    .q      (win_valid),
+    .upset  (upsets[10])
+  );
 
   // Events in flight, from dispatch to the trailer's retire
   cursa_tmr_reg #(.WIDTH(FLIGHT_BITS)) u_flight (
