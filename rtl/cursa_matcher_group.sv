@@ -1163,12 +1163,21 @@ module cursa_matcher_group #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_payload <= 38'd0;
-      out_blank   <= 1'b0;
       out_flags   <= 2'd0;
     end else begin
       out_payload <= hit_payload;
-      out_blank   <= store_close;
       out_flags   <= {ecc_flag, overflow};
+    end
+  end
+
+  // out_blank loads what the end bit's copies load, and keep stops synthesis
+  // from merging it into one of them
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_blank <= 1'b0;
+    end else begin
+      out_blank <= store_close;
     end
   end
 
