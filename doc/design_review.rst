@@ -239,13 +239,19 @@ covers it.
        link stage, each queued header's ``no_window`` and the packer's
        ``retire`` are held in three voted copies. Waiting entries reload
        their copies from the vote in every cycle, and disagreements are
-       counted (the specification, section 2.5). Still open under the same
-       rule: the group's output register (valid and end bit), the window
-       valid in the window bus stages and the trigger unit's header request.
+       counted (the specification, section 2.5). The group's output
+       register (valid and end bit), the window valid in the trigger unit's
+       dispatch register and in both window bus stages, and the header
+       request with its ``no_window`` bit are now voted in the same way.
+       The matcher's input register of the window valid is still a single
+       flip-flop in each group.
      - ``make check-merge-upset`` (``tb/cursa_merge_upset_tb.sv``): the root
        with input 2's waiting marker upset during a stall, and a control run.
-       Every bench run checks ``UPSET_COUNT`` against the model, so no added
-       voter reports without an upset.
+       The upset run also injects each of the three: one copy of a group's
+       output valid and end bit, of the window valid on the window bus and
+       of the trigger unit's header request. Every bench run checks
+       ``UPSET_COUNT`` against the model, so no added voter reports without
+       an upset.
    * - DR-21
      - A readout backlog holds a window for longer than half an orbit while
        later hits arrive. Sixteen triggers in consecutive crossings share 128

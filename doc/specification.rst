@@ -173,14 +173,20 @@ tolerance").
 The groups and the packer stay on the same event only through a few single
 bits, and an upset in one of them would shift one group's hits, or the
 packer's headers, by one event until a core reset. These bits are triplicated
-and voted like the counters wherever they are held. They are the window valid
-on the window bus, the end bit of every merge word and the valid and credit
-return of every merge link from the group's output register to the packer,
-the header request and the ``no_window`` bit of every queued header, and the
-packer's ``retire``. A word waiting in an elastic buffer reloads its copies
-from the vote in every cycle, so a single upset is repaired however long the
-readout stalls. The other fields of merge words and headers are not
-protected, and an upset in one of them corrupts that word alone.
+and voted like the counters. They are the header request, its ``no_window``
+bit and the window valid in the trigger unit's dispatch register, the window
+valid in both window bus stages, the valid and end bit of each group's output
+register, the end bit of every merge word and the valid and credit return of
+every merge link up to the packer, the ``no_window`` bit of every queued
+header, and the packer's ``retire``. A word waiting in an elastic buffer
+reloads its copies from the vote in every cycle, so a single upset is
+repaired however long the readout stalls. Every one of these voters reports
+its disagreements to the upset counter.
+
+The matcher's own input register of the window valid is still a single
+flip-flop in each group, and an upset in it shifts that group by one event.
+The other fields of merge words and headers are not protected, and an upset
+in one of them corrupts that word alone.
 
 3 Clocks, resets and modes
 ==========================

@@ -236,6 +236,13 @@ most twelve cycles with a hit already waiting in the skid buffer and all four
 channels of the group loaded (skid buffer, four-way arbitration, encode, two
 row-crossing stages, SRAM write, the matcher's pointer register).
 
+A lost or added window valid would shift a group against the packer by one
+event, so ``win_valid`` does not travel in ``u_window_bus`` and
+``u_window_stage``. Beside them it is held in ``u_window_bus_valid`` and in
+each group's ``u_window_stage_valid``, both ``cursa_tmr_reg``, whose
+disagreements reach the upset counter. The matcher's input register of the
+bus (section 5.4, rule 11) holds it in a single flip-flop.
+
 5 Units
 =======
 
@@ -562,6 +569,15 @@ registered ``upset``, and the link has an ``upset`` output of its own. The
 other 38 bits of a buffered word and of the output word are single
 flip-flops.
 
+Each group's output register holds ``out_valid`` and the end bit in
+``cursa_tmr_reg`` copies too (``u_out_valid`` and ``u_out_end`` in the
+matcher), and their disagreements reach the matcher's ``upset``. An end
+marker's hit fields are blanked, and a hit's flags cleared, by ``out_blank``,
+a plain flip-flop that loads the same close as the end bit. It keeps the
+voter off the path through the blanking into the node's buffer, which had
+0.10 ns of setup slack in run full7. An upset of ``out_blank`` spoils that
+one word's fields.
+
 5.6 Packer
 ----------
 
@@ -615,6 +631,13 @@ is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
 through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
+
+In the dispatch register the header request (``u_header_valid``), its
+``no_window`` bit (``u_header_no_window``) and the window valid
+(``u_window_valid``) are ``cursa_tmr_reg``, because a lost or added header or
+window, or a header that takes or skips the root's end marker wrongly,
+shifts the packer against the groups. The other fields of the register are
+single flip-flops.
 
 5.9 Status counters and slow control
 ------------------------------------

@@ -157,9 +157,9 @@ defaults; no bench run sees it, and the mutants check's proof gave no verdict on
 it. Control mutant 103 lets a channel take a mark at a stale or empty head;
 such a mark would lie at or before the true one and change only how many
 words are read again after a rewind, which is not proven and which no bench
-run sees. The group's output register, the window valid on the window bus and
-the trigger unit's header request are still single flip-flops that keep the
-groups on one event (DR-20). An upset of one channel's copy of the send and
+run sees. The matcher's input register of the window valid is still a single
+flip-flop in each group, and an upset in it shifts that group by one event
+(DR-20). An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events. The ECO stage
 looks up each candidate load's driver by its name in the database, which
 misses names that hold brackets: on eco6t's layout it left 28 flip-flop
@@ -177,7 +177,7 @@ carry a directed test that fails on the frozen RTL:
 | Case | Change | Test |
 |---|---|---|
 | DR-11 | The first select after a rewind waits up to 17 cycles, until every channel holds enough words, so no idle cycle falls inside an event; the gap between events after a rewind is at most 19 cycles | `test=overlap,rewind_refill` |
-| DR-20 | End bits, link valids and credit returns of the merge tree and packer held in three voted copies and repaired while they wait | `make check-merge-upset` |
+| DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid in the dispatch register and both bus stages, and the header request with its `no_window` bit held in three voted copies and repaired while they wait | `make check-merge-upset` |
 | DR-21 | Each group compares times from a floor below every time it holds, exact over a whole orbit, so a readout backlog longer than half an orbit loses no hit | `test=orbit,orbit_backlog` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
 | DR-23 | At most 0.10 ns between the two clock pins, added to the uncertainty of the paths between the clocks (constraints only) | sign-off slack |
