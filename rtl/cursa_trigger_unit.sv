@@ -379,19 +379,24 @@ module cursa_trigger_unit #(
   assign win_floor    = reduced_difference(win_start, floor_margin, orbit);
   assign idle_floor   = reduced_difference(idle_threshold, floor_margin, orbit);
 
+  logic header_incomplete;
+  logic header_lost;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_event     <= 12'd0;
-      header_time      <= 12'd0;
-      header_flags     <= 3'd0;
-      win_start        <= 12'd0;
-      idle_threshold   <= 12'd0;
+      header_event      <= 12'd0;
+      header_time       <= 12'd0;
+      header_incomplete <= 1'b0;
+      header_lost       <= 1'b0;
+      win_start         <= 12'd0;
+      idle_threshold    <= 12'd0;
     end else begin
-      header_event     <= candidate[23:12];
-      header_time      <= candidate[11:0];
-      header_flags     <= candidate[38:36];
-      win_start        <= candidate[35:24];
-      idle_threshold   <= threshold_next;
+      header_event      <= candidate[23:12];
+      header_time       <= candidate[11:0];
+      header_incomplete <= candidate[38];
+      header_lost       <= candidate[36];
+      win_start         <= candidate[35:24];
+      idle_threshold    <= threshold_next;
     end
   end
 
@@ -417,6 +422,9 @@ module cursa_trigger_unit #(
     .q      (header_no_window),
     .upset  (upsets[9])
   );
+
+  // The unaligned flag is the no_window bit, so it takes the vote
+  assign header_flags = {header_incomplete, header_no_window, header_lost};
 
   cursa_tmr_reg #(.WIDTH(1)) u_window_valid (
     .clk    (clk),
