@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill clean
+        check-merge-upset check-upset miss-first-hit-refill miss-upset-window-input clean
 
 all: place
 
@@ -26,7 +26,8 @@ include flow/signoff.mk
 
 # Sign-off's function checks with mutants, the flow through placement with its own checks,
 # sign-off's early checks on the placed database, and the floorplan rules
-test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-merge-upset
+test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-merge-upset \
+      check-upset
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -127,6 +128,24 @@ check-upset:
 	  else \
 	    echo "upset $$run: FAIL"; grep -h '^upset \|BENCH FAIL' $(UPSET)/$$run.log; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# Upsets of the window valid in a group's matcher input register, which is
+# still a single flip-flop (design review DR-20). They fail on the design as
+# it stands, so they are not part of make test.
+UPSET_MISS   = $(BUILD)/upset_miss
+UPSET_MISSES = window_input_set window_input_clear
+
+miss-upset-window-input:
+	@mkdir -p $(UPSET_MISS)
+	$(VERILATE_BENCH) --Mdir $(UPSET_MISS)/obj $(BENCH_SOURCES) $(UPSET_TARGETS) tb/cursa_evb_upset.sv \
+	  > $(UPSET_MISS)/build.log 2>&1 || { tail -20 $(UPSET_MISS)/build.log; exit 1; }
+	failed=0; \
+	for run in $(UPSET_MISSES); do \
+	  $(UPSET_MISS)/obj/evb_tb +test=upset +upset=$$run +period_ns=8.3167 > $(UPSET_MISS)/$$run.log 2>&1; \
+	  grep -h '^upset \|BENCH' $(UPSET_MISS)/$$run.log; \
+	  grep -q '^BENCH PASS' $(UPSET_MISS)/$$run.log && ! grep -q 'BENCH FAIL' $(UPSET_MISS)/$$run.log || failed=1; \
 	done; \
 	exit $$failed
 

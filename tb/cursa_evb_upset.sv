@@ -93,6 +93,18 @@ module cursa_evb_upset;
             landed(`UPSET_TEXT(`UPSET_WINDOW_STAGE), 1);
           end
 
+        // Window valid in the matcher's input register
+        "window_input_set":
+          if (idle && !`UPSET_WINDOW_INPUT) begin
+            `UPSET_WINDOW_INPUT = 1'b1;
+            landed(`UPSET_TEXT(`UPSET_WINDOW_INPUT), 0);
+          end
+        "window_input_clear":
+          if (`UPSET_WINDOW_INPUT) begin
+            `UPSET_WINDOW_INPUT = 1'b0;
+            landed(`UPSET_TEXT(`UPSET_WINDOW_INPUT), 1);
+          end
+
         // Header request and its no_window bit
         "header_set":
           if (!cursa_evb_tb.dut.header_valid) begin

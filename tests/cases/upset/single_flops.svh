@@ -12,3 +12,4 @@
 `define UPSET_WINDOW_STAGE  cursa_evb_tb.dut.u_group_3.u_window_stage.g_stages.stage[0][75]
 `define UPSET_HEADER        cursa_evb_tb.dut.u_trigger.header_valid
 `define UPSET_NO_WINDOW     cursa_evb_tb.dut.u_trigger.header_no_window
+`define UPSET_WINDOW_INPUT  cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid

@@ -159,7 +159,7 @@ such a mark would lie at or before the true one and change only how many
 words are read again after a rewind, which is not proven and which no bench
 run sees. The matcher's input register of the window valid is still a single
 flip-flop in each group, and an upset in it shifts that group by one event
-(DR-20). An upset of one channel's copy of the send and
+(DR-20, `make miss-upset-window-input`). An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events. The ECO stage
 looks up each candidate load's driver by its name in the database, which
 misses names that hold brackets: on eco6t's layout it left 28 flip-flop
@@ -177,7 +177,7 @@ carry a directed test that fails on the frozen RTL:
 | Case | Change | Test |
 |---|---|---|
 | DR-11 | The first select after a rewind waits up to 17 cycles, until every channel holds enough words, so no idle cycle falls inside an event; the gap between events after a rewind is at most 19 cycles | `test=overlap,rewind_refill` |
-| DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid in the dispatch register and both bus stages, and the header request with its `no_window` bit held in three voted copies and repaired while they wait | `make check-merge-upset` |
+| DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid in the dispatch register and both bus stages, and the header request with its `no_window` bit held in three voted copies and repaired while they wait | `make check-merge-upset`, `make check-upset` |
 | DR-21 | Each group compares times from a floor below every time it holds, exact over a whole orbit, so a readout backlog longer than half an orbit loses no hit | `test=orbit,orbit_backlog` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
 | DR-23 | At most 0.10 ns between the two clock pins, added to the uncertainty of the paths between the clocks (constraints only) | sign-off slack |
@@ -198,8 +198,9 @@ lock,design,bench,coverage,mutants`, takes the design through synthesis,
 floorplan, power grid, pin placement and placement with the flow's own checks,
 runs `signoff run --early` on the placed database, and runs the project's
 floorplan check, pin report and unknown-output simulation, each on the real
-views and on a bad input that must fail, and the merge tree's upset test
-(`make check-merge-upset`).
+views and on a bad input that must fail, the merge tree's upset test
+(`make check-merge-upset`) and the upsets of the event-alignment bits in the
+whole block (`make check-upset`).
 
 | Target | What it does |
 |---|---|
@@ -212,6 +213,8 @@ views and on a bad input that must fail, and the merge tree's upset test
 | `make eco` | In `build/cursa_evb/eco/`: extraction of the filled database in a session of its own; then, only if it shows a setup or hold miss, or a slew or load within 2% of its limit, a buffer at the driver of each such load, setup and hold repair where they miss, a detailed route of the changes from the stored route, antenna rounds and filler; then the final report and GDS |
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
+| `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
+| `make miss-upset-window-input` | The listed miss of the window valid in the matcher's input register, still a single flip-flop (DR-20); fails on the design as it stands, so it is outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
