@@ -46,7 +46,21 @@ package cursa_evb_model_pkg;
     bit     ecc_lost;
     bit     seen_missing;
     int     serial;
+    int     lateness;
+    longint time_value;
+    int     late_order;
+    bit     new_candidate;
+    bit     late_flags;
   } hit_t;
+
+  // A lower bound of every group's floor from an edge on; a barrier starts
+  // the bounds again, because an offset raise or an orbit restart may lower
+  // the floor
+  typedef struct {
+    longint at;
+    longint best;
+    bit     barrier;
+  } floor_mark_t;
 
   // Offset raise: the load lies between low and high, and its countdown
   // runs for span crossings
@@ -114,6 +128,13 @@ package cursa_evb_model_pkg;
   localparam int QUEUE_DEPTH   = 16;
   localparam int FIFO_LATENCY  = 4;
   localparam int FIRST_HIT_IDLE = 30;
+  localparam int FLOOR_HOLD     = 16;
+  localparam longint FAR_PAST   = -64'sd1000000000000;
+
+  // Outcome of the order test of a hit
+  localparam int ORDER_KEPT     = 0;
+  localparam int ORDER_DROPPED  = 1;
+  localparam int ORDER_EITHER   = 2;
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_OFFSET       = 8'h04;
@@ -202,6 +223,16 @@ package cursa_evb_model_pkg;
     int               maybe_drops;
     int               offset_ceiling;
 
+    // Hits out of time order
+    floor_mark_t      floor_marks[$];
+    int               barrier_sum;
+    longint           last_trailer_edge;
+    longint           last_very_late_edge;
+    longint           counters_edge;
+    int               new_candidates[8][$];
+    longint           hit_words[int][$];
+    int               order_dropped_seen;
+
     // Readout stream
     longint           word_count;
     longint           word_edges[$];
@@ -264,6 +295,11 @@ package cursa_evb_model_pkg;
       maybe_drops = 0;
       edge_now = 0;
       offset_ceiling = OFFSET_RESET;
+      barrier_sum = 0;
+      last_trailer_edge = 0;
+      last_very_late_edge = 0;
+      counters_edge = 0;
+      order_dropped_seen = 0;
       for (int g = 0; g < 8; g++) begin
         maybe_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
         maybe_high[g] = 0;
@@ -311,6 +347,7 @@ package cursa_evb_model_pkg;
     endfunction
 
     function void clear_counters();
+      counters_edge = edge_now;
       count_triggers = 0;
       count_lost = 0;
       count_events = 0;
@@ -371,8 +408,14 @@ package cursa_evb_model_pkg;
     // A write that leaves the values as they were changes nothing
     function void push_change(longint low, longint high);
       config_change_t change;
-      if (same_config(regs, changes.size() > 0 ? changes[changes.size() - 1].value : initial_regs))
+      config_t        earlier;
+      earlier = changes.size() > 0 ? changes[changes.size() - 1].value : initial_regs;
+      if (same_config(regs, earlier))
         return;
+      if (regs.offset + floor_margin(regs) > earlier.offset + floor_margin(earlier)) begin
+        floor_mark(edge_now, crossing_of(edge_now) - widest_floor(edge_now) - 4, 1);
+        barrier_sum = regs.offset + floor_margin(regs);
+      end
       change.low = low;
       change.high = high;
       change.value = regs;
@@ -458,7 +501,13 @@ package cursa_evb_model_pkg;
       case (address)
         ADDR_TRIGGERS: begin low = count_triggers; high = count_triggers; end
         ADDR_LOST:     begin low = count_lost; high = count_lost; end
-        ADDR_DROPS:    begin low = drops_min; high = drops_max; end
+        ADDR_DROPS: begin
+          int order_low;
+          int order_high;
+          order_drops(order_low, order_high);
+          low = drops_min + order_low;
+          high = drops_max + order_high;
+        end
         ADDR_ECC_SINGLE: begin low = ecc_single_min; high = ecc_single_max; end
         ADDR_ECC_DOUBLE: begin low = ecc_double_min; high = ecc_double_max; end
         ADDR_UPSETS:   begin low = count_upsets; high = count_upsets; end
@@ -505,6 +554,9 @@ package cursa_evb_model_pkg;
       aligned = 0;
       for (int c = 0; c < 32; c++)
         channel_times[c].delete();
+      floor_marks.delete();
+      for (int g = 0; g < 8; g++)
+        new_candidates[g].delete();
       for (int g = 0; g < 8; g++) begin
         maybe_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
         maybe_high[g] = 0;
@@ -562,6 +614,7 @@ package cursa_evb_model_pkg;
       end
       stall_sum.push_back(previous + (ro_ready ? 0 : 1));
       activity.push_back(!ro_ready);
+      idle_floor(cycle);
     endfunction
 
     function void fast_command(longint cycle, bit bcr, bit ecr, bit trigger);
@@ -577,10 +630,13 @@ package cursa_evb_model_pkg;
           aligned = 1;
           aligned_edge = cycle;
           new_segment(cycle, regs.orbit, 0);
+          floor_mark(cycle, crossing_of(cycle) - widest_floor(cycle) - 4, 1);
         end
         else if (segment.orbit != regs.orbit || modulo(cycle - segment.cycle, 3) != 0 ||
-                 modulo(floor_div3(cycle - segment.cycle), segment.orbit) != 0)
+                 modulo(floor_div3(cycle - segment.cycle), segment.orbit) != 0) begin
           new_segment(cycle, regs.orbit, 0);
+          floor_mark(cycle, FAR_PAST, 1);
+        end
       end
       if (ecr)
         event_number = 0;
@@ -719,6 +775,7 @@ package cursa_evb_model_pkg;
       h.ecc_lost = 0;
       h.seen_missing = 0;
       h.serial = hit_serial++;
+      order_test(h);
       if (h.matchable && h.coarse != bx_of(time_value))
         fail($sformatf("bench hit on channel %0d has coarse %0d for BX %0d", channel, h.coarse, bx_of(time_value)));
       if (drop_expected[channel]) begin
@@ -752,7 +809,277 @@ package cursa_evb_model_pkg;
       end
       channel_times[channel].push_back(h.stamp);
       by_time[h.stamp].push_back(hits.size());
+      if (h.new_candidate || h.late_flags)
+        new_candidates[channel / 4].push_back(hits.size());
       hits.push_back(h);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Hits out of time order
+    // ------------------------------------------------------------------------
+
+    // M, the distance from a time to its floor
+    function int floor_margin(config_t c);
+      return c.width + c.latency + 8;
+    endfunction
+
+    // Configurations that the copy or the registers may hold at an edge:
+    // the registers then and 40 cycles before, and the copies of the
+    // triggers not yet written out
+    function void possible_configs(longint x, ref config_t values[$]);
+      config_t more[$];
+      regs_at(x, values);
+      regs_at(x - 40, more);
+      foreach (more[k])
+        values.push_back(more[k]);
+      values.push_back(regs);
+      foreach (pending[p])
+        values.push_back(triggers[pending[p]].cfg);
+      if (current >= 0)
+        values.push_back(triggers[current].cfg);
+      if (triggers.size() > 0)
+        values.push_back(triggers[triggers.size() - 1].cfg);
+    endfunction
+
+    // Largest and smallest offset + M
+    function int widest_floor(longint x);
+      config_t values[$];
+      int      widest;
+      possible_configs(x, values);
+      widest = 0;
+      foreach (values[k])
+        if (values[k].offset + floor_margin(values[k]) > widest)
+          widest = values[k].offset + floor_margin(values[k]);
+      return widest;
+    endfunction
+
+    function int narrowest_floor(longint x);
+      config_t values[$];
+      int      narrowest;
+      possible_configs(x, values);
+      narrowest = 1 << 20;
+      foreach (values[k])
+        if (values[k].offset + floor_margin(values[k]) < narrowest)
+          narrowest = values[k].offset + floor_margin(values[k]);
+      return narrowest;
+    endfunction
+
+    function void floor_mark(longint at, longint value, bit barrier);
+      floor_mark_t mark;
+      mark.at = at;
+      mark.best = value;
+      mark.barrier = barrier;
+      if (!barrier && floor_marks.size() > 0 && floor_marks[floor_marks.size() - 1].best > value)
+        mark.best = floor_marks[floor_marks.size() - 1].best;
+      floor_marks.push_back(mark);
+    endfunction
+
+    // Lowest floor that a group can hold at edge x, in crossings
+    function longint floor_low(longint x);
+      int lo;
+      int hi;
+      lo = 0;
+      hi = floor_marks.size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (floor_marks[mid].at <= x)
+          lo = mid + 1;
+        else
+          hi = mid;
+      end
+      return lo == 0 ? FAR_PAST : floor_marks[lo - 1].best;
+    endfunction
+
+    // While nothing is in flight or waiting, and no hit came more than the
+    // offset late, every floor follows the idle threshold less M from 600
+    // cycles after the last trailer (interface description, section 6)
+    function void idle_floor(longint cycle);
+      if (in_reset || !aligned || pending.size() > 0 || current >= 0 || phase_of(cycle) != 0)
+        return;
+      if (cycle < last_trailer_edge + 600 || cycle < aligned_edge + 600 || cycle < last_very_late_edge + 600)
+        return;
+      if (changes.size() > 0 && cycle < changes[changes.size() - 1].high + FLOOR_HOLD + 40)
+        return;
+      if (floor_marks.size() > 0 && cycle < floor_marks[floor_marks.size() - 1].at + 600 &&
+          floor_marks[floor_marks.size() - 1].barrier)
+        return;
+      floor_mark(cycle, crossing_of(cycle) - widest_floor(cycle) - 2, 0);
+    endfunction
+
+    function longint words_taken_by(longint x);
+      int lo;
+      int hi;
+      lo = 0;
+      hi = word_edges.size();
+      while (lo < hi) begin
+        int mid;
+        mid = (lo + hi) / 2;
+        if (word_edges[mid] <= x)
+          lo = mid + 1;
+        else
+          hi = mid;
+      end
+      return lo;
+    endfunction
+
+    // Highest floor that group g can hold at edge x: the BX count less
+    // offset + M, and the start less M of an event that the group cannot
+    // have closed, with more than 14 of its hit words of that event beyond
+    // the first 515 words not yet taken
+    function longint floor_high(longint x, int g);
+      longint high;
+      longint taken;
+      high = crossing_of(x) - narrowest_floor(x);
+      if (x > edge_now)
+        return high;
+      taken = words_taken_by(x);
+      foreach (triggers[j]) begin
+        longint floor_j;
+        int     beyond;
+        if (triggers[j].epoch != epoch || triggers[j].trailer_edge < 0 || !hit_words.exists(8 * j + g))
+          continue;
+        floor_j = triggers[j].crossing - triggers[j].cfg.offset - floor_margin(triggers[j].cfg);
+        if (floor_j >= high)
+          continue;
+        beyond = 0;
+        foreach (hit_words[8 * j + g][k])
+          if (hit_words[8 * j + g][k] >= taken + 515)
+            beyond++;
+        if (beyond > 14)
+          high = floor_j;
+      end
+      return high;
+    endfunction
+
+    // Order test at the transfer (interface description, section 2). The
+    // lateness is held against offset + width + latency of the copy, and
+    // the time against the group's floor, with the bands in which either
+    // outcome is allowed. A hit that might be too new, or that comes while
+    // the floor might be aged, is kept as a candidate and decided once the
+    // floor's bounds around it are known.
+    function void order_test(ref hit_t h);
+      config_t values[$];
+      int      orbit;
+      int      sum_low;
+      int      sum_high;
+      int      offset_low;
+      longint  low;
+      h.lateness = 0;
+      h.time_value = h.stamp;
+      h.late_order = ORDER_KEPT;
+      h.new_candidate = 0;
+      h.late_flags = 0;
+      if (!h.matchable && !h.loose)
+        return;
+      orbit = segments[segments.size() - 1].orbit;
+      h.lateness = modulo(bx_of(h.accept_crossing) - h.coarse, orbit);
+      h.time_value = h.accept_crossing - h.lateness;
+      possible_configs(h.accept_edge, values);
+      sum_low = 1 << 20;
+      sum_high = 0;
+      offset_low = 1 << 20;
+      foreach (values[k]) begin
+        int sum;
+        sum = values[k].offset + values[k].width + values[k].latency;
+        if (sum < sum_low)
+          sum_low = sum;
+        if (sum > sum_high)
+          sum_high = sum;
+        if (values[k].offset < offset_low)
+          offset_low = values[k].offset;
+      end
+      if (h.lateness > offset_low)
+        last_very_late_edge = h.accept_edge;
+      low = floor_low(h.accept_edge - 4);
+
+      // Late, or less than eight crossings above the floor
+      if (h.lateness >= sum_low - 1)
+        h.late_order = h.matchable && h.lateness >= sum_high + 3 && h.lateness <= orbit - 5 ? ORDER_DROPPED : ORDER_EITHER;
+      if (h.late_order != ORDER_DROPPED && h.time_value < low + 8)
+        h.late_order = h.matchable ? ORDER_DROPPED : ORDER_EITHER;
+      else if (h.late_order == ORDER_KEPT && h.time_value < floor_high(h.accept_edge + 8, h.channel / 4) + 8)
+        h.late_order = ORDER_EITHER;
+      // The test starts again in the third cycle in which the aligned bit
+      // has reached the group
+      if (h.late_order == ORDER_DROPPED && h.accept_edge <= aligned_edge + 12)
+        h.late_order = ORDER_EITHER;
+      if (h.late_order != ORDER_KEPT) begin
+        h.late_flags = low <= h.accept_crossing - (orbit - 6) + 2;
+        if (h.late_flags)
+          h.new_candidate = 1;
+        return;
+      end
+
+      // Too new, or the floor aged past its expiry
+      h.new_candidate = h.time_value >= low + orbit - 2 ||
+                        h.accept_crossing >= low + orbit + (sum_low - 4 < 6 ? sum_low - 4 : 6) - 2;
+    endfunction
+
+    // A candidate is dropped as too new when its time lies at or after the
+    // highest floor 8 cycles after the transfer plus one orbit, with the
+    // band of two crossings
+    function int new_order(int i);
+      int orbit;
+      if (!hits[i].new_candidate || hits[i].late_order != ORDER_KEPT)
+        return ORDER_KEPT;
+      if (!hits[i].matchable)
+        return ORDER_EITHER;
+      orbit = segments[segments.size() - 1].orbit;
+      if (hits[i].time_value >= floor_high(hits[i].accept_edge + 8, hits[i].channel / 4) + orbit + 2)
+        return ORDER_DROPPED;
+      return ORDER_EITHER;
+    endfunction
+
+    // Events that group g may flag after a too-new drop (interface
+    // description, section 4): those whose end it reaches while its floor is
+    // still aged, and those that overlap the span from the current start to
+    // the BX count plus two that it takes once the floor is no longer aged.
+    // Both start at or before the crossing at which the floor has surely
+    // left its age, plus two.
+    function bit episode_allows(int g, longint start, longint limit);
+      int orbit;
+      orbit = segments[segments.size() - 1].orbit;
+      foreach (new_candidates[g][k]) begin
+        int     i;
+        longint episode_end;
+        i = new_candidates[g][k];
+        if (hits[i].epoch != epoch || hits[i].accept_edge >= limit)
+          continue;
+        if (!hits[i].late_flags && new_order(i) == ORDER_KEPT)
+          continue;
+        episode_end = 64'h7FFF_FFFF_FFFF_FFFF;
+        foreach (floor_marks[m])
+          if (floor_marks[m].at > hits[i].accept_edge &&
+              floor_marks[m].best > crossing_of(floor_marks[m].at) - (orbit - 6) + 2) begin
+            episode_end = crossing_of(floor_marks[m].at);
+            break;
+          end
+        if (episode_end == 64'h7FFF_FFFF_FFFF_FFFF || start <= episode_end + 4)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Hits dropped as late or too new since the counters were cleared;
+    // a hit already counted at a full buffer is counted once
+    function void order_drops(output int low, output int high);
+      low = 0;
+      high = 0;
+      foreach (hits[i]) begin
+        int order;
+        if (hits[i].epoch != epoch || hits[i].accept_edge < counters_edge)
+          continue;
+        order = hits[i].late_order;
+        if (order == ORDER_KEPT)
+          order = new_order(i);
+        if (order == ORDER_KEPT || hits[i].dropped)
+          continue;
+        if (order == ORDER_DROPPED && !hits[i].seen_missing)
+          low++;
+        if (!hits[i].maybe_dropped)
+          high++;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -992,11 +1319,22 @@ package cursa_evb_model_pkg;
           int        i;
           expected_t entry;
           int        position;
+          int        order;
           i = by_time[x][k];
           if (hits[i].epoch != t.epoch || !(hits[i].matchable || hits[i].loose))
             continue;
           if (hits[i].accept_edge > t.trailer_edge && t.trailer_edge >= 0)
             continue;
+          if (hits[i].late_order == ORDER_DROPPED)
+            continue;
+          order = new_order(i);
+          if (order != ORDER_KEPT)
+            overflow_allowed = 1;
+          if (order == ORDER_DROPPED) begin
+            if (hits[i].accept_crossing < finish + t.cfg.latency + 1)
+              overflow_required = 1;
+            continue;
+          end
           if (hits[i].dropped) begin
             overflow_required = 1;
             continue;
@@ -1007,8 +1345,9 @@ package cursa_evb_model_pkg;
           end
           entry.word = hit_word(i);
           entry.hit = i;
-          entry.drop_optional = hits[i].maybe_dropped;
-          entry.late_optional = hits[i].accept_crossing >= finish + t.cfg.latency + 1;
+          entry.drop_optional = hits[i].maybe_dropped || order == ORDER_EITHER;
+          entry.late_optional = hits[i].accept_crossing >= finish + t.cfg.latency + 1 ||
+                                hits[i].late_order != ORDER_KEPT;
           entry.incomplete_optional = t.incomplete != 0 && hits[i].stamp < t.incomplete_cut;
           entry.loose_optional = hits[i].loose;
           position = list.size();
@@ -1018,9 +1357,11 @@ package cursa_evb_model_pkg;
         end
       end
 
-      // Drops of a group whose range overlaps the window
+      // Drops of a group whose range overlaps the window, and episodes of
+      // hits too new for a group's floor
       for (int g = 0; g < 8; g++)
-        if (drops_overlap(g, start, finish, t.trailer_edge >= 0 ? t.trailer_edge : edge_now + 1))
+        if (drops_overlap(g, start, finish, t.trailer_edge >= 0 ? t.trailer_edge : edge_now + 1) ||
+            episode_allows(g, start, t.trailer_edge >= 0 ? t.trailer_edge : edge_now + 1))
           overflow_allowed = 1;
       if (overflow_required)
         overflow_allowed = 1;
@@ -1237,6 +1578,11 @@ package cursa_evb_model_pkg;
           late_hits++;
           triggers[j].late++;
         end
+      for (int w = 1; w <= hit_total; w++)
+        hit_words[8 * j + int'(event_words[w].word[29:27])].push_back(event_words[w].index);
+      last_trailer_edge = closing.cycle;
+      if (triggers[j].aligned && triggers[j].cfg.offset + floor_margin(triggers[j].cfg) >= barrier_sum)
+        floor_mark(closing.cycle, triggers[j].crossing - triggers[j].cfg.offset - floor_margin(triggers[j].cfg), 0);
       figures(j);
       current = -1;
       event_words.delete();

@@ -267,10 +267,10 @@ module cursa_evb_tb;
     channel_queue[channel].push_back(hit);
   endfunction
 
-  // A hit presented at exactly edge at, in the crossing of that edge
-  function automatic void add_hit_at(int channel, longint at, int fine, int width);
+  // A hit presented at exactly edge at, lateness crossings after its own
+  function automatic void add_hit_at(int channel, longint at, int fine, int width, int lateness = 0);
     stimulus_t hit;
-    hit.stamp = model.crossing_of(at);
+    hit.stamp = model.crossing_of(at) - lateness;
     hit.fine = fine;
     hit.width = width;
     hit.present = at;
@@ -2806,6 +2806,128 @@ module cursa_evb_tb;
       fail($sformatf("UPSET_COUNT reads %0d, expected %0d", data, model.count_upsets));
   endtask
 
+  // Common start of the cases for hits out of time order: the given
+  // configuration, 40 cycles for the copy, fc_bcr and fc_ecr at one edge so
+  // that the first event is number 0, and the counters cleared
+  task automatic order_start(int offset, int width, int latency, int orbit, output longint first);
+    longint at;
+    if (cycle > 100) begin
+      wait_idle();
+      core_reset(6);
+      wait_cycles(8);
+    end
+    write_configuration(offset, width, latency);
+    write_register(ADDR_ORBIT, orbit);
+    wait_cycles(40);
+    at = cycle + 4;
+    add_bcr(at);
+    add_ecr(at);
+    wait_until(at + 1);
+    first = model.crossing_of(at);
+    write_register(ADDR_CLEAR, 1);
+  endtask
+
+  // Event of a trigger against its expected hit count and trailer flags
+  function automatic void expect_event(int index, int hits, logic [5:0] flags);
+    if (model.triggers[index].hits != hits || model.triggers[index].flags != flags)
+      fail($sformatf("event %0d has %0d hits and flags %06b, expected %0d hits and flags %06b",
+                     model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags, hits,
+                     flags));
+  endfunction
+
+  task automatic expect_drop_count(int count);
+    logic [31:0] data;
+    read_register(ADDR_DROPS, data);
+    $display("HIT_DROP_COUNT reads %0d, expected %0d", data, count);
+    if (data != count)
+      fail($sformatf("HIT_DROP_COUNT reads %0d, expected %0d", data, count));
+  endtask
+
+  // Hits too new for their group's floor (design review DR-21, case 1a of
+  // its directed cases). Event A has 960 hits on the even channels while
+  // the stream is held, so no group can close it and every floor stays at
+  // S - 84, one orbit before S + 156. Channels 9 and 31 take a hit in every
+  // crossing from S + 150 to S + 160 for trigger B: the ten from S + 156 on
+  // are dropped and counted, and B carries the overflow flag. C comes long
+  // after the stream has drained and must be clean.
+  task automatic test_hit_too_new();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(1, 60, 16, 240, first);
+    ro_mode = RO_HOLD;
+    s = first + 20;
+    while (model.edge_of(s, 0) < cycle + 20)
+      s += 240;
+
+    for (longint x = s; x < s + 60; x++)
+      for (int c = 0; c < 32; c += 2)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(s + 1, 0);
+    add_trigger(s + 150, 0);
+    for (int i = 0; i <= 10; i++) begin
+      add_hit_at(9, model.edge_of(s + 150 + i, 0), 9, 100 + i);
+      add_hit_at(31, model.edge_of(s + 150 + i, 0), 31, 200 + i);
+    end
+    add_trigger(s + 1200, 0);
+    add_hit_at(9, model.edge_of(s + 1200, 0), 9, 50);
+
+    wait_until(model.edge_of(s + 165, 0) - 1);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(s + 1202);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("too new: events of %0d, %0d and %0d hits, flags %06b, %06b and %06b", model.triggers[index - 2].hits,
+             model.triggers[index - 1].hits, model.triggers[index].hits, model.triggers[index - 2].flags,
+             model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index - 2, 960, 6'b000000);
+    expect_event(index - 1, 12, 6'b000001);
+    expect_event(index, 1, 6'b000000);
+    expect_drop_count(10);
+  endtask
+
+  // Late hits (design review DR-21, case 2 of its directed cases), with the
+  // default configuration, so that D = 64. Channel 5 (group 1, no row-crossing
+  // stages) takes a hit 300 crossings late between hits in time, and channel
+  // 13 (group 3, two stages) hits 62 and 67 crossings late. The hits 300
+  // and 67 late are dropped and counted, flag nothing, and the later hits of
+  // channel 5 reach their event.
+  task automatic test_hit_late();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 1000;
+
+    add_hit_at(5, model.edge_of(s + 1, 0), 5, 10);
+    add_hit_at(5, model.edge_of(s + 303, 0), 5, 99, 300);
+    add_hit_at(5, model.edge_of(s + 310, 0), 5, 11);
+    add_hit_at(5, model.edge_of(s + 311, 0), 5, 12);
+    add_hit_at(6, model.edge_of(s + 312, 0), 6, 13);
+    add_hit_at(13, model.edge_of(s + 382, 0), 13, 98, 62);
+    add_hit_at(13, model.edge_of(s + 388, 0), 13, 97, 67);
+    add_hit_at(13, model.edge_of(s + 400, 0), 13, 14);
+    add_trigger(s + 40, 0);
+    add_trigger(s + 350, 0);
+    add_trigger(s + 440, 0);
+
+    wait_crossing(s + 442);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("late: events of %0d, %0d and %0d hits, flags %06b, %06b and %06b", model.triggers[index - 2].hits,
+             model.triggers[index - 1].hits, model.triggers[index].hits, model.triggers[index - 2].flags,
+             model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index - 2, 1, 6'b000000);
+    expect_event(index - 1, 3, 6'b000000);
+    expect_event(index, 1, 6'b000000);
+    expect_drop_count(2);
+  endtask
+
   // Two windows three crossings apart, the second tracked while the first
   // is read. In each group one channel, in turn, takes four hits in every
   // crossing from the first start to two crossings past the second start,
@@ -2997,6 +3119,8 @@ module cursa_evb_tb;
       "refill_order":      test_refill_order();
       "first_hit_refill":  test_first_hit_refill();
       "upset":             test_upset();
+      "hit_too_new":       test_hit_too_new();
+      "hit_late":          test_hit_late();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
