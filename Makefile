@@ -8,7 +8,8 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-upset-window-input clean
+        check-merge-upset check-upset miss-first-hit-refill miss-upset-window-input \
+        miss-hits-out-of-order clean
 
 all: place
 
@@ -128,6 +129,24 @@ check-upset:
 	  else \
 	    echo "upset $$run: FAIL"; grep -h '^upset \|BENCH FAIL' $(UPSET)/$$run.log; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# Directed cases of the rule for hits out of time order (design review
+# DR-21): a hit too new for its group's floor, and late hits. Their RTL is
+# not in the design yet, so they fail and are not part of make test.
+ORDER_DIR   = $(BUILD)/order
+ORDER_RUNS  = hit_too_new hit_late
+
+miss-hits-out-of-order:
+	@mkdir -p $(ORDER_DIR)
+	$(VERILATE_BENCH) --Mdir $(ORDER_DIR)/obj $(BENCH_SOURCES) > $(ORDER_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ORDER_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(ORDER_RUNS); do \
+	  $(ORDER_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(ORDER_DIR)/$$run.log 2>&1; \
+	  echo "$$run:"; grep -h 'BENCH\|HIT_DROP_COUNT\|too new:\|late:' $(ORDER_DIR)/$$run.log; \
+	  grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log || failed=1; \
 	done; \
 	exit $$failed
 

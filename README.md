@@ -215,6 +215,7 @@ whole block (`make check-upset`).
 | `make test` | The CI checks above |
 | `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
 | `make miss-upset-window-input` | The listed miss of the window valid in the matcher's input register, still a single flip-flop (DR-20); fails on the design as it stands, so it is outside CI |
+| `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
