@@ -198,13 +198,14 @@ covers it.
        breaks the modulo comparisons: new hits compare as before the current
        start and are discarded, older ones as after it, without a flag.
      - serious
-     - The interface description (section 6) bounds it. Since DR-21 the
-       groups compare times from a floor, and a hit or trigger is matched
-       exactly up to ``L - (width + latency + 8)`` crossings after the start
-       of the oldest window still held (3532 with the defaults); beyond it
-       the outcome is not specified. No logic drops such hits with a flag.
-     - Not covered. ``test=backpressure`` holds the stream for 600 crossings,
-       within the bound, and the models assume half an orbit.
+     - Since DR-21 the groups compare times from a floor, and a trigger is
+       matched exactly up to ``L - (width + latency + 8)`` crossings after
+       the start of the oldest window still held (3532 with the defaults);
+       the interface description (section 6) bounds triggers there. A hit
+       beyond it is dropped, counted and flagged (DR-21).
+     - Not covered for triggers. ``test=backpressure`` holds the stream for
+       600 crossings, within the bound, and the models assume half an orbit.
+       Hits: as DR-21.
    * - DR-19
      - Expired heads delay a first hit beyond 13 cycles. As the plan was
        written, a group discards one head a cycle, so four channels each
@@ -263,11 +264,25 @@ covers it.
        or the idle threshold once no channel holds a word below it. Compares
        are exact up to one orbit after the floor, which covers the case. The
        stored word has no spare bit for an orbit count, and the floor needs
-       none. Hits too new for the floor are not yet dropped with a flag.
+       none. Two faults remained: a hit too new for the floor was stored and
+       misordered, and a hit more than ``offset + width + latency`` crossings
+       late could lie below the floor and hold up its channel's later hits,
+       both without a flag. Each group now forms admission bounds from its
+       floor's age and the BX count, and the write arbiter drops and counts a
+       hit outside them. A late hit flags nothing, since it is late for every
+       window that contains it. A too-new hit keeps the group's dropped range
+       at the top of the floor's orbit, then at the BX count once the floor
+       has moved up, so every window that may hold it is flagged. The
+       configuration copy waits 16 cycles after a register write, so a
+       lowered lateness bound reaches the hits on their way to the buffers
+       before the floors move (interface description, sections 2, 4, 6 and
+       7; unit design, sections 5.2, 5.4 and 5.10).
      - ``test=orbit,orbit_backlog``: sixteen triggers in consecutive
        crossings sharing 120 hits, and a seventeenth 1850 crossings later
        with one hit a channel. On the frozen RTL the seventeenth event has
-       none of its 32 hits and no flag (trailer ``c0000010``).
+       none of its 32 hits and no flag (trailer ``c0000010``). The admission
+       rule is specified but not yet built: its directed cases (the DR-21
+       case list) wait for the RTL and the testbench.
    * - DR-22
      - A double-error word dropped while the group tracks no window costs
        its hit without a flag. The word is read while the group is idle and

@@ -138,6 +138,50 @@ A hit is considered for a window if it is accepted before the BX count
 reaches ``end + latency + 1``, where ``end`` is the window's last crossing and
 ``latency`` the programmed hit latency. A hit accepted later may be missed.
 
+A hit's coarse time never lies after the BX count at its transfer. The block
+takes it as the latest crossing, up to the transfer's own, that has this BX
+count, and the hit's lateness ``d`` is the number of crossings from there to
+the transfer's crossing (0 to ``L - 1``).
+
+A hit is stored only if its group can place it in time order. Otherwise it is
+dropped as it is written, counted in ``HIT_DROP_COUNT`` like a hit at a full
+buffer, and nothing of it is stored, so the channel's later hits are treated
+as if it had never come. The two cases are given below, with
+``D = offset + width + latency``. While the aligned bit is clear no hit is
+dropped for either reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Kept
+     - Dropped
+     - Either
+     - Trailer flag
+   * - Late
+     - ``d <= D - 1``
+     - ``D + 6 <= d <= L - 8``
+     - ``D <= d <= D + 5``, and ``d >= L - 7``
+     - none
+   * - Too new
+     - time before ``F + L`` with ``F`` as it was 4 cycles before the transfer
+     - time ``F + L`` or later with ``F`` as it is 8 cycles after the transfer
+     - in between, where ``F`` moved
+     - overflow, as stated in section 4
+
+Here ``F`` is the floor of the hit's group (section 6), and times are counted
+in crossings without the modulo. A hit dropped while its group's floor lies
+``L - 4`` or more crossings behind the BX count counts as too new for the
+flag, even if it is late. While a configuration change is pending
+(section 7), ``D`` is the lower of the old and the new value. A late hit is
+late for every window that contains it, since ``D`` is at least ``width +
+latency``, so its events may lack it and no flag is set for it. A too-new hit
+can only arrive while its group's floor lies an orbit or more behind the BX
+count, that is, while the group still holds a window that started
+``L - (width + latency + 8)`` crossings or more before. The channel's later
+hits are then too new as well until the floor moves up, and are stored again
+from then on.
+
 3 Fast commands and the BX count
 ================================
 
@@ -203,7 +247,7 @@ The trailer flags are:
    * - 24
      - overflow
      - A hit of some channel with coarse time in the window's crossings may
-       have been dropped at a full buffer
+       have been dropped at a full buffer or as too new (section 2)
    * - 25
      - ecc
      - A stored word with an uncorrectable error was dropped, as stated
@@ -229,6 +273,18 @@ group tracks no window, of the group's next window. Because the word's time
 cannot be trusted, a flagged event may or may not have lost a hit, and an
 event that lost one is always flagged. A word can be read again after a
 rewind, and each read is counted and flags in the same way.
+
+A hit dropped as too new sets the overflow flag of every event whose window
+contains its time, if it was accepted before the BX count reached that
+window's ``end + latency + 1``. Because its time cannot be placed when it is
+dropped, the flag may also be set on other events of its group's episode, an
+episode being the span from the group's first too-new drop to the moment its
+floor lies less than ``L - 4`` crossings behind the BX count again. These are
+the events whose window starts at or before ``B2 + 4`` and ends at or after
+``F1 + L - 1``, where ``F1`` is the group's floor at the first drop and ``B2``
+the BX count at the end of the episode (section 6 bounds both). If drops at
+a full buffer were still flagging events of the group when the episode
+began, the window may instead end at or after the earliest of those drops.
 
 A trigger is lost when 16 triggers wait for dispatch in the cycle after it
 is sampled, even if the oldest of them is dispatched in that cycle. It is counted,
@@ -349,7 +405,8 @@ writable register. Fields not listed read zero.
      - RO
      - 15:0
      - 0
-     - Hits dropped at a full channel buffer
+     - Hits dropped at a full channel buffer, as late or as too new
+       (section 2)
    * - 0x4C
      - ``ECC_SINGLE_COUNT``
      - RO
@@ -384,20 +441,39 @@ The valid ranges are ``1 <= L <= 4095`` and ``offset + width + latency + 8 <
 L/2``. A trigger must also be dispatched within ``L/2 - (offset + width +
 latency + 2)`` crossings of its time, or its window is taken as past.
 
-Hits are matched exactly while no hit is accepted and no trigger sampled
-``L - (width + latency + 8)`` crossings or more (3532 with the default
-settings) after the start of the window of an event whose trailer is not yet
-written, nor after the start of the window of the event written last until
-every group has discarded the hits that lie before the next window. A hit or
-trigger beyond that bound may lose hits from that event and from others
-without a flag. Sixteen triggers in consecutive crossings with 130-word
-events, read at one word in four cycles, stay well within it (the last
-trailer comes about 1900 crossings after the first start); a stream held off
-for long, or a full queue of much larger events, can exceed it. A hit
-accepted more than ``offset + width + latency`` crossings after its coarse
-time may be missed, and the hits that its channel delivers after it may then
-be missing from their events without a flag. Other settings and inputs are
-not supported.
+Each group compares times as distances from a floor ``F`` of its own,
+``M = width + latency + 8`` crossings before the start of the window that it
+closed last, or before the start of its current window or the idle threshold
+once it holds no word below that time (the unit design, section 5.4). ``F``
+moves at the group's own pace. At the ports it is bounded as follows, with
+``S(j)`` the window start of event ``j`` and times counted without the
+modulo:
+
+- ``F`` never lies after the BX count less ``offset + M``.
+- Once the trailer of event ``j`` has been written into the readout FIFO,
+  which is at least four cycles before it is presented on ``ro_data``, the
+  floor of every group lies at or after ``S(j) - M``.
+- While no event is in flight, no trigger waits and no hit comes more than
+  ``offset`` crossings late, ``F`` reaches the idle threshold less ``M``
+  within 600 cycles of the last trailer's write and follows it from then on.
+- A group sends at most 14 words ahead of those written into the readout
+  FIFO. While the stream is stalled, a group therefore has not closed window
+  ``j`` as long as more than 14 of its hit words of event ``j`` lie beyond
+  the first 515 words not yet taken, and its floor lies at or before
+  ``S(j) - M``.
+
+A hit beyond ``F + L`` is dropped as too new (section 2), so held hits are
+always ordered exactly. Windows are placed exactly while no trigger is sampled
+``L - M`` crossings or more (3532 with the default settings) after the start
+of the window of an event whose trailer is not yet written, nor after the
+start of the window of the event written last until every group has
+discarded the hits that lie before the next window. A trigger beyond that
+bound may lose hits from its event and from others without a flag. Sixteen
+triggers in consecutive crossings with 130-word events, read at one word in
+four cycles, stay well within it (the last trailer comes about 1900
+crossings after the first start); a stream held off for long, or a full queue
+of much larger events, can exceed it. Other settings and inputs are not
+supported.
 
 A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
@@ -406,11 +482,16 @@ A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
 The core works with its own copy of offset, width, latency and orbit length.
 The copy follows the registers in every cycle in which no trigger waits or is
-in flight and the AXI domain is out of reset. A configuration written while
-triggers are pending therefore applies from the first trigger sampled after
-they have all been written out, and a trigger sampled within 8 cycles after
-the write's response may use either value. A load that raises the offset
-flags the triggers of the next ``offset + latency`` crossings incomplete.
+in flight, the AXI domain is out of reset and the registers have held their
+values for the 16 cycles before. A configuration written while triggers are
+pending therefore applies from the first trigger sampled after they have all
+been written out and 16 cycles have passed since the write, and a trigger
+sampled within 24 cycles after the write's response may use either value.
+From the write's response on, the lateness bound ``D`` of section 2 is the
+lower of the copy's and the registers' value. The 16 cycles let a lowered
+bound reach every hit still on its way to the buffers before the groups'
+floors move up with the new copy. A load that raises the offset flags the
+triggers of the next ``offset + latency`` crossings incomplete.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
 
 8 Requests that meet
@@ -429,6 +510,11 @@ The outcome of requests that meet on one address or resource is given below.
    * - A hit to a full channel buffer
      - Accepted, dropped, counted in ``HIT_DROP_COUNT``; every event whose
        window overlaps the group's dropped times is flagged overflow.
+   * - A hit late or too new for its group (section 2)
+     - Accepted, dropped, counted in ``HIT_DROP_COUNT``. A too-new hit flags
+       as stated in section 4, a late one flags nothing. A hit that is also
+       bound for a full buffer is dropped and counted once, as late or too
+       new, and does not enter the group's dropped times.
    * - ``fc_trigger`` with ``fc_bcr`` at one edge
      - The trigger has time 0 of the new orbit.
    * - ``fc_trigger`` with ``fc_ecr`` at one edge
@@ -476,7 +562,7 @@ registers once the reset ends.
 
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
-while triggers are pending, and loads the reset values once it is idle: at
-once if it is idle when the AXI reset is asserted, else when it next becomes
-idle after the AXI reset ends. Requests to the core in flight at an AXI reset
-are dropped, and none is made by the reset itself.
+while triggers are pending, and loads the reset values once it is idle, the
+AXI reset has ended and the values have held for 16 cycles (section 7).
+Requests to the core in flight at an AXI reset are dropped, and none is made
+by the reset itself.

@@ -44,7 +44,8 @@ channel's 128-entry circular buffer, a quarter of the group's two-port
 when its write pointer would reach the oldest entry that the matcher still
 needs, the lowest of its read pointer and its marks. A hit that arrives at a
 full buffer is accepted, dropped and counted, and the group records the
-earliest and latest coarse time that it has dropped.
+earliest and latest coarse time that it has dropped. So is a hit that its
+group cannot place in time order (section 2.3).
 
 2.2 Trigger and window
 ----------------------
@@ -75,12 +76,14 @@ matching hits against a BX count that has restarted while the TDC's own
 counters ran on.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
-follows the AXI registers only while no trigger is queued or in flight and the
-AXI domain is out of reset, so a window start never moves backwards under a
-configuration change and an AXI reset never reaches a window mid-cycle. A
-trigger within the new offset plus hit latency after a load that raised the
-offset is flagged incomplete, because hits older than the previous idle
-threshold may already have been discarded.
+follows the AXI registers only while no trigger is queued or in flight, the
+AXI domain is out of reset and the registers have held their values for 16
+cycles, so a window start never moves backwards under a configuration change
+and an AXI reset never reaches a window mid-cycle. The 16 cycles serve the
+write side's lateness test (section 2.3). A trigger within the new offset
+plus hit latency after a load that raised the offset is flagged incomplete,
+because hits older than the previous idle threshold may already have been
+discarded.
 
 2.3 Matcher and marks
 ---------------------
@@ -105,9 +108,27 @@ accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
 or, while the group tracks no window, below the idle threshold, it takes the
 floor of that start or threshold. Two times are then ordered exactly while
-both lie less than one orbit after the floor. A hit accepted very late can lie
-below the floor, so the interface description, section 6, bounds the lateness
-of hits as well as the backlog.
+both lie less than one orbit after the floor.
+
+The write side keeps every stored hit inside that orbit. As the arbiter picks
+a hit it tests the hit's time against admission bounds that the group forms
+beside its matcher from the BX count, the lateness bound and the floor. A hit
+more than ``offset + width + latency`` crossings late could lie below a floor
+that the group loads before the word is visible to it, and a hit ``L`` or
+more crossings after the floor could not be told from one just above it.
+Either hit is dropped and counted like a hit at a full buffer, and nothing of
+it is stored, so the channel's later hits are not held up. A late hit is late
+for every window that contains it and flags nothing. A too-new hit can belong
+to windows that the group will place only after its floor has moved up, so
+until then the group's dropped range reaches up to the top of the floor's
+orbit, and from then on up to the BX count, and every window that may hold
+such a hit gets the overflow flag. The bound that remains on a backlog
+concerns triggers only (the interface description, section 6).
+
+The lateness bound follows the lower of the configuration copy and the
+registers, and the copy waits 16 cycles after a write, so a lowered bound
+reaches every hit still between the arbiter and the buffer before the floors
+move up with it.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a

@@ -44,6 +44,10 @@ sits in ``rtl/`` in a file of its own name.
      - ``cursa_sram_2p``
      - 8
      - Wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (instance ``u_sram``)
+   * - ``u_group_G.u_admission``
+     - ``cursa_admission``
+     - 8
+     - Admission bounds of the group's hits, from the floor and the BX count
    * - ``u_group_G.u_matcher``
      - ``cursa_matcher_group``
      - 8
@@ -207,12 +211,21 @@ cycle 4 of a trigger.
    * - ``idle_floor``
      - 12
      - Idle threshold less ``width + latency + 8`` modulo ``L``
+   * - ``bx``
+     - 12
+     - BX count
+   * - ``late_bound``
+     - 12
+     - BX count less ``offset + width + latency`` modulo ``L``, with the lower
+       of the copy's and the registers' sum (section 5.8)
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
 
-The trigger unit reduces the end and the two floors once for every group,
-behind its dispatch register, so each travels with the time it belongs to.
+The trigger unit reduces the end, the two floors and the late bound once for
+every group, behind its dispatch register, so each travels with the time it
+belongs to. ``bx`` and ``late_bound`` are formed from the BX count of the
+cycle in which ``idle_threshold`` is formed.
 The wrap bit of the end is set when the sum reached ``L`` and was reduced.
 A floor lies ``width + latency + 8`` crossings before its time to leave room
 for hits accepted late and for the write path (section 5.4, rule 12).
@@ -276,6 +289,12 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
+   * - ``admit_low``, ``admit_high``, ``admit_wrap``, ``admit_open``,
+       ``admit_expired``
+     - in
+     - 12, 12, 1, 1, 1
+     - Admission bounds from ``u_admission`` (section 5.10), after as many
+       row-crossing stages as the write stream
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -284,10 +303,11 @@ Ports of ``cursa_write_arbiter``:
      - out
      - 4x7
      - Per channel, the entry after the last one written to the SRAM
-   * - ``drop_valid``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``
      - out
-     - 1, 12
-     - A hit was dropped at a full buffer, with its coarse time
+     - 1, 2, 12
+     - A hit was dropped, why (``00`` full buffer, ``01`` late, ``10`` too
+       new) and its coarse time
    * - ``inject_done``
      - out
      - 1
@@ -298,13 +318,22 @@ Ports of ``cursa_write_arbiter``:
      - OR of the voters inside
 
 It serves one channel a cycle, round-robin from the channel after the one last
-served. A channel is full when its write pointer plus one equals ``oldest``
-(127 usable entries). A hit for a full channel is popped and dropped; others
-are encoded and written. ``write_pointer`` moves only once the SRAM write has
-been clocked, so the matcher never reads an entry before it is written. A
-stale ``oldest`` only makes the full test earlier, never later. Injection
-inverts bit 0 of the code word, or bits 0 and 1 for a double error, in the
-first word written after the request. Write pointers are ``cursa_tmr_reg``.
+served. The picked hit is first tested against the admission bounds, in the
+pick cycle and beside the full test. While ``aligned`` is 1, a hit is stored
+only if ``admit_open`` is 1 and its coarse time lies from ``admit_low`` to
+``admit_high`` inclusive (the span passes the end of the orbit when
+``admit_wrap`` is 1). Otherwise it is popped and dropped, of kind too new
+when ``admit_expired`` is 1 and late when it is 0, and it is not tested for a
+full buffer. A channel is full when its write pointer plus one equals
+``oldest`` (127 usable entries). A hit for a full channel is popped and
+dropped; others are encoded and written. Every drop pulses ``drop_valid``
+once, from the encode register, and ``HIT_DROP_COUNT`` counts them all.
+``write_pointer`` moves only once the SRAM write has been clocked, so the
+matcher never reads an entry before it is written. A stale ``oldest`` only
+makes the full test earlier, never later. Injection inverts bit 0 of the code
+word, or bits 0 and 1 for a double error, in the first word written after the
+request, so a dropped hit passes it on to the next written word. Write
+pointers are ``cursa_tmr_reg``.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -347,10 +376,19 @@ Ports of ``cursa_matcher_group``:
      - out
      - 4x7
      - Oldest entry each channel still needs
-   * - ``drop_valid``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``
      - in
-     - 1, 12
+     - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
+   * - ``admit_high``, ``admit_expired``
+     - in
+     - 12, 1
+     - From ``u_admission`` beside the matcher, without row-crossing stages
+   * - ``floor``, ``floor_idle``
+     - out
+     - 12, 1
+     - The floor register of rule 12, and whether it was loaded from the
+       idle threshold's floor at the last edge
    * - ``read_en``, ``read_addr``, ``read_data``
      - out, out, in
      - 1, 9, 32
@@ -501,11 +539,24 @@ Rules, applied every cycle:
     current start once the start has passed it (to the idle threshold while
     no window is tracked), so the range never reaches below the floor. An
     end marker has its overflow flag set when the window overlaps that
-    range.
-11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
-    registered at the matcher's input, and so is the window bus (valid,
-    start, end, floor, complete, the idle threshold and its floor), which
-    adds one cycle to the first-hit pipeline. A copy of ``orbit`` one cycle
+    range. A drop of kind full enters its time. A late drop is ignored here,
+    since it lies before every window that can still be closed. A too-new
+    drop cannot enter its own time, which lies an orbit or more past the
+    floor. If ``admit_expired`` is 1 when it arrives, it enters the top of
+    the floor's orbit (``F - 1`` modulo ``L``) and sets a follow bit. While
+    the follow bit is set the latest time is reloaded with ``F - 1`` in every
+    cycle, so the range is never passed and every window that ends at or
+    after the earliest is flagged. In the first cycle in which
+    ``admit_expired`` is 0, the follow bit clears and the latest time takes
+    ``admit_high``, the BX count plus four, which lies at or after every hit
+    dropped as too new. A too-new drop that arrives while ``admit_expired``
+    is already 0 enters ``admit_high`` as its time.
+11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time`` and
+    ``aligned`` are registered at the matcher's input, and so is the window
+    bus (valid, start, end, floor, complete, the idle threshold and its
+    floor), which adds one cycle to the first-hit pipeline. ``admit_high``
+    and ``admit_expired`` come from registers of ``u_admission`` and are
+    used as they are. A copy of ``orbit`` one cycle
     old serves the decode's time test and the offset. ``write_pointer`` is
     registered twice: reads use the first stage, and the fence, the empty
     test and ``oldest`` the second.
@@ -519,19 +570,22 @@ Rules, applied every cycle:
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
     because every head has reached the start or the threshold. A word
-    written later lies at or after ``F`` if its hit was accepted within
-    ``offset + width + latency`` crossings of its coarse time. The compares
-    are exact while every time lies less than one orbit after ``F``; the
-    interface description, section 6, gives the resulting bound at the
-    ports.
+    written later has passed the admission test (section 5.10), which places
+    it at or after every floor that the group loads before the word shows in
+    ``write_pointer``, and less than one orbit after ``F``. Every compare of
+    held words is therefore exact, and the interface description, section
+    6, gives the bound that remains for triggers. ``F`` is an output
+    (``floor``), together with ``floor_idle``, which is 1 when ``F`` was
+    loaded from the idle threshold's floor at the last edge.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
 readout FIFO from the last hit word of one event to the first hit word of the
 next, with the trailer and the header between them, is at most 19 cycles. The
-rules above, the floor of rule 12 aside, are those of the two Murphi models
-(the model description, section 5), which bound every time the matcher holds
-to less than half an orbit and so leave the floor out.
+rules above, the floor of rule 12 and the too-new drops of rule 10 aside, are
+those of the two Murphi models (the model description, section 5), which
+bound every time the matcher holds to less than half an orbit and so leave
+the floor and the admission of section 5.10 out.
 
 5.5 Merge tree
 --------------
@@ -611,10 +665,18 @@ divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
-is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
-through a ``cursa_sync``). When a load raises the offset, a countdown of new
-offset plus latency crossings starts, and triggers stamped while it runs are
-flagged incomplete.
+is in flight or in the pin flip-flop, the AXI domain is out of reset (seen
+through a ``cursa_sync``) and the registers have held their values for the 16
+cycles before (a ``cursa_tmr_reg`` count restarted by any change). When a
+load raises the offset, a countdown of new offset plus latency crossings
+starts, and triggers stamped while it runs are flagged incomplete.
+
+Beside ``idle_threshold`` the dispatch stage registers ``bx``, the BX count
+of the cycle, and ``late_bound``, that count less the lower of the copy's
+and the registers' ``offset + width + latency``, reduced modulo ``L``. The
+lower of the two lets a lowered bound reach the arbiters at least 16 cycles
+before the copy, and so the floors, follow the registers, which covers the
+write path of section 5.10.
 
 5.9 Status counters and slow control
 ------------------------------------
@@ -630,6 +692,123 @@ between them is timed single-cycle. Requests to the core (counter clear, ECC
 injection, upset injection) are toggles that the core turns into one-cycle
 pulses. The configuration registers sit behind a ``cursa_clock_gate`` enabled
 by a register write.
+
+5.10 Admission
+--------------
+
+``cursa_admission`` sits beside the matcher in each group and forms the
+bounds within which the write arbiter stores a hit (section 5.2). A stored
+hit must lie at or after every floor that the group can load before the word
+shows in ``write_pointer``, and less than one orbit after the floor, or the
+matcher would order it wrongly and hold up its channel. Its ports are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``bx``, ``late_bound``, ``orbit``
+     - in
+     - 12, 12, 12
+     - From the group's window bus stage
+   * - ``floor``, ``floor_idle``
+     - in
+     - 12, 1
+     - From the matcher (rule 12)
+   * - ``admit_low``, ``admit_high``
+     - out
+     - 12, 12
+     - Earliest and latest coarse time stored, inclusive
+   * - ``admit_wrap``
+     - out
+     - 1
+     - ``admit_high`` is numerically below ``admit_low``
+   * - ``admit_open``
+     - out
+     - 1
+     - The bounds hold at least one time
+   * - ``admit_expired``
+     - out
+     - 1
+     - The floor's age is ``L - 4`` or more
+   * - ``upset``
+     - out
+     - 1
+     - OR of the voters inside
+
+``bx`` and ``late_bound`` are registered at the input, beside the matcher's
+window bus register, so that they are paired with the floor of the same
+cycle. The floor's age ``A``, the BX count less ``F`` in crossings, is a
+13-bit ``cursa_tmr_reg`` loaded in every cycle:
+
+- with ``dist(bx, floor)`` when ``floor_idle`` is 1 or ``A`` is at most
+  ``L - 2``. This is exact, because a floor just loaded from the idle
+  threshold lies at most ``L/2 + 7`` crossings behind the BX count under the
+  dispatch bound of the interface description, section 6, and an age of
+  ``L - 2`` cannot pass ``L`` in one cycle;
+- otherwise with ``A``, plus one when ``bx`` has changed, less ``dist(floor,
+  previous floor)`` when the floor has moved, saturating at 8191. This is
+  exact because a floor moves by less than an orbit at a load while the
+  trigger bound of the interface description, section 6, holds. A saturated
+  age stays saturated until a load from the idle threshold's floor.
+
+The outputs are registered, all times modulo ``L``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Value
+   * - ``admit_expired``
+     - ``A + 4 >= L``
+   * - ``admit_low``
+     - ``late_bound``
+   * - ``admit_high``
+     - ``floor - 1`` when expired, else ``bx + 4``
+   * - ``admit_open``
+     - not expired, or ``A < L + dist(bx, late_bound)``
+   * - ``admit_wrap``
+     - ``admit_high < admit_low``
+
+The four crossings above ``bx`` cover the lag of the bounds, so that a hit in
+its own crossing always lies at or below ``admit_high``. The bounds reach
+the arbiter after ``WRITE_STAGES`` stages (``u_admit_stages``, a
+``cursa_pipe`` beside ``u_oldest_stages``), and ``admit_high`` and
+``admit_expired`` also go to the matcher without them. The cycles, counted
+from the edge ``P`` at which the encode register takes the tested hit, are
+given below for ``WRITE_STAGES`` of 0 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge, stages 0
+     - Edge, stages 2
+   * - BX count behind ``bx`` and ``late_bound`` in the trigger unit
+     - ``P - 6``
+     - ``P - 8``
+   * - Floor behind the bounds, in the matcher
+     - ``P - 2``
+     - ``P - 4``
+   * - Drop in the matcher's input register
+     - ``P + 1``
+     - ``P + 3``
+   * - Word shows in the matcher's second ``write_pointer`` stage
+     - ``P + 3``
+     - ``P + 5``
+
+The edge ``P`` lies one to eight cycles after the hit's transfer. The BX count
+behind a hit's bounds is therefore taken between 7 cycles before the
+transfer and 2 cycles after it, which gives the bands of the interface
+description, section 2, and it is at most 13 cycles older than the word's
+showing in ``write_pointer``. In those 13 cycles the BX count, and with it
+every floor the group can load, advances by at most five crossings, which
+the eight crossings of the floor margin cover. A change that adds stages must
+keep the BX count behind the bounds within 24 cycles of that showing, and
+between 15 cycles before and 2 cycles after the transfer.
 
 6 First-hit pipeline
 ====================

@@ -1,0 +1,218 @@
+.. ============================================================================
+.. dr21_cases.rst  Directed cases for hits out of time order
+.. ============================================================================
+
+=========================================
+DR-21 directed cases
+=========================================
+
+1 Scope
+=======
+
+The cases below test the rule of the interface description, section 2, by
+which a hit that its group cannot place in time order is dropped, counted in
+``HIT_DROP_COUNT`` and, when it is too new, flags the windows that may hold
+it. Case 1 covers hits too new for a floor held back by a stalled stream,
+case 2 late hits that would lie below the floor, case 3 the configuration
+hold that keeps a lowered lateness bound ahead of the floors, and case 4 the
+aligned bit. The expected words follow from the rule. No case has been run,
+because the RTL and the testbench do not implement the rule yet. The outcome
+listed for the frozen RTL is derived from its rules, not simulated.
+
+2 Common setup
+==============
+
+Every case starts from an idle block. It writes the configuration, waits 40
+cycles (the copy's 16-cycle hold included), aligns with ``fc_bcr`` and
+``fc_ecr`` at one edge so that the first event is number 0, and writes
+``COUNTER_CLEAR``. ``S`` names a crossing, and every time below is a crossing
+number counted from the alignment. A hit is presented in the first edge of
+its own crossing unless a lateness is given, and ``ch_valid`` meets
+``ch_ready`` at once, because no channel of the case takes more than one hit a
+crossing. Hit words are written ``channel@BX``, with the fine time equal to
+the channel number and the width as given, in the order of the event.
+
+The word formats are those of the interface description, section 4. Trailer
+flag bit 24 is overflow. ``HIT_DROP_COUNT`` is read at the end of each case
+(address 0x48).
+
+3 Cases
+=======
+
+3.1 Case 1a: too new, window straddling the orbit's top
+-------------------------------------------------------
+
+Configuration: offset 1, width 60, latency 16, orbit 240 (so ``M = 84`` and
+``L - M = 156``). ``S`` has BX 20.
+
+Stimulus:
+
+- ``ro_ready`` is held at 0 from before ``S`` to the first edge of crossing
+  ``S + 165``, then at 1.
+- Channels 0, 2, 4 .. 30 (16 channels, two in each group) take one hit in
+  every crossing ``S`` to ``S + 59``, width 1 (960 hits).
+- Trigger A at ``S + 1`` (window ``S`` to ``S + 59``).
+- Trigger B at ``S + 150`` (window ``S + 149`` to ``S + 208``).
+- Channels 9 and 31 take one hit in every crossing ``S + 150`` to
+  ``S + 160``, widths 100 to 110 and 200 to 210 in crossing order.
+- Trigger C at ``S + 1200`` (BX 20), and one hit on channel 9 at ``S +
+  1200``, width 50.
+
+While the stream is stalled no group can close A, because each has 120 hit
+words of A and at most 14 may have left it beyond the 515 words in the
+readout FIFO. Every floor is therefore ``S - 84`` from A's arrival until the
+stream drains, and ``F + L`` is ``S + 156`` (BX 176). B is tracked while the
+stall lasts and reaches past the top of that orbit.
+
+Expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Words
+   * - A
+     - ``80000540``; 960 hit words in crossing order, channel order within a
+       crossing, from ``40028001`` (0@20) and ``44028201`` (2@20) to
+       ``7c09fe01`` (30@79); trailer ``c03c0000``
+   * - B
+     - ``80042a80``; ``52154964 7e155fc8 52156965 7e157fc9 52158966
+       7e159fca 5215a967 7e15bfcb 5215c968 7e15dfcc 5215e969 7e15ffcd``
+       (9@170, 31@170 .. 9@175, 31@175); trailer ``c100c001``
+   * - C
+     - ``80080500``; ``52028932`` (9@20); trailer ``c0001002``
+
+``HIT_DROP_COUNT`` reads 10: the hits at ``S + 156`` to ``S + 160`` on both
+channels. The hits up to ``S + 155`` are stored, those at ``S + 152`` to
+``S + 155`` after the floor's age has reached ``L - 4``. B carries the
+overflow flag through the top of the floor's orbit (unit design, rule 10).
+C starts long after the episode ends and must be clean. On the frozen RTL,
+B's trailer is ``c000c001`` and the counter reads 0, because the five late
+crossings compare as lying at the floor and are discarded.
+
+3.2 Case 1b: too new, flagged after the floor has moved up
+----------------------------------------------------------
+
+Configuration: offset 600, width 60, latency 16, orbit 1400 (``M = 84``,
+``L - M = 1316``). ``S`` has BX 100.
+
+Stimulus:
+
+- ``ro_ready`` is held at 0 from before ``S`` to the first edge of crossing
+  ``S + 1330``, then at 1.
+- Channels 0, 2, 4 .. 30 take one hit in every crossing ``S`` to ``S + 59``,
+  width 1.
+- Trigger A at ``S + 600`` (window ``S`` to ``S + 59``).
+- Channels 9 and 31 take one hit in every crossing ``S + 1310`` to
+  ``S + 1320``, widths 100 to 110 and 200 to 210.
+- Trigger C at ``S + 1900`` (window ``S + 1300`` to ``S + 1359``).
+- Trigger E at ``S + 2600`` (window ``S + 2000`` to ``S + 2059``), and one
+  hit on channel 9 at ``S + 2010``, width 50.
+
+The floor is ``S - 84`` from A's arrival until the stream drains, so ``F +
+L`` is ``S + 1316`` (BX 16). The stream drains A in about 330 crossings, and
+the 600 cycles of the interface description, section 6, bring every floor to
+the idle threshold by about ``S + 1860``, before C is sampled. C is the first
+window that can hold the dropped hits.
+
+Expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Words
+   * - A
+     - ``8000af00``; 960 hit words from ``400c8001`` (0@100) to ``7c13fe01``
+       (30@159); trailer ``c03c0000``
+   * - C
+     - ``80049600``; ``52014964 7e015fc8 52016965 7e017fc9 52018966
+       7e019fca 5201a967 7e01bfcb 5201c968 7e01dfcc 5201e969 7e01ffcd``
+       (9@10, 31@10 .. 9@15, 31@15); trailer ``c100c001``
+   * - E
+     - ``80094500``; ``5258c932`` (9@710); trailer ``c0001002``
+
+``HIT_DROP_COUNT`` reads 10. C is flagged through the range that the group
+takes when its floor moves up, from the top of the old orbit to the BX count
+at that moment plus 4. E starts after that range and after the idle
+threshold has passed it, so it must be clean. On the frozen RTL, the five
+late crossings wait behind the earlier hits of their channels, are back in
+the floor's orbit by the time C is read, and C has all 22 hits without a flag
+(trailer ``c0016001``, counter 0). That outcome happens to lose nothing,
+but the same hits ahead of their channel's head would be misordered.
+
+3.3 Case 2: late hits, with and without row-crossing stages
+-----------------------------------------------------------
+
+Configuration: the defaults (offset 40, width 8, latency 16, orbit 3564, so
+``D = 64``). ``S`` has BX 1000. The stream is free.
+
+Stimulus, in the order of each channel:
+
+- Channel 5 (group 1, no row-crossing stages): a hit at ``S + 1``, width 10;
+  a hit at ``S + 3``, width 99, presented in crossing ``S + 303`` (lateness
+  300); hits at ``S + 310`` and ``S + 311``, widths 11 and 12.
+- Channel 6: a hit at ``S + 312``, width 13.
+- Channel 13 (group 3, two row-crossing stages): a hit at ``S + 320``, width
+  98, presented in crossing ``S + 383`` (lateness 63, ``D - 1``); a hit at
+  ``S + 321``, width 97, presented in crossing ``S + 391`` (lateness 70,
+  ``D + 6``); a hit at ``S + 400``, width 14.
+- Triggers at ``S + 40``, ``S + 350`` and ``S + 440``.
+
+Expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Words
+   * - 0
+     - ``80010400``; ``4a7d250a`` (5@1001); trailer ``c0001000``
+   * - 1
+     - ``80055180``; ``4aa3c50b`` (5@1310), ``4aa3e50c`` (5@1311),
+       ``4ca4060d`` (6@1312); trailer ``c0003001``
+   * - 2
+     - ``80096800``; ``5aaf0d0e`` (13@1400); trailer ``c0001002``
+
+``HIT_DROP_COUNT`` reads 2: the hits with lateness 300 and 70. The hit with
+lateness 63 is stored, lies after the floor and is discarded by the idle
+discard. No trailer is flagged, because each dropped hit was late for every
+window that contains it. On the frozen RTL the hit at ``S + 3`` is stored
+below the floor, compares as lying far ahead, stays at channel 5's head, and
+event 1 is ``80055180 4ca4060d c0001001`` with the counter at 0.
+
+3.4 Case 3: lowered lateness bound with hits on their way
+---------------------------------------------------------
+
+Configuration: offset 600, width 8, latency 16, orbit 3564 (``D = 624``),
+then offset 40 (``D = 64``). The stream is free.
+
+Each of 17 rounds ``k = 0 .. 16``, at least 400 crossings apart so that
+channel 17's times keep their order, waits for the block to be idle, writes
+``WINDOW_OFFSET`` = 600 and waits 40 cycles, then writes ``WINDOW_OFFSET``
+= 40 so that its write response comes at edge ``R``. Channel 17 (group 4,
+two row-crossing stages) takes a hit with lateness 300, width 90, at edge
+``R - 8 + k``. It then takes hits at ``n + 30`` and ``n + 31``, widths 15
+and 16, where ``n`` is the crossing of ``R``, and a trigger follows at ``n +
+70`` (window ``n + 30`` to ``n + 37``).
+
+Expected in every round: the event holds both hits of channel 17 (17@``n +
+30``, 17@``n + 31``) and a clean trailer with count 2. The hit with lateness
+300 is dropped or stored and then discarded, so ``HIT_DROP_COUNT`` grows by 0
+or 1 a round and reads between 0 and 17 at the end. Without the copy's hold,
+a hit admitted with the old bound and written after the floor has moved up
+would stay at channel 17's head, and the event would come out empty.
+
+3.5 Case 4: no order drops while the aligned bit is clear
+---------------------------------------------------------
+
+After a core reset and before any ``fc_bcr``, with the default
+configuration, channels 0 to 31 each take 20 hits with coarse times 3000 to
+3019, one a crossing from crossing 10 after the reset's end. Counted against
+the BX count, which runs from 0 at the reset's end, their lateness is about
+574, well beyond ``D + 6``. A trigger follows in crossing 40.
+
+Expected: one event, ``80000a00`` (event 0, trigger time 40), no hit words,
+and the trailer ``c8000000`` with the unaligned flag (bit 27) and count 0.
+``HIT_DROP_COUNT`` reads 0, since neither late nor too-new drops apply while
+the aligned bit is clear, and no buffer fills with 20 hits.

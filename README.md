@@ -146,9 +146,12 @@ section 6).
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
 read for each channel before its first select, and takes 15 cycles (DR-19);
-random seed 3 takes 14. Hits too new for a group's floor are not dropped with
-a flag, and a hit that arrives more than offset, width and latency after its
-time can fall below the floor (interface description, section 6). Mutant 23
+random seed 3 takes 14. The interface description, section 2, now requires
+the block to drop and count hits too new for a group's floor and hits that
+arrive more than offset, width and latency after their time (DR-21). Neither
+the RTL nor the testbench implements that rule yet, so such hits are still
+stored, can be misordered or fall below the floor, and go without a flag.
+Mutant 23
 leaves the output of the trigger unit's AXI-active synchronizer without a
 reset. Its first stage still resets, so the output clears at the first clock
 edge of any reset that spans an edge, and a reset shorter than a cycle in
