@@ -273,10 +273,12 @@ covers it.
        window that contains it. A too-new hit keeps the group's dropped range
        at the top of the floor's orbit, then at the BX count once the floor
        has moved up, so every window that may hold it is flagged. The
-       configuration copy waits 16 cycles after a register write, so a
-       lowered lateness bound reaches the hits on their way to the buffers
-       before the floors move (interface description, sections 2, 4, 6 and
-       7; unit design, sections 5.2, 5.4 and 5.10).
+       configuration copy loads only after 16 idle cycles with unchanged
+       registers, during which a lowered lateness bound already applies, so
+       it reaches the hits on their way to the buffers before the floors
+       move, and a trigger in those cycles is flagged incomplete (interface
+       description, sections 2, 4, 6 and 7; unit design, sections 5.2, 5.4,
+       5.8 and 5.10).
      - ``test=orbit,orbit_backlog``: sixteen triggers in consecutive
        crossings sharing 120 hits, and a seventeenth 1850 crossings later
        with one hit a channel. On the frozen RTL the seventeenth event has

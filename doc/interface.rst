@@ -172,8 +172,9 @@ dropped for either reason.
 Here ``F`` is the floor of the hit's group (section 6), and times are counted
 in crossings without the modulo. A hit dropped while its group's floor lies
 ``L - 4`` or more crossings behind the BX count counts as too new for the
-flag, even if it is late. While a configuration change is pending
-(section 7), ``D`` is the lower of the old and the new value. A late hit is
+flag, even if it is late. ``D`` is taken from the core's configuration copy,
+or from the registers while they hold a lower sum and the core is idle
+(section 7). A late hit is
 late for every window that contains it, since ``D`` is at least ``width +
 latency``, so its events may lack it and no flag is set for it. A too-new hit
 can only arrive while its group's floor lies an orbit or more behind the BX
@@ -261,7 +262,8 @@ The trailer flags are:
    * - 28
      - incomplete
      - The trigger came within ``offset + latency`` crossings after a
-       configuration load that raised the offset
+       configuration load that raised the offset, or while a load that
+       lowers ``offset + width + latency`` waited (section 7)
    * - 29
      - reserved
      - Never
@@ -449,7 +451,8 @@ moves at the group's own pace. At the ports it is bounded as follows, with
 ``S(j)`` the window start of event ``j`` and times counted without the
 modulo:
 
-- ``F`` never lies after the BX count less ``offset + M``.
+- ``F`` never lies after the BX count less ``offset + M``, taken with the
+  old offset for 16 cycles after a load that raised it.
 - Once the trailer of event ``j`` has been written into the readout FIFO,
   which is at least four cycles before it is presented on ``ro_data``, the
   floor of every group lies at or after ``S(j) - M``.
@@ -482,16 +485,20 @@ A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
 The core works with its own copy of offset, width, latency and orbit length.
 The copy follows the registers in every cycle in which no trigger waits or is
-in flight, the AXI domain is out of reset and the registers have held their
-values for the 16 cycles before. A configuration written while triggers are
-pending therefore applies from the first trigger sampled after they have all
-been written out and 16 cycles have passed since the write, and a trigger
-sampled within 24 cycles after the write's response may use either value.
-From the write's response on, the lateness bound ``D`` of section 2 is the
-lower of the copy's and the registers' value. The 16 cycles let a lowered
-bound reach every hit still on its way to the buffers before the groups'
-floors move up with the new copy. A load that raises the offset flags the
-triggers of the next ``offset + latency`` crossings incomplete.
+in flight, the AXI domain is out of reset and these conditions have held,
+with the registers unchanged, for the 16 cycles before. A configuration
+written while triggers are pending therefore applies from the first trigger
+sampled 16 cycles after they have all been written out, and a trigger sampled
+within 24 cycles after the write's response may use either value. A load that
+raises the offset flags the triggers of the next ``offset + latency``
+crossings incomplete.
+
+While the core is idle and the registers' ``offset + width + latency`` is
+lower than the copy's, the lateness bound ``D`` of section 2 follows the
+registers. The 16 cycles let that lower bound reach every hit on its way to
+the buffers before the groups' floors move up with the new copy. A trigger
+sampled in those cycles still uses the copy, and since its event may lack a
+hit that is late only under the new sum, it is flagged incomplete.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
 
 8 Requests that meet
@@ -563,6 +570,6 @@ registers once the reset ends.
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
 while triggers are pending, and loads the reset values once it is idle, the
-AXI reset has ended and the values have held for 16 cycles (section 7).
+AXI reset has ended and these conditions have held for 16 cycles (section 7).
 Requests to the core in flight at an AXI reset are dropped, and none is made
 by the reset itself.

@@ -76,11 +76,11 @@ matching hits against a BX count that has restarted while the TDC's own
 counters ran on.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
-follows the AXI registers only while no trigger is queued or in flight, the
-AXI domain is out of reset and the registers have held their values for 16
-cycles, so a window start never moves backwards under a configuration change
-and an AXI reset never reaches a window mid-cycle. The 16 cycles serve the
-write side's lateness test (section 2.3). A trigger within the new offset
+follows the AXI registers only once no trigger has been queued or in flight,
+the AXI domain has been out of reset and the registers have been unchanged
+for 16 cycles, so a window start never moves backwards under a configuration
+change and an AXI reset never reaches a window mid-cycle. The 16 cycles serve
+the write side's lateness test (section 2.3). A trigger within the new offset
 plus hit latency after a load that raised the offset is flagged incomplete,
 because hits older than the previous idle threshold may already have been
 discarded.
@@ -125,10 +125,12 @@ orbit, and from then on up to the BX count, and every window that may hold
 such a hit gets the overflow flag. The bound that remains on a backlog
 concerns triggers only (the interface description, section 6).
 
-The lateness bound follows the lower of the configuration copy and the
-registers, and the copy waits 16 cycles after a write, so a lowered bound
-reaches every hit still between the arbiter and the buffer before the floors
-move up with it.
+The lateness bound follows the configuration copy, or the registers while
+they hold a lower bound and the core is idle, and the copy waits for 16 idle
+cycles before it loads, so a lowered bound reaches every hit still between
+the arbiter and the buffer before the floors move up with it. A trigger that
+comes in those cycles still uses the old copy and is flagged incomplete,
+because a hit that is late only under the new bound may be missing from it.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a

@@ -216,8 +216,8 @@ cycle 4 of a trigger.
      - BX count
    * - ``late_bound``
      - 12
-     - BX count less ``offset + width + latency`` modulo ``L``, with the lower
-       of the copy's and the registers' sum (section 5.8)
+     - BX count less ``offset + width + latency`` modulo ``L``, with the
+       copy's sum or, while idle, the registers' when lower (section 5.8)
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
@@ -666,17 +666,21 @@ aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
 is in flight or in the pin flip-flop, the AXI domain is out of reset (seen
-through a ``cursa_sync``) and the registers have held their values for the 16
-cycles before (a ``cursa_tmr_reg`` count restarted by any change). When a
-load raises the offset, a countdown of new offset plus latency crossings
-starts, and triggers stamped while it runs are flagged incomplete.
+through a ``cursa_sync``), and these conditions have held with the registers
+unchanged for the 16 cycles before (a ``cursa_tmr_reg`` count, restarted
+whenever a condition fails or a register changes). When a load raises the
+offset, a countdown of new offset plus latency crossings starts, and triggers
+stamped while it runs are flagged incomplete.
 
 Beside ``idle_threshold`` the dispatch stage registers ``bx``, the BX count
-of the cycle, and ``late_bound``, that count less the lower of the copy's
-and the registers' ``offset + width + latency``, reduced modulo ``L``. The
-lower of the two lets a lowered bound reach the arbiters at least 16 cycles
-before the copy, and so the floors, follow the registers, which covers the
-write path of section 5.10.
+of the cycle, and ``late_bound``, that count less ``offset + width +
+latency``, reduced modulo ``L``. The sum is the copy's, or the registers'
+while the load conditions hold and it is lower. A lowered bound thus reaches
+the arbiters at least 16 cycles before the copy, and so the floors, follow
+the registers, which covers the write path of section 5.10. A trigger
+stamped while the count runs with a lower sum in the registers is flagged
+incomplete, because it uses the old window while late hits were judged by
+the new bound.
 
 5.9 Status counters and slow control
 ------------------------------------

@@ -14,7 +14,8 @@ which a hit that its group cannot place in time order is dropped, counted in
 ``HIT_DROP_COUNT`` and, when it is too new, flags the windows that may hold
 it. Case 1 covers hits too new for a floor held back by a stalled stream,
 case 2 late hits that would lie below the floor, case 3 the configuration
-hold that keeps a lowered lateness bound ahead of the floors, and case 4 the
+hold that keeps a lowered lateness bound ahead of the floors, with the
+incomplete flag of a trigger that comes during the hold, and case 4 the
 aligned bit. The expected words follow from the rule. No case has been run,
 because the RTL and the testbench do not implement the rule yet. The outcome
 listed for the frozen RTL is derived from its rules, not simulated.
@@ -202,6 +203,12 @@ Expected in every round: the event holds both hits of channel 17 (17@``n +
 or 1 a round and reads between 0 and 17 at the end. Without the copy's hold,
 a hit admitted with the old bound and written after the floor has moved up
 would stay at channel 17's head, and the event would come out empty.
+
+A last round writes ``WINDOW_OFFSET`` = 40 from 600 in the same way and
+samples a trigger 4 cycles after the write's response. The copy cannot have
+loaded, so the trigger uses offset 600 and its event, with no hit in its
+window, is a header and a trailer with the incomplete flag (bit 28) and
+count 0. A trigger 40 crossings later uses offset 40 and is not flagged.
 
 3.5 Case 4: no order drops while the aligned bit is clear
 ---------------------------------------------------------
