@@ -455,7 +455,8 @@ modulo:
   old offset for 16 cycles after a load that raised it.
 - Once the trailer of event ``j`` has been written into the readout FIFO,
   which is at least four cycles before it is presented on ``ro_data``, the
-  floor of every group lies at or after ``S(j) - M``.
+  floor of every group lies at or after ``S(j) - M`` until a load that
+  raises the offset.
 - While no event is in flight, no trigger waits and no hit comes more than
   ``offset`` crossings late, ``F`` reaches the idle threshold less ``M``
   within 600 cycles of the last trailer's write and follows it from then on.
@@ -465,8 +466,8 @@ modulo:
   the first 515 words not yet taken, and its floor lies at or before
   ``S(j) - M``.
 
-A hit beyond ``F + L`` is dropped as too new (section 2), so held hits are
-always ordered exactly. Windows are placed exactly while no trigger is sampled
+A hit at or after ``F + L`` is dropped as too new (section 2), so held hits
+are always ordered exactly. Windows are placed exactly while no trigger is sampled
 ``L - M`` crossings or more (3532 with the default settings) after the start
 of the window of an event whose trailer is not yet written, nor after the
 start of the window of the event written last until every group has
