@@ -258,33 +258,56 @@ covers it.
        would also compare as later than the start ``S + 1850`` of the
        seventeenth window and end its channels early.
      - serious
-     - Each group compares times as their distances from a floor that lies
-       at or before every time it holds: the start of the window it closed
-       last less ``width + latency + 8``, and the same for the current window
-       or the idle threshold once no channel holds a word below it. Compares
-       are exact up to one orbit after the floor, which covers the case. The
+     - Each group compares times as their distances from a floor that lies at
+       or before every time it holds: the start of the window it closed last
+       less ``width + latency + 8``, and the same for the current window or
+       the idle threshold once no channel holds a word below it. Compares are
+       exact up to one orbit after the floor, which covers the case. The
        stored word has no spare bit for an orbit count, and the floor needs
        none. Two faults remained: a hit too new for the floor was stored and
        misordered, and a hit more than ``offset + width + latency`` crossings
        late could lie below the floor and hold up its channel's later hits,
-       both without a flag. Each group now forms admission bounds from its
-       floor's age and the BX count, and the write arbiter drops and counts a
-       hit outside them. A late hit flags nothing, since it is late for every
-       window that contains it. A too-new hit keeps the group's dropped range
-       at the top of the floor's orbit, then at the BX count once the floor
-       has moved up, so every window that may hold it is flagged. The
-       configuration copy loads only after 16 idle cycles with unchanged
-       registers, during which a lowered lateness bound already applies, so
-       it reaches the hits on their way to the buffers before the floors
-       move, and a trigger in those cycles is flagged incomplete (interface
-       description, sections 2, 4, 6 and 7; unit design, sections 5.2, 5.4,
+       both without a flag. A first rule for them failed in four cases. (a) A
+       load that raised the offset raised the lateness bound at once while the
+       floor stayed at the old idle threshold: offset 40 to 600 and a hit on
+       channel 17 300 crossings late, admitted while its group is still
+       discarding a head and so keeps the old floor, is stored 228 crossings
+       below the floor and holds up the channel. (b) The bound read the AXI
+       registers' sum while idle, so an AXI reset asserted between two edges
+       reached it as a mix of old and reset bits, and the 16-cycle wait on
+       unchanged registers moved the point at which every configuration
+       applies. (c) Offset 40 to 140 and width 108 to 8 in one load keep the
+       sum but raise the idle floor by 100 crossings for one cycle, above a
+       hit admitted 100 crossings late. (d) After a core reset, ``fc_bcr`` 74
+       crossings after the reset's end restarts the BX count while the floor
+       still follows the unaligned count, so the floor's age reads near ``L``
+       and hits are dropped as too new. Its 13-bit age count and its compares
+       on the arbiter's pick path also cost cells and slack that the design
+       does not have. The fixed rule: the arbiter tests every head, beside the
+       pick, against a late bound and the BX count plus two, which the trigger
+       unit forms once for all groups, and against eight crossings above the
+       group's floor, which covers a raised sum. Each group keeps a voted
+       state of its floor's age. Once the floor lies ``L - 6`` crossings
+       behind, the top bound is the last crossing of its orbit, so a hit at or
+       after ``F + L`` is dropped as too new, and a few crossings after the
+       modulo age wraps the floor expires and every hit is dropped until the
+       idle threshold's floor is taken. A too-new drop flags every end marker
+       while the floor is aged, and the range then takes the span from the
+       current start or the idle threshold to the BX count plus two. After a
+       load that can raise a floor the groups take no new floor for 16 cycles.
+       The floor follows the threshold until the second aligned cycle. The
+       copy loads as before, from the registers at the load only (interface
+       description, sections 2, 4, 6 and 7; unit design, sections 4, 5.2, 5.4,
        5.8 and 5.10).
      - ``test=orbit,orbit_backlog``: sixteen triggers in consecutive
        crossings sharing 120 hits, and a seventeenth 1850 crossings later
        with one hit a channel. On the frozen RTL the seventeenth event has
-       none of its 32 hits and no flag (trailer ``c0000010``). The admission
-       rule is specified but not yet built: its directed cases (the DR-21
-       case list) wait for the RTL and the testbench.
+       none of its 32 hits and no flag (trailer ``c0000010``). The directed
+       cases of the DR-21 case list cover the rule: 1a and 1b (too new,
+       flagged before and after the floor moves), 2 (late, both stage
+       counts), 3 (lowered sum with hits on their way, fault (b)'s path),
+       5 (raised offset, fault (a)), 6 (alignment, fault (d)) and 7 (sum
+       kept, fault (c)). They wait for the testbench.
    * - DR-22
      - A double-error word dropped while the group tracks no window costs
        its hit without a flag. The word is read while the group is idle and

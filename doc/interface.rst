@@ -147,8 +147,10 @@ A hit is stored only if its group can place it in time order. Otherwise it is
 dropped as it is written, counted in ``HIT_DROP_COUNT`` like a hit at a full
 buffer, and nothing of it is stored, so the channel's later hits are treated
 as if it had never come. The two cases are given below, with
-``D = offset + width + latency``. While the aligned bit is clear no hit is
-dropped for either reason.
+``D = offset + width + latency``, ``F`` the floor of the hit's group (section
+6) and times counted without the modulo. While the aligned bit is clear no
+hit is dropped for either reason, and the test starts again in the third
+cycle in which the aligned bit has reached the group.
 
 .. list-table::
    :header-rows: 1
@@ -159,29 +161,32 @@ dropped for either reason.
      - Either
      - Trailer flag
    * - Late
-     - ``d <= D - 1``
-     - ``D + 6 <= d <= L - 8``
-     - ``D <= d <= D + 5``, and ``d >= L - 7``
+     - ``d <= D - 2``
+     - ``D + 3 <= d <= L - 5``
+     - ``D - 1 <= d <= D + 2``, and ``d >= L - 4``
      - none
    * - Too new
-     - time before ``F + L`` with ``F`` as it was 4 cycles before the transfer
-     - time ``F + L`` or later with ``F`` as it is 8 cycles after the transfer
-     - in between, where ``F`` moved
+     - time before ``F + L``, floor not expired
+     - time ``F + L`` or later, or floor expired
+     - within two crossings of the floor's expiry or of its end
      - overflow, as stated in section 4
 
-Here ``F`` is the floor of the hit's group (section 6), and times are counted
-in crossings without the modulo. A hit dropped while its group's floor lies
-``L - 4`` or more crossings behind the BX count counts as too new for the
-flag, even if it is late. ``D`` is taken from the core's configuration copy,
-or from the registers while they hold a lower sum and the core is idle
-(section 7). A late hit is
-late for every window that contains it, since ``D`` is at least ``width +
-latency``, so its events may lack it and no flag is set for it. A too-new hit
-can only arrive while its group's floor lies an orbit or more behind the BX
-count, that is, while the group still holds a window that started
-``L - (width + latency + 8)`` crossings or more before. The channel's later
-hits are then too new as well until the floor moves up, and are stored again
-from then on.
+A late hit is late for every window that contains it, since ``D`` is at
+least ``width + latency``, so its events may lack it and no flag is set for
+it. A hit whose time lies less than eight crossings after ``F`` is dropped as
+late too. That happens only after a configuration load that raises ``D``,
+while the group still holds the floor of the old idle threshold, and such a
+hit can only be missing from events flagged incomplete.
+
+A too-new hit can only arrive while its group's floor lies nearly an orbit
+behind the BX count, that is, while the group still holds a window that
+started ``L - (width + latency + 8)`` crossings or more before, under a
+readout backlog of most of an orbit. The floor is aged while it lies
+``L - 6`` or more crossings behind the BX count, and a hit dropped then for
+either reason counts as too new. It expires once it lies ``L + 6`` crossings
+behind, or ``L + D - 4`` if that is sooner, and from then on every hit of the
+group is dropped as too new, whatever its time, until the group, holding no
+window, takes the floor of the idle threshold.
 
 3 Fast commands and the BX count
 ================================
@@ -262,8 +267,7 @@ The trailer flags are:
    * - 28
      - incomplete
      - The trigger came within ``offset + latency`` crossings after a
-       configuration load that raised the offset, or while a load that
-       lowers ``offset + width + latency`` waited (section 7)
+       configuration load that raised the offset
    * - 29
      - reserved
      - Never
@@ -279,14 +283,15 @@ rewind, and each read is counted and flags in the same way.
 A hit dropped as too new sets the overflow flag of every event whose window
 contains its time, if it was accepted before the BX count reached that
 window's ``end + latency + 1``. Because its time cannot be placed when it is
-dropped, the flag may also be set on other events of its group's episode, an
-episode being the span from the group's first too-new drop to the moment its
-floor lies less than ``L - 4`` crossings behind the BX count again. These are
-the events whose window starts at or before ``B2 + 4`` and ends at or after
-``F1 + L - 1``, where ``F1`` is the group's floor at the first drop and ``B2``
-the BX count at the end of the episode (section 6 bounds both). If drops at
-a full buffer were still flagging events of the group when the episode
-began, the window may instead end at or after the earliest of those drops.
+dropped, the flag is set more widely. Once a hit of a group has been dropped
+as too new, every event whose end the group reaches while its floor is still
+aged is flagged. When the floor is no longer aged after such a drop, because
+it has moved up or the group has taken the idle threshold's floor, or when a
+too-new drop is counted after that, the group takes the span from the
+current window's start (or the idle threshold) to the BX count plus two as
+dropped times, and every event whose window overlaps that span is flagged.
+The span is given up like the times of hits dropped at a full buffer, once
+the current start or the idle threshold has passed its end.
 
 A trigger is lost when 16 triggers wait for dispatch in the cycle after it
 is sampled, even if the oldest of them is dispatched in that cycle. It is counted,
@@ -451,33 +456,39 @@ moves at the group's own pace. At the ports it is bounded as follows, with
 ``S(j)`` the window start of event ``j`` and times counted without the
 modulo:
 
-- ``F`` never lies after the BX count less ``offset + M``, taken with the
-  old offset for 16 cycles after a load that raised it.
+- ``F`` never lies after the BX count less ``offset + M``. After a
+  configuration load that raises ``offset + M``, the values before the load
+  bound ``F`` until the group next takes a floor.
 - Once the trailer of event ``j`` has been written into the readout FIFO,
   which is at least four cycles before it is presented on ``ro_data``, the
-  floor of every group lies at or after ``S(j) - M`` until a load that
-  raises the offset.
-- While no event is in flight, no trigger waits and no hit comes more than
-  ``offset`` crossings late, ``F`` reaches the idle threshold less ``M``
-  within 600 cycles of the last trailer's write and follows it from then on.
+  floor of every group lies at or after ``S(j) - M`` until a configuration
+  load that raises ``offset + M``.
+- While no event is in flight, no trigger waits, no floor hold runs
+  (section 7) and no hit comes more than ``offset`` crossings late, ``F``
+  reaches the idle threshold less ``M`` within 600 cycles of the last
+  trailer's write and follows it from then on.
 - A group sends at most 14 words ahead of those written into the readout
   FIFO. While the stream is stalled, a group therefore has not closed window
   ``j`` as long as more than 14 of its hit words of event ``j`` lie beyond
   the first 515 words not yet taken, and its floor lies at or before
   ``S(j) - M``.
 
-A hit at or after ``F + L`` is dropped as too new (section 2), so held hits
-are always ordered exactly. Windows are placed exactly while no trigger is sampled
-``L - M`` crossings or more (3532 with the default settings) after the start
-of the window of an event whose trailer is not yet written, nor after the
-start of the window of the event written last until every group has
-discarded the hits that lie before the next window. A trigger beyond that
-bound may lose hits from its event and from others without a flag. Sixteen
-triggers in consecutive crossings with 130-word events, read at one word in
-four cycles, stay well within it (the last trailer comes about 1900
-crossings after the first start); a stream held off for long, or a full queue
-of much larger events, can exceed it. Other settings and inputs are not
-supported.
+A hit at or after ``F + L`` is dropped as too new, and a group whose floor is
+expired drops every hit (section 2) until it holds no window and takes the
+floor of the idle threshold, so held hits are always ordered exactly. The
+idle threshold's floor lies less than ``L/2 + 8`` crossings behind the BX
+count while triggers are dispatched within the bound above.
+
+Windows are placed exactly while no trigger is sampled ``L - M`` crossings or
+more (3532 with the default settings) after the start of the window of an
+event whose trailer is not yet written, nor after the start of the window of
+the event written last until every group has discarded the hits that lie
+before the next window. A trigger beyond that bound may lose hits from its
+event and from others without a flag. Sixteen triggers in consecutive
+crossings with 130-word events, read at one word in four cycles, stay well
+within it (the last trailer comes about 1900 crossings after the first start);
+a stream held off for long, or a full queue of much larger events, can exceed
+it. Other settings and inputs are not supported.
 
 A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
@@ -486,21 +497,20 @@ A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
 The core works with its own copy of offset, width, latency and orbit length.
 The copy follows the registers in every cycle in which no trigger waits or is
-in flight, the AXI domain is out of reset and these conditions have held,
-with the registers unchanged, for the 16 cycles before. A configuration
-written while triggers are pending therefore applies from the first trigger
-sampled 16 cycles after they have all been written out, and a trigger sampled
-within 24 cycles after the write's response may use either value. A load that
-raises the offset flags the triggers of the next ``offset + latency``
-crossings incomplete.
-
-While the core is idle and the registers' ``offset + width + latency`` is
-lower than the copy's, the lateness bound ``D`` of section 2 follows the
-registers. The 16 cycles let that lower bound reach every hit on its way to
-the buffers before the groups' floors move up with the new copy. A trigger
-sampled in those cycles still uses the copy, and since its event may lack a
-hit that is late only under the new sum, it is flagged incomplete.
+in flight and the AXI domain is out of reset. A configuration written while
+triggers are pending therefore applies from the first trigger sampled after
+they have all been written out, and a trigger sampled within 8 cycles after
+the write's response may use either value. A load that raises the offset
+flags the triggers of the next ``offset + latency`` crossings incomplete.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
+
+A load that changes ``D = offset + width + latency`` also moves the lateness
+test of section 2 and the groups' floors, while hits admitted under the old
+value may still be on their way to the buffers. After a load that lowers
+``D`` or ``width + latency``, which can raise a floor, no group takes a new
+floor for 16 cycles. After a load that raises ``D``, the test against the
+group's floor (section 2) keeps the hits that the new value admits above the
+floor that the group still holds.
 
 8 Requests that meet
 ====================
@@ -570,7 +580,7 @@ registers once the reset ends.
 
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
-while triggers are pending, and loads the reset values once it is idle, the
-AXI reset has ended and these conditions have held for 16 cycles (section 7).
-Requests to the core in flight at an AXI reset are dropped, and none is made
-by the reset itself.
+while triggers are pending, and loads the reset values once it is idle: at
+once if it is idle when the AXI reset is asserted, else when it next becomes
+idle after the AXI reset ends. Requests to the core in flight at an AXI reset
+are dropped, and none is made by the reset itself.

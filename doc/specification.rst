@@ -76,14 +76,12 @@ matching hits against a BX count that has restarted while the TDC's own
 counters ran on.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
-follows the AXI registers only once no trigger has been queued or in flight,
-the AXI domain has been out of reset and the registers have been unchanged
-for 16 cycles, so a window start never moves backwards under a configuration
-change and an AXI reset never reaches a window mid-cycle. The 16 cycles serve
-the write side's lateness test (section 2.3). A trigger within the new offset
-plus hit latency after a load that raised the offset is flagged incomplete,
-because hits older than the previous idle threshold may already have been
-discarded.
+follows the AXI registers only while no trigger is queued or in flight and the
+AXI domain is out of reset, so a window start never moves backwards under a
+configuration change and an AXI reset never reaches a window mid-cycle. A
+trigger within the new offset plus hit latency after a load that raised the
+offset is flagged incomplete, because hits older than the previous idle
+threshold may already have been discarded.
 
 2.3 Matcher and marks
 ---------------------
@@ -110,27 +108,41 @@ or, while the group tracks no window, below the idle threshold, it takes the
 floor of that start or threshold. Two times are then ordered exactly while
 both lie less than one orbit after the floor.
 
-The write side keeps every stored hit inside that orbit. As the arbiter picks
-a hit it tests the hit's time against admission bounds that the group forms
-beside its matcher from the BX count, the lateness bound and the floor. A hit
-more than ``offset + width + latency`` crossings late could lie below a floor
-that the group loads before the word is visible to it, and a hit ``L`` or
-more crossings after the floor could not be told from one just above it.
-Either hit is dropped and counted like a hit at a full buffer, and nothing of
-it is stored, so the channel's later hits are not held up. A late hit is late
-for every window that contains it and flags nothing. A too-new hit can belong
-to windows that the group will place only after its floor has moved up, so
-until then the group's dropped range reaches up to the top of the floor's
-orbit, and from then on up to the BX count, and every window that may hold
-such a hit gets the overflow flag. The bound that remains on a backlog
-concerns triggers only (the interface description, section 6).
+The write side keeps every stored hit inside that orbit. The arbiter of
+each group tests every channel's head, beside its round-robin pick, against
+two bounds that the trigger unit forms once for all groups from the BX count,
+and stores the picked hit only if its time lies from the BX count less
+``offset + width + latency`` to the BX count plus two, and at least eight
+crossings after the group's floor. A hit further back
+could lie below a floor that the group loads before the word is visible to
+it. Such a hit is late for every window that contains it, so it is dropped,
+counted like a hit at a full buffer and flags nothing. Nothing of it is
+stored, so the channel's later hits are not held up.
 
-The lateness bound follows the configuration copy, or the registers while
-they hold a lower bound and the core is idle, and the copy waits for 16 idle
-cycles before it loads, so a lowered bound reaches every hit still between
-the arbiter and the buffer before the floors move up with it. A trigger that
-comes in those cycles still uses the old copy and is flagged incomplete,
-because a hit that is late only under the new bound may be missing from it.
+A hit ``L`` or more crossings after the floor could not be told from one just
+above it. Each group keeps the state of its floor's age, voted. Once the
+floor lies ``L - 6`` crossings behind the BX count it is aged, and the top
+bound becomes the last crossing of the floor's orbit, so such a hit fails
+it. Shortly after the modulo age wraps, the floor expires, and every hit of
+the group is dropped until the group, holding no window, takes the floor of
+the idle threshold, whose age is known. A hit dropped as too new flags every
+window end that the group reaches while its floor is still aged. When the
+floor is no longer aged, the group enters the span from the current start or
+the idle threshold to the BX count plus two as dropped times, so every later
+window that may hold a dropped hit is flagged too. Expiry needs a window held
+for most of an orbit. The bound that remains on a backlog concerns triggers
+only (the interface description, section 6).
+
+A configuration load can move both the lateness bound and the floors, while
+hits admitted under the old bound are still between the arbiter and the
+buffer. After a load that can raise a floor, the groups take no new floor for
+16 cycles. The write path is at most 13 cycles long, so every hit admitted
+under the old bound is visible before a floor above it can be taken. After a
+load that raises the sum, the group's own floor bounds the hits instead: each
+group moves its lower bound up to eight crossings above its floor when that
+lies later, which is the case only while it still holds the floor of the old
+idle threshold. The AXI registers are read only at the load itself, so a
+configuration applies as soon as the core is idle.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a
@@ -188,8 +200,12 @@ A word with a double error is dropped as it leaves the decoder, before its
 time is used, and counted. It flags the windows being read at that moment,
 or, when its group tracks no window, the group's next window. Because the
 word's time cannot be trusted, a flagged event may or may not have lost a
-hit, and an event that lost one is always flagged. This follows the practice of the FE-I4 end-of-chain logic, in which all counters
-are triplicated and all data is Hamming coded ("A new generation pixel chip:
+hit, and an event that lost one is always flagged. Each group's floor state
+and the bit that records a too-new drop while the floor is aged, and the
+trigger unit's 16-cycle count of the floor hold after a configuration load,
+are voted like the counters. This follows the practice of the FE-I4 end-of-
+chain logic, in which all counters are triplicated and all data is Hamming
+coded ("A new generation pixel chip:
 FEI4", sections "Complex global digital operations" and "About fault
 tolerance").
 

@@ -47,7 +47,7 @@ sits in ``rtl/`` in a file of its own name.
    * - ``u_group_G.u_admission``
      - ``cursa_admission``
      - 8
-     - Admission bounds of the group's hits, from the floor and the BX count
+     - Admission bounds and floor state of the group
    * - ``u_group_G.u_matcher``
      - ``cursa_matcher_group``
      - 8
@@ -211,24 +211,36 @@ cycle 4 of a trigger.
    * - ``idle_floor``
      - 12
      - Idle threshold less ``width + latency + 8`` modulo ``L``
-   * - ``bx``
-     - 12
-     - BX count
-   * - ``late_bound``
-     - 12
-     - BX count less ``offset + width + latency`` modulo ``L``, with the
-       copy's sum or, while idle, the registers' when lower (section 5.8)
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
 
-The trigger unit reduces the end, the two floors and the late bound once for
-every group, behind its dispatch register, so each travels with the time it
-belongs to. ``bx`` and ``late_bound`` are formed from the BX count of the
-cycle in which ``idle_threshold`` is formed.
+The trigger unit reduces the end and the two floors once for every group,
+behind its dispatch register, so each travels with the time it belongs to.
 The wrap bit of the end is set when the sum reached ``L`` and was reduced.
 A floor lies ``width + latency + 8`` crossings before its time to leave room
 for hits accepted late and for the write path (section 5.4, rule 12).
+
+The admission bounds of the write side and the floor hold travel beside the
+window bus, through ``u_admission_bus`` and ``u_admission_stage`` in step
+with it, so that the hold reaches each matcher in the cycle of the floors it
+holds. They are listed below (section 5.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``admit_low``
+     - 12
+     - BX count less ``offset + width + latency`` modulo ``L``
+   * - ``admit_high``
+     - 12
+     - BX count plus two modulo ``L``
+   * - ``floor_hold``
+     - 1
+     - No group takes a new floor
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -289,12 +301,13 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
-   * - ``admit_low``, ``admit_high``, ``admit_wrap``, ``admit_open``,
-       ``admit_expired``
+   * - ``admit_aligned``, ``admit_low``, ``admit_high``, ``admit_wrap``,
+       ``aged``, ``expired``
      - in
-     - 12, 12, 1, 1, 1
-     - Admission bounds from ``u_admission`` (section 5.10), after as many
-       row-crossing stages as the write stream
+     - 1, 12, 12, 1, 1, 1
+     - The group's admission bounds and floor state from ``u_admission``
+       (section 5.10), with the aligned bit that enables them, after as many
+       row-crossing stages as the write stream (``u_admit_stages``)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -318,22 +331,27 @@ Ports of ``cursa_write_arbiter``:
      - OR of the voters inside
 
 It serves one channel a cycle, round-robin from the channel after the one last
-served. The picked hit is first tested against the admission bounds, in the
-pick cycle and beside the full test. While ``aligned`` is 1, a hit is stored
-only if ``admit_open`` is 1 and its coarse time lies from ``admit_low`` to
-``admit_high`` inclusive (the span passes the end of the orbit when
-``admit_wrap`` is 1). Otherwise it is popped and dropped, of kind too new
-when ``admit_expired`` is 1 and late when it is 0, and it is not tested for a
-full buffer. A channel is full when its write pointer plus one equals
-``oldest`` (127 usable entries). A hit for a full channel is popped and
-dropped; others are encoded and written. Every drop pulses ``drop_valid``
-once, from the encode register, and ``HIT_DROP_COUNT`` counts them all.
-``write_pointer`` moves only once the SRAM write has been clocked, so the
-matcher never reads an entry before it is written. A stale ``oldest`` only
-makes the full test earlier, never later. Injection inverts bit 0 of the code
-word, or bits 0 and 1 for a double error, in the first word written after the
-request, so a dropped hit passes it on to the next written word. Write
-pointers are ``cursa_tmr_reg``.
+served. Each channel's head is tested against the admission bounds in every
+cycle, from registers and beside the pick, so that only the one-bit result of
+the picked channel waits for the pick. While ``admit_aligned`` is 1, the
+picked hit is dropped when ``expired`` is 1, or when its coarse time does not
+lie from ``admit_low`` to ``admit_high`` inclusive (the span passes the end
+of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
+``aged`` is 1, and late otherwise. Such a hit is
+not tested for a full buffer. A channel is full when its write pointer plus
+one equals ``oldest`` (127 usable entries). A hit for a full channel is
+popped and dropped; others are encoded and written. Every drop pulses
+``drop_valid`` once, from the encode register, and ``HIT_DROP_COUNT`` counts
+them all. ``write_pointer`` moves only once the SRAM write has been clocked,
+so the matcher never reads an entry before it is written. A stale ``oldest``
+only makes the full test earlier, never later. Injection inverts bit 0 of
+the code word, or bits 0 and 1 for a double error, in the first word written
+after the request, so a dropped hit passes it on to the next written word.
+Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
+writes into each word is the window bus stage's own, while the admission
+test uses the later copy that comes with the bounds, so that it never
+compares a time with bounds formed before the floor was taken from the new
+BX count.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -380,15 +398,23 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
-   * - ``admit_high``, ``admit_expired``
+   * - ``admit_high``, ``floor_hold``
      - in
      - 12, 1
+     - From the group's window bus stage (section 4)
+   * - ``aged``
+     - in
+     - 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
-   * - ``floor``, ``floor_idle``
+   * - ``group_floor``, ``floor_idle_load``
      - out
      - 12, 1
-     - The floor register of rule 12, and whether it was loaded from the
-       idle threshold's floor at the last edge
+     - The floor register of rule 12, and a pulse when it takes the idle
+       threshold's floor with no window tracked
+   * - ``range_upset``
+     - out
+     - 1
+     - Voter of the too-new drop record (rule 10)
    * - ``read_en``, ``read_addr``, ``read_data``
      - out, out, in
      - 1, 9, 32
@@ -541,22 +567,22 @@ Rules, applied every cycle:
     end marker has its overflow flag set when the window overlaps that
     range. A drop of kind full enters its time. A late drop is ignored here,
     since it lies before every window that can still be closed. A too-new
-    drop cannot enter its own time, which lies an orbit or more past the
-    floor. If ``admit_expired`` is 1 when it arrives, it enters the top of
-    the floor's orbit (``F - 1`` modulo ``L``) and sets a follow bit. While
-    the follow bit is set the latest time is reloaded with ``F - 1`` in every
-    cycle, so the range is never passed and every window that ends at or
-    after the earliest is flagged. In the first cycle in which
-    ``admit_expired`` is 0, the follow bit clears and the latest time takes
-    ``admit_high``, the BX count plus four, which lies at or after every hit
-    dropped as too new. A too-new drop that arrives while ``admit_expired``
-    is already 0 enters ``admit_high`` as its time.
-11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time`` and
-    ``aligned`` are registered at the matcher's input, and so is the window
-    bus (valid, start, end, floor, complete, the idle threshold and its
-    floor), which adds one cycle to the first-hit pipeline. ``admit_high``
-    and ``admit_expired`` come from registers of ``u_admission`` and are
-    used as they are. A copy of ``orbit`` one cycle
+    drop has no time that the floor can place. While ``aged`` is 1, a
+    too-new drop sets a record bit, and from that drop on every end marker
+    has its overflow flag set. A drop reaches the matcher before the window
+    that could hold it is complete, as a written word does. In the first
+    cycle in which ``aged`` is 0 again with the record set, and in any cycle
+    in which a too-new drop arrives while ``aged`` is 0 (it was decided
+    before the floor changed), the range is loaded from the reference (the
+    current start, or the idle threshold) to ``admit_high``, and an end
+    marker in that cycle is flagged. The record bit and the previous
+    ``aged`` are one ``cursa_tmr_reg``.
+11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
+    and ``floor_hold`` are registered at the matcher's input, and so is the
+    window bus (valid, start, end, floor, complete, the idle threshold and
+    its floor), which adds one cycle to the first-hit pipeline.
+    ``admit_high`` is used as the group's stage presents it, one cycle
+    fresher, which only widens the range. A copy of ``orbit`` one cycle
     old serves the decode's time test and the offset. ``write_pointer`` is
     registered twice: reads use the first stage, and the fence, the empty
     test and ``oldest`` the second.
@@ -570,13 +596,17 @@ Rules, applied every cycle:
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
     because every head has reached the start or the threshold. A word
-    written later has passed the admission test (section 5.10), which places
+    written later has passed the lateness test of section 5.2, which places
     it at or after every floor that the group loads before the word shows in
-    ``write_pointer``, and less than one orbit after ``F``. Every compare of
-    held words is therefore exact, and the interface description, section
-    6, gives the bound that remains for triggers. ``F`` is an output
-    (``floor``), together with ``floor_idle``, which is 1 when ``F`` was
-    loaded from the idle threshold's floor at the last edge.
+    ``write_pointer``, and lies before ``F + L`` by the top bound and the
+    floor's state (section 5.10). Every compare
+    of held words is therefore exact, and the interface description, section
+    6, gives the bound that remains for triggers. ``F`` loads nothing while
+    ``floor_hold`` is 1 at the input register, and follows the threshold's
+    floor in every cycle until ``aligned`` has been 1 for two cycles,
+    because every word held then is unaligned and the BX count has just
+    restarted. A floor held for the 16 cycles of a hold stays within an
+    orbit of every time the group holds.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
@@ -585,7 +615,7 @@ next, with the trailer and the header between them, is at most 19 cycles. The
 rules above, the floor of rule 12 and the too-new drops of rule 10 aside, are
 those of the two Murphi models (the model description, section 5), which
 bound every time the matcher holds to less than half an orbit and so leave
-the floor and the admission of section 5.10 out.
+the floor and the expiry of section 5.10 out.
 
 5.5 Merge tree
 --------------
@@ -665,22 +695,22 @@ divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
-is in flight or in the pin flip-flop, the AXI domain is out of reset (seen
-through a ``cursa_sync``), and these conditions have held with the registers
-unchanged for the 16 cycles before (a ``cursa_tmr_reg`` count, restarted
-whenever a condition fails or a register changes). When a load raises the
-offset, a countdown of new offset plus latency crossings starts, and triggers
-stamped while it runs are flagged incomplete.
+is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
+through a ``cursa_sync``). When a load raises the offset, a countdown of new
+offset plus latency crossings starts, and triggers stamped while it runs are
+flagged incomplete.
 
-Beside ``idle_threshold`` the dispatch stage registers ``bx``, the BX count
-of the cycle, and ``late_bound``, that count less ``offset + width +
-latency``, reduced modulo ``L``. The sum is the copy's, or the registers'
-while the load conditions hold and it is lower. A lowered bound thus reaches
-the arbiters at least 16 cycles before the copy, and so the floors, follow
-the registers, which covers the write path of section 5.10. A trigger
-stamped while the count runs with a lower sum in the registers is flagged
-incomplete, because it uses the old window while late hits were judged by
-the new bound.
+Beside the dispatch register the trigger unit registers the admission bounds
+of section 4 from the BX count of the cycle (``bx_now``, as for the idle
+threshold): ``admit_high`` is that count plus two and ``admit_low`` that
+count less the copy's ``offset + width + latency``, both modulo ``L``. The
+copy's sum and its ``width + latency`` are compared with their values of the
+cycle before, so the AXI registers are read by the load alone. A fall of
+either starts a count of 16 cycles, a ``cursa_tmr_reg``, and ``floor_hold``
+is 1 in the cycle of the fall and while the count runs, so that it leaves
+with the first floor formed from the new copy. Since the copy loads only
+while nothing is in flight, the floors that a load raises are those of the
+idle threshold and of triggers stamped during the count.
 
 5.9 Status counters and slow control
 ------------------------------------
@@ -700,12 +730,9 @@ by a register write.
 5.10 Admission
 --------------
 
-``cursa_admission`` sits beside the matcher in each group and forms the
-bounds within which the write arbiter stores a hit (section 5.2). A stored
-hit must lie at or after every floor that the group can load before the word
-shows in ``write_pointer``, and less than one orbit after the floor, or the
-matcher would order it wrongly and hold up its channel. Its ports are listed
-below.
+``cursa_admission`` sits beside the matcher in each group. It forms the
+group's admission bounds from those of the window bus and the group's floor,
+and keeps the state of the floor's age. Its ports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -714,105 +741,116 @@ below.
      - Dir
      - Width
      - Meaning
-   * - ``bx``, ``late_bound``, ``orbit``
+   * - ``aligned``, ``admit_low``, ``admit_high``, ``orbit``
      - in
-     - 12, 12, 12
-     - From the group's window bus stage
-   * - ``floor``, ``floor_idle``
+     - 1, 12, 12, 12
+     - From the group's window bus stage (section 4)
+   * - ``floor``, ``floor_idle_load``
      - in
      - 12, 1
-     - From the matcher (rule 12)
-   * - ``admit_low``, ``admit_high``
+     - ``group_floor`` and ``floor_idle_load`` of the matcher (rule 12)
+   * - ``group_aligned``, ``group_low``, ``group_high``, ``group_wrap``
      - out
-     - 12, 12
-     - Earliest and latest coarse time stored, inclusive
-   * - ``admit_wrap``
+     - 1, 12, 12, 1
+     - Registered bounds for the arbiter, enabled by ``group_aligned``; the
+       span passes the end of the orbit when ``group_wrap`` is 1
+   * - ``aged``, ``expired``
      - out
-     - 1
-     - ``admit_high`` is numerically below ``admit_low``
-   * - ``admit_open``
-     - out
-     - 1
-     - The bounds hold at least one time
-   * - ``admit_expired``
-     - out
-     - 1
-     - The floor's age is ``L - 4`` or more
+     - 1, 1
+     - Floor state (below)
    * - ``upset``
      - out
      - 1
-     - OR of the voters inside
+     - Voter of the floor state
 
-``bx`` and ``late_bound`` are registered at the input, beside the matcher's
-window bus register, so that they are paired with the floor of the same
-cycle. The floor's age ``A``, the BX count less ``F`` in crossings, is a
-13-bit ``cursa_tmr_reg`` loaded in every cycle:
-
-- with ``dist(bx, floor)`` when ``floor_idle`` is 1 or ``A`` is at most
-  ``L - 2``. This is exact, because a floor just loaded from the idle
-  threshold lies at most ``L/2 + 7`` crossings behind the BX count under the
-  dispatch bound of the interface description, section 6, and an age of
-  ``L - 2`` cannot pass ``L`` in one cycle;
-- otherwise with ``A``, plus one when ``bx`` has changed, less ``dist(floor,
-  previous floor)`` when the floor has moved, saturating at 8191. This is
-  exact because a floor moves by less than an orbit at a load while the
-  trigger bound of the interface description, section 6, holds. A saturated
-  age stays saturated until a load from the idle threshold's floor.
-
-The outputs are registered, all times modulo ``L``:
+Ages are counted back from ``admit_high``, the BX count plus two: the
+floor's age ``A = (admit_high - F) mod L``, and the lower bound's, which is
+``D + 2`` with ``D = offset + width + latency``. The floor's state is a
+two-bit ``cursa_tmr_reg`` with the four values below. It returns to young
+when ``floor_idle_load`` is 1, and stays young until ``aligned`` has been 1
+for two cycles, when the matcher has taken a floor from the new BX count.
 
 .. list-table::
    :header-rows: 1
 
-   * - Output
-     - Value
-   * - ``admit_expired``
-     - ``A + 4 >= L``
-   * - ``admit_low``
-     - ``late_bound``
-   * - ``admit_high``
-     - ``floor - 1`` when expired, else ``bx + 4``
-   * - ``admit_open``
-     - not expired, or ``A < L + dist(bx, late_bound)``
-   * - ``admit_wrap``
-     - ``admit_high < admit_low``
+   * - State
+     - Floor behind the BX count
+     - Next state
+     - Top bound
+   * - young
+     - less than ``L - 6``
+     - aged when ``A + 4 >= L``
+     - ``admit_high``
+   * - aged
+     - ``L - 6`` to ``L - 3``
+     - wrapped when ``A < 8``, young when the floor has moved up
+       (``8 <= A < L - 4``)
+     - ``F - 1``
+   * - wrapped
+     - ``L - 2`` to ``L + 5``
+     - expired when ``A >= 8`` or ``A + 4 >= D + 2``
+     - ``F - 1``
+   * - expired
+     - ``L + 6`` or more
+     - none
+     - every hit dropped
 
-The four crossings above ``bx`` cover the lag of the bounds, so that a hit in
-its own crossing always lies at or below ``admit_high``. The bounds reach
-the arbiter after ``WRITE_STAGES`` stages (``u_admit_stages``, a
-``cursa_pipe`` beside ``u_oldest_stages``), and ``admit_high`` and
-``admit_expired`` also go to the matcher without them. The cycles, counted
-from the edge ``P`` at which the encode register takes the tested hit, are
-given below for ``WRITE_STAGES`` of 0 and 2.
+The BX count advances one crossing in three cycles, and a floor taken while
+the floor is young is never older than the one before, so the age passes
+through the last four crossings of the orbit, and later through the first
+eight, and neither step is missed. A floor that moves up lies at least the
+floor margin behind the BX count, so its age is 10 or more, which tells it
+from a wrap. While the floor is aged or wrapped, the span from the lower
+bound to ``F - 1`` holds every hit before ``F + L`` and none after it, as long
+as the lower bound lies less than an orbit after the floor, which the step
+to expired keeps. A floor taken at a close or from a window while the
+floor is wrapped or expired may lie an orbit or more behind and read young,
+so only the idle threshold's floor, which lies less than ``L/2 + 8``
+crossings behind under the dispatch bound of the interface description,
+section 6, ends those states.
+
+``group_low`` is ``F + 8`` when the floor is young and that lies later than
+``admit_low``, that is when ``A < D + 10``, and ``admit_low`` otherwise. ``F + 8`` is the later
+bound only after a load that raised ``D``, while the group still holds the
+floor of the old idle threshold. ``group_wrap`` is ``group_high <
+group_low``. The bounds are registered from the next state, so that bounds
+and state reach the arbiter together, and ``group_aligned`` is 1 from the
+third cycle of alignment.
+
+The cycles of the write path are given below, counted from the cycle ``c``
+whose BX count the trigger unit takes into the bounds, and from the pick
+cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Edge, stages 0
-     - Edge, stages 2
-   * - BX count behind ``bx`` and ``late_bound`` in the trigger unit
-     - ``P - 6``
-     - ``P - 8``
-   * - Floor behind the bounds, in the matcher
-     - ``P - 2``
-     - ``P - 4``
-   * - Drop in the matcher's input register
-     - ``P + 1``
-     - ``P + 3``
-   * - Word shows in the matcher's second ``write_pointer`` stage
+     - Stages 0
+     - Stages 2
+   * - Bounds in ``u_admission_stage``, floor test and state formed
+     - ``c + 3``
+     - ``c + 3``
+   * - Group's bounds and state at the arbiter
+     - ``c + 4``
+     - ``c + 6``
+   * - Word shows in the matcher's first ``write_pointer`` stage
      - ``P + 3``
      - ``P + 5``
+   * - Pick after the hit's transfer ``X``
+     - ``X + 1`` to ``X + 8``
+     - ``X + 1`` to ``X + 8``
 
-The edge ``P`` lies one to eight cycles after the hit's transfer. The BX count
-behind a hit's bounds is therefore taken between 7 cycles before the
-transfer and 2 cycles after it, which gives the bands of the interface
-description, section 2, and it is at most 13 cycles older than the word's
-showing in ``write_pointer``. In those 13 cycles the BX count, and with it
-every floor the group can load, advances by at most five crossings, which
-the eight crossings of the floor margin cover. A change that adds stages must
-keep the BX count behind the bounds within 24 cycles of that showing, and
-between 15 cycles before and 2 cycles after the transfer.
+The BX count behind a hit's bounds is thus taken from five cycles before its
+transfer to four after, within two crossings of the transfer's own, which
+gives the bands of the interface description, section 2. Any floor that the
+group takes before the word shows was formed at most seven cycles after that
+count, so it lies at least five crossings below the lateness bound, which
+the eight crossings of the floor margin leave, and the same seven cycles
+separate it from the floor behind ``F + 8``. After a load that lowers the
+sum, ``admit_low`` rises one cycle after the load and the last hit tested
+under the old sum shows by ``c + 10``, while ``floor_hold`` blocks every
+floor load up to ``c + 19``. A change that adds stages must keep these
+margins.
 
 6 First-hit pipeline
 ====================

@@ -12,19 +12,20 @@ DR-21 directed cases
 The cases below test the rule of the interface description, section 2, by
 which a hit that its group cannot place in time order is dropped, counted in
 ``HIT_DROP_COUNT`` and, when it is too new, flags the windows that may hold
-it. Case 1 covers hits too new for a floor held back by a stalled stream,
-case 2 late hits that would lie below the floor, case 3 the configuration
-hold that keeps a lowered lateness bound ahead of the floors, with the
-incomplete flag of a trigger that comes during the hold, and case 4 the
-aligned bit. The expected words follow from the rule. No case has been run,
-because the RTL and the testbench do not implement the rule yet. The outcome
-listed for the frozen RTL is derived from its rules, not simulated.
+it. Cases 1a and 1b cover hits too new for a floor held back by a stalled
+stream, case 2 late hits that would lie below the floor, case 3 a lowered
+lateness bound with hits on their way to the buffers, case 4 the aligned bit,
+case 5 a raised bound, case 6 the first ``fc_bcr`` after a core reset and
+case 7 a load that keeps the sum but raises the idle floor. The expected
+words follow from the rule. No case has been run, because the testbench does
+not implement the rule yet. The outcomes listed for the frozen RTL and for
+the first form of the rule are derived from their rules, not simulated.
 
 2 Common setup
 ==============
 
 Every case starts from an idle block. It writes the configuration, waits 40
-cycles (the copy's 16-cycle hold included), aligns with ``fc_bcr`` and
+cycles (the 16 cycles after a load included), aligns with ``fc_bcr`` and
 ``fc_ecr`` at one edge so that the first event is number 0, and writes
 ``COUNTER_CLEAR``. ``S`` names a crossing, and every time below is a crossing
 number counted from the alignment. A hit is presented in the first edge of
@@ -83,11 +84,14 @@ Expected:
    * - C
      - ``80080500``; ``52028932`` (9@20); trailer ``c0001002``
 
-``HIT_DROP_COUNT`` reads 10: the hits at ``S + 156`` to ``S + 160`` on both
-channels. The hits up to ``S + 155`` are stored, those at ``S + 152`` to
-``S + 155`` after the floor's age has reached ``L - 4``. B carries the
-overflow flag through the top of the floor's orbit (unit design, rule 10).
-C starts long after the episode ends and must be clean. On the frozen RTL,
+``HIT_DROP_COUNT`` reads 10, the hits at ``S + 156`` to ``S + 160`` on both
+channels, which lie at or after ``F + L``. The floor is aged from ``S + 150``,
+so the hits at ``S + 150`` to ``S + 155`` are stored under the top bound
+``F - 1``. It expires at ``S + 162`` and stays expired until the group takes
+the idle threshold's floor after B. Groups 2 and 7 flag B, whose end they
+reach after a too-new drop while their floors are aged, and take the span
+from the idle threshold to the BX count as dropped times once they are idle
+again. C starts long after that span and must be clean. On the frozen RTL,
 B's trailer is ``c000c001`` and the counter reads 0, because the five late
 crossings compare as lying at the floor and are discarded.
 
@@ -133,14 +137,17 @@ Expected:
    * - E
      - ``80094500``; ``5258c932`` (9@710); trailer ``c0001002``
 
-``HIT_DROP_COUNT`` reads 10. C is flagged through the range that the group
-takes when its floor moves up, from the top of the old orbit to the BX count
-at that moment plus 4. E starts after that range and after the idle
-threshold has passed it, so it must be clean. On the frozen RTL, the five
-late crossings wait behind the earlier hits of their channels, are back in
-the floor's orbit by the time C is read, and C has all 22 hits without a flag
-(trailer ``c0016001``, counter 0). That outcome happens to lose nothing,
-but the same hits ahead of their channel's head would be misordered.
+``HIT_DROP_COUNT`` reads 10, the hits at ``S + 1316`` to ``S + 1320``. The
+floor is aged from ``S + 1310`` and expires at ``S + 1322``. When groups 2
+and 7 are idle again, at about ``S + 1660``, they take the idle threshold's
+floor and the span from the idle threshold, about ``S + 1060``, to the BX
+count plus two as dropped times. C lies inside that span and is flagged. The
+idle threshold passes the span's end at about ``S + 2262``, so E, sampled at
+``S + 2600``, must be clean. On the frozen RTL, the five late crossings wait
+behind the earlier hits of their channels, are back in the floor's orbit by
+the time C is read, and C has all 22 hits without a flag (trailer
+``c0016001``, counter 0). That outcome happens to lose nothing, but the same
+hits ahead of their channel's head would be misordered.
 
 3.3 Case 2: late hits, with and without row-crossing stages
 -----------------------------------------------------------
@@ -155,9 +162,9 @@ Stimulus, in the order of each channel:
   300); hits at ``S + 310`` and ``S + 311``, widths 11 and 12.
 - Channel 6: a hit at ``S + 312``, width 13.
 - Channel 13 (group 3, two row-crossing stages): a hit at ``S + 320``, width
-  98, presented in crossing ``S + 383`` (lateness 63, ``D - 1``); a hit at
-  ``S + 321``, width 97, presented in crossing ``S + 391`` (lateness 70,
-  ``D + 6``); a hit at ``S + 400``, width 14.
+  98, presented in crossing ``S + 382`` (lateness 62, ``D - 2``); a hit at
+  ``S + 321``, width 97, presented in crossing ``S + 388`` (lateness 67,
+  ``D + 3``); a hit at ``S + 400``, width 14.
 - Triggers at ``S + 40``, ``S + 350`` and ``S + 440``.
 
 Expected:
@@ -175,8 +182,8 @@ Expected:
    * - 2
      - ``80096800``; ``5aaf0d0e`` (13@1400); trailer ``c0001002``
 
-``HIT_DROP_COUNT`` reads 2: the hits with lateness 300 and 70. The hit with
-lateness 63 is stored, lies after the floor and is discarded by the idle
+``HIT_DROP_COUNT`` reads 2: the hits with lateness 300 and 67. The hit with
+lateness 62 is stored, lies after the floor and is discarded by the idle
 discard. No trailer is flagged, because each dropped hit was late for every
 window that contains it. On the frozen RTL the hit at ``S + 3`` is stored
 below the floor, compares as lying far ahead, stays at channel 5's head, and
@@ -199,16 +206,17 @@ and 16, where ``n`` is the crossing of ``R``, and a trigger follows at ``n +
 
 Expected in every round: the event holds both hits of channel 17 (17@``n +
 30``, 17@``n + 31``) and a clean trailer with count 2. The hit with lateness
-300 is dropped or stored and then discarded, so ``HIT_DROP_COUNT`` grows by 0
-or 1 a round and reads between 0 and 17 at the end. Without the copy's hold,
-a hit admitted with the old bound and written after the floor has moved up
+300 is dropped, or stored above the held floor and then discarded below the
+idle threshold, so ``HIT_DROP_COUNT`` grows by 0 or 1 a round and reads
+between 0 and 17 at the end. Without the floor hold, as on the frozen RTL, a
+hit admitted with the old bound and written after the floor has moved up
 would stay at channel 17's head, and the event would come out empty.
 
 A last round writes ``WINDOW_OFFSET`` = 40 from 600 in the same way and
-samples a trigger 4 cycles after the write's response. The copy cannot have
-loaded, so the trigger uses offset 600 and its event, with no hit in its
-window, is a header and a trailer with the incomplete flag (bit 28) and
-count 0. A trigger 40 crossings later uses offset 40 and is not flagged.
+samples a trigger 20 cycles after the write's response. The copy has loaded,
+so the trigger uses offset 40 and is not flagged. The first form of the rule
+loaded the copy only after 16 idle cycles with unchanged registers and
+flagged such a trigger incomplete.
 
 3.5 Case 4: no order drops while the aligned bit is clear
 ---------------------------------------------------------
@@ -217,9 +225,80 @@ After a core reset and before any ``fc_bcr``, with the default
 configuration, channels 0 to 31 each take 20 hits with coarse times 3000 to
 3019, one a crossing from crossing 10 after the reset's end. Counted against
 the BX count, which runs from 0 at the reset's end, their lateness is about
-574, well beyond ``D + 6``. A trigger follows in crossing 40.
+574, well beyond ``D + 3``. A trigger follows in crossing 40.
 
 Expected: one event, ``80000a00`` (event 0, trigger time 40), no hit words,
 and the trailer ``c8000000`` with the unaligned flag (bit 27) and count 0.
 ``HIT_DROP_COUNT`` reads 0, since neither late nor too-new drops apply while
 the aligned bit is clear, and no buffer fills with 20 hits.
+
+3.6 Case 5: raised lateness bound
+---------------------------------
+
+Configuration: offset 40, width 8, latency 16, orbit 3564 (``D = 64``), then
+offset 600 (``D = 624``). The stream is free.
+
+Each of 17 rounds ``k = 0 .. 16``, at least 700 crossings apart, waits for
+the block to be idle, writes ``WINDOW_OFFSET`` = 40 and waits 40 cycles, then
+writes ``WINDOW_OFFSET`` = 600 so that its write response comes at edge
+``R``. Channel 17 takes a hit with lateness 300, width 90, at edge ``R +
+4k``. It then takes hits at ``n + 700`` and ``n + 701``, widths 15 and 16,
+where ``n`` is the crossing of ``R``, and a trigger follows at ``n + 1300``
+(window ``n + 700`` to ``n + 707``), after the incomplete countdown of 616
+crossings.
+
+Expected in every round: the event holds both hits of channel 17 and a clean
+trailer with count 2. The copy loads within 8 cycles of ``R`` and the
+lateness bound falls with it, but until the group has taken the floor of the
+new idle threshold the hit must also lie eight crossings above the old
+floor, so the hit with lateness 300 is dropped as late or stored in rounds 0
+to 3 and stored from round 4 on. A stored one is discarded once the idle
+threshold has passed it. ``HIT_DROP_COUNT`` grows by 0 or 1 in each of the
+first four rounds and by 0 in the others. On the first form of the rule the
+bound rose with the copy, while a group that was still discarding a head
+kept the floor of the old idle threshold, so a hit stored then lay 228
+crossings below the floor, stayed at channel 17's head and left the event
+without its hits.
+
+3.7 Case 6: first ``fc_bcr`` after a core reset
+-----------------------------------------------
+
+Configuration: the defaults. After a core reset, channels 0, 4, 8 .. 28 (one
+in each group) take one hit a crossing from crossing 10 after the reset's
+end, with coarse times equal to the unaligned BX count. ``fc_bcr`` comes in
+crossing 74 after the reset's end, where the floors, which follow the idle
+threshold of the unaligned count, lie two crossings after the new BX count
+modulo ``L``. From then on the hits carry the aligned count, width 1. A
+trigger follows at crossing 200 after ``fc_bcr`` (window 160 to 167).
+
+Expected: the event holds the 64 hits at 160 to 167 in time order, channel
+order within a crossing, with a clean trailer and count 64. ``HIT_DROP_COUNT``
+reads 0, because the floors are taken again from the new count before the
+expiry test starts. On the first form of the rule the floor's age read 3562
+after ``fc_bcr``, so the groups dropped hits as too new until they took a new
+floor.
+
+3.8 Case 7: a load that keeps the sum
+-------------------------------------
+
+Configuration: offset 40, width 108, latency 16, orbit 3564 (``D = 164``,
+``M = 132``). The stream is free.
+
+A trigger at ``S + 40`` (window ``S`` to ``S + 107``) keeps an event in
+flight until its window is complete, about ``S + 127``. While it is in
+flight, ``WINDOW_OFFSET`` = 140 and ``WINDOW_WIDTH`` = 8 are written, so that
+the copy takes both in the cycle after the event's trailer is written
+(``D = 164`` again, ``M = 32``). Channel 17 takes a hit with lateness 100 in
+every fourth cycle from 60 cycles before that trailer to 60 cycles after it,
+widths 1 to 31. It then takes hits at ``n + 260`` and ``n + 261``, widths 15
+and 16, where ``n`` is the crossing of the trailer, and a trigger follows at
+``n + 400`` (window ``n + 260`` to ``n + 267``, after the incomplete
+countdown of 156 crossings).
+
+Expected: the second event holds the two hits of channel 17 and a clean
+trailer with count 2, and ``HIT_DROP_COUNT`` reads 0, since every hit with
+lateness 100 lies within ``D - 2``. The late hits are discarded once the idle
+threshold has passed them. On the frozen RTL and on the first form of the
+rule, the idle floor rises by 100 crossings for one cycle at the load, a hit
+admitted 100 crossings late then lies below the floor that an idle group
+takes, and it holds up channel 17.
