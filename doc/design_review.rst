@@ -293,7 +293,7 @@ covers it.
        modulo age wraps the floor expires and every hit is dropped until the
        idle threshold's floor is taken. A too-new drop flags every end marker
        while the floor is aged, and the range then takes the span from the
-       current start or the idle threshold to the BX count plus two. After a
+       current start or the idle threshold to the BX count plus three. After a
        load that can raise a floor the groups take no new floor for 16 cycles.
        The floor follows the threshold until the second aligned cycle. The
        copy loads as before, from the registers at the load only (interface

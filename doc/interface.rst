@@ -183,7 +183,7 @@ behind the BX count, that is, while the group still holds a window that
 started ``L - (width + latency + 8)`` crossings or more before, under a
 readout backlog of most of an orbit. The floor is aged while it lies
 ``L - 6`` or more crossings behind the BX count, and a hit dropped then for
-either reason counts as too new. It expires once it lies ``L + 6`` crossings
+either reason counts as too new. It expires once it lies ``L + 5`` crossings
 behind, or ``L + D - 4`` if that is sooner, and from then on every hit of the
 group is dropped as too new, whatever its time, until the group, holding no
 window, takes the floor of the idle threshold.
@@ -288,7 +288,7 @@ as too new, every event whose end the group reaches while its floor is still
 aged is flagged. When the floor is no longer aged after such a drop, because
 it has moved up or the group has taken the idle threshold's floor, or when a
 too-new drop is counted after that, the group takes the span from the
-current window's start (or the idle threshold) to the BX count plus two as
+current window's start (or the idle threshold) to the BX count plus three as
 dropped times, and every event whose window overlaps that span is flagged.
 The span is given up like the times of hits dropped at a full buffer, once
 the current start or the idle threshold has passed its end.

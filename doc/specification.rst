@@ -128,7 +128,7 @@ the group is dropped until the group, holding no window, takes the floor of
 the idle threshold, whose age is known. A hit dropped as too new flags every
 window end that the group reaches while its floor is still aged. When the
 floor is no longer aged, the group enters the span from the current start or
-the idle threshold to the BX count plus two as dropped times, so every later
+the idle threshold to the BX count plus three as dropped times, so every later
 window that may hold a dropped hit is flagged too. Expiry needs a window held
 for most of an orbit. The bound that remains on a backlog concerns triggers
 only (the interface description, section 6).

@@ -221,10 +221,11 @@ The wrap bit of the end is set when the sum reached ``L`` and was reduced.
 A floor lies ``width + latency + 8`` crossings before its time to leave room
 for hits accepted late and for the write path (section 5.4, rule 12).
 
-The admission bounds of the write side and the floor hold travel beside the
-window bus, through ``u_admission_bus`` and ``u_admission_stage`` in step
-with it, so that the hold reaches each matcher in the cycle of the floors it
-holds. They are listed below (section 5.8).
+The admission bounds of the write side and the floor hold leave the trigger
+unit from registers of their own beside the dispatch register and take one
+stage in each group (``u_admission_stage``), so that the hold reaches each
+matcher in the cycle of the floors it holds. They are listed below (section
+5.8).
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +236,13 @@ holds. They are listed below (section 5.8).
    * - ``admit_low``
      - 12
      - BX count less ``offset + width + latency`` modulo ``L``
-   * - ``admit_high``
+   * - ``admit_top``
      - 12
-     - BX count plus two modulo ``L``
+     - BX count plus three modulo ``L``, the first crossing not admitted
+   * - ``admit_span``
+     - 11
+     - ``offset + width + latency + 11``, the age of ``admit_low`` counted
+       back from ``admit_top``, plus eight
    * - ``floor_hold``
      - 1
      - No group takes a new floor
@@ -301,7 +306,7 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
-   * - ``admit_aligned``, ``admit_low``, ``admit_high``, ``admit_wrap``,
+   * - ``admit_aligned``, ``admit_low``, ``admit_top``, ``admit_wrap``,
        ``aged``, ``expired``
      - in
      - 1, 12, 12, 1, 1, 1
@@ -335,7 +340,7 @@ served. Each channel's head is tested against the admission bounds in every
 cycle, from registers and beside the pick, so that only the one-bit result of
 the picked channel waits for the pick. While ``admit_aligned`` is 1, the
 picked hit is dropped when ``expired`` is 1, or when its coarse time does not
-lie from ``admit_low`` to ``admit_high`` inclusive (the span passes the end
+lie from ``admit_low`` to ``admit_top`` inclusive (the span passes the end
 of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
 ``aged`` is 1, and late otherwise. Such a hit is
 not tested for a full buffer. A channel is full when its write pointer plus
@@ -398,7 +403,7 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
-   * - ``admit_high``, ``floor_hold``
+   * - ``admit_top``, ``floor_hold``
      - in
      - 12, 1
      - From the group's window bus stage (section 4)
@@ -406,7 +411,7 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
-   * - ``group_floor``, ``floor_idle_load``
+   * - ``group_floor``, ``floor_idle``
      - out
      - 12, 1
      - The floor register of rule 12, and a pulse when it takes the idle
@@ -574,14 +579,14 @@ Rules, applied every cycle:
     cycle in which ``aged`` is 0 again with the record set, and in any cycle
     in which a too-new drop arrives while ``aged`` is 0 (it was decided
     before the floor changed), the range is loaded from the reference (the
-    current start, or the idle threshold) to ``admit_high``, and an end
+    current start, or the idle threshold) to ``admit_top``, and an end
     marker in that cycle is flagged. The record bit and the previous
     ``aged`` are one ``cursa_tmr_reg``.
 11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
     and ``floor_hold`` are registered at the matcher's input, and so is the
     window bus (valid, start, end, floor, complete, the idle threshold and
     its floor), which adds one cycle to the first-hit pipeline.
-    ``admit_high`` is used as the group's stage presents it, one cycle
+    ``admit_top`` is used as the group's stage presents it, one cycle
     fresher, which only widens the range. A copy of ``orbit`` one cycle
     old serves the decode's time test and the offset. ``write_pointer`` is
     registered twice: reads use the first stage, and the fence, the empty
@@ -702,13 +707,14 @@ flagged incomplete.
 
 Beside the dispatch register the trigger unit registers the admission bounds
 of section 4 from the BX count of the cycle (``bx_now``, as for the idle
-threshold): ``admit_high`` is that count plus two and ``admit_low`` that
+threshold): ``admit_top`` is that count plus three and ``admit_low`` that
 count less the copy's ``offset + width + latency``, both modulo ``L``. The
 copy's sum and its ``width + latency`` are compared with their values of the
 cycle before, so the AXI registers are read by the load alone. A fall of
-either starts a count of 16 cycles, a ``cursa_tmr_reg``, and ``floor_hold``
-is 1 in the cycle of the fall and while the count runs, so that it leaves
-with the first floor formed from the new copy. Since the copy loads only
+either starts a count of 16 cycles, a ``cursa_tmr_reg``. ``floor_hold`` is
+registered from the fall and the running count, so that it reaches the
+matchers with the first floor formed from the new copy, which takes the
+window bus stage instead. Since the copy loads only
 while nothing is in flight, the floors that a load raises are those of the
 idle threshold and of triggers stamped during the count.
 
@@ -731,8 +737,8 @@ by a register write.
 --------------
 
 ``cursa_admission`` sits beside the matcher in each group. It forms the
-group's admission bounds from those of the window bus and the group's floor,
-and keeps the state of the floor's age. Its ports are listed below.
+group's admission bounds from those of section 4 and the group's floor, and
+keeps the state of the floor's age. Its ports are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -741,15 +747,19 @@ and keeps the state of the floor's age. Its ports are listed below.
      - Dir
      - Width
      - Meaning
-   * - ``aligned``, ``admit_low``, ``admit_high``, ``orbit``
+   * - ``aligned``, ``orbit``
      - in
-     - 1, 12, 12, 12
-     - From the group's window bus stage (section 4)
-   * - ``floor``, ``floor_idle_load``
+     - 1, 12
+     - From the group's window bus stage
+   * - ``admit_low``, ``admit_top``, ``admit_span``
+     - in
+     - 12, 12, 11
+     - From ``u_admission_stage`` (section 4)
+   * - ``floor``, ``floor_idle``
      - in
      - 12, 1
-     - ``group_floor`` and ``floor_idle_load`` of the matcher (rule 12)
-   * - ``group_aligned``, ``group_low``, ``group_high``, ``group_wrap``
+     - ``group_floor`` and ``floor_idle`` of the matcher (rule 12)
+   * - ``group_aligned``, ``group_low``, ``group_top``, ``group_wrap``
      - out
      - 1, 12, 12, 1
      - Registered bounds for the arbiter, enabled by ``group_aligned``; the
@@ -763,12 +773,11 @@ and keeps the state of the floor's age. Its ports are listed below.
      - 1
      - Voter of the floor state
 
-Ages are counted back from ``admit_high``, the BX count plus two: the
-floor's age ``A = (admit_high - F) mod L``, and the lower bound's, which is
-``D + 2`` with ``D = offset + width + latency``. The floor's state is a
-two-bit ``cursa_tmr_reg`` with the four values below. It returns to young
-when ``floor_idle_load`` is 1, and stays young until ``aligned`` has been 1
-for two cycles, when the matcher has taken a floor from the new BX count.
+The floor's age ``A = (admit_top - F) mod L`` is counted back from the top
+bound, the BX count plus three. The floor's state is a two-bit
+``cursa_tmr_reg`` with the four values below. It returns to young when
+``floor_idle`` is 1, and stays young until ``aligned`` has been 1 for two
+cycles, when the matcher has taken a floor from the new BX count.
 
 .. list-table::
    :header-rows: 1
@@ -779,43 +788,45 @@ for two cycles, when the matcher has taken a floor from the new BX count.
      - Top bound
    * - young
      - less than ``L - 6``
-     - aged when ``A + 4 >= L``
-     - ``admit_high``
+     - aged when ``A + 3 >= L``
+     - ``admit_top``
    * - aged
-     - ``L - 6`` to ``L - 3``
+     - ``L - 6`` to ``L - 4``
      - wrapped when ``A < 8``, young when the floor has moved up
-       (``8 <= A < L - 4``)
-     - ``F - 1``
+       (``8 <= A < L - 3``)
+     - ``F``
    * - wrapped
-     - ``L - 2`` to ``L + 5``
-     - expired when ``A >= 8`` or ``A + 4 >= D + 2``
-     - ``F - 1``
+     - ``L - 3`` to ``L + 4``
+     - expired when ``A >= 8`` or ``A + 12 >= admit_span``
+     - ``F``
    * - expired
-     - ``L + 6`` or more
+     - ``L + 5`` or more
      - none
      - every hit dropped
 
 The BX count advances one crossing in three cycles, and a floor taken while
 the floor is young is never older than the one before, so the age passes
-through the last four crossings of the orbit, and later through the first
+through the last three crossings of the orbit, and later through the first
 eight, and neither step is missed. A floor that moves up lies at least the
-floor margin behind the BX count, so its age is 10 or more, which tells it
+floor margin behind the BX count, so its age is 11 or more, which tells it
 from a wrap. While the floor is aged or wrapped, the span from the lower
-bound to ``F - 1`` holds every hit before ``F + L`` and none after it, as long
+bound up to ``F`` holds every hit before ``F + L`` and none after it, as long
 as the lower bound lies less than an orbit after the floor, which the step
-to expired keeps. A floor taken at a close or from a window while the
-floor is wrapped or expired may lie an orbit or more behind and read young,
-so only the idle threshold's floor, which lies less than ``L/2 + 8``
-crossings behind under the dispatch bound of the interface description,
-section 6, ends those states.
+to expired keeps (``A + 12 >= admit_span`` covers a lateness bound below 9).
+A floor taken at a close or from a window while the floor is wrapped or
+expired may lie an orbit or more behind and read young, so only the idle
+threshold's floor, which lies less than ``L/2 + 8`` crossings behind under
+the dispatch bound of the interface description, section 6, ends those
+states.
 
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
-``admit_low``, that is when ``A < D + 10``, and ``admit_low`` otherwise. ``F + 8`` is the later
-bound only after a load that raised ``D``, while the group still holds the
-floor of the old idle threshold. ``group_wrap`` is ``group_high <
-group_low``. The bounds are registered from the next state, so that bounds
-and state reach the arbiter together, and ``group_aligned`` is 1 from the
-third cycle of alignment.
+``admit_low``, that is when ``A < admit_span``, and ``admit_low``
+otherwise. ``F + 8`` is the later bound only after a load that raised the
+sum, while the group still holds the floor of the old idle threshold.
+``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
+and ``group_wrap`` is ``group_top < group_low``. The bounds are registered
+from the next state, so that bounds and state reach the arbiter together,
+and ``group_aligned`` is 1 from the third cycle of alignment.
 
 The cycles of the write path are given below, counted from the cycle ``c``
 whose BX count the trigger unit takes into the bounds, and from the pick
@@ -828,11 +839,11 @@ cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
      - Stages 0
      - Stages 2
    * - Bounds in ``u_admission_stage``, floor test and state formed
-     - ``c + 3``
-     - ``c + 3``
+     - ``c + 2``
+     - ``c + 2``
    * - Group's bounds and state at the arbiter
-     - ``c + 4``
-     - ``c + 6``
+     - ``c + 3``
+     - ``c + 5``
    * - Word shows in the matcher's first ``write_pointer`` stage
      - ``P + 3``
      - ``P + 5``
@@ -840,17 +851,17 @@ cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
      - ``X + 1`` to ``X + 8``
      - ``X + 1`` to ``X + 8``
 
-The BX count behind a hit's bounds is thus taken from five cycles before its
-transfer to four after, within two crossings of the transfer's own, which
+The BX count behind a hit's bounds is thus taken from four cycles before its
+transfer to five after, within two crossings of the transfer's own, which
 gives the bands of the interface description, section 2. Any floor that the
-group takes before the word shows was formed at most seven cycles after that
-count, so it lies at least five crossings below the lateness bound, which
-the eight crossings of the floor margin leave, and the same seven cycles
+group takes before the word shows was formed at most six cycles after that
+count, so it lies at least six crossings below the lateness bound, which
+the eight crossings of the floor margin leave, and the same six cycles
 separate it from the floor behind ``F + 8``. After a load that lowers the
-sum, ``admit_low`` rises one cycle after the load and the last hit tested
-under the old sum shows by ``c + 10``, while ``floor_hold`` blocks every
-floor load up to ``c + 19``. A change that adds stages must keep these
-margins.
+sum at the edge that ends cycle ``c``, the last hit tested under the old sum
+shows by ``c + 10``, while ``floor_hold`` blocks every floor load from the
+first floor of the new copy, in ``c + 4``, up to ``c + 20``. A change that adds stages must
+keep these margins.
 
 6 First-hit pipeline
 ====================

@@ -141,7 +141,7 @@ Expected:
 floor is aged from ``S + 1310`` and expires at ``S + 1322``. When groups 2
 and 7 are idle again, at about ``S + 1660``, they take the idle threshold's
 floor and the span from the idle threshold, about ``S + 1060``, to the BX
-count plus two as dropped times. C lies inside that span and is flagged. The
+count plus three as dropped times. C lies inside that span and is flagged. The
 idle threshold passes the span's end at about ``S + 2262``, so E, sampled at
 ``S + 2600``, must be clean. On the frozen RTL, the five late crossings wait
 behind the earlier hits of their channels, are back in the floor's orbit by
