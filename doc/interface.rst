@@ -138,6 +138,56 @@ A hit is considered for a window if it is accepted before the BX count
 reaches ``end + latency + 1``, where ``end`` is the window's last crossing and
 ``latency`` the programmed hit latency. A hit accepted later may be missed.
 
+A hit's coarse time never lies after the BX count at its transfer. The block
+takes it as the latest crossing, up to the transfer's own, that has this BX
+count, and the hit's lateness ``d`` is the number of crossings from there to
+the transfer's crossing (0 to ``L - 1``).
+
+A hit is stored only if its group can place it in time order. Otherwise it is
+dropped as it is written, counted in ``HIT_DROP_COUNT`` like a hit at a full
+buffer, and nothing of it is stored, so the channel's later hits are treated
+as if it had never come. The two cases are given below, with
+``D = offset + width + latency``, ``F`` the floor of the hit's group (section
+6) and times counted without the modulo. While the aligned bit is clear no
+hit is dropped for either reason, and the test starts again in the third
+cycle in which the aligned bit has reached the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Kept
+     - Dropped
+     - Either
+     - Trailer flag
+   * - Late
+     - ``d <= D - 2``
+     - ``D + 3 <= d <= L - 5``
+     - ``D - 1 <= d <= D + 2``, and ``d >= L - 4``
+     - none
+   * - Too new
+     - time before ``F + L``, floor not expired
+     - time ``F + L`` or later, or floor expired
+     - within two crossings of the floor's expiry or of its end
+     - overflow, as stated in section 4
+
+A late hit is late for every window that contains it, since ``D`` is at
+least ``width + latency``, so its events may lack it and no flag is set for
+it. A hit whose time lies less than eight crossings after ``F`` is dropped as
+late too. That happens only after a configuration load that raises ``D``,
+while the group still holds the floor of the old idle threshold, and such a
+hit can only be missing from events flagged incomplete.
+
+A too-new hit can only arrive while its group's floor lies nearly an orbit
+behind the BX count, that is, while the group still holds a window that
+started ``L - (width + latency + 8)`` crossings or more before, under a
+readout backlog of most of an orbit. The floor is aged while it lies
+``L - 6`` or more crossings behind the BX count, and a hit dropped then for
+either reason counts as too new. It expires once it lies ``L + 5`` crossings
+behind, or ``L + D - 4`` if that is sooner, and from then on every hit of the
+group is dropped as too new, whatever its time, until the group, holding no
+window, takes the floor of the idle threshold.
+
 3 Fast commands and the BX count
 ================================
 
@@ -203,7 +253,7 @@ The trailer flags are:
    * - 24
      - overflow
      - A hit of some channel with coarse time in the window's crossings may
-       have been dropped at a full buffer
+       have been dropped at a full buffer or as too new (section 2)
    * - 25
      - ecc
      - A stored word with an uncorrectable error was dropped, as stated
@@ -229,6 +279,19 @@ group tracks no window, of the group's next window. Because the word's time
 cannot be trusted, a flagged event may or may not have lost a hit, and an
 event that lost one is always flagged. A word can be read again after a
 rewind, and each read is counted and flags in the same way.
+
+A hit dropped as too new sets the overflow flag of every event whose window
+contains its time, if it was accepted before the BX count reached that
+window's ``end + latency + 1``. Because its time cannot be placed when it is
+dropped, the flag is set more widely. Once a hit of a group has been dropped
+as too new, every event whose end the group reaches while its floor is still
+aged is flagged. When the floor is no longer aged after such a drop, because
+it has moved up or the group has taken the idle threshold's floor, or when a
+too-new drop is counted after that, the group takes the span from the
+current window's start (or the idle threshold) to the BX count plus three as
+dropped times, and every event whose window overlaps that span is flagged.
+The span is given up like the times of hits dropped at a full buffer, once
+the current start or the idle threshold has passed its end.
 
 A trigger is lost when 16 triggers wait for dispatch in the cycle after it
 is sampled, even if the oldest of them is dispatched in that cycle. It is counted,
@@ -349,7 +412,8 @@ writable register. Fields not listed read zero.
      - RO
      - 15:0
      - 0
-     - Hits dropped at a full channel buffer
+     - Hits dropped at a full channel buffer, as late or as too new
+       (section 2)
    * - 0x4C
      - ``ECC_SINGLE_COUNT``
      - RO
@@ -384,20 +448,47 @@ The valid ranges are ``1 <= L <= 4095`` and ``offset + width + latency + 8 <
 L/2``. A trigger must also be dispatched within ``L/2 - (offset + width +
 latency + 2)`` crossings of its time, or its window is taken as past.
 
-Hits are matched exactly while no hit is accepted and no trigger sampled
-``L - (width + latency + 8)`` crossings or more (3532 with the default
-settings) after the start of the window of an event whose trailer is not yet
-written, nor after the start of the window of the event written last until
-every group has discarded the hits that lie before the next window. A hit or
-trigger beyond that bound may lose hits from that event and from others
-without a flag. Sixteen triggers in consecutive crossings with 130-word
-events, read at one word in four cycles, stay well within it (the last
-trailer comes about 1900 crossings after the first start); a stream held off
-for long, or a full queue of much larger events, can exceed it. A hit
-accepted more than ``offset + width + latency`` crossings after its coarse
-time may be missed, and the hits that its channel delivers after it may then
-be missing from their events without a flag. Other settings and inputs are
-not supported.
+Each group compares times as distances from a floor ``F`` of its own,
+``M = width + latency + 8`` crossings before the start of the window that it
+closed last, or before the start of its current window or the idle threshold
+once it holds no word below that time (the unit design, section 5.4). ``F``
+moves at the group's own pace. At the ports it is bounded as follows, with
+``S(j)`` the window start of event ``j`` and times counted without the
+modulo:
+
+- ``F`` never lies after the BX count less ``offset + M``. After a
+  configuration load that raises ``offset + M``, the values before the load
+  bound ``F`` until the group next takes a floor.
+- Once the trailer of event ``j`` has been written into the readout FIFO,
+  which is at least four cycles before it is presented on ``ro_data``, the
+  floor of every group lies at or after ``S(j) - M`` until a configuration
+  load that raises ``offset + M``.
+- While no event is in flight, no trigger waits, no floor hold runs
+  (section 7) and no hit comes more than ``offset`` crossings late, ``F``
+  reaches the idle threshold less ``M`` within 600 cycles of the last
+  trailer's write and follows it from then on.
+- A group sends at most 14 words ahead of those written into the readout
+  FIFO. While the stream is stalled, a group therefore has not closed window
+  ``j`` as long as more than 14 of its hit words of event ``j`` lie beyond
+  the first 515 words not yet taken, and its floor lies at or before
+  ``S(j) - M``.
+
+A hit at or after ``F + L`` is dropped as too new, and a group whose floor is
+expired drops every hit (section 2) until it holds no window and takes the
+floor of the idle threshold, so held hits are always ordered exactly. The
+idle threshold's floor lies less than ``L/2 + 8`` crossings behind the BX
+count while triggers are dispatched within the bound above.
+
+Windows are placed exactly while no trigger is sampled ``L - M`` crossings or
+more (3532 with the default settings) after the start of the window of an
+event whose trailer is not yet written, nor after the start of the window of
+the event written last until every group has discarded the hits that lie
+before the next window. A trigger beyond that bound may lose hits from its
+event and from others without a flag. Sixteen triggers in consecutive
+crossings with 130-word events, read at one word in four cycles, stay well
+within it (the last trailer comes about 1900 crossings after the first start);
+a stream held off for long, or a full queue of much larger events, can exceed
+it. Other settings and inputs are not supported.
 
 A write to ``ECC_INJECT`` while bit 0 reads 1 changes nothing.
 
@@ -412,6 +503,14 @@ they have all been written out, and a trigger sampled within 8 cycles after
 the write's response may use either value. A load that raises the offset
 flags the triggers of the next ``offset + latency`` crossings incomplete.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
+
+A load that changes ``D = offset + width + latency`` also moves the lateness
+test of section 2 and the groups' floors, while hits admitted under the old
+value may still be on their way to the buffers. After a load that lowers
+``D`` or ``width + latency``, which can raise a floor, no group takes a new
+floor for 16 cycles. After a load that raises ``D``, the test against the
+group's floor (section 2) keeps the hits that the new value admits above the
+floor that the group still holds.
 
 8 Requests that meet
 ====================
@@ -429,6 +528,11 @@ The outcome of requests that meet on one address or resource is given below.
    * - A hit to a full channel buffer
      - Accepted, dropped, counted in ``HIT_DROP_COUNT``; every event whose
        window overlaps the group's dropped times is flagged overflow.
+   * - A hit late or too new for its group (section 2)
+     - Accepted, dropped, counted in ``HIT_DROP_COUNT``. A too-new hit flags
+       as stated in section 4, a late one flags nothing. A hit that is also
+       bound for a full buffer is dropped and counted once, as late or too
+       new, and does not enter the group's dropped times.
    * - ``fc_trigger`` with ``fc_bcr`` at one edge
      - The trigger has time 0 of the new orbit.
    * - ``fc_trigger`` with ``fc_ecr`` at one edge

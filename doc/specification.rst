@@ -44,7 +44,8 @@ channel's 128-entry circular buffer, a quarter of the group's two-port
 when its write pointer would reach the oldest entry that the matcher still
 needs, the lowest of its read pointer and its marks. A hit that arrives at a
 full buffer is accepted, dropped and counted, and the group records the
-earliest and latest coarse time that it has dropped.
+earliest and latest coarse time that it has dropped. So is a hit that its
+group cannot place in time order (section 2.3).
 
 2.2 Trigger and window
 ----------------------
@@ -105,9 +106,43 @@ accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
 or, while the group tracks no window, below the idle threshold, it takes the
 floor of that start or threshold. Two times are then ordered exactly while
-both lie less than one orbit after the floor. A hit accepted very late can lie
-below the floor, so the interface description, section 6, bounds the lateness
-of hits as well as the backlog.
+both lie less than one orbit after the floor.
+
+The write side keeps every stored hit inside that orbit. The arbiter of
+each group tests every channel's head, beside its round-robin pick, against
+two bounds that the trigger unit forms once for all groups from the BX count,
+and stores the picked hit only if its time lies from the BX count less
+``offset + width + latency`` to the BX count plus two, and at least eight
+crossings after the group's floor. A hit further back
+could lie below a floor that the group loads before the word is visible to
+it. Such a hit is late for every window that contains it, so it is dropped,
+counted like a hit at a full buffer and flags nothing. Nothing of it is
+stored, so the channel's later hits are not held up.
+
+A hit ``L`` or more crossings after the floor could not be told from one just
+above it. Each group keeps the state of its floor's age, voted. Once the
+floor lies ``L - 6`` crossings behind the BX count it is aged, and the top
+bound becomes the last crossing of the floor's orbit, so such a hit fails
+it. Shortly after the modulo age wraps, the floor expires, and every hit of
+the group is dropped until the group, holding no window, takes the floor of
+the idle threshold, whose age is known. A hit dropped as too new flags every
+window end that the group reaches while its floor is still aged. When the
+floor is no longer aged, the group enters the span from the current start or
+the idle threshold to the BX count plus three as dropped times, so every later
+window that may hold a dropped hit is flagged too. Expiry needs a window held
+for most of an orbit. The bound that remains on a backlog concerns triggers
+only (the interface description, section 6).
+
+A configuration load can move both the lateness bound and the floors, while
+hits admitted under the old bound are still between the arbiter and the
+buffer. After a load that can raise a floor, the groups take no new floor for
+16 cycles. The write path is at most 13 cycles long, so every hit admitted
+under the old bound is visible before a floor above it can be taken. After a
+load that raises the sum, the group's own floor bounds the hits instead: each
+group moves its lower bound up to eight crossings above its floor when that
+lies later, which is the case only while it still holds the floor of the old
+idle threshold. The AXI registers are read only at the load itself, so a
+configuration applies as soon as the core is idle.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a
@@ -165,8 +200,12 @@ A word with a double error is dropped as it leaves the decoder, before its
 time is used, and counted. It flags the windows being read at that moment,
 or, when its group tracks no window, the group's next window. Because the
 word's time cannot be trusted, a flagged event may or may not have lost a
-hit, and an event that lost one is always flagged. This follows the practice of the FE-I4 end-of-chain logic, in which all counters
-are triplicated and all data is Hamming coded ("A new generation pixel chip:
+hit, and an event that lost one is always flagged. Each group's floor state
+and the bit that records a too-new drop while the floor is aged, and the
+trigger unit's 16-cycle count of the floor hold after a configuration load,
+are voted like the counters. This follows the practice of the FE-I4 end-of-
+chain logic, in which all counters are triplicated and all data is Hamming
+coded ("A new generation pixel chip:
 FEI4", sections "Complex global digital operations" and "About fault
 tolerance").
 

@@ -44,6 +44,10 @@ sits in ``rtl/`` in a file of its own name.
      - ``cursa_sram_2p``
      - 8
      - Wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (instance ``u_sram``)
+   * - ``u_group_G.u_admission``
+     - ``cursa_admission``
+     - 8
+     - Admission bounds and floor state of the group
    * - ``u_group_G.u_matcher``
      - ``cursa_matcher_group``
      - 8
@@ -217,6 +221,32 @@ The wrap bit of the end is set when the sum reached ``L`` and was reduced.
 A floor lies ``width + latency + 8`` crossings before its time to leave room
 for hits accepted late and for the write path (section 5.4, rule 12).
 
+The admission bounds of the write side and the floor hold leave the trigger
+unit from registers of their own beside the dispatch register and take one
+stage in each group (``u_admission_stage``), so that the hold reaches each
+matcher in the cycle of the floors it holds. They are listed below (section
+5.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``admit_low``
+     - 12
+     - BX count less ``offset + width + latency`` modulo ``L``
+   * - ``admit_top``
+     - 12
+     - BX count plus three modulo ``L``, the first crossing not admitted
+   * - ``admit_span``
+     - 11
+     - ``offset + width + latency + 11``, the age of ``admit_low`` counted
+       back from ``admit_top``, plus eight
+   * - ``floor_hold``
+     - 1
+     - No group takes a new floor
+
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
 configuration copy is only loaded while no window is in flight, ``orbit`` is
@@ -283,6 +313,13 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
+   * - ``admit_aligned``, ``admit_low``, ``admit_top``, ``admit_wrap``,
+       ``aged``, ``expired``
+     - in
+     - 1, 12, 12, 1, 1, 1
+     - The group's admission bounds and floor state from ``u_admission``
+       (section 5.10), with the aligned bit that enables them, after as many
+       row-crossing stages as the write stream (``u_admit_stages``)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -291,10 +328,11 @@ Ports of ``cursa_write_arbiter``:
      - out
      - 4x7
      - Per channel, the entry after the last one written to the SRAM
-   * - ``drop_valid``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``
      - out
-     - 1, 12
-     - A hit was dropped at a full buffer, with its coarse time
+     - 1, 2, 12
+     - A hit was dropped, why (``00`` full buffer, ``01`` late, ``10`` too
+       new) and its coarse time
    * - ``inject_done``
      - out
      - 1
@@ -305,13 +343,27 @@ Ports of ``cursa_write_arbiter``:
      - OR of the voters inside
 
 It serves one channel a cycle, round-robin from the channel after the one last
-served. A channel is full when its write pointer plus one equals ``oldest``
-(127 usable entries). A hit for a full channel is popped and dropped; others
-are encoded and written. ``write_pointer`` moves only once the SRAM write has
-been clocked, so the matcher never reads an entry before it is written. A
-stale ``oldest`` only makes the full test earlier, never later. Injection
-inverts bit 0 of the code word, or bits 0 and 1 for a double error, in the
-first word written after the request. Write pointers are ``cursa_tmr_reg``.
+served. Each channel's head is tested against the admission bounds in every
+cycle, from registers and beside the pick, so that only the one-bit result of
+the picked channel waits for the pick. While ``admit_aligned`` is 1, the
+picked hit is dropped when ``expired`` is 1, or when its coarse time does not
+lie from ``admit_low`` to ``admit_top`` inclusive (the span passes the end
+of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
+``aged`` is 1, and late otherwise. Such a hit is
+not tested for a full buffer. A channel is full when its write pointer plus
+one equals ``oldest`` (127 usable entries). A hit for a full channel is
+popped and dropped; others are encoded and written. Every drop pulses
+``drop_valid`` once, from the encode register, and ``HIT_DROP_COUNT`` counts
+them all. ``write_pointer`` moves only once the SRAM write has been clocked,
+so the matcher never reads an entry before it is written. A stale ``oldest``
+only makes the full test earlier, never later. Injection inverts bit 0 of
+the code word, or bits 0 and 1 for a double error, in the first word written
+after the request, so a dropped hit passes it on to the next written word.
+Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
+writes into each word is the window bus stage's own, while the admission
+test uses the later copy that comes with the bounds, so that it never
+compares a time with bounds formed before the floor was taken from the new
+BX count.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -354,10 +406,27 @@ Ports of ``cursa_matcher_group``:
      - out
      - 4x7
      - Oldest entry each channel still needs
-   * - ``drop_valid``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``
      - in
-     - 1, 12
+     - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
+   * - ``admit_top``, ``floor_hold``
+     - in
+     - 12, 1
+     - From the group's window bus stage (section 4)
+   * - ``aged``
+     - in
+     - 1
+     - From ``u_admission`` beside the matcher, without row-crossing stages
+   * - ``group_floor``, ``floor_idle``
+     - out
+     - 12, 1
+     - The floor register of rule 12, and a pulse when it takes the idle
+       threshold's floor with no window tracked
+   * - ``range_upset``
+     - out
+     - 1
+     - Voter of the too-new drop record (rule 10)
    * - ``read_en``, ``read_addr``, ``read_data``
      - out, out, in
      - 1, 9, 32
@@ -508,11 +577,24 @@ Rules, applied every cycle:
     current start once the start has passed it (to the idle threshold while
     no window is tracked), so the range never reaches below the floor. An
     end marker has its overflow flag set when the window overlaps that
-    range.
-11. **Inputs.** ``drop_valid``, ``drop_time`` and ``aligned`` are
-    registered at the matcher's input, and so is the window bus (valid,
-    start, end, floor, complete, the idle threshold and its floor), which
-    adds one cycle to the first-hit pipeline. A copy of ``orbit`` one cycle
+    range. A drop of kind full enters its time. A late drop is ignored here,
+    since it lies before every window that can still be closed. A too-new
+    drop has no time that the floor can place. While ``aged`` is 1, a
+    too-new drop sets a record bit, and from that drop on every end marker
+    has its overflow flag set. A drop reaches the matcher before the window
+    that could hold it is complete, as a written word does. In the first
+    cycle in which ``aged`` is 0 again with the record set, and in any cycle
+    in which a too-new drop arrives while ``aged`` is 0 (it was decided
+    before the floor changed), the range is loaded from the reference (the
+    current start, or the idle threshold) to ``admit_top``, and an end
+    marker in that cycle is flagged. The record bit and the previous
+    ``aged`` are one ``cursa_tmr_reg``.
+11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
+    and ``floor_hold`` are registered at the matcher's input, and so is the
+    window bus (valid, start, end, floor, complete, the idle threshold and
+    its floor), which adds one cycle to the first-hit pipeline.
+    ``admit_top`` is used as the group's stage presents it, one cycle
+    fresher, which only widens the range. A copy of ``orbit`` one cycle
     old serves the decode's time test and the offset. ``write_pointer`` is
     registered twice: reads use the first stage, and the fence, the empty
     test and ``oldest`` the second.
@@ -526,19 +608,26 @@ Rules, applied every cycle:
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
     because every head has reached the start or the threshold. A word
-    written later lies at or after ``F`` if its hit was accepted within
-    ``offset + width + latency`` crossings of its coarse time. The compares
-    are exact while every time lies less than one orbit after ``F``; the
-    interface description, section 6, gives the resulting bound at the
-    ports.
+    written later has passed the lateness test of section 5.2, which places
+    it at or after every floor that the group loads before the word shows in
+    ``write_pointer``, and lies before ``F + L`` by the top bound and the
+    floor's state (section 5.10). Every compare
+    of held words is therefore exact, and the interface description, section
+    6, gives the bound that remains for triggers. ``F`` loads nothing while
+    ``floor_hold`` is 1 at the input register, and follows the threshold's
+    floor in every cycle until ``aligned`` has been 1 for two cycles,
+    because every word held then is unaligned and the BX count has just
+    restarted. A floor held for the 16 cycles of a hold stays within an
+    orbit of every time the group holds.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
 readout FIFO from the last hit word of one event to the first hit word of the
 next, with the trailer and the header between them, is at most 19 cycles. The
-rules above, the floor of rule 12 aside, are those of the two Murphi models
-(the model description, section 5), which bound every time the matcher holds
-to less than half an orbit and so leave the floor out.
+rules above, the floor of rule 12 and the too-new drops of rule 10 aside, are
+those of the two Murphi models (the model description, section 5), which
+bound every time the matcher holds to less than half an orbit and so leave
+the floor and the expiry of section 5.10 out.
 
 5.5 Merge tree
 --------------
@@ -639,6 +728,19 @@ window, or a header that takes or skips the root's end marker wrongly,
 shifts the packer against the groups. The other fields of the register are
 single flip-flops.
 
+Beside the dispatch register the trigger unit registers the admission bounds
+of section 4 from the BX count of the cycle (``bx_now``, as for the idle
+threshold): ``admit_top`` is that count plus three and ``admit_low`` that
+count less the copy's ``offset + width + latency``, both modulo ``L``. The
+copy's sum and its ``width + latency`` are compared with their values of the
+cycle before, so the AXI registers are read by the load alone. A fall of
+either starts a count of 16 cycles, a ``cursa_tmr_reg``. ``floor_hold`` is
+registered from the fall and the running count, so that it reaches the
+matchers with the first floor formed from the new copy, which takes the
+window bus stage instead. Since the copy loads only
+while nothing is in flight, the floors that a load raises are those of the
+idle threshold and of triggers stamped during the count.
+
 5.9 Status counters and slow control
 ------------------------------------
 
@@ -653,6 +755,136 @@ between them is timed single-cycle. Requests to the core (counter clear, ECC
 injection, upset injection) are toggles that the core turns into one-cycle
 pulses. The configuration registers sit behind a ``cursa_clock_gate`` enabled
 by a register write.
+
+5.10 Admission
+--------------
+
+``cursa_admission`` sits beside the matcher in each group. It forms the
+group's admission bounds from those of section 4 and the group's floor, and
+keeps the state of the floor's age. Its ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``aligned``, ``orbit``
+     - in
+     - 1, 12
+     - From the group's window bus stage
+   * - ``admit_low``, ``admit_top``, ``admit_span``
+     - in
+     - 12, 12, 11
+     - From ``u_admission_stage`` (section 4)
+   * - ``floor``, ``floor_idle``
+     - in
+     - 12, 1
+     - ``group_floor`` and ``floor_idle`` of the matcher (rule 12)
+   * - ``group_aligned``, ``group_low``, ``group_top``, ``group_wrap``
+     - out
+     - 1, 12, 12, 1
+     - Registered bounds for the arbiter, enabled by ``group_aligned``; the
+       span passes the end of the orbit when ``group_wrap`` is 1
+   * - ``aged``, ``expired``
+     - out
+     - 1, 1
+     - Floor state (below)
+   * - ``upset``
+     - out
+     - 1
+     - Voter of the floor state
+
+The floor's age ``A = (admit_top - F) mod L`` is counted back from the top
+bound, the BX count plus three. The floor's state is a two-bit
+``cursa_tmr_reg`` with the four values below. It returns to young when
+``floor_idle`` is 1, and stays young until ``aligned`` has been 1 for two
+cycles, when the matcher has taken a floor from the new BX count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Floor behind the BX count
+     - Next state
+     - Top bound
+   * - young
+     - less than ``L - 6``
+     - aged when ``A + 3 >= L``
+     - ``admit_top``
+   * - aged
+     - ``L - 6`` to ``L - 4``
+     - wrapped when ``A < 8``, young when the floor has moved up
+       (``8 <= A < L - 3``)
+     - ``F``
+   * - wrapped
+     - ``L - 3`` to ``L + 4``
+     - expired when ``A >= 8`` or ``A + 12 >= admit_span``
+     - ``F``
+   * - expired
+     - ``L + 5`` or more
+     - none
+     - every hit dropped
+
+The BX count advances one crossing in three cycles, and a floor taken while
+the floor is young is never older than the one before, so the age passes
+through the last three crossings of the orbit, and later through the first
+eight, and neither step is missed. A floor that moves up lies at least the
+floor margin behind the BX count, so its age is 11 or more, which tells it
+from a wrap. While the floor is aged or wrapped, the span from the lower
+bound up to ``F`` holds every hit before ``F + L`` and none after it, as long
+as the lower bound lies less than an orbit after the floor, which the step
+to expired keeps (``A + 12 >= admit_span`` covers a lateness bound below 9).
+A floor taken at a close or from a window while the floor is wrapped or
+expired may lie an orbit or more behind and read young, so only the idle
+threshold's floor, which lies less than ``L/2 + 8`` crossings behind under
+the dispatch bound of the interface description, section 6, ends those
+states.
+
+``group_low`` is ``F + 8`` when the floor is young and that lies later than
+``admit_low``, that is when ``A < admit_span``, and ``admit_low``
+otherwise. ``F + 8`` is the later bound only after a load that raised the
+sum, while the group still holds the floor of the old idle threshold.
+``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
+and ``group_wrap`` is ``group_top < group_low``. The bounds are registered
+from the next state, so that bounds and state reach the arbiter together,
+and ``group_aligned`` is 1 from the third cycle of alignment.
+
+The cycles of the write path are given below, counted from the cycle ``c``
+whose BX count the trigger unit takes into the bounds, and from the pick
+cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stages 0
+     - Stages 2
+   * - Bounds in ``u_admission_stage``, floor test and state formed
+     - ``c + 2``
+     - ``c + 2``
+   * - Group's bounds and state at the arbiter
+     - ``c + 3``
+     - ``c + 5``
+   * - Word shows in the matcher's first ``write_pointer`` stage
+     - ``P + 3``
+     - ``P + 5``
+   * - Pick after the hit's transfer ``X``
+     - ``X + 1`` to ``X + 8``
+     - ``X + 1`` to ``X + 8``
+
+The BX count behind a hit's bounds is thus taken from four cycles before its
+transfer to five after, within two crossings of the transfer's own, which
+gives the bands of the interface description, section 2. Any floor that the
+group takes before the word shows was formed at most six cycles after that
+count, so it lies at least six crossings below the lateness bound, which
+the eight crossings of the floor margin leave, and the same six cycles
+separate it from the floor behind ``F + 8``. After a load that lowers the
+sum at the edge that ends cycle ``c``, the last hit tested under the old sum
+shows by ``c + 10``, while ``floor_hold`` blocks every floor load from the
+first floor of the new copy, in ``c + 4``, up to ``c + 20``. A change that adds stages must
+keep these margins.
 
 6 First-hit pipeline
 ====================
