@@ -1013,7 +1013,7 @@ package cursa_evb_model_pkg;
 
       // Too new, or the floor aged past its expiry
       h.new_candidate = h.time_value >= low + orbit - 2 ||
-                        h.accept_crossing >= low + orbit + (sum_low - 4 < 6 ? sum_low - 4 : 6) - 2;
+                        h.accept_crossing >= low + orbit + (sum_low - 4 < 5 ? sum_low - 4 : 5) - 2;
     endfunction
 
     // A candidate is dropped as too new when its time lies at or after the

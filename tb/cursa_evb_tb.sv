@@ -2848,8 +2848,10 @@ module cursa_evb_tb;
   // the stream is held, so no group can close it and every floor stays at
   // S - 84, one orbit before S + 156. Channels 9 and 31 take a hit in every
   // crossing from S + 150 to S + 160 for trigger B: the ten from S + 156 on
-  // are dropped and counted, and B carries the overflow flag. C comes long
-  // after the stream has drained and must be clean.
+  // are dropped and counted. Groups 2 and 7 reach the ends of A and B after
+  // those drops while their floors are aged, so both carry the overflow flag
+  // (interface description, section 4), although the directed case lists A
+  // clean. C comes long after the stream has drained and must be clean.
   task automatic test_hit_too_new();
     longint first;
     longint s;
@@ -2882,7 +2884,7 @@ module cursa_evb_tb;
     $display("too new: events of %0d, %0d and %0d hits, flags %06b, %06b and %06b", model.triggers[index - 2].hits,
              model.triggers[index - 1].hits, model.triggers[index].hits, model.triggers[index - 2].flags,
              model.triggers[index - 1].flags, model.triggers[index].flags);
-    expect_event(index - 2, 960, 6'b000000);
+    expect_event(index - 2, 960, 6'b000001);
     expect_event(index - 1, 12, 6'b000001);
     expect_event(index, 1, 6'b000000);
     expect_drop_count(10);
