@@ -25,8 +25,14 @@ include flow/signoff.mk
 # ============================================================================
 
 # Sign-off's function checks with mutants, the flow through placement with its own checks,
-# sign-off's early checks on the placed database, and the floorplan rules
-test: check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-merge-upset
+# sign-off's early checks on the placed database, and the floorplan rules. The
+# function checks (8 threads) run beside synthesis and placement (FLOW_CORES),
+# and the checks on the placed database beside each other.
+TEST_CHECKS = check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
+              check-merge-upset
+
+test:
+	$(MAKE) -j 6 --output-sync=target $(TEST_CHECKS)
 
 check-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function

@@ -145,15 +145,25 @@ eco: finish
 # any mode, an illegal macro or cell placement, or an unconnected supply pin.
 FLOW_MODES = flow func shift capture
 
+# The four modes run side by side, two threads each, and every one is waited
+# for before the verdict.
 define flow_checks
-@for mode in $(FLOW_MODES); do \
+@pids=""; \
+for mode in $(FLOW_MODES); do \
   SIGNOFF_MODE=$$mode PLACED_ODB=$(PLACED_ODB) \
   SDC_FILE=constraints/cursa_evb.sdc \
-  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \
-    -log $(FLOW_WORK)/check_$$mode.log flow/check_placed.tcl >/dev/null \
-  || { grep -h 'FAIL\|Error' $(FLOW_WORK)/check_$$mode.log | head -20; exit 1; }; \
+  openroad -no_init -no_splash -exit -threads 2 \
+    -log $(FLOW_WORK)/check_$$mode.log flow/check_placed.tcl >/dev/null & \
+  pids="$$pids $$!"; \
+done; \
+status=0; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for mode in $(FLOW_MODES); do \
   tail -1 $(FLOW_WORK)/check_$$mode.log; \
-done
+  grep -q "^check_placed $$mode: pass" $(FLOW_WORK)/check_$$mode.log \
+  || { grep -h 'FAIL\|Error' $(FLOW_WORK)/check_$$mode.log | head -20; status=1; }; \
+done; \
+exit $$status
 endef
 
 flow-check:

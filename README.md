@@ -9,7 +9,7 @@ them into events in a ninth SRAM that the chip's serializer drains over a
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
 level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
-![Finished layout of run full7, built by make signoff from an empty work area (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, the ECO stage's one buffer, filler), cells coloured by unit, filler grey](runs/routed.png)
+![Finished layout of run full7, built by make signoff from an empty work area (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, the ECO stage's one buffer, filler), cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ## Targets and results
 
