@@ -313,10 +313,52 @@ and clock, reset and test on the west edge. North and south pins stay west of
 86.4% of the base width, the eastern tenth of the narrow outline, so that they
 keep their coordinates in the narrow revision.
 
+The outline is sized from the cell area of the netlist at RTL freeze, so that
+the placed cells fill 50% of the placeable area. Placeable area is the core of
+the L less the SRAMs, their halos, the two column gaps and the slot between
+rows A and B, as the floorplan check measures it. The figures are given below
+(run place12 for the frozen netlist, the floorplan check for the areas).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Narrow revision
+   * - Bounding box
+     - 3,140 by 1,900 um (5,966,000 um2)
+     - 3,014.4 by 1,900 um (5,727,360 um2)
+   * - Notch, south-west
+     - 600 by 200 um
+     - 600 by 200 um
+   * - Area of the L
+     - 5,846,000 um2
+     - 5,607,360 um2
+   * - SRAMs (nine, 150,650 um2 each)
+     - 1,355,850 um2
+     - 1,355,850 um2
+   * - Placeable area
+     - 4,140,777 um2
+     - about 3,904,000 um2
+   * - Cells of the frozen netlist, placed
+     - 2.08 mm2 (50.1%)
+     - about 53%
+
+At 50% the frozen netlist's 2.08 mm2 of cells needs 4.16 mm2 of placeable
+area. The bounding box keeps a ratio of width to height near 1.6 (1.65), and
+at 3,140 by 1,900 um its placeable area of 4.14 mm2 puts the placed cells at
+50.1%. The narrow revision gives up the east strip of 125.6 um (4% of
+the width), which holds no SRAM, so it loses about 237,000 um2 of placeable
+area and the same cells fill about 53% of the rest.
+
 Signals route on Metal1 to Metal5. The power grid has standard-cell rails on
-Metal1, horizontal straps on Metal5 that also cross the SRAMs' Metal4 supply
-pins, and vertical straps on TopMetal1, which carries the block's supply pins.
-TopMetal2 belongs to the chip.
+Metal1 and vertical straps on TopMetal1 (4 um wide, 75.6 um pitch), which
+carry the block's supply pins, with via stacks from the rails to the straps.
+Horizontal Metal5 straps (2 um wide, 20 um pitch) stand only over the SRAMs,
+where they cross the SRAMs' Metal4 supply pins and tie them to TopMetal1. A
+grid with Metal5 straps over the whole core left the rows right above the
+notch unconnected (PDN-0179), and without them Metal5 stays free for
+signals. TopMetal2 belongs to the chip.
 
 6 Budgets
 =========
@@ -343,6 +385,30 @@ registers at the slow corner (1.08 V, 125 C). Every port is driven by
    * - AXI4-Lite (``s_axi_``)
      - ``axi_clk``
      - 7.5 ns
+
+The planned size is 88,000 logic cells, buffers and ties aside, as the
+sign-off size check counts them. It is the trial synthesis at
+``OPEN_WINDOWS`` of 2, the value of the accepted range nearest the first
+estimate of 32,000, which counted neither the window test of every held word
+nor the triplicated pointers. The specification's ceiling is twice the planned
+size, 176,000. The trial synthesis divided the logic cells between the units
+as given below, before the area reductions that brought the total to 88,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells
+   * - Eight matcher groups
+     - about 68,000
+   * - Merge tree, packer and FIFO control
+     - about 11,700
+   * - Eight write arbiters
+     - about 8,300
+   * - 32 channel inputs
+     - about 4,600
+   * - Trigger unit
+     - about 4,400
 
 Timing is met at the slow corner with 0.25 ns of setup and 0.05 ns of hold
 uncertainty, a 5% derate, propagated clocks and scan flip-flops in place, and

@@ -18,6 +18,7 @@ load_design 5_3_eco_source.odb 5_route.sdc
 source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
+source [file join [file dirname [info script]] eco_loads.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -36,80 +37,6 @@ proc worst_slack_all {min_max} {
     set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $min_max])}]
   }
   return $worst
-}
-
-# Each standard cell's max_capacitance, the first in its Liberty entry (the
-# cells here have one output), from the slow corner's Liberty
-proc cell_load_limits {} {
-  set limits [dict create]
-  foreach lib $::env(SLOW_LIB_FILES) {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    foreach chunk [lrange [split [string map [list "\n  cell (" "\x01"] $text] "\x01"] 1 end] {
-      if {[regexp {^"?([A-Za-z0-9_]+)"?\)} $chunk -> name]
-          && [regexp {max_capacitance\s*:\s*([0-9.]+)} $chunk -> value]} {
-        dict set limits $name $value
-      }
-    }
-  }
-  return $limits
-}
-
-# A buffer at the driver of each net whose load is within the margin of its
-# driver's Liberty limit. The timer's own check, against a design limit
-# under the smallest cell limit (0.3 pF), names the candidates, and each is
-# then held to its own cell's limit. repair_design is not used here: it takes
-# the fanout limit from Liberty's default_max_fanout, counts antenna diodes
-# as loads, and on run full6's finished database it buffered 9 nets that had
-# more than 8 loads only with their diodes, after which setup read -0.216 ns
-# on the estimate (trial eco6t, runs/full6.rst, section 3).
-proc repair_loads {args} {
-  set scene [sta::find_scene slow]
-  set keep [expr {1 - $::eco_final_margin / 100.0}]
-  set limits [cell_load_limits]
-  set_max_capacitance [expr {0.3 * $keep}] [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -digits 4
-  set report [sta::redirect_string_end]
-  set_max_capacitance 1000 [current_design]
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    if {[string first / $name] < 0} {
-      continue
-    }
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      utl::warn FLW 335 "repair_loads: no instance pin named $name, left as it is"
-      continue
-    }
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || ![dict exists $limits [$master getName]]} {
-      continue
-    }
-    set pin [get_pins $name]
-    set sta_net [get_nets -of_objects $pin]
-    set cap [expr {[$sta_net capacitance $scene max] * 1e12}]
-    set limit [dict get $limits [$master getName]]
-    if {$cap <= $limit * $keep} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    utl::info FLW 333 "$name: [format %.1f [expr {$cap * 1e3}]] fF against [format %.0f [expr {$limit * 1e3}]], buffered at $location"
-    insert_buffer -net $sta_net -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
-      {*}[macro_pin_buffer_names]
-    incr count
-  }
-  utl::info FLW 334 "repair_loads: $count nets buffered"
 }
 
 # The repair, its detailed route, antenna rounds and filler, then the

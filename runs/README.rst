@@ -494,3 +494,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 markers in every deck, main and extra, 862 rules (243 minutes)
      - 
      - full7.rst
+   * - probe8
+     - full7's ECO source
+     - the ECO stage's candidate loads listed by the new lookup through the timer (flow/eco_loads.tcl) on the stage's own SPEF
+     - 
+     - 
+     - 
+     - 
+     - 206 candidates found, 28 of them only through the timer; worst of the 28 at 73.6%
+     - 
+     - full7.rst

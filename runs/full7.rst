@@ -242,3 +242,27 @@ removed, from 00:50:51 to 04:53:40 (14,564 s), beside run full7::
 Each of its nine marker databases (main front and back end, wells, and the
 six extra decks) holds 0 items. Density was not checked by the command, and
 the SRAMs are checked as black boxes.
+
+6 The ECO stage's lookup of drivers
+===================================
+
+The ECO stage lists the loads within its 2% margin from the timer's check
+and held each driver to its cell's limit after a lookup by name in the
+database. That lookup missed the 28 flip-flop outputs whose names hold
+brackets, which the database keeps escaped, and warned with FLW-0335 for
+each. The candidates are now listed by ``load_candidates`` in
+``flow/eco_loads.tcl``, which finds each driver through the timer's pin
+(``sta::sta_to_db_pin``) and stops on a name that has no pin.
+
+Probe8 ran that procedure in the flow's session on this run's ECO source
+(``5_3_eco_source.odb``) with the stage's own slow and fast extraction, as
+the stage reads them, and compared each candidate with the old lookup::
+
+   PROBE bracket u_window_bus.q[47]$_DFF_PN0_/Q 441.5 fF of 600 (73.6%)
+   PROBE bracket u_group_5.u_write.encode_hit[2]$_DFF_PN0_/Q 410.2 fF of 600 (68.4%)
+   PROBE candidates 206, found by name 178, found only through the timer 28, worst 100.1% of its cell limit
+
+Every candidate is found, the 28 among them (26 on the window bus, 2 in
+write stages), and the worst of the 28 is at 73.6% of its limit. The worst
+of all 206 is ``_260094_/Y`` at 100.1%, the load that the stage buffered.
+The new lookup has not run inside a whole ECO stage yet.

@@ -87,8 +87,7 @@ from an empty work area (run full7).
 
 Open: review case DR-19 (first hit in 15 cycles in one case; `make
 miss-first-hit-refill`, listed in `signoff/pending` as `first-hit-refill`)
-and the ECO stage's lookup of names with brackets (section "Known
-weaknesses").
+.
 
 ### Sign-off of run full6 and trial eco6t
 
@@ -161,12 +160,12 @@ run sees. The group's output register, the window valid on the window bus and
 the trigger unit's header request are still single flip-flops that keep the
 groups on one event (DR-20). An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events. The ECO stage
-looks up each candidate load's driver by its name in the database, which
-misses names that hold brackets: on eco6t's layout it left 28 flip-flop
-outputs (26 of the window bus) with warning FLW-0335; resolved through the timer they
-reach at most 73.6% of their cell's limit, so none needed a buffer (probe7,
-`runs/full6.rst`, section 6), but a design where such a load lies within the
-margin would keep it.
+used to look up each candidate load's driver by its name in the database,
+which missed the 28 flip-flop outputs whose names hold brackets. It now finds
+each driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an
+error on a name that neither holds; on full7's ECO source all 206 candidates
+are found, the 28 among them (probe8, `runs/full7.rst`, section 6). That
+lookup has not yet run inside a whole ECO stage.
 
 ### RTL freeze and the changes after it
 
