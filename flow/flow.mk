@@ -14,9 +14,11 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-# ORFS folders flattened, so that results/3_place.odb sits in the work area
+# ORFS folders flattened, so that results/3_place.odb sits in the work area.
+# ORFS runs one job at a time even under make test's -j, because the steps of
+# its floorplan stage depend on each other beyond what its makefile declares.
 FLOW_ROOT = $(abspath $(FLOW_WORK))
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(FLOW_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
          RESULTS_DIR=$(FLOW_ROOT)/results LOG_DIR=$(FLOW_ROOT)/logs \
          REPORTS_DIR=$(FLOW_ROOT)/reports OBJECTS_DIR=$(FLOW_ROOT)/objects
@@ -116,7 +118,7 @@ finish: route
 # (flow/route_detail_finish.tcl).
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ROOT = $(abspath $(ECO_WORK))
-ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_ECO = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              WORK_HOME=$(ECO_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
              RESULTS_DIR=$(ECO_ROOT)/results LOG_DIR=$(ECO_ROOT)/logs \
              REPORTS_DIR=$(ECO_ROOT)/reports OBJECTS_DIR=$(ECO_ROOT)/objects
