@@ -13,23 +13,16 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
 
 ## Targets and results
 
-The design passes the whole sign-off (**SIGNOFF PASS**), and `make signoff`
-builds that result from committed files in one command: run full7 ran
-`make signoff FLOW_CORES=8` in a fresh clone of commit e46ca33 with an empty
-work area, from RTL to GDS, the ECO stage, the whole `signoff run` and the
-project's own scripts, and ended with every step passing in 4 hours 1 minute
-(14,462 s; `runs/full7.rst`). Its layout is the same as that of trial eco6t
-(run full6's finished database with the ECO stage of 476f9d0), which had
-passed the sign-off by hand the day before. The table gives each target of
-the specification against its measured figure, the run and commit that made
-it, and whether it is met. The frozen RTL (tag `rtl-freeze`, commit 9c02dd7)
-went to a finished layout in run full2. The RTL of the review fixes (commit
-7b0ec89, unchanged up to f0105e8; section "RTL freeze and the changes after
-it") is the RTL of runs full5, full6 and full7.
-Timing is at the slow corner with the 5% derate, 0.25 ns setup uncertainty
-and 0.35 ns on the paths between the two clocks; sign-off figures use its
-own extraction (capacitance times 1.12 at the slow corner, 0.88 at the fast
-one).
+The base revision passes the whole sign-off (**SIGNOFF PASS**) at the RTL
+of commit f0105e8: run full7 ran `make signoff FLOW_CORES=8` in a fresh clone
+of commit e46ca33 with an empty work area, from RTL to GDS, the ECO stage, the
+whole `signoff run` and the project's own scripts, and every step passed in 4
+hours 1 minute (`runs/full7.rst`). The table gives each target of the
+specification against its measured figure, the run and commit that made it,
+and whether it is met. Timing is at the slow corner with the 5% derate, 0.25
+ns setup uncertainty and 0.35 ns on the paths between the two clocks;
+sign-off figures use its own extraction. The narrow revision,
+`cursa_evb_narrow`, has not yet been built (section "Closed and open").
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -40,7 +33,7 @@ one).
 | Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full7 (and eco6t) sign-off: passes (28 of 28 items), after the ECO stage buffered the one load within its 2% margin; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full7, e46ca33; full6 | met |
 | Clock trees | fanout 8, SRAM clocks early, trees balanced | full7 final (the same figures as full6), with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full7, e46ca33; full6 | met |
 | Routing | no overflow, no DRC | full7: global route overflow 0; every detailed route 0 violations; antenna rounds (32, 64 and 2 diodes in the route stage, 2 in the ECO stage) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 590, 3 of 3) pass; `signoff run --only drc` with every extra deck (862 rules) gives 0 markers on the same GDS (drc6, on eco6t's GDS, which differs from full7's only in record dates; 243 minutes; `runs/full7.rst`, section 5); density was not checked by the command | full7, e46ca33; drc6 | met |
-| Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, section "Sign-off of run full7"); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
+| Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, `runs/full7.rst`); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
 | Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
@@ -54,93 +47,27 @@ one).
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
 | Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
 
-### Sign-off of run full7
-
-Run full7 is `make signoff FLOW_CORES=8` in a fresh clone of commit
-e46ca33 with `build` linked to an empty folder: one command from 00:50:38 to
-04:51:40 (4 hours 1 minute), exit status 0. Stage times: synthesis 4.5
-minutes, floorplan and placement 10, the flow checks about 5, clock trees
-7.5, global route with its repair 16, the route stage 87 (first detailed
-route 29, then antenna rounds and two rounds of extraction, repair and
-detailed route 58), filler, report and GDS 8, the ECO stage 40 (it buffered
-`_260094_/Y`, 300.2 fF against 300, and routed it with 0 violations), the
-whole `signoff run` at 8 cores 53, and the project's own scripts 9. Each
-database up to placement, and the route stage's, has the SHA-1 of runs
-full5 and full6, and the final DEF and netlist are those of trial eco6t
-(`runs/full7.rst`, section 2). Its lines:
-
-- `SIGNOFF PASS cursa_evb: 28 passed; not applicable: lock, frozen,
-  rebuilt, levels, faults, record`; setup +0.0060 ns, hold +0.0140 ns;
-  the record it wrote is the committed `runs/signoff.csv`.
-- Own scripts: floorplan check (56.4%), pin report, clock report (trees
-  0.049 ns apart; SRAM clock pins 0.64 to 0.94 ns early), scan shift
-  through 8 chains (0 wrong, 0 unknown) and unknown outputs after reset:
-  all pass.
+## Closed and open
 
 Closed: the specification and interface description, the review table, the
-two Murphi models, the RTL of every unit at full size with `OPEN_WINDOWS` 2,
-the self-checking testbench with its reference model, every run passing, with
-coverage and mutants over their bars; the constraints of the three modes; the
-flow from RTL to GDS with its own hooks; the sign-off configuration; the
-project's own scripts; the CI checks; the whole sign-off, by `make signoff`
-from an empty work area (run full7).
+two Murphi models, the RTL of every unit with `OPEN_WINDOWS` 2, the
+self-checking testbench with its reference model, coverage and mutants over
+their bars, the constraints of the three modes, the flow from RTL to GDS with
+its own hooks and the ECO stage, the project's own scripts, the CI checks,
+and the whole sign-off of the base revision by `make signoff` from an empty
+work area (run full7).
 
-Open: review case DR-19 (first hit in 15 cycles in one case; `make
-miss-first-hit-refill`, listed in `signoff/pending` as `first-hit-refill`)
-.
+Open:
 
-### Sign-off of run full6 and trial eco6t
+- Review case DR-19: the first hit takes 15 cycles against 13 with four
+  in-window hits behind an expired head on every channel of a group, and 14
+  in random seed 3 (`make miss-first-hit-refill`; `first-hit-refill` in
+  `signoff/pending`).
+- Review cases DR-20 and DR-21 as listed under "Known weaknesses".
+- The narrow revision, the hand-off views (`make views`) and the pin
+  comparison of the two revisions.
 
-Run full6 is `make signoff FLOW_CORES=8` in a work area that held run
-full5's stages up to its global route, with the route stamp written by hand
-for commit eed2a30, which changed only route stage inputs. The route stage
-ran from its detailed route: a first repair round on the extraction of the
-first route (33 SRAM pins buffered, 89 buffers for slew and load, 88 hold
-buffers, a bounded setup pass), a second round on the extraction of that
-result (-0.048 ns before it; 2 SRAM pins and 15 instances changed), each
-routed with 0 violations, and two antenna rounds. The ECO stage was
-rewritten during the run (section 3 of `runs/full6.rst`): it now extracts
-in a session of its own, since a detailed route in the session of an
-extraction meets DRT-1010, and repairs only where that extraction shows a
-miss. Its first version repaired a database that met timing and left it at
--0.221 ns; the command was stopped and run again at 8fa70ce and bd30103,
-keeping every stage up to the finish, and at bd30103 the ECO stage found no
-miss and passed the database on. The whole `signoff run` at 8 cores then
-took 43 minutes (22:13 to 22:56), and the project's own scripts followed.
-Its lines:
-
-- Pass: design, size, structure, bench (16 of 16), placement, antenna,
-  equiv, coverage, crossings, gatesim (24 of 24), parasitics, corners,
-  slack (57 of 57: setup +0.0066 ns, hold +0.0133 ns), grid, power,
-  macros, lvs (10 of 10), drc (3 of 3, the kit's main rules), mutants, rtl
-  (7 of 7), exceptions, constrained, clocks, sdc, ir, routing (6 of 6) and
-  goals.
-- Fail: electrical, 25 of 28 items: `_260094_/Y` at 300.2 fF against 300
-  fF at the slow corner in func, shift and capture; the sign-off notes that
-  antenna diodes count as capacitance.
-- N/A: rebuilt, lock (the work area had no lock to compare), frozen,
-  levels, faults, record (16 figures written to `runs/signoff.csv`).
-- Verdict as run: `SIGNOFF FAIL cursa_evb (not signed off): 27 passed;
-  failed: electrical`. The electrical row had been taken out of
-  `signoff/pending` before the run, which was expected to pass it; it is
-  back with the figure, and with it the same lines give OPEN.
-
-The last command ran from 21:50 to 22:57; from its start at 18:39 the run
-took 4 hours 18 minutes, with the two stopped ECO stages in it, and began
-from run full5's global route, so it was not a run from an empty work
-area in one command; run full7 is.
-
-Trial eco6t: the ECO stage of 476f9d0 on run full6's finished database, with
-the SPEF of full6's own ECO extraction, buffered `_260094_/Y` (300.2 fF) and
-routed it from the stored route with one antenna round (2 diodes); the whole
-`signoff run` on its layout at 13 cores (23:29 to 00:12, 43
-minutes) gave `SIGNOFF PASS`, with setup +0.0060 ns and hold +0.0140 ns. Of the
-project's own scripts on its final database, the floorplan check, the pin
-report, the clock report, the scan shift simulation (8 chains, 0 wrong,
-0 unknown) and the unknown-output simulation passed (`runs/full6.rst`,
-section 6).
-
-### Known weaknesses
+## Known weaknesses
 
 Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
@@ -167,7 +94,7 @@ error on a name that neither holds; on full7's ECO source all 206 candidates
 are found, the 28 among them (probe8, `runs/full7.rst`, section 6). That
 lookup has not yet run inside a whole ECO stage.
 
-### RTL freeze and the changes after it
+## RTL freeze and the changes after it
 
 The RTL was frozen at the commit tagged `rtl-freeze`. The changes since then
 each answer a case of the plan's second review (`doc/design_review.rst`) and
@@ -198,7 +125,11 @@ floorplan, power grid, pin placement and placement with the flow's own checks,
 runs `signoff run --early` on the placed database, and runs the project's
 floorplan check, pin report and unknown-output simulation, each on the real
 views and on a bad input that must fail, and the merge tree's upset test
-(`make check-merge-upset`).
+(`make check-merge-upset`). The checks run side by side (`make -j 6`): the
+function checks beside synthesis and placement, and the checks of the placed
+database beside each other. On a clean clone of commit ea3d3a6 with an empty
+HOME, `.ci/run` passed in 1169 s (19.5 minutes) with other runs busy on the
+machine.
 
 | Target | What it does |
 |---|---|
@@ -217,7 +148,7 @@ views and on a bad input that must fail, and the merge tree's upset test
 Each flow stage saves its database under `build/cursa_evb/results/` and is
 redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
 `make signoff FLOW_CORES=8` from an empty work area took 4 hours 1 minute
-in run full7 (section "Sign-off of run full7"), with the machine's other
+in run full7 (`runs/full7.rst`), with the machine's other
 cores busy; the route stage is 87 minutes of it and the whole `signoff run`
 53. A work area that keeps its stages reruns only those whose inputs
 changed.
