@@ -19,6 +19,7 @@ all: place
 include flow/flow.mk
 include model/model.mk
 include flow/signoff.mk
+include flow/views.mk
 
 # ============================================================================
 # Checks run on every landing
