@@ -494,3 +494,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 markers in every deck, main and extra, 862 rules (243 minutes)
      - 
      - full7.rst
+   * - views1
+     - c39d795 on full7's finished database
+     - make views for the base revision: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC, read back and compared with flat timing
+     - +0.0060 (flat, flow's extraction)
+     - 
+     - +0.0148 (flat, capture, fast)
+     - 
+     - 
+     - 
+     - views1.rst
