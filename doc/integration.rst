@@ -117,11 +117,12 @@ every path between the two clocks (0.35 ns setup, 0.15 ns hold), so a larger
 skew at the pins can break hold on the status and configuration paths at any
 frequency.
 
-The block's own clock insertion delay, from each pin to the clock pins of
-its flip-flops, is given below (run views1). The mean lies midway between
-early and late arrival with the 5% derate, which is where the port budgets
-of section 3 count from. The range is that of the Liberty model's insertion
-delay arcs, which carry no derate and include the SRAM clock pins.
+The block's own clock insertion delay, from an ideal edge at each pin to
+the clock pins of its flip-flops, is given below (run views1). The mean lies
+midway between early and late arrival with the 5% derate, which is where
+the port budgets of section 3 count from. The range is that of the Liberty
+model's insertion delay arcs, which carry no derate and include the SRAM
+clock pins. The delay and slew of the chip's driver at the pin come on top.
 
 .. list-table::
    :header-rows: 1

@@ -2,9 +2,8 @@
 # views.mk  Hand-off views of each revision
 # ============================================================================
 
-# make views builds every revision into $(VIEWS_HOME)/REVISION from the
-# finished database in VIEWS_RESULTS_REVISION, for example
-#   make -j3 views VIEWS_REVISIONS=cursa_evb VIEWS_RESULTS_cursa_evb=/path/to/eco/results
+# Each revision's views come from its finished database in
+# VIEWS_RESULTS_REVISION; sessions run one thread each, so make -j3 runs three
 VIEWS_REVISIONS ?= cursa_evb cursa_evb_narrow
 VIEWS_HOME      ?= $(BUILD)/views
 VIEWS_THREADS   ?= 1
@@ -129,9 +128,10 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_rule,$(corner))))
 # Read-back
 # ============================================================================
 
-# Delivered SDC of each mode on the netlist and its SPEF
-READBACK_RUNS = func_slow_1p08V_125C func_fast_1p32V_m40C shift_slow_1p08V_125C \
-                shift_fast_1p32V_m40C capture_slow_1p08V_125C capture_fast_1p32V_m40C
+# Delivered SDC of each mode on the netlist and its SPEF, at the corners of
+# setup and hold
+READBACK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+READBACK_RUNS    = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
 
 define flat_rule
 $(VIEW_WORK)/flat_$(1)_$(2).tsv: $(VIEW_BASE).v $(VIEW_BASE)_$(2).spef $(VIEW_BASE)_$(1).sdc flow/views_ports.tcl
@@ -139,7 +139,7 @@ $(VIEW_WORK)/flat_$(1)_$(2).tsv: $(VIEW_BASE).v $(VIEW_BASE)_$(2).spef $(VIEW_BA
 	  VIEWS_SPEF=$(VIEW_BASE)_$(2).spef VIEWS_SDC=$(VIEW_BASE)_$(1).sdc \
 	  $$(call session,$(VIEW_WORK)/flat_$(1)_$(2).log,$(STA) flow/views_ports.tcl)
 endef
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
 $(VIEW_WORK)/read_lef.tsv: $(VIEW_BASE).lef flow/views_read_lef.tcl
 	VIEWS_OUT=$@ VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEW_BASE).lef \
@@ -169,7 +169,7 @@ $(VIEW_WORK)/readback.pass: $(VIEW_WORK)/read_lef.tsv $(VIEW_WORK)/read_liberty.
 # Both sessions read the func constraints with every port delay at 0 from
 # the clock edge at the port, so that a port's slack differs between them
 # only by its arcs.
-COMPARE_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+COMPARE_CORNERS = $(READBACK_CORNERS)
 
 $(VIEW_WORK)/model_top.v $(VIEW_WORK)/compare_func.sdc &: $(VIEW_BASE).v $(VIEW_BASE)_func.sdc scripts/views_compare.py
 	python3 scripts/views_compare.py prepare --netlist $(VIEW_BASE).v --sdc $(VIEW_BASE)_func.sdc \

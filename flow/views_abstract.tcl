@@ -88,11 +88,10 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # Obstructions
 # ============================================================================
 
-# The whole L on every signal layer, as the router of a block abstract
-# expects: the pins lie on its edge and are reached from outside. TopMetal1
-# carries only the supply straps and TopMetal2 is the chip's, so neither is
-# obstructed. The OVERLAP shape gives placers the L, so that the notch stays
-# free for the serializer.
+# The whole L on every signal layer. The pins lie on its edge and are
+# reached from outside. TopMetal1 carries only the supply straps and
+# TopMetal2 is the chip's, so neither is obstructed. The OVERLAP shape gives
+# placers the L, so that the notch stays free for the serializer.
 puts $lef "  OBS"
 foreach layer {OVERLAP Metal1 Metal2 Metal3 Metal4 Metal5} {
   puts $lef "    LAYER $layer ;"
