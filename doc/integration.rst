@@ -91,7 +91,8 @@ that will use it, and each read passed:
 - the LEF in OpenROAD: 1023 pins (1021 signal pins with the netlist's names
   and directions, each on the outline, and ``VDD`` and ``VSS`` on TopMetal1
   only), obstructions covering the L exactly on Metal1 to Metal5 and nothing
-  on TopMetal1 or TopMetal2;
+  on TopMetal1 or TopMetal2, and the same signal pins in each Liberty model
+  read beside it;
 - the three Liberty models in OpenSTA: 1021 pins, 1870 arcs each, insertion
   delay arcs on ``clk`` and ``axi_clk``;
 - the netlist with each SPEF and each SDC in OpenSTA: every loaded net

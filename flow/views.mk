@@ -141,8 +141,8 @@ $(VIEW_WORK)/flat_$(1)_$(2).tsv: $(VIEW_BASE).v $(VIEW_BASE)_$(2).spef $(VIEW_BA
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
-$(VIEW_WORK)/read_lef.tsv: $(VIEW_BASE).lef flow/views_read_lef.tcl
-	VIEWS_OUT=$@ VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEW_BASE).lef \
+$(VIEW_WORK)/read_lef.tsv: $(VIEW_BASE).lef $(VIEW_LIBS) flow/views_read_lef.tcl
+	VIEWS_OUT=$@ VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEW_BASE).lef VIEWS_LIBERTY="$(VIEW_LIBS)" \
 	  $(call session,$(VIEW_WORK)/read_lef.log,$(OPENROAD) flow/views_read_lef.tcl)
 
 $(VIEW_WORK)/read_liberty.tsv: $(VIEW_LIBS) flow/views_read_liberty.tcl
@@ -210,16 +210,19 @@ $(VIEW_WORK)/compare.pass: $(foreach corner,$(COMPARE_CORNERS),$(VIEW_WORK)/comp
 # comparison
 BAD_LIB = $(VIEW_WORK)/bad/$(VIEWS_REVISION)_slow_1p08V_125C.lib
 
-$(VIEW_WORK)/bad_input.pass: $(VIEW_BASE)_slow_1p08V_125C.lib tests/cases/views/drop_port.sed \
+$(VIEW_WORK)/bad_input.pass: $(VIEW_BASE)_slow_1p08V_125C.lib tests/cases/views/drop_port.sed flow/views.mk \
                              $(VIEW_WORK)/readback.pass $(VIEW_WORK)/compare.pass
 	@mkdir -p $(VIEW_WORK)/bad
 	sed -f tests/cases/views/drop_port.sed $< > $(BAD_LIB)
 	! cmp -s $< $(BAD_LIB)
 	VIEWS_OUT=$(VIEW_WORK)/bad/read_liberty.tsv VIEWS_LIBERTY=$(BAD_LIB) \
 	  $(call session,$(VIEW_WORK)/bad/read_liberty.log,$(STA) flow/views_read_liberty.tcl)
-	! $(READBACK) --lef $(VIEW_WORK)/read_lef.tsv \
+	VIEWS_OUT=$(VIEW_WORK)/bad/read_lef.tsv VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_LEF=$(VIEW_BASE).lef VIEWS_LIBERTY=$(BAD_LIB) \
+	  $(call session,$(VIEW_WORK)/bad/read_lef.log,$(OPENROAD) flow/views_read_lef.tcl)
+	! $(READBACK) --lef $(VIEW_WORK)/bad/read_lef.tsv \
 	  --liberty $(VIEW_WORK)/bad/read_liberty.tsv > $(VIEW_WORK)/bad/readback.txt
 	grep 'FAIL Liberty.*no pin ro_valid' $(VIEW_WORK)/bad/readback.txt
+	grep 'FAIL LEF and Liberty in OpenROAD: ro_valid' $(VIEW_WORK)/bad/readback.txt
 	VIEWS_OUT=$(VIEW_WORK)/bad/compare_model.tsv VIEWS_LIBS="$(LIBS_slow_1p08V_125C) $(BAD_LIB)" \
 	  VIEWS_NETLISTS=$(VIEW_WORK)/model_top.v VIEWS_TOP=views_model_top VIEWS_SPEF= \
 	  VIEWS_SDC=$(VIEW_WORK)/compare_func.sdc \

@@ -1,5 +1,5 @@
 # ============================================================================
-# views_read_lef.tcl  LEF abstract read back into OpenROAD
+# views_read_lef.tcl  LEF abstract and Liberty read back into OpenROAD
 # ============================================================================
 
 read_lef $::env(VIEWS_TECH_LEF)
@@ -27,6 +27,21 @@ foreach lib [[ord::get_db] getLibs] {
     }
     foreach shape [$master getObstructions] {
       puts $out "obs\t[[$shape getTechLayer] getName]\t[box $shape]"
+    }
+  }
+}
+
+# The Liberty models beside the abstract, as the chip's session reads them
+foreach file $::env(VIEWS_LIBERTY) {
+  set known [lmap library [get_libs -quiet *] {get_name $library}]
+  read_liberty $file
+  foreach library [get_libs *] {
+    if {[get_name $library] in $known} continue
+    foreach cell [get_lib_cells [get_name $library]/*] {
+      foreach pin [get_lib_pins -of_objects $cell] {
+        if {[$pin is_bus]} continue
+        puts $out "liberty\t[get_name $library]\t[get_name $cell]\t[get_name $pin]"
+      }
     }
   }
 }

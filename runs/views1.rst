@@ -20,6 +20,11 @@ needed 3.2 GB at most. It ended with exit status 0 and these lines::
    views_readback: pass
    views_compare: pass
 
+The read of the three Liberty models beside the LEF in OpenROAD was added
+to the read-back after the run, and passed on its views::
+
+   LEF: 1023 pins, supplies ['VDD', 'VSS'], obstructions on [...], read in OpenROAD beside ['cursa_evb_fast_1p32V_m40C', 'cursa_evb_slow_1p08V_125C', 'cursa_evb_typ_1p20V_25C']
+
 The same run cut ``ro_valid`` out of the slow model
 (``tests/cases/views/drop_port.sed``), and both the read-back and the
 comparison failed on it as they must (``FAIL Liberty cursa_evb_slow_1p08V_125C:

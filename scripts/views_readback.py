@@ -73,7 +73,7 @@ def on_edge(points, box):
 # ============================================================================
 
 def check_lef(path, outline, netlist_ports, failures):
-    found = rows(path, {"macro": 4, "pin": 8, "obs": 5})
+    found = rows(path, {"macro": 4, "pin": 8, "obs": 5, "liberty": 3})
     if len(found["macro"]) != 1:
         failures.append(f"LEF: {len(found['macro'])} macros, not 1")
         return {}
@@ -105,6 +105,17 @@ def check_lef(path, outline, netlist_ports, failures):
     for port in netlist_ports:
         if port not in pins:
             failures.append(f"LEF: no pin for port {port}")
+    libraries = {}
+    for library, cell, pin in found["liberty"]:
+        if cell != name:
+            failures.append(f"LEF and Liberty in OpenROAD: {library} models {cell}, the LEF {name}")
+        libraries.setdefault(library, set()).add(pin)
+    signal = {pin for pin, entry in pins.items() if entry["use"] not in ("POWER", "GROUND")}
+    for library, library_pins in libraries.items():
+        for pin in sorted(signal ^ library_pins):
+            failures.append(f"LEF and Liberty in OpenROAD: {pin} in only one of the LEF and {library}")
+    if not libraries:
+        failures.append("LEF and Liberty in OpenROAD: no Liberty read")
     supplies = sorted(pin for pin, entry in pins.items() if entry["use"] in ("POWER", "GROUND"))
     if not supplies:
         failures.append("LEF: no supply pins")
@@ -122,7 +133,7 @@ def check_lef(path, outline, netlist_ports, failures):
     for layer in covered:
         if layer not in SIGNAL_LAYERS + ["OVERLAP"]:
             failures.append(f"LEF: obstruction on {layer}")
-    return {"pins": len(pins), "supplies": supplies, "obstructed": sorted(covered)}
+    return {"pins": len(pins), "supplies": supplies, "obstructed": sorted(covered), "libraries": sorted(libraries)}
 
 
 def check_liberty(path, netlist_ports, quiet_ports, failures):
@@ -270,7 +281,8 @@ def main():
             failures.append(f"{label}: ports differ from {args.flat[0][0]}")
 
     lef = check_lef(args.lef, outline, netlist_ports, failures)
-    print(f"LEF: {lef.get('pins')} pins, supplies {lef.get('supplies')}, obstructions on {lef.get('obstructed')}")
+    print(f"LEF: {lef.get('pins')} pins, supplies {lef.get('supplies')}, obstructions on {lef.get('obstructed')}, "
+          f"read in OpenROAD beside {lef.get('libraries')}")
 
     liberty = check_liberty(args.liberty, netlist_ports, quiet_ports(args.signoff_config, args.func_sdc), failures)
     for corner, figures in liberty.items():
