@@ -165,7 +165,8 @@ clock pins. The delay and slew of the chip's driver at the pin come on top.
      - 1.399 to 1.517
 
 ``clk`` reaches 18,789 flip-flops and the 18 SRAM clock pins, ``axi_clk``
-114 flip-flops. The two trees are balanced against each other inside the
+114 flip-flops. Each clock pin drives a wire to its tree's first buffer and
+presents 0.138 pF (``clk``) and 0.127 pF (``axi_clk``) at the slow corner. The two trees are balanced against each other inside the
 block: their flip-flop means lie 0.033 ns apart at the slow corner in run
 views1, and 0.049 ns (slow) and 0.035 ns (fast) apart in the project's
 clock report of run full7. A chip register that exchanges data with the
@@ -243,6 +244,8 @@ output is at 10 fF.
 
 The large hold figures are the insertion delay of section 2 seen from the
 pin. They vanish once the chip's tree delivers the pin early by that delay.
+The model sets no limit on load or slew at its pins. Sign-off checked the
+outputs at 10 fF and the inputs with the slew of ``sg13g2_buf_4``.
 
 The model was compared with flat timing of the final netlist with its SPEF,
 in ``func`` at the slow and the fast corner, with every port delay set to 0
