@@ -17,9 +17,14 @@ VIEWS_SIGNOFF_cursa_evb_narrow ?= signoff/cursa_evb_narrow.toml
 
 views: $(addprefix views-,$(VIEWS_REVISIONS))
 
+# A revision whose stage names its files otherwise sets VIEWS_FINAL_REVISION
+# or VIEWS_SPEF_SLOW_REVISION, _TYP_ and _FAST_ to their paths
+VIEWS_OVERRIDES = VIEWS_FINAL VIEWS_SPEF_SLOW VIEWS_SPEF_TYP VIEWS_SPEF_FAST
+
 views-%:
 	$(MAKE) views-revision VIEWS_REVISION=$* VIEWS_RESULTS=$(VIEWS_RESULTS_$*) \
-	  VIEWS_SIGNOFF_CONFIG=$(VIEWS_SIGNOFF_$*)
+	  VIEWS_SIGNOFF_CONFIG=$(VIEWS_SIGNOFF_$*) \
+	  $(foreach name,$(VIEWS_OVERRIDES),$(if $($(name)_$*),$(name)=$($(name)_$*)))
 
 ifdef VIEWS_REVISION
 
