@@ -15,10 +15,10 @@ WRAPPER_TOP = "views_model_top"
 WRAPPER_INSTANCE = "u_block"
 
 # Port groups of the integration notes, first match wins. A clock port's
-# slack is that of every path its tree clocks, and the resets' only bound in
-# func is a set_max_delay that ignores clock latency, which no Liberty arc
-# holds, so neither group is compared.
-NOT_COMPARED = ("resets", "clocks")
+# slack is that of every path its tree clocks, the resets' only bound in func
+# is a set_max_delay that ignores clock latency, which no Liberty arc holds,
+# and func holds the test control constant, so none of these is compared.
+NOT_COMPARED = ("resets", "clocks", "test control")
 GROUPS = [
     ("channel inputs", r"ch_data\[|ch_valid\["),
     ("channel outputs", r"ch_ready\["),
