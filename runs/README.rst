@@ -495,7 +495,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - full7.rst
    * - views1
-     - c39d795 on full7's finished database
+     - 56b2a89 on full7's finished database
      - make views for the base revision: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC, read back and compared with flat timing
      - +0.0060 (flat, flow's extraction)
      - 

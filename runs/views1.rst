@@ -6,30 +6,28 @@
 Run views1
 ========================================
 
-Run views1 is ``make -j3 views VIEWS_REVISIONS=cursa_evb`` at commit c39d795, with
-``VIEWS_RESULTS_cursa_evb`` pointed at run full7's ECO stage results, read
-only. From an empty ``build/views`` it took 317 s of wall time at one thread
-a session, with the machine's load at 14 to 18 threads on 15 cores, and
-needed 3.2 GB at most. It ended with exit status 0 and these lines::
+Run views1 is ``make -j3 views VIEWS_REVISIONS=cursa_evb`` at commit 56b2a89,
+with ``VIEWS_RESULTS_cursa_evb`` pointed at run full7's ECO stage results,
+read only. From an empty ``build/views`` it took 298 s of wall time at one
+thread a session, with the machine's load at 11 to 15 threads on 15 cores,
+and needed 3.2 GB at most. The same target had taken 317 s at commit
+c39d795, before the read-back of the Liberty models beside the LEF was
+added. It ended with exit status 0 and these lines::
 
    netlist, SPEF and SDC func_slow_1p08V_125C: 1021 ports, worst setup +0.0060 ns, hold +0.0485 ns
    netlist, SPEF and SDC capture_fast_1p32V_m40C: 1021 ports, worst setup +2.9531 ns, hold +0.0148 ns
-   LEF: 1023 pins, supplies ['VDD', 'VSS'], obstructions on ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'OVERLAP']
+   LEF: 1023 pins, supplies ['VDD', 'VSS'], obstructions on ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5', 'OVERLAP'], read in OpenROAD beside ['cursa_evb_fast_1p32V_m40C', 'cursa_evb_slow_1p08V_125C', 'cursa_evb_typ_1p20V_25C']
    Liberty cursa_evb_slow_1p08V_125C: 1021 pins, 1870 arcs, clocks ['axi_clk', 'clk'], 32 constant, unread or static pins without arcs
    supply netlist: 116711 instances, each on ['VDD', 'VSS']
    views_readback: pass
    views_compare: pass
 
-The read of the three Liberty models beside the LEF in OpenROAD was added
-to the read-back after the run, and passed on its views::
-
-   LEF: 1023 pins, supplies ['VDD', 'VSS'], obstructions on [...], read in OpenROAD beside ['cursa_evb_fast_1p32V_m40C', 'cursa_evb_slow_1p08V_125C', 'cursa_evb_typ_1p20V_25C']
-
 The same run cut ``ro_valid`` out of the slow model
 (``tests/cases/views/drop_port.sed``), and both the read-back and the
 comparison failed on it as they must (``FAIL Liberty cursa_evb_slow_1p08V_125C:
-no pin ro_valid``, ``FAIL slow_1p08V_125C setup: ro_valid has no timing
-through the model``).
+no pin ro_valid``, ``FAIL LEF and Liberty in OpenROAD: ro_valid in only one
+of the LEF and cursa_evb_slow_1p08V_125C``, ``FAIL slow_1p08V_125C setup:
+ro_valid has no timing through the model``).
 
 1 Views
 =======
