@@ -90,8 +90,7 @@ $(VIEW_BASE).lef: $(VIEWS_ODB) flow/views_abstract.tcl
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@ \
 	  $(call session,$(VIEW_WORK)/abstract.log,$(OPENROAD) flow/views_abstract.tcl)
 
-$(VIEW_BASE)_pg.v: $(VIEW_BASE).v
-$(VIEW_BASE).v: $(VIEWS_ODB) flow/views_netlist.tcl
+$(VIEW_BASE).v $(VIEW_BASE)_pg.v &: $(VIEWS_ODB) flow/views_netlist.tcl
 	@mkdir -p $(VIEW_WORK)
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_OUT=$@ VIEWS_OUT_SUPPLY=$(VIEW_BASE)_pg.v \
 	  $(call session,$(VIEW_WORK)/netlist.log,$(OPENROAD) flow/views_netlist.tcl)
