@@ -504,3 +504,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 206 candidates found, 28 of them only through the timer; worst of the 28 at 73.6%
      - 
      - full7.rst
+   * - views1
+     - 56b2a89 on full7's finished database
+     - make views for the base revision: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC, read back and compared with flat timing
+     - +0.0060 (flat, flow's extraction)
+     - 
+     - +0.0148 (flat, capture, fast)
+     - 
+     - 
+     - 
+     - views1.rst
