@@ -636,8 +636,9 @@ In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
 (``u_window_valid``) are ``cursa_tmr_reg``, because a lost or added header or
 window, or a header that takes or skips the root's end marker wrongly,
-shifts the packer against the groups. The other fields of the register are
-single flip-flops.
+shifts the packer against the groups. The header's unaligned flag is the
+voted ``no_window`` bit, and the other fields of the register are single
+flip-flops.
 
 5.9 Status counters and slow control
 ------------------------------------
