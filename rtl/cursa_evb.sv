@@ -264,7 +264,7 @@ module cursa_evb #(
           group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
-  // it is voted in every bus stage
+  // it is voted here and in each group's stage
   cursa_tmr_reg #(
     .WIDTH (1)
   ) u_window_bus_valid (
