@@ -242,9 +242,8 @@ covers it.
        counted (the specification, section 2.5). The group's output
        register (valid and end bit), the window valid in the trigger unit's
        dispatch register and in both window bus stages, and the header
-       request with its ``no_window`` bit are now voted in the same way.
-       The matcher's input register of the window valid is still a single
-       flip-flop in each group.
+       request with its ``no_window`` bit, and the matcher's input register
+       of the window valid are now voted in the same way.
      - ``make check-merge-upset`` (``tb/cursa_merge_upset_tb.sv``): the root
        with input 2's waiting marker upset during a stall, and a control run.
        The upset run also injects each of the three: one copy of a group's

@@ -183,9 +183,8 @@ reloads its copies from the vote in every cycle, so a single upset is
 repaired however long the readout stalls. Every one of these voters reports
 its disagreements to the upset counter.
 
-The matcher's own input register of the window valid is still a single
-flip-flop in each group, and an upset in it shifts that group by one event.
-The other fields of merge words and headers are not protected, and an upset
+The matcher's own input register of the window valid is voted in the same
+way. The other fields of merge words and headers are not protected, and an upset
 in one of them corrupts that word alone.
 
 3 Clocks, resets and modes

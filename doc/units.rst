@@ -241,7 +241,8 @@ event, so ``win_valid`` does not travel in ``u_window_bus`` and
 ``u_window_stage``. Beside them it is held in ``u_window_bus_valid`` and in
 each group's ``u_window_stage_valid``, both ``cursa_tmr_reg``, whose
 disagreements reach the upset counter. The matcher's input register of the
-bus (section 5.4, rule 11) holds it in a single flip-flop.
+bus (section 5.4, rule 11) holds it in ``u_bus_valid``, voted in the same
+way.
 
 5 Units
 =======

@@ -164,22 +164,35 @@ module cursa_matcher_group #(
   // same cycle or after it. The window's end and the floors of the window
   // and of the threshold come reduced from the trigger unit.
   logic                    bus_valid;
+  logic                    bus_valid_upset;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
   logic                    bus_end_wrap;
   logic [11:0]             bus_floor;
   logic [OPEN_WINDOWS-1:0] bus_complete;
 
+  // An upset of the window valid would shift the group by one event, so it
+  // is voted like the bus stages before it
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_bus_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (win_valid),
+    .inject (1'b0),
+    .q      (bus_valid),
+    .upset  (bus_valid_upset)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid          <= 1'b0;
       bus_start          <= 12'd0;
       bus_end            <= 12'd0;
       bus_end_wrap       <= 1'b0;
       bus_floor          <= 12'd0;
       bus_complete       <= '0;
     end else begin
-      bus_valid          <= win_valid;
       bus_start          <= win_start;
       bus_end            <= win_end[11:0];
       bus_end_wrap       <= win_end[12];
@@ -1224,7 +1237,8 @@ module cursa_matcher_group #(
     end else begin
       ecc_single <= push_any && !close && decode_single;
       ecc_double <= push_any && !close && decode_double;
-      upset      <= state_upset || pending_upset || (channel_upset != 4'd0) || (output_upset != 2'd0);
+      upset      <= state_upset || pending_upset || bus_valid_upset || (channel_upset != 4'd0)
+                    || (output_upset != 2'd0);
     end
   end
 

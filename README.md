@@ -83,9 +83,7 @@ defaults; no bench run sees it, and the mutants check's proof gave no verdict on
 it. Control mutant 103 lets a channel take a mark at a stale or empty head;
 such a mark would lie at or before the true one and change only how many
 words are read again after a rewind, which is not proven and which no bench
-run sees. The matcher's input register of the window valid is still a single
-flip-flop in each group, and an upset in it shifts that group by one event
-(DR-20). An upset of one channel's copy of the send and
+run sees. An upset of one channel's copy of the send and
 close can corrupt that channel's part of up to two events. The ECO stage
 used to look up each candidate load's driver by its name in the database,
 which missed the 28 flip-flop outputs whose names hold brackets. It now finds
