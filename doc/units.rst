@@ -271,7 +271,8 @@ event, so ``win_valid`` does not travel in ``u_window_bus`` and
 ``u_window_stage``. Beside them it is held in ``u_window_bus_valid`` and in
 each group's ``u_window_stage_valid``, both ``cursa_tmr_reg``, whose
 disagreements reach the upset counter. The matcher's input register of the
-bus (section 5.4, rule 11) holds it in a single flip-flop.
+bus (section 5.4, rule 11) holds it in ``u_bus_valid``, voted in the same
+way.
 
 5 Units
 =======
@@ -725,8 +726,9 @@ In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
 (``u_window_valid``) are ``cursa_tmr_reg``, because a lost or added header or
 window, or a header that takes or skips the root's end marker wrongly,
-shifts the packer against the groups. The other fields of the register are
-single flip-flops.
+shifts the packer against the groups. The header's unaligned flag is the
+voted ``no_window`` bit, and the other fields of the register are single
+flip-flops.
 
 Beside the dispatch register the trigger unit registers the admission bounds
 of section 4 from the BX count of the cycle (``bx_now``, as for the idle

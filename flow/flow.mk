@@ -14,9 +14,11 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-# ORFS folders flattened, so that results/3_place.odb sits in the work area
+# ORFS folders flattened, so that results/3_place.odb sits in the work area.
+# ORFS runs one job at a time even under make test's -j, because the steps of
+# its floorplan stage depend on each other beyond what its makefile declares.
 FLOW_ROOT = $(abspath $(FLOW_WORK))
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
          WORK_HOME=$(FLOW_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
          RESULTS_DIR=$(FLOW_ROOT)/results LOG_DIR=$(FLOW_ROOT)/logs \
          REPORTS_DIR=$(FLOW_ROOT)/reports OBJECTS_DIR=$(FLOW_ROOT)/objects
@@ -63,7 +65,7 @@ ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global
                    flow/route_detail_finish.tcl flow/eco_repair.tcl flow/layer_rc.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl flow/final_prepare.tcl
-ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl flow/eco_extract.tcl \
+ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl flow/eco_loads.tcl flow/eco_extract.tcl \
                    flow/eco_repair.tcl flow/route_report.tcl flow/finish_report.tcl \
                    flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
@@ -116,7 +118,7 @@ finish: route
 # (flow/route_detail_finish.tcl).
 ECO_WORK = $(FLOW_WORK)/eco
 ECO_ROOT = $(abspath $(ECO_WORK))
-ORFS_ECO = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_ECO = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              WORK_HOME=$(ECO_ROOT) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
              RESULTS_DIR=$(ECO_ROOT)/results LOG_DIR=$(ECO_ROOT)/logs \
              REPORTS_DIR=$(ECO_ROOT)/reports OBJECTS_DIR=$(ECO_ROOT)/objects
@@ -145,15 +147,25 @@ eco: finish
 # any mode, an illegal macro or cell placement, or an unconnected supply pin.
 FLOW_MODES = flow func shift capture
 
+# The four modes run side by side, two threads each, and every one is waited
+# for before the verdict.
 define flow_checks
-@for mode in $(FLOW_MODES); do \
+@pids=""; \
+for mode in $(FLOW_MODES); do \
   SIGNOFF_MODE=$$mode PLACED_ODB=$(PLACED_ODB) \
   SDC_FILE=constraints/cursa_evb.sdc \
-  openroad -no_init -no_splash -exit -threads $(FLOW_CORES) \
-    -log $(FLOW_WORK)/check_$$mode.log flow/check_placed.tcl >/dev/null \
-  || { grep -h 'FAIL\|Error' $(FLOW_WORK)/check_$$mode.log | head -20; exit 1; }; \
+  openroad -no_init -no_splash -exit -threads 2 \
+    -log $(FLOW_WORK)/check_$$mode.log flow/check_placed.tcl >/dev/null & \
+  pids="$$pids $$!"; \
+done; \
+status=0; \
+for pid in $$pids; do wait $$pid || status=1; done; \
+for mode in $(FLOW_MODES); do \
   tail -1 $(FLOW_WORK)/check_$$mode.log; \
-done
+  grep -q "^check_placed $$mode: pass" $(FLOW_WORK)/check_$$mode.log \
+  || { grep -h 'FAIL\|Error' $(FLOW_WORK)/check_$$mode.log | head -20; status=1; }; \
+done; \
+exit $$status
 endef
 
 flow-check:

@@ -494,3 +494,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 markers in every deck, main and extra, 862 rules (243 minutes)
      - 
      - full7.rst
+   * - probe8
+     - full7's ECO source
+     - the ECO stage's candidate loads listed by the new lookup through the timer (flow/eco_loads.tcl) on the stage's own SPEF
+     - 
+     - 
+     - 
+     - 
+     - 206 candidates found, 28 of them only through the timer; worst of the 28 at 73.6%
+     - 
+     - full7.rst
+   * - views1
+     - 56b2a89 on full7's finished database
+     - make views for the base revision: GDS, LEF, Liberty at three corners, netlists, SPEF and SDC, read back and compared with flat timing
+     - +0.0060 (flat, flow's extraction)
+     - 
+     - +0.0148 (flat, capture, fast)
+     - 
+     - 
+     - 
+     - views1.rst
