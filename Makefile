@@ -8,8 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-upset-window-input \
-        miss-hits-out-of-order clean
+        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order clean
 
 all: place
 
@@ -121,7 +120,8 @@ UPSET         = $(BUILD)/upset
 UPSET_TARGETS = tests/cases/upset/voted_copies.svh
 UPSET_RUNS    = group_valid_set group_valid_clear group_end_set group_end_clear \
                 window_source_set window_source_clear window_bus_set window_bus_clear \
-                window_stage_set window_stage_clear header_set header_clear header_no_window_set
+                window_stage_set window_stage_clear window_input_set window_input_clear \
+                header_set header_clear header_no_window_set
 
 check-upset:
 	@mkdir -p $(UPSET)
@@ -153,24 +153,6 @@ miss-hits-out-of-order:
 	  $(ORDER_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(ORDER_DIR)/$$run.log 2>&1; \
 	  echo "$$run:"; grep -h 'BENCH\|HIT_DROP_COUNT\|too new:\|late:' $(ORDER_DIR)/$$run.log; \
 	  grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log || failed=1; \
-	done; \
-	exit $$failed
-
-# Upsets of the window valid in a group's matcher input register, which is
-# still a single flip-flop (design review DR-20). They fail on the design as
-# it stands, so they are not part of make test.
-UPSET_MISS   = $(BUILD)/upset_miss
-UPSET_MISSES = window_input_set window_input_clear
-
-miss-upset-window-input:
-	@mkdir -p $(UPSET_MISS)
-	$(VERILATE_BENCH) --Mdir $(UPSET_MISS)/obj $(BENCH_SOURCES) $(UPSET_TARGETS) tb/cursa_evb_upset.sv \
-	  > $(UPSET_MISS)/build.log 2>&1 || { tail -20 $(UPSET_MISS)/build.log; exit 1; }
-	failed=0; \
-	for run in $(UPSET_MISSES); do \
-	  $(UPSET_MISS)/obj/evb_tb +test=upset +upset=$$run +period_ns=8.3167 > $(UPSET_MISS)/$$run.log 2>&1; \
-	  grep -h '^upset \|BENCH' $(UPSET_MISS)/$$run.log; \
-	  grep -q '^BENCH PASS' $(UPSET_MISS)/$$run.log && ! grep -q 'BENCH FAIL' $(UPSET_MISS)/$$run.log || failed=1; \
 	done; \
 	exit $$failed
 

@@ -249,15 +249,15 @@ covers it.
        with input 2's waiting marker upset during a stall, and a control run.
        ``make check-upset`` (``test=upset``, ``tb/cursa_evb_upset.sv``): in
        the whole block, copy 0 of each bit voted above (group 3's output
-       valid and end bit, the window valid in the dispatch register and in
-       both bus stages, the header request and ``no_window``) inverted once,
-       set and cleared, around a readout stall; all 22 events stay exact
-       against the model and ``UPSET_COUNT`` reads 1, with a control run. On
-       the single flip-flops of commit d8fb929 each of the 13 runs fails on
-       the events (record "Upset runs of the event-alignment bits").
-       ``make miss-upset-window-input``: the matcher's input register, a
-       listed miss. Every bench run checks ``UPSET_COUNT`` against the
-       model, so no added voter reports without an upset.
+       valid and end bit, the window valid in the dispatch register, in both
+       bus stages and in the matcher's input register, the header request
+       and ``no_window``) inverted once, set and cleared, around a readout
+       stall; all 22 events stay exact against the model and
+       ``UPSET_COUNT`` reads 1, with a control run. On the single flip-flops
+       of commit d8fb929 each of the 15 runs fails on the events (record
+       "Upset runs of the event-alignment bits"). Every bench run checks
+       ``UPSET_COUNT`` against the model, so no added voter reports without
+       an upset.
    * - DR-21
      - A readout backlog holds a window for longer than half an orbit while
        later hits arrive. Sixteen triggers in consecutive crossings share 128

@@ -44,6 +44,9 @@ group's bits).
    * - ``window_stage_set``, ``window_stage_clear``
      - Window valid in the group's ``u_window_stage``
      - 0 when idle, 1 with a window
+   * - ``window_input_set``, ``window_input_clear``
+     - Window valid in the matcher's input register
+     - 0 when idle, 1 with a window
    * - ``header_set``, ``header_clear``
      - Header request
      - 0 in the stall, 1 with a header
@@ -54,9 +57,10 @@ group's bits).
 2 Single flip-flops
 ===================
 
-The runs were made on the RTL of commit d8fb929, where each bit is one
-flip-flop (``UPSET_TARGETS=tests/cases/upset/single_flops.svh``, commit
-0399b3d). The control run passes and every upset run fails on the events:
+The runs were made with the testbench of this record on the RTL of commit
+d8fb929, where each bit is one flip-flop (target file
+``tests/cases/upset/single_flops.svh``). The control run passes and every
+upset run fails on the events:
 
 ::
 
@@ -81,6 +85,10 @@ flip-flop (``UPSET_TARGETS=tests/cases/upset/single_flops.svh``, commit
    BENCH FAIL word 1969 expected 58e44470 actual 48e44c68 (hit of event 16)
    upset window_stage_clear: cursa_evb_tb.dut.u_group_3.u_window_stage.g_stages.stage[0][75] inverted from 1 at edge 1617
    BENCH FAIL word 733 expected 40026001 actual 58026c0d (hit of event 6)
+   upset window_input_set: cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid inverted from 0 at edge 5531
+   BENCH FAIL word 1969 expected 58e44470 actual 48e44c68 (hit of event 16)
+   upset window_input_clear: cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid inverted from 1 at edge 1618
+   BENCH FAIL word 733 expected 40026001 actual 58026c0d (hit of event 6)
    upset header_set: cursa_evb_tb.dut.u_trigger.header_valid inverted from 0 at edge 1155
    BENCH FAIL word 610 expected 80140c40 actual 80180c80 (header)
    upset header_clear: cursa_evb_tb.dut.u_trigger.header_valid inverted from 1 at edge 1615
@@ -98,9 +106,10 @@ therefore armed once every event has been written out.
 3 Voted bits
 ============
 
-On the merge of the voted RTL (commit b02427b) into the testbench's branch,
-``make check-upset`` passes every run. Each upset leaves all 22 events
-exact and is counted once:
+On the testbench's branch, whose RTL holds every bit above in three voted
+copies (commits b02427b and badf3ba, merge 3e75e5c), ``make check-upset``
+passes every run in 91 s. Each upset leaves all 22 events exact and is
+counted once:
 
 ::
 
@@ -109,30 +118,22 @@ exact and is counted once:
    ...
    upset header_no_window_set: pass
    events 22, lost triggers 0, words 2316, hits 312, late hits 0, overflow 0, ecc 0, lost 0, unaligned 0, incomplete 0
-   UPSET_COUNT reads 1, expected 1          (13 runs; 0 in the control run)
+   UPSET_COUNT reads 1, expected 1          (15 runs; 0 in the control run)
 
 The stimulus and the moments are those of section 2, since each upset lands
 at the same edge on both RTLs. Only the target file differs
 (``tests/cases/upset/voted_copies.svh``: copy 0 of ``u_out_valid``,
 ``u_out_end``, ``u_window_valid``, ``u_window_bus_valid``,
-``u_window_stage_valid``, ``u_header_valid`` and ``u_header_no_window``).
+``u_window_stage_valid``, ``u_bus_valid``, ``u_header_valid`` and
+``u_header_no_window``). Before commit badf3ba the matcher's input register
+was still a single flip-flop, and its two runs failed on the voted RTL of
+b02427b with the same lines as in section 2.
 
-4 Open
-======
+4 Not checked
+=============
 
-The window valid in each group's matcher input register is still a single
-flip-flop. ``make miss-upset-window-input`` inverts it in group 3 and fails
-on the voted RTL, as listed:
-
-::
-
-   upset window_input_set: cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid inverted from 0 at edge 5531
-   BENCH FAIL word 1969 expected 58e44470 actual 48e44c68 (hit of event 16)
-   upset window_input_clear: cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid inverted from 1 at edge 1618
-   BENCH FAIL word 733 expected 40026001 actual 58026c0d (hit of event 6)
-
-Not checked: upsets of the fields that are not voted (the header fields,
-``out_blank`` and the payload of merge words), which by the specification,
-section 2.5, corrupt one word and leave the events aligned; upsets in groups
-other than group 3; and the netlist, since the runs reach into the RTL's
+Upsets of the fields that are not voted (the header fields, ``out_blank``
+and the payload of merge words) were not run; by the specification, section
+2.5, each corrupts one word and leaves the events aligned. Upsets were
+injected in group 3 only, and in the RTL only, since the runs reach into its
 hierarchy.

@@ -12,4 +12,4 @@
 `define UPSET_WINDOW_STAGE  cursa_evb_tb.dut.u_group_3.u_window_stage_valid.copy_0[0]
 `define UPSET_HEADER        cursa_evb_tb.dut.u_trigger.u_header_valid.copy_0[0]
 `define UPSET_NO_WINDOW     cursa_evb_tb.dut.u_trigger.u_header_no_window.copy_0[0]
-`define UPSET_WINDOW_INPUT  cursa_evb_tb.dut.u_group_3.u_matcher.bus_valid
+`define UPSET_WINDOW_INPUT  cursa_evb_tb.dut.u_group_3.u_matcher.u_bus_valid.copy_0[0]

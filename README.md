@@ -86,17 +86,14 @@ that still hold their defaults; no bench run sees it, and the mutants check's
 proof gave no verdict on it. Control mutant 103 lets a channel take a mark at
 a stale or empty head; such a mark would lie at or before the true one and
 change only how many words are read again after a rewind, which is not proven
-and which no bench run sees. The matcher's input register of the window valid
-is still a single flip-flop in each group, and an upset in it shifts that
-group by one event (DR-20, `make miss-upset-window-input`). An upset of one
-channel's copy of the send and close can corrupt that channel's part of up to
-two events. The ECO stage used to look up each candidate load's driver by its
-name in the database, which missed the 28 flip-flop outputs whose names hold
-brackets. It now finds each driver through the timer's pin
-(`flow/eco_loads.tcl`), and stops with an error on a name that neither holds;
-on full7's ECO source all 206 candidates are found, the 28 among them (probe8,
-`runs/full7.rst`, section 6). That lookup has not yet run inside a whole ECO
-stage.
+and which no bench run sees. An upset of one channel's copy of the send and
+close can corrupt that channel's part of up to two events. The ECO stage used
+to look up each candidate load's driver by its name in the database, which
+missed the 28 flip-flop outputs whose names hold brackets. It now finds each
+driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an error
+on a name that neither holds; on full7's ECO source all 206 candidates are
+found, the 28 among them (probe8, `runs/full7.rst`, section 6). That lookup
+has not yet run inside a whole ECO stage.
 
 ## RTL freeze and the changes after it
 
@@ -149,7 +146,6 @@ alone (its build and 14 runs).
 | `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
 | `make test` | The CI checks above |
 | `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
-| `make miss-upset-window-input` | The listed miss of the window valid in the matcher's input register, still a single flip-flop (DR-20); fails on the design as it stands, so it is outside CI |
 | `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
