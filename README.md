@@ -63,9 +63,13 @@ Open:
   in-window hits behind an expired head on every channel of a group, and 14
   in random seed 3 (`make miss-first-hit-refill`; `first-hit-refill` in
   `signoff/pending`).
-- Review cases DR-20 and DR-21 as listed under "Known weaknesses".
-- The narrow revision, the hand-off views (`make views`) and the pin
-  comparison of the two revisions.
+- Review case DR-21: the RTL does not yet drop and count hits out of time
+  order (`make miss-hits-out-of-order`, outside CI).
+- The narrow revision and the pin comparison of the two revisions. The
+  hand-off views of the base are built by `make views` (run views1,
+  `runs/views1.rst`).
+- A whole `make signoff` at the RTL of commit badf3ba, which adds the voted
+  bits of DR-20 to the RTL of run full7.
 
 ## Known weaknesses
 
@@ -129,10 +133,9 @@ views and on a bad input that must fail, the merge tree's upset test
 (`make check-merge-upset`) and the upsets of the event-alignment bits in the
 whole block (`make check-upset`). The checks run side by side (`make -j 6`):
 the function checks beside synthesis and placement, and the checks of the
-placed database beside each other. On a clean clone of commit ea3d3a6 with an
-empty HOME, `.ci/run` passed in 1169 s (19.5 minutes) with other runs busy on
-the machine; that run did not yet hold `make check-upset`, which took 82 s
-alone (its build and 14 runs).
+placed database beside each other. On a clean clone of commit 52f662d with an
+empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
+15 upset runs among its checks, with other runs busy on the machine.
 
 | Target | What it does |
 |---|---|
