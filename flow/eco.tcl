@@ -19,6 +19,7 @@ source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] route_global.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 source [file join [file dirname [info script]] eco_loads.tcl]
+source [file join [file dirname [info script]] eco_drivers.tcl]
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -54,6 +55,8 @@ proc eco_round {} {
   if {[worst_slack_all max] < 0} {
     repair_pass repair_timing -setup -setup_margin 0 \
       -max_iterations $::env(ECO_SETUP_ITERATIONS) {*}$timing_args
+    # Last, since the nets it splits keep the extraction of the whole net
+    repair_pass repair_slow_drivers
   }
   if {[worst_slack_all min] < 0} {
     repair_pass repair_timing -hold -hold_margin 0 {*}$timing_args

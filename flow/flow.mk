@@ -65,7 +65,7 @@ ROUTE_INPUTS     = $(FLOW_WORK)/stamps/cts.sha $(CONFIG_ROUTE) flow/route_global
                    flow/route_detail_finish.tcl flow/eco_repair.tcl flow/layer_rc.tcl
 FINISH_INPUTS    = $(FLOW_WORK)/stamps/route.sha $(CONFIG_FINISH) flow/finish_report.tcl \
                    flow/route_report.tcl flow/final_prepare.tcl
-ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl flow/eco_loads.tcl flow/eco_extract.tcl \
+ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl flow/eco_loads.tcl flow/eco_drivers.tcl flow/eco_extract.tcl \
                    flow/eco_repair.tcl flow/route_report.tcl flow/finish_report.tcl \
                    flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
