@@ -3036,6 +3036,135 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Cases aimed at surviving mutants
+  // ==========================================================================
+
+  // Channel 14 of group 3 holds heads a crossing before the first of two
+  // windows and three double-error words behind them, all read while the
+  // group is idle, then three hits at the second window's start. The trigger
+  // of the first window comes in each phase of its crossing. With one head,
+  // the arrival of the first window discards it, and each bad word reaches
+  // the head while it still waits for repair. A word that waits for repair
+  // is not used, so none of them may take the second window's mark, which
+  // falls on the hits behind them. Each bad word is then read exactly once,
+  // and only the first event carries the ECC flag. With two heads the repair
+  // reaches the bad words before they become the head, a bad head may take
+  // the mark, and the second event is flagged, which the reference model
+  // does not yet allow (+test=mutant_mark_stale_two_heads).
+  task automatic test_mutant_mark_stale(int heads);
+    longint      first;
+    longint      t;
+    int          index;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    cycle_limit = cycle + 40000;
+    fresh_start(60, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      trigger_t a;
+      trigger_t b;
+      longint   gap;
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_DOUBLE, count_before);
+      t = now_crossing() + 2;
+      for (int k = 0; k < heads; k++)
+        add_hit(14, t, k, 40 + k);
+
+      // One corrupted word per injection
+      for (int k = 1; k <= 3; k++) begin
+        wait_cycles(12);
+        write_register(ADDR_ECC_INJECT, 32'h33);
+        wait_cycles(8);
+        model.expect_ecc_double(14);
+        add_hit(14, t, 8 * k, 50 + k);
+      end
+      model.ecc_double_min += 3;
+      model.ecc_double_max += 3;
+      wait_cycles(12);
+      for (int k = 0; k < 3; k++)
+        add_hit(14, t + 2, 4 + k, 60 + k);
+
+      add_trigger(t + 1 + model.regs.offset, phase);
+      add_trigger(t + 2 + model.regs.offset, 0);
+      wait_crossing(t + 4 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      a = model.triggers[index - 1];
+      b = model.triggers[index];
+      wait_cycles(20);
+      read_register(ADDR_ECC_DOUBLE, count_after);
+      gap = b.first_hit_edge - a.last_hit_edge;
+      $display("double errors behind %0d heads, first trigger in phase %0d: %0d read, flags %06b and %06b, %0d cycles between the events",
+               heads, phase, count_after - count_before, a.flags, b.flags, gap);
+      if (count_after != count_before + 3)
+        fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over three double errors, each read once",
+                       count_before, count_after));
+      if (a.hits != 3 || b.hits != 3 || !a.flags[1] || b.flags[1])
+        fail($sformatf("events %0d and %0d have %0d and %0d hits and flags %06b and %06b, expected 3 hits each and the ECC flag on the first alone",
+                       a.number, b.number, a.hits, b.hits, a.flags, b.flags));
+      if (gap > 19)
+        fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
+                       gap, a.number));
+    end
+    wait_idle();
+  endtask
+
+  // An AXI reset in test mode, a raised offset written in the first cycle
+  // after it ends, and a core reset pulse shorter than a cycle after each
+  // edge from r + 3 to r + 7. The write lands at edge r + 6, the edge at
+  // which the trigger unit's copy of the AXI reset clears, so the pulse
+  // after r + 5 is the last one that finds that copy set.
+  task automatic test_mutant_axi_sync();
+    longint      first;
+    longint      second;
+    longint      r;
+    longint      x;
+    int          index;
+    int          offset;
+    logic [31:0] status;
+    cycle_limit = cycle + 40000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+
+    for (int delay = 3; delay <= 7; delay++) begin
+      wait_idle();
+      offset = 50 + delay;
+      @(negedge clk);
+      test_mode = 1;
+      axi_reset(2, r, 1);
+      fork
+        write_register(ADDR_OFFSET, offset);
+        begin
+          wait_until(r + delay);
+          core_reset_pulse();
+        end
+      join
+      wait_cycles(3);
+      @(negedge clk);
+      test_mode = 0;
+      read_status(status);
+      if (!status[1])
+        fail($sformatf("STATUS reads %08h after a core reset pulse after edge r + %0d", status, delay));
+      wait_cycles(20);
+      align(second);
+      x = second + 90;
+      add_hit(5, x - offset + 1, 3, 90 + delay);
+      add_hit(6, x - OFFSET_RESET + 1, 3, 100 + delay);
+      add_trigger(x, delay % 3);
+      wait_crossing(x + 4);
+      index = last_trigger();
+      wait_event(index);
+      $display("core reset pulse after edge r + %0d of an AXI reset: event %0d with %0d hits, flags %06b", delay,
+               model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags);
+      if (model.triggers[index].hits != 1 || model.triggers[index].flags != 0)
+        fail($sformatf("event %0d has %0d hits and flags %06b, expected the hit at offset %0d and no flag",
+                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags, offset));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3123,6 +3252,9 @@ module cursa_evb_tb;
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
       "hit_late":          test_hit_late();
+      "mutant_mark_stale": test_mutant_mark_stale(1);
+      "mutant_mark_stale_two_heads": test_mutant_mark_stale(2);
+      "mutant_axi_sync":   test_mutant_axi_sync();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
