@@ -68,11 +68,11 @@
       "+test=orbit,orbit_backlog",
       "+test=idle_edge",
       "+test=config",
-      "+test=reset_axi",
+      "+test=reset_axi,mutant_axi_sync",
       "+test=reset_core",
       "+test=overflow",
       "+test=overlap,rewind_refill,refill_order",
-      "+test=errors,ecc_double_head,ecc_single_group",
+      "+test=errors,ecc_double_head,ecc_single_group,mutant_mark_stale",
       "+test=backpressure",
       "+test=random +seed=1"
     ]
