@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order clean
+        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order miss-ecc-reread clean
 
 all: place
 
@@ -155,6 +155,21 @@ miss-hits-out-of-order:
 	  grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log || failed=1; \
 	done; \
 	exit $$failed
+
+
+# Listed miss of the reference model: a double-error word that a bad head's
+# mark catches is read again after the rewind and flags the next event. The
+# interface description allows every such read to flag, the model's ECC rule
+# does not yet, so the case fails on the design and is not part of make test.
+ECC_DIR = $(BUILD)/ecc-reread
+
+miss-ecc-reread:
+	@mkdir -p $(ECC_DIR)
+	$(VERILATE_BENCH) --Mdir $(ECC_DIR)/obj $(BENCH_SOURCES) > $(ECC_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ECC_DIR)/build.log; exit 1; }
+	$(ECC_DIR)/obj/evb_tb +test=mutant_mark_stale_two_heads +period_ns=8.3167 > $(ECC_DIR)/two_heads.log 2>&1 || true
+	grep -h 'double errors\|BENCH' $(ECC_DIR)/two_heads.log
+	grep -q '^BENCH PASS' $(ECC_DIR)/two_heads.log && ! grep -q 'BENCH FAIL' $(ECC_DIR)/two_heads.log
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

@@ -44,7 +44,7 @@ sign-off figures use its own extraction. The narrow revision,
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 19 of 20 (95.0%) in control; case `mutant_mark_stale` catches control mutant 103, which survived with the testbench of a1acbdf (28 of 30, 18 of 20 in control, run so-mut0) | so-mut, 20f8b6b (`runs/mutants_survivors.rst`) | met; survivor 23 (the AXI synchronizer's output never reset) can change no output by the argument in the record, which is not a proof; survivors 27 and control 104, in the compare of the too-new drop range with the floor, have no case yet |
 | Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
 
 ## Closed and open
@@ -83,15 +83,21 @@ model holds the rule and `test=hit_too_new` and `test=hit_late` test it (`make
 miss-hits-out-of-order`), but the RTL does not implement it yet, so such hits
 are still stored, can be misordered or fall below the floor, and go without a
 flag. Mutant 23 leaves the output of the trigger unit's AXI-active
-synchronizer without a reset. Its first stage still resets, so the output
-clears at the first clock edge of any reset that spans an edge, and a reset
-shorter than a cycle in test mode only delays by one edge a copy of registers
-that still hold their defaults; no bench run sees it, and the mutants check's
-proof gave no verdict on it. Control mutant 103 lets a channel take a mark at
-a stale or empty head; such a mark would lie at or before the true one and
-change only how many words are read again after a rewind, which is not proven
-and which no bench run sees. An upset of one channel's copy of the send and
-close can corrupt that channel's part of up to two events. The ECO stage used
+synchronizer without a reset. The output then differs only up to the first
+clock edge after a core reset pulse in test mode, and the configuration
+registers still hold their reset values at that edge, so no output can
+change (`runs/mutants_survivors.rst`). That is a manual argument, and the
+mutants check's proof ran out of time. `test=mutant_axi_sync` places the
+pulse around that edge and passes with and without the mutant. Control
+mutant 103, a mark taken at a stale or empty head, is caught by
+`test=mutant_mark_stale`. The reference model allows the ECC flag of a
+double-error word only on the group's next window or on the event after one
+whose window holds the word's time, while the interface description lets every
+read after a rewind flag. The case with two heads in front of the bad words
+therefore fails on the design (`make miss-ecc-reread`, outside CI). Survivors
+27 and control 104 lie in the compare of the too-new drop range with the
+group's floor and have no case yet. An upset of one channel's copy of the send
+and close can corrupt that channel's part of up to two events. The ECO stage used
 to look up each candidate load's driver by its name in the database, which
 missed the 28 flip-flop outputs whose names hold brackets. It now finds each
 driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an error
@@ -150,6 +156,7 @@ empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
 | `make test` | The CI checks above |
 | `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
 | `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
+| `make miss-ecc-reread` | The case of a double-error word read again after a rewind, `test=mutant_mark_stale_two_heads`; it fails on the reference model's ECC rule, so it is outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
