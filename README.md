@@ -65,6 +65,9 @@ Open:
   `signoff/pending`).
 - Review case DR-21: the RTL does not yet drop and count hits out of time
   order (`make miss-hits-out-of-order`, outside CI).
+- The reference model allows the ECC flag of a double-error word on fewer
+  events than the interface description, so a word read again after a rewind
+  fails the bench (`make miss-ecc-reread`; `ecc-reread` in `signoff/pending`).
 - The narrow revision and the pin comparison of the two revisions. The
   hand-off views of the base are built by `make views` (run views1,
   `runs/views1.rst`).
