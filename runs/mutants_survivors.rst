@@ -165,5 +165,6 @@ case keeps its own exact checks for that reason.
 
 Survivors 27 and 104 lie in the compare of the too-new drop range with the
 group's floor (``range_low_below_floor``, ``cursa_matcher_group.sv``, lines
-72 and 73). No case aims at them yet. The cases were run only on RTL, not on
-the netlists (gatesim), and coverage was not run again.
+72 and 73). No case aims at them yet. With the cases in, coverage still reaches
+100% of lines and branches (run so-cov, ``--only lock,coverage``). The cases
+were run only on RTL, not on the netlists (gatesim).
