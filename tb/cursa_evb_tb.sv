@@ -3047,10 +3047,11 @@ module cursa_evb_tb;
   // the head while it still waits for repair. A word that waits for repair
   // is not used, so none of them may take the second window's mark, which
   // falls on the hits behind them. Each bad word is then read exactly once,
-  // and only the first event carries the ECC flag. With two heads the repair
-  // reaches the bad words before they become the head, a bad head may take
-  // the mark, and the second event is flagged, which the reference model
-  // does not yet allow (+test=mutant_mark_stale_two_heads).
+  // and only the first event carries the ECC flag. With two heads a bad word
+  // is read again after the rewind and flags the second event, probably
+  // because it is repaired before it becomes the head and a bad head may
+  // take a mark. The reference model does not yet allow that flag
+  // (+test=mutant_mark_stale_two_heads).
   task automatic test_mutant_mark_stale(int heads);
     longint      first;
     longint      t;
