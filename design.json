@@ -11,6 +11,7 @@
     "rtl/cursa_secded_decode.sv",
     "rtl/cursa_channel_input.sv",
     "rtl/cursa_write_arbiter.sv",
+    "rtl/cursa_admission.sv",
     "rtl/cursa_matcher_group.sv",
     "rtl/cursa_group.sv",
     "rtl/cursa_merge_node.sv",

@@ -21,6 +21,10 @@ module cursa_group #(
   input  logic [11:0]             idle_threshold,
   input  logic [11:0]             idle_floor,
   input  logic [11:0]             orbit,
+  input  logic [11:0]             admit_low,
+  input  logic [11:0]             admit_top,
+  input  logic [10:0]             admit_span,
+  input  logic                    floor_hold,
   input  logic                    aligned,
   input  logic                    inject_arm,
   input  logic                    inject_double,
@@ -77,6 +81,25 @@ module cursa_group #(
     .inject (1'b0),
     .q      (bus_win_valid),
     .upset  (window_upset)
+  );
+
+  // ==========================================================================
+  // Admission stage
+  // ==========================================================================
+
+  logic [11:0] stage_admit_low;
+  logic [11:0] stage_admit_top;
+  logic [10:0] stage_admit_span;
+  logic        stage_floor_hold;
+
+  cursa_pipe #(
+    .WIDTH  (36),
+    .STAGES (1)
+  ) u_admission_stage (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({admit_low, admit_top, admit_span, floor_hold}),
+    .q     ({stage_admit_low, stage_admit_top, stage_admit_span, stage_floor_hold})
   );
 
   // ==========================================================================
@@ -142,8 +165,15 @@ module cursa_group #(
   logic [3:0][6:0] oldest;
   logic [3:0][6:0] oldest_lagged;
   logic            drop_valid;
+  logic [1:0]      drop_kind;
   logic [11:0]     drop_time;
   logic            write_upset;
+  logic            admit_aligned;
+  logic [11:0]     admit_group_low;
+  logic [11:0]     admit_group_top;
+  logic            admit_wrap;
+  logic            admit_aged;
+  logic            admit_expired;
 
   cursa_write_arbiter #(
     .WRITE_STAGES (WRITE_STAGES)
@@ -157,11 +187,18 @@ module cursa_group #(
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
+    .admit_aligned (admit_aligned),
+    .admit_low     (admit_group_low),
+    .admit_top     (admit_group_top),
+    .admit_wrap    (admit_wrap),
+    .aged          (admit_aged),
+    .expired       (admit_expired),
     .write_en      (write_en),
     .write_addr    (write_addr),
     .write_data    (write_data),
     .write_pointer (write_pointer),
     .drop_valid    (drop_valid),
+    .drop_kind     (drop_kind),
     .drop_time     (drop_time),
     .inject_done   (inject_done),
     .upset         (write_upset)
@@ -194,6 +231,7 @@ module cursa_group #(
   // back, each through as many stages as the write stream. A stale oldest only
   // makes a channel full earlier.
   logic            drop_valid_lagged;
+  logic [1:0]      drop_kind_lagged;
   logic [11:0]     drop_time_lagged;
 
   cursa_pipe #(
@@ -207,13 +245,58 @@ module cursa_group #(
   );
 
   cursa_pipe #(
-    .WIDTH  (13),
+    .WIDTH  (15),
     .STAGES (WRITE_STAGES)
   ) u_drop_stages (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({drop_valid, drop_time}),
-    .q     ({drop_valid_lagged, drop_time_lagged})
+    .d     ({drop_valid, drop_kind, drop_time}),
+    .q     ({drop_valid_lagged, drop_kind_lagged, drop_time_lagged})
+  );
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  logic            aligned_bounds;
+  logic [11:0]     group_low;
+  logic [11:0]     group_top;
+  logic            group_wrap;
+  logic            aged;
+  logic            expired;
+  logic            admission_upset;
+  logic [11:0]     group_floor;
+  logic            floor_idle;
+
+  cursa_admission u_admission (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .aligned       (bus_aligned),
+    .orbit         (bus_orbit),
+    .admit_low     (stage_admit_low),
+    .admit_top     (stage_admit_top),
+    .admit_span    (stage_admit_span),
+    .floor         (group_floor),
+    .floor_idle    (floor_idle),
+    .group_aligned (aligned_bounds),
+    .group_low     (group_low),
+    .group_top     (group_top),
+    .group_wrap    (group_wrap),
+    .aged          (aged),
+    .expired       (expired),
+    .upset         (admission_upset)
+  );
+
+  // The bounds cross the rows to the write side like the write stream, so
+  // a hit is tested no later than it would be written
+  cursa_pipe #(
+    .WIDTH  (28),
+    .STAGES (WRITE_STAGES)
+  ) u_admit_stages (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({aligned_bounds, group_low, group_top, group_wrap, aged, expired}),
+    .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
   assign drop_pulse = drop_valid_lagged;
@@ -223,6 +306,7 @@ module cursa_group #(
   // ==========================================================================
 
   logic match_upset;
+  logic range_upset;
 
   cursa_matcher_group #(
     .OPEN_WINDOWS (OPEN_WINDOWS),
@@ -243,7 +327,14 @@ module cursa_group #(
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),
+    .drop_kind      (drop_kind_lagged),
     .drop_time      (drop_time_lagged),
+    .admit_top      (stage_admit_top),
+    .floor_hold     (stage_floor_hold),
+    .aged           (aged),
+    .group_floor    (group_floor),
+    .floor_idle     (floor_idle),
+    .range_upset    (range_upset),
     .read_en        (read_en),
     .read_addr      (read_addr),
     .read_data      (read_data),
@@ -260,7 +351,7 @@ module cursa_group #(
     if (!rst_n) begin
       upset <= 1'b0;
     end else begin
-      upset <= write_upset | match_upset | window_upset;
+      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset;
     end
   end
 

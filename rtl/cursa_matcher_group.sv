@@ -22,7 +22,14 @@ module cursa_matcher_group #(
   input  logic [3:0][6:0]         write_pointer,
   output logic [3:0][6:0]         oldest,
   input  logic                    drop_valid,
+  input  logic [1:0]              drop_kind,
   input  logic [11:0]             drop_time,
+  input  logic [11:0]             admit_top,
+  input  logic                    floor_hold,
+  input  logic                    aged,
+  output logic [11:0]             group_floor,
+  output logic                    floor_idle,
+  output logic                    range_upset,
   output logic                    read_en,
   output logic [8:0]              read_addr,
   input  logic [31:0]             read_data,
@@ -133,24 +140,33 @@ module cursa_matcher_group #(
   // pointer two cycles old, which is as old against the registered window
   // bus as the one-cycle copy was against the bus itself.
   logic            aligned_q;
+  logic            aligned_qq;
   logic [3:0][6:0] write_pointer_q;
   logic [3:0][6:0] write_pointer_qq;
   logic            drop_valid_q;
+  logic [1:0]      drop_kind_q;
   logic [11:0]     drop_time_q;
+  logic            floor_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_q        <= 1'b0;
+      aligned_qq       <= 1'b0;
       write_pointer_q  <= '0;
       write_pointer_qq <= '0;
       drop_valid_q     <= 1'b0;
+      drop_kind_q      <= 2'b00;
       drop_time_q      <= 12'd0;
+      floor_hold_q     <= 1'b0;
     end else begin
       aligned_q        <= aligned;
+      aligned_qq       <= aligned_q;
       write_pointer_q  <= write_pointer;
       write_pointer_qq <= write_pointer_q;
       drop_valid_q     <= drop_valid;
+      drop_kind_q      <= drop_kind;
       drop_time_q      <= drop_time;
+      floor_hold_q     <= floor_hold;
     end
   end
 
@@ -761,6 +777,7 @@ module cursa_matcher_group #(
   // then read as an orbit later. Until then the floor of the window last
   // closed stays in force.
   logic [3:0]  clean;
+  logic        floor_follow;
   logic        floor_load;
   logic [11:0] floor_next;
 
@@ -769,16 +786,27 @@ module cursa_matcher_group #(
                     || ((slots[c] == 3'd0) && !unread[c]);
   end
 
-  assign floor_load = close || (!bus_valid && (clean == 4'hF));
-  assign floor_next = tracking ? window_floor[0] : threshold_floor;
+  // Until the aligned bit has been 1 for two cycles every held word is
+  // unaligned and the BX count has just restarted, so the floor follows the
+  // threshold, hold or not. A hold keeps the floor below hits that were
+  // admitted under a larger sum and are not yet written.
+  assign floor_follow = !(aligned_q && aligned_qq);
+  assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
+  assign floor_next   = tracking ? window_floor[0] : threshold_floor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      floor <= 12'd0;
-    end else if (floor_load) begin
-      floor <= floor_next;
+      floor      <= 12'd0;
+      floor_idle <= 1'b0;
+    end else begin
+      floor_idle <= floor_load && !tracking;
+      if (floor_load) begin
+        floor <= floor_next;
+      end
     end
   end
+
+  assign group_floor = floor;
 
   // Every channel discards its own head. The lowest one takes the refill.
   logic [3:0] discard_first;
@@ -1088,7 +1116,35 @@ module cursa_matcher_group #(
   assign range_low_reached = range_reference_wrap ? (!range_low_before || range_low_below_floor)
                                                   : (!range_low_before && range_low_below_floor);
   assign range_low_next    = range_low_reached ? range_low : range_reference;
-  assign range_fresh       = drop_valid_q && (!range_valid || range_passed);
+
+  // A late drop lies before every window still to close and is ignored. A
+  // too-new drop has no time that the floor can place: while aged is 1 it
+  // sets the record, which flags every end marker, and once aged is 0 the
+  // span from the reference to admit_top stands for its time.
+  logic drop_full;
+  logic drop_new;
+  logic record;
+  logic record_next;
+  logic range_take;
+
+  assign drop_full   = drop_valid_q && (drop_kind_q == 2'b00);
+  assign drop_new    = drop_valid_q && drop_kind_q[1];
+  assign record_next = aged && (record || drop_new);
+  assign range_take  = !aged && (record || drop_new);
+
+  cursa_tmr_reg #(
+    .WIDTH (1)
+  ) u_record (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (record_next),
+    .inject (1'b0),
+    .q      (record),
+    .upset  (range_upset)
+  );
+
+  assign range_fresh       = drop_full && (!range_valid || range_passed);
   assign drop_above        = has_reached(drop_time_q, range_high, floor);
   assign drop_below        = !has_reached(drop_time_q, range_low, floor);
 
@@ -1098,14 +1154,17 @@ module cursa_matcher_group #(
       range_low   <= 12'd0;
       range_high  <= 12'd0;
     end else begin
-      range_valid <= (range_valid && !range_passed) || drop_valid_q;
-      if (range_fresh) begin
+      range_valid <= (range_valid && !range_passed) || drop_full || range_take;
+      if (range_take) begin
+        range_low  <= range_reference;
+        range_high <= admit_top;
+      end else if (range_fresh) begin
         range_low  <= drop_time_q;
         range_high <= drop_time_q;
-      end else if (drop_valid_q && drop_above) begin
+      end else if (drop_full && drop_above) begin
         range_low  <= range_low_next;
         range_high <= drop_time_q;
-      end else if (drop_valid_q && drop_below) begin
+      end else if (drop_full && drop_below) begin
         range_low  <= drop_time_q;
       end else begin
         range_low  <= range_low_next;
@@ -1127,8 +1186,9 @@ module cursa_matcher_group #(
                                             : (!range_low_before && range_low_before_end);
   assign overflow      = window_filled
                        && ((range_valid && !range_passed && (!range_low_reached || low_inside))
-                           || (drop_valid_q && in_span(drop_time_q, window_start[0],
-                                                       window_end[0], window_end_wrap[0])));
+                           || record || drop_new
+                           || (drop_full && in_span(drop_time_q, window_start[0],
+                                                    window_end[0], window_end_wrap[0])));
 
   // ==========================================================================
   // Merge word

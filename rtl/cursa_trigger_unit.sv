@@ -25,6 +25,10 @@ module cursa_trigger_unit #(
   output logic [11:0]             idle_threshold,
   output logic [11:0]             idle_floor,
   output logic [11:0]             orbit,
+  output logic [11:0]             admit_low,
+  output logic [11:0]             admit_top,
+  output logic [10:0]             admit_span,
+  output logic                    floor_hold,
   output logic                    aligned,
   output logic                    header_valid,
   output logic [11:0]             header_event,
@@ -178,7 +182,7 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic [10:0] upsets;
+  logic [11:0] upsets;
 
   // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
   assign bx_now       = bcr_pin ? 12'd0 : bx;
@@ -458,6 +462,74 @@ module cursa_trigger_unit #(
     .q      (slot),
     .upset  (upsets[7])
   );
+
+  // ==========================================================================
+  // Admission bounds and floor hold
+  // ==========================================================================
+
+  // Registered from the BX count of the cycle beside the dispatch register.
+  // The bounds reach the write side through a stage in each group.
+  logic [10:0] order_sum;
+  logic [10:0] order_sum_before;
+  logic [8:0]  floor_span;
+  logic [8:0]  floor_span_before;
+  logic [12:0] low_difference;
+  logic [12:0] top_sum;
+  logic [12:0] top_excess;
+  logic        order_fall;
+  logic [4:0]  hold_count;
+
+  assign order_sum      = {1'b0, offset} + {3'b000, width} + {3'b000, latency};
+  assign floor_span     = {1'b0, width} + {1'b0, latency};
+  assign low_difference = {1'b0, bx_now} - {2'b00, order_sum};
+  assign top_sum        = {1'b0, bx_now} + 13'd3;
+  assign top_excess     = top_sum - {1'b0, orbit};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      admit_low  <= 12'd3500;
+      admit_top  <= 12'd3;
+      admit_span <= 11'd75;
+    end else begin
+      admit_low  <= low_difference[12] ? low_difference[11:0] + orbit : low_difference[11:0];
+      admit_top  <= top_excess[12] ? top_sum[11:0] : top_excess[11:0];
+      admit_span <= order_sum + 11'd11;
+    end
+  end
+
+  // A fall of the sum or of width plus latency can raise a floor while hits
+  // admitted under the old sum are still on their way to the buffers, so no
+  // group takes a floor for the 16 cycles after it. The values of the cycle
+  // before are kept here, so the AXI registers are read by the load alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_sum_before  <= 11'd64;
+      floor_span_before <= 9'd24;
+    end else begin
+      order_sum_before  <= order_sum;
+      floor_span_before <= floor_span;
+    end
+  end
+
+  assign order_fall = (order_sum < order_sum_before) || (floor_span < floor_span_before);
+
+  cursa_tmr_reg #(.WIDTH(5)) u_hold_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (order_fall || (hold_count != 5'd0)),
+    .d      (order_fall ? 5'd16 : hold_count - 5'd1),
+    .inject (1'b0),
+    .q      (hold_count),
+    .upset  (upsets[11])
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_hold <= 1'b0;
+    end else begin
+      floor_hold <= order_fall || (hold_count != 5'd0);
+    end
+  end
 
   // ==========================================================================
   // Window completion per slot

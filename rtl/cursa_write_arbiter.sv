@@ -14,11 +14,18 @@ module cursa_write_arbiter #(
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
+  input  logic            admit_aligned,
+  input  logic [11:0]     admit_low,
+  input  logic [11:0]     admit_top,
+  input  logic            admit_wrap,
+  input  logic            aged,
+  input  logic            expired,
   output logic            write_en,
   output logic [8:0]      write_addr,
   output logic [31:0]     write_data,
   output logic [3:0][6:0] write_pointer,
   output logic            drop_valid,
+  output logic [1:0]      drop_kind,
   output logic [11:0]     drop_time,
   output logic            inject_done,
   output logic            upset
@@ -67,6 +74,30 @@ module cursa_write_arbiter #(
   end
 
   assign pick_data = hit_data[pick];
+
+  // ==========================================================================
+  // Admission test
+  // ==========================================================================
+
+  // Every head is tested in every cycle, so only the picked channel's one
+  // bit waits for the pick. A span with admit_wrap set runs past the end of
+  // the orbit, and admit_top is the first crossing not admitted.
+  logic [3:0] outside;
+  logic       pick_outside;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [11:0] coarse;
+      logic        above_low;
+      logic        below_top;
+      coarse     = hit_data[c][24:13];
+      above_low  = coarse >= admit_low;
+      below_top  = coarse < admit_top;
+      outside[c] = admit_aligned && (expired || !(admit_wrap ? (above_low || below_top) : (above_low && below_top)));
+    end
+  end
+
+  assign pick_outside = outside[pick];
 
   always_comb begin
     hit_pop = 4'b0000;
@@ -131,6 +162,7 @@ module cursa_write_arbiter #(
 
   logic        encode_write;
   logic        encode_drop;
+  logic [1:0]  encode_kind;
   logic [8:0]  encode_addr;
   logic        encode_aligned;
   logic [24:0] encode_hit;
@@ -144,12 +176,14 @@ module cursa_write_arbiter #(
     if (!rst_n) begin
       encode_write   <= 1'b0;
       encode_drop    <= 1'b0;
+      encode_kind    <= 2'b00;
       encode_addr    <= 9'd0;
       encode_aligned <= 1'b0;
       encode_hit     <= 25'd0;
     end else begin
-      encode_write   <= request & ~pick_full;
-      encode_drop    <= request & pick_full;
+      encode_write   <= request & ~pick_outside & ~pick_full;
+      encode_drop    <= request & (pick_outside | pick_full);
+      encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
       encode_aligned <= aligned;
       encode_hit     <= pick_data;
@@ -174,6 +208,7 @@ module cursa_write_arbiter #(
 
   // The dropped hit's coarse time comes from the same register
   assign drop_valid = encode_drop;
+  assign drop_kind  = encode_kind;
   assign drop_time  = encode_hit[24:13];
 
   cursa_secded_encode u_encode (

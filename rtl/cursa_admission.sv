@@ -1,0 +1,165 @@
+// ============================================================================
+// cursa_admission.sv   Admission bounds and floor age of a group
+// ============================================================================
+
+module cursa_admission (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        aligned,
+  input  logic [11:0] orbit,
+  input  logic [11:0] admit_low,
+  input  logic [11:0] admit_top,
+  input  logic [10:0] admit_span,
+  input  logic [11:0] floor,
+  input  logic        floor_idle,
+  output logic        group_aligned,
+  output logic [11:0] group_low,
+  output logic [11:0] group_top,
+  output logic        group_wrap,
+  output logic        aged,
+  output logic        expired,
+  output logic        upset
+);
+
+  localparam logic [1:0] YOUNG   = 2'b00;
+  localparam logic [1:0] AGED    = 2'b01;
+  localparam logic [1:0] WRAPPED = 2'b11;
+  localparam logic [1:0] EXPIRED = 2'b10;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // Every input is registered here, the floor with the bus values, so the
+  // matcher's floor load stays out of the age test. The whole unit then runs
+  // one cycle behind its inputs, and floor and bounds keep their pairing.
+  logic        input_aligned;
+  logic [11:0] input_orbit;
+  logic [11:0] input_low;
+  logic [11:0] input_top;
+  logic [10:0] input_span;
+  logic [11:0] input_floor;
+  logic        input_idle;
+  logic [1:0]  aligned_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_aligned   <= 1'b0;
+      input_orbit     <= 12'd0;
+      input_low       <= 12'd0;
+      input_top       <= 12'd0;
+      input_span      <= 11'd0;
+      input_floor     <= 12'd0;
+      input_idle      <= 1'b0;
+      aligned_history <= 2'b00;
+    end else begin
+      input_aligned   <= aligned;
+      input_orbit     <= orbit;
+      input_low       <= admit_low;
+      input_top       <= admit_top;
+      input_span      <= admit_span;
+      input_floor     <= floor;
+      input_idle      <= floor_idle;
+      aligned_history <= {aligned_history[0], input_aligned};
+    end
+  end
+
+  // The matcher follows the threshold's floor until its own aligned copy
+  // has been 1 for two cycles, so the floor seen here is taken from the new
+  // BX count once the aligned bit has been 1 here for two cycles before
+  logic settled;
+
+  assign settled = &aligned_history;
+
+  // ==========================================================================
+  // Floor age
+  // ==========================================================================
+
+  logic [12:0] difference;
+  logic [11:0] age;
+  logic        age_top;
+  logic        age_low;
+  logic        age_expiry;
+  logic        age_raise;
+
+  assign difference = {1'b0, input_top} - {1'b0, input_floor};
+  assign age        = difference[12] ? difference[11:0] + input_orbit : difference[11:0];
+  assign age_top    = ({1'b0, age} + 13'd3) >= {1'b0, input_orbit};
+  assign age_low    = age < 12'd8;
+  assign age_expiry = ({1'b0, age} + 13'd12) >= {2'b00, input_span};
+  assign age_raise  = age < {1'b0, input_span};
+
+  // ==========================================================================
+  // Floor state
+  // ==========================================================================
+
+  logic [1:0] state;
+  logic [1:0] state_next;
+
+  always_comb begin
+    case (state)
+      YOUNG:   state_next = age_top ? AGED : YOUNG;
+      AGED:    state_next = age_low ? WRAPPED : (age_top ? AGED : YOUNG);
+      WRAPPED: state_next = (!age_low || age_expiry) ? EXPIRED : WRAPPED;
+      default: state_next = EXPIRED;
+    endcase
+    if (input_idle || !settled) begin
+      state_next = YOUNG;
+    end
+  end
+
+  cursa_tmr_reg #(
+    .WIDTH       (2),
+    .RESET_VALUE (YOUNG)
+  ) u_state (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (state_next),
+    .inject (1'b0),
+    .q      (state),
+    .upset  (upset)
+  );
+
+  assign aged    = state != YOUNG;
+  assign expired = state == EXPIRED;
+
+  // ==========================================================================
+  // Bounds
+  // ==========================================================================
+
+  // Both sets of bounds and their wrap tests are formed beside the state,
+  // so the next state only picks one
+  logic [12:0] floor_sum;
+  logic [11:0] floor_eight;
+  logic [11:0] young_low;
+  logic        young_wrap;
+  logic        held_wrap;
+
+  assign floor_sum   = {1'b0, input_floor} + 13'd8;
+  assign floor_eight = (floor_sum >= {1'b0, input_orbit}) ? floor_sum[11:0] - input_orbit : floor_sum[11:0];
+  assign young_low   = age_raise ? floor_eight : input_low;
+  assign young_wrap  = age_raise ? (input_top < floor_eight) : (input_top < input_low);
+  assign held_wrap   = input_floor < input_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_aligned <= 1'b0;
+      group_low     <= 12'd0;
+      group_top     <= 12'd0;
+      group_wrap    <= 1'b0;
+    end else begin
+      group_aligned <= settled;
+      if (state_next == YOUNG) begin
+        group_low  <= young_low;
+        group_top  <= input_top;
+        group_wrap <= young_wrap;
+      end else begin
+        group_low  <= input_low;
+        group_top  <= input_floor;
+        group_wrap <= held_wrap;
+      end
+    end
+  end
+
+endmodule
