@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order clean
+        check-merge-upset check-upset check-order miss-first-hit-refill miss-hit-bound-lowered clean
 
 all: place
 
@@ -30,7 +30,7 @@ include flow/views.mk
 # function checks (8 threads) run beside synthesis and placement (FLOW_CORES),
 # and the checks on the placed database beside each other.
 TEST_CHECKS = check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-              check-merge-upset check-upset
+              check-merge-upset check-upset check-order
 
 test:
 	$(MAKE) -j 6 --output-sync=target $(TEST_CHECKS)
@@ -139,22 +139,34 @@ check-upset:
 	exit $$failed
 
 # Directed cases of the rule for hits out of time order (design review
-# DR-21): a hit too new for its group's floor, and late hits. Their RTL is
-# not in the design yet, so they fail and are not part of make test.
+# DR-21) beyond the two in the sign-off bench, each against the reference
+# model. Case 3 (hit_bound_lowered) is a listed miss, outside make test: its
+# round's trigger carries the incomplete flag of the offset raise that the
+# round makes, which the model does not expect.
 ORDER_DIR   = $(BUILD)/order
-ORDER_RUNS  = hit_too_new hit_late
+ORDER_RUNS  = hit_too_new_moved hit_bound_raised hit_unaligned hit_first_bcr hit_same_sum
 
-miss-hits-out-of-order:
+$(ORDER_DIR)/obj/evb_tb: $(BENCH_SOURCES)
 	@mkdir -p $(ORDER_DIR)
 	$(VERILATE_BENCH) --Mdir $(ORDER_DIR)/obj $(BENCH_SOURCES) > $(ORDER_DIR)/build.log 2>&1 \
 	  || { tail -20 $(ORDER_DIR)/build.log; exit 1; }
+
+check-order: $(ORDER_DIR)/obj/evb_tb
 	failed=0; \
 	for run in $(ORDER_RUNS); do \
 	  $(ORDER_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(ORDER_DIR)/$$run.log 2>&1; \
-	  echo "$$run:"; grep -h 'BENCH\|HIT_DROP_COUNT\|too new:\|late:' $(ORDER_DIR)/$$run.log; \
-	  grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log || failed=1; \
+	  if grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL"; grep -h 'BENCH FAIL' $(ORDER_DIR)/$$run.log; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
+
+miss-hit-bound-lowered: $(ORDER_DIR)/obj/evb_tb
+	$(ORDER_DIR)/obj/evb_tb +test=hit_bound_lowered +period_ns=8.3167 > $(ORDER_DIR)/hit_bound_lowered.log 2>&1 || true
+	grep -h 'round\|BENCH' $(ORDER_DIR)/hit_bound_lowered.log
+	grep -q '^BENCH PASS' $(ORDER_DIR)/hit_bound_lowered.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/hit_bound_lowered.log
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

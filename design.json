@@ -71,7 +71,7 @@
       "+test=config",
       "+test=reset_axi",
       "+test=reset_core",
-      "+test=overflow",
+      "+test=overflow,hit_too_new,hit_late",
       "+test=overlap,rewind_refill,refill_order",
       "+test=errors,ecc_double_head,ecc_single_group",
       "+test=backpressure",

@@ -2808,11 +2808,17 @@ module cursa_evb_tb;
 
   // Common start of the cases for hits out of time order: the given
   // configuration, 40 cycles for the copy, fc_bcr and fc_ecr at one edge so
-  // that the first event is number 0, and the counters cleared
+  // that the first event is number 0, and the counters cleared. After an
+  // earlier test the AXI reset comes first, so that the core reset's copy
+  // equals the registers and its reload raises no offset, which would flag
+  // the first events incomplete.
   task automatic order_start(int offset, int width, int latency, int orbit, output longint first);
     longint at;
+    longint r;
     if (cycle > 100) begin
       wait_idle();
+      axi_reset(3, r);
+      wait_until(r + 4);
       core_reset(6);
       wait_cycles(8);
     end
@@ -2928,6 +2934,275 @@ module cursa_evb_tb;
     expect_event(index - 1, 3, 6'b000000);
     expect_event(index, 1, 6'b000000);
     expect_drop_count(2);
+  endtask
+
+  // Too new after the floor has moved up (DR-21, case 1b). A holds the
+  // floor at S - 84 until the stream drains, so the hits of channels 9 and
+  // 31 from S + 1316 on lie at or after F + L and are dropped. Groups 2 and
+  // 7 reach A's end after those drops while their floors are aged, so A is
+  // flagged as in case 1a, although the directed case lists it clean. The
+  // groups take the span from the idle threshold to the BX count as dropped
+  // times once idle again, so C, the first window that can hold the hits,
+  // is flagged, and E, long after the span, is clean.
+  task automatic test_hit_too_new_moved();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(600, 60, 16, 1400, first);
+    ro_mode = RO_HOLD;
+    s = first + 100;
+    while (model.edge_of(s, 0) < cycle + 20)
+      s += 1400;
+
+    for (longint x = s; x < s + 60; x++)
+      for (int c = 0; c < 32; c += 2)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(s + 600, 0);
+    for (int i = 0; i <= 10; i++) begin
+      add_hit_at(9, model.edge_of(s + 1310 + i, 0), 9, 100 + i);
+      add_hit_at(31, model.edge_of(s + 1310 + i, 0), 31, 200 + i);
+    end
+    add_trigger(s + 1900, 0);
+    add_hit_at(9, model.edge_of(s + 2010, 0), 9, 50);
+    add_trigger(s + 2600, 0);
+
+    wait_until(model.edge_of(s + 1330, 0) - 1);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(s + 2602);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("too new, moved: events of %0d, %0d and %0d hits, flags %06b, %06b and %06b",
+             model.triggers[index - 2].hits, model.triggers[index - 1].hits, model.triggers[index].hits,
+             model.triggers[index - 2].flags, model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index - 2, 960, 6'b000001);
+    expect_event(index - 1, 12, 6'b000001);
+    expect_event(index, 1, 6'b000000);
+    expect_drop_count(10);
+  endtask
+
+  // Write of one register that returns the core edge of its response
+  task automatic write_register_timed(logic [7:0] address, logic [31:0] data, output longint answered);
+    logic [1:0] response;
+    logic [1:0] expected;
+    longint     taken;
+    bit         aborted;
+    axi_write(address, data, 4'hF, 0, 0, response, taken, answered, aborted);
+    if (aborted)
+      fail($sformatf("write to %02h aborted", address));
+    expected = model.reg_write(address, data, 4'hF, taken, answered);
+    if (response !== expected)
+      fail($sformatf("write to %02h answered %02b, expected %02b", address, response, expected));
+  endtask
+
+  // One round of the offset changes of cases 3 and 5: the offset is written
+  // twice, and channel 17 takes a hit 300 crossings
+  // late at edge shift from the second write's response R. The response is
+  // found from the first write, which starts at the same AXI phase.
+  task automatic order_round(int first_offset, int second_offset, int shift, output longint n);
+    longint started;
+    longint answered;
+    longint delay;
+    longint response;
+    wait_idle();
+    @(posedge axi_clk);
+    started = cycle;
+    write_register_timed(ADDR_OFFSET, first_offset, answered);
+    delay = answered - started;
+    wait_cycles(40);
+    @(posedge axi_clk);
+    started = cycle + 20;
+    add_hit_at(17, started + delay + shift, 17, 90, 300);
+    wait_until(started);
+    write_register_timed(ADDR_OFFSET, second_offset, response);
+    if (response != started + delay)
+      $display("order round: response at edge %0d, planned %0d", response, started + delay);
+    n = model.crossing_of(response);
+  endtask
+
+  // Lateness bound lowered while hits admitted under the old one are on
+  // their way (DR-21, case 3). Every round's event must hold both hits of
+  // channel 17; the hit 300 crossings late is dropped or stored above the
+  // held floor and discarded later. A last round samples a trigger 20
+  // cycles after the write that lowers the offset.
+  task automatic test_hit_bound_lowered();
+    longint first;
+    longint n;
+    longint at;
+    int     index;
+    logic [31:0] data;
+    cycle_limit = cycle + 60000;
+    order_start(40, 8, 16, 3564, first);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(first + 400);
+    for (int k = 0; k <= 16; k++) begin
+      order_round(600, 40, k - 8, n);
+      add_hit_at(17, model.edge_of(n + 30, 0), 17, 15);
+      add_hit_at(17, model.edge_of(n + 31, 0), 17, 16);
+      add_trigger(n + 70, 0);
+      wait_crossing(n + 72);
+      index = last_trigger();
+      wait_event(index);
+      $display("lowered round %0d: event of %0d hits, flags %06b", k, model.triggers[index].hits,
+               model.triggers[index].flags);
+      expect_event(index, 2, 6'b000000);
+      wait_crossing(n + 400);
+    end
+    read_register(ADDR_DROPS, data);
+    $display("HIT_DROP_COUNT reads %0d, expected 0 to 17", data);
+    if (data > 17)
+      fail($sformatf("HIT_DROP_COUNT reads %0d, expected 0 to 17", data));
+
+    wait_idle();
+    @(posedge axi_clk);
+    write_register(ADDR_OFFSET, 600);
+    wait_cycles(40);
+    write_register_timed(ADDR_OFFSET, 40, at);
+    n = model.crossing_of(at + 20);
+    add_trigger(n, model.phase_of(at + 20));
+    wait_crossing(n + 40);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("lowered, trigger after the write: offset %0d, flags %06b", model.triggers[index].cfg.offset,
+             model.triggers[index].flags);
+    if (model.triggers[index].cfg.offset != 40 || model.triggers[index].flags != 6'b000000)
+      fail($sformatf("trigger 20 cycles after the write used offset %0d, flags %06b",
+                     model.triggers[index].cfg.offset, model.triggers[index].flags));
+  endtask
+
+  // Lateness bound raised (DR-21, case 5). The hit 300 crossings late
+  // comes 4k cycles after the write's response, and the event later must
+  // hold both hits of channel 17 with a clean trailer.
+  task automatic test_hit_bound_raised();
+    longint first;
+    longint n;
+    int     index;
+    logic [31:0] data;
+    cycle_limit = cycle + 120000;
+    order_start(40, 8, 16, 3564, first);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(first + 400);
+    for (int k = 0; k <= 16; k++) begin
+      order_round(40, 600, 4 * k, n);
+      add_hit_at(17, model.edge_of(n + 700, 0), 17, 15);
+      add_hit_at(17, model.edge_of(n + 701, 0), 17, 16);
+      add_trigger(n + 1300, 0);
+      wait_crossing(n + 1302);
+      index = last_trigger();
+      wait_event(index);
+      $display("raised round %0d: event of %0d hits, flags %06b", k, model.triggers[index].hits,
+               model.triggers[index].flags);
+      expect_event(index, 2, 6'b000000);
+    end
+    read_register(ADDR_DROPS, data);
+    $display("HIT_DROP_COUNT reads %0d, expected 0 to 4", data);
+    if (data > 4)
+      fail($sformatf("HIT_DROP_COUNT reads %0d, expected 0 to 4", data));
+  endtask
+
+  // No order drops while the aligned bit is clear (DR-21, case 4). Every
+  // channel takes 20 hits with coarse times 3000 to 3019 before fc_bcr,
+  // about 574 crossings late against the BX count.
+  task automatic test_hit_unaligned();
+    longint first;
+    longint r;
+    longint base;
+    int     index;
+    cycle_limit = cycle + 20000;
+    order_start(40, 8, 16, 3564, first);
+    wait_idle();
+    core_reset(6);
+    r = cycle + 2;
+    base = model.crossing_of(r + 1);
+    for (int i = 0; i < 20; i++)
+      for (int c = 0; c < 32; c++)
+        add_hit_at(c, model.edge_of(base + 10 + i, 0), c, 1, -2990);
+    add_trigger(base + 40, 0);
+    wait_crossing(base + 42);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("unaligned: event of %0d hits, flags %06b", model.triggers[index].hits, model.triggers[index].flags);
+    expect_event(index, 0, 6'b001000);
+    expect_drop_count(0);
+  endtask
+
+  // First fc_bcr after a core reset (DR-21, case 6). One channel of each
+  // group takes a hit in every crossing, first with the unaligned count and
+  // from fc_bcr with the aligned one. The floors are taken again from the
+  // new count before the expiry test starts, so nothing is dropped.
+  task automatic test_hit_first_bcr();
+    longint first;
+    longint r;
+    longint base;
+    longint at;
+    longint second;
+    int     index;
+    cycle_limit = cycle + 20000;
+    order_start(40, 8, 16, 3564, first);
+    wait_idle();
+    core_reset(6);
+    r = cycle + 2;
+    base = model.crossing_of(r + 1);
+    for (longint x = base + 10; x < base + 74; x++)
+      for (int c = 0; c < 32; c += 4)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    at = model.edge_of(base + 74, 0);
+    add_bcr(at);
+    wait_until(at + 1);
+    second = model.crossing_of(at);
+    for (longint x = second + 1; x < second + 220; x++)
+      for (int c = 0; c < 32; c += 4)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(second + 200, 0);
+    wait_crossing(second + 222);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("first fc_bcr: event of %0d hits, flags %06b", model.triggers[index].hits,
+             model.triggers[index].flags);
+    expect_event(index, 64, 6'b000000);
+    expect_drop_count(0);
+  endtask
+
+  // A load that keeps the sum and raises the idle floor for one cycle
+  // (DR-21, case 7). Channel 17 takes hits 100 crossings late around the
+  // trailer after which the copy loads, and its two hits later must reach
+  // the next event.
+  task automatic test_hit_same_sum();
+    longint first;
+    longint s;
+    longint trailer;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 20000;
+    order_start(40, 108, 16, 3564, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 200;
+    add_trigger(s + 40, 0);
+    trailer = model.edge_of(s + 128, 0) + 22;
+    for (int i = 0; i < 31; i++)
+      add_hit_at(17, trailer - 60 + 4 * i, 17, i + 1, 100);
+    wait_crossing(s + 60);
+    write_register(ADDR_OFFSET, 140);
+    write_register(ADDR_WIDTH, 8);
+    index = last_trigger();
+    wait_event(index);
+    $display("same sum: trailer at edge %0d, planned %0d", model.triggers[index].trailer_edge, trailer);
+    n = model.crossing_of(model.triggers[index].trailer_edge);
+    add_hit_at(17, model.edge_of(n + 260, 0), 17, 15);
+    add_hit_at(17, model.edge_of(n + 261, 0), 17, 16);
+    add_trigger(n + 400, 0);
+    wait_crossing(n + 402);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("same sum: events of %0d and %0d hits, flags %06b and %06b", model.triggers[index - 1].hits,
+             model.triggers[index].hits, model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index, 2, 6'b000000);
+    expect_drop_count(0);
   endtask
 
   // Two windows three crossings apart, the second tracked while the first
@@ -3123,6 +3398,12 @@ module cursa_evb_tb;
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
       "hit_late":          test_hit_late();
+      "hit_too_new_moved": test_hit_too_new_moved();
+      "hit_bound_lowered": test_hit_bound_lowered();
+      "hit_unaligned":     test_hit_unaligned();
+      "hit_bound_raised":  test_hit_bound_raised();
+      "hit_first_bcr":     test_hit_first_bcr();
+      "hit_same_sum":      test_hit_same_sum();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
