@@ -319,12 +319,17 @@ covers it.
        counts), 3 (lowered sum with hits on their way, fault (b)'s path),
        5 (raised offset, fault (a)), 6 (alignment, fault (d)) and 7 (sum
        kept, fault (c)). Cases 1a and 2 are ``test=hit_too_new`` and
-       ``test=hit_late`` (``make miss-hits-out-of-order``, outside CI): both
-       fail on the RTL without the rule (commit b02427b) and pass on the
-       rule's RTL (commit 9fdf573). In case 1a event A carries the overflow
-       flag as well, as the interface description, section 4, requires,
-       since groups 2 and 7 reach its end after their too-new drops while
-       their floors are aged. The other cases wait for the testbench.
+       ``test=hit_late`` in the sign-off bench: both fail on the RTL without
+       the rule (commit a1acbdf) and pass on the rule's RTL (commit 4eae79c).
+       In case 1a event A carries the overflow flag as well, as the
+       interface description, section 4, requires, since groups 2 and 7
+       reach its end after their too-new drops while their floors are aged.
+       Cases 1b, 4, 5, 6 and 7 are ``test=hit_too_new_moved``,
+       ``hit_unaligned``, ``hit_bound_raised``, ``hit_first_bcr`` and
+       ``hit_same_sum`` (``make check-order``) and pass; 1b and 5 fail
+       without the rule. Case 3, ``test=hit_bound_lowered``, is a listed
+       miss on the incomplete flag (``make miss-hit-bound-lowered``, the
+       DR-21 case list, section 4).
    * - DR-22
      - A double-error word dropped while the group tracks no window costs
        its hit without a flag. The word is read while the group is idle and

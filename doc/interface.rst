@@ -149,8 +149,10 @@ buffer, and nothing of it is stored, so the channel's later hits are treated
 as if it had never come. The two cases are given below, with
 ``D = offset + width + latency``, ``F`` the floor of the hit's group (section
 6) and times counted without the modulo. While the aligned bit is clear no
-hit is dropped for either reason, and the test starts again in the third
-cycle in which the aligned bit has reached the group.
+hit is dropped for either reason. After ``fc_bcr`` sets it, the test applies
+to hits transferred at the sixth edge after the one that samples ``fc_bcr``
+and later, or the eighth on channels 12 to 31, and is allowed from the
+third.
 
 .. list-table::
    :header-rows: 1

@@ -348,8 +348,8 @@ served. Each channel's head is tested against the admission bounds in every
 cycle, from registers and beside the pick, so that only the one-bit result of
 the picked channel waits for the pick. While ``admit_aligned`` is 1, the
 picked hit is dropped when ``expired`` is 1, or when its coarse time does not
-lie from ``admit_low`` to ``admit_top`` inclusive (the span passes the end
-of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
+lie from ``admit_low`` up to ``admit_top``, which is the first crossing not
+admitted (the span passes the end of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
 ``aged`` is 1, and late otherwise. Such a hit is
 not tested for a full buffer. A channel is full when its write pointer plus
 one equals ``oldest`` (127 usable entries). A hit for a full channel is
@@ -422,8 +422,8 @@ Ports of ``cursa_matcher_group``:
    * - ``group_floor``, ``floor_idle``
      - out
      - 12, 1
-     - The floor register of rule 12, and a pulse when it takes the idle
-       threshold's floor with no window tracked
+     - The floor register of rule 12, and a register beside it that is 1 in
+       every cycle whose floor was loaded from the idle threshold's floor
    * - ``range_upset``
      - out
      - 1
@@ -588,8 +588,8 @@ Rules, applied every cycle:
     in which a too-new drop arrives while ``aged`` is 0 (it was decided
     before the floor changed), the range is loaded from the reference (the
     current start, or the idle threshold) to ``admit_top``, and an end
-    marker in that cycle is flagged. The record bit and the previous
-    ``aged`` are one ``cursa_tmr_reg``.
+    marker in that cycle is flagged. The record bit is a ``cursa_tmr_reg``
+    and is cleared in that cycle.
 11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
     and ``floor_hold`` are registered at the matcher's input, and so is the
     window bus (valid, start, end, floor, complete, the idle threshold and
@@ -615,11 +615,11 @@ Rules, applied every cycle:
     floor's state (section 5.10). Every compare
     of held words is therefore exact, and the interface description, section
     6, gives the bound that remains for triggers. ``F`` loads nothing while
-    ``floor_hold`` is 1 at the input register, and follows the threshold's
-    floor in every cycle until ``aligned`` has been 1 for two cycles,
-    because every word held then is unaligned and the BX count has just
-    restarted. A floor held for the 16 cycles of a hold stays within an
-    orbit of every time the group holds.
+    ``floor_hold`` is 1 at the input register. It follows the threshold's
+    floor in every cycle until ``aligned`` has been 1 at the input register
+    for two cycles, hold or not, because every word held then is unaligned
+    and the BX count has just restarted. A floor held for the 16 cycles of a
+    hold stays within an orbit of every time the group holds.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
@@ -798,11 +798,21 @@ keeps the state of the floor's age. Its ports are listed below.
      - 1
      - Voter of the floor state
 
+Every input is taken into an input register of the unit, the floor and
+``floor_idle`` together with the bounds, so that the matcher's floor load
+does not reach the floor test in the same cycle. The unit therefore works on
+the values of the cycle before, and the floor and the bounds that it compares
+belong to the same cycle as they did at its inputs. The limits of the age
+tests and ``F + 8`` modulo ``L`` are formed ahead of that register from the
+same inputs. Inside the unit, ``F`` and ``floor_idle`` below are the values
+in the input register.
+
 The floor's age ``A = (admit_top - F) mod L`` is counted back from the top
 bound, the BX count plus three. The floor's state is a two-bit
 ``cursa_tmr_reg`` with the four values below. It returns to young when
-``floor_idle`` is 1, and stays young until ``aligned`` has been 1 for two
-cycles, when the matcher has taken a floor from the new BX count.
+``floor_idle`` is 1, and stays young until ``aligned`` has been 1 in the
+input register for the two cycles before, when the floor in the register
+has been taken from the new BX count.
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +859,11 @@ states.
 otherwise. ``F + 8`` is the later bound only after a load that raised the
 sum, while the group still holds the floor of the old idle threshold.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
-and ``group_wrap`` is ``group_top < group_low``. The bounds are registered
-from the next state, so that bounds and state reach the arbiter together,
-and ``group_aligned`` is 1 from the third cycle of alignment.
+and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
+formed beside the state and registered from its next value, so that bounds
+and state reach the arbiter together. ``group_aligned`` is registered from
+the same condition that releases the state from young, so it is 1 from the
+fifth cycle in which ``aligned`` is 1 at the unit's input.
 
 The cycles of the write path are given below, counted from the cycle ``c``
 whose BX count the trigger unit takes into the bounds, and from the pick
@@ -863,12 +875,15 @@ cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
    * - Step
      - Stages 0
      - Stages 2
-   * - Bounds in ``u_admission_stage``, floor test and state formed
+   * - Bounds in ``u_admission_stage``, floor of the same cycle at the unit
      - ``c + 2``
      - ``c + 2``
-   * - Group's bounds and state at the arbiter
+   * - Both in the unit's input register, floor test and state formed
      - ``c + 3``
-     - ``c + 5``
+     - ``c + 3``
+   * - Group's bounds and state at the arbiter
+     - ``c + 4``
+     - ``c + 6``
    * - Word shows in the matcher's first ``write_pointer`` stage
      - ``P + 3``
      - ``P + 5``
@@ -876,17 +891,36 @@ cycle ``P`` of a hit, for ``WRITE_STAGES`` of 0 and 2.
      - ``X + 1`` to ``X + 8``
      - ``X + 1`` to ``X + 8``
 
-The BX count behind a hit's bounds is thus taken from four cycles before its
-transfer to five after, within two crossings of the transfer's own, which
-gives the bands of the interface description, section 2. Any floor that the
-group takes before the word shows was formed at most six cycles after that
-count, so it lies at least six crossings below the lateness bound, which
-the eight crossings of the floor margin leave, and the same six cycles
-separate it from the floor behind ``F + 8``. After a load that lowers the
-sum at the edge that ends cycle ``c``, the last hit tested under the old sum
-shows by ``c + 10``, while ``floor_hold`` blocks every floor load from the
-first floor of the new copy, in ``c + 4``, up to ``c + 20``. A change that adds stages must
-keep these margins.
+The BX count behind a hit's bounds is thus taken from five cycles before its
+transfer to four after, within two crossings of the transfer's own, which
+gives the bands of the interface description, section 2. The word shows in
+``c + 7`` or ``c + 11``. A floor loaded at the end of cycle ``j`` comes from
+the BX count of cycle ``j - 4``, and a group whose channel holds nothing can
+load one up to the cycle before the word shows, so every floor that it takes
+before the word shows comes from the count of cycle ``c + 6`` or earlier.
+That count is at most two crossings after the bound's own, so such a floor
+lies at least six crossings below the lateness bound, which the eight
+crossings of the floor margin leave. Once the word shows, a floor load needs
+it, or a head before it on its channel, to have reached the floor's start or
+threshold. The floor behind ``F + 8`` is that of cycle ``c + 2``. When it
+was loaded in cycle ``c + 1``, from the count of cycle ``c - 3``, a floor
+taken before the word shows lies at most three crossings above it and at
+least five below ``F + 8``. A floor that a channel held back for longer
+(one that stays to be discarded) is not bounded in this way. After a load
+that raises the sum, such a group can still load a floor of the old copy in
+the four cycles after the load, which could lie above a hit tested under the
+new sum with the bounds of the first two counts after the load. No case
+covers this.
+
+After a load that lowers the sum at the edge that ends cycle ``c``, the last
+hit tested under the old sum uses the bounds of the count of cycle ``c`` and
+shows by ``c + 11``, while ``floor_hold`` blocks every floor load from the
+first floor of the new copy, in ``c + 4``, up to ``c + 20``. The hold
+therefore ends nine cycles after the last such word shows, one cycle less
+than before the input register was added, and keeps its length. The first
+floor of the new copy reaches the matcher through the window bus stages and
+not through the unit, so the register moves neither it nor the hold. A change
+that adds stages must keep these margins.
 
 6 First-hit pipeline
 ====================

@@ -17,9 +17,9 @@ stream, case 2 late hits that would lie below the floor, case 3 a lowered
 lateness bound with hits on their way to the buffers, case 4 the aligned bit,
 case 5 a raised bound, case 6 the first ``fc_bcr`` after a core reset and
 case 7 a load that keeps the sum but raises the idle floor. The expected
-words follow from the rule. No case has been run, because the testbench does
-not implement the rule yet. The outcomes listed for the frozen RTL and for
-the first form of the rule are derived from their rules, not simulated.
+words follow from the rule. Every case now runs as a directed test against
+the reference model (section 4). The outcomes listed below for the first form
+of the rule are derived from its rule, not simulated.
 
 2 Common setup
 ==============
@@ -302,3 +302,77 @@ threshold has passed them. On the frozen RTL and on the first form of the
 rule, the idle floor rises by 100 crossings for one cycle at the load, a hit
 admitted 100 crossings late then lies below the floor that an idle group
 takes, and it holds up channel 17.
+
+4 Results
+=========
+
+Each case runs as the test named below, against the reference model, which
+checks every word, and against the figures given above for the hit count,
+the trailer flags and ``HIT_DROP_COUNT``. Cases 1a and 2 run in the sign-off
+bench (``+test=overflow,hit_too_new,hit_late``), cases 1b and 4 to 7 in
+``make check-order``, and case 3 in ``make miss-hit-bound-lowered``. The
+results below are those of commit 4eae79c (the rule's RTL) and of the RTL of
+commit a1acbdf (no rule), both with the testbench of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Test
+     - Rule's RTL
+     - RTL without the rule
+   * - 1a
+     - ``hit_too_new``
+     - pass: 960, 12 and 1 hits, A and B flagged, counter 10
+     - fail
+   * - 1b
+     - ``hit_too_new_moved``
+     - pass: 960, 12 and 1 hits, A and C flagged, counter 10
+     - fail at word 979 (a hit of C where A's trailer is due)
+   * - 2
+     - ``hit_late``
+     - pass: 1, 3 and 1 hits, no flag, counter 2
+     - fail
+   * - 3
+     - ``hit_bound_lowered``
+     - listed miss: round 0's event holds both hits with count 2, and the
+       trailer carries the incomplete flag (``d0002000``), which the model
+       does not expect
+     - the same miss
+   * - 4
+     - ``hit_unaligned``
+     - pass: no hit, unaligned flag, counter 0
+     - pass
+   * - 5
+     - ``hit_bound_raised``
+     - pass: 17 rounds of 2 hits without a flag, counter 2
+     - fail: counter 0 where the model needs 1 to 13
+   * - 6
+     - ``hit_first_bcr``
+     - pass: 64 hits without a flag, counter 0
+     - pass
+   * - 7
+     - ``hit_same_sum``
+     - pass: the second event holds 2 hits without a flag, counter 0
+     - pass
+
+Event A of case 1b carries the overflow flag, unlike the table of section
+3.2, because groups 2 and 7 reach its end after their too-new drops while
+their floors are aged. The interface description, section 4, requires that
+flag, as in case 1a. In case 7 the event in flight ends at edge 1091, and
+channel 17's late hits span 60 cycles before and after that edge as planned.
+
+Case 3 fails on the incomplete flag, not on the rule for hits out of time
+order. Each round raises the offset from 40 to 600 before lowering it, and
+the interface description, section 7, flags the triggers of the next
+``offset + latency`` crossings after a raise, so the RTL flags the trigger
+at ``n + 70``. The reference model learns of a raise only from a trigger
+sampled under the raised copy, and none is sampled in the round. The section
+3.4 expectation of a clean trailer does not follow the interface description
+either. The test stays as written until the model is corrected, so rounds 1
+to 16 and the last round have not run.
+
+Cases 4, 6 and 7 pass on the RTL without the rule, because that RTL drops no
+hit for its order and keeps no floor state. They guard against the faults of
+the first form of the rule, which no RTL of the project had.
+
