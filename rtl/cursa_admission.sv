@@ -33,15 +33,17 @@ module cursa_admission (
   // Every input is registered here, the floor with the bus values, so the
   // matcher's floor load stays out of the age test. The whole unit then runs
   // one cycle behind its inputs, and floor and bounds keep their pairing.
-  // The limits of the age tests and the floor plus eight are formed ahead
-  // of the register from the same inputs, so the modulo sums stay out of
-  // the state's path.
+  // The floor's difference from the top bound, the limits of the age tests
+  // and the floor plus eight are formed ahead of the register from the same
+  // inputs, so the sums stay out of the state's path.
   logic        input_aligned;
   logic [11:0] input_low;
   logic [11:0] input_top;
   logic [11:0] input_floor;
   logic [11:0] input_floor_eight;
   logic        input_idle;
+
+  logic signed [13:0] difference;
   logic [1:0]  aligned_history;
 
   logic signed [13:0] top_limit;
@@ -62,6 +64,7 @@ module cursa_admission (
       input_floor       <= 12'd0;
       input_floor_eight <= 12'd8;
       input_idle        <= 1'b0;
+      difference        <= 14'sd0;
       aligned_history   <= 2'b00;
       top_limit         <= 14'sd0;
       low_limit         <= 14'sd0;
@@ -76,6 +79,7 @@ module cursa_admission (
       input_floor       <= floor;
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
+      difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
       aligned_history   <= {aligned_history[0], input_aligned};
       top_limit         <= $signed({2'b00, orbit}) - 14'sd3;
       low_limit         <= 14'sd8 - $signed({2'b00, orbit});
@@ -99,14 +103,12 @@ module cursa_admission (
 
   // The age A is the difference, plus L when the difference is negative.
   // Each test of A is made on the difference against the limit of its sign.
-  logic signed [13:0] difference;
   logic               negative;
   logic               age_top;
   logic               age_low;
   logic               age_expiry;
   logic               age_raise;
 
-  assign difference = $signed({2'b00, input_top}) - $signed({2'b00, input_floor});
   assign negative   = difference < 14'sd0;
   assign age_top    = negative ? (difference >= -14'sd3) : (difference >= top_limit);
   assign age_low    = negative ? (difference < low_limit) : (difference < 14'sd8);
