@@ -802,9 +802,10 @@ Every input is taken into an input register of the unit, the floor and
 ``floor_idle`` together with the bounds, so that the matcher's floor load
 does not reach the floor test in the same cycle. The unit therefore works on
 the values of the cycle before, and the floor and the bounds that it compares
-belong to the same cycle as they did at its inputs. The limits of the age
-tests and ``F + 8`` modulo ``L`` are formed ahead of that register from the
-same inputs. Inside the unit, ``F`` and ``floor_idle`` below are the values
+belong to the same cycle as they did at its inputs. The difference
+``admit_top - F`` and ``F + 8`` modulo ``L`` are formed ahead of that
+register from the same inputs, so that only the limits of the age tests, a
+compare and the pick of the next state lie behind it. Inside the unit, ``F`` and ``floor_idle`` below are the values
 in the input register.
 
 The floor's age ``A = (admit_top - F) mod L`` is counted back from the top

@@ -33,25 +33,19 @@ module cursa_admission (
   // Every input is registered here, the floor with the bus values, so the
   // matcher's floor load stays out of the age test. The whole unit then runs
   // one cycle behind its inputs, and floor and bounds keep their pairing.
-  // The floor's difference from the top bound, the limits of the age tests
-  // and the floor plus eight are formed ahead of the register from the same
-  // inputs, so the sums stay out of the state's path.
+  // The floor's difference from the top bound and the floor plus eight are
+  // formed ahead of the register from the same inputs.
   logic        input_aligned;
+  logic [11:0] input_orbit;
   logic [11:0] input_low;
   logic [11:0] input_top;
+  logic [10:0] input_span;
   logic [11:0] input_floor;
   logic [11:0] input_floor_eight;
   logic        input_idle;
-
-  logic signed [13:0] difference;
   logic [1:0]  aligned_history;
 
-  logic signed [13:0] top_limit;
-  logic signed [13:0] low_limit;
-  logic signed [13:0] raise_limit;
-  logic signed [13:0] raise_limit_wrap;
-  logic signed [13:0] expiry_limit;
-  logic signed [13:0] expiry_limit_wrap;
+  logic signed [13:0] difference;
   logic [12:0]        floor_sum;
 
   assign floor_sum = {1'b0, floor} + 13'd8;
@@ -59,34 +53,26 @@ module cursa_admission (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_aligned     <= 1'b0;
+      input_orbit       <= 12'd0;
       input_low         <= 12'd0;
       input_top         <= 12'd0;
+      input_span        <= 11'd0;
       input_floor       <= 12'd0;
       input_floor_eight <= 12'd8;
       input_idle        <= 1'b0;
       difference        <= 14'sd0;
       aligned_history   <= 2'b00;
-      top_limit         <= 14'sd0;
-      low_limit         <= 14'sd0;
-      raise_limit       <= 14'sd0;
-      raise_limit_wrap  <= 14'sd0;
-      expiry_limit      <= 14'sd0;
-      expiry_limit_wrap <= 14'sd0;
     end else begin
       input_aligned     <= aligned;
+      input_orbit       <= orbit;
       input_low         <= admit_low;
       input_top         <= admit_top;
+      input_span        <= admit_span;
       input_floor       <= floor;
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
       aligned_history   <= {aligned_history[0], input_aligned};
-      top_limit         <= $signed({2'b00, orbit}) - 14'sd3;
-      low_limit         <= 14'sd8 - $signed({2'b00, orbit});
-      raise_limit       <= $signed({3'b000, admit_span});
-      raise_limit_wrap  <= $signed({3'b000, admit_span}) - $signed({2'b00, orbit});
-      expiry_limit      <= $signed({3'b000, admit_span}) - 14'sd12;
-      expiry_limit_wrap <= $signed({3'b000, admit_span}) - 14'sd12 - $signed({2'b00, orbit});
     end
   end
 
@@ -103,17 +89,22 @@ module cursa_admission (
 
   // The age A is the difference, plus L when the difference is negative.
   // Each test of A is made on the difference against the limit of its sign.
+  // The limits come from registers, beside the difference.
+  logic signed [13:0] length;
+  logic signed [13:0] span;
   logic               negative;
   logic               age_top;
   logic               age_low;
   logic               age_expiry;
   logic               age_raise;
 
+  assign length     = $signed({2'b00, input_orbit});
+  assign span       = $signed({3'b000, input_span});
   assign negative   = difference < 14'sd0;
-  assign age_top    = negative ? (difference >= -14'sd3) : (difference >= top_limit);
-  assign age_low    = negative ? (difference < low_limit) : (difference < 14'sd8);
-  assign age_raise  = negative ? (difference < raise_limit_wrap) : (difference < raise_limit);
-  assign age_expiry = negative ? (difference >= expiry_limit_wrap) : (difference >= expiry_limit);
+  assign age_top    = negative ? (difference >= -14'sd3) : (difference >= length - 14'sd3);
+  assign age_low    = negative ? (difference < 14'sd8 - length) : (difference < 14'sd8);
+  assign age_raise  = negative ? (difference < span - length) : (difference < span);
+  assign age_expiry = negative ? (difference >= span - 14'sd12 - length) : (difference >= span - 14'sd12);
 
   // ==========================================================================
   // Floor state
