@@ -320,7 +320,7 @@ covers it.
        5 (raised offset, fault (a)), 6 (alignment, fault (d)) and 7 (sum
        kept, fault (c)). Cases 1a and 2 are ``test=hit_too_new`` and
        ``test=hit_late`` in the sign-off bench: both fail on the RTL without
-       the rule (commit a1acbdf) and pass on the rule's RTL (commit 4eae79c).
+       the rule (commit a1acbdf) and pass on the rule's RTL (commits 4eae79c and fa57390).
        In case 1a event A carries the overflow flag as well, as the
        interface description, section 4, requires, since groups 2 and 7
        reach its end after their too-new drops while their floors are aged.

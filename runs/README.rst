@@ -514,3 +514,53 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - 
      - views1.rst
+   * - dr21-noreg
+     - 072e6fc without the admission unit's input register (not committed)
+     - detailed placement, timing-driven, setup repair
+     - func -0.64 (OpenSTA)
+     - func -1.26
+     - not run
+     - not measured
+     - not run
+     - 
+     - dr21_cost.rst
+   * - dr21-place1
+     - 072e6fc
+     - detailed placement, timing-driven, setup repair
+     - func +0.10
+     - func 0.00
+     - not run
+     - not measured
+     - not run
+     - 
+     - dr21_cost.rst
+   * - dr21-place2
+     - 4eae79c
+     - detailed placement, timing-driven, setup repair
+     - func +0.10
+     - func 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.27
+     - dr21_cost.rst
+   * - dr21-place3
+     - 41dc2d7
+     - detailed placement, timing-driven, setup repair; floorplan check fails at 55.3%
+     - func +0.12
+     - func 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.29
+     - dr21_cost.rst
+   * - dr21-place4
+     - fa57390
+     - detailed placement, timing-driven, setup repair
+     - func +0.08
+     - func 0.00
+     - not run
+     - not measured
+     - not run
+     - 2.26
+     - dr21_cost.rst

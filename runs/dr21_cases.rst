@@ -311,8 +311,12 @@ checks every word, and against the figures given above for the hit count,
 the trailer flags and ``HIT_DROP_COUNT``. Cases 1a and 2 run in the sign-off
 bench (``+test=overflow,hit_too_new,hit_late``), cases 1b and 4 to 7 in
 ``make check-order``, and case 3 in ``make miss-hit-bound-lowered``. The
-results below are those of commit 4eae79c (the rule's RTL) and of the RTL of
-commit a1acbdf (no rule), both with the testbench of this record.
+results below are those of commits 4eae79c and fa57390 (the rule's RTL, the
+same figures in both) and of the RTL of commit a1acbdf (no rule), all with
+the testbench of this record. On the rule's RTL, ``hit_unaligned`` fails
+when ``group_aligned`` is tied to 1 (counter 640), while ``hit_first_bcr``
+and ``hit_same_sum`` still pass with the floor's follow after ``fc_bcr`` or
+the floor hold taken out, so neither shows the fault it is named for.
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ sign-off figures use its own extraction. The narrow revision,
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz) | with the DR-21 rule: +0.10 ns after the placement repair, all four modes passing the flow checks; reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | dr21-place2, 4eae79c; CI placement, 7b0ec89; place12, 3d780fd | met |
+| Core clock, placed | 8.3167 ns (120.24 MHz) | with the DR-21 rule: +0.08 ns after the placement repair (the matcher's merge word), all four modes passing the flow checks; reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | dr21-place4, fa57390; CI placement, 7b0ec89; place12, 3d780fd | met |
 | Core clock, after the tree and at global route | as above | full5 (whose global route run full6 kept): -0.131 ns (TNS -1.4) after the tree's repair, -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction | full5, full6 | nearly met |
 | Core clock, routed | as above | full7 (and eco6t) sign-off: setup +0.0060 ns, worst of every mode and corner; full6 sign-off: +0.0066 ns (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full7, e46ca33; full6; eco6t | met |
 | Hold at all corners | no violation | full7 (and eco6t) sign-off: +0.0140 ns (removal at `rst_n`'s synchronizer, capture, fast; register to register +0.0296 ns); full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full7, e46ca33; full6 | met |
@@ -35,15 +35,15 @@ sign-off figures use its own extraction. The narrow revision,
 | Routing | no overflow, no DRC | full7: global route overflow 0; every detailed route 0 violations; antenna rounds (32, 64 and 2 diodes in the route stage, 2 in the ECO stage) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 590, 3 of 3) pass; `signoff run --only drc` with every extra deck (862 rules) gives 0 markers on the same GDS (drc6, on eco6t's GDS, which differs from full7's only in record dates; 243 minutes; `runs/full7.rst`, section 5); density was not checked by the command | full7, e46ca33; drc6 | met |
 | Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, `runs/full7.rst`); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
 | Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
-| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL), 54.9% with the DR-21 rule (run dr21-place2); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
+| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL), 54.5% with the DR-21 rule (run dr21-place4); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
 | Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
 | Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full6's final database | pin report, full6 | met |
-| Size | estimate 32,000 logic cells (requirements); planned 88,000 (trial synthesis at `OPEN_WINDOWS` = 2); ceiling 176,000 (the specification's `cells`) | 97,772 logic cells with the DR-21 rule, 88,005 (reviewed RTL), buffers and ties aside | so-size, 4eae79c; size, full3; the full7 sign-off passes size | met against the ceiling |
+| Size | estimate 32,000 logic cells (requirements); planned 88,000 (trial synthesis at `OPEN_WINDOWS` = 2); ceiling 176,000 (the specification's `cells`) | 97,349 logic cells with the DR-21 rule, 88,005 (reviewed RTL), buffers and ties aside | so-size2, fa57390; size, full3; the full7 sign-off passes size | met against the ceiling |
 | Readout rate | at least 250 words per kcycle | 250 | bench, full6 | met |
 | Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full6 | met |
 | First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items) with the DR-21 cases in the overflow run; gatesim 24 of 24 on the synthesized and the final netlist (full6, without the rule) | so-fn, 4eae79c; full6 | met |
-| Coverage | 90% of lines and branches | 1124 of 1124 lines, 487 of 487 branches with the DR-21 rule; 1020 of 1020 and 435 of 435 before it | so-fn, 4eae79c; coverage, 7b0ec89; the full6 sign-off passes coverage | met |
+| Testbench | every run passes | 12 of 12 runs (16 of 16 items) with the DR-21 cases in the overflow run; gatesim 24 of 24 on the synthesized and the final netlist (full6, without the rule) | so-fn2, fa57390; full6 | met |
+| Coverage | 90% of lines and branches | 1118 of 1118 lines, 487 of 487 branches with the DR-21 rule; 1020 of 1020 and 435 of 435 before it | so-fn2, fa57390; coverage, 7b0ec89; the full6 sign-off passes coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
 | Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
 
@@ -66,8 +66,8 @@ Open:
 - Review case DR-21: case 3 of its directed cases, `test=hit_bound_lowered`,
   fails on the incomplete flag that the reference model does not expect
   (`make miss-hit-bound-lowered`, outside CI; `runs/dr21_cases.rst`,
-  section 4). The rule's RTL has been placed (run dr21-place2) but not yet
-  taken through a whole `make signoff`.
+  section 4). The rule's RTL has been placed (run dr21-place4,
+  `runs/dr21_cost.rst`) but not yet taken through a whole `make signoff`.
 - The narrow revision and the pin comparison of the two revisions. The
   hand-off views of the base are built by `make views` (run views1,
   `runs/views1.rst`).
@@ -80,7 +80,7 @@ Known weaknesses: the first-hit latency has no margin. A group that holds an
 expired head with in-window hits behind it on every channel needs a refill
 read for each channel before its first select, and takes 15 cycles (DR-19);
 random seed 3 takes 14. The rule for hits out of time order (DR-21) raised
-the placed utilization to 54.9%, at the top of the band of 45 to 55%, and
+the placed utilization to 54.5%, near the top of the band of 45 to 55%, and
 its tests leave gaps: `test=hit_first_bcr` and `test=hit_same_sum` still
 pass with the floor's follow after `fc_bcr` or with the floor hold removed,
 the reference model takes a raise of the offset only from a trigger sampled
