@@ -65,8 +65,8 @@ Open:
   `signoff/pending`).
 - Review case DR-21: case 3 of its directed cases, `test=hit_bound_lowered`,
   fails on the incomplete flag that the reference model does not expect
-  (`make miss-hit-bound-lowered`, outside CI; `runs/dr21_cases.rst`,
-  section 4). The rule's RTL has been placed (run dr21-place4,
+  (`make miss-hit-bound-lowered`, outside CI; `hit-bound-lowered` in
+  `signoff/pending`; `runs/dr21_cases.rst`, section 4). The rule's RTL has been placed (run dr21-place4,
   `runs/dr21_cost.rst`) but not yet taken through a whole `make signoff`.
 - The narrow revision and the pin comparison of the two revisions. The
   hand-off views of the base are built by `make views` (run views1,
@@ -134,8 +134,9 @@ floorplan, power grid, pin placement and placement with the flow's own checks,
 runs `signoff run --early` on the placed database, and runs the project's
 floorplan check, pin report and unknown-output simulation, each on the real
 views and on a bad input that must fail, the merge tree's upset test
-(`make check-merge-upset`) and the upsets of the event-alignment bits in the
-whole block (`make check-upset`). The checks run side by side (`make -j 6`):
+(`make check-merge-upset`), the upsets of the event-alignment bits in the
+whole block (`make check-upset`) and the directed cases of the rule for hits
+out of time order (`make check-order`). The checks run side by side (`make -j 6`):
 the function checks beside synthesis and placement, and the checks of the
 placed database beside each other. On a clean clone of commit 52f662d with an
 empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
