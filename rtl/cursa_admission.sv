@@ -89,7 +89,7 @@ module cursa_admission (
 
   // The age A is the difference, plus L when the difference is negative.
   // Each test of A is made on the difference against the limit of its sign.
-  // The limits come from registers, beside the difference.
+  // The limits are formed from the registered orbit and span.
   logic signed [13:0] length;
   logic signed [13:0] span;
   logic               negative;
