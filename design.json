@@ -11,6 +11,7 @@
     "rtl/cursa_secded_decode.sv",
     "rtl/cursa_channel_input.sv",
     "rtl/cursa_write_arbiter.sv",
+    "rtl/cursa_admission.sv",
     "rtl/cursa_matcher_group.sv",
     "rtl/cursa_group.sv",
     "rtl/cursa_merge_node.sv",
@@ -70,7 +71,7 @@
       "+test=config",
       "+test=reset_axi,mutant_axi_sync",
       "+test=reset_core",
-      "+test=overflow",
+      "+test=overflow,hit_too_new,hit_late",
       "+test=overlap,rewind_refill,refill_order",
       "+test=errors,ecc_double_head,ecc_single_group,mutant_mark_stale",
       "+test=backpressure",
