@@ -71,7 +71,7 @@
       "+test=reset_axi",
       "+test=reset_core",
       "+test=overflow",
-      "+test=overlap,rewind_refill,refill_order",
+      "+test=overlap,rewind_refill,refill_order,floor_rewind",
       "+test=errors,ecc_double_head,ecc_single_group",
       "+test=backpressure",
       "+test=random +seed=1"

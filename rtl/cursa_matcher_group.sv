@@ -760,16 +760,26 @@ module cursa_matcher_group #(
   // threshold or the channel holds nothing, because a word below it would
   // then read as an orbit later. Until then the floor of the window last
   // closed stays in force.
+  //
+  // A set mark behind the read pointer is where the channel rewinds at the
+  // next close, and a future mark taken early can lie on a word below the
+  // floor that either load would bring in. Neither load is made while any
+  // channel holds such a mark. The held mark, when set, is the rewind
+  // pointer, so one compare serves the close as well.
+  logic [3:0]  mark_behind;
   logic [3:0]  clean;
   logic        floor_load;
   logic [11:0] floor_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_clean
-    assign clean[c] = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
-                    || ((slots[c] == 3'd0) && !unread[c]);
+    assign mark_behind[c] = held_mark_set[c]
+                          && ((write_pointer_qq[c] - held_mark[c]) > (write_pointer_qq[c] - held_pointer[c]));
+    assign clean[c]       = ((present[c] && !discard_wanted[c] && !(tracking && stale[c]))
+                             || ((slots[c] == 3'd0) && !unread[c]))
+                          && !mark_behind[c];
   end
 
-  assign floor_load = close || (!bus_valid && (clean == 4'hF));
+  assign floor_load = (close && (mark_behind == 4'd0)) || (!bus_valid && (clean == 4'hF));
   assign floor_next = tracking ? window_floor[0] : threshold_floor;
 
   always_ff @(posedge clk or negedge rst_n) begin
