@@ -62,6 +62,7 @@ module cursa_matcher_channel #(
   output logic [6:0]              held_pointer,
   output logic [6:0]              held_mark,
   output logic                    held_mark_set,
+  output logic                    mark_behind,
   output logic                    safe,
   output logic                    head_after,
   output logic [2:0]              held_count,
@@ -727,6 +728,24 @@ module cursa_matcher_channel #(
   assign held_pointer  = read_pointer;
   assign held_mark     = active[1] ? mark[1] : future_mark;
   assign held_mark_set = active[1] ? mark_set[1] : future_set;
+
+  // A set mark that lies further behind the write pointer than the read
+  // pointer, which is where a later close can take the channel back to.
+  // The future mark counts even behind a pending window's mark, because it
+  // can be taken early and outlast a pending mark that is taken again
+  // exactly.
+  logic [OPEN_WINDOWS-1:1] slot_behind;
+  logic                    future_behind;
+  logic [6:0]              read_distance;
+
+  assign read_distance = write_pointer - read_pointer;
+  assign future_behind = future_set && ((write_pointer - future_mark) > read_distance);
+
+  for (genvar p = 1; p < OPEN_WINDOWS; p++) begin : g_behind
+    assign slot_behind[p] = mark_set[p] && ((write_pointer - mark[p]) > read_distance);
+  end
+
+  assign mark_behind = future_behind || (slot_behind != '0);
 
   // ==========================================================================
   // Fetch state

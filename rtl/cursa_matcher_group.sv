@@ -548,6 +548,7 @@ module cursa_matcher_group #(
   logic [3:0][6:0]   held_pointer;
   logic [3:0][6:0]   held_mark;
   logic [3:0]        held_mark_set;
+  logic [3:0]        mark_behind;
   logic [3:0]        channel_upset;
   logic [3:0]        safe;
   logic [3:0][6:0]   fence;
@@ -648,6 +649,7 @@ module cursa_matcher_group #(
       .held_pointer         (held_pointer[c]),
       .held_mark            (held_mark[c]),
       .held_mark_set        (held_mark_set[c]),
+      .mark_behind          (mark_behind[c]),
       .safe                 (safe[c]),
       .head_after           (head_after[c]),
       .held_count           (held_count[c]),
@@ -761,22 +763,18 @@ module cursa_matcher_group #(
   // then read as an orbit later. Until then the floor of the window last
   // closed stays in force.
   //
-  // A set mark behind the read pointer is where the channel rewinds at the
-  // next close, and a future mark taken early can lie on a word below the
-  // floor that either load would bring in. Neither load is made while any
-  // channel holds such a mark. The held mark, when set, is the rewind
-  // pointer, so one compare serves the close as well.
-  logic [3:0]  mark_behind;
+  // A set mark behind the read pointer is where a later close takes the
+  // channel back to, and a future mark taken early can lie on a word below
+  // the floor that either load would bring in. Neither load is made while
+  // any channel holds such a mark.
   logic [3:0]  clean;
   logic        floor_load;
   logic [11:0] floor_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_clean
-    assign mark_behind[c] = held_mark_set[c]
-                          && ((write_pointer_qq[c] - held_mark[c]) > (write_pointer_qq[c] - held_pointer[c]));
-    assign clean[c]       = ((present[c] && !discard_wanted[c] && !(tracking && stale[c]))
-                             || ((slots[c] == 3'd0) && !unread[c]))
-                          && !mark_behind[c];
+    assign clean[c] = ((present[c] && !discard_wanted[c] && !(tracking && stale[c]))
+                       || ((slots[c] == 3'd0) && !unread[c]))
+                    && !mark_behind[c];
   end
 
   assign floor_load = (close && (mark_behind == 4'd0)) || (!bus_valid && (clean == 4'hF));
