@@ -349,3 +349,24 @@ covers it.
        uncertainty of every path between the clocks (0.35 ns and 0.15 ns).
      - Sign-off slack in every mode with ``constraints/cursa_evb.sdc`` (run
        full2 for the flow's figures).
+   * - Seed 45
+     - A group raises its floor above a word that a channel will read again.
+       In random seed 45, group 5 reads window 765 with window 813 pending.
+       Channel 21 pops three hits at 769 on consecutive cycles, and the
+       future mark, which may be taken at a head that has just moved, is
+       set at the second of them, behind the read pointer. The floor then
+       rises to 773, the floor of window 813, first from clean heads and
+       again at its close. That close is the last, so the channel rewinds to
+       the future mark, and the word at 769 reads as an orbit later. It is
+       never discarded, the channel counts as done at once in window 848,
+       and its hit at 863 is lost without a flag.
+     - serious
+     - No floor is loaded, at a close or from clean heads, while any
+       channel holds a set mark (a pending window's or the future mark)
+       behind its read pointer (unit design, section 5.4, rule 12). The
+       future mark counts even behind a pending mark, since it can outlast
+       a pending mark that is taken again exactly.
+     - ``test=floor_rewind`` in the sign-off run
+       ``overlap,rewind_refill,refill_order,floor_rewind`` and
+       ``test=random +seed=45``. On the RTL of commit a1acbdf both fail
+       (record "Lost hit of random seed 45").

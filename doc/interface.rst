@@ -451,8 +451,9 @@ latency + 2)`` crossings of its time, or its window is taken as past.
 Each group compares times as distances from a floor ``F`` of its own,
 ``M = width + latency + 8`` crossings before the start of the window that it
 closed last, or before the start of its current window or the idle threshold
-once it holds no word below that time (the unit design, section 5.4). ``F``
-moves at the group's own pace. At the ports it is bounded as follows, with
+once it holds no word below that time, in both cases only while no channel
+of the group holds a mark behind its read pointer (the unit design, section
+5.4, rule 12). ``F`` moves at the group's own pace. At the ports it is bounded as follows, with
 ``S(j)`` the window start of event ``j`` and times counted without the
 modulo:
 
@@ -462,7 +463,11 @@ modulo:
 - Once the trailer of event ``j`` has been written into the readout FIFO,
   which is at least four cycles before it is presented on ``ro_data``, the
   floor of every group lies at or after ``S(j) - M`` until a configuration
-  load that raises ``offset + M``.
+  load that raises ``offset + M``. A group that closed window ``j`` while
+  one of its channels held a mark behind its read pointer is the exception.
+  It keeps its older floor until it takes the floor of a later window or of
+  the idle threshold, and the bound below then counts from the start of
+  the window whose floor it holds.
 - While no event is in flight, no trigger waits, no floor hold runs
   (section 7) and no hit comes more than ``offset`` crossings late, ``F``
   reaches the idle threshold less ``M`` within 600 cycles of the last

@@ -105,8 +105,11 @@ lies ``width + latency + 8`` crossings before it, which leaves room for hits
 accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
 or, while the group tracks no window, below the idle threshold, it takes the
-floor of that start or threshold. Two times are then ordered exactly while
-both lie less than one orbit after the floor.
+floor of that start or threshold. A group takes neither while one of its
+channels holds a mark behind its read pointer, because a later rewind can
+take the channel back to that mark, and a mark taken early can lie on a word
+below the new floor. Two times are then ordered exactly while both lie less
+than one orbit after the floor.
 
 The write side keeps every stored hit inside that orbit. The arbiter of
 each group tests every channel's head, beside its round-robin pick, against

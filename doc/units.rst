@@ -605,15 +605,22 @@ Rules, applied every cycle:
     each channel either holds a head that is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
-    the idle threshold while no window is tracked. Every word that a channel
-    can still read then lies at or after ``F``: at a close because each
-    channel was done with the window or had passed its fence, and otherwise
-    because every head has reached the start or the threshold. A word
-    written later has passed the lateness test of section 5.2, which places
-    it at or after every floor that the group loads before the word shows in
-    ``write_pointer``, and lies before ``F + L`` by the top bound and the
-    floor's state (section 5.10). Every compare
-    of held words is therefore exact, and the interface description, section
+    the idle threshold while no window is tracked. Neither load is made
+    while any channel holds a set mark behind its ``rp``, that is, further
+    from the first-stage write pointer than ``rp`` (rule 11). Every set
+    mark counts, the pending windows' marks and the future mark, because a
+    later close can rewind the channel to any of them, and a future mark
+    taken early (rules 4 and 5) can lie on a word below the floor that the
+    load would bring. It can also outlast a pending window's mark that is
+    cleared and taken again exactly. Every word that a channel can still
+    read then lies at or after ``F``: at a close because each channel was
+    done with the window or had passed its fence and rewinds no further
+    back than ``rp``, and otherwise because every head has reached the
+    start or the threshold and no channel will rewind behind its head. A
+    word written later has passed the lateness test of section 5.2, which
+    places it at or after every floor that the group loads before the word
+    shows in ``write_pointer``, and lies before ``F + L`` by the top bound
+    and the floor's state (section 5.10). Every compare of held words is therefore exact, and the interface description, section
     6, gives the bound that remains for triggers. ``F`` loads nothing while
     ``floor_hold`` is 1 at the input register, and follows the threshold's
     floor in every cycle until ``aligned`` has been 1 for two cycles,

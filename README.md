@@ -112,6 +112,11 @@ carry a directed test that fails on the frozen RTL:
 | DR-21 | Each group compares times from a floor below every time it holds, exact over a whole orbit, so a readout backlog longer than half an orbit loses no hit | `test=orbit,orbit_backlog` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
 | DR-23 | At most 0.10 ns between the two clock pins, added to the uncertainty of the paths between the clocks (constraints only) | sign-off slack |
+| Random seed 45 | No floor load while a channel holds a set mark behind its read pointer, so a rewind to an early future mark finds no word below the floor (`runs/seed45.rst`) | `test=floor_rewind`, `test=random +seed=45` |
+
+The fault of random seed 45 lies in the floor that DR-21 added after the
+freeze, so its tests fail on the RTL of commit a1acbdf. They were not run on
+the frozen RTL.
 
 Case DR-19 (expired heads with in-window hits behind them on every channel of
 a group, first hit 15 cycles) is open. The case of four channels that each
