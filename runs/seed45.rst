@@ -133,10 +133,21 @@ with the testbench of this branch.
    * - ``make check-merge-upset``
      - not run
      - passes
+   * - Logic cells, buffers and ties aside (``make synth FLOW_CORES=2``,
+       then ``signoff run --only size``)
+     - 87,201
+     - 91,236
+   * - Registers
+     - 18,984
+     - 18,984
 
 The sign-off run took 10.8 s of RTL simulation for its 12 bench runs, and
 its figures are unchanged (250 words and 1000 hits per kcycle, first hit 11
-cycles).
+cycles). Commit a1acbdf was synthesized from an export of that commit. The
+fix costs 4,035 logic cells (4.6%), about 126 a channel, for the three
+seven-bit subtractions and two compares of each channel's ``mark_behind``.
+The registers are unchanged, and the size check passes. The README's 88,005
+cells belong to the reviewed RTL of run full3 and were not rebuilt.
 
 The other failing seeds fail in the same way on both RTLs. Seed 3 is the
 first-hit miss of DR-19 (14 cycles). Seeds 11 and 27 share the configuration
