@@ -133,6 +133,9 @@ with the testbench of this branch.
    * - ``make check-merge-upset``
      - not run
      - passes
+   * - ``signoff run --only mutants``
+     - 28 of 30, control 18 of 20
+     - 28 of 30, control 18 of 20
    * - Logic cells, buffers and ties aside (``make synth FLOW_CORES=2``,
        then ``signoff run --only size``)
      - 87,201
@@ -158,11 +161,17 @@ expected 6 to 700``. The RTL does not yet drop hits out of time order
 (DR-21, ``make miss-hits-out-of-order``), which explains seeds 11 and 27, and
 most likely seed 15, whose drops were not traced.
 
+Both mutant runs draw the same mutants and leave the same four survivors:
+23 (the AXI synchronizer's output without a reset), control 103 (a mark
+taken at a stale head) and two in the ``less_than`` tree of
+``range_low_below_floor`` (27 in group 0, control 104 in group 3). The last
+two survive on commit a1acbdf too and have no test yet.
+
 5 Not run
 =========
 
-The mutants check, gate-level simulation and the flow beyond synthesis were
-not run on this change. The Murphi models leave the floor of rule 12 out
+Gate-level simulation and the flow beyond synthesis were not run on this
+change. The Murphi models leave the floor of rule 12 out
 (unit design, section 5.4), so they were not changed. The held-mark-only
 version of the fix was not run against the random seeds. The port bound of
 the interface description, section 6, now carries an exception for a group

@@ -97,7 +97,12 @@ missed the 28 flip-flop outputs whose names hold brackets. It now finds each
 driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an error
 on a name that neither holds; on full7's ECO source all 206 candidates are
 found, the 28 among them (probe8, `runs/full7.rst`, section 6). That lookup
-has not yet run inside a whole ECO stage.
+has not yet run inside a whole ECO stage. Since the fix for random seed 45 a
+group takes no new floor while one of its channels holds a mark behind its
+read pointer, so its floor can stay below the floor of the window it last
+closed. The interface description, section 6, states this as an exception to
+the port bound, and no bound has been derived for how long it lasts. The fix
+adds about 4,000 logic cells (`runs/seed45.rst`).
 
 ## RTL freeze and the changes after it
 
