@@ -97,11 +97,11 @@ floor lies above those words, and window C must still find the target's
 later hit. The case is reproduced in the groups of region BC only (groups 3,
 4 and 5), so the test uses channels 21, 12, 18 and 19. On the RTL of commit
 a1acbdf it fails with ``BENCH FAIL word 130 expected 6a0a656e actual
-c0000003 (hit missing from event 3)``, the hit of channel 21 at 83. In a
-trace of that run without the hit in B, the floor rose at the close of B,
-the last window. The hit on another channel in B was added to keep B open
-after the heads return, so that the load from clean heads is reached as
-well, and the trace was not repeated with it.
+c0000003 (hit missing from event 3)``, the hit of channel 21 at 83. A trace
+of group 5 in that run shows both loads, as in seed 45. The floor rises from
+7 to 26, the floor of B, from clean heads one cycle before B closes, and B
+then closes as the last window. The hit on another channel in B keeps B open
+after the heads return, so that the load from clean heads is reached.
 
 4 Results
 =========

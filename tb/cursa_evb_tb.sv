@@ -2696,11 +2696,11 @@ module cursa_evb_tb;
   // words in window A, reaches the group while A is read. Those words are
   // read after the idle threshold has passed them and popped on consecutive
   // cycles once B has arrived, so the future mark is taken at one of them,
-  // behind the read pointer. Another channel's hit in B is there to keep
-  // B open after the heads return. B then closes as the last window, the
-  // target rewinds to the future mark, and window C must still find the
-  // target's later hit. The merge tree's timing reproduces the case in the
-  // groups of region BC only.
+  // behind the read pointer. Another channel's hit in B keeps B open after
+  // the heads return, so the floor rises from clean heads. B then closes as
+  // the last window, the target rewinds to the future mark, and window C
+  // must still find the target's later hit. The merge tree's timing
+  // reproduces the case in the groups of region BC only.
   task automatic test_floor_rewind();
     longint first;
     longint s;
