@@ -106,8 +106,9 @@ after the heads return, so that the load from clean heads is reached.
 4 Results
 =========
 
-The results before and after the fix are given below. Commit a1acbdf was run
-with the testbench of this branch.
+The results before and after the fix are given below. The test runs of
+commit a1acbdf used the testbench of this branch, and its mutant run used an
+export of that commit with its own testbench.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +172,10 @@ two survive on commit a1acbdf too and have no test yet.
 =========
 
 Gate-level simulation and the flow beyond synthesis were not run on this
-change. The Murphi models leave the floor of rule 12 out
-(unit design, section 5.4), so they were not changed. The held-mark-only
+change. The Murphi models leave the floor of rule 12 out (unit design,
+section 5.4), so they were not changed and ``make model`` was not run. The
+testbench's comment was rewrapped after the sign-off and mutant runs, with
+no change to the code. The held-mark-only
 version of the fix was not run against the random seeds. The port bound of
 the interface description, section 6, now carries an exception for a group
 that closes a window with a mark behind a read pointer, and no bound has
