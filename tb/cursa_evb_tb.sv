@@ -2691,6 +2691,70 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Rewind to an early future mark below the floor. A heavy window A0
+  // holds the merge tree, so window B, whose floor lies above the target's
+  // words in window A, reaches the group while A is read. Those words are
+  // read after the idle threshold has passed them and popped on consecutive
+  // cycles once B has arrived, so the future mark is taken at one of them,
+  // behind the read pointer. Another channel's hit in B keeps B open after
+  // the heads return, so the floor rises from clean heads. B then closes as
+  // the last window, the target rewinds to the future mark, and window C
+  // must still find the target's later hit. The merge tree's timing
+  // reproduces the case in the groups of region BC only.
+  task automatic test_floor_rewind();
+    longint first;
+    longint s;
+    int     plan[4][2];
+    int     index;
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 4, 4, first);
+    ro_mode = RO_ALWAYS;
+
+    // Group and channel of the target
+    plan = '{'{5, 1}, '{3, 0}, '{4, 2}, '{4, 3}};
+    foreach (plan[i]) begin
+      int base;
+      int target;
+      base = 4 * plan[i][0];
+      target = base + plan[i][1];
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+
+      // Window A0 on the other groups, window A on every channel
+      for (int c = 0; c < 32; c++)
+        if (c / 4 != plan[i][0])
+          for (int k = 0; k < 3; k++)
+            add_hit(c, s, 7 * k + c % 7, 10 + c);
+      for (int c = 0; c < 32; c++)
+        if (c / 4 != plan[i][0])
+          add_hit(c, s + 4, c % 20, 50 + c);
+      for (int k = 0; k < 4; k++)
+        add_hit(target, s + 3, 28 + k, 80 + k);
+      for (int k = 0; k < 3; k++)
+        add_hit(target, s + 5, 20 + k, 90 + k);
+      for (int k = 0; k < 3; k++)
+        add_hit(target, s + 5, 29 + k, 100 + k);
+      add_hit(base + (plan[i][1] + 1) % 4, s + 24, 0, 120);
+      add_hit(target, s + 64, 5, 110);
+
+      // A0 at s, A at s + 4, B at s + 23 and C at s + 63
+      add_trigger(s + 40, 0);
+      add_trigger(s + 44, 1);
+      add_trigger(s + 63, 2);
+      add_trigger(s + 103, 0);
+      wait_crossing(s + 105);
+      index = last_trigger();
+      wait_event(index);
+      $display("rewind to an early future mark on channel %0d: %0d hits in window C", target,
+               model.triggers[index].hits);
+      if (model.triggers[index].hits != 1)
+        fail($sformatf("event %0d has %0d hits, expected the one of channel %0d", model.triggers[index].number,
+                       model.triggers[index].hits, target));
+    end
+    wait_idle();
+  endtask
+
   // Readout backlog of more than half an orbit. Sixteen triggers in
   // consecutive crossings share 120 hits in five crossings, so each event
   // has 122 words, and the serializer takes one word in four cycles. The
@@ -3524,6 +3588,7 @@ module cursa_evb_tb;
       "orbit_change":      orbit_change();
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
+      "floor_rewind":      test_floor_rewind();
       "first_hit_refill":  test_first_hit_refill();
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
