@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order clean
+        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order review-dr21 clean
 
 all: place
 
@@ -153,6 +153,29 @@ miss-hits-out-of-order:
 	  $(ORDER_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(ORDER_DIR)/$$run.log 2>&1; \
 	  echo "$$run:"; grep -h 'BENCH\|HIT_DROP_COUNT\|too new:\|late:' $(ORDER_DIR)/$$run.log; \
 	  grep -q '^BENCH PASS' $(ORDER_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/$$run.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Review cases of the admission rule (design review DR-21): hits at each
+# bound, loads of the configuration with hits on their way, the floor's age
+# at the end of the orbit, fc_bcr, resets and the first-hit latency. Fails
+# if any case fails.
+REVIEW_DIR  = $(BUILD)/review
+REVIEW_RUNS = late_bound offset_zero top_bound realign first_bcr lowered_sum keep_sum aged_edges \
+              full_too_new core_reset first_hit aligned_write
+
+review-dr21:
+	@mkdir -p $(REVIEW_DIR)
+	$(VERILATE_BENCH) --Mdir $(REVIEW_DIR)/obj $(BENCH_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(REVIEW_RUNS); do \
+	  timeout 600 $(REVIEW_DIR)/obj/evb_tb +test=review21_$$run +period_ns=8.3167 > $(REVIEW_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(REVIEW_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/$$run.log; then \
+	    echo "review21_$$run: pass"; \
+	  else \
+	    echo "review21_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW_DIR)/$$run.log; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

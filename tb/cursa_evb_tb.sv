@@ -3036,6 +3036,476 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Review cases of the admission rule
+  // ==========================================================================
+
+  // A hit with a crossing number of its own, for an orbit that an fc_bcr
+  // already scheduled has not started yet
+  function automatic void add_hit_stamped(int channel, longint stamp, longint at, int fine, int width);
+    stimulus_t hit;
+    if (at < cycle + 2 || at < last_present[channel] || stamp < last_stamp[channel])
+      fail($sformatf("bench schedules a hit on channel %0d for edge %0d at edge %0d", channel, at, cycle));
+    hit.stamp = stamp;
+    hit.fine = fine;
+    hit.width = width;
+    hit.present = at;
+    last_stamp[channel] = stamp;
+    last_fine[channel] = fine;
+    last_present[channel] = at;
+    channel_queue[channel].push_back(hit);
+  endfunction
+
+  // A hit every second edge, so that the channel's skid buffer stays full
+  // while the arbiter serves its group
+  function automatic void load_channel(int channel, longint from, longint to, int lateness);
+    for (longint at = from; at <= to; at += 2)
+      add_hit_at(channel, at, 10 * model.phase_of(at), 1 + int'(at % 250), lateness);
+  endfunction
+
+  task automatic write_answered(logic [7:0] address, logic [31:0] data, int delay, output longint answered);
+    logic [1:0] response;
+    longint     taken;
+    bit         aborted;
+    axi_write(address, data, 4'hF, delay, delay, response, taken, answered, aborted);
+    if (aborted)
+      fail($sformatf("write to %02h aborted", address));
+    if (response !== model.reg_write(address, data, 4'hF, taken, answered))
+      fail($sformatf("write to %02h answered %02b", address, response));
+  endtask
+
+  function automatic void expect_hits(int index, int hits);
+    if (model.triggers[index].hits != hits || model.triggers[index].flags[0])
+      fail($sformatf("event %0d has %0d hits and flags %06b, expected %0d hits without overflow",
+                     model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags, hits));
+  endfunction
+
+  // Two hits at the window start on channel 0 or 12, the second D - 2 late
+  // (D - 1 with offset 0) in the last crossing in which the window still
+  // takes it. The other three channels keep the arbiter busy, so the second
+  // hit waits in the skid buffer behind the first and is picked up to eight
+  // cycles after its transfer. One hit D + 3 late goes to a group with
+  // row-crossing stages.
+  task automatic bound_rounds(int offset);
+    longint first;
+    longint s;
+    longint probe;
+    int     index;
+    int     rounds;
+    int     groups[2];
+    int     sum;
+    groups = '{0, 3};
+    cycle_limit = cycle + 120000;
+    order_start(offset, 8, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    sum = offset + 8 + 16;
+    rounds = 0;
+    foreach (groups[k])
+      for (int phase = 0; phase < 3; phase++)
+        for (int gap = 1; gap <= 3; gap++) begin
+          int base;
+          base = 4 * groups[k];
+          wait_idle();
+          s = now_crossing() + 12;
+          probe = model.edge_of(s + 23, phase);
+
+          for (int c = base + 1; c < base + 4; c++)
+            load_channel(c, probe - 14, probe + 10, 2);
+          add_hit_at(base, probe - gap, 0, 50 + gap, int'(model.crossing_of(probe - gap) - s));
+          add_hit_at(base, probe, 1, 60 + phase, 23);
+          add_hit_at((base + 16) % 32, probe, 2, 70, sum + 3);
+          add_trigger(s + offset, phase);
+
+          wait_crossing(s + 32);
+          index = last_trigger();
+          wait_event(index);
+          $display("round %0d: group %0d phase %0d gap %0d, %0d hits, flags %06b", rounds, groups[k], phase, gap,
+                   model.triggers[index].hits, model.triggers[index].flags);
+          expect_event(index, 2, 6'b000000);
+          rounds++;
+        end
+    wait_idle();
+    expect_drop_count(rounds);
+  endtask
+
+  task automatic review21_late_bound();
+    bound_rounds(1);
+  endtask
+
+  // With offset 0 the lateness D - 1 still lies inside the window's
+  // acceptance (interface description, section 2), yet the late rule lets
+  // the block drop it
+  task automatic review21_offset_zero();
+    bound_rounds(0);
+  endtask
+
+  // Hits at the top bound on an orbit of 600 (D = 64). One channel of each
+  // group takes hits on time in each phase with its arbiter idle, so that
+  // the pick follows the transfer at once; others hits D + 3 and L - 5 late,
+  // which are dropped, and one D - 2 late, which is kept.
+  task automatic review21_top_bound();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, 600, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 640;
+    for (int g = 0; g < 8; g++) begin
+      int base;
+      base = 4 * g;
+      add_hit_at(base, model.edge_of(s + 7, g % 3), 0, 61, 67);
+      add_hit_at(base, model.edge_of(s + 70, 0), 1, 62, 62);
+      add_hit_at(base + 2, model.edge_of(s + 1, g % 3), 2, 63, 595);
+      add_hit_at(base + 1, model.edge_of(s + 2, 0), 1, 64, 0);
+      add_hit_at(base + 1, model.edge_of(s + 3, 1), 1, 65, 0);
+      add_hit_at(base + 1, model.edge_of(s + 4, 2), 1, 66, 0);
+      add_hit_at(base + 3, model.edge_of(s + 5, g % 3), 3, 67, 0);
+    end
+    add_trigger(s + 40, 0);
+
+    wait_crossing(s + 75);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    expect_event(index, 32, 6'b000000);
+    expect_drop_count(16);
+  endtask
+
+  // fc_bcr while aligned moves the BX count back to 0 from 1000, 200 and 78
+  // (the last puts the old idle floor at BX 6, five crossings ahead of the
+  // new count). Every channel takes a hit on time in the second and third
+  // edge of the new count and in the three crossings after it, and a
+  // trigger at BX 40 reads them all.
+  task automatic review21_realign();
+    longint first;
+    longint second;
+    longint at;
+    int     index;
+    int     targets[3];
+    targets = '{1000, 200, 78};
+    cycle_limit = cycle + 60000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    foreach (targets[k]) begin
+      longint x;
+      wait_idle();
+      x = now_crossing() + 4;
+      while (model.bx_of(x) != targets[k])
+        x++;
+      at = model.edge_of(x, 0);
+      add_bcr(at);
+      for (int c = 0; c < 32; c++)
+        add_hit_stamped(c, model.crossing_of(at) + 8192, at + 1 + c % 2, 0, 100 + c);
+
+      wait_until(at + 1);
+      second = model.crossing_of(at);
+      if (model.bx_of(second) != 0)
+        fail($sformatf("fc_bcr at edge %0d gives BX %0d", at, model.bx_of(second)));
+      for (int c = 0; c < 32; c++)
+        for (int j = 1; j <= 3; j++)
+          add_hit_at(c, model.edge_of(second + j, c % 3), j, 110 + c);
+      add_trigger(second + 40, k % 3);
+
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      $display("realign from BX %0d: %0d hits, flags %06b", targets[k], model.triggers[index].hits,
+               model.triggers[index].flags);
+      expect_event(index, 128, 6'b000000);
+    end
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // First fc_bcr after a core reset, with the floors that follow the
+  // unaligned idle threshold k crossings after the new BX count (aged for
+  // k = 4 to 6 if the old floor met the new count). Every channel takes a
+  // hit of crossing 0 in the fourth edge of the new count, and one channel
+  // of each group one a crossing before and after it.
+  task automatic review21_first_bcr();
+    int ahead[6];
+    ahead = '{-2, 2, 4, 5, 6, 8};
+    cycle_limit = cycle + 80000;
+    ro_mode = RO_ALWAYS;
+    foreach (ahead[k]) begin
+      longint base;
+      longint at;
+      longint second;
+      int     index;
+      if (cycle > 100)
+        wait_idle();
+      core_reset(6);
+      base = model.crossing_of(core_ready_cycle - 1);
+      at = model.edge_of(base + 72 + ahead[k], 0);
+      for (longint x = base + 10; x < base + 72 + ahead[k]; x++)
+        for (int c = 0; c < 32; c += 4)
+          add_hit_at(c, model.edge_of(x, 0), 16, 1);
+      add_bcr(at);
+      for (int c = 0; c < 32; c++)
+        add_hit_stamped(c, model.crossing_of(at) + 8192, at + 3, 0, 30 + c);
+
+      wait_until(at + 1);
+      second = model.crossing_of(at);
+      for (int c = 0; c < 32; c++)
+        if (c % 4 != 0)
+          add_hit_at(c, model.edge_of(second + 1, c % 3), 1, 40 + c);
+      for (longint x = second + 1; x < second + 170; x++)
+        for (int c = 0; c < 32; c += 4)
+          add_hit_at(c, model.edge_of(x, 0), 16, 1);
+      add_trigger(second + 40, 0);
+      add_trigger(second + 200, 1);
+
+      wait_crossing(second + 202);
+      index = last_trigger();
+      wait_event(index);
+      $display("floor %0d crossings ahead: events of %0d and %0d hits", ahead[k], model.triggers[index - 1].hits,
+               model.triggers[index].hits);
+      expect_event(index - 1, 112, 6'b000000);
+      expect_event(index, 64, 6'b000000);
+      expect_drop_count(0);
+    end
+  endtask
+
+  // Every channel takes a hit in the second edge after the first fc_bcr,
+  // when the aligned bit is set, so each group writes four of them in the
+  // next four cycles. A trigger at BX 40 reads them.
+  task automatic review21_aligned_write();
+    longint at;
+    longint second;
+    int     index;
+    cycle_limit = cycle + 20000;
+    ro_mode = RO_ALWAYS;
+    at = cycle + 10;
+    add_bcr(at);
+    for (int c = 0; c < 32; c++)
+      add_hit_stamped(c, model.crossing_of(at) + 8192, at + 2, c, 30 + c);
+    wait_until(at + 1);
+    second = model.crossing_of(at);
+    add_trigger(second + 40, 0);
+    wait_crossing(second + 42);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("hits in the second edge of alignment: %0d of 32, flags %06b", model.triggers[index].hits,
+             model.triggers[index].flags);
+    expect_event(index, 32, 6'b000000);
+  endtask
+
+  // The lateness bound falls from 624 to 64 while channel 17 (group 4, two
+  // row-crossing stages) has a hit 300 late on its way, at edges from about
+  // 16 before the write response to 11 after it, with the group's other
+  // channels busy in every second round
+  task automatic review21_lowered_sum();
+    longint first;
+    longint start;
+    longint hit_edge;
+    longint answered;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 150000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int k = 0; k < 28; k++) begin
+      wait_idle();
+      write_register(ADDR_OFFSET, 600);
+      wait_cycles(40);
+      start = cycle;
+      hit_edge = start + 4 + k;
+      add_hit_at(17, hit_edge, 0, 90, 300);
+      if (k % 2 == 1)
+        for (int c = 16; c < 20; c++)
+          if (c != 17)
+            load_channel(c, hit_edge - 10, hit_edge + 6, 2);
+      write_answered(ADDR_OFFSET, 40, 6, answered);
+      n = model.crossing_of(answered);
+      add_hit_at(17, model.edge_of(n + 30, 0), 1, 15);
+      add_hit_at(17, model.edge_of(n + 31, 0), 2, 16);
+      add_trigger(n + 70, 0);
+
+      wait_crossing(n + 72);
+      index = last_trigger();
+      wait_event(index);
+      $display("hit 300 late at edge %0d from the write response: %0d hits, flags %06b", hit_edge - answered,
+               model.triggers[index].hits, model.triggers[index].flags);
+      expect_hits(index, 2);
+      wait_crossing(n + 340);
+    end
+    wait_idle();
+  endtask
+
+  // Offset 40 and width 108 become offset 140 and width 8 while an event is
+  // in flight, so D stays 164 and M falls from 132 to 32. Channel 17 takes
+  // a hit 100 late in every fourth edge around the load.
+  task automatic review21_keep_sum();
+    longint first;
+    longint s;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 60000;
+    order_start(40, 108, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = now_crossing() + 10;
+    add_trigger(s + 40, 0);
+    for (longint at = model.edge_of(s + 90, 0); at <= model.edge_of(s + 170, 0); at += 4)
+      add_hit_at(17, at, 0, 1 + int'(at % 200), 100);
+
+    wait_crossing(s + 45);
+    write_register(ADDR_OFFSET, 140);
+    write_register(ADDR_WIDTH, 8);
+    index = last_trigger();
+    wait_event(index);
+    n = model.crossing_of(model.triggers[index].trailer_edge);
+    add_hit_at(17, model.edge_of(n + 260, 0), 1, 15);
+    add_hit_at(17, model.edge_of(n + 261, 0), 2, 16);
+    add_trigger(n + 400, 0);
+
+    wait_crossing(n + 402);
+    index = last_trigger();
+    wait_event(index);
+    $display("after the load: %0d hits, flags %06b", model.triggers[index].hits, model.triggers[index].flags);
+    expect_hits(index, 2);
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // Event A holds every floor at S - 84 on an orbit of 240 while the stream
+  // is stalled (as in test_hit_too_new), so F + L is S + 156, the floor is
+  // aged from S + 150 and expires at S + 161. Trigger B at S + 150.
+  task automatic aged_stall(output longint s);
+    longint first;
+    order_start(1, 60, 16, 240, first);
+    ro_mode = RO_HOLD;
+    s = first + 20;
+    while (model.edge_of(s, 0) < cycle + 20)
+      s += 240;
+    for (longint x = s; x < s + 60; x++)
+      for (int c = 0; c < 32; c += 2)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(s + 1, 0);
+    add_trigger(s + 150, 0);
+  endtask
+
+  // Kept: channel 9 at S + 150 on time and S + 153 two late, channel 31 at
+  // S + 152 five late. Dropped: channel 9 twice at S + 158 (too new), channel
+  // 31 at S + 153 and S + 154 taken at S + 166 and S + 170, after the floor
+  // has expired. With full set, channel 11 first fills its buffer with 127
+  // hits, then takes one at S + 150 (dropped at the full buffer) and one at
+  // S + 158, too new and bound for the full buffer, counted once.
+  task automatic aged_probes(bit full);
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    aged_stall(s);
+    add_hit_at(9, model.edge_of(s + 150, 0), 1, 101);
+    add_hit_at(9, model.edge_of(s + 155, 1), 1, 102, 2);
+    add_hit_at(9, model.edge_of(s + 158, 2), 1, 103);
+    add_hit_at(9, model.edge_of(s + 166, 0), 2, 104, 8);
+    add_hit_at(31, model.edge_of(s + 150, 2), 1, 201, 10);
+    add_hit_at(31, model.edge_of(s + 157, 0), 1, 202, 5);
+    add_hit_at(31, model.edge_of(s + 166, 1), 1, 203, 13);
+    add_hit_at(31, model.edge_of(s + 170, 2), 1, 204, 16);
+    if (full) begin
+      model.expect_drops(11, CAPACITY);
+      for (longint x = s + 100; x <= s + 142; x++)
+        for (int p = 0; p < (x == s + 142 ? 1 : 3); p++)
+          add_hit_at(11, model.edge_of(x, p), 10 * p, 1 + p);
+      add_hit_at(11, model.edge_of(s + 151, 0), 1, 110, 1);
+      add_hit_at(11, model.edge_of(s + 158, 1), 1, 111);
+    end
+    add_trigger(s + 1200, 0);
+    add_hit_at(9, model.edge_of(s + 1200, 0), 9, 50);
+
+    wait_until(model.edge_of(s + 165, 0) - 1);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(s + 175);
+    model.stop_drops();
+    wait_crossing(s + 1202);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("aged floor: events of %0d, %0d and %0d hits, flags %06b, %06b and %06b", model.triggers[index - 2].hits,
+             model.triggers[index - 1].hits, model.triggers[index].hits, model.triggers[index - 2].flags,
+             model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index - 2, 960, 6'b000001);
+    expect_event(index - 1, 3, 6'b000001);
+    expect_event(index, 1, 6'b000000);
+    expect_drop_count(full ? 6 : 4);
+  endtask
+
+  task automatic review21_aged_edges();
+    aged_probes(0);
+  endtask
+
+  task automatic review21_full_too_new();
+    aged_probes(1);
+  endtask
+
+  // Core reset at S + 158, with the floors aged and hits on their way to
+  // channels 9 and 31, a hit in the first edge that takes one after the
+  // reset, then fc_bcr and five crossings of hits on every channel
+  task automatic review21_core_reset();
+    longint s;
+    longint at;
+    longint y;
+    int     index;
+    cycle_limit = cycle + 40000;
+    aged_stall(s);
+    for (longint x = s + 148; x < s + 162; x++) begin
+      add_hit_at(9, model.edge_of(x, 0), 9, 1);
+      add_hit_at(31, model.edge_of(x, 1), 31, 1);
+    end
+    wait_crossing(s + 158);
+    core_reset(6);
+    add_hit_at(9, core_ready_cycle, 0, 77);
+    wait_cycles(20);
+    ro_mode = RO_ALWAYS;
+    at = cycle + 4;
+    add_bcr(at);
+    wait_until(at + 1);
+
+    y = now_crossing() + 4;
+    for (longint x = y; x < y + 5; x++)
+      for (int c = 0; c < 32; c++)
+        add_hit_at(c, model.edge_of(x, c % 3), c, 5);
+    add_trigger(y + 1, 0);
+    wait_crossing(y + 3);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("after the core reset: %0d hits, flags %06b", model.triggers[index].hits, model.triggers[index].flags);
+    expect_event(index, 160, 6'b000000);
+    expect_drop_count(0);
+  endtask
+
+  // Dense channel up to the window start, the trigger in each phase, and a
+  // second window one crossing later that rewinds every group
+  task automatic review21_first_hit();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_idle();
+      wait_cycles(40);
+      s = now_crossing() + 4;
+      for (longint at = model.edge_of(s, 0); at <= model.edge_of(s + 14, 2); at++)
+        add_hit_at(5, at, 10 * model.phase_of(at), 1 + int'(at % 200));
+      for (int c = 0; c < 32; c++)
+        if (c != 5)
+          add_hit_at(c, model.edge_of(s + 11 + c % 4, c % 3), c, 100 + c);
+      add_trigger(s + 50, phase);
+      add_trigger(s + 51, phase);
+      wait_crossing(s + 53);
+      index = last_trigger();
+      wait_event(index);
+    end
+    wait_idle();
+    print_figures(0);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -3123,6 +3593,18 @@ module cursa_evb_tb;
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
       "hit_late":          test_hit_late();
+      "review21_late_bound":   review21_late_bound();
+      "review21_offset_zero":  review21_offset_zero();
+      "review21_top_bound":    review21_top_bound();
+      "review21_realign":      review21_realign();
+      "review21_first_bcr":    review21_first_bcr();
+      "review21_lowered_sum":  review21_lowered_sum();
+      "review21_keep_sum":     review21_keep_sum();
+      "review21_aged_edges":   review21_aged_edges();
+      "review21_full_too_new": review21_full_too_new();
+      "review21_core_reset":   review21_core_reset();
+      "review21_first_hit":    review21_first_hit();
+      "review21_aligned_write": review21_aligned_write();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
