@@ -3183,6 +3183,8 @@ module cursa_evb_tb;
     int     index;
     int     targets[3];
     targets = '{1000, 200, 78};
+    if ($value$plusargs("realign_from=%d", targets[0]))
+      targets = '{targets[0], targets[0], targets[0]};
     cycle_limit = cycle + 60000;
     order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
     ro_mode = RO_ALWAYS;
@@ -3294,7 +3296,9 @@ module cursa_evb_tb;
   // The lateness bound falls from 624 to 64 while channel 17 (group 4, two
   // row-crossing stages) has a hit 300 late on its way, at edges from about
   // 16 before the write response to 11 after it, with the group's other
-  // channels busy in every second round
+  // channels busy in every second round. The trigger comes after the
+  // countdown of the raise to 600, whose incomplete flag the model does not
+  // expect (review21_raise_between).
   task automatic review21_lowered_sum();
     longint first;
     longint start;
@@ -3302,7 +3306,7 @@ module cursa_evb_tb;
     longint answered;
     longint n;
     int     index;
-    cycle_limit = cycle + 150000;
+    cycle_limit = cycle + 300000;
     order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
     ro_mode = RO_ALWAYS;
     for (int k = 0; k < 28; k++) begin
@@ -3315,22 +3319,93 @@ module cursa_evb_tb;
       if (k % 2 == 1)
         for (int c = 16; c < 20; c++)
           if (c != 17)
-            load_channel(c, hit_edge - 10, hit_edge + 6, 2);
+            load_channel(c, hit_edge - 10 > start + 2 ? hit_edge - 10 : start + 2, hit_edge + 6, 2);
       write_answered(ADDR_OFFSET, 40, 6, answered);
       n = model.crossing_of(answered);
-      add_hit_at(17, model.edge_of(n + 30, 0), 1, 15);
-      add_hit_at(17, model.edge_of(n + 31, 0), 2, 16);
-      add_trigger(n + 70, 0);
+      add_hit_at(17, model.edge_of(n + 660, 0), 1, 15);
+      add_hit_at(17, model.edge_of(n + 661, 0), 2, 16);
+      add_trigger(n + 700, 0);
 
-      wait_crossing(n + 72);
+      wait_crossing(n + 702);
       index = last_trigger();
       wait_event(index);
       $display("hit 300 late at edge %0d from the write response: %0d hits, flags %06b", hit_edge - answered,
                model.triggers[index].hits, model.triggers[index].flags);
-      expect_hits(index, 2);
-      wait_crossing(n + 340);
+      expect_event(index, 2, 6'b000000);
+      wait_crossing(n + 980);
     end
     wait_idle();
+  endtask
+
+  // The lateness bound rises from 64 to 624 while channel 17 has a hit 300
+  // late on its way, at edges from the write response on, four apart
+  // between rounds. Until the group takes the new idle floor the hit must
+  // also lie eight crossings above the old floor, so it is dropped or
+  // stored and later discarded, and the next hits of channel 17 reach a
+  // trigger after the countdown of the raise.
+  task automatic review21_raised_sum();
+    longint first;
+    longint start;
+    longint hit_edge;
+    longint answered;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 300000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int k = 0; k < 17; k++) begin
+      wait_idle();
+      write_register(ADDR_OFFSET, 40);
+      wait_cycles(40);
+      start = cycle;
+      hit_edge = start + 6 + 4 * k;
+      add_hit_at(17, hit_edge, 0, 90, 300);
+      write_answered(ADDR_OFFSET, 600, 0, answered);
+      n = model.crossing_of(answered);
+      add_hit_at(17, model.edge_of(n + 700, 0), 1, 15);
+      add_hit_at(17, model.edge_of(n + 701, 0), 2, 16);
+      add_trigger(n + 1300, 0);
+
+      wait_crossing(n + 1302);
+      index = last_trigger();
+      wait_event(index);
+      $display("hit 300 late at edge %0d from the write response: %0d hits, flags %06b", hit_edge - answered,
+               model.triggers[index].hits, model.triggers[index].flags);
+      expect_event(index, 2, 6'b000000);
+    end
+    wait_idle();
+  endtask
+
+  // The offset is raised from 40 to 600 and lowered again with no trigger
+  // between, and a trigger follows 70 crossings later, inside the countdown
+  // of the raise. The interface description, section 7, flags it
+  // incomplete. The model compares each trigger's offset with the previous
+  // trigger's only, sees no raise, and rejects the flag.
+  task automatic review21_raise_between();
+    longint first;
+    longint answered;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 20000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    add_trigger(now_crossing() + 4, 0);
+    wait_crossing(now_crossing() + 6);
+    wait_idle();
+    write_register(ADDR_OFFSET, 600);
+    wait_cycles(40);
+    write_answered(ADDR_OFFSET, 40, 0, answered);
+    n = model.crossing_of(answered);
+    add_hit_at(17, model.edge_of(n + 30, 0), 1, 15);
+    add_trigger(n + 70, 0);
+    wait_crossing(n + 72);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("trigger inside the countdown of the raise: %0d hits, flags %06b", model.triggers[index].hits,
+             model.triggers[index].flags);
+    if (!model.triggers[index].flags[4])
+      fail("trigger inside the countdown of an offset raise is not flagged incomplete");
   endtask
 
   // Offset 40 and width 108 become offset 140 and width 8 while an event is
@@ -3605,6 +3680,8 @@ module cursa_evb_tb;
       "review21_core_reset":   review21_core_reset();
       "review21_first_hit":    review21_first_hit();
       "review21_aligned_write": review21_aligned_write();
+      "review21_raise_between": review21_raise_between();
+      "review21_raised_sum":   review21_raised_sum();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
