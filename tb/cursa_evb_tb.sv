@@ -3376,6 +3376,51 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Group 7 closes event A while its floor is wrapped. Groups 0 to 6 hold
+  // 280 words of A, all earlier than group 7's four hits at S + 59, so with
+  // the stream stalled group 7 sends its end marker of A only after the
+  // release at S + 150, when its floor (S - 84, L = 240) lies L - 3 to L + 4
+  // behind the BX count. It then takes B's floor, 95 crossings behind.
+  // Channel 29 takes 16 hits for B after that. The close falls inside the
+  // wrapped band for 10 hits a channel (+depth) with this merge tree.
+  task automatic review21_wrapped_close();
+    longint first;
+    longint s;
+    int     index;
+    int     released;
+    int     depth;
+    cycle_limit = cycle + 40000;
+    if (!$value$plusargs("released=%d", released))
+      released = 150;
+    if (!$value$plusargs("depth=%d", depth))
+      depth = 10;
+    order_start(1, 60, 16, 240, first);
+    ro_mode = RO_HOLD;
+    s = first + 20;
+    while (model.edge_of(s, 0) < cycle + 20)
+      s += 240;
+    for (longint x = s; x < s + depth; x++)
+      for (int c = 0; c < 28; c++)
+        add_hit_at(c, model.edge_of(x, c % 3), c, 1);
+    for (int c = 28; c < 32; c++)
+      add_hit_at(c, model.edge_of(s + 59, 0), c, 2);
+    add_trigger(s + 1, 0);
+    add_trigger(s + 150, 0);
+    for (longint x = s + 170; x < s + 186; x++)
+      add_hit_at(29, model.edge_of(x, 0), 1, 3);
+
+    wait_until(model.edge_of(s + released, 0) - 1);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(s + 212);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("after a close with the floor wrapped: %0d hits, flags %06b", model.triggers[index].hits,
+             model.triggers[index].flags);
+    expect_event(index, 16, 6'b000000);
+    expect_drop_count(0);
+  endtask
+
   // The offset is raised from 40 to 600 and lowered again with no trigger
   // between, and a trigger follows 70 crossings later, inside the countdown
   // of the raise. The interface description, section 7, flags it
@@ -3682,6 +3727,7 @@ module cursa_evb_tb;
       "review21_aligned_write": review21_aligned_write();
       "review21_raise_between": review21_raise_between();
       "review21_raised_sum":   review21_raised_sum();
+      "review21_wrapped_close": review21_wrapped_close();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
