@@ -3081,10 +3081,11 @@ module cursa_evb_tb;
 
   // Two hits at the window start on channel 0 or 12, the second D - 2 late
   // (D - 1 with offset 0) in the last crossing in which the window still
-  // takes it. The other three channels keep the arbiter busy, so the second
-  // hit waits in the skid buffer behind the first and is picked up to eight
-  // cycles after its transfer. One hit D + 3 late goes to a group with
-  // row-crossing stages.
+  // takes it. The other three channels keep the arbiter busy from a start
+  // that moves by one edge between rounds, so the second hit waits in the
+  // skid buffer behind the first and is picked four to seven cycles after
+  // its transfer. One hit D + 3 late goes to a group with row-crossing
+  // stages.
   task automatic bound_rounds(int offset);
     longint first;
     longint s;
@@ -3101,15 +3102,17 @@ module cursa_evb_tb;
     rounds = 0;
     foreach (groups[k])
       for (int phase = 0; phase < 3; phase++)
-        for (int gap = 1; gap <= 3; gap++) begin
+        for (int round = 0; round < 12; round++) begin
           int base;
+          int gap;
+          gap = 1 + round % 3;
           base = 4 * groups[k];
           wait_idle();
           s = now_crossing() + 12;
           probe = model.edge_of(s + 23, phase);
 
           for (int c = base + 1; c < base + 4; c++)
-            load_channel(c, probe - 14, probe + 10, 2);
+            load_channel(c, probe - 14 - round / 3, probe + 10, 2);
           add_hit_at(base, probe - gap, 0, 50 + gap, int'(model.crossing_of(probe - gap) - s));
           add_hit_at(base, probe, 1, 60 + phase, 23);
           add_hit_at((base + 16) % 32, probe, 2, 70, sum + 3);
@@ -3182,6 +3185,7 @@ module cursa_evb_tb;
     longint at;
     int     index;
     int     targets[3];
+    logic [31:0] drops;
     targets = '{1000, 200, 78};
     if ($value$plusargs("realign_from=%d", targets[0]))
       targets = '{targets[0], targets[0], targets[0]};
@@ -3211,8 +3215,9 @@ module cursa_evb_tb;
       wait_crossing(second + 42);
       index = last_trigger();
       wait_event(index);
-      $display("realign from BX %0d: %0d hits, flags %06b", targets[k], model.triggers[index].hits,
-               model.triggers[index].flags);
+      read_register(ADDR_DROPS, drops);
+      $display("realign from BX %0d: %0d hits, flags %06b, HIT_DROP_COUNT %0d", targets[k], model.triggers[index].hits,
+               model.triggers[index].flags, drops);
       expect_event(index, 128, 6'b000000);
     end
     wait_idle();
@@ -3389,6 +3394,7 @@ module cursa_evb_tb;
     int     index;
     int     released;
     int     depth;
+    logic [31:0] drops;
     cycle_limit = cycle + 40000;
     if (!$value$plusargs("released=%d", released))
       released = 150;
@@ -3415,8 +3421,9 @@ module cursa_evb_tb;
     index = last_trigger();
     wait_event(index);
     wait_idle();
-    $display("after a close with the floor wrapped: %0d hits, flags %06b", model.triggers[index].hits,
-             model.triggers[index].flags);
+    read_register(ADDR_DROPS, drops);
+    $display("after a close with the floor wrapped: %0d hits, flags %06b, HIT_DROP_COUNT %0d", model.triggers[index].hits,
+             model.triggers[index].flags, drops);
     expect_event(index, 16, 6'b000000);
     expect_drop_count(0);
   endtask
