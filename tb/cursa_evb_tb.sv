@@ -3083,9 +3083,8 @@ module cursa_evb_tb;
   // (D - 1 with offset 0) in the last crossing in which the window still
   // takes it. The other three channels keep the arbiter busy from a start
   // that moves by one edge between rounds, so the second hit waits in the
-  // skid buffer behind the first and is picked four to seven cycles after
-  // its transfer. One hit D + 3 late goes to a group with row-crossing
-  // stages.
+  // skid buffer behind the first and is picked up to six edges after its
+  // transfer. One hit D + 3 late goes to a group with row-crossing stages.
   task automatic bound_rounds(int offset);
     longint first;
     longint s;
