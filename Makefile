@@ -162,7 +162,7 @@ miss-hits-out-of-order:
 # if any case fails.
 REVIEW_DIR  = $(BUILD)/review
 REVIEW_RUNS = late_bound offset_zero top_bound realign first_bcr lowered_sum raised_sum keep_sum aged_edges \
-              wrapped_close full_too_new core_reset first_hit aligned_write raise_between
+              wrapped_close discard axi_reset full_too_new core_reset first_hit aligned_write raise_between
 
 review-dr21:
 	@mkdir -p $(REVIEW_DIR)

@@ -3427,6 +3427,69 @@ module cursa_evb_tb;
     expect_drop_count(0);
   endtask
 
+  // Hits exactly at the window start of a trigger that finds the matcher
+  // idle, in each phase (design review DR-2, with the admission in).
+  // Latency 60 keeps the window open past the trigger, so hits at the start
+  // taken from three edges before the trigger to five after it, 40 and 41
+  // crossings late, belong to the event, while the idle threshold passes
+  // the start as the window travels to the groups. Four other channels
+  // hold a hit at the start written long before.
+  task automatic review21_discard();
+    longint first;
+    longint s;
+    longint at;
+    int     index;
+    cycle_limit = cycle + 30000;
+    order_start(40, 8, 60, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_idle();
+      s = now_crossing() + 4;
+      at = model.edge_of(s + 40, phase);
+      for (int c = 0; c < 4; c++)
+        add_hit_at(8 * c + 1, model.edge_of(s, c % 3), 1, 20 + c);
+      for (int i = 0; i < 9; i++)
+        add_hit_at(3 + 3 * i, at - 3 + i, 2, 40 + i, int'(model.crossing_of(at - 3 + i) - s));
+      add_trigger(s + 40, phase);
+      wait_crossing(s + 80);
+      index = last_trigger();
+      wait_event(index);
+      $display("trigger in phase %0d: %0d hits, flags %06b", phase, model.triggers[index].hits,
+               model.triggers[index].flags);
+      expect_event(index, 13, 6'b000000);
+    end
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // AXI reset alone with the offset at 600, so the copy falls back to
+  // offset 40 (D from 624 to 64) while channel 17 takes hits 300 late in
+  // every fourth edge around the reset
+  task automatic review21_axi_reset();
+    longint first;
+    longint r;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(600, 8, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(now_crossing() + 700);
+    for (longint e = cycle + 4; e < cycle + 60; e += 4)
+      add_hit_at(17, e, 0, 1 + int'(e % 200), 300);
+    axi_reset(4, r);
+    wait_cycles(40);
+    n = model.crossing_of(r);
+    add_hit_at(17, model.edge_of(n + 660, 0), 1, 15);
+    add_hit_at(17, model.edge_of(n + 661, 0), 2, 16);
+    add_trigger(n + 700, 0);
+    wait_crossing(n + 702);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("after the AXI reset: %0d hits, flags %06b", model.triggers[index].hits, model.triggers[index].flags);
+    expect_event(index, 2, 6'b000000);
+  endtask
+
   // The offset is raised from 40 to 600 and lowered again with no trigger
   // between, and a trigger follows 70 crossings later, inside the countdown
   // of the raise. The interface description, section 7, flags it
@@ -3734,6 +3797,8 @@ module cursa_evb_tb;
       "review21_raise_between": review21_raise_between();
       "review21_raised_sum":   review21_raised_sum();
       "review21_wrapped_close": review21_wrapped_close();
+      "review21_discard":      review21_discard();
+      "review21_axi_reset":    review21_axi_reset();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
