@@ -54,6 +54,13 @@ all, and fails if any fails.
    * - ``wrapped_close``
      - A group closes its window while its floor is wrapped and then takes the
        next window's floor
+   * - ``discard``
+     - Hits exactly at the start of a window that finds the matcher idle,
+       taken from three edges before the trigger to five after it, in every
+       phase (design review DR-2 with the admission in)
+   * - ``axi_reset``
+     - AXI reset alone restores offset 40 from 600 while hits 300 late
+       arrive around it
    * - ``full_too_new``
      - ``aged_edges`` with a full channel buffer that also receives a too-new
        hit, counted once
@@ -72,13 +79,14 @@ all, and fails if any fails.
 2 Results
 =========
 
-Three builds of the same testbench (commit 64eb03a) were run. Run rv-main
-uses the RTL of main at a1acbdf, which has no admission. Run rv-dr21c uses
-the RTL of h-dr21c at 072e6fc, merged into this branch. Run rv-written uses
-that RTL with the input register of ``cursa_admission`` bypassed, which puts
-the bounds at the cycles of the unit design, section 5.10. That patch was
-applied in the build folder only and is not part of the repository. The
-results are listed below.
+The testbench of commit 2117405 was built on three forms of the RTL. Run
+rv-main uses the RTL of main at a1acbdf, which has no admission. Run
+rv-dr21c uses the RTL of h-dr21c at 70adb59 (admission of 4eae79c), merged
+into this branch, and gives the same results as the earlier 072e6fc. Run
+rv-written uses the RTL of 072e6fc with the input register of
+``cursa_admission`` bypassed, which puts the bounds at the cycles of the
+unit design, section 5.10. That patch was applied in the build folder only
+and is not part of the repository. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -95,11 +103,13 @@ results are listed below.
      - pass
      - fail, 102 of 128 hits
      - fail, 94 of 128 hits
-   * - ``first_bcr``, ``keep_sum``, ``core_reset``, ``first_hit``
+   * - ``first_bcr``, ``keep_sum``, ``discard``, ``core_reset``,
+       ``first_hit``
      - pass
      - pass
      - pass
-   * - ``lowered_sum``, ``raised_sum``, ``aged_edges``, ``full_too_new``
+   * - ``lowered_sum``, ``raised_sum``, ``axi_reset``, ``aged_edges``,
+       ``full_too_new``
      - fail (no rule)
      - pass
      - pass
@@ -117,7 +127,7 @@ results are listed below.
      - fail (model)
 
 The twelve runs of the sign-off bench list, ``orbit_change``,
-``hit_too_new``, ``hit_late`` and random seeds 2, 4 and 5 pass on rv-dr21c,
+``hit_too_new``, ``hit_late`` and random seeds 2, 4 and 5 pass on 072e6fc,
 with ``first_hit_cycles`` 11 in the workload and 13 in the merge run,
 ``merge_hits_per_kcycle`` 1000 and ``readout_words_per_kcycle`` 250.
 ``review21_first_hit`` reports 13 cycles on rv-main and rv-dr21c.
@@ -185,7 +195,13 @@ flags it incomplete (``d0001001``) as the interface description, section 7,
 requires. The model compares each trigger's offset only with the previous
 trigger's, sees no raise, and rejects the flag. The same error is in the
 expected outcome of case 3 of the directed cases, which lists a clean
-trailer.
+trailer, and it alone makes ``test=hit_bound_lowered`` fail at 70adb59::
+
+  BENCH FAIL word 3 expected c0002000 actual d0002000 (incomplete flag unexpected)
+
+That listed miss (``make miss-hit-bound-lowered``) is therefore a fault of
+the model, not of the RTL. ``review21_lowered_sum`` samples its trigger
+after the countdown and passes.
 
 With offset 0, the interface description, section 2, lets the block drop a
 hit ``D - 1`` late, yet such a hit at the window start still lies inside the

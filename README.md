@@ -150,7 +150,7 @@ empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
 | `make test` | The CI checks above |
 | `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
 | `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
-| `make review-dr21` | The review cases of the admission rule (`test=review21_*`, `runs/dr21_review.rst`); realign, wrapped_close, aligned_write and raise_between fail at 072e6fc, so it is outside CI |
+| `make review-dr21` | The review cases of the admission rule (`test=review21_*`, `runs/dr21_review.rst`); realign, wrapped_close, aligned_write and raise_between fail at 70adb59, so it is outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
