@@ -128,9 +128,9 @@ and is not part of the repository. The results are listed below.
 
 The twelve runs of the sign-off bench list, ``orbit_change``,
 ``hit_too_new``, ``hit_late`` and random seeds 2, 4 and 5 pass on 072e6fc
-and on 70adb59,
-with ``first_hit_cycles`` 11 in the workload and 13 in the merge run,
-``merge_hits_per_kcycle`` 1000 and ``readout_words_per_kcycle`` 250.
+and on 70adb59, with ``first_hit_cycles`` 11 in the workload and 13 in the
+merge run, ``merge_hits_per_kcycle`` 1000 and ``readout_words_per_kcycle``
+250.
 ``review21_first_hit`` reports 13 cycles on rv-main and rv-dr21c.
 
 3 Failures of the admission rule
