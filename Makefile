@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset check-order miss-first-hit-refill miss-hit-bound-lowered miss-ecc-reread review-dr21 clean
+        check-merge-upset check-upset check-order miss-first-hit-refill miss-hit-bound-lowered miss-ecc-reread review-dr21 review-seed45 miss-floor-rewind clean
 
 all: place
 
@@ -186,24 +186,62 @@ miss-ecc-reread:
 # bound, loads of the configuration with hits on their way, the floor's age
 # at the end of the orbit, fc_bcr, resets and the first-hit latency. Fails
 # if any case fails.
-REVIEW_DIR  = $(BUILD)/review
-REVIEW_RUNS = late_bound offset_zero top_bound realign first_bcr lowered_sum raised_sum keep_sum aged_edges \
+REVIEW21_DIR  = $(BUILD)/review
+REVIEW21_RUNS = late_bound offset_zero top_bound realign first_bcr lowered_sum raised_sum keep_sum aged_edges \
               wrapped_close discard axi_reset full_too_new core_reset first_hit aligned_write raise_between
 
 review-dr21:
-	@mkdir -p $(REVIEW_DIR)
-	$(VERILATE_BENCH) --Mdir $(REVIEW_DIR)/obj $(BENCH_SOURCES) > $(REVIEW_DIR)/build.log 2>&1 \
-	  || { tail -20 $(REVIEW_DIR)/build.log; exit 1; }
+	@mkdir -p $(REVIEW21_DIR)
+	$(VERILATE_BENCH) --Mdir $(REVIEW21_DIR)/obj $(BENCH_SOURCES) > $(REVIEW21_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW21_DIR)/build.log; exit 1; }
 	failed=0; \
-	for run in $(REVIEW_RUNS); do \
-	  timeout 600 $(REVIEW_DIR)/obj/evb_tb +test=review21_$$run +period_ns=8.3167 > $(REVIEW_DIR)/$$run.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(REVIEW_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW_DIR)/$$run.log; then \
+	for run in $(REVIEW21_RUNS); do \
+	  timeout 600 $(REVIEW21_DIR)/obj/evb_tb +test=review21_$$run +period_ns=8.3167 > $(REVIEW21_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(REVIEW21_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW21_DIR)/$$run.log; then \
 	    echo "review21_$$run: pass"; \
 	  else \
-	    echo "review21_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW_DIR)/$$run.log; failed=1; \
+	    echo "review21_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW21_DIR)/$$run.log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
+
+# Review cases of the floor rule change for random seed 45. Each runs on
+# its own and the target fails if any of them fails, so it stays outside
+# make test while it lists misses.
+REVIEW45_DIR  = $(BUILD)/review45
+REVIEW45_RUNS = floor_lag first_hit rewind_gap idle_edge full_buffer reset double_error idle_floor
+
+review-seed45:
+	@mkdir -p $(REVIEW45_DIR)
+	$(VERILATE_BENCH) --Mdir $(REVIEW45_DIR)/obj $(BENCH_SOURCES) > $(REVIEW45_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW45_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(REVIEW45_RUNS); do \
+	  $(REVIEW45_DIR)/obj/evb_tb +test=review45_$$run +period_ns=8.3167 > $(REVIEW45_DIR)/$$run.log 2>&1; \
+	  grep -h '^review45\|BENCH' $(REVIEW45_DIR)/$$run.log; \
+	  if grep -q '^BENCH PASS' $(REVIEW45_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW45_DIR)/$$run.log; then \
+	    echo "review45_$$run: pass"; \
+	  else \
+	    echo "review45_$$run: FAIL"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Listed miss of the matcher's floor (random seed 45): a rewind to an early
+# future mark below a floor raised by the last window loses a hit. It fails
+# on the design as it stands, so it is not part of make test.
+FLOOR_DIR = $(BUILD)/floor-rewind
+
+miss-floor-rewind:
+	@mkdir -p $(FLOOR_DIR)
+	$(VERILATE_BENCH) --Mdir $(FLOOR_DIR)/obj $(BENCH_SOURCES) > $(FLOOR_DIR)/build.log 2>&1 \
+	  || { tail -20 $(FLOOR_DIR)/build.log; exit 1; }
+	$(FLOOR_DIR)/obj/evb_tb +test=floor_rewind +period_ns=8.3167 > $(FLOOR_DIR)/floor_rewind.log 2>&1 || true
+	$(FLOOR_DIR)/obj/evb_tb +test=random +seed=45 +period_ns=8.3167 > $(FLOOR_DIR)/random_seed45.log 2>&1 || true
+	grep -h -m 3 'BENCH' $(FLOOR_DIR)/floor_rewind.log $(FLOOR_DIR)/random_seed45.log
+	for run in floor_rewind random_seed45; do \
+	  grep -q '^BENCH PASS' $(FLOOR_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/$$run.log || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

@@ -4158,6 +4158,360 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Review of the floor rule change for random seed 45
+  // ==========================================================================
+
+  // Hits, flags and first hit of one event, under the case name
+  function automatic void review_figures(string name, int index);
+    trigger_t t;
+    int       first_hit;
+    t = model.triggers[index];
+    first_hit = t.hits > 0 ? int'(t.first_hit_edge - 1 - t.cycle - FIFO_LATENCY) : -1;
+    $display("%s: event %0d, %0d hits, flags %06b, first hit %0d cycles after its trigger", name, t.number, t.hits,
+             t.flags, first_hit);
+  endfunction
+
+  // Windows A and B of the floor lag case: channel 0 ends A with its
+  // future mark behind its read pointer and keeps it through B, and channel
+  // 1 keeps group 0 in B while the other groups drain. More words of
+  // channel 0 in B, popped back to back, make the rewind at the close of B
+  // go back over all of them.
+  function automatic void review_pair(longint s, int b, int more);
+    for (int k = 0; k < 12; k++)
+      add_hit(1, s, 0, 1 + k);
+    for (int k = 0; k < 4; k++)
+      add_hit(0, s, 16 + k, 20 + k);
+    for (int k = 0; k < 20; k++)
+      add_hit(1, s + 1, k, 30 + k);
+    for (int k = 0; k < 4; k++)
+      add_hit(0, s + 2, k, 60 + k);
+    add_hit(0, s + 20, 5, 70);
+    for (int k = 0; k < more; k++)
+      add_hit(0, s + 20, 6 + k * 25 / more, 71 + k);
+    for (longint x = s + 21; x < s + 29; x++)
+      for (int c = 4; c < 32; c++)
+        if (random_below(4) != 0)
+          add_hit(c, x, 8 + c % 8, 80 + c);
+    for (int k = 0; k < 20; k++)
+      add_hit(1, s + 29, k, 90 + k);
+    add_trigger(s + 24, 0);
+    add_trigger(s + 24 + b, 0);
+  endfunction
+
+  // Floor held one window back for the whole of the next window. Channel 0
+  // pops two words of window A back to back just after window B arrives,
+  // and the future mark is taken at the first of them from its flags
+  // against A. Its next word lies in B and after the threshold, so the mark
+  // is never cleared, and from the close of A it lies behind the read
+  // pointer. With an orbit of 110 the hits of channel 2 for window D lie an orbit
+  // above the floor of A, but less than an orbit above that of B. B starts
+  // 9 to 12 crossings after A, which moves the arrival of B across the two
+  // pops of channel 0.
+  task automatic review45_floor_lag();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    for (int b = 9; b <= 12; b++) begin
+      order_start(24, 20, 1, 110, first);
+      ro_mode = RO_ALWAYS;
+      s = first + 10;
+      review_pair(s, b, 0);
+
+      // Window D
+      for (int k = 0; k < 3; k++)
+        add_hit(2, s + b + 72 + k, 4, 200 + k);
+
+      add_trigger(s + b + 80, 0);
+      wait_crossing(s + b + 84);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review45_floor_lag, B %0d crossings after A", b), index);
+      if (model.triggers[index].hits != 3)
+        fail($sformatf("event %0d has %0d of the 3 hits of channel 2", model.triggers[index].number,
+                       model.triggers[index].hits));
+    end
+    wait_idle();
+  endtask
+
+  // First hit after a close whose rewind goes back, so the floor is not
+  // loaded. Window C reaches group 0 while channel 0 still discards the 44
+  // words that the rewind to its early future mark gave back, and its
+  // window holds a hit at its start on every channel of the group. C comes
+  // in steps of two crossings from about 30 cycles after the trailer of B,
+  // and the limit of 13 cycles applies from 30 cycles on, as in the model.
+  task automatic review45_first_hit();
+    longint first;
+    longint s;
+    int     index;
+    int     worst;
+    cycle_limit = cycle + 60000;
+    worst = 0;
+    for (int k = 0; k < 6; k++) begin
+      int     cycles;
+      longint after;
+      order_start(24, 20, 1, ORBIT_RESET, first);
+      ro_mode = RO_ALWAYS;
+      s = first + 10;
+      review_pair(s, 10, 40);
+      for (int c = 0; c < 4; c++)
+        add_hit(c, s + 107 + 2 * k, 4 * c, 150 + c);
+      add_trigger(s + 131 + 2 * k, k % 3);
+      wait_crossing(s + 133 + 2 * k);
+      index = last_trigger();
+      wait_event(index);
+      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+      after = model.triggers[index].cycle - model.triggers[index - 1].trailer_edge;
+      review_figures($sformatf("review45_first_hit, trigger %0d cycles after the trailer of B", after), index);
+      if (model.triggers[index].hits != 4)
+        fail($sformatf("event %0d has %0d of its 4 hits", model.triggers[index].number, model.triggers[index].hits));
+      if (after >= 30 && cycles > worst)
+        worst = cycles;
+    end
+    $display("review45_first_hit: worst first hit %0d cycles", worst);
+    if (worst > 13)
+      fail($sformatf("first hit written %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
+  // Rewinds that go back at every close. Six windows nine crossings apart
+  // with a width of 12 overlap in pairs (latency 30, so that no window is
+  // complete at its trigger and the first-hit limit does not apply), channel 0 has a hit in every
+  // crossing and channels 1 to 3 one in each window after its first four
+  // crossings, so each close rewinds channel 0 and leaves the floor where
+  // it was. Every event must come out one hit word a cycle, and the gap
+  // after each rewind must stay within 19 cycles.
+  task automatic review45_rewind_gap();
+    longint first;
+    longint s;
+    int     index;
+    int     worst_gap;
+    int     worst_idle;
+    cycle_limit = cycle + 30000;
+    fresh_start(40, 12, 30, first);
+    ro_mode = RO_ALWAYS;
+    worst_gap = 0;
+    worst_idle = 0;
+    for (int group = 0; group < 8; group += 7) begin
+      int base;
+      base = 4 * group;
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 6 * 9 + 12; x++) begin
+        add_hit(base, x, 1, 10);
+        add_hit(base, x, 20, 11);
+        if ((x - s) % 9 >= 4 && (x - s) % 9 < 8)
+          for (int c = 1; c < 4; c++)
+            add_hit(base + c, x, 3 * c, 20 + c);
+      end
+      for (int k = 0; k < 6; k++)
+        add_trigger(s + 9 * k + 40 + 12, k % 3);
+      wait_crossing(s + 6 * 9 + 56);
+      index = last_trigger();
+      wait_event(index);
+      for (int j = index - 4; j <= index; j++) begin
+        trigger_t a;
+        trigger_t t;
+        int       gap;
+        int       idle;
+        a = model.triggers[j - 1];
+        t = model.triggers[j];
+        gap = int'(t.first_hit_edge - a.last_hit_edge);
+        idle = int'(t.last_hit_edge - t.first_hit_edge + 1) - t.hits;
+        $display("review45_rewind_gap: group %0d, event %0d, %0d hits, %0d idle cycles, %0d cycles after the last hit of event %0d",
+                 group, t.number, t.hits, idle, gap, a.number);
+        if (gap > worst_gap)
+          worst_gap = gap;
+        if (idle > worst_idle)
+          worst_idle = idle;
+      end
+    end
+    $display("review45_rewind_gap: worst gap %0d cycles, worst idle %0d cycles within an event", worst_gap, worst_idle);
+    if (worst_idle > 0)
+      fail($sformatf("%0d idle cycles within an event after a rewind", worst_idle));
+    if (worst_gap > 19)
+      fail($sformatf("first hit %0d cycles after the previous event, the limit is 19", worst_gap));
+    wait_idle();
+  endtask
+
+  // Idle discard against a trigger in the pipeline (design review DR-2)
+  // right after a close that withholds the floor. Window C comes in each
+  // phase of its crossing less than 30 cycles after the trailer of B, while
+  // group 0 still discards what the rewind of channel 0 gave back, so the
+  // first-hit limit does not apply (review45_first_hit covers it). Channels
+  // 1 to 3 hold a hit one crossing before the start of C and one exactly at
+  // it.
+  task automatic review45_idle_edge();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 60000;
+    for (int phase = 0; phase < 3; phase++)
+      for (int k = 0; k < 3; k++) begin
+        longint start;
+        order_start(24, 20, 1, ORBIT_RESET, first);
+        ro_mode = RO_ALWAYS;
+        s = first + 10;
+        review_pair(s, 10, 40);
+        start = s + 99 + k;
+        for (int c = 1; c < 4; c++) begin
+          add_hit(c, start - 1, 31, 160 + c);
+          add_hit(c, start, 0, 170 + c);
+        end
+        add_trigger(start + 24, phase);
+        wait_crossing(start + 26);
+        index = last_trigger();
+        wait_event(index);
+        review_figures($sformatf("review45_idle_edge, phase %0d, trigger %0d cycles after the trailer of B", phase,
+                                 model.triggers[index].cycle - model.triggers[index - 1].trailer_edge), index);
+        if (model.triggers[index].hits < 3)
+          fail($sformatf("event %0d has %0d hits, expected the 3 at its start", model.triggers[index].number,
+                         model.triggers[index].hits));
+      end
+    wait_idle();
+  endtask
+
+  // Full buffer under a withheld floor. The early future mark of channel 0
+  // pins its buffer through B while channel 0 takes a hit in every cycle,
+  // so its buffer fills and drops. Window E covers the dropped hits and
+  // must carry the overflow flag, and window F after them must be clean.
+  task automatic review45_full_buffer();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(24, 20, 1, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 10;
+    review_pair(s, 10, 0);
+    for (longint x = s + 30; x < s + 80; x++)
+      for (int k = 0; k < 3; k++)
+        add_hit(0, x, 10 * k, 120 + k);
+    add_trigger(s + 75 + 24, 0);
+    for (int c = 0; c < 4; c++)
+      add_hit(c, s + 200, c, 140 + c);
+    add_trigger(s + 200 + 24, 1);
+    wait_crossing(s + 226);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("review45_full_buffer, window over the drops", index - 1);
+    review_figures("review45_full_buffer, window after them", index);
+    if (!model.triggers[index - 1].flags[0])
+      fail($sformatf("event %0d lacks the overflow flag", model.triggers[index - 1].number));
+    if (model.triggers[index].hits != 4 || model.triggers[index].flags != 0)
+      fail($sformatf("event %0d has %0d hits and flags %06b, expected 4 and none", model.triggers[index].number,
+                     model.triggers[index].hits, model.triggers[index].flags));
+    wait_idle();
+  endtask
+
+  // Core reset in the middle of window B, while the floor is withheld, and
+  // an event right after alignment whose window holds a hit on every
+  // channel of group 0
+  task automatic review45_reset();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(24, 20, 1, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 10;
+    review_pair(s, 10, 0);
+    wait_crossing(s + 50);
+    core_reset(6);
+    wait_cycles(1);
+    write_register(ADDR_CLEAR, 1);
+    align(first);
+    s = first + 4;
+    for (int c = 0; c < 4; c++)
+      add_hit(c, s + 2, c, 180 + c);
+    add_trigger(s + 26, 2);
+    wait_crossing(s + 28);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("review45_reset", index);
+    if (model.triggers[index].hits != 4)
+      fail($sformatf("event %0d has %0d of its 4 hits", model.triggers[index].number, model.triggers[index].hits));
+    wait_idle();
+  endtask
+
+  // Double error on the first word of channel 0 in window B, the word at
+  // the mark of B, which the rewind to the early future mark reads again at
+  // the close of B. The error is armed while group 0 writes nothing else,
+  // so it lands on that word. A bad head may take a mark but never clears
+  // one, and here it meets a withheld floor.
+  task automatic review45_double_error();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(24, 20, 1, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 10;
+    review_pair(s, 10, 8);
+    wait_until(model.edge_of(s + 12, 0));
+    write_register(ADDR_ECC_INJECT, 32'h03);
+    model.expect_ecc_double(0);
+
+    // Read in the tail of A, in B, after the rewind and at most once more
+    model.ecc_double_min += 1;
+    model.ecc_double_max += 4;
+    for (int c = 0; c < 4; c++)
+      add_hit(c, s + 90, c, 190 + c);
+    add_trigger(s + 114, 0);
+    wait_crossing(s + 116);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("review45_double_error, window A", index - 2);
+    review_figures("review45_double_error, window B", index - 1);
+    review_figures("review45_double_error, window after", index);
+    if (!model.triggers[index - 1].flags[1])
+      fail($sformatf("event %0d lacks the ECC flag", model.triggers[index - 1].number));
+    if (model.triggers[index].hits != 4)
+      fail($sformatf("event %0d has %0d of its 4 hits", model.triggers[index].number, model.triggers[index].hits));
+    wait_idle();
+  endtask
+
+  // Idle floor with no window tracked. With an orbit of 110, channel 0
+  // takes a hit in every cycle, each 30 crossings late (more than the
+  // offset of 24, less than the lateness bound of 45), for 150 crossings.
+  // Every such hit lies below the idle threshold, so group 0 discards
+  // without a pause and never holds only clean heads, and its floor stays
+  // where it was when the stream began. Channels 1 to 3 take a hit at the
+  // start of window C, 136 crossings into the stream, which group 0 reads
+  // against that floor before the stream ends.
+  task automatic review45_idle_floor();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 40000;
+    order_start(24, 20, 1, 110, first);
+    ro_mode = RO_ALWAYS;
+    s = first + 40;
+    for (longint x = s; x < s + 150; x++)
+      for (int phase = 0; phase < 3; phase++)
+        add_hit_at(0, model.edge_of(x, phase), 10 * phase, 30, 30);
+    for (longint x = s + 56; x < s + 72; x++)
+      add_hit(1 + int'(x % 3), x, 7, 220);
+    for (int c = 1; c < 4; c++)
+      add_hit(c, s + 136, c, 210 + c);
+    add_trigger(s + 76, 0);
+    add_trigger(s + 160, 0);
+    wait_crossing(s + 162);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("review45_idle_floor, window B", index - 1);
+    review_figures("review45_idle_floor, window C", index);
+    if (model.triggers[index - 1].hits != 16)
+      fail($sformatf("event %0d has %0d of its 16 hits", model.triggers[index - 1].number,
+                     model.triggers[index - 1].hits));
+    if (model.triggers[index].hits != 3)
+      fail($sformatf("event %0d has %0d of the 3 hits at its start", model.triggers[index].number,
+                     model.triggers[index].hits));
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4272,6 +4626,14 @@ module cursa_evb_tb;
       "review21_wrapped_close": review21_wrapped_close();
       "review21_discard":      review21_discard();
       "review21_axi_reset":    review21_axi_reset();
+      "review45_floor_lag": review45_floor_lag();
+      "review45_first_hit": review45_first_hit();
+      "review45_rewind_gap": review45_rewind_gap();
+      "review45_idle_edge": review45_idle_edge();
+      "review45_full_buffer": review45_full_buffer();
+      "review45_reset":     review45_reset();
+      "review45_double_error": review45_double_error();
+      "review45_idle_floor": review45_idle_floor();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
