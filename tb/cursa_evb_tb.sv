@@ -3376,7 +3376,7 @@ module cursa_evb_tb;
 
   // ==========================================================================
   // Cases aimed at surviving mutants
-  // ===================================================================
+  // ==========================================================================
 
   // Channel 14 of group 3 holds heads a crossing before the first of two
   // windows and three double-error words behind them, all read while the
@@ -3447,7 +3447,64 @@ module cursa_evb_tb;
       if (gap > 19)
         fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
                        gap, a.number));
-=======
+    end
+    wait_idle();
+  endtask
+
+  // An AXI reset in test mode, a raised offset written in the first cycle
+  // after it ends, and a core reset pulse shorter than a cycle after each
+  // edge from r + 3 to r + 7. The write lands at edge r + 6, the edge at
+  // which the trigger unit's copy of the AXI reset clears, so the pulse
+  // after r + 5 is the last one that finds that copy set.
+  task automatic test_mutant_axi_sync();
+    longint      first;
+    longint      second;
+    longint      r;
+    longint      x;
+    int          index;
+    int          offset;
+    logic [31:0] status;
+    cycle_limit = cycle + 40000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+
+    for (int delay = 3; delay <= 7; delay++) begin
+      wait_idle();
+      offset = 50 + delay;
+      @(negedge clk);
+      test_mode = 1;
+      axi_reset(2, r, 1);
+      fork
+        write_register(ADDR_OFFSET, offset);
+        begin
+          wait_until(r + delay);
+          core_reset_pulse();
+        end
+      join
+      wait_cycles(3);
+      @(negedge clk);
+      test_mode = 0;
+      read_status(status);
+      if (!status[1])
+        fail($sformatf("STATUS reads %08h after a core reset pulse after edge r + %0d", status, delay));
+      wait_cycles(20);
+      align(second);
+      x = second + 90;
+      add_hit(5, x - offset + 1, 3, 90 + delay);
+      add_hit(6, x - OFFSET_RESET + 1, 3, 100 + delay);
+      add_trigger(x, delay % 3);
+      wait_crossing(x + 4);
+      index = last_trigger();
+      wait_event(index);
+      $display("core reset pulse after edge r + %0d of an AXI reset: event %0d with %0d hits, flags %06b", delay,
+               model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags);
+      if (model.triggers[index].hits != 1 || model.triggers[index].flags != 0)
+        fail($sformatf("event %0d has %0d hits and flags %06b, expected the hit at offset %0d and no flag",
+                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags, offset));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Review cases of the admission rule
   // ==========================================================================
 
@@ -3753,56 +3810,6 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
-  // An AXI reset in test mode, a raised offset written in the first cycle
-  // after it ends, and a core reset pulse shorter than a cycle after each
-  // edge from r + 3 to r + 7. The write lands at edge r + 6, the edge at
-  // which the trigger unit's copy of the AXI reset clears, so the pulse
-  // after r + 5 is the last one that finds that copy set.
-  task automatic test_mutant_axi_sync();
-    longint      first;
-    longint      second;
-    longint      r;
-    longint      x;
-    int          index;
-    int          offset;
-    logic [31:0] status;
-    cycle_limit = cycle + 40000;
-    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
-
-    for (int delay = 3; delay <= 7; delay++) begin
-      wait_idle();
-      offset = 50 + delay;
-      @(negedge clk);
-      test_mode = 1;
-      axi_reset(2, r, 1);
-      fork
-        write_register(ADDR_OFFSET, offset);
-        begin
-          wait_until(r + delay);
-          core_reset_pulse();
-        end
-      join
-      wait_cycles(3);
-      @(negedge clk);
-      test_mode = 0;
-      read_status(status);
-      if (!status[1])
-        fail($sformatf("STATUS reads %08h after a core reset pulse after edge r + %0d", status, delay));
-      wait_cycles(20);
-      align(second);
-      x = second + 90;
-      add_hit(5, x - offset + 1, 3, 90 + delay);
-      add_hit(6, x - OFFSET_RESET + 1, 3, 100 + delay);
-      add_trigger(x, delay % 3);
-      wait_crossing(x + 4);
-      index = last_trigger();
-      wait_event(index);
-      $display("core reset pulse after edge r + %0d of an AXI reset: event %0d with %0d hits, flags %06b", delay,
-               model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags);
-      if (model.triggers[index].hits != 1 || model.triggers[index].flags != 0)
-        fail($sformatf("event %0d has %0d hits and flags %06b, expected the hit at offset %0d and no flag",
-                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags, offset));
-
   // The lateness bound rises from 64 to 624 while channel 17 has a hit 300
   // late on its way, at edges from the write response on, four apart
   // between rounds. Until the group takes the new idle floor the hit must
@@ -3841,7 +3848,6 @@ module cursa_evb_tb;
     end
     wait_idle();
   endtask
-
 
   // Group 7 closes event A while its floor is wrapped. Groups 0 to 6 hold
   // 280 words of A, all earlier than group 7's four hits at S + 59, so with
