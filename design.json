@@ -14,7 +14,6 @@
     "rtl/cursa_matcher_group.sv",
     "rtl/cursa_group.sv",
     "rtl/cursa_merge_node.sv",
-    "rtl/cursa_merge_link.sv",
     "rtl/cursa_packer.sv",
     "rtl/cursa_readout_fifo.sv",
     "rtl/cursa_trigger_unit.sv",

@@ -564,22 +564,18 @@ module cursa_evb #(
   logic        region_1_valid;
   logic [44:0] region_1_word;
   logic        region_1_credit;
-  logic        link_valid;
-  logic [44:0] link_word;
-  logic        link_credit;
   logic        root_valid;
   logic [44:0] root_word;
   logic        root_credit;
   logic        region_0_upset;
   logic        region_1_upset;
-  logic        link_upset;
   logic        root_upset;
 
   // Groups 0 to 2, north band
   cursa_merge_node #(
     .INPUTS  (3),
     .DEPTH   (3),
-    .CREDITS (4)
+    .CREDITS (3)
   ) u_region_0 (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -596,7 +592,7 @@ module cursa_evb #(
   cursa_merge_node #(
     .INPUTS  (3),
     .DEPTH   (3),
-    .CREDITS (4)
+    .CREDITS (3)
   ) u_region_1 (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -609,28 +605,18 @@ module cursa_evb #(
     .upset      (region_1_upset)
   );
 
-  cursa_merge_link u_region_link (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .in_valid   (region_0_valid),
-    .in_word    (region_0_word),
-    .in_credit  (region_0_credit),
-    .out_valid  (link_valid),
-    .out_word   (link_word),
-    .out_credit (link_credit),
-    .upset      (link_upset)
-  );
-
+  // Both regions reach the root without a link stage. The region 0 output
+  // and its credit return cross the SRAM rows in one cycle each.
   cursa_merge_node #(
     .INPUTS  (4),
-    .DEPTH   (4),
+    .DEPTH   (3),
     .CREDITS (2)
   ) u_root (
     .clk        (clk),
     .rst_n      (core_rst_n),
-    .in_valid   ({group_valid[7], group_valid[6], region_1_valid, link_valid}),
-    .in_word    ({group_word[7], group_word[6], region_1_word, link_word}),
-    .in_credit  ({group_credit[7], group_credit[6], region_1_credit, link_credit}),
+    .in_valid   ({group_valid[7], group_valid[6], region_1_valid, region_0_valid}),
+    .in_word    ({group_word[7], group_word[6], region_1_word, region_0_word}),
+    .in_credit  ({group_credit[7], group_credit[6], region_1_credit, region_0_credit}),
     .out_valid  (root_valid),
     .out_word   (root_word),
     .out_credit (root_credit),
@@ -686,7 +672,7 @@ module cursa_evb #(
   logic upset_core;
 
   assign upset_core = |group_upset | trigger_upset | window_bus_upset | region_0_upset | region_1_upset |
-                      link_upset | root_upset | packer_upset | fifo_upset;
+                      root_upset | packer_upset | fifo_upset;
 
   cursa_status_counters u_counters (
     .clk              (clk),

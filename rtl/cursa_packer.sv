@@ -186,21 +186,15 @@ module cursa_packer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write <= 1'b0;
-      upset      <= 1'b0;
+      upset <= 1'b0;
     end else begin
-      fifo_write <= write;
-      upset      <= header_upset | hit_upset | body_upset | count_upset | credit_upset | return_upset;
+      upset <= header_upset | hit_upset | body_upset | count_upset | credit_upset | return_upset;
     end
   end
 
-  // The FIFO takes the word only with fifo_write
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fifo_data <= '0;
-    end else begin
-      fifo_data <= word;
-    end
-  end
+  // Port A is written in the cycle of the framing decision, straight from
+  // the root's output register, to keep a cycle off the first hit
+  assign fifo_write = write;
+  assign fifo_data  = word;
 
 endmodule

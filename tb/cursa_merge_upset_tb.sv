@@ -13,7 +13,7 @@
 module cursa_merge_upset_tb;
 
   localparam int INPUTS  = 4;
-  localparam int DEPTH   = 4;
+  localparam int DEPTH   = 3;
   localparam int CREDITS = 2;
   localparam int EVENTS  = 40;
   localparam int STALLED = 20;
