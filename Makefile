@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset miss-first-hit-refill miss-hits-out-of-order clean
+        check-merge-upset check-upset miss-first-hit-expired miss-hits-out-of-order clean
 
 all: place
 
@@ -95,21 +95,23 @@ VERILATE_BENCH = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-styl
                  --top-module cursa_evb_tb -o evb_tb -DFUNCTIONAL --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD \
                  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
-# Listed misses of the first-hit limit (design review DR-19): expired heads
-# with in-window hits behind them on every channel of a group (15 cycles
-# against 13 with four hits behind each head), and random seed 3 (14 cycles).
-# They fail on the design as it stands, so they are not part of make test.
-MISS_DIR = $(BUILD)/miss
+# Directed cases of the first-hit limit that remain open (design review
+# DR-19): expired heads that each cost a read of the group's single port
+# after the window arrives. They fail, so they are not part of make test.
+EXPIRED_DIR  = $(BUILD)/expired
+EXPIRED_RUNS = dr19_late_expired dr19_two_expired
 
-miss-first-hit-refill:
-	@mkdir -p $(MISS_DIR)
-	$(VERILATE_BENCH) --Mdir $(MISS_DIR)/obj $(BENCH_SOURCES) > $(MISS_DIR)/build.log 2>&1
-	$(MISS_DIR)/obj/evb_tb +test=first_hit_refill +period_ns=8.3167 > $(MISS_DIR)/first_hit_refill.log 2>&1 || true
-	$(MISS_DIR)/obj/evb_tb +test=random +seed=3 +period_ns=8.3167 > $(MISS_DIR)/random_seed3.log 2>&1 || true
-	grep -h 'first hit\|BENCH' $(MISS_DIR)/first_hit_refill.log $(MISS_DIR)/random_seed3.log
-	for run in first_hit_refill random_seed3; do \
-	  grep -q '^BENCH PASS' $(MISS_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(MISS_DIR)/$$run.log || exit 1; \
-	done
+miss-first-hit-expired:
+	@mkdir -p $(EXPIRED_DIR)
+	$(VERILATE_BENCH) --Mdir $(EXPIRED_DIR)/obj $(BENCH_SOURCES) > $(EXPIRED_DIR)/build.log 2>&1 \
+	  || { tail -20 $(EXPIRED_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(EXPIRED_RUNS); do \
+	  $(EXPIRED_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(EXPIRED_DIR)/$$run.log 2>&1; \
+	  echo "$$run:"; grep -h '^first hit\|BENCH' $(EXPIRED_DIR)/$$run.log; \
+	  grep -q '^BENCH PASS' $(EXPIRED_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(EXPIRED_DIR)/$$run.log || failed=1; \
+	done; \
+	exit $$failed
 
 # One upset of each bit that keeps the groups and the packer on one event
 # (design review DR-20), in the whole block against the reference model,

@@ -73,7 +73,7 @@
       "+test=overlap,rewind_refill,refill_order",
       "+test=errors,ecc_double_head,ecc_single_group",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random,first_hit_refill +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

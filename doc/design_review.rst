@@ -212,17 +212,23 @@ covers it.
        holding a hit one crossing before the start of a window that reaches
        an idle group would select four cycles late. The channels of a group
        already discard side by side, and that case gives 11 cycles. With
-       three in-window hits behind each of those four heads, however, every
+       four in-window hits behind each of those four heads, however, every
        channel needs one refill through the single read port before the
-       first select may go, and the first hit takes 15 cycles.
+       first select may go, and the first hit took 15 cycles.
      - serious
-     - Open. Meeting both the 13 cycles and one hit a cycle in that case
-       needs a fifth prefetch entry per channel or a second read a cycle,
-       and neither is in the design.
-     - ``make miss-first-hit-refill``, a listed miss outside CI: its
-       ``test=first_hit_refill`` gives 11 cycles with three in-window hits
-       behind each head and 15 with four, and ``test=random +seed=3`` gives
-       14 (RTL of commit f0105e8, unchanged since 7b0ec89).
+     - Partly fixed. The link stage between region node 0 and the root and
+       the packer's word register are removed, so the FIFO is written from
+       the root's output register. The normal case takes 8 cycles and the
+       case above 13. A group that needs more than about five reads after
+       the window arrives still exceeds the limit, for example six hits of
+       one channel in the crossing before the start (14 cycles) or two
+       expired heads on every channel (17 cycles). Meeting those needs a
+       fifth prefetch entry per channel or a second read a cycle, and
+       neither is in the design.
+     - ``test=first_hit_refill`` (13 cycles with 4 to 6 hits behind each
+       head) and ``test=random +seed=3`` (13 cycles) in the sign-off bench.
+       ``make miss-first-hit-expired``, a listed miss outside CI:
+       ``test=dr19_late_expired`` and ``test=dr19_two_expired``.
    * - DR-20
      - One upset in the end bit of a merge word that waits in an elastic
        buffer misaligns a group until reset. With the readout stalled and
@@ -236,8 +242,8 @@ covers it.
        credit on a merge link has the same outcome.
      - serious
      - The end bit of every elastic buffer entry in the merge tree and the
-       packer, the valid, end bit and credit return of every node output and
-       link stage, each queued header's ``no_window`` and the packer's
+       packer, the valid, end bit and credit return of every node output,
+       each queued header's ``no_window`` and the packer's
        ``retire`` are held in three voted copies. Waiting entries reload
        their copies from the vote in every cycle, and disagreements are
        counted (the specification, section 2.5). The group's output

@@ -178,16 +178,22 @@ keeps one hit a cycle within an event. Four empty queues take 16 reads, so
 the wait lasts at most 17 cycles.
 
 A trigger that finds no earlier event pending and a complete window has its
-first hit word at the readout FIFO's write port 10 cycles after the edge that
+first hit word at the readout FIFO's write port 8 cycles after the edge that
 samples ``fc_trigger``. The trigger is stamped on its way into the dispatch
 register (cycle 1), crosses the two window bus stages, reaches the matcher's
 input register in cycle 4 and is selected in cycle 5, and the word then
-passes the group's output register, the region node, the link stage, the
-root and the packer's word register. Heads older than the start that are
-still held when the window arrives are discarded one a cycle from the
-arrival cycle on and delay the select. A channel that has written a hit in
-every cycle up to the start leaves four of them, and its first hit takes 13
-cycles. The stages are tabled in the unit design, section 6.
+passes the group's output register, the region node and the root, whose
+output register writes the FIFO through the packer's framing logic. A hit
+of group 6 or 7 has no region node to pass and is written in cycle 7. Heads
+older than the start that are still held when the window arrives are
+discarded one a cycle from the arrival cycle on and delay the select, and so
+does each refill read that the first select waits for. A channel that has
+written a hit in every cycle up to the start leaves four of them, and its
+first hit takes 11 cycles. Four channels that each hold one such head with
+four hits of the window behind it take 13. A group that must discard and
+refill more words through its one read port exceeds 13 cycles, which stays
+open as case DR-19 of the design review. The stages are tabled in the unit
+design, section 6.
 
 2.5 Fault tolerance
 -------------------

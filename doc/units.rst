@@ -69,10 +69,6 @@ sits in ``rtl/`` in a file of its own name.
      - ``cursa_merge_node``
      - 3
      - Registered earliest-first merge with elastic input buffers
-   * - ``u_region_link``
-     - ``cursa_merge_link``
-     - 1
-     - Wire stage from the north band to the south band
    * - ``u_packer``
      - ``cursa_packer``
      - 1
@@ -640,24 +636,56 @@ credit is free: it sends the hit with the smallest key and pops it, or, when
 every input holds an end marker, pops all of them and sends one end marker
 whose flags are the OR of theirs. ``u_region_0`` merges groups 0 to 2,
 ``u_region_1`` groups 3 to 5, and ``u_root`` merges the two regions and groups
-6 and 7. ``cursa_merge_link`` is one register stage on a link, with the credit return
-registered too. Every buffer passes its input straight through when empty, so
-a node takes one cycle from its input link to its output register. A sender
-starts with at most as many credits as its receiver's buffer has entries.
-Every group starts with 3 (region buffers hold 3, root buffers 4), each region
-with 4, and the root with 2, the depth of the packer's input buffer. These are
-the least depths that leave no bubble in a measured stream of one hit a cycle.
+6 and 7. Both region outputs reach the root without a register stage on the
+way, so the link from the north band crosses rows A and B in one cycle, and
+its credit return does the same in the other direction. Every buffer passes
+its input straight through when empty, so a node takes one cycle from its
+input link to its output register.
+
+A sender starts with as many credits as its receiver's buffer has entries,
+and that count must cover the credit round trip of the link. The round trips
+and depths are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Round trip (cycles)
+     - Receiver buffer (entries)
+     - Sender credits
+   * - Group to region node
+     - 3
+     - 3
+     - 3
+   * - Group 6 or 7 to root
+     - 3
+     - 3
+     - 3
+   * - Region node to root
+     - 2
+     - 3
+     - 3
+   * - Root to packer
+     - 2
+     - 2
+     - 2
+
+A node sends in cycle ``t``, its output register holds the word in ``t + 1``,
+the receiver can pop it in ``t + 1``, its credit register holds the return in
+``t + 2``, and a node spends a returned credit in the cycle it arrives. A
+group decides its send a cycle ahead from registered credit terms, which adds
+one cycle to its round trip. The root's buffers follow the groups' round trip
+of 3, and the region nodes keep one credit more than their own round trip of
+2 needs. With these depths no bench run shows an idle cycle inside an event.
 
 The end bit is the only field that keeps the inputs of a node on the same
 window, so each input buffer holds it in a ``cursa_tmr_reg`` per entry
 (``VOTED`` = 1, the number of top bits so held) and reads the vote. An entry
 that waits reloads its copies from the vote in every cycle, so an upset is
 repaired while the readout is stalled. The node's ``out_valid``, output end
-bit and ``in_credit`` registers, and the three of ``cursa_merge_link``, are
-``cursa_tmr_reg`` as well. Disagreements of any of them reach the node's
-registered ``upset``, and the link has an ``upset`` output of its own. The
-other 38 bits of a buffered word and of the output word are single
-flip-flops.
+bit and ``in_credit`` registers are ``cursa_tmr_reg`` as well, and
+disagreements of any of them reach the node's registered ``upset``. The other
+38 bits of a buffered word and of the output word are single flip-flops.
 
 Each group's output register holds ``out_valid`` and the end bit in
 ``cursa_tmr_reg`` copies too (``u_out_valid`` and ``u_out_end`` in the
@@ -677,8 +705,13 @@ incomplete, and ``no_window`` for an event without a window). It writes the
 header, then, unless ``no_window`` is set, each hit from the root until the
 root's end marker, then the trailer, whose flags are the header entry's and
 the end marker's. A header is written only after the previous trailer. At the
-trailer it pulses ``retire`` to the trigger unit. It writes the readout FIFO
-on a valid/credit link and holds the root with credits. The hit counter is a
+trailer it pulses ``retire`` to the trigger unit. It holds the root with
+credits and the readout FIFO with 511 credits of its own. The packer has no
+output register. The FIFO's write enable and data are formed in the cycle
+of the decision from the root's output register, the header queue and the
+packer's framing state, and go to port A of the SRAM through logic alone.
+That path runs from the root, placed beside the packer, to the FIFO's pins
+at the notch. The hit counter is a
 ``cursa_tmr_reg``. The header queue holds ``no_window`` and the hit buffer
 the end bit in ``cursa_tmr_reg`` copies, and ``in_credit`` and ``retire``
 are ``cursa_tmr_reg``, because each of them decides which event the next
@@ -687,11 +720,13 @@ words belong to.
 5.7 Readout FIFO
 ----------------
 
-``cursa_readout_fifo`` writes port A of its SRAM from the packer and reads
-port B into a capture flip-flop at the macro pins and a four-entry output
-stage that drives ``ro_data`` and ``ro_valid`` from flip-flops. A word written
-in cycle ``w`` is presented on ``ro_data`` from cycle ``w + 4`` when the FIFO
-holds no earlier word and ``ro_ready`` is 1. With ``ro_ready`` held at 1 the
+``cursa_readout_fifo`` writes port A of its SRAM from the packer's
+unregistered outputs, in the cycle in which the packer decides the word, and
+advances its write pointer at the same edge. It reads port B into a capture
+flip-flop at the macro pins and a four-entry output stage that drives
+``ro_data`` and ``ro_valid`` from flip-flops. A word written in cycle ``w`` is
+presented on ``ro_data`` from cycle ``w + 4`` when the FIFO holds no earlier
+word and ``ro_ready`` is 1. With ``ro_ready`` held at 1 the
 stream moves one word a cycle, which is why ``ro_ready`` reaches the output
 stage's load select through logic (3.2 ns of slack against its 3.7 ns
 budget before wires). The SRAM holds 511 words, because 9-bit pointers cannot
@@ -895,9 +930,11 @@ The cycles of a trigger that finds no earlier event pending and a complete
 window are given below, counted from the edge that samples ``fc_trigger``,
 each stage in the cycle in which its register holds the trigger or the word.
 The testbench's figure is the cycle in which the packer presents the word at
-the readout FIFO's port A. The dense column is a channel that has written a
-hit in every cycle up to the window start, with the trigger sampled in the
-first cycle of its crossing.
+the readout FIFO's port A, which is the cycle in which the root's output
+register holds it. The normal column is a hit of groups 0 to 5. A hit of
+group 6 or 7 skips the region node and is written one cycle earlier. The
+dense column is a channel that has written a hit in every cycle up to the
+window start, with the trigger sampled in the first cycle of its crossing.
 
 .. list-table::
    :header-rows: 1
@@ -930,18 +967,12 @@ first cycle of its crossing.
    * - Region node
      - 7
      - 10
-   * - Link stage from the north band
+   * - Root node, packer framing, readout FIFO port A write
      - 8
      - 11
-   * - Root node
-     - 9
-     - 12
-   * - Packer word register, readout FIFO port A write
-     - 10
-     - 13
    * - Word presented on ``ro_data``
-     - 14
-     - 17
+     - 12
+     - 15
 
 In the dense case the group reads one word a cycle for the channel and
 discards each word as it arrives, so the discard keeps pace with the channel
@@ -950,5 +981,15 @@ the crossing two before the start, and the three words of the crossing just
 before the start follow it; these cannot go earlier, because a trigger one
 cycle earlier would have owned them. The four are discarded in cycles 4 to 7,
 and the first word at the start, read with the refill of the first discard,
-is selected in cycle 8. That case meets the specification's 13 cycles with
-no cycle to spare.
+is selected in cycle 8 and written in cycle 11.
+
+A head that is discarded after the window arrives and must be replaced by a
+refill read before the first select (section 5.4, rule 3) delays the select
+by about one cycle, because the group has one read port. The normal case
+leaves five cycles to the limit of 13. Four channels that each hold one
+expired head with four in-window hits behind it use all five, and the first
+hit is written in cycle 13. Cases with more reads exceed the limit, for
+example six hits of one channel in the crossing before the start, which a
+channel alone can send within the hit latency (14 cycles), or two expired
+heads on every channel of a group (17 cycles). The record "First-hit path
+after design review DR-19" gives the measured cases.

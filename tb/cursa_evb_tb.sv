@@ -2417,9 +2417,8 @@ module cursa_evb_tb;
   // with 3 to 6 such hits a channel, one a crossing. With more words behind
   // the head than the prefetch queue holds, each channel needs a refill read
   // before the first select: on commit b1c8ad0, 3 hits gave 11 cycles and 4
-  // gave 15, where the reference model stops the run. Run by make
-  // miss-first-hit-refill and kept out of the sign-off runs, as the case is
-  // a listed miss.
+  // gave 15. Without the region link stage and the packer's word register
+  // each case takes at most 13.
   task automatic test_first_hit_refill();
     longint first;
     longint t;
@@ -2458,6 +2457,74 @@ module cursa_evb_tb;
       end
     if (worst > 13)
       fail($sformatf("first hit written up to %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
+  // First hit when one channel alone holds several hits in the crossing
+  // just before the window start, the later of them sent late within the
+  // hit latency, and in-window hits behind them. The idle threshold reaches
+  // that crossing only with the window, so each of those heads is discarded
+  // after the window arrives and costs one read of the group's single port.
+  task automatic test_dr19_late_expired();
+    longint first;
+    longint t;
+    int     index;
+    int     cycles;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int expired = 2; expired <= 8; expired += 2) begin
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 4;
+      for (int k = 0; k < expired; k++)
+        add_hit(0, t, 4 * k, 10 + k);
+      for (int k = 1; k <= 4; k++)
+        add_hit(0, t + k, 2, 20 + k);
+      add_trigger(t + 1 + model.regs.offset, 0);
+      wait_crossing(t + 6 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+      $display("first hit with %0d expired heads and four in-window hits on channel 0 alone: %0d cycles", expired,
+               cycles);
+    end
+    wait_idle();
+  endtask
+
+  // First hit when every channel of a group holds two expired heads with
+  // four in-window hits behind them. Each channel needs two refill reads
+  // through the single read port before the first select.
+  task automatic test_dr19_two_expired();
+    longint first;
+    longint t;
+    int     index;
+    int     cycles;
+    cycle_limit = cycle + 30000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int group = 0; group < 8; group += 5) begin
+      int base;
+      base = 4 * group;
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 4;
+      for (int c = 0; c < 4; c++) begin
+        add_hit(base + c, t, 4 + 8 * c, 10 + c);
+        add_hit(base + c, t, 6 + 8 * c, 14 + c);
+        for (int k = 1; k <= 4; k++)
+          add_hit(base + c, t + k, 2 + c, 20 + k);
+      end
+      add_trigger(t + 1 + model.regs.offset, 0);
+      wait_crossing(t + 6 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+      $display("first hit with two expired heads before four in-window hits on every channel of group %0d: %0d cycles",
+               group, cycles);
+    end
     wait_idle();
   endtask
 
@@ -3120,6 +3187,8 @@ module cursa_evb_tb;
       "ecc_single_group":  test_ecc_single_group();
       "refill_order":      test_refill_order();
       "first_hit_refill":  test_first_hit_refill();
+      "dr19_late_expired": test_dr19_late_expired();
+      "dr19_two_expired":  test_dr19_two_expired();
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
       "hit_late":          test_hit_late();
