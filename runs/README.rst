@@ -514,3 +514,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - 
      - views1.rst
+   * - place-dr19-parent
+     - a1acbdf
+     - detailed placement, timing-driven, setup repair (make place FLOW_CORES=4)
+     - flow +0.100
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.06
+     - dr19_path.rst
+   * - place-dr19
+     - b8d33fa
+     - detailed placement, timing-driven, setup repair (make place FLOW_CORES=4)
+     - flow +0.104
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.05
+     - dr19_path.rst

@@ -41,7 +41,7 @@ sign-off figures use its own extraction. The narrow revision,
 | Size | estimate 32,000 logic cells (requirements); planned 88,000 (trial synthesis at `OPEN_WINDOWS` = 2); ceiling 176,000 (the specification's `cells`) | 88,005 logic cells (reviewed RTL), buffers and ties aside | size, full3; the full7 sign-off passes size | met against the ceiling |
 | Readout rate | at least 250 words per kcycle | 250 | bench, full6 | met |
 | Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full6 | met |
-| First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
+| First-hit latency | at most 13 cycles | 9 in the workload, 13 with four in-window hits behind an expired head on every channel of a group and in random seed 3, both now in the sign-off runs; 14 with six expired heads on one channel and 17 with two on every channel, listed misses (`make miss-first-hit-expired`, DR-19) | so-fn, 0748fc7 (`runs/dr19_path.rst`) | met in the sign-off runs, no margin; open for DR-19 |
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
@@ -59,10 +59,9 @@ work area (run full7).
 
 Open:
 
-- Review case DR-19: the first hit takes 15 cycles against 13 with four
-  in-window hits behind an expired head on every channel of a group, and 14
-  in random seed 3 (`make miss-first-hit-refill`; `first-hit-refill` in
-  `signoff/pending`).
+- Review case DR-19: the first hit takes 14 cycles against 13 with six
+  expired heads on one channel of a group and 17 with two on every channel
+  (`make miss-first-hit-expired`; `first-hit-expired` in `signoff/pending`).
 - Review case DR-21: the RTL does not yet drop and count hits out of time
   order (`make miss-hits-out-of-order`, outside CI).
 - The narrow revision and the pin comparison of the two revisions. The
@@ -73,10 +72,15 @@ Open:
 
 ## Known weaknesses
 
-Known weaknesses: the first-hit latency has no margin. A group that holds an
-expired head with in-window hits behind it on every channel needs a refill
-read for each channel before its first select, and takes 15 cycles (DR-19);
-random seed 3 takes 14. The interface description, section 2, now requires the
+Known weaknesses: the first-hit latency has no margin. The link stage from
+region node 0 and the packer's word register are gone, so the normal case
+writes the first hit in 8 cycles, but each head discarded after the window
+arrives and each refill read before the first select still costs the
+group's one read port a cycle. Four expired heads with in-window hits behind
+them take 13 cycles, and six on one channel or two on every channel of a
+group exceed the limit (DR-19). The unregistered link from region node 0 to
+the root and the FIFO's port A path have been timed after placement only
+(+0.63 and +1.90 ns). The interface description, section 2, now requires the
 block to drop and count hits too new for a group's floor and hits that arrive
 more than offset, width and latency after their time (DR-21). The reference
 model holds the rule and `test=hit_too_new` and `test=hit_late` test it (`make
@@ -108,15 +112,17 @@ carry a directed test that fails on the frozen RTL:
 | Case | Change | Test |
 |---|---|---|
 | DR-11 | The first select after a rewind waits up to 17 cycles, until every channel holds enough words, so no idle cycle falls inside an event; the gap between events after a rewind is at most 19 cycles | `test=overlap,rewind_refill` |
+| DR-19 | Region node 0 feeds the root without a link stage and the readout FIFO is written from the root's output register without the packer's word register, so the first hit is written in 8 cycles normally and in 13 with four expired heads in a group | `test=random,first_hit_refill +seed=3` |
 | DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid in the dispatch register and both bus stages, and the header request with its `no_window` bit held in three voted copies and repaired while they wait | `make check-merge-upset`, `make check-upset` |
 | DR-21 | Each group compares times from a floor below every time it holds, exact over a whole orbit, so a readout backlog longer than half an orbit loses no hit | `test=orbit,orbit_backlog` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
 | DR-23 | At most 0.10 ns between the two clock pins, added to the uncertainty of the paths between the clocks (constraints only) | sign-off slack |
 
-Case DR-19 (expired heads with in-window hits behind them on every channel of
-a group, first hit 15 cycles) is open. The case of four channels that each
-hold one expired head already met the limit (`test=merge,first_hit_discard`,
-11 cycles).
+Case DR-19 is partly closed. Without the link stage and the packer's word
+register, four expired heads with in-window hits behind them take 13 cycles
+(`test=first_hit_refill`, in the sign-off runs with random seed 3). Groups
+that need more reads after the window arrives still exceed 13 cycles
+(`make miss-first-hit-expired`).
 
 ## Using the repository
 
@@ -150,7 +156,7 @@ empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
 | `make test` | The CI checks above |
 | `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
 | `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
-| `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
+| `make miss-first-hit-expired` | The listed misses of the first-hit limit (DR-19), `test=dr19_late_expired` and `test=dr19_two_expired`; they fail on the design as it stands, so they are outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
 
 Each flow stage saves its database under `build/cursa_evb/results/` and is
