@@ -64,15 +64,22 @@ synthesis from one netlist to the next.
 3 Placed timing
 ===============
 
-The setup slack after the placement repair, read from the repair table in
-``3_5_place_dp.log``, is given below for both runs:
+The setup slack after the placement repair is read from the repair table in
+``logs/3_5_place_dp.log`` of each run (columns Iter, Removed, Resized,
+Inserted, Cloned, Pin swaps, Area, WNS, StTNS, EnTNS, Viol, Worst endpoint).
+The parent commit's lines come first.
 
 ::
 
-   a1acbdf   0* ... -0.241 ... 201 | u_region_1.g_input\[2\].u_buffer.head_plain\[34\]$_DFFE_PN0N_/D
-             final ... 0.100 ...   0 | u_group_3.u_matcher.g_channel\[2\].u_channel.at_fence$_DFF_PN1_/D
-   b8d33fa   0* ... -0.440 ...  28 | u_group_4.u_matcher.floor\[0\]$_DFFE_PN0P_/D
-             final ... 0.104 ...   0 | u_group_5.u_matcher.read_addr\[1\]$_DFFE_PN0P_/D
+      0* | 0 |  0 |  0 | 0 |  0 | +0.0% | -0.241 | -169.5 | -4.4 | 201 | u_region_1.g_input\[2\].u_buffer.head_plain\[34\]$_DFFE_PN0N_/D
+   final | 0 | 27 | 26 | 0 | 13 | +0.0% |  0.100 | -166.7 |  0.0 |   0 | u_group_3.u_matcher.g_channel\[2\].u_channel.at_fence$_DFF_PN1_/D
+
+      0* | 0 |  0 |  0 | 0 |  0 | +0.0% | -0.440 | -170.3 | -4.8 |  28 | u_group_4.u_matcher.floor\[0\]$_DFFE_PN0P_/D
+   final | 0 |  9 |  8 | 0 | 10 | +0.0% |  0.104 | -166.7 |  0.0 |   0 | u_group_5.u_matcher.read_addr\[1\]$_DFFE_PN0P_/D
+
+Before repair the change starts 0.2 ns worse, on a path inside group 4's
+matcher that the change does not touch, and ends 4 ps better. Both runs pass
+the flow's checks in all four modes.
 
 The paths through the changed stages were read with OpenSTA on each
 ``3_place.odb`` with its ``3_place.sdc``, the slow Liberty of the cells and
@@ -113,12 +120,13 @@ paths is listed below.
 
 The region 0 output now crosses rows A and B unregistered. Its worst path
 starts at ``u_region_0.out_packed[25]``, which drives 0.156 pF at 0.98 ns of
-slew, and still keeps 0.63 ns. The path into the root that binds is the
-group 6 output through the root's earliest-of-four compare, as before. At
-the FIFO's port A the slack is measured with ideal clocks. The SRAM clock pins
-are placed 0.64 to 0.94 ns ahead of the register clock after the tree (run
-full7), which leaves about 1.0 ns on ``A_MEN`` and ``A_WEN`` and also
-eases their hold. No stage had to be put back.
+slew, and still keeps 0.63 ns. The path into the root that binds starts at
+group 6's output register and runs through the root's earliest-of-four
+compare. On the parent the same path read +0.193 ns and the worst one ended
+inside the root. At the FIFO's port A the slack is measured with ideal
+clocks. After the tree the SRAM clock pins arrive 0.64 to 0.94 ns ahead of
+the register clock (run full7), which leaves about 1.0 ns on ``A_MEN`` and
+``A_WEN`` and eases their hold. No stage had to be put back.
 
 4 First-hit latency
 ===================
