@@ -208,12 +208,42 @@ Both directed cases fail and are listed in ``signoff/pending`` under
 Meeting them needs a fifth prefetch entry per channel or a second read a
 cycle, which changes the matcher.
 
-6 Not run
+6 Mutants
+=========
+
+``signoff run signoff/cursa_evb.toml --only lock,design,bench,mutants -j 2``
+was run on the change (commit 0748fc7, 16 minutes) and on the parent
+a1acbdf (13 minutes). Both pass the bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - a1acbdf
+     - 0748fc7
+   * - All (at least 85%)
+     - 28 of 30, survivors 23 and 27
+     - 27 of 30, survivors 23, 26 and 31
+   * - Control (at least 70%)
+     - 18 of 20, survivors 103 and 104
+     - 17 of 20, survivors 101, 103 and 104
+
+Mutant 26 of the change is mutant 27 of the parent. Two survivors are new.
+Control mutant 101 (``'!test_arrive' stuck at 1`` in a channel's
+``test_idle``) was caught by ``test=random +seed=1`` alone, and that run
+left the sign-off runs for seed 3. With the mutant, seed 1 still fails on
+the new RTL (word 1066 of event 6). Mutant 31 (``in_time_drop`` stuck at 0
+in group 0) delays a first select by one cycle after a discard. On the
+parent it took ``test=merge,first_hit_discard`` to 14 cycles, and on the
+change it gives 12, within the limit, and no random seed from 2 to 30
+catches it. Neither has a better test yet.
+
+7 Not run
 =========
 
 The flow was not run beyond placement, so the clock tree, routing and the
 sign-off's timing on extracted parasitics have not seen the unregistered
-region 0 link or the FIFO's port A path. Mutants and gate-level simulation
+region 0 link or the FIFO's port A path. Gate-level simulation and equivalence
 were not run. Random seeds 11, 15 and 27 fail before and after the change
 with the same messages (seeds 11 and 27 on a wrong hit word in event 2, seed
 15 on ``HIT_DROP_COUNT`` reading 0), which points at the rule for hits out
