@@ -213,7 +213,9 @@ cycle, which changes the matcher.
 
 ``signoff run signoff/cursa_evb.toml --only lock,design,bench,mutants -j 2``
 was run on the change (commit 0748fc7, 16 minutes) and on the parent
-a1acbdf (13 minutes). Both pass the bars.
+a1acbdf (13 minutes), and again with bench and coverage once the check
+below was in the testbench (run so-mut2, 16 minutes, lines and branches
+still 100%). All pass the bars.
 
 .. list-table::
    :header-rows: 1
@@ -221,22 +223,28 @@ a1acbdf (13 minutes). Both pass the bars.
    * - Draw
      - a1acbdf
      - 0748fc7
+     - so-mut2
    * - All (at least 85%)
      - 28 of 30, survivors 23 and 27
      - 27 of 30, survivors 23, 26 and 31
+     - 28 of 30, survivors 23 and 26
    * - Control (at least 70%)
      - 18 of 20, survivors 103 and 104
      - 17 of 20, survivors 101, 103 and 104
+     - 17 of 20, survivors 101, 103 and 104
 
-Mutant 26 of the change is mutant 27 of the parent. Two survivors are new.
+Mutant 26 of the change is mutant 27 of the parent. Mutant 31
+(``in_time_drop`` stuck at 0 in group 0) delays a first select by one cycle
+after a discard. On the parent it took ``test=merge,first_hit_discard`` to
+14 cycles, and on the change to 12, within the limit. ``test=merge`` now
+checks that each of its four dense-channel events writes its first hit
+within the 11 cycles that the specification, section 2.4, gives for that
+case. The design gives 11 and the mutant 12, so it is caught again.
+
 Control mutant 101 (``'!test_arrive' stuck at 1`` in a channel's
-``test_idle``) was caught by ``test=random +seed=1`` alone, and that run
-left the sign-off runs for seed 3. With the mutant, seed 1 still fails on
-the new RTL (word 1066 of event 6). Mutant 31 (``in_time_drop`` stuck at 0
-in group 0) delays a first select by one cycle after a discard. On the
-parent it took ``test=merge,first_hit_discard`` to 14 cycles, and on the
-change it gives 12, within the limit, and no random seed from 2 to 30
-catches it. Neither has a better test yet.
+``test_idle``) was caught by ``test=random +seed=1`` alone, and that run left
+the sign-off runs for seed 3. With the mutant, seed 1 still fails on the new
+RTL (word 1066 of event 6). It has no better test yet.
 
 7 Not run
 =========

@@ -1034,6 +1034,7 @@ module cursa_evb_tb;
       add_crossing_hits(y, 3, channel_bit(9));
     add_trigger(x + 60, 0);
     wait_crossing(x + 70);
+    check_dense_first_hit();
 
     // The same with the dense channel ending just before the start, and the
     // first hit on another channel of its group
@@ -1048,9 +1049,23 @@ module cursa_evb_tb;
       add_hit(1 + 2 * (phase % 2), x + 20, phase, 90 + phase);
       add_trigger(x + 60, phase);
       wait_crossing(x + 70);
+      check_dense_first_hit();
     end
     wait_idle();
     print_figures(0);
+  endtask
+
+  // The specification gives 11 cycles for the first hit behind a channel
+  // that wrote a hit in every cycle up to the window start
+  task automatic check_dense_first_hit();
+    int index;
+    int cycles;
+    index = last_trigger();
+    wait_event(index);
+    cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+    if (cycles > 11)
+      fail($sformatf("first hit of event %0d behind a dense channel written %0d cycles after its trigger, the specification gives 11",
+                     model.triggers[index].number, cycles));
   endtask
 
   // Each channel of a loaded group takes exactly one hit in every four

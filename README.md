@@ -44,7 +44,7 @@ sign-off figures use its own extraction. The narrow revision,
 | First-hit latency | at most 13 cycles | 9 in the workload, 13 with four in-window hits behind an expired head on every channel of a group and in random seed 3, both now in the sign-off runs; 14 with six expired heads on one channel and 17 with two on every channel, listed misses (`make miss-first-hit-expired`, DR-19) | so-fn, 0748fc7 (`runs/dr19_path.rst`) | met in the sign-off runs, no margin; open for DR-19 |
 | Testbench | every run passes | 12 of 12 runs (16 of 16 items); gatesim 24 of 24 on the synthesized and the final netlist | full6 | met |
 | Coverage | 90% of lines and branches | 1020 of 1020 lines, 435 of 435 branches | coverage, 7b0ec89; the full6 sign-off passes coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 in control (85%); the parent a1acbdf gives 28 of 30 and 18 of 20 | so-mut, 0748fc7 (`runs/dr19_path.rst`); so-tb2, 777f704 gave 29 of 30 and 19 of 20 | met; survivors 23, 26 and 31, control 101, 103 and 104 (see "Known weaknesses") |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), 17 of 20 in control (85%); the parent a1acbdf gives 28 of 30 and 18 of 20 | so-mut2 (`runs/dr19_path.rst`); so-tb2, 777f704 gave 29 of 30 and 19 of 20 | met; survivors 23 and 26, control 101, 103 and 104 (see "Known weaknesses") |
 | Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
 
 ## Closed and open
@@ -94,15 +94,11 @@ that still hold their defaults; no bench run sees it, and the mutants check's
 proof gave no verdict on it. Control mutant 103 lets a channel take a mark at
 a stale or empty head; such a mark would lie at or before the true one and
 change only how many words are read again after a rewind, which is not proven
-and which no bench run sees. Two mutants that the parent's bench caught now
-survive. Control mutant 101 (the tester's idle mode held on at a window's
-arrival) was caught only by random seed 1, which left the sign-off runs for
-seed 3. Mutant 31 (a discarding channel never counted as in time) delays a
-first select by one cycle, which took `test=merge,first_hit_discard` from 13
-to 14 cycles on the parent but stays within the limit now (11 to 12). Mutants
-26 and 104 (the floor compare of the too-new drop range) survive on the parent
-too. None of the four has a better test yet. An upset of one channel's copy of the send and
-close can corrupt that channel's part of up to two events. The ECO stage used
+and which no bench run sees. Control mutant 101 (the tester's idle mode held
+on at a window's arrival) was caught only by random seed 1, which left the
+sign-off runs for seed 3, and has no better test yet. Mutants 26 and 104 (the
+floor compare of the too-new drop range) survive on the parent too. An upset
+of one channel's copy of the send and close can corrupt that channel's part of up to two events. The ECO stage used
 to look up each candidate load's driver by its name in the database, which
 missed the 28 flip-flop outputs whose names hold brackets. It now finds each
 driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an error
