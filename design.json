@@ -15,7 +15,6 @@
     "rtl/cursa_matcher_group.sv",
     "rtl/cursa_group.sv",
     "rtl/cursa_merge_node.sv",
-    "rtl/cursa_merge_link.sv",
     "rtl/cursa_packer.sv",
     "rtl/cursa_readout_fifo.sv",
     "rtl/cursa_trigger_unit.sv",
@@ -75,7 +74,7 @@
       "+test=overlap,rewind_refill,refill_order",
       "+test=errors,ecc_double_head,ecc_single_group,mutant_mark_stale",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random,first_hit_refill +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -564,3 +564,23 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.26
      - dr21_cost.rst
+   * - place-dr19-parent
+     - a1acbdf
+     - detailed placement, timing-driven, setup repair (make place FLOW_CORES=4)
+     - flow +0.100
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.06
+     - dr19_path.rst
+   * - place-dr19
+     - b8d33fa
+     - detailed placement, timing-driven, setup repair (make place FLOW_CORES=4)
+     - flow +0.104
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.05
+     - dr19_path.rst
