@@ -335,7 +335,46 @@ covers it.
        ``hit_same_sum`` (``make check-order``) and pass; 1b and 5 fail
        without the rule. Case 3, ``test=hit_bound_lowered``, is a listed
        miss on the incomplete flag (``make miss-hit-bound-lowered``, the
-       DR-21 case list, section 4).
+       DR-21 case list, section 4). The review cases of the admission rule
+       (``make review-dr21``, 17 cases, record "DR-21 review") leave four
+       failures, each a listed miss: a realigning ``fc_bcr`` leaves the old
+       bounds at the arbiters for four to six cycles and drops hits at BX 0
+       and 1 as late without a flag (``review21_realign``); a group that
+       closes a window while its floor is wrapped expires and drops the 16
+       hits of the next event with the overflow flag, where the interface
+       description, section 2, keeps them (``review21_wrapped_close``);
+       hits in the second edge after the first ``fc_bcr`` are stored
+       unaligned, a fault of the write path that predates the rule
+       (``review21_aligned_write``); and the reference model rejects the
+       incomplete flag after an offset raised and lowered with no trigger
+       between (``review21_raise_between``).
+   * - Seed 45
+     - A group raises its floor above a word that a channel will read again.
+       In random seed 45, group 5 reads window 765 with window 813 pending.
+       Channel 21 pops three hits at 769 on consecutive cycles, and the
+       future mark, which may be taken at a head that has just moved, is set
+       at the second of them, behind the read pointer. The floor then rises
+       to 773, the floor of window 813, first from clean heads and again at
+       its close. That close is the last, so the channel rewinds to the
+       future mark, and the word at 769 reads as an orbit later. It is never
+       discarded, the channel counts as done at once in window 848, and its
+       hit at 863 is lost without a flag.
+     - serious
+     - Open. A rule that loads no floor while any channel holds a set mark
+       behind its read pointer (commit 6b42cbf) passes seed 45, the directed
+       case and seeds 40 to 79, but costs 4,035 logic cells and holds a
+       floor one window back for a whole window: in ``review45_floor_lag``
+       three hits of a later window lie an orbit above the held floor and
+       are lost without a flag, a case that the present rule passes. It is
+       not in the RTL (record "Lost hit of random seed 45").
+     - ``make miss-floor-rewind``: ``test=floor_rewind`` (word 130) and
+       ``test=random +seed=45`` (word 4970) fail on the RTL as it stands.
+       ``make review-seed45`` (8 cases, record "Review of the floor rule
+       change for seed 45"): ``review45_first_hit`` (20 cycles after a
+       rewind to an early future mark that gives back 44 words) and
+       ``review45_idle_floor`` (a channel of late hits keeps the idle floor
+       from loading until it lies more than an orbit behind) fail on the
+       RTL as it stands.
    * - DR-22
      - A double-error word dropped while the group tracks no window costs
        its hit without a flag. The word is read while the group is idle and
