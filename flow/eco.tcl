@@ -51,6 +51,9 @@ proc eco_round {} {
   set before [instance_states]
   detailed_placement
   repair_pass repair_loads
+  if {[llength [clock_pins_over_slew]] > 0} {
+    repair_pass repair_clock_slew
+  }
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
   if {[worst_slack_all max] < 0} {
     repair_pass repair_timing -setup -setup_margin 0 \
@@ -109,6 +112,11 @@ foreach {kind ratio} [list slew [sta::max_slew_check_slack_limit] load [sta::max
   if {$ratio < $::eco_final_margin / 100.0} {
     lappend misses "$kind within [format %.1f [expr {$ratio * 100}]]% of its limit"
   }
+}
+
+set clock_pins [llength [clock_pins_over_slew]]
+if {$clock_pins > 0} {
+  lappend misses "$clock_pins register clock pins over [format %.2f $::eco_clock_slew] ns slew"
 }
 
 # A top-level return stops the run target's session with an error, so the

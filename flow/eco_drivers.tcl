@@ -36,7 +36,7 @@ proc repair_slow_drivers {args} {
       }
       set name [get_full_name $pin]
       set net [get_nets -of_objects $pin]
-      set db_net [$block findNet [get_full_name $net]]
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
       if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [dict exists $buffered $name]} {
         continue
       }
@@ -44,11 +44,7 @@ proc repair_slow_drivers {args} {
       if {$slew <= $::eco_driver_slew} {
         continue
       }
-      set db_inst [$block findInst [get_full_name [$pin instance]]]
-      if {$db_inst eq "NULL"} {
-        utl::error FLW 341 "$name: no instance in the database"
-      }
-      lassign [$db_inst getLocation] x y
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       utl::info FLW 340 "$name ([get_property [$pin instance] ref_name]): slew [format %.3f $slew] ns, buffered at $location"
       insert_buffer -net $net -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
@@ -57,4 +53,43 @@ proc repair_slow_drivers {args} {
     }
   }
   utl::info FLW 342 "repair_slow_drivers: [dict size $buffered] drivers buffered on [llength $path_ends] failing paths"
+}
+
+# A register that clock tree synthesis hangs on a trunk net sees the slew at
+# the far end of that net: on run full8 two clock pins read 0.25 and 0.23 ns
+# at the slow corner (208 ps at the typical, against the 150 ps of the
+# specification). Each register clock pin over this slew (ns, slow corner)
+# gets a buffer of its own at the register, which delays that register's
+# clock by one buffer and leaves every other load of the net alone.
+set ::eco_clock_slew 0.15
+set ::eco_clock_index 0
+
+proc clock_pins_over_slew {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc repair_clock_slew {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [clock_pins_over_slew] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    while {[$block findInst eco_clock_buffer_$::eco_clock_index] ne "NULL"
+           || [$block findNet eco_clock_net_$::eco_clock_index] ne "NULL"} {
+      incr ::eco_clock_index
+    }
+    utl::info FLW 343 "[get_full_name $pin]: slew [format %.3f [get_property $pin slew_max]] ns, buffered at $location"
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
+      -buffer_name eco_clock_buffer_$::eco_clock_index -net_name eco_clock_net_$::eco_clock_index
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    incr count
+  }
+  utl::info FLW 344 "repair_clock_slew: $count register clock pins buffered"
 }
