@@ -54,6 +54,9 @@ proc eco_round {} {
   if {[llength [clock_pins_over_slew]] > 0} {
     repair_pass repair_clock_slew
   }
+  if {[llength [reset_nets_without_delay]] > 0} {
+    repair_pass repair_reset_delay
+  }
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
   if {[worst_slack_all max] < 0} {
     repair_pass repair_timing -setup -setup_margin 0 \
@@ -117,6 +120,11 @@ foreach {kind ratio} [list slew [sta::max_slew_check_slack_limit] load [sta::max
 set clock_pins [llength [clock_pins_over_slew]]
 if {$clock_pins > 0} {
   lappend misses "$clock_pins register clock pins over [format %.2f $::eco_clock_slew] ns slew"
+}
+
+set reset_nets [llength [reset_nets_without_delay]]
+if {$reset_nets > 0} {
+  lappend misses "$reset_nets reset inputs without their delay cell"
 }
 
 # A top-level return stops the run target's session with an error, so the

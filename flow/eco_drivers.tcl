@@ -93,3 +93,51 @@ proc repair_clock_slew {args} {
   }
   utl::info FLW 344 "repair_clock_slew: $count register clock pins buffered"
 }
+
+# In capture the tester times rst_n and axi_rst_n as data against a register
+# clock that the sign-off picks, while the reset synchronizers' own clocks
+# may arrive later: on run full8 the removal check of u_core_reset missed by
+# 0.015 ns at the fast corner, the synchronizer's clock 0.10 ns behind the
+# reference register's and up to 0.23 ns behind the earliest. A delay cell
+# after each reset port's input buffer covers that spread. Recovery keeps
+# several nanoseconds, since the tester drives the resets early in the cycle.
+set ::eco_reset_ports {rst_n axi_rst_n}
+set ::eco_reset_delay_cell sg13g2_dlygate4sd3_1
+
+proc reset_nets_without_delay {} {
+  set nets {}
+  foreach port $::eco_reset_ports {
+    foreach buffer_pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+      set buffered [get_nets -of_objects [get_pins -of_objects [$buffer_pin instance] -filter "direction == output"]]
+      if {[llength $buffered] != 1} {
+        utl::error FLW 348 "$port: [get_full_name $buffer_pin] is not an input buffer"
+      }
+      set delayed 0
+      foreach load [get_pins -of_objects $buffered -filter "direction == input"] {
+        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getName] eq $::eco_reset_delay_cell} {
+          set delayed 1
+        }
+      }
+      if {!$delayed} {
+        lappend nets $buffered
+      }
+    }
+  }
+  return $nets
+}
+
+proc repair_reset_delay {args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [reset_nets_without_delay] {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    utl::info FLW 346 "[get_full_name $net]: $::eco_reset_delay_cell before [llength $loads] loads at $location"
+    insert_buffer -net $net -buffer_cell $::eco_reset_delay_cell -location $location \
+      -buffer_name eco_reset_delay_$count -net_name eco_reset_net_$count
+    incr count
+  }
+  utl::info FLW 347 "repair_reset_delay: $count reset nets delayed"
+}
