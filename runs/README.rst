@@ -584,3 +584,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not run
      - 2.05
      - dr19_path.rst
+   * - full8
+     - a1acbdf (badf3ba RTL)
+     - make signoff FLOW_CORES=8 from an empty work area, in one command (3 h 50 min); ECO stage made no move
+     - -0.0168 (sign-off)
+     - -0.0168
+     - -0.0151 (sign-off, removal of rst_n in capture)
+     - 0
+     - 0 router violations; SIGNOFF FAIL on slack (setup, removal) and clocks (2 clock pins at 208 ps); own scripts pass
+     - 
+     - full8.rst
