@@ -7,120 +7,100 @@ channel-buffer SRAMs, triggers open time windows, eight matcher groups and a
 them into events in a ninth SRAM that the chip's serializer drains over a
 32-bit valid/ready stream. Configuration and status are on AXI4-Lite. The core
 runs at 120.24 MHz, the AXI4-Lite port at 60.12 MHz. The block is one flat
-level, `cursa_evb`, in an L-shaped outline around the serializer's notch.
+level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
+second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
+um narrower.
 
-![Finished layout of run full7, built by make signoff from an empty work area (reviewed RTL, two repair rounds after the first detailed route, antenna rounds, the ECO stage's one buffer, filler), cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full7, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ## Targets and results
 
-The base revision passes the whole sign-off (**SIGNOFF PASS**) at the RTL
-of commit f0105e8: run full7 ran `make signoff FLOW_CORES=8` in a fresh clone
-of commit e46ca33 with an empty work area, from RTL to GDS, the ECO stage, the
-whole `signoff run` and the project's own scripts, and every step passed in 4
-hours 1 minute (`runs/full7.rst`). The table gives each target of the
-specification against its measured figure, the run and commit that made it,
-and whether it is met. Timing is at the slow corner with the 5% derate, 0.25
-ns setup uncertainty and 0.35 ns on the paths between the two clocks;
-sign-off figures use its own extraction. The narrow revision,
-`cursa_evb_narrow`, has not yet been built (section "Closed and open").
+The table gives each target of the specification against its measured
+figure, with the run and commit behind it. Timing is at the slow corner with
+the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
+extraction. Two RTL states appear: the RTL of commit a1acbdf (the DR-20 votes,
+runs full8 and full8c) and the RTL of this commit, which adds the rule for
+hits out of time order (DR-21) and the shorter merge path (DR-19) and has
+run through placement only. Run records are in `runs/`, the table of runs in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed | 8.3167 ns (120.24 MHz) | with the DR-21 rule: +0.08 ns after the placement repair (the matcher's merge word), all four modes passing the flow checks; reviewed RTL: +0.102 ns after the placement repair in the flow mode (scan enable free), all four modes passing the flow checks; frozen RTL: +0.07 ns | dr21-place4, fa57390; CI placement, 7b0ec89; place12, 3d780fd | met |
-| Core clock, after the tree and at global route | as above | full5 (whose global route run full6 kept): -0.131 ns (TNS -1.4) after the tree's repair, -0.180 ns (TNS -0.8) after the repair at global route, on the estimate with layer capacitances fitted to the routed extraction; the first detailed route then read -0.406 ns on extraction | full5, full6 | nearly met |
-| Core clock, routed | as above | full7 (and eco6t) sign-off: setup +0.0060 ns, worst of every mode and corner; full6 sign-off: +0.0066 ns (57 of 57 items); the route stage's two rounds read -0.406, -0.048 and +0.007 ns on the flow's extraction; full5 read -0.124 ns with one round | full7, e46ca33; full6; eco6t | met |
-| Hold at all corners | no violation | full7 (and eco6t) sign-off: +0.0140 ns (removal at `rst_n`'s synchronizer, capture, fast; register to register +0.0296 ns); full6 sign-off: +0.0133 ns, met at the slow, typical and fast corners in every mode | full7, e46ca33; full6 | met |
-| Electrical (slew, load, fanout) | within Liberty's and the SDC's limits | full7 (and eco6t) sign-off: passes (28 of 28 items), after the ECO stage buffered the one load within its 2% margin; full6 sign-off: one load over, `_260094_/Y` (`sg13g2_nor2_2`) at 300.2 fF against 300 fF at the slow corner, which the ECO stage of 476f9d0 buffered in eco6t; every SRAM pin within its limits (35 SRAM pins buffered by the route stage); full5 had 2 SRAM slew and 5 SRAM load misses | full7, e46ca33; full6 | met |
-| Clock trees | fanout 8, SRAM clocks early, trees balanced | full7 final (the same figures as full6), with the sign-off's parasitics (clock report): `clk` and `axi_clk` register means 0.049 ns apart (slow) and 0.035 ns (fast), within the bound of 0.166 ns; SRAM clock pins 0.64 to 0.94 ns ahead of the mean register clock (slow); the sign-off's clocks check passes (24 of 24 items) | full7, e46ca33; full6 | met |
-| Routing | no overflow, no DRC | full7: global route overflow 0; every detailed route 0 violations; antenna rounds (32, 64 and 2 diodes in the route stage, 2 in the ECO stage) left no net over the rule; sign-off: antenna, routing (6 of 6) and drc (the kit's main rules, 590, 3 of 3) pass; `signoff run --only drc` with every extra deck (862 rules) gives 0 markers on the same GDS (drc6, on eco6t's GDS, which differs from full7's only in record dates; 243 minutes; `runs/full7.rst`, section 5); density was not checked by the command | full7, e46ca33; drc6 | met |
-| Sign-off, whole run | SIGNOFF PASS | full7, by `make signoff` from an empty work area: SIGNOFF PASS, 28 passed (53 minutes at 8 cores, `runs/full7.rst`); eco6t by hand: the same; full6 as run: SIGNOFF FAIL on one load, every other check passing | full7, e46ca33; eco6t; full6 | met |
-| Netlist against RTL (rtl) | pass | passes on the synthesized netlist of commit f0105e8 once the matcher's one-hot selects, whose bit 0 synthesis holds inverted, are listed as moved registers (`[[retimed]]`, with the reason); without that entry 7,799 registers differed | so-rtl3, b1c8ad0; full6 | met: passes on full6's final netlist (7 of 7 items, 52 of 62,246 compare points on random cycles) |
-| Utilization | 50% at RTL freeze | placed: 50.1% of the placeable L (frozen RTL), 49.7% (reviewed RTL), 54.5% with the DR-21 rule (run dr21-place4); final: 56.4% (cell area 2,335,000 of 4,140,777 um2), within the final band of 45 to 65% | place12, 3d780fd; CI placement, 7b0ec89; full6 | met |
-| Outline | L about 1.6 times as wide as tall | 3140 by 1900 um, notch 600 by 200 um | place12 | met (ratio 1.65) |
-| Pins by edge, 86.4% rule | as the floorplan states | every pin on its edge, channel order kept; the pin report and the floorplan check pass on full6's final database | pin report, full6 | met |
-| Size | estimate 32,000 logic cells (requirements); planned 88,000 (trial synthesis at `OPEN_WINDOWS` = 2); ceiling 176,000 (the specification's `cells`) | 97,349 logic cells with the DR-21 rule, 88,005 (reviewed RTL), buffers and ties aside | so-size2, fa57390; size, full3; the full7 sign-off passes size | met against the ceiling |
-| Readout rate | at least 250 words per kcycle | 250 | bench, full6 | met |
-| Merge rate | at least 1000 hits per kcycle | 1000, with no idle cycle inside an event after a rewind | bench, full6 | met |
-| First-hit latency | at most 13 cycles | 11 in the sign-off runs (13 in the merge run); 15 with four in-window hits behind an expired head on every channel of a group and 14 in random seed 3, both listed misses (`make miss-first-hit-refill`, DR-19) | bench, full6; miss target, 3afe4ff | met in the sign-off runs; open for DR-19 |
-| Testbench | every run passes | 12 of 12 runs (16 of 16 items) with the DR-21 cases in the overflow run; gatesim 24 of 24 on the synthesized and the final netlist (full6, without the rule) | so-fn2, fa57390; full6 | met |
-| Coverage | 90% of lines and branches | 1118 of 1118 lines, 487 of 487 branches with the DR-21 rule; 1020 of 1020 and 435 of 435 before it | so-fn2, fa57390; coverage, 7b0ec89; the full6 sign-off passes coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 19 of 20 in control, after four testbench cases for the survivors 8, 26, 27 and control 95 | so-tb2, 777f704 (the testbench of b573b22); the full6 sign-off passes mutants | met; survivor 23 (the AXI synchronizer's output never reset) changes no output by the reasoning under "Known weaknesses", which is not proven; control 103 survives |
-| Own scripts on the final views | pass | on full7's final database, run by `make signoff` (and before on full6's and eco6t's): floorplan check at the final stage (56.4%), pin report, scan shift through all 8 chains (0 wrong, 0 unknown), unknown outputs after reset, and the clock report all pass | full7, e46ca33; full6; eco6t | met |
+| Whole sign-off, base | SIGNOFF PASS | full8 from an empty work area: SIGNOFF FAIL on three items (setup, removal, clock slew), 26 of 28 checks passing; full8c repeats the ECO stage with a repair for each, and its sign-off had not finished at this commit | full8c, 3dc7002; full8, a1acbdf | open |
+| Setup, core clock 8.3167 ns | met | full8c ECO extraction +0.055 ns; full8 -0.017 ns (one path); this commit's RTL placed +0.043 ns | full8c; full8; CI placement, 84fa788 | open until full8c signs off |
+| Hold and removal, every corner and mode | met | full8c ECO extraction +0.079 ns (slow), +0.029 ns (fast), capture removal not yet read; full8 -0.015 ns (removal of `rst_n` in capture, fast) | full8c; full8 | open until full8c signs off |
+| Clock slew at register pins | at most 150 ps (typical) | full8c buffered the 2 pins; full8 208 ps on 2 of 18,984 pins | full8c; full8 | open until full8c signs off |
+| Routing, DRC, LVS, antenna, IR drop | clean | full8: 0 router violations, DRC (3 of 3), LVS (10 of 10), antenna, IR (2 of 2) pass | full8 | met |
+| Utilization | 45 to 55% placed | 54.0% at this commit's RTL; 56.3% final in full8 (band 45 to 65%) | CI placement, 84fa788; full8 | met |
+| Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | 97,105 logic cells at this commit's RTL; 87,201 at a1acbdf | size check on 84fa788; full8 | met |
+| Readout rate | at least 250 words per kcycle | 250 | CI bench, 84fa788 | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | CI bench, 84fa788 | met |
+| First-hit latency | at most 13 cycles | 9 to 11 in the sign-off runs; 13 in `first_hit_refill` and random seed 3 (15 and 14 before the shorter path); 14 with six expired heads on one channel and 17 with two on every channel of a group (`make miss-first-hit-expired`) | CI bench, 84fa788; runs/dr19_path.rst | open (DR-19) |
+| Testbench | every run passes | 12 of 12 sign-off runs; random seeds 59 of 60 (1 to 60) pass, seed 45 fails; worst first hit 13 cycles (seed 3) | CI, 84fa788; runs/random_seeds.rst, 3d10732 | open (seed 45) |
+| Coverage | 90% of lines and branches | 1101 of 1101 lines, 481 of 481 branches | CI, 84fa788 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | CI, 84fa788 | met, five survivors listed |
+| Own scripts on the final views | pass | floorplan check, pin report, clock report, scan shift through 8 chains, unknown outputs after reset: all pass on full8's views | full8 | met |
+| Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not built at this commit | | open |
 
 ## Closed and open
 
-Closed: the specification and interface description, the review table, the
-two Murphi models, the RTL of every unit with `OPEN_WINDOWS` 2, the
-self-checking testbench with its reference model, coverage and mutants over
-their bars, the constraints of the three modes, the flow from RTL to GDS with
-its own hooks and the ECO stage, the project's own scripts, the CI checks,
-and the whole sign-off of the base revision by `make signoff` from an empty
-work area (run full7).
+Closed: the specification, interface description and review table, the two
+Murphi models, the RTL of every unit at `OPEN_WINDOWS` 2 with the votes of
+DR-20 and the rule for hits out of time order (DR-21), the self-checking
+testbench with its reference model, coverage and mutants over their bars, the
+constraints of the three modes, the flow from RTL to GDS with its ECO stage,
+the project's own scripts and the CI checks. `make model` passes at commit 3d10732. Run full7 passed the whole
+sign-off at the RTL of commit f0105e8 (`runs/full7.rst`).
 
-Open:
+Open, each with its row in `signoff/pending` and its make target:
 
-- Review case DR-19: the first hit takes 15 cycles against 13 with four
-  in-window hits behind an expired head on every channel of a group, and 14
-  in random seed 3 (`make miss-first-hit-refill`; `first-hit-refill` in
-  `signoff/pending`).
-- Review case DR-21: case 3 of its directed cases, `test=hit_bound_lowered`,
-  fails on the incomplete flag that the reference model does not expect
-  (`make miss-hit-bound-lowered`, outside CI; `hit-bound-lowered` in
-  `signoff/pending`; `runs/dr21_cases.rst`, section 4). The rule's RTL has been placed (run dr21-place4,
-  `runs/dr21_cost.rst`) but not yet taken through a whole `make signoff`.
-- The narrow revision and the pin comparison of the two revisions. The
-  hand-off views of the base are built by `make views` (run views1,
-  `runs/views1.rst`).
-- A whole `make signoff` at the RTL of commit badf3ba, which adds the voted
-  bits of DR-20 to the RTL of run full7.
+- First-hit latency (DR-19). The shorter merge path brings the case of four
+  in-window hits behind an expired head on every channel to 13 cycles, but a
+  group that discards several expired heads after the window arrives still
+  needs one read of its single read port for each (`make
+  miss-first-hit-expired`).
+- A lost hit in random seed 45 (`make miss-floor-rewind`). A rewind to an
+  early future mark can land below a floor that the last window raised. The
+  fix tried (commit 6b42cbf) costs 4,035 cells and loses hits in another case
+  (`review45_floor_lag`), so it is not in the RTL (`runs/seed45.rst`,
+  `runs/seed45_review.rst`). Two more review cases fail on the RTL as it
+  stands (`make review-seed45`).
+- Four review cases of the DR-21 rule (`make review-dr21`,
+  `runs/dr21_review.rst`): a realigning `fc_bcr` drops hits as late without
+  a flag, a close while the floor is wrapped drops the next event's hits
+  with a flag, the second edge after the first `fc_bcr` stores hits
+  unaligned, and the reference model rejects one legal incomplete flag.
+  Case 3 of the DR-21 case list and a re-read ECC flag fail on the
+  reference model (`make miss-hit-bound-lowered`, `make miss-ecc-reread`).
+- A whole `make signoff` at the RTL of this commit, and the release run of
+  both revisions.
+- The narrow revision `cursa_evb_narrow`, its views and the pin comparison.
 
 ## Known weaknesses
 
-Known weaknesses: the first-hit latency has no margin. A group that holds an
-expired head with in-window hits behind it on every channel needs a refill
-read for each channel before its first select, and takes 15 cycles (DR-19);
-random seed 3 takes 14. The rule for hits out of time order (DR-21) raised
-the placed utilization to 54.5%, near the top of the band of 45 to 55%, and
-its tests leave gaps: `test=hit_first_bcr` and `test=hit_same_sum` still
-pass with the floor's follow after `fc_bcr` or with the floor hold removed,
-the reference model takes a raise of the offset only from a trigger sampled
-under it, and the unit design, section 5.10, bounds a floor taken after the
-admission test only when the floor was not held back by a channel across a
-load that raises the sum. Mutant 23 leaves the output of the trigger unit's AXI-active
-synchronizer without a reset. Its first stage still resets, so the output
-clears at the first clock edge of any reset that spans an edge, and a reset
-shorter than a cycle in test mode only delays by one edge a copy of registers
-that still hold their defaults; no bench run sees it, and the mutants check's
-proof gave no verdict on it. Control mutant 103 lets a channel take a mark at
-a stale or empty head; such a mark would lie at or before the true one and
-change only how many words are read again after a rewind, which is not proven
-and which no bench run sees. An upset of one channel's copy of the send and
-close can corrupt that channel's part of up to two events. The ECO stage used
-to look up each candidate load's driver by its name in the database, which
-missed the 28 flip-flop outputs whose names hold brackets. It now finds each
-driver through the timer's pin (`flow/eco_loads.tcl`), and stops with an error
-on a name that neither holds; on full7's ECO source all 206 candidates are
-found, the 28 among them (probe8, `runs/full7.rst`, section 6). That lookup
-has not yet run inside a whole ECO stage.
+Mutants 4 (an admission unit's idle input stuck at 1), 24 (the trigger
+unit's AXI-active synchronizer output without a reset), 27, and control 102
+and 105 survive; 27 and 105 sit in the compare of the too-new drop range with
+the floor, which no case aims at (`runs/mutants_survivors.rst`). An upset of
+one channel's copy of the send and close can corrupt that channel's part of
+up to two events. The group bounds and `floor_hold` of the admission rule
+are single flip-flops. The floor's F + 8 bound holds only while the floor was
+loaded recently (`runs/dr21_cost.rst`).
 
 ## RTL freeze and the changes after it
 
-The RTL was frozen at the commit tagged `rtl-freeze`. The changes since then
-each answer a case of the plan's second review (`doc/design_review.rst`) and
-carry a directed test that fails on the frozen RTL:
+The RTL was frozen at the commit tagged `rtl-freeze`. Each change since then
+answers a case of the review table (`doc/design_review.rst`) and carries a
+directed test that fails without it.
 
 | Case | Change | Test |
 |---|---|---|
-| DR-11 | The first select after a rewind waits up to 17 cycles, until every channel holds enough words, so no idle cycle falls inside an event; the gap between events after a rewind is at most 19 cycles | `test=overlap,rewind_refill` |
-| DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid in the dispatch register and both bus stages, and the header request with its `no_window` bit held in three voted copies and repaired while they wait | `make check-merge-upset`, `make check-upset` |
-| DR-21 | Each group compares times from a floor below every time it holds, exact over a whole orbit, so a readout backlog longer than half an orbit loses no hit; hits that the group cannot place in time order are dropped, counted and, when too new, flag the windows that may hold them | `test=orbit,orbit_backlog`, `test=overflow,hit_too_new,hit_late`, `make check-order` |
+| DR-11 | The first select after a rewind waits up to 17 cycles, until every channel holds enough words; the gap between events after a rewind is at most 19 cycles | `test=overlap,rewind_refill` |
+| DR-19 | Region node 0 feeds the root without a link stage, and the root writes the readout FIFO without the packer's word register; normal first hit 8 cycles instead of 10 | `test=random,first_hit_refill +seed=3`, `test=merge` |
+| DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid and the header request held in three voted copies | `make check-merge-upset`, `make check-upset` |
+| DR-21 | Times compared from a floor exact over a whole orbit; hits that a group cannot place in time order dropped, counted and, when too new, flagged, by the admission unit beside each group | `test=orbit,orbit_backlog`, `test=overflow,hit_too_new,hit_late`, `make check-order` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
-| DR-23 | At most 0.10 ns between the two clock pins, added to the uncertainty of the paths between the clocks (constraints only) | sign-off slack |
-
-Case DR-19 (expired heads with in-window hits behind them on every channel of
-a group, first hit 15 cycles) is open. The case of four channels that each
-hold one expired head already met the limit (`test=merge,first_hit_discard`,
-11 cycles).
+| DR-23 | At most 0.10 ns between the two clock pins (constraints only) | sign-off slack |
 
 ## Using the repository
 
@@ -129,43 +109,26 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs `signoff run signoff/cursa_evb.toml --only
-lock,design,bench,coverage,mutants`, takes the design through synthesis,
-floorplan, power grid, pin placement and placement with the flow's own checks,
-runs `signoff run --early` on the placed database, and runs the project's
-floorplan check, pin report and unknown-output simulation, each on the real
-views and on a bad input that must fail, the merge tree's upset test
-(`make check-merge-upset`), the upsets of the event-alignment bits in the
-whole block (`make check-upset`) and the directed cases of the rule for hits
-out of time order (`make check-order`). The checks run side by side (`make -j 6`):
-the function checks beside synthesis and placement, and the checks of the
-placed database beside each other. On a clean clone of commit 52f662d with an
-empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
-15 upset runs among its checks, with other runs busy on the machine.
+lock,design,bench,coverage,mutants`, takes the design through synthesis and
+placement with the flow's own checks, runs `signoff run --early` on the
+placed database, and runs the floorplan check, pin report and unknown-output
+simulation (each also on a bad input that must fail), `make
+check-merge-upset`, `make check-upset` and `make check-order`, side by side
+(`make -j 6`). On a clean clone of commit 84fa788 with an empty HOME,
+`.ci/run` passed in 1566 s with other runs busy on the machine.
 
 | Target | What it does |
 |---|---|
-| `make synth` | Synthesis into `build/cursa_evb/results/1_2_yosys.v` |
-| `make floorplan` | L outline, scan flip-flops, SRAMs, keep-outs, power grid and pins |
-| `make place` | Timing-driven placement, scan chains, repair and legal placement, then the flow checks |
-| `make cts` | Clock trees, early SRAM clocks, tree balance, setup and hold repair |
-| `make route` | Global route with antenna repair and timing repair, detailed route; then, in the same session, antenna diodes and two rounds of extraction (scaled to the sign-off's RC corners), repair (buffers at SRAM pins over their limits, slew and load, hold, bounded setup, hold; the nets that a round makes timed on their global route, the unchanged cells locked) and a detailed route of the changes, then antenna rounds if a miss is left |
-| `make finish` | Filler, final database `6_final.odb`, final report, GDS `6_final.gds` |
-| `make eco` | In `build/cursa_evb/eco/`: extraction of the filled database in a session of its own; then, only if it shows a setup or hold miss, or a slew or load within 2% of its limit, a buffer at the driver of each such load, setup and hold repair where they miss, a detailed route of the changes from the stored route, antenna rounds and filler; then the final report and GDS |
-| `make signoff` | `make eco`, the whole `signoff run` on the ECO stage's layout, and the project's scripts on the final views; fails if any fails |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | The flow's stages into `build/cursa_evb/results/`, each redone only when the content of its inputs changes |
+| `make eco` | Extraction of the finished database in a session of its own, then, where it shows a miss, repair (loads near their limit, register clock pins over 0.15 ns slew, a delay cell after each reset input, setup repair, a buffer at each slow driver on a failing path, hold repair), detailed route of the changes, antenna rounds, filler, final report and GDS |
+| `make signoff` | `make eco`, the whole `signoff run` and the project's scripts on the final views; fails if any fails |
+| `make views` | Hand-off views of each revision into `build/views/` (`runs/views1.rst`) |
 | `make test` | The CI checks above |
-| `make check-upset` | One upset of each voted bit that keeps the groups and the packer on one event, in the whole block against the reference model, and a control run (`runs/upset_runs.rst`) |
-| `make check-order` | The directed cases 1b and 4 to 7 of the rule for hits out of time order (DR-21), each against the reference model |
-| `make miss-hit-bound-lowered` | Case 3 of that rule, a listed miss on the incomplete flag; outside CI |
-| `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
-| `make model` | The two Murphi models of the matcher (outside CI) |
+| `make model` | The two Murphi models of the matcher |
+| `make miss-*`, `make review-*` | The listed misses and review cases above; they fail on the design as it stands |
 
-Each flow stage saves its database under `build/cursa_evb/results/` and is
-redone only when the content of its inputs changes (`flow/stamp.sh`). A whole
-`make signoff FLOW_CORES=8` from an empty work area took 4 hours 1 minute
-in run full7 (`runs/full7.rst`), with the machine's other
-cores busy; the route stage is 87 minutes of it and the whole `signoff run`
-53. A work area that keeps its stages reruns only those whose inputs
-changed.
+A whole `make signoff FLOW_CORES=8` from an empty work area took 3 hours 50
+minutes in run full8, the route stage 1 hour 44 minutes of it.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
