@@ -17,6 +17,7 @@ all: place
 # ============================================================================
 
 include flow/flow.mk
+include flow/narrow.mk
 include model/model.mk
 include flow/signoff.mk
 include flow/views.mk

@@ -188,17 +188,19 @@ def l_core_parts(facts, settings):
 # Checks
 # ============================================================================
 
-def check(facts, settings, routing, stage="placed"):
+def check(facts, settings, routing, stage="placed", narrow=False):
     rows = []
 
     def row(name, measured, target, passed):
         rows.append((name, str(measured), str(target), "pass" if passed else "FAIL"))
 
-    width = float(settings["OUTLINE_WIDTH"])
+    # The narrow revision is held to the base's pin limit and strip
+    base_width = float(settings["OUTLINE_WIDTH"])
+    width = float(settings["NARROW_WIDTH"]) if narrow else base_width
     height = float(settings["OUTLINE_HEIGHT"])
     notch_width = float(settings["NOTCH_WIDTH"])
     notch_height = float(settings["NOTCH_HEIGHT"])
-    pin_limit = 0.9 * 0.96 * width
+    pin_limit = 0.9 * 0.96 * base_width
     tolerance = 0.01
 
     # Outline
@@ -270,7 +272,7 @@ def check(facts, settings, routing, stage="placed"):
     row("SRAM rows and columns", "as planned" if order_ok else "out of order", "as planned", order_ok)
     loose = [inst["name"] for inst in macros if inst["status"] != "FIRM"]
     row("SRAMs not fixed", len(loose), "0", not loose)
-    strip = 0.96 * width
+    strip = 0.96 * base_width
     east = max((inst["box"][2] for inst in macros), default=0.0)
     row("SRAM east edge um", f"{east:.2f}", f"< {strip:.1f}", east < strip)
 
@@ -351,6 +353,8 @@ def main():
     parser.add_argument("--limits", default="signoff/cursa_evb.limits.toml")
     parser.add_argument("--stage", choices=["placed", "final"], default="placed",
                         help="utilization band of the placed or the final database")
+    parser.add_argument("--narrow", action="store_true",
+                        help="narrow revision: outline NARROW_WIDTH, pin limit and strip of the base")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
@@ -373,7 +377,7 @@ def main():
         with open(facts_path) as stream:
             facts = json.load(stream)
 
-    rows = check(facts, read_settings(args.settings), read_routing_targets(args.limits), args.stage)
+    rows = check(facts, read_settings(args.settings), read_routing_targets(args.limits), args.stage, args.narrow)
     widths = [max(len(r[i]) for r in rows + [("Item", "Measured", "Target", "")]) for i in range(3)]
     print(f"{'Item':<{widths[0]}}  {'Measured':>{widths[1]}}  {'Target':<{widths[2]}}  Result")
     for name, measured, target, verdict in rows:

@@ -1,0 +1,121 @@
+# ============================================================================
+# narrow.mk  Narrow revision as a stage on the base's final database
+# ============================================================================
+
+include flow/outline_narrow.mk
+
+# The stage starts from the base's ECO database. NARROW_BASE may name
+# another base work area, which is then only read.
+NARROW_WORK    ?= $(BUILD)/cursa_evb_narrow
+NARROW_BASE    ?= $(FLOW_WORK)
+NARROW_SOURCE  ?= $(NARROW_BASE)/eco/results/6_final.odb
+NARROW_SDC     ?= $(NARROW_BASE)/results/5_route.sdc
+NARROW_NETLIST ?= $(NARROW_BASE)/results/1_2_yosys.v
+NARROW_RESULTS  = $(NARROW_WORK)/results
+NARROW_ODB      = $(NARROW_RESULTS)/6_final.odb
+
+# Cells east of the SRAM column 3 keep-out are placed again, as the trials
+# of runs/narrow_trials.rst chose
+NARROW_REPLACE ?= east
+
+NARROW_SCRIPTS = flow/narrow_outline.py flow/narrow.tcl flow/outline_narrow.mk flow/eco.tcl \
+                 flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_loads.tcl flow/route_report.tcl \
+                 flow/finish_report.tcl flow/final_prepare.tcl
+
+define orfs_narrow
+$(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(1)) NUM_CORES=$(FLOW_CORES) RTL_FILES="$(RTL_FILES)" \
+  RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs \
+  REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects \
+  NARROW_WIDTH=$(NARROW_WIDTH)
+endef
+
+# A work area with the base's database, constraints and netlist
+define narrow_start
+rm -rf $(1) && mkdir -p $(1)/results $(1)/logs $(1)/reports
+cp $(2) $(1)/results/5_0_narrow_source.odb
+cp $(3) $(1)/results/5_route.sdc
+cp $(NARROW_NETLIST) $(1)/results/1_2_yosys.v
+$(call orfs_narrow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/narrow_outline.py RUN_LOG_NAME_STEM=5_0_narrow_outline
+endef
+
+.PHONY: narrow narrow-trials
+
+# ============================================================================
+# Stage
+# ============================================================================
+
+# Outline, rows and east pins; grid, placement, clock and timing repair,
+# route, antennas and filler; then the base's ECO stage on the result:
+# extraction in a session of its own, repair of what it shows, final report
+# and GDS
+ifeq ($(NARROW_BASE),$(FLOW_WORK))
+$(NARROW_SOURCE): eco
+endif
+
+$(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
+	$(call narrow_start,$(NARROW_WORK),$(NARROW_SOURCE),$(NARROW_SDC))
+	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl RUN_LOG_NAME_STEM=5_1_narrow \
+	  NARROW_REPLACE=$(NARROW_REPLACE)
+	cp $(NARROW_RESULTS)/5_1_narrow.odb $(NARROW_RESULTS)/5_3_eco_source.odb
+	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
+	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(call orfs_narrow,$(NARROW_WORK)) do-6_final.sdc do-6_report do-gds
+	test -f $(NARROW_RESULTS)/6_final.gds
+
+narrow: $(NARROW_ODB)
+
+# ============================================================================
+# Trials
+# ============================================================================
+
+# Each way of placing again, from the outline to global route, on a base
+# database given as NARROW_TRIAL_SOURCE with its NARROW_TRIAL_SDC
+NARROW_TRIALS       = displaced east all
+NARROW_TRIAL_HOME  ?= $(BUILD)/narrow_trials
+NARROW_TRIAL_SOURCE ?= $(FLOW_RESULTS)/5_1_grt.odb
+NARROW_TRIAL_SDC    ?= $(FLOW_RESULTS)/5_1_grt.sdc
+
+narrow-trials: $(addprefix narrow-trial-,$(NARROW_TRIALS))
+
+narrow-trial-%:
+	$(call narrow_start,$(NARROW_TRIAL_HOME)/$*,$(NARROW_TRIAL_SOURCE),$(NARROW_TRIAL_SDC))
+	$(call orfs_narrow,$(NARROW_TRIAL_HOME)/$*) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl \
+	  RUN_LOG_NAME_STEM=5_1_narrow NARROW_REPLACE=$* NARROW_TRIAL=$*
+	python3 scripts/floorplan_check.py --odb $(NARROW_TRIAL_HOME)/$*/results/trial_$*.odb --narrow --stage final \
+	  --settings flow/outline.mk flow/config.mk flow/outline_narrow.mk \
+	  | tee $(NARROW_TRIAL_HOME)/$*/floorplan_check.txt
+
+# ============================================================================
+# Checks of the narrow revision
+# ============================================================================
+
+# Pins and SRAMs against the base's final database, and the floorplan rules
+# with the narrow outline, each also on a bad input that must fail
+NARROW_CHECKS     = $(BUILD)/narrow_checks
+NARROW_BASE_FINAL ?= $(NARROW_SOURCE)
+NARROW_SETTINGS    = flow/outline.mk flow/config.mk flow/outline_narrow.mk
+
+.PHONY: check-narrow check-narrow-pins check-narrow-macros check-narrow-floorplan
+
+check-narrow: check-narrow-pins check-narrow-macros check-narrow-floorplan
+
+check-narrow-pins:
+	@mkdir -p $(NARROW_CHECKS)
+	python3 scripts/pin_compare.py --base $(NARROW_BASE_FINAL) --narrow $(NARROW_ODB) \
+	  --table $(NARROW_CHECKS)/pin_compare.tsv
+	GOOD_ODB=$(NARROW_ODB) BAD_ODB=$(NARROW_CHECKS)/north_pin_moved.odb \
+	  openroad -no_init -no_splash -exit tests/cases/pin_compare/north_pin_moved.tcl > $(NARROW_CHECKS)/north_pin_moved.log
+	! python3 scripts/pin_compare.py --base $(NARROW_BASE_FINAL) --narrow $(NARROW_CHECKS)/north_pin_moved.odb
+
+check-narrow-macros:
+	@mkdir -p $(NARROW_CHECKS)
+	python3 scripts/macro_compare.py --base $(NARROW_BASE_FINAL) --narrow $(NARROW_ODB)
+	GOOD_ODB=$(NARROW_ODB) BAD_ODB=$(NARROW_CHECKS)/sram_moved.odb \
+	  openroad -no_init -no_splash -exit tests/cases/macro_compare/sram_moved.tcl > $(NARROW_CHECKS)/sram_moved.log
+	! python3 scripts/macro_compare.py --base $(NARROW_BASE_FINAL) --narrow $(NARROW_CHECKS)/sram_moved.odb
+
+check-narrow-floorplan:
+	python3 scripts/floorplan_check.py --odb $(NARROW_ODB) --narrow --stage final --settings $(NARROW_SETTINGS)
+	! python3 scripts/floorplan_check.py --odb $(NARROW_ODB) --narrow --stage final \
+	  --settings $(NARROW_SETTINGS) tests/cases/floorplan/narrow_base_width.mk
