@@ -50,18 +50,38 @@ set base_shapes [supply_shapes]
 pdngen -ripup
 source $::env(PDN_TCL)
 pdngen
+
+# Rails cut at the new edge lie inside their base shapes. Any other shape
+# would be new metal under the base's routed wires, so the stage stops.
+set rows [dict create]
+dict for {shape unused} $base_shapes {
+  lassign $shape layer x1 y1 x2 y2
+  dict lappend rows [list $layer $y1 $y2] [list $x1 $x2]
+}
 set added {}
 dict for {shape unused} [supply_shapes] {
-  if {![dict exists $base_shapes $shape]} {
+  if {[dict exists $base_shapes $shape]} {
+    continue
+  }
+  lassign $shape layer x1 y1 x2 y2
+  set inside 0
+  if {[dict exists $rows [list $layer $y1 $y2]]} {
+    foreach span [dict get $rows [list $layer $y1 $y2]] {
+      if {[lindex $span 0] <= $x1 && $x2 <= [lindex $span 1]} {
+        set inside 1
+        break
+      }
+    }
+  }
+  if {!$inside} {
     lappend added [lrange $shape 1 end]
   }
 }
-foreach shape [lrange $added 0 9] {
-  utl::info FLW 405 "narrow: new grid shape $shape"
+utl::info FLW 401 "narrow: [dict size $base_shapes] grid shapes before, [llength $added] new ones"
+if {[llength $added]} {
+  utl::error FLW 405 "narrow: the grid adds metal outside the base grid, first at [lindex $added 0],\
+    where routed wires may cross it"
 }
-set added_west [tcl::mathfunc::min {*}[lmap shape $added {lindex $shape 1}] $die_east]
-utl::info FLW 401 "narrow: [dict size $base_shapes] grid shapes before, [llength $added] new ones,\
-  none west of x [expr {$added_west / double($dbu)}]"
 
 # ============================================================================
 # Placement
@@ -147,3 +167,115 @@ if {[info exists ::env(NARROW_TRIAL)] && $::env(NARROW_TRIAL) ne ""} {
   write_db $::env(RESULTS_DIR)/trial_$::env(NARROW_TRIAL).odb
   exit
 }
+
+# ============================================================================
+# Clock tree repair
+# ============================================================================
+
+# Registers, gates and SRAMs further than CLOCK_NET_REACH from the driver of
+# their clock net move onto a buffer of the driver's cell at their centre,
+# as after the tree was built. Tree buffers among the loads stay on the net.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_far_sinks {args} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CLOCK_NET_REACH) * $dbu}]
+  set far_sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [center $driver] driver_x driver_y
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT" || [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [center $load] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend pins [$load getName]/[[$iterm getMTerm] getName]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {[llength $pins] > 0} {
+      set location [list [expr {$sum_x / [llength $pins] / double($dbu)}] \
+                         [expr {$sum_y / [llength $pins] / double($dbu)}]]
+      lappend far_sinks [list [$net getName] [[$driver getMaster] getName] $location $pins]
+    }
+  }
+
+  set index 0
+  foreach far $far_sinks {
+    lassign $far name cell location pins
+    while {[$block findInst narrow_clock_reach_$index] ne "NULL"} {
+      incr index
+    }
+    utl::info FLW 410 "clock net $name: [llength $pins] sinks over $::env(CLOCK_NET_REACH) um away, buffered at $location"
+    insert_buffer -load_pins [lmap pin $pins {sta::find_pin $pin}] -buffer_cell $cell -location $location \
+      -buffer_name narrow_clock_reach_$index -net_name narrow_clock_reach_$index
+    incr index
+  }
+  utl::info FLW 411 "[llength $far_sinks] clock nets with far sinks buffered"
+}
+
+repair_pass clock_far_sinks
+estimate_parasitics -global_routing
+stage_report narrow_clock
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Buffering and sizing only: SRAM pins, slew and load, hold, bounded setup,
+# hold, as after the base's first detailed route
+eco_repair
+stage_report narrow_repaired
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Wires go for every net at a new, moved or resized cell. Those past the
+# narrow core and those of the east pins went with the outline
+# (flow/narrow_outline.py). The router keeps every other wire.
+destroy_changed_wires $before
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_narrow_drc.rpt -droute_end_iter 64 -verbose 1]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_narrow_route.rpt
+detailed_route {*}$route_args
+
+# ============================================================================
+# Antennas, filler and database
+# ============================================================================
+
+estimate_parasitics -placement
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+utl::info FLW 413 "narrow: $rounds antenna round(s) after the detailed route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/5_1_narrow.odb

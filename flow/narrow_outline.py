@@ -101,4 +101,34 @@ if blocks:
     sys.exit(f"narrow_outline: macros reach into the strip: {' '.join(blocks)}")
 print(f"narrow_outline: {len(outside)} standard cells reach past the narrow core")
 
+# ============================================================================
+# Wires
+# ============================================================================
+
+# Nets of the moved pins and nets with wires past the narrow core lose their
+# wires, so that the stage's detailed route routes them again
+def wire_east(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path, shape = odb.dbWirePath(), odb.dbWirePathShape()
+    east = 0
+    while paths.getNextPath(path):
+        east = max(east, path.point.getX())
+        while paths.getNextShape(shape):
+            east = max(east, shape.shape.xMax())
+    return east
+
+
+cleared = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.getSigType() not in ("SIGNAL", "CLOCK"):
+        continue
+    at_east_pin = any(bpin.getBBox().xMax() == narrow_width
+                      for bterm in net.getBTerms() for bpin in bterm.getBPins())
+    if at_east_pin or wire_east(wire) > core_east:
+        odb.dbWire.destroy(wire)
+        cleared += 1
+print(f"narrow_outline: wires of {cleared} nets removed")
+
 odb.write_db(database, target)
