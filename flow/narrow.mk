@@ -14,9 +14,10 @@ NARROW_NETLIST ?= $(NARROW_BASE)/results/1_2_yosys.v
 NARROW_RESULTS  = $(NARROW_WORK)/results
 NARROW_ODB      = $(NARROW_RESULTS)/6_final.odb
 
-# Cells east of the SRAM column 3 keep-out are placed again, as the trials
-# of runs/narrow_trials.rst chose
-NARROW_REPLACE ?= east
+# Only the cells that reach into the strip are placed again, at a density
+# of 0.8, as the trials of runs/narrow_trials.rst chose
+NARROW_REPLACE ?= displaced
+NARROW_DENSITY ?= 0.8
 
 NARROW_SCRIPTS = flow/narrow_outline.py flow/narrow.tcl flow/outline_narrow.mk flow/eco.tcl \
                  flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_loads.tcl flow/route_report.tcl \
@@ -56,7 +57,7 @@ endif
 $(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
 	$(call narrow_start,$(NARROW_WORK),$(NARROW_SOURCE),$(NARROW_SDC))
 	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl RUN_LOG_NAME_STEM=5_1_narrow \
-	  NARROW_REPLACE=$(NARROW_REPLACE)
+	  NARROW_REPLACE=$(NARROW_REPLACE) NARROW_DENSITY=$(NARROW_DENSITY)
 	cp $(NARROW_RESULTS)/5_1_narrow.odb $(NARROW_RESULTS)/5_3_eco_source.odb
 	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
 	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
@@ -70,8 +71,10 @@ narrow: $(NARROW_ODB)
 # ============================================================================
 
 # Each way of placing again, from the outline to global route, on a base
-# database given as NARROW_TRIAL_SOURCE with its NARROW_TRIAL_SDC
-NARROW_TRIALS       = displaced east all
+# database given as NARROW_TRIAL_SOURCE with its NARROW_TRIAL_SDC. A trial
+# named MODE_dense places at NARROW_DENSITY_DENSE in place of PLACE_DENSITY.
+NARROW_TRIALS       = displaced east all displaced_dense
+NARROW_DENSITY_DENSE ?= 0.8
 NARROW_TRIAL_HOME  ?= $(BUILD)/narrow_trials
 NARROW_TRIAL_SOURCE ?= $(FLOW_RESULTS)/5_1_grt.odb
 NARROW_TRIAL_SDC    ?= $(FLOW_RESULTS)/5_1_grt.sdc
@@ -81,7 +84,8 @@ narrow-trials: $(addprefix narrow-trial-,$(NARROW_TRIALS))
 narrow-trial-%:
 	$(call narrow_start,$(NARROW_TRIAL_HOME)/$*,$(NARROW_TRIAL_SOURCE),$(NARROW_TRIAL_SDC))
 	$(call orfs_narrow,$(NARROW_TRIAL_HOME)/$*) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl \
-	  RUN_LOG_NAME_STEM=5_1_narrow NARROW_REPLACE=$* NARROW_TRIAL=$*
+	  RUN_LOG_NAME_STEM=5_1_narrow NARROW_REPLACE=$(firstword $(subst _, ,$*)) NARROW_TRIAL=$* \
+	  $(if $(findstring _dense,$*),NARROW_DENSITY=$(NARROW_DENSITY_DENSE))
 	python3 scripts/floorplan_check.py --odb $(NARROW_TRIAL_HOME)/$*/results/trial_$*.odb --narrow --stage final \
 	  --settings flow/outline.mk flow/config.mk flow/outline_narrow.mk \
 	  | tee $(NARROW_TRIAL_HOME)/$*/floorplan_check.txt

@@ -127,7 +127,11 @@ foreach inst $movable {
 # um (DPL-0036), so every choice goes through global placement first. Its
 # timing-driven mode stopped on the base's global routes (RSZ-0074), so
 # timing is left to the repair below.
-global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -routability_driven
+set density $::env(PLACE_DENSITY)
+if {[info exists ::env(NARROW_DENSITY)] && $::env(NARROW_DENSITY) ne ""} {
+  set density $::env(NARROW_DENSITY)
+}
+global_placement -skip_initial_place -density $density -routability_driven
 detailed_placement -max_displacement {500 100}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
