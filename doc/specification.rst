@@ -383,17 +383,52 @@ rows A and B, as the floorplan check measures it. The figures are given below
      - 1,355,850 um2
    * - Placeable area
      - 4,140,777 um2
-     - about 3,904,000 um2
+     - 3,905,892 um2
    * - Cells of the frozen netlist, placed
      - 2.08 mm2 (50.1%)
-     - about 53%
+     - 53.1% of the narrow placeable area
 
 At 50% the frozen netlist's 2.08 mm2 of cells needs 4.16 mm2 of placeable
 area. The bounding box keeps a ratio of width to height near 1.6 (1.65), and
 at 3,140 by 1,900 um its placeable area of 4.14 mm2 puts the placed cells at
 50.1%. The narrow revision gives up the east strip of 125.6 um (4% of
-the width), which holds no SRAM, so it loses about 237,000 um2 of placeable
-area and the same cells fill about 53% of the rest.
+the width), which holds no SRAM, so it loses 234,885 um2 of placeable area
+and the same cells fill 53.1% of the rest. The placeable areas are those of
+the floorplan check on each outline.
+
+The narrow revision is made from the base's finished layout and keeps all
+of it that the strip does not touch. The table below lists what it keeps
+and what it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Narrow revision
+   * - Netlist
+     - The base's, with repair buffers added and cells resized
+   * - SRAMs
+     - Every one at its base place and orientation (column 3 ends at x
+       2,235.49 um, 769 um short of the new core edge)
+   * - North, south, west and notch pins
+     - Exact base coordinates, layer and shape
+   * - East pins
+     - Base order, layer and heights, 125.6 um further west
+   * - Outline and core
+     - East edge at 3,014.4 um, core edge at 3,004.32 um, rows cut there
+   * - Power grid
+     - Base grid built again on the narrow core, which ends the TopMetal1
+       straps at x 2,977.38 um (the last ``VSS`` strap) and cuts the rails
+   * - Standard cells
+     - Those that reached past the narrow core (2,589 on the route stage's
+       database) placed again, every other cell at its base place
+   * - Clock trees
+     - Base trees, with a buffer for each clock net whose moved sinks lie
+       more than 400 um from its driver
+
+Which cells to place again was chosen from placement and global route
+trials, as the narrow revision's trial record gives them. The narrow
+revision's timing targets are the base's.
 
 Signals route on Metal1 to Metal5. The power grid has standard-cell rails on
 Metal1 and vertical straps on TopMetal1 (4 um wide, 75.6 um pitch), which

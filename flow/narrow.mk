@@ -19,6 +19,11 @@ NARROW_ODB      = $(NARROW_RESULTS)/6_final.odb
 NARROW_REPLACE ?= displaced
 NARROW_DENSITY ?= 0.8
 
+# Rounds of the base's ECO stage (extraction in a session of its own, then
+# repair of what it shows, route, antennas and filler); a round that finds
+# no miss ends them
+NARROW_ECO_ROUNDS ?= 3
+
 NARROW_SCRIPTS = flow/narrow_outline.py flow/narrow.tcl flow/outline_narrow.mk flow/eco.tcl \
                  flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_loads.tcl flow/route_report.tcl \
                  flow/finish_report.tcl flow/final_prepare.tcl
@@ -59,8 +64,14 @@ $(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
 	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl RUN_LOG_NAME_STEM=5_1_narrow \
 	  NARROW_REPLACE=$(NARROW_REPLACE) NARROW_DENSITY=$(NARROW_DENSITY)
 	cp $(NARROW_RESULTS)/5_1_narrow.odb $(NARROW_RESULTS)/5_3_eco_source.odb
-	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract
-	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	for round in $(shell seq 1 $(NARROW_ECO_ROUNDS)); do \
+	  $(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_extract_$$round || exit 1; \
+	  $(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  grep -q 'FLW-0331' $(NARROW_WORK)/logs/6_0_eco_$$round.log && break; \
+	  cp $(NARROW_RESULTS)/6_1_fill.odb $(NARROW_RESULTS)/5_3_eco_source.odb; \
+	done
 	$(call orfs_narrow,$(NARROW_WORK)) do-6_final.sdc do-6_report do-gds
 	test -f $(NARROW_RESULTS)/6_final.gds
 
@@ -123,3 +134,49 @@ check-narrow-floorplan:
 	python3 scripts/floorplan_check.py --odb $(NARROW_ODB) --narrow --stage final --settings $(NARROW_SETTINGS)
 	! python3 scripts/floorplan_check.py --odb $(NARROW_ODB) --narrow --stage final \
 	  --settings $(NARROW_SETTINGS) tests/cases/floorplan/narrow_base_width.mk
+
+# ============================================================================
+# Sign-off of the narrow revision
+# ============================================================================
+
+# The narrow stage, the whole sign-off on its layout with the base's final
+# database as the frozen start, the comparisons and the project's scripts
+# on its final views. Each step's verdict is kept, as in make signoff.
+NARROW_SIGNOFF_DIR = $(BUILD)/signoff-narrow
+NARROW_VERDICTS    = $(NARROW_CHECKS)/steps.txt
+NARROW_BASE_RESULTS = $(patsubst %/,%,$(dir $(NARROW_BASE_FINAL)))
+
+define narrow_step
+@echo "== $(1)"; \
+if $(2); then echo "pass  $(1)" >> $(NARROW_VERDICTS); else echo "FAIL  $(1)" >> $(NARROW_VERDICTS); fi
+endef
+
+.PHONY: signoff-narrow
+
+signoff-narrow:
+	@rm -rf $(NARROW_CHECKS)
+	@mkdir -p $(NARROW_CHECKS)
+
+	$(call narrow_step,narrow stage,$(MAKE) narrow)
+
+	$(call narrow_step,signoff,signoff run signoff/cursa_evb_narrow.toml -D results=$(NARROW_RESULTS) \
+	  -D layout=$(NARROW_RESULTS) -D base=$(NARROW_BASE_RESULTS) -j $(FLOW_CORES) --out $(NARROW_SIGNOFF_DIR))
+
+	$(call narrow_step,pins against the base,$(MAKE) check-narrow-pins)
+
+	$(call narrow_step,SRAMs against the base,$(MAKE) check-narrow-macros)
+
+	$(call narrow_step,floorplan and utilization,$(MAKE) check-narrow-floorplan)
+
+	$(call narrow_step,clock trees,python3 scripts/clock_report.py --odb $(NARROW_ODB) \
+	  --parasitics $(NARROW_SIGNOFF_DIR)/parasitics --work $(NARROW_CHECKS)/clock_report)
+
+	$(call narrow_step,scan shift,python3 scripts/scan_shift_sim.py --odb $(NARROW_ODB) \
+	  --work $(NARROW_CHECKS)/scan_shift_sim)
+
+	$(call narrow_step,control outputs after reset,python3 scripts/xcheck_sim.py \
+	  --netlist $(NARROW_RESULTS)/1_2_yosys.v --work $(NARROW_CHECKS)/xcheck_sim)
+
+	@echo "== verdicts"
+	@cat $(NARROW_VERDICTS)
+	@! grep -q '^FAIL' $(NARROW_VERDICTS)

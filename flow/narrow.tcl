@@ -244,21 +244,15 @@ estimate_parasitics -global_routing
 stage_report narrow_clock
 
 # ============================================================================
-# Timing repair
-# ============================================================================
-
-# Buffering and sizing only: SRAM pins, slew and load, hold, bounded setup,
-# hold, as after the base's first detailed route
-eco_repair
-stage_report narrow_repaired
-
-# ============================================================================
 # Detailed route
 # ============================================================================
 
-# Wires go for every net at a new, moved or resized cell. Those past the
-# narrow core and those of the east pins went with the outline
-# (flow/narrow_outline.py). The router keeps every other wire.
+# Wires go for every net at a new or moved cell. Those past the narrow core
+# and those of the east pins went with the outline (flow/narrow_outline.py).
+# The router keeps every other wire. Timing repair follows in the ECO stage's
+# sessions, on an extraction made in a session of its own: a repair here on
+# global-route estimates of the routed nets stopped on RSZ-0074 (found route
+# to 1 pins, expected 2).
 destroy_changed_wires $before
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_narrow_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -181,3 +181,244 @@ reason = "test mode bypasses the reset synchronizers; the tester times the reset
 # TopMetal1 straps, at the pitch that the integration notes state. The
 # points below are written by scripts/power_sources.py --pitch 151.2 --first 75.6
 # on the narrow revision's database, whose grid ends at its own east edge.
+[power.sources]
+VDD = [
+  ["TopMetal1",    17.42,   378.0], ["TopMetal1",    17.42,   982.8], ["TopMetal1",    17.42,  1134.0], ["TopMetal1",    17.42,  1285.2],
+  ["TopMetal1",    66.78,   226.8], ["TopMetal1",    66.78,   378.0], ["TopMetal1",    66.78,   529.2], ["TopMetal1",    66.78,   680.4],
+  ["TopMetal1",    66.78,   831.6], ["TopMetal1",    66.78,   982.8], ["TopMetal1",    66.78,  1134.0], ["TopMetal1",    66.78,  1285.2],
+  ["TopMetal1",    66.78,  1436.4], ["TopMetal1",    66.78,  1587.6], ["TopMetal1",    66.78,  1738.8], ["TopMetal1",   142.38,   226.8],
+  ["TopMetal1",   142.38,   378.0], ["TopMetal1",   142.38,   529.2], ["TopMetal1",   142.38,   680.4], ["TopMetal1",   142.38,   831.6],
+  ["TopMetal1",   142.38,   982.8], ["TopMetal1",   142.38,  1134.0], ["TopMetal1",   142.38,  1285.2], ["TopMetal1",   142.38,  1436.4],
+  ["TopMetal1",   142.38,  1587.6], ["TopMetal1",   142.38,  1738.8], ["TopMetal1",   217.98,   226.8], ["TopMetal1",   217.98,   378.0],
+  ["TopMetal1",   217.98,   529.2], ["TopMetal1",   217.98,   680.4], ["TopMetal1",   217.98,   831.6], ["TopMetal1",   217.98,   982.8],
+  ["TopMetal1",   217.98,  1134.0], ["TopMetal1",   217.98,  1285.2], ["TopMetal1",   217.98,  1436.4], ["TopMetal1",   217.98,  1587.6],
+  ["TopMetal1",   217.98,  1738.8], ["TopMetal1",   293.58,   226.8], ["TopMetal1",   293.58,   378.0], ["TopMetal1",   293.58,   529.2],
+  ["TopMetal1",   293.58,   680.4], ["TopMetal1",   293.58,   831.6], ["TopMetal1",   293.58,   982.8], ["TopMetal1",   293.58,  1134.0],
+  ["TopMetal1",   293.58,  1285.2], ["TopMetal1",   293.58,  1436.4], ["TopMetal1",   293.58,  1587.6], ["TopMetal1",   293.58,  1738.8],
+  ["TopMetal1",   369.18,   226.8], ["TopMetal1",   369.18,   378.0], ["TopMetal1",   369.18,   529.2], ["TopMetal1",   369.18,   680.4],
+  ["TopMetal1",   369.18,   831.6], ["TopMetal1",   369.18,   982.8], ["TopMetal1",   369.18,  1134.0], ["TopMetal1",   369.18,  1285.2],
+  ["TopMetal1",   369.18,  1436.4], ["TopMetal1",   369.18,  1587.6], ["TopMetal1",   369.18,  1738.8], ["TopMetal1",   444.78,   226.8],
+  ["TopMetal1",   444.78,   378.0], ["TopMetal1",   444.78,   529.2], ["TopMetal1",   444.78,   680.4], ["TopMetal1",   444.78,   831.6],
+  ["TopMetal1",   444.78,   982.8], ["TopMetal1",   444.78,  1134.0], ["TopMetal1",   444.78,  1285.2], ["TopMetal1",   444.78,  1436.4],
+  ["TopMetal1",   444.78,  1587.6], ["TopMetal1",   444.78,  1738.8], ["TopMetal1",   520.38,   226.8], ["TopMetal1",   520.38,   378.0],
+  ["TopMetal1",   520.38,   529.2], ["TopMetal1",   520.38,   680.4], ["TopMetal1",   520.38,   831.6], ["TopMetal1",   520.38,   982.8],
+  ["TopMetal1",   520.38,  1134.0], ["TopMetal1",   520.38,  1285.2], ["TopMetal1",   520.38,  1436.4], ["TopMetal1",   520.38,  1587.6],
+  ["TopMetal1",   520.38,  1738.8], ["TopMetal1",   595.98,   226.8], ["TopMetal1",   595.98,   378.0], ["TopMetal1",   595.98,   529.2],
+  ["TopMetal1",   595.98,   680.4], ["TopMetal1",   595.98,   831.6], ["TopMetal1",   595.98,   982.8], ["TopMetal1",   595.98,  1134.0],
+  ["TopMetal1",   595.98,  1285.2], ["TopMetal1",   595.98,  1436.4], ["TopMetal1",   595.98,  1587.6], ["TopMetal1",   595.98,  1738.8],
+  ["TopMetal1",   671.58,    75.6], ["TopMetal1",   671.58,   226.8], ["TopMetal1",   671.58,   378.0], ["TopMetal1",   671.58,   529.2],
+  ["TopMetal1",   671.58,   680.4], ["TopMetal1",   671.58,   831.6], ["TopMetal1",   671.58,   982.8], ["TopMetal1",   671.58,  1134.0],
+  ["TopMetal1",   671.58,  1285.2], ["TopMetal1",   671.58,  1436.4], ["TopMetal1",   671.58,  1587.6], ["TopMetal1",   671.58,  1738.8],
+  ["TopMetal1",   747.18,    75.6], ["TopMetal1",   747.18,   226.8], ["TopMetal1",   747.18,   378.0], ["TopMetal1",   747.18,   529.2],
+  ["TopMetal1",   747.18,   680.4], ["TopMetal1",   747.18,   831.6], ["TopMetal1",   747.18,   982.8], ["TopMetal1",   747.18,  1134.0],
+  ["TopMetal1",   747.18,  1285.2], ["TopMetal1",   747.18,  1436.4], ["TopMetal1",   747.18,  1587.6], ["TopMetal1",   747.18,  1738.8],
+  ["TopMetal1",   822.78,    75.6], ["TopMetal1",   822.78,   226.8], ["TopMetal1",   822.78,   378.0], ["TopMetal1",   822.78,   529.2],
+  ["TopMetal1",   822.78,   680.4], ["TopMetal1",   822.78,   831.6], ["TopMetal1",   822.78,   982.8], ["TopMetal1",   822.78,  1134.0],
+  ["TopMetal1",   822.78,  1285.2], ["TopMetal1",   822.78,  1436.4], ["TopMetal1",   822.78,  1587.6], ["TopMetal1",   822.78,  1738.8],
+  ["TopMetal1",   898.38,    75.6], ["TopMetal1",   898.38,   226.8], ["TopMetal1",   898.38,   378.0], ["TopMetal1",   898.38,   529.2],
+  ["TopMetal1",   898.38,   680.4], ["TopMetal1",   898.38,   831.6], ["TopMetal1",   898.38,   982.8], ["TopMetal1",   898.38,  1134.0],
+  ["TopMetal1",   898.38,  1285.2], ["TopMetal1",   898.38,  1436.4], ["TopMetal1",   898.38,  1587.6], ["TopMetal1",   898.38,  1738.8],
+  ["TopMetal1",   973.98,    75.6], ["TopMetal1",   973.98,   226.8], ["TopMetal1",   973.98,   378.0], ["TopMetal1",   973.98,   529.2],
+  ["TopMetal1",   973.98,   680.4], ["TopMetal1",   973.98,   831.6], ["TopMetal1",   973.98,   982.8], ["TopMetal1",   973.98,  1134.0],
+  ["TopMetal1",   973.98,  1285.2], ["TopMetal1",   973.98,  1436.4], ["TopMetal1",   973.98,  1587.6], ["TopMetal1",   973.98,  1738.8],
+  ["TopMetal1",  1049.58,    75.6], ["TopMetal1",  1049.58,   226.8], ["TopMetal1",  1049.58,   378.0], ["TopMetal1",  1049.58,   529.2],
+  ["TopMetal1",  1049.58,   680.4], ["TopMetal1",  1049.58,   831.6], ["TopMetal1",  1049.58,   982.8], ["TopMetal1",  1049.58,  1134.0],
+  ["TopMetal1",  1049.58,  1285.2], ["TopMetal1",  1049.58,  1436.4], ["TopMetal1",  1049.58,  1587.6], ["TopMetal1",  1049.58,  1738.8],
+  ["TopMetal1",  1125.18,    75.6], ["TopMetal1",  1125.18,   226.8], ["TopMetal1",  1125.18,   378.0], ["TopMetal1",  1125.18,   529.2],
+  ["TopMetal1",  1125.18,   680.4], ["TopMetal1",  1125.18,   831.6], ["TopMetal1",  1125.18,   982.8], ["TopMetal1",  1125.18,  1134.0],
+  ["TopMetal1",  1125.18,  1285.2], ["TopMetal1",  1125.18,  1436.4], ["TopMetal1",  1125.18,  1587.6], ["TopMetal1",  1125.18,  1738.8],
+  ["TopMetal1",  1200.78,    75.6], ["TopMetal1",  1200.78,   226.8], ["TopMetal1",  1200.78,   378.0], ["TopMetal1",  1200.78,   529.2],
+  ["TopMetal1",  1200.78,   680.4], ["TopMetal1",  1200.78,   831.6], ["TopMetal1",  1200.78,   982.8], ["TopMetal1",  1200.78,  1134.0],
+  ["TopMetal1",  1200.78,  1285.2], ["TopMetal1",  1200.78,  1436.4], ["TopMetal1",  1200.78,  1587.6], ["TopMetal1",  1200.78,  1738.8],
+  ["TopMetal1",  1276.38,    75.6], ["TopMetal1",  1276.38,   226.8], ["TopMetal1",  1276.38,   378.0], ["TopMetal1",  1276.38,   529.2],
+  ["TopMetal1",  1276.38,   680.4], ["TopMetal1",  1276.38,   831.6], ["TopMetal1",  1276.38,   982.8], ["TopMetal1",  1276.38,  1134.0],
+  ["TopMetal1",  1276.38,  1285.2], ["TopMetal1",  1276.38,  1436.4], ["TopMetal1",  1276.38,  1587.6], ["TopMetal1",  1276.38,  1738.8],
+  ["TopMetal1",  1351.98,    75.6], ["TopMetal1",  1351.98,   226.8], ["TopMetal1",  1351.98,   378.0], ["TopMetal1",  1351.98,   529.2],
+  ["TopMetal1",  1351.98,   680.4], ["TopMetal1",  1351.98,   831.6], ["TopMetal1",  1351.98,   982.8], ["TopMetal1",  1351.98,  1134.0],
+  ["TopMetal1",  1351.98,  1285.2], ["TopMetal1",  1351.98,  1436.4], ["TopMetal1",  1351.98,  1587.6], ["TopMetal1",  1351.98,  1738.8],
+  ["TopMetal1",  1427.58,    75.6], ["TopMetal1",  1427.58,   226.8], ["TopMetal1",  1427.58,   378.0], ["TopMetal1",  1427.58,   529.2],
+  ["TopMetal1",  1427.58,   680.4], ["TopMetal1",  1427.58,   831.6], ["TopMetal1",  1427.58,   982.8], ["TopMetal1",  1427.58,  1134.0],
+  ["TopMetal1",  1427.58,  1285.2], ["TopMetal1",  1427.58,  1436.4], ["TopMetal1",  1427.58,  1587.6], ["TopMetal1",  1427.58,  1738.8],
+  ["TopMetal1",  1503.18,    75.6], ["TopMetal1",  1503.18,   226.8], ["TopMetal1",  1503.18,   378.0], ["TopMetal1",  1503.18,   529.2],
+  ["TopMetal1",  1503.18,   680.4], ["TopMetal1",  1503.18,   831.6], ["TopMetal1",  1503.18,   982.8], ["TopMetal1",  1503.18,  1134.0],
+  ["TopMetal1",  1503.18,  1285.2], ["TopMetal1",  1503.18,  1436.4], ["TopMetal1",  1503.18,  1587.6], ["TopMetal1",  1503.18,  1738.8],
+  ["TopMetal1",  1578.78,    75.6], ["TopMetal1",  1578.78,   226.8], ["TopMetal1",  1578.78,   378.0], ["TopMetal1",  1578.78,   529.2],
+  ["TopMetal1",  1578.78,   680.4], ["TopMetal1",  1578.78,   831.6], ["TopMetal1",  1578.78,   982.8], ["TopMetal1",  1578.78,  1134.0],
+  ["TopMetal1",  1578.78,  1285.2], ["TopMetal1",  1578.78,  1436.4], ["TopMetal1",  1578.78,  1587.6], ["TopMetal1",  1578.78,  1738.8],
+  ["TopMetal1",  1654.38,    75.6], ["TopMetal1",  1654.38,   226.8], ["TopMetal1",  1654.38,   378.0], ["TopMetal1",  1654.38,   529.2],
+  ["TopMetal1",  1654.38,   680.4], ["TopMetal1",  1654.38,   831.6], ["TopMetal1",  1654.38,   982.8], ["TopMetal1",  1654.38,  1134.0],
+  ["TopMetal1",  1654.38,  1285.2], ["TopMetal1",  1654.38,  1436.4], ["TopMetal1",  1654.38,  1587.6], ["TopMetal1",  1654.38,  1738.8],
+  ["TopMetal1",  1729.98,    75.6], ["TopMetal1",  1729.98,   226.8], ["TopMetal1",  1729.98,   378.0], ["TopMetal1",  1729.98,   529.2],
+  ["TopMetal1",  1729.98,   680.4], ["TopMetal1",  1729.98,   831.6], ["TopMetal1",  1729.98,   982.8], ["TopMetal1",  1729.98,  1134.0],
+  ["TopMetal1",  1729.98,  1285.2], ["TopMetal1",  1729.98,  1436.4], ["TopMetal1",  1729.98,  1587.6], ["TopMetal1",  1729.98,  1738.8],
+  ["TopMetal1",  1805.58,    75.6], ["TopMetal1",  1805.58,   226.8], ["TopMetal1",  1805.58,   378.0], ["TopMetal1",  1805.58,   529.2],
+  ["TopMetal1",  1805.58,   680.4], ["TopMetal1",  1805.58,   831.6], ["TopMetal1",  1805.58,   982.8], ["TopMetal1",  1805.58,  1134.0],
+  ["TopMetal1",  1805.58,  1285.2], ["TopMetal1",  1805.58,  1436.4], ["TopMetal1",  1805.58,  1587.6], ["TopMetal1",  1805.58,  1738.8],
+  ["TopMetal1",  1881.18,    75.6], ["TopMetal1",  1881.18,   226.8], ["TopMetal1",  1881.18,   378.0], ["TopMetal1",  1881.18,   529.2],
+  ["TopMetal1",  1881.18,   680.4], ["TopMetal1",  1881.18,   831.6], ["TopMetal1",  1881.18,   982.8], ["TopMetal1",  1881.18,  1134.0],
+  ["TopMetal1",  1881.18,  1285.2], ["TopMetal1",  1881.18,  1436.4], ["TopMetal1",  1881.18,  1587.6], ["TopMetal1",  1881.18,  1738.8],
+  ["TopMetal1",  1956.78,    75.6], ["TopMetal1",  1956.78,   226.8], ["TopMetal1",  1956.78,   378.0], ["TopMetal1",  1956.78,   529.2],
+  ["TopMetal1",  1956.78,   680.4], ["TopMetal1",  1956.78,   831.6], ["TopMetal1",  1956.78,   982.8], ["TopMetal1",  1956.78,  1134.0],
+  ["TopMetal1",  1956.78,  1285.2], ["TopMetal1",  1956.78,  1436.4], ["TopMetal1",  1956.78,  1587.6], ["TopMetal1",  1956.78,  1738.8],
+  ["TopMetal1",  2032.38,    75.6], ["TopMetal1",  2032.38,   226.8], ["TopMetal1",  2032.38,   378.0], ["TopMetal1",  2032.38,   529.2],
+  ["TopMetal1",  2032.38,   680.4], ["TopMetal1",  2032.38,   831.6], ["TopMetal1",  2032.38,   982.8], ["TopMetal1",  2032.38,  1134.0],
+  ["TopMetal1",  2032.38,  1285.2], ["TopMetal1",  2032.38,  1436.4], ["TopMetal1",  2032.38,  1587.6], ["TopMetal1",  2032.38,  1738.8],
+  ["TopMetal1",  2107.98,    75.6], ["TopMetal1",  2107.98,   226.8], ["TopMetal1",  2107.98,   378.0], ["TopMetal1",  2107.98,   529.2],
+  ["TopMetal1",  2107.98,   680.4], ["TopMetal1",  2107.98,   831.6], ["TopMetal1",  2107.98,   982.8], ["TopMetal1",  2107.98,  1134.0],
+  ["TopMetal1",  2107.98,  1285.2], ["TopMetal1",  2107.98,  1436.4], ["TopMetal1",  2107.98,  1587.6], ["TopMetal1",  2107.98,  1738.8],
+  ["TopMetal1",  2183.58,    75.6], ["TopMetal1",  2183.58,   226.8], ["TopMetal1",  2183.58,   378.0], ["TopMetal1",  2183.58,   529.2],
+  ["TopMetal1",  2183.58,   680.4], ["TopMetal1",  2183.58,   831.6], ["TopMetal1",  2183.58,   982.8], ["TopMetal1",  2183.58,  1134.0],
+  ["TopMetal1",  2183.58,  1285.2], ["TopMetal1",  2183.58,  1436.4], ["TopMetal1",  2183.58,  1587.6], ["TopMetal1",  2183.58,  1738.8],
+  ["TopMetal1",  2259.18,    75.6], ["TopMetal1",  2259.18,   226.8], ["TopMetal1",  2259.18,   378.0], ["TopMetal1",  2259.18,   529.2],
+  ["TopMetal1",  2259.18,   680.4], ["TopMetal1",  2259.18,   831.6], ["TopMetal1",  2259.18,   982.8], ["TopMetal1",  2259.18,  1134.0],
+  ["TopMetal1",  2259.18,  1285.2], ["TopMetal1",  2259.18,  1436.4], ["TopMetal1",  2259.18,  1587.6], ["TopMetal1",  2259.18,  1738.8],
+  ["TopMetal1",  2334.78,    75.6], ["TopMetal1",  2334.78,   226.8], ["TopMetal1",  2334.78,   378.0], ["TopMetal1",  2334.78,   529.2],
+  ["TopMetal1",  2334.78,   680.4], ["TopMetal1",  2334.78,   831.6], ["TopMetal1",  2334.78,   982.8], ["TopMetal1",  2334.78,  1134.0],
+  ["TopMetal1",  2334.78,  1285.2], ["TopMetal1",  2334.78,  1436.4], ["TopMetal1",  2334.78,  1587.6], ["TopMetal1",  2334.78,  1738.8],
+  ["TopMetal1",  2410.38,    75.6], ["TopMetal1",  2410.38,   226.8], ["TopMetal1",  2410.38,   378.0], ["TopMetal1",  2410.38,   529.2],
+  ["TopMetal1",  2410.38,   680.4], ["TopMetal1",  2410.38,   831.6], ["TopMetal1",  2410.38,   982.8], ["TopMetal1",  2410.38,  1134.0],
+  ["TopMetal1",  2410.38,  1285.2], ["TopMetal1",  2410.38,  1436.4], ["TopMetal1",  2410.38,  1587.6], ["TopMetal1",  2410.38,  1738.8],
+  ["TopMetal1",  2485.98,    75.6], ["TopMetal1",  2485.98,   226.8], ["TopMetal1",  2485.98,   378.0], ["TopMetal1",  2485.98,   529.2],
+  ["TopMetal1",  2485.98,   680.4], ["TopMetal1",  2485.98,   831.6], ["TopMetal1",  2485.98,   982.8], ["TopMetal1",  2485.98,  1134.0],
+  ["TopMetal1",  2485.98,  1285.2], ["TopMetal1",  2485.98,  1436.4], ["TopMetal1",  2485.98,  1587.6], ["TopMetal1",  2485.98,  1738.8],
+  ["TopMetal1",  2561.58,    75.6], ["TopMetal1",  2561.58,   226.8], ["TopMetal1",  2561.58,   378.0], ["TopMetal1",  2561.58,   529.2],
+  ["TopMetal1",  2561.58,   680.4], ["TopMetal1",  2561.58,   831.6], ["TopMetal1",  2561.58,   982.8], ["TopMetal1",  2561.58,  1134.0],
+  ["TopMetal1",  2561.58,  1285.2], ["TopMetal1",  2561.58,  1436.4], ["TopMetal1",  2561.58,  1587.6], ["TopMetal1",  2561.58,  1738.8],
+  ["TopMetal1",  2637.18,    75.6], ["TopMetal1",  2637.18,   226.8], ["TopMetal1",  2637.18,   378.0], ["TopMetal1",  2637.18,   529.2],
+  ["TopMetal1",  2637.18,   680.4], ["TopMetal1",  2637.18,   831.6], ["TopMetal1",  2637.18,   982.8], ["TopMetal1",  2637.18,  1134.0],
+  ["TopMetal1",  2637.18,  1285.2], ["TopMetal1",  2637.18,  1436.4], ["TopMetal1",  2637.18,  1587.6], ["TopMetal1",  2637.18,  1738.8],
+  ["TopMetal1",  2712.78,    75.6], ["TopMetal1",  2712.78,   226.8], ["TopMetal1",  2712.78,   378.0], ["TopMetal1",  2712.78,   529.2],
+  ["TopMetal1",  2712.78,   680.4], ["TopMetal1",  2712.78,   831.6], ["TopMetal1",  2712.78,   982.8], ["TopMetal1",  2712.78,  1134.0],
+  ["TopMetal1",  2712.78,  1285.2], ["TopMetal1",  2712.78,  1436.4], ["TopMetal1",  2712.78,  1587.6], ["TopMetal1",  2712.78,  1738.8],
+  ["TopMetal1",  2788.38,    75.6], ["TopMetal1",  2788.38,   226.8], ["TopMetal1",  2788.38,   378.0], ["TopMetal1",  2788.38,   529.2],
+  ["TopMetal1",  2788.38,   680.4], ["TopMetal1",  2788.38,   831.6], ["TopMetal1",  2788.38,   982.8], ["TopMetal1",  2788.38,  1134.0],
+  ["TopMetal1",  2788.38,  1285.2], ["TopMetal1",  2788.38,  1436.4], ["TopMetal1",  2788.38,  1587.6], ["TopMetal1",  2788.38,  1738.8],
+  ["TopMetal1",  2863.98,    75.6], ["TopMetal1",  2863.98,   226.8], ["TopMetal1",  2863.98,   378.0], ["TopMetal1",  2863.98,   529.2],
+  ["TopMetal1",  2863.98,   680.4], ["TopMetal1",  2863.98,   831.6], ["TopMetal1",  2863.98,   982.8], ["TopMetal1",  2863.98,  1134.0],
+  ["TopMetal1",  2863.98,  1285.2], ["TopMetal1",  2863.98,  1436.4], ["TopMetal1",  2863.98,  1587.6], ["TopMetal1",  2863.98,  1738.8],
+  ["TopMetal1",  2939.58,    75.6], ["TopMetal1",  2939.58,   226.8], ["TopMetal1",  2939.58,   378.0], ["TopMetal1",  2939.58,   529.2],
+  ["TopMetal1",  2939.58,   680.4], ["TopMetal1",  2939.58,   831.6], ["TopMetal1",  2939.58,   982.8], ["TopMetal1",  2939.58,  1134.0],
+  ["TopMetal1",  2939.58,  1285.2], ["TopMetal1",  2939.58,  1436.4], ["TopMetal1",  2939.58,  1587.6], ["TopMetal1",  2939.58,  1738.8],
+]
+VSS = [
+  ["TopMetal1",    12.86,   302.4], ["TopMetal1",    12.86,   453.6], ["TopMetal1",    12.86,   907.2], ["TopMetal1",    12.86,  1058.4],
+  ["TopMetal1",    12.86,  1209.6], ["TopMetal1",    28.98,   302.4], ["TopMetal1",    28.98,   453.6], ["TopMetal1",    28.98,   604.8],
+  ["TopMetal1",    28.98,   756.0], ["TopMetal1",    28.98,   907.2], ["TopMetal1",    28.98,  1058.4], ["TopMetal1",    28.98,  1209.6],
+  ["TopMetal1",    28.98,  1360.8], ["TopMetal1",    28.98,  1512.0], ["TopMetal1",    28.98,  1663.2], ["TopMetal1",    28.98,  1814.4],
+  ["TopMetal1",   104.58,   302.4], ["TopMetal1",   104.58,   453.6], ["TopMetal1",   104.58,   604.8], ["TopMetal1",   104.58,   756.0],
+  ["TopMetal1",   104.58,   907.2], ["TopMetal1",   104.58,  1058.4], ["TopMetal1",   104.58,  1209.6], ["TopMetal1",   104.58,  1360.8],
+  ["TopMetal1",   104.58,  1512.0], ["TopMetal1",   104.58,  1663.2], ["TopMetal1",   104.58,  1814.4], ["TopMetal1",   180.18,   302.4],
+  ["TopMetal1",   180.18,   453.6], ["TopMetal1",   180.18,   604.8], ["TopMetal1",   180.18,   756.0], ["TopMetal1",   180.18,   907.2],
+  ["TopMetal1",   180.18,  1058.4], ["TopMetal1",   180.18,  1209.6], ["TopMetal1",   180.18,  1360.8], ["TopMetal1",   180.18,  1512.0],
+  ["TopMetal1",   180.18,  1663.2], ["TopMetal1",   180.18,  1814.4], ["TopMetal1",   255.78,   302.4], ["TopMetal1",   255.78,   453.6],
+  ["TopMetal1",   255.78,   604.8], ["TopMetal1",   255.78,   756.0], ["TopMetal1",   255.78,   907.2], ["TopMetal1",   255.78,  1058.4],
+  ["TopMetal1",   255.78,  1209.6], ["TopMetal1",   255.78,  1360.8], ["TopMetal1",   255.78,  1512.0], ["TopMetal1",   255.78,  1663.2],
+  ["TopMetal1",   255.78,  1814.4], ["TopMetal1",   331.38,   302.4], ["TopMetal1",   331.38,   453.6], ["TopMetal1",   331.38,   604.8],
+  ["TopMetal1",   331.38,   756.0], ["TopMetal1",   331.38,   907.2], ["TopMetal1",   331.38,  1058.4], ["TopMetal1",   331.38,  1209.6],
+  ["TopMetal1",   331.38,  1360.8], ["TopMetal1",   331.38,  1512.0], ["TopMetal1",   331.38,  1663.2], ["TopMetal1",   331.38,  1814.4],
+  ["TopMetal1",   406.98,   302.4], ["TopMetal1",   406.98,   453.6], ["TopMetal1",   406.98,   604.8], ["TopMetal1",   406.98,   756.0],
+  ["TopMetal1",   406.98,   907.2], ["TopMetal1",   406.98,  1058.4], ["TopMetal1",   406.98,  1209.6], ["TopMetal1",   406.98,  1360.8],
+  ["TopMetal1",   406.98,  1512.0], ["TopMetal1",   406.98,  1663.2], ["TopMetal1",   406.98,  1814.4], ["TopMetal1",   482.58,   302.4],
+  ["TopMetal1",   482.58,   453.6], ["TopMetal1",   482.58,   604.8], ["TopMetal1",   482.58,   756.0], ["TopMetal1",   482.58,   907.2],
+  ["TopMetal1",   482.58,  1058.4], ["TopMetal1",   482.58,  1209.6], ["TopMetal1",   482.58,  1360.8], ["TopMetal1",   482.58,  1512.0],
+  ["TopMetal1",   482.58,  1663.2], ["TopMetal1",   482.58,  1814.4], ["TopMetal1",   558.18,   302.4], ["TopMetal1",   558.18,   453.6],
+  ["TopMetal1",   558.18,   604.8], ["TopMetal1",   558.18,   756.0], ["TopMetal1",   558.18,   907.2], ["TopMetal1",   558.18,  1058.4],
+  ["TopMetal1",   558.18,  1209.6], ["TopMetal1",   558.18,  1360.8], ["TopMetal1",   558.18,  1512.0], ["TopMetal1",   558.18,  1663.2],
+  ["TopMetal1",   558.18,  1814.4], ["TopMetal1",   633.78,   151.2], ["TopMetal1",   633.78,   302.4], ["TopMetal1",   633.78,   453.6],
+  ["TopMetal1",   633.78,   604.8], ["TopMetal1",   633.78,   756.0], ["TopMetal1",   633.78,   907.2], ["TopMetal1",   633.78,  1058.4],
+  ["TopMetal1",   633.78,  1209.6], ["TopMetal1",   633.78,  1360.8], ["TopMetal1",   633.78,  1512.0], ["TopMetal1",   633.78,  1663.2],
+  ["TopMetal1",   633.78,  1814.4], ["TopMetal1",   709.38,   151.2], ["TopMetal1",   709.38,   302.4], ["TopMetal1",   709.38,   453.6],
+  ["TopMetal1",   709.38,   604.8], ["TopMetal1",   709.38,   756.0], ["TopMetal1",   709.38,   907.2], ["TopMetal1",   709.38,  1058.4],
+  ["TopMetal1",   709.38,  1209.6], ["TopMetal1",   709.38,  1360.8], ["TopMetal1",   709.38,  1512.0], ["TopMetal1",   709.38,  1663.2],
+  ["TopMetal1",   709.38,  1814.4], ["TopMetal1",   784.98,   151.2], ["TopMetal1",   784.98,   302.4], ["TopMetal1",   784.98,   453.6],
+  ["TopMetal1",   784.98,   604.8], ["TopMetal1",   784.98,   756.0], ["TopMetal1",   784.98,   907.2], ["TopMetal1",   784.98,  1058.4],
+  ["TopMetal1",   784.98,  1209.6], ["TopMetal1",   784.98,  1360.8], ["TopMetal1",   784.98,  1512.0], ["TopMetal1",   784.98,  1663.2],
+  ["TopMetal1",   784.98,  1814.4], ["TopMetal1",   860.58,   151.2], ["TopMetal1",   860.58,   302.4], ["TopMetal1",   860.58,   453.6],
+  ["TopMetal1",   860.58,   604.8], ["TopMetal1",   860.58,   756.0], ["TopMetal1",   860.58,   907.2], ["TopMetal1",   860.58,  1058.4],
+  ["TopMetal1",   860.58,  1209.6], ["TopMetal1",   860.58,  1360.8], ["TopMetal1",   860.58,  1512.0], ["TopMetal1",   860.58,  1663.2],
+  ["TopMetal1",   860.58,  1814.4], ["TopMetal1",   936.18,   151.2], ["TopMetal1",   936.18,   302.4], ["TopMetal1",   936.18,   453.6],
+  ["TopMetal1",   936.18,   604.8], ["TopMetal1",   936.18,   756.0], ["TopMetal1",   936.18,   907.2], ["TopMetal1",   936.18,  1058.4],
+  ["TopMetal1",   936.18,  1209.6], ["TopMetal1",   936.18,  1360.8], ["TopMetal1",   936.18,  1512.0], ["TopMetal1",   936.18,  1663.2],
+  ["TopMetal1",   936.18,  1814.4], ["TopMetal1",  1011.78,   151.2], ["TopMetal1",  1011.78,   302.4], ["TopMetal1",  1011.78,   453.6],
+  ["TopMetal1",  1011.78,   604.8], ["TopMetal1",  1011.78,   756.0], ["TopMetal1",  1011.78,   907.2], ["TopMetal1",  1011.78,  1058.4],
+  ["TopMetal1",  1011.78,  1209.6], ["TopMetal1",  1011.78,  1360.8], ["TopMetal1",  1011.78,  1512.0], ["TopMetal1",  1011.78,  1663.2],
+  ["TopMetal1",  1011.78,  1814.4], ["TopMetal1",  1087.38,   151.2], ["TopMetal1",  1087.38,   302.4], ["TopMetal1",  1087.38,   453.6],
+  ["TopMetal1",  1087.38,   604.8], ["TopMetal1",  1087.38,   756.0], ["TopMetal1",  1087.38,   907.2], ["TopMetal1",  1087.38,  1058.4],
+  ["TopMetal1",  1087.38,  1209.6], ["TopMetal1",  1087.38,  1360.8], ["TopMetal1",  1087.38,  1512.0], ["TopMetal1",  1087.38,  1663.2],
+  ["TopMetal1",  1087.38,  1814.4], ["TopMetal1",  1162.98,   151.2], ["TopMetal1",  1162.98,   302.4], ["TopMetal1",  1162.98,   453.6],
+  ["TopMetal1",  1162.98,   604.8], ["TopMetal1",  1162.98,   756.0], ["TopMetal1",  1162.98,   907.2], ["TopMetal1",  1162.98,  1058.4],
+  ["TopMetal1",  1162.98,  1209.6], ["TopMetal1",  1162.98,  1360.8], ["TopMetal1",  1162.98,  1512.0], ["TopMetal1",  1162.98,  1663.2],
+  ["TopMetal1",  1162.98,  1814.4], ["TopMetal1",  1238.58,   151.2], ["TopMetal1",  1238.58,   302.4], ["TopMetal1",  1238.58,   453.6],
+  ["TopMetal1",  1238.58,   604.8], ["TopMetal1",  1238.58,   756.0], ["TopMetal1",  1238.58,   907.2], ["TopMetal1",  1238.58,  1058.4],
+  ["TopMetal1",  1238.58,  1209.6], ["TopMetal1",  1238.58,  1360.8], ["TopMetal1",  1238.58,  1512.0], ["TopMetal1",  1238.58,  1663.2],
+  ["TopMetal1",  1238.58,  1814.4], ["TopMetal1",  1314.18,   151.2], ["TopMetal1",  1314.18,   302.4], ["TopMetal1",  1314.18,   453.6],
+  ["TopMetal1",  1314.18,   604.8], ["TopMetal1",  1314.18,   756.0], ["TopMetal1",  1314.18,   907.2], ["TopMetal1",  1314.18,  1058.4],
+  ["TopMetal1",  1314.18,  1209.6], ["TopMetal1",  1314.18,  1360.8], ["TopMetal1",  1314.18,  1512.0], ["TopMetal1",  1314.18,  1663.2],
+  ["TopMetal1",  1314.18,  1814.4], ["TopMetal1",  1389.78,   151.2], ["TopMetal1",  1389.78,   302.4], ["TopMetal1",  1389.78,   453.6],
+  ["TopMetal1",  1389.78,   604.8], ["TopMetal1",  1389.78,   756.0], ["TopMetal1",  1389.78,   907.2], ["TopMetal1",  1389.78,  1058.4],
+  ["TopMetal1",  1389.78,  1209.6], ["TopMetal1",  1389.78,  1360.8], ["TopMetal1",  1389.78,  1512.0], ["TopMetal1",  1389.78,  1663.2],
+  ["TopMetal1",  1389.78,  1814.4], ["TopMetal1",  1465.38,   151.2], ["TopMetal1",  1465.38,   302.4], ["TopMetal1",  1465.38,   453.6],
+  ["TopMetal1",  1465.38,   604.8], ["TopMetal1",  1465.38,   756.0], ["TopMetal1",  1465.38,   907.2], ["TopMetal1",  1465.38,  1058.4],
+  ["TopMetal1",  1465.38,  1209.6], ["TopMetal1",  1465.38,  1360.8], ["TopMetal1",  1465.38,  1512.0], ["TopMetal1",  1465.38,  1663.2],
+  ["TopMetal1",  1465.38,  1814.4], ["TopMetal1",  1540.98,   151.2], ["TopMetal1",  1540.98,   302.4], ["TopMetal1",  1540.98,   453.6],
+  ["TopMetal1",  1540.98,   604.8], ["TopMetal1",  1540.98,   756.0], ["TopMetal1",  1540.98,   907.2], ["TopMetal1",  1540.98,  1058.4],
+  ["TopMetal1",  1540.98,  1209.6], ["TopMetal1",  1540.98,  1360.8], ["TopMetal1",  1540.98,  1512.0], ["TopMetal1",  1540.98,  1663.2],
+  ["TopMetal1",  1540.98,  1814.4], ["TopMetal1",  1616.58,   151.2], ["TopMetal1",  1616.58,   302.4], ["TopMetal1",  1616.58,   453.6],
+  ["TopMetal1",  1616.58,   604.8], ["TopMetal1",  1616.58,   756.0], ["TopMetal1",  1616.58,   907.2], ["TopMetal1",  1616.58,  1058.4],
+  ["TopMetal1",  1616.58,  1209.6], ["TopMetal1",  1616.58,  1360.8], ["TopMetal1",  1616.58,  1512.0], ["TopMetal1",  1616.58,  1663.2],
+  ["TopMetal1",  1616.58,  1814.4], ["TopMetal1",  1692.18,   151.2], ["TopMetal1",  1692.18,   302.4], ["TopMetal1",  1692.18,   453.6],
+  ["TopMetal1",  1692.18,   604.8], ["TopMetal1",  1692.18,   756.0], ["TopMetal1",  1692.18,   907.2], ["TopMetal1",  1692.18,  1058.4],
+  ["TopMetal1",  1692.18,  1209.6], ["TopMetal1",  1692.18,  1360.8], ["TopMetal1",  1692.18,  1512.0], ["TopMetal1",  1692.18,  1663.2],
+  ["TopMetal1",  1692.18,  1814.4], ["TopMetal1",  1767.78,   151.2], ["TopMetal1",  1767.78,   302.4], ["TopMetal1",  1767.78,   453.6],
+  ["TopMetal1",  1767.78,   604.8], ["TopMetal1",  1767.78,   756.0], ["TopMetal1",  1767.78,   907.2], ["TopMetal1",  1767.78,  1058.4],
+  ["TopMetal1",  1767.78,  1209.6], ["TopMetal1",  1767.78,  1360.8], ["TopMetal1",  1767.78,  1512.0], ["TopMetal1",  1767.78,  1663.2],
+  ["TopMetal1",  1767.78,  1814.4], ["TopMetal1",  1843.38,   151.2], ["TopMetal1",  1843.38,   302.4], ["TopMetal1",  1843.38,   453.6],
+  ["TopMetal1",  1843.38,   604.8], ["TopMetal1",  1843.38,   756.0], ["TopMetal1",  1843.38,   907.2], ["TopMetal1",  1843.38,  1058.4],
+  ["TopMetal1",  1843.38,  1209.6], ["TopMetal1",  1843.38,  1360.8], ["TopMetal1",  1843.38,  1512.0], ["TopMetal1",  1843.38,  1663.2],
+  ["TopMetal1",  1843.38,  1814.4], ["TopMetal1",  1918.98,   151.2], ["TopMetal1",  1918.98,   302.4], ["TopMetal1",  1918.98,   453.6],
+  ["TopMetal1",  1918.98,   604.8], ["TopMetal1",  1918.98,   756.0], ["TopMetal1",  1918.98,   907.2], ["TopMetal1",  1918.98,  1058.4],
+  ["TopMetal1",  1918.98,  1209.6], ["TopMetal1",  1918.98,  1360.8], ["TopMetal1",  1918.98,  1512.0], ["TopMetal1",  1918.98,  1663.2],
+  ["TopMetal1",  1918.98,  1814.4], ["TopMetal1",  1994.58,   151.2], ["TopMetal1",  1994.58,   302.4], ["TopMetal1",  1994.58,   453.6],
+  ["TopMetal1",  1994.58,   604.8], ["TopMetal1",  1994.58,   756.0], ["TopMetal1",  1994.58,   907.2], ["TopMetal1",  1994.58,  1058.4],
+  ["TopMetal1",  1994.58,  1209.6], ["TopMetal1",  1994.58,  1360.8], ["TopMetal1",  1994.58,  1512.0], ["TopMetal1",  1994.58,  1663.2],
+  ["TopMetal1",  1994.58,  1814.4], ["TopMetal1",  2070.18,   151.2], ["TopMetal1",  2070.18,   302.4], ["TopMetal1",  2070.18,   453.6],
+  ["TopMetal1",  2070.18,   604.8], ["TopMetal1",  2070.18,   756.0], ["TopMetal1",  2070.18,   907.2], ["TopMetal1",  2070.18,  1058.4],
+  ["TopMetal1",  2070.18,  1209.6], ["TopMetal1",  2070.18,  1360.8], ["TopMetal1",  2070.18,  1512.0], ["TopMetal1",  2070.18,  1663.2],
+  ["TopMetal1",  2070.18,  1814.4], ["TopMetal1",  2145.78,   151.2], ["TopMetal1",  2145.78,   302.4], ["TopMetal1",  2145.78,   453.6],
+  ["TopMetal1",  2145.78,   604.8], ["TopMetal1",  2145.78,   756.0], ["TopMetal1",  2145.78,   907.2], ["TopMetal1",  2145.78,  1058.4],
+  ["TopMetal1",  2145.78,  1209.6], ["TopMetal1",  2145.78,  1360.8], ["TopMetal1",  2145.78,  1512.0], ["TopMetal1",  2145.78,  1663.2],
+  ["TopMetal1",  2145.78,  1814.4], ["TopMetal1",  2221.38,   151.2], ["TopMetal1",  2221.38,   302.4], ["TopMetal1",  2221.38,   453.6],
+  ["TopMetal1",  2221.38,   604.8], ["TopMetal1",  2221.38,   756.0], ["TopMetal1",  2221.38,   907.2], ["TopMetal1",  2221.38,  1058.4],
+  ["TopMetal1",  2221.38,  1209.6], ["TopMetal1",  2221.38,  1360.8], ["TopMetal1",  2221.38,  1512.0], ["TopMetal1",  2221.38,  1663.2],
+  ["TopMetal1",  2221.38,  1814.4], ["TopMetal1",  2296.98,   151.2], ["TopMetal1",  2296.98,   302.4], ["TopMetal1",  2296.98,   453.6],
+  ["TopMetal1",  2296.98,   604.8], ["TopMetal1",  2296.98,   756.0], ["TopMetal1",  2296.98,   907.2], ["TopMetal1",  2296.98,  1058.4],
+  ["TopMetal1",  2296.98,  1209.6], ["TopMetal1",  2296.98,  1360.8], ["TopMetal1",  2296.98,  1512.0], ["TopMetal1",  2296.98,  1663.2],
+  ["TopMetal1",  2296.98,  1814.4], ["TopMetal1",  2372.58,   151.2], ["TopMetal1",  2372.58,   302.4], ["TopMetal1",  2372.58,   453.6],
+  ["TopMetal1",  2372.58,   604.8], ["TopMetal1",  2372.58,   756.0], ["TopMetal1",  2372.58,   907.2], ["TopMetal1",  2372.58,  1058.4],
+  ["TopMetal1",  2372.58,  1209.6], ["TopMetal1",  2372.58,  1360.8], ["TopMetal1",  2372.58,  1512.0], ["TopMetal1",  2372.58,  1663.2],
+  ["TopMetal1",  2372.58,  1814.4], ["TopMetal1",  2448.18,   151.2], ["TopMetal1",  2448.18,   302.4], ["TopMetal1",  2448.18,   453.6],
+  ["TopMetal1",  2448.18,   604.8], ["TopMetal1",  2448.18,   756.0], ["TopMetal1",  2448.18,   907.2], ["TopMetal1",  2448.18,  1058.4],
+  ["TopMetal1",  2448.18,  1209.6], ["TopMetal1",  2448.18,  1360.8], ["TopMetal1",  2448.18,  1512.0], ["TopMetal1",  2448.18,  1663.2],
+  ["TopMetal1",  2448.18,  1814.4], ["TopMetal1",  2523.78,   151.2], ["TopMetal1",  2523.78,   302.4], ["TopMetal1",  2523.78,   453.6],
+  ["TopMetal1",  2523.78,   604.8], ["TopMetal1",  2523.78,   756.0], ["TopMetal1",  2523.78,   907.2], ["TopMetal1",  2523.78,  1058.4],
+  ["TopMetal1",  2523.78,  1209.6], ["TopMetal1",  2523.78,  1360.8], ["TopMetal1",  2523.78,  1512.0], ["TopMetal1",  2523.78,  1663.2],
+  ["TopMetal1",  2523.78,  1814.4], ["TopMetal1",  2599.38,   151.2], ["TopMetal1",  2599.38,   302.4], ["TopMetal1",  2599.38,   453.6],
+  ["TopMetal1",  2599.38,   604.8], ["TopMetal1",  2599.38,   756.0], ["TopMetal1",  2599.38,   907.2], ["TopMetal1",  2599.38,  1058.4],
+  ["TopMetal1",  2599.38,  1209.6], ["TopMetal1",  2599.38,  1360.8], ["TopMetal1",  2599.38,  1512.0], ["TopMetal1",  2599.38,  1663.2],
+  ["TopMetal1",  2599.38,  1814.4], ["TopMetal1",  2674.98,   151.2], ["TopMetal1",  2674.98,   302.4], ["TopMetal1",  2674.98,   453.6],
+  ["TopMetal1",  2674.98,   604.8], ["TopMetal1",  2674.98,   756.0], ["TopMetal1",  2674.98,   907.2], ["TopMetal1",  2674.98,  1058.4],
+  ["TopMetal1",  2674.98,  1209.6], ["TopMetal1",  2674.98,  1360.8], ["TopMetal1",  2674.98,  1512.0], ["TopMetal1",  2674.98,  1663.2],
+  ["TopMetal1",  2674.98,  1814.4], ["TopMetal1",  2750.58,   151.2], ["TopMetal1",  2750.58,   302.4], ["TopMetal1",  2750.58,   453.6],
+  ["TopMetal1",  2750.58,   604.8], ["TopMetal1",  2750.58,   756.0], ["TopMetal1",  2750.58,   907.2], ["TopMetal1",  2750.58,  1058.4],
+  ["TopMetal1",  2750.58,  1209.6], ["TopMetal1",  2750.58,  1360.8], ["TopMetal1",  2750.58,  1512.0], ["TopMetal1",  2750.58,  1663.2],
+  ["TopMetal1",  2750.58,  1814.4], ["TopMetal1",  2826.18,   151.2], ["TopMetal1",  2826.18,   302.4], ["TopMetal1",  2826.18,   453.6],
+  ["TopMetal1",  2826.18,   604.8], ["TopMetal1",  2826.18,   756.0], ["TopMetal1",  2826.18,   907.2], ["TopMetal1",  2826.18,  1058.4],
+  ["TopMetal1",  2826.18,  1209.6], ["TopMetal1",  2826.18,  1360.8], ["TopMetal1",  2826.18,  1512.0], ["TopMetal1",  2826.18,  1663.2],
+  ["TopMetal1",  2826.18,  1814.4], ["TopMetal1",  2901.78,   151.2], ["TopMetal1",  2901.78,   302.4], ["TopMetal1",  2901.78,   453.6],
+  ["TopMetal1",  2901.78,   604.8], ["TopMetal1",  2901.78,   756.0], ["TopMetal1",  2901.78,   907.2], ["TopMetal1",  2901.78,  1058.4],
+  ["TopMetal1",  2901.78,  1209.6], ["TopMetal1",  2901.78,  1360.8], ["TopMetal1",  2901.78,  1512.0], ["TopMetal1",  2901.78,  1663.2],
+  ["TopMetal1",  2901.78,  1814.4], ["TopMetal1",  2977.38,   151.2], ["TopMetal1",  2977.38,   302.4], ["TopMetal1",  2977.38,   453.6],
+  ["TopMetal1",  2977.38,   604.8], ["TopMetal1",  2977.38,   756.0], ["TopMetal1",  2977.38,   907.2], ["TopMetal1",  2977.38,  1058.4],
+  ["TopMetal1",  2977.38,  1209.6], ["TopMetal1",  2977.38,  1360.8], ["TopMetal1",  2977.38,  1512.0], ["TopMetal1",  2977.38,  1663.2],
+  ["TopMetal1",  2977.38,  1814.4],
+]

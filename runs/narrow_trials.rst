@@ -1,0 +1,118 @@
+.. ============================================================================
+.. narrow_trials.rst  Narrow revision: how much to place again
+.. ============================================================================
+
+========================================
+Narrow revision trials
+========================================
+
+The narrow revision moves the east edge 125.6 um west, which leaves 2,589
+standard cells of the base layout partly or wholly outside the narrow core
+(x 3,004.32 um). Three ways of placing them again were tried from the outline
+step to global route (``make narrow-trial-MODE``, ``flow/narrow.tcl`` with
+``NARROW_TRIAL`` set) on run full8's global-routed database
+(``5_1_grt.odb`` of commit a1acbdf, after the tree and the repair at global
+route), at 4 threads:
+
+- ``displaced``: only the cells that reach into the strip, every other cell
+  locked, global placement from their places (moved inside the edge) and
+  legalization;
+- ``east``: every cell east of the SRAM column 3 keep-out (x 2,240.49 um),
+  41,110 cells;
+- ``all``: every standard cell, with SRAMs and pins fixed.
+
+Each trial ends with a global route of the whole design and the flow's
+stage report on its estimate, so the figures below rest on global-route
+parasitics and not on extraction.
+
+1 Figures
+=========
+
+The table compares the trials with the base database as it came from its
+global route (run full8's ``5_1_grt`` report). Utilization is the floorplan
+check's figure (``--narrow --stage final``). Timing is at the slow corner for
+setup and at the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells moved
+     - Displacement, mean and largest (um)
+     - Utilization
+     - Overflow
+     - Setup WNS, TNS (ns)
+     - Hold WNS (ns)
+   * - Base, 5_1_grt
+     - 
+     - 
+     - 56.2% of 4,140,777 um2
+     - 0
+     - -0.177, -1.3
+     - +0.031
+   * - ``displaced``, density 0.6
+     - 2,589
+     - 235.2, 1,119.2
+     - 59.6% of 3,905,892 um2
+     - 0 (52 s)
+     - -2.299, -99.2
+     - -0.093
+   * - ``displaced``, density 0.8
+     - 2,589
+     - 209.7, 1,006.1
+     - 59.6%
+     - 0 (101 s)
+     - -1.850, -79.0
+     - -0.067
+   * - ``east``, density 0.6
+     - 41,103
+     - 264.5, 2,891.4
+     - 
+     - not converged (stopped after 23 extra rounds, about 16 min)
+     - not reached
+     - not reached
+   * - ``all``
+     - not run
+     - 
+     - 
+     - 
+     - 
+     - 
+
+2 Cause and choice
+==================
+
+A legalization of the displaced cells alone, with every other cell locked,
+could not place all of them within 500 um::
+
+   [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+   [INFO DPL-0035]  u_trigger.u_queue.g_entry\[7\].word\[14\]$_DFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The rows next to the new edge are as full as the rest of the east region,
+so every trial goes through global placement first. Its timing-driven mode
+stopped on the base's global routes (``RSZ-0074 Failed to build tree from
+global routes``), so the trials place for wire length and routability only.
+
+With the base cells locked, the displaced cells spread into whatever room
+the placer finds, up to 1,119 um away, and the longest of their paths lose
+about 2 ns. A target density of 0.8 in place of the flow's 0.6 keeps them
+closer and gains 0.45 ns. Placing the whole east region again moved cells up
+to 2.9 mm, into the west half of the block, and its global route did not
+reach zero overflow in 16 minutes, against under two minutes for the
+displaced cells. Placing every cell again was not tried. It would also
+rebuild the clock trees and route the whole layout again (87 minutes of the
+base's route stage at 8 threads), and the east trial already showed that a
+free placement of many cells in this outline congests the global route.
+
+The stage therefore places only the displaced cells, at a density of 0.8
+(``NARROW_REPLACE = displaced``, ``NARROW_DENSITY = 0.8`` in
+``flow/narrow.mk``), and leaves the setup loss to the repair by buffering
+and sizing that follows.
+
+3 Not run
+=========
+
+The ``all`` trial was not run, for lack of time. The ``east`` trial was
+stopped in its global route, so it has no timing figure. No trial used
+timing-driven placement.
