@@ -426,11 +426,86 @@ they keep their coordinates in the narrow revision.
 6.2 Narrow revision
 -------------------
 
-The pin table of ``cursa_evb_narrow`` comes from the pin comparison of the
-two revisions, recorded with the narrow revision's trials, once its ECO
-stage has finished. North, south, west and notch pins keep the coordinates
-of section 6.1. East pins keep their order and heights and move west with
-the edge.
+The pins of ``cursa_evb_narrow`` lie on the edges below. Every north, south,
+west and notch pin has exactly the coordinates, layer and shape of section
+6.1. Every east pin keeps its layer, its height and its place in the order,
+and lies exactly 125.6 um further west, on the narrow outline's east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - North, y 1899.64
+     - as in section 6.1 (864 pins)
+     - Metal2
+     - 2.88
+     - x 113.76 to 2599.20
+   * - South, y 0.36
+     - as in section 6.1 (3 pins)
+     - Metal2
+     - 4.80
+     - x 1651.68 to 1661.28
+   * - Notch, upper edge, y 200.36
+     - as in section 6.1 (34 pins)
+     - Metal2
+     - 2.40
+     - x 500.64 to 579.84
+   * - East, x 3014.04
+     - ``s_axi_*`` in the order of section 6.1 (98 pins)
+     - Metal3
+     - 2.52
+     - y 1072.26 (``s_axi_awaddr[0]``) to 827.82 (``s_axi_rready``)
+   * - West, x 0.36
+     - as in section 6.1 (22 pins)
+     - Metal3
+     - 5.04
+     - y 607.74 to 713.58
+
+The pin comparison (``make check-narrow-pins``, ``scripts/pin_compare.py``)
+reads both final databases and passes only if the rules above hold for
+every pin. Its counts per edge are given below (NARROW_RUN_PINS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Equal
+     - Moved 125.6 um west
+     - Wrong
+   * - North
+     - 864
+     - 864
+     - 0
+     - 0
+   * - South
+     - 3
+     - 3
+     - 0
+     - 0
+   * - West
+     - 22
+     - 22
+     - 0
+     - 0
+   * - Notch
+     - 34
+     - 34
+     - 0
+     - 0
+   * - East
+     - 98
+     - 0
+     - 98
+     - 0
+
+The supply pins ``VDD`` and ``VSS`` are not part of the comparison. They
+are the TopMetal1 straps of the grid, which ends at the narrow core, so the
+straps east of x 2,979.38 um are gone (section 7).
 
 7 Power
 =======

@@ -77,6 +77,13 @@ $(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
 
 narrow: $(NARROW_ODB)
 
+# A first ECO round that finds no miss writes no eco_after parasitics, and
+# its eco_before extraction is then that of the final database
+ifeq ($(wildcard $(NARROW_RESULTS)/eco_after_slow.spef),)
+VIEWS_SPEF_SLOW_cursa_evb_narrow ?= $(NARROW_RESULTS)/eco_before_slow.spef
+VIEWS_SPEF_FAST_cursa_evb_narrow ?= $(NARROW_RESULTS)/eco_before_fast.spef
+endif
+
 # ============================================================================
 # Trials
 # ============================================================================
