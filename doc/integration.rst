@@ -16,7 +16,9 @@ uses one of the two.
 
 Figures below name the run that made them. Run full7 is the base
 revision's sign-off (``make signoff`` from an empty work area, SIGNOFF PASS).
-Run views1 is ``make views`` on run full7's finished database.
+Run views1 is ``make views`` on run full7's finished database. Run narrow1 is
+``make narrow`` on the finished database of run full8, a later build of the
+base revision.
 
 1 Views
 =======
@@ -538,6 +540,11 @@ assumes the chip's TopMetal2 straps below, in bounding-box coordinates.
      - 151.2 um
      - 501
 
+In the narrow revision the grid ends with the last straps inside the
+narrow core, ``VDD`` at x 2,939.58 um and ``VSS`` at x 2,977.38 um, and its
+analysis has 464 feed points on ``VDD`` and 477 on ``VSS``, none east of the
+narrow outline (``signoff/cursa_evb_narrow.toml``).
+
 The pitch is twice the block's TopMetal1 pitch and 40 standard-cell rows. It
 is meant as the coarsest pitch that the chip's grid will use, because feed
 points added by a finer grid can only lower the drop inside the block.
@@ -569,4 +576,10 @@ were outside it or outside these views:
   ``shift`` and ``capture`` modes at chip level need the netlist, SPEF and
   SDC of that mode.
 - Timing used no crosstalk analysis.
-- The views of the narrow revision have not been built yet.
+- The views of the narrow revision have not been built yet, so sections 1
+  to 5 hold for the base revision only.
+- The narrow revision was made from the route stage's final database of run
+  full8, not from that run's ECO stage, which later repaired one setup path
+  of -0.020 ns in the base (run narrow1).
+- The whole sign-off of the narrow revision has not been run to its end.
+  What was run is listed in the narrow revision's run record.

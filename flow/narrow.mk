@@ -22,7 +22,7 @@ NARROW_DENSITY ?= 0.8
 # Rounds of the base's ECO stage (extraction in a session of its own, then
 # repair of what it shows, route, antennas and filler); a round that finds
 # no miss ends them
-NARROW_ECO_ROUNDS ?= 3
+NARROW_ECO_ROUNDS ?= 2
 
 NARROW_SCRIPTS = flow/narrow_outline.py flow/narrow.tcl flow/outline_narrow.mk flow/eco.tcl \
                  flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_loads.tcl flow/route_report.tcl \

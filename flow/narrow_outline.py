@@ -94,12 +94,13 @@ print(f"narrow_outline: {moved} east pins moved west by {strip / dbu} um")
 # ============================================================================
 
 outside = [inst for inst in block.getInsts()
-           if not inst.getMaster().isBlock() and inst.getBBox().xMax() > core_east]
+           if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"
+           and inst.getBBox().xMax() > core_east]
 blocks = [inst.getName() for inst in block.getInsts()
           if inst.getMaster().isBlock() and inst.getBBox().xMax() > core_east]
 if blocks:
     sys.exit(f"narrow_outline: macros reach into the strip: {' '.join(blocks)}")
-print(f"narrow_outline: {len(outside)} standard cells reach past the narrow core")
+print(f"narrow_outline: {len(outside)} standard cells, filler aside, reach past the narrow core")
 
 # ============================================================================
 # Wires

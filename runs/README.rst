@@ -514,3 +514,33 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - 
      - views1.rst
+   * - trial-displaced
+     - 375a735 on full8's 5_1_grt
+     - narrow outline, the 2,589 cells in the strip placed again at density 0.6, global route (cells moved: mean 235.2 um, largest 1,119.2 um)
+     - -2.299
+     - -99.2
+     - -0.093 (fast)
+     - 0
+     - 
+     - 2.33 (59.6% of the narrow placeable area)
+     - narrow_trials.rst
+   * - trial-displaced-0.8
+     - d364c72 on full8's 5_1_grt
+     - as trial-displaced at density 0.8 (mean 209.7 um, largest 1,006.1 um); chosen for the narrow stage
+     - -1.850
+     - -79.0
+     - -0.067 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-east
+     - 8a83c91 on full8's 5_1_grt
+     - narrow outline, the 41,110 cells east of SRAM column 3 placed again (mean 264.5 um, largest 2,891.4 um); global route stopped after 23 extra rounds
+     - not reached
+     - 
+     - 
+     - not converged
+     - 
+     - 
+     - narrow_trials.rst

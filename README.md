@@ -152,7 +152,7 @@ empty HOME, `.ci/run` passed in 1107 s (18.4 minutes), `make check-upset`'s
 | `make miss-hits-out-of-order` | The directed cases of the rule for hits out of time order (DR-21), `test=hit_too_new` and `test=hit_late`; they fail until the rule's RTL is in the design, so they are outside CI |
 | `make miss-first-hit-refill` | The listed misses of the first-hit limit (DR-19 and random seed 3); fails on the design as it stands, so it is outside CI |
 | `make model` | The two Murphi models of the matcher (outside CI) |
-| `make narrow` | In `build/cursa_evb_narrow/`: the narrow outline, rows and east pins on the base's ECO database, the grid built again, the cells in the strip placed again, far clock sinks buffered, a detailed route of the changed nets with antenna rounds and filler, then up to three rounds of the ECO stage's extraction and repair, the final report and GDS (`NARROW_BASE` may name another base work area, which is only read) |
+| `make narrow` | In `build/cursa_evb_narrow/`: the narrow outline, rows and east pins on the base's ECO database, the grid built again, the cells in the strip placed again, far clock sinks buffered, a detailed route of the changed nets with antenna rounds and filler, then up to two rounds of the ECO stage's extraction and repair, the final report and GDS (`NARROW_BASE` may name another base work area, which is only read) |
 | `make narrow-trials` | The trials of how many cells to place again, from the outline to global route (`runs/narrow_trials.rst`) |
 | `make check-narrow` | Pin comparison of the two revisions, SRAM places against the base, and the floorplan check on the narrow outline, each also on a bad input that must fail |
 | `make signoff-narrow` | `make narrow`, the whole `signoff run` of `signoff/cursa_evb_narrow.toml`, the checks above and the project's scripts on the narrow revision's final views; fails if any fails. `make signoff` is unchanged and builds the base alone |
