@@ -126,7 +126,7 @@ foreach inst $movable {
 # Legalizing the displaced cells alone left 9 of 2,589 unplaced within 500
 # um (DPL-0036), so every choice goes through global placement first. Its
 # timing-driven mode stopped on the base's global routes (RSZ-0074), so
-# timing is left to the repair below.
+# timing is left to the ECO rounds that follow the stage.
 set density $::env(PLACE_DENSITY)
 if {[info exists ::env(NARROW_DENSITY)] && $::env(NARROW_DENSITY) ne ""} {
   set density $::env(NARROW_DENSITY)
@@ -163,6 +163,9 @@ utl::info FLW 404 [format "narrow: %d cells moved, mean %.1f um, largest %.1f um
 # Global route
 # ============================================================================
 
+# On a routed database the global route takes only the nets without wires,
+# and the report below times the routed nets without wire parasitics. The
+# trials ran on a database that held no wires yet.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_narrow.rpt -verbose
 estimate_parasitics -global_routing
 stage_report narrow_placed
