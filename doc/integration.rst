@@ -579,7 +579,8 @@ were outside it or outside these views:
 - The views of the narrow revision have not been built yet, so sections 1
   to 5 hold for the base revision only.
 - The narrow revision was made from the route stage's final database of run
-  full8, not from that run's ECO stage, which later repaired one setup path
-  of -0.020 ns in the base (run narrow1).
+  full8, not from the database of that run's ECO stage, which changed no
+  cell for its setup miss of -0.020 ns, routed again and added one antenna
+  diode (run narrow1).
 - The whole sign-off of the narrow revision has not been run to its end.
   What was run is listed in the narrow revision's run record.
