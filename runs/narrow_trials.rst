@@ -110,7 +110,46 @@ The stage therefore places only the displaced cells, at a density of 0.8
 ``flow/narrow.mk``), and leaves the setup loss to the repair by buffering
 and sizing that follows.
 
-3 Not run
+3 Stage runs
+============
+
+The whole stage (``make narrow``) was started three times, each with 4
+threads and with run full8 as the base (``NARROW_BASE``). Runs narrow1 and
+narrow2 started from the route stage's final database
+(``results/6_1_fill.odb``, finished at 21:12), because run full8's ECO
+stage ended only at 22:04. That ECO stage changed no cell for its setup miss
+of -0.020 ns, routed again and added one antenna diode.
+
+The first run (narrow-dev, on run full8's ``5_2_route_first.odb``) repaired
+timing in the stage's own session on global-route estimates and stopped in
+its first repair pass::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place30301/X' and net 'net30291' at grid (1602000, 68400): found route to 1 pins, expected 2
+
+On a routed database the global route takes only the nets without wires
+(2,926 of 115,680 here), so the resizer finds no global route for the
+others. The repair therefore moved out of the stage's session into the ECO
+stage's own sessions (``flow/eco_extract.tcl`` and ``flow/eco.tcl``), which
+time every unchanged net on an extraction made in a session of its own and
+only the changed nets on their global routes.
+
+Run narrow1 placed the displaced cells, buffered 21 clock nets whose moved
+sinks lay more than 400 um from their driver, and routed the 3,031 nets at
+2,610 new or moved cells in 23 minutes (8,941 violations after the first
+pass, 0 after the fifth). One antenna round added 23 diodes for 12 nets and
+routed again in 11 minutes, with 0 violations. The session then stopped
+after placing the filler, before it wrote its database::
+
+   Error: narrow.tcl, 280 invalid command name "}-output_drc .../5_narrow_drc.rpt -droute_end_iter 64 -verbose 1"
+
+OpenROAD reads its top-level script line by line while it runs it, and
+``flow/narrow.tcl`` had been edited during the run (three comment lines
+added), so the reader went on from a byte offset in the middle of a line.
+Nothing in the script was wrong. Run narrow2 is the same command, with one
+ECO round (``NARROW_ECO_ROUNDS=1``) to fit the time left, and no file of the
+flow was touched while it ran.
+
+4 Not run
 =========
 
 The ``all`` trial was not run, for lack of time. The ``east`` trial was
