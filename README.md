@@ -22,7 +22,9 @@ specification against its measured figure, the run and commit that made it,
 and whether it is met. Timing is at the slow corner with the 5% derate, 0.25
 ns setup uncertainty and 0.35 ns on the paths between the two clocks;
 sign-off figures use its own extraction. The narrow revision,
-`cursa_evb_narrow`, has not yet been built (section "Closed and open").
+`cursa_evb_narrow`, is built by `make narrow` as a stage on the base's
+finished database (`runs/narrow_trials.rst`). It is not signed off
+(section "Closed and open").
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
@@ -65,9 +67,11 @@ Open:
   `signoff/pending`).
 - Review case DR-21: the RTL does not yet drop and count hits out of time
   order (`make miss-hits-out-of-order`, outside CI).
-- The narrow revision and the pin comparison of the two revisions. The
-  hand-off views of the base are built by `make views` (run views1,
-  `runs/views1.rst`).
+- The narrow revision: its stage (`make narrow`), the pin and SRAM
+  comparisons with the base and its sign-off configuration
+  (`signoff/cursa_evb_narrow.toml`) exist, but no run of `signoff run` on
+  it has ended, and its views have not been built. The hand-off views of
+  the base are built by `make views` (run views1, `runs/views1.rst`).
 - A whole `make signoff` at the RTL of commit badf3ba, which adds the voted
   bits of DR-20 to the RTL of run full7.
 
