@@ -16,9 +16,10 @@ uses one of the two.
 
 Figures below name the run that made them. Run full7 is the base
 revision's sign-off (``make signoff`` from an empty work area, SIGNOFF PASS).
-Run views1 is ``make views`` on run full7's finished database. Run narrow1 is
-``make narrow`` on the finished database of run full8, a later build of the
-base revision.
+Run views1 is ``make views`` on run full7's finished database. Run narrow2 is
+``make narrow`` on the route stage's final database of run full8, a later
+build of the base revision, up to its routed database (the narrow
+revision's trial record).
 
 1 Views
 =======
@@ -469,7 +470,8 @@ and lies exactly 125.6 um further west, on the narrow outline's east edge.
 
 The pin comparison (``make check-narrow-pins``, ``scripts/pin_compare.py``)
 reads both final databases and passes only if the rules above hold for
-every pin. Its counts per edge are given below (NARROW_RUN_PINS).
+every pin. Its counts per edge are given below (run narrow2's routed
+database against run full8's ECO database).
 
 .. list-table::
    :header-rows: 1
@@ -581,6 +583,8 @@ were outside it or outside these views:
 - The narrow revision was made from the route stage's final database of run
   full8, not from the database of that run's ECO stage, which changed no
   cell for its setup miss of -0.020 ns, routed again and added one antenna
-  diode (run narrow1).
-- The whole sign-off of the narrow revision has not been run to its end.
-  What was run is listed in the narrow revision's run record.
+  diode (run narrow2).
+- The narrow revision is not finished. Its routed database misses setup
+  by 1.990 ns at the slow corner, its timing repair stopped on EST-0104,
+  and it has no GDS. Only the ``frozen``, ``placement`` and ``grid``
+  checks of its sign-off were run.

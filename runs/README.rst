@@ -544,3 +544,33 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - 
      - narrow_trials.rst
+   * - narrow-dev
+     - d364c72 on full8's 5_2_route_first
+     - make narrow with the repair in the stage's own session; stopped in the first repair pass (RSZ-0074 on global-route estimates of routed nets)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - narrow_trials.rst
+   * - narrow1
+     - ddec73e on full8's route-stage 6_1_fill
+     - make narrow: displaced cells placed again, 21 clock nets buffered, 3,031 nets routed, one antenna round; stopped after the filler by an edit of its running script
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - narrow_trials.rst
+   * - narrow2
+     - ddec73e on full8's route-stage 6_1_fill
+     - as narrow1, to its routed database; the ECO round's repair stopped on EST-0104; no GDS
+     - -1.990 (flow's extraction)
+     - -136.1
+     - +0.029 (fast)
+     - 0
+     - 0 router violations; pin, SRAM and floorplan checks pass
+     - 2.33 (59.7%)
+     - narrow_trials.rst

@@ -149,8 +149,88 @@ Nothing in the script was wrong. Run narrow2 is the same command, with one
 ECO round (``NARROW_ECO_ROUNDS=1``) to fit the time left, and no file of the
 flow was touched while it ran.
 
+Run narrow2 repeated run narrow1 figure for figure up to its database
+(``5_1_narrow.odb``, written at 23:23): 2,589 cells placed again (mean 222.6
+um, largest 1,129.6 um), 21 clock nets buffered, 3,031 nets routed with 0
+violations after five passes, 23 diodes, 0 violations after the antenna
+round. The ECO stage's extraction of that database, in a session of its
+own, then reported::
+
+   [INFO FLW-0302] eco_before slow: setup WNS -1.990 TNS -136.1, hold WNS 0.079 TNS 0.000 ns
+   [INFO FLW-0302] eco_before fast: setup WNS 2.771 TNS 0.0, hold WNS 0.029 TNS 0.000 ns
+
+Its repair session began the setup repair of 321 endpoints and stopped::
+
+   [INFO FLW-0332] eco: repair for setup slow -1.990 ns
+   [INFO RSZ-0099] Repairing 321 out of 321 (100.00%) violating endpoints...
+   [ERROR EST-0104] inconsistent parasitics state
+
+The same error stopped the base's route stage in run full5, there after
+``repair_antennas``, and the narrow stage's own session had inserted 23
+diodes before it wrote the database. Its cause in this session was not
+found in the time left, so the narrow revision has no timing repair, no
+final report and no GDS yet.
+
+The table compares the narrow revision's routed database with the base's
+database that it came from, both on the ECO stage's own extraction (slow
+corner for setup, fast for hold) and with the floorplan check's
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (full8, route stage's ``6_1_fill``)
+     - Narrow (narrow2, ``5_1_narrow``)
+   * - Setup WNS, TNS (ns)
+     - -0.020, -0.0
+     - -1.990, -136.1
+   * - Hold WNS slow, fast (ns)
+     - +0.079, +0.032
+     - +0.079, +0.029
+   * - Utilization
+     - 56.3% of 4,140,777 um2 (ECO stage's final)
+     - 59.7% of 3,905,892 um2
+   * - Cells besides filler
+     - 116,222
+     - 116,266 (21 clock buffers and 23 diodes added, none resized)
+   * - Global route overflow
+     - 0
+     - 0 (the 2,926 nets without wires)
+   * - Detailed route violations
+     - 0
+     - 0
+   * - Skew between the tree means, slow and fast (ns)
+     - +0.115, +0.038
+     - +0.071, +0.012
+
+On that database the project's checks passed, each also failing on its bad
+input (``make check-narrow NARROW_ODB=.../5_1_narrow.odb``): every north,
+south, west and notch pin equal to the base's ECO database, every east pin
+moved exactly 125.6 um west (north 864, south 3, west 22, notch 34 equal,
+east 98 moved), every SRAM at its base place and orientation, and the
+floorplan check on the narrow outline. ``scripts/power_sources.py`` on it
+gave the feed points of ``signoff/cursa_evb_narrow.toml`` again, none east
+of x 2,977.38 um. ``runs/narrow.png`` shows it, made with
+``scripts/layout_image.py``.
+
 4 Not run
 =========
+
+The narrow revision's timing repair, final report, GDS and views were not
+made. ``signoff run signoff/cursa_evb_narrow.toml --only
+frozen,placement,grid -D final=5_1_narrow -D base=<full8's eco/results> -j
+4`` on the routed database gave::
+
+   PASS  placement    3 of 3 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  frozen       3 of 3 items passed, 141 s
+   SIGNOFF PARTIAL cursa_evb_narrow (not signed off): 3 passed
+
+so the ``[frozen]`` table (logic, ports and pin order against the base's
+ECO database) holds for the stage as it stands. No other check of the
+sign-off, nor the scan shift, unknown-output and clock scripts, was run on
+the narrow revision.
 
 The ``all`` trial was not run, for lack of time. The ``east`` trial was
 stopped in its global route, so it has no timing figure. No trial used
