@@ -51,10 +51,10 @@ endef
 # Stage
 # ============================================================================
 
-# Outline, rows and east pins; grid, placement, clock and timing repair,
-# route, antennas and filler; then the base's ECO stage on the result:
-# extraction in a session of its own, repair of what it shows, final report
-# and GDS
+# Outline, rows and east pins; grid, placement, far clock sinks, route,
+# antennas and filler; then rounds of the base's ECO stage on the result,
+# and the final report and GDS. No file of the flow may change while the
+# stage runs, because OpenROAD reads its top-level script line by line.
 ifeq ($(NARROW_BASE),$(FLOW_WORK))
 $(NARROW_SOURCE): eco
 endif
