@@ -228,7 +228,9 @@ frozen,placement,grid -D final=5_1_narrow -D base=<full8's eco/results> -j
    SIGNOFF PARTIAL cursa_evb_narrow (not signed off): 3 passed
 
 so the ``[frozen]`` table (logic, ports and pin order against the base's
-ECO database) holds for the stage as it stands. No other check of the
+ECO database) holds for the stage as it stands. A second run with
+``--only antenna,macros,size,structure`` passed all four (size 2 of 2,
+structure 7 of 7, antenna 1 of 1, macros 7 of 7). No other check of the
 sign-off, nor the scan shift, unknown-output and clock scripts, was run on
 the narrow revision.
 
