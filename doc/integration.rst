@@ -586,5 +586,6 @@ were outside it or outside these views:
   diode (run narrow2).
 - The narrow revision is not finished. Its routed database misses setup
   by 1.990 ns at the slow corner, its timing repair stopped on EST-0104,
-  and it has no GDS. Only the ``frozen``, ``placement`` and ``grid``
-  checks of its sign-off were run.
+  and it has no GDS. Of its sign-off only ``frozen``, ``placement``,
+  ``grid``, ``antenna``, ``macros``, ``size``, ``structure`` and ``equiv``
+  were run, on the routed database, and passed.

@@ -230,7 +230,9 @@ frozen,placement,grid -D final=5_1_narrow -D base=<full8's eco/results> -j
 so the ``[frozen]`` table (logic, ports and pin order against the base's
 ECO database) holds for the stage as it stands. A second run with
 ``--only antenna,macros,size,structure`` passed all four (size 2 of 2,
-structure 7 of 7, antenna 1 of 1, macros 7 of 7). No other check of the
+structure 7 of 7, antenna 1 of 1, macros 7 of 7), and a third with
+``--only equiv`` passed (6 of 6, the netlist of the routed database against
+the synthesized one, scan outputs not compared). No other check of the
 sign-off, nor the scan shift, unknown-output and clock scripts, was run on
 the narrow revision.
 
