@@ -16,7 +16,10 @@ uses one of the two.
 
 Figures below name the run that made them. Run full7 is the base
 revision's sign-off (``make signoff`` from an empty work area, SIGNOFF PASS).
-Run views1 is ``make views`` on run full7's finished database.
+Run views1 is ``make views`` on run full7's finished database. Run narrow2 is
+``make narrow`` on the route stage's final database of run full8, a later
+build of the base revision, up to its routed database (the narrow
+revision's trial record).
 
 1 Views
 =======
@@ -426,11 +429,87 @@ they keep their coordinates in the narrow revision.
 6.2 Narrow revision
 -------------------
 
-The pin table of ``cursa_evb_narrow`` comes from the pin comparison of the
-two revisions, recorded with the narrow revision's trials, once its ECO
-stage has finished. North, south, west and notch pins keep the coordinates
-of section 6.1. East pins keep their order and heights and move west with
-the edge.
+The pins of ``cursa_evb_narrow`` lie on the edges below. Every north, south,
+west and notch pin has exactly the coordinates, layer and shape of section
+6.1. Every east pin keeps its layer, its height and its place in the order,
+and lies exactly 125.6 um further west, on the narrow outline's east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch (um)
+     - Span (um)
+   * - North, y 1899.64
+     - as in section 6.1 (864 pins)
+     - Metal2
+     - 2.88
+     - x 113.76 to 2599.20
+   * - South, y 0.36
+     - as in section 6.1 (3 pins)
+     - Metal2
+     - 4.80
+     - x 1651.68 to 1661.28
+   * - Notch, upper edge, y 200.36
+     - as in section 6.1 (34 pins)
+     - Metal2
+     - 2.40
+     - x 500.64 to 579.84
+   * - East, x 3014.04
+     - ``s_axi_*`` in the order of section 6.1 (98 pins)
+     - Metal3
+     - 2.52
+     - y 1072.26 (``s_axi_awaddr[0]``) to 827.82 (``s_axi_rready``)
+   * - West, x 0.36
+     - as in section 6.1 (22 pins)
+     - Metal3
+     - 5.04
+     - y 607.74 to 713.58
+
+The pin comparison (``make check-narrow-pins``, ``scripts/pin_compare.py``)
+reads both final databases and passes only if the rules above hold for
+every pin. Its counts per edge are given below (run narrow2's routed
+database against run full8's ECO database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Equal
+     - Moved 125.6 um west
+     - Wrong
+   * - North
+     - 864
+     - 864
+     - 0
+     - 0
+   * - South
+     - 3
+     - 3
+     - 0
+     - 0
+   * - West
+     - 22
+     - 22
+     - 0
+     - 0
+   * - Notch
+     - 34
+     - 34
+     - 0
+     - 0
+   * - East
+     - 98
+     - 0
+     - 98
+     - 0
+
+The supply pins ``VDD`` and ``VSS`` are not part of the comparison. They
+are the TopMetal1 straps of the grid, which ends at the narrow core, so the
+straps east of x 2,979.38 um are gone (section 7).
 
 7 Power
 =======
@@ -463,6 +542,11 @@ assumes the chip's TopMetal2 straps below, in bounding-box coordinates.
      - 151.2 um
      - 501
 
+In the narrow revision the grid ends with the last straps inside the
+narrow core, ``VDD`` at x 2,939.58 um and ``VSS`` at x 2,977.38 um, and its
+analysis has 464 feed points on ``VDD`` and 477 on ``VSS``, none east of the
+narrow outline (``signoff/cursa_evb_narrow.toml``).
+
 The pitch is twice the block's TopMetal1 pitch and 40 standard-cell rows. It
 is meant as the coarsest pitch that the chip's grid will use, because feed
 points added by a finer grid can only lower the drop inside the block.
@@ -494,4 +578,14 @@ were outside it or outside these views:
   ``shift`` and ``capture`` modes at chip level need the netlist, SPEF and
   SDC of that mode.
 - Timing used no crosstalk analysis.
-- The views of the narrow revision have not been built yet.
+- The views of the narrow revision have not been built yet, so sections 1
+  to 5 hold for the base revision only.
+- The narrow revision was made from the route stage's final database of run
+  full8, not from the database of that run's ECO stage, which changed no
+  cell for its setup miss of -0.020 ns, routed again and added one antenna
+  diode (run narrow2).
+- The narrow revision is not finished. Its routed database misses setup
+  by 1.990 ns at the slow corner, its timing repair stopped on EST-0104,
+  and it has no GDS. Of its sign-off only ``frozen``, ``placement``,
+  ``grid``, ``antenna``, ``macros``, ``size``, ``structure`` and ``equiv``
+  were run, on the routed database, and passed.

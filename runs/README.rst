@@ -594,3 +594,63 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; SIGNOFF FAIL on slack (setup, removal) and clocks (2 clock pins at 208 ps); own scripts pass
      - 
      - full8.rst
+   * - trial-displaced
+     - 375a735 on full8's 5_1_grt
+     - narrow outline, the 2,589 cells in the strip placed again at density 0.6, global route (cells moved: mean 235.2 um, largest 1,119.2 um)
+     - -2.299
+     - -99.2
+     - -0.093 (fast)
+     - 0
+     - 
+     - 2.33 (59.6% of the narrow placeable area)
+     - narrow_trials.rst
+   * - trial-displaced-0.8
+     - d364c72 on full8's 5_1_grt
+     - as trial-displaced at density 0.8 (mean 209.7 um, largest 1,006.1 um); chosen for the narrow stage
+     - -1.850
+     - -79.0
+     - -0.067 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-east
+     - 8a83c91 on full8's 5_1_grt
+     - narrow outline, the 41,110 cells east of SRAM column 3 placed again (mean 264.5 um, largest 2,891.4 um); global route stopped after 23 extra rounds
+     - not reached
+     - 
+     - 
+     - not converged
+     - 
+     - 
+     - narrow_trials.rst
+   * - narrow-dev
+     - d364c72 on full8's 5_2_route_first
+     - make narrow with the repair in the stage's own session; stopped in the first repair pass (RSZ-0074 on global-route estimates of routed nets)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - narrow_trials.rst
+   * - narrow1
+     - ddec73e on full8's route-stage 6_1_fill
+     - make narrow: displaced cells placed again, 21 clock nets buffered, 3,031 nets routed, one antenna round; stopped after the filler by an edit of its running script
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - narrow_trials.rst
+   * - narrow2
+     - ddec73e on full8's route-stage 6_1_fill
+     - as narrow1, to its routed database; the ECO round's repair stopped on EST-0104; no GDS
+     - -1.990 (flow's extraction)
+     - -136.1
+     - +0.029 (fast)
+     - 0
+     - 0 router violations; pin, SRAM and floorplan checks pass
+     - 2.33 (59.7%)
+     - narrow_trials.rst

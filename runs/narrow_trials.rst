@@ -1,0 +1,241 @@
+.. ============================================================================
+.. narrow_trials.rst  Narrow revision: how much to place again
+.. ============================================================================
+
+========================================
+Narrow revision trials
+========================================
+
+The narrow revision moves the east edge 125.6 um west, which leaves 2,589
+standard cells of the base layout partly or wholly outside the narrow core
+(x 3,004.32 um). Three ways of placing them again were tried from the outline
+step to global route (``make narrow-trial-MODE``, ``flow/narrow.tcl`` with
+``NARROW_TRIAL`` set) on run full8's global-routed database
+(``5_1_grt.odb`` of commit a1acbdf, after the tree and the repair at global
+route), at 4 threads:
+
+- ``displaced``: only the cells that reach into the strip, every other cell
+  locked, global placement from their places (moved inside the edge) and
+  legalization;
+- ``east``: every cell east of the SRAM column 3 keep-out (x 2,240.49 um),
+  41,110 cells;
+- ``all``: every standard cell, with SRAMs and pins fixed.
+
+Each trial ends with a global route of the whole design and the flow's
+stage report on its estimate, so the figures below rest on global-route
+parasitics and not on extraction.
+
+1 Figures
+=========
+
+The table compares the trials with the base database as it came from its
+global route (run full8's ``5_1_grt`` report). Utilization is the floorplan
+check's figure (``--narrow --stage final``). Timing is at the slow corner for
+setup and at the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells moved
+     - Displacement, mean and largest (um)
+     - Utilization
+     - Overflow
+     - Setup WNS, TNS (ns)
+     - Hold WNS (ns)
+   * - Base, 5_1_grt
+     - 
+     - 
+     - 56.2% of 4,140,777 um2
+     - 0
+     - -0.177, -1.3
+     - +0.031
+   * - ``displaced``, density 0.6
+     - 2,589
+     - 235.2, 1,119.2
+     - 59.6% of 3,905,892 um2
+     - 0 (52 s)
+     - -2.299, -99.2
+     - -0.093
+   * - ``displaced``, density 0.8
+     - 2,589
+     - 209.7, 1,006.1
+     - 59.6%
+     - 0 (101 s)
+     - -1.850, -79.0
+     - -0.067
+   * - ``east``, density 0.6
+     - 41,103
+     - 264.5, 2,891.4
+     - 
+     - not converged (stopped after 23 extra rounds, about 16 min)
+     - not reached
+     - not reached
+   * - ``all``
+     - not run
+     - 
+     - 
+     - 
+     - 
+     - 
+
+2 Cause and choice
+==================
+
+A legalization of the displaced cells alone, with every other cell locked,
+could not place all of them within 500 um::
+
+   [INFO DPL-0034] Detailed placement failed on the following 9 instances:
+   [INFO DPL-0035]  u_trigger.u_queue.g_entry\[7\].word\[14\]$_DFF_PN0_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The rows next to the new edge are as full as the rest of the east region,
+so every trial goes through global placement first. Its timing-driven mode
+stopped on the base's global routes (``RSZ-0074 Failed to build tree from
+global routes``), so the trials place for wire length and routability only.
+
+With the base cells locked, the displaced cells spread into whatever room
+the placer finds, up to 1,119 um away, and the longest of their paths lose
+about 2 ns. A target density of 0.8 in place of the flow's 0.6 keeps them
+closer and gains 0.45 ns. Placing the whole east region again moved cells up
+to 2.9 mm, into the west half of the block, and its global route did not
+reach zero overflow in 16 minutes, against under two minutes for the
+displaced cells. Placing every cell again was not tried. It would also
+rebuild the clock trees and route the whole layout again (87 minutes of the
+base's route stage at 8 threads), and the east trial already showed that a
+free placement of many cells in this outline congests the global route.
+
+The stage therefore places only the displaced cells, at a density of 0.8
+(``NARROW_REPLACE = displaced``, ``NARROW_DENSITY = 0.8`` in
+``flow/narrow.mk``), and leaves the setup loss to the repair by buffering
+and sizing that follows.
+
+3 Stage runs
+============
+
+The whole stage (``make narrow``) was started three times, each with 4
+threads and with run full8 as the base (``NARROW_BASE``). Runs narrow1 and
+narrow2 started from the route stage's final database
+(``results/6_1_fill.odb``, finished at 21:12), because run full8's ECO
+stage ended only at 22:04. That ECO stage changed no cell for its setup miss
+of -0.020 ns, routed again and added one antenna diode.
+
+The first run (narrow-dev, on run full8's ``5_2_route_first.odb``) repaired
+timing in the stage's own session on global-route estimates and stopped in
+its first repair pass::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place30301/X' and net 'net30291' at grid (1602000, 68400): found route to 1 pins, expected 2
+
+On a routed database the global route takes only the nets without wires
+(2,926 of 115,680 here), so the resizer finds no global route for the
+others. The repair therefore moved out of the stage's session into the ECO
+stage's own sessions (``flow/eco_extract.tcl`` and ``flow/eco.tcl``), which
+time every unchanged net on an extraction made in a session of its own and
+only the changed nets on their global routes.
+
+Run narrow1 placed the displaced cells, buffered 21 clock nets whose moved
+sinks lay more than 400 um from their driver, and routed the 3,031 nets at
+2,610 new or moved cells in 23 minutes (8,941 violations after the first
+pass, 0 after the fifth). One antenna round added 23 diodes for 12 nets and
+routed again in 11 minutes, with 0 violations. The session then stopped
+after placing the filler, before it wrote its database::
+
+   Error: narrow.tcl, 280 invalid command name "}-output_drc .../5_narrow_drc.rpt -droute_end_iter 64 -verbose 1"
+
+OpenROAD reads its top-level script line by line while it runs it, and
+``flow/narrow.tcl`` had been edited during the run (three comment lines
+added), so the reader went on from a byte offset in the middle of a line.
+Nothing in the script was wrong. Run narrow2 is the same command, with one
+ECO round (``NARROW_ECO_ROUNDS=1``) to fit the time left, and no file of the
+flow was touched while it ran.
+
+Run narrow2 repeated run narrow1 figure for figure up to its database
+(``5_1_narrow.odb``, written at 23:23): 2,589 cells placed again (mean 222.6
+um, largest 1,129.6 um), 21 clock nets buffered, 3,031 nets routed with 0
+violations after five passes, 23 diodes, 0 violations after the antenna
+round. The ECO stage's extraction of that database, in a session of its
+own, then reported::
+
+   [INFO FLW-0302] eco_before slow: setup WNS -1.990 TNS -136.1, hold WNS 0.079 TNS 0.000 ns
+   [INFO FLW-0302] eco_before fast: setup WNS 2.771 TNS 0.0, hold WNS 0.029 TNS 0.000 ns
+
+Its repair session began the setup repair of 321 endpoints and stopped::
+
+   [INFO FLW-0332] eco: repair for setup slow -1.990 ns
+   [INFO RSZ-0099] Repairing 321 out of 321 (100.00%) violating endpoints...
+   [ERROR EST-0104] inconsistent parasitics state
+
+The same error stopped the base's route stage in run full5, there after
+``repair_antennas``, and the narrow stage's own session had inserted 23
+diodes before it wrote the database. Its cause in this session was not
+found in the time left, so the narrow revision has no timing repair, no
+final report and no GDS yet.
+
+The table compares the narrow revision's routed database with the base's
+database that it came from, both on the ECO stage's own extraction (slow
+corner for setup, fast for hold) and with the floorplan check's
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (full8, route stage's ``6_1_fill``)
+     - Narrow (narrow2, ``5_1_narrow``)
+   * - Setup WNS, TNS (ns)
+     - -0.020, -0.0
+     - -1.990, -136.1
+   * - Hold WNS slow, fast (ns)
+     - +0.079, +0.032
+     - +0.079, +0.029
+   * - Utilization
+     - 56.3% of 4,140,777 um2 (ECO stage's final)
+     - 59.7% of 3,905,892 um2
+   * - Cells besides filler
+     - 116,222
+     - 116,266 (21 clock buffers and 23 diodes added, none resized)
+   * - Global route overflow
+     - 0
+     - 0 (the 2,926 nets without wires)
+   * - Detailed route violations
+     - 0
+     - 0
+   * - Skew between the tree means, slow and fast (ns)
+     - +0.115, +0.038
+     - +0.071, +0.012
+
+On that database the project's checks passed, each also failing on its bad
+input (``make check-narrow NARROW_ODB=.../5_1_narrow.odb``): every north,
+south, west and notch pin equal to the base's ECO database, every east pin
+moved exactly 125.6 um west (north 864, south 3, west 22, notch 34 equal,
+east 98 moved), every SRAM at its base place and orientation, and the
+floorplan check on the narrow outline. ``scripts/power_sources.py`` on it
+gave the feed points of ``signoff/cursa_evb_narrow.toml`` again, none east
+of x 2,977.38 um. ``runs/narrow.png`` shows it, made with
+``scripts/layout_image.py``.
+
+4 Not run
+=========
+
+The narrow revision's timing repair, final report, GDS and views were not
+made. ``signoff run signoff/cursa_evb_narrow.toml --only
+frozen,placement,grid -D final=5_1_narrow -D base=<full8's eco/results> -j
+4`` on the routed database gave::
+
+   PASS  placement    3 of 3 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 131 s
+   PASS  frozen       3 of 3 items passed, 141 s
+   SIGNOFF PARTIAL cursa_evb_narrow (not signed off): 3 passed
+
+so the ``[frozen]`` table (logic, ports and pin order against the base's
+ECO database) holds for the stage as it stands. A second run with
+``--only antenna,macros,size,structure`` passed all four (size 2 of 2,
+structure 7 of 7, antenna 1 of 1, macros 7 of 7), and a third with
+``--only equiv`` passed (6 of 6, the netlist of the routed database against
+the synthesized one, scan outputs not compared). No other check of the
+sign-off, nor the scan shift, unknown-output and clock scripts, was run on
+the narrow revision.
+
+The ``all`` trial was not run, for lack of time. The ``east`` trial was
+stopped in its global route, so it has no timing figure. No trial used
+timing-driven placement.
