@@ -13,6 +13,8 @@ um narrower.
 
 ![Finished layout of run full7, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
+![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
+
 ## Targets and results
 
 The table gives each target of the specification against its measured
@@ -40,7 +42,7 @@ run through placement only. Run records are in `runs/`, the table of runs in
 | Coverage | 90% of lines and branches | 1101 of 1101 lines, 481 of 481 branches | CI, 84fa788 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | CI, 84fa788 | met, five survivors listed |
 | Own scripts on the final views | pass | floorplan check, pin report, clock report, scan shift through 8 chains, unknown outputs after reset: all pass on full8's views | full8 | met |
-| Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not built at this commit | | open |
+| Narrow revision | SIGNOFF PASS, pins and SRAMs in place | narrow2: the 2,589 cells of the strip placed again, routed with 0 violations, 59.7% of the narrow core; setup -1.990 ns (TNS -136) on the flow's extraction, hold +0.079 / +0.029 ns; the repair stopped on EST-0104; `make check-narrow` passes (north 864, south 3, west 22 and notch 34 pins equal, 98 east pins moved 125.6 um west, nine SRAMs in place); the sign-off groups frozen, placement, grid, antenna, macros, size, structure and equiv pass; timing, routing, DRC, LVS and views not run | narrow2 on full8's database, runs/narrow_trials.rst | open |
 
 ## Closed and open
 
@@ -74,7 +76,12 @@ Open, each with its row in `signoff/pending` and its make target:
   reference model (`make miss-hit-bound-lowered`, `make miss-ecc-reread`).
 - A whole `make signoff` at the RTL of this commit, and the release run of
   both revisions.
-- The narrow revision `cursa_evb_narrow`, its views and the pin comparison.
+- The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
+  stage, its sign-off configuration and the pin and SRAM comparisons exist,
+  but the displaced cells land up to 1.1 mm from their base places and the
+  routed database misses setup by 1.99 ns, and the repair in the ECO
+  sessions stopped on EST-0104 (`narrow-setup` in `signoff/pending`). No
+  views, no whole `signoff run` and no release run of both revisions.
 
 ## Known weaknesses
 
@@ -122,6 +129,8 @@ check-merge-upset`, `make check-upset` and `make check-order`, side by side
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | The flow's stages into `build/cursa_evb/results/`, each redone only when the content of its inputs changes |
 | `make eco` | Extraction of the finished database in a session of its own, then, where it shows a miss, repair (loads near their limit, register clock pins over 0.15 ns slew, a delay cell after each reset input, setup repair, a buffer at each slow driver on a failing path, hold repair), detailed route of the changes, antenna rounds, filler, final report and GDS |
 | `make signoff` | `make eco`, the whole `signoff run` and the project's scripts on the final views; fails if any fails |
+| `make narrow` | The narrow revision as a stage on the base's finished database in `build/cursa_evb_narrow/`: outline, rows and east pins, the grid built again, the cells of the strip placed again, far clock sinks buffered, detailed route, antenna rounds and filler, then rounds of the base's ECO stage (`runs/narrow_trials.rst`) |
+| `make check-narrow` | Pin comparison of the two revisions, SRAM places against the base and the floorplan check on the narrow outline, each also on a bad input that must fail |
 | `make views` | Hand-off views of each revision into `build/views/` (`runs/views1.rst`) |
 | `make test` | The CI checks above |
 | `make model` | The two Murphi models of the matcher |
