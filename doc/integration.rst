@@ -337,7 +337,11 @@ one domain alone does is given in the interface description, section 9.
 
 In ``capture`` the synchronizers are bypassed and the tester drives both
 resets on its cycle, timed at 20% of the period. In ``shift`` both are held
-at 1.
+at 1. Each reset pin passes through a delay cell (``sg13g2_dlygate4sd3_1``)
+after its input buffer, which the ECO stage inserts. In ``capture`` the
+reset is timed against the clock of one register, which can arrive up to
+0.23 ns before the synchronizer's at the fast corner, and the removal check
+of ``u_core_reset`` missed by 0.015 ns without the cell (run full8).
 
 5 Test and scan chains
 ======================
