@@ -54,7 +54,7 @@ proc eco_round {} {
   if {[llength [clock_pins_over_slew]] > 0} {
     repair_pass repair_clock_slew
   }
-  if {[llength [reset_nets_without_delay]] > 0} {
+  if {[llength [reset_pins_without_delay]] > 0} {
     repair_pass repair_reset_delay
   }
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
@@ -122,9 +122,9 @@ if {$clock_pins > 0} {
   lappend misses "$clock_pins register clock pins over [format %.2f $::eco_clock_slew] ns slew"
 }
 
-set reset_nets [llength [reset_nets_without_delay]]
-if {$reset_nets > 0} {
-  lappend misses "$reset_nets reset inputs without their delay cell"
+set reset_pins [llength [reset_pins_without_delay]]
+if {$reset_pins > 0} {
+  lappend misses "$reset_pins reset pins without their delay cell"
 }
 
 # A top-level return stops the run target's session with an error, so the

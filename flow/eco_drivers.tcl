@@ -99,45 +99,49 @@ proc repair_clock_slew {args} {
 # may arrive later: on run full8 the removal check of u_core_reset missed by
 # 0.015 ns at the fast corner, the synchronizer's clock 0.10 ns behind the
 # reference register's and up to 0.23 ns behind the earliest. A delay cell
-# after each reset port's input buffer covers that spread. Recovery keeps
-# several nanoseconds, since the tester drives the resets early in the cycle.
+# before the reset pins of the registers that a reset port's input buffer
+# drives covers that spread. The rest of the net, which feeds the reset
+# tree through the test bypass, keeps its timing, because its recovery in
+# capture had only 0.17 ns (run full8c, where a delay cell on the whole net
+# left it at -0.447 ns).
 set ::eco_reset_ports {rst_n axi_rst_n}
 set ::eco_reset_delay_cell sg13g2_dlygate4sd3_1
+set ::eco_reset_index 0
 
-proc reset_nets_without_delay {} {
-  set nets {}
+proc reset_pins_without_delay {} {
+  set pins {}
   foreach port $::eco_reset_ports {
     foreach buffer_pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
       set buffered [get_nets -of_objects [get_pins -of_objects [$buffer_pin instance] -filter "direction == output"]]
       if {[llength $buffered] != 1} {
         utl::error FLW 348 "$port: [get_full_name $buffer_pin] is not an input buffer"
       }
-      set delayed 0
       foreach load [get_pins -of_objects $buffered -filter "direction == input"] {
-        if {[[[[sta::sta_to_db_pin $load] getInst] getMaster] getName] eq $::eco_reset_delay_cell} {
-          set delayed 1
+        if {[get_property $load lib_pin_name] eq "RESET_B"} {
+          lappend pins $load
         }
-      }
-      if {!$delayed} {
-        lappend nets $buffered
       }
     }
   }
-  return $nets
+  return $pins
 }
 
 proc repair_reset_delay {args} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set count 0
-  foreach net [reset_nets_without_delay] {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    utl::info FLW 346 "[get_full_name $net]: $::eco_reset_delay_cell before [llength $loads] loads at $location"
-    insert_buffer -net $net -buffer_cell $::eco_reset_delay_cell -location $location \
-      -buffer_name eco_reset_delay_$count -net_name eco_reset_net_$count
-    incr count
+  set pins [reset_pins_without_delay]
+  if {[llength $pins] == 0} {
+    utl::info FLW 347 "repair_reset_delay: no reset pin without its delay cell"
+    return
   }
-  utl::info FLW 347 "repair_reset_delay: $count reset nets delayed"
+  lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  while {[$block findInst eco_reset_delay_$::eco_reset_index] ne "NULL"
+         || [$block findNet eco_reset_net_$::eco_reset_index] ne "NULL"} {
+    incr ::eco_reset_index
+  }
+  utl::info FLW 346 "[llength $pins] reset pins behind $::eco_reset_delay_cell at $location: [join [lmap pin $pins {get_full_name $pin}] {, }]"
+  insert_buffer -load_pins $pins -buffer_cell $::eco_reset_delay_cell -location $location \
+    -buffer_name eco_reset_delay_$::eco_reset_index -net_name eco_reset_net_$::eco_reset_index
+  utl::info FLW 347 "repair_reset_delay: [llength $pins] reset pins delayed"
 }
