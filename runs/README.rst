@@ -654,3 +654,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations; pin, SRAM and floorplan checks pass
      - 2.33 (59.7%)
      - narrow_trials.rst
+   * - full8c
+     - 3dc7002 (a1acbdf RTL)
+     - make signoff FLOW_CORES=8 on full8's stages through filler: ECO stage with the repairs of setup, clock slew and reset removal, whole signoff run, own scripts
+     - +0.0546 (sign-off)
+     - 0.0
+     - +0.0293 (sign-off); recovery -0.447 in capture
+     - 0
+     - SIGNOFF FAIL on one item (recovery of rst_n in capture, 16 endpoints), 27 checks passing
+     - 
+     - full8c.rst

@@ -28,11 +28,11 @@ run through placement only. Run records are in `runs/`, the table of runs in
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | full8 from an empty work area: SIGNOFF FAIL on three items (setup, removal, clock slew), 26 of 28 checks passing; full8c repeats the ECO stage with a repair for each, and its sign-off had not finished at this commit | full8c, 3dc7002; full8, a1acbdf | open |
-| Setup, core clock 8.3167 ns | met | full8c ECO extraction +0.055 ns; full8 -0.017 ns (one path); this commit's RTL placed +0.043 ns | full8c; full8; CI placement, 84fa788 | open until full8c signs off |
-| Hold and removal, every corner and mode | met | full8c ECO extraction +0.079 ns (slow), +0.029 ns (fast), capture removal not yet read; full8 -0.015 ns (removal of `rst_n` in capture, fast) | full8c; full8 | open until full8c signs off |
-| Clock slew at register pins | at most 150 ps (typical) | full8c buffered the 2 pins; full8 208 ps on 2 of 18,984 pins | full8c; full8 | open until full8c signs off |
-| Routing, DRC, LVS, antenna, IR drop | clean | full8: 0 router violations, DRC (3 of 3), LVS (10 of 10), antenna, IR (2 of 2) pass | full8 | met |
+| Whole sign-off, base | SIGNOFF PASS | full8 from an empty work area: SIGNOFF FAIL on three items (setup, removal, clock slew), 26 of 28 checks passing; full8c, the ECO stage again with a repair for each: SIGNOFF FAIL on one item, 27 of 28 checks passing, because its reset delay cell cost the recovery in capture (the repair is narrowed in e517f22, not yet run) | full8c, 3dc7002; full8, a1acbdf | open |
+| Setup, core clock 8.3167 ns | met | full8c sign-off +0.0546 ns; full8 -0.017 ns (one path); this commit's RTL placed +0.043 ns | full8c; full8; CI placement, 84fa788 | met at a1acbdf's RTL |
+| Hold, removal and recovery, every corner and mode | met | full8c: hold +0.0293 ns (fast), removal of `rst_n` +0.2246 ns (capture, fast), recovery -0.447 ns (capture, slow, 16 endpoints behind the reset delay cell); full8: removal -0.015 ns, recovery +0.173 ns | full8c; full8 | open (recovery) |
+| Clock slew at register pins | at most 150 ps (typical) | full8c 108.74 ps, 0 pins over; full8 208 ps on 2 of 18,984 pins | full8c; full8 | met |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | full8c: routing, DRC (3 of 3), LVS (10 of 10), antenna, IR (2 of 2) and electrical (28 of 28) pass | full8c | met |
 | Utilization | 45 to 55% placed | 54.0% at this commit's RTL; 56.3% final in full8 (band 45 to 65%) | CI placement, 84fa788; full8 | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | 97,105 logic cells at this commit's RTL; 87,201 at a1acbdf | size check on 84fa788; full8 | met |
 | Readout rate | at least 250 words per kcycle | 250 | CI bench, 84fa788 | met |
@@ -74,8 +74,12 @@ Open, each with its row in `signoff/pending` and its make target:
   unaligned, and the reference model rejects one legal incomplete flag.
   Case 3 of the DR-21 case list and a re-read ECC flag fail on the
   reference model (`make miss-hit-bound-lowered`, `make miss-ecc-reread`).
-- A whole `make signoff` at the RTL of this commit, and the release run of
-  both revisions.
+- The base's whole sign-off. Run full8c, the ECO stage of 3dc7002 on run
+  full8's layout, fails only the recovery of `rst_n` in capture (-0.447 ns),
+  because its delay cell went before the whole reset net
+  (`runs/full8c.rst`). The narrowed repair (e517f22) has not run, and no
+  whole `make signoff` has run at the RTL of this commit. The release run of
+  both revisions has not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but the displaced cells land up to 1.1 mm from their base places and the
