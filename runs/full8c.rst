@@ -19,7 +19,17 @@ extraction, when the reset repair was added. Its ``make`` process outlived
 the stop and wrote failing verdicts of its dead steps into the new run's
 verdict file at 23:08. Those six lines were removed from
 ``build/signoff-checks/steps.txt`` at 23:51, while the new run was in its
-sign-off, leaving the new run's own verdicts.
+sign-off, leaving the new run's own verdicts. The run ended at 00:39:04
+with exit status 2 (5,492 s), and printed::
+
+   == verdicts
+   pass  flow to GDS and ECO
+   FAIL  signoff
+   pass  floorplan and utilization
+   pass  pins
+   pass  clock trees
+   pass  scan shift
+   pass  control outputs after reset
 
 1 ECO stage
 ===========

@@ -41,7 +41,7 @@ run through placement only. Run records are in `runs/`, the table of runs in
 | Testbench | every run passes | 12 of 12 sign-off runs; random seeds 59 of 60 (1 to 60) pass, seed 45 fails; worst first hit 13 cycles (seed 3) | CI, 84fa788; runs/random_seeds.rst, 3d10732 | open (seed 45) |
 | Coverage | 90% of lines and branches | 1101 of 1101 lines, 481 of 481 branches | CI, 84fa788 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | CI, 84fa788 | met, five survivors listed |
-| Own scripts on the final views | pass | floorplan check, pin report, clock report, scan shift through 8 chains, unknown outputs after reset: all pass on full8's views | full8 | met |
+| Own scripts on the final views | pass | floorplan check, pin report, clock report, scan shift through 8 chains, unknown outputs after reset: all pass on full8c's views (and on full8's) | full8c; full8 | met |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | narrow2: the 2,589 cells of the strip placed again, routed with 0 violations, 59.7% of the narrow core; setup -1.990 ns (TNS -136) on the flow's extraction, hold +0.079 / +0.029 ns; the repair stopped on EST-0104; `make check-narrow` passes (north 864, south 3, west 22 and notch 34 pins equal, 98 east pins moved 125.6 um west, nine SRAMs in place); the sign-off groups frozen, placement, grid, antenna, macros, size, structure and equiv pass; timing, routing, DRC, LVS and views not run | narrow2 on full8's database, runs/narrow_trials.rst | open |
 
 ## Closed and open
