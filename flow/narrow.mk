@@ -55,8 +55,12 @@ endef
 # antennas and filler; then rounds of the base's ECO stage on the result,
 # and the final report and GDS. No file of the flow may change while the
 # stage runs, because OpenROAD reads its top-level script line by line.
+# A caller that has just built the base sets NARROW_BASE_BUILT=1, so that no
+# second make looks at the base's stages while its sign-off reads them
 ifeq ($(NARROW_BASE),$(FLOW_WORK))
+ifneq ($(NARROW_BASE_BUILT),1)
 $(NARROW_SOURCE): eco
+endif
 endif
 
 $(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
@@ -149,16 +153,17 @@ check-narrow-floorplan:
 # The narrow stage, the whole sign-off on its layout with the base's final
 # database as the frozen start, the comparisons and the project's scripts
 # on its final views. Each step's verdict is kept, as in make signoff.
-NARROW_SIGNOFF_DIR = $(BUILD)/signoff-narrow
-NARROW_VERDICTS    = $(NARROW_CHECKS)/steps.txt
+NARROW_SIGNOFF_DIR  = $(BUILD)/signoff-narrow
+NARROW_VERDICTS    ?= $(NARROW_CHECKS)/steps.txt
 NARROW_BASE_RESULTS = $(patsubst %/,%,$(dir $(NARROW_BASE_FINAL)))
+NARROW_SIGNOFF_FLAGS ?=
 
 define narrow_step
 @echo "== $(1)"; \
 if $(2); then echo "pass  $(1)" >> $(NARROW_VERDICTS); else echo "FAIL  $(1)" >> $(NARROW_VERDICTS); fi
 endef
 
-.PHONY: signoff-narrow
+.PHONY: signoff-narrow signoff-narrow-checks
 
 signoff-narrow:
 	@rm -rf $(NARROW_CHECKS)
@@ -166,24 +171,31 @@ signoff-narrow:
 
 	$(call narrow_step,narrow stage,$(MAKE) narrow)
 
-	$(call narrow_step,signoff,signoff run signoff/cursa_evb_narrow.toml -D results=$(NARROW_RESULTS) \
-	  -D layout=$(NARROW_RESULTS) -D base=$(NARROW_BASE_RESULTS) -j $(FLOW_CORES) --out $(NARROW_SIGNOFF_DIR))
-
-	$(call narrow_step,pins against the base,$(MAKE) check-narrow-pins)
-
-	$(call narrow_step,SRAMs against the base,$(MAKE) check-narrow-macros)
-
-	$(call narrow_step,floorplan and utilization,$(MAKE) check-narrow-floorplan)
-
-	$(call narrow_step,clock trees,python3 scripts/clock_report.py --odb $(NARROW_ODB) \
-	  --parasitics $(NARROW_SIGNOFF_DIR)/parasitics --work $(NARROW_CHECKS)/clock_report)
-
-	$(call narrow_step,scan shift,python3 scripts/scan_shift_sim.py --odb $(NARROW_ODB) \
-	  --work $(NARROW_CHECKS)/scan_shift_sim)
-
-	$(call narrow_step,control outputs after reset,python3 scripts/xcheck_sim.py \
-	  --netlist $(NARROW_RESULTS)/1_2_yosys.v --work $(NARROW_CHECKS)/xcheck_sim)
+	@$(MAKE) --no-print-directory signoff-narrow-checks NARROW_BASE_BUILT=1 || true
 
 	@echo "== verdicts"
 	@cat $(NARROW_VERDICTS)
 	@! grep -q '^FAIL' $(NARROW_VERDICTS)
+
+# Every step after the stage; make signoff runs these with its own verdicts
+signoff-narrow-checks:
+	@mkdir -p $(NARROW_CHECKS)
+
+	$(call narrow_step,narrow signoff,signoff run signoff/cursa_evb_narrow.toml -D results=$(NARROW_RESULTS) \
+	  -D layout=$(NARROW_RESULTS) -D base=$(NARROW_BASE_RESULTS) -j $(FLOW_CORES) $(NARROW_SIGNOFF_FLAGS) \
+	  --out $(NARROW_SIGNOFF_DIR))
+
+	$(call narrow_step,narrow pins against the base,$(MAKE) check-narrow-pins)
+
+	$(call narrow_step,narrow SRAMs against the base,$(MAKE) check-narrow-macros)
+
+	$(call narrow_step,narrow floorplan and utilization,$(MAKE) check-narrow-floorplan)
+
+	$(call narrow_step,narrow clock trees,python3 scripts/clock_report.py --odb $(NARROW_ODB) \
+	  --parasitics $(NARROW_SIGNOFF_DIR)/parasitics --work $(NARROW_CHECKS)/clock_report)
+
+	$(call narrow_step,narrow scan shift,python3 scripts/scan_shift_sim.py --odb $(NARROW_ODB) \
+	  --work $(NARROW_CHECKS)/scan_shift_sim)
+
+	$(call narrow_step,narrow control outputs after reset,python3 scripts/xcheck_sim.py \
+	  --netlist $(NARROW_RESULTS)/1_2_yosys.v --work $(NARROW_CHECKS)/xcheck_sim)

@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk  Full run: flow to GDS, sign-off, own checks
+# signoff.mk  Full run of both revisions: flow, sign-off, views
 # ============================================================================
 
 SIGNOFF_DIR   = build/signoff
@@ -8,25 +8,47 @@ FINAL_ODB     = $(ECO_WORK)/results/6_final.odb
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 STEP_VERDICTS = $(CHECKS_DIR)/steps.txt
 
+# Both revisions with the release bars by default. SIGNOFF_NARROW=0 runs the
+# base alone, and SIGNOFF_RELEASE= without the bars while closing.
+SIGNOFF_NARROW  ?= 1
+SIGNOFF_RELEASE ?= --release
+
+# The narrow stage runs beside the base's sign-off, so the two share the cores
+NARROW_CORES ?= 6
+
 .PHONY: signoff
 
 # The sign-off writes its figures to runs/signoff.csv (--record), which the
 # record check of later runs compares against; commit it after a full run.
 # Each step runs whatever came before, and its verdict is kept, so that one
 # failure hides none of the others; the target fails at the end.
-define signoff_step
-@echo "== $(1)"; \
+define verdict
+echo "== $(1)"; \
 if $(2); then echo "pass  $(1)" >> $(STEP_VERDICTS); else echo "FAIL  $(1)" >> $(STEP_VERDICTS); fi
 endef
 
+define signoff_step
+@$(call verdict,$(1),$(2))
+endef
+
+BASE_SIGNOFF = signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
+  -j $(FLOW_CORES) $(SIGNOFF_RELEASE) --record --out $(SIGNOFF_DIR)
+
 signoff:
-	@rm -rf $(CHECKS_DIR)
-	@mkdir -p $(CHECKS_DIR)
+	@rm -rf $(CHECKS_DIR) $(NARROW_CHECKS)
+	@mkdir -p $(CHECKS_DIR) $(NARROW_CHECKS)
 
 	$(call signoff_step,flow to GDS and ECO,$(MAKE) eco)
 
-	$(call signoff_step,signoff,signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
-	  -j $(FLOW_CORES) --record --out $(SIGNOFF_DIR))
+ifeq ($(SIGNOFF_NARROW),1)
+	@( $(call verdict,signoff,$(BASE_SIGNOFF) > $(CHECKS_DIR)/signoff.log 2>&1); \
+	   tail -40 $(CHECKS_DIR)/signoff.log ) & \
+	 ( $(call verdict,narrow stage,$(MAKE) narrow NARROW_BASE_BUILT=1 FLOW_CORES=$(NARROW_CORES) \
+	     > $(CHECKS_DIR)/narrow.log 2>&1); tail -20 $(CHECKS_DIR)/narrow.log ) & \
+	 wait
+else
+	$(call signoff_step,signoff,$(BASE_SIGNOFF))
+endif
 
 	$(call signoff_step,floorplan and utilization,python3 scripts/floorplan_check.py --odb $(FINAL_ODB) --stage final)
 
@@ -40,6 +62,18 @@ signoff:
 
 	$(call signoff_step,control outputs after reset,python3 scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) \
 	  --work $(CHECKS_DIR)/xcheck_sim)
+
+ifeq ($(SIGNOFF_NARROW),1)
+	@$(MAKE) --no-print-directory signoff-narrow-checks NARROW_BASE_BUILT=1 NARROW_VERDICTS=$(abspath $(STEP_VERDICTS)) \
+	  NARROW_SIGNOFF_FLAGS="$(SIGNOFF_RELEASE) --record" || true
+
+	@( $(call verdict,views of cursa_evb,$(MAKE) -j 3 views-cursa_evb > $(CHECKS_DIR)/views_base.log 2>&1); \
+	   tail -5 $(CHECKS_DIR)/views_base.log ) & \
+	 ( $(call verdict,views of cursa_evb_narrow,test -f $(NARROW_ODB) && \
+	     $(MAKE) -j 3 views-cursa_evb_narrow NARROW_BASE_BUILT=1 > $(CHECKS_DIR)/views_narrow.log 2>&1); \
+	   tail -5 $(CHECKS_DIR)/views_narrow.log ) & \
+	 wait
+endif
 
 	@echo "== verdicts"
 	@cat $(STEP_VERDICTS)
