@@ -132,7 +132,8 @@ check-merge-upset`, `make check-upset` and `make check-order`, side by side
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | The flow's stages into `build/cursa_evb/results/`, each redone only when the content of its inputs changes |
 | `make eco` | Extraction of the finished database in a session of its own, then, where it shows a miss, repair (loads near their limit, register clock pins over 0.15 ns slew, a delay cell after each reset input, setup repair, a buffer at each slow driver on a failing path, hold repair), detailed route of the changes, antenna rounds, filler, final report and GDS |
-| `make signoff` | `make eco`, the whole `signoff run` and the project's scripts on the final views; fails if any fails |
+| `make signoff` | Both revisions in one command: `make eco`, then the base's `signoff run --release --record` beside `make narrow`, the project's scripts on the base's final views, the narrow revision's `signoff run --release --record` with its comparisons and scripts, and the views of both; fails if any step fails (`SIGNOFF_NARROW=0` runs the base alone, `SIGNOFF_RELEASE=` without the release bars) |
+| `make signoff-narrow` | The narrow stage and its checks alone, on the base's finished database |
 | `make narrow` | The narrow revision as a stage on the base's finished database in `build/cursa_evb_narrow/`: outline, rows and east pins, the grid built again, the cells of the strip placed again, far clock sinks buffered, detailed route, antenna rounds and filler, then rounds of the base's ECO stage (`runs/narrow_trials.rst`) |
 | `make check-narrow` | Pin comparison of the two revisions, SRAM places against the base and the floorplan check on the narrow outline, each also on a bad input that must fail |
 | `make views` | Hand-off views of each revision into `build/views/` (`runs/views1.rst`) |
