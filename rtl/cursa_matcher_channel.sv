@@ -55,7 +55,6 @@ module cursa_matcher_channel #(
   input  logic                    fence_hold,
   output logic                    at_fence,
   output logic [2:0]              slots,
-  output logic                    room,
   output logic [6:0]              fetch_pointer,
   output logic                    unread,
   output logic [6:0]              rewind_pointer,
@@ -70,10 +69,7 @@ module cursa_matcher_channel #(
   output logic                    upset
 );
 
-  // A fifth word lets the first select follow the discard of an expired
-  // head without waiting for its refill read
-  localparam int DEPTH      = 5;
-  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int DEPTH = 4;
 
   // A word and its flags against the current window (early, in_window,
   // wrapped), each pending window (reached), the future time (reached_next)
@@ -92,16 +88,6 @@ module cursa_matcher_channel #(
     logic                    stale;
   } entry_t;
 
-  // Ring position a steps after b
-  function automatic logic [INDEX_BITS-1:0] ring_step(
-    input logic [INDEX_BITS-1:0] b,
-    input logic [2:0]            a
-  );
-    logic [3:0] sum;
-    sum = 4'(b) + 4'(a);
-    return INDEX_BITS'((sum >= 4'(DEPTH)) ? sum - 4'(DEPTH) : sum);
-  endfunction
-
   entry_t [DEPTH-1:0] entry;
   entry_t [DEPTH-1:0] entry_next;
   entry_t [DEPTH-1:0] updated;
@@ -110,9 +96,9 @@ module cursa_matcher_channel #(
 
   logic [2:0]       count;
   logic [2:0]       count_next;
-  logic [INDEX_BITS-1:0] head_index;
-  logic [INDEX_BITS-1:0] head_index_next;
-  logic [INDEX_BITS-1:0] behind_index;
+  logic [1:0]       head_index;
+  logic [1:0]       head_index_next;
+  logic [1:0]       behind_index;
   logic [DEPTH-1:0] held;
   logic [6:0]       read_pointer;
   logic [6:0]       read_pointer_next;
@@ -223,12 +209,12 @@ module cursa_matcher_channel #(
   // values as the voted state in every cycle, drive the word selects, so
   // the voter and its fanout stay out of the data paths. An upset in a copy
   // lasts one cycle.
-  logic [DEPTH-1:0]      head_select;
-  logic [DEPTH-1:0]      head_select_next;
-  logic [DEPTH-1:0]      write_select;
-  logic [DEPTH-1:0]      write_select_next;
-  logic [2:0]            count_copy;
-  logic [INDEX_BITS-1:0] head_copy;
+  logic [3:0] head_select;
+  logic [3:0] head_select_next;
+  logic [3:0] write_select;
+  logic [3:0] write_select_next;
+  logic [2:0] count_copy;
+  logic [1:0] head_copy;
   logic       present_copy;
   logic       present_next;
 
@@ -240,14 +226,14 @@ module cursa_matcher_channel #(
   // Both choices of the write select are decoded from the voted state, and
   // the push and the close pick among them last. A pop moves the head but
   // not the write position.
-  logic [DEPTH-1:0] write_stay;
-  logic [DEPTH-1:0] write_step;
+  logic [3:0] write_stay;
+  logic [3:0] write_step;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      head_select_next[i] = head_index_next == INDEX_BITS'(i);
-      write_stay[i]       = ring_step(head_index, count) == INDEX_BITS'(i);
-      write_step[i]       = ring_step(head_index, count + 3'd1) == INDEX_BITS'(i);
+      head_select_next[i] = head_index_next == 2'(i);
+      write_stay[i]       = (head_index + count[1:0]) == 2'(i);
+      write_step[i]       = (head_index + count[1:0] + 2'd1) == 2'(i);
     end
   end
 
@@ -255,10 +241,10 @@ module cursa_matcher_channel #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_select  <= DEPTH'(1);
-      write_select <= DEPTH'(1);
+      head_select  <= 4'b0001;
+      write_select <= 4'b0001;
       count_copy   <= 3'd0;
-      head_copy    <= '0;
+      head_copy    <= 2'd0;
       present_copy <= 1'b0;
     end else begin
       head_select  <= head_select_next;
@@ -273,12 +259,12 @@ module cursa_matcher_channel #(
   // index and no entry loads through a select-driven shift. Three more
   // copies of the head select drive the flags, the coarse time and the
   // rest of the hit, so each copy drives few loads.
-  logic [DEPTH-1:0] flag_select;
-  logic [DEPTH-1:0] time_select;
-  logic [DEPTH-1:0] hit_select;
+  logic [3:0] flag_select;
+  logic [3:0] time_select;
+  logic [3:0] hit_select;
 
   cursa_pipe #(
-    .WIDTH  (3 * DEPTH),
+    .WIDTH  (12),
     .STAGES (1)
   ) u_select (
     .clk   (clk),
@@ -306,13 +292,13 @@ module cursa_matcher_channel #(
   assign head_in_window = head.in_window;
   assign head_wrapped   = head.wrapped;
   assign usable         = head_present && !head.stale;
-  assign behind_index   = ring_step(head_index, 3'd1);
+  assign behind_index   = head_index + 2'd1;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_held
-    logic [INDEX_BITS-1:0] position;
+    logic [1:0] position;
 
-    assign position = ring_step(INDEX_BITS'(i), 3'(DEPTH) - 3'(head_copy));
-    assign held[i]  = count_copy > 3'(position);
+    assign position = 2'(i) - head_copy;
+    assign held[i]  = count_copy > {1'b0, position};
   end
 
   // ==========================================================================
@@ -325,9 +311,9 @@ module cursa_matcher_channel #(
   // compares the head with the idle threshold.
   logic       stale_found;
   logic       threshold_mode;
-  logic [DEPTH-1:0] stale_select;
-  logic [DEPTH-1:0] behind_select;
-  logic [DEPTH-1:0] test_select;
+  logic [3:0] stale_select;
+  logic [3:0] behind_select;
+  logic [3:0] test_select;
   logic       test_write;
   logic       test_in_window;
   logic       test_reached;
@@ -342,12 +328,12 @@ module cursa_matcher_channel #(
   logic [11:0] test_time;
 
   assign discard_idle = head_present && (below_known || head.below);
-  assign behind_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+  assign behind_select = {head_select[2:0], head_select[3]};
   assign test_select   = test_arrive ? head_select : stale_select;
 
   // The head's time comes from the head register's own select, so the
   // arrival test does not wait for the idle discard
-  logic [DEPTH-1:0] other_select;
+  logic [3:0]  other_select;
   logic [11:0] other_time;
   logic        use_head;
 
@@ -394,7 +380,7 @@ module cursa_matcher_channel #(
     if (!test_idle) begin
       below_next = 1'b0;
     end else if (pop) begin
-      below_next = discard_idle && ((held & behind_select) != '0) && !test_reached;
+      below_next = discard_idle && ((held & behind_select) != 4'd0) && !test_reached;
     end else begin
       below_next = below_known || (head_present && !test_reached);
     end
@@ -535,28 +521,26 @@ module cursa_matcher_channel #(
   // entries keep their stale bit clear, so the group sees a repair from the
   // stale bits alone. The choices with and without a pop are formed first,
   // and the pop and the close pick one last.
-  function automatic logic [DEPTH:0] first_stale(
-    input logic [DEPTH-1:0]      stale_bits,
-    input logic [INDEX_BITS-1:0] from
+  function automatic logic [4:0] first_stale(
+    input logic [3:0] stale_bits,
+    input logic [1:0] from
   );
-    logic [DEPTH:0]        result;
-    logic [INDEX_BITS-1:0] position;
-    result = '0;
+    logic [4:0] result;
+    result = 5'd0;
     for (int k = DEPTH - 1; k >= 0; k--) begin
-      position = ring_step(from, 3'(k));
-      if (stale_bits[position]) begin
-        result = {1'b1, DEPTH'(1) << position};
+      if (stale_bits[from + 2'(k)]) begin
+        result = {1'b1, 4'd1 << (from + 2'(k))};
       end
     end
     return result;
   endfunction
 
-  logic [DEPTH-1:0] stale_stay;
-  logic [DEPTH-1:0] stale_step;
-  logic [DEPTH:0]   stale_first_stay;
-  logic [DEPTH:0]   stale_first_step;
-  logic [DEPTH:0]   stale_first;
-  logic [DEPTH-1:0] stale_select_next;
+  logic [3:0] stale_stay;
+  logic [3:0] stale_step;
+  logic [4:0] stale_first_stay;
+  logic [4:0] stale_first_step;
+  logic [4:0] stale_first;
+  logic [3:0] stale_select_next;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -567,13 +551,13 @@ module cursa_matcher_channel #(
   end
 
   assign stale_first_stay  = first_stale(stale_stay, head_copy);
-  assign stale_first_step  = first_stale(stale_step, ring_step(head_copy, 3'd1));
-  assign stale_first       = queue_close ? '0 : (pop ? stale_first_step : stale_first_stay);
-  assign stale_select_next = stale_first[DEPTH] ? stale_first[DEPTH-1:0] : head_select_next;
+  assign stale_first_step  = first_stale(stale_step, head_copy + 2'd1);
+  assign stale_first       = queue_close ? 5'd0 : (pop ? stale_first_step : stale_first_stay);
+  assign stale_select_next = stale_first[4] ? stale_first[3:0] : head_select_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stale_select <= DEPTH'(1);
+      stale_select <= 4'b0001;
     end else begin
       stale_select <= stale_select_next;
     end
@@ -616,7 +600,7 @@ module cursa_matcher_channel #(
   end
 
   cursa_tmr_reg #(
-    .WIDTH (10 + INDEX_BITS)
+    .WIDTH (12)
   ) u_state (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -750,7 +734,6 @@ module cursa_matcher_channel #(
 
   assign slots         = count_copy + {1'b0, in_flight};
   assign held_count    = count_copy;
-  assign room          = slots < 3'(DEPTH);
   assign fetch_pointer = read_pointer + {4'd0, slots};
   assign unread        = fetch_pointer != write_pointer;
   assign rewind_unread = rewind_pointer != write_pointer;
@@ -766,7 +749,7 @@ module cursa_matcher_channel #(
                      && !entry[i].early && !entry[i].in_window;
   end
 
-  assign safe = ((slots >= 3'd4) && head_present) || (beyond != '0);
+  assign safe = (slots[2] && head_present) || (beyond != '0);
 
   // A head found after the window in the arrival test, for the group's
   // registered start condition

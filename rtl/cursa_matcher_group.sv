@@ -557,7 +557,6 @@ module cursa_matcher_group #(
   logic [3:0]        wrapped;
   logic [3:0]        below;
   logic [3:0][2:0]   slots;
-  logic [3:0]        room;
   logic [3:0][6:0]   fetch_pointer;
   logic [3:0]        unread;
   logic [3:0][6:0]   rewind_pointer;
@@ -658,7 +657,6 @@ module cursa_matcher_group #(
       .fence_hold           (fence_hold),
       .at_fence             (at_fence[c]),
       .slots                (slots[c]),
-      .room                 (room[c]),
       .fetch_pointer        (fetch_pointer[c]),
       .unread               (unread[c]),
       .rewind_pointer       (rewind_pointer[c]),
@@ -958,7 +956,7 @@ module cursa_matcher_group #(
   logic [6:0] fetch_address;
 
   for (genvar c = 0; c < 4; c++) begin : g_eligible
-    assign eligible[c] = unread[c] && room[c];
+    assign eligible[c] = unread[c] && !slots[c][2];
     assign refill[c]   = (send_hit ? winner[c] : discard_first[c]) && unread[c];
   end
 
