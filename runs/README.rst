@@ -664,3 +664,43 @@ counts standard cells only, fill, taps and SRAMs aside.
      - SIGNOFF FAIL on one item (recovery of rst_n in capture, 16 endpoints), 27 checks passing
      - 
      - full8c.rst
+   * - place-dr19-c
+     - 89d88d6
+     - detailed placement, timing-driven, setup repair (make place FLOW_CORES=2)
+     - flow +0.043
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.24 (54.0%)
+     - dr19_compare.rst
+   * - place-dr19-a1
+     - 8eeebfa
+     - as place-dr19-c, early idle threshold formed in the crossing's last cycle
+     - flow -0.963
+     - flow -12.7 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.25 (54.3%)
+     - dr19_compare.rst
+   * - place-dr19-a
+     - 5a393c8
+     - as place-dr19-c, early idle threshold from registers
+     - flow +0.100
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.24 (54.1%)
+     - dr19_compare.rst
+   * - place-dr19-b
+     - f9e1b22
+     - as place-dr19-c, five prefetched words per channel
+     - flow +0.057
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.47 (59.7%, floorplan check fails)
+     - dr19_compare.rst
