@@ -237,23 +237,25 @@ listed miss of the ECC re-read), which passes on (b) and on both together.
 Why it passes was not analysed, and the reference model's ECC rule is
 unchanged.
 
+The terms that keep DR-2 closed in (a) were each removed once in a copy of
+the RTL and the bench run again. Without the pin term (a trigger in the
+third phase of the crossing) ``test=idle_edge`` and
+``test=first_hit_discard`` lose hits. Without the ``win_valid`` term (a
+window in the dispatch register at the crossing end) the sign-off runs
+``test=random +seed=3``, ``test=orbit`` and ``test=errors`` fail on wrong hit
+words and a missing overflow flag. Both were tried on the first form of (a).
+Without the ``next_ready`` term of the second form every sign-off run
+passes, so the bench does not see it.
+
 The following cases were not run and need a reviewer:
 
-- In (a), a trigger in the second phase of a crossing, whose window is in the
-  dispatch register at the crossing end. Without the ``win_valid`` term the
-  early threshold reaches a group with that window, one crossing past its
-  start, and a word decoded in that cycle is marked below the threshold.
-  The sign-off bench, ``test=idle_edge`` and ``test=first_hit_discard``
-  still pass without that term. Without the pin term they fail (hits
-  missing), so only that term is seen.
 - In (a), ``fc_bcr`` that realigns the count, and a change of the offset or
   orbit loaded in the two cycles before a crossing end, each followed by a
-  trigger in the next crossing. The bench passes with the ``next_ready``
-  term removed.
-- In (a), the crossing end at the orbit wrap, and the first crossing after each
-  ``fc_bcr``, where the early threshold is withheld.
+  trigger in the next crossing, which the ``next_ready`` term guards.
+- In (a), the crossing end at the orbit wrap, and the first crossing after
+  each ``fc_bcr``, where the early threshold is withheld.
 - In (b), the ring index passing from 4 to 0 while a stale word is repaired,
-  a pop and a push in the same cycle with five words held, a close with
+  a pop and a push in the same cycle with four words held, a close with
   five words held and reads in flight, and an upset of each channel's
   ``u_state``, now 13 bits.
 
