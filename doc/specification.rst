@@ -93,11 +93,13 @@ flags only. While the current window is read, the first time a channel's head
 reaches a later window's start its pointer is saved as that window's mark.
 The last mark slot holds the mark for the earliest start that any window not
 yet tracked can have, the last tracked start plus one crossing; a new window
-that takes over a slot starts from that mark, a safe lower bound. When a
-window is closed each channel rewinds to the next window's mark, or stays
-where it is if it has not yet reached that start. Each channel discards its
-heads older than the current start one a cycle, and the four channels of a
-group discard side by side.
+that takes over a slot starts from that mark, a safe lower bound. The last
+slot's mark is held only while every later window's mark is set, so the
+marks lie in window order in the buffer. When a window is closed each channel
+rewinds to the next window's mark, or stays where it is if it has not yet
+reached that start, and no mark is then left behind the read pointer. Each
+channel discards its heads older than the current start one a cycle, and the
+four channels of a group discard side by side.
 
 Each group compares times as their distances from a floor of its own, which
 lies at or before every time the group holds or tests. The floor of a time

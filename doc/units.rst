@@ -540,6 +540,15 @@ Rules, applied every cycle:
    The future mark uses the registered result of the tester's head-versus-
    threshold compare; a head that has just moved counts as past the
    threshold, which can only take the mark early.
+   The future mark is held only while every pending window's mark is set.
+   In a cycle that leaves any pending mark clear, the future mark is cleared
+   as well and is taken again at a later head. The set marks, the future
+   mark included, therefore form a prefix in slot order, and each lies at or
+   after the one before it in the buffer. The clear is safe because a
+   pending mark stays clear only at a head that has not reached that start,
+   which lies before the future time. It never makes the future mark late,
+   because the first head that reaches the future time has reached every
+   pending start and sets every pending mark in the same cycle.
 5. **New window.** A window arriving on the bus becomes current if the group
    tracks none, and pending otherwise. A new pending window takes its mark
    from the future mark as rule 4 leaves it in the same cycle, a safe lower
@@ -551,8 +560,10 @@ Rules, applied every cycle:
    set, because a trigger still in the queue may start there. The marks move
    down one slot, the prefetch queue is emptied, reads in flight are ignored
    on return, and the next window becomes current. Heads older than the new
-   start are then discarded by rule 1. A window arriving in the cycle of a
-   close is taken after the close.
+   start are then discarded by rule 1. By the order of rule 4 no set mark
+   lies behind the rewound ``rp``, so the channel reads every marked entry
+   again. A window arriving in the cycle of a close is taken after the
+   close.
 7. **Idle.** While no window is tracked, the future mark follows ``rp`` and
    the idle threshold, so it never pins the buffer.
 8. **Oldest.** ``oldest`` is the first set mark of the pending windows, else
@@ -604,7 +615,13 @@ Rules, applied every cycle:
     the idle threshold while no window is tracked. Every word that a channel
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
-    because every head has reached the start or the threshold. A word
+    because every head has reached the start or the threshold. A rewind
+    target lies there too. Each reached flag, exact or over-stated, places
+    its word at or after the start of the window current when it was set,
+    and no set mark lies behind ``rp`` after a close (rules 4 and 6), so the
+    heads that a channel passes on its way to the new start clear every mark
+    below it. A mark left at a bad word costs nothing, because that word is
+    discarded whenever it is read. A word
     written later has passed the lateness test of section 5.2, which places
     it at or after every floor that the group loads before the word shows in
     ``write_pointer``, and lies before ``F + L`` by the top bound and the
