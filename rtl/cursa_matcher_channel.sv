@@ -677,6 +677,13 @@ module cursa_matcher_channel #(
       future_set_taken = 1'b0;
     end
 
+    // The future mark is held only while every pending mark is set. A head
+    // that has just moved can take it early, before the last pending mark,
+    // and a close would then leave it behind the rewound read pointer.
+    if ((active[OPEN_WINDOWS-1:1] & ~set_taken) != '0) begin
+      future_set_taken = 1'b0;
+    end
+
     // Close moves the marks down a slot
     mark_next     = mark_taken;
     mark_set_next = set_taken;
