@@ -231,9 +231,9 @@ review-seed45:
 	done; \
 	exit $$failed
 
-# Listed miss of the matcher's floor (random seed 45): a rewind to an early
-# future mark below a floor raised by the last window loses a hit. It fails
-# on the design as it stands, so it is not part of make test.
+# Rewind to an early future mark below a floor raised by the last window
+# (random seed 45). Both runs must pass. They lost a hit while the future
+# mark could stay set with a pending mark clear.
 FLOOR_DIR = $(BUILD)/floor-rewind
 
 miss-floor-rewind:
