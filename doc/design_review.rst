@@ -351,30 +351,33 @@ covers it.
    * - Seed 45
      - A group raises its floor above a word that a channel will read again.
        In random seed 45, group 5 reads window 765 with window 813 pending.
-       Channel 21 pops three hits at 769 on consecutive cycles, and the
-       future mark, which may be taken at a head that has just moved, is set
-       at the second of them, behind the read pointer. The floor then rises
-       to 773, the floor of window 813, first from clean heads and again at
-       its close. That close is the last, so the channel rewinds to the
-       future mark, and the word at 769 reads as an orbit later. It is never
-       discarded, the channel counts as done at once in window 848, and its
-       hit at 863 is lost without a flag.
+       Channel 21 pops hits at 769 that were read below the idle threshold,
+       so their flag for 813 is clear, but the future mark, which may be
+       taken at a head that has just moved, is set at one of them. The mark
+       of 813 is then taken at 863, and the close of 765 leaves the future
+       mark behind the read pointer, where no head clears it. The close of
+       813 is the last, so the channel rewinds to the future mark just as
+       the floor rises to 773, and the word at 769 reads as an orbit later.
+       It is never discarded, the channel counts as done at once in window
+       848, and its hit at 863 is lost without a flag.
      - serious
-     - Open. A rule that loads no floor while any channel holds a set mark
-       behind its read pointer (commit 6b42cbf) passes seed 45, the directed
-       case and seeds 40 to 79, but costs 4,035 logic cells and holds a
-       floor one window back for a whole window: in ``review45_floor_lag``
-       three hits of a later window lie an orbit above the held floor and
-       are lost without a flag, a case that the present rule passes. It is
-       not in the RTL (record "Lost hit of random seed 45").
+     - The future mark is held only while every pending window's mark is
+       set, so the marks lie in window order and no close leaves a set mark
+       behind the read pointer (unit design, section 5.4, rules 4, 6 and 12).
+       The floor rule is unchanged, and the fix costs about two gates a
+       channel (97,036 logic cells against 97,105). A rule that withheld the
+       floor instead (commit 6b42cbf) cost 4,035 cells and lost the hits of
+       ``review45_floor_lag`` (record "Lost hit of random seed 45").
      - ``make miss-floor-rewind``: ``test=floor_rewind`` (word 130) and
-       ``test=random +seed=45`` (word 4970) fail on the RTL as it stands.
-       ``make review-seed45`` (8 cases, record "Review of the floor rule
-       change for seed 45"): ``review45_first_hit`` (20 cycles after a
-       rewind to an early future mark that gives back 44 words) and
-       ``review45_idle_floor`` (a channel of late hits keeps the idle floor
-       from loading until it lies more than an orbit behind) fail on the
-       RTL as it stands.
+       ``test=random +seed=45`` (word 4970) fail without the rule and pass
+       with it, and random seeds 1 to 80 pass (61, 63, 64, 79 and 80 also
+       failed without it). ``make review-seed45`` (8 cases, record "Review
+       of the floor rule change for seed 45"): ``review45_floor_lag`` and
+       five more pass. ``review45_first_hit`` (15 cycles against 13, after
+       a rewind to the exact future mark that gives back 41 words, the
+       cost of DR-19) and ``review45_idle_floor`` (a channel of late hits
+       keeps the idle floor from loading, 6 of 16 hits) still fail and do
+       not involve the marks.
    * - DR-22
      - A double-error word dropped while the group tracks no window costs
        its hit without a flag. The word is read while the group is idle and

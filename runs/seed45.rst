@@ -9,8 +9,9 @@ Lost hit of random seed 45
 1 Failure
 =========
 
-The random run with seed 45 failed on the RTL of commit a1acbdf, with the
-bench built as ``make miss-first-hit-refill`` builds it and run at 8.3167 ns:
+The random run with seed 45 fails on the RTL of commit 89d88d6, as it did on
+that of a1acbdf, with the bench built as ``make miss-floor-rewind`` builds
+it and run at 8.3167 ns:
 
 ::
 
@@ -20,163 +21,157 @@ bench built as ``make miss-first-hit-refill`` builds it and run at 8.3167 ns:
 
 The expected word is the hit of channel 21 at coarse 863, fine 8, which the
 block never sent. Event 16 has the window from 848 to 867 and lies in the
-second round of the run.
+second round of the run. The directed test ``test=floor_rewind`` makes the
+same situation in a short run and fails with ``BENCH FAIL word 130 expected
+6a0a656e actual c0000003 (hit missing from event 3)``.
 
 2 Cause
 =======
 
-A trace of group 5 was made with display statements in a scratch copy of the
-matcher, which is not committed. Channel 21 is channel 1 of the group. The
-cycles below are counted from the first clock edge of the run.
+A probe of the future mark was bound into a scratch copy of
+``cursa_matcher_channel`` at commit 89d88d6, which is not committed. It
+prints the head's flags whenever the future mark's set bit changes and at
+every close. Channel 21 is channel 1 of group 5, window A starts at 765 and
+window B at 813. Edges are the probe's time over the clock period, rounded
+up.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Edge
      - Group 5
      - Channel 21
-   * - 8850
-     - Window 765 current, window 813 arrives as pending
-     - ``rp`` 52, head 769, marks clear
-   * - 8852 to 8854
-     - Three pops of channel 21 on consecutive cycles
-     - The future mark is taken at 53 (a head at 769 that has just moved)
-       and is not cleared, because the next head has also just moved
+   * - 8855
+     - A current, B pending
+     - ``rp`` 52, head 769 read below the threshold (``below`` 1), flag
+       for B 0, future flag 1, head just moved, so the future mark is set
+       at 52
    * - 8856
-     - 
-     - Mark of window 813 taken exactly at 55 (head 863)
+     -
+     - The threshold compare on the same head clears the future mark
    * - 8857
-     - Window 765 closes, ``F`` stays 725
-     - ``rp`` stays 55, future mark 53 behind it
-   * - 8867
-     - Every head clean, ``F`` takes 773 (floor of window 813)
-     - 
-   * - 8868
-     - Window 813 closes as the last one, ``F`` takes 773 again
+     -
+     - ``rp`` 53, head 769, the same flags and just moved again: the future
+       mark is set at 53 while the mark of B is clear
+   * - before 8861
+     -
+     - The mark of B is taken exactly at 55 (head 863)
+   * - 8861
+     - A closes
+     - ``rp`` takes 55, the future mark stays at 53 behind it
+   * - 8872
+     - B closes as the last window and the floor takes B's, 773
      - ``rp`` takes the future mark 53, whose word is 769
-   * - 8925
+   * - 8924
      - Window 848 arrives
-     - Head 769 lies below ``F`` and reads as an orbit later, so it is never
-       discarded and the channel is done at once
+     - Head 769 lies below the floor and reads as an orbit later, so it is
+       never discarded and the channel is done at once
 
-The word at 769 lies below the floor 773, so every compare places it almost
-an orbit in the future. While the group is idle it is not below the
-threshold, so it is not discarded, and the floor keeps following the
-threshold's floor. Window 848 then takes the head as after the window, the
-channel counts as done, and the hit at 863 behind it is lost without a flag.
+A held word that was read below the idle threshold has its flag for a newly
+arrived window cleared, but its future flag keeps the value it had against
+the previous future time. A head that has just moved skips the threshold
+compare, so the future mark is set on that flag alone, before the mark of the
+pending window. When the pending mark is then taken at a later entry, the
+close of A rewinds ``rp`` past the future mark. No later head clears it,
+because every head from ``rp`` on has reached the future time. At the close
+of B the channel rewinds to a word below the floor that the group has just
+taken, and the hit at 863 behind that word is lost without a flag.
 
-Both floor loads of the unit design, section 5.4, rule 12 went wrong: the
-load from clean heads at cycle 8867 and the load at the close at cycle 8868.
-Each assumed that every word a channel can still read lies at or after the
-new floor, but a future mark may be taken early (rules 4 and 5) and the
-channel rewinds to it at the last close.
+The floor of rule 12 (unit design, section 5.4) is right. The rule for the
+marks let the future mark stand before a pending mark in the buffer. The
+probe on ``test=floor_rewind`` shows the same flags on channel 21 at edge
+380, with the future mark at entry 8 and the close of A leaving ``rp`` at
+entry 10.
 
 3 Fix
 =====
 
-No floor is loaded, at a close or from clean heads, while any channel holds a
-set mark behind its read pointer. A mark lies behind when it is further from
-the write pointer than ``rp``. Each ``cursa_matcher_channel`` forms this term
-(``mark_behind``) over every set mark, the pending windows' marks and the
-future mark, and ``cursa_matcher_group`` holds both loads with it.
+The future mark is held only while every pending window's mark is set
+(unit design, section 5.4, rule 4). In a cycle that leaves any pending mark
+clear, the future mark is cleared too. The marks then lie in window order in
+the buffer, no close leaves a set mark behind ``rp``, and the channel walks
+over every marked entry again, so an early mark is cleared at the first head
+below its time. The change is one condition in ``cursa_matcher_channel``
+(commit dc44015). The future mark can never be late because of it, because
+the first head that reaches the future time has reached every pending start
+and sets every pending mark in the same cycle.
 
-A first version compared only the mark that ``oldest`` reads, the first
-pending window's mark, else the future mark. That passes both tests below,
-but by the reasoning of rule 12 it leaves a case open. An early future mark
-can outlast a pending mark that a head below its start clears and that is
-then taken again exactly, and a clean load in that state raises the floor
-above the word of the future mark. No run shows that case, and the branch
-keeps the wider compare (commit 6b42cbf).
-
-The directed test ``test=floor_rewind`` makes the same situation in a short
-run. A heavy window A0 holds the merge tree, so window B waits in the queue
-and reaches the groups while window A is read. The target channel's words in
-A are read after the idle threshold has passed them and are popped on
-consecutive cycles once B has arrived. B lies far enough after A that its
-floor lies above those words, and window C must still find the target's
-later hit. The case is reproduced in the groups of region BC only (groups 3,
-4 and 5), so the test uses channels 21, 12, 18 and 19. On the RTL of commit
-a1acbdf it fails with ``BENCH FAIL word 130 expected 6a0a656e actual
-c0000003 (hit missing from event 3)``, the hit of channel 21 at 83. A trace
-of group 5 in that run shows both loads, as in seed 45. The floor rises from
-7 to 26, the floor of B, from clean heads one cycle before B closes, and B
-then closes as the last window. The hit on another channel in B keeps B open
-after the heads return, so that the load from clean heads is reached.
+An earlier fix (commit 6b42cbf) withheld both floor loads while any channel
+held a set mark behind its read pointer. It passed seed 45 but cost 4,035
+logic cells, and in ``review45_floor_lag`` it held the floor one window back
+for a whole window and lost three hits without a flag (record "Review of the
+floor rule change for seed 45"). It is not in the RTL. The fix here leaves
+the floor rule as it was.
 
 4 Results
 =========
 
-The results before and after the fix are given below. The test runs of
-commit a1acbdf used the testbench of this branch, and its mutant run used an
-export of that commit with its own testbench.
+The figures before and after the fix are given below. Every bench figure
+comes from the bench built as the Makefile builds it, once from an export of
+commit 89d88d6 and once from this branch.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - RTL of a1acbdf
-     - RTL of 6b42cbf
+     - Commit 89d88d6
+     - This branch
    * - ``test=floor_rewind``
      - fails, word 130
-     - passes
+     - passes, 1 hit in window C on each of channels 21, 12, 18 and 19
    * - ``test=random +seed=45``
      - fails, word 4970
      - passes
-   * - ``test=random``, seeds 1 to 60
-     - 55 pass, 5 fail (3, 11, 15, 27, 45)
-     - 56 pass, 4 fail (3, 11, 15, 27)
+   * - ``test=random``, seeds 1 to 80
+     - 74 pass; 45, 61, 63, 64, 79 and 80 fail on a missing hit
+     - 80 pass, worst first hit 13 cycles (seed 3), worst rewind 16 cycles
+   * - ``make review-seed45``
+     - 6 of 8 pass; ``first_hit`` 18 cycles, ``idle_floor`` 6 of 16 hits
+     - 6 of 8 pass; ``first_hit`` 15 cycles, ``idle_floor`` 6 of 16 hits
+   * - ``make review-dr21``
+     - 13 of 17 pass
+     - 13 of 17 pass, the same four failures with the same words
+   * - ``make check-order``, ``check-upset``, ``check-merge-upset``
+     - not run
+     - 5 of 5, 16 of 16, pass
    * - ``signoff run --only lock,design,bench,coverage``
      - not run
-     - bench 16 of 16, coverage 3 of 3, lock not applicable
-   * - ``make check-upset``
-     - not run
-     - 16 of 16 runs pass
-   * - ``make check-merge-upset``
-     - not run
-     - passes
-   * - ``signoff run --only mutants``
-     - 28 of 30, control 18 of 20
-     - 28 of 30, control 18 of 20
-   * - Logic cells, buffers and ties aside (``make synth FLOW_CORES=2``,
-       then ``signoff run --only size``)
-     - 87,201
-     - 91,236
+     - lock not applicable, design 14 of 14, bench 16 of 16 (250 words
+       and 1000 hits per kcycle, first hit 9 cycles), coverage 1103 of 1103
+       lines and 483 of 483 branches
+   * - Logic cells, buffers and ties aside
+     - 97,105
+     - 97,036 (``make synth FLOW_CORES=1``, then ``signoff run --only
+       size``)
    * - Registers
-     - 18,984
-     - 18,984
+     - not taken
+     - 20,278
 
-The sign-off run took 10.8 s of RTL simulation for its 12 bench runs, and
-its figures are unchanged (250 words and 1000 hits per kcycle, first hit 11
-cycles). Commit a1acbdf was synthesized from an export of that commit. The
-fix costs 4,035 logic cells (4.6%), about 126 a channel, for the three
-seven-bit subtractions and two compares of each channel's ``mark_behind``.
-The registers are unchanged, and the size check passes. The README's 88,005
-cells belong to the reviewed RTL of run full3 and were not rebuilt.
+The cell count of commit 89d88d6 is the README's figure of commit 84fa788,
+whose RTL is the same. The branch was synthesized once, so the difference
+of 69 cells lies within the spread of synthesis and shows only that the fix
+costs almost nothing (about two gates a channel).
 
-The other failing seeds fail in the same way on both RTLs. Seed 3 is the
-first-hit miss of DR-19 (14 cycles). Seeds 11 and 27 share the configuration
-with offset 53, width 29, latency 45 and orbit 512, and both fail at a hit of
-channel 23 at 495 that the reference model takes as too new for its group's
-floor (a trace of the model). Seed 15 fails with ``HIT_DROP_COUNT reads 0,
-expected 6 to 700``. The RTL does not yet drop hits out of time order
-(DR-21, ``make miss-hits-out-of-order``), which explains seeds 11 and 27, and
-most likely seed 15, whose drops were not traced.
-
-Both mutant runs draw the same mutants and leave the same four survivors:
-23 (the AXI synchronizer's output without a reset), control 103 (a mark
-taken at a stale head) and two in the ``less_than`` tree of
-``range_low_below_floor`` (27 in group 0, control 104 in group 3). The last
-two survive on commit a1acbdf too and have no test yet.
+The case ``review45_floor_lag`` prints the same three hits in event 2 for B
+at 9 to 12 crossings after A on both commits. ``review45_first_hit`` stops at
+its first failure. The probe shows the close of B rewinding channel 0 from
+entry 49 to the future mark at entry 8 with the fix, and to entry 5 without
+it. The 41 words from entry 8 lie in B at or after the future time, so rule
+6 must give them back, and the group discards them one a cycle through its
+single read port before the first select of C. The first hit therefore still
+misses 13 cycles, as in DR-19. In ``review45_idle_floor`` window B has 6 of
+its 16 hits and the overflow flag on both commits, the idle floor held back
+by a channel of late hits that the record "Review of the floor rule change
+for seed 45" describes. Neither case involves a mark behind ``rp``.
 
 5 Not run
 =========
 
-Gate-level simulation and the flow beyond synthesis were not run on this
-change. The Murphi models leave the floor of rule 12 out (unit design,
-section 5.4), so they were not changed and ``make model`` was not run. The
-testbench's comment was rewrapped after the sign-off and mutant runs, with
-no change to the code. The held-mark-only
-version of the fix was not run against the random seeds. The port bound of
-the interface description, section 6, now carries an exception for a group
-that closes a window with a mark behind a read pointer, and no bound has
-been derived for how long such a group keeps its older floor.
+Mutants, gate-level simulation and the flow beyond synthesis were not run
+on the fix. The Murphi models take marks at exact times, where no head
+reaches the future time before a pending start, and they leave the floor
+out (model description, section 4). They were not changed. ``make model``
+was run on this branch, and its three runs found no error (protocol
+9,296,128 states in 131 s, its drain run 4,129,470 in 110 s, pipeline
+3,049,116 in 45 s). The probe build is not committed, and every
+case ran at ``OPEN_WINDOWS`` of 2 only.

@@ -61,12 +61,12 @@ Open, each with its row in `signoff/pending` and its make target:
   group that discards several expired heads after the window arrives still
   needs one read of its single read port for each (`make
   miss-first-hit-expired`).
-- A lost hit in random seed 45 (`make miss-floor-rewind`). A rewind to an
-  early future mark can land below a floor that the last window raised. The
-  fix tried (commit 6b42cbf) costs 4,035 cells and loses hits in another case
-  (`review45_floor_lag`), so it is not in the RTL (`runs/seed45.rst`,
-  `runs/seed45_review.rst`). Two more review cases fail on the RTL as it
-  stands (`make review-seed45`).
+- Two review cases of the seed 45 fix (`make review-seed45`,
+  `runs/seed45.rst`). `review45_first_hit` writes its first hit after 15
+  cycles, because a rewind gives back 41 words that the group discards
+  through its single read port, and `review45_idle_floor` loses 10 of 16
+  hits, flagged, under an idle floor that a channel of late hits holds back.
+  The lost hit of seed 45 itself (`make miss-floor-rewind`) is fixed.
 - Four review cases of the DR-21 rule (`make review-dr21`,
   `runs/dr21_review.rst`): a realigning `fc_bcr` drops hits as late without
   a flag, a close while the floor is wrapped drops the next event's hits
@@ -112,6 +112,7 @@ directed test that fails without it.
 | DR-21 | Times compared from a floor exact over a whole orbit; hits that a group cannot place in time order dropped, counted and, when too new, flagged, by the admission unit beside each group | `test=orbit,orbit_backlog`, `test=overflow,hit_too_new,hit_late`, `make check-order` |
 | DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
 | DR-23 | At most 0.10 ns between the two clock pins (constraints only) | sign-off slack |
+| Seed 45 | The future mark is held only while every pending mark is set, so no close leaves an early mark behind the read pointer | `make miss-floor-rewind`, `test=random +seed=1` to `80` |
 
 ## Using the repository
 
