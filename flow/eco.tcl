@@ -22,7 +22,6 @@ source [file join [file dirname [info script]] eco_loads.tcl]
 source [file join [file dirname [info script]] eco_drivers.tcl]
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 
@@ -50,6 +49,16 @@ proc eco_round {} {
   remove_fillers
   set before [instance_states]
   detailed_placement
+
+  # The estimate for the nets that the repair makes is taken only now, with
+  # the filler gone. Filler with joined supply pins, removed after an
+  # estimate, stopped the first repair on EST-0104 (inconsistent parasitics
+  # state), and a second estimate did not clear it (runs/narrow_trials.rst,
+  # section 4). The extraction then stands again for every other net.
+  estimate_parasitics -global_routing
+  read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
+
   repair_pass repair_loads
   if {[llength [clock_pins_over_slew]] > 0} {
     repair_pass repair_clock_slew

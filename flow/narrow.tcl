@@ -275,8 +275,12 @@ while {[check_antennas] && $rounds < $::env(ECO_ANTENNA_ROUNDS)} {
 }
 utl::info FLW 413 "narrow: $rounds antenna round(s) after the detailed route"
 
-filler_placement $::env(FILL_CELLS)
+# Supplies are joined before the filler goes in, so that the filler's supply
+# pins stay open until the final report joins them, as in the base's route
+# stage. Filler joined here and removed by the ECO stage after its estimate
+# stopped that stage's first repair on EST-0104 (run narrow2).
 global_connect
+filler_placement $::env(FILL_CELLS)
 check_placement
 
 write_db $::env(RESULTS_DIR)/5_1_narrow.odb

@@ -214,7 +214,90 @@ gave the feed points of ``signoff/cursa_evb_narrow.toml`` again, none east
 of x 2,977.38 um. ``runs/narrow.png`` shows it, made with
 ``scripts/layout_image.py``.
 
-4 Not run
+4 EST-0104 in the ECO repair
+============================
+
+The ECO session of run narrow2 took the global-route estimate, read the
+extraction, removed the filler and legalized, and its first setup repair
+then stopped on EST-0104. Trials in sessions of their own on copies of run
+narrow2's ``5_3_eco_source.odb`` and its extraction, each with the flow's
+setup repair limited to 30 moves, found the step that leaves the estimator
+in that state. They are listed below in the order in which they were run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps before the setup repair
+     - Result
+   * - estimate, extraction
+     - repair runs (-1.990 to -0.414 ns in its own view)
+   * - estimate, extraction, legalization
+     - repair runs
+   * - estimate, extraction, filler removed
+     - EST-0104
+   * - estimate, extraction, filler removed, legalization, estimate and
+       extraction again
+     - EST-0104
+   * - filler removed, legalization, estimate, extraction
+     - repair runs
+   * - filler removed and placed again without supply connections,
+       estimate, extraction, filler removed
+     - repair runs
+   * - as above with ``global_connect`` after the filler
+     - EST-0104
+
+The filler that ``flow/narrow.tcl`` placed was joined to ``VDD`` and
+``VSS`` by the ``global_connect`` after it (447,662 cells, every one with a
+connected pin), while the filler of the base's route stage is left open
+until the final report joins it (512,941 cells in run full8's ECO source,
+none connected). Removing cells with connected pins after an estimate
+leaves the estimator inconsistent, and a later estimate does not clear it.
+The same happened in run full5, where ``repair_antennas`` connected new
+diodes after the estimate. The base's ECO stage never met it, because its
+source database holds open filler.
+
+Two changes follow. ``flow/narrow.tcl`` runs ``global_connect`` before the
+filler, so that the stage writes open filler as the base's route stage
+does. ``flow/eco.tcl`` takes the estimate only after the filler is removed
+and the design legalized, and reads the extraction again after it, so that
+no source database can bring the error back. The miss check before the
+repair reads the extraction alone. This changes the order of the base's ECO
+stage but not what it repairs, and its stamp makes the next ``make
+signoff`` run that stage again.
+
+The ECO stage with both changes (commit of this record) ran on run
+narrow2's database, in one thread, up to the detailed route of its repair.
+The repair's own view, with the changed nets estimated on their global
+routes and the extraction for every other net, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run narrow2's extraction)
+     - After the repair
+   * - Setup WNS, TNS, slow (ns)
+     - -1.990, -136.1
+     - +0.018, 0.0
+   * - Hold WNS, slow and fast (ns)
+     - +0.079, +0.029
+     - +0.079, +0.012
+   * - Setup buffers, resized cells
+     - 
+     - 36, 45 (all larger)
+   * - Other cells added
+     - 
+     - 2 slow-driver buffers, 3 hold buffers, 2 clock-pin buffers, 1 reset
+       delay cell
+   * - Nets to route again
+     - 
+     - 200 at 87 new, moved or resized cells
+
+The repair thus closes the loss of run narrow2's placement in its own view.
+Its detailed route and extraction were not run, because the stage moved to
+the placement of section 2.
+
+5 Not run
 =========
 
 The narrow revision's timing repair, final report, GDS and views were not
