@@ -14,10 +14,13 @@ NARROW_NETLIST ?= $(NARROW_BASE)/results/1_2_yosys.v
 NARROW_RESULTS  = $(NARROW_WORK)/results
 NARROW_ODB      = $(NARROW_RESULTS)/6_final.odb
 
-# Only the cells that reach into the strip are placed again, at a density
-# of 0.8, as the trials of runs/narrow_trials.rst chose
-NARROW_REPLACE ?= displaced
-NARROW_DENSITY ?= 0.8
+# The cells east of x 2,400 um are moved west in proportion to their
+# distance from that line, so that the region loses the strip's width, and
+# then legalized, as the trials of runs/narrow_trials.rst chose. The
+# density applies to the modes that place again.
+NARROW_REPLACE       ?= compress
+NARROW_COMPRESS_FROM ?= 2400
+NARROW_DENSITY       ?= 0.8
 
 # Rounds of the base's ECO stage (extraction in a session of its own, then
 # repair of what it shows, route, antennas and filler); a round that finds
@@ -62,7 +65,7 @@ endif
 $(NARROW_ODB): $(NARROW_SOURCE) $(NARROW_SCRIPTS)
 	$(call narrow_start,$(NARROW_WORK),$(NARROW_SOURCE),$(NARROW_SDC))
 	$(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl RUN_LOG_NAME_STEM=5_1_narrow \
-	  NARROW_REPLACE=$(NARROW_REPLACE) NARROW_DENSITY=$(NARROW_DENSITY)
+	  NARROW_REPLACE=$(NARROW_REPLACE) NARROW_DENSITY=$(NARROW_DENSITY) NARROW_COMPRESS_FROM=$(NARROW_COMPRESS_FROM)
 	cp $(NARROW_RESULTS)/5_1_narrow.odb $(NARROW_RESULTS)/5_3_eco_source.odb
 	for round in $(shell seq 1 $(NARROW_ECO_ROUNDS)); do \
 	  $(call orfs_narrow,$(NARROW_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
@@ -90,8 +93,11 @@ endif
 
 # Each way of placing again, from the outline to global route, on a base
 # database given as NARROW_TRIAL_SOURCE with its NARROW_TRIAL_SDC. A trial
-# named MODE_dense places at NARROW_DENSITY_DENSE in place of PLACE_DENSITY.
-NARROW_TRIALS       = displaced east all displaced_dense
+# named MODE_dense places at NARROW_DENSITY_DENSE in place of PLACE_DENSITY,
+# and one named compress_X compresses from x X um (compress alone from the
+# SRAM column 3 keep-out).
+NARROW_TRIALS       = displaced east all displaced_dense compress compress_2400 compress_2500 \
+                      compress_2600 compress_2700 compress_2900
 NARROW_DENSITY_DENSE ?= 0.8
 NARROW_TRIAL_HOME  ?= $(BUILD)/narrow_trials
 NARROW_TRIAL_SOURCE ?= $(FLOW_RESULTS)/5_1_grt.odb
@@ -103,7 +109,8 @@ narrow-trial-%:
 	$(call narrow_start,$(NARROW_TRIAL_HOME)/$*,$(NARROW_TRIAL_SOURCE),$(NARROW_TRIAL_SDC))
 	$(call orfs_narrow,$(NARROW_TRIAL_HOME)/$*) run RUN_SCRIPT=$(CURDIR)/flow/narrow.tcl \
 	  RUN_LOG_NAME_STEM=5_1_narrow NARROW_REPLACE=$(firstword $(subst _, ,$*)) NARROW_TRIAL=$* \
-	  $(if $(findstring _dense,$*),NARROW_DENSITY=$(NARROW_DENSITY_DENSE))
+	  $(if $(findstring _dense,$*),NARROW_DENSITY=$(NARROW_DENSITY_DENSE)) \
+	  NARROW_COMPRESS_FROM=$(if $(filter compress,$(firstword $(subst _, ,$*))),$(word 2,$(subst _, ,$*)))
 	python3 scripts/floorplan_check.py --odb $(NARROW_TRIAL_HOME)/$*/results/trial_$*.odb --narrow --stage final \
 	  --settings flow/outline.mk flow/config.mk flow/outline_narrow.mk \
 	  | tee $(NARROW_TRIAL_HOME)/$*/floorplan_check.txt

@@ -89,8 +89,13 @@ if {[llength $added]} {
 
 # NARROW_REPLACE chooses the cells placed again: those that reach into the
 # strip (displaced), every cell east of the SRAM column 3 keep-out (east),
-# or every standard cell with SRAMs and pins fixed (all)
+# every standard cell with SRAMs and pins fixed (all), or every cell east of
+# NARROW_COMPRESS_FROM, moved in x only (compress)
 set column_east [expr {round(([lindex $plan::column_x 2] + $plan::sram_width + $plan::halo_side) * $dbu)}]
+set compress_from $column_east
+if {[info exists ::env(NARROW_COMPRESS_FROM)] && $::env(NARROW_COMPRESS_FROM) ne ""} {
+  set compress_from [expr {round($::env(NARROW_COMPRESS_FROM) * $dbu)}]
+}
 set mode $::env(NARROW_REPLACE)
 set movable {}
 set statuses [dict create]
@@ -104,7 +109,8 @@ foreach inst [$block getInsts] {
     displaced { set chosen [expr {[$box xMax] > $core_east}] }
     east      { set chosen [expr {[$box xMin] >= $column_east || [$box xMax] > $core_east}] }
     all       { set chosen 1 }
-    default   { utl::error FLW 402 "NARROW_REPLACE must be displaced, east or all, not $mode" }
+    compress  { set chosen [expr {[$box xMin] + [$box xMax] > 2 * $compress_from}] }
+    default   { utl::error FLW 402 "NARROW_REPLACE must be displaced, east, all or compress, not $mode" }
   }
   if {$chosen} {
     $inst setPlacementStatus PLACED
@@ -115,24 +121,44 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 403 "narrow: $mode, [llength $movable] cells to place"
 
-# Cells in the strip start at the narrow core's edge
-foreach inst $movable {
-  set box [$inst getBBox]
-  if {[$box xMax] > $core_east} {
-    $inst setLocation [expr {$core_east - [$box getDX]}] [$box yMin]
+if {$mode eq "compress"} {
+  # The east region shrinks in x by the strip: each cell centre between
+  # compress_from and the base core's edge keeps its relative place between
+  # compress_from and the narrow core's edge, on the site grid, and y stays.
+  # The legalizer then removes the overlaps that the denser rows get.
+  set base_east [expr {round(($::env(OUTLINE_WIDTH) - $::env(OUTLINE_CORE_MARGIN)) * $dbu)}]
+  set scale [expr {double($core_east - $compress_from) / ($base_east - $compress_from)}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set pitch [$site getWidth]
+  foreach inst $movable {
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set x [expr {$compress_from + ($center - $compress_from) * $scale - [$box getDX] / 2.0}]
+    set x [expr {min(max($x, $compress_from), $core_east - [$box getDX])}]
+    $inst setLocation [expr {int(round($x / $pitch)) * $pitch}] [$box yMin]
   }
-}
+  utl::info FLW 406 [format "narrow: x from %.2f um scaled by %.4f" [expr {$compress_from / double($dbu)}] $scale]
+  detailed_placement -max_displacement {500 100}
+} else {
+  # Cells in the strip start at the narrow core's edge
+  foreach inst $movable {
+    set box [$inst getBBox]
+    if {[$box xMax] > $core_east} {
+      $inst setLocation [expr {$core_east - [$box getDX]}] [$box yMin]
+    }
+  }
 
-# Legalizing the displaced cells alone left 9 of 2,589 unplaced within 500
-# um (DPL-0036), so every choice goes through global placement first. Its
-# timing-driven mode stopped on the base's global routes (RSZ-0074), so
-# timing is left to the ECO rounds that follow the stage.
-set density $::env(PLACE_DENSITY)
-if {[info exists ::env(NARROW_DENSITY)] && $::env(NARROW_DENSITY) ne ""} {
-  set density $::env(NARROW_DENSITY)
+  # Legalizing the displaced cells alone left 9 of 2,589 unplaced within 500
+  # um (DPL-0036), so these choices go through global placement first. Its
+  # timing-driven mode stopped on the base's global routes (RSZ-0074), so
+  # timing is left to the ECO rounds that follow the stage.
+  set density $::env(PLACE_DENSITY)
+  if {[info exists ::env(NARROW_DENSITY)] && $::env(NARROW_DENSITY) ne ""} {
+    set density $::env(NARROW_DENSITY)
+  }
+  global_placement -skip_initial_place -density $density -routability_driven
+  detailed_placement -max_displacement {500 100}
 }
-global_placement -skip_initial_place -density $density -routability_driven
-detailed_placement -max_displacement {500 100}
 dict for {inst status} $statuses {
   $inst setPlacementStatus $status
 }
@@ -158,6 +184,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 404 [format "narrow: %d cells moved, mean %.1f um, largest %.1f um" \
   $moved [expr {$moved ? $total / $moved : 0.0}] $largest]
+
+# The moved cells' old wires go now, so that the global route below takes
+# their nets too
+destroy_changed_wires $before
 
 # ============================================================================
 # Global route

@@ -664,3 +664,73 @@ counts standard cells only, fill, taps and SRAMs aside.
      - SIGNOFF FAIL on one item (recovery of rst_n in capture, 16 endpoints), 27 checks passing
      - 
      - full8c.rst
+   * - narrow2-eco
+     - e43484a on narrow2's 5_1_narrow
+     - ECO stage alone, up to the detailed route of its repair: 36 setup buffers, 45 cells resized, 2 slow-driver, 3 hold, 2 clock-pin buffers, 1 reset delay cell; not routed
+     - +0.018 (repair's view)
+     - 0.0
+     - +0.012 (fast, repair's view)
+     - 
+     - 
+     - 
+     - narrow_trials.rst
+   * - trial-compress
+     - 3b0 on full8's 5_1_grt
+     - narrow outline, the 41,113 cells east of the SRAM column 3 keep-out compressed in x and legalized (mean 55.4 um, largest 165.1 um), global route
+     - -0.370
+     - -8.8
+     - -0.082 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-compress-2400
+     - 3b0 on full8's 5_1_grt
+     - as trial-compress from x 2,400 um, 33,195 cells (mean 52.6 um, largest 172.1 um); chosen for the narrow stage
+     - -0.186
+     - -2.7
+     - -0.067 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-compress-2500
+     - 3b0 on full8's 5_1_grt
+     - as trial-compress from x 2,500 um, 27,479 cells (mean 51.4 um, largest 167.8 um)
+     - -0.214
+     - -4.6
+     - -0.067 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-compress-2600
+     - 3b0 on full8's 5_1_grt
+     - as trial-compress from x 2,600 um, 21,274 cells (mean 51.8 um, largest 181.0 um)
+     - -0.321
+     - -2.0
+     - -0.067 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-compress-2700
+     - 3b0 on full8's 5_1_grt
+     - as trial-compress from x 2,700 um, 15,786 cells (mean 51.8 um, largest 207.5 um)
+     - -0.577
+     - -9.1
+     - -0.087 (fast)
+     - 0
+     - 
+     - 2.33 (59.6%)
+     - narrow_trials.rst
+   * - trial-compress-2900
+     - 3b0 on full8's 5_1_grt
+     - as trial-compress from x 2,900 um, 5,744 cells (mean 109.0 um, largest 385.9 um); global route stopped after 15 extra rounds
+     - not reached
+     - 
+     - 
+     - not converged
+     - 
+     - 
+     - narrow_trials.rst

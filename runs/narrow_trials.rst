@@ -8,18 +8,25 @@ Narrow revision trials
 
 The narrow revision moves the east edge 125.6 um west, which leaves 2,589
 standard cells of the base layout partly or wholly outside the narrow core
-(x 3,004.32 um). Three ways of placing them again were tried from the outline
+(x 3,004.32 um). Four ways of placing them again were tried from the outline
 step to global route (``make narrow-trial-MODE``, ``flow/narrow.tcl`` with
 ``NARROW_TRIAL`` set) on run full8's global-routed database
 (``5_1_grt.odb`` of commit a1acbdf, after the tree and the repair at global
-route), at 4 threads:
+route), the first three at 4 threads and the last at 2:
 
 - ``displaced``: only the cells that reach into the strip, every other cell
   locked, global placement from their places (moved inside the edge) and
   legalization;
 - ``east``: every cell east of the SRAM column 3 keep-out (x 2,240.49 um),
   41,110 cells;
-- ``all``: every standard cell, with SRAMs and pins fixed.
+- ``all``: every standard cell, with SRAMs and pins fixed;
+- ``compress``: every cell whose centre lies east of a line x0 keeps its y,
+  and its centre moves from x to x0 + (x - x0) s, with s = (3,004.32 - x0) /
+  (3,129.92 - x0), the ratio of the narrow and the base core's widths east
+  of the line. The legalizer then removes the overlaps, with every other
+  cell, the SRAMs and the pins fixed. No cell moves by more than 125.6 um
+  before legalization, and the order of the cells in each row, the clock
+  tree's shape and the relative placement are kept.
 
 Each trial ends with a global route of the whole design and the flow's
 stage report on its estimate, so the figures below rest on global-route
@@ -78,6 +85,48 @@ setup and at the fast corner for hold.
      - 
      - 
      - 
+   * - ``compress``, x0 2,240.49 (keep-out)
+     - 41,113
+     - 55.4, 165.1
+     - 59.6%
+     - 0 (214 s)
+     - -0.370, -8.8
+     - -0.082
+   * - ``compress``, x0 2,400
+     - 33,195
+     - 52.6, 172.1
+     - 59.6%
+     - 0 (163 s)
+     - -0.186, -2.7
+     - -0.067
+   * - ``compress``, x0 2,500
+     - 27,479
+     - 51.4, 167.8
+     - 59.6%
+     - 0 (168 s)
+     - -0.214, -4.6
+     - -0.067
+   * - ``compress``, x0 2,600
+     - 21,274
+     - 51.8, 181.0
+     - 59.6%
+     - 0 (210 s)
+     - -0.321, -2.0
+     - -0.067
+   * - ``compress``, x0 2,700
+     - 15,786
+     - 51.8, 207.5
+     - 59.6%
+     - 0 (126 s)
+     - -0.577, -9.1
+     - -0.087
+   * - ``compress``, x0 2,900
+     - 5,744
+     - 109.0, 385.9
+     - 
+     - not converged (stopped after 15 extra rounds)
+     - not reached
+     - not reached
 
 2 Cause and choice
 ==================
@@ -105,10 +154,30 @@ rebuild the clock trees and route the whole layout again (87 minutes of the
 base's route stage at 8 threads), and the east trial already showed that a
 free placement of many cells in this outline congests the global route.
 
-The stage therefore places only the displaced cells, at a density of 0.8
-(``NARROW_REPLACE = displaced``, ``NARROW_DENSITY = 0.8`` in
-``flow/narrow.mk``), and leaves the setup loss to the repair by buffering
-and sizing that follows.
+The first stage runs therefore placed only the displaced cells, at a
+density of 0.8, and left the setup loss to the repair that follows.
+
+The ``compress`` trials keep every cell near its nets instead of spreading
+the displaced ones. The global-route wire length fell from 9.96 m in the
+base to 9.88 m with x0 at 2,400 um, where the displaced trial at 0.8 had
+10.22 m. The choice of x0 follows from the cell area east of each line in
+the base. East of x 2,900 um the cells cover 31% of the rows, and 67% once
+that region loses 125.6 um, so the legalizer moved cells up to 261 um and
+the global route did not converge. East of x 2,400 um they cover 48%, and
+58% in the narrow outline, and the legalizer moved no cell more than 82.3
+um. The keep-out line moves 8,000
+more cells for a worse setup figure. The setup figures of lines between
+2,400 and 2,600 um lie within 0.14 ns of one another and of the base's
+-0.177 ns, so part of their spread is the legalizer's and the global
+route's noise. The hold miss of -0.067 ns at the fast corner is the same
+for every line from 2,400 to 2,600 um and is left to the ECO stage's hold
+repair.
+
+The stage therefore compresses the region east of x 2,400 um
+(``NARROW_REPLACE = compress``, ``NARROW_COMPRESS_FROM = 2400`` in
+``flow/narrow.mk``). Every net of a moved cell loses its wires right after
+the legalization, and the stage's global and detailed routes route those
+nets again with every other wire kept.
 
 3 Stage runs
 ============
@@ -265,7 +334,7 @@ repair reads the extraction alone. This changes the order of the base's ECO
 stage but not what it repairs, and its stamp makes the next ``make
 signoff`` run that stage again.
 
-The ECO stage with both changes (commit of this record) ran on run
+The ECO stage with both changes (commit e43484a) ran on run
 narrow2's database, in one thread, up to the detailed route of its repair.
 The repair's own view, with the changed nets estimated on their global
 routes and the extraction for every other net, is given below.
