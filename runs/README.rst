@@ -675,7 +675,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - narrow_trials.rst
    * - trial-compress
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - narrow outline, the 41,113 cells east of the SRAM column 3 keep-out compressed in x and legalized (mean 55.4 um, largest 165.1 um), global route
      - -0.370
      - -8.8
@@ -685,7 +685,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.33 (59.6%)
      - narrow_trials.rst
    * - trial-compress-2400
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - as trial-compress from x 2,400 um, 33,195 cells (mean 52.6 um, largest 172.1 um); chosen for the narrow stage
      - -0.186
      - -2.7
@@ -695,7 +695,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.33 (59.6%)
      - narrow_trials.rst
    * - trial-compress-2500
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - as trial-compress from x 2,500 um, 27,479 cells (mean 51.4 um, largest 167.8 um)
      - -0.214
      - -4.6
@@ -705,7 +705,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.33 (59.6%)
      - narrow_trials.rst
    * - trial-compress-2600
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - as trial-compress from x 2,600 um, 21,274 cells (mean 51.8 um, largest 181.0 um)
      - -0.321
      - -2.0
@@ -715,7 +715,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.33 (59.6%)
      - narrow_trials.rst
    * - trial-compress-2700
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - as trial-compress from x 2,700 um, 15,786 cells (mean 51.8 um, largest 207.5 um)
      - -0.577
      - -9.1
@@ -725,7 +725,7 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.33 (59.6%)
      - narrow_trials.rst
    * - trial-compress-2900
-     - 3b0 on full8's 5_1_grt
+     - e441dc0 on full8's 5_1_grt
      - as trial-compress from x 2,900 um, 5,744 cells (mean 109.0 um, largest 385.9 um); global route stopped after 15 extra rounds
      - not reached
      - 
