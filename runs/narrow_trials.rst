@@ -170,8 +170,9 @@ more cells for a worse setup figure. The setup figures of lines between
 2,400 and 2,600 um lie within 0.14 ns of one another and of the base's
 -0.177 ns, so part of their spread is the legalizer's and the global
 route's noise. The hold miss of -0.067 ns at the fast corner is the same
-for every line from 2,400 to 2,600 um and is left to the ECO stage's hold
-repair.
+for every line from 2,400 to 2,600 um. Its path is a scan connection inside
+group 0 at the west end of the block, where no cell moved, so it comes from
+the trial's global route of the whole design and not from the compression.
 
 The stage therefore compresses the region east of x 2,400 um
 (``NARROW_REPLACE = compress``, ``NARROW_COMPRESS_FROM = 2400`` in

@@ -38,7 +38,7 @@ gds   = "$layout/$final.gds"
 # Left out, each with its cause:
 #   netlist     repair and clock buffers are added and cells resized
 #   clock_tree  sinks in the east region move, and far sinks get buffers
-#   placement   every cell east of the SRAM column 3 keep-out is placed again
+#   placement   every cell east of x 2,400 um moves west and is legalized
 #   base_layers cells move, so their wires and the fill change
 #   pins        east pins move west by 125.6 um with the edge
 #   outline     die and core lose the 125.6 um strip on the east
