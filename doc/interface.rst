@@ -280,7 +280,15 @@ sets the ECC flag of the windows being read at that moment, or, when its
 group tracks no window, of the group's next window. Because the word's time
 cannot be trusted, a flagged event may or may not have lost a hit, and an
 event that lost one is always flagged. A word can be read again after a
-rewind, and each read is counted and flags in the same way.
+rewind, and each read is counted and flags in the same way. A rewind takes
+place at the close of a window, to the next window's mark or, when the group
+tracks no further window, to the mark of the windows still to come, and a
+word read again then flags the group's next window. The events that one
+such word flags therefore follow each other in trigger order. The first is
+the event being read at the word's first read, or the group's next window.
+Each later one either has its trigger sampled before the trailer of the
+event ahead of it was written, or follows an event whose window starts at or
+before the coarse time of the hit that the word held.
 
 A hit dropped as too new sets the overflow flag of every event whose window
 contains its time, if it was accepted before the BX count reached that
@@ -503,7 +511,11 @@ in flight and the AXI domain is out of reset. A configuration written while
 triggers are pending therefore applies from the first trigger sampled after
 they have all been written out, and a trigger sampled within 8 cycles after
 the write's response may use either value. A load that raises the offset
-flags the triggers of the next ``offset + latency`` crossings incomplete.
+flags the triggers of the next ``offset + latency`` crossings incomplete,
+with the offset and latency of that load. A later load that lowers the
+offset does not end the countdown, so a trigger after an offset raised and
+lowered again while idle is still flagged, although its own window did not
+move back. A lowering alone flags nothing.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
 
 A load that changes ``D = offset + width + latency`` also moves the lateness

@@ -71,6 +71,7 @@ package cursa_evb_model_pkg;
     int     span_low;
     int     old_offset;
     bit     unknown;
+    bit     certain;
     int     epoch;
   } raise_t;
 
@@ -199,6 +200,7 @@ package cursa_evb_model_pkg;
     segment_t         segments[$];
     int               event_number;
     raise_t           raises[$];
+    int               changes_seen;
 
     // Stimulus seen at the ports
     trigger_t         triggers[$];
@@ -211,6 +213,9 @@ package cursa_evb_model_pkg;
     int               ecc_double_channel;
     int               ecc_next_trigger[$];
     longint           ecc_stamp[$];
+    longint           ecc_edge[$];
+    int               ecc_epoch[$];
+    int               ecc_last[$];
     bit               drops_uncertain;
     longint           channel_times[32][$];
     longint           maybe_low[8];
@@ -285,6 +290,7 @@ package cursa_evb_model_pkg;
       aligned = 0;
       aligned_edge = -100;
       event_number = 0;
+      changes_seen = 0;
       for (int c = 0; c < 32; c++) begin
         drop_expected[c] = 0;
         drop_keep[c] = 0;
@@ -586,8 +592,10 @@ package cursa_evb_model_pkg;
       raise.span_low = raise.span;
       raise.old_offset = 0;
       raise.unknown = 1;
+      raise.certain = 0;
       raise.epoch = epoch;
       raises.push_back(raise);
+      changes_seen = changes.size();
     endfunction
 
     function void axi_reset_assert(longint cycle);
@@ -806,6 +814,9 @@ package cursa_evb_model_pkg;
         ecc_double_channel = -1;
         ecc_next_trigger.push_back(triggers.size());
         ecc_stamp.push_back(h.stamp);
+        ecc_edge.push_back(cycle);
+        ecc_epoch.push_back(epoch);
+        ecc_last.push_back(-1);
       end
       channel_times[channel].push_back(h.stamp);
       by_time[h.stamp].push_back(hits.size());
@@ -1159,6 +1170,103 @@ package cursa_evb_model_pkg;
       return -1;
     endfunction
 
+    // One load of the copy that raised its offset from old_offset, between
+    // edges low and high. The countdown takes the latency loaded with the
+    // offset, which the next write may change before the load.
+    function void add_raise(longint low, longint high, config_t value, config_t next_value, int old_offset,
+                            bit certain, int j);
+      raise_t raise;
+      longint s;
+      s = triggers[j].cycle;
+      raise.low = low;
+      raise.high = high;
+      if (raise.high > s)
+        raise.high = s;
+      if (raise.low > raise.high)
+        raise.low = raise.high;
+      raise.span = value.offset + value.latency;
+      raise.span_low = value.offset + next_value.latency;
+      if (raise.span_low > raise.span) begin
+        raise.span_low = raise.span;
+        raise.span = value.offset + next_value.latency;
+      end
+      raise.old_offset = old_offset;
+      raise.unknown = 0;
+      raise.certain = certain;
+      raise.epoch = triggers[j].epoch;
+      raises.push_back(raise);
+    endfunction
+
+    // The copy is held from a trigger until the trailers of every trigger
+    // in flight are written, then loads the registers and follows each
+    // later write. Every load that raises the offset starts its own
+    // countdown, even when a later write lowers the offset again before a
+    // trigger comes (interface description, section 7).
+    function void note_raises(int j, int previous, config_t previous_cfg);
+      longint s;
+      longint from_low;
+      longint from_high;
+      int     last;
+      int     folded;
+      int     copy_offset;
+      s = triggers[j].cycle;
+      if (previous < 0) begin
+        from_low = epoch_edge;
+        from_high = epoch_edge;
+      end
+      else begin
+        from_low = run_start(triggers[previous].trailer_edge) - 6;
+        from_high = triggers[previous].trailer_edge;
+      end
+      last = changes_seen;
+      while (last < changes.size() && changes[last].low <= s)
+        last++;
+
+      // Writes made while the copy was held reach it as one load
+      folded = -1;
+      for (int k = changes_seen; k < last; k++)
+        if (changes[k].high < from_low)
+          folded = k;
+      copy_offset = previous_cfg.offset;
+      if (folded >= 0) begin
+        if (changes[folded].value.offset > copy_offset)
+          add_raise(changes[folded].low > from_low ? changes[folded].low : from_low, from_high,
+                    changes[folded].value, changes[folded].value, copy_offset, 1, j);
+        copy_offset = changes[folded].value.offset;
+      end
+
+      // Later writes, each loaded on its own; one close to the first load
+      // may also be folded into it
+      for (int k = folded >= 0 ? folded + 1 : changes_seen; k < last; k++) begin
+        config_t earlier;
+        config_t next_value;
+        int      old_low;
+        int      old_high;
+        longint  low;
+        longint  high;
+        bit      crowded;
+        earlier = k == 0 ? initial_regs : changes[k - 1].value;
+        crowded = k + 1 < changes.size() && changes[k + 1].low <= changes[k].high;
+        next_value = crowded ? changes[k + 1].value : changes[k].value;
+        old_low = earlier.offset;
+        old_high = earlier.offset;
+        low = changes[k].low > from_low ? changes[k].low : from_low;
+        high = changes[k].high;
+        if (changes[k].low <= from_high) begin
+          if (copy_offset < old_low)
+            old_low = copy_offset;
+          if (copy_offset > old_high)
+            old_high = copy_offset;
+          if (high < from_high)
+            high = from_high;
+        end
+        if (changes[k].value.offset > old_low)
+          add_raise(low, high, changes[k].value, next_value, old_low,
+                    changes[k].value.offset > old_high && !crowded, j);
+      end
+      changes_seen = last;
+    endfunction
+
     function void resolve(int j);
       config_t  values[$];
       config_t  previous_cfg;
@@ -1185,59 +1293,10 @@ package cursa_evb_model_pkg;
         triggers[j].cfg = values[0];
       end
 
-      // A new offset raise since the previous trigger
+      // Offset raises loaded since the previous trigger
       previous_cfg = previous >= 0 ? triggers[previous].cfg : epoch_regs;
-      if (!chained && triggers[j].cfg.offset > previous_cfg.offset) begin
-        raise_t raise;
-        longint change_low;
-        longint change_high;
-        int     earlier;
-        int     change_span;
-        change_low = epoch_edge;
-        change_high = epoch_edge;
-        change_span = triggers[j].cfg.offset + triggers[j].cfg.latency;
-        foreach (changes[k]) begin
-          if (changes[k].low > s)
-            break;
-          earlier = k == 0 ? initial_regs.offset : changes[k - 1].value.offset;
-          if (changes[k].value.offset == triggers[j].cfg.offset && earlier != triggers[j].cfg.offset) begin
-            change_low = changes[k].low;
-            change_high = changes[k].high;
-            change_span = changes[k].value.offset + changes[k].value.latency;
-          end
-        end
-        raise.low = change_low;
-        raise.high = change_high;
-        if (previous < 0) begin
-          if (raise.low < epoch_edge)
-            raise.low = epoch_edge;
-        end
-        else if (!surely_written(previous, change_low)) begin
-          // The load waited until the previous event was written out
-          longint written;
-          written = run_start(triggers[previous].trailer_edge) - 6;
-          if (raise.low < written)
-            raise.low = written;
-          if (raise.high < triggers[previous].trailer_edge)
-            raise.high = triggers[previous].trailer_edge;
-        end
-        if (raise.high > s)
-          raise.high = s;
-        if (raise.low > raise.high)
-          raise.low = raise.high;
-        // The countdown takes the latency loaded with the offset, which a
-        // later write may have changed before the load
-        raise.span = triggers[j].cfg.offset + triggers[j].cfg.latency;
-        raise.span_low = change_span;
-        if (raise.span_low > raise.span) begin
-          raise.span_low = raise.span;
-          raise.span = change_span;
-        end
-        raise.old_offset = previous_cfg.offset;
-        raise.unknown = 0;
-        raise.epoch = triggers[j].epoch;
-        raises.push_back(raise);
-      end
+      if (!chained)
+        note_raises(j, previous, previous_cfg);
 
       // Incomplete flag from the raises of this epoch
       required = 0;
@@ -1250,7 +1309,7 @@ package cursa_evb_model_pkg;
         if (s - raises[k].high <= limit + 6) begin
           longint cut;
           allowed = 1;
-          if (!raises[k].unknown && s - raises[k].low < 3 * longint'(raises[k].span_low) - 6)
+          if (raises[k].certain && s - raises[k].low < 3 * longint'(raises[k].span_low) - 6)
             required = 1;
           if (raises[k].unknown)
             cut = crossing_of(raises[k].high) + 2 + triggers[j].cfg.offset;
@@ -1485,26 +1544,37 @@ package cursa_evb_model_pkg;
       resolve(j);
       expected_hits(j, list, overflow_required, overflow_allowed, ecc_required);
 
-      // A double-error word read while its group tracks no window flags the
-      // group's next window, the first one dispatched after the word was
-      // written
+      // A double-error word flags the event read at its first read, or the
+      // group's next window when read while the group tracks none, and each
+      // read after a rewind flags the event read then, or the group's next
+      // window when the rewind came at the close of the last one tracked.
+      // The events that one word flags therefore follow each other, and an
+      // event whose trigger came after the previous trailer was written
+      // follows one whose window starts at or before the word's time
+      // (interface description, section 4).
       ecc_allowed = 0;
-      foreach (ecc_next_trigger[k]) begin
-        int first;
-        first = ecc_next_trigger[k];
+      foreach (ecc_next_trigger[e]) begin
+        int  first;
+        int  previous;
+        bit  reached;
+        if (ecc_epoch[e] != triggers[j].epoch)
+          continue;
+        first = ecc_next_trigger[e];
         while (first < j && triggers[first].lost)
           first++;
-        if (first == j)
+        reached = first == j;
+        if (ecc_stamp[e] >= triggers[j].crossing - triggers[j].cfg.offset &&
+            ecc_stamp[e] < triggers[j].crossing - triggers[j].cfg.offset + triggers[j].cfg.width)
+          reached = 1;
+        previous = previous_trigger(j);
+        if (previous >= 0 && ecc_last[e] == previous &&
+            (!surely_written(previous, triggers[j].cycle) ||
+             ecc_stamp[e] >= triggers[previous].crossing - triggers[previous].cfg.offset))
+          reached = 1;
+        if (reached) begin
+          ecc_last[e] = j;
           ecc_allowed = 1;
-      end
-      for (int k = j - 1; k >= 0 && triggers[k].epoch == triggers[j].epoch; k--) begin
-        if (triggers[k].lost)
-          continue;
-        foreach (ecc_stamp[e])
-          if (ecc_stamp[e] >= triggers[k].crossing - triggers[k].cfg.offset &&
-              ecc_stamp[e] < triggers[k].crossing - triggers[k].cfg.offset + triggers[k].cfg.width)
-            ecc_allowed = 1;
-        break;
+        end
       end
 
       // Hits in order, optional ones may be missing

@@ -3170,8 +3170,10 @@ module cursa_evb_tb;
   // Lateness bound lowered while hits admitted under the old one are on
   // their way (DR-21, case 3). Every round's event must hold both hits of
   // channel 17; the hit 300 crossings late is dropped or stored above the
-  // held floor and discarded later. A last round samples a trigger 20
-  // cycles after the write that lowers the offset.
+  // held floor and discarded later. Each trigger lies inside the countdown
+  // of the round's raise to 600 and must carry the incomplete flag. A last
+  // round samples a trigger 20 cycles after the write that lowers the
+  // offset, which uses offset 40 and is flagged for the same reason.
   task automatic test_hit_bound_lowered();
     longint first;
     longint n;
@@ -3192,7 +3194,7 @@ module cursa_evb_tb;
       wait_event(index);
       $display("lowered round %0d: event of %0d hits, flags %06b", k, model.triggers[index].hits,
                model.triggers[index].flags);
-      expect_event(index, 2, 6'b000000);
+      expect_event(index, 2, 6'b010000);
       wait_crossing(n + 400);
     end
     read_register(ADDR_DROPS, data);
@@ -3213,7 +3215,7 @@ module cursa_evb_tb;
     wait_idle();
     $display("lowered, trigger after the write: offset %0d, flags %06b", model.triggers[index].cfg.offset,
              model.triggers[index].flags);
-    if (model.triggers[index].cfg.offset != 40 || model.triggers[index].flags != 6'b000000)
+    if (model.triggers[index].cfg.offset != 40 || model.triggers[index].flags != 6'b010000)
       fail($sformatf("trigger 20 cycles after the write used offset %0d, flags %06b",
                      model.triggers[index].cfg.offset, model.triggers[index].flags));
   endtask
@@ -3469,10 +3471,10 @@ module cursa_evb_tb;
   // is not used, so none of them may take the second window's mark, which
   // falls on the hits behind them. Each bad word is then read exactly once,
   // and only the first event carries the ECC flag. With two heads a bad word
-  // is read again after the rewind and flags the second event, probably
-  // because it is repaired before it becomes the head and a bad head may
-  // take a mark. The reference model does not yet allow that flag
-  // (+test=mutant_mark_stale_two_heads).
+  // may take the second window's mark and be read again after the rewind,
+  // which the interface description allows: the second event may then carry
+  // the ECC flag, but only with more than three reads counted. A third
+  // window after the group has gone idle must be clean in both forms.
   task automatic test_mutant_mark_stale(int heads);
     longint      first;
     longint      t;
@@ -3503,7 +3505,7 @@ module cursa_evb_tb;
         add_hit(14, t, 8 * k, 50 + k);
       end
       model.ecc_double_min += 3;
-      model.ecc_double_max += 3;
+      model.ecc_double_max += 3 * heads;
       wait_cycles(12);
       for (int k = 0; k < 3; k++)
         add_hit(14, t + 2, 4 + k, 60 + k);
@@ -3520,15 +3522,38 @@ module cursa_evb_tb;
       gap = b.first_hit_edge - a.last_hit_edge;
       $display("double errors behind %0d heads, first trigger in phase %0d: %0d read, flags %06b and %06b, %0d cycles between the events",
                heads, phase, count_after - count_before, a.flags, b.flags, gap);
-      if (count_after != count_before + 3)
+      if (heads == 1 && count_after != count_before + 3)
         fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over three double errors, each read once",
                        count_before, count_after));
-      if (a.hits != 3 || b.hits != 3 || !a.flags[1] || b.flags[1])
-        fail($sformatf("events %0d and %0d have %0d and %0d hits and flags %06b and %06b, expected 3 hits each and the ECC flag on the first alone",
+      if (heads == 1 && b.flags[1])
+        fail($sformatf("event %0d carries the ECC flag, expected on the first event alone", b.number));
+
+      // Each bad word is read before the hits behind it, in the first
+      // window, and at most once more after its close
+      if (count_after < count_before + 3 || count_after > count_before + 6)
+        fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over three double errors, each read once or twice",
+                       count_before, count_after));
+      if (b.flags[1] && count_after == count_before + 3)
+        fail($sformatf("event %0d carries the ECC flag with no double error read again", b.number));
+      if (a.hits != 3 || b.hits != 3 || !a.flags[1])
+        fail($sformatf("events %0d and %0d have %0d and %0d hits and flags %06b and %06b, expected 3 hits each and the ECC flag on the first",
                        a.number, b.number, a.hits, b.hits, a.flags, b.flags));
       if (gap > 19)
         fail($sformatf("event %0d: first hit %0d cycles after the last hit of event %0d, the limit is 19", b.number,
                        gap, a.number));
+
+      // Clean window after the group has gone idle
+      wait_idle();
+      wait_cycles(30);
+      t = now_crossing() + 2;
+      add_hit(14, t, 2, 70);
+      add_trigger(t + model.regs.offset, 0);
+      wait_crossing(t + 2 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      if (model.triggers[index].hits != 1 || model.triggers[index].flags != 6'b000000)
+        fail($sformatf("event %0d after the idle gap has %0d hits and flags %06b, expected 1 hit and no flag",
+                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags));
     end
     wait_idle();
   endtask
@@ -3852,8 +3877,7 @@ module cursa_evb_tb;
   // row-crossing stages) has a hit 300 late on its way, at edges from about
   // 16 before the write response to 11 after it, with the group's other
   // channels busy in every second round. The trigger comes after the
-  // countdown of the raise to 600, whose incomplete flag the model does not
-  // expect (review21_raise_between).
+  // countdown of the raise to 600.
   task automatic review21_lowered_sum();
     longint first;
     longint start;
@@ -4041,11 +4065,12 @@ module cursa_evb_tb;
     expect_event(index, 2, 6'b000000);
   endtask
 
-  // The offset is raised from 40 to 600 and lowered again with no trigger
-  // between, and a trigger follows 70 crossings later, inside the countdown
-  // of the raise. The interface description, section 7, flags it
-  // incomplete. The model compares each trigger's offset with the previous
-  // trigger's only, sees no raise, and rejects the flag.
+  // A lowered offset alone flags nothing: the offset is raised to 100, the
+  // countdown of that raise runs out, and a trigger 20 crossings after the
+  // lowering to 40 must be clean. Then the offset is raised from 40 to 600
+  // and lowered again with no trigger between, and a trigger follows 70
+  // crossings later, inside the countdown of the raise. The interface
+  // description, section 7, flags it incomplete.
   task automatic review21_raise_between();
     longint first;
     longint answered;
@@ -4057,6 +4082,24 @@ module cursa_evb_tb;
     add_trigger(now_crossing() + 4, 0);
     wait_crossing(now_crossing() + 6);
     wait_idle();
+
+    // Lowering after the countdown
+    write_register(ADDR_OFFSET, 100);
+    wait_crossing(now_crossing() + 140);
+    write_answered(ADDR_OFFSET, 40, 0, answered);
+    n = model.crossing_of(answered);
+    add_hit_at(17, model.edge_of(n + 2, 0), 1, 14, 20);
+    add_trigger(n + 20, 0);
+    wait_crossing(n + 22);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("trigger 20 crossings after a lowering: %0d hits, flags %06b", model.triggers[index].hits,
+             model.triggers[index].flags);
+    if (model.triggers[index].flags[4])
+      fail("trigger after a lowered offset is flagged incomplete outside any raise's countdown");
+
+    // Raise and lowering with no trigger between
     write_register(ADDR_OFFSET, 600);
     wait_cycles(40);
     write_answered(ADDR_OFFSET, 40, 0, answered);
