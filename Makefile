@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset check-order miss-first-hit-expired miss-hit-bound-lowered miss-ecc-reread \
+        check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
         review-dr21 review-seed45 miss-floor-rewind clean
 
 all: place
@@ -32,7 +32,7 @@ include flow/views.mk
 # function checks (8 threads) run beside synthesis and placement (FLOW_CORES),
 # and the checks on the placed database beside each other.
 TEST_CHECKS = check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-              check-merge-upset check-upset check-order
+              check-merge-upset check-upset check-order check-flags
 
 test:
 	$(MAKE) -j 6 --output-sync=target $(TEST_CHECKS)
@@ -144,11 +144,9 @@ check-upset:
 
 # Directed cases of the rule for hits out of time order (design review
 # DR-21) beyond the two in the sign-off bench, each against the reference
-# model. Case 3 (hit_bound_lowered) is a listed miss, outside make test: its
-# round's trigger carries the incomplete flag of the offset raise that the
-# round makes, which the model does not expect.
+# model
 ORDER_DIR   = $(BUILD)/order
-ORDER_RUNS  = hit_too_new_moved hit_bound_raised hit_unaligned hit_first_bcr hit_same_sum
+ORDER_RUNS  = hit_too_new_moved hit_bound_lowered hit_bound_raised hit_unaligned hit_first_bcr hit_same_sum
 
 $(ORDER_DIR)/obj/evb_tb: $(BENCH_SOURCES)
 	@mkdir -p $(ORDER_DIR)
@@ -167,24 +165,43 @@ check-order: $(ORDER_DIR)/obj/evb_tb
 	done; \
 	exit $$failed
 
-miss-hit-bound-lowered: $(ORDER_DIR)/obj/evb_tb
-	$(ORDER_DIR)/obj/evb_tb +test=hit_bound_lowered +period_ns=8.3167 > $(ORDER_DIR)/hit_bound_lowered.log 2>&1 || true
-	grep -h 'round\|BENCH' $(ORDER_DIR)/hit_bound_lowered.log
-	grep -q '^BENCH PASS' $(ORDER_DIR)/hit_bound_lowered.log && ! grep -q 'BENCH FAIL' $(ORDER_DIR)/hit_bound_lowered.log
+# Trailer flags that the interface description allows but does not
+# require: a double-error word read again after a rewind, and the countdown
+# of an offset raised and lowered again before a trigger. Each case must
+# pass on the RTL, and must fail on the model's check of that flag with a
+# copy of the RTL whose fault sets the flag where the description forbids it.
+FLAGS_DIR    = $(BUILD)/flags
+FLAGS_RUNS   = mutant_mark_stale_two_heads review21_raise_between
+FLAGS_FAULTS = ecc_flag_kept:mutant_mark_stale_two_heads:ecc \
+               offset_lowered_counts:review21_raise_between:incomplete
+RTL_SOURCES  = $(filter rtl/%,$(BENCH_SOURCES))
 
-# Listed miss of the reference model: a double-error word that a bad head's
-# mark catches is read again after the rewind and flags the next event. The
-# interface description allows every such read to flag, the model's ECC rule
-# does not yet, so the case fails on the design and is not part of make test.
-ECC_DIR = $(BUILD)/ecc-reread
-
-miss-ecc-reread:
-	@mkdir -p $(ECC_DIR)
-	$(VERILATE_BENCH) --Mdir $(ECC_DIR)/obj $(BENCH_SOURCES) > $(ECC_DIR)/build.log 2>&1 \
-	  || { tail -20 $(ECC_DIR)/build.log; exit 1; }
-	$(ECC_DIR)/obj/evb_tb +test=mutant_mark_stale_two_heads +period_ns=8.3167 > $(ECC_DIR)/two_heads.log 2>&1 || true
-	grep -h 'double errors\|BENCH' $(ECC_DIR)/two_heads.log
-	grep -q '^BENCH PASS' $(ECC_DIR)/two_heads.log && ! grep -q 'BENCH FAIL' $(ECC_DIR)/two_heads.log
+check-flags: $(ORDER_DIR)/obj/evb_tb
+	@mkdir -p $(FLAGS_DIR)
+	failed=0; \
+	for run in $(FLAGS_RUNS); do \
+	  $(ORDER_DIR)/obj/evb_tb +test=$$run +period_ns=8.3167 > $(FLAGS_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(FLAGS_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLAGS_DIR)/$$run.log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL"; grep -h 'BENCH FAIL' $(FLAGS_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	for entry in $(FLAGS_FAULTS); do \
+	  IFS=: read fault run flag <<< "$$entry"; \
+	  copy=$(FLAGS_DIR)/$$fault; \
+	  rm -rf $$copy; mkdir -p $$copy/rtl; \
+	  for file in $(RTL_SOURCES); do sed -f tests/cases/flags/$$fault.sed $$file > $$copy/$$file; done; \
+	  $(VERILATE_BENCH) --Mdir $$copy/obj $(filter-out rtl/%,$(BENCH_SOURCES)) $(addprefix $$copy/,$(RTL_SOURCES)) \
+	    > $$copy/build.log 2>&1 || { tail -20 $$copy/build.log; exit 1; }; \
+	  $$copy/obj/evb_tb +test=$$run +period_ns=8.3167 > $$copy/$$run.log 2>&1; \
+	  if grep -q "^BENCH FAIL .*($$flag flag" $$copy/$$run.log; then \
+	    echo "$$run on $$fault: fails as it must"; grep -h 'BENCH FAIL' $$copy/$$run.log; \
+	  else \
+	    echo "$$run on $$fault: FAIL, the $$flag flag is not caught"; grep -h 'BENCH' $$copy/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Review cases of the admission rule (design review DR-21): hits at each
 # bound, loads of the configuration with hits on their way, the floor's age

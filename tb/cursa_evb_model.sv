@@ -213,7 +213,6 @@ package cursa_evb_model_pkg;
     int               ecc_double_channel;
     int               ecc_next_trigger[$];
     longint           ecc_stamp[$];
-    longint           ecc_edge[$];
     int               ecc_epoch[$];
     int               ecc_last[$];
     bit               drops_uncertain;
@@ -814,7 +813,6 @@ package cursa_evb_model_pkg;
         ecc_double_channel = -1;
         ecc_next_trigger.push_back(triggers.size());
         ecc_stamp.push_back(h.stamp);
-        ecc_edge.push_back(cycle);
         ecc_epoch.push_back(epoch);
         ecc_last.push_back(-1);
       end
