@@ -52,7 +52,10 @@ covers it.
        is out of reset. Triggers within the new offset plus latency after a
        raise are flagged incomplete. The AXI registers reset from the
        synchronized reset.
-     - ``test=config``; ``test=reset_axi``
+     - ``test=config``; ``test=reset_axi``; ``make check-flags``
+       (``test=review21_raise_between``: a lowering alone flags nothing, a
+       raise lowered again before a trigger still flags it, and a copy of
+       the RTL whose countdown also starts at a lowering must fail)
    * - DR-4
      - A core reset alone loses BX alignment until the next ``fc_bcr``.
        After a reset at crossing 1500 the BX counter restarts at 0 while the
@@ -333,11 +336,12 @@ covers it.
        Cases 1b, 4, 5, 6 and 7 are ``test=hit_too_new_moved``,
        ``hit_unaligned``, ``hit_bound_raised``, ``hit_first_bcr`` and
        ``hit_same_sum`` (``make check-order``) and pass; 1b and 5 fail
-       without the rule. Case 3, ``test=hit_bound_lowered``, is a listed
-       miss on the incomplete flag (``make miss-hit-bound-lowered``, the
-       DR-21 case list, section 4). The review cases of the admission rule
-       (``make review-dr21``, 17 cases, record "DR-21 review") leave four
-       failures, each a listed miss: a realigning ``fc_bcr`` leaves the old
+       without the rule. Case 3, ``test=hit_bound_lowered``, is in ``make
+       check-order`` too and expects the incomplete flag of each round's
+       offset raise (the DR-21 case list, section 4). The review cases of
+       the admission rule (``make review-dr21``, 17 cases, record "DR-21
+       review") leave three failures, each a listed miss: a realigning
+       ``fc_bcr`` leaves the old
        bounds at the arbiters for four to six cycles and drops hits at BX 0
        and 1 as late without a flag (``review21_realign``); a group that
        closes a window while its floor is wrapped expires and drops the 16
@@ -345,9 +349,10 @@ covers it.
        description, section 2, keeps them (``review21_wrapped_close``);
        hits in the second edge after the first ``fc_bcr`` are stored
        unaligned, a fault of the write path that predates the rule
-       (``review21_aligned_write``); and the reference model rejects the
-       incomplete flag after an offset raised and lowered with no trigger
-       between (``review21_raise_between``).
+       (``review21_aligned_write``). ``review21_raise_between``, an offset
+       raised and lowered with no trigger between, passes since the
+       reference model takes every raise that the copy loads, and runs in
+       ``make check-flags``.
    * - Seed 45
      - A group raises its floor above a word that a channel will read again.
        In random seed 45, group 5 reads window 765 with window 813 pending.
@@ -385,7 +390,13 @@ covers it.
        three voted copies, that the group's next window takes into its ECC
        flag (the specification, section 2.5).
      - ``test=errors,ecc_double_head``. On the frozen RTL word 201 is the
-       trailer ``c0004000`` in place of ``c2004000``.
+       trailer ``c0004000`` in place of ``c2004000``. A bad word read again
+       after a rewind flags the event read then, which the interface
+       description, section 4, allows: ``make check-flags`` runs
+       ``test=mutant_mark_stale_two_heads``, where the second event carries
+       the flag with four reads counted and an event after the idle gap must
+       be clean, and the same case on a copy of the RTL whose ECC flag is
+       never cleared at a close, which must fail on that event.
    * - DR-23
      - The skew between the ``clk`` and ``axi_clk`` pins is not budgeted.
        ``axi_clk`` comes from a divider outside the block. Delivered 0.40 ns

@@ -205,7 +205,9 @@ and 16, where ``n`` is the crossing of ``R``, and a trigger follows at ``n +
 70`` (window ``n + 30`` to ``n + 37``).
 
 Expected in every round: the event holds both hits of channel 17 (17@``n +
-30``, 17@``n + 31``) and a clean trailer with count 2. The hit with lateness
+30``, 17@``n + 31``), and its trailer has count 2 and the incomplete flag
+(bit 28), because the trigger lies inside the countdown of the round's
+raise to 600 (the interface description, section 7). The hit with lateness
 300 is dropped, or stored above the held floor and then discarded below the
 idle threshold, so ``HIT_DROP_COUNT`` grows by 0 or 1 a round and reads
 between 0 and 17 at the end. Without the floor hold, as on the frozen RTL, a
@@ -214,9 +216,9 @@ would stay at channel 17's head, and the event would come out empty.
 
 A last round writes ``WINDOW_OFFSET`` = 40 from 600 in the same way and
 samples a trigger 20 cycles after the write's response. The copy has loaded,
-so the trigger uses offset 40 and is not flagged. The first form of the rule
-loaded the copy only after 16 idle cycles with unchanged registers and
-flagged such a trigger incomplete.
+so the trigger uses offset 40. It is flagged incomplete for the same reason
+as the rounds above, not because the copy waited. The first form of the rule
+loaded the copy only after 16 idle cycles with unchanged registers.
 
 3.5 Case 4: no order drops while the aligned bit is clear
 ---------------------------------------------------------
@@ -309,11 +311,13 @@ takes, and it holds up channel 17.
 Each case runs as the test named below, against the reference model, which
 checks every word, and against the figures given above for the hit count,
 the trailer flags and ``HIT_DROP_COUNT``. Cases 1a and 2 run in the sign-off
-bench (``+test=overflow,hit_too_new,hit_late``), cases 1b and 4 to 7 in
-``make check-order``, and case 3 in ``make miss-hit-bound-lowered``. The
-results below are those of commits 4eae79c and fa57390 (the rule's RTL, the
-same figures in both) and of the RTL of commit a1acbdf (no rule), all with
-the testbench of this record. On the rule's RTL, ``hit_unaligned`` fails
+bench (``+test=overflow,hit_too_new,hit_late``), cases 1b and 3 to 7 in
+``make check-order``. Case 3 was a listed miss of the reference model until
+the model took the raises that the copy loads between two triggers (last
+paragraphs of this section). The other results below are those of commits
+4eae79c and fa57390 (the rule's RTL, the same figures in both) and of the
+RTL of commit a1acbdf (no rule), all with the testbench of this record. On
+the rule's RTL, ``hit_unaligned`` fails
 when ``group_aligned`` is tied to 1 (counter 640), while ``hit_first_bcr``
 and ``hit_same_sum`` still pass with the floor's follow after ``fc_bcr`` or
 the floor hold taken out, so neither shows the fault it is named for.
@@ -339,10 +343,10 @@ the floor hold taken out, so neither shows the fault it is named for.
      - fail
    * - 3
      - ``hit_bound_lowered``
-     - listed miss: round 0's event holds both hits with count 2, and the
-       trailer carries the incomplete flag (``d0002000``), which the model
-       does not expect
-     - the same miss
+     - pass with the corrected model: 17 rounds of 2 hits with the
+       incomplete flag, counter 4, last round at offset 40 and flagged
+       (listed miss with the earlier model, on the incomplete flag)
+     - not run with the corrected model
    * - 4
      - ``hit_unaligned``
      - pass: no hit, unaligned flag, counter 0
@@ -366,15 +370,15 @@ their floors are aged. The interface description, section 4, requires that
 flag, as in case 1a. In case 7 the event in flight ends at edge 1091, and
 channel 17's late hits span 60 cycles before and after that edge as planned.
 
-Case 3 fails on the incomplete flag, not on the rule for hits out of time
+Case 3 failed on the incomplete flag, not on the rule for hits out of time
 order. Each round raises the offset from 40 to 600 before lowering it, and
 the interface description, section 7, flags the triggers of the next
 ``offset + latency`` crossings after a raise, so the RTL flags the trigger
-at ``n + 70``. The reference model learns of a raise only from a trigger
-sampled under the raised copy, and none is sampled in the round. The section
-3.4 expectation of a clean trailer does not follow the interface description
-either. The test stays as written until the model is corrected, so rounds 1
-to 16 and the last round have not run.
+at ``n + 70``. The reference model learnt of a raise only from a trigger
+sampled under the raised copy, and none is sampled in the round. It now
+follows the copy through every register write between two triggers, the
+section 3.4 expectation includes the flag, and the case passes on the RTL
+of commit 89d88d6 with the figures in the table above.
 
 Cases 4, 6 and 7 pass on the RTL without the rule, because that RTL drops no
 hit for its order and keeps no floor state. They guard against the faults of

@@ -124,7 +124,7 @@ and is not part of the repository. The results are listed below.
    * - ``raise_between``
      - fail (model)
      - fail (model)
-     - fail (model)
+     - fail (model), pass with the corrected model (section 4)
 
 The twelve runs of the sign-off bench list, ``orbit_change``,
 ``hit_too_new``, ``hit_late`` and random seeds 2, 4 and 5 pass on 072e6fc
@@ -190,19 +190,24 @@ model, but the arbiter writes the aligned bit of its window bus stage, which
 rises later. The channel that each group picks first is stored unaligned and
 discarded without a flag, 8 of 32 hits.
 
-``raise_between`` shows a fault of the model. The trigger lies inside the
+``raise_between`` showed a fault of the model. The trigger lies inside the
 countdown of a raise that was lowered again before any trigger, and the RTL
 flags it incomplete (``d0001001``) as the interface description, section 7,
-requires. The model compares each trigger's offset only with the previous
-trigger's, sees no raise, and rejects the flag. The same error is in the
-expected outcome of case 3 of the directed cases, which lists a clean
-trailer, and it alone makes ``test=hit_bound_lowered`` fail at 70adb59::
+requires. The model compared each trigger's offset only with the previous
+trigger's, saw no raise, and rejected the flag. The same error was in the
+expected outcome of case 3 of the directed cases, which listed a clean
+trailer, and it alone made ``test=hit_bound_lowered`` fail at 70adb59::
 
   BENCH FAIL word 3 expected c0002000 actual d0002000 (incomplete flag unexpected)
 
-That listed miss (``make miss-hit-bound-lowered``) is therefore a fault of
-the model, not of the RTL. ``review21_lowered_sum`` samples its trigger
-after the countdown and passes.
+The model now follows the copy through every register write between two
+triggers and starts a countdown at each load that raises the offset. With
+it, both cases pass on the RTL of 89d88d6: ``hit_bound_lowered`` with the
+incomplete flag in all 17 rounds and in the last round, and
+``raise_between`` with the flag. ``raise_between`` first checks that a
+lowering after the raise's countdown has run out flags nothing, and it runs
+in ``make check-flags`` with a copy of the RTL whose countdown also starts
+at a lowering, which must fail on that trigger.
 
 With offset 0, the interface description, section 2, lets the block drop a
 hit ``D - 1`` late, yet such a hit at the window start still lies inside the

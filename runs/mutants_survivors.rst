@@ -148,20 +148,21 @@ With two heads in front of the bad words, the RTL reads a bad word again
 after the rewind, and the second event carries the ECC flag. The likely cause
 is that the repair reaches the bad words before they become the head, and a
 bad head may take a mark (the unit design, section 5.4). This was not traced
-inside the design. The interface description, section 4, allows this, because
-every read after a rewind is counted and flags, but the reference model
-allows the ECC flag only on the group's next window or on an event whose
-previous window holds the word's time. Case ``mutant_mark_stale_two_heads``
-therefore fails on the RTL and is a listed miss of the model. It was run
-once by ``make miss-ecc-reread``:
-
-::
+inside the design. The interface description, section 4, allows this,
+because every read after a rewind is counted and flags. The reference model
+first allowed the ECC flag only on the group's next window or on an event
+whose previous window holds the word's time, so
+``mutant_mark_stale_two_heads`` failed on the RTL::
 
    BENCH FAIL word 9 expected c0003001 actual c2003001 (ecc flag)
 
-Widening the model's rule to every read after a rewind would also let
-mutant 103 pass, because its only effect is such a read. The single-head
-case keeps its own exact checks for that reason.
+The model now lets one word flag a run of events that follow each other
+(the interface description, section 4), and the two-head case passes with
+four reads counted, one bad word read twice. Its own check ties the second
+event's flag to more than three reads, and an event after the idle gap must
+be clean. The single-head case keeps its exact checks (three reads, no flag
+on the second event), because a flag after a rewind is the only effect of
+mutant 103.
 
 Survivors 27 and 104 lie in the compare of the too-new drop range with the
 group's floor (``range_low_below_floor``, ``cursa_matcher_group.sv``, lines

@@ -67,13 +67,11 @@ Open, each with its row in `signoff/pending` and its make target:
   (`review45_floor_lag`), so it is not in the RTL (`runs/seed45.rst`,
   `runs/seed45_review.rst`). Two more review cases fail on the RTL as it
   stands (`make review-seed45`).
-- Four review cases of the DR-21 rule (`make review-dr21`,
+- Three review cases of the DR-21 rule (`make review-dr21`,
   `runs/dr21_review.rst`): a realigning `fc_bcr` drops hits as late without
   a flag, a close while the floor is wrapped drops the next event's hits
-  with a flag, the second edge after the first `fc_bcr` stores hits
-  unaligned, and the reference model rejects one legal incomplete flag.
-  Case 3 of the DR-21 case list and a re-read ECC flag fail on the
-  reference model (`make miss-hit-bound-lowered`, `make miss-ecc-reread`).
+  with a flag, and the second edge after the first `fc_bcr` stores hits
+  unaligned.
 - The base's whole sign-off. Run full8c, the ECO stage of 3dc7002 on run
   full8's layout, fails only the recovery of `rst_n` in capture (-0.447 ns),
   because its delay cell went before the whole reset net
@@ -124,8 +122,12 @@ lock,design,bench,coverage,mutants`, takes the design through synthesis and
 placement with the flow's own checks, runs `signoff run --early` on the
 placed database, and runs the floorplan check, pin report and unknown-output
 simulation (each also on a bad input that must fail), `make
-check-merge-upset`, `make check-upset` and `make check-order`, side by side
-(`make -j 6`). On a clean clone of commit 84fa788 with an empty HOME,
+check-merge-upset`, `make check-upset`, `make check-order` and `make
+check-flags`, side by side (`make -j 6`). `make check-flags` runs the cases
+of the two flags that the interface description allows without requiring
+them (an ECC flag after a rewind, the incomplete flag after an offset raised
+and lowered), each also on a copy of the RTL with a fault from
+`tests/cases/flags/` that must fail on the model's check of that flag. On a clean clone of commit 84fa788 with an empty HOME,
 `.ci/run` passed in 1566 s with other runs busy on the machine.
 
 | Target | What it does |
