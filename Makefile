@@ -9,7 +9,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order miss-first-hit-expired miss-hit-bound-lowered miss-ecc-reread \
-        review-dr21 review-seed45 miss-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 miss-floor-rewind clean
 
 all: place
 
@@ -227,6 +227,37 @@ review-seed45:
 	    echo "review45_$$run: pass"; \
 	  else \
 	    echo "review45_$$run: FAIL"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Review cases of the future-mark order and of the rules for the DR-21
+# failures. REVIEW6_RTL names the RTL folder to build against, and
+# REVIEW6_REF a commit whose rtl/ is unpacked for it instead. The bench is
+# built on one thread, so that builds for two RTLs can run side by side.
+# Every case runs on its own, and the target fails if any of them fails.
+REVIEW6_REF  ?=
+REVIEW6_NAME ?= $(if $(REVIEW6_REF),$(subst /,-,$(REVIEW6_REF)),local)
+REVIEW6_DIR   = $(BUILD)/review-rev6/$(REVIEW6_NAME)
+REVIEW6_RTL  ?= $(if $(REVIEW6_REF),$(REVIEW6_DIR)/src/rtl,rtl)
+REVIEW6_RUNS ?= first_hit rewind_pair rewind_gap discard_edge full_buffer core_reset fast_reset orbit_marks \
+                realign_flight realign_early load_flight wrapped_sweep
+
+review-rev6:
+	@mkdir -p $(REVIEW6_DIR)
+	$(if $(REVIEW6_REF),rm -rf $(REVIEW6_DIR)/src && mkdir -p $(REVIEW6_DIR)/src && \
+	  git archive $(REVIEW6_REF) rtl | tar -x -C $(REVIEW6_DIR)/src,true)
+	$(subst -j 2,-j 1,$(subst -y rtl,-y $(REVIEW6_RTL),$(VERILATE_BENCH))) --Mdir $(REVIEW6_DIR)/obj \
+	  $(patsubst rtl/%,$(REVIEW6_RTL)/%,$(BENCH_SOURCES)) > $(REVIEW6_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW6_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(REVIEW6_RUNS); do \
+	  timeout 900 $(REVIEW6_DIR)/obj/evb_tb +test=review6_$$run +period_ns=8.3167 > $(REVIEW6_DIR)/$$run.log 2>&1; \
+	  grep -h '^review6' $(REVIEW6_DIR)/$$run.log; \
+	  if grep -q '^BENCH PASS' $(REVIEW6_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW6_DIR)/$$run.log; then \
+	    echo "review6_$$run: pass"; \
+	  else \
+	    echo "review6_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW6_DIR)/$$run.log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

@@ -4600,6 +4600,581 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Review of the future-mark order and of the DR-21 rules
+  // ==========================================================================
+
+  // First hit of a trigger that finds nothing pending and its window
+  // complete, on groups 0, 5 and 7 in every phase: one hit at the start on
+  // each channel of the group, and on channel 0 of the group three hits of
+  // the crossing before, long since discarded. A second part follows a pair
+  // of overlapping windows whose close rewinds channel 0 to its future
+  // mark, with eight more words to give back. The next trigger comes 30 to
+  // 38 cycles after the trailer, with its window complete and a hit at its
+  // start on each channel of group 0, 14 crossings late.
+  task automatic review6_first_hit();
+    longint first;
+    longint s;
+    int     index;
+    int     groups[3];
+    int     worst;
+    cycle_limit = cycle + 80000;
+    groups = '{0, 5, 7};
+    worst = 0;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[k])
+      for (int phase = 0; phase < 3; phase++) begin
+        int base;
+        int cycles;
+        base = 4 * groups[k];
+        wait_idle();
+        wait_cycles(60);
+        s = now_crossing() + 4;
+        for (int j = 0; j < 3; j++)
+          add_hit_at(base, model.edge_of(s - 1, j), 10 * j, 5 + j);
+        for (int c = 0; c < 4; c++)
+          add_hit(base + c, s, 4 + 8 * c, 10 + c);
+        add_trigger(s + 40, phase);
+        wait_crossing(s + 42);
+        index = last_trigger();
+        wait_event(index);
+        cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+        review_figures($sformatf("review6_first_hit, group %0d phase %0d", groups[k], phase), index);
+        expect_event(index, 4, 6'b000000);
+        if (cycles > worst)
+          worst = cycles;
+      end
+
+    for (int k = 0; k < 6; k++) begin
+      longint after;
+      longint t;
+      order_start(24, 20, 1, ORBIT_RESET, first);
+      ro_mode = RO_ALWAYS;
+      s = first + 10;
+      review_pair(s, 10, 8);
+      wait_event(last_trigger());
+      t = model.crossing_of(model.triggers[last_trigger()].trailer_edge + 30) + 1 + k / 2;
+      for (int c = 0; c < 4; c++)
+        add_hit_at(c, cycle + 2 + c, 4 * c, 150 + c, int'(model.crossing_of(cycle + 2 + c) - (t - 24)));
+      add_trigger(t, k % 3);
+      wait_crossing(t + 2);
+      index = last_trigger();
+      wait_event(index);
+      after = model.triggers[index].cycle - model.triggers[index - 1].trailer_edge;
+      review_figures($sformatf("review6_first_hit, %0d cycles after a rewound close", after), index);
+      expect_event(index, 4, 6'b000000);
+    end
+    $display("review6_first_hit: worst first hit %0d cycles on an idle matcher, model check over %0d triggers, worst %0d",
+             worst, model.first_hit_count, model.first_hit_worst);
+    wait_idle();
+  endtask
+
+  // Pairs of overlapping windows with the second start 3 to 11 crossings
+  // after the first (width 12, latency 30). Channel 0 of the group has two
+  // hits in every crossing, channel 1 hits in the first three crossings of
+  // each window only, channel 2 in its last two only, and channel 3 none in
+  // the second window of a pair, so the pending mark of channel 3 stays
+  // clear up to the close and channel 1 sets it late. Latency 4 leaves
+  // both windows complete at their triggers. The model checks one hit word
+  // a cycle, and the gap of 19 cycles after each rewind is checked where
+  // the second trigger comes 20 cycles or more before the first event's
+  // last hit.
+  task automatic review6_rewind_pair();
+    longint first;
+    longint s;
+    int     index;
+    int     worst_gap;
+    int     groups[2];
+    cycle_limit = cycle + 80000;
+    groups = '{0, 5};
+    fresh_start(40, 12, 4, first);
+    ro_mode = RO_ALWAYS;
+    worst_gap = 0;
+    foreach (groups[g])
+      for (int spacing = 3; spacing <= 11; spacing++) begin
+        int     base;
+        longint gap;
+        base = 4 * groups[g];
+        wait_idle();
+        wait_cycles(30);
+        s = now_crossing() + 4;
+        for (longint x = s; x < s + spacing + 12; x++) begin
+          add_hit(base, x, 1, 10);
+          add_hit(base, x, 20, 11);
+          if (x - s < 3 || (x - s >= spacing && x - s < spacing + 3))
+            add_hit(base + 1, x, 5, 21);
+          if ((x - s >= 10 && x - s < 12) || x - s >= spacing + 10)
+            add_hit(base + 2, x, 9, 22);
+          if (x - s < spacing)
+            add_hit(base + 3, x, 13, 23);
+        end
+        add_trigger(s + 40, spacing % 3);
+        add_trigger(s + 40 + spacing, (spacing + 1) % 3);
+        wait_crossing(s + spacing + 60);
+        index = last_trigger();
+        wait_event(index);
+        gap = model.triggers[index].first_hit_edge - model.triggers[index - 1].last_hit_edge;
+        if (model.triggers[index].cycle < model.triggers[index - 1].last_hit_edge - 20) begin
+          if (gap > worst_gap)
+            worst_gap = int'(gap);
+          if (gap > 19)
+            fail($sformatf("first hit of event %0d %0d cycles after the last hit of event %0d, the limit is 19",
+                           model.triggers[index].number, gap, model.triggers[index - 1].number));
+        end
+        review_figures($sformatf("review6_rewind_pair, group %0d, spacing %0d, first", base / 4, spacing), index - 1);
+        review_figures($sformatf("review6_rewind_pair, group %0d, spacing %0d, second", base / 4, spacing), index);
+      end
+    $display("review6_rewind_pair: worst gap %0d cycles, model's rewind check over %0d pairs, worst %0d", worst_gap,
+             model.rewind_count, model.rewind_worst);
+    wait_idle();
+  endtask
+
+  // A hit a cycle after each rewind: five windows eight crossings apart with
+  // a width of 12 over all four channels of groups 2 and 6, each channel
+  // with a hit in every crossing in turn, so that every close rewinds all
+  // four channels and the select must pop one word a cycle from the first
+  // hit of each event on
+  task automatic review6_rewind_gap();
+    longint first;
+    longint s;
+    int     index;
+    int     groups[2];
+    cycle_limit = cycle + 60000;
+    groups = '{2, 6};
+    fresh_start(40, 12, 4, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[k]) begin
+      int base;
+      base = 4 * groups[k];
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 4 * 8 + 12; x++)
+        for (int c = 0; c < 4; c++)
+          add_hit(base + c, x, 4 * c + int'(x % 3), 40 + c);
+      for (int j = 0; j < 5; j++)
+        add_trigger(s + 40 + 8 * j, j % 3);
+      wait_crossing(s + 4 * 8 + 60);
+      index = last_trigger();
+      wait_event(index);
+      for (int j = index - 3; j <= index; j++) begin
+        longint gap;
+        gap = model.triggers[j].first_hit_edge - model.triggers[j - 1].last_hit_edge;
+        $display("review6_rewind_gap: group %0d, event %0d, %0d hits, %0d cycles after the last hit of event %0d",
+                 base / 4, model.triggers[j].number, model.triggers[j].hits, gap, model.triggers[j - 1].number);
+        if (gap > 19)
+          fail($sformatf("first hit of event %0d %0d cycles after the last hit of event %0d, the limit is 19",
+                         model.triggers[j].number, gap, model.triggers[j - 1].number));
+      end
+    end
+    $display("review6_rewind_gap: model's rewind check over %0d pairs, worst %0d", model.rewind_count,
+             model.rewind_worst);
+    wait_idle();
+  endtask
+
+  // Idle discard against a trigger in the pipeline (design review DR-2)
+  // around a close (latency 60). Event P reads one hit a crossing on
+  // channel 0 of groups 0, 3 and 7, and its trigger comes 4 crossings later
+  // to 6 earlier between rounds, so that P closes from about 2 crossings
+  // after the arrival of Q to 8 before it. Q comes in each phase. Every
+  // channel of those groups holds a hit at Q's start, some written long
+  // before and some 40 to 41 crossings late from three edges before Q's
+  // trigger to five after it.
+  task automatic review6_discard_edge();
+    longint first;
+    longint s;
+    longint at;
+    int     index;
+    int     groups[3];
+    cycle_limit = cycle + 120000;
+    groups = '{0, 3, 7};
+    order_start(40, 8, 60, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int shift = -4; shift <= 6; shift += 2)
+      for (int phase = 0; phase < 3; phase++) begin
+        int expected;
+        wait_idle();
+        s = now_crossing() + 20;
+        at = model.edge_of(s + 84, phase);
+        expected = 0;
+        foreach (groups[k]) begin
+          int base;
+          base = 4 * groups[k];
+          for (longint x = s - shift; x < s - shift + 8; x++)
+            add_hit(base, x, 10 + k, 60 + k);
+          add_hit(base + 1, s + 44, 1, 70);
+          add_hit(base + 2, s + 44, 2, 71);
+          expected += 2;
+        end
+        for (int i = 0; i < 9; i++) begin
+          int channel;
+          channel = 4 * groups[i % 3] + 3 - (i / 3) % 2 * 3;
+          add_hit_at(channel, at - 3 + i, 3, 80 + i, int'(model.crossing_of(at - 3 + i) - (s + 44)));
+          expected++;
+        end
+        add_trigger(s + 40 - shift, (phase + 1) % 3);
+        add_trigger(s + 84, phase);
+        wait_crossing(s + 130);
+        index = last_trigger();
+        wait_event(index);
+        review_figures($sformatf("review6_discard_edge, P %0d crossings early, phase %0d, Q %0d cycles after the trailer of P",
+                                 shift, phase, model.triggers[index].cycle - model.triggers[index - 1].trailer_edge), index);
+        expect_event(index - 1, 24, 6'b000000);
+        expect_event(index, expected, 6'b000000);
+      end
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // Full channel buffer with a pending window. Event A (orbit 600, offset
+  // 1, width 60) holds 576 hits while the stream is held, so group 2 cannot
+  // close it and channel 11 stays at its first word after A. It takes 147
+  // hits after A's window, of which the first 127 are stored. Window B,
+  // pending from S + 100, covers the dropped hits and must be flagged, and
+  // window C, long after them, must be clean.
+  task automatic review6_full_buffer();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 60000;
+    order_start(1, 60, 16, 600, first);
+    ro_mode = RO_HOLD;
+    s = now_crossing() + 8;
+    for (longint x = s; x < s + 36; x++)
+      for (int c = 0; c < 32; c += 2)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(s + 1, 0);
+    add_trigger(s + 101, 1);
+    wait_crossing(s + 58);
+    model.expect_drops(11, CAPACITY);
+    for (longint x = s + 62; x < s + 111; x++)
+      for (int p = 0; p < 3; p++)
+        add_hit_at(11, model.edge_of(x, p), 10 * p, 1 + p);
+    add_hit_at(11, model.edge_of(s + 449, 1), 5, 50);
+    add_hit_at(9, model.edge_of(s + 450, 2), 6, 51);
+    add_trigger(s + 450, 0);
+
+    wait_crossing(s + 113);
+    model.stop_drops();
+    wait_crossing(s + 115);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(s + 452);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    review_figures("review6_full_buffer, event A", index - 2);
+    review_figures("review6_full_buffer, event B over the drops", index - 1);
+    review_figures("review6_full_buffer, event C after them", index);
+    if (!model.triggers[index - 1].flags[0])
+      fail($sformatf("event %0d lacks the overflow flag", model.triggers[index - 1].number));
+    expect_event(index, 2, 6'b000000);
+    expect_drop_count(20);
+  endtask
+
+  // Core reset in mid-traffic, with two overlapping events in flight and
+  // the stream held, a hit in the first edge after the reset, then the
+  // aligning fc_bcr at edge k with a hit on every channel at k - 1, k,
+  // k + 1, k + 2 and k + 3. Hits from k + 2 on must be matched, those at k
+  // and k + 1 may be, the one at k - 1 never.
+  task automatic review6_core_reset();
+    longint first;
+    longint s;
+    longint k;
+    longint second;
+    int     index;
+    cycle_limit = cycle + 60000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    for (int round = 0; round < 3; round++) begin
+      ro_mode = RO_HOLD;
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 20; x++)
+        for (int c = 0; c < 32; c++)
+          add_hit(c, x, c, 1 + int'(x % 100));
+      add_trigger(s + 40, 0);
+      add_trigger(s + 44, 1);
+      wait_crossing(s + 42 + round);
+      wait_cycles(round);
+      core_reset(4 + round);
+      add_hit_at(4 * round, core_ready_cycle, 0, 77);
+      wait_cycles(24);
+      ro_mode = RO_ALWAYS;
+      k = cycle + 6;
+      add_bcr(k);
+      for (int c = 0; c < 32; c++)
+        for (int j = -1; j <= 3; j++)
+          add_hit_stamped(c, model.crossing_of(k) + 8192, k + j, 2 + j, 30 + c);
+      wait_until(k + 1);
+      second = model.crossing_of(k);
+      add_trigger(second + 40, round);
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review6_core_reset, round %0d", round), index);
+      if (model.triggers[index].hits < 64 || model.triggers[index].hits > 128 || model.triggers[index].flags != 0)
+        fail($sformatf("event %0d has %0d hits and flags %06b, expected 64 to 128 hits and none",
+                       model.triggers[index].number, model.triggers[index].hits, model.triggers[index].flags));
+      wait_idle();
+    end
+  endtask
+
+  // fc_ecr and an fc_bcr at the first edge of crossing 0, which leaves the
+  // count as it is, in mid-traffic on an orbit of 600 (D = 64). Channels 4
+  // and 20 take a hit 69 late (dropped) in every third edge from k - 9 to
+  // k + 9, and every channel takes hits on time. A trigger at the fc_ecr
+  // edge has event number 0.
+  task automatic review6_fast_reset();
+    longint first;
+    longint s;
+    longint k;
+    int     index;
+    int     late;
+    cycle_limit = cycle + 60000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, 600, first);
+    ro_mode = RO_ALWAYS;
+    late = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint x;
+      wait_idle();
+      x = now_crossing() + 60;
+      while (model.bx_of(x) != 0)
+        x++;
+      k = model.edge_of(x, 0);
+      s = x - 45;
+      for (longint y = s; y < x + 20; y++)
+        for (int c = 0; c < 32; c += 3)
+          add_hit(c, y, c, 1 + int'(y % 100));
+      for (longint e = k - 9; e <= k + 9; e += 3) begin
+        add_hit_at(4, e, 20, 90, 69);
+        add_hit_at(20, e, 20, 91, 69);
+        late += 2;
+      end
+      add_bcr(k);
+      if (round == 1)
+        add_ecr(k);
+      add_trigger(x - 1, 2);
+      add_trigger(x, 0);
+      add_trigger(x + 2, 1);
+      add_trigger(x + 40, 2);
+      wait_crossing(x + 42);
+      index = last_trigger();
+      wait_event(index);
+      for (int j = index - 3; j <= index; j++)
+        review_figures($sformatf("review6_fast_reset, round %0d", round), j);
+      if (round == 1 && model.triggers[index - 2].number != 0)
+        fail($sformatf("trigger with fc_ecr has event number %0d", model.triggers[index - 2].number));
+    end
+    wait_idle();
+    expect_drop_count(late);
+  endtask
+
+  // Overlapping windows across the orbit wrap (orbit 110, offset 24, width
+  // 20, latency 1). Window A starts 12 to 7 crossings before the wrap, B
+  // nine crossings later and C nine after B, so the marks of B and C and
+  // the future mark are taken on either side of BX 0. Channel 0 has two
+  // hits in every crossing, channels 1 to 3 one in every second crossing.
+  task automatic review6_orbit_marks();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 80000;
+    order_start(24, 20, 1, 110, first);
+    ro_mode = RO_ALWAYS;
+    for (int shift = 0; shift < 6; shift++) begin
+      longint wrap;
+      wait_idle();
+      wrap = now_crossing() + 40;
+      while (model.bx_of(wrap) != 0)
+        wrap++;
+      s = wrap - 12 + shift;
+      for (longint x = s - 2; x < s + 40; x++) begin
+        add_hit(0, x, 3, 10);
+        add_hit(0, x, 17, 11);
+        if ((x - s) % 2 == 0)
+          for (int c = 1; c < 4; c++)
+            add_hit(c, x, 5 * c, 20 + c);
+      end
+      add_hit(28, s + 9, 1, 30);
+      add_trigger(s + 24, shift % 3);
+      add_trigger(s + 33, (shift + 1) % 3);
+      add_trigger(s + 42, (shift + 2) % 3);
+      wait_crossing(s + 44);
+      index = last_trigger();
+      wait_event(index);
+      for (int j = index - 2; j <= index; j++)
+        review_figures($sformatf("review6_orbit_marks, A at BX %0d", model.bx_of(s)), j);
+    end
+    wait_idle();
+  endtask
+
+  // fc_bcr that moves the count from BX 1000 and from BX 2, in phase 1,
+  // while hits of the old count are on their way. Channels 0 to 3 and 16
+  // to 19 take an on-time hit in every second edge from k - 16 to k - 1
+  // (old count), so the arbiters pick the last of them after k, and every
+  // second edge from k + 1 to k + 20 (new count). A trigger at BX 40 of the
+  // new count reads the new hits. From BX 2 the old hits of BX 0 and 1 have
+  // the coarse times of the new window.
+  task automatic review6_realign_flight();
+    longint first;
+    longint k;
+    longint second;
+    int     index;
+    int     targets[2];
+    int     channels[8];
+    targets = '{1000, 2};
+    channels = '{0, 1, 2, 3, 16, 17, 18, 19};
+    cycle_limit = cycle + 60000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    foreach (targets[t]) begin
+      longint x;
+      int     count;
+      wait_idle();
+      x = now_crossing() + 12;
+      while (model.bx_of(x) != targets[t])
+        x++;
+      k = model.edge_of(x, 1);
+      second = model.crossing_of(k) + 8192;
+      foreach (channels[i])
+        load_channel(channels[i], k - 16 + i % 2, k - 1, 0);
+      count = 0;
+      foreach (channels[i])
+        for (longint at = k + 1 + i % 2; at <= k + 20; at += 2) begin
+          add_hit_stamped(channels[i], second + (at - k) / 3, at, 10 + i, 100 + i);
+          count++;
+        end
+      add_bcr(k);
+      wait_until(k + 1);
+      add_trigger(second + 40, 0);
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review6_realign_flight, from BX %0d, %0d new hits", targets[t], count), index);
+    end
+    wait_idle();
+  endtask
+
+  // Two fc_bcr that move the count, four edges apart, with an event in
+  // flight and the stream held. Channels 4 to 7 take an on-time hit of the
+  // count between them, channels 24 to 27 one at the second edge of the new
+  // count, and both sets a hit at BX 11 or 12, read by trigger B at BX 50
+  // (window 10 to 17).
+  task automatic review6_realign_early();
+    longint first;
+    longint s;
+    longint k;
+    longint between;
+    longint second;
+    int     index;
+    cycle_limit = cycle + 60000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_HOLD;
+    s = now_crossing() + 4;
+    for (longint x = s; x < s + 8; x++)
+      for (int c = 0; c < 32; c++)
+        add_hit(c, x, c, 1 + int'(x % 100));
+    add_trigger(s + 40, 0);
+    k = model.edge_of(s + 44, 2);
+    between = model.crossing_of(k) + 8192;
+    second = between + 1 + 8192;
+    add_bcr(k);
+    add_bcr(k + 4);
+    for (int c = 4; c < 8; c++)
+      add_hit_stamped(c, between, k + 2, 1, 40 + c);
+    for (int c = 24; c < 28; c++)
+      add_hit_stamped(c, second, k + 6, 2, 60 + c);
+    wait_until(k + 5);
+    for (int c = 4; c < 8; c++)
+      add_hit_stamped(c, second + 11, model.edge_of(second + 11, c % 3), 3, 80 + c);
+    for (int c = 24; c < 28; c++)
+      add_hit_stamped(c, second + 12, model.edge_of(second + 12, c % 3), 4, 90 + c);
+    add_trigger(second + 50, 1);
+    wait_crossing(second + 10);
+    ro_mode = RO_ALWAYS;
+    wait_crossing(second + 42);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("review6_realign_early, event A before the moves", index - 1);
+    review_figures("review6_realign_early, event B after them", index);
+    wait_idle();
+  endtask
+
+  // Width and latency loads with hits on their way (orbit 3564, offset 40).
+  // Latency 100 falls to 16, so D falls from 148 to 64 and the floors rise
+  // under a hold of 16 cycles, while channel 6 (group 1) and channel 22
+  // (group 5) take a hit 100 late in every third edge around the write
+  // response. The width is then raised from 8 to 40, so D rises from 64 to
+  // 96, with hits 80 late around the load. A trigger after each load reads
+  // hits on time.
+  task automatic review6_load_flight();
+    longint first;
+    longint answered;
+    longint n;
+    int     index;
+    cycle_limit = cycle + 120000;
+    order_start(40, 8, 100, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int step = 0; step < 2; step++) begin
+      wait_idle();
+      wait_cycles(40);
+      for (longint e = cycle + 4; e < cycle + 64; e += 3) begin
+        add_hit_at(6, e, 0, 1 + int'(e % 200), step == 0 ? 100 : 80);
+        add_hit_at(22, e, 0, 1 + int'(e % 200), step == 0 ? 100 : 80);
+      end
+      wait_cycles(20);
+      if (step == 0)
+        write_answered(ADDR_LATENCY, 16, 2, answered);
+      else
+        write_answered(ADDR_WIDTH, 40, 2, answered);
+      n = model.crossing_of(answered);
+      for (int c = 0; c < 32; c += 5)
+        add_hit_at(c, model.edge_of(n + 60, c % 3), 1, 15 + c);
+      add_trigger(n + 100, step);
+      wait_crossing(n + 102);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review6_load_flight, step %0d", step), index);
+      expect_hits(index, 7);
+    end
+    wait_idle();
+  endtask
+
+  // The close of review21_wrapped_close swept over release times of 144 to
+  // 156 crossings after the start of A and 8 to 12 hits a channel, so that
+  // the close falls in the aged, wrapped and young bands of the floor of
+  // group 7 and one step either side
+  task automatic review6_wrapped_sweep();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 400000;
+    for (int depth = 8; depth <= 12; depth += 2)
+      for (int released = 144; released <= 156; released += 3) begin
+        order_start(1, 60, 16, 240, first);
+        ro_mode = RO_HOLD;
+        s = first + 20;
+        while (model.edge_of(s, 0) < cycle + 20)
+          s += 240;
+        for (longint x = s; x < s + depth; x++)
+          for (int c = 0; c < 28; c++)
+            add_hit_at(c, model.edge_of(x, c % 3), c, 1);
+        for (int c = 28; c < 32; c++)
+          add_hit_at(c, model.edge_of(s + 59, 0), c, 2);
+        add_trigger(s + 1, 0);
+        add_trigger(s + 150, 0);
+        for (longint x = s + 170; x < s + 186; x++)
+          add_hit_at(29, model.edge_of(x, 0), 1, 3);
+        wait_until(model.edge_of(s + released, 0) - 1);
+        ro_mode = RO_ALWAYS;
+        wait_crossing(s + 212);
+        index = last_trigger();
+        wait_event(index);
+        review_figures($sformatf("review6_wrapped_sweep, %0d hits a channel, released at S + %0d", depth, released),
+                       index);
+      end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -4724,6 +5299,18 @@ module cursa_evb_tb;
       "review45_reset":     review45_reset();
       "review45_double_error": review45_double_error();
       "review45_idle_floor": review45_idle_floor();
+      "review6_first_hit":        review6_first_hit();
+      "review6_rewind_pair":      review6_rewind_pair();
+      "review6_rewind_gap":       review6_rewind_gap();
+      "review6_discard_edge":     review6_discard_edge();
+      "review6_full_buffer":      review6_full_buffer();
+      "review6_core_reset":       review6_core_reset();
+      "review6_fast_reset":       review6_fast_reset();
+      "review6_orbit_marks":      review6_orbit_marks();
+      "review6_realign_flight":   review6_realign_flight();
+      "review6_realign_early":    review6_realign_early();
+      "review6_load_flight":      review6_load_flight();
+      "review6_wrapped_sweep":    review6_wrapped_sweep();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
