@@ -4609,8 +4609,8 @@ module cursa_evb_tb;
   // the crossing before, long since discarded. A second part follows a pair
   // of overlapping windows whose close rewinds channel 0 to its future
   // mark, with eight more words to give back. The next trigger comes 30 to
-  // 38 cycles after the trailer, with its window complete and a hit at its
-  // start on each channel of group 0, 14 crossings late.
+  // 38 cycles after the trailer, with its window complete and two hits at
+  // its start on channels 2 and 3, about 14 crossings late.
   task automatic review6_first_hit();
     longint first;
     longint s;
@@ -4652,10 +4652,11 @@ module cursa_evb_tb;
       ro_mode = RO_ALWAYS;
       s = first + 10;
       review_pair(s, 10, 8);
+      wait_crossing(s + 36);
       wait_event(last_trigger());
       t = model.crossing_of(model.triggers[last_trigger()].trailer_edge + 30) + 1 + k / 2;
-      for (int c = 0; c < 4; c++)
-        add_hit_at(c, cycle + 2 + c, 4 * c, 150 + c, int'(model.crossing_of(cycle + 2 + c) - (t - 24)));
+      for (int j = 0; j < 4; j++)
+        add_hit_at(2 + j % 2, cycle + 2 + j, 4 * j, 150 + j, int'(model.crossing_of(cycle + 2 + j) - (t - 24)));
       add_trigger(t, k % 3);
       wait_crossing(t + 2);
       index = last_trigger();
@@ -5012,7 +5013,8 @@ module cursa_evb_tb;
   // (old count), so the arbiters pick the last of them after k, and every
   // second edge from k + 1 to k + 20 (new count). A trigger at BX 40 of the
   // new count reads the new hits. From BX 2 the old hits of BX 0 and 1 have
-  // the coarse times of the new window.
+  // the coarse times of the new window. +old_hits=0 leaves out the hits of
+  // the old count, and +realign_from=N moves the count from BX N twice.
   task automatic review6_realign_flight();
     longint first;
     longint k;
@@ -5020,7 +5022,13 @@ module cursa_evb_tb;
     int     index;
     int     targets[2];
     int     channels[8];
+    bit     old_hits;
+    logic [31:0] drops;
+    if (!$value$plusargs("old_hits=%d", old_hits))
+      old_hits = 1;
     targets = '{1000, 2};
+    if ($value$plusargs("realign_from=%d", targets[0]))
+      targets = '{targets[0], targets[0]};
     channels = '{0, 1, 2, 3, 16, 17, 18, 19};
     cycle_limit = cycle + 60000;
     order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
@@ -5034,8 +5042,9 @@ module cursa_evb_tb;
         x++;
       k = model.edge_of(x, 1);
       second = model.crossing_of(k) + 8192;
-      foreach (channels[i])
-        load_channel(channels[i], k - 16 + i % 2, k - 1, 0);
+      if (old_hits)
+        foreach (channels[i])
+          load_channel(channels[i], k - 16 + i % 2, k - 1, 0);
       count = 0;
       foreach (channels[i])
         for (longint at = k + 1 + i % 2; at <= k + 20; at += 2) begin
@@ -5048,7 +5057,9 @@ module cursa_evb_tb;
       wait_crossing(second + 42);
       index = last_trigger();
       wait_event(index);
-      review_figures($sformatf("review6_realign_flight, from BX %0d, %0d new hits", targets[t], count), index);
+      read_register(ADDR_DROPS, drops);
+      review_figures($sformatf("review6_realign_flight, from BX %0d, %0d new hits, HIT_DROP_COUNT %0d", targets[t], count,
+                               drops), index);
     end
     wait_idle();
   endtask
