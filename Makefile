@@ -241,7 +241,7 @@ REVIEW6_NAME ?= $(if $(REVIEW6_REF),$(subst /,-,$(REVIEW6_REF)),local)
 REVIEW6_DIR   = $(BUILD)/review-rev6/$(REVIEW6_NAME)
 REVIEW6_RTL  ?= $(if $(REVIEW6_REF),$(REVIEW6_DIR)/src/rtl,rtl)
 REVIEW6_RUNS ?= first_hit rewind_pair rewind_gap discard_edge full_buffer core_reset fast_reset orbit_marks \
-                realign_flight realign_early load_flight wrapped_sweep
+                realign_flight realign_early load_flight wrapped_sweep pending_order
 
 review-rev6:
 	@mkdir -p $(REVIEW6_DIR)

@@ -5149,6 +5149,54 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Pending marks taken in and out of window order. Windows A, B and C
+  // start 4 crossings apart with a width of 12 and latency 40, so all three
+  // are open together and wait for completion. On groups 0 and 6, channel 0
+  // has a hit in every crossing, channel 1 hits before B and after C only,
+  // channel 2 hits between B and C only, and channel 3 takes hits 30 to 40
+  // crossings late while A is read, whose times move across the starts of
+  // B and C between rounds.
+  task automatic review6_pending_order();
+    longint first;
+    longint s;
+    int     index;
+    int     groups[2];
+    cycle_limit = cycle + 80000;
+    groups = '{0, 6};
+    fresh_start(40, 12, 40, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[g])
+      for (int round = 0; round < 6; round++) begin
+        int     base;
+        longint at;
+        base = 4 * groups[g];
+        wait_idle();
+        wait_cycles(30);
+        s = now_crossing() + 4;
+        for (longint x = s - 2; x < s + 22; x++)
+          add_hit(base, x, 7, 10);
+        for (longint x = s; x < s + 4; x++)
+          add_hit(base + 1, x, 3, 11);
+        for (longint x = s + 10; x < s + 15; x++)
+          add_hit(base + 1, x, 3, 12);
+        for (longint x = s + 5; x < s + 8; x++)
+          add_hit(base + 2, x, 11, 13);
+        add_trigger(s + 40, round % 3);
+        add_trigger(s + 44, (round + 1) % 3);
+        add_trigger(s + 48, (round + 2) % 3);
+        at = model.edge_of(s + 41, round % 3);
+        for (int j = 0; j < 6; j++)
+          add_hit_at(base + 3, at + 4 * j, 20 + j, 14 + j,
+                     int'(model.crossing_of(at + 4 * j) - (s + 2 + round + j)));
+        wait_crossing(s + 100);
+        index = last_trigger();
+        wait_event(index);
+        for (int j = index - 2; j <= index; j++)
+          review_figures($sformatf("review6_pending_order, group %0d, round %0d", groups[g], round), j);
+      end
+    wait_idle();
+  endtask
+
   // The close of review21_wrapped_close swept over release times of 144 to
   // 156 crossings after the start of A and 8 to 12 hits a channel, so that
   // the close falls in the aged, wrapped and young bands of the floor of
@@ -5321,6 +5369,7 @@ module cursa_evb_tb;
       "review6_realign_flight":   review6_realign_flight();
       "review6_realign_early":    review6_realign_early();
       "review6_load_flight":      review6_load_flight();
+      "review6_pending_order":   review6_pending_order();
       "review6_wrapped_sweep":    review6_wrapped_sweep();
       default:             fail($sformatf("unknown test %s", name));
     endcase
