@@ -334,14 +334,55 @@ module cursa_trigger_unit #(
   assign candidate           = queue_empty ? stamp_entry : head;
   assign candidate_unaligned = candidate[UNALIGNED_BIT];
 
+  // Next crossing's start and its floor
+  //
+  // Both are registered a cycle apart from the BX count, which holds still
+  // through a crossing, so the early threshold leaves from registers. They
+  // are used only when neither fc_bcr nor a change of the configuration
+  // copy came in the two cycles before, because such a cycle leaves them
+  // behind the count or the copy.
+  logic [11:0] floor_margin;
+  logic [11:0] next_bx;
+  logic [11:0] next_start;
+  logic [11:0] next_floor;
+  logic [1:0]  next_moved;
+  logic        next_ready;
+  logic        config_moves;
+
+  assign floor_margin = {4'd0, width} + {4'd0, latency} + 12'd8;
+  assign next_bx      = (bx_plus_one >= {1'b0, orbit}) ? 12'd0 : bx_plus_one[11:0];
+  assign config_moves = config_load && ((cfg_offset != offset) || (cfg_width != width)
+                                        || (cfg_latency != latency) || (cfg_orbit != orbit));
+  assign next_ready   = next_moved == 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_start <= 12'd0;
+      next_floor <= 12'd0;
+      next_moved <= 2'b11;
+    end else begin
+      next_start <= window_start(next_bx, offset, orbit);
+      next_floor <= reduced_difference(next_start, floor_margin, orbit);
+      next_moved <= {next_moved[0], bcr_pin || config_moves};
+    end
+  end
+
+  // The last cycle of a crossing whose pin register holds no trigger
+  // already gives the next crossing's start, because no trigger can still
+  // open a window at this crossing's start
+  logic        crossing_clear;
+  logic [11:0] dispatched_threshold;
+
+  assign crossing_clear = crossing_end && !bcr_pin && !trigger_pin && queue_empty && next_ready;
+
   // The first aligned trigger that waits holds the threshold at or before
   // its start, so that no idle group discards its hits
   always_comb begin
-    threshold_next = stamp_start;
+    threshold_next = crossing_clear ? next_start : stamp_start;
     if (!queue_empty && !head[UNALIGNED_BIT]) begin
       threshold_next = head[35:24];
     end else if (!queue_empty && !tail_unaligned) begin
-      threshold_next = idle_threshold;
+      threshold_next = dispatched_threshold;
     end
   end
 
@@ -376,31 +417,43 @@ module cursa_trigger_unit #(
   // the window bus register. A floor lies width plus latency plus 8
   // crossings before its time, which covers every hit still to be accepted
   // for a window that starts at that time.
-  logic [11:0] floor_margin;
-
-  assign floor_margin = {4'd0, width} + {4'd0, latency} + 12'd8;
   assign win_end      = reduced_sum(win_start, {4'd0, width}, orbit);
   assign win_floor    = reduced_difference(win_start, floor_margin, orbit);
-  assign idle_floor   = reduced_difference(idle_threshold, floor_margin, orbit);
+
+  // Early idle threshold
+  //
+  // A clear crossing end with no window in the dispatch register passes the
+  // next start to the window bus register directly, one stage ahead of the
+  // dispatch register. Every window dispatched before it is already on the
+  // bus, so the threshold still never overtakes a window on its way to the
+  // groups, and an idle group discards the heads of this crossing two
+  // cycles earlier.
+  logic        threshold_early;
+  logic [11:0] dispatched_floor;
+
+  assign threshold_early  = crossing_clear && !win_valid;
+  assign dispatched_floor = reduced_difference(dispatched_threshold, floor_margin, orbit);
+  assign idle_threshold   = threshold_early ? next_start : dispatched_threshold;
+  assign idle_floor       = threshold_early ? next_floor : dispatched_floor;
 
   logic header_incomplete;
   logic header_lost;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_event      <= 12'd0;
-      header_time       <= 12'd0;
-      header_incomplete <= 1'b0;
-      header_lost       <= 1'b0;
-      win_start         <= 12'd0;
-      idle_threshold    <= 12'd0;
+      header_event         <= 12'd0;
+      header_time          <= 12'd0;
+      header_incomplete    <= 1'b0;
+      header_lost          <= 1'b0;
+      win_start            <= 12'd0;
+      dispatched_threshold <= 12'd0;
     end else begin
-      header_event      <= candidate[23:12];
-      header_time       <= candidate[11:0];
-      header_incomplete <= candidate[38];
-      header_lost       <= candidate[36];
-      win_start         <= candidate[35:24];
-      idle_threshold    <= threshold_next;
+      header_event         <= candidate[23:12];
+      header_time          <= candidate[11:0];
+      header_incomplete    <= candidate[38];
+      header_lost          <= candidate[36];
+      win_start            <= candidate[35:24];
+      dispatched_threshold <= threshold_next;
     end
   end
 
