@@ -152,6 +152,10 @@ window not yet dispatched can have: the start of the oldest queued trigger,
 or, with the queue empty, the start that a trigger sampled now would open. The threshold travels through the same
 dispatch and broadcast registers as the windows, so a discard never overtakes
 a trigger already in the pipeline.
+In the last cycle of a crossing that sampled no trigger, the threshold
+takes the next crossing's start, and enters the broadcast register directly
+when the dispatch register holds no window, so an idle group discards its
+expired heads two cycles sooner (DR-19).
 
 Each group opens and closes windows on its own and marks the end of each
 window with an end marker in its output stream, so no signal reloads 32

@@ -254,6 +254,20 @@ A group that has closed every window it tracks therefore never discards a hit
 that a queued trigger still needs, even with ``OPEN_WINDOWS`` events in
 flight.
 
+In the last cycle of a crossing whose pin register holds neither a trigger
+nor ``fc_bcr``, with the queue empty, the threshold takes the next
+crossing's start already, since no trigger can still open a window at the
+start of the crossing that ends. When the dispatch register holds no window,
+that start and its floor enter the window bus register directly, one stage
+ahead of the dispatch register. Every window dispatched before it is then
+ahead of it on the bus, so the threshold never overtakes a window on its way
+to the groups (DR-2). The next start and its floor are registered from the
+BX count, which holds still through a crossing, and are used only when
+neither ``fc_bcr`` nor a change of the configuration copy came in the two
+cycles before, because such a cycle leaves them behind the count or the
+copy. An idle group then discards the expired heads of a crossing two cycles
+earlier, which shortens the first hit behind expired heads (DR-19).
+
 The trigger unit sets ``win_complete[s]`` once the BX count has reached
 ``start + width - 1 + latency + 4`` and holds it until the slot is dispatched
 again. The four crossings beyond the plan's figure cover the write path from
