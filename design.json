@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=merge,first_hit_discard",
-      "+test=orbit,orbit_backlog",
+      "+test=orbit,orbit_backlog,mutant_orbit_leftover",
       "+test=idle_edge",
       "+test=config",
       "+test=reset_axi,mutant_axi_sync",

@@ -3558,6 +3558,53 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Orbit length lowered from 300 to 250 as in the orbit change of the
+  // configuration test, with channel 4 alone. Three hits at BX 221 stand
+  // ahead of three hits at BX 250 to 252 of the old orbit when the window
+  // that starts at 222 reaches the idle group. The heads behind the first
+  // are discarded one a cycle after their repair, so the tester repairs the
+  // first word of BX 250 before it becomes the head. The wrapped window
+  // takes that word as inside, and only its bad flag keeps it out of the
+  // event.
+  task automatic test_mutant_orbit_leftover();
+    longint first;
+    longint second;
+    longint at;
+    int     index;
+    cycle_limit = cycle + 30000;
+    wait_idle();
+    core_reset(6);
+    wait_cycles(8);
+    write_configuration(40, 40, 16);
+    write_register(ADDR_ORBIT, 300);
+    wait_cycles(30);
+    align(first);
+    ro_mode = RO_ALWAYS;
+
+    // Heads before the window and words of the old orbit behind them
+    for (int k = 0; k < 3; k++)
+      add_hit(4, first + 221, 2 + 7 * k, 30 + k);
+    for (int i = 0; i < 3; i++)
+      add_hit(4, first + 250 + i, 4, 40 + i);
+    wait_crossing(first + 238);
+    write_register(ADDR_ORBIT, 250);
+
+    // New orbit, one hit of channel 4 in the wrapped window
+    at = model.edge_of(first + 257, 0);
+    add_bcr(at);
+    wait_until(at + 1);
+    second = model.crossing_of(at);
+    add_hit(4, second + 3, 6, 50);
+    add_trigger(second + 12, 0);
+    wait_crossing(second + 14);
+    index = last_trigger();
+    wait_event(index);
+    if (model.triggers[index].hits != 1)
+      fail($sformatf("event %0d after the orbit change has %0d hits, expected the one of the new orbit",
+                     model.triggers[index].number, model.triggers[index].hits));
+    wait_idle();
+  endtask
+
   // An AXI reset in test mode, a raised offset written in the first cycle
   // after it ends, and a core reset pulse shorter than a cycle after each
   // edge from r + 3 to r + 7. The write lands at edge r + 6, the edge at
@@ -5370,6 +5417,7 @@ module cursa_evb_tb;
       "mutant_mark_stale": test_mutant_mark_stale(1);
       "mutant_mark_stale_two_heads": test_mutant_mark_stale(2);
       "mutant_axi_sync":   test_mutant_axi_sync();
+      "mutant_orbit_leftover": test_mutant_orbit_leftover();
       "hit_too_new_moved": test_hit_too_new_moved();
       "hit_bound_lowered": test_hit_bound_lowered();
       "hit_unaligned":     test_hit_unaligned();
