@@ -169,3 +169,68 @@ group's floor (``range_low_below_floor``, ``cursa_matcher_group.sv``, lines
 72 and 73). No case aims at them yet. With the cases in, coverage still reaches
 100% of lines and branches (run so-cov, ``--only lock,coverage``). The cases
 were run only on RTL, not on the netlists (gatesim).
+
+5 Mutant 26
+===========
+
+The mutant holds ``!decoded_valid`` at 0 in ``push_bad``
+(``cursa_matcher_group.sv``, line 537) on the input of channel 0 of group 1,
+which is channel 4. A word read without a code error whose time is ``L`` or
+more is then pushed as good. Such a word can only be left from an earlier,
+longer orbit. Read while a window is tracked it is early and is discarded
+anyway. Read while the group is idle it is stale and below the threshold,
+and a stale head below the threshold is discarded unrepaired, so the bad
+flag only matters when the tester repairs the word before it becomes the
+head. The repaired word has reached every start, because its time lies
+numerically above any start, and it lies inside a window that wraps past
+the end of the orbit.
+
+The orbit change of the configuration test holds one head at BX 221 ahead
+of the words of BX 250 to 252. That head is discarded by the idle threshold
+when the window arrives, the next word becomes the head while still stale,
+and the mutant survives it. With the mutant emulated on the same bench, that
+case still passes.
+
+Case ``mutant_orbit_leftover`` repeats the orbit change on channel 4 alone
+with three hits at BX 221 ahead of the old words, and one hit at BX 3 of the
+new orbit in the window from 222 to 11. The heads behind the first one are
+repaired and discarded one a cycle, so the word of BX 250 is repaired while
+the third head still stands ahead of it. The case checks that the event
+holds the one hit of the new orbit. It joins the run
+``+test=orbit,orbit_backlog,mutant_orbit_leftover``, so the bench keeps its
+12 runs.
+
+The bench was built on the check's ``mutated.v`` of commit 15deca5 with the
+new testbench, from the check's own Verilator command with only the paths
+changed, and compiled at ``-O0`` instead of ``-O1`` to save build time. The
+results of the extended run are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Mutant
+     - Result
+   * - ``mutated.v``
+     - none (``signoff_mutant`` 150)
+     - BENCH PASS, 9.1 s at ``-O0``
+   * - ``mutated.v``
+     - 26
+     - BENCH FAIL in the new case
+   * - RTL
+     - none
+     - BENCH PASS
+
+With the mutant the word of BX 250 on channel 4 (fine time 4, width 40)
+goes out ahead of the trailer:
+
+::
+
+   BENCH FAIL word 3966 expected c0002000 actual 481f4428 (hit of event 0)
+
+On the RTL that word reaches the head repaired, inside the window and bad,
+and is discarded in the same cycle.
+
+The mutants check itself was not rerun. Words of time ``L`` or more that
+were read before the load of the shorter orbit keep the flags of the old
+length, and no case covers them.
