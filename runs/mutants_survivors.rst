@@ -217,9 +217,9 @@ results of the extended run are given below.
    * - ``mutated.v``
      - 26
      - BENCH FAIL in the new case
-   * - RTL
+   * - RTL, run so-bench26
      - none
-     - BENCH PASS
+     - BENCH PASS, 1.9 s at ``-O1``
 
 With the mutant the word of BX 250 on channel 4 (fine time 4, width 40)
 goes out ahead of the trailer:
@@ -230,6 +230,10 @@ goes out ahead of the trailer:
 
 On the RTL that word reaches the head repaired, inside the window and bad,
 and is discarded in the same cycle.
+
+In run so-bench26
+(``signoff run signoff/cursa_evb.toml --only lock,design,bench -j 2``) all
+16 bench items pass, and the 12 runs take 14.0 s together.
 
 The mutants check itself was not rerun. Words of time ``L`` or more that
 were read before the load of the shorter orbit keep the flags of the old
