@@ -9,7 +9,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
-        review-dr21 review-seed45 review-rev6 miss-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build miss-floor-rewind clean
 
 all: place
 
@@ -275,6 +275,42 @@ review-rev6:
 	    echo "review6_$$run: pass"; \
 	  else \
 	    echo "review6_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW6_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Review cases of the early idle threshold (design review DR-19, fix (a)).
+# REVIEW19_REF names a commit whose rtl/ is built instead of the worktree's,
+# and REVIEW19_EDIT a sed script applied to that copy, which must change it.
+# The bench is built on one thread, so that a build can run beside the
+# cases of another. Every case runs on its own, and the target fails if any
+# of them fails.
+REVIEW19_REF  ?=
+REVIEW19_EDIT ?=
+REVIEW19_NAME ?= $(or $(REVIEW19_REF),$(basename $(notdir $(REVIEW19_EDIT))),local)
+REVIEW19_DIR   = $(BUILD)/review-rev19/$(REVIEW19_NAME)
+REVIEW19_RTL   = $(REVIEW19_DIR)/src/rtl
+REVIEW19_RUNS ?= first_hit rewind_gap rewind_ontime discard_sweep full_buffer reset bcr_move bcr_guard load_phase
+
+review-rev19-build:
+	rm -rf $(REVIEW19_DIR)/src && mkdir -p $(REVIEW19_DIR)/src/base
+	$(if $(REVIEW19_REF),git archive $(REVIEW19_REF) rtl | tar -x -C $(REVIEW19_DIR)/src/base,cp -r rtl $(REVIEW19_DIR)/src/base)
+	cp -r $(REVIEW19_DIR)/src/base/rtl $(REVIEW19_DIR)/src/rtl
+	$(if $(REVIEW19_EDIT),for file in $(REVIEW19_RTL)/*.sv; do sed -i -f $(REVIEW19_EDIT) $$file; done; \
+	  ! diff -rq $(REVIEW19_DIR)/src/base/rtl $(REVIEW19_RTL) > /dev/null || { echo "$(REVIEW19_EDIT) changes nothing"; exit 1; },true)
+	$(subst -j 2,-j 1,$(subst -y rtl,-y $(REVIEW19_RTL),$(VERILATE_BENCH))) --Mdir $(REVIEW19_DIR)/obj \
+	  $(patsubst rtl/%,$(REVIEW19_RTL)/%,$(BENCH_SOURCES)) > $(REVIEW19_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REVIEW19_DIR)/build.log; exit 1; }
+
+review-rev19: review-rev19-build
+	failed=0; \
+	for run in $(REVIEW19_RUNS); do \
+	  timeout 1200 $(REVIEW19_DIR)/obj/evb_tb +test=review19_$$run +period_ns=8.3167 > $(REVIEW19_DIR)/$$run.log 2>&1; \
+	  grep -h '^review19' $(REVIEW19_DIR)/$$run.log; \
+	  if grep -q '^BENCH PASS' $(REVIEW19_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW19_DIR)/$$run.log; then \
+	    echo "review19_$$run: pass"; \
+	  else \
+	    echo "review19_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW19_DIR)/$$run.log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

@@ -5277,6 +5277,428 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Review of the early idle threshold
+  // ==========================================================================
+
+  function automatic int first_hit_cycles(int index);
+    return int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+  endfunction
+
+  // First hit on an idle matcher, on groups 0 and 7, with the trigger in
+  // each phase of its crossing. A trigger in the third phase is in the pin
+  // register at the crossing end, so the early threshold is withheld, and
+  // one in the first phase follows the threshold formed in the cycle
+  // before. Every channel of the group holds a head one crossing before the
+  // start, with four in-window hits behind it (layout 0) or one (layout 1).
+  // In layout 2 channel 0 alone takes four hits of the crossing before the
+  // start, sent about 35 crossings late at four edges that end 15, 11 or 7
+  // edges before the trigger's crossing, so that they reach the buffer
+  // around the crossing end that forms the early threshold, and channels 1
+  // to 3 hold one hit at the start each.
+  task automatic review19_first_hit();
+    longint first;
+    longint t;
+    int     index;
+    int     worst;
+    int     groups[2];
+    cycle_limit = cycle + 120000;
+    groups = '{0, 7};
+    worst = 0;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[g])
+      for (int layout = 0; layout < 3; layout++)
+        for (int round = 0; round < 3; round++)
+          for (int phase = 0; phase < 3; phase++) begin
+            int     base;
+            int     cycles;
+            int     behind;
+            int     expected;
+            longint trigger_edge;
+            if (layout < 2 && round > 0)
+              continue;
+            if (layout == 2 && groups[g] != 0)
+              continue;
+            base = 4 * groups[g];
+            wait_idle();
+            wait_cycles(60);
+            t = now_crossing() + 4;
+            if (layout < 2) begin
+              behind = layout == 0 ? 4 : 1;
+              for (int c = 0; c < 4; c++) begin
+                add_hit(base + c, t, 4 + 8 * c, 10 + c);
+                for (int k = 1; k <= behind; k++)
+                  add_hit(base + c, t + k, 2 + c, 20 + k);
+              end
+              expected = 4 * behind;
+            end
+            else begin
+              for (int c = 1; c < 4; c++)
+                add_hit(base + c, t + 1, 3 * c, 30 + c);
+              trigger_edge = model.edge_of(t + 1 + model.regs.offset, 0);
+              for (int k = 0; k < 4; k++) begin
+                longint at;
+                at = trigger_edge - 18 + 4 * round + k;
+                add_hit_at(base, at, 4 * k, 40 + k, int'(model.crossing_of(at) - t));
+              end
+              expected = 3;
+            end
+            add_trigger(t + 1 + model.regs.offset, phase);
+            wait_crossing(t + 8 + model.regs.offset);
+            index = last_trigger();
+            wait_event(index);
+            cycles = first_hit_cycles(index);
+            review_figures($sformatf("review19_first_hit, group %0d, layout %0d, round %0d, phase %0d", groups[g], layout,
+                                     round, phase), index);
+            expect_event(index, expected, 6'b000000);
+            if (cycles > worst)
+              worst = cycles;
+          end
+    $display("review19_first_hit: worst first hit %0d cycles, model check over %0d triggers, worst %0d", worst,
+             model.first_hit_count, model.first_hit_worst);
+    if (worst > 13)
+      fail($sformatf("first hit written %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
+  // A hit a cycle after each rewind and the gap of 19 cycles, with the
+  // triggers moved through the phases. Five windows eight crossings apart
+  // with a width of 12 over all channels of groups 1 and 4, each channel
+  // with a hit in every crossing, so every close rewinds four channels. A
+  // sixth trigger comes 16 crossings after the fifth, so that the group is
+  // idle and the early threshold runs between the two events. Four hits a
+  // crossing on one group outrun its arbiter, so the hits of the later
+  // windows are accepted up to 20 crossings late. With latency 4
+  // (rewind_gap) they come after their windows are complete, as in
+  // review6_rewind_gap, and with latency 30 and offset 50 (rewind_ontime)
+  // they are in time. Every window is complete at its trigger.
+  task automatic review19_rewind(string name, int offset, int latency);
+    longint first;
+    longint s;
+    int     index;
+    int     groups[2];
+    int     worst_gap;
+    cycle_limit = cycle + 120000;
+    groups = '{1, 4};
+    worst_gap = 0;
+    fresh_start(offset, 12, latency, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[g])
+      for (int round = 0; round < 3; round++) begin
+        int base;
+        base = 4 * groups[g];
+        wait_idle();
+        wait_cycles(30);
+        s = now_crossing() + 4;
+        for (longint x = s; x < s + 4 * 8 + 16 + 12; x++)
+          for (int c = 0; c < 4; c++)
+            add_hit(base + c, x, 4 * c + int'(x % 3), 40 + c);
+        for (int j = 0; j < 5; j++)
+          add_trigger(s + offset + 8 * j, (j + round) % 3);
+        add_trigger(s + offset + 8 * 4 + 16, round);
+        wait_crossing(s + 4 * 8 + 16 + offset + 20);
+        index = last_trigger();
+        wait_event(index);
+        for (int j = index - 4; j <= index; j++) begin
+          longint gap;
+          gap = model.triggers[j].first_hit_edge - model.triggers[j - 1].last_hit_edge;
+          $display("%s: group %0d, round %0d, event %0d, %0d hits, %0d late, %0d cycles after the last hit of event %0d",
+                   name, groups[g], round, model.triggers[j].number, model.triggers[j].hits, model.triggers[j].late, gap,
+                   model.triggers[j - 1].number);
+          if (j < index) begin
+            if (gap > worst_gap)
+              worst_gap = int'(gap);
+            if (gap > 19)
+              fail($sformatf("first hit of event %0d %0d cycles after the last hit of event %0d, the limit is 19",
+                             model.triggers[j].number, gap, model.triggers[j - 1].number));
+          end
+        end
+        for (int j = index - 5; j <= index; j++)
+          expect_event(j, 48, 6'b000000);
+      end
+    $display("%s: worst gap %0d cycles, model's rewind check over %0d pairs, worst %0d", name, worst_gap,
+             model.rewind_count, model.rewind_worst);
+    wait_idle();
+  endtask
+
+  // Idle discard against a trigger in the pipeline (design review DR-2),
+  // with the trigger of window Q swept edge by edge from three edges before
+  // the first edge of a crossing to three after it (latency 60, so late
+  // hits are owed to Q). Every channel of groups 0, 3 and 7 holds a hit one
+  // crossing before Q's start, which must be discarded, and one at the
+  // start, and channels 0 and 3 of those groups take nine hits at the start
+  // about 40 crossings late, from three edges before Q's trigger to five
+  // after it. In the second pass window P, one crossing earlier and in the
+  // second phase, holds the dispatch register when the crossing before Q's
+  // ends.
+  task automatic review19_discard_sweep();
+    longint first;
+    longint x;
+    longint at;
+    longint q;
+    int     index;
+    int     groups[3];
+    cycle_limit = cycle + 200000;
+    groups = '{0, 3, 7};
+    order_start(40, 8, 60, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int pass = 0; pass < 2; pass++)
+      for (int shift = -3; shift <= 3; shift++) begin
+        int expected;
+        wait_idle();
+        x = now_crossing() + 20;
+        at = model.edge_of(x + 44, 0) + shift;
+        q = model.crossing_of(at);
+        expected = 0;
+        foreach (groups[k]) begin
+          int base;
+          base = 4 * groups[k];
+          for (int c = 0; c < 4; c++) begin
+            add_hit(base + c, q - 41, 8 + c, 50 + c);
+            add_hit(base + c, q - 40, 12 + c, 60 + c);
+            expected++;
+          end
+        end
+        for (int i = 0; i < 9; i++) begin
+          int channel;
+          channel = 4 * groups[i % 3] + 3 - (i / 3) % 2 * 3;
+          add_hit_at(channel, at - 3 + i, 20, 80 + i, int'(model.crossing_of(at - 3 + i) - (q - 40)));
+          expected++;
+        end
+        if (pass == 1)
+          add_trigger(q - 1, 1);
+        add_trigger(q, model.phase_of(at));
+        wait_crossing(q + 70);
+        index = last_trigger();
+        wait_event(index);
+        review_figures($sformatf("review19_discard_sweep, pass %0d, trigger %0d edges from the crossing's first, phase %0d",
+                                 pass, shift, model.phase_of(at)), index);
+        expect_event(index, expected, 6'b000000);
+      end
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // Full buffers while the early threshold discards. With an offset of 50
+  // an idle channel holds the hits of the last 50 crossings, so channels 9
+  // and 25, with a hit at every edge for 100 crossings, fill their buffers
+  // of 127 after about 42 crossings and then drop while the threshold
+  // frees an entry a cycle from each crossing end. Window A, from 44
+  // crossings into the flood, lies over the drops and must carry the
+  // overflow flag. Window B starts 20 crossings
+  // after the flood, and its hits on the other channels of groups 2 and 6
+  // must come out without a flag.
+  task automatic review19_full_buffer();
+    longint      first;
+    longint      s;
+    int          index;
+    logic [31:0] drops;
+    cycle_limit = cycle + 80000;
+    order_start(50, 8, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = now_crossing() + 8;
+    for (longint x = s; x < s + 100; x++)
+      for (int p = 0; p < 3; p++) begin
+        add_hit_at(9, model.edge_of(x, p), 10 * p, 1 + p);
+        add_hit_at(25, model.edge_of(x, p), 10 * p + 1, 4 + p);
+      end
+    add_trigger(s + 94, 1);
+    for (int c = 0; c < 4; c++)
+      if (c != 1) begin
+        add_hit(8 + c, s + 120, c, 100 + c);
+        add_hit(24 + c, s + 120, c, 110 + c);
+      end
+    add_trigger(s + 170, 2);
+    wait_crossing(s + 172);
+    index = last_trigger();
+    wait_event(index);
+    read_register(ADDR_DROPS, drops);
+    review_figures($sformatf("review19_full_buffer, window A over the drops, HIT_DROP_COUNT %0d", drops), index - 1);
+    review_figures("review19_full_buffer, window B after them", index);
+    if (drops == 0)
+      fail("no hit dropped, so the case does not fill a buffer");
+    if (!model.triggers[index - 1].flags[0])
+      fail($sformatf("event %0d lacks the overflow flag", model.triggers[index - 1].number));
+    expect_event(index, 6, 6'b000000);
+    wait_idle();
+  endtask
+
+  // Core reset alone in mid-traffic, with the early threshold armed, in
+  // each phase of the crossing: hits on every channel and a trigger every
+  // 12 crossings. A hit comes at the first edge after the reset, and a
+  // trigger after the aligning fc_bcr reads a hit at its start on every
+  // channel of group 0, behind a head one crossing before it. Then the AXI
+  // reset alone in mid-traffic, with offset 44, width 6 and latency 12 held
+  // by the copy, so that the return to the defaults is loaded while the
+  // core runs: channels 6 and 22 take a hit 30 crossings late at every
+  // third edge around the load, and a trigger after it reads hits on time.
+  task automatic review19_reset();
+    longint first;
+    longint s;
+    longint r;
+    int     index;
+    cycle_limit = cycle + 200000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    for (int round = 0; round < 3; round++) begin
+      ro_mode = RO_ALWAYS;
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 120; x++)
+        add_crossing_hits(x, 2, 32'hFFFF_FFFF);
+      for (int j = 0; j < 6; j++)
+        add_trigger(s + 50 + 12 * j, j % 3);
+      wait_crossing(s + 100);
+      wait_cycles(round);
+      core_reset(4);
+      add_hit_at(4 * round, core_ready_cycle, 0, 77);
+      check_register(ADDR_OFFSET);
+      wait_cycles(30);
+      align(first);
+      s = first + 4;
+      for (int c = 0; c < 4; c++) begin
+        add_hit(c, s + 1, c, 180 + c);
+        add_hit(c, s + 2, c, 190 + c);
+      end
+      add_trigger(s + 42, round);
+      wait_crossing(s + 44);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review19_reset, core reset round %0d", round), index);
+      expect_event(index, 4, 6'b000000);
+      wait_idle();
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      longint n;
+      fresh_start(44, 6, 12, first);
+      ro_mode = RO_ALWAYS;
+      wait_cycles(2 * round);
+      for (longint e = cycle + 4; e < cycle + 200; e += 3) begin
+        add_hit_at(6, e, 0, 1 + int'(e % 200), 30);
+        add_hit_at(22, e, 0, 1 + int'(e % 200), 30);
+      end
+      wait_cycles(60);
+      axi_reset(3, r);
+      wait_until(r + 1);
+      check_register(ADDR_OFFSET);
+      n = model.crossing_of(r);
+      for (int c = 0; c < 32; c += 5)
+        add_hit_at(c, model.edge_of(n + 60, c % 3), 1, 15 + c);
+      add_trigger(n + 100, round);
+      wait_crossing(n + 102);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review19_reset, AXI reset round %0d", round), index);
+      expect_hits(index, 7);
+    end
+    wait_idle();
+  endtask
+
+  // fc_bcr that moves the count from BX b to 0, in phase 1. The floor of
+  // the next crossing's start, registered from the count before the move,
+  // lies b - 71 crossings from BX 0, and without the guard the early
+  // threshold would send it out at the first crossing end after fc_bcr.
+  // Every channel of groups 0, 2, 5 and 7 takes a hit of BX 0 or 1 of the
+  // new count at every second edge from k + 3 to k + 22, up to six
+  // crossings late, and a trigger at BX 40 reads them. bcr_move takes b
+  // from 63 to 68 (+move_from=N takes N alone), and bcr_guard takes 64
+  // alone, where the guard keeps every new hit.
+  task automatic review19_move(string name, int low, int high);
+    longint first;
+    longint k;
+    longint second;
+    int     index;
+    int     groups[4];
+    int     from;
+    cycle_limit = cycle + 200000;
+    groups = '{0, 2, 5, 7};
+    if ($value$plusargs("move_from=%d", from)) begin
+      low = from;
+      high = from;
+    end
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int b = low; b <= high; b++) begin
+      longint x;
+      int     count;
+      logic [31:0] drops;
+      wait_idle();
+      x = now_crossing() + 12;
+      while (model.bx_of(x) != b)
+        x++;
+      k = model.edge_of(x, 1);
+      second = model.crossing_of(k) + 8192;
+      count = 0;
+      foreach (groups[g])
+        for (int c = 0; c < 4; c++)
+          for (longint at = k + 3 + c % 2; at <= k + 22; at += 2) begin
+            add_hit_stamped(4 * groups[g] + c, second + (at - k < 12 ? 0 : 1), at, c, 100 + c);
+            count++;
+          end
+      add_bcr(k);
+      wait_until(k + 1);
+      add_trigger(second + 40, b % 3);
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      read_register(ADDR_DROPS, drops);
+      review_figures($sformatf("%s, from BX %0d, %0d new hits, HIT_DROP_COUNT %0d", name, b, count, drops), index);
+      expect_event(index, count, 6'b000000);
+    end
+    wait_idle();
+  endtask
+
+  // Loads of the copy at each phase of the crossing while the early
+  // threshold is armed: width and latency raised (8 and 16 to 12 and 24),
+  // the offset raised (40 to 48) and lowered again, and the latency
+  // lowered (24 to 12), which holds the floors. Channels 6 and 22 take a
+  // hit at every third edge around each load, late by one crossing less
+  // than the sum before it, and a trigger after the load reads one hit on
+  // time on every fifth channel. The write is moved by one AXI cycle
+  // between the three rounds of each step.
+  task automatic review19_load_phase();
+    longint first;
+    longint answered;
+    longint n;
+    int     index;
+    int     sums[4];
+    cycle_limit = cycle + 400000;
+    sums = '{64, 76, 84, 76};
+    for (int round = 0; round < 3; round++) begin
+      order_start(40, 8, 16, ORBIT_RESET, first);
+      ro_mode = RO_ALWAYS;
+      for (int step = 0; step < 4; step++) begin
+        wait_idle();
+        wait_cycles(40 + 2 * round);
+        for (longint e = cycle + 4; e < cycle + 64; e += 3) begin
+          add_hit_at(6, e, 0, 1 + int'(e % 200), sums[step] - 1);
+          add_hit_at(22, e, 0, 1 + int'(e % 200), sums[step] - 1);
+        end
+        wait_cycles(20);
+        case (step)
+          0: begin
+            write_register(ADDR_WIDTH, 12);
+            write_answered(ADDR_LATENCY, 24, 0, answered);
+          end
+          1: write_answered(ADDR_OFFSET, 48, 0, answered);
+          2: write_answered(ADDR_OFFSET, 40, 0, answered);
+          default: write_answered(ADDR_LATENCY, 12, 0, answered);
+        endcase
+        n = model.crossing_of(answered);
+        for (int c = 0; c < 32; c += 5)
+          add_hit_at(c, model.edge_of(n + 120 - (step == 1 ? 48 : 40), c % 3), 1, 15 + c);
+        add_trigger(n + 120, step % 3);
+        wait_crossing(n + 122);
+        index = last_trigger();
+        wait_event(index);
+        review_figures($sformatf("review19_load_phase, round %0d, step %0d, answered in phase %0d", round, step,
+                                 model.phase_of(answered)), index);
+        expect_hits(index, 7);
+      end
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -5414,6 +5836,15 @@ module cursa_evb_tb;
       "review6_load_flight":      review6_load_flight();
       "review6_pending_order":   review6_pending_order();
       "review6_wrapped_sweep":    review6_wrapped_sweep();
+      "review19_first_hit":       review19_first_hit();
+      "review19_rewind_gap":      review19_rewind("review19_rewind_gap", 40, 4);
+      "review19_rewind_ontime":   review19_rewind("review19_rewind_ontime", 50, 30);
+      "review19_discard_sweep":   review19_discard_sweep();
+      "review19_full_buffer":     review19_full_buffer();
+      "review19_reset":           review19_reset();
+      "review19_bcr_move":        review19_move("review19_bcr_move", 63, 68);
+      "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
+      "review19_load_phase":      review19_load_phase();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
