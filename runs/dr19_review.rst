@@ -218,9 +218,26 @@ cycle::
 
 Event 5 is the sixth window, which does not overlap the fifth and waits
 behind the five events before it, and its hits are all in time. The miss
-is the same on every RTL, so it does not come from the change. Its cause
-was not traced, and the rewind gaps of the later rounds of this case are
-not reached.
+is the same on every RTL, so it does not come from the change. The trace
+of ``tests/cases/review19/select_probe.sv`` on 15deca5
+(``+probe_from=600 +probe_to=640``) shows group 1 after the close of the
+fifth window::
+
+    select 605: track 1 bus 0 present 1000 keep 0000 ... disc 1000 unread 1111 held 0 0 0 1
+    select 621: track 1 bus 0 present 1111 keep 1111 ... all 1 done 0 prep 0 credit 1 send 1 ... held 1 1 1 1
+    select 625: track 1 bus 0 present 0111 keep 0111 ... all 0 done 0 prep 0 credit 1 send 0 ... held 2 1 1 0
+    select 628: track 1 bus 0 present 1111 keep 1111 ... all 1 done 0 prep 0 credit 1 send 1 ... held 2 2 2 1
+
+The fifth window closes at edge 598. The group discards the 16 words
+between the two windows one a cycle through its read port (edges 602 to
+617) and reads one word of the window on each channel (618 to 621). By
+then the wait of the first select has run its 17 cycles from the close, so
+the select goes with one word a channel and ``prepared`` still 0. Each
+channel is then refilled one word a cycle in turn, and the group sends four
+hits and waits three cycles from there on. The 17-cycle cap of the wait (DR-11) counts the discards before the
+start as well as the refill reads, so a window that must first discard
+many words after a close, 16 here, does not stream one hit a cycle. The
+rewind gaps of the later rounds of this case are not reached.
 
 5 Documents
 ===========

@@ -5618,8 +5618,8 @@ module cursa_evb_tb;
     order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
     ro_mode = RO_ALWAYS;
     for (int b = low; b <= high; b++) begin
-      longint x;
-      int     count;
+      longint      x;
+      int          count;
       logic [31:0] drops;
       wait_idle();
       x = now_crossing() + 12;
