@@ -234,10 +234,11 @@ between the two windows one a cycle through its read port (edges 602 to
 then the wait of the first select has run its 17 cycles from the close, so
 the select goes with one word a channel and ``prepared`` still 0. Each
 channel is then refilled one word a cycle in turn, and the group sends four
-hits and waits three cycles from there on. The 17-cycle cap of the wait (DR-11) counts the discards before the
-start as well as the refill reads, so a window that must first discard
-many words after a close, 16 here, does not stream one hit a cycle. The
-rewind gaps of the later rounds of this case are not reached.
+hits and waits three cycles from there on. The 17-cycle cap of the wait
+(DR-11) counts the discards before the start as well as the refill reads,
+so a window that must first discard many words after a close, 16 here,
+does not stream one hit a cycle. The rewind gaps of the later rounds of
+this case are not reached.
 
 5 Documents
 ===========
