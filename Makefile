@@ -9,7 +9,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
-        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build miss-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
 
 all: place
 
@@ -320,7 +320,7 @@ review-rev19: review-rev19-build
 # mark could stay set with a pending mark clear.
 FLOOR_DIR = $(BUILD)/floor-rewind
 
-miss-floor-rewind:
+check-floor-rewind:
 	@mkdir -p $(FLOOR_DIR)
 	$(VERILATE_BENCH) --Mdir $(FLOOR_DIR)/obj $(BENCH_SOURCES) > $(FLOOR_DIR)/build.log 2>&1 \
 	  || { tail -20 $(FLOOR_DIR)/build.log; exit 1; }

@@ -373,7 +373,7 @@ covers it.
        channel (97,036 logic cells against 97,105). A rule that withheld the
        floor instead (commit 6b42cbf) cost 4,035 cells and lost the hits of
        ``review45_floor_lag`` (record "Lost hit of random seed 45").
-     - ``make miss-floor-rewind``: ``test=floor_rewind`` (word 130) and
+     - ``make check-floor-rewind``: ``test=floor_rewind`` (word 130) and
        ``test=random +seed=45`` (word 4970) fail without the rule and pass
        with it, and random seeds 1 to 80 pass (61, 63, 64, 79 and 80 also
        failed without it). ``make review-seed45`` (8 cases, record "Review
