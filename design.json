@@ -71,7 +71,7 @@
       "+test=reset_axi,mutant_axi_sync",
       "+test=reset_core",
       "+test=overflow,hit_too_new,hit_late",
-      "+test=overlap,rewind_refill,refill_order",
+      "+test=overlap,rewind_refill,refill_order,floor_rewind",
       "+test=errors,ecc_double_head,ecc_single_group,mutant_mark_stale",
       "+test=backpressure",
       "+test=random,first_hit_refill +seed=3"
