@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge,first_hit_discard",
+      "+test=merge,first_hit_discard,mutant_discard_in_time",
       "+test=orbit,orbit_backlog",
       "+test=idle_edge",
       "+test=config",

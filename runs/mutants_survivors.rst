@@ -169,3 +169,62 @@ group's floor (``range_low_below_floor``, ``cursa_matcher_group.sv``, lines
 72 and 73). No case aims at them yet. With the cases in, coverage still reaches
 100% of lines and branches (run so-cov, ``--only lock,coverage``). The cases
 were run only on RTL, not on the netlists (gatesim).
+
+5 Mutant 32
+===========
+
+The mutant holds ``in_time_drop`` at 0 in channel 2 of group 0 (channel 2,
+``cursa_matcher_group.sv``, line 603). In a cycle in which the channel
+discards its head it then never counts as fetched, so its term of
+``prepared`` stays 0 for that cycle. Words, flags and framing are
+unchanged. The only effect is a later first select of a window: when the
+channel's last discard leaves it with nothing unread, the RTL can select in
+the next cycle, and the mutant waits one cycle more. The check's draw ran it
+on commit 15deca5, where the first hits of the bench stayed within 13
+cycles, so it survived.
+
+Case ``mutant_discard_in_time`` gives channel 2 four hits in the crossing
+before the window start and two hits of the window behind them, and sends
+the trigger in each of the three phases of its crossing. The four heads are
+still held when the window arrives, which is the case for which the
+specification, section 2.4, gives a first hit after 11 cycles. The case
+checks both hits of the event and a first hit within 11 cycles. It joins
+the sign-off run ``+test=merge,first_hit_discard``, so the bench keeps its
+12 runs.
+
+The case was run on a bench built from the check's ``mutated.v`` of that
+run with the new testbench, once without a mutant and once with
+``+signoff_mutant=32``. The first-hit figures are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trigger phase
+     - RTL
+     - Mutant 32
+   * - 0
+     - 11 cycles
+     - 12 cycles, bench fails
+   * - 1
+     - 10 cycles
+     - not reached
+   * - 2
+     - 9 cycles
+     - not reached
+
+The mutant's run ends as follows::
+
+   first hit with four expired heads before two in-window hits on channel 2, trigger in phase 0: 12 cycles
+   BENCH FAIL first hit of event 0 written 12 cycles after its trigger, expected 11 at most with four expired heads
+
+In a run of ``signoff run signoff/cursa_evb.toml --only lock,design,bench
+-j 2`` on the RTL, design and bench pass, 14 and 16 items, with
+first_hit_cycles 9. The extended run passes in 1.0 s, and the 12 runs take
+18.2 s together.
+
+The mutants check itself was not run again, and the case was not run on the
+netlists. The case relies on the figure of 11 cycles, which is tighter than
+the limit of 13. A probe on the same heads showed that six expired heads
+give 13 cycles on the RTL and 14 with the mutant, which the reference model
+would reject as well. Six heads need two refill reads, which the
+specification leaves open as DR-19, so that form was not used.

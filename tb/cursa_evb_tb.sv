@@ -3558,6 +3558,44 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+
+  // Channel 2 of group 0 holds four heads of the crossing before the start
+  // and two hits of the window behind them as the window arrives. The first
+  // hit then takes at most 11 cycles, which holds only if the select follows
+  // the last discard at once, because the channel has nothing left to fetch.
+  task automatic test_mutant_discard_in_time();
+    longint first;
+    longint t;
+    int     index;
+    int     cycles;
+    cycle_limit = cycle + 20000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 4;
+      for (int k = 0; k < 4; k++)
+        add_hit(2, t, 3 * k, 10 + k);
+      for (int k = 1; k <= 2; k++)
+        add_hit(2, t + k, 2, 20 + k);
+      add_trigger(t + 1 + model.regs.offset, phase);
+      wait_crossing(t + 4 + model.regs.offset);
+      index = last_trigger();
+      wait_event(index);
+      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+      $display("first hit with four expired heads before two in-window hits on channel 2, trigger in phase %0d: %0d cycles",
+               phase, cycles);
+      if (model.triggers[index].hits != 2)
+        fail($sformatf("event %0d has %0d hits, expected the two in its window", model.triggers[index].number,
+                       model.triggers[index].hits));
+      if (cycles > 11)
+        fail($sformatf("first hit of event %0d written %0d cycles after its trigger, expected 11 at most with four expired heads",
+                       model.triggers[index].number, cycles));
+    end
+    wait_idle();
+  endtask
   // An AXI reset in test mode, a raised offset written in the first cycle
   // after it ends, and a core reset pulse shorter than a cycle after each
   // edge from r + 3 to r + 7. The write lands at edge r + 6, the edge at
@@ -5370,6 +5408,7 @@ module cursa_evb_tb;
       "mutant_mark_stale": test_mutant_mark_stale(1);
       "mutant_mark_stale_two_heads": test_mutant_mark_stale(2);
       "mutant_axi_sync":   test_mutant_axi_sync();
+      "mutant_discard_in_time": test_mutant_discard_in_time();
       "hit_too_new_moved": test_hit_too_new_moved();
       "hit_bound_lowered": test_hit_bound_lowered();
       "hit_unaligned":     test_hit_unaligned();
