@@ -219,19 +219,32 @@ covers it.
        channel needs one refill through the single read port before the
        first select may go, and the first hit took 15 cycles.
      - serious
-     - Partly fixed. The link stage between region node 0 and the root and
-       the packer's word register are removed, so the FIFO is written from
-       the root's output register. The normal case takes 8 cycles and the
-       case above 13. A group that needs more than about five reads after
-       the window arrives still exceeds the limit, for example six hits of
-       one channel in the crossing before the start (14 cycles) or two
-       expired heads on every channel (17 cycles). Meeting those needs a
-       fifth prefetch entry per channel or a second read a cycle, and
-       neither is in the design.
-     - ``test=first_hit_refill`` (13 cycles with 4 to 6 hits behind each
-       head) and ``test=random +seed=3`` (13 cycles) in the sign-off bench.
-       ``make miss-first-hit-expired``, a listed miss outside CI:
-       ``test=dr19_late_expired`` and ``test=dr19_two_expired``.
+     - Partly fixed, in two steps. The link stage between region node 0 and
+       the root and the packer's word register are removed, so the FIFO is
+       written from the root's output register (normal case 8 cycles). The
+       trigger unit then takes the next crossing's start as the idle
+       threshold in the last cycle of a crossing that sampled no trigger and
+       passes it to the window bus ahead of the dispatch register (fix (a),
+       the specification, section 2.3), so idle groups discard expired heads
+       two cycles sooner, and the case above takes 11 cycles. A fifth
+       prefetch entry (fix (b)) met more cases but cost 13,927 cells and
+       59.7% utilization, and was not taken (record "First-hit trials of
+       design review DR-19"). A group that needs more than about six reads
+       after the window arrives still exceeds the limit: eight expired heads
+       on one channel, or two on every channel, take 15 cycles.
+     - ``test=first_hit_refill`` (11 cycles) and ``test=random +seed=3``
+       (13 cycles) in the sign-off bench, and ``mutant_discard_in_time``
+       (11 cycles behind four expired heads). ``make
+       miss-first-hit-expired``, a listed miss outside CI:
+       ``test=dr19_late_expired`` (13 cycles with six heads, 15 with eight)
+       and ``test=dr19_two_expired`` (15). ``make review-rev19`` (9 cases,
+       record "Review of the early idle threshold of DR-19"): the DR-2 sweep of a trigger across
+       the crossing end, a full buffer, resets and configuration loads pass,
+       and ``review19_bcr_guard`` fails only without the guard of the next
+       start against ``fc_bcr``. ``review19_rewind_gap`` (20 cycles against
+       19, with two late hits), ``review19_rewind_ontime`` (one hit a cycle
+       broken after 16 discards) and ``review19_bcr_move`` fail in the same
+       way on the RTL before the fix, and are listed misses.
    * - DR-20
      - One upset in the end bit of a merge word that waits in an elastic
        buffer misaligns a group until reset. With the readout stalled and
