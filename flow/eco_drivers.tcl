@@ -112,6 +112,8 @@ proc reset_pins_without_delay {} {
   set pins {}
   foreach port $::eco_reset_ports {
     foreach buffer_pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+      # Antenna diodes of the route stage sit on the port's net as well
+      if {[string match sg13g2_antennanp* [get_property [$buffer_pin instance] ref_name]]} continue
       set buffered [get_nets -of_objects [get_pins -of_objects [$buffer_pin instance] -filter "direction == output"]]
       if {[llength $buffered] != 1} {
         utl::error FLW 348 "$port: [get_full_name $buffer_pin] is not an input buffer"

@@ -164,6 +164,7 @@ NARROW_SIGNOFF_DIR  = $(BUILD)/signoff-narrow
 NARROW_VERDICTS    ?= $(NARROW_CHECKS)/steps.txt
 NARROW_BASE_RESULTS = $(patsubst %/,%,$(dir $(NARROW_BASE_FINAL)))
 NARROW_SIGNOFF_FLAGS ?=
+NARROW_RELEASE       ?=
 
 define narrow_step
 @echo "== $(1)"; \
@@ -191,6 +192,10 @@ signoff-narrow-checks:
 	$(call narrow_step,narrow signoff,signoff run signoff/cursa_evb_narrow.toml -D results=$(NARROW_RESULTS) \
 	  -D layout=$(NARROW_RESULTS) -D base=$(NARROW_BASE_RESULTS) -j $(FLOW_CORES) $(NARROW_SIGNOFF_FLAGS) \
 	  --out $(NARROW_SIGNOFF_DIR))
+
+	$(if $(NARROW_RELEASE),$(call narrow_step,narrow release,signoff run signoff/cursa_evb_narrow.toml \
+	  -D results=$(NARROW_RESULTS) -D layout=$(NARROW_RESULTS) -D base=$(NARROW_BASE_RESULTS) -j $(FLOW_CORES) \
+	  --release --out build/signoff-narrow-release > $(NARROW_CHECKS)/release.log 2>&1))
 
 	$(call narrow_step,narrow pins against the base,$(MAKE) check-narrow-pins)
 

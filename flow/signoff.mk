@@ -9,7 +9,10 @@ SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 STEP_VERDICTS = $(CHECKS_DIR)/steps.txt
 
 # Both revisions with the release bars by default. SIGNOFF_NARROW=0 runs the
-# base alone, and SIGNOFF_RELEASE= without the bars while closing.
+# base alone, and SIGNOFF_RELEASE= without the bars while closing. The
+# release run compares its figures with runs/signoff.csv, which signoff
+# writes only in a run without the bars, so each revision gets a record run
+# first and a release run of its own after it.
 SIGNOFF_NARROW  ?= 1
 SIGNOFF_RELEASE ?= --release
 
@@ -32,7 +35,9 @@ define signoff_step
 endef
 
 BASE_SIGNOFF = signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
-  -j $(FLOW_CORES) $(SIGNOFF_RELEASE) --record --out $(SIGNOFF_DIR)
+  -j $(FLOW_CORES) --record --out $(SIGNOFF_DIR)
+BASE_RELEASE = signoff run signoff/$(DESIGN).toml -D results=$(FLOW_RESULTS) -D layout=$(ECO_WORK)/results \
+  -j $(FLOW_CORES) --release --out build/signoff-release
 
 signoff:
 	@rm -rf $(CHECKS_DIR) $(NARROW_CHECKS)
@@ -63,9 +68,13 @@ endif
 	$(call signoff_step,control outputs after reset,python3 scripts/xcheck_sim.py --netlist $(SYNTH_NETLIST) \
 	  --work $(CHECKS_DIR)/xcheck_sim)
 
+ifneq ($(SIGNOFF_RELEASE),)
+	$(call signoff_step,release,$(BASE_RELEASE) > $(CHECKS_DIR)/release.log 2>&1)
+endif
+
 ifeq ($(SIGNOFF_NARROW),1)
 	@$(MAKE) --no-print-directory signoff-narrow-checks NARROW_BASE_BUILT=1 NARROW_VERDICTS=$(abspath $(STEP_VERDICTS)) \
-	  NARROW_SIGNOFF_FLAGS="$(SIGNOFF_RELEASE) --record" || true
+	  NARROW_SIGNOFF_FLAGS="--record" NARROW_RELEASE="$(SIGNOFF_RELEASE)" || true
 
 	@( $(call verdict,views of cursa_evb,$(MAKE) -j 3 views-cursa_evb > $(CHECKS_DIR)/views_base.log 2>&1); \
 	   tail -5 $(CHECKS_DIR)/views_base.log ) & \
