@@ -59,6 +59,9 @@ proc eco_round {} {
   read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 
+  # SRAM outputs whose extracted load passed the route stage's estimate, as
+  # u_group_5's B_DOUT[8] at 66.9 fF against 64 on run full11
+  repair_pass repair_macro_pins
   repair_pass repair_loads
   if {[llength [clock_pins_over_slew]] > 0} {
     repair_pass repair_clock_slew

@@ -136,14 +136,22 @@ proc repair_reset_delay {args} {
     utl::info FLW 347 "repair_reset_delay: no reset pin without its delay cell"
     return
   }
-  lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  while {[$block findInst eco_reset_delay_$::eco_reset_index] ne "NULL"
-         || [$block findNet eco_reset_net_$::eco_reset_index] ne "NULL"} {
-    incr ::eco_reset_index
+
+  # One delay cell for each reset port's buffered net
+  set by_net [dict create]
+  foreach pin $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
   }
-  utl::info FLW 346 "[llength $pins] reset pins behind $::eco_reset_delay_cell at $location: [join [lmap pin $pins {get_full_name $pin}] {, }]"
-  insert_buffer -load_pins $pins -buffer_cell $::eco_reset_delay_cell -location $location \
-    -buffer_name eco_reset_delay_$::eco_reset_index -net_name eco_reset_net_$::eco_reset_index
-  utl::info FLW 347 "repair_reset_delay: [llength $pins] reset pins delayed"
+  dict for {net net_pins} $by_net {
+    lassign [[[sta::sta_to_db_pin [lindex $net_pins 0]] getInst] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    while {[$block findInst eco_reset_delay_$::eco_reset_index] ne "NULL"
+           || [$block findNet eco_reset_net_$::eco_reset_index] ne "NULL"} {
+      incr ::eco_reset_index
+    }
+    utl::info FLW 346 "$net: [llength $net_pins] reset pins behind $::eco_reset_delay_cell at $location: [join [lmap pin $net_pins {get_full_name $pin}] {, }]"
+    insert_buffer -load_pins $net_pins -buffer_cell $::eco_reset_delay_cell -location $location \
+      -buffer_name eco_reset_delay_$::eco_reset_index -net_name eco_reset_net_$::eco_reset_index
+  }
+  utl::info FLW 347 "repair_reset_delay: [llength $pins] reset pins delayed on [dict size $by_net] nets"
 }
