@@ -53,6 +53,39 @@ proc repair_slow_drivers {args} {
     }
   }
   utl::info FLW 342 "repair_slow_drivers: [dict size $buffered] drivers buffered on [llength $path_ends] failing paths"
+
+  # A strong driver on a long wire keeps a fast edge at its output and
+  # still brings a slow one to the far load, which the check above misses:
+  # on run full11c the one failing path (-0.111 ns) ended on a buf_16 that
+  # drove 0.415 pF of wire to a single flip-flop D pin at 0.665 ns slew,
+  # which also cost that scan flip-flop 0.53 ns of setup time. Each such
+  # load gets a repeater halfway along the wire.
+  set repeated 0
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $::eco_driver_slew} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set db_net [$iterm getNet]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $drivers] != 1 || [get_property $drivers slew_max] > $::eco_driver_slew} {
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin $drivers] getInst] getLocation] x0 y0
+      lassign [[$iterm getInst] getLocation] x1 y1
+      set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+      utl::info FLW 349 "[get_full_name $pin]: slew [format %.3f [get_property $pin slew_max]] ns from\
+        [get_full_name $drivers], repeater at $location"
+      insert_buffer -load_pins $pin -buffer_cell $::env(ECO_MACRO_PIN_BUFFER) -location $location \
+        {*}[eco_driver_names]
+      incr repeated
+    }
+  }
+  utl::info FLW 350 "repair_slow_drivers: $repeated far loads given a repeater"
 }
 
 # A register that clock tree synthesis hangs on a trunk net sees the slew at
