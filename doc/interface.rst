@@ -210,7 +210,10 @@ number of the next trigger, one sampled at the same edge included, to 0.
 The aligned bit is cleared by the core reset and set by the first ``fc_bcr``
 after it. A trigger sampled while it is clear gives an event with a header, no
 hits and a trailer with the unaligned flag, and every hit held in the buffers
-is discarded. A hit accepted while the bit is clear is never matched.
+is discarded. A hit accepted while the bit is clear is never matched. For
+hits, the bit counts as set from the second edge after the one that samples
+the aligning ``fc_bcr``: a hit accepted at that edge or later is matched, and
+one accepted earlier never is.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
 end of the reset.

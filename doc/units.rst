@@ -294,7 +294,15 @@ way.
 whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
 while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
 ``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
-``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``.
+``hit_valid``, ``hit_data[24:0]`` and ``hit_aligned`` and takes ``hit_pop``.
+
+Each entry holds the aligned bit of its own transfer. The bit is written at
+the edge after the hit, from the group's window stage copy of
+``aligned_next`` (section 5.8), which is 1 from the second edge after the one
+that samples the aligning ``fc_bcr``. A hit transferred at that edge or later
+is therefore stored aligned and one transferred earlier is not, however long
+it waits for the arbiter. In the cycle after the transfer ``hit_aligned``
+comes straight from the stage copy.
 
 5.2 Write arbiter
 -----------------
@@ -312,10 +320,10 @@ Ports of ``cursa_write_arbiter``:
      - in, in, out
      - 4, 4x25, 4
      - From the four channel inputs of the group
-   * - ``aligned``
+   * - ``hit_aligned``
      - in
-     - 1
-     - Aligned bit of the trigger unit
+     - 4
+     - Aligned bit of each channel's oldest hit (section 5.1)
    * - ``oldest``
      - in
      - 4x7
@@ -371,10 +379,10 @@ only makes the full test earlier, never later. Injection inverts bit 0 of
 the code word, or bits 0 and 1 for a double error, in the first word written
 after the request, so a dropped hit passes it on to the next written word.
 Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
-writes into each word is the window bus stage's own, while the admission
-test uses the later copy that comes with the bounds, so that it never
-compares a time with bounds formed before the floor was taken from the new
-BX count.
+writes into each word is the one that the channel input took with the hit,
+while the admission test uses the later copy that comes with the bounds, so
+that it never compares a time with bounds formed before the floor was taken
+from the new BX count.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -781,7 +789,10 @@ window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
 flight (dispatched, trailer not yet written). The BX counter, its
 divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
-``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
+``cursa_tmr_reg``. ``aligned_next`` is the aligned bit or'ed with the pin
+register of ``fc_bcr``, the value that the bit takes at the next edge. It
+travels on the window bus beside the aligned bit and marks the hits in the
+channel inputs (section 5.1). The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
 is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
 through a ``cursa_sync``). When a load raises the offset, a countdown of new

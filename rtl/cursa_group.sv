@@ -26,6 +26,7 @@ module cursa_group #(
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aligned,
+  input  logic                    aligned_next,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -40,14 +41,16 @@ module cursa_group #(
 
   logic [3:0]        hit_valid;
   logic [3:0][24:0]  hit_data;
+  logic [3:0]        hit_aligned;
   logic [3:0]        hit_pop;
 
   // ==========================================================================
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
 
+  logic                    bus_aligned_next;
   logic                    bus_aligned;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
@@ -65,9 +68,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
-    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
-             bus_idle_floor, bus_orbit})
+    .d     ({aligned_next, aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
+             orbit}),
+    .q     ({bus_aligned_next, bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
+             bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -107,51 +111,59 @@ module cursa_group #(
   // ==========================================================================
 
   cursa_channel_input u_input_0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[0]),
-    .ch_valid  (ch_valid[0]),
-    .ch_ready  (ch_ready[0]),
-    .hit_valid (hit_valid[0]),
-    .hit_data  (hit_data[0]),
-    .hit_pop   (hit_pop[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[0]),
+    .ch_valid    (ch_valid[0]),
+    .ch_ready    (ch_ready[0]),
+    .aligned     (bus_aligned_next),
+    .hit_valid   (hit_valid[0]),
+    .hit_data    (hit_data[0]),
+    .hit_aligned (hit_aligned[0]),
+    .hit_pop     (hit_pop[0])
   );
 
   cursa_channel_input u_input_1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[1]),
-    .ch_valid  (ch_valid[1]),
-    .ch_ready  (ch_ready[1]),
-    .hit_valid (hit_valid[1]),
-    .hit_data  (hit_data[1]),
-    .hit_pop   (hit_pop[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[1]),
+    .ch_valid    (ch_valid[1]),
+    .ch_ready    (ch_ready[1]),
+    .aligned     (bus_aligned_next),
+    .hit_valid   (hit_valid[1]),
+    .hit_data    (hit_data[1]),
+    .hit_aligned (hit_aligned[1]),
+    .hit_pop     (hit_pop[1])
   );
 
   cursa_channel_input u_input_2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[2]),
-    .ch_valid  (ch_valid[2]),
-    .ch_ready  (ch_ready[2]),
-    .hit_valid (hit_valid[2]),
-    .hit_data  (hit_data[2]),
-    .hit_pop   (hit_pop[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[2]),
+    .ch_valid    (ch_valid[2]),
+    .ch_ready    (ch_ready[2]),
+    .aligned     (bus_aligned_next),
+    .hit_valid   (hit_valid[2]),
+    .hit_data    (hit_data[2]),
+    .hit_aligned (hit_aligned[2]),
+    .hit_pop     (hit_pop[2])
   );
 
   cursa_channel_input u_input_3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[3]),
-    .ch_valid  (ch_valid[3]),
-    .ch_ready  (ch_ready[3]),
-    .hit_valid (hit_valid[3]),
-    .hit_data  (hit_data[3]),
-    .hit_pop   (hit_pop[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[3]),
+    .ch_valid    (ch_valid[3]),
+    .ch_ready    (ch_ready[3]),
+    .aligned     (bus_aligned_next),
+    .hit_valid   (hit_valid[3]),
+    .hit_data    (hit_data[3]),
+    .hit_aligned (hit_aligned[3]),
+    .hit_pop     (hit_pop[3])
   );
 
   // ==========================================================================
@@ -182,8 +194,8 @@ module cursa_group #(
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
+    .hit_aligned   (hit_aligned),
     .hit_pop       (hit_pop),
-    .aligned       (bus_aligned),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),

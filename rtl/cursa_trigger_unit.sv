@@ -30,6 +30,7 @@ module cursa_trigger_unit #(
   output logic [10:0]             admit_span,
   output logic                    floor_hold,
   output logic                    aligned,
+  output logic                    aligned_next,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -246,6 +247,10 @@ module cursa_trigger_unit #(
     .q      (aligned),
     .upset  (upsets[3])
   );
+
+  // The write side marks hits with the bit one cycle ahead, because the
+  // window bus brings it two stages after the pin register
+  assign aligned_next = aligned || bcr_pin;
 
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin
