@@ -153,6 +153,10 @@ hit is dropped for either reason. After ``fc_bcr`` sets it, the test applies
 to hits transferred at the sixth edge after the one that samples ``fc_bcr``
 and later, or the eighth on channels 12 to 31, and is allowed from the
 third.
+An ``fc_bcr`` that moves the count while the bit is set holds the test back
+in the same way for hits transferred from the edge after the one that
+samples it. A hit transferred at that edge itself may still be tested
+against the count before the move.
 
 .. list-table::
    :header-rows: 1

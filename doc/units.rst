@@ -338,7 +338,9 @@ Ports of ``cursa_write_arbiter``:
      - 1, 12, 12, 1, 1, 1
      - The group's admission bounds and floor state from ``u_admission``
        (section 5.10), with the aligned bit that enables them, after as many
-       row-crossing stages as the write stream (``u_admit_stages``)
+       row-crossing stages as the write stream (``u_admit_stages``). The
+       enable is held at 0 after an ``fc_bcr`` that moves the count
+       (section 5.10)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -799,6 +801,11 @@ through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
 
+``count_moved`` is 1 in the cycle of the ``fc_bcr`` pin register when the
+count was not already at the first cycle of a crossing of BX 0, so that the
+``fc_bcr`` moves it. It leaves the unit without a register and goes to the
+realignment hold of every group (section 5.10).
+
 In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
 (``u_window_valid``) are ``cursa_tmr_reg``, because a lost or added header or
@@ -999,6 +1006,24 @@ than before the input register was added, and keeps its length. The first
 floor of the new copy reaches the matcher through the window bus stages and
 not through the unit, so the register moves neither it nor the hold. A change
 that adds stages must keep these margins.
+
+An ``fc_bcr`` that moves the count leaves bounds of the old count in the
+unit and in ``u_admit_stages``, and for up to three cycles after them a top
+bound of the new count with the floor of the old one, whose ``F + 8`` or
+age can place a hit of the new count outside the bounds. Each group
+therefore registers ``count_moved`` in ``realign``, beside the arbiter and
+without a bus stage, and a ``cursa_tmr_reg`` count then holds the arbiter's
+``admit_aligned`` at 0 for ``5 + WRITE_STAGES`` cycles more. The hold covers
+the picks from cycle ``k + 2`` to ``k + 7`` (``k + 9`` with two stages),
+with ``k`` the edge that samples ``fc_bcr``. The first pick tested after it
+uses bounds formed from the new count and, in a group that tracks no window
+and holds no word then, the floor taken from the new threshold at edge
+``k + 5``. A pick in cycle ``k + 1`` is still tested against the old count.
+The path from the ``fc_bcr`` pin register to the eight ``realign``
+registers is a single cycle across the die. Words of the old count that a
+group still holds, and windows of the old count still being read, are not
+covered, and the realignment can then lose hits without a flag (record
+"Fixes of the fc_bcr and reset review cases").
 
 6 First-hit pipeline
 ====================

@@ -84,6 +84,7 @@ module cursa_evb #(
   logic        upset_toggle;
   logic        aligned;
   logic        aligned_next;
+  logic        count_moved;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -222,6 +223,7 @@ module cursa_evb #(
     .floor_hold       (floor_hold),
     .aligned          (aligned),
     .aligned_next     (aligned_next),
+    .count_moved      (count_moved),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -334,6 +336,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -371,6 +374,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -408,6 +412,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -445,6 +450,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -482,6 +488,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -519,6 +526,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -556,6 +564,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -593,6 +602,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .aligned_next   (group_aligned_next),
+    .count_moved    (count_moved),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

@@ -27,6 +27,7 @@ module cursa_group #(
   input  logic                    floor_hold,
   input  logic                    aligned,
   input  logic                    aligned_next,
+  input  logic                    count_moved,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -186,6 +187,7 @@ module cursa_group #(
   logic            admit_wrap;
   logic            admit_aged;
   logic            admit_expired;
+  logic            admit_enable;
 
   cursa_write_arbiter #(
     .WRITE_STAGES (WRITE_STAGES)
@@ -199,7 +201,7 @@ module cursa_group #(
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
-    .admit_aligned (admit_aligned),
+    .admit_aligned (admit_enable),
     .admit_low     (admit_group_low),
     .admit_top     (admit_group_top),
     .admit_wrap    (admit_wrap),
@@ -311,6 +313,43 @@ module cursa_group #(
     .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
+  // Realignment hold
+  //
+  // After an fc_bcr that moves the count, the arbiter tests no hit until
+  // bounds and floor state formed from the new count reach it, six cycles
+  // plus the row-crossing stages after the cycle of realign. Its register
+  // is fed from the trigger unit's pin register without a bus stage, so
+  // that a hit in the second edge of the new count is already covered.
+  localparam logic [2:0] REALIGN_HOLD = 3'(5 + WRITE_STAGES);
+
+  logic       realign;
+  logic [2:0] realign_count;
+  logic       realign_upset;
+
+  // Kept in every group, so that each copy can stand beside its arbiter
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign <= 1'b0;
+    end else begin
+      realign <= count_moved;
+    end
+  end
+
+  cursa_tmr_reg #(
+    .WIDTH (3)
+  ) u_realign_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (realign || (realign_count != 3'd0)),
+    .d      (realign ? REALIGN_HOLD : realign_count - 3'd1),
+    .inject (1'b0),
+    .q      (realign_count),
+    .upset  (realign_upset)
+  );
+
+  assign admit_enable = admit_aligned && !realign && (realign_count == 3'd0);
+
   assign drop_pulse = drop_valid_lagged;
 
   // ==========================================================================
@@ -363,7 +402,7 @@ module cursa_group #(
     if (!rst_n) begin
       upset <= 1'b0;
     end else begin
-      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset;
+      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset | realign_upset;
     end
   end
 
