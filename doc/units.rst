@@ -899,7 +899,8 @@ has been taken from the new BX count.
      - ``F``
    * - wrapped
      - ``L - 3`` to ``L + 4``
-     - expired when ``A >= 8`` or ``A + 12 >= admit_span``
+     - expired when ``A >= 8`` or ``A + 12 >= admit_span``, except that a
+       floor that has just moved with ``A >= 8`` is tested as young
      - ``F``
    * - expired
      - ``L + 5`` or more
@@ -915,11 +916,15 @@ from a wrap. While the floor is aged or wrapped, the span from the lower
 bound up to ``F`` holds every hit before ``F + L`` and none after it, as long
 as the lower bound lies less than an orbit after the floor, which the step
 to expired keeps (``A + 12 >= admit_span`` covers a lateness bound below 9).
-A floor taken at a close or from a window while the floor is wrapped or
-expired may lie an orbit or more behind and read young, so only the idle
-threshold's floor, which lies less than ``L/2 + 8`` crossings behind under
-the dispatch bound of the interface description, section 6, ends those
-states.
+A floor taken while the floor is wrapped is never older than the floor it
+replaces, which lies at most ``L + 4`` crossings behind, so its age is
+either below 8, when it is still wrapped, or its true age. The unit
+registers whether the floor in its input register has changed, and a floor
+that has moved while wrapped with ``A >= 8`` leaves the state as a young
+floor would. A floor taken while the floor is expired may lie an orbit or
+more behind and read young, so only the idle threshold's floor, which lies
+less than ``L/2 + 8`` crossings behind under the dispatch bound of the
+interface description, section 6, ends that state.
 
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
