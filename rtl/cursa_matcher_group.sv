@@ -897,9 +897,34 @@ module cursa_matcher_group #(
   // at once. The start term is formed for a cycle with and without a send,
   // and the send picks one at the end: a close starts a hold, a hit ends
   // it, and a cycle without a send leaves the hold to its count.
-  logic       quiet_holding;
-  logic [4:0] quiet_count;
-  logic       start_quiet;
+  logic        quiet_holding;
+  logic [4:0]  quiet_count;
+  logic        start_quiet;
+  logic        hold_step;
+  logic        hold_apart;
+  logic        apart_next;
+  logic [11:0] next_start;
+
+  // After a close between windows that do not overlap, or on arrival at an
+  // idle group, a cycle with a discard spends its read on the refill and
+  // does not count towards the cap. The heads between two such windows are
+  // read and discarded before the first select, and the wait then still
+  // covers the refill of four queues. Between overlapping windows the cap
+  // keeps counting, because the rewind bound applies there.
+  assign next_start = active[1] ? window_start[1] : bus_start;
+  assign apart_next = has_reached(next_start, window_end[0], floor);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_apart <= 1'b0;
+    end else if (close) begin
+      hold_apart <= apart_next;
+    end else if (bus_valid && !tracking) begin
+      hold_apart <= 1'b1;
+    end
+  end
+
+  assign hold_step = holding && (hold_count != HOLD_LAST) && !(hold_apart && (discard_wanted != 4'd0));
 
   always_comb begin
     quiet_holding = holding;
@@ -907,7 +932,7 @@ module cursa_matcher_group #(
     if (bus_valid && !tracking) begin
       quiet_holding = 1'b1;
       quiet_count   = 5'd0;
-    end else if (holding && (hold_count != HOLD_LAST)) begin
+    end else if (hold_step) begin
       quiet_count = hold_count + 5'd1;
     end
   end
@@ -928,7 +953,7 @@ module cursa_matcher_group #(
       hold_count_next = 5'd0;
     end else if (send) begin
       holding_next = 1'b0;
-    end else if (holding && (hold_count != HOLD_LAST)) begin
+    end else if (hold_step) begin
       hold_count_next = hold_count + 5'd1;
     end
   end
