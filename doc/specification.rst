@@ -181,7 +181,9 @@ trailer. Between events each group rewinds and refills four channels through
 one read port, which costs at most 19 cycles. The first select of a window
 waits until every channel holds enough words to keep popping, which is what
 keeps one hit a cycle within an event. Four empty queues take 16 reads, so
-the wait lasts at most 17 cycles.
+the wait lasts at most 17 cycles between overlapping windows. Between
+windows that do not overlap, the cycles that discard heads older than the
+start are not counted.
 
 A trigger that finds no earlier event pending and a complete window has its
 first hit word at the readout FIFO's write port 8 cycles after the edge that

@@ -536,7 +536,12 @@ Rules, applied every cycle:
    drained. Each channel needs at most four reads, so after a close every
    channel is safe by the seventeenth cycle unless heads older than the start
    are discarded during the wait, and the wait ends there whatever the
-   channels hold.
+   channels hold. After a close between windows that do not overlap, and on
+   arrival at an idle group, a cycle in which some channel discards is not
+   counted, because its read goes to the refill. The heads between two such
+   windows then cost their discards before the first select, which the
+   rewind bound does not cover, and the event still streams one hit a
+   cycle.
    The start condition is evaluated a cycle ahead and registered. The send
    and close are computed in ten copies of ``cursa_matcher_decision`` from
    the same registered terms: two in the group, for its state and fetch and
