@@ -556,6 +556,12 @@ Rules, applied every cycle:
    its mark, and the future mark does the same for its own time. A set mark
    is cleared when a usable head has not reached its time, and is taken again
    exactly. Marks are set in window order, so the set marks form a prefix.
+   Each channel tests its head against every pending start in a window test
+   of its own, and a head that is not bad uses that result, not its flag. The
+   flag of a word held when its window arrived is copied from the future
+   time and over-states reached, and a mark taken at such a word would stay
+   early, so that the close rewinds to words before the next start and
+   discards them through the one read port.
    The future mark uses the registered result of the tester's head-versus-
    threshold compare; a head that has just moved counts as past the
    threshold, which can only take the mark early.

@@ -631,6 +631,8 @@ module cursa_matcher_group #(
       .current_end_wrap     (window_end_wrap[0]),
       .floor                (floor),
       .current_wrap         (window_wrap[0]),
+      .pending_start        (window_start[OPEN_WINDOWS-1:1]),
+      .pending_wrap         (window_wrap[OPEN_WINDOWS-1:1]),
       .threshold            (threshold_q),
       .threshold_wrap       (threshold_wrap),
       .push                 (push_any && (tag_c_channel == 2'(c))),
