@@ -106,8 +106,8 @@ lies at or before every time the group holds or tests. The floor of a time
 lies ``width + latency + 8`` crossings before it, which leaves room for hits
 accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
-or, while the group tracks no window, below the idle threshold, it takes the
-floor of that start or threshold. Two times are then ordered exactly while
+or, while the group tracks no window, below the idle threshold's floor, it
+takes the floor of that start or threshold. Two times are then ordered exactly while
 both lie less than one orbit after the floor.
 
 The write side keeps every stored hit inside that orbit. The arbiter of

@@ -637,10 +637,14 @@ Rules, applied every cycle:
     each channel either holds a head that is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
-    the idle threshold while no window is tracked. Every word that a channel
+    the idle threshold while no window is tracked. While no window is
+    tracked, a channel whose head is neither bad nor unaligned and has
+    reached the threshold's floor counts as well, even if the head lies
+    below the threshold. Every word that a channel
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
-    because every head has reached the start or the threshold. A rewind
+    because every head has reached the start, the threshold or the
+    threshold's floor, and times never decrease along a channel. A rewind
     target lies there too. Each reached flag, exact or over-stated, places
     its word at or after the start of the window current when it was set,
     and no set mark lies behind ``rp`` after a close (rules 4 and 6), so the

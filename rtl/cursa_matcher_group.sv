@@ -779,13 +779,21 @@ module cursa_matcher_group #(
   // then read as an orbit later. Until then the floor of the window last
   // closed stays in force.
   logic [3:0]  clean;
+  logic [3:0]  above_floor;
   logic        floor_follow;
   logic        floor_load;
   logic [11:0] floor_next;
 
+  // While idle a head below the threshold still counts once it has reached
+  // the threshold's floor, because every later word of its channel lies at
+  // or after it. A channel of hits more than the offset late would otherwise
+  // hold the floor back until the floor expires.
   for (genvar c = 0; c < 4; c++) begin : g_clean
-    assign clean[c] = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
-                    || ((slots[c] == 3'd0) && !unread[c]);
+    assign above_floor[c] = present[c] && aligned_q && !bad[c]
+                          && has_reached(hit[c][24:13], threshold_floor, floor);
+    assign clean[c]       = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
+                          || (!tracking && above_floor[c])
+                          || ((slots[c] == 3'd0) && !unread[c]);
   end
 
   // Until the aligned bit has been 1 for two cycles every held word is
