@@ -546,7 +546,12 @@ Rules, applied every cycle:
    drained. Each channel needs at most four reads, so after a close every
    channel is safe by the seventeenth cycle unless heads older than the start
    are discarded during the wait, and the wait ends there whatever the
-   channels hold.
+   channels hold. After a close between windows that do not overlap, and on
+   arrival at an idle group, a cycle in which some channel discards is not
+   counted, because its read goes to the refill. The heads between two such
+   windows then cost their discards before the first select, which the
+   rewind bound does not cover, and the event still streams one hit a
+   cycle.
    The start condition is evaluated a cycle ahead and registered. The send
    and close are computed in ten copies of ``cursa_matcher_decision`` from
    the same registered terms: two in the group, for its state and fetch and
@@ -561,6 +566,12 @@ Rules, applied every cycle:
    its mark, and the future mark does the same for its own time. A set mark
    is cleared when a usable head has not reached its time, and is taken again
    exactly. Marks are set in window order, so the set marks form a prefix.
+   Each channel tests its head against every pending start in a window test
+   of its own, and a head that is not bad uses that result, not its flag. The
+   flag of a word held when its window arrived is copied from the future
+   time and over-states reached, and a mark taken at such a word would stay
+   early, so that the close rewinds to words before the next start and
+   discards them through the one read port.
    The future mark uses the registered result of the tester's head-versus-
    threshold compare; a head that has just moved counts as past the
    threshold, which can only take the mark early.
@@ -636,10 +647,14 @@ Rules, applied every cycle:
     each channel either holds a head that is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
-    the idle threshold while no window is tracked. Every word that a channel
+    the idle threshold while no window is tracked. While no window is
+    tracked, a channel whose head is neither bad nor unaligned and has
+    reached the threshold's floor counts as well, even if the head lies
+    below the threshold. Every word that a channel
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
-    because every head has reached the start or the threshold. A rewind
+    because every head has reached the start, the threshold or the
+    threshold's floor, and times never decrease along a channel. A rewind
     target lies there too. Each reached flag, exact or over-stated, places
     its word at or after the start of the window current when it was set,
     and no set mark lies behind ``rp`` after a close (rules 4 and 6), so the
@@ -917,7 +932,8 @@ has been taken from the new BX count.
      - ``F``
    * - wrapped
      - ``L - 3`` to ``L + 4``
-     - expired when ``A >= 8`` or ``A + 12 >= admit_span``
+     - expired when ``A >= 8`` or ``A + 12 >= admit_span``, except that a
+       floor that has just moved with ``A >= 8`` is tested as young
      - ``F``
    * - expired
      - ``L + 5`` or more
@@ -933,11 +949,15 @@ from a wrap. While the floor is aged or wrapped, the span from the lower
 bound up to ``F`` holds every hit before ``F + L`` and none after it, as long
 as the lower bound lies less than an orbit after the floor, which the step
 to expired keeps (``A + 12 >= admit_span`` covers a lateness bound below 9).
-A floor taken at a close or from a window while the floor is wrapped or
-expired may lie an orbit or more behind and read young, so only the idle
-threshold's floor, which lies less than ``L/2 + 8`` crossings behind under
-the dispatch bound of the interface description, section 6, ends those
-states.
+A floor taken while the floor is wrapped is never older than the floor it
+replaces, which lies at most ``L + 4`` crossings behind, so its age is
+either below 8, when it is still wrapped, or its true age. The unit
+registers whether the floor in its input register has changed, and a floor
+that has moved while wrapped with ``A >= 8`` leaves the state as a young
+floor would. A floor taken while the floor is expired may lie an orbit or
+more behind and read young, so only the idle threshold's floor, which lies
+less than ``L/2 + 8`` crossings behind under the dispatch bound of the
+interface description, section 6, ends that state.
 
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
