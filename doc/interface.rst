@@ -153,10 +153,6 @@ hit is dropped for either reason. After ``fc_bcr`` sets it, the test applies
 to hits transferred at the sixth edge after the one that samples ``fc_bcr``
 and later, or the eighth on channels 12 to 31, and is allowed from the
 third.
-An ``fc_bcr`` that moves the count while the bit is set holds the test back
-in the same way for hits transferred from the edge after the one that
-samples it. A hit transferred at that edge itself may still be tested
-against the count before the move.
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +210,7 @@ number of the next trigger, one sampled at the same edge included, to 0.
 The aligned bit is cleared by the core reset and set by the first ``fc_bcr``
 after it. A trigger sampled while it is clear gives an event with a header, no
 hits and a trailer with the unaligned flag, and every hit held in the buffers
-is discarded. A hit accepted while the bit is clear is never matched. For
-hits, the bit counts as set from the second edge after the one that samples
-the aligning ``fc_bcr``: a hit accepted at that edge or later is matched, and
-one accepted earlier never is.
+is discarded. A hit accepted while the bit is clear is never matched.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
 end of the reset.

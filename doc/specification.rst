@@ -106,8 +106,8 @@ lies at or before every time the group holds or tests. The floor of a time
 lies ``width + latency + 8`` crossings before it, which leaves room for hits
 accepted late and for the write path. When a group closes a window it takes
 that window's floor. Once no channel holds a word below the current start,
-or, while the group tracks no window, below the idle threshold's floor, it
-takes the floor of that start or threshold. Two times are then ordered exactly while
+or, while the group tracks no window, below the idle threshold, it takes the
+floor of that start or threshold. Two times are then ordered exactly while
 both lie less than one orbit after the floor.
 
 The write side keeps every stored hit inside that orbit. The arbiter of
@@ -181,9 +181,7 @@ trailer. Between events each group rewinds and refills four channels through
 one read port, which costs at most 19 cycles. The first select of a window
 waits until every channel holds enough words to keep popping, which is what
 keeps one hit a cycle within an event. Four empty queues take 16 reads, so
-the wait lasts at most 17 cycles between overlapping windows. Between
-windows that do not overlap, the cycles that discard heads older than the
-start are not counted.
+the wait lasts at most 17 cycles.
 
 A trigger that finds no earlier event pending and a complete window has its
 first hit word at the readout FIFO's write port 8 cycles after the edge that

@@ -294,15 +294,7 @@ way.
 whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
 while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
 ``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
-``hit_valid``, ``hit_data[24:0]`` and ``hit_aligned`` and takes ``hit_pop``.
-
-Each entry holds the aligned bit of its own transfer. The bit is written at
-the edge after the hit, from the group's window stage copy of
-``aligned_next`` (section 5.8), which is 1 from the second edge after the one
-that samples the aligning ``fc_bcr``. A hit transferred at that edge or later
-is therefore stored aligned and one transferred earlier is not, however long
-it waits for the arbiter. In the cycle after the transfer ``hit_aligned``
-comes straight from the stage copy.
+``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``.
 
 5.2 Write arbiter
 -----------------
@@ -320,10 +312,10 @@ Ports of ``cursa_write_arbiter``:
      - in, in, out
      - 4, 4x25, 4
      - From the four channel inputs of the group
-   * - ``hit_aligned``
+   * - ``aligned``
      - in
-     - 4
-     - Aligned bit of each channel's oldest hit (section 5.1)
+     - 1
+     - Aligned bit of the trigger unit
    * - ``oldest``
      - in
      - 4x7
@@ -338,9 +330,7 @@ Ports of ``cursa_write_arbiter``:
      - 1, 12, 12, 1, 1, 1
      - The group's admission bounds and floor state from ``u_admission``
        (section 5.10), with the aligned bit that enables them, after as many
-       row-crossing stages as the write stream (``u_admit_stages``). The
-       enable is held at 0 after an ``fc_bcr`` that moves the count
-       (section 5.10)
+       row-crossing stages as the write stream (``u_admit_stages``)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -381,10 +371,10 @@ only makes the full test earlier, never later. Injection inverts bit 0 of
 the code word, or bits 0 and 1 for a double error, in the first word written
 after the request, so a dropped hit passes it on to the next written word.
 Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
-writes into each word is the one that the channel input took with the hit,
-while the admission test uses the later copy that comes with the bounds, so
-that it never compares a time with bounds formed before the floor was taken
-from the new BX count.
+writes into each word is the window bus stage's own, while the admission
+test uses the later copy that comes with the bounds, so that it never
+compares a time with bounds formed before the floor was taken from the new
+BX count.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -546,12 +536,7 @@ Rules, applied every cycle:
    drained. Each channel needs at most four reads, so after a close every
    channel is safe by the seventeenth cycle unless heads older than the start
    are discarded during the wait, and the wait ends there whatever the
-   channels hold. After a close between windows that do not overlap, and on
-   arrival at an idle group, a cycle in which some channel discards is not
-   counted, because its read goes to the refill. The heads between two such
-   windows then cost their discards before the first select, which the
-   rewind bound does not cover, and the event still streams one hit a
-   cycle.
+   channels hold.
    The start condition is evaluated a cycle ahead and registered. The send
    and close are computed in ten copies of ``cursa_matcher_decision`` from
    the same registered terms: two in the group, for its state and fetch and
@@ -566,12 +551,6 @@ Rules, applied every cycle:
    its mark, and the future mark does the same for its own time. A set mark
    is cleared when a usable head has not reached its time, and is taken again
    exactly. Marks are set in window order, so the set marks form a prefix.
-   Each channel tests its head against every pending start in a window test
-   of its own, and a head that is not bad uses that result, not its flag. The
-   flag of a word held when its window arrived is copied from the future
-   time and over-states reached, and a mark taken at such a word would stay
-   early, so that the close rewinds to words before the next start and
-   discards them through the one read port.
    The future mark uses the registered result of the tester's head-versus-
    threshold compare; a head that has just moved counts as past the
    threshold, which can only take the mark early.
@@ -647,14 +626,10 @@ Rules, applied every cycle:
     each channel either holds a head that is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
-    the idle threshold while no window is tracked. While no window is
-    tracked, a channel whose head is neither bad nor unaligned and has
-    reached the threshold's floor counts as well, even if the head lies
-    below the threshold. Every word that a channel
+    the idle threshold while no window is tracked. Every word that a channel
     can still read then lies at or after ``F``: at a close because each
     channel was done with the window or had passed its fence, and otherwise
-    because every head has reached the start, the threshold or the
-    threshold's floor, and times never decrease along a channel. A rewind
+    because every head has reached the start or the threshold. A rewind
     target lies there too. Each reached flag, exact or over-stated, places
     its word at or after the start of the window current when it was set,
     and no set mark lies behind ``rp`` after a close (rules 4 and 6), so the
@@ -806,20 +781,12 @@ window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
 flight (dispatched, trailer not yet written). The BX counter, its
 divide-by-three phase, the event counter, the
 aligned bit, the queue pointers and the in-flight count are
-``cursa_tmr_reg``. ``aligned_next`` is the aligned bit or'ed with the pin
-register of ``fc_bcr``, the value that the bit takes at the next edge. It
-travels on the window bus beside the aligned bit and marks the hits in the
-channel inputs (section 5.1). The configuration copy (offset, width, latency, orbit)
+``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
 is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
 through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
-
-``count_moved`` is 1 in the cycle of the ``fc_bcr`` pin register when the
-count was not already at the first cycle of a crossing of BX 0, so that the
-``fc_bcr`` moves it. It leaves the unit without a register and goes to the
-realignment hold of every group (section 5.10).
 
 In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
@@ -932,8 +899,7 @@ has been taken from the new BX count.
      - ``F``
    * - wrapped
      - ``L - 3`` to ``L + 4``
-     - expired when ``A >= 8`` or ``A + 12 >= admit_span``, except that a
-       floor that has just moved with ``A >= 8`` is tested as young
+     - expired when ``A >= 8`` or ``A + 12 >= admit_span``
      - ``F``
    * - expired
      - ``L + 5`` or more
@@ -949,15 +915,11 @@ from a wrap. While the floor is aged or wrapped, the span from the lower
 bound up to ``F`` holds every hit before ``F + L`` and none after it, as long
 as the lower bound lies less than an orbit after the floor, which the step
 to expired keeps (``A + 12 >= admit_span`` covers a lateness bound below 9).
-A floor taken while the floor is wrapped is never older than the floor it
-replaces, which lies at most ``L + 4`` crossings behind, so its age is
-either below 8, when it is still wrapped, or its true age. The unit
-registers whether the floor in its input register has changed, and a floor
-that has moved while wrapped with ``A >= 8`` leaves the state as a young
-floor would. A floor taken while the floor is expired may lie an orbit or
-more behind and read young, so only the idle threshold's floor, which lies
-less than ``L/2 + 8`` crossings behind under the dispatch bound of the
-interface description, section 6, ends that state.
+A floor taken at a close or from a window while the floor is wrapped or
+expired may lie an orbit or more behind and read young, so only the idle
+threshold's floor, which lies less than ``L/2 + 8`` crossings behind under
+the dispatch bound of the interface description, section 6, ends those
+states.
 
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
@@ -1026,24 +988,6 @@ than before the input register was added, and keeps its length. The first
 floor of the new copy reaches the matcher through the window bus stages and
 not through the unit, so the register moves neither it nor the hold. A change
 that adds stages must keep these margins.
-
-An ``fc_bcr`` that moves the count leaves bounds of the old count in the
-unit and in ``u_admit_stages``, and for up to three cycles after them a top
-bound of the new count with the floor of the old one, whose ``F + 8`` or
-age can place a hit of the new count outside the bounds. Each group
-therefore registers ``count_moved`` in ``realign``, beside the arbiter and
-without a bus stage, and a ``cursa_tmr_reg`` count then holds the arbiter's
-``admit_aligned`` at 0 for ``5 + WRITE_STAGES`` cycles more. The hold covers
-the picks from cycle ``k + 2`` to ``k + 7`` (``k + 9`` with two stages),
-with ``k`` the edge that samples ``fc_bcr``. The first pick tested after it
-uses bounds formed from the new count and, in a group that tracks no window
-and holds no word then, the floor taken from the new threshold at edge
-``k + 5``. A pick in cycle ``k + 1`` is still tested against the old count.
-The path from the ``fc_bcr`` pin register to the eight ``realign``
-registers is a single cycle across the die. Words of the old count that a
-group still holds, and windows of the old count still being read, are not
-covered, and the realignment can then lose hits without a flag (record
-"Fixes of the fc_bcr and reset review cases").
 
 6 First-hit pipeline
 ====================

@@ -43,7 +43,6 @@ module cursa_admission (
   logic [11:0] input_floor;
   logic [11:0] input_floor_eight;
   logic        input_idle;
-  logic        input_moved;
   logic [1:0]  aligned_history;
 
   logic signed [13:0] difference;
@@ -61,7 +60,6 @@ module cursa_admission (
       input_floor       <= 12'd0;
       input_floor_eight <= 12'd8;
       input_idle        <= 1'b0;
-      input_moved       <= 1'b0;
       difference        <= 14'sd0;
       aligned_history   <= 2'b00;
     end else begin
@@ -73,7 +71,6 @@ module cursa_admission (
       input_floor       <= floor;
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
-      input_moved       <= floor != input_floor;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
       aligned_history   <= {aligned_history[0], input_aligned};
     end
@@ -116,15 +113,11 @@ module cursa_admission (
   logic [1:0] state;
   logic [1:0] state_next;
 
-  // A floor that moves while wrapped is no older than the one it replaces,
-  // so an age of 8 or more then means it lies less than an orbit behind,
-  // not that the old floor has passed L + 8
   always_comb begin
     case (state)
       YOUNG:   state_next = age_top ? AGED : YOUNG;
       AGED:    state_next = age_low ? WRAPPED : (age_top ? AGED : YOUNG);
-      WRAPPED: state_next = (input_moved && !age_low) ? (age_top ? AGED : YOUNG)
-                          : ((!age_low || age_expiry) ? EXPIRED : WRAPPED);
+      WRAPPED: state_next = (!age_low || age_expiry) ? EXPIRED : WRAPPED;
       default: state_next = EXPIRED;
     endcase
     if (input_idle || !settled) begin

@@ -9,10 +9,8 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
-  input  logic        aligned,
   output logic        hit_valid,
   output logic [24:0] hit_data,
-  output logic        hit_aligned,
   input  logic        hit_pop
 );
 
@@ -84,30 +82,8 @@ module cursa_channel_input (
     end
   end
 
-  // Aligned bit of each entry
-  //
-  // The window stage's copy of the next aligned value turns 1 one edge after
-  // the second edge of the new count, so each entry's bit is written at the
-  // edge after its hit. The bit then belongs to the hit's transfer and not
-  // to its pick, which can come up to eight cycles later.
-  logic [1:0] entry_aligned;
-  logic       took;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      took          <= 1'b0;
-      entry_aligned <= 2'b00;
-    end else begin
-      took <= take;
-      if (took) begin
-        entry_aligned[!write_slot] <= aligned;
-      end
-    end
-  end
-
   // Oldest entry to the arbiter
-  assign hit_valid   = |occupied;
-  assign hit_data    = entry[read_slot];
-  assign hit_aligned = (took && (read_slot != write_slot)) ? aligned : entry_aligned[read_slot];
+  assign hit_valid = |occupied;
+  assign hit_data  = entry[read_slot];
 
 endmodule

@@ -83,8 +83,6 @@ module cursa_evb #(
   logic        ecc_done_toggle;
   logic        upset_toggle;
   logic        aligned;
-  logic        aligned_next;
-  logic        count_moved;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -222,8 +220,6 @@ module cursa_evb #(
     .admit_span       (admit_span),
     .floor_hold       (floor_hold),
     .aligned          (aligned),
-    .aligned_next     (aligned_next),
-    .count_moved      (count_moved),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -241,11 +237,10 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
-  logic                    group_aligned_next;
   logic                    group_aligned;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
@@ -258,10 +253,10 @@ module cursa_evb #(
   logic                    window_bus_vote;
   logic                    window_bus_upset;
 
-  // The aligned bit and its next value travel with the windows. The second
-  // bus stage sits in each group, so that no register drives the whole die.
-  assign bus_source = {aligned_next, aligned, win_start, win_end, win_floor, win_complete, idle_threshold,
-                       idle_floor, orbit};
+  // The aligned bit travels with the windows. The second bus stage sits in
+  // each group, so that no register drives the whole die.
+  assign bus_source = {aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
+                       orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -273,7 +268,7 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned_next, group_aligned, group_win_start, group_win_end, group_win_floor, group_win_complete,
+  assign {group_aligned, group_win_start, group_win_end, group_win_floor, group_win_complete,
           group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
@@ -335,8 +330,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -373,8 +366,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -411,8 +402,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -449,8 +438,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -487,8 +474,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -525,8 +510,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -563,8 +546,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -601,8 +582,6 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
-    .aligned_next   (group_aligned_next),
-    .count_moved    (count_moved),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

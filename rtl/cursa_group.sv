@@ -26,8 +26,6 @@ module cursa_group #(
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aligned,
-  input  logic                    aligned_next,
-  input  logic                    count_moved,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -42,16 +40,14 @@ module cursa_group #(
 
   logic [3:0]        hit_valid;
   logic [3:0][24:0]  hit_data;
-  logic [3:0]        hit_aligned;
   logic [3:0]        hit_pop;
 
   // ==========================================================================
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
 
-  logic                    bus_aligned_next;
   logic                    bus_aligned;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
@@ -69,10 +65,9 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned_next, aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
-             orbit}),
-    .q     ({bus_aligned_next, bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
-             bus_idle_threshold, bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
+    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
+             bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -112,59 +107,51 @@ module cursa_group #(
   // ==========================================================================
 
   cursa_channel_input u_input_0 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ch_data     (ch_data[0]),
-    .ch_valid    (ch_valid[0]),
-    .ch_ready    (ch_ready[0]),
-    .aligned     (bus_aligned_next),
-    .hit_valid   (hit_valid[0]),
-    .hit_data    (hit_data[0]),
-    .hit_aligned (hit_aligned[0]),
-    .hit_pop     (hit_pop[0])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .ch_data   (ch_data[0]),
+    .ch_valid  (ch_valid[0]),
+    .ch_ready  (ch_ready[0]),
+    .hit_valid (hit_valid[0]),
+    .hit_data  (hit_data[0]),
+    .hit_pop   (hit_pop[0])
   );
 
   cursa_channel_input u_input_1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ch_data     (ch_data[1]),
-    .ch_valid    (ch_valid[1]),
-    .ch_ready    (ch_ready[1]),
-    .aligned     (bus_aligned_next),
-    .hit_valid   (hit_valid[1]),
-    .hit_data    (hit_data[1]),
-    .hit_aligned (hit_aligned[1]),
-    .hit_pop     (hit_pop[1])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .ch_data   (ch_data[1]),
+    .ch_valid  (ch_valid[1]),
+    .ch_ready  (ch_ready[1]),
+    .hit_valid (hit_valid[1]),
+    .hit_data  (hit_data[1]),
+    .hit_pop   (hit_pop[1])
   );
 
   cursa_channel_input u_input_2 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ch_data     (ch_data[2]),
-    .ch_valid    (ch_valid[2]),
-    .ch_ready    (ch_ready[2]),
-    .aligned     (bus_aligned_next),
-    .hit_valid   (hit_valid[2]),
-    .hit_data    (hit_data[2]),
-    .hit_aligned (hit_aligned[2]),
-    .hit_pop     (hit_pop[2])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .ch_data   (ch_data[2]),
+    .ch_valid  (ch_valid[2]),
+    .ch_ready  (ch_ready[2]),
+    .hit_valid (hit_valid[2]),
+    .hit_data  (hit_data[2]),
+    .hit_pop   (hit_pop[2])
   );
 
   cursa_channel_input u_input_3 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .ch_data     (ch_data[3]),
-    .ch_valid    (ch_valid[3]),
-    .ch_ready    (ch_ready[3]),
-    .aligned     (bus_aligned_next),
-    .hit_valid   (hit_valid[3]),
-    .hit_data    (hit_data[3]),
-    .hit_aligned (hit_aligned[3]),
-    .hit_pop     (hit_pop[3])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .ch_data   (ch_data[3]),
+    .ch_valid  (ch_valid[3]),
+    .ch_ready  (ch_ready[3]),
+    .hit_valid (hit_valid[3]),
+    .hit_data  (hit_data[3]),
+    .hit_pop   (hit_pop[3])
   );
 
   // ==========================================================================
@@ -187,7 +174,6 @@ module cursa_group #(
   logic            admit_wrap;
   logic            admit_aged;
   logic            admit_expired;
-  logic            admit_enable;
 
   cursa_write_arbiter #(
     .WRITE_STAGES (WRITE_STAGES)
@@ -196,12 +182,12 @@ module cursa_group #(
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
-    .hit_aligned   (hit_aligned),
     .hit_pop       (hit_pop),
+    .aligned       (bus_aligned),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
-    .admit_aligned (admit_enable),
+    .admit_aligned (admit_aligned),
     .admit_low     (admit_group_low),
     .admit_top     (admit_group_top),
     .admit_wrap    (admit_wrap),
@@ -313,43 +299,6 @@ module cursa_group #(
     .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
-  // Realignment hold
-  //
-  // After an fc_bcr that moves the count, the arbiter tests no hit until
-  // bounds and floor state formed from the new count reach it, six cycles
-  // plus the row-crossing stages after the cycle of realign. Its register
-  // is fed from the trigger unit's pin register without a bus stage, so
-  // that a hit in the second edge of the new count is already covered.
-  localparam logic [2:0] REALIGN_HOLD = 3'(5 + WRITE_STAGES);
-
-  logic       realign;
-  logic [2:0] realign_count;
-  logic       realign_upset;
-
-  // Kept in every group, so that each copy can stand beside its arbiter
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      realign <= 1'b0;
-    end else begin
-      realign <= count_moved;
-    end
-  end
-
-  cursa_tmr_reg #(
-    .WIDTH (3)
-  ) u_realign_count (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (realign || (realign_count != 3'd0)),
-    .d      (realign ? REALIGN_HOLD : realign_count - 3'd1),
-    .inject (1'b0),
-    .q      (realign_count),
-    .upset  (realign_upset)
-  );
-
-  assign admit_enable = admit_aligned && !realign && (realign_count == 3'd0);
-
   assign drop_pulse = drop_valid_lagged;
 
   // ==========================================================================
@@ -402,7 +351,7 @@ module cursa_group #(
     if (!rst_n) begin
       upset <= 1'b0;
     end else begin
-      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset | realign_upset;
+      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset;
     end
   end
 

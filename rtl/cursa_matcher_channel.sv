@@ -29,8 +29,6 @@ module cursa_matcher_channel #(
   input  logic                    current_end_wrap,
   input  logic [11:0]             floor,
   input  logic                    current_wrap,
-  input  logic [OPEN_WINDOWS-1:1][11:0] pending_start,
-  input  logic [OPEN_WINDOWS-1:1] pending_wrap,
   input  logic [11:0]             threshold,
   input  logic                    threshold_wrap,
   input  logic                    push,
@@ -636,31 +634,6 @@ module cursa_matcher_channel #(
 
   assign clear_allowed = usable && !head.bad;
 
-  // Each pending start is tested against the head itself. A word held when
-  // its window arrived carries the flag of the old future time, which
-  // over-states reached and would leave the mark early, so that the close
-  // rewinds to words before the start. A bad head keeps its flags.
-  logic [OPEN_WINDOWS-1:1] head_reached;
-
-  for (genvar p = 1; p < OPEN_WINDOWS; p++) begin : g_pending_test
-    logic reached;
-
-    cursa_window_test u_pending_test (
-      .hit_time     (head.hit[24:13]),
-      .start        (pending_start[p]),
-      .stop         (pending_start[p]),
-      .stop_wrap    (1'b0),
-      .floor        (floor),
-      .floor_wrap   (pending_wrap[p]),
-      .in_window    (),
-      .reached      (reached),
-      .reached_next (),
-      .wrapped      ()
-    );
-
-    assign head_reached[p] = head.bad ? head.reached[p] : reached;
-  end
-
   // The future time is the later of the last tracked start plus one and the
   // idle threshold, which moves up while the windows are read. Following it
   // keeps the future mark close to the start of the next window. The
@@ -688,10 +661,10 @@ module cursa_matcher_channel #(
     mark_taken = mark;
     set_taken  = mark_set;
     for (int p = 1; p < OPEN_WINDOWS; p++) begin
-      if (active[p] && usable && head_reached[p] && !mark_set[p]) begin
+      if (active[p] && usable && head.reached[p] && !mark_set[p]) begin
         mark_taken[p] = read_pointer;
         set_taken[p]  = 1'b1;
-      end else if (active[p] && clear_allowed && !head_reached[p]) begin
+      end else if (active[p] && clear_allowed && !head.reached[p]) begin
         set_taken[p] = 1'b0;
       end
     end

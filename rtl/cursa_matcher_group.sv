@@ -631,8 +631,6 @@ module cursa_matcher_group #(
       .current_end_wrap     (window_end_wrap[0]),
       .floor                (floor),
       .current_wrap         (window_wrap[0]),
-      .pending_start        (window_start[OPEN_WINDOWS-1:1]),
-      .pending_wrap         (window_wrap[OPEN_WINDOWS-1:1]),
       .threshold            (threshold_q),
       .threshold_wrap       (threshold_wrap),
       .push                 (push_any && (tag_c_channel == 2'(c))),
@@ -779,21 +777,13 @@ module cursa_matcher_group #(
   // then read as an orbit later. Until then the floor of the window last
   // closed stays in force.
   logic [3:0]  clean;
-  logic [3:0]  above_floor;
   logic        floor_follow;
   logic        floor_load;
   logic [11:0] floor_next;
 
-  // While idle a head below the threshold still counts once it has reached
-  // the threshold's floor, because every later word of its channel lies at
-  // or after it. A channel of hits more than the offset late would otherwise
-  // hold the floor back until the floor expires.
   for (genvar c = 0; c < 4; c++) begin : g_clean
-    assign above_floor[c] = present[c] && aligned_q && !bad[c]
-                          && has_reached(hit[c][24:13], threshold_floor, floor);
-    assign clean[c]       = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
-                          || (!tracking && above_floor[c])
-                          || ((slots[c] == 3'd0) && !unread[c]);
+    assign clean[c] = (present[c] && !discard_wanted[c] && !(tracking && stale[c]))
+                    || ((slots[c] == 3'd0) && !unread[c]);
   end
 
   // Until the aligned bit has been 1 for two cycles every held word is
@@ -907,34 +897,9 @@ module cursa_matcher_group #(
   // at once. The start term is formed for a cycle with and without a send,
   // and the send picks one at the end: a close starts a hold, a hit ends
   // it, and a cycle without a send leaves the hold to its count.
-  logic        quiet_holding;
-  logic [4:0]  quiet_count;
-  logic        start_quiet;
-  logic        hold_step;
-  logic        hold_apart;
-  logic        apart_next;
-  logic [11:0] next_start;
-
-  // After a close between windows that do not overlap, or on arrival at an
-  // idle group, a cycle with a discard spends its read on the refill and
-  // does not count towards the cap. The heads between two such windows are
-  // read and discarded before the first select, and the wait then still
-  // covers the refill of four queues. Between overlapping windows the cap
-  // keeps counting, because the rewind bound applies there.
-  assign next_start = active[1] ? window_start[1] : bus_start;
-  assign apart_next = has_reached(next_start, window_end[0], floor);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_apart <= 1'b0;
-    end else if (close) begin
-      hold_apart <= apart_next;
-    end else if (bus_valid && !tracking) begin
-      hold_apart <= 1'b1;
-    end
-  end
-
-  assign hold_step = holding && (hold_count != HOLD_LAST) && !(hold_apart && (discard_wanted != 4'd0));
+  logic       quiet_holding;
+  logic [4:0] quiet_count;
+  logic       start_quiet;
 
   always_comb begin
     quiet_holding = holding;
@@ -942,7 +907,7 @@ module cursa_matcher_group #(
     if (bus_valid && !tracking) begin
       quiet_holding = 1'b1;
       quiet_count   = 5'd0;
-    end else if (hold_step) begin
+    end else if (holding && (hold_count != HOLD_LAST)) begin
       quiet_count = hold_count + 5'd1;
     end
   end
@@ -963,7 +928,7 @@ module cursa_matcher_group #(
       hold_count_next = 5'd0;
     end else if (send) begin
       holding_next = 1'b0;
-    end else if (hold_step) begin
+    end else if (holding && (hold_count != HOLD_LAST)) begin
       hold_count_next = hold_count + 5'd1;
     end
   end

@@ -30,8 +30,6 @@ module cursa_trigger_unit #(
   output logic [10:0]             admit_span,
   output logic                    floor_hold,
   output logic                    aligned,
-  output logic                    aligned_next,
-  output logic                    count_moved,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -248,17 +246,6 @@ module cursa_trigger_unit #(
     .q      (aligned),
     .upset  (upsets[3])
   );
-
-  // The write side marks hits with the bit one cycle ahead, because the
-  // window bus brings it two stages after the pin register
-  assign aligned_next = aligned || bcr_pin;
-
-  // fc_bcr at the first edge of a crossing of BX 0 leaves the count as it
-  // is, and one at any other edge moves it. A move goes to a register in
-  // each group straight from here, without the bus stages, because the
-  // admission bounds of the old count would otherwise drop hits of the new
-  // count for up to six cycles.
-  assign count_moved = bcr_pin && ((bx != 12'd0) || (phase != 2'd0));
 
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin

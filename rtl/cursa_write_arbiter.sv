@@ -9,8 +9,8 @@ module cursa_write_arbiter #(
   input  logic            rst_n,
   input  logic [3:0]      hit_valid,
   input  logic [3:0][24:0] hit_data,
-  input  logic [3:0]      hit_aligned,
   output logic [3:0]      hit_pop,
+  input  logic            aligned,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
@@ -185,7 +185,7 @@ module cursa_write_arbiter #(
       encode_drop    <= request & (pick_outside | pick_full);
       encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= hit_aligned[pick];
+      encode_aligned <= aligned;
       encode_hit     <= pick_data;
     end
   end
