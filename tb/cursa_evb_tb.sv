@@ -5784,6 +5784,489 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Review of the aligned bit, realignment hold, floor and rewind changes
+  // ==========================================================================
+
+  // First hit after an fc_bcr that moves the count from BX 1000 in each
+  // phase, and after the aligning fc_bcr that follows a core reset. Every
+  // channel of groups 0 and 7 holds one hit at the window start of the new
+  // count, the trigger comes with its window complete, and the first hit
+  // word must be written within 13 cycles.
+  task automatic review7_first_hit();
+    longint first;
+    longint k;
+    longint second;
+    int     index;
+    int     worst;
+    int     groups[2];
+    cycle_limit = cycle + 120000;
+    groups = '{0, 7};
+    worst = 0;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int round = 0; round < 6; round++) begin
+      longint x;
+      int     phase;
+      int     cycles;
+      phase = round % 3;
+      wait_idle();
+      if (round >= 3) begin
+        core_reset(4);
+        wait_cycles(20);
+      end
+      x = now_crossing() + 12;
+      if (round < 3)
+        while (model.bx_of(x) != 1000)
+          x++;
+      k = model.edge_of(x, phase);
+      second = model.crossing_of(k) + 8192;
+      foreach (groups[g])
+        for (int c = 0; c < 4; c++)
+          add_hit_stamped(4 * groups[g] + c, second + 10, k + 30 + 3 * c, 4 * c, 20 + c);
+      add_bcr(k);
+      wait_until(k + 1);
+      add_trigger(second + 10 + OFFSET_RESET, phase);
+      wait_crossing(second + 12 + OFFSET_RESET);
+      index = last_trigger();
+      wait_event(index);
+      cycles = first_hit_cycles(index);
+      review_figures($sformatf("review7_first_hit, %s, phase %0d", round < 3 ? "count moved" : "aligned after a core reset",
+                               phase), index);
+      expect_event(index, 8, 6'b000000);
+      if (cycles > worst)
+        worst = cycles;
+    end
+    $display("review7_first_hit: worst first hit %0d cycles", worst);
+    if (worst > 13)
+      fail($sformatf("first hit written %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
+  // Hits that keep arriving for crossings before the window start while the
+  // window reaches an idle group. Channel 0 of groups 0 and 7 takes a hit
+  // 50 crossings late at every edge from 12 edges before the trigger to 26
+  // after it, each before the start and discarded as it arrives, and the
+  // other three channels one hit at the start each. The window is complete
+  // at its trigger, so the first hit word must be written within 13 cycles.
+  task automatic review7_late_stream();
+    longint first;
+    longint t;
+    int     index;
+    int     worst;
+    int     groups[2];
+    cycle_limit = cycle + 120000;
+    groups = '{0, 7};
+    worst = 0;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[g])
+      for (int phase = 0; phase < 3; phase++) begin
+        int     base;
+        int     cycles;
+        longint trigger_edge;
+        base = 4 * groups[g];
+        wait_idle();
+        wait_cycles(60);
+        t = now_crossing() + 4;
+        for (int c = 1; c < 4; c++)
+          add_hit(base + c, t, 3 * c, 30 + c);
+        trigger_edge = model.edge_of(t + OFFSET_RESET, phase);
+        for (longint at = trigger_edge - 12; at <= trigger_edge + 26; at++)
+          add_hit_at(base, at, 10 * model.phase_of(at), 1 + int'(at % 200), 50);
+        add_trigger(t + OFFSET_RESET, phase);
+        wait_crossing(t + OFFSET_RESET + 40);
+        index = last_trigger();
+        wait_event(index);
+        cycles = first_hit_cycles(index);
+        review_figures($sformatf("review7_late_stream, group %0d, phase %0d", groups[g], phase), index);
+        expect_event(index, 3, 6'b000000);
+        if (cycles > worst)
+          worst = cycles;
+      end
+    $display("review7_late_stream: worst first hit %0d cycles", worst);
+    if (worst > 13)
+      fail($sformatf("first hit written %0d cycles after its trigger, the limit is 13", worst));
+    wait_idle();
+  endtask
+
+  // fc_bcr that moves the count, in each phase, from BX 1000 and from BX
+  // 3500, while event A of the old count waits in the matcher behind a held
+  // stream and trigger A2 still waits in the queue. Every channel of groups
+  // 0, 3 and 7 takes a hit of BX 0 to 6 of the new count at every second
+  // edge from k + 2 to k + 20, and trigger B at BX 40 reads them. A and A2
+  // lie far from the new times, so each keeps its own hits.
+  task automatic review7_move_flight();
+    longint first;
+    longint k;
+    longint second;
+    int     index;
+    int     groups[3];
+    int     targets[2];
+    cycle_limit = cycle + 200000;
+    groups = '{0, 3, 7};
+    targets = '{1000, 3500};
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    foreach (targets[t])
+      for (int phase = 0; phase < 3; phase++) begin
+        longint x;
+        longint s;
+        int     count;
+        wait_idle();
+        ro_mode = RO_HOLD;
+        x = now_crossing() + 60;
+        while (model.bx_of(x) != targets[t])
+          x++;
+        s = x - 50;
+        for (longint y = s; y < s + 8; y++)
+          for (int c = 0; c < 32; c += 3)
+            add_hit(c, y, c, 1 + int'(y % 100));
+        add_trigger(s + 40, 0);
+        add_trigger(s + 49, 1);
+        k = model.edge_of(x, phase);
+        second = model.crossing_of(k) + 8192;
+        count = 0;
+        foreach (groups[g])
+          for (int c = 0; c < 4; c++)
+            for (longint at = k + 2 + c % 2; at <= k + 20; at += 2) begin
+              add_hit_stamped(4 * groups[g] + c, second + (at - k) / 3, at, c, 100 + c);
+              count++;
+            end
+        add_bcr(k);
+        wait_until(k + 1);
+        add_trigger(second + 40, phase);
+        wait_cycles(20);
+        ro_mode = RO_ALWAYS;
+        wait_crossing(second + 42);
+        index = last_trigger();
+        wait_event(index);
+        for (int j = index - 2; j <= index; j++)
+          review_figures($sformatf("review7_move_flight, from BX %0d, phase %0d", targets[t], phase), j);
+        expect_event(index, count, 6'b000000);
+      end
+    wait_idle();
+  endtask
+
+  // Core reset asserted at k + 3 of an fc_bcr that moves the count, while
+  // the hold of the order test runs and hits of the new count arrive at
+  // every edge, and a hit in the first edge after the reset. The aligning
+  // fc_bcr at k2 then comes with a hit on every channel at k2 - 1 to
+  // k2 + 3, and only those from k2 + 2 on may be matched. Then an AXI reset
+  // alone at k + 2 of another move, with the stream free, and an access in
+  // the first AXI cycle after it.
+  task automatic review7_move_reset();
+    longint first;
+    longint k;
+    longint k2;
+    longint second;
+    longint r;
+    int     index;
+    cycle_limit = cycle + 120000;
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int round = 0; round < 3; round++) begin
+      longint x;
+      wait_idle();
+      x = now_crossing() + 20;
+      k = model.edge_of(x, round);
+      second = model.crossing_of(k) + 8192;
+      for (int c = 0; c < 32; c++)
+        for (longint at = k + 1; at <= k + 12; at++)
+          add_hit_stamped(c, second + (at - k) / 3, at, int'(at - k), 10 + c);
+      add_bcr(k);
+      wait_until(k + 2 + round);
+      core_reset(4);
+      add_hit_at(4 * round + 1, core_ready_cycle, 0, 77);
+      wait_cycles(24);
+      k2 = cycle + 6;
+      add_bcr(k2);
+      for (int c = 0; c < 32; c++)
+        for (int j = -1; j <= 3; j++)
+          add_hit_stamped(c, model.crossing_of(k2) + 8192, k2 + j, 2 + j, 30 + c);
+      wait_until(k2 + 1);
+      second = model.crossing_of(k2);
+      add_trigger(second + 40, round);
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review7_move_reset, core reset at k + %0d of a move", 3 + round), index);
+      expect_event(index, 64, 6'b000000);
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      longint x;
+      int     count;
+      wait_idle();
+      x = now_crossing() + 20;
+      while (model.bx_of(x) == 0)
+        x++;
+      k = model.edge_of(x, 1 + round);
+      second = model.crossing_of(k) + 8192;
+      count = 0;
+      for (int c = 0; c < 32; c += 3)
+        for (longint at = k + 2; at <= k + 20; at += 3) begin
+          add_hit_stamped(c, second + (at - k) / 3, at, c % 32, 40 + c);
+          count++;
+        end
+      add_bcr(k);
+      wait_until(k - 1);
+      axi_reset(2, r);
+      wait_until(r + 1);
+      check_register(ADDR_OFFSET);
+      add_trigger(second + 40, round);
+      wait_crossing(second + 42);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review7_move_reset, AXI reset during a move, round %0d", round), index);
+      expect_event(index, count, 6'b000000);
+    end
+    wait_idle();
+  endtask
+
+  // A hit a cycle after each rewind and the gap of 19 cycles across the end
+  // of the orbit (orbit 110). Five windows eight crossings apart with a
+  // width of 12 over every channel of groups 0 and 7, each channel with a
+  // hit in every crossing, the first start 30 to 14 crossings before BX 0,
+  // so that the pending starts and the marks lie on both sides of the wrap.
+  task automatic review7_wrap_rewind();
+    longint first;
+    longint s;
+    int     index;
+    int     groups[2];
+    int     worst_gap;
+    cycle_limit = cycle + 200000;
+    groups = '{0, 7};
+    worst_gap = 0;
+    order_start(40, 12, 4, 110, first);
+    ro_mode = RO_ALWAYS;
+    foreach (groups[g])
+      for (int round = 0; round < 3; round++) begin
+        int     base;
+        longint wrap;
+        base = 4 * groups[g];
+        wait_idle();
+        wait_cycles(30);
+        wrap = now_crossing() + 40;
+        while (model.bx_of(wrap) != 0)
+          wrap++;
+        s = wrap - 30 + 8 * round;
+        for (longint x = s; x < s + 4 * 8 + 12; x++)
+          for (int c = 0; c < 4; c++)
+            add_hit(base + c, x, 4 * c + int'(x % 3), 40 + c);
+        for (int j = 0; j < 5; j++)
+          add_trigger(s + 40 + 8 * j, (j + round) % 3);
+        wait_crossing(s + 4 * 8 + 60);
+        index = last_trigger();
+        wait_event(index);
+        for (int j = index - 3; j <= index; j++) begin
+          longint gap;
+          gap = model.triggers[j].first_hit_edge - model.triggers[j - 1].last_hit_edge;
+          $display("review7_wrap_rewind: group %0d, round %0d, event %0d, %0d hits, %0d cycles after the last hit of event %0d",
+                   groups[g], round, model.triggers[j].number, model.triggers[j].hits, gap, model.triggers[j - 1].number);
+          if (gap > worst_gap)
+            worst_gap = int'(gap);
+          if (gap > 19)
+            fail($sformatf("first hit of event %0d %0d cycles after the last hit of event %0d, the limit is 19",
+                           model.triggers[j].number, gap, model.triggers[j - 1].number));
+        end
+        for (int j = index - 4; j <= index; j++)
+          expect_event(j, 48, 6'b000000);
+      end
+    $display("review7_wrap_rewind: worst gap %0d cycles, model's rewind check over %0d pairs, worst %0d", worst_gap,
+             model.rewind_count, model.rewind_worst);
+    wait_idle();
+  endtask
+
+  // Idle discard against a trigger in the pipeline (design review DR-2)
+  // while the idle floor follows heads that are only at the threshold's
+  // floor. As in review19_discard_sweep, channels 0, 1 and 3 of groups 0, 3
+  // and 7 hold a hit one crossing before Q's start and one at it, and
+  // channels 0 and 3 take nine hits at the start about 40 crossings late
+  // around Q's trigger. Channel 2 of each group takes a hit 50 crossings
+  // late at every second edge from 60 edges before the trigger to 12 after
+  // it, all before Q's start, so it discards while the group is idle.
+  task automatic review7_discard_floor();
+    longint first;
+    longint at;
+    longint q;
+    int     index;
+    int     groups[3];
+    cycle_limit = cycle + 200000;
+    groups = '{0, 3, 7};
+    order_start(40, 8, 60, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int shift = -3; shift <= 3; shift++) begin
+      int expected;
+      wait_idle();
+      at = model.edge_of(now_crossing() + 64, 0) + shift;
+      q = model.crossing_of(at);
+      expected = 0;
+      foreach (groups[k]) begin
+        int base;
+        base = 4 * groups[k];
+        for (int c = 0; c < 4; c++)
+          if (c != 2) begin
+            add_hit(base + c, q - 41, 8 + c, 50 + c);
+            add_hit(base + c, q - 40, 12 + c, 60 + c);
+            expected++;
+          end
+        for (longint e = at - 60; e <= at + 12; e += 2)
+          add_hit_at(base + 2, e, 10 * model.phase_of(e), 1 + int'(e % 200), 50);
+      end
+      for (int i = 0; i < 9; i++) begin
+        int channel;
+        channel = 4 * groups[i % 3] + 3 - (i / 3) % 2 * 3;
+        add_hit_at(channel, at - 3 + i, 20, 80 + i, int'(model.crossing_of(at - 3 + i) - (q - 40)));
+        expected++;
+      end
+      add_trigger(q, model.phase_of(at));
+      wait_crossing(q + 70);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review7_discard_floor, trigger %0d edges from the crossing's first, phase %0d", shift,
+                               model.phase_of(at)), index);
+      expect_event(index, expected, 6'b000000);
+    end
+    wait_idle();
+    expect_drop_count(0);
+  endtask
+
+  // Full buffer across an fc_bcr that moves the count. With an offset of 50
+  // channel 9 fills its buffer with on-time hits at every edge, and the
+  // count moves in phase 1 while it drops. The flood goes on in the new
+  // count for 30 crossings. Window A of the new count (BX 20 to 27) lies
+  // over the drops and must carry the overflow flag. Window B of the new count starts
+  // after the flood, and its hits on the other channels of groups 2 and 6
+  // must come out without a flag.
+  task automatic review7_full_move();
+    longint      first;
+    longint      s;
+    longint      k;
+    longint      second;
+    int          index;
+    logic [31:0] drops;
+    cycle_limit = cycle + 120000;
+    order_start(50, 8, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    s = now_crossing() + 8;
+    for (longint x = s; x < s + 60; x++)
+      for (int p = 0; p < 3; p++)
+        add_hit_at(9, model.edge_of(x, p), 10 * p, 1 + p);
+    k = model.edge_of(s + 60, 1);
+    second = model.crossing_of(k) + 8192;
+    for (longint at = k + 2; at < k + 92; at++)
+      add_hit_stamped(9, second + (at - k) / 3, at, int'((at - k) % 3) * 10, 7);
+    for (int c = 0; c < 4; c++)
+      if (c != 1) begin
+        add_hit_stamped(8 + c, second + 60, k + 200 + c, c, 100 + c);
+        add_hit_stamped(24 + c, second + 60, k + 200 + c, c, 110 + c);
+      end
+    add_bcr(k);
+    wait_until(k + 1);
+    add_trigger(second + 70, 1);
+    add_trigger(second + 110, 2);
+    wait_crossing(second + 112);
+    index = last_trigger();
+    wait_event(index);
+    read_register(ADDR_DROPS, drops);
+    review_figures($sformatf("review7_full_move, window A over the drops, HIT_DROP_COUNT %0d", drops), index - 1);
+    review_figures("review7_full_move, window B after the move", index);
+    if (drops == 0)
+      fail("no hit dropped, so the case does not fill a buffer");
+    if (!model.triggers[index - 1].flags[0])
+      fail($sformatf("event %0d lacks the overflow flag", model.triggers[index - 1].number));
+    expect_event(index, 6, 6'b000000);
+    wait_idle();
+  endtask
+
+  // Loads of the copy while channels 6 and 22 discard hits more than the
+  // offset late, so that the idle floor follows their heads at the
+  // threshold's floor: the offset raised from 40 to 80 and lowered again,
+  // and the latency raised from 16 to 60, each written in a different
+  // phase. The late hits (offset + 10) come at every third edge for 120
+  // edges from about 70 before the write response, and a trigger after
+  // the load's countdown reads one hit on time on every fifth channel.
+  task automatic review7_load_floor();
+    longint first;
+    longint answered;
+    longint n;
+    int     index;
+    int     offsets[3];
+    cycle_limit = cycle + 200000;
+    offsets = '{40, 80, 40};
+    order_start(40, 8, 16, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    for (int step = 0; step < 3; step++) begin
+      int offset;
+      offset = step == 2 ? 40 : offsets[step + 1];
+      wait_idle();
+      wait_cycles(40 + step);
+      for (longint e = cycle + 4; e < cycle + 124; e += 3) begin
+        add_hit_at(6, e, 0, 1 + int'(e % 200), offsets[step] + 10);
+        add_hit_at(22, e, 0, 1 + int'(e % 200), offsets[step] + 10);
+      end
+      wait_cycles(60);
+      case (step)
+        0: write_answered(ADDR_OFFSET, 80, 1, answered);
+        1: write_answered(ADDR_OFFSET, 40, 1, answered);
+        default: write_answered(ADDR_LATENCY, 60, 1, answered);
+      endcase
+      n = model.crossing_of(answered);
+      for (int c = 0; c < 32; c += 5)
+        add_hit_at(c, model.edge_of(n + 200 - offset, c % 3), 1, 15 + c);
+      add_trigger(n + 200, step);
+      wait_crossing(n + 202 + (step == 2 ? 60 : 0));
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("review7_load_floor, step %0d, answered in phase %0d", step, model.phase_of(answered)),
+                     index);
+      expect_hits(index, 7);
+    end
+    wait_idle();
+  endtask
+
+  // Floor moved while wrapped to a floor that is itself near an orbit
+  // behind. As in review21_wrapped_close (orbit 240), the stream is held
+  // over event A while group 7 waits for its hits at S + 59, but trigger B
+  // follows A by 2 to 6 crossings, so that at the close of A the floor of B
+  // lies between L - 6 and L + 2 crossings behind. Channel 29 takes 16 hits
+  // for a trigger C 40 crossings after the release.
+  task automatic review7_wrapped_near();
+    longint first;
+    longint s;
+    int     index;
+    int     released[3];
+    cycle_limit = cycle + 400000;
+    released = '{236, 240, 244};
+    for (int spacing = 2; spacing <= 6; spacing += 4)
+      foreach (released[r]) begin
+        order_start(1, 60, 16, 240, first);
+        ro_mode = RO_HOLD;
+        s = first + 20;
+        while (model.edge_of(s, 0) < cycle + 20)
+          s += 240;
+        for (longint x = s; x < s + 10; x++)
+          for (int c = 0; c < 28; c++)
+            add_hit_at(c, model.edge_of(x, c % 3), c, 1);
+        for (int c = 28; c < 32; c++)
+          add_hit_at(c, model.edge_of(s + 59, 0), c, 2);
+        add_trigger(s + 1, 0);
+        add_trigger(s + 1 + spacing, 1);
+        wait_until(model.edge_of(s + released[r], 0) - 1);
+        ro_mode = RO_ALWAYS;
+        for (longint x = s + released[r] + 39; x < s + released[r] + 55; x++)
+          add_hit_at(29, model.edge_of(x, 0), 1, 3);
+        add_trigger(s + released[r] + 40, 2);
+        wait_crossing(s + released[r] + 80);
+        index = last_trigger();
+        wait_event(index);
+        for (int j = index - 2; j <= index; j++)
+          review_figures($sformatf("review7_wrapped_near, B %0d after A, released at S + %0d", spacing, released[r]), j);
+        expect_event(index, 16, 6'b000000);
+      end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -5932,6 +6415,15 @@ module cursa_evb_tb;
       "review19_bcr_move":        review19_move("review19_bcr_move", 63, 68);
       "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
       "review19_load_phase":      review19_load_phase();
+      "review7_first_hit":        review7_first_hit();
+      "review7_late_stream":      review7_late_stream();
+      "review7_move_flight":      review7_move_flight();
+      "review7_move_reset":       review7_move_reset();
+      "review7_wrap_rewind":      review7_wrap_rewind();
+      "review7_discard_floor":    review7_discard_floor();
+      "review7_full_move":        review7_full_move();
+      "review7_load_floor":       review7_load_floor();
+      "review7_wrapped_near":     review7_wrapped_near();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
