@@ -5950,7 +5950,7 @@ module cursa_evb_tb;
   // the hold of the order test runs and hits of the new count arrive at
   // every edge, and a hit in the first edge after the reset. The aligning
   // fc_bcr at k2 then comes with a hit on every channel at k2 - 1 to
-  // k2 + 3, and only those from k2 + 2 on may be matched. Then an AXI reset
+  // k2 + 3, and exactly those accepted from k2 + 2 on must be matched. Then an AXI reset
   // alone at k + 2 of another move, with the stream free, and an access in
   // the first AXI cycle after it.
   task automatic review7_move_reset();
@@ -5960,6 +5960,7 @@ module cursa_evb_tb;
     longint second;
     longint r;
     int     index;
+    int     matched;
     cycle_limit = cycle + 120000;
     order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
     ro_mode = RO_ALWAYS;
@@ -5978,6 +5979,7 @@ module cursa_evb_tb;
       add_hit_at(4 * round + 1, core_ready_cycle, 0, 77);
       wait_cycles(24);
       k2 = cycle + 6;
+      reset_accept_counts();
       add_bcr(k2);
       for (int c = 0; c < 32; c++)
         for (int j = -1; j <= 3; j++)
@@ -5988,8 +5990,13 @@ module cursa_evb_tb;
       wait_crossing(second + 42);
       index = last_trigger();
       wait_event(index);
+      matched = 0;
+      for (int c = 0; c < 32; c++)
+        foreach (accept_edges[c][i])
+          if (accept_edges[c][i] >= k2 + 2 && accept_edges[c][i] < k2 + 40)
+            matched++;
       review_figures($sformatf("review7_move_reset, core reset at k + %0d of a move", 3 + round), index);
-      expect_event(index, 64, 6'b000000);
+      expect_event(index, matched, 6'b000000);
     end
 
     for (int round = 0; round < 2; round++) begin
@@ -6229,7 +6236,8 @@ module cursa_evb_tb;
   // over event A while group 7 waits for its hits at S + 59, but trigger B
   // follows A by 2 to 6 crossings, so that at the close of A the floor of B
   // lies between L - 6 and L + 2 crossings behind. Channel 29 takes 16 hits
-  // for a trigger C 40 crossings after the release.
+  // for a trigger C 140 crossings after the release, whose window lies
+  // clear of A and B modulo the orbit.
   task automatic review7_wrapped_near();
     longint first;
     longint s;
@@ -6253,10 +6261,10 @@ module cursa_evb_tb;
         add_trigger(s + 1 + spacing, 1);
         wait_until(model.edge_of(s + released[r], 0) - 1);
         ro_mode = RO_ALWAYS;
-        for (longint x = s + released[r] + 39; x < s + released[r] + 55; x++)
+        for (longint x = s + released[r] + 139; x < s + released[r] + 155; x++)
           add_hit_at(29, model.edge_of(x, 0), 1, 3);
-        add_trigger(s + released[r] + 40, 2);
-        wait_crossing(s + released[r] + 80);
+        add_trigger(s + released[r] + 140, 2);
+        wait_crossing(s + released[r] + 180);
         index = last_trigger();
         wait_event(index);
         for (int j = index - 2; j <= index; j++)
