@@ -137,10 +137,9 @@ transfers, so it now counts the transfers accepted from ``k2 + 2`` on.
 (modulo 240), where the RTL and the model read them differently, and C now
 lies clear of A and B.
 
-``late_stream`` did not reach the cap case that 995cef0 could open. With
-one late hit a cycle the single channel does not keep the group
-discarding for long enough, so the first select is not held back. A stream
-on two channels of one group was not tried.
+``late_stream`` gave a first hit of 11 cycles on both commits, so one late
+hit a cycle on a single channel did not hold the first select back after
+995cef0. Late streams on two channels of one group were not tried.
 
 3 Other runs on 1112a25
 =======================
