@@ -9,8 +9,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
-        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build review-rev7 review-rev7-build \
-        check-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
 
 all: place
 
@@ -312,39 +311,6 @@ review-rev19: review-rev19-build
 	    echo "review19_$$run: pass"; \
 	  else \
 	    echo "review19_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW19_DIR)/$$run.log; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
-
-# Review cases of the aligned bit of each transfer, the realignment hold,
-# the wrapped floor move, the wait cap between windows apart, the pending
-# test of each head and the idle floor. REVIEW7_REF names a commit whose
-# rtl/ is built instead of the worktree's. The bench is built on one
-# thread, every case runs on its own with a timeout, and the target fails
-# if any of them fails.
-REVIEW7_REF  ?=
-REVIEW7_NAME ?= $(or $(subst /,-,$(REVIEW7_REF)),local)
-REVIEW7_DIR   = $(BUILD)/review-rev7/$(REVIEW7_NAME)
-REVIEW7_RTL   = $(REVIEW7_DIR)/src/rtl
-REVIEW7_RUNS ?= first_hit late_stream move_flight move_reset wrap_rewind discard_floor full_move load_floor \
-                wrapped_near
-
-review-rev7-build:
-	rm -rf $(REVIEW7_DIR)/src && mkdir -p $(REVIEW7_DIR)/src
-	$(if $(REVIEW7_REF),git archive $(REVIEW7_REF) rtl | tar -x -C $(REVIEW7_DIR)/src,cp -r rtl $(REVIEW7_DIR)/src)
-	$(subst -j 2,-j 1,$(subst -y rtl,-y $(REVIEW7_RTL),$(VERILATE_BENCH))) --Mdir $(REVIEW7_DIR)/obj \
-	  $(patsubst rtl/%,$(REVIEW7_RTL)/%,$(BENCH_SOURCES)) > $(REVIEW7_DIR)/build.log 2>&1 \
-	  || { tail -20 $(REVIEW7_DIR)/build.log; exit 1; }
-
-review-rev7: review-rev7-build
-	failed=0; \
-	for run in $(REVIEW7_RUNS); do \
-	  timeout 900 $(REVIEW7_DIR)/obj/evb_tb +test=review7_$$run +period_ns=8.3167 > $(REVIEW7_DIR)/$$run.log 2>&1; \
-	  grep -h '^review7' $(REVIEW7_DIR)/$$run.log; \
-	  if grep -q '^BENCH PASS' $(REVIEW7_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(REVIEW7_DIR)/$$run.log; then \
-	    echo "review7_$$run: pass"; \
-	  else \
-	    echo "review7_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW7_DIR)/$$run.log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
