@@ -774,3 +774,53 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 
      - 
      - narrow_trials.rst
+   * - full9
+     - 89d88d6
+     - make signoff FLOW_CORES=8 from an empty work area, cut off with the machine after its route stage's detailed route
+     - -0.501 (global route)
+     - 
+     - -0.113 (fast, global route)
+     - 
+     - 0 router violations
+     - 
+     - full9.rst
+   * - full10
+     - 15deca5, moved to ae58031 before its sign-off step
+     - make signoff FLOW_CORES=8 from an empty work area, cut off with the machine in the detailed route of its route stage's repair
+     - -0.117 (route stage after its first repair)
+     - -0.3
+     - +0.027 (fast)
+     - 
+     - 0 router violations before the repair
+     - 
+     - full10.rst
+   * - place-fixes
+     - 1112a25 (trial, taken out again)
+     - as place-dr19-c with the trial fixes of the review cases (runs/realign_fixes.rst, runs/rewind_fixes.rst), make place FLOW_CORES=4; 211,100 cells with buffers against 202,243
+     - flow +0.103
+     - flow 0.00 end-point
+     - not run
+     - not measured
+     - not run
+     - 2.31 (55.8%, floorplan check fails)
+     - realign_fixes.rst, rewind_fixes.rst
+   * - full11c
+     - c68c7bd (RTL of 0540109); stages to filler from full11 at 0540109
+     - make signoff FLOW_CORES=8 SIGNOFF_RELEASE=: full11 from an empty work area to filler, ECO stage, record run of the sign-off beside the narrow stage
+     - -0.111 func, -0.389 capture (sign-off)
+     - -0.11 func
+     - +0.0299 (sign-off); recovery -0.0997 in capture
+     - 0
+     - SIGNOFF FAIL on slack and clocks (port skew), 26 checks passing
+     - 2.55 (sign-off cell area with fill aside)
+     - full11.rst
+   * - full11d
+     - 8269168 on full11's stages to filler
+     - make eco FLOW_CORES=4 with the repeaters at far loads of failing paths
+     - +0.017 (ECO extraction)
+     - 0.0
+     - +0.030 (fast, ECO extraction)
+     - 
+     - not signed off
+     - 
+     - full11.rst
