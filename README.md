@@ -71,8 +71,10 @@ Open, each with its row in `signoff/pending` and its make target:
   the twelve, and for the lost hits of `review45_idle_floor`, were written and run on the bench as trial commits
   (`runs/realign_fixes.rst`, `runs/rewind_fixes.rst`) and taken out again,
   because together they place at 55.8% utilization against the 55% bar
-  (trial place-fixes), their review is not complete and they are not timed
-  through the whole flow.
+  (trial place-fixes), and they are not timed through the whole flow. Their
+  review (`runs/rev7_review.rst`, nine cases kept in commit 68a3dcd with `make
+  review-rev7`) found no case that they break; `review7_full_move` fails
+  with and without them.
 - The base's whole sign-off. Run full11c fails on the func setup of one
   endpoint (-0.111 ns), which the repeater repair of 8269168 closes on the
   ECO stage's extraction (run full11d, +0.017 ns, not signed off), and on
