@@ -101,6 +101,7 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+
 # SRAM clock pins arrive this much (ns, slow corner) ahead of the mean
 # register clock, for the read data path and the SRAM input hold. The
 # specification, section 4, derives it.
@@ -111,6 +112,10 @@ export SRAM_CLOCK_ADVANCE = 0.8
 # leading axi_clk by CLOCK_BALANCE_OFFSET (ns, slow corner) on the placement
 # estimate. Extraction moved clk 0.248 ns later than axi_clk in run full1.
 export CLOCK_BALANCE_CELL   = sg13g2_buf_8
+
+# Delay of one such buffer ahead of a clock band's gate (ns, slow corner),
+# from the chain ahead of axi_clk
+export CLOCK_BAND_STEP = 0.094
 export CLOCK_BALANCE_OFFSET = 0.20
 
 # Registers further than this (um, Manhattan) from the driver of their clock

@@ -107,6 +107,85 @@ utl::info FLW 216 "$index clock nets with far sinks buffered"
 estimate_parasitics -placement
 
 # ============================================================================
+# Balance between the clock bands
+# ============================================================================
+
+# The tree builder times each band's tree into the top tree only in part:
+# in a trial the middle band's registers were clocked 0.33 ns before the
+# north band's. The earlier bands get buffers ahead of their gate until
+# their mean register arrival at the slow corner is within half a buffer
+# of the latest band's.
+proc band_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [output_iterm $inst]
+      if {[regexp {^sg13g2_(buf|inv)_|^sg13g2_slgcp} [[$inst getMaster] getName]] && $output ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return $found
+}
+
+proc band_means {gates} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set means {}
+  foreach gate $gates {
+    set members [band_registers $gate]
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $latencies {
+      if {[dict exists $members [get_full_name [$pin instance]]]} {
+        set sum [expr {$sum + [dict get $corners slow]}]
+        incr count
+      }
+    }
+    dict set means [$gate getName] [expr {$sum / $count}]
+  }
+  return $means
+}
+
+set band_gates {}
+foreach inst [$block getInsts] {
+  if {[string match clock_band_* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend band_gates $inst
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set means [band_means $band_gates]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  foreach gate $band_gates {
+    set gap [expr {$latest - [dict get $means [$gate getName]]}]
+    set count [expr {int(round($gap / ($::env(CLOCK_BAND_STEP) * 1e-9)))}]
+    utl::info FLW 218 "round $round: [$gate getName] [in_ns $gap] ns before the latest band, $count buffers"
+    lassign [[$gate getBBox] xMin] x
+    set location [list [expr {$x / double($dbu) - 5}] [expr {[[$gate getBBox] yMin] / double($dbu)}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -load_pins [list [sta::find_pin [$gate getName]/CLK]] -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+        -location $location -buffer_name [$gate getName]_delay -net_name [$gate getName]_delay
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  if {$added == 0} {
+    break
+  }
+}
+
+# ============================================================================
 # Balance between clk and axi_clk
 # ============================================================================
 
