@@ -135,13 +135,18 @@ hit every four cycles when all four channels of its group are loaded, and one
 a cycle when it is alone (the arbiter serves one channel of a group a cycle).
 
 A hit is considered for a window if it is accepted before the BX count
-reaches ``end + latency + 1``, where ``end`` is the window's last crossing and
-``latency`` the programmed hit latency. A hit accepted later may be missed.
+reaches ``end + latency + 1`` and at most ``D - 2`` crossings after its time,
+where ``end`` is the window's last crossing, ``latency`` the programmed hit
+latency and ``D = offset + width + latency``. A hit accepted later may be
+missed.
 
 A hit's coarse time never lies after the BX count at its transfer. The block
 takes it as the latest crossing, up to the transfer's own, that has this BX
 count, and the hit's lateness ``d`` is the number of crossings from there to
-the transfer's crossing (0 to ``L - 1``).
+the transfer's crossing (0 to ``L - 1``). A hit must be transferred at most
+``L - 5`` crossings after its time. A later one may be dropped, or taken as
+lying ``L - d`` crossings after the BX count and held by the windows that
+cover that time.
 
 A hit is stored only if its group can place it in time order. Otherwise it is
 dropped as it is written, counted in ``HIT_DROP_COUNT`` like a hit at a full
