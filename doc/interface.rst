@@ -218,7 +218,12 @@ hits and a trailer with the unaligned flag, and every hit held in the buffers
 is discarded. A hit accepted while the bit is clear is never matched.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
-end of the reset.
+end of the reset, and crossing ``n`` comprises the edges ``r + 3n``,
+``r + 3n + 1`` and ``r + 3n + 2``, with ``r`` the edge at which the reset ends
+(section 9).
+
+A load that lowers ``ORBIT_LENGTH`` to or below the running count returns the
+count to 0 at the end of the crossing.
 
 4 Windows and events
 ====================
