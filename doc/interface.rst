@@ -235,7 +235,8 @@ the window when ``(t - S) mod L < width``.
 
 Every trigger that is not lost gives one event, in trigger order: a header,
 every accepted hit of the window in time order, and a trailer. Hits with equal
-coarse and fine time come in channel order, lower channel first. A hit in the
+coarse and fine time come in channel order, lower channel first. Hits of one
+channel with equal times come in the order of their transfer. A hit in the
 windows of several triggers is in each of their events. The words are:
 
 .. list-table::
@@ -326,8 +327,9 @@ cycles of the edge that samples ``fc_trigger``. The FIFO presents a word on
 it holds no earlier word and ``ro_ready`` is 1, so at the port the first hit
 word is presented at most 17 cycles after that edge.
 
-Within an event the block writes one hit word a cycle, for any spread of the
-hits over the channels, as long as the readout FIFO has room. Between two
+Within an event whose window is complete when its first hit word is written,
+the block writes one hit word a cycle, for any spread of the hits over the
+channels, as long as the readout FIFO has room. Between two
 events a group rewinds its channels to the second window's start and refills
 them, which costs at most 19 cycles from the last hit word of one event to the
 first hit word of the next when the windows overlap.
