@@ -350,7 +350,9 @@ channel buffers then fill and drop hits.
 The registers are 32 bits wide at byte addresses aligned to four. An address
 with bits 1:0 not zero, or one not listed, answers ``SLVERR`` (``bresp`` or
 ``rresp`` ``10``), writes nothing and reads zero. Byte strobes apply to every
-writable register. Fields not listed read zero.
+writable register. Fields not listed read zero. A write to a read-only
+register answers ``OKAY`` and changes nothing. A read of ``COUNTER_CLEAR`` or
+``UPSET_INJECT`` answers ``OKAY`` with zero.
 
 .. list-table::
    :header-rows: 1
