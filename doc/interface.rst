@@ -524,7 +524,10 @@ The copy follows the registers in every cycle in which no trigger waits or is
 in flight and the AXI domain is out of reset. A configuration written while
 triggers are pending therefore applies from the first trigger sampled after
 they have all been written out, and a trigger sampled within 8 cycles after
-the write's response may use either value. A load that raises the offset
+the write's response may use either value. A trigger sampled at the edge at
+which the last of them is written out, or at the next edge, still uses the
+old values, and the load then waits until the core is idle again. A load that
+raises the offset
 flags the triggers of the next ``offset + latency`` crossings incomplete,
 with the offset and latency of that load. A later load that lowers the
 offset does not end the countdown, so a trigger after an offset raised and
