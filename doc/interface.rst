@@ -607,11 +607,15 @@ A core reset alone empties the channel buffers, the input buffers, the
 trigger queue, every window and event in flight and the readout FIFO, clears
 the BX count, the event number, the aligned bit and the counters, and keeps
 the configuration registers. The core's copy is loaded again from the
-registers once the reset ends.
+registers once the reset ends. The core reset returns the copy to the reset
+values, so the reload counts as a load that raises the offset when
+``WINDOW_OFFSET`` holds more than 40.
 
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
 while triggers are pending, and loads the reset values once it is idle: at
 once if it is idle when the AXI reset is asserted, else when it next becomes
 idle after the AXI reset ends. Requests to the core in flight at an AXI reset
-are dropped, and none is made by the reset itself.
+are dropped, and none is made by the reset itself. An ECC injection already
+armed in the core still corrupts the next word written in its group, although
+``ECC_INJECT`` reads 0 after the reset.
