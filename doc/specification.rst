@@ -317,10 +317,67 @@ to Metal4. The datasheet figures that shape the design are given below.
      - up to 0.85 ns
      - up to 0.45 ns
 
-At 8.3167 ns with 0.25 ns of uncertainty and a 5% derate, a read leaves about
-0.9 ns. Read data is therefore captured in a flip-flop at the macro's pins
-with no logic before it, and the SRAM clock pins are planned to arrive about
-0.5 ns before the mean register clock, which also eases the input hold.
+Read data is captured in a flip-flop at the macro's pins with no logic before
+it. The SRAM clock pins are built 0.8 ns ahead of the mean register clock at
+the slow corner (``SRAM_CLOCK_ADVANCE`` in the flow settings). The read path
+gains the advance and the input hold needs it. The paths into the macro lose
+it, and with 0.85 ns of setup they keep 6.4 ns for the launching register and
+its logic. The same tree puts the pins 0.35 ns ahead at the fast corner,
+because its delays shrink with the corner (the integration notes, section 2,
+give 0.77 ns and 0.35 ns for the finished block).
+
+The margins that the advance leaves are derived below from the Liberty models
+of the macro and of the scan flip-flop ``sg13g2_sdfrbpq_1``, which stands for
+the capture register and for a register that drives a macro input. Clock
+slews are taken as 0.1 ns at the slow corner and 0.05 ns at the fast corner,
+the read data load at its 0.064 pF limit and the load of a register that
+drives a macro input at 5 fF. Delays carry the 5% derate, constraints do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ns)
+     - Read, slow
+     - Input hold, slow
+     - Input hold, fast
+   * - Clock period
+     - 8.32
+     -
+     -
+   * - Uncertainty
+     - -0.25
+     - -0.05
+     - -0.05
+   * - SRAM clock to read data, 6.72 ns derated
+     - -7.06
+     -
+     -
+   * - Setup of the capture flip-flop at the 0.23 ns read data slew
+     - -0.39
+     -
+     -
+   * - Register clock to output, derated
+     -
+     - 0.32
+     - 0.13
+   * - Hold of ``A_DIN``, the largest of the inputs
+     -
+     - -1.03
+     - -0.40
+   * - SRAM clock advance
+     - 0.80
+     - 0.80
+     - 0.35
+   * - Margin
+     - 1.42
+     - 0.04
+     - 0.03
+
+The read margin must cover the wire to the capture flip-flop and the derate of
+the two clock paths. The hold margins come before that derate and before the
+spread of register clock arrivals around the mean, so a register on an early
+branch of the tree needs hold buffers on its way into the macro. The advance must be at least
+0.76 ns at the slow corner for a register clocked at the mean.
 
 5 Floorplan
 ===========
