@@ -529,9 +529,9 @@ which the last of them is written out, or at the next edge, still uses the
 old values, and the load then waits until the core is idle again. A load that
 raises the offset flags the triggers of the next ``offset + latency``
 crossings incomplete, with the offset and latency of that load. A later load
-that lowers the offset does not end the countdown, so a trigger after an offset raised and
-lowered again while idle is still flagged, although its own window did not
-move back. A lowering alone flags nothing.
+that lowers the offset does not end the countdown, so a trigger after an
+offset raised and lowered again while idle is still flagged, although its own
+window did not move back. A lowering alone flags nothing.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
 
 A load that changes ``D = offset + width + latency`` also moves the lateness

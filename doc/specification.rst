@@ -376,8 +376,9 @@ drives a macro input at 5 fF. Delays carry the 5% derate, constraints do not.
 The read margin must cover the wire to the capture flip-flop and the derate of
 the two clock paths. The hold margins come before that derate and before the
 spread of register clock arrivals around the mean, so a register on an early
-branch of the tree needs hold buffers on its way into the macro. The advance must be at least
-0.76 ns at the slow corner for a register clocked at the mean.
+branch of the tree needs hold buffers on its way into the macro. The advance
+must be at least 0.76 ns at the slow corner for a register clocked at the
+mean.
 
 5 Floorplan
 ===========
