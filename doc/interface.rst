@@ -135,13 +135,18 @@ hit every four cycles when all four channels of its group are loaded, and one
 a cycle when it is alone (the arbiter serves one channel of a group a cycle).
 
 A hit is considered for a window if it is accepted before the BX count
-reaches ``end + latency + 1``, where ``end`` is the window's last crossing and
-``latency`` the programmed hit latency. A hit accepted later may be missed.
+reaches ``end + latency + 1`` and at most ``D - 2`` crossings after its time,
+where ``end`` is the window's last crossing, ``latency`` the programmed hit
+latency and ``D = offset + width + latency``. A hit accepted later may be
+missed.
 
 A hit's coarse time never lies after the BX count at its transfer. The block
 takes it as the latest crossing, up to the transfer's own, that has this BX
 count, and the hit's lateness ``d`` is the number of crossings from there to
-the transfer's crossing (0 to ``L - 1``).
+the transfer's crossing (0 to ``L - 1``). A hit must be transferred at most
+``L - 5`` crossings after its time. A later one may be dropped, or taken as
+lying ``L - d`` crossings after the BX count and held by the windows that
+cover that time.
 
 A hit is stored only if its group can place it in time order. Otherwise it is
 dropped as it is written, counted in ``HIT_DROP_COUNT`` like a hit at a full
@@ -213,7 +218,12 @@ hits and a trailer with the unaligned flag, and every hit held in the buffers
 is discarded. A hit accepted while the bit is clear is never matched.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
-end of the reset.
+end of the reset, and crossing ``n`` comprises the edges ``r + 3n``,
+``r + 3n + 1`` and ``r + 3n + 2``, with ``r`` the edge at which the reset ends
+(section 9).
+
+A load that lowers ``ORBIT_LENGTH`` to or below the running count returns the
+count to 0 at the end of the crossing.
 
 4 Windows and events
 ====================
@@ -225,7 +235,8 @@ the window when ``(t - S) mod L < width``.
 
 Every trigger that is not lost gives one event, in trigger order: a header,
 every accepted hit of the window in time order, and a trailer. Hits with equal
-coarse and fine time come in channel order, lower channel first. A hit in the
+coarse and fine time come in channel order, lower channel first. Hits of one
+channel with equal times come in the order of their transfer. A hit in the
 windows of several triggers is in each of their events. The words are:
 
 .. list-table::
@@ -316,8 +327,9 @@ cycles of the edge that samples ``fc_trigger``. The FIFO presents a word on
 it holds no earlier word and ``ro_ready`` is 1, so at the port the first hit
 word is presented at most 17 cycles after that edge.
 
-Within an event the block writes one hit word a cycle, for any spread of the
-hits over the channels, as long as the readout FIFO has room. Between two
+Within an event whose window is complete when its first hit word is written,
+the block writes one hit word a cycle, for any spread of the hits over the
+channels, as long as the readout FIFO has room. Between two
 events a group rewinds its channels to the second window's start and refills
 them, which costs at most 19 cycles from the last hit word of one event to the
 first hit word of the next when the windows overlap.
@@ -338,7 +350,9 @@ channel buffers then fill and drop hits.
 The registers are 32 bits wide at byte addresses aligned to four. An address
 with bits 1:0 not zero, or one not listed, answers ``SLVERR`` (``bresp`` or
 ``rresp`` ``10``), writes nothing and reads zero. Byte strobes apply to every
-writable register. Fields not listed read zero.
+writable register. Fields not listed read zero. A write to a read-only
+register answers ``OKAY`` and changes nothing. A read of ``COUNTER_CLEAR`` or
+``UPSET_INJECT`` answers ``OKAY`` with zero.
 
 .. list-table::
    :header-rows: 1
@@ -510,12 +524,14 @@ The copy follows the registers in every cycle in which no trigger waits or is
 in flight and the AXI domain is out of reset. A configuration written while
 triggers are pending therefore applies from the first trigger sampled after
 they have all been written out, and a trigger sampled within 8 cycles after
-the write's response may use either value. A load that raises the offset
-flags the triggers of the next ``offset + latency`` crossings incomplete,
-with the offset and latency of that load. A later load that lowers the
-offset does not end the countdown, so a trigger after an offset raised and
-lowered again while idle is still flagged, although its own window did not
-move back. A lowering alone flags nothing.
+the write's response may use either value. A trigger sampled at the edge at
+which the last of them is written out, or at the next edge, still uses the
+old values, and the load then waits until the core is idle again. A load that
+raises the offset flags the triggers of the next ``offset + latency``
+crossings incomplete, with the offset and latency of that load. A later load
+that lowers the offset does not end the countdown, so a trigger after an
+offset raised and lowered again while idle is still flagged, although its own
+window did not move back. A lowering alone flags nothing.
 ``STATUS`` bit 1 shows whether the copy equals the registers.
 
 A load that changes ``D = offset + width + latency`` also moves the lateness
@@ -590,11 +606,15 @@ A core reset alone empties the channel buffers, the input buffers, the
 trigger queue, every window and event in flight and the readout FIFO, clears
 the BX count, the event number, the aligned bit and the counters, and keeps
 the configuration registers. The core's copy is loaded again from the
-registers once the reset ends.
+registers once the reset ends. The core reset returns the copy to the reset
+values, so the reload counts as a load that raises the offset when
+``WINDOW_OFFSET`` holds more than 40.
 
 An AXI reset alone returns the configuration registers to their reset values
 and ends any AXI transfer without a response. The core runs on with its copy
 while triggers are pending, and loads the reset values once it is idle: at
 once if it is idle when the AXI reset is asserted, else when it next becomes
 idle after the AXI reset ends. Requests to the core in flight at an AXI reset
-are dropped, and none is made by the reset itself.
+are dropped, and none is made by the reset itself. An ECC injection already
+armed in the core still corrupts the next word written in its group, although
+``ECC_INJECT`` reads 0 after the reset.
