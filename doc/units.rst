@@ -528,8 +528,10 @@ Rules, applied every cycle:
    current window, or when it is drained.
 3. **Select.** When every channel is ready and a credit is free, the group
    sends the ``inside`` head with the smallest key and pops it, or, if every
-   channel is done, sends the end marker with the window's flags. Select, pop
-   and the next-address update take one cycle. The first select of a window,
+   channel is done, sends the end marker with the window's flags. A drained
+   channel offers no head, because its head was written after the window
+   became complete and the other channels may already have sent later
+   times. Select, pop and the next-address update take one cycle. The first select of a window,
    after a close or on arrival at an idle group, waits until every channel is
    safe: four words held or in flight with the head present, a word after the
    window held, every entry up to the write pointer or fence read, or

@@ -724,7 +724,9 @@ module cursa_matcher_group #(
   // write pointers of the first cycle that sees it complete, the arrival
   // cycle included, are kept as a fence, so that a hit written later, or
   // still on its way through the read pipeline, holds nothing up. A channel
-  // seen at its fence stays drained for the window.
+  // seen at its fence stays drained for the window, and its head is no
+  // longer a candidate, because the other channels may already have sent
+  // later times.
   logic [3:0]      drained_held;
   logic            fence_take;
   logic [3:0]      fetched;
@@ -767,7 +769,7 @@ module cursa_matcher_group #(
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
     assign done[c]      = (keep[c] && !in_window[c]) || drained[c];
-    assign candidate[c] = keep[c] && in_window[c];
+    assign candidate[c] = keep[c] && in_window[c] && !drained[c];
     assign key[c]       = {wrapped[c], hit[c][24:8]};
   end
 
