@@ -275,20 +275,23 @@ The trailer flags are:
      - Never
 
 A stored word read with an uncorrectable error is dropped as it leaves the
-decoder, before its time is used, and counted in ``ECC_DOUBLE_COUNT``. It
-sets the ECC flag of the windows being read at that moment, or, when its
-group tracks no window, of the group's next window. Because the word's time
-cannot be trusted, a flagged event may or may not have lost a hit, and an
-event that lost one is always flagged. A word can be read again after a
-rewind, and each read is counted and flags in the same way. A rewind takes
-place at the close of a window, to the next window's mark or, when the group
-tracks no further window, to the mark of the windows still to come, and a
-word read again then flags the group's next window. The events that one
-such word flags therefore follow each other in trigger order. The first is
-the event being read at the word's first read, or the group's next window.
-Each later one either has its trigger sampled before the trailer of the
-event ahead of it was written, or follows an event whose window starts at or
-before the coarse time of the hit that the word held.
+decoder, before its time is used, and counted in ``ECC_DOUBLE_COUNT``. It sets
+the ECC flag of the window being read at that moment. When its group tracks no
+window, it sets the ECC flag of every later window of the group that starts no
+later than three crossings after the BX count of the drop, because no stored
+time lies after the BX count. Because the word's time cannot be trusted, a
+flagged event may or may not have lost a hit, and an event that lost one is
+always flagged. A word can be read again after a rewind, and each read is
+counted and flags in the same way. A rewind takes place at the close of a
+window, to the next window's mark or, when the group tracks no further window,
+to the mark of the windows still to come. The events that one such word flags
+therefore follow each other in trigger order. The first is the event being
+read at the word's first read, or a later window that starts no later than
+three crossings after the BX count of that read. Each later one has its
+trigger sampled before the trailer of the event ahead of it was written, or
+follows an event whose window starts at or before the coarse time of the hit
+that the word held, or starts no later than three crossings after the crossing
+in which the trailer of the event ahead of it was written.
 
 A hit dropped as too new sets the overflow flag of every event whose window
 contains its time, if it was accepted before the BX count reached that

@@ -1032,44 +1032,6 @@ module cursa_matcher_group #(
   // Window flags
   // ==========================================================================
 
-  // ECC: a word with a double error discarded while the window is current.
-  // A discard while no window is tracked is held for the next window that
-  // reaches the group, since the word's time cannot tell which window lost
-  // it.
-  logic ecc_flag;
-  logic ecc_drop;
-  logic ecc_open;
-  logic ecc_pending;
-  logic ecc_pending_next;
-  logic pending_upset;
-
-  assign ecc_drop         = (discard & double_error) != 4'd0;
-  assign ecc_open         = bus_valid && !tracking;
-  assign ecc_pending_next = !ecc_open && (ecc_pending || (!tracking && ecc_drop));
-
-  cursa_tmr_reg #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b0)
-  ) u_ecc_pending (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (1'b1),
-    .d      (ecc_pending_next),
-    .inject (1'b0),
-    .q      (ecc_pending),
-    .upset  (pending_upset)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ecc_flag <= 1'b0;
-    end else if (close) begin
-      ecc_flag <= 1'b0;
-    end else if ((tracking && ecc_drop) || (ecc_open && (ecc_pending || ecc_drop))) begin
-      ecc_flag <= 1'b1;
-    end
-  end
-
   // Overflow: earliest and latest dropped time, cleared once the current
   // start, or the idle threshold, has passed the latest. The earliest is
   // raised to that reference when it lies before it, since every window
@@ -1192,6 +1154,73 @@ module cursa_matcher_group #(
                            || (drop_full && in_span(drop_time_q, window_start[0],
                                                     window_end[0], window_end_wrap[0])));
 
+  // ECC: a word with a double error discarded while the window is current.
+  // A word discarded while no window is tracked may hold the time of any
+  // window still to come that starts at or before admit_top, because no
+  // stored time lies after it. The group keeps that bound, flags every
+  // window that starts at or before it, and gives it up once the reference
+  // has passed it. A later drop moves the bound up.
+  logic        ecc_flag;
+  logic        ecc_drop;
+  logic        ecc_open;
+  logic        ecc_idle_drop;
+  logic        ecc_span;
+  logic        ecc_span_next;
+  logic        ecc_span_passed;
+  logic        ecc_top_reached;
+  logic [11:0] ecc_top;
+  logic        span_upset;
+
+  assign ecc_drop        = (discard & double_error) != 4'd0;
+  assign ecc_open        = bus_valid && !tracking;
+  assign ecc_idle_drop   = !tracking && ecc_drop;
+  // The reference has passed the bound when the bound has not reached it.
+  // The compare is off every select path, so plain comparators serve.
+  assign ecc_top_reached = range_reference_wrap ? (!(ecc_top < range_reference) || (ecc_top < floor))
+                                                : (!(ecc_top < range_reference) && (ecc_top < floor));
+  assign ecc_span_passed = !ecc_top_reached;
+  assign ecc_span_next   = ecc_idle_drop || (ecc_span && !ecc_span_passed);
+
+  cursa_tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ecc_span (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (1'b1),
+    .d      (ecc_span_next),
+    .inject (1'b0),
+    .q      (ecc_span),
+    .upset  (span_upset)
+  );
+
+  logic ecc_top_clk;
+
+  cursa_clock_gate u_ecc_top_gate (
+    .clk     (clk),
+    .enable  (ecc_idle_drop),
+    .scan_en (scan_en),
+    .gclk    (ecc_top_clk)
+  );
+
+  always_ff @(posedge ecc_top_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_top <= 12'd0;
+    end else begin
+      ecc_top <= admit_top;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_flag <= 1'b0;
+    end else if (close) begin
+      ecc_flag <= 1'b0;
+    end else if ((tracking || ecc_open) && (ecc_drop || (ecc_span && !ecc_span_passed))) begin
+      ecc_flag <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Merge word
   // ==========================================================================
@@ -1299,7 +1328,7 @@ module cursa_matcher_group #(
     end else begin
       ecc_single <= push_any && !close && decode_single;
       ecc_double <= push_any && !close && decode_double;
-      upset      <= state_upset || pending_upset || bus_valid_upset || (channel_upset != 4'd0)
+      upset      <= state_upset || span_upset || bus_valid_upset || (channel_upset != 4'd0)
                     || (output_upset != 2'd0);
     end
   end

@@ -1542,14 +1542,15 @@ package cursa_evb_model_pkg;
       resolve(j);
       expected_hits(j, list, overflow_required, overflow_allowed, ecc_required);
 
-      // A double-error word flags the event read at its first read, or the
-      // group's next window when read while the group tracks none, and each
-      // read after a rewind flags the event read then, or the group's next
-      // window when the rewind came at the close of the last one tracked.
-      // The events that one word flags therefore follow each other, and an
-      // event whose trigger came after the previous trailer was written
-      // follows one whose window starts at or before the word's time
-      // (interface description, section 4).
+      // A double-error word flags the event read at its first read, and each
+      // read after a rewind flags the event read then. A read while the group
+      // tracks no window flags every later window of the group that starts at
+      // most three crossings after the BX count of that read, which lies
+      // before the trailer of the last event it flagged. The events that one
+      // word flags therefore follow each other, and an event whose trigger
+      // came after the previous trailer was written follows one whose window
+      // starts at or before the word's time, or starts itself at most three
+      // crossings after that trailer (interface description, section 4).
       ecc_allowed = 0;
       foreach (ecc_next_trigger[e]) begin
         int  first;
@@ -1567,7 +1568,8 @@ package cursa_evb_model_pkg;
         previous = previous_trigger(j);
         if (previous >= 0 && ecc_last[e] == previous &&
             (!surely_written(previous, triggers[j].cycle) ||
-             ecc_stamp[e] >= triggers[previous].crossing - triggers[previous].cfg.offset))
+             ecc_stamp[e] >= triggers[previous].crossing - triggers[previous].cfg.offset ||
+             triggers[j].crossing - triggers[j].cfg.offset <= crossing_of(triggers[previous].trailer_edge) + 3))
           reached = 1;
         if (reached) begin
           ecc_last[e] = j;

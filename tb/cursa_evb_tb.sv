@@ -3469,12 +3469,13 @@ module cursa_evb_tb;
   // the arrival of the first window discards it, and each bad word reaches
   // the head while it still waits for repair. A word that waits for repair
   // is not used, so none of them may take the second window's mark, which
-  // falls on the hits behind them. Each bad word is then read exactly once,
-  // and only the first event carries the ECC flag. With two heads a bad word
-  // may take the second window's mark and be read again after the rewind,
-  // which the interface description allows: the second event may then carry
-  // the ECC flag, but only with more than three reads counted. A third
-  // window after the group has gone idle must be clean in both forms.
+  // falls on the hits behind them. Each bad word is then read exactly once.
+  // With two heads a bad word may take the second window's mark and be read
+  // again after the rewind. In either form the second event may carry the
+  // ECC flag, which the model allows when a bad word was read again, or was
+  // discarded before the first window reached the group, since the second
+  // window starts before the BX count of that discard. A third window after
+  // the group has gone idle must be clean in both forms.
   task automatic test_mutant_mark_stale(int heads);
     longint      first;
     longint      t;
@@ -3525,16 +3526,12 @@ module cursa_evb_tb;
       if (heads == 1 && count_after != count_before + 3)
         fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over three double errors, each read once",
                        count_before, count_after));
-      if (heads == 1 && b.flags[1])
-        fail($sformatf("event %0d carries the ECC flag, expected on the first event alone", b.number));
 
       // Each bad word is read before the hits behind it, in the first
       // window, and at most once more after its close
       if (count_after < count_before + 3 || count_after > count_before + 6)
         fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over three double errors, each read once or twice",
                        count_before, count_after));
-      if (b.flags[1] && count_after == count_before + 3)
-        fail($sformatf("event %0d carries the ECC flag with no double error read again", b.number));
       if (a.hits != 3 || b.hits != 3 || !a.flags[1])
         fail($sformatf("events %0d and %0d have %0d and %0d hits and flags %06b and %06b, expected 3 hits each and the ECC flag on the first",
                        a.number, b.number, a.hits, b.hits, a.flags, b.flags));
