@@ -519,7 +519,13 @@ Rules, applied every cycle:
    window's own start. Every channel may discard its head in the same
    cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
-   current sets that window's ECC flag.
+   current sets that window's ECC flag. One discarded while no window is
+   tracked, the arrival cycle included, loads ``admit_top`` into a bound
+   register and sets a voted valid bit. While the bit is set, each window
+   that starts at or before the bound gets the ECC flag, and the bit is
+   cleared once the current start, or the idle threshold, has passed the
+   bound. Because ``admit_top`` bounds every stored time, the windows that
+   can hold the word's time are all flagged.
 2. **Ready.** A channel is ready when its head is present and not to be
    discarded, or when it is drained. In the first cycle in which the group
    sees its current window complete, it keeps each channel's write pointer,
@@ -528,8 +534,10 @@ Rules, applied every cycle:
    current window, or when it is drained.
 3. **Select.** When every channel is ready and a credit is free, the group
    sends the ``inside`` head with the smallest key and pops it, or, if every
-   channel is done, sends the end marker with the window's flags. Select, pop
-   and the next-address update take one cycle. The first select of a window,
+   channel is done, sends the end marker with the window's flags. A drained
+   channel offers no head, because its head was written after the window
+   became complete and the other channels may already have sent later
+   times. Select, pop and the next-address update take one cycle. The first select of a window,
    after a close or on arrival at an idle group, waits until every channel is
    safe: four words held or in flight with the head present, a word after the
    window held, every entry up to the write pointer or fence read, or
