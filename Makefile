@@ -8,7 +8,7 @@ BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
+        check-resets check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
         review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
 
 all: place
@@ -32,7 +32,7 @@ include flow/views.mk
 # function checks (8 threads) run beside synthesis and placement (FLOW_CORES),
 # and the checks on the placed database beside each other.
 TEST_CHECKS = check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-              check-merge-upset check-upset check-order check-flags
+              check-resets check-merge-upset check-upset check-order check-flags
 
 test:
 	$(MAKE) -j 6 --output-sync=target $(TEST_CHECKS)
@@ -69,6 +69,18 @@ check-unknowns: synth
 	python3 scripts/xcheck_sim.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --work $(CHECKS)/xcheck
 	sed -f tests/cases/xcheck_sim/axi_reset_lost.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS)/axi_reset_lost.v
 	! python3 scripts/xcheck_sim.py --netlist $(CHECKS)/axi_reset_lost.v --work $(CHECKS)/xcheck_bad
+
+# No core register reached by the assertion of axi_rst_n without a clock
+# edge between, and no clock-gate enable reached by a reset port through
+# logic alone, on the synthesized netlist and on a copy whose configuration
+# registers are reset at once again, which must fail
+check-resets: synth
+	@mkdir -p $(CHECKS)
+	python3 scripts/reset_reach.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --reset axi_rst_n --clock clk \
+	  --gate-resets rst_n axi_rst_n
+	sed -f tests/cases/reset_reach/config_reset_at_once.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS)/config_reset_at_once.v
+	! python3 scripts/reset_reach.py --netlist $(CHECKS)/config_reset_at_once.v --reset axi_rst_n --clock clk \
+	  > $(CHECKS)/config_reset_at_once.txt
 
 # Root merge node with one upset of an end marker that waits through a
 # stall, and without it as a control: the events must stay aligned and the
