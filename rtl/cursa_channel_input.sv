@@ -48,20 +48,19 @@ module cursa_channel_input (
   end
 
   // Entries on gated clocks, so that each loads straight from the pin with
-  // no multiplexer. The gates also open in reset, so that a simulation that
-  // starts with the reset already low still applies it.
+  // no multiplexer
   logic [1:0] entry_clk;
 
   cursa_clock_gate u_gate_0 (
     .clk     (clk),
-    .enable  ((take & ~write_slot) | ~rst_n),
+    .enable  (take & ~write_slot),
     .scan_en (scan_en),
     .gclk    (entry_clk[0])
   );
 
   cursa_clock_gate u_gate_1 (
     .clk     (clk),
-    .enable  ((take & write_slot) | ~rst_n),
+    .enable  (take & write_slot),
     .scan_en (scan_en),
     .gclk    (entry_clk[1])
   );
