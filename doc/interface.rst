@@ -580,21 +580,32 @@ The outcome of requests that meet on one address or resource is given below.
 ========
 
 ``rst_n`` and ``axi_rst_n`` act at once when asserted and are released through
-two-stage synchronizers. A domain's reset ends at edge ``r``, the second
-rising edge of its clock after the reset input rises, and its flip-flops first
-load at edge ``r + 1``. No port takes a transfer while the logic behind it is
-in reset: ``ch_ready``, ``ro_valid`` and the AXI ready outputs are 0, and fast
-commands are ignored. In test mode the synchronizers are bypassed.
+two-stage synchronizers, except for the AXI registers that the core reads
+(below). A domain's reset ends at edge ``r``, the second rising edge of its
+clock after the reset input rises, and its flip-flops first load at edge
+``r + 1``. No port takes a transfer while the logic behind it is in reset:
+``ch_ready``, ``ro_valid`` and the AXI ready outputs are 0, and fast commands
+are ignored. In test mode the synchronizers are bypassed.
 
 A core reset alone empties the channel buffers, the input buffers, the
 trigger queue, every window and event in flight and the readout FIFO, clears
 the BX count, the event number, the aligned bit and the counters, and keeps
 the configuration registers. The core's copy is loaded again from the
-registers once the reset ends.
+registers once the reset ends. Because the counters and ``STATUS`` clear at
+once, a read whose data is sampled within a setup time of the fall of
+``rst_n`` can return a mix of old and cleared bits.
 
-An AXI reset alone returns the configuration registers to their reset values
-and ends any AXI transfer without a response. The core runs on with its copy
-while triggers are pending, and loads the reset values once it is idle: at
-once if it is idle when the AXI reset is asserted, else when it next becomes
-idle after the AXI reset ends. Requests to the core in flight at an AXI reset
-are dropped, and none is made by the reset itself.
+An AXI reset alone ends any AXI transfer without a response at once. The
+configuration registers and ``ECC_INJECT``, which the core reads, take their
+reset values at the third rising ``axi_clk`` edge after ``axi_rst_n`` falls,
+or at the fourth when the fall comes too close to the first edge to be
+sampled there, so that the core sees them change only at a clock edge. They
+leave reset at edge ``r + 2``, before the first write can take place. A write
+that has taken place before ``axi_rst_n`` falls keeps its effect until the
+reset values arrive and makes its request to the core, and one not yet taken place is dropped. A
+write whose last handshake comes within a setup time of the fall can leave a
+register partly written until its reset value arrives. An ECC injection
+already passed to its group is still made at that group's next write. The
+reset itself makes no request. The core runs on with its copy of the
+configuration through the AXI reset and loads the registers once it is idle
+after the reset ends.

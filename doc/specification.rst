@@ -78,10 +78,12 @@ counters ran on.
 The core uses its own copy of offset, width, hit latency and orbit length. It
 follows the AXI registers only while no trigger is queued or in flight and the
 AXI domain is out of reset, so a window start never moves backwards under a
-configuration change and an AXI reset never reaches a window mid-cycle. A
-trigger within the new offset plus hit latency after a load that raised the
-offset is flagged incomplete, because hits older than the previous idle
-threshold may already have been discarded.
+configuration change and an AXI reset never reaches a window mid-cycle. An AXI
+reset reaches the registers at the edge of the copy's last load (section 3),
+so the copy keeps the values from before the reset until it is idle after the
+reset ends. A trigger within the new offset plus hit latency after a load that
+raised the offset is flagged incomplete, because hits older than the previous
+idle threshold may already have been discarded.
 
 2.3 Matcher and marks
 ---------------------
@@ -263,9 +265,17 @@ Paths between the two clocks are timed as synchronous, single-cycle at
 synchronizers. The two clock trees are balanced against each other.
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
-asserted asynchronously and released through a two-stage synchronizer. What a
-reset of one domain alone does is given in the interface description, section
-9.
+asserted asynchronously and released through a two-stage synchronizer. The AXI
+registers that the core reads (configuration, request toggles and the ECC
+injection fields) are the exception. They are reset synchronously, from a
+level (``axi_active``) whose assertion also passes two stages, so the
+assertion of ``axi_rst_n`` reaches no core register without an ``axi_clk``
+edge between. The same level tells the core that the AXI domain is in reset.
+The slow control's upset flag, which ``axi_rst_n`` clears at once, passes a
+two-stage synchronizer before the upset counter. ``make check-resets`` checks
+on the synthesized netlist that the assertion reaches no core register
+otherwise. What a reset of one domain alone does is given in the interface
+description, section 9.
 
 The modes are listed below.
 
@@ -289,8 +299,9 @@ The modes are listed below.
      - 0
      - Functional periods
 
-In test mode the reset synchronizers are bypassed and every clock gate is
-enabled by ``scan_en``. Eight scan chains run from ``scan_in[7:0]`` to
+In test mode the reset synchronizers are bypassed, the first stage of
+``axi_active`` samples ``axi_rst_n`` itself, and every clock gate is enabled
+by ``scan_en``. Eight scan chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, six on ``clk`` and two on ``axi_clk``, none mixing the two.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper.
 

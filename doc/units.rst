@@ -27,7 +27,8 @@ sits in ``rtl/`` in a file of its own name.
    * - ``u_core_reset``, ``u_axi_reset``
      - ``cursa_reset_sync``
      - 2
-     - Asynchronous assertion, two-stage release, bypass in test mode
+     - Asynchronous assertion, two-stage release, bypass in test mode, and a
+       level synchronized both ways (``axi_active``)
    * - ``u_group_0`` .. ``u_group_7``
      - ``cursa_group``
      - 8
@@ -97,8 +98,11 @@ voter), ``cursa_clock_gate`` (wrapper of ``sg13g2_slgcp_1``),
 
 Every flip-flop of the core is reset asynchronously by ``core_rst_n``, the
 output of ``u_core_reset``. Every flip-flop of the AXI domain is reset by
-``axi_rst_sync_n`` from ``u_axi_reset``. Flip-flops without a reset cost a tie
-cell each, so every register has one, SRAM data aside.
+``axi_rst_sync_n`` from ``u_axi_reset``, except those that the core reads.
+The configuration registers and the request bits are reset synchronously
+while ``axi_active`` is 0, and the two stages of ``axi_active`` have no
+reset. Flip-flops without a reset cost a tie cell each, so every other
+register has one, SRAM data aside.
 
 A counter or a state machine is a ``cursa_tmr_reg``. Its three copies load
 ``en ? d : vote`` on every edge, so a single upset is repaired in one cycle.
@@ -822,7 +826,9 @@ from core flip-flops, because the two clocks are synchronous and every path
 between them is timed single-cycle. Requests to the core (counter clear, ECC
 injection, upset injection) are toggles that the core turns into one-cycle
 pulses. The configuration registers sit behind a ``cursa_clock_gate`` enabled
-by a register write.
+by a register write or while ``axi_active`` is 0, which resets them. The
+slave's upset flag is registered, cleared by ``axi_rst_sync_n``, and passes
+``u_upset_sync`` (``cursa_sync``) before the counters.
 
 5.10 Admission
 --------------

@@ -19,9 +19,10 @@ module cursa_core_requests (
   output logic       upset_inject
 );
 
-  // An AXI reset returns the toggles to 0 at once. The followers then track
-  // the toggles with requests held off, so neither that reset nor a core
-  // reset alone with a toggle left at 1 is taken as a request.
+  // An AXI reset returns the toggles to 0 at the axi_clk edge after
+  // axi_active falls. The followers then track the toggles with requests
+  // held off, so neither that reset nor a core reset alone with a toggle
+  // left at 1 is taken as a request.
   logic primed;
   logic clear_seen;
   logic ecc_seen;

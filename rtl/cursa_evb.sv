@@ -98,6 +98,7 @@ module cursa_evb #(
   cursa_slow_control u_slow_control (
     .axi_clk          (axi_clk),
     .rst_n            (axi_rst_sync_n),
+    .sync_rst_n       (axi_active),
     .scan_en          (scan_en),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
@@ -710,6 +711,15 @@ module cursa_evb #(
   // ==========================================================================
 
   logic upset_core;
+  logic axi_upset_synced;
+
+  // The AXI reset clears the slow control's upset flag at once
+  cursa_sync #(.WIDTH(1)) u_upset_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (axi_upset),
+    .q     (axi_upset_synced)
+  );
 
   assign upset_core = |group_upset | trigger_upset | window_bus_upset | region_0_upset | region_1_upset |
                       root_upset | packer_upset | fifo_upset;
@@ -724,7 +734,7 @@ module cursa_evb #(
     .ecc_single       (ecc_single),
     .ecc_double       (ecc_double),
     .upset_core       (upset_core),
-    .upset_axi        (axi_upset),
+    .upset_axi        (axi_upset_synced),
     .event_pulse      (retire),
     .trigger_count    (trigger_count),
     .lost_count       (lost_count),

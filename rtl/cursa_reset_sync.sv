@@ -12,6 +12,8 @@ module cursa_reset_sync (
 
   logic stage_1;
   logic stage_2;
+  logic level_1;
+  logic level_2;
 
   // Asserted at once, released on the second edge
   always_ff @(posedge clk or negedge arst_n) begin
@@ -27,9 +29,15 @@ module cursa_reset_sync (
   // The tester drives the reset directly in test mode
   assign rst_n = test_mode ? arst_n : stage_2;
 
-  // The synchronized level without the bypass, for logic that reads the
-  // reset as data: in capture it then comes from a scan flop, not from the
-  // reset port through the reset tree
-  assign synced_n = stage_2;
+  // Reset level for registers that another clock's logic reads. Its
+  // assertion also passes two stages, so it changes on clock edges only,
+  // and it is released two edges after rst_n. These stages have no reset
+  // of their own, because an asynchronous clear is what they keep out.
+  always_ff @(posedge clk) begin
+    level_1 <= test_mode ? arst_n : stage_2;
+    level_2 <= level_1;
+  end
+
+  assign synced_n = level_2;
 
 endmodule

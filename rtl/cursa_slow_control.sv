@@ -5,6 +5,7 @@
 module cursa_slow_control (
   input  logic        axi_clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        scan_en,
   input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -161,17 +162,18 @@ module cursa_slow_control (
   assign write_orbit   = write_now && (write_address == ADDR_ORBIT_LENGTH);
   assign config_write  = write_offset || write_width || write_latency || write_orbit;
 
-  // The gate also opens in reset, so that a simulation that starts with the
-  // reset already low still sees a clock edge and applies it.
+  // The core reads these registers and the request bits below, so they
+  // are reset on an edge from sync_rst_n, never at once by rst_n. The gate
+  // therefore also opens while sync_rst_n is low.
   cursa_clock_gate u_config_gate (
     .clk     (axi_clk),
-    .enable  (config_write || !rst_n),
+    .enable  (config_write || !sync_rst_n),
     .scan_en (scan_en),
     .gclk    (config_clk)
   );
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge config_clk) begin
+    if (!sync_rst_n) begin
       cfg_offset  <= 10'd40;
       cfg_width   <= 8'd8;
       cfg_latency <= 8'd16;
@@ -209,8 +211,8 @@ module cursa_slow_control (
   assign ecc_pending   = (ecc_toggle != ecc_done_toggle);
   assign write_request = write_now && write_strobe[0];
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge axi_clk) begin
+    if (!sync_rst_n) begin
       clear_toggle <= 1'b0;
       upset_toggle <= 1'b0;
       ecc_toggle   <= 1'b0;
@@ -301,6 +303,14 @@ module cursa_slow_control (
     end
   end
 
-  assign upset = |upsets;
+  // Registered, so that the copies' unequal clearing in a reset never
+  // reaches the core's upset counter
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upset <= 1'b0;
+    end else begin
+      upset <= |upsets;
+    end
+  end
 
 endmodule

@@ -137,12 +137,16 @@ reason = "the widest writable register, ORBIT_LENGTH, holds bits 11:0, so write 
 # Crossings and asynchronous inputs
 # ============================================================================
 
-# clk and axi_clk are related, so only the resets cross asynchronously
+# clk and axi_clk are related, so only the resets cross asynchronously. The
+# entry covers each port up to its own synchronizer. Where an assertion then
+# reaches the other domain, make check-resets covers axi_rst_n, and the core
+# registers that the AXI domain reads clear at once on rst_n (interface
+# description, section 9).
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through a two-stage synchronizer in each domain"
+reason = "each port reaches only the two-stage synchronizer of its own domain, which releases the reset on that domain's clock. The paths of the assertion from there into the other domain are not covered by this entry"
 
 # In test mode the synchronizers are bypassed and the tester drives both
 # resets on its own cycle (held at 1 while the chains shift)
