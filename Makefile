@@ -7,8 +7,8 @@ DESIGN       := cursa_evb
 BUILD        := build
 SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
-.PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-        check-resets check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
+.PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-resets \
+        check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
         review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
 
 all: place
