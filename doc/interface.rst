@@ -604,8 +604,9 @@ leave reset at edge ``r + 2``, before the first write can take place. A write
 that has taken place before ``axi_rst_n`` falls keeps its effect until the
 reset values arrive and makes its request to the core, and one not yet taken
 place is dropped. A write whose last handshake comes within a setup time of
-the fall can leave a register partly written until its reset value arrives.
-The reset itself makes no request. The core runs on with its copy of the
+the fall can leave a register partly written until its reset value arrives,
+and the core's copy can hold that value until its next load. The reset itself
+makes no request. The core runs on with its copy of the
 configuration through the AXI reset and loads the registers once it is idle
 after the reset ends. An ECC injection already armed in the core still
 corrupts the next word written in its group, although ``ECC_INJECT`` reads 0
