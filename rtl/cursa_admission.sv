@@ -18,6 +18,7 @@ module cursa_admission (
   output logic        group_wrap,
   output logic        aged,
   output logic        expired,
+  output logic        floor_ahead,
   output logic        upset
 );
 
@@ -140,6 +141,12 @@ module cursa_admission (
 
   assign aged    = state != YOUNG;
   assign expired = state == EXPIRED;
+
+  // A young floor later than the low bound's floor lies ahead of the idle
+  // threshold's floor that reaches the matcher in this cycle, because the
+  // bounds and the threshold come from the same cycle of the trigger unit.
+  // This happens only after a load that raised the sum.
+  assign floor_ahead = (state == YOUNG) && settled && age_raise;
 
   // ==========================================================================
   // Bounds

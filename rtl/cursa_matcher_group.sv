@@ -27,6 +27,8 @@ module cursa_matcher_group #(
   input  logic [11:0]             admit_top,
   input  logic                    floor_hold,
   input  logic                    aged,
+  input  logic                    expired,
+  input  logic                    floor_ahead,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
   output logic                    range_upset,
@@ -147,6 +149,7 @@ module cursa_matcher_group #(
   logic [1:0]      drop_kind_q;
   logic [11:0]     drop_time_q;
   logic            floor_hold_q;
+  logic            expired_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,6 +161,7 @@ module cursa_matcher_group #(
       drop_kind_q      <= 2'b00;
       drop_time_q      <= 12'd0;
       floor_hold_q     <= 1'b0;
+      expired_q        <= 1'b0;
     end else begin
       aligned_q        <= aligned;
       aligned_qq       <= aligned_q;
@@ -167,6 +171,7 @@ module cursa_matcher_group #(
       drop_kind_q      <= drop_kind;
       drop_time_q      <= drop_time;
       floor_hold_q     <= floor_hold;
+      expired_q        <= expired;
     end
   end
 
@@ -759,10 +764,13 @@ module cursa_matcher_group #(
   // channel's copy, which keeps the voter's fanout out of the fetch. The
   // idle discard also runs in the cycle in which a window reaches an idle
   // group, because the threshold that comes with it is the window's start.
+  // Once the floor has expired, an idle group discards every head. The
+  // threshold may then lie an orbit or more past the words held, so their
+  // compare with it can no longer be trusted.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : below[c]));
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : (below[c] || expired_q)));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
@@ -778,6 +786,8 @@ module cursa_matcher_group #(
   // closed stays in force.
   logic [3:0]  clean;
   logic        floor_follow;
+  logic        floor_back;
+  logic        floor_moved;
   logic        floor_load;
   logic [11:0] floor_next;
 
@@ -791,15 +801,34 @@ module cursa_matcher_group #(
   // threshold, hold or not. A hold keeps the floor below hits that were
   // admitted under a larger sum and are not yet written.
   assign floor_follow = !(aligned_q && aligned_qq);
-  assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
-  assign floor_next   = tracking ? window_floor[0] : threshold_floor;
+
+  // After a load that raised the offset the new threshold can lie before
+  // the floor, where every compare would read it nearly an orbit ahead. An
+  // idle group whose floor lies ahead of the threshold's floor steps back
+  // to it in the edge that brings the new threshold. The admission unit
+  // tests the floor of the cycle before, so no step follows a close or a
+  // step directly.
+  assign floor_back   = floor_ahead && !tracking && !bus_valid && !floor_hold_q && !floor_moved;
+  assign floor_load   = floor_follow || floor_back
+                     || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
+
+  always_comb begin
+    floor_next = threshold_floor;
+    if (tracking) begin
+      floor_next = window_floor[0];
+    end else if (floor_back && !floor_follow) begin
+      floor_next = idle_floor;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      floor      <= 12'd0;
-      floor_idle <= 1'b0;
+      floor       <= 12'd0;
+      floor_idle  <= 1'b0;
+      floor_moved <= 1'b0;
     end else begin
-      floor_idle <= floor_load && !tracking;
+      floor_idle  <= floor_load && !tracking;
+      floor_moved <= close || floor_back;
       if (floor_load) begin
         floor <= floor_next;
       end
