@@ -127,8 +127,11 @@ floor lies ``L - 6`` crossings behind the BX count it is aged, and the top
 bound becomes the last crossing of the floor's orbit, so such a hit fails
 it. Shortly after the modulo age wraps, the floor expires, and every hit of
 the group is dropped until the group, holding no window, takes the floor of
-the idle threshold, whose age is known. A hit dropped as too new flags every
-window end that the group reaches while its floor is still aged. When the
+the idle threshold, whose age is known. The words that the group already
+holds can then lie an orbit or more behind the idle threshold, where no floor
+places them, so a group that holds no window while its floor is expired
+discards every head. A hit dropped as too new flags every window end that
+the group reaches while its floor is still aged. When the
 floor is no longer aged, the group enters the span from the current start or
 the idle threshold to the BX count plus three as dropped times, so every later
 window that may hold a dropped hit is flagged too. Expiry needs a window held
@@ -143,8 +146,13 @@ under the old bound is visible before a floor above it can be taken. After a
 load that raises the sum, the group's own floor bounds the hits instead: each
 group moves its lower bound up to eight crossings above its floor when that
 lies later, which is the case only while it still holds the floor of the old
-idle threshold. The AXI registers are read only at the load itself, so a
-configuration applies as soon as the core is idle.
+idle threshold. A load that raises the offset moves the idle threshold back,
+possibly behind that floor, where it would read nearly an orbit ahead. A
+group that holds no window therefore takes the new threshold's floor in the
+cycle in which the new threshold reaches it, whenever its own floor lies at
+least two crossings later and no floor hold runs. The AXI registers are read
+only at the load itself, so a configuration applies as soon as the core is
+idle.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a

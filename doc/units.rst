@@ -425,9 +425,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 12, 1
      - From the group's window bus stage (section 4)
-   * - ``aged``
+   * - ``aged``, ``expired``, ``floor_ahead``
      - in
-     - 1
+     - 1, 1, 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
    * - ``group_floor``, ``floor_idle``
      - out
@@ -516,8 +516,11 @@ Rules, applied every cycle:
    discarded, and so is a stale head that was below the threshold when read
    while a window is tracked. The idle discard goes on in the cycle in which
    a window reaches an idle group, because the threshold of that cycle is the
-   window's own start. Every channel may discard its head in the same
-   cycle, and the lowest of them gets the refill read. A cycle with a head to
+   window's own start. While no window is tracked and ``expired``, registered
+   at the input, is 1, every head is discarded, because a word written before
+   the expiry can lie an orbit or more behind the threshold. Every channel
+   may discard its head in the same cycle, and the lowest of them gets the
+   refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
 2. **Ready.** A channel is ready when its head is present and not to be
@@ -642,7 +645,14 @@ Rules, applied every cycle:
     floor's state (section 5.10). Every compare
     of held words is therefore exact, and the interface description, section
     6, gives the bound that remains for triggers. ``F`` loads nothing while
-    ``floor_hold`` is 1 at the input register. It follows the threshold's
+    ``floor_hold`` is 1 at the input register. While no window is tracked
+    or arrives and ``floor_hold`` is 0 at the input and at the input
+    register, ``F`` takes the idle floor from the window bus, one cycle
+    ahead of its input register, whenever ``floor_ahead`` is 1, except in
+    the cycle after a close or such a step. A threshold moved back by a load
+    that raised the offset then never lies behind ``F``, and the step only
+    lowers ``F``, so every word held or on its way stays at or after it and
+    below ``F + L``. It follows the threshold's
     floor in every cycle until ``aligned`` has been 1 at the input register
     for two cycles, hold or not, because every word held then is unaligned
     and the BX count has just restarted. A floor held for the 16 cycles of a
@@ -859,6 +869,10 @@ keeps the state of the floor's age. Its ports are listed below.
      - out
      - 1, 1
      - Floor state (below)
+   * - ``floor_ahead``
+     - out
+     - 1
+     - The floor is young and ``F + 6`` lies later than ``admit_low``
    * - ``upset``
      - out
      - 1
@@ -924,7 +938,15 @@ states.
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
 otherwise. ``F + 8`` is the later bound only after a load that raised the
-sum, while the group still holds the floor of the old idle threshold.
+sum, while the group still holds the floor of the old idle threshold. The
+same test two crossings closer (``A + 2 < admit_span``), with the state young
+and the aligned bit settled, gives ``floor_ahead``. The bounds in the input
+register come from the same cycle of the trigger unit as the idle floor at
+the matcher's bus input, so the floor then lies after that idle floor, and
+the matcher can step back to it (section 5.4, rule 12). The two crossings
+cover the first cycle of a copy that lowers ``width + latency``, whose idle
+floor is formed from the old threshold and the new margin before the floor
+hold starts.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
 and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
 formed beside the state and registered from its next value, so that bounds

@@ -98,6 +98,7 @@ module cursa_admission (
   logic               age_low;
   logic               age_expiry;
   logic               age_raise;
+  logic               age_ahead;
 
   assign length     = $signed({2'b00, input_orbit});
   assign span       = $signed({3'b000, input_span});
@@ -105,6 +106,7 @@ module cursa_admission (
   assign age_top    = negative ? (difference >= -14'sd3) : (difference >= length - 14'sd3);
   assign age_low    = negative ? (difference < 14'sd8 - length) : (difference < 14'sd8);
   assign age_raise  = negative ? (difference < span - length) : (difference < span);
+  assign age_ahead  = negative ? (difference < span - 14'sd2 - length) : (difference < span - 14'sd2);
   assign age_expiry = negative ? (difference >= span - 14'sd12 - length) : (difference >= span - 14'sd12);
 
   // ==========================================================================
@@ -142,11 +144,13 @@ module cursa_admission (
   assign aged    = state != YOUNG;
   assign expired = state == EXPIRED;
 
-  // A young floor later than the low bound's floor lies ahead of the idle
-  // threshold's floor that reaches the matcher in this cycle, because the
-  // bounds and the threshold come from the same cycle of the trigger unit.
-  // This happens only after a load that raised the sum.
-  assign floor_ahead = (state == YOUNG) && settled && age_raise;
+  // A young floor two crossings or more past the low bound's floor lies
+  // ahead of the idle threshold's floor that reaches the matcher in this
+  // cycle, because both come from the same cycle of the trigger unit. The
+  // two crossings cover the one cycle after a load that lowers width plus
+  // latency, in which that idle floor is formed with the new margin and
+  // the old threshold.
+  assign floor_ahead = (state == YOUNG) && settled && age_ahead;
 
   // ==========================================================================
   // Bounds

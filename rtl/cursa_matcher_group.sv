@@ -808,7 +808,7 @@ module cursa_matcher_group #(
   // to it in the edge that brings the new threshold. The admission unit
   // tests the floor of the cycle before, so no step follows a close or a
   // step directly.
-  assign floor_back   = floor_ahead && !tracking && !bus_valid && !floor_hold_q && !floor_moved;
+  assign floor_back   = floor_ahead && !tracking && !bus_valid && !floor_hold && !floor_hold_q && !floor_moved;
   assign floor_load   = floor_follow || floor_back
                      || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
 
