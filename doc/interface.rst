@@ -485,11 +485,9 @@ modulo:
 
 A hit at or after ``F + L`` is dropped as too new, and a group whose floor is
 expired drops every hit (section 2) until it holds no window and takes the
-floor of the idle threshold. While it holds no window with its floor
-expired, it also discards every hit that it holds, so held hits are always
-ordered exactly. The idle threshold's floor lies less than ``L/2 + 8``
-crossings behind the BX count while triggers are dispatched within the bound
-above.
+floor of the idle threshold, so held hits are always ordered exactly. The
+idle threshold's floor lies less than ``L/2 + 8`` crossings behind the BX
+count while triggers are dispatched within the bound above.
 
 Windows are placed exactly while no trigger is sampled ``L - M`` crossings or
 more (3532 with the default settings) after the start ``S(j)`` of the window

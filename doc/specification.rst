@@ -127,11 +127,8 @@ floor lies ``L - 6`` crossings behind the BX count it is aged, and the top
 bound becomes the last crossing of the floor's orbit, so such a hit fails
 it. Shortly after the modulo age wraps, the floor expires, and every hit of
 the group is dropped until the group, holding no window, takes the floor of
-the idle threshold, whose age is known. The words that the group already
-holds can then lie an orbit or more behind the idle threshold, where no floor
-places them, so a group that holds no window while its floor is expired
-discards every head. A hit dropped as too new flags every window end that
-the group reaches while its floor is still aged. When the
+the idle threshold, whose age is known. A hit dropped as too new flags every
+window end that the group reaches while its floor is still aged. When the
 floor is no longer aged, the group enters the span from the current start or
 the idle threshold to the BX count plus three as dropped times, so every later
 window that may hold a dropped hit is flagged too. Expiry needs a window held

@@ -425,9 +425,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 12, 1
      - From the group's window bus stage (section 4)
-   * - ``aged``, ``expired``, ``floor_ahead``
+   * - ``aged``, ``floor_ahead``
      - in
-     - 1, 1, 1
+     - 1, 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
    * - ``group_floor``, ``floor_idle``
      - out
@@ -516,11 +516,8 @@ Rules, applied every cycle:
    discarded, and so is a stale head that was below the threshold when read
    while a window is tracked. The idle discard goes on in the cycle in which
    a window reaches an idle group, because the threshold of that cycle is the
-   window's own start. While no window is tracked and ``expired``, registered
-   at the input, is 1, every head is discarded, because a word written before
-   the expiry can lie an orbit or more behind the threshold. Every channel
-   may discard its head in the same cycle, and the lowest of them gets the
-   refill read. A cycle with a head to
+   window's own start. Every channel may discard its head in the same
+   cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag.
 2. **Ready.** A channel is ready when its head is present and not to be

@@ -334,7 +334,6 @@ module cursa_group #(
     .admit_top      (stage_admit_top),
     .floor_hold     (stage_floor_hold),
     .aged           (aged),
-    .expired        (expired),
     .floor_ahead    (floor_ahead),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),

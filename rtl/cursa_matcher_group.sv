@@ -27,7 +27,6 @@ module cursa_matcher_group #(
   input  logic [11:0]             admit_top,
   input  logic                    floor_hold,
   input  logic                    aged,
-  input  logic                    expired,
   input  logic                    floor_ahead,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
@@ -149,7 +148,6 @@ module cursa_matcher_group #(
   logic [1:0]      drop_kind_q;
   logic [11:0]     drop_time_q;
   logic            floor_hold_q;
-  logic            expired_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,7 +159,6 @@ module cursa_matcher_group #(
       drop_kind_q      <= 2'b00;
       drop_time_q      <= 12'd0;
       floor_hold_q     <= 1'b0;
-      expired_q        <= 1'b0;
     end else begin
       aligned_q        <= aligned;
       aligned_qq       <= aligned_q;
@@ -171,7 +168,6 @@ module cursa_matcher_group #(
       drop_kind_q      <= drop_kind;
       drop_time_q      <= drop_time;
       floor_hold_q     <= floor_hold;
-      expired_q        <= expired;
     end
   end
 
@@ -764,13 +760,10 @@ module cursa_matcher_group #(
   // channel's copy, which keeps the voter's fanout out of the fetch. The
   // idle discard also runs in the cycle in which a window reaches an idle
   // group, because the threshold that comes with it is the window's start.
-  // Once the floor has expired, an idle group discards every head. The
-  // threshold may then lie an orbit or more past the words held, so their
-  // compare with it can no longer be trusted.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : (below[c] || expired_q)));
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : below[c]));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];
