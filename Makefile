@@ -9,7 +9,8 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
-        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind check-port-faults \
+        clean
 
 all: place
 
@@ -330,6 +331,31 @@ check-floor-rewind:
 	for run in floor_rewind random_seed45; do \
 	  grep -q '^BENCH PASS' $(FLOOR_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/$$run.log || exit 1; \
 	done
+
+# Directed cases of held hits across a floor expiry, loads that raise the
+# offset, a late hit next to the aligning fc_bcr after a core reset, and an
+# fc_bcr that moves the count. Each checks its events against the reference
+# model and by its own hits and flags, and the target fails if any fails.
+# PORT_FAULT_SEED draws the traffic around the directed hits.
+PORT_FAULT_DIR  = $(BUILD)/port-faults
+PORT_FAULT_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime
+PORT_FAULT_SEED ?= 1
+
+check-port-faults:
+	@mkdir -p $(PORT_FAULT_DIR)
+	$(VERILATE_BENCH) --Mdir $(PORT_FAULT_DIR)/obj $(BENCH_SOURCES) > $(PORT_FAULT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PORT_FAULT_DIR)/build.log; exit 1; }
+	failed=0; \
+	for run in $(PORT_FAULT_RUNS); do \
+	  timeout 900 $(PORT_FAULT_DIR)/obj/evb_tb +test=$$run +seed=$(PORT_FAULT_SEED) +period_ns=8.3167 \
+	    > $(PORT_FAULT_DIR)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(PORT_FAULT_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(PORT_FAULT_DIR)/$$run.log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(PORT_FAULT_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

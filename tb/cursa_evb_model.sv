@@ -383,10 +383,16 @@ package cursa_evb_model_pkg;
       return modulo(cycle, 3);
     endfunction
 
+    // A time between the last crossing of one numbering and the first of
+    // the next belongs to a hit sent late across that fc_bcr, and takes its
+    // BX from the new count
     function int bx_of(longint crossing);
-      for (int i = segments.size() - 1; i >= 0; i--)
+      for (int i = segments.size() - 1; i >= 0; i--) begin
         if (segments[i].first <= crossing)
           return modulo(crossing - segments[i].first, segments[i].orbit);
+        if (i > 0 && crossing > segments[i].first - segments[i].orbit && crossing > crossing_of(segments[i].cycle - 1))
+          return modulo(crossing - segments[i].first, segments[i].orbit);
+      end
       return 0;
     endfunction
 

@@ -167,6 +167,13 @@ module cursa_evb_tb;
   longint          measure_from;
   longint          measure_until;
   longint          measured_words;
+  logic [31:0]     readout_word[$];
+  longint          readout_edge[$];
+
+  // Events of triggers from this crossing on are checked at their trailer
+  // for every hit of their window, and for none from elsewhere if asked
+  longint          window_check_from;
+  bit              stray_check;
 
   // Windows in which the reset checks apply
   longint          core_quiet_from;
@@ -410,7 +417,12 @@ module cursa_evb_tb;
         end
       end
       if (ro_valid && ro_ready) begin
+        if (ro_data[31:30] == 2'b11 && model.current >= 0 &&
+            model.triggers[model.current].crossing >= window_check_from)
+          check_window(model.current, cycle, ro_data[29:24]);
         model.word(cycle, ro_data);
+        readout_word.push_back(ro_data);
+        readout_edge.push_back(cycle);
         if (cycle >= measure_from && cycle < measure_until)
           measured_words++;
       end
@@ -5784,6 +5796,487 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Held hits, offset raises and fc_bcr
+  // ==========================================================================
+
+  // Hit words of an event read out before its trailer at edge trailer
+  function automatic void event_hit_words(int index, longint trailer, ref logic [31:0] words[$]);
+    words.delete();
+    foreach (readout_edge[w])
+      if (readout_edge[w] > model.triggers[index].header_edge && readout_edge[w] < trailer &&
+          readout_word[w][31:30] == 2'b01)
+        words.push_back(readout_word[w]);
+  endfunction
+
+  // Every hit of the window accepted in time must be in the event, and with
+  // stray_check no other hit may be. Each miss is listed before the failure.
+  function automatic void check_window(int index, longint trailer, logic [5:0] flags);
+    trigger_t    t;
+    logic [31:0] words[$];
+    longint      start;
+    longint      finish;
+    int          missing;
+    string       text;
+    string       first_missing;
+    int          strays;
+    string       first_stray;
+    t = model.triggers[index];
+    start = t.crossing - t.cfg.offset;
+    finish = start + t.cfg.width - 1;
+    event_hit_words(index, trailer, words);
+
+    // Hits from outside the window, each listed
+    strays = 0;
+    if (stray_check)
+      foreach (words[w]) begin
+        int member;
+        int stray;
+        member = -1;
+        stray = -1;
+        foreach (model.hits[i])
+          if (model.hits[i].epoch == t.epoch && model.hit_word(i) == words[w]) begin
+            if (model.hits[i].stamp >= start && model.hits[i].stamp <= finish)
+              member = i;
+            else
+              stray = i;
+          end
+        if (member < 0) begin
+          if (stray >= 0)
+            text = $sformatf("event %0d holds channel %0d's hit of BX %0d taken at edge %0d, %0d crossings before its window opened, flags %06b",
+                             t.number, model.hits[stray].channel, model.hits[stray].coarse,
+                             model.hits[stray].accept_edge, start - model.hits[stray].accept_crossing, flags);
+          else
+            text = $sformatf("event %0d holds hit word %08h, which no channel sent", t.number, words[w]);
+          $display("stray: %s", text);
+          if (strays == 0)
+            first_stray = text;
+          strays++;
+        end
+      end
+
+    // Missing hits, each listed
+    missing = 0;
+    foreach (model.hits[i]) begin
+      hit_t h;
+      bit   found;
+      h = model.hits[i];
+      if (h.epoch != t.epoch || h.stamp < start || h.stamp > finish || h.accept_crossing > finish + t.cfg.latency ||
+          h.accept_edge >= trailer || h.dropped || h.late_order == ORDER_DROPPED)
+        continue;
+      found = 0;
+      foreach (words[w])
+        if (words[w] == model.hit_word(i))
+          found = 1;
+      if (!found) begin
+        text = $sformatf("event %0d lacks channel %0d's hit of BX %0d taken at edge %0d, %0d crossings late, flags %06b",
+                         t.number, h.channel, h.coarse, h.accept_edge, h.lateness, flags);
+        $display("missing: %s", text);
+        if (missing == 0)
+          first_missing = text;
+        missing++;
+      end
+    end
+    if (strays > 0 || missing > 0)
+      foreach (words[w])
+        $display("held: event %0d word %08h", t.number, words[w]);
+    if (strays > 0)
+      fail($sformatf("%s (%0d strays, %0d missing)", first_stray, strays, missing));
+    else if (missing > 0)
+      fail($sformatf("%s (%0d missing)", first_missing, missing));
+  endfunction
+
+  // A hit at edge at, low to high crossings late, but never ahead of the
+  // channel's previous hit
+  function automatic void add_ordered_hit(int channel, longint at, int low, int high);
+    longint stamp;
+    int     fine;
+    if (at < last_present[channel])
+      return;
+    stamp = model.crossing_of(at) - random_range(low, high);
+    if (stamp < last_stamp[channel])
+      stamp = last_stamp[channel];
+    fine = random_range(0, 31);
+    if (stamp == last_stamp[channel] && fine < last_fine[channel])
+      fine = last_fine[channel];
+    add_hit_at(channel, at, fine, random_range(1, 255), int'(model.crossing_of(at) - stamp));
+  endfunction
+
+  // One hit in about every so many edges on each channel of mask
+  function automatic void add_sparse_hits(longint from, longint to, logic [31:0] mask, int every, int late);
+    for (longint at = from > cycle + 2 ? from : cycle + 2; at <= to; at++)
+      for (int c = 0; c < 32; c++)
+        if (mask[c] && random_below(every) == 0)
+          add_ordered_hit(c, at, 0, late);
+  endfunction
+
+  // Orbit 189, offset 0, width 21, latency 0. Ten windows of thirty hits
+  // each are triggered in consecutive crossings while the stream is held
+  // for two orbits, so every group holds its window past the expiry of its
+  // floor, and every channel takes a hit in about one edge of fifty, up to
+  // 19 crossings late. The stream then runs free until every event is out,
+  // two orbits pass without a trigger, and the last trigger's window holds
+  // twelve hits. That event must hold exactly those.
+  task automatic expiry_held();
+    longint first;
+    longint t0;
+    longint next;
+    longint stop;
+    longint t;
+    int     index;
+    cycle_limit = cycle + 80000;
+    order_start(0, 21, 0, 189, first);
+    ro_mode = RO_HOLD;
+
+    // Backlog
+    t0 = first + 10;
+    for (longint x = t0; x < t0 + 30; x++)
+      add_crossing_hits(x, 10, 32'hFFFF_FFFF);
+    for (int k = 0; k < 10; k++)
+      add_trigger(t0 + k, k % 3);
+
+    // Stream held, then free until every event is out
+    next = model.edge_of(t0 + 30, 0);
+    stop = model.edge_of(t0 + 378, 0);
+    add_sparse_hits(next, stop, 32'hFFFF_FFFF, 50, 19);
+    next = stop + 1;
+    wait_until(stop);
+    ro_mode = RO_ALWAYS;
+    while (model.events_due() > 0) begin
+      add_sparse_hits(next, cycle + 300, 32'hFFFF_FFFF, 50, 19);
+      next = cycle + 301;
+      wait_cycles(150);
+    end
+    for (int j = 0; j <= last_trigger(); j++)
+      review_figures("expiry_held, backlog", j);
+
+    // Two quiet orbits, then the last window
+    t = model.crossing_of(next) + 378;
+    add_sparse_hits(next, model.edge_of(t - 25, 0), 32'hFFFF_FFFF, 50, 19);
+    for (int i = 0; i < 12; i++)
+      add_crossing_hits(t + i * 20 / 11, 1, 32'hFFFF_FFFF);
+    window_check_from = t;
+    stray_check = 1;
+    add_trigger(t, 0);
+    wait_crossing(t + 22);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("expiry_held, last window", index);
+    expect_event(index, 12, 6'b000000);
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    stray_check = 0;
+    wait_idle();
+  endtask
+
+  // Offset 40 raised to 170, then width 8 lowered to 4 and latency 16 to
+  // 5, with hits on every channel (one edge in 40, and one in four on six
+  // channels). Channel 17 (group 4) takes a hit at every edge from just
+  // before the first write, 45 crossings late until the width load and 3
+  // crossings late from then to well after the hold of the last load. The
+  // late ones keep a head to discard in group 4 as the offset loads, so the
+  // group cannot take the new threshold's floor then. Three triggers come
+  // within 30 crossings of the loads and six more in consecutive crossings
+  // from about offset + latency after the first, whose windows hold channel
+  // 17's hits of the later edges. Each of the six must hold every hit of
+  // its window.
+  task automatic raise_held();
+    longint      first;
+    longint      start;
+    longint      answered;
+    longint      last;
+    longint      n;
+    longint      m;
+    int          index;
+    logic [31:0] busy;
+    cycle_limit = cycle + 60000;
+    busy = channel_bit(1) | channel_bit(6) | channel_bit(17) | channel_bit(22) | channel_bit(27) | channel_bit(30);
+    order_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    // Traffic before, through and after the loads. The busy channels take
+    // fewer hits after the loads, to stay clear of a full buffer while the
+    // groups hold 170 crossings of them.
+    start = cycle + 300;
+    add_sparse_hits(cycle + 4, start - 11, ~busy, 40, 24);
+    add_sparse_hits(cycle + 4, start - 11, busy & ~channel_bit(17), 4, 24);
+    add_sparse_hits(cycle + 4, start - 150, channel_bit(17), 4, 24);
+    for (longint at = start - 10; at < start + 20; at++)
+      add_ordered_hit(17, at, 45, 45);
+    for (longint at = start + 20; at < start + 50; at++)
+      add_ordered_hit(17, at, 3, 3);
+    add_sparse_hits(start - 10, start + 900, ~busy, 40, 9);
+    add_sparse_hits(start - 10, start + 900, busy & ~channel_bit(17), 10, 9);
+    add_sparse_hits(start + 50, start + 900, channel_bit(17), 10, 9);
+
+    // Loads
+    wait_until(start);
+    write_answered(ADDR_OFFSET, 170, 0, answered);
+    n = model.crossing_of(answered);
+    write_register(ADDR_WIDTH, 4);
+    write_answered(ADDR_LATENCY, 5, 0, last);
+    $display("raise_held: writes from edge %0d, offset answered at edge %0d, latency at edge %0d", start, answered, last);
+
+    // Triggers
+    m = model.crossing_of(last);
+    for (int k = 0; k < 3; k++)
+      add_trigger(m + 4 + 10 * k, k);
+    window_check_from = n + 172;
+    for (int k = 0; k < 6; k++)
+      add_trigger(n + 172 + k, k % 3);
+    wait_crossing(n + 179);
+    index = last_trigger();
+    wait_event(index);
+    for (int j = index - 8; j <= index; j++)
+      review_figures("raise_held", j);
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int j = index - 5; j <= index; j++) begin
+      if (model.triggers[j].flags[0])
+        fail($sformatf("event %0d has flags %06b, with no hit dropped", model.triggers[j].number,
+                       model.triggers[j].flags));
+    end
+    wait_idle();
+  endtask
+
+  // Offset 15, width 6, latency 12, and the offset written as 70. One
+  // channel of each group holds a single head, sent one crossing late, 6
+  // to 9 crossings before the crossing of the write response, so after
+  // the idle threshold before the load. The trigger 61 crossings after the
+  // response is flagged incomplete and its window holds every head.
+  task automatic raise_alone();
+    longint first;
+    longint from;
+    longint answered;
+    longint latency;
+    longint start;
+    longint n;
+    int     index;
+    logic [31:0] probes;
+    cycle_limit = cycle + 40000;
+    order_start(15, 6, 12, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    // Write response time, from a write that changes nothing
+    @(posedge axi_clk);
+    from = cycle;
+    write_answered(ADDR_OFFSET, 15, 0, answered);
+    latency = answered - from;
+
+    // Heads and traffic
+    probes = 0;
+    for (int g = 0; g < 8; g++)
+      probes |= channel_bit(4 * g + g % 4);
+    start = from + 400;
+    n = model.crossing_of(start + latency);
+    add_sparse_hits(cycle + 4, start + 600, ~probes, 40, 18);
+    for (int g = 0; g < 8; g++) begin
+      int channel;
+      channel = 4 * g + g % 4;
+      add_hit_at(channel, model.edge_of(n - 8 + g % 4, g % 3), g, 40 + g, 1);
+    end
+    add_sparse_hits(model.edge_of(n + 10, 0), start + 600, probes, 40, 18);
+
+    // Load
+    wait_until(start);
+    write_answered(ADDR_OFFSET, 70, 0, answered);
+    if (answered != start + latency)
+      fail($sformatf("bench expects the write response at edge %0d, it came at %0d", start + latency, answered));
+    window_check_from = n + 61;
+    add_trigger(n + 61, 0);
+    wait_crossing(n + 63);
+    index = last_trigger();
+    wait_event(index);
+    review_figures("raise_alone", index);
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    if (model.triggers[index].flags != 6'b010000)
+      fail($sformatf("event %0d has flags %06b, expected incomplete alone", model.triggers[index].number,
+                     model.triggers[index].flags));
+    wait_idle();
+  endtask
+
+  // Mid-traffic core reset, held low for 1 to 8 cycles, and the aligning
+  // fc_bcr at edge k, 3 to 40 cycles after rst_n rises. With offset 40,
+  // width 57 and latency 35 (D = 132), one channel takes a hit 163
+  // crossings late at edge k + e, then every channel takes a hit in every
+  // third crossing, 8 crossings late. The trigger at BX 25 must hold every
+  // hit of its window with no flag. The late hit is dropped and counted
+  // from k + 6 on channels 0 to 11 and from k + 8 on 12 to 31, and may be
+  // from k + 3. +late_channel and +late_edge run one round.
+  task automatic reset_late_hit();
+    longint first;
+    int     rounds[14][2];
+    int     chosen_channel;
+    int     chosen_after;
+    cycle_limit = cycle + 300000;
+    rounds = '{'{5, 6}, '{21, 8}, '{5, 3}, '{5, 4}, '{5, 5}, '{5, 7}, '{5, 8}, '{21, 3}, '{21, 4}, '{21, 5},
+               '{21, 6}, '{21, 7}, '{21, 9}, '{21, 10}};
+    if (!$value$plusargs("late_channel=%d", chosen_channel))
+      chosen_channel = -1;
+    if (!$value$plusargs("late_edge=%d", chosen_after))
+      chosen_after = -1;
+    fresh_start(40, 57, 35, first);
+    foreach (rounds[r]) begin
+      longint      s;
+      longint      k;
+      longint      second;
+      int          channel;
+      int          after;
+      int          length;
+      int          delay;
+      int          index;
+      bit          required;
+      logic [31:0] drops;
+      channel = rounds[r][0];
+      after = rounds[r][1];
+      if ((chosen_channel >= 0 && channel != chosen_channel) || (chosen_after >= 0 && after != chosen_after))
+        continue;
+      length = random_range(1, 8);
+      delay = random_range(3, 40);
+
+      // Events in flight, stream held
+      wait_idle();
+      ro_mode = RO_HOLD;
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 10; x++)
+        for (int c = 0; c < 32; c++)
+          add_hit(c, x, c, 1 + int'(x % 100));
+      add_trigger(s + 40, 0);
+      add_trigger(s + 44, 1);
+      wait_crossing(s + 42);
+      wait_cycles(r % 3);
+
+      // Reset and alignment
+      core_reset(length);
+      k = cycle + delay;
+      add_bcr(k);
+      wait_until(k + 1);
+      ro_mode = RO_ALWAYS;
+      second = model.crossing_of(k);
+      add_hit_at(channel, k + after, 31, 200, 163);
+      for (longint x = second + 3; x <= second + 41; x++)
+        for (int c = 0; c < 32; c++)
+          if ((x + c) % 3 == 0)
+            add_hit_at(c, model.edge_of(x + 8, (c + 1) % 3), c, 1 + int'(x % 200), 8);
+      window_check_from = second + 25;
+      add_trigger(second + 25, r % 3);
+
+      wait_crossing(second + 27);
+      index = last_trigger();
+      wait_event(index);
+      read_register(ADDR_DROPS, drops);
+      review_figures($sformatf("reset_late_hit, channel %0d at k + %0d, reset %0d cycles, fc_bcr %0d cycles after, HIT_DROP_COUNT %0d",
+                               channel, after, length, delay, drops), index);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      expect_event(index, 416, 6'b000000);
+      required = after >= (channel < 12 ? 6 : 8);
+      if (drops > 1 || (required && drops != 1))
+        fail($sformatf("HIT_DROP_COUNT reads %0d after a hit 163 crossings late on channel %0d at after k + %0d, expected %s",
+                       drops, channel, after, required ? "1" : "0 or 1"));
+    end
+    wait_idle();
+  endtask
+
+  // Mid-traffic core reset and the aligning fc_bcr at edge k. In each
+  // group one channel takes a hit 13 crossings late at k + 1, one at k + 2
+  // and one at k + 3, and the trigger at BX 27 (window 3551 to 3558) must
+  // hold all 24 with no flag.
+  task automatic reset_aligned_write();
+    longint first;
+    cycle_limit = cycle + 60000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    for (int round = 0; round < 3; round++) begin
+      longint s;
+      longint k;
+      longint second;
+      int     length;
+      int     delay;
+      int     index;
+      length = random_range(1, 8);
+      delay = random_range(3, 40);
+
+      // Events in flight, stream held
+      wait_idle();
+      ro_mode = RO_HOLD;
+      s = now_crossing() + 4;
+      for (longint x = s; x < s + 20; x++)
+        for (int c = 0; c < 32; c++)
+          add_hit(c, x, c, 1 + int'(x % 100));
+      add_trigger(s + 40, 0);
+      add_trigger(s + 44, 1);
+      wait_crossing(s + 42);
+      wait_cycles(round);
+
+      // Reset, alignment and the late hits
+      core_reset(length);
+      k = cycle + delay;
+      second = model.crossing_of(k) + 8192;
+      add_bcr(k);
+      for (int g = 0; g < 8; g++)
+        for (int j = 1; j <= 3; j++)
+          add_hit_stamped(4 * g + (g + j) % 4, second + j / 3 - 13, k + j, j, 100 + 4 * g + j);
+      wait_until(k + 1);
+      ro_mode = RO_ALWAYS;
+      window_check_from = second + 27;
+      add_trigger(second + 27, round);
+
+      wait_crossing(second + 29);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("reset_aligned_write, reset %0d cycles, fc_bcr %0d cycles after", length, delay), index);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      expect_event(index, 24, 6'b000000);
+      expect_drop_count(0);
+    end
+    wait_idle();
+  endtask
+
+  // Orbit 200, offset 20, width 10, latency 10. With every channel idle
+  // for more than 90 crossings, fc_bcr moves the count from BX 100, and
+  // one hit on time comes at each of the edges k + 1 to k + 14 on channels
+  // 0 to 13, then on channels 31 down to 18. A third round sends fc_bcr
+  // at the orbit wrap, which leaves the count as it is. The trigger at BX
+  // 20 of the new count must hold all fourteen, and nothing is dropped.
+  // +move_round runs one round.
+  task automatic bcr_move_ontime();
+    longint first;
+    int     chosen;
+    if (!$value$plusargs("move_round=%d", chosen))
+      chosen = -1;
+    cycle_limit = cycle + 100000;
+    order_start(20, 10, 10, 200, first);
+    ro_mode = RO_ALWAYS;
+    for (int round = 0; round < 3; round++) begin
+      longint x;
+      longint k;
+      longint second;
+      bit     moves;
+      int     index;
+      if (chosen >= 0 && round != chosen)
+        continue;
+      moves = round < 2;
+      wait_idle();
+      x = now_crossing() + 12;
+      while (model.bx_of(x) != (moves ? 100 : 0))
+        x++;
+      k = model.edge_of(x, moves ? 1 + round : 0);
+      second = moves ? model.crossing_of(k) + 8192 : x;
+      for (int j = 1; j <= 14; j++)
+        add_hit_stamped(round == 1 ? 32 - j : j - 1, second + j / 3, k + j, j, 10 * round + j);
+      add_bcr(k);
+      wait_until(k + 1);
+      window_check_from = second + 20;
+      add_trigger(second + 20, round);
+
+      wait_crossing(second + 22);
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("bcr_move_ontime, fc_bcr at BX %0d", moves ? 100 : 0), index);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      expect_event(index, 14, 6'b000000);
+      expect_drop_count(0);
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -5815,6 +6308,8 @@ module cursa_evb_tb;
     measure_from = 0;
     measure_until = 0;
     measured_words = 0;
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    stray_check = 0;
     previous_valid = 0;
     previous_ready = 0;
     previous_data = 0;
@@ -5932,6 +6427,12 @@ module cursa_evb_tb;
       "review19_bcr_move":        review19_move("review19_bcr_move", 63, 68);
       "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
       "review19_load_phase":      review19_load_phase();
+      "expiry_held":              expiry_held();
+      "raise_held":               raise_held();
+      "raise_alone":              raise_alone();
+      "reset_late_hit":           reset_late_hit();
+      "reset_aligned_write":      reset_aligned_write();
+      "bcr_move_ontime":          bcr_move_ontime();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
