@@ -5915,7 +5915,8 @@ module cursa_evb_tb;
   // floor, and every channel takes a hit in about one edge of fifty, up to
   // 19 crossings late. The stream then runs free until every event is out,
   // two orbits pass without a trigger, and the last trigger's window holds
-  // twelve hits. That event must hold exactly those.
+  // twelve hits. That event must hold exactly those. +expiry_orbit and
+  // +expiry_width change the orbit and the width.
   task automatic expiry_held();
     longint first;
     longint t0;
@@ -5923,8 +5924,14 @@ module cursa_evb_tb;
     longint stop;
     longint t;
     int     index;
-    cycle_limit = cycle + 80000;
-    order_start(0, 21, 0, 189, first);
+    int     orbit;
+    int     width;
+    if (!$value$plusargs("expiry_orbit=%d", orbit))
+      orbit = 189;
+    if (!$value$plusargs("expiry_width=%d", width))
+      width = 21;
+    cycle_limit = cycle + 40 * orbit + 80000;
+    order_start(0, width, 0, orbit, first);
     ro_mode = RO_HOLD;
 
     // Backlog
@@ -5936,7 +5943,7 @@ module cursa_evb_tb;
 
     // Stream held, then free until every event is out
     next = model.edge_of(t0 + 30, 0);
-    stop = model.edge_of(t0 + 378, 0);
+    stop = model.edge_of(t0 + 2 * orbit, 0);
     add_sparse_hits(next, stop, 32'hFFFF_FFFF, 50, 19);
     next = stop + 1;
     wait_until(stop);
@@ -5950,14 +5957,14 @@ module cursa_evb_tb;
       review_figures("expiry_held, backlog", j);
 
     // Two quiet orbits, then the last window
-    t = model.crossing_of(next) + 378;
+    t = model.crossing_of(next) + 2 * orbit;
     add_sparse_hits(next, model.edge_of(t - 25, 0), 32'hFFFF_FFFF, 50, 19);
     for (int i = 0; i < 12; i++)
-      add_crossing_hits(t + i * 20 / 11, 1, 32'hFFFF_FFFF);
+      add_crossing_hits(t + i * (width - 1) / 11, 1, 32'hFFFF_FFFF);
     window_check_from = t;
     stray_check = 1;
     add_trigger(t, 0);
-    wait_crossing(t + 22);
+    wait_crossing(t + width + 1);
     index = last_trigger();
     wait_event(index);
     review_figures("expiry_held, last window", index);
