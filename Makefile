@@ -9,7 +9,8 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
-        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind clean
+        review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind \
+        check-port-faults-2 clean
 
 all: place
 
@@ -311,6 +312,33 @@ review-rev19: review-rev19-build
 	    echo "review19_$$run: pass"; \
 	  else \
 	    echo "review19_$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(REVIEW19_DIR)/$$run.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Directed cases at the ports of a late hit behind a drained channel, a
+# double-error word read while its group is idle, and first hits behind 8
+# to 24 expired heads. Each runs on its own, and the target fails if any of
+# them fails.
+PORT_FAULTS_2_DIR  = $(BUILD)/port-faults-2
+PORT_FAULTS_2_RUNS = late_order ecc_idle_double first_hit_expired:8 first_hit_expired:12 \
+                     first_hit_expired:16 first_hit_expired:24
+
+check-port-faults-2:
+	@mkdir -p $(PORT_FAULTS_2_DIR)
+	$(VERILATE_BENCH) --Mdir $(PORT_FAULTS_2_DIR)/obj $(BENCH_SOURCES) > $(PORT_FAULTS_2_DIR)/build.log 2>&1 \
+	  || { tail -20 $(PORT_FAULTS_2_DIR)/build.log; exit 1; }
+	failed=0; \
+	for entry in $(PORT_FAULTS_2_RUNS); do \
+	  IFS=: read run expired <<< "$$entry"; \
+	  log=$(PORT_FAULTS_2_DIR)/$${run}$${expired:+_$$expired}.log; \
+	  timeout 600 $(PORT_FAULTS_2_DIR)/obj/evb_tb +test=$$run $${expired:++expired=$$expired} +period_ns=8.3167 \
+	    > $$log 2>&1; \
+	  grep -h '^late_order\|^ecc_idle_double\|^first_hit_expired' $$log; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$entry: pass"; \
+	  else \
+	    echo "$$entry: FAIL"; grep -h -m 3 'BENCH FAIL' $$log; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

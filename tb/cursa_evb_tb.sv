@@ -167,6 +167,7 @@ module cursa_evb_tb;
   longint          measure_from;
   longint          measure_until;
   longint          measured_words;
+  logic [31:0]     ro_words[$];
 
   // Windows in which the reset checks apply
   longint          core_quiet_from;
@@ -411,6 +412,7 @@ module cursa_evb_tb;
       end
       if (ro_valid && ro_ready) begin
         model.word(cycle, ro_data);
+        ro_words.push_back(ro_data);
         if (cycle >= measure_from && cycle < measure_until)
           measured_words++;
       end
@@ -5784,6 +5786,196 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Late hits, idle double errors and expired heads
+  // ==========================================================================
+
+  // Hit words of one event as taken at the port, in order
+  function automatic void event_hit_words(int index, ref logic [31:0] words[$]);
+    longint header_edge;
+    longint trailer_edge;
+    words.delete();
+    header_edge = model.triggers[index].header_edge;
+    trailer_edge = model.triggers[index].trailer_edge;
+    foreach (ro_words[w])
+      if (model.word_edges[w] > header_edge && model.word_edges[w] < trailer_edge)
+        words.push_back(ro_words[w]);
+  endfunction
+
+  // Hit words in time order from the window start, equal times in channel
+  // order. Returns the position of the word given, or -1.
+  function automatic int check_time_order(int index, logic [31:0] marked);
+    logic [31:0] words[$];
+    longint      start;
+    longint      previous;
+    int          position;
+    event_hit_words(index, words);
+    start = model.triggers[index].crossing - model.triggers[index].cfg.offset;
+    previous = -1;
+    position = -1;
+    foreach (words[w]) begin
+      longint key;
+      key = (longint'(modulo(longint'(words[w][24:13]) - model.bx_of(start), model.triggers[index].cfg.orbit)) << 10) |
+            (longint'(words[w][12:8]) << 5) | longint'(words[w][29:25]);
+      if (key < previous)
+        fail($sformatf("event %0d: hit word %0d (%08h) comes after a later hit (%08h)", model.triggers[index].number, w,
+                       words[w], words[w - 1]));
+      previous = key;
+      if (words[w] == marked)
+        position = w;
+    end
+    return position;
+  endfunction
+
+  // Channel 3 drains at its fence after one hit at the window start, then
+  // takes a hit of S + 2 kept at a lateness of 54 to 74 while the event's
+  // 150 hits on channels 0 to 2 are merged. That hit may be missing from
+  // the event, but if it is there it must be in time order.
+  task automatic test_late_order();
+    longint      first;
+    longint      s;
+    int          index;
+    int          position;
+    logic [31:0] marked;
+    logic [31:0] words[$];
+    cycle_limit = cycle + 120000;
+    fresh_start(50, 40, 10, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int arrival = 56; arrival <= 76; arrival += 4) begin
+      wait_idle();
+      wait_cycles(30);
+      s = now_crossing() + 4;
+      for (int k = 0; k < 40; k++)
+        add_crossing_hits(s + k, (k + 1) * 150 / 40 - k * 150 / 40, 32'h7);
+      add_hit(3, s + 1, 5, 31);
+      add_hit_stamped(3, s + 2, model.edge_of(s + arrival, arrival % 3), 6, 32);
+      add_trigger(s + 50, 0);
+      wait_crossing(s + arrival + 2);
+      index = last_trigger();
+      wait_event(index);
+      marked = {2'b01, 5'd3, 12'(model.bx_of(s + 2)), 5'd6, 8'd32};
+      position = check_time_order(index, marked);
+      event_hit_words(index, words);
+      $display("late_order: S + 2 hit taken in crossing S + %0d, event %0d has %0d hits, the late hit at position %0d",
+               arrival, model.triggers[index].number, model.triggers[index].hits, position);
+      if (position > 0 && words[position - 1][24:13] != model.bx_of(s + 1) && words[position - 1][24:13] != model.bx_of(s + 2))
+        fail($sformatf("event %0d: the hit of S + 2 follows a hit of BX %0d", model.triggers[index].number,
+                       words[position - 1][24:13]));
+    end
+    wait_idle();
+  endtask
+
+  // A double-error word of group 2 or 6 with time S + 10, read while the
+  // group tracks no window, and four triggers two crossings apart whose
+  // windows all hold that time. Every one of the four events lacks the hit
+  // and must carry the ecc flag.
+  task automatic test_ecc_idle_double();
+    longint      first;
+    longint      s;
+    int          index;
+    int          groups[2];
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    cycle_limit = cycle + 60000;
+    groups = '{2, 6};
+    fresh_start(40, 20, 10, first);
+    ro_mode = RO_ALWAYS;
+
+    foreach (groups[i]) begin
+      int          g;
+      int          channel;
+      logic [31:0] others;
+      g = groups[i];
+      channel = 4 * g + 1;
+      others = ~(32'hF << (4 * g));
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_DOUBLE, count_before);
+      write_register(ADDR_ECC_INJECT, {25'd0, 3'(g), 4'h3});
+      wait_cycles(8);
+      s = now_crossing() + 4;
+      model.expect_ecc_double(channel);
+      add_hit(channel, s + 10, 9, 120 + g);
+      for (int k = 0; k < 20; k++)
+        add_crossing_hits(s + k * 28 / 20, 1, others);
+      for (int k = 0; k < 4; k++)
+        add_trigger(s + 40 + 2 * k, k % 3);
+      wait_crossing(s + 14);
+      read_register(ADDR_ECC_INJECT, data);
+      if (data != {25'd0, 3'(g), 4'h2})
+        fail($sformatf("ECC_INJECT reads %08h after the corrupted word of group %0d was written", data, g));
+      model.ecc_double_min += 1;
+      model.ecc_double_max += 4;
+      wait_crossing(s + 48);
+      index = last_trigger();
+      wait_event(index);
+      wait_idle();
+      read_register(ADDR_ECC_DOUBLE, count_after);
+      for (int k = index - 3; k <= index; k++) begin
+        $display("ecc_idle_double: group %0d, event %0d, window S + %0d, %0d hits, flags %06b", g,
+                 model.triggers[k].number, 2 * (k - index + 3), model.triggers[k].hits, model.triggers[k].flags);
+        if (!model.triggers[k].flags[1])
+          fail($sformatf("event %0d lacks the hit of S + 10 read with a double error in group %0d, and its ecc flag is clear",
+                         model.triggers[k].number, g));
+      end
+      $display("ecc_idle_double: ECC_DOUBLE_COUNT went from %0d to %0d", count_before, count_after);
+      if (count_after < count_before + 1 || count_after > count_before + 4)
+        fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over one double error, expected 1 to 4 more",
+                       count_before, count_after));
+    end
+    wait_idle();
+  endtask
+
+  // N hits of S - 1 on channel 0 sent in the ten crossings before the
+  // trigger, then four hits of the window behind them, with nothing
+  // pending. The idle threshold passes S - 1 only with the window, so every
+  // one of those heads is discarded after it arrives. The window hits come
+  // after end + latency + 1 and may be missing, but the case needs one of
+  // them to measure the first hit.
+  task automatic test_first_hit_expired();
+    longint first;
+    longint t;
+    longint s;
+    longint from;
+    int     expired;
+    int     spacing;
+    int     index;
+    int     cycles;
+    if (!$value$plusargs("expired=%d", expired))
+      expired = 8;
+    cycle_limit = cycle + 60000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 16;
+      s = t - model.regs.offset;
+      from = model.edge_of(t - 10, 0);
+      spacing = 30 / (expired + 4);
+      for (int k = 0; k < expired; k++)
+        add_hit_stamped(0, s - 1, from + k * spacing, k % 32, 10 + k);
+      for (int k = 0; k < 4; k++)
+        add_hit_stamped(0, s + k, from + (expired + k) * spacing, 2, 40 + k);
+      add_trigger(t, phase);
+      wait_crossing(t + 6);
+      index = last_trigger();
+      wait_event(index);
+      cycles = model.triggers[index].hits > 0 ? first_hit_cycles(index) : -1;
+      $display("first_hit_expired: %0d expired heads, trigger in phase %0d, %0d hits, flags %06b, first hit %0d cycles",
+               expired, phase, model.triggers[index].hits, model.triggers[index].flags, cycles);
+      if (model.triggers[index].hits == 0)
+        fail($sformatf("event %0d has none of its four hits, so the first hit is not measured", model.triggers[index].number));
+      else if (cycles > 13)
+        fail($sformatf("first hit of event %0d written %0d cycles after its trigger with %0d expired heads, the limit is 13",
+                       model.triggers[index].number, cycles, expired));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -5932,6 +6124,9 @@ module cursa_evb_tb;
       "review19_bcr_move":        review19_move("review19_bcr_move", 63, 68);
       "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
       "review19_load_phase":      review19_load_phase();
+      "late_order":               test_late_order();
+      "ecc_idle_double":          test_ecc_idle_double();
+      "first_hit_expired":        test_first_hit_expired();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
