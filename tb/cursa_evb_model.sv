@@ -128,7 +128,6 @@ package cursa_evb_model_pkg;
   localparam int CAPACITY      = 127;
   localparam int QUEUE_DEPTH   = 16;
   localparam int FIFO_LATENCY  = 4;
-  localparam int FIRST_HIT_IDLE = 30;
   localparam int FLOOR_HOLD     = 16;
   localparam longint FAR_PAST   = -64'sd1000000000000;
 
@@ -1700,10 +1699,10 @@ package cursa_evb_model_pkg;
         return;
 
       // First hit of a trigger that finds nothing pending and its window
-      // complete; the previous event must have ended some time before, so
-      // that heads kept for it have been discarded
+      // complete. The previous trailer taken at the port by the trigger's
+      // edge stands for its write into the readout FIFO, which came earlier.
       complete = t.crossing - t.cfg.offset + t.cfg.width - 1 + t.cfg.latency + 4;
-      if ((previous < 0 || triggers[previous].trailer_edge <= t.cycle - FIRST_HIT_IDLE) && t.crossing >= complete &&
+      if ((previous < 0 || triggers[previous].trailer_edge <= t.cycle) && t.crossing >= complete &&
           stalls_between(t.cycle - 1, t.first_hit_edge) == 0) begin
         int cycles;
         cycles = int'(t.first_hit_edge - 1 - t.cycle - FIFO_LATENCY);
