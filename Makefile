@@ -318,11 +318,11 @@ review-rev19: review-rev19-build
 
 # Directed cases at the ports of a late hit behind a drained channel, a
 # double-error word read while its group is idle, and first hits behind 8
-# to 24 expired heads. Each runs on its own, and the target fails if any of
-# them fails.
+# to 24 expired heads on one channel or behind a group's four buffers full
+# of them. Each runs on its own, and the target fails if any of them fails.
 PORT_FAULTS_2_DIR  = $(BUILD)/port-faults-2
 PORT_FAULTS_2_RUNS = late_order ecc_idle_double first_hit_expired:8 first_hit_expired:12 \
-                     first_hit_expired:16 first_hit_expired:24
+                     first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
 
 check-port-faults-2:
 	@mkdir -p $(PORT_FAULTS_2_DIR)

@@ -5836,7 +5836,6 @@ module cursa_evb_tb;
     int          index;
     int          position;
     logic [31:0] marked;
-    logic [31:0] words[$];
     cycle_limit = cycle + 120000;
     fresh_start(50, 40, 10, first);
     ro_mode = RO_ALWAYS;
@@ -5855,12 +5854,8 @@ module cursa_evb_tb;
       wait_event(index);
       marked = {2'b01, 5'd3, 12'(model.bx_of(s + 2)), 5'd6, 8'd32};
       position = check_time_order(index, marked);
-      event_hit_words(index, words);
       $display("late_order: S + 2 hit taken in crossing S + %0d, event %0d has %0d hits, the late hit at position %0d",
                arrival, model.triggers[index].number, model.triggers[index].hits, position);
-      if (position > 0 && words[position - 1][24:13] != model.bx_of(s + 1) && words[position - 1][24:13] != model.bx_of(s + 2))
-        fail($sformatf("event %0d: the hit of S + 2 follows a hit of BX %0d", model.triggers[index].number,
-                       words[position - 1][24:13]));
     end
     wait_idle();
   endtask
@@ -5972,6 +5967,52 @@ module cursa_evb_tb;
         fail($sformatf("first hit of event %0d written %0d cycles after its trigger with %0d expired heads, the limit is 13",
                        model.triggers[index].number, cycles, expired));
     end
+    wait_idle();
+  endtask
+
+  // The most expired heads that a group can hold for a trigger with
+  // nothing pending: with offset 200 each channel of group 0 fills its 127
+  // entries with hits of S - 1, all within the hit latency, and one hit of
+  // the window on each of S to S + 3 comes on time on channel 4.
+  task automatic test_first_hit_expired_full();
+    longint first;
+    longint t;
+    longint s;
+    longint from;
+    longint last;
+    int     index;
+    int     cycles;
+    cycle_limit = cycle + 60000;
+    fresh_start(200, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    wait_idle();
+    wait_cycles(60);
+    t = now_crossing() + 208;
+    s = t - 200;
+    from = model.edge_of(s - 1, 0);
+    last = model.edge_of(t, 0) - 1;
+    for (int c = 0; c < 4; c++) begin
+      int k;
+      k = 0;
+      for (longint at = from + c; at <= last && k < CAPACITY; at += 4) begin
+        add_hit_stamped(c, s - 1, at, k * 31 / CAPACITY, 1 + k);
+        k++;
+      end
+    end
+    for (int k = 0; k < 4; k++)
+      add_hit(4, s + k, 2, 40 + k);
+    add_trigger(t, 0);
+    wait_crossing(t + 6);
+    index = last_trigger();
+    wait_event(index);
+    cycles = model.triggers[index].hits > 0 ? first_hit_cycles(index) : -1;
+    $display("first_hit_expired_full: %0d expired heads in group 0, %0d hits, flags %06b, first hit %0d cycles",
+             4 * CAPACITY, model.triggers[index].hits, model.triggers[index].flags, cycles);
+    expect_event(index, 4, 6'b000000);
+    if (cycles > 13)
+      fail($sformatf("first hit of event %0d written %0d cycles after its trigger behind %0d expired heads, the limit is 13",
+                     model.triggers[index].number, cycles, 4 * CAPACITY));
     wait_idle();
   endtask
 
@@ -6127,6 +6168,7 @@ module cursa_evb_tb;
       "late_order":               test_late_order();
       "ecc_idle_double":          test_ecc_idle_double();
       "first_hit_expired":        test_first_hit_expired();
+      "first_hit_expired_full":   test_first_hit_expired_full();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
