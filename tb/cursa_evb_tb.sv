@@ -6287,7 +6287,7 @@ module cursa_evb_tb;
   // ==========================================================================
 
   // Hit words of one event as taken at the port, in order
-  function automatic void event_hit_words(int index, ref logic [31:0] words[$]);
+  function automatic void event_port_words(int index, ref logic [31:0] words[$]);
     longint header_edge;
     longint trailer_edge;
     words.delete();
@@ -6305,7 +6305,7 @@ module cursa_evb_tb;
     longint      start;
     longint      previous;
     int          position;
-    event_hit_words(index, words);
+    event_port_words(index, words);
     start = model.triggers[index].crossing - model.triggers[index].cfg.offset;
     previous = -1;
     position = -1;
