@@ -858,8 +858,10 @@ module cursa_evb_tb;
              model.incomplete_flags_seen);
     if (model.rewind_count > 0)
       $display("rewind between overlapping events: worst %0d cycles over %0d pairs", model.rewind_worst, model.rewind_count);
-    if (model.first_hit_count > 0)
+    if (model.first_hit_count > 0) begin
       $display("first hit: worst %0d cycles over %0d triggers", model.first_hit_worst, model.first_hit_count);
+      $display("FIGURE first_hit_cycles %0d", model.first_hit_worst);
+    end
     if (model.failed)
       $finish;
     $display("BENCH PASS");
@@ -874,8 +876,6 @@ module cursa_evb_tb;
     end
     if (model.merge_cycles > 0)
       $display("FIGURE merge_hits_per_kcycle %0.1f", 1000.0 * model.merge_hits / model.merge_cycles);
-    if (model.first_hit_count > 0)
-      $display("FIGURE first_hit_cycles %0d", model.first_hit_worst);
   endfunction
 
   // ==========================================================================
