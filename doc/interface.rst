@@ -507,13 +507,11 @@ idle threshold's floor lies less than ``L/2 + 8`` crossings behind the BX
 count while triggers are dispatched within the bound above.
 
 Windows are placed exactly while no trigger is sampled ``L - M`` crossings or
-more (3532 with the default settings) after the start ``S(j)`` of the window
-of an event ``j`` whose trailer is not yet on ``ro_data``. The same holds for
-the event whose trailer was presented last, until a span of 600 cycles has
-passed after that presentation in which no trigger was sampled, no
-configuration register was written and no hit was transferred more than
-``offset`` crossings late. A trigger beyond that bound may lose hits from
-its event and from others without a flag. Sixteen triggers in consecutive
+more (3532 with the default settings) after the start of the window of an
+event whose trailer is not yet written, nor after the start of the window of
+the event written last until every group has discarded the hits that lie
+before the next window. A trigger beyond that bound may lose hits from its
+event and from others without a flag. Sixteen triggers in consecutive
 crossings with 130-word events, read at one word in four cycles, stay well
 within it (the last trailer comes about 1900 crossings after the first start);
 a stream held off for long, or a full queue of much larger events, can exceed

@@ -429,9 +429,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 12, 1
      - From the group's window bus stage (section 4)
-   * - ``aged``, ``floor_ahead``
+   * - ``aged``
      - in
-     - 1, 1
+     - 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
    * - ``group_floor``, ``floor_idle``
      - out
@@ -654,14 +654,7 @@ Rules, applied every cycle:
     floor's state (section 5.10). Every compare
     of held words is therefore exact, and the interface description, section
     6, gives the bound that remains for triggers. ``F`` loads nothing while
-    ``floor_hold`` is 1 at the input register. While no window is tracked
-    or arrives and ``floor_hold`` is 0 at the input and at the input
-    register, ``F`` takes the idle floor from the window bus, one cycle
-    ahead of its input register, whenever ``floor_ahead`` is 1, except in
-    the cycle after a close or such a step. A threshold moved back by a load
-    that raised the offset then never lies behind ``F``, and the step only
-    lowers ``F``, so every word held or on its way stays at or after it and
-    below ``F + L``. It follows the threshold's
+    ``floor_hold`` is 1 at the input register. It follows the threshold's
     floor in every cycle until ``aligned`` has been 1 at the input register
     for two cycles, hold or not, because every word held then is unaligned
     and the BX count has just restarted. A floor held for the 16 cycles of a
@@ -880,10 +873,6 @@ keeps the state of the floor's age. Its ports are listed below.
      - out
      - 1, 1
      - Floor state (below)
-   * - ``floor_ahead``
-     - out
-     - 1
-     - The floor is young and ``F + 6`` lies later than ``admit_low``
    * - ``upset``
      - out
      - 1
@@ -949,15 +938,7 @@ states.
 ``group_low`` is ``F + 8`` when the floor is young and that lies later than
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
 otherwise. ``F + 8`` is the later bound only after a load that raised the
-sum, while the group still holds the floor of the old idle threshold. The
-same test two crossings closer (``A + 2 < admit_span``), with the state young
-and the aligned bit settled, gives ``floor_ahead``. The bounds in the input
-register come from the same cycle of the trigger unit as the idle floor at
-the matcher's bus input, so the floor then lies after that idle floor, and
-the matcher can step back to it (section 5.4, rule 12). The two crossings
-cover the first cycle of a copy that lowers ``width + latency``, whose idle
-floor is formed from the old threshold and the new margin before the floor
-hold starts.
+sum, while the group still holds the floor of the old idle threshold.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
 and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
 formed beside the state and registered from its next value, so that bounds

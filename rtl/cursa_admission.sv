@@ -18,7 +18,6 @@ module cursa_admission (
   output logic        group_wrap,
   output logic        aged,
   output logic        expired,
-  output logic        floor_ahead,
   output logic        upset
 );
 
@@ -98,7 +97,6 @@ module cursa_admission (
   logic               age_low;
   logic               age_expiry;
   logic               age_raise;
-  logic               age_ahead;
 
   assign length     = $signed({2'b00, input_orbit});
   assign span       = $signed({3'b000, input_span});
@@ -106,7 +104,6 @@ module cursa_admission (
   assign age_top    = negative ? (difference >= -14'sd3) : (difference >= length - 14'sd3);
   assign age_low    = negative ? (difference < 14'sd8 - length) : (difference < 14'sd8);
   assign age_raise  = negative ? (difference < span - length) : (difference < span);
-  assign age_ahead  = negative ? (difference < span - 14'sd2 - length) : (difference < span - 14'sd2);
   assign age_expiry = negative ? (difference >= span - 14'sd12 - length) : (difference >= span - 14'sd12);
 
   // ==========================================================================
@@ -143,14 +140,6 @@ module cursa_admission (
 
   assign aged    = state != YOUNG;
   assign expired = state == EXPIRED;
-
-  // A young floor two crossings or more past the low bound's floor lies
-  // ahead of the idle threshold's floor that reaches the matcher in this
-  // cycle, because both come from the same cycle of the trigger unit. The
-  // two crossings cover the one cycle after a load that lowers width plus
-  // latency, in which that idle floor is formed with the new margin and
-  // the old threshold.
-  assign floor_ahead = (state == YOUNG) && settled && age_ahead;
 
   // ==========================================================================
   // Bounds

@@ -27,7 +27,6 @@ module cursa_matcher_group #(
   input  logic [11:0]             admit_top,
   input  logic                    floor_hold,
   input  logic                    aged,
-  input  logic                    floor_ahead,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
   output logic                    range_upset,
@@ -781,8 +780,6 @@ module cursa_matcher_group #(
   // closed stays in force.
   logic [3:0]  clean;
   logic        floor_follow;
-  logic        floor_back;
-  logic        floor_moved;
   logic        floor_load;
   logic [11:0] floor_next;
 
@@ -796,34 +793,15 @@ module cursa_matcher_group #(
   // threshold, hold or not. A hold keeps the floor below hits that were
   // admitted under a larger sum and are not yet written.
   assign floor_follow = !(aligned_q && aligned_qq);
-
-  // After a load that raised the offset the new threshold can lie before
-  // the floor, where every compare would read it nearly an orbit ahead. An
-  // idle group whose floor lies ahead of the threshold's floor steps back
-  // to it in the edge that brings the new threshold. The admission unit
-  // tests the floor of the cycle before, so no step follows a close or a
-  // step directly.
-  assign floor_back   = floor_ahead && !tracking && !bus_valid && !floor_hold && !floor_hold_q && !floor_moved;
-  assign floor_load   = floor_follow || floor_back
-                     || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
-
-  always_comb begin
-    floor_next = threshold_floor;
-    if (tracking) begin
-      floor_next = window_floor[0];
-    end else if (floor_back && !floor_follow) begin
-      floor_next = idle_floor;
-    end
-  end
+  assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
+  assign floor_next   = tracking ? window_floor[0] : threshold_floor;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      floor       <= 12'd0;
-      floor_idle  <= 1'b0;
-      floor_moved <= 1'b0;
+      floor      <= 12'd0;
+      floor_idle <= 1'b0;
     end else begin
-      floor_idle  <= floor_load && !tracking;
-      floor_moved <= close || floor_back;
+      floor_idle <= floor_load && !tracking;
       if (floor_load) begin
         floor <= floor_next;
       end
