@@ -10,7 +10,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-resets \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
         review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind check-port-faults \
-        check-port-faults-2 clean
+        miss-port-faults clean
 
 all: place
 
@@ -33,7 +33,7 @@ include flow/views.mk
 # function checks (8 threads) run beside synthesis and placement (FLOW_CORES),
 # and the checks on the placed database beside each other.
 TEST_CHECKS = check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns \
-              check-resets check-merge-upset check-upset check-order check-flags
+              check-resets check-merge-upset check-upset check-order check-flags check-port-faults
 
 test:
 	$(MAKE) -j 6 --output-sync=target $(TEST_CHECKS)
@@ -328,33 +328,6 @@ review-rev19: review-rev19-build
 	done; \
 	exit $$failed
 
-# Directed cases at the ports of a late hit behind a drained channel, a
-# double-error word read while its group is idle, and first hits behind 8
-# to 24 expired heads on one channel or behind a group's four buffers full
-# of them. Each runs on its own, and the target fails if any of them fails.
-PORT_FAULTS_2_DIR  = $(BUILD)/port-faults-2
-PORT_FAULTS_2_RUNS = late_order ecc_idle_double first_hit_expired:8 first_hit_expired:12 \
-                     first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
-
-check-port-faults-2:
-	@mkdir -p $(PORT_FAULTS_2_DIR)
-	$(VERILATE_BENCH) --Mdir $(PORT_FAULTS_2_DIR)/obj $(BENCH_SOURCES) > $(PORT_FAULTS_2_DIR)/build.log 2>&1 \
-	  || { tail -20 $(PORT_FAULTS_2_DIR)/build.log; exit 1; }
-	failed=0; \
-	for entry in $(PORT_FAULTS_2_RUNS); do \
-	  IFS=: read run expired <<< "$$entry"; \
-	  log=$(PORT_FAULTS_2_DIR)/$${run}$${expired:+_$$expired}.log; \
-	  timeout 600 $(PORT_FAULTS_2_DIR)/obj/evb_tb +test=$$run $${expired:++expired=$$expired} +period_ns=8.3167 \
-	    > $$log 2>&1; \
-	  grep -h '^late_order\|^ecc_idle_double\|^first_hit_expired' $$log; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "$$entry: pass"; \
-	  else \
-	    echo "$$entry: FAIL"; grep -h -m 3 'BENCH FAIL' $$log; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
-
 # Rewind to an early future mark below a floor raised by the last window
 # (random seed 45). Both runs must pass. They lost a hit while the future
 # mark could stay set with a pending mark clear.
@@ -371,30 +344,45 @@ check-floor-rewind:
 	  grep -q '^BENCH PASS' $(FLOOR_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/$$run.log || exit 1; \
 	done
 
-# Directed cases of held hits across a floor expiry, loads that raise the
-# offset, a late hit next to the aligning fc_bcr after a core reset, and an
-# fc_bcr that moves the count. Each checks its events against the reference
-# model and by its own hits and flags, and the target fails if any fails.
-# PORT_FAULT_SEED draws the traffic around the directed hits.
-PORT_FAULT_DIR  = $(BUILD)/port-faults
-PORT_FAULT_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime
-PORT_FAULT_SEED ?= 1
+# Directed cases at the ports: a late hit behind a drained channel and a
+# double-error word read while its group is idle (make check-port-faults,
+# in make test), and the open ones, which fail on this RTL (make
+# miss-port-faults): held hits across a floor expiry, loads that raise the
+# offset, a late hit next to the aligning fc_bcr after a core reset, an
+# fc_bcr that moves the count, and first hits behind 8 to 24 expired heads
+# on one channel or behind a group's four buffers full of them. Each case
+# is checked against the reference model and by its own hits and flags, and
+# a target fails if any case fails. An entry RUN:N adds +expired=N, and
+# PORT_SEED draws the traffic around the directed hits.
+PORT_RUNS      = late_order ecc_idle_double
+PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
+                 first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
+PORT_SEED     ?= 1
+
+define port_cases
+@mkdir -p $(1)
+$(VERILATE_BENCH) --Mdir $(1)/obj $(BENCH_SOURCES) > $(1)/build.log 2>&1 \
+  || { tail -20 $(1)/build.log; exit 1; }
+failed=0; \
+for entry in $(2); do \
+  IFS=: read run expired <<< "$$entry"; \
+  log=$(1)/$${run}$${expired:+_$$expired}.log; \
+  timeout 900 $(1)/obj/evb_tb +test=$$run $${expired:++expired=$$expired} +seed=$(PORT_SEED) +period_ns=8.3167 \
+    > $$log 2>&1; \
+  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "$$entry: pass"; \
+  else \
+    echo "$$entry: FAIL"; grep -h -m 3 'BENCH FAIL' $$log; failed=1; \
+  fi; \
+done; \
+exit $$failed
+endef
 
 check-port-faults:
-	@mkdir -p $(PORT_FAULT_DIR)
-	$(VERILATE_BENCH) --Mdir $(PORT_FAULT_DIR)/obj $(BENCH_SOURCES) > $(PORT_FAULT_DIR)/build.log 2>&1 \
-	  || { tail -20 $(PORT_FAULT_DIR)/build.log; exit 1; }
-	failed=0; \
-	for run in $(PORT_FAULT_RUNS); do \
-	  timeout 900 $(PORT_FAULT_DIR)/obj/evb_tb +test=$$run +seed=$(PORT_FAULT_SEED) +period_ns=8.3167 \
-	    > $(PORT_FAULT_DIR)/$$run.log 2>&1; \
-	  if grep -q '^BENCH PASS' $(PORT_FAULT_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(PORT_FAULT_DIR)/$$run.log; then \
-	    echo "$$run: pass"; \
-	  else \
-	    echo "$$run: FAIL"; grep -h -m 3 'BENCH FAIL' $(PORT_FAULT_DIR)/$$run.log; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+	$(call port_cases,$(BUILD)/port-faults,$(PORT_RUNS))
+
+miss-port-faults:
+	$(call port_cases,$(BUILD)/port-misses,$(PORT_MISS_RUNS))
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)
