@@ -54,33 +54,54 @@ Murphi models, the RTL of every unit at `OPEN_WINDOWS` 2 with the votes of
 DR-20, the rule for hits out of time order (DR-21) and fix (a) of DR-19,
 the self-checking testbench with its reference model, coverage and mutants
 over their bars, the constraints of the three modes, the flow from RTL to
-GDS with its ECO stage, the project's own scripts and the CI checks. `make
-model` passes at commit 0540109.
+GDS with its ECO stage, the project's own scripts and the CI checks. Of the
+faults found by cases at the ports, these are mended, each with its case:
+a late hit behind a drained channel comes out of time order no more
+(`late_order`), a double-error word read while its group is idle flags
+every window that can hold its time (`ecc_idle_double`), the AXI reset
+reaches the registers that the core reads only at `axi_clk` edges, and the
+entry clock gates of the channel inputs no longer take `rst_n` into their
+enable (`make check-resets` for both). `make model` passes at commit
+0540109 and was not run at this RTL.
 
 Open, each with its row in `signoff/pending` and its make target:
 
-- First-hit latency (DR-19). Fix (a) brings `first_hit_refill` to 11
-  cycles and random seed 3 to 13, but a group that discards more than about
-  six expired heads after the window arrives still needs one read of its
-  single read port for each: eight on one channel, or two on every channel,
-  take 15 cycles (`make miss-first-hit-expired`).
+- First-hit latency (DR-19). The bench counts every trigger that finds the
+  previous trailer taken at the port, so the sign-off runs read 38 cycles
+  (`overflow,hit_too_new,hit_late`) and 15 (random seed 3) against 13, the
+  goal `bench_max_first_hit_cycles`. After a window closes, a group reads
+  and discards again the words between that window's start and the next,
+  one a cycle through its single read port, and a trigger that comes during
+  that work waits for it. Directed cases read 15, 19, 23 and 31 cycles
+  behind 8, 12, 16 and 24 expired heads on one channel and 502 behind a
+  group whose four buffers are full of them (`make miss-port-faults`, `make
+  miss-first-hit-expired`). The bound is about 520 cycles (estimated).
+- Faults at the ports that remain (`make miss-port-faults`, row
+  port-faults): hits held across a floor expiry are matched one orbit later
+  (`expiry_held`); a load that raises the offset discards heads and new
+  hits while the idle threshold lies behind the floor (`raise_held`,
+  `raise_alone`); a late hit next to the aligning `fc_bcr` after a core
+  reset keeps its channel out of later events, and hits from edge k + 1 are
+  missing (`reset_late_hit`, `reset_aligned_write`); an `fc_bcr` that moves
+  the count drops the on-time hits that follow it (`bcr_move_ontime`).
+  Mends of the offset raise (a floor step back in idle groups) and of the
+  last two (a count restart with an epoch bit on every hit and window) pass
+  their cases on the bench and were taken out again for area: with the
+  first, the placed design reads 55.2% utilization against the 55% bar,
+  and with the second as well synthesis gave 122,000 um2 more than the RTL
+  of main, about 3,900 generic cells of it the count restart
+  (`runs/full12.rst`). A
+  discard of every head of an idle group with an expired floor passed
+  `expiry_held` but lost a hit of `hit_too_new_moved` (`make check-order`).
 - Review cases that fail on the RTL as it stands (`make review-seed45`,
   `make review-dr21`, `make review-rev6`, `make review-rev19`; the causes are
   in `runs/seed45.rst`, `runs/dr21_review.rst`, `runs/dr19_review.rst`,
-  `runs/realign_fixes.rst` and `runs/rewind_fixes.rst`). Fixes for eight of
-  the twelve, and for the lost hits of `review45_idle_floor`, were written and run on the bench as trial commits
-  (`runs/realign_fixes.rst`, `runs/rewind_fixes.rst`) and taken out again,
-  because together they place at 55.8% utilization against the 55% bar
-  (trial place-fixes), and they are not timed through the whole flow. Their
-  review (`runs/rev7_review.rst`, nine cases kept in commit 68a3dcd with `make
-  review-rev7`) found no case that they break; `review7_full_move` fails
-  with and without them.
-- The base's whole sign-off. Run full11c fails on the func setup of one
-  endpoint (-0.111 ns), which the repeater repair of 8269168 closes on the
-  ECO stage's extraction (run full11d, +0.017 ns, not signed off), and on
-  the recovery and setup of `rst_n` in capture and the port skew of `clk`,
-  which come from a register clock tree spread over 1.16 ns
-  (`runs/full11.rst`). The release runs have not run.
+  `runs/realign_fixes.rst` and `runs/rewind_fixes.rst`). Trial fixes for
+  eight of them are kept in history (merge 897dba9) and were taken out for
+  area (55.8% placed).
+- The base's whole sign-off: see run full12 (`runs/full12.rst`) for the
+  first layout with the banded clock tree (`runs/cts_band.rst`) and the
+  mends above. The release runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
@@ -104,11 +125,27 @@ guard against `fc_bcr` (`next_ready`), which only `review19_bcr_guard` of
 (`runs/dr19_review.rst`). The cases of `make review-rev19` ran on the RTL
 only, not on a netlist.
 
+A double-error word read while its group is idle but dropped only after a
+window arrives takes no mark, so windows after the first can miss it
+without a flag; windows that start after the word's true time, up to the
+BX count at the drop, are flagged although they do not lose it. A write
+whose last handshake comes within a setup time of the assertion of
+`axi_rst_n` can leave a register partly written until its reset value
+arrives two edges later (45 bits, listed as notes by `make check-resets`),
+and a read as `rst_n` falls can return a mix of old and cleared counter
+bits; both are stated in the interface description, section 9. The
+reference model takes a hit at edge k + 1 after the aligning `fc_bcr` as
+optional, and a late hit near alignment as either kept or dropped, so
+`reset_aligned_write` and `reset_late_hit` rest on their own checks. The
+backlog events of `expiry_held` are dispatched later than section 6 allows
+and are checked by the model alone. Width 0 is supported (empty events),
+so section 6 gives no lower bound on it.
+
 ## RTL freeze and the changes after it
 
 The RTL was frozen at the commit tagged `rtl-freeze`. Each change since then
-answers a case of the review table (`doc/design_review.rst`) and carries a
-directed test that fails without it.
+answers a case of the review table (`doc/design_review.rst`) or a case at
+the ports, and carries a directed test that fails without it.
 
 | Case | Change | Test |
 |---|---|---|
@@ -117,9 +154,12 @@ directed test that fails without it.
 | DR-19, fix (a) | The trigger unit registers the next crossing's start and floor ahead of the crossing's end and, after a crossing that sampled no trigger, gives it to idle groups as the threshold for discarding expired heads, two cycles before the window; `first_hit_refill` 11 cycles instead of 15 | `test=random,first_hit_refill +seed=3`, `test=merge,first_hit_discard,mutant_discard_in_time`, `make review-rev19` (`review19_bcr_guard` for the guard against `fc_bcr`) |
 | DR-20 | End bits, link valids and credit returns of the merge tree and packer, the groups' output valid and end bit, the window valid and the header request held in three voted copies | `make check-merge-upset`, `make check-upset` |
 | DR-21 | Times compared from a floor exact over a whole orbit; hits that a group cannot place in time order dropped, counted and, when too new, flagged, by the admission unit beside each group | `test=orbit,orbit_backlog`, `test=overflow,hit_too_new,hit_late`, `make check-order` |
-| DR-22 | A double-error word dropped while its group tracks no window flags the group's next window | `test=errors,ecc_double_head` |
+| DR-22 | A double-error word dropped while its group tracks no window flags every window that starts at or before the BX count of the drop plus 3, until the start or the idle threshold has passed it | `test=errors,ecc_double_head`, `ecc_idle_double` (`make check-port-faults`) |
 | DR-23 | At most 0.10 ns between the two clock pins (constraints only) | sign-off slack |
 | Seed 45 | The future mark is held only while every pending mark is set, so no close leaves an early mark behind the read pointer | `make check-floor-rewind`, `test=overlap,rewind_refill,refill_order,floor_rewind`, `test=random +seed=1` to `80` |
+| Late hit order | A channel at its fence offers no head to the select, so a hit written after the window became complete is left out instead of coming after later times | `late_order` (`make check-port-faults`) |
+| AXI reset | The registers that the core reads, and the request toggles, take the AXI reset at an `axi_clk` edge, two stages after `axi_rst_n` falls; the upset flag reaches the core through a synchronizer | `make check-resets` |
+| Gate enables | The entry clock gates of the channel inputs open on the take alone, without `rst_n` | `make check-resets` |
 
 ## Using the repository
 
@@ -131,9 +171,12 @@ It runs `signoff run signoff/cursa_evb.toml --only
 lock,design,bench,coverage,mutants`, takes the design through synthesis and
 placement with the flow's own checks, runs `signoff run --early` on the
 placed database, and runs the floorplan check, pin report and unknown-output
-simulation (each also on a bad input that must fail), `make
-check-merge-upset`, `make check-upset`, `make check-order` and `make
-check-flags`, side by side (`make -j 6`). `make check-flags` runs the cases
+simulation (each also on a bad input that must fail), the reset reach check
+on the synthesized netlist (`make check-resets`, also on a copy of it
+edited by `tests/cases/reset_reach/config_reset_at_once.sed`, which must
+fail), `make check-merge-upset`,
+`make check-upset`, `make check-order`, `make check-flags` and `make
+check-port-faults`, side by side (`make -j 6`). `make check-flags` runs the cases
 of the two flags that the interface description allows without requiring
 them (an ECC flag after a rewind, the incomplete flag after an offset raised
 and lowered), each also on a copy of the RTL with a fault from
@@ -151,6 +194,8 @@ and placement on the same machine.
 | `make check-narrow` | Pin comparison of the two revisions, SRAM places against the base and the floorplan check on the narrow outline, each also on a bad input that must fail |
 | `make views` | Hand-off views of each revision into `build/views/` (`runs/views1.rst`) |
 | `make test` | The CI checks above |
+| `make check-resets` | Lists every `clk` register that the assertion of `axi_rst_n` reaches with no clock edge between, and every clock-gate enable that a reset port reaches through logic; fails on any |
+| `make check-port-faults`, `make miss-port-faults` | Directed cases at the ports: those that pass on this RTL, and the open ones listed under Closed and open, which fail |
 | `make model` | The two Murphi models of the matcher |
 | `make miss-*`, `make review-*` | The listed misses and review cases above; they fail on the design as it stands |
 
