@@ -2499,9 +2499,11 @@ module cursa_evb_tb;
     longint t;
     int     index;
     int     cycles;
+    int     worst;
     cycle_limit = cycle + 30000;
     fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
     ro_mode = RO_ALWAYS;
+    worst = 0;
 
     for (int expired = 2; expired <= 8; expired += 2) begin
       wait_idle();
@@ -2518,7 +2520,11 @@ module cursa_evb_tb;
       cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
       $display("first hit with %0d expired heads and four in-window hits on channel 0 alone: %0d cycles", expired,
                cycles);
+      if (cycles > worst)
+        worst = cycles;
     end
+    if (worst > 13)
+      fail($sformatf("first hit written up to %0d cycles after its trigger, the limit is 13", worst));
     wait_idle();
   endtask
 
@@ -2530,9 +2536,11 @@ module cursa_evb_tb;
     longint t;
     int     index;
     int     cycles;
+    int     worst;
     cycle_limit = cycle + 30000;
     fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
     ro_mode = RO_ALWAYS;
+    worst = 0;
 
     for (int group = 0; group < 8; group += 5) begin
       int base;
@@ -2553,7 +2561,11 @@ module cursa_evb_tb;
       cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
       $display("first hit with two expired heads before four in-window hits on every channel of group %0d: %0d cycles",
                group, cycles);
+      if (cycles > worst)
+        worst = cycles;
     end
+    if (worst > 13)
+      fail($sformatf("first hit written up to %0d cycles after its trigger, the limit is 13", worst));
     wait_idle();
   endtask
 
