@@ -824,3 +824,34 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not signed off
      - 
      - full11.rst
+   * - cts-band
+     - 7043068 on the placement of 0540109
+     - make cts FLOW_CORES=4, clock tree by band; the band balance run on its database
+     - -0.319 (clock tree, after repair)
+     - -2.9
+     - +0.051
+     - 
+     - 
+     - 
+     - cts_band.rst
+   * - place-ports
+     - merge of the port mends with the offset-raise floor step (trial)
+     - make place FLOW_CORES=12
+     - +0.100
+     - 
+     - 
+     - 
+     - 
+     - 2.28 (55.2%, floorplan check fails)
+     - full12.rst
+   * - full12
+     - 8a50a94
+     - make place FLOW_CORES=14, then make signoff FLOW_CORES=14 SIGNOFF_NARROW=0 SIGNOFF_RELEASE=; filler and the flow's final report; ECO stage and sign-off cut off by the session's end
+     - -0.213 (flow final)
+     - -0.5
+     - +0.012 (fast, flow final)
+     - 0
+     - 0 router violations
+     - 2.26 (54.5%, placed)
+     - full12.rst
+

@@ -81,7 +81,7 @@ through two long wires::
 The drivers keep a fast edge at their outputs (0.06 to 0.07 ns), so the
 slow-driver repair, which looks at output slews, passes them over. Group 4
 is placed in two parts, above and below the SRAM row between them (the
-layout picture, ``runs/routed.png``), and the path crosses from one to the
+layout picture of full11c, which ``runs/routed.png`` held until run full12), and the path crosses from one to the
 other. Commit 8269168 gives each load on a failing path whose input slew is
 over 0.4 ns, while its driver's is not, a repeater halfway along the wire.
 On full11c's ECO database it places two repeaters, and the path reads

@@ -11,7 +11,7 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
 second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
 um narrower.
 
-![Finished layout of run full11c, cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full12 before its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
 
@@ -20,32 +20,34 @@ um narrower.
 The table gives each target of the specification against its measured
 figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
-extraction. The RTL of this commit is that of commit 15deca5 (fix (a) of
-DR-19). Run full11 took it from an empty work area through the route stage
-and filler at commit 0540109, and run full11c redid the ECO stage and the
-sign-off at commit c68c7bd, whose changes are in the ECO stage and the
-sign-off steps only (`runs/full11.rst`). Run records are in `runs/`, the
-table of runs in `runs/README.rst`.
+extraction. The RTL of this commit carries the mends of the late hit order,
+the idle double error, the AXI reset crossing and the entry gate enables on
+top of fix (a) of DR-19. Run full12 took it from an empty work area with
+the clock tree by band (`runs/cts_band.rst`) at commit 8a50a94, whose later
+commits change the bench's first-hit cases and documents only
+(`runs/full12.rst`). Figures marked full11c are of the RTL before the mends
+(commit 0540109). Run records are in `runs/`, the table of runs in
+`runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passing; failed: slack (func setup on one endpoint, capture recovery and setup from `rst_n`) and clocks (port skew) | full11c, c68c7bd (RTL of 0540109) | open |
-| Setup, core clock 8.3167 ns | met | func -0.111 ns on one endpoint (two long wires into group 4); capture -0.389 ns from `rst_n`. The ECO stage of 8269168 reads func +0.017 ns on its own extraction (within 0.001 ns of sign-off's on full11c), not signed off | full11c; full11d, 8269168 | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.0299 ns; recovery in capture -0.0997 ns (35 endpoints, from `rst_n`) | full11c | open (recovery) |
-| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | clock slew passes; port skew 0.537 ns (func) and 0.686 ns (capture), register arrivals from 2.83 to 3.98 ns | full11c | open (port skew) |
-| Routing, DRC, LVS, antenna, IR drop, electrical | clean | routing (6 of 6), DRC (3 of 3), LVS (10 of 10), antenna, IR (2 of 2) and electrical (28 of 28) pass | full11c | met |
-| Utilization | 45 to 55% placed | 54.1% | CI placement of 0540109 (ci13) | met |
-| Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes (2 of 2); 202,230 synthesized cells with buffers | full11c | met |
-| Die area | at most 5,966,000 um2 | 5,966,000 um2 | full11c | met |
-| Readout rate | at least 250 words per kcycle | 250 | full11c bench | met |
-| Merge rate | at least 1000 hits per kcycle | 1000 | full11c bench | met |
-| First-hit latency | at most 13 cycles | 8 to 13 in the sign-off runs (11 in `first_hit_refill`, 13 in random seed 3); 15 with eight expired heads on one channel or two on every channel (`make miss-first-hit-expired`) | ci13 and full11c bench; runs/dr19_review.rst | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; listed review misses (Closed and open) | full11c | met for the sign-off bench |
-| Coverage | 90% of lines and branches | 100% of lines and branches | ci13, 0540109 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | ci13; full11c | met, five survivors listed |
-| Own scripts on the final views | pass | not reached in full11c when this record was written; full8c's views passed them all | full8c | not run at this RTL |
-| CI time | under 25 minutes | 1150 s | ci13, 0540109 | met |
-| Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not signed off; the narrow stage ran beside full11c's sign-off and had not finished; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | full11c; narrow2 | open |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure now fails the goal `bench_max_first_hit_cycles` (38 against 13) | full11c; full12 | open |
+| Setup, core clock 8.3167 ns | met | -0.213 ns (TNS -0.5) in the flow's final report, on the flow's extraction; ECO stage and sign-off not finished at this record (`runs/full12.rst`); -0.111 ns func and -0.389 ns capture at full11c | full12, 8a50a94 | open |
+| Hold, removal and recovery, every corner and mode | met | hold +0.016 ns (slow) and +0.012 ns (fast) in the flow's final report; recovery in capture -0.0997 ns at full11c, not measured since | full12; full11c | open (recovery) |
+| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations in full12's route stage; the checks passed at full11c and were not run at this RTL | full12; full11c | not run at this RTL |
+| Utilization | 45 to 55% placed | 54.5% (2,256,934 um2 of cells) | full12 placement; ci14 | met |
+| Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes at full11c (202,230 synthesized cells with buffers) | full11c | met at full11c |
+| Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
+| Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
+| Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
+| First-hit latency | at most 13 cycles | 38 in the sign-off runs (`overflow,hit_too_new,hit_late`), 15 in random seed 3, 8 to 11 in the others; 15 to 31 behind 8 to 24 expired heads on one channel and 502 behind a group full of them (`make miss-port-faults`, `make miss-first-hit-expired`) | bench of ff00f60; ci14 | open (DR-19) |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 2 of 2; listed misses under Closed and open | ci14 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | 100% of lines and branches | ci14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | ci14 | met, six survivors listed |
+| Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
+| CI time | under 25 minutes | 1478 s beside run full12 at 14 threads | ci14, 5016255 | met |
+| Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
 
 ## Closed and open
 
@@ -110,12 +112,15 @@ Open, each with its row in `signoff/pending` and its make target:
 ## Known weaknesses
 
 Mutants 4 (an admission unit's idle input stuck at 1), 24 (the trigger
-unit's AXI-active synchronizer output without a reset) and 27, and control
-mutants 104 (a channel's `usable` stuck at 1 in its mark logic) and 105
-survive in the mutants check of CI run ci13; 27 and 105 sit in the compare
-of the too-new drop range with the group's floor (`range_low_below_floor`),
-which no case aims at (`runs/mutants_survivors.rst`, whose numbering of
-section 4 is of an earlier draw). An upset of one channel's copy of the send
+unit's AXI-active synchronizer output without a reset, a synchronizer that
+the AXI reset's own synchronizer has made redundant), 27 and 33 (a
+channel's `threshold_known` term stuck at 0), and control mutants 105 (a
+channel's `usable` stuck at 1 in its mark logic) and 106 survive in the
+mutants check of CI run ci14, which passes with 26 of 30 at the bar of 26;
+27 and 106 sit in the compare of the too-new drop range with the group's
+floor (`range_low_below_floor`), which no case aims at
+(`runs/mutants_survivors.rst`, whose numbering of section 4 is of an
+earlier draw). No case was written for 33 and 106 yet. An upset of one channel's copy of the send
 and close can corrupt that channel's part of up to two events. The group
 bounds and `floor_hold` of the admission rule are single flip-flops. The
 floor's F + 8 bound holds only while the floor was loaded recently
@@ -180,9 +185,9 @@ check-port-faults`, side by side (`make -j 6`). `make check-flags` runs the case
 of the two flags that the interface description allows without requiring
 them (an ECC flag after a rewind, the incomplete flag after an offset raised
 and lowered), each also on a copy of the RTL with a fault from
-`tests/cases/flags/` that must fail on the model's check of that flag. On a clean clone of commit 0540109 with an empty HOME,
-`.ci/run` passed in 1150 s (run ci13), while run full11 ran its synthesis
-and placement on the same machine.
+`tests/cases/flags/` that must fail on the model's check of that flag. On a clean clone of commit 5016255 with an empty HOME,
+`.ci/run` passed in 1478 s (run ci14), while run full12 ran its clock tree
+and global route at 14 threads on the same machine.
 
 | Target | What it does |
 |---|---|
@@ -202,7 +207,9 @@ and placement on the same machine.
 In run full11, `make signoff FLOW_CORES=8` took 142 minutes from an empty
 work area to the end of filler, the ECO stage 38 minutes and the base's
 record run 50 minutes beside the narrow stage (`runs/full11.rst`). A whole
-run from an empty work area took 3 hours 50 minutes in run full8.
+run from an empty work area took 3 hours 50 minutes in run full8. In run
+full12, at 14 threads with CI running beside it for 25 minutes, synthesis
+to the end of filler took 158 minutes.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator,
