@@ -6,13 +6,13 @@ module cursa_admission (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        aligned,
+  input  logic        restart,
   input  logic [11:0] orbit,
   input  logic [11:0] admit_low,
   input  logic [11:0] admit_top,
   input  logic [10:0] admit_span,
   input  logic [11:0] floor,
   input  logic        floor_idle,
-  output logic        group_aligned,
   output logic [11:0] group_low,
   output logic [11:0] group_top,
   output logic        group_wrap,
@@ -36,6 +36,7 @@ module cursa_admission (
   // The floor's difference from the top bound and the floor plus eight are
   // formed ahead of the register from the same inputs.
   logic        input_aligned;
+  logic        input_restart;
   logic [11:0] input_orbit;
   logic [11:0] input_low;
   logic [11:0] input_top;
@@ -53,6 +54,7 @@ module cursa_admission (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_aligned     <= 1'b0;
+      input_restart     <= 1'b0;
       input_orbit       <= 12'd0;
       input_low         <= 12'd0;
       input_top         <= 12'd0;
@@ -64,6 +66,7 @@ module cursa_admission (
       aligned_history   <= 2'b00;
     end else begin
       input_aligned     <= aligned;
+      input_restart     <= restart;
       input_orbit       <= orbit;
       input_low         <= admit_low;
       input_top         <= admit_top;
@@ -72,13 +75,14 @@ module cursa_admission (
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
-      aligned_history   <= {aligned_history[0], input_aligned};
+      aligned_history   <= {aligned_history[0] && !input_restart, input_aligned};
     end
   end
 
-  // The matcher follows the threshold's floor until its own aligned copy
-  // has been 1 for two cycles, so the floor seen here is taken from the new
-  // BX count once the aligned bit has been 1 here for two cycles before
+  // The matcher follows the threshold's floor for two cycles after the
+  // aligned bit or a restart of the count reaches it, so the floor seen
+  // here belongs to the new count two cycles after they arrive here. Until
+  // then the floor neither ages nor raises the lower bound.
   logic settled;
 
   assign settled = &aligned_history;
@@ -151,18 +155,19 @@ module cursa_admission (
   logic        young_wrap;
   logic        held_wrap;
 
-  assign young_low  = age_raise ? input_floor_eight : input_low;
-  assign young_wrap = age_raise ? (input_top < input_floor_eight) : (input_top < input_low);
+  logic raise;
+
+  assign raise      = age_raise && settled;
+  assign young_low  = raise ? input_floor_eight : input_low;
+  assign young_wrap = raise ? (input_top < input_floor_eight) : (input_top < input_low);
   assign held_wrap  = input_floor < input_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_aligned <= 1'b0;
       group_low     <= 12'd0;
       group_top     <= 12'd0;
       group_wrap    <= 1'b0;
     end else begin
-      group_aligned <= settled;
       if (state_next == YOUNG) begin
         group_low  <= young_low;
         group_top  <= input_top;

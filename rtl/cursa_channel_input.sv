@@ -9,8 +9,10 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
+  input  logic        restart,
   output logic        hit_valid,
   output logic [24:0] hit_data,
+  output logic        hit_current,
   input  logic        hit_pop
 );
 
@@ -82,8 +84,31 @@ module cursa_channel_input (
     end
   end
 
+  // Count of each entry
+  //
+  // An entry is current while no restart of the count has come since its
+  // transfer. The restart pulse covers the edge after the aligning fc_bcr,
+  // so a hit taken at that edge or later is current and one taken at the
+  // fc_bcr edge or before is not.
+  logic [1:0] entry_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_current <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (take && (write_slot == 1'(s))) begin
+          entry_current[s] <= 1'b1;
+        end else if (restart) begin
+          entry_current[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Oldest entry to the arbiter
-  assign hit_valid = |occupied;
-  assign hit_data  = entry[read_slot];
+  assign hit_valid   = |occupied;
+  assign hit_data    = entry[read_slot];
+  assign hit_current = entry_current[read_slot];
 
 endmodule

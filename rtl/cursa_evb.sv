@@ -83,6 +83,8 @@ module cursa_evb #(
   logic        ecc_done_toggle;
   logic        upset_toggle;
   logic        aligned;
+  logic        restart;
+  logic [11:0] restart_low;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -220,6 +222,8 @@ module cursa_evb #(
     .admit_span       (admit_span),
     .floor_hold       (floor_hold),
     .aligned          (aligned),
+    .restart          (restart),
+    .restart_low      (restart_low),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -330,6 +334,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -366,6 +372,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -402,6 +410,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -438,6 +448,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -474,6 +486,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -510,6 +524,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -546,6 +562,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -582,6 +600,8 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .restart        (restart),
+    .restart_low    (restart_low),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

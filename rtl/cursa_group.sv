@@ -26,6 +26,8 @@ module cursa_group #(
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aligned,
+  input  logic                    restart,
+  input  logic [11:0]             restart_low,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -40,6 +42,7 @@ module cursa_group #(
 
   logic [3:0]        hit_valid;
   logic [3:0][24:0]  hit_data;
+  logic [3:0]        hit_current;
   logic [3:0]        hit_pop;
 
   // ==========================================================================
@@ -107,52 +110,116 @@ module cursa_group #(
   // ==========================================================================
 
   cursa_channel_input u_input_0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[0]),
-    .ch_valid  (ch_valid[0]),
-    .ch_ready  (ch_ready[0]),
-    .hit_valid (hit_valid[0]),
-    .hit_data  (hit_data[0]),
-    .hit_pop   (hit_pop[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[0]),
+    .ch_valid    (ch_valid[0]),
+    .ch_ready    (ch_ready[0]),
+    .restart     (restart),
+    .hit_valid   (hit_valid[0]),
+    .hit_data    (hit_data[0]),
+    .hit_current (hit_current[0]),
+    .hit_pop     (hit_pop[0])
   );
 
   cursa_channel_input u_input_1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[1]),
-    .ch_valid  (ch_valid[1]),
-    .ch_ready  (ch_ready[1]),
-    .hit_valid (hit_valid[1]),
-    .hit_data  (hit_data[1]),
-    .hit_pop   (hit_pop[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[1]),
+    .ch_valid    (ch_valid[1]),
+    .ch_ready    (ch_ready[1]),
+    .restart     (restart),
+    .hit_valid   (hit_valid[1]),
+    .hit_data    (hit_data[1]),
+    .hit_current (hit_current[1]),
+    .hit_pop     (hit_pop[1])
   );
 
   cursa_channel_input u_input_2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[2]),
-    .ch_valid  (ch_valid[2]),
-    .ch_ready  (ch_ready[2]),
-    .hit_valid (hit_valid[2]),
-    .hit_data  (hit_data[2]),
-    .hit_pop   (hit_pop[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[2]),
+    .ch_valid    (ch_valid[2]),
+    .ch_ready    (ch_ready[2]),
+    .restart     (restart),
+    .hit_valid   (hit_valid[2]),
+    .hit_data    (hit_data[2]),
+    .hit_current (hit_current[2]),
+    .hit_pop     (hit_pop[2])
   );
 
   cursa_channel_input u_input_3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[3]),
-    .ch_valid  (ch_valid[3]),
-    .ch_ready  (ch_ready[3]),
-    .hit_valid (hit_valid[3]),
-    .hit_data  (hit_data[3]),
-    .hit_pop   (hit_pop[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[3]),
+    .ch_valid    (ch_valid[3]),
+    .ch_ready    (ch_ready[3]),
+    .restart     (restart),
+    .hit_valid   (hit_valid[3]),
+    .hit_data    (hit_data[3]),
+    .hit_current (hit_current[3]),
+    .hit_pop     (hit_pop[3])
   );
+
+  // ==========================================================================
+  // Count restart
+  // ==========================================================================
+
+  // The restart pulse comes from the trigger unit's pin register without a
+  // bus stage, one edge after fc_bcr, and is delayed here to the timing of
+  // the window bus for the admission and the matcher. Until the aligned bit
+  // arrives on the bus, the pulse and its first delay stand for it.
+  localparam logic [2:0] RESTART_HOLD = 3'(5 + WRITE_STAGES);
+
+  logic       restart_edge;
+  logic       restart_stage;
+  logic       restart_bus;
+  logic       aligned_now;
+  logic       aligned_before;
+  logic [11:0] restart_low_q;
+  logic [2:0] restart_count;
+  logic       restart_bounds;
+  logic       restart_upset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_edge   <= 1'b0;
+      restart_stage  <= 1'b0;
+      restart_bus    <= 1'b0;
+      aligned_before <= 1'b0;
+      restart_low_q  <= 12'd3500;
+    end else begin
+      restart_edge  <= restart;
+      restart_stage <= restart_edge;
+      restart_bus   <= restart_stage;
+      restart_low_q <= restart_low;
+      if (restart_edge) begin
+        aligned_before <= bus_aligned;
+      end
+    end
+  end
+
+  assign aligned_now = bus_aligned || restart_edge || restart_stage;
+
+  // The arbiter tests the hits of the new count against the bounds of BX 0
+  // until the bounds and floor of the new count reach it
+  cursa_tmr_reg #(
+    .WIDTH (3)
+  ) u_restart_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (restart_edge || (restart_count != 3'd0)),
+    .d      (restart_edge ? RESTART_HOLD : restart_count - 3'd1),
+    .inject (1'b0),
+    .q      (restart_count),
+    .upset  (restart_upset)
+  );
+
+  assign restart_bounds = restart_edge || (restart_count != 3'd0);
 
   // ==========================================================================
   // Write side
@@ -168,7 +235,6 @@ module cursa_group #(
   logic [1:0]      drop_kind;
   logic [11:0]     drop_time;
   logic            write_upset;
-  logic            admit_aligned;
   logic [11:0]     admit_group_low;
   logic [11:0]     admit_group_top;
   logic            admit_wrap;
@@ -182,12 +248,15 @@ module cursa_group #(
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
+    .hit_current   (hit_current),
     .hit_pop       (hit_pop),
-    .aligned       (bus_aligned),
+    .aligned_now   (aligned_now),
+    .aligned_before (aligned_before),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
-    .admit_aligned (admit_aligned),
+    .restart_bounds (restart_bounds),
+    .restart_low   (restart_low_q),
     .admit_low     (admit_group_low),
     .admit_top     (admit_group_top),
     .admit_wrap    (admit_wrap),
@@ -258,7 +327,6 @@ module cursa_group #(
   // Admission
   // ==========================================================================
 
-  logic            aligned_bounds;
   logic [11:0]     group_low;
   logic [11:0]     group_top;
   logic            group_wrap;
@@ -272,13 +340,13 @@ module cursa_group #(
     .clk           (clk),
     .rst_n         (rst_n),
     .aligned       (bus_aligned),
+    .restart       (restart_bus),
     .orbit         (bus_orbit),
     .admit_low     (stage_admit_low),
     .admit_top     (stage_admit_top),
     .admit_span    (stage_admit_span),
     .floor         (group_floor),
     .floor_idle    (floor_idle),
-    .group_aligned (aligned_bounds),
     .group_low     (group_low),
     .group_top     (group_top),
     .group_wrap    (group_wrap),
@@ -290,13 +358,13 @@ module cursa_group #(
   // The bounds cross the rows to the write side like the write stream, so
   // a hit is tested no later than it would be written
   cursa_pipe #(
-    .WIDTH  (28),
+    .WIDTH  (27),
     .STAGES (WRITE_STAGES)
   ) u_admit_stages (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned_bounds, group_low, group_top, group_wrap, aged, expired}),
-    .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
+    .d     ({group_low, group_top, group_wrap, aged, expired}),
+    .q     ({admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
   assign drop_pulse = drop_valid_lagged;
@@ -324,6 +392,7 @@ module cursa_group #(
     .idle_floor     (bus_idle_floor),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
+    .restart        (restart_bus),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),
@@ -351,7 +420,7 @@ module cursa_group #(
     if (!rst_n) begin
       upset <= 1'b0;
     end else begin
-      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset;
+      upset <= write_upset | match_upset | window_upset | admission_upset | range_upset | restart_upset;
     end
   end
 

@@ -30,6 +30,8 @@ module cursa_trigger_unit #(
   output logic [10:0]             admit_span,
   output logic                    floor_hold,
   output logic                    aligned,
+  output logic                    restart,
+  output logic [11:0]             restart_low,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -246,6 +248,13 @@ module cursa_trigger_unit #(
     .q      (aligned),
     .upset  (upsets[3])
   );
+
+  // The first fc_bcr after a core reset, and every one that moves the
+  // count, restart the count. One at the first edge of a crossing of BX 0
+  // leaves it as it is. The pulse goes to every channel input and group
+  // straight from here, without the bus stages, so that the groups can tell
+  // the hits taken before it from those taken after it.
+  assign restart = bcr_pin && (!aligned || (bx != 12'd0) || (phase != 2'd0));
 
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin
@@ -537,6 +546,16 @@ module cursa_trigger_unit #(
   assign low_difference = {1'b0, bx_now} - {2'b00, order_sum};
   assign top_sum        = {1'b0, bx_now} + 13'd3;
   assign top_excess     = top_sum - {1'b0, orbit};
+
+  // Lower bound at BX 0, used by the arbiters until the bounds of a
+  // restarted count reach them. The sum never exceeds half the orbit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_low <= 12'd3500;
+    end else begin
+      restart_low <= orbit - {1'b0, order_sum};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

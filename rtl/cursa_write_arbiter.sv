@@ -9,12 +9,15 @@ module cursa_write_arbiter #(
   input  logic            rst_n,
   input  logic [3:0]      hit_valid,
   input  logic [3:0][24:0] hit_data,
+  input  logic [3:0]      hit_current,
   output logic [3:0]      hit_pop,
-  input  logic            aligned,
+  input  logic            aligned_now,
+  input  logic            aligned_before,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
-  input  logic            admit_aligned,
+  input  logic            restart_bounds,
+  input  logic [11:0]     restart_low,
   input  logic [11:0]     admit_low,
   input  logic [11:0]     admit_top,
   input  logic            admit_wrap,
@@ -82,22 +85,37 @@ module cursa_write_arbiter #(
   // Every head is tested in every cycle, so only the picked channel's one
   // bit waits for the pick. A span with admit_wrap set runs past the end of
   // the orbit, and admit_top is the first crossing not admitted.
+  //
+  // Only a current hit of an aligned count is tested. Right after a restart
+  // the bounds here still belong to the old count, so a current hit is
+  // tested against those of BX 0 instead (restart_low up to BX 2), and a
+  // hit taken before the restart is stored untested.
   logic [3:0] outside;
   logic       pick_outside;
+  logic       pick_aligned;
+  logic       pick_aged;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [11:0] coarse;
       logic        above_low;
       logic        below_top;
+      logic        fresh;
+      logic        tested;
       coarse     = hit_data[c][24:13];
       above_low  = coarse >= admit_low;
       below_top  = coarse < admit_top;
-      outside[c] = admit_aligned && (expired || !(admit_wrap ? (above_low || below_top) : (above_low && below_top)));
+      fresh      = (coarse >= restart_low) || (coarse < 12'd3);
+      tested     = hit_current[c] && aligned_now;
+      outside[c] = tested && (restart_bounds ? !fresh
+                                             : (expired || !(admit_wrap ? (above_low || below_top)
+                                                                        : (above_low && below_top))));
     end
   end
 
   assign pick_outside = outside[pick];
+  assign pick_aligned = hit_current[pick] ? aligned_now : aligned_before;
+  assign pick_aged    = aged && !restart_bounds;
 
   always_comb begin
     hit_pop = 4'b0000;
@@ -183,9 +201,9 @@ module cursa_write_arbiter #(
     end else begin
       encode_write   <= request & ~pick_outside & ~pick_full;
       encode_drop    <= request & (pick_outside | pick_full);
-      encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
+      encode_kind    <= pick_outside ? {pick_aged, !pick_aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= aligned;
+      encode_aligned <= pick_aligned;
       encode_hit     <= pick_data;
     end
   end
