@@ -7,6 +7,7 @@ module cursa_admission (
   input  logic        rst_n,
   input  logic        aligned,
   input  logic        restart,
+  input  logic        floor_current,
   input  logic [11:0] orbit,
   input  logic [11:0] admit_low,
   input  logic [11:0] admit_top,
@@ -37,6 +38,7 @@ module cursa_admission (
   // formed ahead of the register from the same inputs.
   logic        input_aligned;
   logic        input_restart;
+  logic        input_current;
   logic [11:0] input_orbit;
   logic [11:0] input_low;
   logic [11:0] input_top;
@@ -55,6 +57,7 @@ module cursa_admission (
     if (!rst_n) begin
       input_aligned     <= 1'b0;
       input_restart     <= 1'b0;
+      input_current     <= 1'b0;
       input_orbit       <= 12'd0;
       input_low         <= 12'd0;
       input_top         <= 12'd0;
@@ -67,6 +70,7 @@ module cursa_admission (
     end else begin
       input_aligned     <= aligned;
       input_restart     <= restart;
+      input_current     <= floor_current;
       input_orbit       <= orbit;
       input_low         <= admit_low;
       input_top         <= admit_top;
@@ -85,7 +89,7 @@ module cursa_admission (
   // then the floor neither ages nor raises the lower bound.
   logic settled;
 
-  assign settled = &aligned_history;
+  assign settled = &aligned_history && input_current;
 
   // ==========================================================================
   // Floor age

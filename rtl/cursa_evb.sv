@@ -84,6 +84,7 @@ module cursa_evb #(
   logic        upset_toggle;
   logic        aligned;
   logic        restart;
+  logic        epoch_next;
   logic [11:0] restart_low;
   logic        config_current;
   logic [4:0]  queue_count;
@@ -173,12 +174,14 @@ module cursa_evb #(
   // ==========================================================================
 
   logic                    win_valid;
+  logic                    win_epoch;
   logic [11:0]             win_start;
   logic [12:0]             win_end;
   logic [11:0]             win_floor;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
   logic [11:0]             idle_floor;
+  logic                    idle_epoch;
   logic [11:0]             orbit;
   logic [11:0]             admit_low;
   logic [11:0]             admit_top;
@@ -210,12 +213,14 @@ module cursa_evb #(
     .axi_active       (axi_active),
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
+    .win_epoch        (win_epoch),
     .win_start        (win_start),
     .win_end          (win_end),
     .win_floor        (win_floor),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
     .idle_floor       (idle_floor),
+    .idle_epoch       (idle_epoch),
     .orbit            (orbit),
     .admit_low        (admit_low),
     .admit_top        (admit_top),
@@ -223,6 +228,7 @@ module cursa_evb #(
     .floor_hold       (floor_hold),
     .aligned          (aligned),
     .restart          (restart),
+    .epoch_next       (epoch_next),
     .restart_low      (restart_low),
     .header_valid     (header_valid),
     .header_event     (header_event),
@@ -241,11 +247,13 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 76 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
+  logic                    group_win_epoch;
+  logic                    group_idle_epoch;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
   logic [12:0]             group_win_end;
@@ -257,10 +265,10 @@ module cursa_evb #(
   logic                    window_bus_vote;
   logic                    window_bus_upset;
 
-  // The aligned bit travels with the windows. The second bus stage sits in
-  // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
-                       orbit};
+  // The aligned bit and the epochs travel with the windows. The second bus
+  // stage sits in each group, so that no register drives the whole die.
+  assign bus_source = {aligned, win_epoch, idle_epoch, win_start, win_end, win_floor, win_complete,
+                       idle_threshold, idle_floor, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -272,8 +280,8 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_start, group_win_end, group_win_floor, group_win_complete,
-          group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
+  assign {group_aligned, group_win_epoch, group_idle_epoch, group_win_start, group_win_end, group_win_floor,
+          group_win_complete, group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
   // it is voted here and in each group's stage
@@ -322,12 +330,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[3:0]),
     .ch_ready       (ch_ready[3:0]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -335,6 +345,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
@@ -360,12 +371,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[7:4]),
     .ch_ready       (ch_ready[7:4]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -373,6 +386,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
@@ -398,12 +412,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[11:8]),
     .ch_ready       (ch_ready[11:8]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -411,6 +427,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
@@ -436,12 +453,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[15:12]),
     .ch_ready       (ch_ready[15:12]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -449,6 +468,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
@@ -474,12 +494,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[19:16]),
     .ch_ready       (ch_ready[19:16]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -487,6 +509,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
@@ -512,12 +535,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[23:20]),
     .ch_ready       (ch_ready[23:20]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -525,6 +550,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
@@ -550,12 +576,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[27:24]),
     .ch_ready       (ch_ready[27:24]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -563,6 +591,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
@@ -588,12 +617,14 @@ module cursa_evb #(
     .ch_valid       (ch_valid[31:28]),
     .ch_ready       (ch_ready[31:28]),
     .win_valid      (group_win_valid),
+    .win_epoch      (group_win_epoch),
     .win_start      (group_win_start),
     .win_end        (group_win_end),
     .win_floor      (group_win_floor),
     .win_complete   (group_win_complete),
     .idle_threshold (group_idle_threshold),
     .idle_floor     (group_idle_floor),
+    .idle_epoch     (group_idle_epoch),
     .orbit          (group_orbit),
     .admit_low      (admit_low),
     .admit_top      (admit_top),
@@ -601,6 +632,7 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .restart_low    (restart_low),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),

@@ -14,12 +14,14 @@ module cursa_group #(
   input  logic [3:0]              ch_valid,
   output logic [3:0]              ch_ready,
   input  logic                    win_valid,
+  input  logic                    win_epoch,
   input  logic [11:0]             win_start,
   input  logic [12:0]             win_end,
   input  logic [11:0]             win_floor,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
   input  logic [11:0]             idle_floor,
+  input  logic                    idle_epoch,
   input  logic [11:0]             orbit,
   input  logic [11:0]             admit_low,
   input  logic [11:0]             admit_top,
@@ -27,6 +29,7 @@ module cursa_group #(
   input  logic                    floor_hold,
   input  logic                    aligned,
   input  logic                    restart,
+  input  logic                    epoch_next,
   input  logic [11:0]             restart_low,
   input  logic                    inject_arm,
   input  logic                    inject_double,
@@ -49,9 +52,11 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 76 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
+  logic                    bus_win_epoch;
+  logic                    bus_idle_epoch;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
   logic [12:0]             bus_win_end;
@@ -68,9 +73,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
-    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
-             bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_epoch, idle_epoch, win_start, win_end, win_floor, win_complete, idle_threshold,
+             idle_floor, orbit}),
+    .q     ({bus_aligned, bus_win_epoch, bus_idle_epoch, bus_win_start, bus_win_end, bus_win_floor,
+             bus_win_complete, bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -169,36 +175,46 @@ module cursa_group #(
   // Count restart
   // ==========================================================================
 
-  // The restart pulse comes from the trigger unit's pin register without a
-  // bus stage, one edge after fc_bcr, and is delayed here to the timing of
+  // The restart pulse and the next epoch come from the trigger unit
+  // without a bus stage, so that the hit taken at the edge after fc_bcr
+  // already carries the new epoch. Both are delayed here to the timing of
   // the window bus for the admission and the matcher. Until the aligned bit
   // arrives on the bus, the pulse and its first delay stand for it.
   localparam logic [2:0] RESTART_HOLD = 3'(5 + WRITE_STAGES);
 
-  logic       restart_edge;
-  logic       restart_stage;
-  logic       restart_bus;
-  logic       aligned_now;
-  logic       aligned_before;
+  logic        restart_edge;
+  logic        restart_stage;
+  logic        restart_bus;
+  logic        aligned_now;
+  logic        epoch_now;
+  logic        epoch_before;
+  logic        epoch_stage;
+  logic        epoch_bus;
   logic [11:0] restart_low_q;
-  logic [2:0] restart_count;
-  logic       restart_bounds;
-  logic       restart_upset;
+  logic [2:0]  restart_count;
+  logic        restart_bounds;
+  logic        restart_upset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_edge   <= 1'b0;
-      restart_stage  <= 1'b0;
-      restart_bus    <= 1'b0;
-      aligned_before <= 1'b0;
-      restart_low_q  <= 12'd3500;
+      restart_edge  <= 1'b0;
+      restart_stage <= 1'b0;
+      restart_bus   <= 1'b0;
+      epoch_now     <= 1'b0;
+      epoch_before  <= 1'b0;
+      epoch_stage   <= 1'b0;
+      epoch_bus     <= 1'b0;
+      restart_low_q <= 12'd3500;
     end else begin
       restart_edge  <= restart;
       restart_stage <= restart_edge;
       restart_bus   <= restart_stage;
+      epoch_now     <= epoch_next;
+      epoch_stage   <= epoch_now;
+      epoch_bus     <= epoch_stage;
       restart_low_q <= restart_low;
-      if (restart_edge) begin
-        aligned_before <= bus_aligned;
+      if (restart) begin
+        epoch_before <= epoch_now;
       end
     end
   end
@@ -251,7 +267,8 @@ module cursa_group #(
     .hit_current   (hit_current),
     .hit_pop       (hit_pop),
     .aligned_now   (aligned_now),
-    .aligned_before (aligned_before),
+    .epoch_now     (epoch_now),
+    .epoch_before  (epoch_before),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
@@ -335,12 +352,14 @@ module cursa_group #(
   logic            admission_upset;
   logic [11:0]     group_floor;
   logic            floor_idle;
+  logic            floor_current;
 
   cursa_admission u_admission (
     .clk           (clk),
     .rst_n         (rst_n),
     .aligned       (bus_aligned),
     .restart       (restart_bus),
+    .floor_current (floor_current),
     .orbit         (bus_orbit),
     .admit_low     (stage_admit_low),
     .admit_top     (stage_admit_top),
@@ -384,15 +403,18 @@ module cursa_group #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .win_valid      (bus_win_valid),
+    .win_epoch      (bus_win_epoch),
     .win_start      (bus_win_start),
     .win_end        (bus_win_end),
     .win_floor      (bus_win_floor),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
     .idle_floor     (bus_idle_floor),
+    .idle_epoch     (bus_idle_epoch),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
     .restart        (restart_bus),
+    .epoch          (epoch_bus),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),
@@ -403,6 +425,7 @@ module cursa_group #(
     .aged           (aged),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),
+    .floor_current  (floor_current),
     .range_upset    (range_upset),
     .read_en        (read_en),
     .read_addr      (read_addr),

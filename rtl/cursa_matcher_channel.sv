@@ -31,9 +31,12 @@ module cursa_matcher_channel #(
   input  logic                    current_wrap,
   input  logic [11:0]             threshold,
   input  logic                    threshold_wrap,
+  input  logic                    reference,
+  input  logic                    reference_old,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
+  input  logic                    push_epoch,
   input  logic                    push_double,
   input  logic                    push_early,
   input  logic                    push_in_window,
@@ -77,6 +80,7 @@ module cursa_matcher_channel #(
   // lacks its current-window flags.
   typedef struct packed {
     logic [24:0]             hit;
+    logic                    epoch;
     logic                    bad;
     logic                    double_error;
     logic                    early;
@@ -400,6 +404,33 @@ module cursa_matcher_channel #(
   // Queue
   // ==========================================================================
 
+  // A word of another epoch than the current window, or than the idle
+  // threshold, is bad when that epoch is the newest, because it belongs to
+  // an earlier count. Otherwise the word belongs to a later count and is
+  // taken as past the window, the threshold and every pending start, so
+  // the channel is done and later marks are taken no later than the word.
+  function automatic entry_t epoch_flags(
+    input entry_t word,
+    input logic   epoch,
+    input logic   later
+  );
+    entry_t result;
+    result = word;
+    if (word.epoch != epoch) begin
+      if (later) begin
+        result.early        = 1'b0;
+        result.in_window    = 1'b0;
+        result.stale        = 1'b0;
+        result.below        = 1'b0;
+        result.reached      = '1;
+        result.reached_next = 1'b1;
+      end else begin
+        result.bad = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   // A window arriving as pending takes, for each held word, the flag of the
   // future time it replaces. That flag over-states reached, so a mark it
   // sets is early, never late. A word that was below the idle threshold
@@ -422,19 +453,24 @@ module cursa_matcher_channel #(
         updated[i].reached_next = test_reached_next;
         updated[i].stale        = 1'b0;
       end
+      updated[i] = epoch_flags(updated[i], reference, reference_old);
     end
   end
 
-  assign pushed.hit          = push_hit;
-  assign pushed.bad          = push_bad;
-  assign pushed.double_error = push_double;
-  assign pushed.early        = push_early;
-  assign pushed.in_window    = push_in_window;
-  assign pushed.wrapped      = push_wrapped;
-  assign pushed.reached      = push_reached;
-  assign pushed.reached_next = push_reached_next;
-  assign pushed.below        = push_below;
-  assign pushed.stale        = push_stale;
+  entry_t decoded_entry;
+
+  assign decoded_entry.hit          = push_hit;
+  assign decoded_entry.epoch        = push_epoch;
+  assign decoded_entry.bad          = push_bad;
+  assign decoded_entry.double_error = push_double;
+  assign decoded_entry.early        = push_early;
+  assign decoded_entry.in_window    = push_in_window;
+  assign decoded_entry.wrapped      = push_wrapped;
+  assign decoded_entry.reached      = push_reached;
+  assign decoded_entry.reached_next = push_reached_next;
+  assign decoded_entry.below        = push_below;
+  assign decoded_entry.stale        = push_stale;
+  assign pushed                     = epoch_flags(decoded_entry, reference, reference_old);
 
   // New word behind the last one held. Entries outside the ring keep
   // whatever they hold, and a close clears every stale bit.

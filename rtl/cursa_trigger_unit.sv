@@ -18,12 +18,14 @@ module cursa_trigger_unit #(
   input  logic                    axi_active,
   input  logic                    upset_inject,
   output logic                    win_valid,
+  output logic                    win_epoch,
   output logic [11:0]             win_start,
   output logic [12:0]             win_end,
   output logic [11:0]             win_floor,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
   output logic [11:0]             idle_floor,
+  output logic                    idle_epoch,
   output logic [11:0]             orbit,
   output logic [11:0]             admit_low,
   output logic [11:0]             admit_top,
@@ -31,6 +33,7 @@ module cursa_trigger_unit #(
   output logic                    floor_hold,
   output logic                    aligned,
   output logic                    restart,
+  output logic                    epoch_next,
   output logic [11:0]             restart_low,
   output logic                    header_valid,
   output logic [11:0]             header_event,
@@ -48,8 +51,8 @@ module cursa_trigger_unit #(
   localparam int SLOT_BITS   = (OPEN_WINDOWS > 2) ? $clog2(OPEN_WINDOWS) : 1;
   localparam int FLIGHT_BITS = $clog2(OPEN_WINDOWS + 1);
 
-  // Queue entry: {incomplete, unaligned, lost, start, event, time}
-  localparam int ENTRY_BITS    = 39;
+  // Queue entry: {epoch, incomplete, unaligned, lost, start, event, time}
+  localparam int ENTRY_BITS    = 40;
   localparam int UNALIGNED_BIT = 37;
 
   // ==========================================================================
@@ -184,7 +187,10 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic [11:0] upsets;
+  logic        epoch;
+  logic        epoch_step;
+  logic [2:0]  restart_recent;
+  logic [13:0] upsets;
 
   // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
   assign bx_now       = bcr_pin ? 12'd0 : bx;
@@ -256,6 +262,32 @@ module cursa_trigger_unit #(
   // the hits taken before it from those taken after it.
   assign restart = bcr_pin && (!aligned || (bx != 12'd0) || (phase != 2'd0));
 
+  // Each restart starts a new epoch, whose parity is stored with every hit
+  // and window, unless it comes within eight cycles of the one before. The
+  // short count between two such restarts then joins the second.
+  assign epoch_step = restart && (restart_recent == 3'd0);
+  assign epoch_next = epoch ^ epoch_step;
+
+  cursa_tmr_reg #(.WIDTH(1)) u_epoch (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (epoch_step),
+    .d      (!epoch),
+    .inject (1'b0),
+    .q      (epoch),
+    .upset  (upsets[12])
+  );
+
+  cursa_tmr_reg #(.WIDTH(3)) u_restart_recent (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (restart || (restart_recent != 3'd0)),
+    .d      (restart ? 3'd7 : restart_recent - 3'd1),
+    .inject (1'b0),
+    .q      (restart_recent),
+    .upset  (upsets[13])
+  );
+
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin
     countdown_next = countdown;
@@ -320,7 +352,8 @@ module cursa_trigger_unit #(
   assign push     = stamp_valid && !queue_full && !bypass;
   assign pop      = !queue_empty && dispatch;
 
-  assign stamp_entry = {stamp_incomplete, stamp_unaligned, lost_pending, stamp_start, stamp_event, stamp_time};
+  assign stamp_entry = {epoch_next, stamp_incomplete, stamp_unaligned, lost_pending, stamp_start, stamp_event,
+                        stamp_time};
 
   cursa_trigger_queue #(
     .WIDTH    (ENTRY_BITS),
@@ -386,12 +419,18 @@ module cursa_trigger_unit #(
 
   // The first aligned trigger that waits holds the threshold at or before
   // its start, so that no idle group discards its hits
+  logic threshold_epoch_next;
+  logic dispatched_epoch;
+
   always_comb begin
-    threshold_next = crossing_clear ? next_start : stamp_start;
+    threshold_next       = crossing_clear ? next_start : stamp_start;
+    threshold_epoch_next = epoch_next;
     if (!queue_empty && !head[UNALIGNED_BIT]) begin
-      threshold_next = head[35:24];
+      threshold_next       = head[35:24];
+      threshold_epoch_next = head[39];
     end else if (!queue_empty && !tail_unaligned) begin
-      threshold_next = dispatched_threshold;
+      threshold_next       = dispatched_threshold;
+      threshold_epoch_next = dispatched_epoch;
     end
   end
 
@@ -444,6 +483,7 @@ module cursa_trigger_unit #(
   assign dispatched_floor = reduced_difference(dispatched_threshold, floor_margin, orbit);
   assign idle_threshold   = threshold_early ? next_start : dispatched_threshold;
   assign idle_floor       = threshold_early ? next_floor : dispatched_floor;
+  assign idle_epoch       = threshold_early ? epoch : dispatched_epoch;
 
   logic header_incomplete;
   logic header_lost;
@@ -455,14 +495,18 @@ module cursa_trigger_unit #(
       header_incomplete    <= 1'b0;
       header_lost          <= 1'b0;
       win_start            <= 12'd0;
+      win_epoch            <= 1'b0;
       dispatched_threshold <= 12'd0;
+      dispatched_epoch     <= 1'b0;
     end else begin
       header_event         <= candidate[23:12];
       header_time          <= candidate[11:0];
       header_incomplete    <= candidate[38];
       header_lost          <= candidate[36];
       win_start            <= candidate[35:24];
+      win_epoch            <= candidate[39];
       dispatched_threshold <= threshold_next;
+      dispatched_epoch     <= threshold_epoch_next;
     end
   end
 

@@ -12,7 +12,8 @@ module cursa_write_arbiter #(
   input  logic [3:0]      hit_current,
   output logic [3:0]      hit_pop,
   input  logic            aligned_now,
-  input  logic            aligned_before,
+  input  logic            epoch_now,
+  input  logic            epoch_before,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
@@ -92,7 +93,7 @@ module cursa_write_arbiter #(
   // hit taken before the restart is stored untested.
   logic [3:0] outside;
   logic       pick_outside;
-  logic       pick_aligned;
+  logic       pick_epoch;
   logic       pick_aged;
 
   always_comb begin
@@ -114,7 +115,7 @@ module cursa_write_arbiter #(
   end
 
   assign pick_outside = outside[pick];
-  assign pick_aligned = hit_current[pick] ? aligned_now : aligned_before;
+  assign pick_epoch   = hit_current[pick] ? epoch_now : epoch_before;
   assign pick_aged    = aged && !restart_bounds;
 
   always_comb begin
@@ -182,7 +183,7 @@ module cursa_write_arbiter #(
   logic        encode_drop;
   logic [1:0]  encode_kind;
   logic [8:0]  encode_addr;
-  logic        encode_aligned;
+  logic        encode_epoch;
   logic [24:0] encode_hit;
   logic [31:0] code;
   logic        armed;
@@ -196,14 +197,14 @@ module cursa_write_arbiter #(
       encode_drop    <= 1'b0;
       encode_kind    <= 2'b00;
       encode_addr    <= 9'd0;
-      encode_aligned <= 1'b0;
+      encode_epoch   <= 1'b0;
       encode_hit     <= 25'd0;
     end else begin
       encode_write   <= request & ~pick_outside & ~pick_full;
       encode_drop    <= request & (pick_outside | pick_full);
       encode_kind    <= pick_outside ? {pick_aged, !pick_aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= pick_aligned;
+      encode_epoch   <= pick_epoch;
       encode_hit     <= pick_data;
     end
   end
@@ -230,7 +231,7 @@ module cursa_write_arbiter #(
   assign drop_time  = encode_hit[24:13];
 
   cursa_secded_encode u_encode (
-    .data ({encode_aligned, encode_hit}),
+    .data ({encode_epoch, encode_hit}),
     .code (code)
   );
 
