@@ -91,26 +91,30 @@ module cursa_write_arbiter #(
   // the bounds here still belong to the old count, so a current hit is
   // tested against those of BX 0 instead (restart_low up to BX 2), and a
   // hit taken before the restart is stored untested.
-  logic [3:0] outside;
-  logic       pick_outside;
-  logic       pick_epoch;
-  logic       pick_aged;
+  logic [3:0]  outside;
+  logic        pick_outside;
+  logic        pick_epoch;
+  logic        pick_aged;
+  logic [11:0] low_bound;
+  logic [11:0] top_bound;
+  logic        wrap_bound;
+  logic        expired_now;
+
+  assign low_bound   = restart_bounds ? restart_low : admit_low;
+  assign top_bound   = restart_bounds ? 12'd3 : admit_top;
+  assign wrap_bound  = restart_bounds || admit_wrap;
+  assign expired_now = expired && !restart_bounds;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       logic [11:0] coarse;
       logic        above_low;
       logic        below_top;
-      logic        fresh;
-      logic        tested;
       coarse     = hit_data[c][24:13];
-      above_low  = coarse >= admit_low;
-      below_top  = coarse < admit_top;
-      fresh      = (coarse >= restart_low) || (coarse < 12'd3);
-      tested     = hit_current[c] && aligned_now;
-      outside[c] = tested && (restart_bounds ? !fresh
-                                             : (expired || !(admit_wrap ? (above_low || below_top)
-                                                                        : (above_low && below_top))));
+      above_low  = coarse >= low_bound;
+      below_top  = coarse < top_bound;
+      outside[c] = hit_current[c] && aligned_now
+                   && (expired_now || !(wrap_bound ? (above_low || below_top) : (above_low && below_top)));
     end
   end
 
