@@ -149,10 +149,11 @@ buffer, and nothing of it is stored, so the channel's later hits are treated
 as if it had never come. The two cases are given below, with
 ``D = offset + width + latency``, ``F`` the floor of the hit's group (section
 6) and times counted without the modulo. While the aligned bit is clear no
-hit is dropped for either reason. After ``fc_bcr`` sets it, the test applies
-to hits transferred at the sixth edge after the one that samples ``fc_bcr``
-and later, or the eighth on channels 12 to 31, and is allowed from the
-third.
+hit is dropped for either reason. After an ``fc_bcr`` at edge ``k`` that
+restarts the count (section 3), every hit transferred from edge ``k + 1`` on
+is tested against the new count. A hit transferred at edge ``k`` or in the
+eight edges before it may be kept whatever its lateness, and it belongs to
+the count before the restart.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,34 @@ number of the next trigger, one sampled at the same edge included, to 0.
 The aligned bit is cleared by the core reset and set by the first ``fc_bcr``
 after it. A trigger sampled while it is clear gives an event with a header, no
 hits and a trailer with the unaligned flag, and every hit held in the buffers
-is discarded. A hit accepted while the bit is clear is never matched.
+is discarded. A hit accepted while the bit is clear is never matched. A hit
+transferred at edge ``k`` of the aligning ``fc_bcr`` counts as accepted
+while the bit is clear, and every hit transferred from edge ``k + 1`` on can
+be matched.
+
+While the aligned bit is set, an ``fc_bcr`` sampled at the first edge of a
+crossing of BX 0 leaves the count as it is and changes nothing else, and any
+other ``fc_bcr`` moves the count. The aligning ``fc_bcr`` and every one that
+moves the count restart the count. A hit transferred at edge ``k`` or before
+belongs to the count before the restart, and a hit transferred from edge
+``k + 1`` on to the new count. The rules below hold for every restart.
+
+- An event of a trigger sampled before edge ``k`` contains the hits of the
+  count before the restart that lie in its window, as if the restart had not
+  come. A hit of the new count is never in it, whatever its coarse time.
+- An event of a trigger sampled at edge ``k`` or later contains hits of the
+  new count only.
+- Hits of the count before the restart are discarded, without being counted,
+  once no event of that count is in flight or waiting. No hit of the new
+  count is lost or delayed beyond its event by a restart.
+
+The block tells two counts apart. A restart that comes within eight cycles of
+the one before it joins the short count between them to the new count, so a
+hit transferred between the two is taken with its coarse time in the new
+count. Any other restart must come at least 600 cycles after the aligning
+``fc_bcr`` and at least 600 cycles after the trailer of the last event whose
+trigger was sampled before the previous restart has been written. An earlier
+restart can bring held hits of that older count into windows of the new one.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
 end of the reset.

@@ -37,7 +37,7 @@ that those two documents follow.
 ------------
 
 Each channel port has a two-entry skid buffer. For each group of four channels
-a round-robin write arbiter takes one hit a cycle, adds the aligned bit, codes
+a round-robin write arbiter takes one hit a cycle, adds its epoch bit, codes
 the 26 bits into 32 with an extended Hamming code and writes them into the
 channel's 128-entry circular buffer, a quarter of the group's two-port
 512x32 SRAM (port A writes, port B reads). A buffer holds 127 hits. It is full
@@ -74,6 +74,22 @@ A triplicated aligned bit is cleared by the core reset and set by the first
 gives an empty event flagged unaligned. This keeps a core reset alone from
 matching hits against a BX count that has restarted while the TDC's own
 counters ran on.
+
+The aligning ``fc_bcr`` and every ``fc_bcr`` that moves the count restart
+the count, and each restart starts a new epoch. The block keeps one bit of
+it, which every stored hit and every window carries. A hit takes the epoch of
+its transfer, which the channel input tells apart from an older one with a
+flag that the restart clears in each entry it holds. A window takes the
+epoch of its trigger. A group reads a word of another epoch as past the
+window while it reads a window of the older epoch, and discards it
+otherwise, so each event is built from hits of its own count only. The
+restart reaches the channel inputs and the groups one edge after
+``fc_bcr``, ahead of the window bus. Until the bounds of the new count and a
+floor of the new epoch reach the write side, each arbiter tests the hits of
+the new count against the bounds of BX 0, so the lateness test holds from
+the first hit after the restart. Two epochs at a time are told apart, which
+sets the spacing of restarts that the interface description, section 3,
+requires.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
 follows the AXI registers only while no trigger is queued or in flight and the

@@ -131,7 +131,7 @@ Hit as stored (26 bits, before coding):
    * - Bits
      - Field
    * - 25
-     - ``aligned``: the aligned bit was set when the hit was written
+     - ``epoch``: epoch of the count at the hit's transfer
    * - 24:13
      - coarse time (BX)
    * - 12:8
@@ -210,6 +210,10 @@ cycle 4 of a trigger.
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
+   * - ``win_epoch``, ``idle_epoch``
+     - 1, 1
+     - Epoch of the window's trigger, and of the window that the idle
+       threshold stands for (the oldest waiting trigger, else the newest)
 
 The trigger unit reduces the end and the two floors once for every group,
 behind its dispatch register, so each travels with the time it belongs to.
@@ -242,6 +246,27 @@ matcher in the cycle of the floors it holds. They are listed below (section
    * - ``floor_hold``
      - 1
      - No group takes a new floor
+
+Three signals of the count restart go to every group without a stage, from
+registers of the trigger unit and a few gates behind them, so that they
+reach the channel inputs and the arbiters one edge after ``fc_bcr``
+(section 5.8). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``restart``
+     - 1
+     - The ``fc_bcr`` in the pin register restarts the count
+   * - ``epoch_next``
+     - 1
+     - Epoch of the count from the next edge on
+   * - ``restart_low``
+     - 12
+     - ``L - (offset + width + latency)``, the lower bound at BX 0
 
 Slots are numbered by dispatch order modulo ``OPEN_WINDOWS``. A group's
 current window is the slot after the last one it closed. Since the
@@ -294,7 +319,10 @@ way.
 whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
 while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
 ``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
-``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``.
+``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``. Each entry keeps a
+current flag, set when a hit is written into it and cleared in every entry
+that ``restart`` finds in the buffer, so ``hit_current`` is 0 for a hit
+transferred at the ``fc_bcr`` edge or before and picked after the restart.
 
 5.2 Write arbiter
 -----------------
@@ -312,10 +340,24 @@ Ports of ``cursa_write_arbiter``:
      - in, in, out
      - 4, 4x25, 4
      - From the four channel inputs of the group
-   * - ``aligned``
+   * - ``hit_current``
+     - in
+     - 4
+     - Current flag of each channel's oldest hit (section 5.1)
+   * - ``aligned_now``
      - in
      - 1
-     - Aligned bit of the trigger unit
+     - Aligned bit of the group's window bus stage, or the group's restart
+       register and its first delay, whichever comes first
+   * - ``epoch_now``, ``epoch_before``
+     - in
+     - 1, 1
+     - Epoch of the count since the last restart, and of the count before it
+   * - ``restart_bounds``, ``restart_low``
+     - in
+     - 1, 12
+     - The group's restart register or its count of ``5 + WRITE_STAGES``
+       cycles runs, and the lower bound at BX 0
    * - ``oldest``
      - in
      - 4x7
@@ -324,13 +366,12 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
-   * - ``admit_aligned``, ``admit_low``, ``admit_top``, ``admit_wrap``,
-       ``aged``, ``expired``
+   * - ``admit_low``, ``admit_top``, ``admit_wrap``, ``aged``, ``expired``
      - in
-     - 1, 12, 12, 1, 1, 1
+     - 12, 12, 1, 1, 1
      - The group's admission bounds and floor state from ``u_admission``
-       (section 5.10), with the aligned bit that enables them, after as many
-       row-crossing stages as the write stream (``u_admit_stages``)
+       (section 5.10), after as many row-crossing stages as the write stream
+       (``u_admit_stages``)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -356,12 +397,15 @@ Ports of ``cursa_write_arbiter``:
 It serves one channel a cycle, round-robin from the channel after the one last
 served. Each channel's head is tested against the admission bounds in every
 cycle, from registers and beside the pick, so that only the one-bit result of
-the picked channel waits for the pick. While ``admit_aligned`` is 1, the
-picked hit is dropped when ``expired`` is 1, or when its coarse time does not
-lie from ``admit_low`` up to ``admit_top``, which is the first crossing not
-admitted (the span passes the end of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
-``aged`` is 1, and late otherwise. Such a hit is
-not tested for a full buffer. A channel is full when its write pointer plus
+the picked channel waits for the pick. Only a current hit is tested, and only
+while ``aligned_now`` is 1. The picked hit is then dropped when ``expired`` is
+1, or when its coarse time does not lie from ``admit_low`` up to
+``admit_top``, which is the first crossing not admitted (the span passes the
+end of the orbit when ``admit_wrap`` is 1). While ``restart_bounds`` is 1 the
+bounds are those of BX 0 instead, from ``restart_low`` up to crossing 2, and
+neither ``expired`` nor ``aged`` counts. The drop is of kind too new when
+``aged`` counts and is 1, and late otherwise. Such a hit is not tested for
+a full buffer. A hit that is not current is stored untested. A channel is full when its write pointer plus
 one equals ``oldest`` (127 usable entries). A hit for a full channel is
 popped and dropped; others are encoded and written. Every drop pulses
 ``drop_valid`` once, from the encode register, and ``HIT_DROP_COUNT`` counts
@@ -370,11 +414,11 @@ so the matcher never reads an entry before it is written. A stale ``oldest``
 only makes the full test earlier, never later. Injection inverts bit 0 of
 the code word, or bits 0 and 1 for a double error, in the first word written
 after the request, so a dropped hit passes it on to the next written word.
-Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
-writes into each word is the window bus stage's own, while the admission
-test uses the later copy that comes with the bounds, so that it never
-compares a time with bounds formed before the floor was taken from the new
-BX count.
+Write pointers are ``cursa_tmr_reg``. The arbiter writes ``epoch_now`` into
+a current hit's word and ``epoch_before`` into any other. The restart count
+is a ``cursa_tmr_reg`` in the group. It lasts until the bounds formed from
+the new count have reached the arbiter and the admission has released the
+floor terms (section 5.10), three cycles after the new bounds.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -409,6 +453,11 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1
      - While 0, every head is discarded
+   * - ``restart``, ``epoch``
+     - in
+     - 1, 1
+     - The group's restart pulse and its epoch of the count, delayed to the
+       timing of the window bus
    * - ``write_pointer``
      - in
      - 4x7
@@ -429,11 +478,12 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
-   * - ``group_floor``, ``floor_idle``
+   * - ``group_floor``, ``floor_idle``, ``floor_current``
      - out
-     - 12, 1
-     - The floor register of rule 12, and a register beside it that is 1 in
-       every cycle whose floor was loaded from the idle threshold's floor
+     - 12, 1, 1
+     - The floor register of rule 12, a register beside it that is 1 in
+       every cycle whose floor was loaded from the idle threshold's floor,
+       and whether the floor belongs to the newest epoch
    * - ``range_upset``
      - out
      - 1
@@ -510,8 +560,15 @@ tracked, carry ``reached`` for every window, which can only take a mark early.
 Rules, applied every cycle:
 
 1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
-   ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
-   reported a double error, or when it lies before the current start. While
+   ``aligned`` is 0, when it is of an older epoch than the current window
+   (or, while idle, the idle threshold), when the decoder reported a double
+   error, or when it lies before the current start. A word is of an older
+   epoch when its epoch differs from the reference and the reference is the
+   newest epoch. When the reference is older than the newest, a word of
+   another epoch belongs to a later count and is taken as ``after`` the
+   current window and as having reached every pending start and the future
+   time, so the channel is done with the window. Each word's flags take this
+   rule whenever they are written. While
    no window is tracked, a head whose below-threshold flag is set is
    discarded, and so is a stale head that was below the threshold when read
    while a window is tracked. The idle discard goes on in the cycle in which
@@ -611,10 +668,11 @@ Rules, applied every cycle:
     current start, or the idle threshold) to ``admit_top``, and an end
     marker in that cycle is flagged. The record bit is a ``cursa_tmr_reg``
     and is cleared in that cycle.
-11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
-    and ``floor_hold`` are registered at the matcher's input, and so is the
-    window bus (valid, start, end, floor, complete, the idle threshold and
-    its floor), which adds one cycle to the first-hit pipeline.
+11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``,
+    ``restart``, ``epoch`` and ``floor_hold`` are registered at the matcher's
+    input, and so is the window bus (valid, epoch, start, end, floor,
+    complete, the idle threshold, its floor and its epoch), which adds one
+    cycle to the first-hit pipeline.
     ``admit_top`` is used as the group's stage presents it, one cycle
     fresher, which only widens the range. A copy of ``orbit`` one cycle
     old serves the decode's time test and the offset. ``write_pointer`` is
@@ -645,8 +703,11 @@ Rules, applied every cycle:
     ``floor_hold`` is 1 at the input register. It follows the threshold's
     floor in every cycle until ``aligned`` has been 1 at the input register
     for two cycles, hold or not, because every word held then is unaligned
-    and the BX count has just restarted. A floor held for the 16 cycles of a
-    hold stays within an orbit of every time the group holds.
+    and the BX count has just restarted. A group that tracks no window does
+    the same in the two cycles after ``restart`` at the input register, since
+    every word it holds then is of an older epoch and discarded. A floor
+    held for the 16 cycles of a hold stays within an orbit of every time the
+    group holds. The floor's epoch is kept beside it.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
@@ -780,13 +841,22 @@ end and the floors of its start and of the idle threshold are reduced modulo
 window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
 flight (dispatched, trailer not yet written). The BX counter, its
 divide-by-three phase, the event counter, the
-aligned bit, the queue pointers and the in-flight count are
+aligned bit, the epoch, the queue pointers and the in-flight count are
 ``cursa_tmr_reg``. The configuration copy (offset, width, latency, orbit)
 follows the AXI registers in every cycle in which the queue is empty, nothing
 is in flight or in the pin flip-flop, and the AXI domain is out of reset (seen
 through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
+
+An ``fc_bcr`` in the pin register restarts the count unless the aligned bit
+is set and the count stands at the first cycle of a crossing of BX 0. The
+restart flips the epoch unless another came in the seven cycles before (a
+``cursa_tmr_reg`` count), so that two restarts a few edges apart make one
+epoch. ``restart`` and ``epoch_next``, the epoch with the flip applied, go
+to the groups without a stage. Each queue entry carries the epoch of its
+stamp, which the window takes at dispatch, and the idle threshold carries
+the epoch of the entry it is held at, else the newest.
 
 In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
@@ -842,19 +912,24 @@ keeps the state of the floor's age. Its ports are listed below.
      - in
      - 1, 12
      - From the group's window bus stage
+   * - ``restart``
+     - in
+     - 1
+     - The group's restart pulse at the timing of the window bus
    * - ``admit_low``, ``admit_top``, ``admit_span``
      - in
      - 12, 12, 11
      - From ``u_admission_stage`` (section 4)
-   * - ``floor``, ``floor_idle``
+   * - ``floor``, ``floor_idle``, ``floor_current``
      - in
-     - 12, 1
-     - ``group_floor`` and ``floor_idle`` of the matcher (rule 12)
-   * - ``group_aligned``, ``group_low``, ``group_top``, ``group_wrap``
+     - 12, 1, 1
+     - ``group_floor``, ``floor_idle`` and ``floor_current`` of the matcher
+       (rule 12)
+   * - ``group_low``, ``group_top``, ``group_wrap``
      - out
-     - 1, 12, 12, 1
-     - Registered bounds for the arbiter, enabled by ``group_aligned``; the
-       span passes the end of the orbit when ``group_wrap`` is 1
+     - 12, 12, 1
+     - Registered bounds for the arbiter. The span passes the end of the
+       orbit when ``group_wrap`` is 1
    * - ``aged``, ``expired``
      - out
      - 1, 1
@@ -878,8 +953,10 @@ The floor's age ``A = (admit_top - F) mod L`` is counted back from the top
 bound, the BX count plus three. The floor's state is a two-bit
 ``cursa_tmr_reg`` with the four values below. It returns to young when
 ``floor_idle`` is 1, and stays young until ``aligned`` has been 1 in the
-input register for the two cycles before, when the floor in the register
-has been taken from the new BX count.
+input register for the two cycles before without ``restart``, when the
+floor in the register has been taken from the new BX count, and while the
+floor is not of the newest epoch. While it stays young for these reasons the
+floor does not raise ``group_low`` either.
 
 .. list-table::
    :header-rows: 1
@@ -928,9 +1005,7 @@ sum, while the group still holds the floor of the old idle threshold.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
 and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
 formed beside the state and registered from its next value, so that bounds
-and state reach the arbiter together. ``group_aligned`` is registered from
-the same condition that releases the state from young, so it is 1 from the
-fifth cycle in which ``aligned`` is 1 at the unit's input.
+and state reach the arbiter together.
 
 The cycles of the write path are given below, counted from the cycle ``c``
 whose BX count the trigger unit takes into the bounds, and from the pick

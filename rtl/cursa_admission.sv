@@ -86,7 +86,8 @@ module cursa_admission (
   // The matcher follows the threshold's floor for two cycles after the
   // aligned bit or a restart of the count reaches it, so the floor seen
   // here belongs to the new count two cycles after they arrive here. Until
-  // then the floor neither ages nor raises the lower bound.
+  // then, and while the floor belongs to an older epoch, the floor neither
+  // ages nor raises the lower bound.
   logic settled;
 
   assign settled = &aligned_history && input_current;

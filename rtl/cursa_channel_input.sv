@@ -86,10 +86,9 @@ module cursa_channel_input (
 
   // Count of each entry
   //
-  // An entry is current while no restart of the count has come since its
-  // transfer. The restart pulse covers the edge after the aligning fc_bcr,
-  // so a hit taken at that edge or later is current and one taken at the
-  // fc_bcr edge or before is not.
+  // The restart pulse is 1 in the cycle that follows the fc_bcr edge. It
+  // clears every entry taken up to that edge and spares the one taken at
+  // the next edge, which belongs to the new count.
   logic [1:0] entry_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
