@@ -846,10 +846,10 @@ counts standard cells only, fill, taps and SRAMs aside.
      - full12.rst
    * - full12
      - 8a50a94
-     - make place FLOW_CORES=14, then make signoff FLOW_CORES=14 SIGNOFF_NARROW=0 SIGNOFF_RELEASE=; filler and the flow's final report; ECO stage and sign-off cut off by the session's end
-     - -0.213 (flow final)
-     - -0.5
-     - +0.012 (fast, flow final)
+     - make place FLOW_CORES=14, then make signoff FLOW_CORES=14 SIGNOFF_NARROW=0 SIGNOFF_RELEASE=; ECO stage; the record run of the sign-off cut off by the session's end
+     - -0.313 (ECO stage; -0.213 flow final)
+     - -1.3
+     - +0.007 (fast, ECO stage)
      - 0
      - 0 router violations
      - 2.26 (54.5%, placed)

@@ -86,6 +86,12 @@ The run's timing by stage, slow corner unless marked, was as follows.
      - -0.213 (TNS -0.5)
      - flow's extraction after the route stage's second repair, antenna
        rounds and filler; hold +0.016 and +0.012
+   * - ECO stage, before (own extraction)
+     - -0.612 (TNS -2.4)
+     - hold +0.042 and +0.007
+   * - ECO stage, after
+     - -0.313 (TNS -1.3)
+     - hold +0.042 and +0.007; all misses in group 7's channel 1
 
 3 Clock tree
 ============
@@ -122,7 +128,34 @@ synchronizer at the west edge are clocked about 1 ns after the other
 4 ECO stage and sign-off
 ========================
 
-ECO_SECTION
+The ECO stage's own extraction, which matched sign-off within 0.001 ns
+on run full11c, read more than the flow's final report::
+
+   [INFO FLW-0302] eco_before slow: setup WNS -0.612 TNS -2.4, hold WNS 0.042 TNS 0.000 ns
+   [INFO FLW-0302] eco_before fast: setup WNS 2.805 TNS 0.0, hold WNS 0.007 TNS 0.000 ns
+   [INFO FLW-0332] eco: repair for setup slow -0.612 ns, 15 register clock pins over 0.15 ns slew, 4 reset pins without their delay cell
+
+Every failing path ends in channel 1 of group 7, whose cells the
+placement at 14 threads spread into the south-east corner (x 2,850 to
+3,110 um, y 0 to 550 um), far from the rest of the group: drivers there
+reached 1.53 ns of slew (``_321289_/Y``, a ``sg13g2_nor2_2``), and an
+entry register of that channel saw 0.449 ns of clock slew. The placement's
+repair had started from -3.300 ns at
+``u_group_7.u_matcher.g_channel[1].u_channel.write_select[0]``, against
+-0.585 ns at 12 threads. The stage's setup repair ended at -0.559 ns, and
+it buffered 6 slow drivers and gave one far load a repeater.
+
+After the repair's detailed route, one antenna round and filler, the stage
+read at 05:40::
+
+   [INFO FLW-0302] eco_after slow: setup WNS -0.313 TNS -1.3, hold WNS 0.042 TNS 0.000 ns
+   [INFO FLW-0302] eco_after fast: setup WNS 2.805 TNS 0.0, hold WNS 0.007 TNS 0.000 ns
+   [INFO FLW-0303] eco_after slow: clk mean 3.747 (3.427 to 4.113, 20288 registers), axi_clk mean 4.079 (3.762 to 5.017, 117 registers), skew between means -0.332 ns
+
+The record run of the sign-off had just started when the session ended,
+so no sign-off figure exists for this layout. The next layout needs the
+placement of group 7's channel 1 looked at first (a run at 8 threads, or
+a region for the group), since its paths carry every remaining miss.
 
 5 Not run
 =========

@@ -32,8 +32,8 @@ commits change the bench's first-hit cases and documents only
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure now fails the goal `bench_max_first_hit_cycles` (38 against 13) | full11c; full12 | open |
-| Setup, core clock 8.3167 ns | met | -0.213 ns (TNS -0.5) in the flow's final report, on the flow's extraction; ECO stage and sign-off not finished at this record (`runs/full12.rst`); -0.111 ns func and -0.389 ns capture at full11c | full12, 8a50a94 | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.016 ns (slow) and +0.012 ns (fast) in the flow's final report; recovery in capture -0.0997 ns at full11c, not measured since | full12; full11c | open (recovery) |
+| Setup, core clock 8.3167 ns | met | -0.313 ns (TNS -1.3) after the ECO stage on its own extraction (-0.213 ns in the flow's final report), every miss in channel 1 of group 7, which the placement at 14 threads spread into the south-east corner; sign-off not run (`runs/full12.rst`); -0.111 ns func and -0.389 ns capture at full11c | full12, 8a50a94 | open |
+| Hold, removal and recovery, every corner and mode | met | hold +0.042 ns (slow) and +0.007 ns (fast) after the ECO stage; recovery in capture -0.0997 ns at full11c, not measured since | full12; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
 | Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations in full12's route stage; the checks passed at full11c and were not run at this RTL | full12; full11c | not run at this RTL |
 | Utilization | 45 to 55% placed | 54.5% (2,256,934 um2 of cells) | full12 placement; ci14 | met |
