@@ -330,8 +330,8 @@ cycles of the edge that samples ``fc_trigger``. The FIFO presents a word on
 it holds no earlier word and ``ro_ready`` is 1, so at the port the first hit
 word is presented at most 17 cycles after that edge.
 
-Within an event whose window is complete when its first hit word is written,
-the block writes one hit word a cycle, for any spread of the hits over the
+Within an event whose window is complete when its trigger is sampled, the
+block writes one hit word a cycle, for any spread of the hits over the
 channels, as long as the readout FIFO has room. Between two
 events a group rewinds its channels to the second window's start and refills
 them, which costs at most 19 cycles from the last hit word of one event to the

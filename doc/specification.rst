@@ -174,8 +174,9 @@ channel BC, and the root beside the packer merges the two regions and groups 6
 and 7. Each node has an elastic buffer on each input, advances when each input
 holds a hit or an end marker, and sends the earliest hit, ties going to the
 lower channel. Credits travel back registered, so no stall passes
-combinationally up the tree. Within an event one hit a cycle is sustained for
-any spread of the hits over the channels while the FIFO has room.
+combinationally up the tree. Within an event whose window is complete when
+its trigger is sampled, one hit a cycle is sustained for any spread of the
+hits over the channels while the FIFO has room.
 
 The packer writes headers and trailers in window order from a queue of
 ``OPEN_WINDOWS`` headers, and writes a header only after the previous event's
