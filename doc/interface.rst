@@ -610,7 +610,10 @@ A core reset alone empties the channel buffers, the input buffers, the
 trigger queue, every window and event in flight and the readout FIFO, clears
 the BX count, the event number, the aligned bit and the counters, and keeps
 the configuration registers. The core's copy is loaded again from the
-registers once the reset ends. The core reset returns the copy to the reset
+registers once the reset ends, provided the AXI domain is out of reset and
+its registers hold their reset values or written contents. After power-up,
+with both resets asserted, the copy is first loaded from the registers'
+reset values, after both resets have ended. The core reset returns the copy to the reset
 values, so the reload counts as a load that raises the offset when
 ``WINDOW_OFFSET`` holds more than 40. Because the counters and ``STATUS``
 clear at once, a read whose data is sampled within a setup time of the fall

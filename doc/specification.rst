@@ -273,7 +273,12 @@ registers that the core reads (configuration, request toggles and the ECC
 injection fields) are the exception. They are reset synchronously, from a
 level (``axi_active``) whose assertion also passes two stages, so the
 assertion of ``axi_rst_n`` reaches no core register without an ``axi_clk``
-edge between. The same level tells the core that the AXI domain is in reset.
+edge between. The core loads its copy of the configuration and takes
+requests only while the slow control's ``registers_valid`` flag is 1. The
+flag is cleared at once by the AXI reset and set one ``axi_clk`` edge after
+the level is released, so it is never 1 while a register holds power-up
+contents, and the core reads it through two stages without a reset, which
+keep the flag's state through a core reset alone.
 The slow control's upset flag, which ``axi_rst_n`` clears at once, passes a
 two-stage synchronizer before the upset counter. ``make check-resets`` checks
 on the synthesized netlist that the assertion reaches no core register

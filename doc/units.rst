@@ -101,7 +101,9 @@ output of ``u_core_reset``. Every flip-flop of the AXI domain is reset by
 ``axi_rst_sync_n`` from ``u_axi_reset``, except those that the core reads.
 The configuration registers and the request bits are reset synchronously
 while ``axi_active`` is 0, and the two stages of ``axi_active`` have no
-reset. Flip-flops without a reset cost a tie cell each, so every other
+reset. The core's two stages of ``registers_valid`` (``u_valid_sync``) have
+no reset either, so that a core reset alone keeps the AXI domain's state.
+Flip-flops without a reset cost a tie cell each, so every other
 register has one, SRAM data aside.
 
 A counter or a state machine is a ``cursa_tmr_reg``. Its three copies load
@@ -835,6 +837,10 @@ between them is timed single-cycle. Requests to the core (counter clear, ECC
 injection, upset injection) are toggles that the core turns into one-cycle
 pulses. The configuration registers sit behind a ``cursa_clock_gate`` enabled
 by a register write or while ``axi_active`` is 0, which resets them. The
+``registers_valid`` flag, cleared by ``axi_rst_sync_n`` and loaded from
+``axi_active`` on every edge, tells the core when these registers hold their
+reset values or written contents. The core loads its copy and takes
+requests only while the flag, after ``u_valid_sync``, is 1. The
 slave's upset flag is registered, cleared by ``axi_rst_sync_n``, and passes
 ``u_upset_sync`` (``cursa_sync``) before the counters.
 

@@ -5,7 +5,7 @@
 module cursa_core_requests (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       axi_active,
+  input  logic       registers_valid,
   input  logic       clear_toggle,
   input  logic       ecc_toggle,
   input  logic       ecc_double,
@@ -19,10 +19,10 @@ module cursa_core_requests (
   output logic       upset_inject
 );
 
-  // An AXI reset returns the toggles to 0 at the axi_clk edge after
-  // axi_active falls. The followers then track the toggles with requests
-  // held off, so neither that reset nor a core reset alone with a toggle
-  // left at 1 is taken as a request.
+  // An AXI reset returns the toggles to 0 while registers_valid is 0. The
+  // followers then track the toggles with requests held off, so neither
+  // that reset nor a core reset alone with a toggle left at 1 is taken as
+  // a request.
   logic primed;
   logic clear_seen;
   logic ecc_seen;
@@ -31,7 +31,7 @@ module cursa_core_requests (
   logic ecc_request;
   logic ecc_pending;
 
-  assign listening   = primed && axi_active;
+  assign listening   = primed && registers_valid;
   assign ecc_request = listening && (ecc_toggle != ecc_seen);
   assign ecc_pending = (ecc_seen != ecc_done_toggle);
 
@@ -47,7 +47,7 @@ module cursa_core_requests (
       inject_arm      <= 8'd0;
       inject_double   <= 1'b0;
     end else begin
-      primed        <= axi_active;
+      primed        <= registers_valid;
       clear_seen    <= clear_toggle;
       ecc_seen      <= ecc_toggle;
       upset_seen    <= upset_toggle;

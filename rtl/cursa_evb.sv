@@ -48,6 +48,8 @@ module cursa_evb #(
   logic core_rst_n;
   logic axi_rst_sync_n;
   logic axi_active;
+  logic registers_valid;
+  logic core_registers_valid;
 
   cursa_reset_sync u_core_reset (
     .clk       (clk),
@@ -63,6 +65,16 @@ module cursa_evb #(
     .test_mode (test_mode),
     .rst_n     (axi_rst_sync_n),
     .synced_n  (axi_active)
+  );
+
+  // The stages have no reset, so a core reset alone keeps the AXI domain's
+  // state and the copy reloads at once, while the edges of any core reset
+  // replace their power-up contents.
+  cursa_sync #(.WIDTH(1)) u_valid_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (registers_valid),
+    .q     (core_registers_valid)
   );
 
   // The flow stitches the scan chains
@@ -137,7 +149,8 @@ module cursa_evb #(
     .ecc_double_count (ecc_double_count),
     .upset_count      (upset_count),
     .event_count      (event_count),
-    .upset            (axi_upset)
+    .upset            (axi_upset),
+    .registers_valid  (registers_valid)
   );
 
   // ==========================================================================
@@ -153,7 +166,7 @@ module cursa_evb #(
   cursa_core_requests u_requests (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .axi_active      (axi_active),
+    .registers_valid (core_registers_valid),
     .clear_toggle    (clear_toggle),
     .ecc_toggle      (ecc_toggle),
     .ecc_double      (ecc_double_request),
@@ -206,7 +219,7 @@ module cursa_evb #(
     .cfg_width        (cfg_width),
     .cfg_latency      (cfg_latency),
     .cfg_orbit        (cfg_orbit),
-    .axi_active       (axi_active),
+    .registers_valid  (core_registers_valid),
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
     .win_start        (win_start),

@@ -44,7 +44,8 @@ module cursa_slow_control (
   input  logic [15:0] ecc_double_count,
   input  logic [15:0] upset_count,
   input  logic [15:0] event_count,
-  output logic        upset
+  output logic        upset,
+  output logic        registers_valid
 );
 
   localparam logic [7:0]  ADDR_ID             = 8'h00;
@@ -197,6 +198,18 @@ module cursa_slow_control (
       if (write_orbit && write_strobe[1]) begin
         cfg_orbit[11:8] <= write_data[11:8];
       end
+    end
+  end
+
+  // The core loads the registers and takes requests only while this is 1.
+  // It clears at once with the AXI reset and sets one edge after
+  // sync_rst_n releases, so it is never 1 while a register holds power-up
+  // contents. The core reads it through a synchronizer.
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      registers_valid <= 1'b0;
+    end else begin
+      registers_valid <= sync_rst_n;
     end
   end
 

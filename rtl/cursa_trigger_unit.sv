@@ -15,7 +15,7 @@ module cursa_trigger_unit #(
   input  logic [7:0]              cfg_width,
   input  logic [7:0]              cfg_latency,
   input  logic [11:0]             cfg_orbit,
-  input  logic                    axi_active,
+  input  logic                    registers_valid,
   input  logic                    upset_inject,
   output logic                    win_valid,
   output logic [11:0]             win_start,
@@ -123,7 +123,6 @@ module cursa_trigger_unit #(
   logic [9:0]  offset;
   logic [7:0]  width;
   logic [7:0]  latency;
-  logic        axi_resetting;
   logic        config_idle;
   logic        config_load;
   logic        offset_raised;
@@ -131,17 +130,8 @@ module cursa_trigger_unit #(
   logic        stamp_valid;
   logic [FLIGHT_BITS-1:0] flight;
 
-  // The AXI reset is synchronized active high, so that after a core reset
-  // alone the copy reloads from the registers at the first edge
-  cursa_sync #(.WIDTH(1)) u_axi_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (!axi_active),
-    .q     (axi_resetting)
-  );
-
   assign config_idle   = queue_empty && (flight == '0) && !trigger_pin;
-  assign config_load   = config_idle && !axi_resetting;
+  assign config_load   = config_idle && registers_valid;
   assign offset_raised = config_load && (cfg_offset > offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
