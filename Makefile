@@ -349,14 +349,17 @@ check-floor-rewind:
 # in make test), and the open ones, which fail on this RTL (make
 # miss-port-faults): held hits across a floor expiry, loads that raise the
 # offset, a late hit next to the aligning fc_bcr after a core reset, an
-# fc_bcr that moves the count, and first hits behind 8 to 24 expired heads
-# on one channel or behind a group's four buffers full of them. Each case
+# fc_bcr that moves the count, first hits behind 8 to 24 expired heads on
+# one channel or behind a group's four buffers full of them, and a
+# double-error word read while its group is idle and dropped after the
+# window arrives. Each case
 # is checked against the reference model and by its own hits and flags, and
 # a target fails if any case fails. An entry RUN:N adds +expired=N, and
 # PORT_SEED draws the traffic around the directed hits.
 PORT_RUNS      = late_order ecc_idle_double
 PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
-                 first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
+                 first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full \
+                 ecc_idle_read_late
 PORT_SEED     ?= 1
 
 define port_cases

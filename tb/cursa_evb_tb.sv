@@ -6431,6 +6431,89 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // A double-error word of channel 14 with time T - 8, and triggers at
+  // the first edge of crossing T and in crossings T + 1 and T + 2, whose
+  // windows all hold that time. Group 3 takes no other hit, and twelve hits
+  // of the other groups fall in the first window. The word is transferred
+  // from 24 edges before the first trigger's edge to 4 after it, one edge
+  // later each round, so that its group reads it before, while and after
+  // the first window arrives. Each of the three events lacks the hit and
+  // must carry the ecc flag, and the word must be counted.
+  // +ecc_shift=N runs the round with the transfer N edges after the
+  // trigger's edge alone.
+  task automatic ecc_idle_read_late();
+    longint first;
+    int     chosen;
+    bit     one_round;
+    cycle_limit = cycle + 200000;
+    one_round = $value$plusargs("ecc_shift=%d", chosen);
+    fresh_start(10, 20, 10, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int shift = -24; shift <= 4; shift++) begin
+      longint      t;
+      longint      at;
+      int          index;
+      logic [31:0] data;
+      logic [31:0] count_before;
+      logic [31:0] count_after;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      if (one_round && shift != chosen)
+        continue;
+
+      // Armed injection, nothing pending
+      wait_idle();
+      wait_cycles(30);
+      read_register(ADDR_ECC_DOUBLE, count_before);
+      read_register(ADDR_DROPS, drops_before);
+      write_register(ADDR_ECC_INJECT, {25'd0, 3'd3, 4'h3});
+      wait_cycles(8);
+
+      // Word, other hits and triggers
+      t = now_crossing() + 20;
+      at = model.edge_of(t, 0) + shift;
+      model.expect_ecc_double(14);
+      add_hit_stamped(14, t - 8, at, 9, 114);
+      for (int k = 0; k < 12; k++)
+        add_crossing_hits(t - 10 + k * 20 / 12, 1, ~32'h0000_F000);
+      add_trigger(t, 0);
+      add_trigger(t + 1, random_range(0, 2));
+      add_trigger(t + 2, random_range(0, 2));
+      model.ecc_double_min += 1;
+      model.ecc_double_max += 4;
+
+      wait_crossing(t + 4);
+      read_register(ADDR_ECC_INJECT, data);
+      if (data != {25'd0, 3'd3, 4'h2})
+        fail($sformatf("ECC_INJECT reads %08h after the corrupted word of group 3 was written", data));
+      index = last_trigger();
+      wait_event(index);
+      wait_idle();
+      read_register(ADDR_ECC_DOUBLE, count_after);
+      read_register(ADDR_DROPS, drops_after);
+
+      // Every window holds T - 8
+      for (int k = index - 2; k <= index; k++) begin
+        $display("ecc_idle_read_late: transfer at T %s %0d edges, event %0d, window T - %0d to T + %0d, %0d hits, flags %06b",
+                 shift < 0 ? "-" : "+", shift < 0 ? -shift : shift, model.triggers[k].number, 10 - (k - index + 2),
+                 9 + (k - index + 2), model.triggers[k].hits, model.triggers[k].flags);
+        if (!model.triggers[k].flags[1])
+          fail($sformatf("event %0d lacks the hit of T - 8 read with a double error in group 3, transferred %0d edges %s the first trigger's edge, and its ecc flag is clear",
+                         model.triggers[k].number, shift < 0 ? -shift : shift, shift < 0 ? "before" : "after"));
+      end
+      $display("ecc_idle_read_late: ECC_DOUBLE_COUNT went from %0d to %0d, HIT_DROP_COUNT from %0d to %0d",
+               count_before, count_after, drops_before, drops_after);
+      if (count_after < count_before + 1 || count_after > count_before + 4)
+        fail($sformatf("ECC_DOUBLE_COUNT went from %0d to %0d over one double error, expected 1 to 4 more",
+                       count_before, count_after));
+      if (drops_after != drops_before)
+        fail($sformatf("HIT_DROP_COUNT went from %0d to %0d, although no hit was late or met a full buffer",
+                       drops_before, drops_after));
+    end
+    wait_idle();
+  endtask
+
   // N hits of S - 1 on channel 0 sent in the ten crossings before the
   // trigger, then four hits of the window behind them, with nothing
   // pending. The idle threshold passes S - 1 only with the window, so every
@@ -6686,6 +6769,7 @@ module cursa_evb_tb;
       "reset_late_hit":           reset_late_hit();
       "reset_aligned_write":      reset_aligned_write();
       "bcr_move_ontime":          bcr_move_ontime();
+      "ecc_idle_read_late":       ecc_idle_read_late();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
