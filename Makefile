@@ -350,21 +350,23 @@ check-floor-rewind:
 # miss-port-faults): held hits across a floor expiry, loads that raise the
 # offset, a late hit next to the aligning fc_bcr after a core reset, an
 # fc_bcr that moves the count, first hits behind 8 to 24 expired heads on
-# one channel or behind a group's four buffers full of them, and a
-# double-error word read while its group is idle and dropped after the
-# window arrives. Each case
+# one channel or behind a group's four buffers full of them, a double-error
+# word read while its group is idle and dropped after the window arrives,
+# and a short power-up reset whose core copy loads the configuration
+# registers before they hold their reset values. Each case
 # is checked against the reference model and by its own hits and flags, and
 # a target fails if any case fails. An entry RUN:N adds +expired=N, and
-# PORT_SEED draws the traffic around the directed hits.
+# PORT_SEED draws the traffic around the directed hits. The bench is built
+# with the module that gives the short power-up its flip-flop contents.
 PORT_RUNS      = late_order ecc_idle_double
 PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
                  first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full \
-                 ecc_idle_read_late
+                 ecc_idle_read_late power_up_short_reset
 PORT_SEED     ?= 1
 
 define port_cases
 @mkdir -p $(1)
-$(VERILATE_BENCH) --Mdir $(1)/obj $(BENCH_SOURCES) > $(1)/build.log 2>&1 \
+$(VERILATE_BENCH) --Mdir $(1)/obj $(BENCH_SOURCES) tb/cursa_evb_power_up.sv > $(1)/build.log 2>&1 \
   || { tail -20 $(1)/build.log; exit 1; }
 failed=0; \
 for entry in $(2); do \

@@ -13,22 +13,36 @@ module cursa_evb_tb;
   // ==========================================================================
 
   // axi_clk toggles at every rising edge of clk, so it rises on every second
-  // one; cycle counts the rising edges of clk and is stepped before them
+  // one; cycle counts the rising edges of clk and is stepped before them.
+  // axi_clk rises on the odd edges, or on the even ones for the short
+  // power-up, whose first clk edge must not be an axi_clk edge. It then
+  // skips its first toggle, because starting it at 1 would give an edge at
+  // time 0.
   real    period_ns;
   logic   clk;
   logic   axi_clk;
   longint cycle;
+  bit     axi_late;
+
+  function automatic bit short_power_up();
+    string tests;
+    if (!$value$plusargs("test=%s", tests))
+      return 0;
+    return tests.substr(0, 19) == "power_up_short_reset";
+  endfunction
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.3167;
     clk = 0;
     axi_clk = 0;
+    axi_late = short_power_up();
     cycle = 0;
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
-      axi_clk = ~axi_clk;
+      if (!(axi_late && cycle == 1))
+        axi_clk = ~axi_clk;
       clk = 1;
       #(period_ns / 2.0);
       clk = 0;
@@ -128,6 +142,10 @@ module cursa_evb_tb;
   longint          trace_from;
   longint          trace_to;
   bit              heavy_overlap;
+
+  // Set at time 0 by the module that loads the short power-up's contents
+  // into the design, which the port cases bind into this bench
+  bit              power_up_loaded;
 
   // Upset runs: a module that make check-upset binds into this bench
   // inverts one flip-flop once armed, then sets upset_done. The upset is
@@ -787,10 +805,7 @@ module cursa_evb_tb;
     model.axi_reset_release(assert_edge, r);
   endtask
 
-  // Both resets fall 1 ns after time 0, before the first clock edge, so
-  // that their assertion is an event
-  task automatic power_up();
-    longint r;
+  task automatic drive_idle_ports();
     rst_n = 1;
     axi_rst_n = 1;
     test_mode = 0;
@@ -817,6 +832,13 @@ module cursa_evb_tb;
     axi_quiet_from = 1;
     axi_quiet_until = 64'h7FFF_FFFF_FFFF_FFFF;
     axi_ready_cycle = -1;
+  endtask
+
+  // Both resets fall 1 ns after time 0, before the first clock edge, so
+  // that their assertion is an event
+  task automatic power_up();
+    longint r;
+    drive_idle_ports();
     #1;
     rst_n = 0;
     axi_rst_n = 0;
@@ -834,6 +856,31 @@ module cursa_evb_tb;
     core_quiet_until = r + 1;
     core_ready_cycle = r + 2;
     model.core_reset_release(r);
+    wait_until(r + 8);
+  endtask
+
+  // Both resets fall before the first clk edge and are released after the
+  // third. The first clk edge is not an axi_clk edge, so the third axi_clk
+  // edge after the fall is the first edge at which the core loads.
+  task automatic power_up_short();
+    longint r;
+    drive_idle_ports();
+    #1;
+    if (!power_up_loaded)
+      fail("power-up contents not loaded: the short power-up needs tb/cursa_evb_power_up.sv in the build");
+    rst_n = 0;
+    axi_rst_n = 0;
+    wait_cycles(3);
+    @(negedge clk);
+    rst_n = 1;
+    axi_rst_n = 1;
+    r = cycle + 2;
+    core_quiet_until = r + 1;
+    core_ready_cycle = r + 2;
+    model.core_reset_release(r);
+    r = cycle + 3;
+    axi_quiet_until = r + 2;
+    axi_ready_cycle = r + 4;
     wait_until(r + 8);
   endtask
 
@@ -6514,6 +6561,32 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Power-up with a reset of three clk edges, after which fc_bcr, hits and
+  // triggers follow with the default configuration and no register is
+  // written. The registers must read their reset values and no event may
+  // carry the incomplete flag, since the offset was never raised.
+  task automatic power_up_short_reset();
+    longint first;
+    int     index;
+    cycle_limit = cycle + 60000;
+    ro_mode = RO_ALWAYS;
+    check_configuration();
+    align(first);
+    add_event_series(first + 8, 14, 60);
+    wait_crossing(first + 8 + 13 * 60 + OFFSET_RESET + 2);
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    check_configuration();
+    for (int k = 0; k <= index; k++) begin
+      $display("power_up_short_reset: event %0d, trigger at BX %0d, %0d hits, flags %06b", model.triggers[k].number,
+               model.triggers[k].bx, model.triggers[k].hits, model.triggers[k].flags);
+      if (model.triggers[k].flags[4])
+        fail($sformatf("event %0d (T %0d) carries the incomplete flag after a power-up with WINDOW_OFFSET at its reset value",
+                       model.triggers[k].number, model.triggers[k].bx));
+    end
+  endtask
+
   // N hits of S - 1 on channel 0 sent in the ten crossings before the
   // trigger, then four hits of the window behind them, with nothing
   // pending. The idle threshold passes S - 1 only with the window, so every
@@ -6652,7 +6725,10 @@ module cursa_evb_tb;
     clear_stimulus();
     withdraw = 0;
     reset_accept_counts();
-    power_up();
+    if (short_power_up())
+      power_up_short();
+    else
+      power_up();
     if ($test$plusargs("dump_registers"))
       dump_registers();
     // Tests separated by commas run one after the other
@@ -6770,6 +6846,7 @@ module cursa_evb_tb;
       "reset_aligned_write":      reset_aligned_write();
       "bcr_move_ontime":          bcr_move_ontime();
       "ecc_idle_read_late":       ecc_idle_read_late();
+      "power_up_short_reset":     power_up_short_reset();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
