@@ -40,7 +40,6 @@ package cursa_evb_model_pkg;
     longint accept_crossing;
     int     epoch;
     bit     matchable;
-    bit     loose;
     bit     dropped;
     bit     maybe_dropped;
     bit     ecc_lost;
@@ -103,7 +102,6 @@ package cursa_evb_model_pkg;
     bit          drop_optional;
     bit          late_optional;
     bit          incomplete_optional;
-    bit          loose_optional;
   } expected_t;
 
   typedef struct {
@@ -780,8 +778,7 @@ package cursa_evb_model_pkg;
       h.accept_edge = cycle;
       h.accept_crossing = crossing_of(cycle);
       h.epoch = epoch;
-      h.matchable = aligned && cycle > aligned_edge + 1;
-      h.loose = aligned && cycle <= aligned_edge + 1;
+      h.matchable = aligned && cycle > aligned_edge;
       h.dropped = 0;
       h.maybe_dropped = 0;
       h.ecc_lost = 0;
@@ -984,7 +981,7 @@ package cursa_evb_model_pkg;
       h.late_order = ORDER_KEPT;
       h.new_candidate = 0;
       h.late_flags = 0;
-      if (!h.matchable && !h.loose)
+      if (!h.matchable)
         return;
       orbit = segments[segments.size() - 1].orbit;
       h.lateness = modulo(bx_of(h.accept_crossing) - h.coarse, orbit);
@@ -1007,16 +1004,21 @@ package cursa_evb_model_pkg;
         last_very_late_edge = h.accept_edge;
       low = floor_low(h.accept_edge - 4);
 
+      // No test before the third edge after the aligning fc_bcr
+      if (h.accept_edge < aligned_edge + 3)
+        return;
+
       // Late, or less than eight crossings above the floor
       if (h.lateness >= sum_low - 1)
-        h.late_order = h.matchable && h.lateness >= sum_high + 3 && h.lateness <= orbit - 5 ? ORDER_DROPPED : ORDER_EITHER;
+        h.late_order = h.lateness >= sum_high + 3 && h.lateness <= orbit - 5 ? ORDER_DROPPED : ORDER_EITHER;
       if (h.late_order != ORDER_DROPPED && h.time_value < low + 8)
-        h.late_order = h.matchable ? ORDER_DROPPED : ORDER_EITHER;
+        h.late_order = ORDER_DROPPED;
       else if (h.late_order == ORDER_KEPT && h.time_value < floor_high(h.accept_edge + 8, h.channel / 4) + 8)
         h.late_order = ORDER_EITHER;
-      // The test starts again in the third cycle in which the aligned bit
-      // has reached the group
-      if (h.late_order == ORDER_DROPPED && h.accept_edge <= aligned_edge + 12)
+
+      // The test may apply from the third edge after the aligning fc_bcr,
+      // and does from the sixth, or the eighth on channels 12 to 31
+      if (h.late_order == ORDER_DROPPED && h.accept_edge < aligned_edge + (h.channel < 12 ? 6 : 8))
         h.late_order = ORDER_EITHER;
       if (h.late_order != ORDER_KEPT) begin
         h.late_flags = low <= h.accept_crossing - (orbit - 6) + 2;
@@ -1383,7 +1385,7 @@ package cursa_evb_model_pkg;
           int        position;
           int        order;
           i = by_time[x][k];
-          if (hits[i].epoch != t.epoch || !(hits[i].matchable || hits[i].loose))
+          if (hits[i].epoch != t.epoch || !hits[i].matchable)
             continue;
           if (hits[i].accept_edge > t.trailer_edge && t.trailer_edge >= 0)
             continue;
@@ -1409,9 +1411,9 @@ package cursa_evb_model_pkg;
           entry.hit = i;
           entry.drop_optional = hits[i].maybe_dropped || order == ORDER_EITHER;
           entry.late_optional = hits[i].accept_crossing >= finish + t.cfg.latency + 1 ||
+                                hits[i].lateness > t.cfg.offset + t.cfg.width + t.cfg.latency - 2 ||
                                 hits[i].late_order != ORDER_KEPT;
           entry.incomplete_optional = t.incomplete != 0 && hits[i].stamp < t.incomplete_cut;
-          entry.loose_optional = hits[i].loose;
           position = list.size();
           while (position > 0 && hit_before(i, list[position - 1].hit))
             position--;
@@ -1664,11 +1666,11 @@ package cursa_evb_model_pkg;
     endfunction
 
     function bit is_optional(expected_t entry);
-      return entry.drop_optional || entry.late_optional || entry.incomplete_optional || entry.loose_optional;
+      return entry.drop_optional || entry.late_optional || entry.incomplete_optional;
     endfunction
 
     function void note_missing(expected_t entry, inout int drops, inout int incomplete);
-      if (entry.late_optional || entry.loose_optional)
+      if (entry.late_optional)
         return;
       if (entry.incomplete_optional && !entry.drop_optional) begin
         incomplete++;

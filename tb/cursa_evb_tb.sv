@@ -5918,8 +5918,9 @@ module cursa_evb_tb;
       hit_t h;
       bit   found;
       h = model.hits[i];
-      if (h.epoch != t.epoch || h.stamp < start || h.stamp > finish || h.accept_crossing > finish + t.cfg.latency ||
-          h.accept_edge >= trailer || h.dropped || h.late_order == ORDER_DROPPED)
+      if (h.epoch != t.epoch || !h.matchable || h.stamp < start || h.stamp > finish ||
+          h.accept_crossing > finish + t.cfg.latency || h.accept_edge >= trailer || h.dropped ||
+          h.late_order == ORDER_DROPPED)
         continue;
       found = 0;
       foreach (words[w])
