@@ -4,8 +4,9 @@
 
 // The simulator starts every flip-flop at 0. For the short power-up run the
 // configuration registers instead come up holding arbitrary contents, and
-// the two level stages of the AXI reset synchronizer, which have no reset,
-// come up reading 1. The offset is drawn above its reset value, and is 711
+// the flip-flops without a reset (the two level stages of the AXI reset
+// synchronizer and the core's two stages of registers_valid) come up
+// reading 1. The offset is drawn above its reset value, and is 711
 // with seed 1.
 module cursa_evb_power_up;
 
@@ -27,8 +28,10 @@ module cursa_evb_power_up;
     cursa_evb_tb.dut.u_slow_control.cfg_orbit   = 12'(drawn(seed, 4, 0, 4095));
     cursa_evb_tb.dut.u_axi_reset.level_1        = 1'b1;
     cursa_evb_tb.dut.u_axi_reset.level_2        = 1'b1;
+    cursa_evb_tb.dut.u_valid_sync.stage_1       = 1'b1;
+    cursa_evb_tb.dut.u_valid_sync.q             = 1'b1;
     cursa_evb_tb.power_up_loaded = 1;
-    $display("power-up contents: WINDOW_OFFSET %0d, WINDOW_WIDTH %0d, HIT_LATENCY %0d, ORBIT_LENGTH %0d, AXI reset levels 1",
+    $display("power-up contents: WINDOW_OFFSET %0d, WINDOW_WIDTH %0d, HIT_LATENCY %0d, ORBIT_LENGTH %0d, stages without reset 1",
              cursa_evb_tb.dut.u_slow_control.cfg_offset, cursa_evb_tb.dut.u_slow_control.cfg_width,
              cursa_evb_tb.dut.u_slow_control.cfg_latency, cursa_evb_tb.dut.u_slow_control.cfg_orbit);
   endtask
