@@ -358,10 +358,10 @@ check-floor-rewind:
 # a target fails if any case fails. An entry RUN:N adds +expired=N, and
 # PORT_SEED draws the traffic around the directed hits. The bench is built
 # with the module that gives the short power-up its flip-flop contents.
-PORT_RUNS      = late_order ecc_idle_double
+PORT_RUNS      = late_order ecc_idle_double power_up_short_reset
 PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
                  first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full \
-                 ecc_idle_read_late power_up_short_reset
+                 ecc_idle_read_late
 PORT_SEED     ?= 1
 
 define port_cases
