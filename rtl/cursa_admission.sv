@@ -6,6 +6,7 @@ module cursa_admission (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        aligned,
+  input  logic        restart,
   input  logic [11:0] orbit,
   input  logic [11:0] admit_low,
   input  logic [11:0] admit_top,
@@ -36,6 +37,7 @@ module cursa_admission (
   // The floor's difference from the top bound and the floor plus eight are
   // formed ahead of the register from the same inputs.
   logic        input_aligned;
+  logic        input_restart;
   logic [11:0] input_orbit;
   logic [11:0] input_low;
   logic [11:0] input_top;
@@ -53,6 +55,7 @@ module cursa_admission (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_aligned     <= 1'b0;
+      input_restart     <= 1'b0;
       input_orbit       <= 12'd0;
       input_low         <= 12'd0;
       input_top         <= 12'd0;
@@ -64,6 +67,7 @@ module cursa_admission (
       aligned_history   <= 2'b00;
     end else begin
       input_aligned     <= aligned;
+      input_restart     <= restart;
       input_orbit       <= orbit;
       input_low         <= admit_low;
       input_top         <= admit_top;
@@ -72,13 +76,15 @@ module cursa_admission (
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
-      aligned_history   <= {aligned_history[0], input_aligned};
+      aligned_history   <= {aligned_history[0], input_aligned} & {2{!input_restart}};
     end
   end
 
   // The matcher follows the threshold's floor until its own aligned copy
-  // has been 1 for two cycles, so the floor seen here is taken from the new
-  // BX count once the aligned bit has been 1 here for two cycles before
+  // has been 1 for two cycles, and an idle matcher for two cycles after a
+  // restart of the count, so the floor seen here is taken from the new BX
+  // count once the aligned bit has been 1 here for two cycles with no
+  // restart
   logic settled;
 
   assign settled = &aligned_history;

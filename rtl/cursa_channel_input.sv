@@ -9,12 +9,15 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
+  input  logic        epoch,
   output logic        hit_valid,
   output logic [24:0] hit_data,
+  output logic        hit_epoch,
   input  logic        hit_pop
 );
 
   logic [1:0][24:0] entry;
+  logic [1:0]       entry_epoch;
   logic [1:0]       occupied;
   logic [1:0]       occupied_next;
   logic             write_slot;
@@ -67,22 +70,27 @@ module cursa_channel_input (
 
   always_ff @(posedge entry_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      entry[0] <= '0;
+      entry[0]       <= '0;
+      entry_epoch[0] <= 1'b0;
     end else begin
-      entry[0] <= ch_data;
+      entry[0]       <= ch_data;
+      entry_epoch[0] <= epoch;
     end
   end
 
   always_ff @(posedge entry_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      entry[1] <= '0;
+      entry[1]       <= '0;
+      entry_epoch[1] <= 1'b0;
     end else begin
-      entry[1] <= ch_data;
+      entry[1]       <= ch_data;
+      entry_epoch[1] <= epoch;
     end
   end
 
   // Oldest entry to the arbiter
   assign hit_valid = |occupied;
   assign hit_data  = entry[read_slot];
+  assign hit_epoch = entry_epoch[read_slot];
 
 endmodule

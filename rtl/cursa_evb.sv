@@ -83,6 +83,10 @@ module cursa_evb #(
   logic        ecc_done_toggle;
   logic        upset_toggle;
   logic        aligned;
+  logic        restart;
+  logic        epoch_next;
+  logic        restart_hold;
+  logic [11:0] restart_low;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -221,6 +225,10 @@ module cursa_evb #(
     .admit_span       (admit_span),
     .floor_hold       (floor_hold),
     .aligned          (aligned),
+    .restart          (restart),
+    .epoch_next       (epoch_next),
+    .restart_hold     (restart_hold),
+    .restart_low      (restart_low),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -238,11 +246,12 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
+  logic                    group_restart;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
   logic [12:0]             group_win_end;
@@ -254,9 +263,9 @@ module cursa_evb #(
   logic                    window_bus_vote;
   logic                    window_bus_upset;
 
-  // The aligned bit travels with the windows. The second bus stage sits in
-  // each group, so that no register drives the whole die.
-  assign bus_source = {aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
+  // The aligned bit and the restart travel with the windows. The second bus
+  // stage sits in each group, so that no register drives the whole die.
+  assign bus_source = {aligned, restart, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
                        orbit};
 
   cursa_pipe #(
@@ -269,7 +278,7 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_win_start, group_win_end, group_win_floor, group_win_complete,
+  assign {group_aligned, group_restart, group_win_start, group_win_end, group_win_floor, group_win_complete,
           group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
@@ -331,6 +340,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -367,6 +381,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -403,6 +422,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -439,6 +463,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -475,6 +504,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -511,6 +545,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -547,6 +586,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -583,6 +627,11 @@ module cursa_evb #(
     .admit_span     (admit_span),
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
+    .win_restart    (group_restart),
+    .restart        (restart),
+    .restart_hold   (restart_hold),
+    .restart_low    (restart_low),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

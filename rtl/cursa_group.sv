@@ -26,6 +26,11 @@ module cursa_group #(
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aligned,
+  input  logic                    win_restart,
+  input  logic                    restart,
+  input  logic                    restart_hold,
+  input  logic [11:0]             restart_low,
+  input  logic                    epoch_next,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -40,15 +45,17 @@ module cursa_group #(
 
   logic [3:0]        hit_valid;
   logic [3:0][24:0]  hit_data;
+  logic [3:0]        hit_epoch;
   logic [3:0]        hit_pop;
 
   // ==========================================================================
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
+  logic                    bus_restart;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
   logic [12:0]             bus_win_end;
@@ -65,9 +72,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
-    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
-             bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_restart, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
+             orbit}),
+    .q     ({bus_aligned, bus_restart, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
+             bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -113,8 +121,10 @@ module cursa_group #(
     .ch_data   (ch_data[0]),
     .ch_valid  (ch_valid[0]),
     .ch_ready  (ch_ready[0]),
+    .epoch     (epoch_next),
     .hit_valid (hit_valid[0]),
     .hit_data  (hit_data[0]),
+    .hit_epoch (hit_epoch[0]),
     .hit_pop   (hit_pop[0])
   );
 
@@ -125,8 +135,10 @@ module cursa_group #(
     .ch_data   (ch_data[1]),
     .ch_valid  (ch_valid[1]),
     .ch_ready  (ch_ready[1]),
+    .epoch     (epoch_next),
     .hit_valid (hit_valid[1]),
     .hit_data  (hit_data[1]),
+    .hit_epoch (hit_epoch[1]),
     .hit_pop   (hit_pop[1])
   );
 
@@ -137,8 +149,10 @@ module cursa_group #(
     .ch_data   (ch_data[2]),
     .ch_valid  (ch_valid[2]),
     .ch_ready  (ch_ready[2]),
+    .epoch     (epoch_next),
     .hit_valid (hit_valid[2]),
     .hit_data  (hit_data[2]),
+    .hit_epoch (hit_epoch[2]),
     .hit_pop   (hit_pop[2])
   );
 
@@ -149,10 +163,42 @@ module cursa_group #(
     .ch_data   (ch_data[3]),
     .ch_valid  (ch_valid[3]),
     .ch_ready  (ch_ready[3]),
+    .epoch     (epoch_next),
     .hit_valid (hit_valid[3]),
     .hit_data  (hit_data[3]),
+    .hit_epoch (hit_epoch[3]),
     .hit_pop   (hit_pop[3])
   );
+
+  // ==========================================================================
+  // Count restart
+  // ==========================================================================
+
+  // Taken straight from the trigger unit, so that the hit taken at the edge
+  // after fc_bcr is already tested and written as one of the new count
+  logic        epoch_now;
+  logic        aligned_now;
+  logic        aligned_prior;
+  logic        hold;
+  logic [11:0] hold_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_now      <= 1'b0;
+      aligned_now    <= 1'b0;
+      aligned_prior <= 1'b0;
+      hold           <= 1'b0;
+      hold_low       <= 12'd0;
+    end else begin
+      epoch_now      <= epoch_next;
+      aligned_now    <= aligned_now || restart;
+      hold           <= restart_hold;
+      hold_low       <= restart_low;
+      if (restart) begin
+        aligned_prior <= aligned_now;
+      end
+    end
+  end
 
   // ==========================================================================
   // Write side
@@ -182,8 +228,13 @@ module cursa_group #(
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
+    .hit_epoch     (hit_epoch),
     .hit_pop       (hit_pop),
-    .aligned       (bus_aligned),
+    .epoch_now     (epoch_now),
+    .aligned_now   (aligned_now),
+    .aligned_prior (aligned_prior),
+    .hold          (hold),
+    .hold_low      (hold_low),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
@@ -272,6 +323,7 @@ module cursa_group #(
     .clk           (clk),
     .rst_n         (rst_n),
     .aligned       (bus_aligned),
+    .restart       (bus_restart),
     .orbit         (bus_orbit),
     .admit_low     (stage_admit_low),
     .admit_top     (stage_admit_top),
@@ -324,6 +376,7 @@ module cursa_group #(
     .idle_floor     (bus_idle_floor),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
+    .restart        (bus_restart),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),

@@ -19,6 +19,7 @@ module cursa_matcher_group #(
   input  logic [11:0]             idle_floor,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
+  input  logic                    restart,
   input  logic [3:0][6:0]         write_pointer,
   output logic [3:0][6:0]         oldest,
   input  logic                    drop_valid,
@@ -141,6 +142,8 @@ module cursa_matcher_group #(
   // bus as the one-cycle copy was against the bus itself.
   logic            aligned_q;
   logic            aligned_qq;
+  logic            restart_q;
+  logic            restart_qq;
   logic [3:0][6:0] write_pointer_q;
   logic [3:0][6:0] write_pointer_qq;
   logic            drop_valid_q;
@@ -152,6 +155,8 @@ module cursa_matcher_group #(
     if (!rst_n) begin
       aligned_q        <= 1'b0;
       aligned_qq       <= 1'b0;
+      restart_q        <= 1'b0;
+      restart_qq       <= 1'b0;
       write_pointer_q  <= '0;
       write_pointer_qq <= '0;
       drop_valid_q     <= 1'b0;
@@ -161,6 +166,8 @@ module cursa_matcher_group #(
     end else begin
       aligned_q        <= aligned;
       aligned_qq       <= aligned_q;
+      restart_q        <= restart;
+      restart_qq       <= restart_q;
       write_pointer_q  <= write_pointer;
       write_pointer_qq <= write_pointer_q;
       drop_valid_q     <= drop_valid;
@@ -790,9 +797,10 @@ module cursa_matcher_group #(
 
   // Until the aligned bit has been 1 for two cycles every held word is
   // unaligned and the BX count has just restarted, so the floor follows the
-  // threshold, hold or not. A hold keeps the floor below hits that were
-  // admitted under a larger sum and are not yet written.
-  assign floor_follow = !(aligned_q && aligned_qq);
+  // threshold, hold or not. An idle group does the same for two cycles
+  // after a restart of the count. A hold keeps the floor below hits that
+  // were admitted under a larger sum and are not yet written.
+  assign floor_follow = !(aligned_q && aligned_qq) || (!tracking && (restart_q || restart_qq));
   assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
   assign floor_next   = tracking ? window_floor[0] : threshold_floor;
 
