@@ -13,7 +13,7 @@ module cursa_admission (
   input  logic [10:0] admit_span,
   input  logic [11:0] floor,
   input  logic        floor_idle,
-  output logic        group_aligned,
+  output logic        group_restart,
   output logic [11:0] group_low,
   output logic [11:0] group_top,
   output logic        group_wrap,
@@ -84,10 +84,10 @@ module cursa_admission (
   // has been 1 for two cycles, and an idle matcher for two cycles after a
   // restart of the count, so the floor seen here is taken from the new BX
   // count once the aligned bit has been 1 here for two cycles with no
-  // restart
+  // restart. Until then the bounds follow the BX count alone.
   logic settled;
 
-  assign settled = &aligned_history;
+  assign settled = &aligned_history && !input_restart;
 
   // ==========================================================================
   // Floor age
@@ -156,19 +156,21 @@ module cursa_admission (
   logic [11:0] young_low;
   logic        young_wrap;
   logic        held_wrap;
+  logic        raise;
 
-  assign young_low  = age_raise ? input_floor_eight : input_low;
-  assign young_wrap = age_raise ? (input_top < input_floor_eight) : (input_top < input_low);
+  assign raise      = age_raise && settled;
+  assign young_low  = raise ? input_floor_eight : input_low;
+  assign young_wrap = raise ? (input_top < input_floor_eight) : (input_top < input_low);
   assign held_wrap  = input_floor < input_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_aligned <= 1'b0;
+      group_restart <= 1'b0;
       group_low     <= 12'd0;
       group_top     <= 12'd0;
       group_wrap    <= 1'b0;
     end else begin
-      group_aligned <= settled;
+      group_restart <= input_restart;
       if (state_next == YOUNG) begin
         group_low  <= young_low;
         group_top  <= input_top;

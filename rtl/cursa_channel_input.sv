@@ -9,15 +9,13 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
-  input  logic        epoch,
+  input  logic        restart,
   output logic        hit_valid,
   output logic [24:0] hit_data,
-  output logic        hit_epoch,
   input  logic        hit_pop
 );
 
   logic [1:0][24:0] entry;
-  logic [1:0]       entry_epoch;
   logic [1:0]       occupied;
   logic [1:0]       occupied_next;
   logic             write_slot;
@@ -26,10 +24,15 @@ module cursa_channel_input (
 
   assign take = ch_valid & ch_ready;
 
+  // A restart of the count drops the hits held from before it, so the hit
+  // taken at the next edge is the oldest
   always_comb begin
     occupied_next = occupied;
     if (hit_pop) begin
       occupied_next[read_slot] = 1'b0;
+    end
+    if (restart) begin
+      occupied_next = 2'b00;
     end
     if (take) begin
       occupied_next[write_slot] = 1'b1;
@@ -45,7 +48,7 @@ module cursa_channel_input (
     end else begin
       occupied   <= occupied_next;
       write_slot <= write_slot ^ take;
-      read_slot  <= read_slot ^ hit_pop;
+      read_slot  <= restart ? write_slot : read_slot ^ hit_pop;
       ch_ready   <= ~&occupied_next;
     end
   end
@@ -70,27 +73,22 @@ module cursa_channel_input (
 
   always_ff @(posedge entry_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      entry[0]       <= '0;
-      entry_epoch[0] <= 1'b0;
+      entry[0] <= '0;
     end else begin
-      entry[0]       <= ch_data;
-      entry_epoch[0] <= epoch;
+      entry[0] <= ch_data;
     end
   end
 
   always_ff @(posedge entry_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
-      entry[1]       <= '0;
-      entry_epoch[1] <= 1'b0;
+      entry[1] <= '0;
     end else begin
-      entry[1]       <= ch_data;
-      entry_epoch[1] <= epoch;
+      entry[1] <= ch_data;
     end
   end
 
   // Oldest entry to the arbiter
   assign hit_valid = |occupied;
   assign hit_data  = entry[read_slot];
-  assign hit_epoch = entry_epoch[read_slot];
 
 endmodule

@@ -28,9 +28,6 @@ module cursa_group #(
   input  logic                    aligned,
   input  logic                    win_restart,
   input  logic                    restart,
-  input  logic                    restart_hold,
-  input  logic [11:0]             restart_low,
-  input  logic                    epoch_next,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -45,7 +42,6 @@ module cursa_group #(
 
   logic [3:0]        hit_valid;
   logic [3:0][24:0]  hit_data;
-  logic [3:0]        hit_epoch;
   logic [3:0]        hit_pop;
 
   // ==========================================================================
@@ -121,10 +117,9 @@ module cursa_group #(
     .ch_data   (ch_data[0]),
     .ch_valid  (ch_valid[0]),
     .ch_ready  (ch_ready[0]),
-    .epoch     (epoch_next),
+    .restart   (restart),
     .hit_valid (hit_valid[0]),
     .hit_data  (hit_data[0]),
-    .hit_epoch (hit_epoch[0]),
     .hit_pop   (hit_pop[0])
   );
 
@@ -135,10 +130,9 @@ module cursa_group #(
     .ch_data   (ch_data[1]),
     .ch_valid  (ch_valid[1]),
     .ch_ready  (ch_ready[1]),
-    .epoch     (epoch_next),
+    .restart   (restart),
     .hit_valid (hit_valid[1]),
     .hit_data  (hit_data[1]),
-    .hit_epoch (hit_epoch[1]),
     .hit_pop   (hit_pop[1])
   );
 
@@ -149,10 +143,9 @@ module cursa_group #(
     .ch_data   (ch_data[2]),
     .ch_valid  (ch_valid[2]),
     .ch_ready  (ch_ready[2]),
-    .epoch     (epoch_next),
+    .restart   (restart),
     .hit_valid (hit_valid[2]),
     .hit_data  (hit_data[2]),
-    .hit_epoch (hit_epoch[2]),
     .hit_pop   (hit_pop[2])
   );
 
@@ -163,10 +156,9 @@ module cursa_group #(
     .ch_data   (ch_data[3]),
     .ch_valid  (ch_valid[3]),
     .ch_ready  (ch_ready[3]),
-    .epoch     (epoch_next),
+    .restart   (restart),
     .hit_valid (hit_valid[3]),
     .hit_data  (hit_data[3]),
-    .hit_epoch (hit_epoch[3]),
     .hit_pop   (hit_pop[3])
   );
 
@@ -174,29 +166,21 @@ module cursa_group #(
   // Count restart
   // ==========================================================================
 
-  // Taken straight from the trigger unit, so that the hit taken at the edge
-  // after fc_bcr is already tested and written as one of the new count
-  logic        epoch_now;
-  logic        aligned_now;
-  logic        aligned_prior;
-  logic        hold;
-  logic [11:0] hold_low;
+  // The aligned bit is taken straight from the restart, so that the hit
+  // taken at the edge after fc_bcr is written as aligned. The arbiter then
+  // serves no channel until the bounds of the new count arrive with the
+  // restart that came through the admission.
+  logic aligned_now;
+  logic waiting;
+  logic admit_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_now      <= 1'b0;
-      aligned_now    <= 1'b0;
-      aligned_prior <= 1'b0;
-      hold           <= 1'b0;
-      hold_low       <= 12'd0;
+      aligned_now <= 1'b0;
+      waiting     <= 1'b0;
     end else begin
-      epoch_now      <= epoch_next;
-      aligned_now    <= aligned_now || restart;
-      hold           <= restart_hold;
-      hold_low       <= restart_low;
-      if (restart) begin
-        aligned_prior <= aligned_now;
-      end
+      aligned_now <= aligned_now || restart;
+      waiting     <= restart || (waiting && !admit_restart);
     end
   end
 
@@ -214,7 +198,6 @@ module cursa_group #(
   logic [1:0]      drop_kind;
   logic [11:0]     drop_time;
   logic            write_upset;
-  logic            admit_aligned;
   logic [11:0]     admit_group_low;
   logic [11:0]     admit_group_top;
   logic            admit_wrap;
@@ -228,17 +211,12 @@ module cursa_group #(
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
-    .hit_epoch     (hit_epoch),
     .hit_pop       (hit_pop),
-    .epoch_now     (epoch_now),
-    .aligned_now   (aligned_now),
-    .aligned_prior (aligned_prior),
-    .hold          (hold),
-    .hold_low      (hold_low),
+    .aligned       (aligned_now),
+    .stall         (waiting && !admit_restart),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
-    .admit_aligned (admit_aligned),
     .admit_low     (admit_group_low),
     .admit_top     (admit_group_top),
     .admit_wrap    (admit_wrap),
@@ -309,7 +287,7 @@ module cursa_group #(
   // Admission
   // ==========================================================================
 
-  logic            aligned_bounds;
+  logic            group_restart;
   logic [11:0]     group_low;
   logic [11:0]     group_top;
   logic            group_wrap;
@@ -330,7 +308,7 @@ module cursa_group #(
     .admit_span    (stage_admit_span),
     .floor         (group_floor),
     .floor_idle    (floor_idle),
-    .group_aligned (aligned_bounds),
+    .group_restart (group_restart),
     .group_low     (group_low),
     .group_top     (group_top),
     .group_wrap    (group_wrap),
@@ -347,8 +325,8 @@ module cursa_group #(
   ) u_admit_stages (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned_bounds, group_low, group_top, group_wrap, aged, expired}),
-    .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
+    .d     ({group_restart, group_low, group_top, group_wrap, aged, expired}),
+    .q     ({admit_restart, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
   assign drop_pulse = drop_valid_lagged;

@@ -31,9 +31,6 @@ module cursa_trigger_unit #(
   output logic                    floor_hold,
   output logic                    aligned,
   output logic                    restart,
-  output logic                    epoch_next,
-  output logic                    restart_hold,
-  output logic [11:0]             restart_low,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -186,9 +183,7 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic        epoch;
-  logic [2:0]  hold_left;
-  logic [13:0] upsets;
+  logic [11:0] upsets;
 
   // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
   assign bx_now       = bcr_pin ? 12'd0 : bx;
@@ -253,39 +248,11 @@ module cursa_trigger_unit #(
     .upset  (upsets[3])
   );
 
-  // Count restart
-  //
   // The aligning fc_bcr and every one that moves the count restart it. One
-  // at the first edge of a crossing of BX 0 leaves the count as it is. Both
-  // signals leave without a register, so that a channel input tags the hit
-  // taken at the next edge with the new epoch.
-  assign restart    = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
-  assign epoch_next = epoch ^ restart;
-
-  cursa_tmr_reg #(.WIDTH(1)) u_epoch (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (restart),
-    .d      (!epoch),
-    .inject (1'b0),
-    .q      (epoch),
-    .upset  (upsets[12])
-  );
-
-  // The arbiters test the hits of a restarted count against the bounds of
-  // BX 0 until the bounds and floor of the new count have reached the
-  // groups with row-crossing stages, eight cycles after the restart
-  cursa_tmr_reg #(.WIDTH(3)) u_hold_left (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (restart || (hold_left != 3'd0)),
-    .d      (restart ? 3'd7 : hold_left - 3'd1),
-    .inject (1'b0),
-    .q      (hold_left),
-    .upset  (upsets[13])
-  );
-
-  assign restart_hold = restart || (hold_left != 3'd0);
+  // at the first edge of a crossing of BX 0 leaves the count as it is. The
+  // restart leaves without a register, so that the channel inputs clear
+  // the hits of the count before it at the next edge.
+  assign restart = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
 
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin
@@ -561,8 +528,7 @@ module cursa_trigger_unit #(
   // ==========================================================================
 
   // Registered from the BX count of the cycle beside the dispatch register.
-  // The bounds reach the write side through a stage in each group. The
-  // lower bound of BX 0 serves the arbiters after a restart.
+  // The bounds reach the write side through a stage in each group.
   logic [10:0] order_sum;
   logic [10:0] order_sum_before;
   logic [8:0]  floor_span;
@@ -581,15 +547,13 @@ module cursa_trigger_unit #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      admit_low   <= 12'd3500;
-      admit_top   <= 12'd3;
-      admit_span  <= 11'd75;
-      restart_low <= 12'd3500;
+      admit_low  <= 12'd3500;
+      admit_top  <= 12'd3;
+      admit_span <= 11'd75;
     end else begin
-      admit_low   <= low_difference[12] ? low_difference[11:0] + orbit : low_difference[11:0];
-      admit_top   <= top_excess[12] ? top_sum[11:0] : top_excess[11:0];
-      admit_span  <= order_sum + 11'd11;
-      restart_low <= orbit - {1'b0, order_sum};
+      admit_low  <= low_difference[12] ? low_difference[11:0] + orbit : low_difference[11:0];
+      admit_top  <= top_excess[12] ? top_sum[11:0] : top_excess[11:0];
+      admit_span <= order_sum + 11'd11;
     end
   end
 

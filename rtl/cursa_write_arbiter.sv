@@ -9,17 +9,12 @@ module cursa_write_arbiter #(
   input  logic            rst_n,
   input  logic [3:0]      hit_valid,
   input  logic [3:0][24:0] hit_data,
-  input  logic [3:0]      hit_epoch,
   output logic [3:0]      hit_pop,
-  input  logic            epoch_now,
-  input  logic            aligned_now,
-  input  logic            aligned_prior,
-  input  logic            hold,
-  input  logic [11:0]     hold_low,
+  input  logic            aligned,
+  input  logic            stall,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
-  input  logic            admit_aligned,
   input  logic [11:0]     admit_low,
   input  logic [11:0]     admit_top,
   input  logic            admit_wrap,
@@ -67,7 +62,7 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign request = |hit_valid;
+  assign request = |hit_valid && !stall;
   assign pick    = last + offset + 2'd1;
 
   // Full at 127 entries, when the entry to be allocated is the one before
@@ -87,24 +82,8 @@ module cursa_write_arbiter #(
   // Every head is tested in every cycle, so only the picked channel's one
   // bit waits for the pick. A span with admit_wrap set runs past the end of
   // the orbit, and admit_top is the first crossing not admitted.
-  //
-  // Only hits taken since the last restart of the count are tested. While
-  // the hold lasts the admission bounds still belong to the count before
-  // it, so these hits are tested against the bounds of BX 0 (hold_low up
-  // to BX 2) instead.
-  logic [3:0]  current;
-  logic [3:0]  outside;
-  logic        pick_outside;
-  logic        pick_aligned;
-  logic [11:0] low_bound;
-  logic [11:0] top_bound;
-  logic        wrap_bound;
-  logic        tested;
-
-  assign low_bound  = hold ? hold_low : admit_low;
-  assign top_bound  = hold ? 12'd3 : admit_top;
-  assign wrap_bound = hold || admit_wrap;
-  assign tested     = aligned_now && (hold || admit_aligned);
+  logic [3:0] outside;
+  logic       pick_outside;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -112,16 +91,13 @@ module cursa_write_arbiter #(
       logic        above_low;
       logic        below_top;
       coarse     = hit_data[c][24:13];
-      current[c] = hit_epoch[c] == epoch_now;
-      above_low  = coarse >= low_bound;
-      below_top  = coarse < top_bound;
-      outside[c] = tested && current[c]
-                   && ((expired && !hold) || !(wrap_bound ? (above_low || below_top) : (above_low && below_top)));
+      above_low  = coarse >= admit_low;
+      below_top  = coarse < admit_top;
+      outside[c] = aligned && (expired || !(admit_wrap ? (above_low || below_top) : (above_low && below_top)));
     end
   end
 
   assign pick_outside = outside[pick];
-  assign pick_aligned = current[pick] ? aligned_now : aligned_prior;
 
   always_comb begin
     hit_pop = 4'b0000;
@@ -207,9 +183,9 @@ module cursa_write_arbiter #(
     end else begin
       encode_write   <= request & ~pick_outside & ~pick_full;
       encode_drop    <= request & (pick_outside | pick_full);
-      encode_kind    <= pick_outside ? {aged && !hold, !(aged && !hold)} : 2'b00;
+      encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= pick_aligned;
+      encode_aligned <= aligned;
       encode_hit     <= pick_data;
     end
   end
