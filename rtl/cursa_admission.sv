@@ -13,6 +13,7 @@ module cursa_admission (
   input  logic [10:0] admit_span,
   input  logic [11:0] floor,
   input  logic        floor_idle,
+  input  logic        floor_current,
   output logic        group_restart,
   output logic [11:0] group_low,
   output logic [11:0] group_top,
@@ -45,6 +46,7 @@ module cursa_admission (
   logic [11:0] input_floor;
   logic [11:0] input_floor_eight;
   logic        input_idle;
+  logic        input_current;
   logic [1:0]  aligned_history;
 
   logic signed [13:0] difference;
@@ -63,6 +65,7 @@ module cursa_admission (
       input_floor       <= 12'd0;
       input_floor_eight <= 12'd8;
       input_idle        <= 1'b0;
+      input_current     <= 1'b0;
       difference        <= 14'sd0;
       aligned_history   <= 2'b00;
     end else begin
@@ -75,6 +78,7 @@ module cursa_admission (
       input_floor       <= floor;
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
+      input_current     <= floor_current;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
       aligned_history   <= {aligned_history[0], input_aligned} & {2{!input_restart}};
     end
@@ -84,10 +88,11 @@ module cursa_admission (
   // has been 1 for two cycles, and an idle matcher for two cycles after a
   // restart of the count, so the floor seen here is taken from the new BX
   // count once the aligned bit has been 1 here for two cycles with no
-  // restart. Until then the bounds follow the BX count alone.
+  // restart. Until then, and while the floor belongs to the count before a
+  // restart, the bounds follow the BX count alone.
   logic settled;
 
-  assign settled = &aligned_history && !input_restart;
+  assign settled = &aligned_history && !input_restart && input_current;
 
   // ==========================================================================
   // Floor age

@@ -84,6 +84,7 @@ module cursa_evb #(
   logic        upset_toggle;
   logic        aligned;
   logic        restart;
+  logic        epoch_next;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -173,12 +174,14 @@ module cursa_evb #(
   // ==========================================================================
 
   logic                    win_valid;
+  logic                    win_epoch;
   logic [11:0]             win_start;
   logic [12:0]             win_end;
   logic [11:0]             win_floor;
   logic [OPEN_WINDOWS-1:0] win_complete;
   logic [11:0]             idle_threshold;
   logic [11:0]             idle_floor;
+  logic                    idle_epoch;
   logic [11:0]             orbit;
   logic [11:0]             admit_low;
   logic [11:0]             admit_top;
@@ -210,12 +213,14 @@ module cursa_evb #(
     .axi_active       (axi_active),
     .upset_inject     (upset_inject),
     .win_valid        (win_valid),
+    .win_epoch        (win_epoch),
     .win_start        (win_start),
     .win_end          (win_end),
     .win_floor        (win_floor),
     .win_complete     (win_complete),
     .idle_threshold   (idle_threshold),
     .idle_floor       (idle_floor),
+    .idle_epoch       (idle_epoch),
     .orbit            (orbit),
     .admit_low        (admit_low),
     .admit_top        (admit_top),
@@ -223,6 +228,7 @@ module cursa_evb #(
     .floor_hold       (floor_hold),
     .aligned          (aligned),
     .restart          (restart),
+    .epoch_next       (epoch_next),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -240,12 +246,15 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 78 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
   logic                    group_restart;
+  logic                    group_epoch;
+  logic                    group_win_epoch;
+  logic                    group_idle_epoch;
   logic                    group_win_valid;
   logic [11:0]             group_win_start;
   logic [12:0]             group_win_end;
@@ -257,10 +266,11 @@ module cursa_evb #(
   logic                    window_bus_vote;
   logic                    window_bus_upset;
 
-  // The aligned bit and the restart travel with the windows. The second bus
-  // stage sits in each group, so that no register drives the whole die.
-  assign bus_source = {aligned, restart, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
-                       orbit};
+  // The aligned bit, the restart and the epochs travel with the windows.
+  // The second bus stage sits in each group, so that no register drives the
+  // whole die.
+  assign bus_source = {aligned, restart, epoch_next, win_epoch, idle_epoch, win_start, win_end, win_floor,
+                       win_complete, idle_threshold, idle_floor, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -272,8 +282,9 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_restart, group_win_start, group_win_end, group_win_floor, group_win_complete,
-          group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
+  assign {group_aligned, group_restart, group_epoch, group_win_epoch, group_idle_epoch, group_win_start,
+          group_win_end, group_win_floor, group_win_complete, group_idle_threshold, group_idle_floor,
+          group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
   // it is voted here and in each group's stage
@@ -335,7 +346,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -373,7 +388,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -411,7 +430,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -449,7 +472,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -487,7 +514,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -525,7 +556,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -563,7 +598,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -601,7 +640,11 @@ module cursa_evb #(
     .floor_hold     (floor_hold),
     .aligned        (group_aligned),
     .win_restart    (group_restart),
+    .win_epoch      (group_win_epoch),
+    .idle_epoch     (group_idle_epoch),
+    .newest_epoch   (group_epoch),
     .restart        (restart),
+    .epoch_next     (epoch_next),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

@@ -27,7 +27,11 @@ module cursa_group #(
   input  logic                    floor_hold,
   input  logic                    aligned,
   input  logic                    win_restart,
+  input  logic                    win_epoch,
+  input  logic                    idle_epoch,
+  input  logic                    newest_epoch,
   input  logic                    restart,
+  input  logic                    epoch_next,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -48,10 +52,13 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 75 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 78 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_restart;
+  logic                    bus_newest;
+  logic                    bus_win_epoch;
+  logic                    bus_idle_epoch;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
   logic [12:0]             bus_win_end;
@@ -68,10 +75,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_restart, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor,
-             orbit}),
-    .q     ({bus_aligned, bus_restart, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete,
-             bus_idle_threshold, bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_restart, newest_epoch, win_epoch, idle_epoch, win_start, win_end, win_floor,
+             win_complete, idle_threshold, idle_floor, orbit}),
+    .q     ({bus_aligned, bus_restart, bus_newest, bus_win_epoch, bus_idle_epoch, bus_win_start, bus_win_end,
+             bus_win_floor, bus_win_complete, bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -171,15 +178,18 @@ module cursa_group #(
   // serves no channel until the bounds of the new count arrive with the
   // restart that came through the admission.
   logic aligned_now;
+  logic epoch_now;
   logic waiting;
   logic admit_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_now <= 1'b0;
+      epoch_now   <= 1'b0;
       waiting     <= 1'b0;
     end else begin
       aligned_now <= aligned_now || restart;
+      epoch_now   <= epoch_next;
       waiting     <= restart || (waiting && !admit_restart);
     end
   end
@@ -213,6 +223,7 @@ module cursa_group #(
     .hit_data      (hit_data),
     .hit_pop       (hit_pop),
     .aligned       (aligned_now),
+    .epoch         (epoch_now),
     .stall         (waiting && !admit_restart),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
@@ -296,6 +307,7 @@ module cursa_group #(
   logic            admission_upset;
   logic [11:0]     group_floor;
   logic            floor_idle;
+  logic            floor_current;
 
   cursa_admission u_admission (
     .clk           (clk),
@@ -308,6 +320,7 @@ module cursa_group #(
     .admit_span    (stage_admit_span),
     .floor         (group_floor),
     .floor_idle    (floor_idle),
+    .floor_current (floor_current),
     .group_restart (group_restart),
     .group_low     (group_low),
     .group_top     (group_top),
@@ -346,15 +359,18 @@ module cursa_group #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .win_valid      (bus_win_valid),
+    .win_epoch      (bus_win_epoch),
     .win_start      (bus_win_start),
     .win_end        (bus_win_end),
     .win_floor      (bus_win_floor),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
     .idle_floor     (bus_idle_floor),
+    .idle_epoch     (bus_idle_epoch),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
     .restart        (bus_restart),
+    .newest         (bus_newest),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),
@@ -365,6 +381,7 @@ module cursa_group #(
     .aged           (aged),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),
+    .floor_current  (floor_current),
     .range_upset    (range_upset),
     .read_en        (read_en),
     .read_addr      (read_addr),

@@ -42,6 +42,7 @@ module cursa_matcher_channel #(
   input  logic                    push_reached_next,
   input  logic                    push_stale,
   input  logic                    push_below,
+  input  logic                    drop_held,
   output logic                    head_present,
   output logic                    head_stale,
   output logic [24:0]             head_hit,
@@ -447,6 +448,9 @@ module cursa_matcher_channel #(
         entry_next[i] = updated[i];
         if (pop && head_select[i]) begin
           entry_next[i].stale = 1'b0;
+        end
+        if (drop_held) begin
+          entry_next[i].bad = 1'b1;
         end
       end
       if (queue_close) begin

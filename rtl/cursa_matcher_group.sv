@@ -11,15 +11,18 @@ module cursa_matcher_group #(
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    win_valid,
+  input  logic                    win_epoch,
   input  logic [11:0]             win_start,
   input  logic [12:0]             win_end,
   input  logic [11:0]             win_floor,
   input  logic [OPEN_WINDOWS-1:0] win_complete,
   input  logic [11:0]             idle_threshold,
   input  logic [11:0]             idle_floor,
+  input  logic                    idle_epoch,
   input  logic [11:0]             orbit,
   input  logic                    aligned,
   input  logic                    restart,
+  input  logic                    newest,
   input  logic [3:0][6:0]         write_pointer,
   output logic [3:0][6:0]         oldest,
   input  logic                    drop_valid,
@@ -30,6 +33,7 @@ module cursa_matcher_group #(
   input  logic                    aged,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
+  output logic                    floor_current,
   output logic                    range_upset,
   output logic                    read_en,
   output logic [8:0]              read_addr,
@@ -144,6 +148,7 @@ module cursa_matcher_group #(
   logic            aligned_qq;
   logic            restart_q;
   logic            restart_qq;
+  logic            newest_q;
   logic [3:0][6:0] write_pointer_q;
   logic [3:0][6:0] write_pointer_qq;
   logic            drop_valid_q;
@@ -157,6 +162,7 @@ module cursa_matcher_group #(
       aligned_qq       <= 1'b0;
       restart_q        <= 1'b0;
       restart_qq       <= 1'b0;
+      newest_q         <= 1'b0;
       write_pointer_q  <= '0;
       write_pointer_qq <= '0;
       drop_valid_q     <= 1'b0;
@@ -168,6 +174,7 @@ module cursa_matcher_group #(
       aligned_qq       <= aligned_q;
       restart_q        <= restart;
       restart_qq       <= restart_q;
+      newest_q         <= newest;
       write_pointer_q  <= write_pointer;
       write_pointer_qq <= write_pointer_q;
       drop_valid_q     <= drop_valid;
@@ -188,6 +195,7 @@ module cursa_matcher_group #(
   // and of the threshold come reduced from the trigger unit.
   logic                    bus_valid;
   logic                    bus_valid_upset;
+  logic                    bus_epoch;
   logic [11:0]             bus_start;
   logic [11:0]             bus_end;
   logic                    bus_end_wrap;
@@ -210,12 +218,14 @@ module cursa_matcher_group #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bus_epoch          <= 1'b0;
       bus_start          <= 12'd0;
       bus_end            <= 12'd0;
       bus_end_wrap       <= 1'b0;
       bus_floor          <= 12'd0;
       bus_complete       <= '0;
     end else begin
+      bus_epoch          <= win_epoch;
       bus_start          <= win_start;
       bus_end            <= win_end[11:0];
       bus_end_wrap       <= win_end[12];
@@ -343,6 +353,7 @@ module cursa_matcher_group #(
   logic [OPEN_WINDOWS-1:0][11:0] window_end;
   logic [OPEN_WINDOWS-1:0][11:0] window_floor;
   logic [OPEN_WINDOWS-1:0]       window_end_wrap;
+  logic [OPEN_WINDOWS-1:0]       window_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,12 +361,14 @@ module cursa_matcher_group #(
       window_end      <= '0;
       window_floor    <= '0;
       window_end_wrap <= '0;
+      window_epoch    <= '0;
     end else begin
       if (store_early) begin
         window_start[0]    <= win_start;
         window_end[0]      <= win_end[11:0];
         window_floor[0]    <= win_floor;
         window_end_wrap[0] <= win_end[12];
+        window_epoch[0]    <= win_epoch;
       end
       for (int p = 0; p < OPEN_WINDOWS; p++) begin
         if (store_arrive[p]) begin
@@ -363,11 +376,13 @@ module cursa_matcher_group #(
           window_end[p]      <= bus_end;
           window_floor[p]    <= bus_floor;
           window_end_wrap[p] <= bus_end_wrap;
+          window_epoch[p]    <= bus_epoch;
         end else if (store_close && (p < OPEN_WINDOWS - 1) && !(store_early && (p == 0))) begin
           window_start[p]    <= window_start[p+1];
           window_end[p]      <= window_end[p+1];
           window_floor[p]    <= window_floor[p+1];
           window_end_wrap[p] <= window_end_wrap[p+1];
+          window_epoch[p]    <= window_epoch[p+1];
         end
       end
     end
@@ -384,6 +399,7 @@ module cursa_matcher_group #(
   logic [11:0] orbit_q;
   logic [11:0] threshold_q;
   logic [11:0] threshold_floor;
+  logic        threshold_epoch;
 
   // The orbit length moves only while no window is tracked, so the decode
   // and the offset use a copy one cycle old. The threshold's floor comes
@@ -393,10 +409,12 @@ module cursa_matcher_group #(
       orbit_q         <= 12'd0;
       threshold_q     <= 12'd0;
       threshold_floor <= 12'd0;
+      threshold_epoch <= 1'b0;
     end else begin
       orbit_q         <= orbit;
       threshold_q     <= idle_threshold;
       threshold_floor <= idle_floor;
+      threshold_epoch <= idle_epoch;
     end
   end
 
@@ -416,6 +434,22 @@ module cursa_matcher_group #(
   end
 
   assign threshold_wrap = !less_than(18'(threshold_q), 18'(floor));
+
+  // Epoch of the current window or, while idle, of the threshold. It lags
+  // the newest epoch only while windows of the count before a restart are
+  // read or wait to be.
+  logic reference;
+  logic reference_old;
+
+  assign reference     = tracking ? window_epoch[0] : threshold_epoch;
+  assign reference_old = reference != newest_q;
+
+  // An idle group read its held words against the threshold of the count
+  // before a restart, so they are dropped as the new threshold arrives. A
+  // tracking group reads them again after each close.
+  logic drop_held;
+
+  assign drop_held = !tracking && restart_qq;
 
   // ==========================================================================
   // Reads and decode
@@ -528,6 +562,8 @@ module cursa_matcher_group #(
   logic                    push_stale;
   logic                    push_below;
   logic                    below_threshold;
+  logic                    other_epoch;
+  logic                    push_later;
 
   assign below_threshold = less_than(18'(decoded_time), 18'(threshold_q));
 
@@ -536,13 +572,21 @@ module cursa_matcher_group #(
   logic                    push_reached_next;
   logic [OPEN_WINDOWS-1:1] push_reached;
 
-  assign push_stale        = !tracking || decode_single;
-  assign push_below        = !code_error
+  // A word of another epoch than the reference belongs to the count before
+  // a restart when the reference is the newest, and is dropped as bad.
+  // Otherwise it belongs to the new count and lies after every window and
+  // threshold of the old one, so it reaches every pending start and its
+  // channel is done. Each close reads such words again under the next
+  // window.
+  assign other_epoch       = decoded[25] != reference;
+  assign push_later        = other_epoch && reference_old;
+  assign push_stale        = (!tracking || decode_single) && !push_later;
+  assign push_below        = !code_error && !push_later
                            && !(decoded_valid
                                 && (threshold_wrap ? (!below_threshold || below_floor)
                                                    : (!below_threshold && below_floor)));
-  assign push_bad          = !decoded[25] || decode_double || (!decoded_valid && !code_error);
-  assign push_unknown      = push_stale || decode_double;
+  assign push_bad          = (other_epoch && !reference_old) || decode_double || (!decoded_valid && !code_error);
+  assign push_unknown      = push_stale || decode_double || push_later;
   assign push_reached_next = push_unknown || decoded_reached_next;
 
   for (genvar p = 1; p < OPEN_WINDOWS; p++) begin : g_push
@@ -644,13 +688,14 @@ module cursa_matcher_group #(
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
       .push_double          (decode_double),
-      .push_early           (!decoded_reached[0]),
-      .push_in_window       (decoded_in_window),
+      .push_early           (!decoded_reached[0] && !push_later),
+      .push_in_window       (decoded_in_window && !push_later),
       .push_wrapped         (below_start[0]),
       .push_reached         (push_reached),
       .push_reached_next    (push_reached_next),
       .push_stale           (push_stale),
       .push_below           (push_below),
+      .drop_held            (drop_held),
       .head_present         (present[c]),
       .head_stale           (stale[c]),
       .head_hit             (hit[c]),
@@ -804,19 +849,24 @@ module cursa_matcher_group #(
   assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
   assign floor_next   = tracking ? window_floor[0] : threshold_floor;
 
+  logic floor_epoch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      floor      <= 12'd0;
-      floor_idle <= 1'b0;
+      floor       <= 12'd0;
+      floor_idle  <= 1'b0;
+      floor_epoch <= 1'b0;
     end else begin
       floor_idle <= floor_load && !tracking;
       if (floor_load) begin
-        floor <= floor_next;
+        floor       <= floor_next;
+        floor_epoch <= reference;
       end
     end
   end
 
-  assign group_floor = floor;
+  assign group_floor   = floor;
+  assign floor_current = floor_epoch == newest_q;
 
   // Every channel discards its own head. The lowest one takes the refill.
   logic [3:0] discard_first;

@@ -18,12 +18,14 @@ module cursa_trigger_unit #(
   input  logic                    axi_active,
   input  logic                    upset_inject,
   output logic                    win_valid,
+  output logic                    win_epoch,
   output logic [11:0]             win_start,
   output logic [12:0]             win_end,
   output logic [11:0]             win_floor,
   output logic [OPEN_WINDOWS-1:0] win_complete,
   output logic [11:0]             idle_threshold,
   output logic [11:0]             idle_floor,
+  output logic                    idle_epoch,
   output logic [11:0]             orbit,
   output logic [11:0]             admit_low,
   output logic [11:0]             admit_top,
@@ -31,6 +33,7 @@ module cursa_trigger_unit #(
   output logic                    floor_hold,
   output logic                    aligned,
   output logic                    restart,
+  output logic                    epoch_next,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -47,8 +50,8 @@ module cursa_trigger_unit #(
   localparam int SLOT_BITS   = (OPEN_WINDOWS > 2) ? $clog2(OPEN_WINDOWS) : 1;
   localparam int FLIGHT_BITS = $clog2(OPEN_WINDOWS + 1);
 
-  // Queue entry: {incomplete, unaligned, lost, start, event, time}
-  localparam int ENTRY_BITS    = 39;
+  // Queue entry: {epoch, incomplete, unaligned, lost, start, event, time}
+  localparam int ENTRY_BITS    = 40;
   localparam int UNALIGNED_BIT = 37;
 
   // ==========================================================================
@@ -183,7 +186,10 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic [11:0] upsets;
+  logic        epoch;
+  logic        epoch_step;
+  logic [2:0]  restart_recent;
+  logic [13:0] upsets;
 
   // A trigger sampled with fc_bcr belongs to crossing 0 of the new orbit
   assign bx_now       = bcr_pin ? 12'd0 : bx;
@@ -250,9 +256,36 @@ module cursa_trigger_unit #(
 
   // The aligning fc_bcr and every one that moves the count restart it. One
   // at the first edge of a crossing of BX 0 leaves the count as it is. The
-  // restart leaves without a register, so that the channel inputs clear
-  // the hits of the count before it at the next edge.
-  assign restart = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
+  // restart and the next epoch leave without a register, so that the
+  // channel inputs clear the hits of the count before it at the next edge
+  // and the arbiters write the hits after it with the new epoch.
+  assign restart    = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
+  assign epoch_next = epoch ^ epoch_step;
+
+  // A restart within eight cycles of the one before it joins the short
+  // count between them to the new one, so that the epoch parity never
+  // returns to the count before both while its hits are still held
+  assign epoch_step = restart && (restart_recent == 3'd0);
+
+  cursa_tmr_reg #(.WIDTH(1)) u_epoch (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (epoch_step),
+    .d      (!epoch),
+    .inject (1'b0),
+    .q      (epoch),
+    .upset  (upsets[12])
+  );
+
+  cursa_tmr_reg #(.WIDTH(3)) u_restart_recent (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (restart || (restart_recent != 3'd0)),
+    .d      (restart ? 3'd7 : restart_recent - 3'd1),
+    .inject (1'b0),
+    .q      (restart_recent),
+    .upset  (upsets[13])
+  );
 
   // Incomplete countdown, in crossings, after a load that raised the offset
   always_comb begin
@@ -318,7 +351,8 @@ module cursa_trigger_unit #(
   assign push     = stamp_valid && !queue_full && !bypass;
   assign pop      = !queue_empty && dispatch;
 
-  assign stamp_entry = {stamp_incomplete, stamp_unaligned, lost_pending, stamp_start, stamp_event, stamp_time};
+  assign stamp_entry = {epoch_next, stamp_incomplete, stamp_unaligned, lost_pending, stamp_start, stamp_event,
+                        stamp_time};
 
   cursa_trigger_queue #(
     .WIDTH    (ENTRY_BITS),
@@ -383,13 +417,20 @@ module cursa_trigger_unit #(
   assign crossing_clear = crossing_end && !bcr_pin && !trigger_pin && queue_empty && next_ready;
 
   // The first aligned trigger that waits holds the threshold at or before
-  // its start, so that no idle group discards its hits
+  // its start, so that no idle group discards its hits. The threshold takes
+  // that trigger's epoch.
+  logic threshold_epoch;
+  logic dispatched_epoch;
+
   always_comb begin
-    threshold_next = crossing_clear ? next_start : stamp_start;
+    threshold_next  = crossing_clear ? next_start : stamp_start;
+    threshold_epoch = epoch_next;
     if (!queue_empty && !head[UNALIGNED_BIT]) begin
-      threshold_next = head[35:24];
+      threshold_next  = head[35:24];
+      threshold_epoch = head[39];
     end else if (!queue_empty && !tail_unaligned) begin
-      threshold_next = dispatched_threshold;
+      threshold_next  = dispatched_threshold;
+      threshold_epoch = dispatched_epoch;
     end
   end
 
@@ -442,6 +483,7 @@ module cursa_trigger_unit #(
   assign dispatched_floor = reduced_difference(dispatched_threshold, floor_margin, orbit);
   assign idle_threshold   = threshold_early ? next_start : dispatched_threshold;
   assign idle_floor       = threshold_early ? next_floor : dispatched_floor;
+  assign idle_epoch       = threshold_early ? epoch : dispatched_epoch;
 
   logic header_incomplete;
   logic header_lost;
@@ -453,14 +495,18 @@ module cursa_trigger_unit #(
       header_incomplete    <= 1'b0;
       header_lost          <= 1'b0;
       win_start            <= 12'd0;
+      win_epoch            <= 1'b0;
       dispatched_threshold <= 12'd0;
+      dispatched_epoch     <= 1'b0;
     end else begin
       header_event         <= candidate[23:12];
       header_time          <= candidate[11:0];
       header_incomplete    <= candidate[38];
       header_lost          <= candidate[36];
       win_start            <= candidate[35:24];
+      win_epoch            <= candidate[39];
       dispatched_threshold <= threshold_next;
+      dispatched_epoch     <= threshold_epoch;
     end
   end
 
@@ -654,16 +700,25 @@ module cursa_trigger_unit #(
     end
   end
 
+  // A window of an epoch before the current one takes no hit after the
+  // restart, so it is complete once the last hits taken before the restart
+  // are written, whatever the new count reads
+  logic [OPEN_WINDOWS-1:0] slot_epoch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_start   <= '0;
+      slot_epoch   <= '0;
       win_complete <= '0;
     end else begin
       for (int s = 0; s < OPEN_WINDOWS; s++) begin
         if (window_dispatch && (slot == SLOT_BITS'(s))) begin
           win_complete[s] <= complete_now;
           slot_start[s]   <= candidate_start;
+          slot_epoch[s]   <= candidate[39];
         end else if (!slot_late[s][12] && (slot_late[s][11:0] < {1'b0, orbit[11:1]})) begin
+          win_complete[s] <= 1'b1;
+        end else if ((slot_epoch[s] != epoch) && next_ready) begin
           win_complete[s] <= 1'b1;
         end
       end

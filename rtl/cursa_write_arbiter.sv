@@ -11,6 +11,7 @@ module cursa_write_arbiter #(
   input  logic [3:0][24:0] hit_data,
   output logic [3:0]      hit_pop,
   input  logic            aligned,
+  input  logic            epoch,
   input  logic            stall,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
@@ -164,7 +165,7 @@ module cursa_write_arbiter #(
   logic        encode_drop;
   logic [1:0]  encode_kind;
   logic [8:0]  encode_addr;
-  logic        encode_aligned;
+  logic        encode_epoch;
   logic [24:0] encode_hit;
   logic [31:0] code;
   logic        armed;
@@ -178,14 +179,14 @@ module cursa_write_arbiter #(
       encode_drop    <= 1'b0;
       encode_kind    <= 2'b00;
       encode_addr    <= 9'd0;
-      encode_aligned <= 1'b0;
+      encode_epoch   <= 1'b0;
       encode_hit     <= 25'd0;
     end else begin
       encode_write   <= request & ~pick_outside & ~pick_full;
       encode_drop    <= request & (pick_outside | pick_full);
       encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= aligned;
+      encode_epoch   <= epoch;
       encode_hit     <= pick_data;
     end
   end
@@ -212,7 +213,7 @@ module cursa_write_arbiter #(
   assign drop_time  = encode_hit[24:13];
 
   cursa_secded_encode u_encode (
-    .data ({encode_aligned, encode_hit}),
+    .data ({encode_epoch, encode_hit}),
     .code (code)
   );
 
