@@ -84,7 +84,7 @@ module cursa_evb #(
   logic        upset_toggle;
   logic        aligned;
   logic        restart;
-  logic        epoch_next;
+  logic        epoch;
   logic        config_current;
   logic [4:0]  queue_count;
   logic [15:0] trigger_count;
@@ -228,7 +228,7 @@ module cursa_evb #(
     .floor_hold       (floor_hold),
     .aligned          (aligned),
     .restart          (restart),
-    .epoch_next       (epoch_next),
+    .epoch            (epoch),
     .header_valid     (header_valid),
     .header_event     (header_event),
     .header_time      (header_time),
@@ -246,13 +246,12 @@ module cursa_evb #(
   // Window bus
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 78 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic [BUS_WIDTH-1:0]    bus_source;
   logic [BUS_WIDTH-1:0]    bus_group;
   logic                    group_aligned;
   logic                    group_restart;
-  logic                    group_epoch;
   logic                    group_win_epoch;
   logic                    group_idle_epoch;
   logic                    group_win_valid;
@@ -269,8 +268,8 @@ module cursa_evb #(
   // The aligned bit, the restart and the epochs travel with the windows.
   // The second bus stage sits in each group, so that no register drives the
   // whole die.
-  assign bus_source = {aligned, restart, epoch_next, win_epoch, idle_epoch, win_start, win_end, win_floor,
-                       win_complete, idle_threshold, idle_floor, orbit};
+  assign bus_source = {aligned, restart, win_epoch, idle_epoch, win_start, win_end, win_floor, win_complete,
+                       idle_threshold, idle_floor, orbit};
 
   cursa_pipe #(
     .WIDTH  (BUS_WIDTH),
@@ -282,9 +281,8 @@ module cursa_evb #(
     .q     (bus_group)
   );
 
-  assign {group_aligned, group_restart, group_epoch, group_win_epoch, group_idle_epoch, group_win_start,
-          group_win_end, group_win_floor, group_win_complete, group_idle_threshold, group_idle_floor,
-          group_orbit} = bus_group;
+  assign {group_aligned, group_restart, group_win_epoch, group_idle_epoch, group_win_start, group_win_end,
+          group_win_floor, group_win_complete, group_idle_threshold, group_idle_floor, group_orbit} = bus_group;
 
   // A lost or added window valid shifts the groups against the packer, so
   // it is voted here and in each group's stage
@@ -348,9 +346,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[0]),
@@ -390,9 +387,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[1]),
@@ -432,9 +428,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[2]),
@@ -474,9 +469,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[3]),
@@ -516,9 +510,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[4]),
@@ -558,9 +551,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[5]),
@@ -600,9 +592,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[6]),
@@ -642,9 +633,8 @@ module cursa_evb #(
     .win_restart    (group_restart),
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
-    .newest_epoch   (group_epoch),
     .restart        (restart),
-    .epoch_next     (epoch_next),
+    .epoch          (epoch),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),
     .inject_done    (inject_done[7]),

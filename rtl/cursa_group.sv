@@ -29,9 +29,8 @@ module cursa_group #(
   input  logic                    win_restart,
   input  logic                    win_epoch,
   input  logic                    idle_epoch,
-  input  logic                    newest_epoch,
   input  logic                    restart,
-  input  logic                    epoch_next,
+  input  logic                    epoch,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -52,11 +51,10 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 78 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
   logic                    bus_restart;
-  logic                    bus_newest;
   logic                    bus_win_epoch;
   logic                    bus_idle_epoch;
   logic                    bus_win_valid;
@@ -75,10 +73,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_restart, newest_epoch, win_epoch, idle_epoch, win_start, win_end, win_floor,
-             win_complete, idle_threshold, idle_floor, orbit}),
-    .q     ({bus_aligned, bus_restart, bus_newest, bus_win_epoch, bus_idle_epoch, bus_win_start, bus_win_end,
-             bus_win_floor, bus_win_complete, bus_idle_threshold, bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_restart, win_epoch, idle_epoch, win_start, win_end, win_floor, win_complete,
+             idle_threshold, idle_floor, orbit}),
+    .q     ({bus_aligned, bus_restart, bus_win_epoch, bus_idle_epoch, bus_win_start, bus_win_end, bus_win_floor,
+             bus_win_complete, bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -174,22 +172,20 @@ module cursa_group #(
   // ==========================================================================
 
   // The aligned bit is taken straight from the restart, so that the hit
-  // taken at the edge after fc_bcr is written as aligned. The arbiter then
+  // taken at the edge after fc_bcr is tested as aligned. The arbiter then
   // serves no channel until the bounds of the new count arrive with the
-  // restart that came through the admission.
+  // restart that came through the admission. The epoch is the trigger
+  // unit's own, which turns at that edge.
   logic aligned_now;
-  logic epoch_now;
   logic waiting;
   logic admit_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_now <= 1'b0;
-      epoch_now   <= 1'b0;
       waiting     <= 1'b0;
     end else begin
       aligned_now <= aligned_now || restart;
-      epoch_now   <= epoch_next;
       waiting     <= restart || (waiting && !admit_restart);
     end
   end
@@ -223,7 +219,7 @@ module cursa_group #(
     .hit_data      (hit_data),
     .hit_pop       (hit_pop),
     .aligned       (aligned_now),
-    .epoch         (epoch_now),
+    .epoch         (epoch),
     .stall         (waiting && !admit_restart),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
@@ -370,7 +366,7 @@ module cursa_group #(
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
     .restart        (bus_restart),
-    .newest         (bus_newest),
+    .newest         (epoch),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),

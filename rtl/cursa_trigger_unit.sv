@@ -33,7 +33,7 @@ module cursa_trigger_unit #(
   output logic                    floor_hold,
   output logic                    aligned,
   output logic                    restart,
-  output logic                    epoch_next,
+  output logic                    epoch,
   output logic                    header_valid,
   output logic [11:0]             header_event,
   output logic [11:0]             header_time,
@@ -186,7 +186,7 @@ module cursa_trigger_unit #(
   logic [11:0] event_now;
   logic [10:0] countdown;
   logic [10:0] countdown_next;
-  logic        epoch;
+  logic        epoch_next;
   logic        epoch_step;
   logic [2:0]  restart_recent;
   logic [13:0] upsets;
@@ -256,9 +256,8 @@ module cursa_trigger_unit #(
 
   // The aligning fc_bcr and every one that moves the count restart it. One
   // at the first edge of a crossing of BX 0 leaves the count as it is. The
-  // restart and the next epoch leave without a register, so that the
-  // channel inputs clear the hits of the count before it at the next edge
-  // and the arbiters write the hits after it with the new epoch.
+  // restart leaves without a register, so that the channel inputs clear the
+  // hits of the count before it at the next edge.
   assign restart    = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
   assign epoch_next = epoch ^ epoch_step;
 
