@@ -154,10 +154,10 @@ buffer, and nothing of it is stored, so the channel's later hits are treated
 as if it had never come. The two cases are given below, with
 ``D = offset + width + latency``, ``F`` the floor of the hit's group (section
 6) and times counted without the modulo. While the aligned bit is clear no
-hit is dropped for either reason. After ``fc_bcr`` sets it, the test applies
-to hits transferred at the sixth edge after the one that samples ``fc_bcr``
-and later, or the eighth on channels 12 to 31, and is allowed from the
-third.
+hit is dropped for either reason. After a restart of the count at edge ``k``
+(section 3), every hit transferred from edge ``k + 1`` on is tested against
+the new count. While a group's floor still comes from a window of the count
+before a restart, its hits are not dropped as too new.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,42 @@ number of the next trigger, one sampled at the same edge included, to 0.
 The aligned bit is cleared by the core reset and set by the first ``fc_bcr``
 after it. A trigger sampled while it is clear gives an event with a header, no
 hits and a trailer with the unaligned flag, and every hit held in the buffers
-is discarded. A hit accepted while the bit is clear is never matched.
+is discarded. A hit accepted while the bit is clear is never matched. A hit
+transferred at edge ``k`` of the aligning ``fc_bcr`` counts as accepted
+while the bit is clear, and every hit transferred from edge ``k + 1`` on is
+matched as any other hit.
+
+While the aligned bit is set, an ``fc_bcr`` sampled at the first edge of a
+crossing of BX 0 leaves the count as it is and changes nothing else. Any
+other ``fc_bcr`` moves the count. The aligning ``fc_bcr`` and every one that
+moves the count restart it. A hit transferred at edge ``k`` or before
+belongs to the count before the restart, and a hit transferred from edge
+``k + 1`` on to the new count. A restart at edge ``k`` has the effects
+below.
+
+- A hit of the count before the restart that is still in its channel's
+  input buffer at edge ``k + 1`` is discarded and not counted. Only hits
+  transferred in the eight edges up to edge ``k`` can be affected, at most
+  two of a channel.
+- The arbiters take no hit from the input buffers at edges ``k + 2`` to
+  ``k + 4``, or to ``k + 6`` on channels 12 to 31, so ``ch_ready`` can fall
+  while a channel keeps sending.
+- An event of a trigger sampled before edge ``k`` holds the hits of the
+  count before the restart that lie in its window, as if the restart had
+  not come, and never a hit of the new count. Its window is complete from
+  edge ``k + 4`` on, or from its dispatch if that comes later.
+- An event of a trigger sampled at edge ``k`` or later holds hits of the new
+  count only.
+- Hits of the count before the restart are discarded, without being
+  counted, once no event of that count is in flight or waiting.
+
+A restart that comes within eight cycles of the one before it joins the
+short count between them to the new count, so a hit transferred between the
+two is taken with its coarse time in the new count. Any other restart must
+come at least 600 cycles after the one before it and at least 600 cycles
+after the trailer of the last event whose trigger was sampled before the one
+before it. An earlier restart can bring held hits of an older count into
+events of the new one.
 
 Before the first ``fc_bcr`` after a core reset the BX count runs from 0 at the
 end of the reset, and crossing ``n`` comprises the edges ``r + 3n``,
@@ -568,6 +603,9 @@ The outcome of requests that meet on one address or resource is given below.
        new, and does not enter the group's dropped times.
    * - ``fc_trigger`` with ``fc_bcr`` at one edge
      - The trigger has time 0 of the new orbit.
+   * - A hit in a channel's input buffer at an ``fc_bcr`` that restarts the
+       count
+     - Discarded at the next edge and not counted (section 3).
    * - ``fc_trigger`` with ``fc_ecr`` at one edge
      - The trigger has event number 0.
    * - A trigger while 16 wait

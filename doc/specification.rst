@@ -37,7 +37,7 @@ that those two documents follow.
 ------------
 
 Each channel port has a two-entry skid buffer. For each group of four channels
-a round-robin write arbiter takes one hit a cycle, adds the aligned bit, codes
+a round-robin write arbiter takes one hit a cycle, adds the epoch bit, codes
 the 26 bits into 32 with an extended Hamming code and writes them into the
 channel's 128-entry circular buffer, a quarter of the group's two-port
 512x32 SRAM (port A writes, port B reads). A buffer holds 127 hits. It is full
@@ -74,6 +74,14 @@ A triplicated aligned bit is cleared by the core reset and set by the first
 gives an empty event flagged unaligned. This keeps a core reset alone from
 matching hits against a BX count that has restarted while the TDC's own
 counters ran on.
+
+The aligning ``fc_bcr``, and any later one that moves the count, restarts
+it and starts a new epoch, whose parity is stored with every hit and carried
+by every trigger and window. The restart reaches the channel inputs and
+arbiters without a register, so the hit taken at the next edge is already of
+the new count. Each arbiter waits until the first bounds of the new count
+arrive, and each group matches a window only with hits of its own epoch, so
+events in flight keep the hits of the count before the restart.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
 follows the AXI registers only while no trigger is queued or in flight and the

@@ -135,7 +135,7 @@ Hit as stored (26 bits, before coding):
    * - Bits
      - Field
    * - 25
-     - ``aligned``: the aligned bit was set when the hit was written
+     - ``epoch``: the epoch of the count at the hit's transfer (section 5.8)
    * - 24:13
      - coarse time (BX)
    * - 12:8
@@ -214,6 +214,12 @@ cycle 4 of a trigger.
    * - ``orbit``
      - 12
      - Orbit length ``L`` of the core's configuration copy
+   * - ``restart``
+     - 1
+     - The pin register holds an ``fc_bcr`` that restarts the count
+   * - ``win_epoch``, ``idle_epoch``
+     - 1, 1
+     - Epoch of the window's trigger and of the idle threshold
 
 The trigger unit reduces the end and the two floors once for every group,
 behind its dispatch register, so each travels with the time it belongs to.
@@ -298,7 +304,10 @@ way.
 whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
 while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
 ``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
-``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``.
+``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``. A restart of the
+count (``restart`` of the trigger unit, without a register) empties both
+entries at the next edge, apart from a hit taken at that edge, which
+becomes the oldest.
 
 5.2 Write arbiter
 -----------------
@@ -316,10 +325,15 @@ Ports of ``cursa_write_arbiter``:
      - in, in, out
      - 4, 4x25, 4
      - From the four channel inputs of the group
-   * - ``aligned``
+   * - ``aligned``, ``epoch``
+     - in
+     - 1, 1
+     - The group's aligned bit, set at the edge after the aligning
+       ``fc_bcr``, and the epoch of the trigger unit
+   * - ``stall``
      - in
      - 1
-     - Aligned bit of the trigger unit
+     - No channel is served
    * - ``oldest``
      - in
      - 4x7
@@ -328,13 +342,12 @@ Ports of ``cursa_write_arbiter``:
      - in
      - 1, 1
      - One-cycle request: corrupt the next written word (one or two bits)
-   * - ``admit_aligned``, ``admit_low``, ``admit_top``, ``admit_wrap``,
-       ``aged``, ``expired``
+   * - ``admit_low``, ``admit_top``, ``admit_wrap``, ``aged``, ``expired``
      - in
-     - 1, 12, 12, 1, 1, 1
+     - 12, 12, 1, 1, 1
      - The group's admission bounds and floor state from ``u_admission``
-       (section 5.10), with the aligned bit that enables them, after as many
-       row-crossing stages as the write stream (``u_admit_stages``)
+       (section 5.10), after as many row-crossing stages as the write stream
+       (``u_admit_stages``)
    * - ``write_en``, ``write_addr``, ``write_data``
      - out
      - 1, 9, 32
@@ -360,7 +373,7 @@ Ports of ``cursa_write_arbiter``:
 It serves one channel a cycle, round-robin from the channel after the one last
 served. Each channel's head is tested against the admission bounds in every
 cycle, from registers and beside the pick, so that only the one-bit result of
-the picked channel waits for the pick. While ``admit_aligned`` is 1, the
+the picked channel waits for the pick. While ``aligned`` is 1, the
 picked hit is dropped when ``expired`` is 1, or when its coarse time does not
 lie from ``admit_low`` up to ``admit_top``, which is the first crossing not
 admitted (the span passes the end of the orbit when ``admit_wrap`` is 1). The drop is of kind too new when
@@ -374,11 +387,20 @@ so the matcher never reads an entry before it is written. A stale ``oldest``
 only makes the full test earlier, never later. Injection inverts bit 0 of
 the code word, or bits 0 and 1 for a double error, in the first word written
 after the request, so a dropped hit passes it on to the next written word.
-Write pointers are ``cursa_tmr_reg``. The aligned bit that the arbiter
-writes into each word is the window bus stage's own, while the admission
-test uses the later copy that comes with the bounds, so that it never
-compares a time with bounds formed before the floor was taken from the new
-BX count.
+Write pointers are ``cursa_tmr_reg``. Each word is written with ``epoch``
+in bit 25.
+
+The group sets its aligned bit at the edge after the one that samples a
+restarting ``fc_bcr``, straight from the trigger unit's ``restart``, and the
+trigger unit's epoch turns at the same edge, so the hit taken at that edge
+is the first of the new count. The channel inputs drop the older hits at
+the same edge. The group then holds ``stall`` until the restart, which
+travels with the window bus, has passed the admission beside the first
+bounds of the new count (``group_restart``, section 5.10), three cycles in
+groups 0 to 2 and five in groups 3 to 7. A hit of the new count is
+therefore never tested against bounds of the count before. Its pick comes at most eleven cycles after its transfer, against
+bounds of the count of its transfer's crossing or of one of the two after
+it, as in section 5.10.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -413,6 +435,11 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1
      - While 0, every head is discarded
+   * - ``restart``, ``newest``
+     - in
+     - 1, 1
+     - The restart from the group's window bus stage, and the epoch of the
+       trigger unit
    * - ``write_pointer``
      - in
      - 4x7
@@ -433,11 +460,12 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
-   * - ``group_floor``, ``floor_idle``
+   * - ``group_floor``, ``floor_idle``, ``floor_current``
      - out
-     - 12, 1
-     - The floor register of rule 12, and a register beside it that is 1 in
-       every cycle whose floor was loaded from the idle threshold's floor
+     - 12, 1, 1
+     - The floor register of rule 12, a register beside it that is 1 in
+       every cycle whose floor was loaded from the idle threshold's floor,
+       and whether that floor belongs to the newest epoch
    * - ``range_upset``
      - out
      - 1
@@ -514,7 +542,7 @@ tracked, carry ``reached`` for every window, which can only take a mark early.
 Rules, applied every cycle:
 
 1. **Discard.** A head is discarded (popped and dropped, ``rp`` advances) when
-   ``aligned`` is 0, when the stored aligned bit is 0, when the decoder
+   ``aligned`` is 0, when it is bad (rule 13), when the decoder
    reported a double error, or when it lies before the current start. While
    no window is tracked, a head whose below-threshold flag is set is
    discarded, and so is a stale head that was below the threshold when read
@@ -657,8 +685,23 @@ Rules, applied every cycle:
     ``floor_hold`` is 1 at the input register. It follows the threshold's
     floor in every cycle until ``aligned`` has been 1 at the input register
     for two cycles, hold or not, because every word held then is unaligned
-    and the BX count has just restarted. A floor held for the 16 cycles of a
-    hold stays within an orbit of every time the group holds.
+    and the BX count has just restarted. A group that tracks no window
+    does the same for the two cycles after a restart reaches its input
+    register. A floor held for the 16 cycles of a hold stays within an orbit
+    of every time the group holds. The floor keeps the epoch of the window
+    or threshold that it came from.
+13. **Epochs.** The reference is the current window's epoch, or the idle
+    threshold's while no window is tracked. It differs from the newest
+    epoch only while windows of the count before a restart are read or
+    wait. A decoded word of another epoch than the reference belongs to the
+    count before a restart when the reference is the newest, and is bad.
+    Otherwise it belongs to the new count and is pushed as past the current
+    window and the threshold and as having reached every pending start, so
+    its channel is done with the window and takes the next window's mark at
+    or before it. Held words are not marked again when the reference
+    changes: every close empties the queues and reads again from the rewind
+    target, and a group that tracks no window marks every held word bad as
+    the threshold of the new count arrives.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the
@@ -800,6 +843,18 @@ through a ``cursa_sync``). When a load raises the offset, a countdown of new
 offset plus latency crossings starts, and triggers stamped while it runs are
 flagged incomplete.
 
+``restart`` is 1 while the pin register holds an ``fc_bcr`` that restarts
+the count: the first after a core reset, or one that does not come at the
+first edge of a crossing of BX 0. It flips the epoch, a ``cursa_tmr_reg``,
+unless a restart came in the seven cycles before (a second
+``cursa_tmr_reg`` counts them). ``restart`` leaves without a register to the
+channel inputs and groups and enters the window bus, and the epoch goes to
+every group from its voter.
+Every queue entry, the window and the idle threshold carry the epoch of
+their trigger, or of the count for a threshold taken from it. Once the pin
+register has held no ``fc_bcr`` for two cycles, every slot whose window has
+an older epoch is complete, since no later hit belongs to it.
+
 In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
 (``u_window_valid``) are ``cursa_tmr_reg``, because a lost or added header or
@@ -852,23 +907,25 @@ keeps the state of the floor's age. Its ports are listed below.
      - Dir
      - Width
      - Meaning
-   * - ``aligned``, ``orbit``
+   * - ``aligned``, ``restart``, ``orbit``
      - in
-     - 1, 12
+     - 1, 1, 12
      - From the group's window bus stage
    * - ``admit_low``, ``admit_top``, ``admit_span``
      - in
      - 12, 12, 11
      - From ``u_admission_stage`` (section 4)
-   * - ``floor``, ``floor_idle``
+   * - ``floor``, ``floor_idle``, ``floor_current``
      - in
-     - 12, 1
-     - ``group_floor`` and ``floor_idle`` of the matcher (rule 12)
-   * - ``group_aligned``, ``group_low``, ``group_top``, ``group_wrap``
+     - 12, 1, 1
+     - ``group_floor``, ``floor_idle`` and ``floor_current`` of the matcher
+       (rule 12)
+   * - ``group_restart``, ``group_low``, ``group_top``, ``group_wrap``
      - out
      - 1, 12, 12, 1
-     - Registered bounds for the arbiter, enabled by ``group_aligned``; the
-       span passes the end of the orbit when ``group_wrap`` is 1
+     - Registered bounds for the arbiter, the first of a restarted count
+       when ``group_restart`` is 1; the span passes the end of the orbit when
+       ``group_wrap`` is 1
    * - ``aged``, ``expired``
      - out
      - 1, 1
@@ -891,9 +948,10 @@ in the input register.
 The floor's age ``A = (admit_top - F) mod L`` is counted back from the top
 bound, the BX count plus three. The floor's state is a two-bit
 ``cursa_tmr_reg`` with the four values below. It returns to young when
-``floor_idle`` is 1, and stays young until ``aligned`` has been 1 in the
-input register for the two cycles before, when the floor in the register
-has been taken from the new BX count.
+``floor_idle`` is 1. It stays young until ``aligned`` has been 1 in the
+input register for the two cycles before with no ``restart``, when the
+floor there has been taken from the new BX count, and while that floor
+belongs to an older epoch than the newest.
 
 .. list-table::
    :header-rows: 1
@@ -942,9 +1000,10 @@ sum, while the group still holds the floor of the old idle threshold.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
 and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
 formed beside the state and registered from its next value, so that bounds
-and state reach the arbiter together. ``group_aligned`` is registered from
-the same condition that releases the state from young, so it is 1 from the
-fifth cycle in which ``aligned`` is 1 at the unit's input.
+and state reach the arbiter together. While the state is held young,
+``group_low`` is ``admit_low`` alone. ``group_restart`` is registered from
+``restart`` in the input register, so it comes with the first bounds of the
+new count.
 
 The cycles of the write path are given below, counted from the cycle ``c``
 whose BX count the trigger unit takes into the bounds, and from the pick
