@@ -353,16 +353,16 @@ covers it.
        check-order`` too and expects the incomplete flag of each round's
        offset raise (the DR-21 case list, section 4). The review cases of
        the admission rule (``make review-dr21``, 17 cases, record "DR-21
-       review") leave three failures, each a listed miss: a realigning
-       ``fc_bcr`` leaves the old
-       bounds at the arbiters for four to six cycles and drops hits at BX 0
-       and 1 as late without a flag (``review21_realign``); a group that
-       closes a window while its floor is wrapped expires and drops the 16
-       hits of the next event with the overflow flag, where the interface
-       description, section 2, keeps them (``review21_wrapped_close``);
-       hits in the second edge after the first ``fc_bcr`` are stored
-       unaligned, a fault of the write path that predates the rule
-       (``review21_aligned_write``). ``review21_raise_between``, an offset
+       review") leave one failure, a listed miss: a group that closes a
+       window while its floor is wrapped expires and drops the 16 hits of
+       the next event with the overflow flag, where the interface
+       description, section 2, keeps them (``review21_wrapped_close``).
+       ``review21_realign`` (hits at BX 0 and 1 after a realigning
+       ``fc_bcr``) and ``review21_aligned_write`` (hits in the second edge
+       after the first ``fc_bcr``) pass under the count restart of the
+       interface description, section 3, which tests and writes every hit
+       from the edge after ``fc_bcr`` on as one of the new count.
+       ``review21_raise_between``, an offset
        raised and lowered with no trigger between, passes since the
        reference model takes every raise that the copy loads, and runs in
        ``make check-flags``.
