@@ -6,13 +6,15 @@ module cursa_admission (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        aligned,
+  input  logic        restart,
   input  logic [11:0] orbit,
   input  logic [11:0] admit_low,
   input  logic [11:0] admit_top,
   input  logic [10:0] admit_span,
   input  logic [11:0] floor,
   input  logic        floor_idle,
-  output logic        group_aligned,
+  input  logic        floor_current,
+  output logic        group_restart,
   output logic [11:0] group_low,
   output logic [11:0] group_top,
   output logic        group_wrap,
@@ -36,6 +38,7 @@ module cursa_admission (
   // The floor's difference from the top bound and the floor plus eight are
   // formed ahead of the register from the same inputs.
   logic        input_aligned;
+  logic        input_restart;
   logic [11:0] input_orbit;
   logic [11:0] input_low;
   logic [11:0] input_top;
@@ -43,6 +46,7 @@ module cursa_admission (
   logic [11:0] input_floor;
   logic [11:0] input_floor_eight;
   logic        input_idle;
+  logic        input_current;
   logic [1:0]  aligned_history;
 
   logic signed [13:0] difference;
@@ -53,6 +57,7 @@ module cursa_admission (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_aligned     <= 1'b0;
+      input_restart     <= 1'b0;
       input_orbit       <= 12'd0;
       input_low         <= 12'd0;
       input_top         <= 12'd0;
@@ -60,10 +65,12 @@ module cursa_admission (
       input_floor       <= 12'd0;
       input_floor_eight <= 12'd8;
       input_idle        <= 1'b0;
+      input_current     <= 1'b0;
       difference        <= 14'sd0;
       aligned_history   <= 2'b00;
     end else begin
       input_aligned     <= aligned;
+      input_restart     <= restart;
       input_orbit       <= orbit;
       input_low         <= admit_low;
       input_top         <= admit_top;
@@ -71,17 +78,21 @@ module cursa_admission (
       input_floor       <= floor;
       input_floor_eight <= (floor_sum >= {1'b0, orbit}) ? floor_sum[11:0] - orbit : floor_sum[11:0];
       input_idle        <= floor_idle;
+      input_current     <= floor_current;
       difference        <= $signed({2'b00, admit_top}) - $signed({2'b00, floor});
-      aligned_history   <= {aligned_history[0], input_aligned};
+      aligned_history   <= {aligned_history[0], input_aligned} & {2{!input_restart}};
     end
   end
 
   // The matcher follows the threshold's floor until its own aligned copy
-  // has been 1 for two cycles, so the floor seen here is taken from the new
-  // BX count once the aligned bit has been 1 here for two cycles before
+  // has been 1 for two cycles, and an idle matcher for two cycles after a
+  // restart of the count, so the floor seen here is taken from the new BX
+  // count once the aligned bit has been 1 here for two cycles with no
+  // restart. Until then, and while the floor belongs to the count before a
+  // restart, the bounds follow the BX count alone.
   logic settled;
 
-  assign settled = &aligned_history;
+  assign settled = &aligned_history && !input_restart && input_current;
 
   // ==========================================================================
   // Floor age
@@ -150,19 +161,21 @@ module cursa_admission (
   logic [11:0] young_low;
   logic        young_wrap;
   logic        held_wrap;
+  logic        raise;
 
-  assign young_low  = age_raise ? input_floor_eight : input_low;
-  assign young_wrap = age_raise ? (input_top < input_floor_eight) : (input_top < input_low);
+  assign raise      = age_raise && settled;
+  assign young_low  = raise ? input_floor_eight : input_low;
+  assign young_wrap = raise ? (input_top < input_floor_eight) : (input_top < input_low);
   assign held_wrap  = input_floor < input_low;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_aligned <= 1'b0;
+      group_restart <= 1'b0;
       group_low     <= 12'd0;
       group_top     <= 12'd0;
       group_wrap    <= 1'b0;
     end else begin
-      group_aligned <= settled;
+      group_restart <= input_restart;
       if (state_next == YOUNG) begin
         group_low  <= young_low;
         group_top  <= input_top;

@@ -9,6 +9,7 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
+  input  logic        restart,
   output logic        hit_valid,
   output logic [24:0] hit_data,
   input  logic        hit_pop
@@ -23,10 +24,15 @@ module cursa_channel_input (
 
   assign take = ch_valid & ch_ready;
 
+  // A restart of the count drops the hits held from before it, so the hit
+  // taken at the next edge is the oldest
   always_comb begin
     occupied_next = occupied;
     if (hit_pop) begin
       occupied_next[read_slot] = 1'b0;
+    end
+    if (restart) begin
+      occupied_next = 2'b00;
     end
     if (take) begin
       occupied_next[write_slot] = 1'b1;
@@ -42,7 +48,7 @@ module cursa_channel_input (
     end else begin
       occupied   <= occupied_next;
       write_slot <= write_slot ^ take;
-      read_slot  <= read_slot ^ hit_pop;
+      read_slot  <= restart ? write_slot : read_slot ^ hit_pop;
       ch_ready   <= ~&occupied_next;
     end
   end

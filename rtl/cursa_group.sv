@@ -26,6 +26,11 @@ module cursa_group #(
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aligned,
+  input  logic                    win_restart,
+  input  logic                    win_epoch,
+  input  logic                    idle_epoch,
+  input  logic                    restart,
+  input  logic                    epoch,
   input  logic                    inject_arm,
   input  logic                    inject_double,
   output logic                    inject_done,
@@ -46,9 +51,12 @@ module cursa_group #(
   // Window bus stage
   // ==========================================================================
 
-  localparam int BUS_WIDTH = 74 + OPEN_WINDOWS;
+  localparam int BUS_WIDTH = 77 + OPEN_WINDOWS;
 
   logic                    bus_aligned;
+  logic                    bus_restart;
+  logic                    bus_win_epoch;
+  logic                    bus_idle_epoch;
   logic                    bus_win_valid;
   logic [11:0]             bus_win_start;
   logic [12:0]             bus_win_end;
@@ -65,9 +73,10 @@ module cursa_group #(
   ) u_window_stage (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned, win_start, win_end, win_floor, win_complete, idle_threshold, idle_floor, orbit}),
-    .q     ({bus_aligned, bus_win_start, bus_win_end, bus_win_floor, bus_win_complete, bus_idle_threshold,
-             bus_idle_floor, bus_orbit})
+    .d     ({aligned, win_restart, win_epoch, idle_epoch, win_start, win_end, win_floor, win_complete,
+             idle_threshold, idle_floor, orbit}),
+    .q     ({bus_aligned, bus_restart, bus_win_epoch, bus_idle_epoch, bus_win_start, bus_win_end, bus_win_floor,
+             bus_win_complete, bus_idle_threshold, bus_idle_floor, bus_orbit})
   );
 
   // The window valid keeps the group on the packer's event, so it is voted
@@ -113,6 +122,7 @@ module cursa_group #(
     .ch_data   (ch_data[0]),
     .ch_valid  (ch_valid[0]),
     .ch_ready  (ch_ready[0]),
+    .restart   (restart),
     .hit_valid (hit_valid[0]),
     .hit_data  (hit_data[0]),
     .hit_pop   (hit_pop[0])
@@ -125,6 +135,7 @@ module cursa_group #(
     .ch_data   (ch_data[1]),
     .ch_valid  (ch_valid[1]),
     .ch_ready  (ch_ready[1]),
+    .restart   (restart),
     .hit_valid (hit_valid[1]),
     .hit_data  (hit_data[1]),
     .hit_pop   (hit_pop[1])
@@ -137,6 +148,7 @@ module cursa_group #(
     .ch_data   (ch_data[2]),
     .ch_valid  (ch_valid[2]),
     .ch_ready  (ch_ready[2]),
+    .restart   (restart),
     .hit_valid (hit_valid[2]),
     .hit_data  (hit_data[2]),
     .hit_pop   (hit_pop[2])
@@ -149,10 +161,34 @@ module cursa_group #(
     .ch_data   (ch_data[3]),
     .ch_valid  (ch_valid[3]),
     .ch_ready  (ch_ready[3]),
+    .restart   (restart),
     .hit_valid (hit_valid[3]),
     .hit_data  (hit_data[3]),
     .hit_pop   (hit_pop[3])
   );
+
+  // ==========================================================================
+  // Count restart
+  // ==========================================================================
+
+  // The aligned bit is taken straight from the restart, so that the hit
+  // taken at the edge after fc_bcr is tested as aligned. The arbiter then
+  // serves no channel until the bounds of the new count arrive with the
+  // restart that came through the admission. The epoch is the trigger
+  // unit's own, which turns at that edge.
+  logic aligned_now;
+  logic waiting;
+  logic admit_restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned_now <= 1'b0;
+      waiting     <= 1'b0;
+    end else begin
+      aligned_now <= aligned_now || restart;
+      waiting     <= restart || (waiting && !admit_restart);
+    end
+  end
 
   // ==========================================================================
   // Write side
@@ -168,7 +204,6 @@ module cursa_group #(
   logic [1:0]      drop_kind;
   logic [11:0]     drop_time;
   logic            write_upset;
-  logic            admit_aligned;
   logic [11:0]     admit_group_low;
   logic [11:0]     admit_group_top;
   logic            admit_wrap;
@@ -183,11 +218,12 @@ module cursa_group #(
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),
     .hit_pop       (hit_pop),
-    .aligned       (bus_aligned),
+    .aligned       (aligned_now),
+    .epoch         (epoch),
+    .stall         (waiting && !admit_restart),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
-    .admit_aligned (admit_aligned),
     .admit_low     (admit_group_low),
     .admit_top     (admit_group_top),
     .admit_wrap    (admit_wrap),
@@ -258,7 +294,7 @@ module cursa_group #(
   // Admission
   // ==========================================================================
 
-  logic            aligned_bounds;
+  logic            group_restart;
   logic [11:0]     group_low;
   logic [11:0]     group_top;
   logic            group_wrap;
@@ -267,18 +303,21 @@ module cursa_group #(
   logic            admission_upset;
   logic [11:0]     group_floor;
   logic            floor_idle;
+  logic            floor_current;
 
   cursa_admission u_admission (
     .clk           (clk),
     .rst_n         (rst_n),
     .aligned       (bus_aligned),
+    .restart       (bus_restart),
     .orbit         (bus_orbit),
     .admit_low     (stage_admit_low),
     .admit_top     (stage_admit_top),
     .admit_span    (stage_admit_span),
     .floor         (group_floor),
     .floor_idle    (floor_idle),
-    .group_aligned (aligned_bounds),
+    .floor_current (floor_current),
+    .group_restart (group_restart),
     .group_low     (group_low),
     .group_top     (group_top),
     .group_wrap    (group_wrap),
@@ -295,8 +334,8 @@ module cursa_group #(
   ) u_admit_stages (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({aligned_bounds, group_low, group_top, group_wrap, aged, expired}),
-    .q     ({admit_aligned, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
+    .d     ({group_restart, group_low, group_top, group_wrap, aged, expired}),
+    .q     ({admit_restart, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
   );
 
   assign drop_pulse = drop_valid_lagged;
@@ -316,14 +355,18 @@ module cursa_group #(
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .win_valid      (bus_win_valid),
+    .win_epoch      (bus_win_epoch),
     .win_start      (bus_win_start),
     .win_end        (bus_win_end),
     .win_floor      (bus_win_floor),
     .win_complete   (bus_win_complete),
     .idle_threshold (bus_idle_threshold),
     .idle_floor     (bus_idle_floor),
+    .idle_epoch     (bus_idle_epoch),
     .orbit          (bus_orbit),
     .aligned        (bus_aligned),
+    .restart        (bus_restart),
+    .newest         (epoch),
     .write_pointer  (write_pointer),
     .oldest         (oldest),
     .drop_valid     (drop_valid_lagged),
@@ -334,6 +377,7 @@ module cursa_group #(
     .aged           (aged),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),
+    .floor_current  (floor_current),
     .range_upset    (range_upset),
     .read_en        (read_en),
     .read_addr      (read_addr),

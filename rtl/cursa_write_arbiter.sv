@@ -11,10 +11,11 @@ module cursa_write_arbiter #(
   input  logic [3:0][24:0] hit_data,
   output logic [3:0]      hit_pop,
   input  logic            aligned,
+  input  logic            epoch,
+  input  logic            stall,
   input  logic [3:0][6:0] oldest,
   input  logic            inject_arm,
   input  logic            inject_double,
-  input  logic            admit_aligned,
   input  logic [11:0]     admit_low,
   input  logic [11:0]     admit_top,
   input  logic            admit_wrap,
@@ -62,7 +63,7 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign request = |hit_valid;
+  assign request = |hit_valid && !stall;
   assign pick    = last + offset + 2'd1;
 
   // Full at 127 entries, when the entry to be allocated is the one before
@@ -93,7 +94,7 @@ module cursa_write_arbiter #(
       coarse     = hit_data[c][24:13];
       above_low  = coarse >= admit_low;
       below_top  = coarse < admit_top;
-      outside[c] = admit_aligned && (expired || !(admit_wrap ? (above_low || below_top) : (above_low && below_top)));
+      outside[c] = aligned && (expired || !(admit_wrap ? (above_low || below_top) : (above_low && below_top)));
     end
   end
 
@@ -164,7 +165,7 @@ module cursa_write_arbiter #(
   logic        encode_drop;
   logic [1:0]  encode_kind;
   logic [8:0]  encode_addr;
-  logic        encode_aligned;
+  logic        encode_epoch;
   logic [24:0] encode_hit;
   logic [31:0] code;
   logic        armed;
@@ -178,14 +179,14 @@ module cursa_write_arbiter #(
       encode_drop    <= 1'b0;
       encode_kind    <= 2'b00;
       encode_addr    <= 9'd0;
-      encode_aligned <= 1'b0;
+      encode_epoch   <= 1'b0;
       encode_hit     <= 25'd0;
     end else begin
       encode_write   <= request & ~pick_outside & ~pick_full;
       encode_drop    <= request & (pick_outside | pick_full);
       encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_aligned <= aligned;
+      encode_epoch   <= epoch;
       encode_hit     <= pick_data;
     end
   end
@@ -212,7 +213,7 @@ module cursa_write_arbiter #(
   assign drop_time  = encode_hit[24:13];
 
   cursa_secded_encode u_encode (
-    .data ({encode_aligned, encode_hit}),
+    .data ({encode_epoch, encode_hit}),
     .code (code)
   );
 
