@@ -344,18 +344,18 @@ check-floor-rewind:
 	  grep -q '^BENCH PASS' $(FLOOR_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/$$run.log || exit 1; \
 	done
 
-# Directed cases at the ports: a late hit behind a drained channel and a
-# double-error word read while its group is idle (make check-port-faults,
-# in make test), and the open ones, which fail on this RTL (make
-# miss-port-faults): held hits across a floor expiry, loads that raise the
-# offset, a late hit next to the aligning fc_bcr after a core reset, an
+# Directed cases at the ports: a late hit behind a drained channel, a
+# double-error word read while its group is idle and loads that raise the
+# offset (make check-port-faults, in make test), and the open ones, which
+# fail on this RTL (make miss-port-faults): held hits across a floor
+# expiry, a late hit next to the aligning fc_bcr after a core reset, an
 # fc_bcr that moves the count, and first hits behind 8 to 24 expired heads
 # on one channel or behind a group's four buffers full of them. Each case
 # is checked against the reference model and by its own hits and flags, and
 # a target fails if any case fails. An entry RUN:N adds +expired=N, and
 # PORT_SEED draws the traffic around the directed hits.
-PORT_RUNS      = late_order ecc_idle_double
-PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
+PORT_RUNS      = late_order ecc_idle_double raise_held raise_alone
+PORT_MISS_RUNS = expiry_held reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
                  first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
 PORT_SEED     ?= 1
 

@@ -485,7 +485,9 @@ modulo:
 
 - ``F`` never lies after the BX count less ``offset + M``. After a
   configuration load that raises ``offset + M``, the values before the load
-  bound ``F`` until the group next takes a floor.
+  bound ``F`` until the group next takes a floor, which a group that holds
+  no window and whose floor is not aged (section 2) does when the idle
+  threshold of the new values reaches it.
 - Once the trailer of event ``j`` has been written into the readout FIFO,
   which is at least four cycles before it is presented on ``ro_data``, the
   floor of every group lies at or after ``S(j) - M`` until a configuration

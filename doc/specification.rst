@@ -145,8 +145,12 @@ under the old bound is visible before a floor above it can be taken. After a
 load that raises the sum, the group's own floor bounds the hits instead: each
 group moves its lower bound up to eight crossings above its floor when that
 lies later, which is the case only while it still holds the floor of the old
-idle threshold. The AXI registers are read only at the load itself, so a
-configuration applies as soon as the core is idle.
+idle threshold. A load that raises the offset moves the idle threshold
+back, possibly behind that floor, where it would read nearly an orbit ahead.
+A group that holds no window therefore takes the floor of the new threshold
+in the cycle in which that threshold reaches it, whenever its own floor is
+young and lies later, hold or not. The AXI registers are read only at the
+load itself, so a configuration applies as soon as the core is idle.
 
 While no window is tracked the last slot follows the read pointer, and the
 groups discard heads older than the idle threshold, the earliest start that a

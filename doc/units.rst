@@ -429,9 +429,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 12, 1
      - From the group's window bus stage (section 4)
-   * - ``aged``
+   * - ``aged``, ``floor_ahead``
      - in
-     - 1
+     - 1, 1
      - From ``u_admission`` beside the matcher, without row-crossing stages
    * - ``group_floor``, ``floor_idle``
      - out
@@ -654,7 +654,14 @@ Rules, applied every cycle:
     floor's state (section 5.10). Every compare
     of held words is therefore exact, and the interface description, section
     6, gives the bound that remains for triggers. ``F`` loads nothing while
-    ``floor_hold`` is 1 at the input register. It follows the threshold's
+    ``floor_hold`` is 1 at the input register. While no window is tracked or
+    arrives, ``F`` takes the idle floor from the window bus, one cycle ahead
+    of its input register, whenever ``floor_ahead`` is 1, hold or not. A
+    threshold moved back by a load that raised the offset then never lies
+    behind ``F``. The idle floor lies at or before the floor that
+    ``floor_ahead`` was formed from, one cycle older (section 5.10), so every
+    word held or on its way stays at or after the new ``F`` and below
+    ``F + L``. It follows the threshold's
     floor in every cycle until ``aligned`` has been 1 at the input register
     for two cycles, hold or not, because every word held then is unaligned
     and the BX count has just restarted. A floor held for the 16 cycles of a
@@ -788,7 +795,10 @@ on the way into the 16-entry queue or, with the queue empty, straight into the
 dispatch register. In cycle 1 the dispatch register sends the header request
 to the packer and, for an aligned event, the window onto the bus. The window's
 end and the floors of its start and of the idle threshold are reduced modulo
-``L`` behind the dispatch register, once for every group. A
+``L`` behind the dispatch register, once for every group. Both floors take
+``width + latency`` of the copy of the cycle before, as the starts in the
+dispatch register do, so a floor, its time and the admission bounds
+registered beside them always come from one copy. A
 window is dispatched only while fewer than ``OPEN_WINDOWS`` events are in
 flight (dispatched, trailer not yet written). The BX counter, its
 divide-by-three phase, the event counter, the
@@ -816,8 +826,8 @@ copy's sum and its ``width + latency`` are compared with their values of the
 cycle before, so the AXI registers are read by the load alone. A fall of
 either starts a count of 16 cycles, a ``cursa_tmr_reg``. ``floor_hold`` is
 registered from the fall and the running count, so that it reaches the
-matchers with the first floor formed from the new copy, which takes the
-window bus stage instead. Since the copy loads only
+matchers one cycle ahead of the first floor formed from the new copy, which
+takes the window bus stage instead. Since the copy loads only
 while nothing is in flight, the floors that a load raises are those of the
 idle threshold and of triggers stamped during the count.
 
@@ -873,6 +883,11 @@ keeps the state of the floor's age. Its ports are listed below.
      - out
      - 1, 1
      - Floor state (below)
+   * - ``floor_ahead``
+     - out
+     - 1
+     - The floor is young and lies at or after the idle floor at the
+       matcher's bus input (below)
    * - ``upset``
      - out
      - 1
@@ -939,6 +954,16 @@ states.
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
 otherwise. ``F + 8`` is the later bound only after a load that raised the
 sum, while the group still holds the floor of the old idle threshold.
+``floor_ahead`` is the same test, ``A < admit_span``, with the state young
+and the aligned bit settled. The bounds in the input register come from the
+same cycle and the same copy of the trigger unit as the idle floor at the
+matcher's bus input (section 5.8), and that idle floor lies at most one
+crossing after ``admit_low - 8``. A floor that passes the test therefore
+lies at or after it, and the matcher can step back to it (section 5.4, rule
+12). After a load that raises the offset this takes the floor behind the new
+threshold in the cycle in which that threshold reaches the matcher. In an
+idle group the test also passes while the floor is the next crossing's idle
+floor, and the step then moves the floor back by at most one crossing.
 ``group_top`` is ``admit_top`` while the floor is young and ``F`` otherwise,
 and ``group_wrap`` is ``group_top < group_low``. Both sets of bounds are
 formed beside the state and registered from its next value, so that bounds
@@ -996,7 +1021,7 @@ covers this.
 After a load that lowers the sum at the edge that ends cycle ``c``, the last
 hit tested under the old sum uses the bounds of the count of cycle ``c`` and
 shows by ``c + 11``, while ``floor_hold`` blocks every floor load from the
-first floor of the new copy, in ``c + 4``, up to ``c + 20``. The hold
+first floor of the new copy, in ``c + 5``, up to ``c + 20``. The hold
 therefore ends nine cycles after the last such word shows, one cycle less
 than before the input register was added, and keeps its length. The first
 floor of the new copy reaches the matcher through the window bus stages and

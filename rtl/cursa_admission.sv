@@ -18,6 +18,7 @@ module cursa_admission (
   output logic        group_wrap,
   output logic        aged,
   output logic        expired,
+  output logic        floor_ahead,
   output logic        upset
 );
 
@@ -140,6 +141,11 @@ module cursa_admission (
 
   assign aged    = state != YOUNG;
   assign expired = state == EXPIRED;
+
+  // A young floor later than the low bound's floor lies at or after the
+  // idle floor that reaches the matcher's input in this cycle, because the
+  // trigger unit forms both from the same BX count and copy
+  assign floor_ahead = (state == YOUNG) && settled && age_raise;
 
   // ==========================================================================
   // Bounds

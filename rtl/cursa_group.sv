@@ -264,6 +264,7 @@ module cursa_group #(
   logic            group_wrap;
   logic            aged;
   logic            expired;
+  logic            floor_ahead;
   logic            admission_upset;
   logic [11:0]     group_floor;
   logic            floor_idle;
@@ -284,6 +285,7 @@ module cursa_group #(
     .group_wrap    (group_wrap),
     .aged          (aged),
     .expired       (expired),
+    .floor_ahead   (floor_ahead),
     .upset         (admission_upset)
   );
 
@@ -332,6 +334,7 @@ module cursa_group #(
     .admit_top      (stage_admit_top),
     .floor_hold     (stage_floor_hold),
     .aged           (aged),
+    .floor_ahead    (floor_ahead),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),
     .range_upset    (range_upset),

@@ -27,6 +27,7 @@ module cursa_matcher_group #(
   input  logic [11:0]             admit_top,
   input  logic                    floor_hold,
   input  logic                    aged,
+  input  logic                    floor_ahead,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
   output logic                    range_upset,
@@ -780,6 +781,7 @@ module cursa_matcher_group #(
   // closed stays in force.
   logic [3:0]  clean;
   logic        floor_follow;
+  logic        floor_back;
   logic        floor_load;
   logic [11:0] floor_next;
 
@@ -793,8 +795,25 @@ module cursa_matcher_group #(
   // threshold, hold or not. A hold keeps the floor below hits that were
   // admitted under a larger sum and are not yet written.
   assign floor_follow = !(aligned_q && aligned_qq);
-  assign floor_load   = floor_follow || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
-  assign floor_next   = tracking ? window_floor[0] : threshold_floor;
+
+  // A load that raises the offset can bring a threshold that lies behind
+  // the floor, where every compare would read it nearly an orbit ahead. An
+  // idle group whose floor lies at or after the threshold's floor therefore
+  // takes that floor, hold or not, in the edge that brings the threshold.
+  // The admission unit tests the floor of the cycle before, so the step
+  // lands at or before that floor and below every word held or on its way.
+  assign floor_back   = floor_ahead && !tracking && !bus_valid;
+  assign floor_load   = floor_follow || floor_back
+                     || (!floor_hold_q && (close || (!bus_valid && (clean == 4'hF))));
+
+  always_comb begin
+    floor_next = threshold_floor;
+    if (tracking) begin
+      floor_next = window_floor[0];
+    end else if (floor_back) begin
+      floor_next = idle_floor;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -342,6 +342,7 @@ module cursa_trigger_unit #(
   // copy came in the two cycles before, because such a cycle leaves them
   // behind the count or the copy.
   logic [11:0] floor_margin;
+  logic [8:0]  floor_span_before;
   logic [11:0] next_bx;
   logic [11:0] next_start;
   logic [11:0] next_floor;
@@ -349,7 +350,10 @@ module cursa_trigger_unit #(
   logic        next_ready;
   logic        config_moves;
 
-  assign floor_margin = {4'd0, width} + {4'd0, latency} + 12'd8;
+  // The margin is taken from the copy of the cycle before, like every start
+  // in the dispatch register, so that a floor and its time always belong to
+  // one copy and the bounds registered beside them
+  assign floor_margin = {3'd0, floor_span_before} + 12'd8;
   assign next_bx      = (bx_plus_one >= {1'b0, orbit}) ? 12'd0 : bx_plus_one[11:0];
   assign config_moves = config_load && ((cfg_offset != offset) || (cfg_width != width)
                                         || (cfg_latency != latency) || (cfg_orbit != orbit));
@@ -525,7 +529,6 @@ module cursa_trigger_unit #(
   logic [10:0] order_sum;
   logic [10:0] order_sum_before;
   logic [8:0]  floor_span;
-  logic [8:0]  floor_span_before;
   logic [12:0] low_difference;
   logic [12:0] top_sum;
   logic [12:0] top_excess;
