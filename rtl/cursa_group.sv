@@ -300,6 +300,7 @@ module cursa_group #(
   logic            group_wrap;
   logic            aged;
   logic            expired;
+  logic            floor_ahead;
   logic            admission_upset;
   logic [11:0]     group_floor;
   logic            floor_idle;
@@ -323,6 +324,7 @@ module cursa_group #(
     .group_wrap    (group_wrap),
     .aged          (aged),
     .expired       (expired),
+    .floor_ahead   (floor_ahead),
     .upset         (admission_upset)
   );
 
@@ -375,6 +377,7 @@ module cursa_group #(
     .admit_top      (stage_admit_top),
     .floor_hold     (stage_floor_hold),
     .aged           (aged),
+    .floor_ahead    (floor_ahead),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),
     .floor_current  (floor_current),
