@@ -402,10 +402,13 @@ covers it.
        dropped at once, but the ECC flag was set only while a window is
        read, so the later window that covers its time ends without it.
      - serious
-     - A drop while the group tracks no window keeps the BX count plus
-       three as a bound, with a valid bit in three voted copies, and every
-       later window of the group that starts at or before the bound takes
-       the ECC flag (the specification, section 2.5).
+     - Every double-error drop, while the group tracks a window or not,
+       keeps the BX count plus three as a bound, with a valid bit in three
+       voted copies, and every later window of the group that starts at or
+       before the bound takes the ECC flag (the specification, section
+       2.5). A word read while the group is idle and dropped after a window
+       arrives takes no mark, so the bound is its only flag for the later
+       windows.
      - ``test=errors,ecc_double_head``. On the frozen RTL word 201 is the
        trailer ``c0004000`` in place of ``c2004000``. A bad word read again
        after a rewind flags the event read then, which the interface

@@ -287,12 +287,13 @@ The trailer flags are:
 
 A stored word read with an uncorrectable error is dropped as it leaves the
 decoder, before its time is used, and counted in ``ECC_DOUBLE_COUNT``. It sets
-the ECC flag of the window being read at that moment. When its group tracks no
-window, it sets the ECC flag of every later window of the group that starts no
-later than three crossings after the BX count of the drop, because no stored
-time lies after the BX count. Because the word's time cannot be trusted, a
-flagged event may or may not have lost a hit, and an event that lost one is
-always flagged. A word can be read again after a rewind, and each read is
+the ECC flag of the window being read at that moment, if any, and of every
+later window of the group that starts no later than three crossings after the
+BX count of the drop, because no stored time lies after the BX count. Windows
+in that span that start after the word's own time are flagged too, although
+they cannot hold it. Because the word's time cannot be trusted, a flagged
+event may or may not have lost a hit, and an event that lost one is always
+flagged. A word can be read again after a rewind, and each read is
 counted and flags in the same way. A rewind takes place at the close of a
 window, to the next window's mark or, when the group tracks no further window,
 to the mark of the windows still to come. The events that one such word flags

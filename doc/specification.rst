@@ -211,10 +211,11 @@ copy reloads from the vote in each cycle, so a single upset is repaired at the
 next edge. Every voter reports a disagreement, which the upset counter counts.
 Stored hits are SEC-DED coded, and a single error is corrected and counted.
 A word with a double error is dropped as it leaves the decoder, before its
-time is used, and counted. It flags the window being read at that moment.
-When its group tracks no window, the group keeps the BX count plus three as
-a bound, since no stored time lies after it, and flags every later window
-that starts at or before that bound. Because the word's time cannot be
+time is used, and counted. It flags the window being read at that moment,
+if any. The group also keeps the BX count plus three as a bound, since no
+stored time lies after it, and flags every later window that starts at or
+before that bound, including windows that start after the word's own time.
+Because the word's time cannot be
 trusted, a flagged event may or may not have lost a hit, and an event that
 lost one is always flagged. Each group's floor state
 and the bit that records a too-new drop while the floor is aged, and the

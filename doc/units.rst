@@ -523,13 +523,16 @@ Rules, applied every cycle:
    window's own start. Every channel may discard its head in the same
    cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
-   current sets that window's ECC flag. One discarded while no window is
-   tracked, the arrival cycle included, loads ``admit_top`` into a bound
-   register and sets a voted valid bit. While the bit is set, each window
-   that starts at or before the bound gets the ECC flag, and the bit is
-   cleared once the current start, or the idle threshold, has passed the
-   bound. Because ``admit_top`` bounds every stored time, the windows that
-   can hold the word's time are all flagged.
+   current sets that window's ECC flag. Every double error discarded, with
+   or without a window tracked, loads ``admit_top`` into a bound register and
+   sets a voted valid bit. While the bit is set, each window that starts at
+   or before the bound gets the ECC flag, and the bit is cleared once the
+   current start, or the idle threshold, has passed the bound. Because
+   ``admit_top`` bounds every stored time, the windows that can hold the
+   word's time are all flagged. The bound is needed after a drop in a
+   tracked window too, because a stale word takes no mark: a word read while
+   no window is tracked and dropped after a window arrives may never be
+   read again.
 2. **Ready.** A channel is ready when its head is present and not to be
    discarded, or when it is drained. In the first cycle in which the group
    sees its current window complete, it keeps each channel's write pointer,

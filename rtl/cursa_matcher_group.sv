@@ -1155,15 +1155,15 @@ module cursa_matcher_group #(
                                                     window_end[0], window_end_wrap[0])));
 
   // ECC: a word with a double error discarded while the window is current.
-  // A word discarded while no window is tracked may hold the time of any
-  // window still to come that starts at or before admit_top, because no
-  // stored time lies after it. The group keeps that bound, flags every
-  // window that starts at or before it, and gives it up once the reference
-  // has passed it. A later drop moves the bound up.
+  // The word may also hold the time of any window still to come that starts
+  // at or before admit_top, because no stored time lies after it. A word
+  // read while idle takes no mark, so no rewind reads it again, and every
+  // such discard therefore keeps that bound. The group flags every window
+  // that starts at or before it, and gives it up once the reference has
+  // passed it. A later drop moves the bound up.
   logic        ecc_flag;
   logic        ecc_drop;
   logic        ecc_open;
-  logic        ecc_idle_drop;
   logic        ecc_span;
   logic        ecc_span_next;
   logic        ecc_span_passed;
@@ -1173,13 +1173,12 @@ module cursa_matcher_group #(
 
   assign ecc_drop        = (discard & double_error) != 4'd0;
   assign ecc_open        = bus_valid && !tracking;
-  assign ecc_idle_drop   = !tracking && ecc_drop;
   // The reference has passed the bound when the bound has not reached it.
   // The compare is off every select path, so plain comparators serve.
   assign ecc_top_reached = range_reference_wrap ? (!(ecc_top < range_reference) || (ecc_top < floor))
                                                 : (!(ecc_top < range_reference) && (ecc_top < floor));
   assign ecc_span_passed = !ecc_top_reached;
-  assign ecc_span_next   = ecc_idle_drop || (ecc_span && !ecc_span_passed);
+  assign ecc_span_next   = ecc_drop || (ecc_span && !ecc_span_passed);
 
   cursa_tmr_reg #(
     .WIDTH       (1),
@@ -1198,7 +1197,7 @@ module cursa_matcher_group #(
 
   cursa_clock_gate u_ecc_top_gate (
     .clk     (clk),
-    .enable  (ecc_idle_drop),
+    .enable  (ecc_drop),
     .scan_en (scan_en),
     .gclk    (ecc_top_clk)
   );
