@@ -50,18 +50,30 @@ module cursa_trigger_queue #(
     .upset  (upsets[1])
   );
 
-  cursa_tmr_reg #(.WIDTH(5)) u_count (
+  // The pointers meet on an empty and on a full queue, and two voted flags
+  // tell the two apart. The unit never pushes into a full queue or pops an
+  // empty one.
+  logic push_fills;
+  logic pop_drains;
+
+  assign push_fills = (write_pointer + 4'd1) == read_pointer;
+  assign pop_drains = (read_pointer + 4'd1) == write_pointer;
+
+  cursa_tmr_reg #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b01)
+  ) u_ends (
     .clk    (clk),
     .rst_n  (rst_n),
     .en     (push ^ pop),
-    .d      (push ? count + 5'd1 : count - 5'd1),
+    .d      ({push && push_fills, pop && pop_drains}),
     .inject (1'b0),
-    .q      (count),
+    .q      ({full, empty}),
     .upset  (upsets[2])
   );
 
-  assign empty = (count == 5'd0);
-  assign full  = count[4];
+  assign count = {full, write_pointer - read_pointer};
+
   assign upset = |upsets;
 
   // ==========================================================================
