@@ -169,10 +169,11 @@ Merge word (45 bits), the payload of every link from a group to the packer:
    * - 24:0
      - hit: coarse, fine, width as in the port word
 
-The merge key is the offset (bits 41:30), the fine time (bits 12:8) and the
-channel (bits 29:25), in that order, compared as one 22-bit unsigned number.
-An end marker sorts after every hit. Two hits never have equal keys, because
-the channel is part of the key, so the lower channel wins a tie in time.
+The merge key is the offset (bits 41:30) and the fine time (bits 12:8), in
+that order, compared as one unsigned number. An end marker sorts after every
+hit. Of two equal keys a node takes the one on its lower input. Every node
+has its inputs wired in ascending group order, so the lower channel wins a tie
+in time, and the channel bits are not compared.
 
 4 Window bus
 ============

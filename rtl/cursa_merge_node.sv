@@ -24,7 +24,7 @@ module cursa_merge_node #(
   logic [INPUTS-1:0]       head_valid;
   logic [INPUTS-1:0][38:0] packed_word;
   logic [INPUTS-1:0][38:0] head_word;
-  logic [INPUTS-1:0][18:0] key;
+  logic [INPUTS-1:0][13:0] key;
   logic [INPUTS-1:0]       winner;
   logic [INPUTS-1:0]       pop;
   logic [INPUTS-1:0]       buffer_upset;
@@ -56,16 +56,18 @@ module cursa_merge_node #(
       .upset      (buffer_upset[i])
     );
 
-    // End, offset, fine time and channel. End markers sort after every hit.
-    assign key[i] = {head_word[i][38:30], head_word[i][12:8], head_word[i][29:25]};
+    // End, offset and fine time. End markers sort after every hit.
+    assign key[i] = {head_word[i][38:30], head_word[i][12:8]};
   end
 
   // ==========================================================================
   // Earliest head
   // ==========================================================================
 
-  // One comparator a pair. Keys of hits are unique, and equal keys of end
-  // markers go to the lower input.
+  // One comparator a pair, and equal keys go to the lower input. The inputs
+  // are wired in ascending group order, so of two hits with the same time
+  // the lower input holds the lower channel, and the group and channel
+  // bits are left out of the key.
   always_comb begin
     winner = '1;
     for (int a = 0; a < INPUTS; a++) begin
