@@ -242,9 +242,10 @@ covers it.
        the crossing end, a full buffer, resets and configuration loads pass,
        and ``review19_bcr_guard`` fails only without the guard of the next
        start against ``fc_bcr``. ``review19_rewind_gap`` (20 cycles against
-       19, with two late hits), ``review19_rewind_ontime`` (one hit a cycle
-       broken after 16 discards) and ``review19_bcr_move`` fail in the same
-       way on the RTL before the fix, and are listed misses.
+       19, with two late hits) and ``review19_rewind_ontime`` (one hit a
+       cycle broken after 16 discards) fail in the same way on the RTL
+       before the fix, and are listed misses. ``review19_bcr_move`` passes
+       under the count restart (interface description, section 3).
    * - DR-20
      - One upset in the end bit of a merge word that waits in an elastic
        buffer misaligns a group until reset. With the readout stalled and
