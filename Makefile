@@ -110,11 +110,12 @@ VERILATE_BENCH = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-styl
                  --top-module cursa_evb_tb -o evb_tb -DFUNCTIONAL --timescale 1ns/1ps -Wno-MODDUP -Wno-TIMESCALEMOD \
                  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
-# Directed cases of the first-hit limit that remain open (design review
-# DR-19): expired heads that each cost a read of the group's single port
-# after the window arrives. They fail, so they are not part of make test.
+# Directed case of the first-hit limit that remains open (design review
+# DR-19): two expired heads on every channel of a group, which cost eight
+# reads of the group's single port after the window arrives. It fails, so
+# it is not part of make test.
 EXPIRED_DIR  = $(BUILD)/expired
-EXPIRED_RUNS = dr19_late_expired dr19_two_expired
+EXPIRED_RUNS = dr19_two_expired
 
 miss-first-hit-expired:
 	@mkdir -p $(EXPIRED_DIR)
@@ -344,19 +345,19 @@ check-floor-rewind:
 	  grep -q '^BENCH PASS' $(FLOOR_DIR)/$$run.log && ! grep -q 'BENCH FAIL' $(FLOOR_DIR)/$$run.log || exit 1; \
 	done
 
-# Directed cases at the ports: a late hit behind a drained channel and a
-# double-error word read while its group is idle (make check-port-faults,
-# in make test), and the open ones, which fail on this RTL (make
-# miss-port-faults): held hits across a floor expiry, loads that raise the
-# offset, a late hit next to the aligning fc_bcr after a core reset, an
-# fc_bcr that moves the count, and first hits behind 8 to 24 expired heads
-# on one channel or behind a group's four buffers full of them. Each case
+# Directed cases at the ports: a late hit behind a drained channel, a
+# double-error word read while its group is idle, and first hits behind 2
+# to 24 expired heads on one channel or behind a group's four buffers full
+# of them (make check-port-faults, in make test), and the open ones, which
+# fail on this RTL (make miss-port-faults): held hits across a floor
+# expiry, loads that raise the offset, a late hit next to the aligning
+# fc_bcr after a core reset, and an fc_bcr that moves the count. Each case
 # is checked against the reference model and by its own hits and flags, and
 # a target fails if any case fails. An entry RUN:N adds +expired=N, and
 # PORT_SEED draws the traffic around the directed hits.
-PORT_RUNS      = late_order ecc_idle_double
-PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime first_hit_expired:8 \
-                 first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full
+PORT_RUNS      = late_order ecc_idle_double first_hit_expired:8 first_hit_expired:12 first_hit_expired:16 \
+                 first_hit_expired:24 first_hit_expired_full dr19_late_expired
+PORT_MISS_RUNS = expiry_held raise_held raise_alone reset_late_hit reset_aligned_write bcr_move_ontime
 PORT_SEED     ?= 1
 
 define port_cases

@@ -66,6 +66,13 @@ module cursa_matcher_channel #(
   output logic                    head_after,
   output logic [2:0]              held_count,
   output logic                    tracked,
+  input  logic                    skip,
+  input  logic                    scan_result,
+  input  logic                    scan_same,
+  input  logic                    scan_pending,
+  output logic [6:0]              run_end,
+  output logic                    scan_open,
+  output logic                    skip_ready,
   output logic                    upset
 );
 
@@ -117,6 +124,7 @@ module cursa_matcher_channel #(
   logic                    pointer_send_hit;
   logic                    pop;
   logic                    pointer_pop;
+  logic                    queue_reset;
   logic [OPEN_WINDOWS-1:1] arrive_pending;
   logic [OPEN_WINDOWS-1:1] pointer_arrive;
   logic [OPEN_WINDOWS-1:0] active_next;
@@ -166,6 +174,7 @@ module cursa_matcher_channel #(
   endfunction
 
   assign pop                 = (queue_send_hit && winner) || discard;
+  assign queue_reset         = queue_close || skip;
   assign pointer_pop         = (pointer_send_hit && winner) || discard;
   assign arrive_pending      = bus_valid ? (queue_close ? arrive_last : arrive_free) : '0;
   assign pointer_arrive      = bus_valid ? (pointer_close ? arrive_last : arrive_free) : '0;
@@ -220,7 +229,7 @@ module cursa_matcher_channel #(
 
   // A head is present in the next cycle, from the voted count with the pop
   // and the close applied last
-  assign present_next = !queue_close && (pop ? (push ? (count != 3'd0) : (count >= 3'd2))
+  assign present_next = !queue_reset && (pop ? (push ? (count != 3'd0) : (count >= 3'd2))
                                              : (push || (count != 3'd0)));
 
   // Both choices of the write select are decoded from the voted state, and
@@ -237,7 +246,7 @@ module cursa_matcher_channel #(
     end
   end
 
-  assign write_select_next = queue_close ? head_select_next : (push ? write_step : write_stay);
+  assign write_select_next = queue_reset ? head_select_next : (push ? write_step : write_stay);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -377,7 +386,7 @@ module cursa_matcher_channel #(
   logic below_next;
 
   always_comb begin
-    if (!test_idle) begin
+    if (!test_idle || skip) begin
       below_next = 1'b0;
     end else if (pop) begin
       below_next = discard_idle && ((held & behind_select) != 4'd0) && !test_reached;
@@ -449,7 +458,7 @@ module cursa_matcher_channel #(
           entry_next[i].stale = 1'b0;
         end
       end
-      if (queue_close) begin
+      if (queue_reset) begin
         entry_next[i].stale = 1'b0;
       end
     end
@@ -552,7 +561,7 @@ module cursa_matcher_channel #(
 
   assign stale_first_stay  = first_stale(stale_stay, head_copy);
   assign stale_first_step  = first_stale(stale_step, head_copy + 2'd1);
-  assign stale_first       = queue_close ? 5'd0 : (pop ? stale_first_step : stale_first_stay);
+  assign stale_first       = queue_reset ? 5'd0 : (pop ? stale_first_step : stale_first_stay);
   assign stale_select_next = stale_first[4] ? stale_first[3:0] : head_select_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -573,7 +582,7 @@ module cursa_matcher_channel #(
     .q     ({threshold_mode, bound_threshold})
   );
 
-  assign count_next      = queue_close ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
+  assign count_next      = queue_reset ? 3'd0 : count + {2'd0, push} - {2'd0, pop};
   assign head_index_next = pop ? behind_index : head_index;
 
   // ==========================================================================
@@ -584,16 +593,19 @@ module cursa_matcher_channel #(
   logic [OPEN_WINDOWS-1:1]      mark_set;
   logic [6:0]                   future_mark;
   logic                         future_set;
+  logic                         behind_below;
 
   // Closing the last tracked window rewinds to the future mark, because a
   // trigger not yet dispatched may start where that mark was taken
   assign rewind_pointer = active[1] ? (mark_set[1] ? mark[1] : read_pointer)
-                                    : (future_set ? future_mark : read_pointer);
+                                    : ((future_set && !behind_below) ? future_mark : read_pointer);
 
   always_comb begin
     read_pointer_next = read_pointer;
     if (pointer_close) begin
       read_pointer_next = rewind_pointer;
+    end else if (skip) begin
+      read_pointer_next = run_end;
     end else if (pointer_pop) begin
       read_pointer_next = read_pointer + 7'd1;
     end
@@ -610,6 +622,60 @@ module cursa_matcher_channel #(
     .q      ({count, head_index, read_pointer}),
     .upset  (upset)
   );
+
+  // ==========================================================================
+  // Run of one time
+  // ==========================================================================
+
+  // The first run_count words from the read pointer carry the head's time:
+  // the head itself and the words that the group's scan reads found equal
+  // to it. A discarded head whose run is longer than the queue skips the
+  // whole run in one step, so a burst of expired words costs four refills
+  // and not one read a word. After a rewind or a skip the count starts
+  // again only once the scan reads of the old run have drained.
+  logic [6:0] run_count;
+  logic       run_stop;
+  logic [6:0] run_stay;
+  logic       stop_stay;
+  logic       run_known;
+
+  assign run_known  = head_present && !head.bad;
+  assign run_end    = read_pointer + run_count;
+  assign skip_ready = run_count >= 7'd5;
+  assign scan_open  = run_known && !run_stop && (run_count != 7'd0);
+
+  always_comb begin
+    run_stay  = run_count;
+    stop_stay = run_stop;
+    if (run_count == 7'd0) begin
+      if (run_known && !scan_pending) begin
+        run_stay = 7'd1;
+      end
+    end else if (scan_result && run_known && !run_stop) begin
+      if (scan_same) begin
+        run_stay = run_count + 7'd1;
+      end else begin
+        stop_stay = 1'b1;
+      end
+    end
+  end
+
+  // A pop takes one word off the front of the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_count <= 7'd0;
+      run_stop  <= 1'b0;
+    end else if (pointer_close || skip) begin
+      run_count <= 7'd0;
+      run_stop  <= 1'b0;
+    end else if (pointer_pop) begin
+      run_count <= (run_stay == 7'd0) ? 7'd0 : run_stay - 7'd1;
+      run_stop  <= stop_stay && (run_stay >= 7'd2);
+    end else begin
+      run_count <= run_stay;
+      run_stop  <= stop_stay;
+    end
+  end
 
   // ==========================================================================
   // Marks
@@ -642,20 +708,29 @@ module cursa_matcher_channel #(
   // take the mark early, and so does a threshold one cycle old.
   logic threshold_held;
   logic threshold_known;
+  logic threshold_tested;
   logic head_threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      threshold_held  <= 1'b0;
-      threshold_known <= 1'b0;
+      threshold_held   <= 1'b0;
+      threshold_known  <= 1'b0;
+      threshold_tested <= 1'b0;
     end else begin
-      threshold_held  <= test_reached;
-      threshold_known <= active[0] && threshold_mode && head_present && !pop && !queue_close;
+      threshold_held   <= test_reached;
+      threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close;
+      threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset;
     end
   end
 
   assign head_threshold = head.bad || !threshold_known || threshold_held;
   assign future_reached = head.reached_next && head_threshold;
+
+  // A head found below the threshold in the last cycle, popped since or
+  // not, lies at or after every word before the read pointer. No trigger
+  // still to come needs those words, so the future mark is given up and a
+  // close does not rewind over them.
+  assign behind_below = threshold_tested && !threshold_held;
 
   always_comb begin
     mark_taken = mark;
@@ -669,8 +744,8 @@ module cursa_matcher_channel #(
       end
     end
     future_taken     = future_mark;
-    future_set_taken = future_set;
-    if (active[0] && usable && future_reached && !future_set) begin
+    future_set_taken = future_set && !behind_below;
+    if (active[0] && usable && future_reached && !future_set_taken) begin
       future_taken     = read_pointer;
       future_set_taken = 1'b1;
     end else if (active[0] && clear_allowed && !future_reached) begin

@@ -418,20 +418,33 @@ module cursa_matcher_group #(
   logic [1:0]  tag_b_channel;
   logic        tag_c_valid;
   logic [1:0]  tag_c_channel;
+  logic        read_scan;
+  logic        scan_b_valid;
+  logic        scan_c_valid;
+  logic [3:0]  skip;
+  logic [3:0]  skip_after;
 
   // A read presented in cycle r is decoded in r + 2. Reads in flight at a
-  // close belong to the old pointers and are dropped.
+  // close belong to the old pointers and are dropped, and so are those of
+  // a channel that skips, including the read chosen in the cycle of the
+  // skip. Scan reads only compare times and are never pushed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_b_valid   <= 1'b0;
       tag_b_channel <= 2'd0;
       tag_c_valid   <= 1'b0;
       tag_c_channel <= 2'd0;
+      scan_b_valid  <= 1'b0;
+      scan_c_valid  <= 1'b0;
+      skip_after    <= 4'd0;
     end else begin
-      tag_b_valid   <= read_en && !close;
+      tag_b_valid   <= read_en && !read_scan && !close && !skip[read_addr[8:7]] && !skip_after[read_addr[8:7]];
       tag_b_channel <= read_addr[8:7];
-      tag_c_valid   <= tag_b_valid && !close;
+      tag_c_valid   <= tag_b_valid && !close && !skip[tag_b_channel];
       tag_c_channel <= tag_b_channel;
+      scan_b_valid  <= read_en && read_scan;
+      scan_c_valid  <= scan_b_valid;
+      skip_after    <= skip;
     end
   end
 
@@ -579,16 +592,30 @@ module cursa_matcher_group #(
   logic [3:0]        winner;
   logic [3:0]        in_time;
   logic [3:0][1:0]   in_flight;
+  logic [3:0][6:0]   run_end;
+  logic [3:0]        scan_open;
+  logic [3:0]        skip_ready;
+  logic [3:0]        scan_pending;
+  logic [3:0][2:0]   scan_stage;
+  logic [3:0]        scan_ready;
+  logic              scan_same;
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
     logic read_a;
     logic read_b;
     logic read_c;
 
-    assign read_a       = read_en && (read_addr[8:7] == 2'(c));
+    assign read_a       = read_en && !read_scan && !skip_after[c] && (read_addr[8:7] == 2'(c));
     assign read_b       = tag_b_valid && (tag_b_channel == 2'(c));
     assign read_c       = tag_c_valid && (tag_c_channel == 2'(c));
     assign in_flight[c] = 2'(read_a) + 2'(read_b) + 2'(read_c);
+
+    // Scan reads of the channel in flight
+    assign scan_stage[c]   = {read_en && read_scan && (read_addr[8:7] == 2'(c)),
+                              scan_b_valid && (tag_b_channel == 2'(c)),
+                              scan_c_valid && (tag_c_channel == 2'(c))};
+    assign scan_pending[c] = scan_stage[c] != 3'd0;
+    assign scan_ready[c]   = scan_open[c] && (run_end[c] != write_pointer_q[c]);
 
     // In the next cycle, without a new read, every word then in flight is
     // selectable no later than one pop a cycle over the words ahead of it
@@ -668,6 +695,13 @@ module cursa_matcher_group #(
       .head_after           (head_after[c]),
       .held_count           (held_count[c]),
       .tracked              (tracked[c]),
+      .skip                 (skip[c]),
+      .scan_result          (scan_c_valid && (tag_c_channel == 2'(c))),
+      .scan_same            (scan_same),
+      .scan_pending         (scan_pending[c]),
+      .run_end              (run_end[c]),
+      .scan_open            (scan_open[c]),
+      .skip_ready           (skip_ready[c]),
       .upset                (channel_upset[c])
     );
   end
@@ -814,6 +848,17 @@ module cursa_matcher_group #(
   logic [3:0] discard_first;
 
   assign discard       = discard_wanted;
+
+  // A discarded head with a long run skips it, unless the window's fence
+  // is already held, because the skip could then step over the fence. A
+  // fence taken later lies at or after every word that a scan has read.
+  assign skip = discard_wanted & skip_ready & {4{!fence_valid}};
+
+  // A scan word matches when it is clean and carries the head's time
+  logic [11:0] scan_head_time;
+
+  assign scan_head_time = hit[tag_c_channel][24:13];
+  assign scan_same      = !code_error && decoded[25] && decoded_valid && (decoded_time == scan_head_time);
   assign discard_first = discard_wanted & ~(discard_wanted << 1) & ~(discard_wanted << 2)
                        & ~(discard_wanted << 3);
 
@@ -876,7 +921,7 @@ module cursa_matcher_group #(
     assign deep[c] = (held_count[c] + 3'(push_any && (tag_c_channel == 2'(c)))) >= 3'd2;
   end
 
-  assign prepared_next = ((safe | head_after) & ~discard) | (safe & discard_first & unread & deep)
+  assign prepared_next = ((safe | head_after) & ~discard) | (safe & discard_first & ~skip & unread & deep)
                        | drained | fetched;
 
   // Each channel's term is registered on its own, and the terms meet after
@@ -956,6 +1001,11 @@ module cursa_matcher_group #(
   logic [1:0] rewind_channel;
   logic [1:0] refill_channel;
   logic [6:0] fetch_address;
+  logic       fetch_scan;
+  logic       scan_issue;
+  logic [3:0] scan_select;
+  logic [6:0] scan_fetch_address;
+  logic [1:0] scan_channel;
 
   for (genvar c = 0; c < 4; c++) begin : g_eligible
     assign eligible[c] = unread[c] && !slots[c][2];
@@ -966,6 +1016,28 @@ module cursa_matcher_group #(
   assign eligible_unsafe = eligible & ~safe;
   assign normal_select   = round_robin((eligible_unsafe != 4'd0) ? eligible_unsafe : eligible, turn);
   assign rewind_select = round_robin(rewind_unread, turn);
+
+  // One channel a cycle is offered a scan read, in turn with the sweep.
+  // Its next word lies beyond the run and the scan reads still in flight,
+  // and must already be written.
+  logic [2:0] scan_flight;
+  logic [6:0] scan_run_end;
+  logic [6:0] scan_write;
+
+  assign scan_select = round_robin(scan_ready, sweep);
+
+  always_comb begin
+    scan_channel = 2'd0;
+    for (int c = 0; c < 4; c++) begin
+      scan_channel = scan_channel | ({2{scan_select[c]}} & 2'(c));
+    end
+  end
+
+  assign scan_run_end       = run_end[scan_channel];
+  assign scan_write         = write_pointer_q[scan_channel];
+  assign scan_flight        = scan_stage[scan_channel];
+  assign scan_fetch_address = scan_run_end + 7'(scan_flight[2]) + 7'(scan_flight[1]) + 7'(scan_flight[0]);
+  assign scan_issue         = (scan_select != 4'd0) && (scan_fetch_address != scan_write);
 
   // A window's first select waits only in cycles without a send, so the
   // read of such a cycle is the one that keeps a channel from counting as
@@ -998,7 +1070,9 @@ module cursa_matcher_group #(
     end
   end
 
+  // A cycle that no channel needs for its queue reads a word of a run
   always_comb begin
+    fetch_scan = 1'b0;
     if (close) begin
       fetch_valid   = rewind_unread != 4'd0;
       fetch_channel = rewind_channel;
@@ -1007,10 +1081,15 @@ module cursa_matcher_group #(
       fetch_valid   = 1'b1;
       fetch_channel = refill_channel;
       fetch_address = refill_address;
-    end else begin
-      fetch_valid   = eligible != 4'd0;
+    end else if (eligible != 4'd0) begin
+      fetch_valid   = 1'b1;
       fetch_channel = normal_channel;
       fetch_address = normal_address;
+    end else begin
+      fetch_valid   = scan_issue;
+      fetch_channel = scan_channel;
+      fetch_address = scan_fetch_address;
+      fetch_scan    = 1'b1;
     end
   end
 
@@ -1019,9 +1098,11 @@ module cursa_matcher_group #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_en   <= 1'b0;
+      read_scan <= 1'b0;
       read_addr <= 9'd0;
     end else begin
-      read_en <= fetch_valid;
+      read_en   <= fetch_valid;
+      read_scan <= fetch_scan;
       if (fetch_valid) begin
         read_addr <= {fetch_channel, fetch_address};
       end
