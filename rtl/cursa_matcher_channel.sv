@@ -31,6 +31,7 @@ module cursa_matcher_channel #(
   input  logic                    current_wrap,
   input  logic [11:0]             threshold,
   input  logic                    threshold_wrap,
+  input  logic                    threshold_step,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
@@ -707,6 +708,7 @@ module cursa_matcher_channel #(
   // head that has just moved counts as past the threshold, which can only
   // take the mark early, and so does a threshold one cycle old.
   logic threshold_held;
+  logic threshold_after;
   logic threshold_known;
   logic threshold_tested;
   logic head_threshold;
@@ -714,10 +716,12 @@ module cursa_matcher_channel #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       threshold_held   <= 1'b0;
+      threshold_after  <= 1'b0;
       threshold_known  <= 1'b0;
       threshold_tested <= 1'b0;
     end else begin
       threshold_held   <= test_reached;
+      threshold_after  <= test_reached_next;
       threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close;
       threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset;
     end
@@ -726,11 +730,12 @@ module cursa_matcher_channel #(
   assign head_threshold = head.bad || !threshold_known || threshold_held;
   assign future_reached = head.reached_next && head_threshold;
 
-  // A head found below the threshold in the last cycle, popped since or
-  // not, lies at or after every word before the read pointer. No trigger
-  // still to come needs those words, so the future mark is given up and a
-  // close does not rewind over them.
-  assign behind_below = threshold_tested && !threshold_held;
+  // A head found below the threshold in the last cycle, or at it before
+  // the threshold moved on, lies at or after every word before the read
+  // pointer, popped since or not. No trigger still to come needs those
+  // words, so the future mark is given up and a close does not rewind over
+  // them.
+  assign behind_below = threshold_tested && (!threshold_held || (!threshold_after && threshold_step));
 
   always_comb begin
     mark_taken = mark;

@@ -410,6 +410,21 @@ module cursa_matcher_group #(
 
   assign threshold_wrap = !less_than(18'(threshold_q), 18'(floor));
 
+  // The threshold has moved since the last cycle. Only its low bit is kept,
+  // so a step of two goes unseen, which only keeps a future mark longer.
+  logic threshold_low;
+  logic threshold_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_low <= 1'b0;
+    end else begin
+      threshold_low <= threshold_q[0];
+    end
+  end
+
+  assign threshold_step = threshold_q[0] != threshold_low;
+
   // ==========================================================================
   // Reads and decode
   // ==========================================================================
@@ -660,6 +675,7 @@ module cursa_matcher_group #(
       .current_wrap         (window_wrap[0]),
       .threshold            (threshold_q),
       .threshold_wrap       (threshold_wrap),
+      .threshold_step       (threshold_step),
       .push                 (push_any && (tag_c_channel == 2'(c))),
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
