@@ -219,7 +219,7 @@ covers it.
        channel needs one refill through the single read port before the
        first select may go, and the first hit took 15 cycles.
      - serious
-     - Partly fixed, in two steps. The link stage between region node 0 and
+     - Partly fixed, in four steps. The link stage between region node 0 and
        the root and the packer's word register are removed, so the FIFO is
        written from the root's output register (normal case 8 cycles). The
        trigger unit then takes the next crossing's start as the idle
@@ -229,15 +229,24 @@ covers it.
        two cycles sooner, and the case above takes 11 cycles. A fifth
        prefetch entry (fix (b)) met more cases but cost 13,927 cells and
        59.7% utilization, and was not taken (record "First-hit trials of
-       design review DR-19"). A group that needs more than about six reads
-       after the window arrives still exceeds the limit: eight expired heads
-       on one channel, or two on every channel, take 15 cycles.
+       design review DR-19"). Each channel then counts the words of its
+       head's time found by scan reads in free read cycles, and a discarded
+       head with five or more of them skips the run in one step (the unit
+       design, section 5.4, rules 1 and 9): any number of expired heads of
+       one time on a channel gives 12 cycles at most, and a group whose
+       buffers are full of them 8. Last, a head found below the idle
+       threshold ends the future mark, so the close of the last window no
+       longer rewinds over words that no trigger can still need. Two
+       expired heads on every channel still take 15 cycles (eight refills),
+       and a channel that writes a hit in every cycle keeps a backlog of
+       expired heads of different times level, never shorter.
      - ``test=first_hit_refill`` (11 cycles) and ``test=random +seed=3``
        (13 cycles) in the sign-off bench, and ``mutant_discard_in_time``
-       (11 cycles behind four expired heads). ``make
+       (11 cycles behind four expired heads). ``make check-port-faults``:
+       ``first_hit_expired`` with 8 to 24 heads (12 cycles),
+       ``first_hit_expired_full`` (8) and ``dr19_late_expired`` (12). ``make
        miss-first-hit-expired``, a listed miss outside CI:
-       ``test=dr19_late_expired`` (13 cycles with six heads, 15 with eight)
-       and ``test=dr19_two_expired`` (15). ``make review-rev19`` (9 cases,
+       ``test=dr19_two_expired`` (15). ``make review-rev19`` (9 cases,
        record "Review of the early idle threshold of DR-19"): the DR-2 sweep of a trigger across
        the crossing end, a full buffer, resets and configuration loads pass,
        and ``review19_bcr_guard`` fails only without the guard of the next

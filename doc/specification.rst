@@ -101,7 +101,14 @@ marks lie in window order in the buffer. When a window is closed each channel
 rewinds to the next window's mark, or stays where it is if it has not yet
 reached that start, and no mark is then left behind the read pointer. Each
 channel discards its heads older than the current start one a cycle, and the
-four channels of a group discard side by side.
+four channels of a group discard side by side. A channel also knows how many
+words from its head on carry the head's time, from scan reads that its
+group makes in read cycles that no queue needs. A head to be discarded whose
+run of one time holds five or more words takes the whole run with it in one
+step, so a burst of hits of one time costs four refills and not one read a
+word. When the last window closes, a channel whose head lay below the idle
+threshold a cycle before stays where it is, because no window still to come
+can start at or before that head.
 
 Each group compares times as their distances from a floor of its own, which
 lies at or before every time the group holds or tests. The floor of a time
@@ -198,10 +205,16 @@ discarded one a cycle from the arrival cycle on and delay the select, and so
 does each refill read that the first select waits for. A channel that has
 written a hit in every cycle up to the start leaves four of them, and its
 first hit takes 11 cycles. Four channels that each hold one such head with
-four hits of the window behind it take 13. A group that must discard and
-refill more words through its one read port exceeds 13 cycles, which stays
-open as case DR-19 of the design review. The stages are tabled in the unit
-design, section 6.
+four hits of the window behind it take 13. A run of five or more expired
+heads of one time on a channel is skipped in one step and costs four
+refills, so the first hit takes at most 12 cycles whatever the length of the
+run, and 8 behind a group whose four buffers are full of such heads. A group
+that must discard and refill more words through its one read port exceeds
+13 cycles: two expired heads on every channel of a group (15 cycles), and a
+backlog of expired heads of different times on a channel that writes a hit
+in every cycle, which the discard can only keep level. These stay open as
+case DR-19 of the design review. The stages are tabled in the unit design,
+section 6.
 
 2.5 Fault tolerance
 -------------------

@@ -474,7 +474,9 @@ State of each channel ``c`` (four per group):
   The hit of each word is held on a clock gate of its own, opened by a push
   to that word, and its flags on the core clock;
 - one mark for each pending window and one future mark: a pointer and a set
-  bit each.
+  bit each;
+- the length of the run of words from ``rp`` on that carry the head's time
+  (7 bits) and a bit that marks the word after the run as different.
 
 A group tracks up to ``OPEN_WINDOWS`` windows: the current one and up to
 ``OPEN_WINDOWS - 1`` pending ones, in dispatch order. A channel has
@@ -523,7 +525,13 @@ Rules, applied every cycle:
    window's own start. Every channel may discard its head in the same
    cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
-   current sets that window's ECC flag. One discarded while no window is
+   current sets that window's ECC flag. A head to be discarded whose run
+   holds five or more words skips the run instead: ``rp`` takes the run's
+   end, the queue is emptied and the channel's reads in flight, the one
+   chosen in the cycle of the skip included, are dropped on return. No skip
+   is made while the window's fence is held, because ``rp`` could step over
+   the fence. A fence taken later lies at or after every word that a scan
+   has read. One discarded while no window is
    tracked, the arrival cycle included, loads ``admit_top`` into a bound
    register and sets a voted valid bit. While the bit is set, each window
    that starts at or before the bound gets the ECC flag, and the bit is
@@ -565,7 +573,12 @@ Rules, applied every cycle:
    exactly. Marks are set in window order, so the set marks form a prefix.
    The future mark uses the registered result of the tester's head-versus-
    threshold compare; a head that has just moved counts as past the
-   threshold, which can only take the mark early.
+   threshold, which can only take the mark early. A head found below the
+   threshold in the previous cycle, or at it when the threshold has moved
+   since, popped or not, lies at or after every word before ``rp``: the
+   future mark is then cleared and taken again at ``rp`` or later. Only the
+   low bit of the threshold is compared for the move, so a step of two only
+   keeps the mark.
    The future mark is held only while every pending window's mark is set.
    In a cycle that leaves any pending mark clear, the future mark is cleared
    as well and is taken again at a later head. The set marks, the future
@@ -583,7 +596,9 @@ Rules, applied every cycle:
 6. **Close.** After the end marker is sent, each channel rewinds: ``rp``
    takes the next window's mark if that mark is set, and otherwise stays.
    When the last tracked window closes, ``rp`` takes the future mark if it is
-   set, because a trigger still in the queue may start there. The marks move
+   set, because a trigger still in the queue may start there, unless the
+   head of the previous cycle lay below the threshold as rule 4 describes,
+   in which case ``rp`` stays. The marks move
    down one slot, the prefetch queue is emptied, reads in flight are ignored
    on return, and the next window becomes current. Heads older than the new
    start are then discarded by rule 1. By the order of rule 4 no set mark
@@ -605,7 +620,17 @@ Rules, applied every cycle:
    entries. A pop in cycle ``p`` updates ``rp`` at the end of ``p``; the read
    is presented in ``p+1``, captured at the macro pins at the end of ``p+2``,
    decoded in ``p+3``, and the word can be selected in ``p+4``. Four
-   prefetched words keep one channel popping every cycle.
+   prefetched words keep one channel popping every cycle. A cycle that
+   gives no channel a read for its queue makes a scan read: one channel a
+   cycle is offered it, in turn with the sweep, if its head is present and
+   not bad and its run has not ended. The read goes to the end of the run
+   plus the channel's scan reads in flight, and only to a word already
+   written. On return a scan word is not pushed and its ECC errors are not
+   counted: it lengthens the run by one when it is clean and carries the
+   head's time, and otherwise ends the run, so a skip never passes a word
+   with an error. The run starts again at the head once ``rp`` has reached the
+   end of the run (by pops or a skip) or a close has rewound it, and once
+   the channel's scan reads in flight have returned.
 10. **Overflow.** The group keeps the earliest and latest coarse time it has
     dropped. While a window is current, the earliest is raised to the
     current start once the start has passed it (to the idle threshold while
@@ -1068,8 +1093,16 @@ refill read before the first select (section 5.4, rule 3) delays the select
 by about one cycle, because the group has one read port. The normal case
 leaves five cycles to the limit of 13. Four channels that each hold one
 expired head with four in-window hits behind it use all five, and the first
-hit is written in cycle 13. Cases with more reads exceed the limit, for
-example six hits of one channel in the crossing before the start, which a
-channel alone can send within the hit latency (14 cycles), or two expired
-heads on every channel of a group (17 cycles). The record "First-hit path
-after design review DR-19" gives the measured cases.
+hit is written in cycle 13. Expired heads of one time on a channel are
+skipped in one step once the scan has found five or more of them (rules 1
+and 9), which costs four refills whatever their number. With the idle
+threshold two cycles ahead of the window, such a run on one channel gives a
+first hit in cycle 10 to 12, and a group whose four buffers are full of
+them gives cycle 8, since every channel skips to its write pointer. Cases
+with more reads still exceed the limit: two expired heads on every channel
+of a group (eight refills, 15 cycles), and a channel that writes a hit in
+every cycle behind a backlog of expired heads of different times, because
+the discard only keeps level with such a channel. Such a backlog builds up
+while a window of that channel is read more slowly than one hit a cycle,
+and gives 25 cycles in the sign-off run ``overflow``. The record "First-hit path after design review DR-19"
+gives the cases measured before the skip.
