@@ -511,6 +511,14 @@ the width), which holds no SRAM, so it loses 234,885 um2 of placeable area
 and the same cells fill 53.1% of the rest. The placeable areas are those of
 the floorplan check on each outline.
 
+The bounding box is the die-area limit of the specification, so the outline
+stays as it is when the netlist grows. The changes after RTL freeze (the
+table of the README, "RTL freeze and the changes after it") grew the placed
+cells to 2.40 mm2, 57.9% of the base's placeable area (run full13). The
+floorplan check therefore allows 45 to 60% on the placed base and 45 to 65%
+on the final databases of both revisions, which hold the buffers of the
+clock trees and of the timing and hold repair.
+
 The narrow revision is made from the base's finished layout and keeps all
 of it that the strip does not touch. The table below lists what it keeps
 and what it changes.

@@ -15,6 +15,8 @@ export OUTLINE_CORE_MARGIN = 10.08
 export MACRO_HALO_PIN  = 10
 export MACRO_HALO_SIDE = 5
 
-# Standard-cell area over the placeable L, in percent
+# Standard-cell area over the placeable L, in percent. The outline stands at
+# the die-area limit, so the cells that the mends after RTL freeze added are
+# taken by the band (specification, section 5).
 export UTILIZATION_MIN = 45
-export UTILIZATION_MAX = 55
+export UTILIZATION_MAX = 60
