@@ -420,7 +420,11 @@ covers it.
        arrives takes no mark, so the bound is its only flag for the later
        windows.
      - ``test=errors,ecc_double_head``. On the frozen RTL word 201 is the
-       trailer ``c0004000`` in place of ``c2004000``. A bad word read again
+       trailer ``c0004000`` in place of ``c2004000``. ``make
+       check-port-faults`` runs ``ecc_idle_double`` (a word dropped while
+       its group is idle) and ``ecc_idle_read_late`` (a word read while its
+       group is idle and dropped after the window arrives, whose second
+       event lost the flag before every drop kept the bound). A bad word read again
        after a rewind flags the event read then, which the interface
        description, section 4, allows: ``make check-flags`` runs
        ``test=mutant_mark_stale_two_heads``, where the second event carries

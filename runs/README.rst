@@ -854,4 +854,14 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 0 router violations
      - 2.26 (54.5%, placed)
      - full12.rst
+   * - full13
+     - e4ef3be
+     - make place FLOW_CORES=8, then make signoff FLOW_CORES=8 SIGNOFF_NARROW=0 SIGNOFF_RELEASE=; ended with the session in its first detailed route
+     - -0.155 (route stage after its first repair; -0.265 global route)
+     - -3.4
+     - +0.016 (fast, route stage)
+     - not reported
+     - not reached
+     - 2.40 (57.9%, placed)
+     - full13.rst
 
