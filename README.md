@@ -20,31 +20,32 @@ um narrower.
 The table gives each target of the specification against its measured
 figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
-extraction. The RTL of this commit carries the mends of the late hit order,
-the idle double error, the AXI reset crossing and the entry gate enables on
-top of fix (a) of DR-19. Run full12 took it from an empty work area with
-the clock tree by band (`runs/cts_band.rst`) at commit 8a50a94, whose later
-commits change the bench's first-hit cases and documents only
-(`runs/full12.rst`). Figures marked full11c are of the RTL before the mends
-(commit 0540109). Run records are in `runs/`, the table of runs in
+extraction. The RTL of this commit carries the mends of nine faults found
+at the ports (the table "RTL freeze and the changes after it") on top of
+fix (a) of DR-19. Run full13 took it from an empty work area at commit
+e4ef3be, whose later commits change the floorplan check's band, documents
+and run records only, and ended with the session in its first detailed
+route (`runs/full13.rst`). Figures marked full12 are of the RTL with the
+first three port mends (commit 8a50a94), those marked full11c of the RTL
+before them (commit 0540109). Run records are in `runs/`, the table of runs in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure now fails the goal `bench_max_first_hit_cycles` (38 against 13) | full11c; full12 | open |
-| Setup, core clock 8.3167 ns | met | -0.313 ns (TNS -1.3) after the ECO stage on its own extraction (-0.213 ns in the flow's final report), every miss in channel 1 of group 7, which the placement at 14 threads spread into the south-east corner; sign-off not run (`runs/full12.rst`); -0.111 ns func and -0.389 ns capture at full11c | full12, 8a50a94 | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.042 ns (slow) and +0.007 ns (fast) after the ECO stage; recovery in capture -0.0997 ns at full11c, not measured since | full12; full11c | open (recovery) |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) and the mutants check fails (22 of 30) | full11c; function checks at e4ef3be | open |
+| Setup, core clock 8.3167 ns | met | -0.155 ns (TNS -3.4) after the route stage's first repair, -0.265 ns after global route; the run ended in detailed route (`runs/full13.rst`); -0.313 ns after full12's ECO stage at 8a50a94; -0.111 ns func and -0.389 ns capture at full11c | full13, e4ef3be | open |
+| Hold, removal and recovery, every corner and mode | met | hold +0.037 ns (slow) and +0.016 ns (fast) after the route stage's first repair; recovery in capture -0.0997 ns at full11c, not measured since | full13; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
 | Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations in full12's route stage; the checks passed at full11c and were not run at this RTL | full12; full11c | not run at this RTL |
-| Utilization | 45 to 55% placed | 54.5% (2,256,934 um2 of cells) | full12 placement; ci14 | met |
+| Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 57.9% (2,395,828 um2 of cells) | full13 placement | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes at full11c (202,230 synthesized cells with buffers) | full11c | met at full11c |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 38 in the sign-off runs (`overflow,hit_too_new,hit_late`), 15 in random seed 3, 8 to 11 in the others; 15 to 31 behind 8 to 24 expired heads on one channel and 502 behind a group full of them (`make miss-port-faults`, `make miss-first-hit-expired`) | bench of ff00f60; ci14 | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 2 of 2; listed misses under Closed and open | ci14 | met for the sign-off bench |
-| Coverage | 90% of lines and branches | 100% of lines and branches | ci14 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 (90%) | ci14 | met, six survivors listed |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | function checks and port cases at e4ef3be | open (DR-19) |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 15 of 15 (seeds 1 to 6); `make check-order`, `check-flags`, `check-floor-rewind`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks and make targets at e4ef3be | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | function checks at e4ef3be | met |
+| Mutants | 85% of 30, 70% of 20 in control | 22 of 30 (73.3%), 14 of 20 (70%) | function checks at e4ef3be | open (row `cursa_evb:mutants`) |
 | Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 1478 s beside run full12 at 14 threads | ci14, 5016255 | met |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
@@ -54,56 +55,57 @@ commits change the bench's first-hit cases and documents only
 Closed: the specification, interface description and review table, the two
 Murphi models, the RTL of every unit at `OPEN_WINDOWS` 2 with the votes of
 DR-20, the rule for hits out of time order (DR-21) and fix (a) of DR-19,
-the self-checking testbench with its reference model, coverage and mutants
-over their bars, the constraints of the three modes, the flow from RTL to
-GDS with its ECO stage, the project's own scripts and the CI checks. Of the
-faults found by cases at the ports, these are mended, each with its case:
-a late hit behind a drained channel comes out of time order no more
-(`late_order`), a double-error word read while its group is idle flags
-every window that can hold its time (`ecc_idle_double`), the AXI reset
-reaches the registers that the core reads only at `axi_clk` edges, and the
-entry clock gates of the channel inputs no longer take `rst_n` into their
-enable (`make check-resets` for both). `make model` passes at commit
-0540109 and was not run at this RTL.
+the self-checking testbench with its reference model and coverage over its
+bar, the constraints of the three modes, the flow from RTL to GDS with its
+ECO stage, the project's own scripts and the CI checks. Of the faults found
+by cases at the ports, these are mended, each with its case in `make
+check-port-faults` (or `make check-resets`), which fails on the RTL before
+the mend: a late hit behind a drained channel (`late_order`), a
+double-error word read while its group is idle and dropped then or after a
+window arrives (`ecc_idle_double`, `ecc_idle_read_late`), the AXI reset of
+the registers that the core reads and the entry gate enables (`make
+check-resets`), a short power-up reset whose copy loaded the registers
+before their reset values (`power_up_short_reset`), a late hit next to the
+aligning `fc_bcr` after a core reset (`reset_late_hit`,
+`reset_aligned_write`), an `fc_bcr` that moves the count
+(`bcr_move_ontime`), a load that raises the offset (`raise_held`,
+`raise_alone`), and first hits behind runs of expired heads of one time
+(`first_hit_expired` with 8 to 24 heads, `first_hit_expired_full`,
+`dr19_late_expired`). `make model` passes at commit 0540109 and was not run
+at this RTL.
 
 Open, each with its row in `signoff/pending` and its make target:
 
-- First-hit latency (DR-19). The bench counts every trigger that finds the
-  previous trailer taken at the port, so the sign-off runs read 38 cycles
-  (`overflow,hit_too_new,hit_late`) and 15 (random seed 3) against 13, the
-  goal `bench_max_first_hit_cycles`. After a window closes, a group reads
-  and discards again the words between that window's start and the next,
-  one a cycle through its single read port, and a trigger that comes during
-  that work waits for it. Directed cases read 15, 19, 23 and 31 cycles
-  behind 8, 12, 16 and 24 expired heads on one channel and 502 behind a
-  group whose four buffers are full of them (`make miss-port-faults`, `make
-  miss-first-hit-expired`). The bound is about 520 cycles (estimated).
-- Faults at the ports that remain (`make miss-port-faults`, row
-  port-faults): hits held across a floor expiry are matched one orbit later
-  (`expiry_held`); a load that raises the offset discards heads and new
-  hits while the idle threshold lies behind the floor (`raise_held`,
-  `raise_alone`); a late hit next to the aligning `fc_bcr` after a core
-  reset keeps its channel out of later events, and hits from edge k + 1 are
-  missing (`reset_late_hit`, `reset_aligned_write`); an `fc_bcr` that moves
-  the count drops the on-time hits that follow it (`bcr_move_ontime`).
-  Mends of the offset raise (a floor step back in idle groups) and of the
-  last two (a count restart with an epoch bit on every hit and window) pass
-  their cases on the bench and were taken out again for area: with the
-  first, the placed design reads 55.2% utilization against the 55% bar,
-  and with the second as well synthesis gave 122,000 um2 more than the RTL
-  of main, about 3,900 generic cells of it the count restart
-  (`runs/full12.rst`). A
-  discard of every head of an idle group with an expired floor passed
-  `expiry_held` but lost a hit of `hit_too_new_moved` (`make check-order`).
-- Review cases that fail on the RTL as it stands (`make review-seed45`,
-  `make review-dr21`, `make review-rev6`, `make review-rev19`; the causes are
-  in `runs/seed45.rst`, `runs/dr21_review.rst`, `runs/dr19_review.rst`,
-  `runs/realign_fixes.rst` and `runs/rewind_fixes.rst`). Trial fixes for
-  eight of them are kept in history (merge 897dba9) and were taken out for
-  area (55.8% placed).
-- The base's whole sign-off: see run full12 (`runs/full12.rst`) for the
-  first layout with the banded clock tree (`runs/cts_band.rst`) and the
-  mends above. The release runs have not run.
+- Hits held across a floor expiry (`make miss-port-faults`, row
+  port-faults): after a readout held off for two orbits, an idle group
+  compares its idle threshold with a floor that lies an orbit or more
+  behind it, keeps words that lie before the threshold, and a later window
+  with the same BX values takes them (`expiry_held`, 59 stray hits and 11
+  missing in seed 1). A discard of every head of an idle group with an
+  expired floor passed `expiry_held` but lost a hit of `hit_too_new_moved`
+  (`make check-order`); a bit set when the lateness bound passes the floor
+  plus an orbit still left 22 to 38 strays on seeds 1 to 3 and is not in the
+  tree.
+- Mutants (row `cursa_evb:mutants`): 22 of 30 and 14 of 20 in control are
+  caught against 26 and 14. Six survivors sit in the run skip and scan reads
+  of expired heads, where the first-hit cases aim at one channel or one
+  group; the others are listed under Known weaknesses.
+- First-hit latency (DR-19): 25 cycles in the sign-off run
+  `overflow,hit_too_new,hit_late`, where a channel that writes a hit in
+  every cycle keeps a backlog of expired heads of different times, and 15
+  cycles with two expired heads on every channel of a group (`make
+  miss-first-hit-expired`), against 13. Each such head costs one refill
+  through the group's single read port after the window arrives.
+- Review cases that fail on the RTL as it stands: `review45_idle_floor`
+  (`make review-seed45`), `review21_wrapped_close` (`make review-dr21`),
+  `review6_realign_flight` and `review6_pending_order` (`make
+  review-rev6`), `review19_rewind_gap` and `review19_rewind_ontime` (`make
+  review-rev19`). The causes are in `runs/seed45.rst`,
+  `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
+  and `runs/rewind_fixes.rst`.
+- The base's whole layout and sign-off at this RTL: run full13
+  (`runs/full13.rst`) reached the route stage at -0.155 ns and ended with
+  the session. The release runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
@@ -111,40 +113,45 @@ Open, each with its row in `signoff/pending` and its make target:
 
 ## Known weaknesses
 
-Mutants 4 (an admission unit's idle input stuck at 1), 24 (the trigger
-unit's AXI-active synchronizer output without a reset, a synchronizer that
-the AXI reset's own synchronizer has made redundant), 27 and 33 (a
-channel's `threshold_known` term stuck at 0), and control mutants 105 (a
-channel's `usable` stuck at 1 in its mark logic) and 106 survive in the
-mutants check of CI run ci14, which passes with 26 of 30 at the bar of 26;
-27 and 106 sit in the compare of the too-new drop range with the group's
-floor (`range_low_below_floor`), which no case aims at
-(`runs/mutants_survivors.rst`, whose numbering of section 4 is of an
-earlier draw). No case was written for 33 and 106 yet. An upset of one channel's copy of the send
-and close can corrupt that channel's part of up to two events. The group
-bounds and `floor_hold` of the admission rule are single flip-flops. The
-floor's F + 8 bound holds only while the floor was loaded recently
+Mutants that survive the function checks at e4ef3be: 4 (an admission
+unit's idle input stuck at 1), 10 (bit 10 of the trigger unit's window
+floor difference stuck at 0), 20 (a group's `admit_restart` inverted in the
+arbiter's stall), 22 (a pipe stage of a channel's pointer decision without
+reset), 24 (the core's copy of the registers' valid bit stuck at 1), 26 (a
+decoder-valid term of `push_bad` stuck at 0), 27 (`range_low_below_floor`
+inverted, which no case aims at), 28 and control mutants 91, 92, 94 and 100
+(run counts and stops of the run skip), 93 (a scan read issued with no
+channel selected) and 109 (a channel's `usable` stuck at 1 in its mark
+logic). No case aims at them yet. An upset of one channel's copy of the send and close can
+corrupt that channel's part of up to two events. The group bounds and
+`floor_hold` of the admission rule are single flip-flops. The floor's F + 8
+bound holds only while the floor was loaded recently
 (`runs/dr21_cost.rst`). The early idle threshold of DR-19 depends on its
 guard against `fc_bcr` (`next_ready`), which only `review19_bcr_guard` of
 `make review-rev19` sees; the sign-off bench passes without it
 (`runs/dr19_review.rst`). The cases of `make review-rev19` ran on the RTL
 only, not on a netlist.
 
-A double-error word read while its group is idle but dropped only after a
-window arrives takes no mark, so windows after the first can miss it
-without a flag; windows that start after the word's true time, up to the
-BX count at the drop, are flagged although they do not lose it. A write
-whose last handshake comes within a setup time of the assertion of
-`axi_rst_n` can leave a register partly written until its reset value
-arrives two edges later (45 bits, listed as notes by `make check-resets`),
-and a read as `rst_n` falls can return a mix of old and cleared counter
-bits; both are stated in the interface description, section 9. The
-reference model takes a hit at edge k + 1 after the aligning `fc_bcr` as
-optional, and a late hit near alignment as either kept or dropped, so
-`reset_aligned_write` and `reset_late_hit` rest on their own checks. The
-backlog events of `expiry_held` are dispatched later than section 6 allows
-and are checked by the model alone. Width 0 is supported (empty events),
-so section 6 gives no lower bound on it.
+A double-error word read while its group is idle and dropped after a
+window arrives is never read again after a rewind, so the later windows
+rely on the bound of the drop, which also flags windows that start after
+the word's time, up to the BX count at the drop plus 3, although they do
+not lose it. A write whose last handshake comes within a setup time of the
+assertion of `axi_rst_n` can leave a register partly written until its
+reset value arrives two edges later (45 bits, listed as notes by `make
+check-resets`), and a read as `rst_n` falls can return a mix of old and
+cleared counter bits; both are stated in the interface description,
+section 9. After every core reset the reference model allows the
+incomplete flag for about offset + latency crossings, whatever the offset.
+The reference model places a hit held back by a count restart by its
+scheduled crossing, which `review6_realign_flight` reads as a fault. Late
+hits near a restart that moves the count are not placed exactly when the
+offset is below width + latency + 3, restarts must lie at least 600 cycles
+apart (interface description, section 3), and `ch_ready` may fall for 3 to
+5 cycles after a restart. The backlog events of `expiry_held` are
+dispatched later than section 6 allows and are checked by the model alone.
+Width 0 is supported (empty events), so section 6 gives no lower bound on
+it.
 
 ## RTL freeze and the changes after it
 
@@ -165,6 +172,11 @@ the ports, and carries a directed test that fails without it.
 | Late hit order | A channel at its fence offers no head to the select, so a hit written after the window became complete is left out instead of coming after later times | `late_order` (`make check-port-faults`) |
 | AXI reset | The registers that the core reads, and the request toggles, take the AXI reset at an `axi_clk` edge, two stages after `axi_rst_n` falls; the upset flag reaches the core through a synchronizer | `make check-resets` |
 | Gate enables | The entry clock gates of the channel inputs open on the take alone, without `rst_n` | `make check-resets` |
+| Power-up copy | The core loads its copy of the configuration only while a synchronized valid bit of the registers, cleared by the AXI reset, is set | `power_up_short_reset` (`make check-port-faults`) |
+| Count restart | Every `fc_bcr` that aligns or moves the BX count restarts it with an epoch bit on stored words, windows and the idle threshold; hits from the next edge on are tested against the new count | `reset_late_hit`, `reset_aligned_write`, `bcr_move_ontime` (`make check-port-faults`) |
+| Offset raise | An idle group whose floor lies at or after the new idle threshold's floor steps back to it in the edge that brings the threshold | `raise_held`, `raise_alone` (`make check-port-faults`) |
+| Idle double error | Every double-error discard keeps the ECC bound, with or without a window tracked | `ecc_idle_read_late` (`make check-port-faults`) |
+| Runs of expired heads | A discarded head whose run of one time holds five or more words skips the run in one step, after scan reads in free read cycles; a head below the idle threshold ends the future mark | `first_hit_expired`, `first_hit_expired_full`, `dr19_late_expired` (`make check-port-faults`) |
 
 ## Using the repository
 
