@@ -10,7 +10,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff-ci
 .PHONY: all test check-function check-early check-floorplan check-floorplan-bad check-pins check-unknowns check-resets \
         check-merge-upset check-upset check-order check-flags miss-first-hit-expired \
         review-dr21 review-seed45 review-rev6 review-rev19 review-rev19-build check-floor-rewind check-port-faults \
-        miss-port-faults clean
+        clean
 
 all: place
 
@@ -349,19 +349,17 @@ check-floor-rewind:
 # late hit behind a drained channel, double-error words read while their
 # group is idle, a short power-up reset, a late hit next to the aligning
 # fc_bcr after a core reset, an fc_bcr that moves the count, loads that
-# raise the offset, and first hits behind 8 to 24 expired heads of one time
-# on one channel or behind a group's four buffers full of them. The open
-# ones fail on this RTL (make miss-port-faults): held hits across a floor
-# expiry. Each case is checked against the reference model and by its own
-# hits and flags, and a target fails if any case fails. An entry RUN:N adds
-# +expired=N, and PORT_SEED draws the traffic around the directed hits. The
-# bench is built with the module that gives the short power-up its
-# flip-flop contents.
+# raise the offset, first hits behind 8 to 24 expired heads of one time on
+# one channel or behind a group's four buffers full of them, and hits held
+# across a floor expiry at two settings. Each case is checked against the
+# reference model and by its own hits and flags, and a target fails if any
+# case fails. An entry RUN:N adds +expired=N, and PORT_SEED draws the
+# traffic around the directed hits. The bench is built with the module that
+# gives the short power-up its flip-flop contents.
 PORT_RUNS      = late_order ecc_idle_double ecc_idle_read_late power_up_short_reset reset_late_hit \
                  reset_aligned_write bcr_move_ontime raise_held raise_alone first_hit_expired:8 \
                  first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full \
-                 dr19_late_expired
-PORT_MISS_RUNS = expiry_held
+                 dr19_late_expired expiry_held expiry_held_offset
 PORT_SEED     ?= 1
 
 define port_cases
@@ -385,9 +383,6 @@ endef
 
 check-port-faults:
 	$(call port_cases,$(BUILD)/port-faults,$(PORT_RUNS))
-
-miss-port-faults:
-	$(call port_cases,$(BUILD)/port-misses,$(PORT_MISS_RUNS))
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(SIGNOFF_OUT)

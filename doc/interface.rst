@@ -540,15 +540,20 @@ modulo:
 
 A hit at or after ``F + L`` is dropped as too new, and a group whose floor is
 expired drops every hit (section 2) until it holds no window and takes the
-floor of the idle threshold, so held hits are always ordered exactly. The
+floor of the idle threshold, so held hits are always ordered exactly. A
+group that holds no window while its floor lies ``L - 3`` or more crossings
+behind the BX count discards every hit it holds once its idle threshold has
+reached ``F + L``, with ``F`` the floor at that time, because every such hit
+lies before ``F + L``. The
 idle threshold's floor lies less than ``L/2 + 8`` crossings behind the BX
 count while triggers are dispatched within the bound above.
 
 Windows are placed exactly while no trigger is sampled ``L - M`` crossings or
 more (3532 with the default settings) after the start of the window of an
 event whose trailer is not yet written, nor after the start of the window of
-the event written last until every group has discarded the hits that lie
-before the next window. A trigger beyond that bound may lose hits from its
+the event written last unless its trailer was written 600 cycles or more
+before the trigger is sampled and the conditions of the third bound on ``F``
+above held over those cycles. A trigger beyond that bound may lose hits from its
 event and from others without a flag. Sixteen triggers in consecutive
 crossings with 130-word events, read at one word in four cycles, stay well
 within it (the last trailer comes about 1900 crossings after the first start);

@@ -553,7 +553,17 @@ Rules, applied every cycle:
    discarded, and so is a stale head that was below the threshold when read
    while a window is tracked. The idle discard goes on in the cycle in which
    a window reaches an idle group, because the threshold of that cycle is the
-   window's own start. Every channel may discard its head in the same
+   window's own start. While no window is tracked or arriving and the floor
+   is wrapped or expired (section 5.10), every head is discarded once the
+   threshold has reached ``H + L``, where ``H`` is ``held_floor``. Every word
+   held then lies before ``H + L`` and may read as later than the threshold
+   against a floor an orbit or more behind it. The threshold has reached
+   ``H + L`` when ``deep`` is set, or when it lies less than ``L/2`` after
+   ``H`` modulo ``L``, because under the dispatch bound of the interface
+   description (section 6) a threshold lies less than ``L/2`` behind the BX
+   count. The test is registered, so it acts one cycle late. The channels
+   then run empty, the floor takes the threshold's floor and the state
+   returns to young. Every channel may discard its head in the same
    cycle, and the lowest of them gets the refill read. A cycle with a head to
    discard selects nothing. A double error discarded while a window is
    current sets that window's ECC flag. A head to be discarded whose run
@@ -975,6 +985,11 @@ keeps the state of the floor's age. Its ports are listed below.
      - out
      - 1, 1
      - Floor state (below)
+   * - ``held``, ``deep``, ``held_floor``
+     - out
+     - 1, 1, 12
+     - The floor is wrapped or expired, it lies ``L + L/2`` or more behind
+       the BX count, and the floor at its wrap (below)
    * - ``floor_ahead``
      - out
      - 1
@@ -1047,6 +1062,15 @@ states.
 ``admit_low``, that is when ``A < admit_span``, and ``admit_low``
 otherwise. ``F + 8`` is the later bound only after a load that raised the
 sum, while the group still holds the floor of the old idle threshold.
+``held_floor`` (``H``) takes ``F`` in every cycle in which the state is
+young or aged, and keeps it while the state is wrapped or expired, so that
+it holds the floor whose age wrapped. A floor taken later in those states
+cannot be aged, but every word that the group stores in them lies before
+``H + L``. ``deep`` is set once ``(admit_top - H) mod L`` reaches ``L/2``
+after the wrap, and it stays set until the state returns to young. The
+matcher uses the three to tell words held across the wrap (section 5.4,
+rule 1).
+
 ``floor_ahead`` is the same test, ``A < admit_span``, with the state young
 and the aligned bit settled. The bounds in the input register come from the
 same cycle and the same copy of the trigger unit as the idle floor at the

@@ -20,6 +20,9 @@ module cursa_admission (
   output logic        group_wrap,
   output logic        aged,
   output logic        expired,
+  output logic        held,
+  output logic        deep,
+  output logic [11:0] held_floor,
   output logic        floor_ahead,
   output logic        upset
 );
@@ -152,6 +155,34 @@ module cursa_admission (
 
   assign aged    = state != YOUNG;
   assign expired = state == EXPIRED;
+  assign held    = state[1];
+
+  // ==========================================================================
+  // Floor at the wrap
+  // ==========================================================================
+
+  // The floor is kept from the edge at which it wraps, since a floor taken
+  // later while wrapped or expired cannot be aged. Its age counts again
+  // from 0 at the wrap, and deep is set once it reaches L/2.
+  logic signed [13:0] held_difference;
+  logic               held_half;
+
+  assign held_difference = $signed({2'b00, input_top}) - $signed({2'b00, held_floor});
+  assign held_half       = (held_difference < 14'sd0)
+                         ? (held_difference + length >= $signed({3'b000, input_orbit[11:1]}))
+                         : (held_difference >= $signed({3'b000, input_orbit[11:1]}));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_floor <= 12'd0;
+      deep       <= 1'b0;
+    end else begin
+      if (!held) begin
+        held_floor <= input_floor;
+      end
+      deep <= state_next[1] && (deep || (held && held_half));
+    end
+  end
 
   // A young floor later than the low bound's floor lies at or after the
   // idle floor that reaches the matcher's input in this cycle, because the

@@ -300,6 +300,9 @@ module cursa_group #(
   logic            group_wrap;
   logic            aged;
   logic            expired;
+  logic            held;
+  logic            deep;
+  logic [11:0]     held_floor;
   logic            floor_ahead;
   logic            admission_upset;
   logic [11:0]     group_floor;
@@ -324,6 +327,9 @@ module cursa_group #(
     .group_wrap    (group_wrap),
     .aged          (aged),
     .expired       (expired),
+    .held          (held),
+    .deep          (deep),
+    .held_floor    (held_floor),
     .floor_ahead   (floor_ahead),
     .upset         (admission_upset)
   );
@@ -377,6 +383,9 @@ module cursa_group #(
     .admit_top      (stage_admit_top),
     .floor_hold     (stage_floor_hold),
     .aged           (aged),
+    .floor_held     (held),
+    .floor_deep     (deep),
+    .held_floor     (held_floor),
     .floor_ahead    (floor_ahead),
     .group_floor    (group_floor),
     .floor_idle     (floor_idle),

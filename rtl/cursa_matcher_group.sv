@@ -31,6 +31,9 @@ module cursa_matcher_group #(
   input  logic [11:0]             admit_top,
   input  logic                    floor_hold,
   input  logic                    aged,
+  input  logic                    floor_held,
+  input  logic                    floor_deep,
+  input  logic [11:0]             held_floor,
   input  logic                    floor_ahead,
   output logic [11:0]             group_floor,
   output logic                    floor_idle,
@@ -435,6 +438,33 @@ module cursa_matcher_group #(
   end
 
   assign threshold_wrap = !less_than(18'(threshold_q), 18'(floor));
+
+  // Words held across a floor wrap
+  //
+  // Every word held while the floor is wrapped or expired lies before
+  // H + L, with H the floor at the wrap, so an idle group discards every
+  // head once the threshold has reached H + L. Until the floor is L/2
+  // crossings past its wrap, a threshold less than L/2 after H has reached
+  // it, because a waiting start lies less than L/2 behind the BX count
+  // under the dispatch bound (interface description, section 6). After
+  // that every threshold lies after H + L. The test is registered to keep
+  // it off the discard.
+  logic [12:0] held_gap;
+  logic        held_past;
+  logic        flush;
+
+  assign held_gap = {1'b0, threshold_q} - {1'b0, held_floor}
+                  + (less_than(18'(threshold_q), 18'(held_floor)) ? {1'b0, orbit_q} : 13'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_past <= 1'b0;
+    end else begin
+      held_past <= floor_held && (floor_deep || (held_gap < {2'b00, orbit_q[11:1]}));
+    end
+  end
+
+  assign flush = held_past && !tracking && !bus_valid;
 
   // Epoch of the current window or, while idle, of the threshold. It lags
   // the newest epoch only while windows of the count before a restart are
@@ -867,7 +897,7 @@ module cursa_matcher_group #(
   for (genvar c = 0; c < 4; c++) begin : g_ready
     assign discard_wanted[c] = present[c]
                              && (!aligned_q || bad[c]
-                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : below[c]));
+                                 || (tracked[c] ? (stale[c] ? below[c] : early[c]) : (below[c] || flush)));
     assign keep[c]      = present[c] && !stale[c] && aligned_q && !bad[c] && !early[c];
     assign drained[c]   = (at_fence[c] && complete_now) || drained_held[c];
     assign ready[c]     = keep[c] || drained[c];

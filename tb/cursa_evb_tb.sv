@@ -5968,29 +5968,22 @@ module cursa_evb_tb;
           add_ordered_hit(c, at, 0, late);
   endfunction
 
-  // Orbit 189, offset 0, width 21, latency 0. Ten windows of thirty hits
-  // each are triggered in consecutive crossings while the stream is held
-  // for two orbits, so every group holds its window past the expiry of its
-  // floor, and every channel takes a hit in about one edge of fifty, up to
-  // 19 crossings late. The stream then runs free until every event is out,
-  // two orbits pass without a trigger, and the last trigger's window holds
-  // twelve hits. That event must hold exactly those. +expiry_orbit and
-  // +expiry_width change the orbit and the width.
-  task automatic expiry_held();
+  // Ten windows of thirty hits each, starting in consecutive crossings, are
+  // triggered while the stream is held for two orbits, so every group holds
+  // its window past the expiry of its floor, and every channel takes a hit
+  // in about one edge of fifty, up to 19 crossings late. The stream then
+  // runs free until every event is out, two orbits pass without a trigger,
+  // and the last trigger's window holds twelve hits. That event must hold
+  // exactly those.
+  task automatic expiry_held(int offset, int width, int latency, int orbit);
     longint first;
     longint t0;
     longint next;
     longint stop;
     longint t;
     int     index;
-    int     orbit;
-    int     width;
-    if (!$value$plusargs("expiry_orbit=%d", orbit))
-      orbit = 189;
-    if (!$value$plusargs("expiry_width=%d", width))
-      width = 21;
     cycle_limit = cycle + 40 * orbit + 80000;
-    order_start(0, width, 0, orbit, first);
+    order_start(offset, width, latency, orbit, first);
     ro_mode = RO_HOLD;
 
     // Backlog
@@ -5998,7 +5991,7 @@ module cursa_evb_tb;
     for (longint x = t0; x < t0 + 30; x++)
       add_crossing_hits(x, 10, 32'hFFFF_FFFF);
     for (int k = 0; k < 10; k++)
-      add_trigger(t0 + k, k % 3);
+      add_trigger(t0 + offset + k, k % 3);
 
     // Stream held, then free until every event is out
     next = model.edge_of(t0 + 30, 0);
@@ -6022,8 +6015,8 @@ module cursa_evb_tb;
       add_crossing_hits(t + i * (width - 1) / 11, 1, 32'hFFFF_FFFF);
     window_check_from = t;
     stray_check = 1;
-    add_trigger(t, 0);
-    wait_crossing(t + width + 1);
+    add_trigger(t + offset, 0);
+    wait_crossing(t + offset + width + 1);
     index = last_trigger();
     wait_event(index);
     review_figures("expiry_held, last window", index);
@@ -6840,7 +6833,8 @@ module cursa_evb_tb;
       "first_hit_expired_full":   test_first_hit_expired_full();
       "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
       "review19_load_phase":      review19_load_phase();
-      "expiry_held":              expiry_held();
+      "expiry_held":              expiry_held(0, 21, 0, 189);
+      "expiry_held_offset":       expiry_held(30, 12, 10, 200);
       "raise_held":               raise_held();
       "raise_alone":              raise_alone();
       "reset_late_hit":           reset_late_hit();
