@@ -71,21 +71,12 @@ aligning `fc_bcr` after a core reset (`reset_late_hit`,
 (`bcr_move_ontime`), a load that raises the offset (`raise_held`,
 `raise_alone`), and first hits behind runs of expired heads of one time
 (`first_hit_expired` with 8 to 24 heads, `first_hit_expired_full`,
-`dr19_late_expired`). `make model` passes at commit 0540109 and was not run
+`dr19_late_expired`), and hits held across a floor expiry after a readout
+held off for two orbits (`expiry_held`, `expiry_held_offset`). `make model` passes at commit 0540109 and was not run
 at this RTL.
 
 Open, each with its row in `signoff/pending` and its make target:
 
-- Hits held across a floor expiry (`make miss-port-faults`, row
-  port-faults): after a readout held off for two orbits, an idle group
-  compares its idle threshold with a floor that lies an orbit or more
-  behind it, keeps words that lie before the threshold, and a later window
-  with the same BX values takes them (`expiry_held`, 59 stray hits and 11
-  missing in seed 1). A discard of every head of an idle group with an
-  expired floor passed `expiry_held` but lost a hit of `hit_too_new_moved`
-  (`make check-order`); a bit set when the lateness bound passes the floor
-  plus an orbit still left 22 to 38 strays on seeds 1 to 3 and is not in the
-  tree.
 - Mutants (row `cursa_evb:mutants`): 22 of 30 and 14 of 20 in control are
   caught against 26 and 14. Six survivors sit in the run skip and scan reads
   of expired heads, where the first-hit cases aim at one channel or one
@@ -150,6 +141,14 @@ offset is below width + latency + 3, restarts must lie at least 600 cycles
 apart (interface description, section 3), and `ch_ready` may fall for 3 to
 5 cycles after a restart. The backlog events of `expiry_held` are
 dispatched later than section 6 allows and are checked by the model alone.
+The discard of words held across a floor wrap tells a threshold past the
+wrapped floor by the dispatch bound of section 6, so an idle group that
+waits for a trigger dispatched later than the bound may discard that
+trigger's hits. A channel that keeps a word read as later than the idle
+threshold although it lies before it holds its later hits behind that word
+out of time order, and each of them is then read an orbit late, for as long
+as hits keep coming. The floor wrap is the only way into that state found
+so far, and the discard above closes it.
 Width 0 is supported (empty events), so section 6 gives no lower bound on
 it.
 
@@ -176,6 +175,7 @@ the ports, and carries a directed test that fails without it.
 | Count restart | Every `fc_bcr` that aligns or moves the BX count restarts it with an epoch bit on stored words, windows and the idle threshold; hits from the next edge on are tested against the new count | `reset_late_hit`, `reset_aligned_write`, `bcr_move_ontime` (`make check-port-faults`) |
 | Offset raise | An idle group whose floor lies at or after the new idle threshold's floor steps back to it in the edge that brings the threshold | `raise_held`, `raise_alone` (`make check-port-faults`) |
 | Idle double error | Every double-error discard keeps the ECC bound, with or without a window tracked | `ecc_idle_read_late` (`make check-port-faults`) |
+| Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
 | Runs of expired heads | A discarded head whose run of one time holds five or more words skips the run in one step, after scan reads in free read cycles; a head below the idle threshold ends the future mark | `first_hit_expired`, `first_hit_expired_full`, `dr19_late_expired` (`make check-port-faults`) |
 
 ## Using the repository
@@ -212,7 +212,7 @@ and global route at 14 threads on the same machine.
 | `make views` | Hand-off views of each revision into `build/views/` (`runs/views1.rst`) |
 | `make test` | The CI checks above |
 | `make check-resets` | Lists every `clk` register that the assertion of `axi_rst_n` reaches with no clock edge between, and every clock-gate enable that a reset port reaches through logic; fails on any |
-| `make check-port-faults`, `make miss-port-faults` | Directed cases at the ports: those that pass on this RTL, and the open ones listed under Closed and open, which fail |
+| `make check-port-faults` | Directed cases at the ports, each of which failed on the RTL before its mend |
 | `make model` | The two Murphi models of the matcher |
 | `make miss-*`, `make review-*` | The listed misses and review cases above; they fail on the design as it stands |
 
