@@ -6682,6 +6682,100 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // First hit with a run of expired heads of one time on every channel of
+  // every group, and two hits of the window behind the run on one channel
+  // of each group. Every group must skip its four runs before the merge can
+  // pass the earliest hit.
+  task automatic expired_runs_every_group();
+    longint first;
+    longint t;
+    longint s;
+    longint from;
+    int     expired;
+    int     index;
+    int     cycles;
+    if (!$value$plusargs("expired=%d", expired))
+      expired = 8;
+    cycle_limit = cycle + 60000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_idle();
+      wait_cycles(60);
+      t = now_crossing() + 45;
+      s = t - model.regs.offset;
+      from = model.edge_of(t - 40, 0);
+
+      // Four channels of a group share one write a cycle
+      for (int c = 0; c < 32; c++) begin
+        int lead;
+        lead = (c % 4 == (c / 4) % 4) ? 2 : 0;
+        for (int k = 0; k < expired; k++)
+          add_hit_stamped(c, s - 1, from + (c % 4) + 8 * k, k % 32, 10 + k);
+        for (int k = 0; k < lead; k++)
+          add_hit_stamped(c, s + k, from + (c % 4) + 8 * (expired + k), 3 + c % 4, 60 + c);
+      end
+      add_trigger(t, phase);
+      wait_crossing(t + 6);
+      index = last_trigger();
+      wait_event(index);
+      cycles = model.triggers[index].hits > 0 ? first_hit_cycles(index) : -1;
+      $display("expired_runs_every_group: %0d expired heads a channel, trigger in phase %0d, %0d hits, flags %06b, first hit %0d cycles",
+               expired, phase, model.triggers[index].hits, model.triggers[index].flags, cycles);
+      expect_event(index, 16, 6'b000000);
+      if (cycles > 13)
+        fail($sformatf("first hit of event %0d written %0d cycles after its trigger behind runs of %0d expired heads on every channel, the limit is 13",
+                       model.triggers[index].number, cycles, expired));
+    end
+    wait_idle();
+  endtask
+
+  // An AXI reset with every request toggle of slow control at 1 returns the
+  // toggles to 0. The core must not take that as a counter clear, an upset
+  // or an ECC injection, so the counters and the next event stay as before.
+  task automatic axi_reset_toggles();
+    longint first;
+    longint h;
+    longint r;
+    int     index;
+    cycle_limit = cycle + 40000;
+    fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
+    ro_mode = RO_ALWAYS;
+
+    // Toggles to 1
+    write_register(ADDR_CLEAR, 1);
+    wait_cycles(20);
+    write_register(ADDR_UPSET_INJECT, 1);
+    wait_cycles(20);
+
+    // Counted traffic
+    h = now_crossing() + 4;
+    add_noise(h, h + 60, 32'hFFFF_FFFF, 1);
+    add_trigger(h + 50, 0);
+    add_trigger(h + 56, 1);
+    wait_crossing(h + 64);
+    wait_idle();
+    check_counters();
+
+    // Reset in mid-traffic, with the ECC request toggle also at 1
+    write_register(ADDR_ECC_INJECT, 32'h1 | (32'h1 << 4));
+    wait_cycles(60);
+    h = now_crossing() + 4;
+    add_noise(h, h + 90, 32'hFFFF_FFFF, 1);
+    add_trigger(h + 45, 2);
+    add_trigger(h + 85, 0);
+    wait_crossing(h + 30);
+    axi_reset(4, r);
+    wait_crossing(h + 95);
+    wait_idle();
+    for (index = last_trigger() - 1; index <= last_trigger(); index++)
+      if (model.triggers[index].flags != 0)
+        fail($sformatf("event %0d after the AXI reset has flags %06b", model.triggers[index].number,
+                       model.triggers[index].flags));
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -6848,6 +6942,8 @@ module cursa_evb_tb;
       "bcr_move_ontime":          bcr_move_ontime();
       "ecc_idle_read_late":       ecc_idle_read_late();
       "power_up_short_reset":     power_up_short_reset();
+      "expired_runs_every_group": expired_runs_every_group();
+      "axi_reset_toggles":        axi_reset_toggles();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
