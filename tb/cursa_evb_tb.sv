@@ -3077,7 +3077,9 @@ module cursa_evb_tb;
   // those drops while their floors are aged, so both carry the overflow flag
   // (interface description, section 4), although the directed case lists A
   // clean. C comes long after the stream has drained and must be clean.
-  task automatic test_hit_too_new();
+  // Run hit_too_new_middle moves the hits of channel 9 to channel 21, so
+  // that group 5's floor ages instead of group 2's.
+  task automatic test_hit_too_new(int channel = 9);
     longint first;
     longint s;
     int     index;
@@ -3094,11 +3096,11 @@ module cursa_evb_tb;
     add_trigger(s + 1, 0);
     add_trigger(s + 150, 0);
     for (int i = 0; i <= 10; i++) begin
-      add_hit_at(9, model.edge_of(s + 150 + i, 0), 9, 100 + i);
+      add_hit_at(channel, model.edge_of(s + 150 + i, 0), channel, 100 + i);
       add_hit_at(31, model.edge_of(s + 150 + i, 0), 31, 200 + i);
     end
     add_trigger(s + 1200, 0);
-    add_hit_at(9, model.edge_of(s + 1200, 0), 9, 50);
+    add_hit_at(channel, model.edge_of(s + 1200, 0), channel, 50);
 
     wait_until(model.edge_of(s + 165, 0) - 1);
     ro_mode = RO_ALWAYS;
@@ -6758,8 +6760,12 @@ module cursa_evb_tb;
     wait_idle();
     check_counters();
 
-    // Reset in mid-traffic, with the ECC request toggle also at 1
+    // Reset in mid-traffic, with the ECC request toggle also at 1. The
+    // injection corrupts the first word that the noise writes into group 1,
+    // which is read and corrected once or, after rewinds, a few times.
     write_register(ADDR_ECC_INJECT, 32'h1 | (32'h1 << 4));
+    model.ecc_single_min += 1;
+    model.ecc_single_max += 4;
     wait_cycles(60);
     h = now_crossing() + 4;
     add_noise(h, h + 90, 32'hFFFF_FFFF, 1);
@@ -6774,6 +6780,44 @@ module cursa_evb_tb;
         fail($sformatf("event %0d after the AXI reset has flags %06b", model.triggers[index].number,
                        model.triggers[index].flags));
     check_counters();
+  endtask
+
+  // A window held by the stream for more than half an orbit leaves every
+  // floor young. With an orbit of 2400, event A starts at S, BX 1200, and
+  // has 960 hits on the even channels, so every group holds the floor of A
+  // at BX 1116 while the stream is held. Channels 9 and 21 then take a hit
+  // in every crossing from S + 1290 to S + 1300, 1374 to 1384 crossings
+  // after that floor and far short of L - 6. All of them must reach event
+  // B, and no hit may be dropped.
+  task automatic held_floor_young();
+    longint first;
+    longint s;
+    int     index;
+    cycle_limit = cycle + 60000;
+    order_start(1, 60, 16, 2400, first);
+    ro_mode = RO_HOLD;
+    s = first + 1200;
+
+    for (longint x = s; x < s + 60; x++)
+      for (int c = 0; c < 32; c += 2)
+        add_hit_at(c, model.edge_of(x, 0), c, 1);
+    add_trigger(s + 1, 0);
+    for (int i = 0; i <= 10; i++) begin
+      add_hit_at(9, model.edge_of(s + 1290 + i, 0), 9, 100 + i);
+      add_hit_at(21, model.edge_of(s + 1290 + i, 0), 21, 200 + i);
+    end
+    add_trigger(s + 1291, 0);
+
+    wait_until(model.edge_of(s + 1305, 0) - 1);
+    ro_mode = RO_ALWAYS;
+    index = last_trigger();
+    wait_event(index);
+    wait_idle();
+    $display("held floor: events of %0d and %0d hits, flags %06b and %06b", model.triggers[index - 1].hits,
+             model.triggers[index].hits, model.triggers[index - 1].flags, model.triggers[index].flags);
+    expect_event(index - 1, 960, 6'b000000);
+    expect_event(index, 22, 6'b000000);
+    expect_drop_count(0);
   endtask
 
   // ==========================================================================
@@ -6871,6 +6915,7 @@ module cursa_evb_tb;
       "dr19_two_expired":  test_dr19_two_expired();
       "upset":             test_upset();
       "hit_too_new":       test_hit_too_new();
+      "hit_too_new_middle": test_hit_too_new(21);
       "hit_late":          test_hit_late();
       "mutant_mark_stale": test_mutant_mark_stale(1);
       "mutant_mark_stale_two_heads": test_mutant_mark_stale(2);
@@ -6944,6 +6989,7 @@ module cursa_evb_tb;
       "power_up_short_reset":     power_up_short_reset();
       "expired_runs_every_group": expired_runs_every_group();
       "axi_reset_toggles":        axi_reset_toggles();
+      "held_floor_young":         held_floor_young();
       default:             fail($sformatf("unknown test %s", name));
     endcase
   endtask
