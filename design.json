@@ -64,13 +64,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge,first_hit_discard,mutant_discard_in_time",
-      "+test=orbit,orbit_backlog,mutant_orbit_leftover",
+      "+test=merge,first_hit_discard,mutant_discard_in_time,expired_runs_every_group",
+      "+test=orbit,orbit_backlog,mutant_orbit_leftover,hit_first_bcr",
       "+test=idle_edge",
       "+test=config",
-      "+test=reset_axi,mutant_axi_sync",
+      "+test=reset_axi,mutant_axi_sync,axi_reset_toggles",
       "+test=reset_core",
-      "+test=overflow,hit_too_new,hit_late",
+      "+test=overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young",
       "+test=overlap,rewind_refill,refill_order,floor_rewind",
       "+test=errors,ecc_double_head,ecc_single_group,mutant_mark_stale",
       "+test=backpressure",
