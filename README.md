@@ -32,7 +32,7 @@ before them (commit 0540109). Run records are in `runs/`, the table of runs in
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) and the mutants check fails (22 of 30) | full11c; function checks at e4ef3be | open |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full11c; function checks at e4ef3be | open |
 | Setup, core clock 8.3167 ns | met | -0.155 ns (TNS -3.4) after the route stage's first repair, -0.265 ns after global route; the run ended in detailed route (`runs/full13.rst`); -0.313 ns after full12's ECO stage at 8a50a94; -0.111 ns func and -0.389 ns capture at full11c | full13, e4ef3be | open |
 | Hold, removal and recovery, every corner and mode | met | hold +0.037 ns (slow) and +0.016 ns (fast) after the route stage's first repair; recovery in capture -0.0997 ns at full11c, not measured since | full13; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
@@ -42,10 +42,10 @@ before them (commit 0540109). Run records are in `runs/`, the table of runs in
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | function checks and port cases at e4ef3be | open (DR-19) |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | function checks and port cases at e4ef3be | open (DR-19) |
 | Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 15 of 15 (seeds 1 to 6); `make check-order`, `check-flags`, `check-floor-rewind`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks and make targets at e4ef3be | met for the sign-off bench |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | function checks at e4ef3be | met |
-| Mutants | 85% of 30, 70% of 20 in control | 22 of 30 (73.3%), 14 of 20 (70%) | function checks at e4ef3be | open (row `cursa_evb:mutants`) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | run so-mut2 at ef366b9 (`runs/mutants_e4ef3be.rst`) | met |
 | Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 1478 s beside run full12 at 14 threads | ci14, 5016255 | met |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
@@ -86,13 +86,9 @@ Open, each with its row in `signoff/pending` and its make target:
   (`make check-order`); a bit set when the lateness bound passes the floor
   plus an orbit still left 22 to 38 strays on seeds 1 to 3 and is not in the
   tree.
-- Mutants (row `cursa_evb:mutants`): 22 of 30 and 14 of 20 in control are
-  caught against 26 and 14. Six survivors sit in the run skip and scan reads
-  of expired heads, where the first-hit cases aim at one channel or one
-  group; the others are listed under Known weaknesses.
 - First-hit latency (DR-19): 25 cycles in the sign-off run
-  `overflow,hit_too_new,hit_late`, where a channel that writes a hit in
-  every cycle keeps a backlog of expired heads of different times, and 15
+  `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`,
+  where a channel that writes a hit in every cycle keeps a backlog of expired heads of different times, and 15
   cycles with two expired heads on every channel of a group (`make
   miss-first-hit-expired`), against 13. Each such head costs one refill
   through the group's single read port after the window arrives.
@@ -113,16 +109,12 @@ Open, each with its row in `signoff/pending` and its make target:
 
 ## Known weaknesses
 
-Mutants that survive the function checks at e4ef3be: 4 (an admission
-unit's idle input stuck at 1), 10 (bit 10 of the trigger unit's window
-floor difference stuck at 0), 20 (a group's `admit_restart` inverted in the
-arbiter's stall), 22 (a pipe stage of a channel's pointer decision without
-reset), 24 (the core's copy of the registers' valid bit stuck at 1), 26 (a
-decoder-valid term of `push_bad` stuck at 0), 27 (`range_low_below_floor`
-inverted, which no case aims at), 28 and control mutants 91, 92, 94 and 100
-(run counts and stops of the run skip), 93 (a scan read issued with no
-channel selected) and 109 (a channel's `usable` stuck at 1 in its mark
-logic). No case aims at them yet. An upset of one channel's copy of the send and close can
+Mutants that survive the function checks at ef366b9: 22 (a pipe stage of
+a channel's pointer decision without reset, taken as equivalent), 26 (a
+decoder-valid term of `push_bad` stuck at 0), 27 (one node of
+`range_low_below_floor` inverted) and control mutants 92 and 94 (run stops
+and counts of the run skip) and 109 (a channel's `usable` stuck at 1 in its
+mark logic), as argued in `runs/mutants_e4ef3be.rst`. An upset of one channel's copy of the send and close can
 corrupt that channel's part of up to two events. The group bounds and
 `floor_hold` of the admission rule are single flip-flops. The floor's F + 8
 bound holds only while the floor was loaded recently
