@@ -157,11 +157,11 @@ need a valid word ahead of such a word that reaches a later start. No case
 was built.
 
 Control mutants 92, 94 and 109 survive as well. Mutant 94 lets
-``run_count`` wrap to 127 at a pop with no run known, which happens only
-with a scan read still in flight from a run of one word. A case with a
+``run_count`` wrap to 127 at a pop with no run known, which seems to need
+a scan read still in flight from a run of one word. A case with a
 double-error word ahead of three expired heads on channel 26 passed on the
-RTL and did not catch it, because a double-error word is dropped at the
-decoder and never becomes the head, and it was not kept. Mutant 109 takes a
+RTL and did not catch it, probably because a double-error word is dropped
+at the decoder and never becomes the head, and it was not kept. Mutant 109 takes a
 mark at an empty or stale head, which is the read pointer and only a lower
 bound (``runs/mutants_survivors.rst``, section 2).
 
@@ -170,8 +170,17 @@ bound (``runs/mutants_survivors.rst``, section 2).
 
 No case added here fails on the RTL. The cases were not run on the netlists
 (gatesim). In run so-mut2 design, bench and coverage pass (14, 16 and 3
-items), and both bars of the mutants check pass. The check fails only on
+items), and both bars of the mutants check pass. The check failed only on
 its own rule that the pending row ``cursa_evb:mutants`` must go once nothing
-fails under it, so the row was removed after the run. Survivors 22, 26 and
-27 stay without a case, and the check was not run again after the row was
-removed.
+fails under it, so the row was removed. The same command at commit 29c181c
+(run so-mut3) then ended as follows, with the same catches and survivors:
+
+::
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 2150 s
+   PASS  coverage     3 of 3 items passed, 2188 s
+   PASS  mutants      2 of 2 items passed, 3001 s
+   SIGNOFF PARTIAL cursa_evb (not signed off): 4 passed; not applicable: lock
+
+Survivors 22, 26 and 27 stay without a case.
