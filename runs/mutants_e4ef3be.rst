@@ -184,3 +184,17 @@ fails under it, so the row was removed. The same command at commit 29c181c
    SIGNOFF PARTIAL cursa_evb (not signed off): 4 passed; not applicable: lock
 
 Survivors 22, 26 and 27 stay without a case.
+
+5 With the discard of held words
+================================
+
+The same command at commit 2da8a93 (run so-mut4), which adds the discard
+of words held across a floor wrap (commit 91a7257) to these cases, drew
+the same mutants and ended with the same catches and survivors:
+
+::
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 2180 s
+   PASS  coverage     3 of 3 items passed, 2219 s
+   PASS  mutants      2 of 2 items passed, 3030 s
