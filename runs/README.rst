@@ -864,4 +864,14 @@ counts standard cells only, fill, taps and SRAMs aside.
      - not reached
      - 2.40 (57.9%, placed)
      - full13.rst
+   * - full14
+     - c60632d
+     - make signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=, 8 threads to the clock tree and 12 from the route stage; ended with the session after the finish stage
+     - +0.213 (finish stage's final report)
+     - 0.0
+     - +0.008 (slow, final report)
+     - not reported
+     - 0 router violations, 0 antenna violations
+     - 2.40 (57.9%, placed)
+     - full14.rst
 

@@ -11,7 +11,7 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
 second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
 um narrower.
 
-![Finished layout of run full12 before its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full14 (commit c60632d) before its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
 
@@ -20,34 +20,35 @@ um narrower.
 The table gives each target of the specification against its measured
 figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
-extraction. The RTL of this commit carries the mends of nine faults found
+extraction. The RTL of this commit carries the mends of ten faults found
 at the ports (the table "RTL freeze and the changes after it") on top of
-fix (a) of DR-19. Run full13 took it from an empty work area at commit
-e4ef3be, whose later commits change the floorplan check's band, documents
-and run records only, and ended with the session in its first detailed
-route (`runs/full13.rst`). Figures marked full12 are of the RTL with the
-first three port mends (commit 8a50a94), those marked full11c of the RTL
-before them (commit 0540109). Run records are in `runs/`, the table of runs in
+fix (a) of DR-19. Run full14 took the RTL of commit c60632d, which has
+every mend but the discard of words held across a floor wrap (commit
+91a7257), from an empty work area (`runs/full14.rst`); that discard is not
+laid out. Function figures marked 2da8a93 are of the RTL of this commit.
+Figures marked full12 are of the RTL with the first three port mends
+(commit 8a50a94), those marked full11c of the RTL before them (commit
+0540109). Run records are in `runs/`, the table of runs in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full11c; function checks at e4ef3be | open |
-| Setup, core clock 8.3167 ns | met | -0.155 ns (TNS -3.4) after the route stage's first repair, -0.265 ns after global route; the run ended in detailed route (`runs/full13.rst`); -0.313 ns after full12's ECO stage at 8a50a94; -0.111 ns func and -0.389 ns capture at full11c | full13, e4ef3be | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.037 ns (slow) and +0.016 ns (fast) after the route stage's first repair; recovery in capture -0.0997 ns at full11c, not measured since | full13; full11c | open (recovery) |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full14 ended with the session after its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full14, c60632d; full11c; run so-mut4 at 2da8a93 | open |
+| Setup, core clock 8.3167 ns | met | +0.213 ns (TNS 0) in the finish stage's final report on its own extraction, functional mode; -0.155 ns after the route stage's first repair; no ECO stage, capture or shift timing or sign-off extraction at this RTL; -0.313 ns after full12's ECO stage at 8a50a94; -0.111 ns func and -0.389 ns capture at full11c | full14, c60632d | open |
+| Hold, removal and recovery, every corner and mode | met | hold +0.008 ns (slow) and +0.028 ns (fast) in the finish stage's final report; recovery in capture -0.0997 ns at full11c, not measured since | full14; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
-| Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations in full12's route stage; the checks passed at full11c and were not run at this RTL | full12; full11c | not run at this RTL |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations after each of full14's detailed routes, 0 antenna violations after two rounds, worst IR drop 0.89% in the flow's report; the sign-off checks passed at full11c and were not run at this RTL | full14; full11c | not run at this RTL |
 | Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 57.9% (2,395,828 um2 of cells) | full13 placement | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes at full11c (202,230 synthesized cells with buffers) | full11c | met at full11c |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | function checks and port cases at e4ef3be | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 15 of 15 (seeds 1 to 6); `make check-order`, `check-flags`, `check-floor-rewind`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks and make targets at e4ef3be | met for the sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | function checks at e4ef3be | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | run so-mut2 at ef366b9 (`runs/mutants_e4ef3be.rst`) | met |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-mut4 at 2da8a93 and port cases at 91a7257; the 15 cycles at e4ef3be | open (DR-19) |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 17 of 17 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks (run so-mut4) and make targets at 2da8a93 and 91a7257 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-mut4 at 2da8a93 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | run so-mut4 at 2da8a93 (`runs/mutants_e4ef3be.rst`) | met |
 | Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
-| CI time | under 25 minutes | 1478 s beside run full12 at 14 threads | ci14, 5016255 | met |
+| CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
 
 ## Closed and open
@@ -90,9 +91,12 @@ Open, each with its row in `signoff/pending` and its make target:
   review-rev19`). The causes are in `runs/seed45.rst`,
   `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
   and `runs/rewind_fixes.rst`.
-- The base's whole layout and sign-off at this RTL: run full13
-  (`runs/full13.rst`) reached the route stage at -0.155 ns and ended with
-  the session. The release runs have not run.
+- The base's whole layout and sign-off: run full14 (`runs/full14.rst`)
+  took commit c60632d through its finish stage (setup +0.213 ns, hold
+  +0.008 ns in the flow's final report) and ended with the session before
+  its ECO stage and sign-off.
+  The discard of words held across a floor wrap (commit 91a7257) is not
+  laid out. The release runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
