@@ -243,7 +243,7 @@ covers it.
      - ``test=first_hit_refill`` (11 cycles) and ``test=random +seed=3``
        (13 cycles) in the sign-off bench, and ``mutant_discard_in_time``
        (11 cycles behind four expired heads). ``make check-port-faults``:
-       ``first_hit_expired`` with 8 to 24 heads (12 cycles),
+       ``first_hit_expired`` with 8 to 24 heads (13 cycles at most),
        ``first_hit_expired_full`` (8) and ``dr19_late_expired`` (12). ``make
        miss-first-hit-expired``, a listed miss outside CI:
        ``test=dr19_two_expired`` (15). ``make review-rev19`` (9 cases,

@@ -186,9 +186,9 @@ while the group still holds the floor of the old idle threshold, and such a
 hit can only be missing from events flagged incomplete.
 
 A too-new hit can only arrive while its group's floor lies nearly an orbit
-behind the BX count, that is, while the group still holds a window that
-started ``L - (width + latency + 8)`` crossings or more before, under a
-readout backlog of most of an orbit. The floor is aged while it lies
+behind the BX count, that is, while the window that the group holds, or the
+last one that it closed, started ``L - (width + latency + 8)`` crossings or
+more before. The floor is aged while it lies
 ``L - 6`` or more crossings behind the BX count, and a hit dropped then for
 either reason counts as too new. It expires once it lies ``L + 5`` crossings
 behind, or ``L + D - 4`` if that is sooner, and from then on every hit of the

@@ -43,7 +43,7 @@ Figures marked full12 are of the RTL with the first three port mends
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; 12 behind 8 to 24 expired heads of one time on one channel and 8 behind a group full of them (`make check-port-faults`); 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-mut4 at 2da8a93 and port cases at 91a7257; the 15 cycles at e4ef3be | open (DR-19) |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-mut4 at 2da8a93 and port cases at 91a7257; the 15 cycles at e4ef3be | open (DR-19) |
 | Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 17 of 17 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks (run so-mut4) and make targets at 2da8a93 and 91a7257 | met for the sign-off bench |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-mut4 at 2da8a93 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | run so-mut4 at 2da8a93 (`runs/mutants_e4ef3be.rst`) | met |
