@@ -351,15 +351,20 @@ check-floor-rewind:
 # fc_bcr after a core reset, an fc_bcr that moves the count, loads that
 # raise the offset, first hits behind 8 to 24 expired heads of one time on
 # one channel or behind a group's four buffers full of them, and hits held
-# across a floor expiry at two settings. Each case is checked against the
-# reference model and by its own hits and flags, and a target fails if any
-# case fails. An entry RUN:N adds +expired=N, and PORT_SEED draws the
-# traffic around the directed hits. The bench is built with the module that
-# gives the short power-up its flip-flop contents.
+# across a floor expiry at two settings. Then an fc_bcr that moves the
+# count with events in flight, with a group idle, next to a late hit of the
+# new count and next to hits still in their input buffers, and the first
+# hits behind expired heads after a moved count. Each case is checked
+# against the reference model and by its own hits and flags, and a target
+# fails if any case fails. An entry RUN:N adds +expired=N, and PORT_SEED
+# draws the traffic around the directed hits. The bench is built with the
+# module that gives the short power-up its flip-flop contents.
 PORT_RUNS      = late_order ecc_idle_double ecc_idle_read_late power_up_short_reset reset_late_hit \
                  reset_aligned_write bcr_move_ontime raise_held raise_alone first_hit_expired:8 \
                  first_hit_expired:12 first_hit_expired:16 first_hit_expired:24 first_hit_expired_full \
-                 dr19_late_expired expiry_held expiry_held_offset
+                 dr19_late_expired expiry_held expiry_held_offset bcr_flight_new bcr_flight_new_offset \
+                 bcr_flight_idle bcr_late_new bcr_input_held bcr_input_full first_hit_expired_moved:12 \
+                 first_hit_expired_moved:16 first_hit_expired_moved:24
 PORT_SEED     ?= 1
 
 define port_cases

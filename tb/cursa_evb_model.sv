@@ -393,6 +393,16 @@ package cursa_evb_model_pkg;
       return 0;
     endfunction
 
+    // A hit transferred at the edge of an fc_bcr that moves the count
+    // belongs to the count before it, so it keeps the old numbering
+    function longint restart_crossing(longint cycle);
+      int last;
+      last = segments.size() - 1;
+      if (last > 0 && segments[last].cycle == cycle && !segments[last].loose && cycle != aligned_edge)
+        return segments[last - 1].first + floor_div3(cycle - segments[last - 1].cycle);
+      return crossing_of(cycle);
+    endfunction
+
     function longint edge_of(longint crossing, int phase);
       for (int i = segments.size() - 1; i >= 0; i--)
         if (segments[i].first <= crossing)
@@ -776,7 +786,7 @@ package cursa_evb_model_pkg;
       h.fine = data[12:8];
       h.width = data[7:0];
       h.accept_edge = cycle;
-      h.accept_crossing = crossing_of(cycle);
+      h.accept_crossing = restart_crossing(cycle);
       h.epoch = epoch;
       h.matchable = aligned && cycle > aligned_edge;
       h.dropped = 0;

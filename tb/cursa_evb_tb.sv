@@ -6338,6 +6338,355 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Restarts of the count with events in flight
+  // ==========================================================================
+
+  // Traffic of the restart cases, one count at a time: every channel takes
+  // a hit in about one edge of 50 and channels 3, 10 and 17 in about one of
+  // seven, each 0 to 10 crossings late. Crossings load_from to load_to
+  // also take load hits each on groups 1 to 7. Channels of skip take none.
+  function automatic void flight_hits(longint from, longint to, logic [31:0] skip, longint load_from,
+                                      longint load_to, int load);
+    logic [31:0] busy;
+    busy = channel_bit(3) | channel_bit(10) | channel_bit(17);
+    for (longint x = model.crossing_of(from); x <= model.crossing_of(to); x++) begin
+      longint low;
+      longint high;
+      low = model.edge_of(x, 0) > from ? model.edge_of(x, 0) : from;
+      high = model.edge_of(x, 2) < to ? model.edge_of(x, 2) : to;
+      add_sparse_hits(low, high, ~busy & ~skip, 50, 10);
+      add_sparse_hits(low, high, busy & ~skip, 7, 10);
+      if (x >= load_from && x <= load_to)
+        add_crossing_hits(x, load, 32'hFFFF_FFF0 & ~busy & ~skip);
+    end
+  endfunction
+
+  // Triggers in about one crossing of 32, in any phase
+  function automatic void flight_triggers(longint from, longint to);
+    for (longint x = from; x <= to; x++)
+      if (random_below(32) == 0)
+        add_trigger(x, random_range(0, 2));
+  endfunction
+
+  // Hit words of an event that must be there, each listed when missing
+  function automatic void expect_words(int index, logic [31:0] wanted[$]);
+    logic [31:0] words[$];
+    int          missing;
+    event_port_words(index, words);
+    missing = 0;
+    foreach (wanted[i]) begin
+      bit found;
+      found = 0;
+      foreach (words[w])
+        if (words[w] == wanted[i])
+          found = 1;
+      if (!found) begin
+        $display("missing: event %0d lacks hit word %08h (channel %0d, BX %0d)", model.triggers[index].number,
+                 wanted[i], wanted[i][29:25], wanted[i][24:13]);
+        missing++;
+      end
+    end
+    if (missing > 0)
+      fail($sformatf("event %0d lacks %0d of its %0d directed hits", model.triggers[index].number, missing,
+                     wanted.size()));
+  endfunction
+
+  function automatic void expect_clean(int index);
+    if (model.triggers[index].flags != 0)
+      fail($sformatf("event %0d (T %0d) has flags %06b, expected none", model.triggers[index].number,
+                     model.triggers[index].bx, model.triggers[index].flags));
+  endfunction
+
+  function automatic logic [31:0] directed_word(int channel, longint stamp, int fine, int width);
+    return {2'b01, 5'(channel), 12'(model.bx_of(stamp)), 5'(fine), 8'(width)};
+  endfunction
+
+  // Triggers at BX first_bx and second_bx, and fc_bcr at edge k, phase 0 of
+  // BX bcr_bx, while both events are in flight. Let F be the floor of the
+  // second window, M = width + latency + 8 crossings before its start. The
+  // trigger of the new count opens a window from F + 8 - width to F + 7,
+  // and channels 0, 3 and 18 take hits of F + 2, F + 3 and F + 5 of the
+  // new count, the first on time and the others one crossing late. Every
+  // event from one orbit after the aligning fc_bcr must hold every hit of
+  // its window with no flag, and nothing is dropped. The plusargs
+  // +flight_first, +flight_second, +flight_bcr and +flight_load replace the
+  // arguments of the same names.
+  task automatic bcr_flight(string name, int offset, int width, int latency, int orbit, int first_bx,
+                            int second_bx, int bcr_bx, int load);
+    longint      first;
+    longint      base;
+    longint      k;
+    longint      second;
+    longint      start;
+    longint      t;
+    longint      stamps[3];
+    longint      edges[3];
+    int          channels[3];
+    int          floor_bx;
+    int          old_index;
+    int          index;
+    logic [31:0] wanted[$];
+    void'($value$plusargs("flight_first=%d", first_bx));
+    void'($value$plusargs("flight_second=%d", second_bx));
+    void'($value$plusargs("flight_bcr=%d", bcr_bx));
+    void'($value$plusargs("flight_load=%d", load));
+    cycle_limit = cycle + 100000;
+    order_start(offset, width, latency, orbit, first);
+    ro_mode = RO_ALWAYS;
+
+    // Count before the restart
+    base = first + 2 * orbit;
+    k = model.edge_of(base + bcr_bx, 0);
+    window_check_from = first + orbit;
+    stray_check = 1;
+    flight_triggers(first + orbit, base + first_bx - 45);
+    add_trigger(base + first_bx, 0);
+    add_trigger(base + second_bx, 1);
+    flight_hits(cycle + 4, k - 9, 0, base + first_bx - offset, base + second_bx - offset + width - 1, load);
+    add_bcr(k);
+    wait_until(k + 1);
+    old_index = last_trigger();
+    second = model.crossing_of(k);
+    $display("%s: fc_bcr at edge %0d from BX %0d, %0d events due", name, k, bcr_bx, model.events_due());
+
+    // New count
+    floor_bx = modulo(second_bx - offset - (width + latency + 8), orbit);
+    start = second + floor_bx + 8 - width;
+    t = start + offset;
+    add_trigger(t, 1);
+    channels = '{0, 3, 18};
+    stamps = '{second + floor_bx + 2, second + floor_bx + 3, second + floor_bx + 5};
+    edges[0] = model.edge_of(stamps[0], 2);
+    edges[1] = model.edge_of(stamps[1] + 1, 1);
+    edges[2] = model.edge_of(stamps[2] + 1, 0);
+    flight_hits(k + 3, model.edge_of(stamps[0], 0) - 1, 0, 0, -1, 0);
+    foreach (channels[i]) begin
+      int fine;
+      fine = random_range(0, 31);
+      add_hit_stamped(channels[i], stamps[i], edges[i], fine, 200 + i);
+      wanted.push_back(directed_word(channels[i], stamps[i], fine, 200 + i));
+    end
+    flight_hits(edges[2] + 1, model.edge_of(start + width + latency + 4, 2), 0, 0, -1, 0);
+
+    wait_crossing(start + width + latency + 6);
+    index = last_trigger();
+    wait_event(index);
+    for (int j = old_index - 1; j <= index; j++)
+      review_figures($sformatf("%s, T %0d", name, model.triggers[j].bx), j);
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    stray_check = 0;
+    expect_words(index, wanted);
+    for (int j = old_index - 1; j <= index; j++)
+      expect_clean(j);
+    expect_drop_count(0);
+    wait_idle();
+  endtask
+
+  // Offset 20, width 10, latency 10, orbit 200. Channel 12 (group 3) takes
+  // a hit of BX 75, 9 crossings late, at edge k - 32, the trigger at BX 90
+  // comes at k - 14, and fc_bcr at edge k, phase 0 of BX 95, moves the
+  // count. The triggers at BX first_bx and second_bx hold that window back
+  // until after the restart, so group 3 is idle at k. The event of BX 90
+  // must hold the hit of channel 12 with no flag. +flight_first,
+  // +flight_second and +flight_load replace the arguments.
+  task automatic bcr_flight_idle(int first_bx, int second_bx, int load);
+    longint      first;
+    longint      base;
+    longint      k;
+    longint      stamp;
+    int          fine;
+    int          index;
+    logic [31:0] wanted[$];
+    void'($value$plusargs("flight_first=%d", first_bx));
+    void'($value$plusargs("flight_second=%d", second_bx));
+    void'($value$plusargs("flight_load=%d", load));
+    cycle_limit = cycle + 100000;
+    order_start(20, 10, 10, 200, first);
+    ro_mode = RO_ALWAYS;
+
+    // Count before the restart
+    base = first + 400;
+    k = model.edge_of(base + 95, 0);
+    stamp = base + 75;
+    window_check_from = first + 200;
+    stray_check = 1;
+    flight_triggers(first + 200, base + first_bx - 45);
+    add_trigger(base + first_bx, 0);
+    add_trigger(base + second_bx, 2);
+    add_trigger(base + 90, 1);
+    flight_hits(cycle + 4, model.edge_of(stamp, 0) - 1, 0, base + first_bx - 20, base + second_bx - 11, load);
+    flight_hits(model.edge_of(stamp, 0), k - 33, channel_bit(12), base + first_bx - 20, base + second_bx - 11, load);
+    fine = random_range(0, 31);
+    add_hit_stamped(12, stamp, k - 32, fine, 175);
+    wanted.push_back(directed_word(12, stamp, fine, 175));
+    flight_hits(k - 31, k - 9, 0, base + first_bx - 20, base + second_bx - 11, load);
+    add_bcr(k);
+    wait_until(k + 1);
+    $display("bcr_flight_idle: fc_bcr at edge %0d, %0d events due", k, model.events_due());
+    flight_hits(k + 3, k + 150, 0, 0, -1, 0);
+
+    index = last_trigger();
+    wait_event(index);
+    for (int j = index - 2; j <= index; j++)
+      review_figures($sformatf("bcr_flight_idle, T %0d", model.triggers[j].bx), j);
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    stray_check = 0;
+    expect_words(index, wanted);
+    for (int j = index - 2; j <= index; j++)
+      expect_clean(j);
+    expect_drop_count(0);
+    wait_idle();
+  endtask
+
+  // Offset 20, width 10, latency 10, orbit 200. fc_bcr at edge k of BX 91,
+  // in phase 0, 1 and 2 over three rounds, with the events of BX first_bx
+  // and second_bx in flight. At k + 1 channel 2 takes a hit of BX 196 of
+  // the new count, 4 crossings late, and the trigger at BX 12 of the new
+  // count opens the window 192 to 1, which must hold it and every other
+  // hit of those crossings. +late_edge, +late_lateness and +late_trigger
+  // move the hit and the trigger, and +flight_first, +flight_second and
+  // +flight_load replace the arguments.
+  task automatic bcr_late_new(int first_bx, int second_bx, int load);
+    longint first;
+    int     after;
+    int     lateness;
+    int     trigger_bx;
+    if (!$value$plusargs("late_edge=%d", after))
+      after = 1;
+    if (!$value$plusargs("late_lateness=%d", lateness))
+      lateness = 4;
+    if (!$value$plusargs("late_trigger=%d", trigger_bx))
+      trigger_bx = 12;
+    void'($value$plusargs("flight_first=%d", first_bx));
+    void'($value$plusargs("flight_second=%d", second_bx));
+    void'($value$plusargs("flight_load=%d", load));
+    cycle_limit = cycle + 150000;
+    order_start(20, 10, 10, 200, first);
+    ro_mode = RO_ALWAYS;
+    for (int round = 0; round < 3; round++) begin
+      longint      base;
+      longint      k;
+      longint      second;
+      int          fine;
+      int          index;
+      logic [31:0] wanted[$];
+
+      // Count before the restart, and the late hit
+      wanted.delete();
+      wait_idle();
+      base = now_crossing() + 250;
+      while (model.bx_of(base) != 0)
+        base++;
+      k = model.edge_of(base + 91, round);
+      second = model.crossing_of(k) + 8192;
+      window_check_from = base - 150;
+      stray_check = 1;
+      flight_triggers(base - 150, base + first_bx - 45);
+      add_trigger(base + first_bx, 0);
+      add_trigger(base + second_bx, 2);
+      flight_hits(cycle + 4, k - 9, 0, base + first_bx - 20, base + second_bx - 11, load);
+      fine = random_range(0, 31);
+      add_hit_stamped(2, second + after / 3 - lateness, k + after, fine, 196);
+      add_bcr(k);
+      wait_until(k + 1);
+      $display("bcr_late_new: fc_bcr at edge %0d, phase %0d, %0d events due", k, round, model.events_due());
+      wanted.push_back(directed_word(2, second + after / 3 - lateness, fine, 196));
+
+      // New count
+      add_trigger(second + trigger_bx, random_range(0, 2));
+      flight_hits(k + 3, model.edge_of(second + trigger_bx + 8, 2), 0, 0, -1, 0);
+
+      wait_crossing(second + trigger_bx + 2);
+      index = last_trigger();
+      wait_event(index);
+      for (int j = index - 2; j <= index; j++)
+        review_figures($sformatf("bcr_late_new, T %0d", model.triggers[j].bx), j);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      stray_check = 0;
+      expect_words(index, wanted);
+      for (int j = index - 2; j <= index; j++)
+        expect_clean(j);
+      expect_drop_count(0);
+    end
+    wait_idle();
+  endtask
+
+  // Offset 10, width 20, latency 10, orbit 200, idle. A trigger at BX T,
+  // then fc_bcr at edge k, one to four crossings later in mid-orbit, in
+  // phase 0, 1 and 2 over three rounds. Held form: one channel of each
+  // group takes a hit on time at each of the edges k - 3 to k, and the
+  // first two channels of the group a second one at k - 1 and k (40 hits).
+  // Full form: every channel takes one at k - 3, k - 2 and k - 1 in the
+  // three rounds (32 hits). The arbiter takes one hit of a group a cycle,
+  // so some of them are still in their input buffers at k + 1. The event
+  // of BX T must hold them all, none may be counted as dropped, and
+  // traffic before the window varies with the seed.
+  task automatic bcr_input(bit full);
+    string  name;
+    longint first;
+    longint last_bcr;
+    name = full ? "bcr_input_full" : "bcr_input_held";
+    cycle_limit = cycle + 100000;
+    order_start(10, 20, 10, 200, first);
+    ro_mode = RO_ALWAYS;
+    last_bcr = cycle;
+    for (int round = 0; round < 3; round++) begin
+      longint      t;
+      longint      k;
+      int          gap;
+      int          index;
+      logic [31:0] wanted[$];
+
+      // Trigger in mid-orbit, at least 600 cycles after the last restart
+      wanted.delete();
+      wait_idle();
+      wait_until(last_bcr + 620);
+      t = now_crossing() + 40 + random_range(0, 20);
+      while (model.bx_of(t) < 40 || model.bx_of(t) > 150)
+        t++;
+      gap = random_range(1, 4);
+      k = model.edge_of(t + gap, round);
+      flight_hits(cycle + 4, model.edge_of(t - 25, 2), 0, 0, -1, 0);
+      window_check_from = t;
+      stray_check = 1;
+      add_trigger(t, random_range(0, 2));
+
+      // Hits around the restart
+      for (int c = 0; c < 32; c++) begin
+        longint at;
+        int     fine;
+        at = full ? k - 3 + round : k - 3 + c % 4;
+        fine = random_range(0, 15);
+        add_hit_at(c, at, fine, 100 + c, 0);
+        wanted.push_back({2'b01, 5'(c), 12'(model.bx_of(model.crossing_of(at))), 5'(fine), 8'(100 + c)});
+      end
+      if (!full)
+        for (int c = 0; c < 32; c++)
+          if (c % 4 < 2) begin
+            longint at;
+            int     fine;
+            at = k - 1 + c % 4;
+            fine = random_range(16, 31);
+            add_hit_at(c, at, fine, 140 + c, 0);
+            wanted.push_back({2'b01, 5'(c), 12'(model.bx_of(model.crossing_of(at))), 5'(fine), 8'(140 + c)});
+          end
+      add_bcr(k);
+      wait_until(k + 1);
+      last_bcr = k;
+
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("%s, fc_bcr %0d crossings after T, phase %0d", name, gap, round), index);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      stray_check = 0;
+      expect_words(index, wanted);
+      expect_event(index, wanted.size(), 6'b000000);
+      expect_drop_count(0);
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Late hits, idle double errors and expired heads
   // ==========================================================================
 
@@ -6588,8 +6937,12 @@ module cursa_evb_tb;
   // pending. The idle threshold passes S - 1 only with the window, so every
   // one of those heads is discarded after it arrives. The window hits come
   // after end + latency + 1 and may be missing, but the case needs one of
-  // them to measure the first hit.
-  task automatic test_first_hit_expired();
+  // them to measure the first hit. With moved set, one fc_bcr moves the
+  // count 700 to 760 cycles before the first trigger, which flips the
+  // epoch bit that the stored words carry, and each event must also be
+  // free of flags and strays.
+  task automatic test_first_hit_expired(bit moved = 0);
+    string  name;
     longint first;
     longint t;
     longint s;
@@ -6598,36 +6951,59 @@ module cursa_evb_tb;
     int     spacing;
     int     index;
     int     cycles;
+    name = moved ? "first_hit_expired_moved" : "first_hit_expired";
     if (!$value$plusargs("expired=%d", expired))
       expired = 8;
     cycle_limit = cycle + 60000;
     fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
     ro_mode = RO_ALWAYS;
 
+    // Count moved, then idle
+    if (moved) begin
+      longint k;
+      int     phase;
+      phase = random_range(1, 2);
+      k = cycle + 20;
+      while (model.phase_of(k) != phase)
+        k++;
+      add_bcr(k);
+      wait_until(k + 700 + random_range(0, 60));
+      $display("%s: fc_bcr at edge %0d, from BX %0d", name, k, model.bx_of(model.crossing_of(k - 1)));
+      window_check_from = now_crossing();
+      stray_check = 1;
+    end
+
     for (int phase = 0; phase < 3; phase++) begin
+      int fine;
       wait_idle();
       wait_cycles(60);
       t = now_crossing() + 16;
       s = t - model.regs.offset;
       from = model.edge_of(t - 10, 0);
       spacing = 30 / (expired + 4);
+      fine = moved ? random_range(0, 31 - expired % 32) : 0;
       for (int k = 0; k < expired; k++)
-        add_hit_stamped(0, s - 1, from + k * spacing, k % 32, 10 + k);
+        add_hit_stamped(0, s - 1, from + k * spacing, (fine + k) % 32, 10 + k);
       for (int k = 0; k < 4; k++)
-        add_hit_stamped(0, s + k, from + (expired + k) * spacing, 2, 40 + k);
+        add_hit_stamped(0, s + k, from + (expired + k) * spacing, moved ? random_range(0, 31) : 2, 40 + k);
       add_trigger(t, phase);
       wait_crossing(t + 6);
       index = last_trigger();
       wait_event(index);
       cycles = model.triggers[index].hits > 0 ? first_hit_cycles(index) : -1;
-      $display("first_hit_expired: %0d expired heads, trigger in phase %0d, %0d hits, flags %06b, first hit %0d cycles",
-               expired, phase, model.triggers[index].hits, model.triggers[index].flags, cycles);
+      $display("%s: %0d expired heads, trigger in phase %0d, %0d hits, flags %06b, first hit %0d cycles",
+               name, expired, phase, model.triggers[index].hits, model.triggers[index].flags, cycles);
       if (model.triggers[index].hits == 0)
         fail($sformatf("event %0d has none of its four hits, so the first hit is not measured", model.triggers[index].number));
       else if (cycles > 13)
         fail($sformatf("first hit of event %0d written %0d cycles after its trigger with %0d expired heads, the limit is 13",
                        model.triggers[index].number, cycles, expired));
+      if (moved && model.triggers[index].flags != 0)
+        fail($sformatf("event %0d has flags %06b, expected none", model.triggers[index].number,
+                       model.triggers[index].flags));
     end
+    window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    stray_check = 0;
     wait_idle();
   endtask
 
@@ -6969,6 +7345,7 @@ module cursa_evb_tb;
       "late_order":               test_late_order();
       "ecc_idle_double":          test_ecc_idle_double();
       "first_hit_expired":        test_first_hit_expired();
+      "first_hit_expired_moved":  test_first_hit_expired(1);
       "first_hit_expired_full":   test_first_hit_expired_full();
       "review19_bcr_guard":       review19_move("review19_bcr_guard", 64, 64);
       "review19_load_phase":      review19_load_phase();
@@ -6979,6 +7356,12 @@ module cursa_evb_tb;
       "reset_late_hit":           reset_late_hit();
       "reset_aligned_write":      reset_aligned_write();
       "bcr_move_ontime":          bcr_move_ontime();
+      "bcr_flight_new":           bcr_flight("bcr_flight_new", 10, 20, 10, 200, 69, 78, 87, 0);
+      "bcr_flight_new_offset":    bcr_flight("bcr_flight_new_offset", 20, 10, 10, 200, 78, 84, 87, 0);
+      "bcr_flight_idle":          bcr_flight_idle(82, 87, 0);
+      "bcr_late_new":             bcr_late_new(84, 88, 0);
+      "bcr_input_held":           bcr_input(0);
+      "bcr_input_full":           bcr_input(1);
       "ecc_idle_read_late":       ecc_idle_read_late();
       "power_up_short_reset":     power_up_short_reset();
       "expired_runs_every_group": expired_runs_every_group();
