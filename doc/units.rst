@@ -671,7 +671,7 @@ Rules, applied every cycle:
    plus the channel's scan reads in flight, and only to a word already
    written. On return a scan word is not pushed and its ECC errors are not
    counted: it lengthens the run by one when it is clean and carries the
-   head's time, and otherwise ends the run, so a skip never passes a word
+   head's time and the epoch of the reference, and otherwise ends the run, so a skip never passes a word
    with an error. The run starts again at the head once ``rp`` has reached the
    end of the run (by pops or a skip) or a close has rewound it, and once
    the channel's scan reads in flight have returned.

@@ -977,11 +977,13 @@ module cursa_matcher_group #(
   // fence taken later lies at or after every word that a scan has read.
   assign skip = discard_wanted & skip_ready & {4{!fence_valid}};
 
-  // A scan word matches when it is clean and carries the head's time
+  // A scan word matches when it is clean and carries the head's time and
+  // the reference epoch
   logic [11:0] scan_head_time;
 
   assign scan_head_time = hit[tag_c_channel][24:13];
-  assign scan_same      = !code_error && decoded[25] && decoded_valid && (decoded_time == scan_head_time);
+  assign scan_same      = !code_error && (decoded[25] == reference) && decoded_valid
+                        && (decoded_time == scan_head_time);
   assign discard_first = discard_wanted & ~(discard_wanted << 1) & ~(discard_wanted << 2)
                        & ~(discard_wanted << 3);
 
