@@ -6343,8 +6343,9 @@ module cursa_evb_tb;
 
   // Traffic of the restart cases, one count at a time: every channel takes
   // a hit in about one edge of 50 and channels 3, 10 and 17 in about one of
-  // seven, each 0 to 10 crossings late. Crossings load_from to load_to
-  // also take load hits each on groups 1 to 7. Channels of skip take none.
+  // seven, each 0 to 10 crossings late. Each crossing from load_from to
+  // load_to also takes load hits on groups 1 to 7. The channels of skip
+  // take none.
   function automatic void flight_hits(longint from, longint to, logic [31:0] skip, longint load_from,
                                       longint load_to, int load);
     logic [31:0] busy;
@@ -7357,7 +7358,7 @@ module cursa_evb_tb;
       "reset_aligned_write":      reset_aligned_write();
       "bcr_move_ontime":          bcr_move_ontime();
       "bcr_flight_new":           bcr_flight("bcr_flight_new", 10, 20, 10, 200, 69, 78, 87, 0);
-      "bcr_flight_new_offset":    bcr_flight("bcr_flight_new_offset", 20, 10, 10, 200, 78, 84, 87, 0);
+      "bcr_flight_new_offset":    bcr_flight("bcr_flight_new_offset", 20, 10, 10, 200, 44, 50, 53, 0);
       "bcr_flight_idle":          bcr_flight_idle(82, 87, 0);
       "bcr_late_new":             bcr_late_new(84, 88, 0);
       "bcr_input_held":           bcr_input(0);
