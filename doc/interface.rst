@@ -229,16 +229,21 @@ belongs to the count before the restart, and a hit transferred from edge
 below.
 
 - A hit of the count before the restart that is still in its channel's
-  input buffer at edge ``k + 1`` is discarded and not counted. Only hits
-  transferred in the eight edges up to edge ``k`` can be affected, at most
-  two of a channel.
-- The arbiters take no hit from the input buffers at edges ``k + 2`` to
-  ``k + 4``, or to ``k + 6`` on channels 12 to 31, so ``ch_ready`` can fall
-  while a channel keeps sending.
+  input buffer at edge ``k + 1`` is stored as a hit of that count. It is
+  kept or dropped by the bounds of that count (section 2), as if the
+  restart had not come. At the aligning ``fc_bcr`` such a hit was accepted
+  while the aligned bit was clear, so it is discarded and not counted.
+- Each group takes the hits of the count before the restart from its input
+  buffers first, one an edge, the last of them at edge ``k + 8`` at the
+  latest. It takes no hit of the new count at edges ``k + 2`` to ``k + 4``
+  (``k + 6`` on channels 12 to 31), nor up to the edge after the one at
+  which it takes its last hit of the count before. ``ch_ready`` can
+  therefore fall while a channel keeps sending.
 - An event of a trigger sampled before edge ``k`` holds the hits of the
   count before the restart that lie in its window, as if the restart had
   not come, and never a hit of the new count. Its window is complete from
-  edge ``k + 4`` on, or from its dispatch if that comes later.
+  edge ``k + 10`` on, or from the edge after its dispatch if that comes
+  later.
 - An event of a trigger sampled at edge ``k`` or later holds hits of the new
   count only.
 - Hits of the count before the restart are discarded, without being
@@ -613,7 +618,9 @@ The outcome of requests that meet on one address or resource is given below.
      - The trigger has time 0 of the new orbit.
    * - A hit in a channel's input buffer at an ``fc_bcr`` that restarts the
        count
-     - Discarded at the next edge and not counted (section 3).
+     - Stored as a hit of the count before the restart and held by the
+       events of that count. At the aligning ``fc_bcr`` it is discarded and
+       not counted (section 3).
    * - ``fc_trigger`` with ``fc_ecr`` at one edge
      - The trigger has event number 0.
    * - A trigger while 16 wait

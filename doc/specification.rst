@@ -79,9 +79,12 @@ The aligning ``fc_bcr``, and any later one that moves the count, restarts
 it and starts a new epoch, whose parity is stored with every hit and carried
 by every trigger and window. The restart reaches the channel inputs and
 arbiters without a register, so the hit taken at the next edge is already of
-the new count. Each arbiter waits until the first bounds of the new count
-arrive, and each group matches a window only with hits of its own epoch, so
-events in flight keep the hits of the count before the restart.
+the new count. Hits of the count before that still wait in the skid buffers
+are written first, with their own epoch and against bounds of their own
+count, which the arbiter keeps until the last of them is taken. Each arbiter
+then waits until the first bounds of the new count arrive, and each group
+matches a window only with hits of its own epoch, so events in flight keep
+the hits of the count before the restart.
 
 The core uses its own copy of offset, width, hit latency and orbit length. It
 follows the AXI registers only while no trigger is queued or in flight and the

@@ -281,9 +281,9 @@ cycles before, because such a cycle leaves them behind the count or the
 copy. An idle group then discards the expired heads of a crossing two cycles
 earlier, which shortens the first hit behind expired heads (DR-19).
 
-The trigger unit sets ``win_complete[s]`` once the BX count has reached
-``start + width - 1 + latency + 4`` and holds it until the slot is dispatched
-again. The four crossings beyond the plan's figure cover the write path from
+The trigger unit sets ``win_complete[s]`` of a window of the current epoch
+once the BX count has reached ``start + width - 1 + latency + 4``, and holds
+it until the slot is dispatched again. The four crossings beyond the plan's figure cover the write path from
 the channel port to the write pointer that the matcher sees, which takes at
 most twelve cycles with a hit already waiting in the skid buffer and all four
 channels of the group loaded (skid buffer, four-way arbitration, encode, two
@@ -307,10 +307,16 @@ way.
 whose ``ch_ready`` comes from a flip-flop (1 when an entry is free) and is 0
 while ``core_rst_n`` is asserted. A transfer is a cycle with ``ch_valid`` and
 ``ch_ready`` both 1. The buffer offers its oldest hit to the arbiter on
-``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``. A restart of the
-count (``restart`` of the trigger unit, without a register) empties both
-entries at the next edge, apart from a hit taken at that edge, which
-becomes the oldest.
+``hit_valid``, ``hit_data[24:0]`` and takes ``hit_pop``. Each entry has an
+old bit. A restart that turns the epoch (``epoch_step`` of the trigger unit,
+without a register) sets the old bit of every entry still held at the next
+edge, once the group is aligned, and a hit taken at that edge enters with
+its old bit clear. The old entries are therefore always the oldest.
+``hit_old`` is the old bit of the offered hit, and ``old_pending`` is 1
+while any entry is old. The aligning restart empties both entries instead,
+apart from a hit taken at that edge, which becomes the oldest. The entries
+load from the pins on gated clocks. The old bits, like the occupancy, are
+on ``clk``.
 
 5.2 Write arbiter
 -----------------
@@ -324,9 +330,9 @@ Ports of ``cursa_write_arbiter``:
      - Dir
      - Width
      - Meaning
-   * - ``hit_valid``, ``hit_data``, ``hit_pop``
-     - in, in, out
-     - 4, 4x25, 4
+   * - ``hit_valid``, ``hit_old``, ``hit_data``, ``hit_pop``
+     - in, in, in, out
+     - 4, 4, 4x25, 4
      - From the four channel inputs of the group
    * - ``aligned``, ``epoch``
      - in
@@ -336,7 +342,7 @@ Ports of ``cursa_write_arbiter``:
    * - ``stall``
      - in
      - 1
-     - No channel is served
+     - Only channels whose offered hit is old are served
    * - ``oldest``
      - in
      - 4x7
@@ -391,19 +397,33 @@ only makes the full test earlier, never later. Injection inverts bit 0 of
 the code word, or bits 0 and 1 for a double error, in the first word written
 after the request, so a dropped hit passes it on to the next written word.
 Write pointers are ``cursa_tmr_reg``. Each word is written with ``epoch``
-in bit 25.
+in bit 25, inverted for an old hit.
 
 The group sets its aligned bit at the edge after the one that samples a
 restarting ``fc_bcr``, straight from the trigger unit's ``restart``, and the
 trigger unit's epoch turns at the same edge, so the hit taken at that edge
-is the first of the new count. The channel inputs drop the older hits at
-the same edge. The group then holds ``stall`` until the restart, which
-travels with the window bus, has passed the admission beside the first
-bounds of the new count (``group_restart``, section 5.10), three cycles in
-groups 0 to 2 and five in groups 3 to 7. A hit of the new count is
-therefore never tested against bounds of the count before. Its pick comes at most eleven cycles after its transfer, against
-bounds of the count of its transfer's crossing or of one of the two after
-it, as in section 5.10.
+is the first of the new count. The channel inputs mark the hits that they
+still hold as old at the same edge (section 5.1), at most seven in a
+group once the arbiter has picked at that edge. The group
+then holds ``stall`` until the restart, which travels with the window bus,
+has passed the admission beside the first bounds of the new count
+(``group_restart``, section 5.10), three cycles in groups 0 to 2 and five
+in groups 3 to 7, and while any old hit waits in the group. While
+``stall`` is 1 the arbiter serves old hits only. The old hits of a channel
+lie ahead of its new ones, so one old hit leaves in every cycle, and the
+last is picked by the eighth edge after the restart. The register that
+feeds the bounds and the floor state to the arbiter (the output register
+of ``u_admission`` for groups 0 to 2, the last stage of ``u_admit_stages``
+for the others) keeps them while two or more old hits wait, and
+``group_restart`` passes it. Each old hit is therefore tested against the
+bounds that the arbiter held at the restart, whose BX count lies from five
+cycles before the hit's transfer to three after it. The register follows
+its input again from the edge that picks the last old hit. A hit of the
+new count is never tested against bounds of the count before, and an old
+hit never against those of the new one. A hit of the new count is picked
+at most eleven cycles after its transfer, against bounds of the count of
+its transfer's crossing or of one of the two after it, as in section
+5.10.
 
 The row-crossing stages of the write stream (parameter ``WRITE_STAGES``, 0
 for groups 0 to 2, 2 for the others) lie between the arbiter's encoder and the
@@ -898,13 +918,19 @@ flagged incomplete.
 the count: the first after a core reset, or one that does not come at the
 first edge of a crossing of BX 0. It flips the epoch, a ``cursa_tmr_reg``,
 unless a restart came in the seven cycles before (a second
-``cursa_tmr_reg`` counts them). ``restart`` leaves without a register to the
-channel inputs and groups and enters the window bus, and the epoch goes to
-every group from its voter.
+``cursa_tmr_reg`` counts them). ``restart``, and ``epoch_step`` when it
+flips the epoch, leave without a register to the groups and their channel
+inputs. ``restart`` also enters the window bus, and the epoch goes to every
+group from its voter.
 Every queue entry, the window and the idle threshold carry the epoch of
-their trigger, or of the count for a threshold taken from it. Once the pin
-register has held no ``fc_bcr`` for two cycles, every slot whose window has
-an older epoch is complete, since no later hit belongs to it.
+their trigger, or of the count for a threshold taken from it. The BX count
+says nothing about a window of an older epoch, so such a slot is not
+tested against it, and neither is such a window at its dispatch. The slot
+is complete once the count of restarts has run out and the pin register
+has held no ``fc_bcr`` for two cycles, from the tenth edge after the one
+that sampled the restart. By then every hit of the count before has left
+the channel inputs (section 5.2) and is written and seen by the matcher's
+fence (section 5.4, rule 2), with no cycle to spare in groups 3 to 7.
 
 In the dispatch register the header request (``u_header_valid``), its
 ``no_window`` bit (``u_header_no_window``) and the window valid
@@ -975,12 +1001,23 @@ keeps the state of the floor's age. Its ports are listed below.
      - 12, 1, 1
      - ``group_floor``, ``floor_idle`` and ``floor_current`` of the matcher
        (rule 12)
+   * - ``hold``
+     - in
+     - 1
+     - Keep the registered bounds and floor state; two or more old hits
+       wait in a group whose arbiter takes them without a stage (section
+       5.2)
    * - ``group_restart``, ``group_low``, ``group_top``, ``group_wrap``
      - out
      - 1, 12, 12, 1
      - Registered bounds for the arbiter, the first of a restarted count
        when ``group_restart`` is 1; the span passes the end of the orbit when
        ``group_wrap`` is 1
+   * - ``group_aged``, ``group_expired``
+     - out
+     - 1, 1
+     - Floor state registered beside the bounds, for an arbiter without a
+       stage
    * - ``aged``, ``expired``
      - out
      - 1, 1
@@ -1087,7 +1124,8 @@ formed beside the state and registered from its next value, so that bounds
 and state reach the arbiter together. While the state is held young,
 ``group_low`` is ``admit_low`` alone. ``group_restart`` is registered from
 ``restart`` in the input register, so it comes with the first bounds of the
-new count.
+new count. While ``hold`` is 1 the bounds, ``group_aged`` and
+``group_expired`` keep their values and ``group_restart`` does not.
 
 The cycles of the write path are given below, counted from the cycle ``c``
 whose BX count the trigger unit takes into the bounds, and from the pick

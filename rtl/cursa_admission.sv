@@ -14,10 +14,13 @@ module cursa_admission (
   input  logic [11:0] floor,
   input  logic        floor_idle,
   input  logic        floor_current,
+  input  logic        hold,
   output logic        group_restart,
   output logic [11:0] group_low,
   output logic [11:0] group_top,
   output logic        group_wrap,
+  output logic        group_aged,
+  output logic        group_expired,
   output logic        aged,
   output logic        expired,
   output logic        held,
@@ -194,7 +197,10 @@ module cursa_admission (
   // ==========================================================================
 
   // Both sets of bounds and their wrap tests are formed beside the state,
-  // so the next state only picks one
+  // so the next state only picks one. A group whose write side takes the
+  // bounds straight from here keeps them, and the state that goes with
+  // them, while hits from before a restart of the count still wait in its
+  // channel inputs. The restart itself passes.
   logic [11:0] young_low;
   logic        young_wrap;
   logic        held_wrap;
@@ -211,16 +217,22 @@ module cursa_admission (
       group_low     <= 12'd0;
       group_top     <= 12'd0;
       group_wrap    <= 1'b0;
+      group_aged    <= 1'b0;
+      group_expired <= 1'b0;
     end else begin
       group_restart <= input_restart;
-      if (state_next == YOUNG) begin
-        group_low  <= young_low;
-        group_top  <= input_top;
-        group_wrap <= young_wrap;
-      end else begin
-        group_low  <= input_low;
-        group_top  <= input_floor;
-        group_wrap <= held_wrap;
+      if (!hold) begin
+        group_aged    <= state_next != YOUNG;
+        group_expired <= state_next == EXPIRED;
+        if (state_next == YOUNG) begin
+          group_low  <= young_low;
+          group_top  <= input_top;
+          group_wrap <= young_wrap;
+        end else begin
+          group_low  <= input_low;
+          group_top  <= input_floor;
+          group_wrap <= held_wrap;
+        end
       end
     end
   end

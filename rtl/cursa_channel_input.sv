@@ -9,8 +9,11 @@ module cursa_channel_input (
   input  logic [24:0] ch_data,
   input  logic        ch_valid,
   output logic        ch_ready,
-  input  logic        restart,
+  input  logic        clear,
+  input  logic        mark,
   output logic        hit_valid,
+  output logic        hit_old,
+  output logic [1:0]  old_entries,
   output logic [24:0] hit_data,
   input  logic        hit_pop
 );
@@ -18,37 +21,49 @@ module cursa_channel_input (
   logic [1:0][24:0] entry;
   logic [1:0]       occupied;
   logic [1:0]       occupied_next;
+  logic [1:0]       old;
+  logic [1:0]       old_next;
   logic             write_slot;
   logic             read_slot;
   logic             take;
 
   assign take = ch_valid & ch_ready;
 
-  // A restart of the count drops the hits held from before it, so the hit
-  // taken at the next edge is the oldest
+  // The aligning fc_bcr clears the unaligned hits. A restart that moves
+  // the count marks the hits still held as old, and the arbiter writes
+  // them with the epoch before it. An old entry is always occupied and
+  // always ahead of the new ones.
   always_comb begin
     occupied_next = occupied;
+    old_next      = old;
     if (hit_pop) begin
       occupied_next[read_slot] = 1'b0;
+      old_next[read_slot]      = 1'b0;
     end
-    if (restart) begin
+    if (clear) begin
       occupied_next = 2'b00;
+    end
+    if (mark) begin
+      old_next = occupied_next;
     end
     if (take) begin
       occupied_next[write_slot] = 1'b1;
+      old_next[write_slot]      = 1'b0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied   <= 2'b00;
+      old        <= 2'b00;
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
       ch_ready   <= 1'b0;
     end else begin
       occupied   <= occupied_next;
+      old        <= old_next;
       write_slot <= write_slot ^ take;
-      read_slot  <= restart ? write_slot : read_slot ^ hit_pop;
+      read_slot  <= clear ? write_slot : read_slot ^ hit_pop;
       ch_ready   <= ~&occupied_next;
     end
   end
@@ -88,7 +103,9 @@ module cursa_channel_input (
   end
 
   // Oldest entry to the arbiter
-  assign hit_valid = |occupied;
-  assign hit_data  = entry[read_slot];
+  assign hit_valid   = |occupied;
+  assign hit_old     = old[read_slot];
+  assign old_entries = old;
+  assign hit_data    = entry[read_slot];
 
 endmodule

@@ -96,6 +96,7 @@ module cursa_evb #(
   logic        upset_toggle;
   logic        aligned;
   logic        restart;
+  logic        epoch_step;
   logic        epoch;
   logic        config_current;
   logic [4:0]  queue_count;
@@ -241,6 +242,7 @@ module cursa_evb #(
     .floor_hold       (floor_hold),
     .aligned          (aligned),
     .restart          (restart),
+    .epoch_step       (epoch_step),
     .epoch            (epoch),
     .header_valid     (header_valid),
     .header_event     (header_event),
@@ -360,6 +362,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[0]),
     .inject_double  (inject_double),
@@ -401,6 +404,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[1]),
     .inject_double  (inject_double),
@@ -442,6 +446,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[2]),
     .inject_double  (inject_double),
@@ -483,6 +488,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[3]),
     .inject_double  (inject_double),
@@ -524,6 +530,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[4]),
     .inject_double  (inject_double),
@@ -565,6 +572,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[5]),
     .inject_double  (inject_double),
@@ -606,6 +614,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[6]),
     .inject_double  (inject_double),
@@ -647,6 +656,7 @@ module cursa_evb #(
     .win_epoch      (group_win_epoch),
     .idle_epoch     (group_idle_epoch),
     .restart        (restart),
+    .epoch_step     (epoch_step),
     .epoch          (epoch),
     .inject_arm     (inject_arm[7]),
     .inject_double  (inject_double),

@@ -30,6 +30,7 @@ module cursa_group #(
   input  logic                    win_epoch,
   input  logic                    idle_epoch,
   input  logic                    restart,
+  input  logic                    epoch_step,
   input  logic                    epoch,
   input  logic                    inject_arm,
   input  logic                    inject_double,
@@ -44,8 +45,12 @@ module cursa_group #(
 );
 
   logic [3:0]        hit_valid;
+  logic [3:0]        hit_old;
+  logic [3:0][1:0]   old_entries;
   logic [3:0][24:0]  hit_data;
   logic [3:0]        hit_pop;
+  logic              input_clear;
+  logic              input_mark;
 
   // ==========================================================================
   // Window bus stage
@@ -116,55 +121,67 @@ module cursa_group #(
   // ==========================================================================
 
   cursa_channel_input u_input_0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[0]),
-    .ch_valid  (ch_valid[0]),
-    .ch_ready  (ch_ready[0]),
-    .restart   (restart),
-    .hit_valid (hit_valid[0]),
-    .hit_data  (hit_data[0]),
-    .hit_pop   (hit_pop[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[0]),
+    .ch_valid    (ch_valid[0]),
+    .ch_ready    (ch_ready[0]),
+    .clear       (input_clear),
+    .mark        (input_mark),
+    .hit_valid   (hit_valid[0]),
+    .hit_old     (hit_old[0]),
+    .old_entries (old_entries[0]),
+    .hit_data    (hit_data[0]),
+    .hit_pop     (hit_pop[0])
   );
 
   cursa_channel_input u_input_1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[1]),
-    .ch_valid  (ch_valid[1]),
-    .ch_ready  (ch_ready[1]),
-    .restart   (restart),
-    .hit_valid (hit_valid[1]),
-    .hit_data  (hit_data[1]),
-    .hit_pop   (hit_pop[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[1]),
+    .ch_valid    (ch_valid[1]),
+    .ch_ready    (ch_ready[1]),
+    .clear       (input_clear),
+    .mark        (input_mark),
+    .hit_valid   (hit_valid[1]),
+    .hit_old     (hit_old[1]),
+    .old_entries (old_entries[1]),
+    .hit_data    (hit_data[1]),
+    .hit_pop     (hit_pop[1])
   );
 
   cursa_channel_input u_input_2 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[2]),
-    .ch_valid  (ch_valid[2]),
-    .ch_ready  (ch_ready[2]),
-    .restart   (restart),
-    .hit_valid (hit_valid[2]),
-    .hit_data  (hit_data[2]),
-    .hit_pop   (hit_pop[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[2]),
+    .ch_valid    (ch_valid[2]),
+    .ch_ready    (ch_ready[2]),
+    .clear       (input_clear),
+    .mark        (input_mark),
+    .hit_valid   (hit_valid[2]),
+    .hit_old     (hit_old[2]),
+    .old_entries (old_entries[2]),
+    .hit_data    (hit_data[2]),
+    .hit_pop     (hit_pop[2])
   );
 
   cursa_channel_input u_input_3 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .ch_data   (ch_data[3]),
-    .ch_valid  (ch_valid[3]),
-    .ch_ready  (ch_ready[3]),
-    .restart   (restart),
-    .hit_valid (hit_valid[3]),
-    .hit_data  (hit_data[3]),
-    .hit_pop   (hit_pop[3])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ch_data     (ch_data[3]),
+    .ch_valid    (ch_valid[3]),
+    .ch_ready    (ch_ready[3]),
+    .clear       (input_clear),
+    .mark        (input_mark),
+    .hit_valid   (hit_valid[3]),
+    .hit_old     (hit_old[3]),
+    .old_entries (old_entries[3]),
+    .hit_data    (hit_data[3]),
+    .hit_pop     (hit_pop[3])
   );
 
   // ==========================================================================
@@ -173,20 +190,39 @@ module cursa_group #(
 
   // The aligned bit is taken straight from the restart, so that the hit
   // taken at the edge after fc_bcr is tested as aligned. The arbiter then
-  // serves no channel until the bounds of the new count arrive with the
+  // takes no new hit until the bounds of the new count arrive with the
   // restart that came through the admission. The epoch is the trigger
   // unit's own, which turns at that edge.
-  logic aligned_now;
-  logic waiting;
-  logic admit_restart;
+  //
+  // Hits still held at a restart that turns the epoch are marked old. The
+  // arbiter serves only old hits while any waits, so one leaves in every
+  // cycle, at most seven after the edge of the restart. The bounds at the
+  // arbiter are kept while two or more wait, because the last one is
+  // tested in the cycle in which the bounds of the new count are taken.
+  // old_waiting is registered from that same test, so that the pick starts
+  // from flip-flops. After a restart that marks nothing it stands for one
+  // cycle, in which waiting stalls the arbiter anyway.
+  logic       aligned_now;
+  logic       waiting;
+  logic       admit_restart;
+  logic [7:0] old_all;
+  logic       hold;
+  logic       old_waiting;
+
+  assign input_clear = restart && !aligned_now;
+  assign input_mark  = epoch_step && aligned_now;
+  assign old_all     = old_entries;
+  assign hold        = (old_all & (old_all - 8'd1)) != 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_now <= 1'b0;
       waiting     <= 1'b0;
+      old_waiting <= 1'b0;
     end else begin
       aligned_now <= aligned_now || restart;
       waiting     <= restart || (waiting && !admit_restart);
+      old_waiting <= input_mark || hold;
     end
   end
 
@@ -216,11 +252,12 @@ module cursa_group #(
     .clk           (clk),
     .rst_n         (rst_n),
     .hit_valid     (hit_valid),
+    .hit_old       (hit_old),
     .hit_data      (hit_data),
     .hit_pop       (hit_pop),
     .aligned       (aligned_now),
     .epoch         (epoch),
-    .stall         (waiting && !admit_restart),
+    .stall         ((waiting && !admit_restart) || old_waiting),
     .oldest        (oldest_lagged),
     .inject_arm    (inject_arm),
     .inject_double (inject_double),
@@ -298,6 +335,8 @@ module cursa_group #(
   logic [11:0]     group_low;
   logic [11:0]     group_top;
   logic            group_wrap;
+  logic            group_aged;
+  logic            group_expired;
   logic            aged;
   logic            expired;
   logic            held;
@@ -321,10 +360,13 @@ module cursa_group #(
     .floor         (group_floor),
     .floor_idle    (floor_idle),
     .floor_current (floor_current),
+    .hold          ((WRITE_STAGES == 0) && hold),
     .group_restart (group_restart),
     .group_low     (group_low),
     .group_top     (group_top),
     .group_wrap    (group_wrap),
+    .group_aged    (group_aged),
+    .group_expired (group_expired),
     .aged          (aged),
     .expired       (expired),
     .held          (held),
@@ -335,16 +377,54 @@ module cursa_group #(
   );
 
   // The bounds cross the rows to the write side like the write stream, so
-  // a hit is tested no later than it would be written
-  cursa_pipe #(
-    .WIDTH  (28),
-    .STAGES (WRITE_STAGES)
-  ) u_admit_stages (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({group_restart, group_low, group_top, group_wrap, aged, expired}),
-    .q     ({admit_restart, admit_group_low, admit_group_top, admit_wrap, admit_aged, admit_expired})
-  );
+  // a hit is tested no later than it would be written. The last stage keeps
+  // the bounds and the state, but not the restart, while old hits wait.
+  if (WRITE_STAGES == 0) begin : g_admit_direct
+    assign admit_restart   = group_restart;
+    assign admit_group_low = group_low;
+    assign admit_group_top = group_top;
+    assign admit_wrap      = group_wrap;
+    assign admit_aged      = group_aged;
+    assign admit_expired   = group_expired;
+  end else begin : g_admit_stages
+    logic        near_restart;
+    logic [11:0] near_low;
+    logic [11:0] near_top;
+    logic        near_wrap;
+    logic        near_aged;
+    logic        near_expired;
+
+    cursa_pipe #(
+      .WIDTH  (28),
+      .STAGES (WRITE_STAGES - 1)
+    ) u_admit_stages (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     ({group_restart, group_low, group_top, group_wrap, aged, expired}),
+      .q     ({near_restart, near_low, near_top, near_wrap, near_aged, near_expired})
+    );
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        admit_restart   <= 1'b0;
+        admit_group_low <= 12'd0;
+        admit_group_top <= 12'd0;
+        admit_wrap      <= 1'b0;
+        admit_aged      <= 1'b0;
+        admit_expired   <= 1'b0;
+      end else begin
+        admit_restart <= near_restart;
+        if (!hold) begin
+          admit_group_low <= near_low;
+          admit_group_top <= near_top;
+          admit_wrap      <= near_wrap;
+          admit_aged      <= near_aged;
+          admit_expired   <= near_expired;
+        end
+      end
+    end
+  end
 
   assign drop_pulse = drop_valid_lagged;
 

@@ -33,6 +33,7 @@ module cursa_trigger_unit #(
   output logic                    floor_hold,
   output logic                    aligned,
   output logic                    restart,
+  output logic                    epoch_step,
   output logic                    epoch,
   output logic                    header_valid,
   output logic [11:0]             header_event,
@@ -177,7 +178,6 @@ module cursa_trigger_unit #(
   logic [10:0] countdown;
   logic [10:0] countdown_next;
   logic        epoch_next;
-  logic        epoch_step;
   logic [2:0]  restart_recent;
   logic [13:0] upsets;
 
@@ -246,7 +246,7 @@ module cursa_trigger_unit #(
 
   // The aligning fc_bcr and every one that moves the count restart it. One
   // at the first edge of a crossing of BX 0 leaves the count as it is. The
-  // restart leaves without a register, so that the channel inputs clear the
+  // restart leaves without a register, so that the channel inputs mark the
   // hits of the count before it at the next edge.
   assign restart    = bcr_pin && !(aligned && (bx == 12'd0) && (phase == 2'd0));
   assign epoch_next = epoch ^ epoch_step;
@@ -694,8 +694,24 @@ module cursa_trigger_unit #(
 
   // A window of an epoch before the current one takes no hit after the
   // restart, so it is complete once the last hits taken before the restart
-  // are written, whatever the new count reads
+  // are written, whatever the new count reads. Those hits leave the channel
+  // inputs by the eighth edge after the restart, and in the groups with two
+  // write stages the matcher's fence takes the last of them from the tenth.
+  // The new count says nothing about an old window, so its BX test and its
+  // test at dispatch wait for that too.
   logic [OPEN_WINDOWS-1:0] slot_epoch;
+  logic                    old_written;
+  logic                    candidate_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      old_written <= 1'b1;
+    end else begin
+      old_written <= (restart_recent == 3'd0) && !restart;
+    end
+  end
+
+  assign candidate_current = (candidate[39] == epoch) || old_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -705,12 +721,14 @@ module cursa_trigger_unit #(
     end else begin
       for (int s = 0; s < OPEN_WINDOWS; s++) begin
         if (window_dispatch && (slot == SLOT_BITS'(s))) begin
-          win_complete[s] <= complete_now;
+          win_complete[s] <= complete_now && candidate_current;
           slot_start[s]   <= candidate_start;
           slot_epoch[s]   <= candidate[39];
+        end else if (slot_epoch[s] != epoch) begin
+          if (next_ready && old_written) begin
+            win_complete[s] <= 1'b1;
+          end
         end else if (!slot_late[s][12] && (slot_late[s][11:0] < {1'b0, orbit[11:1]})) begin
-          win_complete[s] <= 1'b1;
-        end else if ((slot_epoch[s] != epoch) && next_ready) begin
           win_complete[s] <= 1'b1;
         end
       end

@@ -8,6 +8,7 @@ module cursa_write_arbiter #(
   input  logic            clk,
   input  logic            rst_n,
   input  logic [3:0]      hit_valid,
+  input  logic [3:0]      hit_old,
   input  logic [3:0][24:0] hit_data,
   output logic [3:0]      hit_pop,
   input  logic            aligned,
@@ -39,6 +40,7 @@ module cursa_write_arbiter #(
   localparam int FLIGHT_BITS = $clog2(WRITE_STAGES + 2);
 
   logic [1:0]                  last;
+  logic [3:0]                  eligible;
   logic [3:0]                  rotated;
   logic [1:0]                  offset;
   logic [1:0]                  pick;
@@ -50,10 +52,15 @@ module cursa_write_arbiter #(
   logic [WRITE_STAGES:0]       stage_write;
   logic [WRITE_STAGES:0][1:0]  stage_channel;
 
+  // A stall holds back new hits only. Hits from before a restart of the
+  // count are still served, because the bounds stay those of their count
+  // until the last of them is picked.
+  assign eligible = hit_valid & (hit_old | {4{!stall}});
+
   // Round-robin from the channel after the one last served
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      rotated[i] = hit_valid[2'(last + 2'(i) + 2'd1)];
+      rotated[i] = eligible[2'(last + 2'(i) + 2'd1)];
     end
     offset = 2'd0;
     for (int i = 3; i >= 0; i--) begin
@@ -63,7 +70,7 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign request = |hit_valid && !stall;
+  assign request = |eligible;
   assign pick    = last + offset + 2'd1;
 
   // Full at 127 entries, when the entry to be allocated is the one before
@@ -173,6 +180,8 @@ module cursa_write_arbiter #(
   logic        corrupt;
   logic        inject_upset;
 
+  // Only a restart that turns the epoch marks old hits, so an old hit's
+  // epoch is the current one inverted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       encode_write   <= 1'b0;
@@ -186,7 +195,7 @@ module cursa_write_arbiter #(
       encode_drop    <= request & (pick_outside | pick_full);
       encode_kind    <= pick_outside ? {aged, !aged} : 2'b00;
       encode_addr    <= {pick, allocate};
-      encode_epoch   <= epoch;
+      encode_epoch   <= epoch ^ hit_old[pick];
       encode_hit     <= pick_data;
     end
   end

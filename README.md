@@ -135,7 +135,7 @@ scheduled crossing, which `review6_realign_flight` reads as a fault. Late
 hits near a restart that moves the count are not placed exactly when the
 offset is below width + latency + 3, restarts must lie at least 600 cycles
 apart (interface description, section 3), and `ch_ready` may fall for 3 to
-5 cycles after a restart. The backlog events of `expiry_held` are
+8 cycles after a restart. The backlog events of `expiry_held` are
 dispatched later than section 6 allows and are checked by the model alone.
 The discard of words held across a floor wrap tells a threshold past the
 wrapped floor by the dispatch bound of section 6, so an idle group that
