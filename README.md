@@ -168,7 +168,7 @@ the ports, and carries a directed test that fails without it.
 | AXI reset | The registers that the core reads, and the request toggles, take the AXI reset at an `axi_clk` edge, two stages after `axi_rst_n` falls; the upset flag reaches the core through a synchronizer | `make check-resets` |
 | Gate enables | The entry clock gates of the channel inputs open on the take alone, without `rst_n` | `make check-resets` |
 | Power-up copy | The core loads its copy of the configuration only while a synchronized valid bit of the registers, cleared by the AXI reset, is set | `power_up_short_reset` (`make check-port-faults`) |
-| Count restart | Every `fc_bcr` that aligns or moves the BX count restarts it with an epoch bit on stored words, windows and the idle threshold; hits from the next edge on are tested against the new count | `reset_late_hit`, `reset_aligned_write`, `bcr_move_ontime` (`make check-port-faults`) |
+| Count restart | Every `fc_bcr` that aligns or moves the BX count restarts it with an epoch bit on stored words, windows and the idle threshold; hits from the next edge on are tested against the new count, and hits of the count before that still wait in the input buffers are written with its epoch and bounds | `reset_late_hit`, `reset_aligned_write`, `bcr_move_ontime`, `bcr_input_held`, `bcr_input_full` (`make check-port-faults`) |
 | Offset raise | An idle group whose floor lies at or after the new idle threshold's floor steps back to it in the edge that brings the threshold | `raise_held`, `raise_alone` (`make check-port-faults`) |
 | Idle double error | Every double-error discard keeps the ECC bound, with or without a window tracked | `ecc_idle_read_late` (`make check-port-faults`) |
 | Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
