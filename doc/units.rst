@@ -455,9 +455,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
-   * - ``admit_top``, ``floor_hold``
+   * - ``admit_top``, ``admit_span``, ``floor_hold``
      - in
-     - 12, 1
+     - 12, 11, 1
      - From the group's window bus stage (section 4)
    * - ``aged``, ``floor_ahead``
      - in
@@ -703,8 +703,17 @@ Rules, applied every cycle:
     test and ``oldest`` the second.
 12. **Floor.** Every compare of two times is made as their distances from
     the group's floor ``F`` (section 2). At a close, ``F`` takes the floor of
-    the window that closes. In a cycle without a window arriving in which
-    each channel either holds a head that is not to be discarded (and, with
+    the window that closes. A close after which the next window, or the
+    idle threshold when no window follows, belongs to a newer epoch than the
+    window that closes takes instead the restart floor ``L + 3 -
+    admit_span``, the floor of the idle threshold at BX 0 of the new count,
+    hold or not. Every hit admitted since the restart lies at or after
+    ``L - (offset + width + latency)`` and every start of the new count at or
+    after ``L - offset``, so both read in order against it, whereas the
+    floor of the closed window would place some of them an orbit late. The
+    words of the count before are bad from then on (rule 13). In a cycle
+    without a window arriving in which each channel either holds a head that
+    is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
     the idle threshold while no window is tracked. Every word that a channel

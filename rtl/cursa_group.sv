@@ -381,6 +381,7 @@ module cursa_group #(
     .drop_kind      (drop_kind_lagged),
     .drop_time      (drop_time_lagged),
     .admit_top      (stage_admit_top),
+    .admit_span     (stage_admit_span),
     .floor_hold     (stage_floor_hold),
     .aged           (aged),
     .floor_held     (held),

@@ -29,6 +29,7 @@ module cursa_matcher_group #(
   input  logic [1:0]              drop_kind,
   input  logic [11:0]             drop_time,
   input  logic [11:0]             admit_top,
+  input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aged,
   input  logic                    floor_held,
@@ -948,6 +949,20 @@ module cursa_matcher_group #(
     end
   end
 
+  // A close that leaves the last window of the count before a restart
+  // takes the floor of the idle threshold at BX 0 of the new count, which
+  // lies below every hit admitted since the restart and below every start
+  // of the new count. The floor of the closed window would read the new
+  // times as an orbit later. Held words of the old count are bad from then
+  // on, so the floor needs no clean channels.
+  logic        next_epoch;
+  logic        epoch_turn;
+  logic [11:0] restart_floor;
+
+  assign next_epoch    = active[1] ? window_epoch[1] : (bus_valid ? bus_epoch : threshold_epoch);
+  assign epoch_turn    = tracking && (next_epoch != window_epoch[0]);
+  assign restart_floor = orbit_q + 12'd3 - {1'b0, admit_span};
+
   logic floor_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -957,7 +972,10 @@ module cursa_matcher_group #(
       floor_epoch <= 1'b0;
     end else begin
       floor_idle <= floor_load && !tracking;
-      if (floor_load) begin
+      if (close && epoch_turn) begin
+        floor       <= restart_floor;
+        floor_epoch <= next_epoch;
+      end else if (floor_load) begin
         floor       <= floor_next;
         floor_epoch <= reference;
       end
