@@ -237,7 +237,8 @@ below.
   while a channel keeps sending.
 - An event of a trigger sampled before edge ``k`` holds the hits of the
   count before the restart that lie in its window, as if the restart had
-  not come, and never a hit of the new count. Its window is complete from
+  not come, and never a hit of the new count. This includes a trigger that
+  still waits in the queue at edge ``k``. Its window is complete from
   edge ``k + 4`` on, or from its dispatch if that comes later.
 - An event of a trigger sampled at edge ``k`` or later holds hits of the new
   count only.

@@ -757,8 +757,16 @@ Rules, applied every cycle:
     its channel is done with the window and takes the next window's mark at
     or before it. Held words are not marked again when the reference
     changes: every close empties the queues and reads again from the rewind
-    target, and a group that tracks no window marks every held word bad as
-    the threshold of the new count arrives.
+    target. A group that tracks no window in the second cycle of a restart
+    at its input register marks every held word bad when its threshold then
+    belongs to the newest epoch. A threshold of the count before is the
+    start of a trigger still waiting, whose window needs those words, so
+    they are kept, and the close of that window empties the queues. While
+    no window is tracked, every held word of the reference epoch is stale,
+    so a word that is not stale was pushed as lying after the count before.
+    Such a word is not tested against the threshold and keeps its flags when
+    a window arrives, because the tester's bounds and floor belong to the
+    count before.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the

@@ -360,7 +360,14 @@ module cursa_matcher_channel #(
 
   assign test_time = use_head ? head.hit[24:13] : other_time;
 
-  assign test_write = test_arrive ? head_present : (active[0] && stale_found);
+  // While idle, every held word of the reference epoch is stale, and a word
+  // that is not was pushed as lying after the count before a restart. Such
+  // a word keeps its flags, because the tester's bounds and floor belong to
+  // that count.
+  logic behind_stale;
+
+  assign behind_stale = (behind_select & {entry[3].stale, entry[2].stale, entry[1].stale, entry[0].stale}) != 4'd0;
+  assign test_write   = test_arrive ? (head_present && head.stale) : (active[0] && stale_found);
 
   // Bounds: the threshold or the current window. A window arriving at an
   // idle group is already in the current slot.
@@ -391,9 +398,9 @@ module cursa_matcher_channel #(
     if (!test_idle || skip) begin
       below_next = 1'b0;
     end else if (pop) begin
-      below_next = discard_idle && ((held & behind_select) != 4'd0) && !test_reached;
+      below_next = discard_idle && ((held & behind_select) != 4'd0) && behind_stale && !test_reached;
     end else begin
-      below_next = below_known || (head_present && !test_reached);
+      below_next = below_known || (head_present && head.stale && !test_reached);
     end
   end
 

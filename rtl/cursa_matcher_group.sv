@@ -478,10 +478,12 @@ module cursa_matcher_group #(
 
   // An idle group read its held words against the threshold of the count
   // before a restart, so they are dropped as the new threshold arrives. A
-  // tracking group reads them again after each close.
+  // threshold that still belongs to the count before is that of a trigger
+  // waiting in the queue, whose window needs those words, so they are kept
+  // until its close. A tracking group reads them again after each close.
   logic drop_held;
 
-  assign drop_held = !tracking && restart_qq;
+  assign drop_held = !tracking && restart_qq && !reference_old;
 
   // The threshold has moved since the last cycle. Only its low bit is kept,
   // so a step of two goes unseen, which only keeps a future mark longer.
