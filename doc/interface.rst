@@ -240,8 +240,11 @@ below.
   not come, and never a hit of the new count. This includes a trigger that
   still waits in the queue at edge ``k``. Its window is complete from
   edge ``k + 4`` on, or from its dispatch if that comes later.
-- An event of a trigger sampled at edge ``k`` or later holds hits of the new
-  count only.
+- An event of a trigger sampled at edge ``k`` or later holds the hits of the
+  new count that lie in its window, and no other. A window that starts
+  before crossing 0 of the new count holds the hits transferred from edge
+  ``k + 1`` on whose time, taken as in section 2, lies in its crossings
+  before crossing 0.
 - Hits of the count before the restart are discarded, without being
   counted, once no event of that count is in flight or waiting.
 
@@ -615,6 +618,11 @@ The outcome of requests that meet on one address or resource is given below.
    * - A hit in a channel's input buffer at an ``fc_bcr`` that restarts the
        count
      - Discarded at the next edge and not counted (section 3).
+   * - An ``fc_bcr`` that moves the count while events are in flight or
+       triggers wait
+     - Each event holds the hits of its own count in its window (section
+       3). The order in which the groups close the windows of the two
+       counts does not show at the ports.
    * - ``fc_trigger`` with ``fc_ecr`` at one edge
      - The trigger has event number 0.
    * - A trigger while 16 wait

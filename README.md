@@ -131,9 +131,10 @@ cleared counter bits; both are stated in the interface description,
 section 9. After every core reset the reference model allows the
 incomplete flag for about offset + latency crossings, whatever the offset.
 The reference model places a hit held back by a count restart by its
-scheduled crossing, which `review6_realign_flight` reads as a fault. Late
-hits near a restart that moves the count are not placed exactly when the
-offset is below width + latency + 3, restarts must lie at least 600 cycles
+scheduled crossing, which `review6_realign_flight` reads as a fault. A
+late hit of the new count taken from the edge after a restart is held by
+every window of the new count that covers its time, also one that starts
+before the restart (`bcr_late_new`). Restarts must lie at least 600 cycles
 apart (interface description, section 3), and `ch_ready` may fall for 3 to
 5 cycles after a restart. The backlog events of `expiry_held` are
 dispatched later than section 6 allows and are checked by the model alone.
@@ -169,6 +170,7 @@ the ports, and carries a directed test that fails without it.
 | Gate enables | The entry clock gates of the channel inputs open on the take alone, without `rst_n` | `make check-resets` |
 | Power-up copy | The core loads its copy of the configuration only while a synchronized valid bit of the registers, cleared by the AXI reset, is set | `power_up_short_reset` (`make check-port-faults`) |
 | Count restart | Every `fc_bcr` that aligns or moves the BX count restarts it with an epoch bit on stored words, windows and the idle threshold; hits from the next edge on are tested against the new count | `reset_late_hit`, `reset_aligned_write`, `bcr_move_ontime` (`make check-port-faults`) |
+| Restart in flight | A close that leaves the last window of the count before a restart takes the floor of the idle threshold at BX 0 of the new count; an idle group keeps its held words at a restart while a trigger of the old count waits, and tests against the threshold only the words of its own epoch | `bcr_flight_new`, `bcr_flight_new_offset`, `bcr_flight_idle`, `bcr_late_new` (`make check-port-faults`) |
 | Offset raise | An idle group whose floor lies at or after the new idle threshold's floor steps back to it in the edge that brings the threshold | `raise_held`, `raise_alone` (`make check-port-faults`) |
 | Idle double error | Every double-error discard keeps the ECC bound, with or without a window tracked | `ecc_idle_read_late` (`make check-port-faults`) |
 | Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
