@@ -622,7 +622,10 @@ Rules, applied every cycle:
    since, popped or not, lies at or after every word before ``rp``: the
    future mark is then cleared and taken again at ``rp`` or later. Only the
    low bit of the threshold is compared for the move, so a step of two only
-   keeps the mark.
+   keeps the mark. While the reference is older than the newest epoch (rule
+   13), a head can belong to the new count and the threshold to either, so
+   the compare is not used: every head counts as past the threshold, which
+   can only take the mark early.
    The future mark is held only while every pending window's mark is set.
    In a cycle that leaves any pending mark clear, the future mark is cleared
    as well and is taken again at a later head. The set marks, the future

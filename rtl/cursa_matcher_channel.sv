@@ -32,6 +32,7 @@ module cursa_matcher_channel #(
   input  logic [11:0]             threshold,
   input  logic                    threshold_wrap,
   input  logic                    threshold_step,
+  input  logic                    epoch_hold,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
@@ -713,7 +714,10 @@ module cursa_matcher_channel #(
   assign clear_allowed = usable && !head.bad;
 
   // The future time is the later of the last tracked start plus one and the
-  // idle threshold, which moves up while the windows are read. Following it
+  // idle threshold, which moves up while the windows are read. While the
+  // windows of the count before a restart are read, the head may belong to
+  // the new count and the threshold to either, so no result of the
+  // threshold test is used then. Following it
   // keeps the future mark close to the start of the next window. The
   // tester's result on the head is kept for as long as the head stays. A
   // head that has just moved counts as past the threshold, which can only
@@ -733,8 +737,8 @@ module cursa_matcher_channel #(
     end else begin
       threshold_held   <= test_reached;
       threshold_after  <= test_reached_next;
-      threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close;
-      threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset;
+      threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close && !epoch_hold;
+      threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset && !epoch_hold;
     end
   end
 

@@ -761,6 +761,7 @@ module cursa_matcher_group #(
       .threshold            (threshold_q),
       .threshold_wrap       (threshold_wrap),
       .threshold_step       (threshold_step),
+      .epoch_hold           (reference_old),
       .push                 (push_any && (tag_c_channel == 2'(c))),
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
