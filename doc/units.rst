@@ -475,9 +475,9 @@ Ports of ``cursa_matcher_group``:
      - in
      - 1, 2, 12
      - Dropped hits of the group (may lag by at most three cycles)
-   * - ``admit_top``, ``floor_hold``
+   * - ``admit_top``, ``admit_span``, ``floor_hold``
      - in
-     - 12, 1
+     - 12, 11, 1
      - From the group's window bus stage (section 4)
    * - ``aged``, ``floor_ahead``
      - in
@@ -642,7 +642,10 @@ Rules, applied every cycle:
    since, popped or not, lies at or after every word before ``rp``: the
    future mark is then cleared and taken again at ``rp`` or later. Only the
    low bit of the threshold is compared for the move, so a step of two only
-   keeps the mark.
+   keeps the mark. While the reference is older than the newest epoch (rule
+   13), a head can belong to the new count and the threshold to either, so
+   the compare is not used: every head counts as past the threshold, which
+   can only take the mark early.
    The future mark is held only while every pending window's mark is set.
    In a cycle that leaves any pending mark clear, the future mark is cleared
    as well and is taken again at a later head. The set marks, the future
@@ -723,8 +726,17 @@ Rules, applied every cycle:
     test and ``oldest`` the second.
 12. **Floor.** Every compare of two times is made as their distances from
     the group's floor ``F`` (section 2). At a close, ``F`` takes the floor of
-    the window that closes. In a cycle without a window arriving in which
-    each channel either holds a head that is not to be discarded (and, with
+    the window that closes. A close after which the next window, or the
+    idle threshold when no window follows, belongs to a newer epoch than the
+    window that closes takes instead the restart floor ``L + 3 -
+    admit_span``, the floor of the idle threshold at BX 0 of the new count,
+    hold or not. Every hit admitted since the restart lies at or after
+    ``L - (offset + width + latency)`` and every start of the new count at or
+    after ``L - offset``, so both read in order against it, whereas the
+    floor of the closed window would place some of them an orbit late. The
+    words of the count before are bad from then on (rule 13). In a cycle
+    without a window arriving in which each channel either holds a head that
+    is not to be discarded (and, with
     a window tracked, not stale) or holds nothing at all, nothing in flight
     and no unread entry, ``F`` takes the floor of the current window, or of
     the idle threshold while no window is tracked. Every word that a channel
@@ -768,8 +780,16 @@ Rules, applied every cycle:
     its channel is done with the window and takes the next window's mark at
     or before it. Held words are not marked again when the reference
     changes: every close empties the queues and reads again from the rewind
-    target, and a group that tracks no window marks every held word bad as
-    the threshold of the new count arrives.
+    target. A group that tracks no window in the second cycle of a restart
+    at its input register marks every held word bad when its threshold then
+    belongs to the newest epoch. A threshold of the count before is the
+    start of a trigger still waiting, whose window needs those words, so
+    they are kept, and the close of that window empties the queues. While
+    no window is tracked, every held word of the reference epoch is stale,
+    so a word that is not stale was pushed as lying after the count before.
+    Such a word is not tested against the threshold and keeps its flags when
+    a window arrives, because the tester's bounds and floor belong to the
+    count before.
 
 The cost of a close, from the cycle the end marker is sent to the first select
 of the next window, is at most 17 cycles (rule 3), so the interval at the

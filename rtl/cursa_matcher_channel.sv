@@ -32,6 +32,7 @@ module cursa_matcher_channel #(
   input  logic [11:0]             threshold,
   input  logic                    threshold_wrap,
   input  logic                    threshold_step,
+  input  logic                    epoch_hold,
   input  logic                    push,
   input  logic [24:0]             push_hit,
   input  logic                    push_bad,
@@ -360,7 +361,14 @@ module cursa_matcher_channel #(
 
   assign test_time = use_head ? head.hit[24:13] : other_time;
 
-  assign test_write = test_arrive ? head_present : (active[0] && stale_found);
+  // While idle, every held word of the reference epoch is stale, and a word
+  // that is not was pushed as lying after the count before a restart. Such
+  // a word keeps its flags, because the tester's bounds and floor belong to
+  // that count.
+  logic behind_stale;
+
+  assign behind_stale = (behind_select & {entry[3].stale, entry[2].stale, entry[1].stale, entry[0].stale}) != 4'd0;
+  assign test_write   = test_arrive ? (head_present && head.stale) : (active[0] && stale_found);
 
   // Bounds: the threshold or the current window. A window arriving at an
   // idle group is already in the current slot.
@@ -391,9 +399,9 @@ module cursa_matcher_channel #(
     if (!test_idle || skip) begin
       below_next = 1'b0;
     end else if (pop) begin
-      below_next = discard_idle && ((held & behind_select) != 4'd0) && !test_reached;
+      below_next = discard_idle && ((held & behind_select) != 4'd0) && behind_stale && !test_reached;
     end else begin
-      below_next = below_known || (head_present && !test_reached);
+      below_next = below_known || (head_present && head.stale && !test_reached);
     end
   end
 
@@ -706,7 +714,10 @@ module cursa_matcher_channel #(
   assign clear_allowed = usable && !head.bad;
 
   // The future time is the later of the last tracked start plus one and the
-  // idle threshold, which moves up while the windows are read. Following it
+  // idle threshold, which moves up while the windows are read. While the
+  // windows of the count before a restart are read, the head may belong to
+  // the new count and the threshold to either, so no result of the
+  // threshold test is used then. Following it
   // keeps the future mark close to the start of the next window. The
   // tester's result on the head is kept for as long as the head stays. A
   // head that has just moved counts as past the threshold, which can only
@@ -726,8 +737,8 @@ module cursa_matcher_channel #(
     end else begin
       threshold_held   <= test_reached;
       threshold_after  <= test_reached_next;
-      threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close;
-      threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset;
+      threshold_known  <= active[0] && threshold_mode && head_present && !pop && !queue_close && !epoch_hold;
+      threshold_tested <= active[0] && threshold_mode && head_present && !head.bad && !queue_reset && !epoch_hold;
     end
   end
 

@@ -29,6 +29,7 @@ module cursa_matcher_group #(
   input  logic [1:0]              drop_kind,
   input  logic [11:0]             drop_time,
   input  logic [11:0]             admit_top,
+  input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
   input  logic                    aged,
   input  logic                    floor_held,
@@ -477,10 +478,12 @@ module cursa_matcher_group #(
 
   // An idle group read its held words against the threshold of the count
   // before a restart, so they are dropped as the new threshold arrives. A
-  // tracking group reads them again after each close.
+  // threshold that still belongs to the count before is that of a trigger
+  // waiting in the queue, whose window needs those words, so they are kept
+  // until its close. A tracking group reads them again after each close.
   logic drop_held;
 
-  assign drop_held = !tracking && restart_qq;
+  assign drop_held = !tracking && restart_qq && !reference_old;
 
   // The threshold has moved since the last cycle. Only its low bit is kept,
   // so a step of two goes unseen, which only keeps a future mark longer.
@@ -758,6 +761,7 @@ module cursa_matcher_group #(
       .threshold            (threshold_q),
       .threshold_wrap       (threshold_wrap),
       .threshold_step       (threshold_step),
+      .epoch_hold           (reference_old),
       .push                 (push_any && (tag_c_channel == 2'(c))),
       .push_hit             (decoded[24:0]),
       .push_bad             (push_bad),
@@ -948,6 +952,20 @@ module cursa_matcher_group #(
     end
   end
 
+  // A close that leaves the last window of the count before a restart
+  // takes the floor of the idle threshold at BX 0 of the new count, which
+  // lies below every hit admitted since the restart and below every start
+  // of the new count. The floor of the closed window would read the new
+  // times as an orbit later. Held words of the old count are bad from then
+  // on, so the floor needs no clean channels.
+  logic        next_epoch;
+  logic        epoch_turn;
+  logic [11:0] restart_floor;
+
+  assign next_epoch    = active[1] ? window_epoch[1] : (bus_valid ? bus_epoch : threshold_epoch);
+  assign epoch_turn    = tracking && (next_epoch != window_epoch[0]);
+  assign restart_floor = orbit_q + 12'd3 - {1'b0, admit_span};
+
   logic floor_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -957,7 +975,10 @@ module cursa_matcher_group #(
       floor_epoch <= 1'b0;
     end else begin
       floor_idle <= floor_load && !tracking;
-      if (floor_load) begin
+      if (close && epoch_turn) begin
+        floor       <= restart_floor;
+        floor_epoch <= next_epoch;
+      end else if (floor_load) begin
         floor       <= floor_next;
         floor_epoch <= reference;
       end
