@@ -875,3 +875,13 @@ counts standard cells only, fill, taps and SRAMs aside.
      - 2.40 (57.9%, placed)
      - full14.rst
 
+   * - full15
+     - 8d14ee4
+     - make eco FLOW_CORES=12 from an empty work area; stopped with the session in its route stage
+     - -0.457 (global route, after repair; -0.285 clock tree)
+     - -8.0
+     - +0.024 (fast, global route)
+     - none at global route
+     - not reached
+     - 2.47 (59.7%, placed)
+     - full15.rst

@@ -20,33 +20,35 @@ um narrower.
 The table gives each target of the specification against its measured
 figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
-extraction. The RTL of this commit carries the mends of ten faults found
-at the ports (the table "RTL freeze and the changes after it") on top of
-fix (a) of DR-19. Run full14 took the RTL of commit c60632d, which has
-every mend but the discard of words held across a floor wrap (commit
-91a7257), from an empty work area (`runs/full14.rst`); that discard is not
-laid out. Function figures marked 2da8a93 are of the RTL of this commit.
-Figures marked full12 are of the RTL with the first three port mends
-(commit 8a50a94), those marked full11c of the RTL before them (commit
+extraction. The RTL of this commit carries the mends of the faults found at
+the ports (the table "RTL freeze and the changes after it") on top of fix
+(a) of DR-19. Run full15 takes this RTL (commit 8d14ee4; later commits
+change documents, cases and `design.json` only) from an empty work area
+and had reached global route when the session ended (`runs/full15.rst`).
+Run full14 took the RTL of commit c60632d, without the discard of words
+held across a floor wrap and the restart mends, through its finish stage
+(`runs/full14.rst`). Function figures marked 8d14ee4 are of the RTL of this
+commit. Figures marked full12 are of the RTL with the first three port
+mends (commit 8a50a94), those marked full11c of the RTL before them (commit
 0540109). Run records are in `runs/`, the table of runs in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full14 ended with the session after its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full14, c60632d; full11c; run so-mut4 at 2da8a93 | open |
-| Setup, core clock 8.3167 ns | met | +0.213 ns (TNS 0) in the finish stage's final report on its own extraction, functional mode; -0.155 ns after the route stage's first repair; no ECO stage, capture or shift timing or sign-off extraction at this RTL; -0.313 ns after full12's ECO stage at 8a50a94; -0.111 ns func and -0.389 ns capture at full11c | full14, c60632d | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.008 ns (slow) and +0.028 ns (fast) in the finish stage's final report; recovery in capture -0.0997 ns at full11c, not measured since | full14; full11c | open (recovery) |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full15 had reached its route stage when the session ended, run full14 (c60632d) its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the function checks give SIGNOFF FAIL on mutants alone, 25 of 30 against 85% (pending row); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 8d14ee4; full14, c60632d; full11c; run so-f15 at 8d14ee4 | open |
+| Setup, core clock 8.3167 ns | met | -0.457 ns (TNS -8.0) after global route repair, -0.285 ns after the clock tree, in the flow's reports at this RTL, worst endpoint the read address of group 6's channel buffer; no route stage, sign-off extraction, capture or shift timing at this RTL; full14 at c60632d gave +0.213 ns in its finish stage's final report (-0.265 ns after global route) | full15, 8d14ee4; full14, c60632d | open |
+| Hold, removal and recovery, every corner and mode | met | hold +0.034 ns (slow) and +0.024 ns (fast) after global route at this RTL; +0.008 and +0.028 ns in full14's final report; recovery in capture -0.0997 ns at full11c, not measured since | full15; full14; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
 | Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations after each of full14's detailed routes, 0 antenna violations after two rounds, worst IR drop 0.89% in the flow's report; the sign-off checks passed at full11c and were not run at this RTL | full14; full11c | not run at this RTL |
-| Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 57.9% (2,395,828 um2 of cells) | full13 placement | met |
+| Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 59.7% (2,470,560 um2 of cells) | full15 placement, 8d14ee4 | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes at full11c (202,230 synthesized cells with buffers) | full11c | met at full11c |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-mut4 at 2da8a93 and port cases at 91a7257; the 15 cycles at e4ef3be | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 17 of 17 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset` and `check-merge-upset` pass; listed misses under Closed and open | function checks (run so-mut4) and make targets at 2da8a93 and 91a7257 | met for the sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-mut4 at 2da8a93 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 17 of 20 (85%) | run so-mut4 at 2da8a93 (`runs/mutants_e4ef3be.rst`) | met |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass; listed misses under Closed and open | run so-f15 and make targets at 8d14ee4 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-f15 at 8d14ee4 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 17 of 20 (85%); survivors 1 and 11 in the restart logic are new | run so-f15 at 8d14ee4 | open (pending row) |
 | Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
@@ -72,8 +74,15 @@ aligning `fc_bcr` after a core reset (`reset_late_hit`,
 (`bcr_move_ontime`), a load that raises the offset (`raise_held`,
 `raise_alone`), and first hits behind runs of expired heads of one time
 (`first_hit_expired` with 8 to 24 heads, `first_hit_expired_full`,
-`dr19_late_expired`), and hits held across a floor expiry after a readout
-held off for two orbits (`expiry_held`, `expiry_held_offset`). `make model` passes at commit 0540109 and was not run
+`dr19_late_expired`, and `first_hit_expired_moved` after an `fc_bcr` that
+moves the count), hits held across a floor expiry after a readout held off
+for two orbits (`expiry_held`, `expiry_held_offset`), hits of both counts
+at an `fc_bcr` that moves the count while events are in flight
+(`bcr_flight_new`, `bcr_flight_new_offset`, `bcr_flight_idle`), and hits
+of the count before a restart that wait in the input buffers
+(`bcr_input_held`, `bcr_input_full`). `bcr_late_new`, a late hit of the new
+count in a window that starts before the restart, passes on the RTL before
+these mends as well. `make model` passes at commit 0540109 and was not run
 at this RTL.
 
 Open, each with its row in `signoff/pending` and its make target:
@@ -91,12 +100,15 @@ Open, each with its row in `signoff/pending` and its make target:
   review-rev19`). The causes are in `runs/seed45.rst`,
   `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
   and `runs/rewind_fixes.rst`.
-- The base's whole layout and sign-off: run full14 (`runs/full14.rst`)
-  took commit c60632d through its finish stage (setup +0.213 ns, hold
-  +0.008 ns in the flow's final report) and ended with the session before
-  its ECO stage and sign-off.
-  The discard of words held across a floor wrap (commit 91a7257) is not
-  laid out. The release runs have not run.
+- The base's whole layout and sign-off: run full15 (`runs/full15.rst`)
+  took this RTL through global route (setup -0.457 ns, TNS -8.0, after its
+  repair) and was stopped with the session in its route stage; its stages
+  up to global route are kept by their stamps for the next `make signoff`.
+  Run full14 (`runs/full14.rst`) took commit c60632d through its finish
+  stage. The release runs have not run.
+- Mutants (`cursa_evb:mutants`): 25 of 30 against 85%, with survivors 1
+  and 11 of the restart logic, which move a discard or the first new hit
+  after a restart by one cycle and which no case measures.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
@@ -104,12 +116,18 @@ Open, each with its row in `signoff/pending` and its make target:
 
 ## Known weaknesses
 
-Mutants that survive the function checks at ef366b9: 22 (a pipe stage of
-a channel's pointer decision without reset, taken as equivalent), 26 (a
-decoder-valid term of `push_bad` stuck at 0), 27 (one node of
-`range_low_below_floor` inverted) and control mutants 92 and 94 (run stops
-and counts of the run skip) and 109 (a channel's `usable` stuck at 1 in its
-mark logic), as argued in `runs/mutants_e4ef3be.rst`. An upset of one channel's copy of the send and close can
+Mutants that survive the function checks at 8d14ee4 (run so-f15): 1 (a
+stale bit of `behind_stale` stuck at 0, which delays an idle discard by one
+cycle), 11 (a bit of the old-hit count inverted in a group's `hold`, which
+keeps the old bounds and the stall one cycle longer after a restart), 22
+(a pipe stage of a channel's pointer decision without reset, taken as
+equivalent), 27 (a decoder-valid term of `push_bad` stuck at 0), 28 (one
+node of `range_low_below_floor` inverted) and control mutants 92 and 94
+(run stops and counts of the run skip) and 99 (a group's `hold` inverted
+in the admission register of group 7). Survivors 22, 27 and 28 are argued
+in `runs/mutants_e4ef3be.rst`, where they are numbered 22, 26 and 27. No
+case measures the cycle that survivors 1 and 11 move, and the check misses
+its 85% bar (pending row `cursa_evb:mutants`). An upset of one channel's copy of the send and close can
 corrupt that channel's part of up to two events. The group bounds and
 `floor_hold` of the admission rule are single flip-flops. The floor's F + 8
 bound holds only while the floor was loaded recently
@@ -136,7 +154,18 @@ late hit of the new count taken from the edge after a restart is held by
 every window of the new count that covers its time, also one that starts
 before the restart (`bcr_late_new`). Restarts must lie at least 600 cycles
 apart (interface description, section 3), and `ch_ready` may fall for 3 to
-8 cycles after a restart. The backlog events of `expiry_held` are
+8 cycles after a restart. The restart cases run at `OPEN_WINDOWS` 2
+only, since the bench is built at that size. The windows of the count
+before a restart complete at edge `k + 10` at the earliest, as the last
+hit of that count taken from an input buffer reaches a group's fence in
+that edge with no cycle to spare, and the bit that tells the trigger unit
+so (`old_written`) is a single flip-flop. While a group reads windows of
+the count before a restart it still compares stale words with the
+threshold, which only a single-bit ECC correction right after the restart
+can reach, and no case covers it. `+test=random +seed=11` of the sign-off
+bench fails with one wrong hit word in event 2 on the RTL before
+and after the restart mends; it is not in `design.json` and its cause has
+not been traced. The backlog events of `expiry_held` are
 dispatched later than section 6 allows and are checked by the model alone.
 The discard of words held across a floor wrap tells a threshold past the
 wrapped floor by the dispatch bound of section 6, so an idle group that
@@ -175,6 +204,7 @@ the ports, and carries a directed test that fails without it.
 | Idle double error | Every double-error discard keeps the ECC bound, with or without a window tracked | `ecc_idle_read_late` (`make check-port-faults`) |
 | Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
 | Runs of expired heads | A discarded head whose run of one time holds five or more words skips the run in one step, after scan reads in free read cycles; a head below the idle threshold ends the future mark | `first_hit_expired`, `first_hit_expired_full`, `dr19_late_expired` (`make check-port-faults`) |
+| Run skip in every count | A scan word lengthens a run only when its epoch bit equals the epoch of the reference | `first_hit_expired_moved` with 12, 16 and 24 heads (`make check-port-faults`) |
 
 ## Using the repository
 
