@@ -52,7 +52,10 @@ done
 @sed -n '/^# Finishing$$/,$$p' flow/config.mk > $(CONFIG_FINISH)
 endef
 
-SYNTH_INPUTS     = $(RTL_FILES) design.json constraints/cursa_evb.sdc $(CONFIG_FRONT)
+# Synthesis reads the file list and top of design.json, not its bench or
+# goals, so only those keys go into its stamp
+DESIGN_SYNTH     = $(FLOW_WORK)/stamps/design_synth.json
+SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_SYNTH) constraints/cursa_evb.sdc $(CONFIG_FRONT)
 FLOORPLAN_INPUTS = $(FLOW_WORK)/stamps/synth.sha flow/outline.mk flow/outline.tcl \
                    flow/l_polygon.sh flow/tracks.tcl flow/scan.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/pin_place.tcl
@@ -73,6 +76,9 @@ OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_D
 
 synth:
 	$(split_config)
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  json.dump({k: d[k] for k in ("top", "files", "inc", "clocks", "macros", "platform", "flow")}, \
+	            open(sys.argv[1], "w"), indent=1, sort_keys=True)' $(DESIGN_SYNTH)
 	STAMP_VARS="$(SYNTH_VARS)" $(STAMP) check $(FLOW_WORK) synth 1 $(SYNTH_INPUTS)
 	$(ORFS) synth
 	$(STAMP) write $(FLOW_WORK) synth
