@@ -94,6 +94,7 @@ package cursa_evb_model_pkg;
     int      hits;
     int      late;
     logic [5:0] flags;
+    bit      unplaced;
   } trigger_t;
 
   typedef struct {
@@ -102,6 +103,7 @@ package cursa_evb_model_pkg;
     bit          drop_optional;
     bit          late_optional;
     bit          incomplete_optional;
+    bit          unplaced_optional;
   } expected_t;
 
   typedef struct {
@@ -234,6 +236,10 @@ package cursa_evb_model_pkg;
     longint           hit_words[int][$];
     int               order_dropped_seen;
 
+    // Triggers beyond the placement bound
+    bit               unplaced_run;
+    int               unplaced_events;
+
     // Readout stream
     longint           word_count;
     longint           word_edges[$];
@@ -302,6 +308,8 @@ package cursa_evb_model_pkg;
       last_very_late_edge = 0;
       counters_edge = 0;
       order_dropped_seen = 0;
+      unplaced_run = 0;
+      unplaced_events = 0;
       for (int g = 0; g < 8; g++) begin
         maybe_low[g] = 64'h7FFF_FFFF_FFFF_FFFF;
         maybe_high[g] = 0;
@@ -570,6 +578,7 @@ package cursa_evb_model_pkg;
       current = -1;
       event_words.delete();
       aligned = 0;
+      unplaced_run = 0;
       for (int c = 0; c < 32; c++)
         channel_times[c].delete();
       floor_marks.delete();
@@ -635,6 +644,8 @@ package cursa_evb_model_pkg;
       stall_sum.push_back(previous + (ro_ready ? 0 : 1));
       activity.push_back(!ro_ready);
       idle_floor(cycle);
+      if (unplaced_run && pending.size() == 0 && current < 0 && cycle >= last_trailer_edge + 600)
+        unplaced_run = 0;
     endfunction
 
     function void fast_command(longint cycle, bit bcr, bit ecr, bit trigger);
@@ -681,6 +692,7 @@ package cursa_evb_model_pkg;
         t.hits = 0;
         t.late = 0;
         t.flags = 0;
+        t.unplaced = unplaced_run;
         t.cfg = regs;
         event_number = (event_number + 1) % 4096;
         count_triggers++;
@@ -1351,6 +1363,42 @@ package cursa_evb_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Placement bound
+    // ------------------------------------------------------------------------
+
+    // A trigger sampled L - M crossings or more after the start of an event
+    // whose trailer is surely not yet written lies beyond the placement
+    // bound (interface description, section 6). It may cost hits of its own
+    // event and of others without a flag, so every event not yet read out
+    // then, and every trigger sampled until the block has been quiet for 600
+    // cycles after its last trailer, may lack hits. A trailer with more than
+    // 515 words up to it not yet taken cannot be in the readout FIFO.
+    function void placement_check(int j, longint trailer_index);
+      longint bound;
+      if (!triggers[j].aligned)
+        return;
+      bound = triggers[j].crossing - triggers[j].cfg.offset + triggers[j].cfg.orbit - floor_margin(triggers[j].cfg);
+      for (int k = j + 1; k < triggers.size(); k++) begin
+        if (triggers[k].epoch != triggers[j].epoch || triggers[k].cycle >= triggers[j].trailer_edge)
+          break;
+        if (triggers[k].crossing >= bound &&
+            (surely_unwritten(j, triggers[k].cycle) || trailer_index - words_taken_by(triggers[k].cycle) >= 515)) begin
+          if (verbose)
+            $display("trigger %0d at edge %0d beyond the placement bound of event %0d (window from crossing %0d)",
+                     triggers[k].number, triggers[k].cycle, triggers[j].number,
+                     triggers[j].crossing - triggers[j].cfg.offset);
+          unplaced_run = 1;
+          triggers[j].unplaced = 1;
+          foreach (pending[p])
+            triggers[pending[p]].unplaced = 1;
+          break;
+        end
+      end
+      if (triggers[j].unplaced)
+        unplaced_events++;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Expected event
     // ------------------------------------------------------------------------
 
@@ -1424,6 +1472,7 @@ package cursa_evb_model_pkg;
                                 hits[i].lateness > t.cfg.offset + t.cfg.width + t.cfg.latency - 2 ||
                                 hits[i].late_order != ORDER_KEPT;
           entry.incomplete_optional = t.incomplete != 0 && hits[i].stamp < t.incomplete_cut;
+          entry.unplaced_optional = t.unplaced;
           position = list.size();
           while (position > 0 && hit_before(i, list[position - 1].hit))
             position--;
@@ -1439,6 +1488,10 @@ package cursa_evb_model_pkg;
           overflow_allowed = 1;
       if (overflow_required)
         overflow_allowed = 1;
+      if (t.unplaced) begin
+        overflow_required = 0;
+        overflow_allowed = 1;
+      end
       if (verbose)
         for (int g = 0; g < 8; g++)
           if (known_high[g] >= known_low[g] || maybe_high[g] >= maybe_low[g])
@@ -1557,6 +1610,7 @@ package cursa_evb_model_pkg;
       j = current;
       triggers[j].trailer_edge = closing.cycle;
       resolve(j);
+      placement_check(j, closing.index);
       expected_hits(j, list, overflow_required, overflow_allowed, ecc_required);
 
       // A double-error word flags the event read at its first read, and each
@@ -1676,11 +1730,11 @@ package cursa_evb_model_pkg;
     endfunction
 
     function bit is_optional(expected_t entry);
-      return entry.drop_optional || entry.late_optional || entry.incomplete_optional;
+      return entry.drop_optional || entry.late_optional || entry.incomplete_optional || entry.unplaced_optional;
     endfunction
 
     function void note_missing(expected_t entry, inout int drops, inout int incomplete);
-      if (entry.late_optional)
+      if (entry.late_optional || entry.unplaced_optional)
         return;
       if (entry.incomplete_optional && !entry.drop_optional) begin
         incomplete++;

@@ -905,6 +905,8 @@ module cursa_evb_tb;
              model.incomplete_flags_seen);
     if (model.rewind_count > 0)
       $display("rewind between overlapping events: worst %0d cycles over %0d pairs", model.rewind_worst, model.rewind_count);
+    if (model.unplaced_events > 0)
+      $display("events read out beyond the placement bound: %0d", model.unplaced_events);
     if (model.first_hit_count > 0) begin
       $display("first hit: worst %0d cycles over %0d triggers", model.first_hit_worst, model.first_hit_count);
       $display("FIGURE first_hit_cycles %0d", model.first_hit_worst);
