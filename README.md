@@ -162,10 +162,16 @@ that edge with no cycle to spare, and the bit that tells the trigger unit
 so (`old_written`) is a single flip-flop. While a group reads windows of
 the count before a restart it still compares stale words with the
 threshold, which only a single-bit ECC correction right after the restart
-can reach, and no case covers it. `+test=random +seed=11` of the sign-off
-bench fails with one wrong hit word in event 2 on the RTL before
-and after the restart mends; it is not in `design.json` and its cause has
-not been traced. The backlog events of `expiry_held` are
+can reach, and no case covers it. The random run can leave the placement
+bound of section 6, because a stream held for a few hundred cycles under a
+short orbit lets a backlog of events grow (`+test=random +seed=11`, orbit
+512). Once a trigger is sampled beyond that bound while an earlier trailer
+is surely not yet written, the reference model lets every event not yet
+read out, and every event whose trigger comes before the block has been
+quiet for 600 cycles, lack hits without a flag. The hits of those events
+are then checked for order only, and their overflow flag is free. The
+dispatch bound of section 6 cannot be seen at the ports, so the model does
+not test it. The backlog events of `expiry_held` are
 dispatched later than section 6 allows and are checked by the model alone.
 The discard of words held across a floor wrap tells a threshold past the
 wrapped floor by the dispatch bound of section 6, so an idle group that
