@@ -67,7 +67,7 @@
       "+test=merge,first_hit_discard,mutant_discard_in_time,expired_runs_every_group",
       "+test=orbit,orbit_backlog,mutant_orbit_leftover,hit_first_bcr",
       "+test=idle_edge",
-      "+test=config",
+      "+test=config,bcr_input_stream",
       "+test=reset_axi,mutant_axi_sync,axi_reset_toggles",
       "+test=reset_core",
       "+test=overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young",

@@ -235,10 +235,10 @@ below.
   while the aligned bit was clear, so it is discarded and not counted.
 - Each group takes the hits of the count before the restart from its input
   buffers first, one an edge, the last of them at edge ``k + 8`` at the
-  latest. It takes no hit of the new count at edges ``k + 2`` to ``k + 4``
-  (``k + 6`` on channels 12 to 31), nor up to the edge after the one at
-  which it takes its last hit of the count before. ``ch_ready`` can
-  therefore fall while a channel keeps sending.
+  latest. It takes hits of the new count from edge ``k + 5`` (``k + 7`` on
+  channels 12 to 31), or from the edge after its last hit of the count
+  before if that is later, and none before. ``ch_ready`` can therefore fall
+  while a channel keeps sending.
 - An event of a trigger sampled before edge ``k`` holds the hits of the
   count before the restart that lie in its window, as if the restart had
   not come, and never a hit of the new count. This includes a trigger that

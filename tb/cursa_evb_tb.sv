@@ -169,6 +169,12 @@ module cursa_evb_tb;
   longint          load_from;
   int              load_base;
 
+  // Channels that present a fresh hit at every edge of a stream, each of
+  // the crossing and phase of that edge
+  logic [31:0]     stream_mask;
+  longint          stream_start[32];
+  longint          stream_until;
+
   // Fast commands by edge, and crossings that already hold a trigger
   bit              trigger_at[longint];
   bit              bcr_at[longint];
@@ -380,6 +386,7 @@ module cursa_evb_tb;
     trigger_at.delete();
     bcr_at.delete();
     ecr_at.delete();
+    stream_mask = 0;
     withdraw = 1;
   endfunction
 
@@ -463,6 +470,18 @@ module cursa_evb_tb;
       if (withdraw) begin
         ch_valid[c] <= 0;
         ch_data[25 * c +: 25] <= idle_data();
+      end
+      else if (stream_mask[c] && cycle + 1 >= stream_start[c] && cycle + 1 <= stream_until) begin
+        longint stamp;
+        int     fine;
+        stamp = model.crossing_of(cycle + 1);
+        fine = 10 * model.phase_of(cycle + 1);
+        ch_data[25 * c +: 25] <= {12'(model.bx_of(stamp)), 5'(fine), 8'(cycle + 1)};
+        channel_stamp[c] = stamp;
+        ch_valid[c] <= 1;
+        last_stamp[c] = stamp;
+        last_fine[c] = fine;
+        last_present[c] = cycle + 1;
       end
       else if (accepted[c] || !ch_valid[c]) begin
         if (channel_queue[c].size() > 0 && channel_queue[c][0].present <= cycle + 1) begin
@@ -6687,6 +6706,155 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Takes of one group in a stream, from the transfers of its channels.
+  // With ch_valid held at 1, ch_ready is 1 after an edge exactly when the
+  // channel's input buffer gave up a hit at that edge, and hits leave in
+  // the order of their transfer. The group takes the hits of the count
+  // before the restart at k one an edge up to edge last_old, none of the
+  // new count before edge k + 5 (k + 7 on channels 12 to 31) or before
+  // last_old + 1, and from the later of the two one hit an edge again.
+  function automatic void check_stream_group(int g, logic [31:0] mask, longint k, longint from, longint to,
+                                             output longint last_old, output int last_channel,
+                                             output longint first_new);
+    longint taken_edge[$];
+    longint taken_hit[$];
+    int     taken_channel[$];
+    longint bound;
+    bound = g < 3 ? k + 5 : k + 7;
+    for (int c = 4 * g; c < 4 * g + 4; c++) begin
+      int pops;
+      if (!mask[c] || accept_edges[c].size() == 0)
+        continue;
+      pops = 0;
+      foreach (accept_edges[c][i])
+        if (accept_edges[c][i] >= accept_edges[c][0] + 2) begin
+          taken_edge.push_back(accept_edges[c][i] - 1);
+          taken_hit.push_back(accept_edges[c][pops]);
+          taken_channel.push_back(c);
+          pops++;
+        end
+    end
+
+    last_old = k + 1;
+    last_channel = -1;
+    foreach (taken_edge[i])
+      if (taken_hit[i] <= k && taken_edge[i] >= last_old) begin
+        last_old = taken_edge[i];
+        last_channel = taken_channel[i];
+      end
+    first_new = last_old + 1 > bound ? last_old + 1 : bound;
+    if (last_old > k + 8)
+      fail($sformatf("group %0d takes a hit of the count before fc_bcr at edge %0d as late as edge k + %0d", g, k,
+                     last_old - k));
+
+    for (longint e = from; e <= to; e++) begin
+      int     count;
+      int     channel;
+      longint hit;
+      int     expected;
+      count = 0;
+      channel = -1;
+      hit = -1;
+      foreach (taken_edge[i])
+        if (taken_edge[i] == e) begin
+          count++;
+          channel = taken_channel[i];
+          hit = taken_hit[i];
+        end
+      expected = e > last_old && e < first_new ? 0 : 1;
+      if (count != expected)
+        fail($sformatf("group %0d takes %0d hits at edge k + %0d (fc_bcr at edge %0d), expected %0d: last hit of the count before at k + %0d, first of the new count due at k + %0d",
+                       g, count, e - k, k, expected, last_old - k, first_new - k));
+      else if (count == 1 && e > k && (hit <= k) != (e <= last_old))
+        fail($sformatf("group %0d takes the hit of channel %0d transferred at edge k + %0d at edge k + %0d (fc_bcr at edge %0d), while hits of the count before wait until k + %0d",
+                       g, channel, hit - k, e - k, k, last_old - k));
+    end
+  endfunction
+
+  // Offset 10, width 20, latency 10, orbit 200, idle. A trigger at BX T in
+  // mid-orbit, then fc_bcr at edge k, one crossing later. The channels of
+  // each round's mask keep a hit at their port at every edge up to k + 24,
+  // from edge s on the lowest channel of each group and from s + 1 on the
+  // others, so that each group serves its channels in turn from s + 1 and
+  // its input buffers are full of hits of both counts at the restart. With
+  // every channel sending, each group still holds six hits of the count
+  // before at k + 1, and the last of them is on its channel 2 in the first
+  // round and on channel 3 in the second. With channels 2 and 3 alone it
+  // holds two, and with channel 2 alone none. ch_ready is checked at every
+  // edge from s + 2 to k + 20 against the takes of section 3 of the
+  // interface description, and the event of T must hold every hit of its
+  // window with no flag.
+  task automatic bcr_input_stream();
+    logic [31:0] masks[4];
+    int          lead[4];
+    longint      first;
+    longint      last_bcr;
+    masks = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hCCCC_CCCC, 32'h4444_4444};
+    lead = '{12, 13, 12, 12};
+    cycle_limit = cycle + 100000;
+    order_start(10, 20, 10, 200, first);
+    ro_mode = RO_ALWAYS;
+    last_bcr = cycle;
+    foreach (masks[round]) begin
+      longint t;
+      longint k;
+      longint s;
+      longint last_old[8];
+      longint first_new[8];
+      int     last_channel[8];
+      int     index;
+      string  text;
+
+      // Trigger in mid-orbit, at least 600 cycles after the last restart
+      wait_idle();
+      wait_until(last_bcr + 620);
+      t = now_crossing() + 10;
+      while (model.bx_of(t) < 40 || model.bx_of(t) > 150)
+        t++;
+      k = model.edge_of(t + 1, round % 3);
+      s = k - lead[round];
+      window_check_from = t;
+      stray_check = 1;
+      add_trigger(t, random_range(0, 2));
+      for (int c = 0; c < 32; c++) begin
+        accept_edges[c].delete();
+        stream_start[c] = s + 1;
+      end
+      for (int g = 0; g < 8; g++) begin
+        int lowest;
+        lowest = 4 * g;
+        while (!masks[round][lowest])
+          lowest++;
+        stream_start[lowest] = s;
+      end
+      stream_mask = masks[round];
+      stream_until = k + 24;
+      add_bcr(k);
+      wait_until(k + 1);
+      last_bcr = k;
+
+      // Takes around the restart
+      wait_until(stream_until + 2);
+      stream_mask = 0;
+      text = "";
+      for (int g = 0; g < 8; g++) begin
+        check_stream_group(g, masks[round], k, s + 2, k + 20, last_old[g], last_channel[g], first_new[g]);
+        text = {text, $sformatf(" %0d:%0d/%0d", last_channel[g], last_old[g] - k, first_new[g] - k)};
+      end
+      $display("bcr_input_stream: fc_bcr at edge %0d, channels %08h, last hit before and first after by group (channel:k+/k+)%s",
+               k, masks[round], text);
+
+      index = last_trigger();
+      wait_event(index);
+      review_figures($sformatf("bcr_input_stream, T %0d", model.triggers[index].bx), index);
+      window_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      stray_check = 0;
+      expect_clean(index);
+      expect_drop_count(0);
+    end
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Late hits, idle double errors and expired heads
   // ==========================================================================
@@ -7216,6 +7384,8 @@ module cursa_evb_tb;
     ro_percent = 100;
     withdraw = 0;
     load_base = -1;
+    stream_mask = 0;
+    stream_until = 0;
     upset_armed = 0;
     upset_done = 0;
     last_scheduled = 0;
@@ -7363,6 +7533,7 @@ module cursa_evb_tb;
       "bcr_late_new":             bcr_late_new(84, 88, 0);
       "bcr_input_held":           bcr_input(0);
       "bcr_input_full":           bcr_input(1);
+      "bcr_input_stream":         bcr_input_stream();
       "ecc_idle_read_late":       ecc_idle_read_late();
       "power_up_short_reset":     power_up_short_reset();
       "expired_runs_every_group": expired_runs_every_group();
