@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=merge,first_hit_discard,mutant_discard_in_time,expired_runs_every_group",
+      "+test=merge,first_hit_discard,mutant_discard_in_time,discard_in_time_channel26,expired_runs_every_group",
       "+test=orbit,orbit_backlog,mutant_orbit_leftover,hit_first_bcr",
       "+test=idle_edge",
       "+test=config,bcr_input_stream",

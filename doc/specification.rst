@@ -220,7 +220,10 @@ older than the start that are still held when the window arrives are
 discarded one a cycle from the arrival cycle on and delay the select, and so
 does each refill read that the first select waits for. A channel that has
 written a hit in every cycle up to the start leaves four of them, and its
-first hit takes 11 cycles. Four channels that each hold one such head with
+first hit takes 11 cycles (10 on groups 6 and 7). It takes one cycle less
+with the trigger in the second phase of its crossing and two less in the
+third, because the idle discard then takes one of those heads a cycle
+before the window arrives. Four channels that each hold one such head with
 four hits of the window behind it take 13. A run of five or more expired
 heads of one time on a channel is skipped in one step and costs four
 refills, so the first hit takes at most 14 cycles whatever the length of the

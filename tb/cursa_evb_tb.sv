@@ -3697,41 +3697,54 @@ module cursa_evb_tb;
   endtask
 
 
-  // Channel 2 of group 0 holds four heads of the crossing before the start
-  // and two hits of the window behind them as the window arrives. The first
-  // hit then takes at most 11 cycles, which holds only if the select follows
-  // the last discard at once, because the channel has nothing left to fetch.
-  task automatic test_mutant_discard_in_time();
+  // A channel holds four heads of the crossing before the start and two
+  // hits of the window behind them as the window arrives. The first hit
+  // then takes at most 11 cycles, 10 on groups 6 and 7, which have no region
+  // node, and one and two cycles less with the trigger in the second and
+  // third phase of its crossing. That holds only if the select follows the
+  // last discard at once, because the channel has nothing left to fetch,
+  // and if the idle discard takes one head a cycle before the window
+  // arrives. Run with turns above 1, each turn first sends one more hit
+  // long before the heads, so that the heads take each position of the
+  // channel's four-word queue in each trigger phase.
+  task automatic test_mutant_discard_in_time(int channel = 2, int turns = 1);
     longint first;
     longint t;
     int     index;
     int     cycles;
-    cycle_limit = cycle + 20000;
+    int     limit;
+    cycle_limit = cycle + 20000 * turns;
     fresh_start(OFFSET_RESET, WIDTH_RESET, LATENCY_RESET, first);
     ro_mode = RO_ALWAYS;
 
-    for (int phase = 0; phase < 3; phase++) begin
-      wait_idle();
-      wait_cycles(60);
-      t = now_crossing() + 4;
-      for (int k = 0; k < 4; k++)
-        add_hit(2, t, 3 * k, 10 + k);
-      for (int k = 1; k <= 2; k++)
-        add_hit(2, t + k, 2, 20 + k);
-      add_trigger(t + 1 + model.regs.offset, phase);
-      wait_crossing(t + 4 + model.regs.offset);
-      index = last_trigger();
-      wait_event(index);
-      cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
-      $display("first hit with four expired heads before two in-window hits on channel 2, trigger in phase %0d: %0d cycles",
-               phase, cycles);
-      if (model.triggers[index].hits != 2)
-        fail($sformatf("event %0d has %0d hits, expected the two in its window", model.triggers[index].number,
-                       model.triggers[index].hits));
-      if (cycles > 11)
-        fail($sformatf("first hit of event %0d written %0d cycles after its trigger, expected 11 at most with four expired heads",
-                       model.triggers[index].number, cycles));
-    end
+    for (int turn = 0; turn < turns; turn++)
+      for (int phase = 0; phase < 3; phase++) begin
+        wait_idle();
+        wait_cycles(60);
+        t = now_crossing() + 4;
+        if (turn > 0 && phase == 0) begin
+          add_hit(channel, t, 0, 5);
+          t += 20;
+        end
+        for (int k = 0; k < 4; k++)
+          add_hit(channel, t, 3 * k, 10 + k);
+        for (int k = 1; k <= 2; k++)
+          add_hit(channel, t + k, 2, 20 + k);
+        add_trigger(t + 1 + model.regs.offset, phase);
+        wait_crossing(t + 4 + model.regs.offset);
+        index = last_trigger();
+        wait_event(index);
+        cycles = int'(model.triggers[index].first_hit_edge - 1 - model.triggers[index].cycle - FIFO_LATENCY);
+        limit = (channel >= 24 ? 10 : 11) - phase;
+        $display("first hit with four expired heads before two in-window hits on channel %0d, turn %0d, trigger in phase %0d: %0d cycles",
+                 channel, turn, phase, cycles);
+        if (model.triggers[index].hits != 2)
+          fail($sformatf("event %0d has %0d hits, expected the two in its window", model.triggers[index].number,
+                         model.triggers[index].hits));
+        if (cycles > limit)
+          fail($sformatf("first hit of event %0d on channel %0d written %0d cycles after its trigger in phase %0d, expected %0d at most with four expired heads",
+                         model.triggers[index].number, channel, cycles, phase, limit));
+      end
     wait_idle();
   endtask
   // An AXI reset in test mode, a raised offset written in the first cycle
@@ -7462,6 +7475,7 @@ module cursa_evb_tb;
       "mutant_axi_sync":   test_mutant_axi_sync();
       "mutant_orbit_leftover": test_mutant_orbit_leftover();
       "mutant_discard_in_time": test_mutant_discard_in_time();
+      "discard_in_time_channel26": test_mutant_discard_in_time(26, 4);
       "hit_too_new_moved": test_hit_too_new_moved();
       "hit_bound_lowered": test_hit_bound_lowered();
       "hit_unaligned":     test_hit_unaligned();
