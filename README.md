@@ -35,7 +35,7 @@ mends (commit 8a50a94), those marked full11c of the RTL before them (commit
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full15 had reached its route stage when the session ended, run full14 (c60632d) its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the function checks give SIGNOFF FAIL on mutants alone, 25 of 30 against 85% (pending row); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 8d14ee4; full14, c60632d; full11c; run so-f15 at 8d14ee4 | open |
+| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full15 had reached its route stage when the session ended, run full14 (c60632d) its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the function checks pass at 36f9073 (run so-t5: design, bench, coverage, mutants 27 of 30); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 8d14ee4; full14, c60632d; full11c; run so-f15 at 8d14ee4 | open |
 | Setup, core clock 8.3167 ns | met | -0.457 ns (TNS -8.0) after global route repair, -0.285 ns after the clock tree, in the flow's reports at this RTL, worst endpoint the read address of group 6's channel buffer; no route stage, sign-off extraction, capture or shift timing at this RTL; full14 at c60632d gave +0.213 ns in its finish stage's final report (-0.265 ns after global route) | full15, 8d14ee4; full14, c60632d | open |
 | Hold, removal and recovery, every corner and mode | met | hold +0.034 ns (slow) and +0.024 ns (fast) after global route at this RTL; +0.008 and +0.028 ns in full14's final report; recovery in capture -0.0997 ns at full11c, not measured since | full15; full14; full11c | open (recovery) |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
@@ -48,7 +48,7 @@ mends (commit 8a50a94), those marked full11c of the RTL before them (commit
 | First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
 | Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass; listed misses under Closed and open | run so-f15 and make targets at 8d14ee4 | met for the sign-off bench |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-f15 at 8d14ee4 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 17 of 20 (85%); survivors 1 and 11 in the restart logic are new | run so-f15 at 8d14ee4 | open (pending row) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | run so-t5 at 36f9073 | met |
 | Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
@@ -106,9 +106,6 @@ Open, each with its row in `signoff/pending` and its make target:
   up to global route are kept by their stamps for the next `make signoff`.
   Run full14 (`runs/full14.rst`) took commit c60632d through its finish
   stage. The release runs have not run.
-- Mutants (`cursa_evb:mutants`): 25 of 30 against 85%, with survivors 1
-  and 11 of the restart logic, which move a discard or the first new hit
-  after a restart by one cycle and which no case measures.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
@@ -116,18 +113,16 @@ Open, each with its row in `signoff/pending` and its make target:
 
 ## Known weaknesses
 
-Mutants that survive the function checks at 8d14ee4 (run so-f15): 1 (a
-stale bit of `behind_stale` stuck at 0, which delays an idle discard by one
-cycle), 11 (a bit of the old-hit count inverted in a group's `hold`, which
-keeps the old bounds and the stall one cycle longer after a restart), 22
+Mutants that survive the function checks at 36f9073 (run so-t5): 22
 (a pipe stage of a channel's pointer decision without reset, taken as
 equivalent), 27 (a decoder-valid term of `push_bad` stuck at 0), 28 (one
-node of `range_low_below_floor` inverted) and control mutants 92 and 94
-(run stops and counts of the run skip) and 99 (a group's `hold` inverted
+node of `range_low_below_floor` inverted) and control mutants 92 (a run
+stop of the run skip) and 99 (a group's `hold` inverted
 in the admission register of group 7). Survivors 22, 27 and 28 are argued
-in `runs/mutants_e4ef3be.rst`, where they are numbered 22, 26 and 27. No
-case measures the cycle that survivors 1 and 11 move, and the check misses
-its 85% bar (pending row `cursa_evb:mutants`). An upset of one channel's copy of the send and close can
+in `runs/mutants_e4ef3be.rst`, where they are numbered 22, 26 and 27.
+Survivors 1 and 11 of run so-f15 are caught by `discard_in_time_channel26`
+and `bcr_input_stream` (`runs/mutants_restart.rst`). An upset of one channel's copy of the send
+and close can
 corrupt that channel's part of up to two events. The group bounds and
 `floor_hold` of the admission rule are single flip-flops. The floor's F + 8
 bound holds only while the floor was loaded recently
