@@ -876,12 +876,12 @@ counts standard cells only, fill, taps and SRAMs aside.
      - full14.rst
 
    * - full15
-     - 8d14ee4
-     - make eco FLOW_CORES=12 from an empty work area; stopped with the session in its route stage
-     - -0.457 (global route, after repair; -0.285 clock tree)
-     - -8.0
-     - +0.024 (fast, global route)
-     - none at global route
-     - not reached
+     - 8d14ee4 (flow of 84552c4)
+     - make eco FLOW_CORES=12 from an empty work area, then make signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE= at 13 threads from the route stage; SIGNOFF FAIL
+     - -0.301 (sign-off, func and capture; -0.101 ECO final report)
+     - -1.313
+     - removal -0.403 (capture); hold met
+     - none
+     - pass (sign-off drc and lvs); 0 antenna violations
      - 2.47 (59.7%, placed)
      - full15.rst

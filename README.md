@@ -11,7 +11,7 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
 second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
 um narrower.
 
-![Finished layout of run full14 (commit c60632d) before its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full15 (RTL of 8d14ee4, flow of 84552c4) after its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
 
@@ -22,34 +22,33 @@ figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
 extraction. The RTL of this commit carries the mends of the faults found at
 the ports (the table "RTL freeze and the changes after it") on top of fix
-(a) of DR-19. Run full15 takes this RTL (commit 8d14ee4; later commits
-change documents, cases and `design.json` only) from an empty work area
-and had reached global route when the session ended (`runs/full15.rst`).
-Run full14 took the RTL of commit c60632d, without the discard of words
-held across a floor wrap and the restart mends, through its finish stage
-(`runs/full14.rst`). Function figures marked 8d14ee4 are of the RTL of this
-commit. Figures marked full12 are of the RTL with the first three port
-mends (commit 8a50a94), those marked full11c of the RTL before them (commit
-0540109). Run records are in `runs/`, the table of runs in
+(a) of DR-19. Run full15 took this RTL (commit 8d14ee4) with the flow of
+commit 84552c4 from an empty work area through its ECO stage and `make
+signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=` (`runs/full15.rst`). The commits
+after 8d14ee4 change documents, cases, the reference model, `design.json`,
+the synthesis stamp and, in 7734766, the net names of the ECO stage, which
+has not run since. Function figures marked 84552c4 are of this commit's
+RTL and bench. Figures marked full11c are of the RTL of commit 0540109,
+before the port mends. Run records are in `runs/`, the table of runs in
 `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not run at this RTL: run full15 had reached its route stage when the session ended, run full14 (c60632d) its finish stage (SIGNOFF FAIL at full11c on slack and port skew, 26 checks passing); the function checks pass at 36f9073 (run so-t5: design, bench, coverage, mutants 27 of 30); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 8d14ee4; full14, c60632d; full11c; run so-f15 at 8d14ee4 | open |
-| Setup, core clock 8.3167 ns | met | -0.457 ns (TNS -8.0) after global route repair, -0.285 ns after the clock tree, in the flow's reports at this RTL, worst endpoint the read address of group 6's channel buffer; no route stage, sign-off extraction, capture or shift timing at this RTL; full14 at c60632d gave +0.213 ns in its finish stage's final report (-0.265 ns after global route) | full15, 8d14ee4; full14, c60632d | open |
-| Hold, removal and recovery, every corner and mode | met | hold +0.034 ns (slow) and +0.024 ns (fast) after global route at this RTL; +0.008 and +0.028 ns in full14's final report; recovery in capture -0.0997 ns at full11c, not measured since | full15; full14; full11c | open (recovery) |
-| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | `clk` registers within -0.29 and +0.35 ns of their mean in the flow's final report (3.350 to 3.994 ns), against 0.5; port skew itself not measured at this RTL (0.537 and 0.686 ns at full11c) | full12; full11c | open (not signed off) |
-| Routing, DRC, LVS, antenna, IR drop, electrical | clean | 0 router violations after each of full14's detailed routes, 0 antenna violations after two rounds, worst IR drop 0.89% in the flow's report; the sign-off checks passed at full11c and were not run at this RTL | full14; full11c | not run at this RTL |
+| Whole sign-off, base | SIGNOFF PASS | not signed off at full15: lock, design, size, antenna, grid, placement, macros, electrical, corners, drc, lvs, bench, coverage, mutants, exceptions, constrained and sdc pass; slack open (setup -0.301 ns, removal in capture -0.403 ns) and clocks open (port skew of `axi_clk` 0.839 ns); rtl, structure, crossings, equiv, power, ir and the final netlist of gatesim stop on ten nets named like the clock band cells, and parasitics fails on the same nets (`runs/full15.rst`, section 5); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 84552c4 (RTL of 8d14ee4) | open |
+| Setup, core clock 8.3167 ns | met | -0.301 ns in `func` and `capture` at the slow corner, 11 of 42,962 endpoints, 1.313 ns in all, every one the read address of group 6's channel buffer, whose logic the placement spread over three parts of the core; -0.101 ns in the ECO stage's final report | full15, 84552c4 | open |
+| Hold, removal and recovery, every corner and mode | met | hold met in every mode and corner; removal in `capture` -0.403 ns (slow), -0.373 (typical), -0.329 (fast) from `axi_rst_n` to the two stages of the AXI reset synchronizer | full15, 84552c4 | open (removal) |
+| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | clock slew and the port skew of `clk` pass; port skew of `axi_clk` 0.839 ns (func) and 0.866 ns (capture) at the slow corner, 0.590 and 0.613 ns typical, from the two stages of the AXI reset synchronizer alone | full15, 84552c4 | open |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | drc, lvs, antenna and electrical pass; 0 router violations after each detailed route; the sign-off's power and ir checks stopped on the netlist's names and pass on a copy of the database with those ten nets renamed (188.7 mW); IR drop 0.84% in the flow's report | full15, 84552c4 | open (ir on the flow's database) |
 | Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 59.7% (2,470,560 um2 of cells) | full15 placement, 8d14ee4 | met |
-| Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes at full11c (202,230 synthesized cells with buffers) | full11c | met at full11c |
+| Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes | full15, 84552c4 | met |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
 | First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6); `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass; listed misses under Closed and open | run so-f15 and make targets at 8d14ee4 | met for the sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | run so-f15 at 8d14ee4 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | run so-t5 at 36f9073 | met |
-| Own scripts on the final views | pass | not run at this RTL; full8c's views passed them all | full8c | not run at this RTL |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6 at 8d14ee4, seed 1 with the reference model of 84552c4); `+test=random` seeds 1 to 60 pass with that model; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass at 8d14ee4; gate-level runs of the final netlist stopped on its names; listed misses under Closed and open | full15 sign-off at 84552c4; make targets at 8d14ee4 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | full15 sign-off at 84552c4 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) in run so-t5 at 36f9073; the check passes in the full15 sign-off at 84552c4 | so-t5; full15 | met |
+| Own scripts on the final views | pass | not reached at full15 (the session ended during `make signoff`'s steps after the sign-off run); full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
 
@@ -100,12 +99,15 @@ Open, each with its row in `signoff/pending` and its make target:
   review-rev19`). The causes are in `runs/seed45.rst`,
   `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
   and `runs/rewind_fixes.rst`.
-- The base's whole layout and sign-off: run full15 (`runs/full15.rst`)
-  took this RTL through global route (setup -0.457 ns, TNS -8.0, after its
-  repair) and was stopped with the session in its route stage; its stages
-  up to global route are kept by their stamps for the next `make signoff`.
-  Run full14 (`runs/full14.rst`) took commit c60632d through its finish
-  stage. The release runs have not run.
+- The base's sign-off: run full15 (`runs/full15.rst`) took this RTL from
+  an empty work area through `make signoff` and ends with SIGNOFF FAIL.
+  Setup misses by 0.301 ns on the read address of group 6's channel
+  buffer, and removal in `capture` by 0.403 ns at the AXI reset
+  synchronizer. Seven checks stop on ten nets named like the clock band
+  cells of `flow/cts_prepare.tcl`, and parasitics fails on them. Commit
+  7734766 renames those nets in the ECO stage, which has not run in the
+  flow yet; on a renamed copy of the database, equiv passes. The release
+  runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
