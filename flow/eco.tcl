@@ -59,6 +59,17 @@ proc eco_round {} {
   read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
 
+  # Reset synchronizers clocked far from their clock's mean get a chain of
+  # their own first, while every other net still has its extraction
+  # (the pass estimates its own nets by placement, so the global routing
+  # estimate and the extraction are read again after it)
+  if {[llength [late_port_clock_pins]] > 0} {
+    repair_pass repair_port_clocks
+    estimate_parasitics -global_routing
+    read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
+  }
+
   # SRAM outputs whose extracted load passed the route stage's estimate, as
   # u_group_5's B_DOUT[8] at 66.9 fF against 64 on run full11
   repair_pass repair_macro_pins
@@ -75,6 +86,11 @@ proc eco_round {} {
       -max_iterations $::env(ECO_SETUP_ITERATIONS) {*}$timing_args
     # Last, since the nets it splits keep the extraction of the whole net
     repair_pass repair_slow_drivers
+    # What sizing and buffers leave is taken by an earlier clock at the
+    # launching register, where the paths around it have the room
+    if {[worst_slack_all max] < 0} {
+      repair_pass repair_launch_skew
+    }
   }
   if {[worst_slack_all min] < 0} {
     repair_pass repair_timing -hold -hold_margin 0 {*}$timing_args
@@ -132,6 +148,11 @@ foreach {kind ratio} [list slew [sta::max_slew_check_slack_limit] load [sta::max
 set clock_pins [llength [clock_pins_over_slew]]
 if {$clock_pins > 0} {
   lappend misses "$clock_pins register clock pins over [format %.2f $::eco_clock_slew] ns slew"
+}
+
+set late_clocks [llength [late_port_clock_pins]]
+if {$late_clocks > 0} {
+  lappend misses "$late_clocks reset synchronizer clock pins over [format %.2f $::eco_port_clock_late] ns from their clock's mean"
 }
 
 set reset_pins [llength [reset_pins_without_delay]]
