@@ -284,14 +284,6 @@ proc port_chain_stage {pins location} {
   [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
 }
 
-# Parasitics of the new nets by placement, of every other net from the
-# stage's extraction
-proc estimate_with_extraction {} {
-  estimate_parasitics -placement
-  read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
-}
-
 proc repair_port_clocks {args} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -375,10 +367,8 @@ proc repair_port_clocks {args} {
     lappend emptied {*}$old_nets
     port_chain_stage $pins $tap_location
     port_chain_stage $pins $reg_location
-    estimate_with_extraction
     set first [clock_arrival_slow [lindex $pins 0] $clock]
     port_chain_stage $pins $reg_location
-    estimate_with_extraction
     set second [clock_arrival_slow [lindex $pins 0] $clock]
     set step [expr {$second - $first}]
     if {$step < 0.02} {
@@ -390,7 +380,6 @@ proc repair_port_clocks {args} {
       port_chain_stage $pins $reg_location
       incr stages
     }
-    estimate_with_extraction
     set arrival [clock_arrival_slow [lindex $pins 0] $clock]
     utl::info FLW 356 "[llength $pins] pins of $old_net: $stages stages of $::eco_port_clock_cell at\
       [format %.3f $step] ns each, clock at [format %.3f $arrival] ns against [format %.3f $target]"
