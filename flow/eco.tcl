@@ -50,6 +50,14 @@ proc eco_round {} {
   set before [instance_states]
   detailed_placement
 
+  # Reset synchronizers clocked far from their clock's mean get a chain of
+  # their own first, before the estimate below: the pass edits a net that a
+  # port drives, and after that estimate it stopped on EST-0104
+  # (inconsistent parasitics state).
+  if {[llength [late_port_clock_pins]] > 0} {
+    repair_pass repair_port_clocks
+  }
+
   # The estimate for the nets that the repair makes is taken only now, with
   # the filler gone. Filler with joined supply pins, removed after an
   # estimate, stopped the first repair on EST-0104 (inconsistent parasitics
@@ -58,13 +66,6 @@ proc eco_round {} {
   estimate_parasitics -global_routing
   read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
   read_spef -corner fast $::env(RESULTS_DIR)/eco_before_fast.spef
-
-  # Reset synchronizers clocked far from their clock's mean get a chain of
-  # their own first. Its nets take the repair's own estimate: a placement
-  # estimate inside the pass stopped the next insertion on EST-0104.
-  if {[llength [late_port_clock_pins]] > 0} {
-    repair_pass repair_port_clocks
-  }
 
   # SRAM outputs whose extracted load passed the route stage's estimate, as
   # u_group_5's B_DOUT[8] at 66.9 fF against 64 on run full11

@@ -331,7 +331,7 @@ proc repair_port_clocks {args} {
         if {![regexp {^sg13g2_buf_} [get_property $inst ref_name]]} break
         lassign [db_location [sta::sta_to_db_inst $inst]] x y
         lappend points [list [get_full_name $net] [clock_arrival_slow $drivers $clock] \
-                          [expr {abs($x - $rx) + abs($y - $ry)}] [list $x $y]]
+                          [expr {abs($x - $rx) + abs($y - $ry)}] [list $x $y] [get_property $inst ref_name]]
         set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
         continue
       }
@@ -340,49 +340,58 @@ proc repair_port_clocks {args} {
         set box [[lindex [[$block findBTerm [get_full_name $ports]] getBPins] 0] getBBox]
         set x [expr {[$box xCenter] / double($dbu)}]
         set y [expr {[$box yCenter] / double($dbu)}]
-        lappend points [list [get_full_name $net] 0.0 [expr {abs($x - $rx) + abs($y - $ry)}] [list $x $y]]
+        lappend points [list [get_full_name $net] 0.0 [expr {abs($x - $rx) + abs($y - $ry)}] [list $x $y] port]
       }
       break
     }
     # The nearest point at least half a nanosecond before the target
     set tap {}
     foreach point $points {
-      lassign $point net_name arrival distance location
+      lassign $point net_name arrival distance location cell
       if {$arrival > $target - 0.5} continue
       if {$tap eq "" || $distance < [lindex $tap 2]} { set tap $point }
     }
     if {$tap eq ""} {
       utl::error FLW 353 "$old_net: no point of $clock's path arrives before [format %.3f $target] ns"
     }
-    lassign $tap tap_net tap_arrival tap_distance tap_location
+    lassign $tap tap_net tap_arrival tap_distance tap_location tap_cell
     utl::info FLW 354 "[llength $pins] pins of $old_net: tap $tap_net at [format %.3f $tap_arrival] ns,\
       [format %.0f $tap_distance] um away, target [format %.3f $target] ns (mean of $clock [format %.3f $mean])"
 
-    # Off the old branch onto the tap, then the chain: its first stage at
-    # the tap, the others at the registers
+    # The delay of one stage, from the run of the chain's cell that the
+    # path holds (the clock's balance chain): its stages are neighbours like
+    # the new chain's, and their extracted delay stands for it. The first
+    # stage sits at the tap and the others at the registers.
+    set deltas {}
+    for {set i 0} {$i + 1 < [llength $points]} {incr i} {
+      lassign [lindex $points $i] net_a arrival_a distance_a location_a cell_a
+      lassign [lindex $points [expr {$i + 1}]] net_b arrival_b distance_b location_b cell_b
+      lassign $location_a xa ya
+      lassign $location_b xb yb
+      if {$cell_a eq $::eco_port_clock_cell && $cell_b eq $::eco_port_clock_cell
+          && abs($xa - $xb) + abs($ya - $yb) < 30} {
+        lappend deltas [expr {$arrival_a - $arrival_b}]
+      }
+    }
+    if {[llength $deltas] < 3} {
+      utl::error FLW 355 "$old_net: the clock path holds no run of $::eco_port_clock_cell to time a chain by"
+    }
+    set step [expr {[tcl::mathop::+ {*}$deltas] / [llength $deltas]}]
+    set stages [expr {max(2, int(round(($target - $tap_arrival) / $step)))}]
+
+    # Off the old branch onto the tap, then the chain
     foreach pin $pins {
       disconnect_pin [get_nets -of_objects $pin] $pin
       connect_pin $tap_net $pin
     }
     lappend emptied {*}$old_nets
     port_chain_stage $pins $tap_location
-    port_chain_stage $pins $reg_location
-    set first [clock_arrival_slow [lindex $pins 0] $clock]
-    port_chain_stage $pins $reg_location
-    set second [clock_arrival_slow [lindex $pins 0] $clock]
-    set step [expr {$second - $first}]
-    if {$step < 0.02} {
-      utl::error FLW 355 "$old_net: a stage of the chain adds [format %.3f $step] ns"
-    }
-    set stages 3
-    set more [expr {int(round(($target - $second) / $step))}]
-    for {set i 0} {$i < $more} {incr i} {
+    for {set i 1} {$i < $stages} {incr i} {
       port_chain_stage $pins $reg_location
-      incr stages
     }
-    set arrival [clock_arrival_slow [lindex $pins 0] $clock]
     utl::info FLW 356 "[llength $pins] pins of $old_net: $stages stages of $::eco_port_clock_cell at\
-      [format %.3f $step] ns each, clock at [format %.3f $arrival] ns against [format %.3f $target]"
+      [format %.3f $step] ns each (the mean of [llength $deltas] stages of the balance chain),\
+      [format %.3f [expr {$tap_arrival + $stages * $step}]] ns expected against [format %.3f $target]"
   }
 
   # Buffers of the old branches left without a load go, back towards the
