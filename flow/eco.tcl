@@ -77,10 +77,14 @@ proc eco_round {} {
   if {[llength [reset_pins_without_delay]] > 0} {
     repair_pass repair_reset_delay
   }
+  # Setup repair sizes only: its rebuffering stopped on RSZ-0074 (no tree
+  # from the global routes of a net) after the reset synchronizers' pass,
+  # and on run full15 its six buffers left the worst slack where it was
+  # (-0.926 ns); the buffers at slow drivers below took it to -0.301.
   set timing_args [list -skip_buffer_removal -skip_gate_cloning -skip_pin_swap]
   if {[worst_slack_all max] < 0} {
     repair_pass repair_timing -setup -setup_margin 0 \
-      -max_iterations $::env(ECO_SETUP_ITERATIONS) {*}$timing_args
+      -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_buffering {*}$timing_args
     # Last, since the nets it splits keep the extraction of the whole net
     repair_pass repair_slow_drivers
     # What sizing and buffers leave is taken by an earlier clock at the
