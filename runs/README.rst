@@ -885,3 +885,14 @@ counts standard cells only, fill, taps and SRAMs aside.
      - pass (sign-off drc and lvs); 0 antenna violations
      - 2.47 (59.7%, placed)
      - full15.rst
+
+   * - full15e
+     - 8d14ee4 (flow of 93f6ed5)
+     - the ECO stage again on full15's finished database at 12 threads, then make signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=; not signed off (setup)
+     - -0.305 (sign-off, func and capture; -0.097 ECO final report)
+     - -1.051
+     - met; removal +0.072 at the fast corner (capture)
+     - none
+     - pass (sign-off drc and lvs); 0 router and antenna violations
+     - 2.47 (59.7%, placed)
+     - full15e.rst

@@ -11,7 +11,7 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
 second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
 um narrower.
 
-![Finished layout of run full15 (RTL of 8d14ee4, flow of 84552c4) after its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full15e (RTL of 8d14ee4, flow of 93f6ed5) after its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
 
@@ -23,32 +23,36 @@ the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
 extraction. The RTL of this commit carries the mends of the faults found at
 the ports (the table "RTL freeze and the changes after it") on top of fix
 (a) of DR-19. Run full15 took this RTL (commit 8d14ee4) with the flow of
-commit 84552c4 from an empty work area through its ECO stage and `make
-signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=` (`runs/full15.rst`). The commits
+commit 84552c4 from an empty work area through its ECO stage
+(`runs/full15.rst`). Run full15e is the ECO stage again on full15's
+finished database with the flow of commit 93f6ed5 (the net renaming of
+7734766, a clock chain of their own for the reset synchronizers, earlier
+clocks at launching registers, setup repair by sizing), followed by `make
+signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=` (`runs/full15e.rst`). The commits
 after 8d14ee4 change documents, cases, the reference model, `design.json`,
-the synthesis stamp and, in 7734766, the net names of the ECO stage, which
-has not run since. Function figures marked 84552c4 are of this commit's
-RTL and bench. Figures marked full11c are of the RTL of commit 0540109,
-before the port mends. Run records are in `runs/`, the table of runs in
-`runs/README.rst`.
+the synthesis stamp and the ECO stage; the layout of every stage before the
+ECO stage is full15's. Function figures marked 84552c4 are of this
+commit's RTL and bench. Figures marked full11c are of the RTL of commit
+0540109, before the port mends. Run records are in `runs/`, the table of
+runs in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not signed off at full15: lock, design, size, antenna, grid, placement, macros, electrical, corners, drc, lvs, bench, coverage, mutants, exceptions, constrained and sdc pass; slack open (setup -0.301 ns, removal in capture -0.403 ns) and clocks open (port skew of `axi_clk` 0.839 ns); rtl, structure, crossings, equiv, power, ir and the final netlist of gatesim stop on ten nets named like the clock band cells, and parasitics fails on the same nets (`runs/full15.rst`, section 5); the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) | full15, 84552c4 (RTL of 8d14ee4) | open |
-| Setup, core clock 8.3167 ns | met | -0.301 ns in `func` and `capture` at the slow corner, 11 of 42,962 endpoints, 1.313 ns in all, every one the read address of group 6's channel buffer, whose logic the placement spread over three parts of the core; -0.101 ns in the ECO stage's final report | full15, 84552c4 | open |
-| Hold, removal and recovery, every corner and mode | met | hold met in every mode and corner; removal in `capture` -0.403 ns (slow), -0.373 (typical), -0.329 (fast) from `axi_rst_n` to the two stages of the AXI reset synchronizer | full15, 84552c4 | open (removal) |
-| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | clock slew and the port skew of `clk` pass; port skew of `axi_clk` 0.839 ns (func) and 0.866 ns (capture) at the slow corner, 0.590 and 0.613 ns typical, from the two stages of the AXI reset synchronizer alone | full15, 84552c4 | open |
-| Routing, DRC, LVS, antenna, IR drop, electrical | clean | drc, lvs, antenna and electrical pass; 0 router violations after each detailed route; the sign-off's power and ir checks stopped on the netlist's names and pass on a copy of the database with those ten nets renamed (188.7 mW); IR drop 0.84% in the flow's report | full15, 84552c4 | open (ir on the flow's database) |
+| Whole sign-off, base | SIGNOFF PASS | not signed off at full15e: lock, design, size, structure, placement, antenna, equiv, crossings, grid, lvs, drc, macros, power, parasitics, electrical, corners, gatesim, rtl, bench, coverage and mutants pass in every item (structure, equiv, crossings, power, parasitics, gatesim and rtl failed only on their pending rows, now removed); slack open (setup -0.305 ns); ir, clocks, exceptions, constrained and sdc pass; routing, levels, goals, faults and record had given no verdict when this commit landed; the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) at full15 | full15e, 93f6ed5 (RTL of 8d14ee4) | open |
+| Setup, core clock 8.3167 ns | met | -0.305 ns in `func` and `capture` at the slow corner, 7 of 42,962 endpoints, 1.051 ns in all, every one the read address of group 6's channel buffer (`read_addr[8]` to `read_addr[2]` the worst), a path that runs about 700 um along the south edge and back; -0.097 ns in the ECO stage's final report; -0.301 ns at full15 | full15e, 93f6ed5 (RTL of 8d14ee4) | open |
+| Hold, removal and recovery, every corner and mode | met | met: worst hold or removal +0.051 ns (`capture`, fast, `rst_n` to group 3); removal from `axi_rst_n` to the AXI reset synchronizer +0.172 ns (slow), +0.113 (typical), +0.072 (fast), against -0.403 ns at full15 | full15e, 93f6ed5 | met |
+| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | the clocks check passes (24 of 24 items besides its pending item, port skew of both clocks within 0.5 ns); the ECO stage's extraction puts `axi_clk`'s registers at 3.892 to 4.463 ns against a mean of 4.179 (slow), the AXI reset synchronizer on a chain of 42 buffers from the port, against 5.06 ns at full15 | full15e, 93f6ed5 | met |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | drc, lvs, antenna and electrical pass; 0 router violations after each detailed route, the ECO stage's included; power passes; ir passes (2 of 2 items besides its pending item); sign-off's routing check had given no verdict when this commit landed | full15e, 93f6ed5 | met but for the routing check's verdict |
 | Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 59.7% (2,470,560 um2 of cells) | full15 placement, 8d14ee4 | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes | full15, 84552c4 | met |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
 | First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6 at 8d14ee4, seed 1 with the reference model of 84552c4); `+test=random` seeds 1 to 60 pass with that model; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass at 8d14ee4; gate-level runs of the final netlist stopped on its names; listed misses under Closed and open | full15 sign-off at 84552c4; make targets at 8d14ee4 | met for the sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | full15 sign-off at 84552c4 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) in run so-t5 at 36f9073; the check passes in the full15 sign-off at 84552c4 | so-t5; full15 | met |
-| Own scripts on the final views | pass | not reached at full15 (the session ended during `make signoff`'s steps after the sign-off run); full8c's views passed them all | full8c | not run at this RTL |
+| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6 at 8d14ee4, seed 1 with the reference model of 84552c4); `+test=random` seeds 1 to 60 pass with that model; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass at 8d14ee4; gate-level runs of the final netlist pass in the full15e sign-off (24 of 24 items besides its pending item); listed misses under Closed and open | full15e sign-off at 93f6ed5; make targets at 8d14ee4 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | full15e sign-off at 93f6ed5 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) in run so-t5 at 36f9073; the check passes in the full15e sign-off at 93f6ed5 | so-t5; full15e | met |
+| Own scripts on the final views | pass | not reached at full15e (the session's landing came before `make signoff`'s steps after the sign-off run); full8c's views passed them all | full8c | not run at this RTL |
 | CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
 
@@ -99,15 +103,15 @@ Open, each with its row in `signoff/pending` and its make target:
   review-rev19`). The causes are in `runs/seed45.rst`,
   `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
   and `runs/rewind_fixes.rst`.
-- The base's sign-off: run full15 (`runs/full15.rst`) took this RTL from
-  an empty work area through `make signoff` and ends with SIGNOFF FAIL.
-  Setup misses by 0.301 ns on the read address of group 6's channel
-  buffer, and removal in `capture` by 0.403 ns at the AXI reset
-  synchronizer. Seven checks stop on ten nets named like the clock band
-  cells of `flow/cts_prepare.tcl`, and parasitics fails on them. Commit
-  7734766 renames those nets in the ECO stage, which has not run in the
-  flow yet; on a renamed copy of the database, equiv passes. The release
-  runs have not run.
+- The base's sign-off: run full15e (`runs/full15e.rst`) ran the ECO
+  stage again on run full15's database and then `make signoff`. It is not
+  signed off. Setup misses by 0.305 ns on 7 endpoints, the read address of
+  group 6's channel buffer, whose path runs about 700 um along the south
+  edge and back; two ECO stages (-0.301 and -0.305 ns) could not shorten
+  it, and the next layout needs group 6's matcher kept next to its SRAM or
+  a register after the pick of the read address. Removal, the net names
+  and the checks that stopped on them pass now. The sign-off's routing, levels, goals, faults and record checks and its steps after the sign-off run had given no verdict when this commit landed, so `runs/signoff.csv` was not rewritten. The release runs
+  have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
