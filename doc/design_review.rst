@@ -233,8 +233,9 @@ covers it.
        head's time found by scan reads in free read cycles, and a discarded
        head with five or more of them skips the run in one step (the unit
        design, section 5.4, rules 1 and 9): any number of expired heads of
-       one time on a channel gives 12 cycles at most, and a group whose
-       buffers are full of them 8. Last, a head found below the idle
+       one time on a channel gives 14 cycles at most, but 15 when the run
+       arrives in the last three crossings before the trigger, and a group
+       whose buffers are full of them 8. Last, a head found below the idle
        threshold ends the future mark, so the close of the last window no
        longer rewinds over words that no trigger can still need. Two
        expired heads on every channel still take 15 cycles (eight refills),

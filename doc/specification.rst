@@ -227,7 +227,8 @@ before the window arrives. Four channels that each hold one such head with
 four hits of the window behind it take 13. A run of five or more expired
 heads of one time on a channel is skipped in one step and costs four
 refills, so the first hit takes at most 14 cycles whatever the length of the
-run, and 8 behind a group whose four buffers are full of such heads. A group
+run, but 15 when the run arrives in the last three crossings before the
+trigger, and 8 behind a group whose four buffers are full of such heads. A group
 that must discard and refill more words through its one read port exceeds
 13 cycles: two expired heads on every channel of a group (15 cycles), and a
 backlog of expired heads of different times on a channel that writes a hit

@@ -1273,7 +1273,8 @@ hit is written in cycle 13. Expired heads of one time on a channel are
 skipped in one step once the scan has found five or more of them (rules 1
 and 9), which costs four refills whatever their number. With the idle
 threshold two cycles ahead of the window, such a run on one channel gives a
-first hit in cycle 10 to 12, and a group whose four buffers are full of
+first hit in cycle 10 to 14, or 15 when the run arrives in the last three
+crossings before the trigger, and a group whose four buffers are full of
 them gives cycle 8, since every channel skips to its write pointer. Cases
 with more reads still exceed the limit: two expired heads on every channel
 of a group (eight refills, 15 cycles), and a channel that writes a hit in

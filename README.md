@@ -48,7 +48,7 @@ runs in `runs/README.rst`.
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
-| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
+| First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel, but 15 when the run arrives in the last three crossings before the trigger (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
 | Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6 at 8d14ee4, seed 1 with the reference model of 84552c4); `+test=random` seeds 1 to 60 pass with that model; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass at 8d14ee4; gate-level runs of the final netlist pass in the full15e sign-off (24 of 24 items besides its pending item); listed misses under Closed and open | full15e sign-off at 93f6ed5; make targets at 8d14ee4 | met for the sign-off bench |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | full15e sign-off at 93f6ed5 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) in run so-t5 at 36f9073; the check passes in the full15e sign-off at 93f6ed5 | so-t5; full15e | met |
