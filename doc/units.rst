@@ -365,11 +365,11 @@ Ports of ``cursa_write_arbiter``:
      - out
      - 4x7
      - Per channel, the entry after the last one written to the SRAM
-   * - ``drop_valid``, ``drop_kind``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``, ``drop_epoch``
      - out
-     - 1, 2, 12
+     - 1, 2, 12, 1
      - A hit was dropped, why (``00`` full buffer, ``01`` late, ``10`` too
-       new) and its coarse time
+       new), its coarse time and its epoch
    * - ``inject_done``
      - out
      - 1
@@ -471,9 +471,9 @@ Ports of ``cursa_matcher_group``:
      - out
      - 4x7
      - Oldest entry each channel still needs
-   * - ``drop_valid``, ``drop_kind``, ``drop_time``
+   * - ``drop_valid``, ``drop_kind``, ``drop_time``, ``drop_epoch``
      - in
-     - 1, 2, 12
+     - 1, 2, 12, 1
      - Dropped hits of the group (may lag by at most three cycles)
    * - ``admit_top``, ``admit_span``, ``floor_hold``
      - in
@@ -598,7 +598,11 @@ Rules, applied every cycle:
    or before the bound gets the ECC flag, and the bit is cleared once the
    current start, or the idle threshold, has passed the bound. Because
    ``admit_top`` bounds every stored time, the windows that can hold the
-   word's time are all flagged. The bound is needed after a drop in a
+   word's time are all flagged. The bound carries the epoch that was newest
+   at the drop. While the reference is of an older epoch than the bound,
+   every window gets the flag, since the word can hold a time of either
+   count, and a bound of an older epoch than the reference counts as
+   passed. The bound is needed after a drop in a
    tracked window too, because a stale word takes no mark: a word read while
    no window is tracked and dropped after a window arrives may never be
    read again.
@@ -714,8 +718,16 @@ Rules, applied every cycle:
     before the floor changed), the range is loaded from the reference (the
     current start, or the idle threshold) to ``admit_top``, and an end
     marker in that cycle is flagged. The record bit is a ``cursa_tmr_reg``
-    and is cleared in that cycle.
-11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``aligned``
+    and is cleared in that cycle. The range and the record hold drops of
+    the reference's epoch only (``drop_epoch``, the epoch of the dropped
+    hit). While the reference is older than the newest epoch, drops of the
+    newest epoch go into a second range with its own too-new bit, ordered
+    against the restart floor of rule 12. In the cycle in which the
+    reference turns to a new epoch, the range takes the second range's
+    bounds, or none, and a too-new drop in either acts as above. Drops of an
+    epoch older than the reference are ignored, since no window still to
+    come belongs to it.
+11. **Inputs.** ``drop_valid``, ``drop_kind``, ``drop_time``, ``drop_epoch``, ``aligned``
     and ``floor_hold`` are registered at the matcher's input, and so is the
     window bus (valid, start, end, floor, complete, the idle threshold and
     its floor), which adds one cycle to the first-hit pipeline.

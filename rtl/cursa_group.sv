@@ -239,6 +239,7 @@ module cursa_group #(
   logic            drop_valid;
   logic [1:0]      drop_kind;
   logic [11:0]     drop_time;
+  logic            drop_epoch;
   logic            write_upset;
   logic [11:0]     admit_group_low;
   logic [11:0]     admit_group_top;
@@ -273,6 +274,7 @@ module cursa_group #(
     .drop_valid    (drop_valid),
     .drop_kind     (drop_kind),
     .drop_time     (drop_time),
+    .drop_epoch    (drop_epoch),
     .inject_done   (inject_done),
     .upset         (write_upset)
   );
@@ -306,6 +308,7 @@ module cursa_group #(
   logic            drop_valid_lagged;
   logic [1:0]      drop_kind_lagged;
   logic [11:0]     drop_time_lagged;
+  logic            drop_epoch_lagged;
 
   cursa_pipe #(
     .WIDTH  (28),
@@ -318,13 +321,13 @@ module cursa_group #(
   );
 
   cursa_pipe #(
-    .WIDTH  (15),
+    .WIDTH  (16),
     .STAGES (WRITE_STAGES)
   ) u_drop_stages (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     ({drop_valid, drop_kind, drop_time}),
-    .q     ({drop_valid_lagged, drop_kind_lagged, drop_time_lagged})
+    .d     ({drop_valid, drop_kind, drop_time, drop_epoch}),
+    .q     ({drop_valid_lagged, drop_kind_lagged, drop_time_lagged, drop_epoch_lagged})
   );
 
   // ==========================================================================
@@ -460,6 +463,7 @@ module cursa_group #(
     .drop_valid     (drop_valid_lagged),
     .drop_kind      (drop_kind_lagged),
     .drop_time      (drop_time_lagged),
+    .drop_epoch     (drop_epoch_lagged),
     .admit_top      (stage_admit_top),
     .admit_span     (stage_admit_span),
     .floor_hold     (stage_floor_hold),

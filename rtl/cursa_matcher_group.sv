@@ -28,6 +28,7 @@ module cursa_matcher_group #(
   input  logic                    drop_valid,
   input  logic [1:0]              drop_kind,
   input  logic [11:0]             drop_time,
+  input  logic                    drop_epoch,
   input  logic [11:0]             admit_top,
   input  logic [10:0]             admit_span,
   input  logic                    floor_hold,
@@ -159,6 +160,7 @@ module cursa_matcher_group #(
   logic            drop_valid_q;
   logic [1:0]      drop_kind_q;
   logic [11:0]     drop_time_q;
+  logic            drop_epoch_q;
   logic            floor_hold_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,6 +175,7 @@ module cursa_matcher_group #(
       drop_valid_q     <= 1'b0;
       drop_kind_q      <= 2'b00;
       drop_time_q      <= 12'd0;
+      drop_epoch_q     <= 1'b0;
       floor_hold_q     <= 1'b0;
     end else begin
       aligned_q        <= aligned;
@@ -185,6 +188,7 @@ module cursa_matcher_group #(
       drop_valid_q     <= drop_valid;
       drop_kind_q      <= drop_kind;
       drop_time_q      <= drop_time;
+      drop_epoch_q     <= drop_epoch;
       floor_hold_q     <= floor_hold;
     end
   end
@@ -1308,20 +1312,93 @@ module cursa_matcher_group #(
                                                   : (!range_low_before && range_low_below_floor);
   assign range_low_next    = range_low_reached ? range_low : range_reference;
 
+  // Drops by count. The record holds times of the reference's count only.
+  // While windows of the count before a restart are read, drops of the new
+  // count collect in a record of their own, which replaces the group's in
+  // the cycle that the reference turns to the new count. A drop of a count
+  // older than the reference belongs to no window still to come.
+  logic reference_q;
+  logic count_turn;
+  logic drop_current;
+  logic drop_ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_q <= 1'b0;
+    end else begin
+      reference_q <= reference;
+    end
+  end
+
+  assign count_turn   = reference != reference_q;
+  assign drop_current = (drop_epoch_q == reference) && !count_turn;
+  assign drop_ahead   = (drop_epoch_q == newest_q) && (reference_old || count_turn);
+
   // A late drop lies before every window still to close and is ignored. A
   // too-new drop has no time that the floor can place: while aged is 1 it
   // sets the record, which flags every end marker, and once aged is 0 the
   // span from the reference to admit_top stands for its time.
   logic drop_full;
   logic drop_new;
+  logic full_ahead;
+  logic new_ahead;
   logic record;
+  logic record_kept;
   logic record_next;
+  logic new_taken;
   logic range_take;
 
-  assign drop_full   = drop_valid_q && (drop_kind_q == 2'b00);
-  assign drop_new    = drop_valid_q && drop_kind_q[1];
-  assign record_next = aged && (record || drop_new);
-  assign range_take  = !aged && (record || drop_new);
+  assign drop_full   = drop_valid_q && (drop_kind_q == 2'b00) && drop_current;
+  assign drop_new    = drop_valid_q && drop_kind_q[1] && drop_current;
+  assign full_ahead  = drop_valid_q && (drop_kind_q == 2'b00) && drop_ahead;
+  assign new_ahead   = drop_valid_q && drop_kind_q[1] && drop_ahead;
+
+  // Record of the new count, ordered from the floor at its BX 0
+  logic        ahead_valid;
+  logic        ahead_new;
+  logic [11:0] ahead_low;
+  logic [11:0] ahead_high;
+  logic        ahead_valid_next;
+  logic        ahead_new_next;
+  logic [11:0] ahead_low_next;
+  logic [11:0] ahead_high_next;
+
+  always_comb begin
+    ahead_valid_next = ahead_valid || full_ahead;
+    ahead_new_next   = ahead_new || new_ahead;
+    ahead_low_next   = ahead_low;
+    ahead_high_next  = ahead_high;
+    if (full_ahead && !ahead_valid) begin
+      ahead_low_next  = drop_time_q;
+      ahead_high_next = drop_time_q;
+    end else if (full_ahead) begin
+      if (!has_reached(drop_time_q, ahead_low, restart_floor)) begin
+        ahead_low_next = drop_time_q;
+      end
+      if (has_reached(drop_time_q, ahead_high, restart_floor)) begin
+        ahead_high_next = drop_time_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_valid <= 1'b0;
+      ahead_new   <= 1'b0;
+      ahead_low   <= 12'd0;
+      ahead_high  <= 12'd0;
+    end else begin
+      ahead_valid <= ahead_valid_next && !count_turn;
+      ahead_new   <= ahead_new_next && !count_turn;
+      ahead_low   <= ahead_low_next;
+      ahead_high  <= ahead_high_next;
+    end
+  end
+
+  assign record_kept = record && !count_turn;
+  assign new_taken   = drop_new || (count_turn && ahead_new_next);
+  assign record_next = aged && (record_kept || new_taken);
+  assign range_take  = !aged && (record_kept || new_taken);
 
   cursa_tmr_reg #(
     .WIDTH (1)
@@ -1345,20 +1422,27 @@ module cursa_matcher_group #(
       range_low   <= 12'd0;
       range_high  <= 12'd0;
     end else begin
-      range_valid <= (range_valid && !range_passed) || drop_full || range_take;
-      if (range_take) begin
-        range_low  <= range_reference;
-        range_high <= admit_top;
-      end else if (range_fresh) begin
-        range_low  <= drop_time_q;
-        range_high <= drop_time_q;
-      end else if (drop_full && drop_above) begin
-        range_low  <= range_low_next;
-        range_high <= drop_time_q;
-      end else if (drop_full && drop_below) begin
-        range_low  <= drop_time_q;
+      if (count_turn) begin
+        range_valid <= ahead_valid_next || range_take;
+        range_low   <= ahead_valid_next ? ahead_low_next : range_reference;
+        range_high  <= range_take ? admit_top : ahead_high_next;
+      end else if (range_take) begin
+        range_valid <= 1'b1;
+        range_low   <= range_reference;
+        range_high  <= admit_top;
       end else begin
-        range_low  <= range_low_next;
+        range_valid <= (range_valid && !range_passed) || drop_full;
+        if (range_fresh) begin
+          range_low  <= drop_time_q;
+          range_high <= drop_time_q;
+        end else if (drop_full && drop_above) begin
+          range_low  <= range_low_next;
+          range_high <= drop_time_q;
+        end else if (drop_full && drop_below) begin
+          range_low  <= drop_time_q;
+        end else begin
+          range_low  <= range_low_next;
+        end
       end
     end
   end
@@ -1396,6 +1480,7 @@ module cursa_matcher_group #(
   logic        ecc_span_passed;
   logic        ecc_top_reached;
   logic [11:0] ecc_top;
+  logic        ecc_epoch;
   logic        span_upset;
 
   assign ecc_drop        = (discard & double_error) != 4'd0;
@@ -1404,7 +1489,11 @@ module cursa_matcher_group #(
   // The compare is off every select path, so plain comparators serve.
   assign ecc_top_reached = range_reference_wrap ? (!(ecc_top < range_reference) || (ecc_top < floor))
                                                 : (!(ecc_top < range_reference) && (ecc_top < floor));
-  assign ecc_span_passed = !ecc_top_reached;
+  // The bound is a time of the count that was newest at the drop. A word
+  // dropped after a restart can still hold a time of the count before, so
+  // windows of that count stay flagged, and a bound from before a restart
+  // is passed once the reference turns to the new count.
+  assign ecc_span_passed = (ecc_epoch == reference) ? !ecc_top_reached : !reference_old;
   assign ecc_span_next   = ecc_drop || (ecc_span && !ecc_span_passed);
 
   cursa_tmr_reg #(
@@ -1431,9 +1520,11 @@ module cursa_matcher_group #(
 
   always_ff @(posedge ecc_top_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ecc_top <= 12'd0;
+      ecc_top   <= 12'd0;
+      ecc_epoch <= 1'b0;
     end else begin
-      ecc_top <= admit_top;
+      ecc_top   <= admit_top;
+      ecc_epoch <= newest_q;
     end
   end
 

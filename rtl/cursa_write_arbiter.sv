@@ -29,6 +29,7 @@ module cursa_write_arbiter #(
   output logic            drop_valid,
   output logic [1:0]      drop_kind,
   output logic [11:0]     drop_time,
+  output logic            drop_epoch,
   output logic            inject_done,
   output logic            upset
 );
@@ -220,6 +221,7 @@ module cursa_write_arbiter #(
   assign drop_valid = encode_drop;
   assign drop_kind  = encode_kind;
   assign drop_time  = encode_hit[24:13];
+  assign drop_epoch = encode_epoch;
 
   cursa_secded_encode u_encode (
     .data ({encode_epoch, encode_hit}),
