@@ -1054,15 +1054,49 @@ package cursa_evb_model_pkg;
                         h.accept_crossing >= low + orbit + (sum_low - 4 < 5 ? sum_low - 4 : 5) - 2;
     endfunction
 
+    // Count that a crossing belongs to, by its segment
+    function int count_of(longint crossing);
+      for (int i = segments.size() - 1; i >= 0; i--)
+        if (segments[i].first <= crossing)
+          return i;
+      return -1;
+    endfunction
+
+    // Group g cannot have closed by edge x the window of an event of a
+    // count before the one of crossing, so its floor still comes from that
+    // count (the bound of floor_high)
+    function bit floor_before_restart(longint x, int g, longint crossing);
+      longint taken;
+      if (x > edge_now)
+        return 0;
+      taken = words_taken_by(x);
+      foreach (triggers[j]) begin
+        int beyond;
+        if (triggers[j].epoch != epoch || triggers[j].trailer_edge < 0 || !hit_words.exists(8 * j + g) ||
+            count_of(triggers[j].crossing) >= count_of(crossing))
+          continue;
+        beyond = 0;
+        foreach (hit_words[8 * j + g][k])
+          if (hit_words[8 * j + g][k] >= taken + 515)
+            beyond++;
+        if (beyond > 14)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     // A candidate is dropped as too new when its time lies at or after the
     // highest floor 8 cycles after the transfer plus one orbit, with the
-    // band of two crossings
+    // band of two crossings. A hit of a new count is kept while its group's
+    // floor surely comes from a window of the count before the restart.
     function int new_order(int i);
       int orbit;
       if (!hits[i].new_candidate || hits[i].late_order != ORDER_KEPT)
         return ORDER_KEPT;
       if (!hits[i].matchable)
         return ORDER_EITHER;
+      if (floor_before_restart(hits[i].accept_edge + 8, hits[i].channel / 4, hits[i].accept_crossing))
+        return ORDER_KEPT;
       orbit = segments[segments.size() - 1].orbit;
       if (hits[i].time_value >= floor_high(hits[i].accept_edge + 8, hits[i].channel / 4) + orbit + 2)
         return ORDER_DROPPED;

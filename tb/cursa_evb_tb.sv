@@ -6871,6 +6871,233 @@ module cursa_evb_tb;
   endtask
 
   // ==========================================================================
+  // Drops at a full buffer across a restart
+  // ==========================================================================
+
+  // Hits of one channel accepted from edge from whose time lies in the
+  // window of an event first to last. Those that no such event holds go to
+  // missed, and the others to held.
+  function automatic void channel_misses(int channel, longint from, int first, int last, ref bit missed[int],
+                                         ref bit held[int]);
+    for (int j = first; j <= last; j++) begin
+      logic [31:0] words[$];
+      longint      start;
+      longint      finish;
+      event_port_words(j, words);
+      start = model.triggers[j].crossing - model.triggers[j].cfg.offset;
+      finish = start + model.triggers[j].cfg.width - 1;
+      foreach (model.hits[i]) begin
+        bit found;
+        if (model.hits[i].channel != channel || model.hits[i].accept_edge < from || model.hits[i].stamp < start ||
+            model.hits[i].stamp > finish)
+          continue;
+        found = 0;
+        foreach (words[w])
+          if (words[w] == model.hit_word(i))
+            found = 1;
+        if (found)
+          held[i] = 1;
+        else
+          missed[i] = 1;
+      end
+    end
+    foreach (held[i])
+      if (missed.exists(i))
+        missed.delete(i);
+  endfunction
+
+  // Hits of one channel in the window of an event that it lacks
+  function automatic int event_misses(int channel, longint from, int index);
+    bit missed[int];
+    bit held[int];
+    channel_misses(channel, from, index, index, missed, held);
+    return missed.size();
+  endfunction
+
+  function automatic int channel_accepts(int channel, longint from);
+    int count;
+    count = 0;
+    foreach (model.hits[i])
+      if (model.hits[i].channel == channel && model.hits[i].accept_edge >= from)
+        count++;
+    return count;
+  endfunction
+
+  // Offset 40, width 60, latency 10, orbit 3564, count aligned at least
+  // 700 cycles before. The stream is held from BX S - 10, and channel 17
+  // takes a hit on time at every edge from BX S. The triggers at BX S + 40
+  // to S + 49 fill the readout FIFO and channel 17's buffer, and fc_bcr at
+  // edge k, phase 0 of BX S + 65, moves the count while their events wait.
+  // Channel 17 goes on in the new count up to BX 150, the trigger at BX 70
+  // opens the window 30 to 89, and the stream runs again from BX 250. Every
+  // event lacks hits of its own count that were dropped at the full
+  // buffer, so all eleven must carry the overflow flag.
+  task automatic bcr_full_new(int old_start);
+    string       name;
+    longint      first;
+    longint      from;
+    longint      base;
+    longint      k;
+    longint      second;
+    int          index;
+    int          accepted;
+    bit          missed[int];
+    bit          held[int];
+    logic [31:0] drops;
+    name = $sformatf("bcr_full_new_%0d", old_start);
+    cycle_limit = cycle + 60000;
+    order_start(40, 60, 10, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    from = cycle;
+
+    // Count before the restart
+    base = first;
+    if (3 * (old_start - 10) < 700)
+      base += ORBIT_RESET;
+    for (int i = 0; i < 10; i++)
+      add_trigger(base + old_start + 40 + i, 0);
+    k = model.edge_of(base + old_start + 65, 0);
+    add_bcr(k);
+    stream_start[17] = model.edge_of(base + old_start, 0);
+    stream_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    stream_mask = channel_bit(17);
+    wait_until(model.edge_of(base + old_start - 10, 0));
+    ro_mode = RO_HOLD;
+    wait_until(k + 1);
+    second = model.crossing_of(k);
+    $display("%s: fc_bcr at edge %0d from BX %0d, %0d events due", name, k, old_start + 65, model.events_due());
+
+    // New count
+    stream_until = model.edge_of(second + 150, 2);
+    add_trigger(second + 70, 0);
+    wait_until(model.edge_of(second + 250, 0));
+    ro_mode = RO_ALWAYS;
+    index = last_trigger();
+    wait_event(index);
+    stream_mask = 0;
+
+    // Flags of every event, and the drop count against the missing hits
+    for (int j = index - 10; j <= index; j++) begin
+      int lacking;
+      lacking = event_misses(17, from, j);
+      review_figures($sformatf("%s, T %0d, %0d hits of channel 17 missing", name, model.triggers[j].bx, lacking), j);
+      if (lacking == 0)
+        fail($sformatf("event %0d (T %0d) lacks no hit, so channel 17's buffer never filled for it",
+                       model.triggers[j].number, model.triggers[j].bx));
+      else if (model.triggers[j].flags != 6'b000001)
+        fail($sformatf("event %0d (T %0d) lacks %0d hits of channel 17 and has flags %06b, expected 000001",
+                       model.triggers[j].number, model.triggers[j].bx, lacking, model.triggers[j].flags));
+    end
+    channel_misses(17, from, index - 10, index, missed, held);
+    accepted = channel_accepts(17, from);
+    read_register(ADDR_DROPS, drops);
+    $display("%s: channel 17 sent %0d hits, %0d held in events, %0d missing from them, HIT_DROP_COUNT %0d", name,
+             accepted, held.size(), missed.size(), drops);
+    if (drops < missed.size() || drops > accepted - held.size())
+      fail($sformatf("HIT_DROP_COUNT reads %0d, expected %0d to %0d", drops, missed.size(), accepted - held.size()));
+    wait_idle();
+  endtask
+
+  // Offset 26, width 28, latency 51, orbit 3564. The stream is held from
+  // BX 190, and channel 1 and the first channel of groups 1 to 7 take a
+  // hit on time at every edge of BX 198 to 225. The trigger at BX 224
+  // opens that window, whose 672 hits overfill the readout FIFO, so group
+  // 0 still reads it, with its floor at BX 111, when fc_bcr at edge k,
+  // phase 0 of BX 300, moves the count. Channel 0 then takes a hit at every
+  // edge of BX 24 to 128 of the new count and its buffer fills near BX 67.
+  // The triggers at BX 50, 78, 106 and 134 of the new count cover all of
+  // those hits, and the stream runs again from BX 200. The event of BX 224
+  // lost nothing and must hold all 672 hits with no flag. Every hit of
+  // channel 0 missing from the new events was dropped, so the drop count
+  // must equal their number. A new event that lacks hits must carry the
+  // overflow flag, and one whose window lies clear of the dropped times
+  // must not.
+  task automatic bcr_full_old();
+    longint      first;
+    longint      from;
+    longint      k;
+    longint      second;
+    int          old_index;
+    int          index;
+    longint      low;
+    longint      high;
+    bit          missed[int];
+    bit          held[int];
+    logic [31:0] mask;
+    cycle_limit = cycle + 40000;
+    order_start(26, 28, 51, ORBIT_RESET, first);
+    ro_mode = RO_ALWAYS;
+    from = cycle;
+
+    // Count before the restart
+    mask = 32'h1111_1112;
+    add_trigger(first + 224, 0);
+    k = model.edge_of(first + 300, 0);
+    add_bcr(k);
+    for (int c = 0; c < 32; c++)
+      stream_start[c] = model.edge_of(first + 198, 0);
+    stream_until = model.edge_of(first + 225, 2);
+    stream_mask = mask;
+    wait_until(model.edge_of(first + 190, 0));
+    ro_mode = RO_HOLD;
+    wait_until(k + 1);
+    old_index = last_trigger();
+    second = model.crossing_of(k);
+    $display("bcr_full_old: fc_bcr at edge %0d from BX 300, %0d events due", k, model.events_due());
+
+    // New count
+    stream_mask = channel_bit(0);
+    stream_start[0] = model.edge_of(second + 24, 0);
+    stream_until = model.edge_of(second + 128, 2);
+    for (int i = 0; i < 4; i++)
+      add_trigger(second + 50 + 28 * i, 0);
+    wait_until(model.edge_of(second + 200, 0));
+    ro_mode = RO_ALWAYS;
+    index = last_trigger();
+    wait_event(index);
+    stream_mask = 0;
+
+    // Event of the count before
+    review_figures($sformatf("bcr_full_old, T %0d", model.triggers[old_index].bx), old_index);
+    expect_event(old_index, 672, 6'b000000);
+
+    // Events of the new count against the dropped hits of channel 0
+    channel_misses(0, from, old_index + 1, index, missed, held);
+    low = 64'h7FFF_FFFF_FFFF_FFFF;
+    high = -64'sd1000000000;
+    foreach (missed[i]) begin
+      if (model.hits[i].stamp < low)
+        low = model.hits[i].stamp;
+      if (model.hits[i].stamp > high)
+        high = model.hits[i].stamp;
+    end
+    $display("bcr_full_old: channel 0 sent %0d hits, %0d held in events, %0d missing from them, BX %0d to %0d",
+             channel_accepts(0, from), held.size(), missed.size(), model.bx_of(low), model.bx_of(high));
+    if (missed.size() == 0)
+      fail("no event lacks a hit of channel 0, so its buffer never filled");
+    for (int j = old_index + 1; j <= index; j++) begin
+      int     lacking;
+      longint start;
+      longint finish;
+      lacking = event_misses(0, from, j);
+      start = model.triggers[j].crossing - model.triggers[j].cfg.offset;
+      finish = start + model.triggers[j].cfg.width - 1;
+      review_figures($sformatf("bcr_full_old, T %0d, %0d hits of channel 0 missing", model.triggers[j].bx, lacking), j);
+      if (model.triggers[j].flags[5:1] != 0)
+        fail($sformatf("event %0d (T %0d) has flags %06b, expected no flag but overflow", model.triggers[j].number,
+                       model.triggers[j].bx, model.triggers[j].flags));
+      else if (lacking > 0 && !model.triggers[j].flags[0])
+        fail($sformatf("event %0d (T %0d) lacks %0d hits of channel 0 without the overflow flag",
+                       model.triggers[j].number, model.triggers[j].bx, lacking));
+      else if ((finish < low || start > high) && model.triggers[j].flags[0])
+        fail($sformatf("event %0d (T %0d) has the overflow flag with its window clear of the dropped times",
+                       model.triggers[j].number, model.triggers[j].bx));
+    end
+    expect_drop_count(missed.size());
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Late hits, idle double errors and expired heads
   // ==========================================================================
 
@@ -7550,6 +7777,11 @@ module cursa_evb_tb;
       "bcr_input_held":           bcr_input(0);
       "bcr_input_full":           bcr_input(1);
       "bcr_input_stream":         bcr_input_stream();
+      "bcr_full_new_30":          bcr_full_new(30);
+      "bcr_full_new_120":         bcr_full_new(120);
+      "bcr_full_new_200":         bcr_full_new(200);
+      "bcr_full_new_400":         bcr_full_new(400);
+      "bcr_full_old":             bcr_full_old();
       "ecc_idle_read_late":       ecc_idle_read_late();
       "power_up_short_reset":     power_up_short_reset();
       "expired_runs_every_group": expired_runs_every_group();
