@@ -33,20 +33,22 @@ ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 
 STAMP = flow/stamp.sh
 
-# config.mk is hashed by stage, split at its clock tree, routing and
-# finishing titles, so that a setting restarts only its own stage and those
-# after it.
+# config.mk is hashed by stage, split at its placement, clock tree, routing
+# and finishing titles, so that a setting restarts only its own stage and
+# those after it.
 CONFIG_FRONT  = $(FLOW_WORK)/stamps/config_front.mk
+CONFIG_PLACE  = $(FLOW_WORK)/stamps/config_place.mk
 CONFIG_CTS    = $(FLOW_WORK)/stamps/config_cts.mk
 CONFIG_ROUTE  = $(FLOW_WORK)/stamps/config_route.mk
 CONFIG_FINISH = $(FLOW_WORK)/stamps/config_finish.mk
 
 define split_config
 @mkdir -p $(FLOW_WORK)/stamps
-@for title in 'Clock tree' 'Routing' 'Finishing'; do \
+@for title in 'Placement' 'Clock tree' 'Routing' 'Finishing'; do \
   grep -qx "# $$title" flow/config.mk || { echo "flow.mk: no section '$$title' in flow/config.mk"; exit 1; }; \
 done
-@sed '/^# Clock tree$$/,$$d' flow/config.mk > $(CONFIG_FRONT)
+@sed '/^# Placement$$/,$$d' flow/config.mk > $(CONFIG_FRONT)
+@sed -n '/^# Placement$$/,/^# Clock tree$$/p' flow/config.mk > $(CONFIG_PLACE)
 @sed -n '/^# Clock tree$$/,/^# Routing$$/p' flow/config.mk > $(CONFIG_CTS)
 @sed -n '/^# Routing$$/,/^# Finishing$$/p' flow/config.mk > $(CONFIG_ROUTE)
 @sed -n '/^# Finishing$$/,$$p' flow/config.mk > $(CONFIG_FINISH)
@@ -59,7 +61,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(DESIGN_SYNTH) constraints/cursa_evb.sdc $(CONF
 FLOORPLAN_INPUTS = $(FLOW_WORK)/stamps/synth.sha flow/outline.mk flow/outline.tcl \
                    flow/l_polygon.sh flow/tracks.tcl flow/scan.tcl flow/macro_place.tcl \
                    flow/pdn.tcl flow/pin_place.tcl
-PLACE_INPUTS     = $(FLOW_WORK)/stamps/floorplan.sha flow/scan_stitch.tcl \
+PLACE_INPUTS     = $(FLOW_WORK)/stamps/floorplan.sha $(CONFIG_PLACE) flow/scan_stitch.tcl \
                    flow/place_finish.tcl flow/fastroute.tcl
 CTS_INPUTS       = $(FLOW_WORK)/stamps/place.sha $(CONFIG_CTS) flow/cts_prepare.tcl \
                    flow/cts_finish.tcl flow/route_report.tcl
@@ -72,7 +74,7 @@ ECO_INPUTS       = $(FLOW_WORK)/stamps/finish.sha $(CONFIG_FINISH) flow/eco.tcl 
                    flow/eco_repair.tcl flow/route_report.tcl flow/finish_report.tcl \
                    flow/final_prepare.tcl
 SYNTH_VARS       = ABC_AREA SYNTH_HIERARCHICAL
-OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY
+OUTLINE_VARS     = OUTLINE_WIDTH OUTLINE_HEIGHT NOTCH_WIDTH NOTCH_HEIGHT PLACE_DENSITY FIFO_STRIP
 
 synth:
 	$(split_config)

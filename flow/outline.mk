@@ -8,6 +8,11 @@ export OUTLINE_HEIGHT ?= 1900
 export NOTCH_WIDTH    ?= 600
 export NOTCH_HEIGHT   ?= 200
 
+# Height in um of the strip between the notch and the south SRAM row. At 60
+# um the south band held 240 um under row C, and group 6's matcher spread
+# along it so far that its read address missed setup (run full15e).
+export FIFO_STRIP ?= 140
+
 # 10.08 um is on both the 0.48 um site pitch and the 0.42 um track pitch
 export OUTLINE_CORE_MARGIN = 10.08
 

@@ -55,11 +55,11 @@ namespace eval plan {
     lappend column_x [expr {$west_offset + $column * ($sram_width + $column_gap)}]
   }
 
-  # Row C stands on a 60 um strip above the notch for the FIFO control and
-  # stream registers. Rows A and B stand back to back across a 20.23 um slot.
+  # Row C stands on a strip above the notch for the FIFO control and stream
+  # registers. Rows A and B stand back to back across a 20.23 um slot.
   # Of the height left, channel BC gets 37.7% (groups 3 to 5) and the north
   # band the rest (channel inputs, write arbiters and groups 0 to 2).
-  variable fifo_strip    60.0
+  variable fifo_strip    $::env(FIFO_STRIP)
   variable slot          20.23
   variable bc_share      0.377
   set free [expr {$height - $notch_height - $fifo_strip - 3 * $sram_height - $slot}]
