@@ -468,7 +468,10 @@ whole of groups 0 to 2 with their region node. Channel BC between rows B and C
 holds groups 3 to 5 and their region node. The south band holds groups 6 and
 7, the trigger unit, the root node and the packer. The strip between the
 readout FIFO and the notch holds the FIFO control and the stream registers,
-and the east strip beyond column 3 holds the slow control. Rows A and B stand
+and the east strip beyond column 3 holds the slow control. Row C stands 140
+um above the notch, so the south band is 320 um high east of the notch and
+holds group 6's matcher under its SRAM. Of the height above row C, channel
+BC takes 37.7% and the north band the rest. Rows A and B stand
 back to back 20 um apart. Cells are kept out of the two column gaps, which
 carry the write streams and the group outputs across the SRAM rows.
 
@@ -521,10 +524,11 @@ the floorplan check on each outline.
 The bounding box is the die-area limit of the specification, so the outline
 stays as it is when the netlist grows. The changes after RTL freeze (the
 table of the README, "RTL freeze and the changes after it") grew the placed
-cells to 2.40 mm2, 57.9% of the base's placeable area (run full13). The
-floorplan check therefore allows 45 to 60% on the placed base and 45 to 65%
-on the final databases of both revisions, which hold the buffers of the
-clock trees and of the timing and hold repair.
+cells to 2.50 mm2, 60.3% of the base's placeable area (run full16), and
+global route still ends with no overflow and below 67% of the Metal2 and
+Metal3 capacity. The floorplan check therefore allows 45 to 61% on the
+placed base and 45 to 65% on the final databases of both revisions, which
+hold the buffers of the clock trees and of the timing and hold repair.
 
 The narrow revision is made from the base's finished layout and keeps all
 of it that the strip does not touch. The table below lists what it keeps
