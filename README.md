@@ -83,7 +83,10 @@ for two orbits (`expiry_held`, `expiry_held_offset`), hits of both counts
 at an `fc_bcr` that moves the count while events are in flight
 (`bcr_flight_new`, `bcr_flight_new_offset`, `bcr_flight_idle`), and hits
 of the count before a restart that wait in the input buffers
-(`bcr_input_held`, `bcr_input_full`). `bcr_late_new`, a late hit of the new
+(`bcr_input_held`, `bcr_input_full`), and drops at a full channel buffer
+across an `fc_bcr` that moves the count, each recorded against its own
+count (`bcr_full_new_30`, `_120`, `_200`, `_400` and `bcr_full_old`).
+`bcr_late_new`, a late hit of the new
 count in a window that starts before the restart, passes on the RTL before
 these mends as well. `make model` passes at commit 0540109 and was not run
 at this RTL.
@@ -181,7 +184,13 @@ trigger's hits. A channel that keeps a word read as later than the idle
 threshold although it lies before it holds its later hits behind that word
 out of time order, and each of them is then read an orbit late, for as long
 as hits keep coming. The floor wrap is the only way into that state found
-so far, and the discard above closes it.
+so far, and the discard above closes it. The record of the new count's
+drops orders them from the restart floor, so drops made more than about
+an orbit after a restart while windows of the count before are still read
+would be ordered wrongly, and a double-error bound taken after a restart
+flags every window of the count before that is still read. A new count's
+too-new drop recorded while windows of the count before are read stands
+for the span from the first new window's start to `admit_top`.
 Width 0 is supported (empty events), so section 6 gives no lower bound on
 it.
 
@@ -212,6 +221,7 @@ the ports, and carries a directed test that fails without it.
 | Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
 | Runs of expired heads | A discarded head whose run of one time holds five or more words skips the run in one step, after scan reads in free read cycles; a head below the idle threshold ends the future mark | `first_hit_expired`, `first_hit_expired_full`, `dr19_late_expired` (`make check-port-faults`) |
 | Run skip in every count | A scan word lengthens a run only when its epoch bit equals the epoch of the reference | `first_hit_expired_moved` with 12, 16 and 24 heads (`make check-port-faults`) |
+| Overflow record by count | Each group's record of dropped times holds drops of the reference's count; drops of the new count while windows of the count before are read go into a record of their own that replaces it when the reference turns, and the double-error bound carries the epoch of its count | `bcr_full_new_30`, `bcr_full_new_120`, `bcr_full_new_200`, `bcr_full_new_400`, `bcr_full_old` (`make check-port-faults`) |
 
 ## Using the repository
 
