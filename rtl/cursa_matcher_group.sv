@@ -1547,26 +1547,32 @@ module cursa_matcher_group #(
   logic [7:0]  offset_base;
   logic [7:0]  offset_base_wrap;
   logic [24:0] winner_hit;
-  logic        winner_wrapped;
   logic [1:0]  winner_channel;
   logic [7:0]  winner_offset;
+  logic [3:0][7:0] head_offset;
   logic [37:0] hit_payload;
 
   assign offset_base      = 8'd0 - window_start[0][7:0];
   assign offset_base_wrap = orbit_q[7:0] - window_start[0][7:0];
 
+  // Each head's offset is added beside the select, which then only picks
+  // one of four, to keep the adder off the select path. With no winner the
+  // word takes the bare base as before, so the payload register loads the
+  // same value in every cycle.
+  for (genvar c = 0; c < 4; c++) begin : g_offset
+    assign head_offset[c] = hit[c][20:13] + (wrapped[c] ? offset_base_wrap : offset_base);
+  end
+
   always_comb begin
     winner_hit     = 25'd0;
-    winner_wrapped = 1'b0;
+    winner_offset  = {8{winner == 4'd0}} & offset_base;
     winner_channel = 2'd0;
     for (int c = 0; c < 4; c++) begin
       winner_hit     = winner_hit | ({25{winner[c]}} & hit[c]);
-      winner_wrapped = winner_wrapped | (winner[c] && wrapped[c]);
+      winner_offset  = winner_offset | ({8{winner[c]}} & head_offset[c]);
       winner_channel = winner_channel | ({2{winner[c]}} & 2'(c));
     end
   end
-
-  assign winner_offset = winner_hit[20:13] + (winner_wrapped ? offset_base_wrap : offset_base);
 
   assign hit_payload = {winner_offset, GROUP_NUMBER, winner_channel, winner_hit};
 

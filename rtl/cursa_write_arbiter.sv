@@ -145,8 +145,18 @@ module cursa_write_arbiter #(
     end
   end
 
-  assign allocate  = write_pointer[pick] + 7'(in_flight[pick]);
-  assign pick_full = allocate == limit[pick];
+  // Every channel's next entry and full test are formed beside the pick,
+  // which then only selects them
+  logic [3:0][6:0] next_free;
+  logic [3:0]      full;
+
+  for (genvar c = 0; c < 4; c++) begin : g_free
+    assign next_free[c] = write_pointer[c] + 7'(in_flight[c]);
+    assign full[c]      = next_free[c] == limit[c];
+  end
+
+  assign allocate  = next_free[pick];
+  assign pick_full = full[pick];
 
   // Commit once the SRAM write is clocked
   for (genvar c = 0; c < 4; c++) begin : g_pointer
