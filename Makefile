@@ -357,7 +357,9 @@ check-floor-rewind:
 # hits behind expired heads after a moved count. Last, a channel buffer
 # that fills while events of the count before the restart wait, with those
 # windows from BX 30, 120, 200 and 400, and drops of a new count while a
-# group still reads a window of the old one. Each case is checked
+# group still reads a window of the old one, in time order on one channel,
+# out of it over the four channels of group 3, and at the last crossing
+# before the restart floor. Each case is checked
 # against the reference model and by its own hits and flags, and a target
 # fails if any case fails. An entry RUN:N adds +expired=N, and PORT_SEED
 # draws the traffic around the directed hits. The bench is built with the
@@ -368,7 +370,8 @@ PORT_RUNS      = late_order ecc_idle_double ecc_idle_read_late power_up_short_re
                  dr19_late_expired expiry_held expiry_held_offset bcr_flight_new bcr_flight_new_offset \
                  bcr_flight_idle bcr_late_new bcr_input_held bcr_input_full first_hit_expired_moved:12 \
                  first_hit_expired_moved:16 first_hit_expired_moved:24 bcr_full_new_30 bcr_full_new_120 \
-                 bcr_full_new_200 bcr_full_new_400 bcr_full_old
+                 bcr_full_new_200 bcr_full_new_400 bcr_full_old bcr_full_unordered \
+                 bcr_full_orbit_end
 PORT_SEED     ?= 1
 
 define port_cases

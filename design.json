@@ -67,8 +67,8 @@
       "+test=merge,first_hit_discard,mutant_discard_in_time,discard_in_time_channel26,expired_runs_every_group",
       "+test=orbit,orbit_backlog,mutant_orbit_leftover,hit_first_bcr",
       "+test=idle_edge",
-      "+test=config,bcr_input_stream",
-      "+test=reset_axi,mutant_axi_sync,axi_reset_toggles",
+      "+test=config,bcr_input_stream,bcr_full_unordered",
+      "+test=reset_axi,mutant_axi_sync,axi_reset_toggles,bcr_full_orbit_end",
       "+test=reset_core",
       "+test=overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young",
       "+test=overlap,rewind_refill,refill_order,floor_rewind",

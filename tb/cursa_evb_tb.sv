@@ -7097,6 +7097,135 @@ module cursa_evb_tb;
     wait_idle();
   endtask
 
+  // Common start of the cases below: offset 40, width 40, latency 200, so D
+  // is 280, and the given orbit. The trigger at BX 340 opens the window 300
+  // to 339, which the first channel of every group but group 3 fills with a
+  // hit at every edge while the stream is held. Channels 13 to 15 take 127
+  // hits each at BX 339 and channel 12 takes 130. Group 3 passes the first
+  // three of channel 12 on to its merge input at once, and the others fill
+  // the four buffers and stay unread behind the 840 earlier hits, so group
+  // 3 still reads that window when fc_bcr at edge k, phase 0 of BX 560,
+  // moves the count. Every hit that group 3 takes in the new count is then
+  // dropped.
+  task automatic fill_group_three(int orbit, output longint first, output longint k, output int old_index);
+    longint old_time;
+    order_start(40, 40, 200, orbit, first);
+    ro_mode = RO_ALWAYS;
+    add_trigger(first + 340, 0);
+    k = model.edge_of(first + 560, 0);
+    add_bcr(k);
+    for (int c = 0; c < 32; c++)
+      stream_start[c] = model.edge_of(first + 300, 0);
+    stream_until = model.edge_of(first + 339, 2);
+    stream_mask = 32'h1111_0111;
+    old_time = first + 339;
+    for (int i = 0; i < 520; i++) begin
+      longint at;
+      at = model.edge_of(old_time, 0) + i;
+      if (i < 508 || i % 4 == 0)
+        add_hit_at(12 + i % 4, at, 31, i % 256, int'(model.crossing_of(at) - old_time));
+    end
+    wait_until(model.edge_of(first + 250, 0));
+    ro_mode = RO_HOLD;
+    wait_until(k + 1);
+    old_index = last_trigger();
+  endtask
+
+  // Drops of group 3 in the new count against the flags of the events from
+  // index first to last. The event of the count before must hold all its
+  // 1351 hits with no flag, event first must lack exactly one hit of group
+  // 3 and carry the overflow flag, and the others must lack none and carry
+  // no flag.
+  task automatic check_group_three(string name, longint from, int old_index, int first, int last, int drops);
+    bit missed[int];
+    bit held[int];
+    review_figures($sformatf("%s, T %0d", name, model.triggers[old_index].bx), old_index);
+    expect_event(old_index, 1351, 6'b000000);
+    for (int c = 12; c < 16; c++)
+      channel_misses(c, from, first, last, missed, held);
+    $display("%s: group 3 sent %0d hits in the new count, %0d held in events, %0d missing from them", name,
+             channel_accepts(12, from) + channel_accepts(13, from) + channel_accepts(14, from) +
+             channel_accepts(15, from), held.size(), missed.size());
+    for (int j = first; j <= last; j++) begin
+      int lacking;
+      int expected;
+      lacking = 0;
+      for (int c = 12; c < 16; c++)
+        lacking += event_misses(c, from, j);
+      expected = j == first ? 1 : 0;
+      review_figures($sformatf("%s, T %0d, %0d hits of group 3 missing", name, model.triggers[j].bx, lacking), j);
+      if (lacking != expected)
+        fail($sformatf("event %0d (T %0d) lacks %0d hits of group 3, expected %0d", model.triggers[j].number,
+                       model.triggers[j].bx, lacking, expected));
+      else if (model.triggers[j].flags != 6'(expected))
+        fail($sformatf("event %0d (T %0d) lacks %0d hits of group 3 and has flags %06b, expected %06b",
+                       model.triggers[j].number, model.triggers[j].bx, lacking, model.triggers[j].flags,
+                       6'(expected)));
+    end
+    expect_drop_count(drops);
+  endtask
+
+  // Orbit 3360, so the restart floor lies at BX 3072. Group 3 drops 19 hits
+  // of the new count, one an edge from k + 7, up to 277 crossings late. They
+  // do not arrive in time order, and their times differ from the latest in
+  // each of bits 0 to 7. Only the latest, BX 3327, lies in the window 3327
+  // to 6 of the trigger at BX 7, which must carry the overflow flag. The
+  // window 7 to 46 of the trigger at BX 47 lost nothing.
+  task automatic bcr_full_unordered();
+    int     drop_channel[19] = '{12, 12, 12, 12, 12, 13, 14, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15};
+    int     drop_time[19]    = '{-275, -268, -248, -218, -158, -88, -33, -273, -268, -248, -218, -161, -97, -65,
+                                 -49, -41, -37, -35, -34};
+    longint first;
+    longint k;
+    longint second;
+    int     old_index;
+    cycle_limit = cycle + 40000;
+    fill_group_three(3360, first, k, old_index);
+    second = model.crossing_of(k);
+    $display("bcr_full_unordered: fc_bcr at edge %0d from BX 560, %0d events due", k, model.events_due());
+
+    for (int j = 0; j < 19; j++) begin
+      longint at;
+      at = k + 7 + j;
+      add_hit_at(drop_channel[j], at, 0, 100 + j, int'(model.crossing_of(at) - (second + drop_time[j])));
+    end
+    add_trigger(second + 7, 0);
+    add_trigger(second + 47, 0);
+    wait_until(model.edge_of(second + 100, 0));
+    ro_mode = RO_ALWAYS;
+    wait_event(last_trigger());
+    check_group_three("bcr_full_unordered", k + 1, old_index, old_index + 1, old_index + 2, 19);
+    wait_idle();
+  endtask
+
+  // Orbit 803, so the restart floor lies at BX 515. The readout stays held
+  // until the new count reaches BX 514, the last crossing before that
+  // floor, and group 3 then drops hits of BX 415, 514 and 425 in that
+  // order. Only BX 514 lies in the window 475 to 514 of the trigger at BX
+  // 515, which must carry the overflow flag. The window 515 to 554 of the
+  // trigger at BX 555 lost nothing.
+  task automatic bcr_full_orbit_end();
+    longint first;
+    longint k;
+    longint second;
+    int     old_index;
+    cycle_limit = cycle + 40000;
+    fill_group_three(803, first, k, old_index);
+    second = model.crossing_of(k);
+    $display("bcr_full_orbit_end: fc_bcr at edge %0d from BX 560, %0d events due", k, model.events_due());
+
+    add_hit_at(12, model.edge_of(second + 514, 0), 0, 100, 99);
+    add_hit_at(13, model.edge_of(second + 514, 1), 0, 101, 0);
+    add_hit_at(14, model.edge_of(second + 514, 2), 0, 102, 89);
+    add_trigger(second + 515, 0);
+    add_trigger(second + 555, 0);
+    wait_until(model.edge_of(second + 610, 0));
+    ro_mode = RO_ALWAYS;
+    wait_event(last_trigger());
+    check_group_three("bcr_full_orbit_end", k + 1, old_index, old_index + 1, old_index + 2, 3);
+    wait_idle();
+  endtask
+
   // ==========================================================================
   // Late hits, idle double errors and expired heads
   // ==========================================================================
@@ -7782,6 +7911,8 @@ module cursa_evb_tb;
       "bcr_full_new_200":         bcr_full_new(200);
       "bcr_full_new_400":         bcr_full_new(400);
       "bcr_full_old":             bcr_full_old();
+      "bcr_full_unordered":       bcr_full_unordered();
+      "bcr_full_orbit_end":       bcr_full_orbit_end();
       "ecc_idle_read_late":       ecc_idle_read_late();
       "power_up_short_reset":     power_up_short_reset();
       "expired_runs_every_group": expired_runs_every_group();

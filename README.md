@@ -85,7 +85,10 @@ at an `fc_bcr` that moves the count while events are in flight
 of the count before a restart that wait in the input buffers
 (`bcr_input_held`, `bcr_input_full`), and drops at a full channel buffer
 across an `fc_bcr` that moves the count, each recorded against its own
-count (`bcr_full_new_30`, `_120`, `_200`, `_400` and `bcr_full_old`).
+count (`bcr_full_new_30`, `_120`, `_200`, `_400` and `bcr_full_old`), also
+out of time order over the four channels of a group and at the last
+crossing before the restart floor (`bcr_full_unordered`,
+`bcr_full_orbit_end`).
 `bcr_late_new`, a late hit of the new
 count in a window that starts before the restart, passes on the RTL before
 these mends as well. `make model` passes at commit 0540109 and was not run
@@ -130,7 +133,10 @@ stop of the run skip) and 99 (a group's `hold` inverted
 in the admission register of group 7). Survivors 22, 27 and 28 are argued
 in `runs/mutants_e4ef3be.rst`, where they are numbered 22, 26 and 27.
 Survivors 1 and 11 of run so-f15 are caught by `discard_in_time_channel26`
-and `bcr_input_stream` (`runs/mutants_restart.rst`). An upset of one channel's copy of the send
+and `bcr_input_stream` (`runs/mutants_restart.rst`). A survivor in the
+logic of `ahead_high_next` of group 3, one node of `less_than()`
+inverted, is caught by `bcr_full_unordered` and `bcr_full_orbit_end`
+(`runs/mutants_ahead_high.rst`). An upset of one channel's copy of the send
 and close can
 corrupt that channel's part of up to two events. The group bounds and
 `floor_hold` of the admission rule are single flip-flops. The floor's F + 8
@@ -221,7 +227,7 @@ the ports, and carries a directed test that fails without it.
 | Held words | An idle group whose floor is wrapped or expired discards every head once its threshold has reached the floor at the wrap plus an orbit | `expiry_held`, `expiry_held_offset` (`make check-port-faults`) |
 | Runs of expired heads | A discarded head whose run of one time holds five or more words skips the run in one step, after scan reads in free read cycles; a head below the idle threshold ends the future mark | `first_hit_expired`, `first_hit_expired_full`, `dr19_late_expired` (`make check-port-faults`) |
 | Run skip in every count | A scan word lengthens a run only when its epoch bit equals the epoch of the reference | `first_hit_expired_moved` with 12, 16 and 24 heads (`make check-port-faults`) |
-| Overflow record by count | Each group's record of dropped times holds drops of the reference's count; drops of the new count while windows of the count before are read go into a record of their own that replaces it when the reference turns, and the double-error bound carries the epoch of its count | `bcr_full_new_30`, `bcr_full_new_120`, `bcr_full_new_200`, `bcr_full_new_400`, `bcr_full_old` (`make check-port-faults`) |
+| Overflow record by count | Each group's record of dropped times holds drops of the reference's count; drops of the new count while windows of the count before are read go into a record of their own that replaces it when the reference turns, and the double-error bound carries the epoch of its count | `bcr_full_new_30`, `bcr_full_new_120`, `bcr_full_new_200`, `bcr_full_new_400`, `bcr_full_old`, `bcr_full_unordered`, `bcr_full_orbit_end` (`make check-port-faults`) |
 
 ## Using the repository
 
