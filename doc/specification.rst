@@ -524,9 +524,9 @@ the floorplan check on each outline.
 The bounding box is the die-area limit of the specification, so the outline
 stays as it is when the netlist grows. The changes after RTL freeze (the
 table of the README, "RTL freeze and the changes after it") grew the placed
-cells to 2.50 mm2, 60.3% of the base's placeable area (run full16), and
-global route still ends with no overflow and below 67% of the Metal2 and
-Metal3 capacity. The floorplan check therefore allows 45 to 61% on the
+cells to 2.54 mm2, 61.4% of the base's placeable area (run full17), and
+global route still ends with no overflow and below 69% of the Metal2 and
+Metal3 capacity. The floorplan check therefore allows 45 to 62% on the
 placed base and 45 to 65% on the final databases of both revisions, which
 hold the buffers of the clock trees and of the timing and hold repair.
 

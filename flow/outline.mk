@@ -24,4 +24,4 @@ export MACRO_HALO_SIDE = 5
 # the die-area limit, so the cells that the mends after RTL freeze added are
 # taken by the band (specification, section 5).
 export UTILIZATION_MIN = 45
-export UTILIZATION_MAX = 61
+export UTILIZATION_MAX = 62

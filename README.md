@@ -191,9 +191,10 @@ threshold although it lies before it holds its later hits behind that word
 out of time order, and each of them is then read an orbit late, for as long
 as hits keep coming. The floor wrap is the only way into that state found
 so far, and the discard above closes it. The record of the new count's
-drops orders them from the restart floor, so drops made more than about
-an orbit after a restart while windows of the count before are still read
-would be ordered wrongly, and a double-error bound taken after a restart
+drops orders them from the restart floor (`L + 3 - admit_span`), so drops
+of times at or after that floor, made while windows of the count before
+are still read almost an orbit after the restart, would be ordered
+wrongly, and a double-error bound taken after a restart
 flags every window of the count before that is still read. A new count's
 too-new drop recorded while windows of the count before are read stands
 for the span from the first new window's start to `admit_top`.
