@@ -896,3 +896,36 @@ counts standard cells only, fill, taps and SRAMs aside.
      - pass (sign-off drc and lvs); 0 router and antenna violations
      - 2.47 (59.7%, placed)
      - full15e.rst
+
+   * - place-F, place-G
+     - cc71650 (flow of 0d99585, settings on the command line)
+     - placement trials at 4 threads: density 0.70 with row C 60 um above the notch (F) and 140 um (G, on to global route)
+     - -0.209 (F, placed); -0.525 (G, global route repair)
+     - -1.7 (F, placed)
+     -
+     - none (G)
+     -
+     - 2.50 (F, placed)
+     - full16.rst
+
+   * - full16
+     - cc71650 (flow of 0d99585)
+     - trial C0 (row C 140 um above the notch) through global route at 4 and 6 threads, then the route stage at 14 threads and the finish stage's report; ECO stage stopped
+     - -0.296 (final report)
+     - -1.0
+     - +0.049 slow, +0.025 fast (final report)
+     - none
+     - 0 router and antenna violations
+     - 2.50 (60.3%, placed)
+     - full16.rst
+
+   * - full17
+     - a09ea25 (flow of a48a35e)
+     - make cts FLOW_WORK=build/full17 FLOW_CORES=6 from an empty work area, then global route; stopped there at the landing
+     - -0.279 (clock tree); -0.889 before the global route repair
+     - -6.9 (clock tree)
+     - +0.096 slow, +0.020 fast (clock tree)
+     - none
+     -
+     - 2.54 (61.4%, placed)
+     - full17.rst

@@ -10,7 +10,10 @@ Run full16 lays out the RTL of commit cc71650, which carries the overflow
 record by count (the range of the new count's drops, the epoch of the
 double-error bound), with row C standing 140 um above the notch instead of
 60 um (commit 0d99585). It was chosen from four placement trials, judged at
-placement and, for the two best, at global route.
+placement and, for the two best, at global route. It ran through its route
+stage and the finish stage's report. Its ECO stage was stopped in its
+first minutes, because the RTL of main had moved on to commit a09ea25 (run
+full17), so the run has no sign-off figure.
 
 1 Cause
 =======
@@ -112,3 +115,39 @@ did nothing at a fence width of 0. Its work area was copied to
 written from the committed inputs of c47ebe8 without running the stages.
 The route stage started from the trial's global route (6 threads) and ran
 detailed routing at 14 threads.
+
+5 Route and finish
+==================
+
+The route stage took 1 hour 45 minutes at 14 threads, with the function
+checks and run full17 beside it, against 3 hours in run full15. Every
+detailed route ended with no violation, and two antenna rounds after the
+repair's route left none. The finish stage ran by its ``do-finish`` target
+in the same work area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - full16 setup WNS (ns), TNS
+     - full15 setup WNS (ns), TNS
+   * - Route stage, first extraction
+     - -0.943, TNS -43.0
+     - -0.860, TNS -70.3
+   * - Route stage, after the first repair
+     - -0.734, TNS -5.1
+     - -0.858, TNS -4.6
+   * - Route stage, second repair
+     - -0.518, 7 endpoints
+     - not reported
+   * - Finish, final report
+     - -0.296, TNS -1.0
+     - -0.591, TNS -0.7
+
+Hold at the final report is +0.049 ns (slow) and +0.025 ns (fast). The
+worst endpoints of both repairs are the output payload of group 6
+(``out_payload[37]``, ``[32]``). Their path runs from a channel's select
+register through the earliest-of-four compare at x 790 to 1,160 um, a
+mux at x 1,660 um and back to the 8-bit adder of the offset at x 1,280 um,
+so the adder sat behind the select. Commit a09ea25 forms each head's
+offset beside the select, and run full17 lays that RTL out.

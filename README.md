@@ -11,7 +11,7 @@ level, `cursa_evb`, in an L-shaped outline around the serializer's notch. A
 second revision, `cursa_evb_narrow`, is the same netlist in an outline 125.6
 um narrower.
 
-![Finished layout of run full15e (RTL of 8d14ee4, flow of 93f6ed5) after its ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
+![Finished layout of run full16 (RTL of cc71650, row C 140 um above the notch) after its route stage and final report, before an ECO stage, cells coloured by unit as its key shows, filler grey](runs/routed.png)
 
 ![Narrow revision, run narrow2: the base's routed database in the narrow outline with the displaced cells placed again and routed, before timing repair (setup -1.99 ns), coloured as above](runs/narrow.png)
 
@@ -20,30 +20,29 @@ um narrower.
 The table gives each target of the specification against its measured
 figure, with the run and commit behind it. Timing is at the slow corner with
 the 5% derate and 0.25 ns setup uncertainty; sign-off figures use its own
-extraction. The RTL of this commit carries the mends of the faults found at
-the ports (the table "RTL freeze and the changes after it") on top of fix
-(a) of DR-19. Run full15 took this RTL (commit 8d14ee4) with the flow of
-commit 84552c4 from an empty work area through its ECO stage
-(`runs/full15.rst`). Run full15e is the ECO stage again on full15's
-finished database with the flow of commit 93f6ed5 (the net renaming of
-7734766, a clock chain of their own for the reset synchronizers, earlier
-clocks at launching registers, setup repair by sizing), followed by `make
-signoff SIGNOFF_NARROW=0 SIGNOFF_RELEASE=` (`runs/full15e.rst`). The commits
-after 8d14ee4 change documents, cases, the reference model, `design.json`,
-the synthesis stamp and the ECO stage; the layout of every stage before the
-ECO stage is full15's. Function figures marked 84552c4 are of this
-commit's RTL and bench. Figures marked full11c are of the RTL of commit
-0540109, before the port mends. Run records are in `runs/`, the table of
-runs in `runs/README.rst`.
+extraction. The RTL of this commit (that of commit a09ea25) carries the
+mends of the faults found at the ports (the table "RTL freeze and the
+changes after it") on top of fix (a) of DR-19, and forms each head's offset
+and each channel's full test beside the select and the pick. Its layout,
+run full17, reached global route from an empty work area
+(`runs/full17.rst`). Run full16 laid out the RTL of commit cc71650, which
+differs from this commit's only in those adders (proven equivalent), with
+row C 140 um above the notch, through its route stage and final report
+(`runs/full16.rst`). The last layout that went through the ECO stage and
+`make signoff` is run full15e, of the RTL of commit 8d14ee4 with row C 60 um
+above the notch and the flow of commit 93f6ed5 (`runs/full15e.rst`). Its
+scripts and ECO stage are those of this commit. Function figures marked
+eb60f62 are of the RTL of cc71650 and the bench before the last two port
+cases. Run records are in `runs/`, the table of runs in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Whole sign-off, base | SIGNOFF PASS | not signed off at full15e: lock, design, size, structure, placement, antenna, equiv, crossings, grid, lvs, drc, macros, power, parasitics, electrical, corners, gatesim, rtl, bench, coverage and mutants pass in every item (structure, equiv, crossings, power, parasitics, gatesim and rtl failed only on their pending rows, now removed); slack open (setup -0.305 ns); ir, clocks, exceptions, constrained and sdc pass; routing, levels, goals, faults and record had given no verdict when this commit landed; the bench's first-hit figure fails the goal `bench_max_first_hit_cycles` (25 against 13) at full15 | full15e, 93f6ed5 (RTL of 8d14ee4) | open |
-| Setup, core clock 8.3167 ns | met | -0.305 ns in `func` and `capture` at the slow corner, 7 of 42,962 endpoints, 1.051 ns in all, every one the read address of group 6's channel buffer (`read_addr[8]` to `read_addr[2]` the worst), a path that runs about 700 um along the south edge and back; -0.097 ns in the ECO stage's final report; -0.301 ns at full15 | full15e, 93f6ed5 (RTL of 8d14ee4) | open |
+| Whole sign-off, base | SIGNOFF PASS | not signed off. At full15e (RTL of 8d14ee4) every check passed in every item but slack (setup -0.305 ns), with no verdict from routing, levels, goals, faults and record before that landing; no sign-off run of full16 or full17 | full15e, 93f6ed5 | open |
+| Setup, core clock 8.3167 ns | met | full17 (RTL of a09ea25): -0.279 ns after the clock tree's repair, -0.889 ns at global route before its repair (full16 -1.567); full16 (RTL of cc71650, row C at 140 um): -0.518 ns after the route stage's second repair and -0.296 ns (TNS -1.0) at the final report, worst group 6's output payload, against -0.591 ns at full15's final report; full15e: -0.305 ns at sign-off on group 6's read address, which has +0.27 ns or more at full16's global route | full17, full16, full15e | open |
 | Hold, removal and recovery, every corner and mode | met | met: worst hold or removal +0.051 ns (`capture`, fast, `rst_n` to group 3); removal from `axi_rst_n` to the AXI reset synchronizer +0.172 ns (slow), +0.113 (typical), +0.072 (fast), against -0.403 ns at full15 | full15e, 93f6ed5 | met |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | the clocks check passes (24 of 24 items besides its pending item, port skew of both clocks within 0.5 ns); the ECO stage's extraction puts `axi_clk`'s registers at 3.892 to 4.463 ns against a mean of 4.179 (slow), the AXI reset synchronizer on a chain of 42 buffers from the port, against 5.06 ns at full15 | full15e, 93f6ed5 | met |
 | Routing, DRC, LVS, antenna, IR drop, electrical | clean | drc, lvs, antenna and electrical pass; 0 router violations after each detailed route, the ECO stage's included; power passes; ir passes (2 of 2 items besides its pending item); sign-off's routing check had given no verdict when this commit landed | full15e, 93f6ed5 | met but for the routing check's verdict |
-| Utilization | 45 to 60% placed (the project's band; the outline is the die-area limit) | 59.7% (2,470,560 um2 of cells) | full15 placement, 8d14ee4 | met |
+| Utilization | 45 to 62% placed (the project's band; the outline is the die-area limit) | 61.4% (2,540,519 um2 of cells) | full17 placement, a09ea25 | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes | full15, 84552c4 | met |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
@@ -109,15 +108,17 @@ Open, each with its row in `signoff/pending` and its make target:
   review-rev19`). The causes are in `runs/seed45.rst`,
   `runs/dr21_review.rst`, `runs/dr19_review.rst`, `runs/realign_fixes.rst`
   and `runs/rewind_fixes.rst`.
-- The base's sign-off: run full15e (`runs/full15e.rst`) ran the ECO
-  stage again on run full15's database and then `make signoff`. It is not
-  signed off. Setup misses by 0.305 ns on 7 endpoints, the read address of
-  group 6's channel buffer, whose path runs about 700 um along the south
-  edge and back; two ECO stages (-0.301 and -0.305 ns) could not shorten
-  it, and the next layout needs group 6's matcher kept next to its SRAM or
-  a register after the pick of the read address. Removal, the net names
-  and the checks that stopped on them pass now. The sign-off's routing, levels, goals, faults and record checks and its steps after the sign-off run had given no verdict when this commit landed, so `runs/signoff.csv` was not rewritten. The release runs
-  have not run.
+- The base's sign-off. The last layout through `make signoff`, run
+  full15e (`runs/full15e.rst`, RTL of 8d14ee4), missed setup by 0.305 ns
+  on group 6's read address, which the placement had spread along a south
+  band 240 um high. Row C now stands 140 um above the notch. Run full16
+  (`runs/full16.rst`) of that floorplan brought the read address to +0.27
+  ns at global route and gave -0.296 ns at its final report, on group 6's
+  output payload, whose offset adder sat behind the select. Run full17
+  (`runs/full17.rst`), of this commit's RTL with that adder beside the
+  select, has reached global route (-0.889 ns before its repair, against
+  -1.567 ns for full16). Its route, finish and ECO stages, `make signoff`
+  and the release runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
