@@ -61,11 +61,17 @@ not run on a bad input other than that first version.
    * - Clock tree, after repair
      - -0.279, TNS -6.9
      - -0.255, TNS -2.2
-   * - Global route, before repair
-     - -0.889
-     - -1.567
+   * - Global route, before and after repair
+     - -0.889 and -0.381; -0.432, TNS -21.3 in the report
+     - -1.567 and -0.309; -0.419, TNS -2.7 in the report
 
 The placed cells take 2,540,519 um2, 61.4% of the placeable area, and the
 band of the floorplan check is 62% from commit a48a35e (specification,
 section 5). Global route ended with no overflow, Metal2 at 66.4% and
 Metal3 at 68.2% of their adjusted capacity.
+
+At global route the worst endpoints are no longer the output payloads but
+spread over several units (group 4's run count, the root's input buffer of
+group 7), and the total is larger than full16's. The route stage started at
+14 threads from this global route at the end of the session, and what it
+reached is in the runs table.

@@ -39,20 +39,20 @@ cases. Run records are in `runs/`, the table of runs in `runs/README.rst`.
 |---|---|---|---|---|
 | Whole sign-off, base | SIGNOFF PASS | not signed off. At full15e (RTL of 8d14ee4) every check passed in every item but slack (setup -0.305 ns), with no verdict from routing, levels, goals, faults and record before that landing; no sign-off run of full16 or full17 | full15e, 93f6ed5 | open |
 | Setup, core clock 8.3167 ns | met | full17 (RTL of a09ea25): -0.279 ns after the clock tree's repair, -0.889 ns at global route before its repair (full16 -1.567); full16 (RTL of cc71650, row C at 140 um): -0.518 ns after the route stage's second repair and -0.296 ns (TNS -1.0) at the final report, worst group 6's output payload, against -0.591 ns at full15's final report; full15e: -0.305 ns at sign-off on group 6's read address, which has +0.27 ns or more at full16's global route | full17, full16, full15e | open |
-| Hold, removal and recovery, every corner and mode | met | met: worst hold or removal +0.051 ns (`capture`, fast, `rst_n` to group 3); removal from `axi_rst_n` to the AXI reset synchronizer +0.172 ns (slow), +0.113 (typical), +0.072 (fast), against -0.403 ns at full15 | full15e, 93f6ed5 | met |
-| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | the clocks check passes (24 of 24 items besides its pending item, port skew of both clocks within 0.5 ns); the ECO stage's extraction puts `axi_clk`'s registers at 3.892 to 4.463 ns against a mean of 4.179 (slow), the AXI reset synchronizer on a chain of 42 buffers from the port, against 5.06 ns at full15 | full15e, 93f6ed5 | met |
-| Routing, DRC, LVS, antenna, IR drop, electrical | clean | drc, lvs, antenna and electrical pass; 0 router violations after each detailed route, the ECO stage's included; power passes; ir passes (2 of 2 items besides its pending item); sign-off's routing check had given no verdict when this commit landed | full15e, 93f6ed5 | met but for the routing check's verdict |
+| Hold, removal and recovery, every corner and mode | met | full15e (RTL of 8d14ee4): met: worst hold or removal +0.051 ns (`capture`, fast, `rst_n` to group 3); removal from `axi_rst_n` to the AXI reset synchronizer +0.172 ns (slow), +0.113 (typical), +0.072 (fast), against -0.403 ns at full15 | full15e, 93f6ed5 | met |
+| Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | full15e (RTL of 8d14ee4): the clocks check passes (24 of 24 items besides its pending item, port skew of both clocks within 0.5 ns); the ECO stage's extraction puts `axi_clk`'s registers at 3.892 to 4.463 ns against a mean of 4.179 (slow), the AXI reset synchronizer on a chain of 42 buffers from the port, against 5.06 ns at full15 | full15e, 93f6ed5 | met |
+| Routing, DRC, LVS, antenna, IR drop, electrical | clean | full15e (RTL of 8d14ee4): drc, lvs, antenna and electrical pass; 0 router violations after each detailed route, the ECO stage's included; power passes; ir passes (2 of 2 items besides its pending item); sign-off's routing check had given no verdict when this commit landed | full15e, 93f6ed5 | met but for the routing check's verdict |
 | Utilization | 45 to 62% placed (the project's band; the outline is the die-area limit) | 61.4% (2,540,519 um2 of cells) | full17 placement, a09ea25 | met |
 | Size | ceiling 176,000 logic cells (planned 88,000, estimate 32,000) | sign-off size check passes | full15, 84552c4 | met |
 | Die area | at most 5,966,000 um2 | 5,966,000 um2 | full12 (outline unchanged) | met |
 | Readout rate | at least 250 words per kcycle | 250 | ci14 bench | met |
 | Merge rate | at least 1000 hits per kcycle | 1000 | ci14 bench | met |
 | First-hit latency | at most 13 cycles | 25 in the sign-off run `overflow,hit_too_new,hit_late,hit_too_new_middle,held_floor_young`, 8 to 13 in the others; at most 14 behind a run of expired heads of one time on one channel, but 15 when the run arrives in the last three crossings before the trigger (at most 13 with 8 to 24 heads in `make check-port-faults`, 10 to 12 with 12 to 24 after an `fc_bcr` that moves the count) and 8 behind a group full of them; 15 with two expired heads on every channel of a group (`make miss-first-hit-expired`) | run so-f15 at 8d14ee4, port cases at 91a7257 and 8d14ee4; the 15 cycles at e4ef3be | open (DR-19) |
-| Testbench | every run passes | 16 of 16 sign-off bench items; `make check-port-faults` 26 of 26 (seeds 1 to 6 at 8d14ee4, seed 1 with the reference model of 84552c4); `+test=random` seeds 1 to 60 pass with that model; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-resets`, `check-unknowns` and `check-floor-rewind` pass at 8d14ee4; gate-level runs of the final netlist pass in the full15e sign-off (24 of 24 items besides its pending item); listed misses under Closed and open | full15e sign-off at 93f6ed5; make targets at 8d14ee4 | met for the sign-off bench |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | full15e sign-off at 93f6ed5 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) in run so-t5 at 36f9073; the check passes in the full15e sign-off at 93f6ed5 | so-t5; full15e | met |
+| Testbench | every run passes | 16 of 16 sign-off bench items (run so-func18 at b2fb008, RTL of a09ea25); `make check-port-faults` 33 of 33 at b2fb008 (seed 1), the 5 cases `bcr_full_*` of the overflow record also seeds 2 to 6 at cc71650; `make check-order`, `check-flags`, `check-upset`, `check-merge-upset`, `check-floor-rewind`, `check-resets` and `check-unknowns` pass at cc71650, whose RTL is proven equivalent to a09ea25's; gate-level runs of a final netlist last ran in the full15e sign-off; listed misses under Closed and open | so-func18; make targets at cc71650 and b2fb008 | met for the sign-off bench |
+| Coverage | 90% of lines and branches | passes (3 of 3 items, lines 99.85%) | so-func18 at b2fb008 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 (90%) | so-func18 at b2fb008 | met |
 | Own scripts on the final views | pass | not reached at full15e (the session's landing came before `make signoff`'s steps after the sign-off run); full8c's views passed them all | full8c | not run at this RTL |
-| CI time | under 25 minutes | 3961 s for the CI run of commit c60632d, which took synthesis and placement of the RTL with the port mends; 1478 s at 5016255 | CI of c60632d; ci14, 5016255 | open |
+| CI time | under 25 minutes | 4403 s for the CI run of commit fcff424 | CI of fcff424 | open |
 | Narrow revision | SIGNOFF PASS, pins and SRAMs in place | not run at this RTL; narrow2 (full8's database) missed setup by 1.99 ns before its repair (`runs/narrow_trials.rst`) | narrow2 | open |
 
 ## Closed and open
@@ -126,12 +126,12 @@ Open, each with its row in `signoff/pending` and its make target:
 
 ## Known weaknesses
 
-Mutants that survive the function checks at 36f9073 (run so-t5): 22
+Mutants that survive the function checks at b2fb008 (run so-func18): 22
 (a pipe stage of a channel's pointer decision without reset, taken as
-equivalent), 27 (a decoder-valid term of `push_bad` stuck at 0), 28 (one
+equivalent), 28 (a decoder-valid term of `push_bad` stuck at 0), 29 (one
 node of `range_low_below_floor` inverted) and control mutants 92 (a run
 stop of the run skip) and 99 (a group's `hold` inverted
-in the admission register of group 7). Survivors 22, 27 and 28 are argued
+in the admission register of group 7). Survivors 22, 28 and 29 are argued
 in `runs/mutants_e4ef3be.rst`, where they are numbered 22, 26 and 27.
 Survivors 1 and 11 of run so-f15 are caught by `discard_in_time_channel26`
 and `bcr_input_stream` (`runs/mutants_restart.rst`). A survivor in the
