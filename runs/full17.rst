@@ -70,8 +70,12 @@ band of the floorplan check is 62% from commit a48a35e (specification,
 section 5). Global route ended with no overflow, Metal2 at 66.4% and
 Metal3 at 68.2% of their adjusted capacity.
 
-At global route the worst endpoints are no longer the output payloads but
-spread over several units (group 4's run count, the root's input buffer of
-group 7), and the total is larger than full16's. The route stage started at
+At global route the worst endpoints of the flow's repair are no longer the
+output payloads but spread over several units (group 4's run count, the
+root's input buffer of group 7), and the total is larger than full16's. An
+STA of ``5_1_grt.odb`` with placement parasitics, propagated clocks and
+``scan_en`` at 0 gives -0.029 ns (TNS -0.03) on group 1's read address,
+against -0.08 ns (TNS -0.18) for full16 on group 3's write encoder, and
+group 6's read address has +0.316 ns. The route stage started at
 14 threads from this global route at the end of the session, and what it
 reached is in the runs table.
