@@ -30,10 +30,9 @@ differs from this commit's only in those adders (proven equivalent), with
 row C 140 um above the notch, through its route stage and final report
 (`runs/full16.rst`). The last layout that went through the ECO stage and
 `make signoff` is run full15e, of the RTL of commit 8d14ee4 with row C 60 um
-above the notch and the flow of commit 93f6ed5 (`runs/full15e.rst`). Its
-scripts and ECO stage are those of this commit. Function figures marked
-eb60f62 are of the RTL of cc71650 and the bench before the last two port
-cases. Run records are in `runs/`, the table of runs in `runs/README.rst`.
+above the notch and the flow of commit 93f6ed5 (`runs/full15e.rst`), whose
+ECO stage this commit keeps unchanged. Run records are in `runs/`, the
+table of runs in `runs/README.rst`.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
