@@ -921,8 +921,8 @@ counts standard cells only, fill, taps and SRAMs aside.
 
    * - full17
      - a09ea25 (flow of a48a35e)
-     - make cts FLOW_WORK=build/full17 FLOW_CORES=6 from an empty work area, then global route; stopped there at the landing
-     - -0.279 (clock tree); -0.889 before the global route repair
+     - make cts FLOW_WORK=build/full17 FLOW_CORES=6 from an empty work area, then global route; route stage at 14 threads stopped after its first repair at the landing
+     - -0.279 (clock tree); -0.889 before the global route repair; -0.801 after the route stage's first repair
      - -6.9 (clock tree)
      - +0.096 slow, +0.020 fast (clock tree)
      - none

@@ -77,5 +77,31 @@ STA of ``5_1_grt.odb`` with placement parasitics, propagated clocks and
 ``scan_en`` at 0 gives -0.029 ns (TNS -0.03) on group 1's read address,
 against -0.08 ns (TNS -0.18) for full16 on group 3's write encoder, and
 group 6's read address has +0.316 ns. The route stage started at
-14 threads from this global route at the end of the session, and what it
-reached is in the runs table.
+14 threads from this global route and was stopped by the end of the
+session after its first repair, so it left no results. Its first detailed
+route ended with no violation after 12 iterations, 44 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage
+     - full17 setup WNS (ns), TNS
+     - full16 setup WNS (ns), TNS
+   * - First extraction
+     - -1.399, TNS -110.6
+     - -0.943, TNS -43.0
+   * - First repair
+     - -0.801, TNS -29.6, 177 endpoints
+     - -0.688, TNS -3.9, 39 endpoints
+
+.. code-block:: text
+
+   [INFO FLW-0302] route_first slow: setup WNS -1.399 TNS -110.6, hold WNS -0.053 TNS -0.130 ns
+       final |  0 |  182 |  158 |  0 |  0 |  +0.1% |  -0.801 |  -328.4 |  -29.6 |  177 | u_group_4.u_matcher.g_channel[0].u_channel.run_count[5]$_DFF_PN0_/D
+
+So the adders beside the select took the output payloads out of the worst
+paths, but the layout of this RTL is worse than full16's after the first
+detailed route, with group 4's run count in channel BC the worst endpoint.
+Channel BC is 30 um lower than at full15 and holds 0.9 points more cells.
+Whether the route stage's second repair and the ECO stage close it was not
+seen.

@@ -37,7 +37,7 @@ table of runs in `runs/README.rst`.
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Whole sign-off, base | SIGNOFF PASS | not signed off. At full15e (RTL of 8d14ee4) every check passed in every item but slack (setup -0.305 ns), with no verdict from routing, levels, goals, faults and record before that landing; no sign-off run of full16 or full17 | full15e, 93f6ed5 | open |
-| Setup, core clock 8.3167 ns | met | full17 (RTL of a09ea25): -0.279 ns after the clock tree's repair, -0.889 ns at global route before its repair (full16 -1.567); full16 (RTL of cc71650, row C at 140 um): -0.518 ns after the route stage's second repair and -0.296 ns (TNS -1.0) at the final report, worst group 6's output payload, against -0.591 ns at full15's final report; full15e: -0.305 ns at sign-off on group 6's read address, which has +0.27 ns or more at full16's global route | full17, full16, full15e | open |
+| Setup, core clock 8.3167 ns | met | full17 (RTL of a09ea25): -0.279 ns after the clock tree's repair, -0.889 ns at global route before its repair (full16 -1.567), -0.801 ns (177 endpoints, group 4's run count the worst) after the route stage's first repair, where the stage was stopped (full16 -0.688); full16 (RTL of cc71650, row C at 140 um): -0.518 ns after the route stage's second repair and -0.296 ns (TNS -1.0) at the final report, worst group 6's output payload, against -0.591 ns at full15's final report; full15e: -0.305 ns at sign-off on group 6's read address, which has +0.27 ns or more at full16's global route | full17, full16, full15e | open |
 | Hold, removal and recovery, every corner and mode | met | full15e (RTL of 8d14ee4): met: worst hold or removal +0.051 ns (`capture`, fast, `rst_n` to group 3); removal from `axi_rst_n` to the AXI reset synchronizer +0.172 ns (slow), +0.113 (typical), +0.072 (fast), against -0.403 ns at full15 | full15e, 93f6ed5 | met |
 | Clock slew at register pins; port skew | at most 150 ps (typical); port skew at most 0.5 ns | full15e (RTL of 8d14ee4): the clocks check passes (24 of 24 items besides its pending item, port skew of both clocks within 0.5 ns); the ECO stage's extraction puts `axi_clk`'s registers at 3.892 to 4.463 ns against a mean of 4.179 (slow), the AXI reset synchronizer on a chain of 42 buffers from the port, against 5.06 ns at full15 | full15e, 93f6ed5 | met |
 | Routing, DRC, LVS, antenna, IR drop, electrical | clean | full15e (RTL of 8d14ee4): drc, lvs, antenna and electrical pass; 0 router violations after each detailed route, the ECO stage's included; power passes; ir passes (2 of 2 items besides its pending item); sign-off's routing check had given no verdict when this commit landed | full15e, 93f6ed5 | met but for the routing check's verdict |
@@ -116,8 +116,10 @@ Open, each with its row in `signoff/pending` and its make target:
   output payload, whose offset adder sat behind the select. Run full17
   (`runs/full17.rst`), of this commit's RTL with that adder beside the
   select, has reached global route (-0.889 ns before its repair, against
-  -1.567 ns for full16). Its route, finish and ECO stages, `make signoff`
-  and the release runs have not run.
+  -1.567 ns for full16), and its route stage, stopped after its first
+  repair, stood at -0.801 ns on 177 endpoints, worse than full16's -0.688
+  ns on 39, with group 4's run count in channel BC the worst. Its finish and
+  ECO stages, `make signoff` and the release runs have not run.
 - The narrow revision `cursa_evb_narrow` (`runs/narrow_trials.rst`). Its
   stage, its sign-off configuration and the pin and SRAM comparisons exist,
   but no run of the stage with the repair of its ECO rounds has finished,
